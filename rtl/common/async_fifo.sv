@@ -1,0 +1,82 @@
+// Dual-clock FIFO with Gray-coded pointers.
+// Each side resets on its own; a side whose far side is in reset sees the FIFO
+// as full (write) or empty (read), so no transfer is accepted while the logic
+// behind the other side is in reset. The Gray pointers cross through two flops
+// and must reach the far side within one period of the faster clock.
+module async_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 16
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic [AW:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  (* keep *) logic [AW:0] rd_gray_w1, rd_gray_w2;
+  (* keep *) logic [AW:0] wr_gray_r1, wr_gray_r2;
+  logic        rd_alive_w, wr_alive_r;
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  // Far-side reset state
+  sync_bit u_rd_alive (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_rst_n), .q(rd_alive_w));
+  sync_bit u_wr_alive (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_rst_n), .q(wr_alive_r));
+
+  // Write side
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && !wr_full) mem[wr_bin[AW-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) {rd_gray_w2, rd_gray_w1} <= '0;
+    else           {rd_gray_w2, rd_gray_w1} <= {rd_gray_w1, rd_gray};
+  end
+
+  assign wr_full = !rd_alive_w ||
+                   (wr_gray == {~rd_gray_w2[AW:AW-1], rd_gray_w2[AW-2:0]});
+
+  // Read side
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_en && !rd_empty) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) {wr_gray_r2, wr_gray_r1} <= '0;
+    else           {wr_gray_r2, wr_gray_r1} <= {wr_gray_r1, wr_gray};
+  end
+
+  assign rd_empty = !wr_alive_r || (rd_gray == wr_gray_r2);
+  assign rd_data  = mem[rd_bin[AW-1:0]];
+
+endmodule

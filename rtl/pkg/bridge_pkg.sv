@@ -1,0 +1,131 @@
+// Shared types and constants of the bridge
+package bridge_pkg;
+
+  // Clocks
+  localparam int CORE_HZ        = 90_000_000;
+  localparam int CYCLES_PER_US  = 90;
+
+  // Links and ports
+  localparam int NUM_PORTS      = 3;
+  localparam int NUM_LINKS      = 4;          // link 0 upstream, link 1+p port p
+  localparam int UP_LANES       = 6;
+  localparam int DN_LANES       = 2;
+
+  // Transaction limits
+  localparam int MAX_PAYLOAD_BYTES = 256;
+  localparam int MAX_READ_BYTES    = 512;
+  localparam int RCB_BYTES         = 128;     // endpoint split boundary
+  localparam int MERGE_BYTES       = 256;     // upstream completion boundary
+  localparam int NUM_TAGS          = 256;
+  localparam int NP_LIMIT_DEFAULT  = 30;
+  localparam int NP_LIMIT_SUM_MAX  = 92;
+  localparam int QUARANTINE_MAX    = 32;
+  localparam int ROB_WORDS         = 6144;    // 8-byte words, 48 KB
+
+  // Request types (Req Type field, descriptor bits [78:75])
+  localparam logic [3:0] REQ_MRD  = 4'b0000;
+  localparam logic [3:0] REQ_MWR  = 4'b0001;
+  localparam logic [3:0] REQ_IORD = 4'b0010;
+  localparam logic [3:0] REQ_IOWR = 4'b0011;
+
+  // Completion status
+  localparam logic [2:0] CPL_SC = 3'b000;
+  localparam logic [2:0] CPL_UR = 3'b001;
+  localparam logic [2:0] CPL_CA = 3'b100;
+
+  // Link stream words
+  localparam logic [31:0] WORD_IDLE    = 32'h0000_0000;
+  localparam logic [31:0] WORD_RESYNC  = 32'hFFFF_FFFF;
+  localparam logic [31:0] WORD_TS_SEEN = 32'hC5C5_C5C5;
+  localparam logic [1:0]  HDR_TLP      = 2'b01;
+  localparam logic [1:0]  HDR_CTRL     = 2'b10;
+  localparam int RESYNC_SEND_WORDS     = 72;
+  localparam int RESYNC_DETECT_WORDS   = 68;
+  localparam int MAX_FRAME_WORDS       = 128;
+  localparam int MAX_FRAME_TLPS        = 16;
+  localparam int RETRY_FRAMES          = 64;
+
+  // Training sequence
+  localparam logic [7:0] TS_T0 = 8'hC5;
+  localparam logic [7:0] TS_T1 = 8'h3A;
+  localparam int TS_RX_OK   = 0;
+  localparam int TS_FLUSH   = 1;
+  localparam int TS_FLUSHED = 2;
+
+  // Link timers in core cycles
+  localparam int KEEPALIVE_CYCLES      = 1 * CYCLES_PER_US;
+  localparam int CLOCK_STOP_CYCLES     = 1 * CYCLES_PER_US;
+  localparam int LIVENESS_CYCLES       = 4 * CYCLES_PER_US;
+  localparam int HUNT_DN_CYCLES        = 7 * CYCLES_PER_US;
+  localparam int HUNT_UP_CYCLES        = 4 * CYCLES_PER_US;
+  localparam int REPLAY_DN_CYCLES      = 5 * CYCLES_PER_US;
+  localparam int REPLAY_UP_CYCLES      = 3 * CYCLES_PER_US;
+  localparam int REPLAY_LIMIT          = 4;
+
+  // Credits
+  localparam int UP_RX_POSTED_SLOTS = 15;
+  localparam int UP_RX_NP_SLOTS     = 7;
+  localparam int DN_RX_POSTED_SLOTS = 8;
+  localparam int DN_RX_NP_SLOTS     = 8;
+
+  // TLP class on the transmit side
+  localparam logic [1:0] CLASS_POSTED = 2'd0;
+  localparam logic [1:0] CLASS_NP     = 2'd1;
+  localparam logic [1:0] CLASS_CPL    = 2'd2;
+
+  // Link-down reasons
+  localparam logic [2:0] DOWN_NONE       = 3'd0;
+  localparam logic [2:0] DOWN_CLOCK_STOP = 3'd1;
+  localparam logic [2:0] DOWN_NO_LIFE    = 3'd2;
+  localparam logic [2:0] DOWN_HUNT       = 3'd3;
+  localparam logic [2:0] DOWN_REPLAYS    = 3'd4;
+  localparam logic [2:0] DOWN_FAR_TRAIN  = 3'd5;
+  localparam logic [2:0] DOWN_FORCED     = 3'd6;
+  localparam logic [2:0] DOWN_TRAINING   = 3'd7;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        sop;
+    logic        eop;
+    logic        hi_valid;
+  } tlp_beat_t;
+
+  // Request descriptor fields
+  typedef struct packed {
+    logic        force_ecrc;     // [127]
+    logic [2:0]  attr;           // [126:124]
+    logic [2:0]  tc;             // [123:121]
+    logic        rid_enable;     // [120]
+    logic [15:0] completer_id;   // [119:104]
+    logic [7:0]  tag;            // [103:96]
+    logic [15:0] requester_id;   // [95:80]
+    logic        poisoned;       // [79]
+    logic [3:0]  req_type;       // [78:75]
+    logic [10:0] dword_count;    // [74:64]
+    logic [61:0] address;        // [63:2]
+    logic [1:0]  addr_type;      // [1:0]
+  } req_desc_t;
+
+  // Completion descriptor fields
+  typedef struct packed {
+    logic [31:0] reserved3;      // [127:96]
+    logic        reserved2;      // [95]
+    logic [2:0]  attr;           // [94:92]
+    logic [2:0]  tc;             // [91:89]
+    logic        reserved1;      // [88]
+    logic [15:0] completer_id;   // [87:72]
+    logic [7:0]  tag;            // [71:64]
+    logic [15:0] requester_id;   // [63:48]
+    logic        reserved0;      // [47]
+    logic        poisoned;       // [46]
+    logic [2:0]  status;         // [45:43]
+    logic [10:0] dword_count;    // [42:32]
+    logic        reserved_31;    // [31]
+    logic        request_done;   // [30]
+    logic        locked;         // [29]
+    logic [12:0] byte_count;     // [28:16]
+    logic [3:0]  error_code;     // [15:12]
+    logic [11:0] lower_address;  // [11:0]
+  } cpl_desc_t;
+
+endpackage
