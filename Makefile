@@ -1,0 +1,71 @@
+# Bridge image flow
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+PYTHON  ?= python3
+DEVICE  := --85k --package CABGA381 --speed 8
+SEED    ?= 1
+JOBS    ?= 4
+
+RTL_PKG := rtl/pkg/bridge_pkg.sv
+RTL_SRC := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG) rtl/io/io_ring_top.sv,$(shell find rtl -name '*.sv')))
+SIM_MODELS := $(sort $(wildcard sim/models/*.sv))
+LPF     := constraints/bridge.lpf
+
+CACHED  = $(PYTHON) scripts/cached_run.py
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help lint synth pack bitstream ci full model ooc clean-cache
+
+help:
+	@echo "make ci      lint, unit and top-level tests, synthesis, packing, planted faults (the CI set)"
+	@echo "make full    full-size runs: place and route on four seeds, timing and crossing checks,"
+	@echo "             long simulations, coverage, netlist and four-state runs, bitstream"
+	@echo "make model   Murphi models of the link protocol and the tracker pipeline"
+	@echo "make ooc     out-of-context timing of each unit"
+
+# Lint of the whole design against our primitive models
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall --timing -Wno-fatal --top-module bridge_top \
+	  rtl/lint.vlt $(SIM_MODELS) $(RTL_SRC) 2>&1 | tee $(BUILD)/lint/lint.log
+	@! grep -q '^%\(Warning\|Error\)' $(BUILD)/lint/lint.log || \
+	  { echo "lint: warnings or errors above"; exit 1; }
+
+# Synthesis of the whole design
+$(BUILD)/synth/bridge_top.json: $(RTL_SRC) scripts/synth/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	$(CACHED) --stamp $(BUILD)/synth/.stamp --inputs $(RTL_SRC) scripts/synth/synth.tcl \
+	  --outputs $@ $(BUILD)/synth/stat.txt -- \
+	  env RTL_SRC="$(RTL_SRC)" OUT_DIR=$(BUILD)/synth TOP=bridge_top \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth/synth.tcl
+
+synth: $(BUILD)/synth/bridge_top.json
+	$(PYTHON) scripts/synth/report_units.py $(BUILD)/synth/stat.txt
+
+# Packing for the device
+pack: $(BUILD)/synth/bridge_top.json $(LPF)
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log -q
+	$(PYTHON) scripts/synth/check_pack.py $(BUILD)/pack/report.json
+
+# CI set: targets in one group run side by side
+CI_GROUP1 := lint pins-check pins-check-bad models-test link-test cpl-test core-test
+CI_GROUP2 := tb-ci tb-planted synth
+CI_GROUP3 := pack mutate
+ci:
+	$(PYTHON) scripts/run_checks.py --jobs $(JOBS) $(CI_GROUP1) : $(CI_GROUP2) : $(CI_GROUP3)
+
+full:
+	$(PYTHON) scripts/run_checks.py --jobs 4 --log-dir $(BUILD)/full \
+	  synth : pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check bitstream
+
+model: model-link model-tracker
+
+ooc: phy-ooc link-ooc cpl-ooc core-ooc
+
+clean-cache:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/ci
