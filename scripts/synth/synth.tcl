@@ -4,7 +4,9 @@ yosys -import
 set top $::env(TOP)
 set out $::env(OUT_DIR)
 
-read_slang -D SYNTHESIS --top $top {*}$::env(RTL_SRC)
+# The vendor cell declarations are read in place so that cell parameters survive
+set cells_bb [exec yosys-config --datdir]/ecp5/cells_bb.v
+read_slang -D SYNTHESIS --top $top $cells_bb {*}$::env(RTL_SRC)
 hierarchy -top $top
 
 synth_ecp5 -nowidelut -top $top -json $out/$top.json

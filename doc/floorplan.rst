@@ -1,0 +1,65 @@
+Floorplan
+=========
+
+The bridge's pads fix where each link starts. The upstream link and the
+transmit side of every port sit on the left edge, and the receive side of ports 1
+and 2 sits on the right edge in bank 2. Port 0 receives on the left in bank 6.
+The clock cells that serve them are at the middle of each edge, in the ECLK tiles
+at die rows 46 and 47.
+
+Clock cells
+-----------
+
+===================== =========================================== ===================
+Function              Cell location                               Serves
+===================== =========================================== ===================
+transmit PLL          upper-left PLL                              every transmit pair
+core PLL              lower-left PLL                              core_clk
+bank 7 transmit ECLK  left bridge, bank 7 ECLK1                   rows 11 to 44, A/B
+bank 6 transmit ECLK  bank 6 ECLKSYNC0                            rows 47 to 92, A/B
+upstream receive      bank 7 ECLKSYNC0, left CLKDIV0              rows 14 to 44, C/D
+port 0 receive        bank 6 ECLKSYNC1, left CLKDIV1              rows 47 to 53, C/D
+ports 1 and 2 receive bank 2 ECLKSYNC0 and 1, right CLKDIV0 and 1 rows 38 to 44
+===================== =========================================== ===================
+
+Logic placement
+---------------
+
+Each receive link's capture, deskew and gearbox run in its own rx_sclk and
+must stay beside its pads, because the IDDRX2F outputs reach the fabric only
+through the routing next to the edge. The asynchronous FIFO into core_clk is the
+natural boundary. The link layer of a port, its tracker and its reorder buffer
+then sit between the port's receive pads and the EBR row that holds its
+reorder buffer.
+
+Regions
+-------
+
+``constraints/floorplan.py`` runs before placement and fixes these regions.
+Coordinates are tiles, and each box includes its edges. A receive link's capture
+logic is found by its clock (every flip-flop on the link's rx_sclk and every LUT
+that feeds only those flip-flops), so the rule does not depend on instance names.
+
+============================ ======================= ============================
+Cells                        Region (x0, y0, x1, y1) Reason
+============================ ======================= ============================
+rx_sclk[0] capture           (2, 8, 24, 46)          upstream pads, bank 7
+rx_sclk[1] capture           (2, 44, 24, 62)         port 0 pads, bank 6
+rx_sclk[2] and [3] capture   (100, 28, 124, 52)      port 1 and 2 pads, bank 2
+link layer of port 0         (2, 40, 40, 80)         beside port 0 receive
+link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2
+reorder buffer of port 0     EBR row 46, x 2 to 62   left half of the middle row
+reorder buffer of port 1     EBR row 46, x 64 to 124 right half of the middle row
+reorder buffer of port 2     EBR row 22, x 64 to 124 right half of the upper row
+============================ ======================= ============================
+
+The LFE5U-85F has its 208 EBRs in four rows of 52 (die rows 22, 46, 70 and 82),
+so half a row holds the 24 EBRs of one reorder buffer with two to spare. The link
+and reorder rules find their cells by the instance names of the top level
+(``g_link[i].u_link`` and the EBRs under ``g_port[p].u_cpl`` whose names contain
+``reorder``). In the full design every rule must catch cells, or the script stops
+nextpnr, so a renamed instance cannot drop out of the floorplan unnoticed.
+
+On the I/O ring the receive regions raised the two right-side receive clocks from
+about 158 MHz to above 260 MHz on all four seeds, because their capture logic no
+longer strays towards the left edge.
