@@ -17,8 +17,8 @@ package bridge_pkg;
   localparam int RCB_BYTES         = 128;     // endpoint split boundary
   localparam int MERGE_BYTES       = 256;     // upstream completion boundary
   localparam int NUM_TAGS          = 256;
-  localparam int NP_LIMIT_DEFAULT  = 58;
-  localparam int NP_LIMIT_SUM_MAX  = 176;
+  localparam int NP_LIMIT_DEFAULT  = 52;
+  localparam int NP_LIMIT_SUM_MAX  = 160;
   localparam int QUARANTINE_MAX    = 32;
   localparam int ROB_WORDS         = 6144;    // 8-byte words, 48 KB
 

@@ -1,0 +1,395 @@
+Clocks and resets
+=================
+
+All bridge clocks come from the 25 MHz board oscillator or from the four
+forwarded receive clocks. Two PLLs in the upper left corner make the core clock
+and the transmit clocks, the oscillator itself is the register clock, and each
+forwarded clock is its own pair of receive clocks. Each domain has its own reset,
+asserted asynchronously and released in its own clock, and every crossing
+between domains goes through one of the synchronizers listed below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - osc_clk
+     - 25 MHz
+     - Board oscillator on pin A6, the input pin of the upper-left PLL
+     - Both PLL references and reg_clk
+   * - reg_clk
+     - 25 MHz
+     - osc_clk through a DCCA global buffer
+     - Register file and SPI port
+   * - core_clk
+     - 90 MHz
+     - Core PLL CLKOP
+     - Transaction core, link layers, core side of every PHY
+   * - tx_eclk
+     - 300 MHz
+     - Transmit PLL CLKOP, through ECLKBRIDGECS and ECLKSYNCB into bank 7 and through ECLKSYNCB into bank 6
+     - ECLK of every ODDRX2F
+   * - tx_sclk
+     - 150 MHz
+     - Transmit PLL CLKOS
+     - SCLK of every ODDRX2F and the transmit PHY logic
+   * - rx_eclk[i]
+     - 300 MHz
+     - Forwarded clock of link i on its PCLKT pin, through the ECLKSYNCB of its bank
+     - ECLK of the IDDRX2F of link i
+   * - rx_sclk[i]
+     - 150 MHz
+     - CLKDIVF with DIV 2.0 on rx_eclk[i]
+     - SCLK of the IDDRX2F of link i and its receive PHY logic
+
+.. table:: PLL settings
+
+   =====================================  ========================  ============================
+   Setting                                Core PLL                  Transmit PLL
+   =====================================  ========================  ============================
+   CLKI_DIV                               5                         1
+   CLKFB_DIV, feedback from CLKOP         18                        12
+   Phase detector                         25 / 5 = 5 MHz            25 MHz
+   CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE  7, 3, 0                   2, 1, 0
+   VCO                                    90 x 7 = 630 MHz          300 x 2 = 600 MHz
+   CLKOP                                  5 x 18 = 90 MHz           25 x 12 = 300 MHz
+   CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE  unused                    4, 1, 0
+   CLKOS                                                            600 / 4 = 150 MHz
+   Lock                                   LOCK into the core reset  LOCK into the transmit reset
+   Reset                                  board_reset_n low         board_reset_n low
+   =====================================  ========================  ============================
+
+The transmit PLL gives CLKOP and CLKOS the same coarse phase of one VCO cycle, so
+every rising edge of tx_sclk falls on a rising edge of tx_eclk at the PLL. At
+the gearboxes tx_sclk arrives through the primary clock network and tx_eclk
+through the edge clock tree, and the timing budgets document carries the
+assumed window for that phase. Bank 7 takes its edge clock through the left
+ECLKBRIDGECS so that nextpnr places it on edge clock 1, which leaves edge
+clock 0 and CLKDIV0 of the left side to the upstream receive link and edge
+clock 1 and CLKDIV1 of bank 6 to port 0. Ports 1 and 2 receive in bank 2 on its
+two edge clocks and the two right CLKDIVF.
+
+The receive capture runs on rx_sclk, the CLKDIVF output, and is timed and
+simulated with that divided clock and its phase against rx_eclk. The phase is
+fixed by the start-up sequence below, which releases every IDDRX2F of a link
+together with its CLKDIVF. The FREQUENCY constraints give the forwarded clocks
+at 300 MHz, and nextpnr derives rx_sclk from them through the CLKDIVF.
+
+Receive clock start-up
+~~~~~~~~~~~~~~~~~~~~~~
+
+A watch in core_clk sees a toggle made from rx_sclk divided by 16, one change
+every 53 ns. After 16 changes the clock counts as running. The watch then stops
+the edge clock with ECLKSYNCB STOP, resets the CLKDIVF and every IDDRX2F of the
+link while the clock is stopped, releases them and restarts the edge clock, each
+step held for 8 core cycles. Only then is the receive logic of the link let out
+of reset. The sequence takes 24 cycles, well inside the 90 cycles of the
+clock-stop test. A lost clock (no change for 90 core cycles) or a retrain
+request from the link layer starts it over.
+
+Transmit start-up
+~~~~~~~~~~~~~~~~~
+
+When the transmit reset ends, tx_sclk logic holds the edge clocks stopped for
+16 cycles and the ODDRX2F reset for the first 8 of them, so every serializer
+starts on the same edge clock cycle against tx_sclk.
+
+Crossings
+---------
+
+Every crossing uses one of the synchronizers below, or is a control of a clock
+cell held long enough to need none. Each
+routed delay in the table runs from the last register in the source clock to
+the first register in the destination clock, and it must not exceed the bound.
+A script reads these delays from the nextpnr report of the routed design.
+
+.. list-table:: Synchronizers
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cell
+     - Method
+   * - sync_bit
+     - Two flops for a level. The path into the first flop is the crossing.
+   * - reset_sync
+     - Three flops, cleared asynchronously and released by shifting in ones.
+   * - async_fifo
+     - Gray-coded pointers through two flops each way. Each side also takes the far side's reset through a sync_bit, and while the far side is in reset the writer sees full and the reader empty. The memory is written in the write clock and read without a register in the read clock.
+   * - phy_bus_sync
+     - A hold register in the source clock, reloaded each time its request toggle has been acknowledged, and a request and an acknowledge toggle through sync_bit. The hold register is stable from its request until the acknowledge returns.
+   * - pulse_sync
+     - A toggle in the source clock through a sync_bit, and an edge detector in the destination. Pulses closer than three destination cycles merge, which the register file never produces.
+   * - four-phase handshake
+     - A request level through a sync_bit (three flops into core_clk) and an acknowledge level back. The bus is set before the request rises and held until the acknowledge has fallen.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 24 11 11 13 29 12
+
+   * - Crossing
+     - From
+     - To
+     - Cell
+     - Source to destination
+     - Bound (ns)
+   * - Receive beats of link i
+     - rx_sclk[i]
+     - core_clk
+     - async_fifo
+     - beat_fifo.wr_gray to wr_gray_r1, rd_gray to rd_gray_w1
+     - 6.67
+   * -
+     -
+     -
+     -
+     - beat_fifo.mem to the rx_word register
+     - 11.1
+   * -
+     -
+     -
+     -
+     - beat_fifo.u_rd_alive and u_wr_alive inputs
+     - 6.67
+   * - rx_trained, rx_data_mode of link i
+     - rx_sclk[i]
+     - core_clk
+     - sync_bit
+     - trained_sync, data_mode_sync
+     - 11.1
+   * - TS control byte and lane results of link i
+     - rx_sclk[i]
+     - core_clk
+     - phy_bus_sync
+     - status_sync.hold to dst_data, status_sync.request to request_sync
+     - 11.1
+   * -
+     - core_clk
+     - rx_sclk[i]
+     -
+     - status_sync.acknowledge to ack_sync
+     - 6.67
+   * - rx_clock_alive of link i
+     - rx_sclk[i]
+     - core_clk
+     - sync_bit
+     - toggle_count[3] to startup.toggle_sync
+     - 11.1
+   * - Receive start-up of link i
+     - core_clk
+     - rx_eclk[i], rx_sclk[i]
+     - direct
+     - startup.eclk_stop to ECLKSYNCB STOP, startup.divider_reset to CLKDIVF RST and IDDRX2F RST
+     - 11.1
+   * - Receive logic reset of link i
+     - core_clk
+     - rx_sclk[i]
+     - reset_sync
+     - core_rst_n to base_reset, release_capture to capture_reset
+     - 6.67
+   * - Transmit beats of link i
+     - core_clk
+     - tx_sclk
+     - async_fifo
+     - beat_fifo.wr_gray to wr_gray_r1, rd_gray to rd_gray_w1
+     - 6.67
+   * -
+     -
+     -
+     -
+     - beat_fifo.mem to the row and beat registers
+     - 6.67
+   * -
+     -
+     -
+     -
+     - beat_fifo.u_rd_alive and u_wr_alive inputs
+     - 6.67
+   * - tx_train and TS control byte of link i
+     - core_clk
+     - tx_sclk
+     - phy_bus_sync
+     - control_sync.hold to dst_data, control_sync.request to request_sync
+     - 6.67
+   * -
+     - tx_sclk
+     - core_clk
+     -
+     - control_sync.acknowledge to ack_sync
+     - 11.1
+   * - tx_in_data_mode of link i
+     - tx_sclk
+     - core_clk
+     - sync_bit
+     - data_mode_sync
+     - 11.1
+   * - Transmit PHY resets of link i
+     - core_clk, tx_sclk
+     - tx_sclk, core_clk
+     - reset_sync
+     - tx_rst_n and core_rst_n to data_reset and write_reset
+     - 6.67
+   * - Transmit start-up
+     - tx_sclk
+     - tx_eclk
+     - direct
+     - tx_startup.eclk_stop to both ECLKSYNCB STOP, serializer_reset to ODDRX2F RST
+     - 6.67
+   * - In-band access request of decode
+     - core_clk
+     - reg_clk
+     - sync_bit
+     - reg_core.ib_req to u_sync_ib_req
+     - 40
+   * -
+     -
+     -
+     - bus
+     - ib_write, ib_addr, ib_wdata into reg_bank, stable while ib_req is high
+     - 40
+   * - In-band access answer
+     - reg_clk
+     - core_clk
+     - sync_bit, 3 stages
+     - reg_bank.ib_ack to u_sync_ib_ack
+     - 11.1
+   * -
+     -
+     -
+     - bus
+     - reg_bank.ib_rdata to reg_core.bar0_rdata
+     - 22.2
+   * - Configuration publication
+     - reg_clk
+     - core_clk
+     - sync_bit, 3 stages
+     - reg_bank.pub_req to u_sync_pub_req
+     - 11.1
+   * -
+     -
+     -
+     - bus
+     - reg_bank.pub_* to the reg_core.cfg_* shadow
+     - 22.2
+   * -
+     - core_clk
+     - reg_clk
+     - sync_bit
+     - reg_core.pub_ack and shadow_valid to u_sync_pub_ack and u_sync_shadow_valid
+     - 40
+   * - Fetch of a core_clk register
+     - reg_clk
+     - core_clk
+     - sync_bit, 3 stages
+     - reg_bank.fetch_req to u_sync_fetch_req
+     - 11.1
+   * -
+     -
+     -
+     - bus
+     - reg_bank.fetch_addr into reg_core
+     - 22.2
+   * -
+     - core_clk
+     - reg_clk
+     - sync_bit
+     - reg_core.fetch_ack to u_sync_fetch_ack
+     - 40
+   * -
+     -
+     -
+     - bus
+     - reg_core.fetch_data into reg_bank
+     - 40
+   * - Clear counters, retrain port p
+     - reg_clk
+     - core_clk
+     - pulse_sync
+     - u_sync_clear, g_retrain.u_sync_retrain toggles
+     - 11.1
+   * - Far domain in reset
+     - core_clk, reg_clk
+     - reg_clk, core_clk
+     - sync_bit
+     - core_rst_n to u_sync_core_alive, reg_rst_n to u_sync_reg_alive
+     - 40, 11.1
+   * - SPI pins
+     - pads
+     - reg_clk
+     - sync_bit
+     - spi_sck, spi_cs_n, spi_mosi to u_sck, u_cs, u_mosi, each path
+     - 20, and within 10 of each other
+   * - Domain resets
+     - board_reset_n, LOCK
+     - each domain
+     - reset_sync
+     - core_reset, reg_reset, tx_reset
+     - asynchronous, no bound
+
+The bounds are one period of the destination clock for a level, a pointer or a
+reset release, and one period of the faster clock for the Gray pointers, so at
+most one pointer bit is ever in flight. A bus of a four-phase handshake is held
+stable while its request is high. Into core_clk its request passes three flops,
+so the bus has two core periods (22.2 ns) to settle, and into reg_clk it has one
+reg_clk period. FIFO data has two destination cycles
+behind the pointer, and we bound it at one to keep margin. The start-up
+controls are each held for 8 cycles of their clock, so a bound of one period
+keeps their order. The SPI bounds come from the SPI timing budget.
+
+Resets
+------
+
+.. list-table:: Reset sources
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Reset
+     - Asserted while
+     - Synchronizer
+   * - core_rst_n
+     - board_reset_n low or the core PLL out of lock
+     - reset_sync in core_clk
+   * - reg_rst_n
+     - board_reset_n low
+     - reset_sync in reg_clk
+   * - tx_rst_n
+     - board_reset_n low or the transmit PLL out of lock
+     - reset_sync in tx_sclk
+   * - receive logic of link i
+     - core_rst_n low, the receive clock not running, the start-up sequence not finished, or a retrain request
+     - reset_sync in rx_sclk[i]
+   * - both PLLs
+     - board_reset_n low
+     - PLL RST pin, asynchronous
+
+board_reset_n resets every domain and both PLLs. After a core reset alone the
+core's copy of the configuration is empty, and decode takes no request until
+the register file has published its current values again. Any other reset acts on its
+own domain alone, and the table below gives what each does. No port accepts a
+transfer while the logic behind it is in reset, because each crossing refuses
+transfers while its far side is in reset and the transmit PHY holds both of its
+sides in reset when either tx_rst_n or core_rst_n is low.
+
+.. list-table:: One domain in reset
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - What happens
+   * - core_clk
+     - The transaction core, the link layers and the core side of every PHY restart, and so do the receive logic and the transmit PHY logic, which follow core_rst_n. The forwarded clocks keep running and the data lanes send zeros, so every far end sees IDLE and, within 4 µs, loses the link or sees the bridge's TS. Every link then trains with flush, the endpoints drop the reads they hold and the host drops what it had sent. The register file keeps its contents.
+   * - tx_sclk
+     - The transmit PHYs and both sides of their FIFOs hold in reset, tx_word_ready and tx_in_data_mode fall, and the edge clocks stop, so every forwarded transmit clock stops. Every far end then retrains within about 1 µs and the bridge loses all four links, with the sweeps of lost downstream links and the abandoning of entries of a lost upstream link. The core keeps its state and delivers committed posted writes once the links are back.
+   * - rx_sclk[i]
+     - The capture logic of link i restarts and its FIFO shows empty. rx_trained falls, the link layer declares link i lost (reason 7) and the link trains again.
+   * - reg_clk
+     - The registers return to their reset values and the SPI port drives MISO low and ignores the bus. In-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps its copy of the configuration meanwhile, so routing goes on, and when the reset ends the register file publishes its reset values to that copy. From then on the windows are as after board reset until the host programs them again.
+
+A test of each reset alone asserts it in the middle of traffic and then makes
+an access in the first cycle after it ends. That access must be refused by the
+crossing or served correctly, never half taken.

@@ -1,0 +1,331 @@
+Bridge interface
+================
+
+The bridge shows three things to the outside. Its four links carry the frames
+and TLPs of the specification, its SPI port and its BAR0 window give the board
+controller and the host the same registers, and a few LVCMOS outputs show the
+link state. This document gives what can be seen at each of them, fully enough
+to verify from, and the outcome wherever two requests meet on one address or
+resource. Pin sites and banks are in the pinout document.
+
+Ports
+-----
+
+LVDS pairs are named by their positive pin. The N pin is implied by the pair.
+
+=============  ===  =====  ========  ======================================================================
+Port           Dir  Width  Standard  Function
+=============  ===  =====  ========  ======================================================================
+osc_clk        in   1      LVCMOS33  25 MHz board oscillator, reference of both PLLs and the register clock
+board_reset_n  in   1      LVCMOS33  Board reset, active low, resets every domain and both PLLs
+spi_sck        in   1      LVCMOS33  SPI clock, mode 0, up to 5 MHz
+spi_cs_n       in   1      LVCMOS33  SPI chip select, active low
+spi_mosi       in   1      LVCMOS33  SPI data from the board controller
+spi_miso       out  1      LVCMOS33  SPI data to the board controller, driven low while spi_cs_n is high
+alert_n        out  1      LVCMOS33  Low while any link is down or any error counter has saturated
+status_led_n   out  4      LVCMOS33  Low while link i is up (bit 0 upstream, bit 1+p port p)
+up_rx_clk      in   1      LVDS      Forwarded 300 MHz clock from the host
+up_rx_data     in   6      LVDS      Upstream receive lanes 0 to 5
+up_tx_clk      out  1      LVDS      Forwarded 300 MHz clock to the host
+up_tx_data     out  6      LVDS      Upstream transmit lanes 0 to 5
+dn_rx_clk      in   3      LVDS      Forwarded clock from endpoint p on bit p
+dn_rx_data     in   6      LVDS      Receive lanes of port p on bits [2p+1:2p], lane 0 on bit 2p
+dn_tx_clk      out  3      LVDS      Forwarded clock to endpoint p on bit p
+dn_tx_data     out  6      LVDS      Transmit lanes of port p on bits [2p+1:2p], lane 0 on bit 2p
+=============  ===  =====  ========  ======================================================================
+
+Links
+-----
+
+Every link pin carries what the specification gives in its section on the
+link. Each lane runs at 600 Mb/s and its forwarded clock is a 300 MHz toggle
+that changes with the data. Every output group starts from the same ODDRX2F
+clocks, so lanes and clock leave together to within the transmit skew of the
+timing budgets document. The receiver trains every lane on its own, so any
+static skew of up to 8 UI between lanes of one link passes.
+
+During training each transmit link sends TS on every lane. The control byte
+has flush set, since the bridge asks for a flush on every training, rx_ok once
+the link's receiver is trained, and flushed once the bridge has done any flush
+the far end asked for. A link is up when both directions are in data mode,
+which STATUS and status_led_n show.
+
+The bridge forwards a request only after the CRC of the frame that carried it
+has passed, and it sends a completion only from data whose frames have
+committed. A frame that fails its CRC leaves no trace beyond the link counters.
+
+SPI port
+--------
+
+The SPI port is a mode 0 slave (SCK idles low, data is sampled on the rising
+edge and changes after it) with SCK up to 5 MHz. It is oversampled in reg_clk,
+so SCK, CS and MOSI pass through synchronizers and every level of SCK must last
+at least 80 ns. Bytes go most significant bit first.
+
+.. table:: SPI frame
+
+   ==============  =================================================================================
+   Bytes           Contents
+   ==============  =================================================================================
+   0               Command, 0x02 write or 0x03 read
+   1 and 2         Byte offset [12:0] in the BAR0 window, big-endian, bits [15:13] and [1:0] ignored
+   3 to 6 (write)  Data, big-endian, applied after the last bit of byte 6
+   3 (read)        Dummy byte, MOSI ignored
+   4 to 7 (read)   Data on MISO, big-endian
+   ==============  =================================================================================
+
+MISO changes as soon as a rising SCK edge is detected, after the master has
+sampled, and holds until the next detected rising edge. A write is applied only
+when all 56 bits have arrived with CS low. CS going high in the middle of a
+frame ends it without effect. Any other command is ignored up to the end of the
+frame, and MISO stays low during it. The timing budget of the port is in the
+timing budgets document.
+
+Registers
+---------
+
+The registers sit in the 8 KB BAR0 window, at BAR0_BASE in-band and from offset
+0 over SPI. In-band, BAR0 takes single-dword memory reads and writes. A longer
+read gets an Unsupported Request completion and a longer write is dropped and
+counted in ERR_UNCLAIMED. A read completion carries status SC, byte count 4, one
+dword and BRIDGE_ID as completer ID.
+
+Unused offsets and unused bits read 0 and ignore writes. Writes to read-only
+registers are ignored. Reads never have side effects. Counters are 32 bits and
+saturate at 0xFFFF_FFFF. The read-write registers are held in reg_clk, and a
+change is copied to the core by a handshake. The read-only registers are held
+in core_clk and fetched by a second handshake.
+
+Identification and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x534C_5450
+     - Identification
+   * - 0x0004
+     - VERSION
+     - RO
+     - 0x0001_0000
+     - [31:16] major, [15:0] minor
+   * - 0x0008
+     - CONTROL
+     - RW
+     - 0x0000_0007
+     - [2:0] port p enabled on bit p. [8] clear counters, write 1, reads 0. [14:12] retrain port p on bit 12+p, write 1, reads 0.
+   * - 0x000C
+     - STATUS
+     - RO
+     - 0
+     - [3:0] link i up on bit i. [7:4] receiver of link i trained on bit 4+i. [10:8] lost-link sweep of port p in progress on bit 8+p.
+   * - 0x0010
+     - BAR0_BASE_LO
+     - RW
+     - 0xFEB0_0000
+     - [31:13] BAR0 base bits [31:13], [12:0] read 0
+   * - 0x0014
+     - BAR0_BASE_HI
+     - RW
+     - 0
+     - BAR0 base bits [63:32]
+   * - 0x0018
+     - BRIDGE_ID
+     - RW
+     - 0x0000_0100
+     - [15:0] requester ID of every request to an endpoint and completer ID of every completion to the host
+
+A disabled port behaves as a port whose link is lost. Its outstanding reads
+are swept with CA completions, its posted writes are dropped and counted, its
+new non-posted requests get CA completions, and its link retrains with flush
+before the port carries traffic again. The retrain bits
+take the port's link down at once (loss reason 6), with the sweep of a lost
+link, and the link then trains again with flush. Clearing the counters sets
+every counter and histogram bin to 0, and each tag high-water mark to the tags
+in use at that moment.
+
+Ports
+~~~~~
+
+Each port p has eight registers at 0x0040 + 0x20p.
+
+======  ==============  ======  =====  ==================================================================
+Offset  Name            Access  Reset  Fields
+======  ==============  ======  =====  ==================================================================
++0x00   PORTp_BASE_LO   RW      0      Window base bits [31:2], [1:0] read 0
++0x04   PORTp_BASE_HI   RW      0      Window base bits [63:32]
++0x08   PORTp_LIMIT_LO  RW      0      Window limit bits [31:2], inclusive, [1:0] read 0
++0x0C   PORTp_LIMIT_HI  RW      0      Window limit bits [63:32]
++0x10   PORTp_NP_LIMIT  RW      24     [6:0] most reads outstanding at once, clamped (see below)
++0x14   PORTp_STATUS    RO      0      [8:0] tags in use, [24:16] tags quarantined
++0x18   PORTp_TAG_HWM   RO      0      [8:0] highest count of tags in use since the counters were cleared
+======  ==============  ======  =====  ==================================================================
+
+A request is routed to port p when the address of its first dword lies between
+base and limit. The window is off while its limit is below its base. After reset
+every window is base 0 and limit 0, which covers the dword at address 0, and
+port 0 takes it since the lowest port wins where windows overlap. BAR0 wins
+over every port window.
+
+Tags in use counts the port's live requests, allocated and not yet answered
+upstream, and a port issues a read only while that count is below its limit.
+Abandoned and quarantined tags are not free but are not counted there.
+Quarantined tags are shown apart.
+
+Link counters
+~~~~~~~~~~~~~
+
+Each link i has nine registers at 0x0100 + 0x40i, link 0 upstream and link 1+p
+port p.
+
+======  ==============  ==================================================================
+Offset  Name            Counts
+======  ==============  ==================================================================
++0x00   FRAMES_RX       TLP frames received with good CRC and the expected sequence number
++0x04   FRAMES_TX       TLP frames sent, replays included
++0x08   CRC_ERRORS      Frames received with a bad CRC
++0x0C   FRAMING_ERRORS  Framing errors and unparsable TLPs
++0x10   NAKS_SENT       Entries into hunt
++0x14   NAKS_RECEIVED   New NAKs acted on
++0x18   REPLAYS         Resync runs sent before a replay
++0x1C   LINK_DOWNS      Link losses
++0x20   LAST_DOWN       [2:0] reason of the last link loss (not a counter)
+======  ==============  ==================================================================
+
+.. table:: Loss reasons
+
+   ====  =======================================
+   Code  Reason
+   ====  =======================================
+   0     No loss yet
+   1     Clock stop
+   2     No sign of life for 4 µs
+   3     Hunt deadline
+   4     Four replays without progress
+   5     Far-end retrain
+   6     Forced, by CONTROL or a full quarantine
+   7     Training lost
+   ====  =======================================
+
+Training results
+~~~~~~~~~~~~~~~~
+
+TRAINl at 0x0200 + 4l gives the training of lane l, lanes 0 to 5 upstream and
+lanes 6 + 2p and 7 + 2p for port p. Bits [8:0] hold the DELAYF tap (0 to 127),
+bits [11:9] the bit slips applied, and bit 15 is set once the lane is locked.
+The values follow the receiver within a few hundred nanoseconds and keep the
+last training while the link is up.
+
+Error counters
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Offset
+     - Name
+     - Counts
+   * - 0x0300
+     - ERR_MALFORMED
+     - Malformed requests dropped
+   * - 0x0304
+     - ERR_UR
+     - UR completions sent upstream
+   * - 0x0308 + 4p
+     - ERR_CA_p
+     - CA completions sent upstream for port p
+   * - 0x0314 + 4p
+     - ERR_BYTECOUNT_p
+     - Byte-count and order errors on port p, counted when their frame commits
+   * - 0x0320 + 4p
+     - DROP_POSTED_p
+     - Posted writes dropped at port p while it was down or disabled
+   * - 0x032C
+     - ERR_UNCLAIMED
+     - Posted writes dropped at decode, because they matched no window or were BAR0 writes longer than one dword
+
+The error counters and the link counters of errors, NAKs, replays and losses
+(every link counter but the two frame counts) raise alert_n when they saturate.
+Clearing the counters ends that alert. alert_n is also low while any link is
+down and while the core is in reset, and status_led_n is then all high. Both
+are registers in core_clk.
+
+Latency histograms
+~~~~~~~~~~~~~~~~~~
+
+HIST_REQ_p at 0x1000 + 0x200p and HIST_CPL_p at 0x1100 + 0x200p hold 64 bins
+each, bin k at +4k. Bin k counts latencies of 4k to 4k + 3 core cycles (44.4 ns
+per bin) and bin 63 also counts everything longer. A request is counted when
+the downstream link takes its descriptor, from the commit of the frame that
+carried it. A merged completion of port p is counted when the upstream link
+takes its descriptor, from the commit of the frame that carried its last needed
+piece, error completions of the merge included. Error completions of a
+lost-link sweep are not counted.
+
+Outstanding limit clamp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three PORTp_NP_LIMIT values never add up to more than 72. A write that would
+take the sum above 72 stores 72 minus the other two limits instead, and reads
+back that value. For example, with 24 on every port a write of 60 to port 0
+stores 24. After writes of 0 to ports 1 and 2, a write of 500 to port 0 stores
+72. A port whose limit is 0 issues no reads, and reads routed to it wait in its
+non-posted queue, where they hold upstream non-posted credits. Lowering a limit
+below the tags in use stops new reads until enough have finished, and tags
+already issued are never taken back.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - SPI and in-band writes to one register in the same reg_clk cycle
+     - The in-band write is applied first and the SPI write in the next cycle, so the SPI value remains. The in-band write still completes, and each side's read afterwards returns the SPI value.
+   * - SPI and in-band reads of one register in the same cycle
+     - Both return the same value. Their order is free.
+   * - In-band BAR0 write that moves a port window, then at once a request into the new range
+     - Decode takes the request only after the write is in the register file and in the core's copy, so the request goes to the port of the new window.
+   * - In-band write that moves BAR0 itself, then at once a BAR0 access at the new base
+     - The access reaches the registers at the new base. One at the old base is decoded against the port windows.
+   * - SPI write to a window register while in-band requests flow
+     - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request.
+   * - Two completions ready in one cycle at the arbiter
+     - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in request order.
+   * - Write followed by a read of the same endpoint address
+     - The read never passes the write, so the endpoint sees the write first and the read returns the written data.
+   * - Read followed by a write of the same endpoint address
+     - The write may pass the read while the read waits for a tag, buffer space, its limit or a credit. The read then returns either the old or the new data, and the order is free.
+   * - Limit writes whose sum exceeds 72
+     - The write is reduced to the remainder, as in the clamp above. Writes from SPI and in-band are clamped the same way, in the order they are applied.
+   * - Non-posted request to a port that is going down
+     - It always gets a completion. If it entered the port's queue or tracker before the sweep began, the sweep answers it with CA. Otherwise it waits for the end of the sweep and gets CA then. Data already sent upstream stays valid and the CA covers only the rest.
+   * - Posted write to a port that is going down
+     - A write that left the posted queue before the loss may be delivered or lost with the retry buffer, and is not counted. A write still in the queue is dropped and counted in DROP_POSTED.
+   * - Requests to a port while the host link goes down
+     - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
+   * - Counter read while it counts
+     - The counters live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 44 core cycles (0.49 µs). A read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+   * - Histogram bin read while it counts
+     - Events are queued two deep and counted one per cycle, so a bin lags its events by a few cycles. A read returns one RAM word.
+   * - Clear counters while events occur
+     - The clear writes 0 into every counter word in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
+   * - SPI read of a register held in core_clk while the core is in reset
+     - The read returns 0.
+   * - Force retrain of a port that is already down
+     - Nothing more happens. The link keeps training.
+   * - Read from BAR0 while a BAR0 write waits for its frame to commit
+     - Decode holds every later request, the read included, until the write is done.

@@ -1,0 +1,1204 @@
+Bridge specification
+====================
+
+The bridge joins one upstream link from the host side of the switch ASIC to
+three downstream links, each to an endpoint controller on a storage sled. The
+host issues memory and I/O requests, and we route each one by address to a
+downstream port or to our own register file. Endpoints are completers only.
+Every read gets a fresh local tag on its port and leaves under the bridge's
+requester ID. The endpoint answers in split completions of up to 128 bytes, in
+any interleaving across requests. The tracker of the port matches each piece to
+its tag and keeps the byte count, the reorder buffer stores the piece, and the
+merge sends the data back upstream in request order, in pieces of up to 256
+bytes, under the requester ID and tag that the host used.
+
+The device is the LFE5U-85F, speed grade 8, CABGA381. Pins and banks are in
+the pinout document, clocks and resets in the clocks and resets document, and
+what each port and register shows is in the interface document. This document
+fixes the formats and rules that every unit and every test is written against,
+and derives the main sizes and margins.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 40 8 12 12 28
+
+   * - Unit
+     - Count
+     - LUTs each (estimate)
+     - EBRs each (estimate)
+     - Clocks
+   * - Upstream link port (framing, CRC, deskew, retry buffer)
+     - 1
+     - 4,000
+     - 10
+     - rx_sclk[0], tx_sclk, core_clk
+   * - Downstream link port
+     - 3
+     - 2,800
+     - 6
+     - rx_sclk[1..3], tx_sclk, core_clk
+   * - Request decode, address windows, ordering queues
+     - 1
+     - 4,500
+     - 8
+     - core_clk
+   * - Tag remap and completion tracker
+     - 3
+     - 5,000
+     - 8
+     - core_clk
+   * - Reorder buffer and merge, 48 KB
+     - 3
+     - 3,500
+     - 24
+     - core_clk
+   * - Completion arbiter and credits
+     - 1
+     - 2,500
+     - 0
+     - core_clk
+   * - Register file, SPI port, counters, histograms
+     - 1
+     - 3,500
+     - 4
+     - reg_clk, core_clk
+
+The estimates add up to 48,400 LUTs (58% of 83,640) and 136 EBRs (65% of 208).
+The design is neither padded nor cut to meet them, and the synthesis report
+gives the real figure per unit.
+
+Link index ``i`` runs from 0 to 3. Link 0 is upstream and link ``p+1`` is
+downstream port ``p``. The core runs at 90 MHz, so 1 µs is 90 core cycles.
+
+
+Descriptors
+-----------
+
+Every TLP is a 4-DW descriptor followed by its payload, dword-aligned, in the
+format of the Gen3 DMA paper (section TLP descriptor format). Bytes are
+little-endian. DW0 is bytes 0 to 3 of the TLP, and bit ``b`` of the 128-bit
+descriptor is bit ``b mod 32`` of DW ``b/32``. Payload DW0 follows DW3.
+
+The direction fixes the kind of TLP. The host sends requests to the bridge and
+the bridge sends requests to endpoints. Endpoints send completions to the
+bridge and the bridge sends completions to the host.
+
+Request descriptor
+~~~~~~~~~~~~~~~~~~
+
+=========  ===================  =========================================================
+Bits       Field                Use
+=========  ===================  =========================================================
+[1:0]      address type         Sent as 0, ignored on receipt
+[63:2]     address[63:2]        Byte address of the first dword
+[74:64]    dword count          1 to 64 for writes, 1 to 128 for reads, exactly 1 for I/O
+[78:75]    request type         0000 MRd, 0001 MWr, 0010 IORd, 0011 IOWr
+[79]       poisoned             Forwarded unchanged on writes
+[95:80]    requester ID         The host's ID upstream, the BRIDGE_ID register downstream
+[103:96]   tag                  The host's tag upstream, the local tag downstream
+[119:104]  completer ID         Forwarded unchanged
+[120]      requester ID enable  Forwarded unchanged
+[123:121]  traffic class        Forwarded unchanged
+[126:124]  attributes           Forwarded unchanged
+[127]      force ECRC           Sent as 0, a request with 1 is malformed
+=========  ===================  =========================================================
+
+The request-type codes and the position of the Req Type field at bits [78:75]
+are those of the Gen3 DMA paper, section TLP descriptor format, Table 1. Any
+other request type is malformed.
+
+A read must not cross a 4 KB boundary. The bridge forwards a request to an
+endpoint with only the requester ID and tag replaced. Malformed requests are
+dropped and counted in ERR_MALFORMED.
+
+Completion descriptor
+~~~~~~~~~~~~~~~~~~~~~
+
+========  ======================  ========================================================================
+Bits      Field                   Use
+========  ======================  ========================================================================
+[11:0]    lower address           Address bits [11:0] of the first byte of this completion, [1:0] always 0
+[15:12]   error code              0, nonzero only when the status is not SC
+[28:16]   byte count              Bytes still owed for the request, this completion included
+[29]      locked read completion  Always 0
+[30]      request completed       1 on the last completion of the request and on every error completion
+[31]      reserved                0, a completion with 1 is malformed
+[42:32]   dword count             Payload dwords in this completion, 0 to 64
+[45:43]   completion status       000 SC, 001 UR, 100 CA, others malformed
+[46]      poisoned                0 on every completion the bridge sends, not checked on pieces
+[47]      reserved                0
+[63:48]   requester ID            BRIDGE_ID downstream, the host's requester ID upstream
+[71:64]   tag                     Local tag downstream, the host's tag upstream
+[87:72]   completer ID            The endpoint's ID downstream, BRIDGE_ID upstream
+[88]      reserved                0
+[91:89]   traffic class           Copied from the request
+[94:92]   attributes              Copied from the request
+[95]      reserved                0, a completion with 1 is malformed
+[127:96]  reserved                0
+========  ======================  ========================================================================
+
+The maximum payload is 256 bytes for writes and for every completion. Reads go
+up to 512 bytes. Endpoints split completions at 128-byte address boundaries, so
+each piece ends at such a boundary or at the end of the request, and the pieces
+of one request arrive in address order. A completion for IOWr has byte count 4
+and no data, and one for IORd carries one dword. An error completion (UR or CA)
+carries no data, its byte count is what is still owed, its lower address is that
+of the first byte still owed, and its request-completed bit is set.
+
+Example
+~~~~~~~
+
+The host reads 512 bytes at 0x2000_0644 with requester ID 0x0300 and tag 0x12.
+Port 0 gives it local tag 5, and BRIDGE_ID is 0x0100.
+
+=================  ===========  ===========  ===========  ===========
+TLP                DW0          DW1          DW2          DW3
+=================  ===========  ===========  ===========  ===========
+MRd from the host  0x2000_0644  0x0000_0000  0x0300_0080  0x0000_0012
+MRd to endpoint 0  0x2000_0644  0x0000_0000  0x0100_0080  0x0000_0005
+=================  ===========  ===========  ===========  ===========
+
+The completions of this read are listed in the section on the merge.
+
+
+Link
+----
+
+Lanes and bit order
+~~~~~~~~~~~~~~~~~~~
+
+The upstream link has six data lanes each way and a downstream link has two
+(``N`` below). Every lane runs at 600 Mb/s, DDR on a 300 MHz edge clock, and an
+ODDRX2F or IDDRX2F gears four bits per lane into each 150 MHz cycle. Bit D0 or
+Q0 is the earliest on the wire. The transmitter forwards a 300 MHz toggle
+(D0 to D3 = 0, 1, 0, 1) edge-aligned with the data, and the receiver centres
+each lane by training its DELAYF.
+
+The byte stream is striped over the lanes, byte ``k`` on lane ``k mod N``, and
+each byte goes out least significant bit first. The destriped stream is cut into
+32-bit words, little-endian, so word ``w`` is bytes ``4w`` to ``4w+3`` with byte
+``4w`` in bits [7:0]. The PHY hands the link layer 64-bit beats of two stream
+words, word ``2j`` in bits [31:0]. Frames, idles and resync runs are whole words
+and a frame may begin in either half of a beat.
+
+Training sequence
+~~~~~~~~~~~~~~~~~
+
+During training each lane carries its own training sequence (TS), not striped,
+8 bytes repeated back to back. The transmitter starts a TS on every lane in the
+same SCLK cycle.
+
+=====  =========  ==  ==  =========  ==  ==  ===  ===
+Byte   0          1   2   3          4   5   6    7
+=====  =========  ==  ==  =========  ==  ==  ===  ===
+Value  T0 = 0xC5  T0  T0  T1 = 0x3A  LN  CT  ~LN  ~CT
+=====  =========  ==  ==  =========  ==  ==  ===  ===
+
+LN is the lane number (0 to N-1) and CT is the control byte.
+
+.. table:: TS control byte
+
+   ===  =======  ========================================================================================
+   Bit  Name     Meaning
+   ===  =======  ========================================================================================
+   0    rx_ok    The sender's own receiver is trained, aligned and deskewed
+   1    flush    The sender asks the far end to flush before it reports ready
+   2    flushed  The sender has done the flush it was asked for (or none was asked) and is ready for data
+   7:3  0
+   ===  =======  ========================================================================================
+
+For example lane 1 of a downstream link with rx_ok and flushed set sends
+C5 C5 C5 3A 01 05 FE FA. A flush drops the far end's pending non-posted
+requests and its retry buffer. No bit shift of a TS stream other than the true
+one matches T0 T0 T0 T1 for any LN from 0 to 5 and CT from 0 to 7, which a
+script in the PHY tests proves.
+
+The receiver sweeps the DELAYF of all lanes together from tap 0 until CFLAG. A
+tap is good when every captured nibble equals the one a TS period earlier, and
+each lane keeps the centre of its widest run of good taps, which must be 16
+taps at least. Each lane then steps to its centre, slips the IDDRX2F word
+boundary one bit at a time (ALIGNWD) and picks the nibble in fabric until
+T0 T0 T0 T1 lines up, and all lanes are deskewed to the TS boundary. Skew of up to 8 UI either way between
+lanes must pass. Four good TS in a row (marker on every lane, lane numbers and
+control bytes consistent) make the receiver trained, and four bad TS in a row
+while trained start the training again.
+
+Data mode
+~~~~~~~~~
+
+A transmitter enters data mode once its own receiver reports rx_ok, it has seen
+rx_ok and flushed from the far end in two consecutive TS, and it has then sent at
+least four more TS with rx_ok and flushed set. Data mode starts at a TS
+boundary, with the first data byte on lane 0 in the cycle where the next TS
+would have begun. A trained receiver that sees a non-TS on all lanes at a TS
+boundary enters data mode and counts stream words from there, word 0 starting at
+lane 0 of that boundary. The link is up once both directions are in data mode.
+
+After training the first TLP frame carries sequence number 0, the ack field
+reads 1023 until a frame has been received, and both credit counts restart (see
+Credits).
+
+Retraining
+~~~~~~~~~~
+
+To retrain, a transmitter finishes the frame in progress, pads with IDLE words
+to a stream position that is a multiple of both 8 and ``N`` bytes (8 downstream,
+24 upstream), and sends TS on all lanes. The PHY does the padding when the link
+layer raises tx_train. The three T0 bytes that open a TS on every lane destripe
+to at least one stream word 0xC5C5_C5C5 at a header position, and since bits
+[31:30] of that word are 11 it can never be a header. A receiver in data mode
+that sees 0xC5C5_C5C5 at a header position, in any framer state but hunt, takes
+it as a far-end retrain and declares link loss at once. A link loss on either
+side makes both directions retrain. The side that lost the link sets flush in
+its TS, because the loss was a link loss or its own core reset, and the bridge
+sets flush in every training, the first after board reset included.
+
+Stream words
+~~~~~~~~~~~~
+
+.. table:: Words at a header position
+
+   =================  =============================================
+   Word               Meaning
+   =================  =============================================
+   0x0000_0000        IDLE, skipped, not a sign of life
+   0xFFFF_FFFF        R, the resync word, counted into a resync run
+   0xC5C5_C5C5        Far-end retrain, link loss
+   bits [31:30] = 01  Header of a TLP frame
+   bits [31:30] = 10  Header of a control frame
+   anything else      Framing error, handled as a bad frame
+   =================  =============================================
+
+Frames
+~~~~~~
+
+A TLP frame is a header word, 1 to 16 TLPs (each a 4-word descriptor and its
+payload words) and a CRC word. A control frame is a header word and a CRC word,
+8 bytes. No frame exceeds 512 bytes (128 words) with header and CRC.
+
+.. table:: TLP frame header
+
+   =======  ============  ====================================================================
+   Bits     Field         Meaning
+   =======  ============  ====================================================================
+   [31:30]  type          01
+   [29:20]  sequence      Sequence number of this frame, modulo 1024
+   [19:10]  ack           Sequence number of the last TLP frame received good and in order
+   [9]      nak           The sender's receiver is in hunt
+   [8]      epoch         Toggles each time the sender's receiver enters hunt
+   [7:4]    TLP count     Number of TLPs minus 1
+   [3:0]    credit limit  Posted limit when sequence bit 0 is 0, non-posted limit when it is 1
+   =======  ============  ====================================================================
+
+.. table:: Control frame header
+
+   =======  ================  =============================================
+   Bits     Field             Meaning
+   =======  ================  =============================================
+   [31:30]  type              10
+   [29:26]  posted limit      Cumulative posted credit limit, modulo 16
+   [25:22]  non-posted limit  Cumulative non-posted credit limit, modulo 16
+   [21:20]  0
+   [19:10]  ack               As in a TLP frame
+   [9]      nak               As in a TLP frame
+   [8]      epoch             As in a TLP frame
+   [7:0]    0
+   =======  ================  =============================================
+
+The receiver finds the length of every TLP from its descriptor. A request
+carries payload when its type is MWr or IOWr, and a completion carries its dword
+count of payload. A TLP whose type cannot be parsed, or a frame that would run
+past 128 words, is a framing error.
+
+The CRC is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFF_FFFF, result inverted). It covers the frame bytes in stream order
+from the first header byte to the last payload byte, and the CRC word carries
+the result least significant byte first, as in an Ethernet FCS. The check value
+of the ASCII string "123456789" is 0xCBF4_3926, and the same CRC run over a
+whole good frame, CRC word included, always gives 0x2144_DF1C.
+
+For example a control frame with posted limit 2, non-posted limit 9 and ack 5,
+without NAK, has the header 0x8A40_1400. Its bytes in stream order are
+00 14 40 8A 8B F1 7F C7 (CRC 0xC77F_F18B). On a downstream link lane 0 carries
+00 40 8B 7F and lane 1 carries 14 8A F1 C7. A TLP frame header with sequence 6,
+ack 5, one TLP and posted limit 3 is 0x4060_1403.
+
+Transmitter
+~~~~~~~~~~~
+
+The transmitter packs TLPs that are already queued into one frame, up to 512
+bytes and 16 TLPs. It starts a frame only when the frame's first TLP is
+complete in its buffer, so a frame never waits for data in the middle. A
+request needs a credit of its class and a completion needs none. Between frames
+it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
+nothing sent it sends a control frame.
+
+Every TLP frame stays in the retry buffer until acknowledged, with at most 64
+unacknowledged frames. The retry buffer keeps the TLPs and the sequence number
+only. The ack, nak, epoch and credit fields are filled in each time a frame is
+sent or replayed, and the CRC is computed as the frame goes out.
+
+When the nak or epoch it would send changes, because its own receiver entered
+or left hunt, the transmitter sends a control frame as soon as the frame in
+progress ends, ahead of any queued TLP frame. It does the same when its ack has
+advanced and the next TLP frame is longer than 32 words or there is none,
+because the fields of a TLP frame count only at its CRC and two long frames in
+a row would outlast the far replay timer. Every header it sends while its
+receiver is in hunt has nak = 1.
+
+The transmitter keeps the last epoch it has seen from the far end and takes it
+from every good header. A header with nak = 1 whose epoch differs from the kept
+one is a new NAK. On a new NAK the transmitter abandons the frame in progress at
+once (the far receiver discards it anyway), sends the resync run of 72 R words,
+replays every unacknowledged frame from ack + 1 in order, and then goes on with
+new frames. Because the epoch is taken from every good header and not from NAKs
+alone, a hunt whose NAK never arrived still counts as handled, and a later hunt
+is never mistaken for it.
+
+The replay timer runs while unacknowledged frames exist and no replay is in
+progress. It counts from the end of the oldest unacknowledged frame or from the
+last advance of the ack, whichever is later, and it expires after T_replay
+(5 µs on a downstream link, 3 µs upstream). New frames sent meanwhile do not
+restart it, so it fires under load too. On expiry the transmitter finishes
+the frame in progress, sends the resync run and replays. Four replays in a row
+without the ack advancing are a link loss.
+
+Receiver
+~~~~~~~~
+
+The receiver is in one of three states, training, sync (parsing at header
+positions) or hunt (discarding).
+
+In sync it skips IDLE and counts R words into a resync run, which is harmless.
+It accepts a frame whose CRC is good and whose sequence number is the expected
+one, then sets ack to that number and expects the next. A good frame whose
+sequence number lies up to 512 behind the expected one is a replay duplicate. It
+is dropped and the ack is sent again. The receiver enters hunt, with nak set and
+the epoch toggled, on a good frame with any other sequence number, on a bad CRC,
+on a frame longer than 512 bytes, on a TLP it cannot parse and on a framing
+error.
+
+In hunt it discards every word until a run of at least 68 consecutive R words.
+The first non-R word after such a run is a header position, and the receiver
+returns to sync and clears nak. The run is counted in every state, inside a
+frame too. A frame in which 68 R words arrive in a row has been abandoned by its
+sender, so it ends there as a bad frame, and the first non-R word after the run
+is again a header position.
+
+The TLPs of a frame whose sequence number is the expected one go to the core as
+they arrive. At the frame end the receiver pulses commit when the CRC is good
+and abort on a bad CRC, a truncated frame, a framing error or a link loss. A
+frame with any other sequence number is not delivered at all. The receiver
+takes the ack, nak, epoch and credit fields from every frame with a good CRC,
+duplicates included, in wire order, so the fields only move forward. It ignores
+the fields of a frame with a bad CRC.
+
+Resync run
+~~~~~~~~~~
+
+The resync run must be something no frame can contain, so that payload can
+never imitate it, even in a stored trace replayed into a receiver that is in
+hunt. A header is never all ones (its type is 01 or 10). Within a request, DW0
+has address type 0, DW2 has a request type of 00xx and DW3 has bit 127 clear.
+Within a completion, DW0 has bits [1:0] and [31] clear, DW1 has bit 47 clear,
+DW2 has bit 95 clear and DW3 is zero. So in valid traffic the longest run of R
+words is 64 payload words and a CRC word, 65 words. If we honour only the
+fields that already make a TLP unparsable, a completion could hold DW2, DW3, 64
+payload words and the CRC, 67 words. A run of 68 is therefore longer than
+anything in any frame.
+
+The sender sends 72 so that the receiver still sees 68 in a row when a bit error
+hits any of the first four R words. An error further in breaks the run, and the
+receiver then stays in hunt until its deadline. That takes a second bit error
+within one recovery, which we accept.
+
+Liveness and link loss
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sign of life is a frame start, a frame end (bad CRC included), a control frame
+or an R word. IDLE is not. The link is lost when any of the following happens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cause
+     - Rule
+   * - Clock stop
+     - No toggle of rx_sclk / 16 seen in core_clk for 90 cycles (1 µs)
+   * - No life in sync
+     - No sign of life for 4 µs
+   * - Hunt deadline
+     - No resync run found within D_hunt of entering hunt, 7 µs downstream and 4 µs upstream (the 4 µs test does not run in hunt)
+   * - Far-end retrain
+     - 0xC5C5_C5C5 at a header position
+   * - Replays
+     - Four replays in a row without ack progress
+   * - Training lost
+     - The PHY drops rx_trained
+   * - Quarantine full
+     - More than 32 quarantined tags on a downstream port
+   * - Forced
+     - A CONTROL register write asks the port to retrain
+
+A frame with a bad CRC is still a sign of life. The sizes of these timers are
+derived in the section on sizes and margins.
+
+Credits
+~~~~~~~
+
+Only requests use credits, in two classes, posted and non-posted. Each receiver
+advertises per class a cumulative limit modulo 16, equal to the initial slots
+plus the slots freed so far. A sender may send a TLP of class ``c`` while
+``(limit_c - consumed_c) mod 16`` is not zero. No class ever has more than 15
+slots. After training ``consumed`` is 0 and the limit is the initial slot count
+on both sides.
+
+.. table:: Initial receive slots
+
+   =========================  ==============================  ==========
+   Receiver                   Posted                          Non-posted
+   =========================  ==============================  ==========
+   Bridge, from the host      15 (up to 16 + 256 bytes each)  7
+   Endpoint, from the bridge  8                               8
+   =========================  ==============================  ==========
+
+Completions have unlimited credit both ways. The host grants them to the
+bridge, and the bridge grants them to its endpoints because a read's space is
+reserved before the read leaves. The credit fields sent to a far end that sends
+no requests (the host's fields to the bridge and the bridge's to an endpoint)
+are ignored.
+
+The bridge frees a posted slot when the write leaves its port's posted queue
+for the downstream link, is dropped at a down port, is complete in the register
+file, or is dropped at decode. It frees a non-posted slot when the tracker
+takes the request from its port's non-posted queue, when decode's UR completion
+or the register file's read completion has been handed to the arbiter, or when
+decode drops the request. The receive buffer in front of decode holds 512
+beats, enough for 14 writes and 7 reads behind a register write that decode
+holds.
+
+
+Transaction core
+----------------
+
+The core datapath is 64 bits at 90 MHz (5.76 Gb/s), above the raw rate of every
+link. A descriptor takes two beats, and beat 0 holds DW1:DW0.
+
+Decode and windows
+~~~~~~~~~~~~~~~~~~
+
+Request decode checks each request against the BAR0 window and the three port
+windows. BAR0 is 8 KB of 32-bit registers at BAR0_BASE. A port window runs from
+its base to its limit, both inclusive, and is off while its limit is below its
+base. A request is routed by the address of its first dword. BAR0 takes memory
+requests only and wins over any port window, and where port windows overlap,
+the lower port number wins. An I/O request whose address is above 4 GB is
+malformed.
+
+BAR0 takes single-dword reads and writes. A longer BAR0 read gets an
+Unsupported Request completion and a longer BAR0 write is dropped and counted
+in ERR_UNCLAIMED. An in-band
+BAR0 write waits for the commit of its frame and is complete in the register
+file, and in the core's copy of the configuration, before decode takes the next
+request. A write that moves a window therefore takes effect for the request
+right behind it. A non-posted request that matches no window gets an
+Unsupported Request completion, and a posted one is dropped and counted in
+ERR_UNCLAIMED. A posted write to
+a port that is down or disabled is dropped at the head of the port's posted
+queue and counted in DROP_POSTED. A non-posted request to such a port gets a
+Completer Abort completion. Disabling a port is handled as a loss of its link,
+with the sweep, and the link retrains with flush before the port is used again,
+so the endpoint drops the reads it still holds before their tags come back.
+
+Decode writes each request into the queue of its target as it arrives, and the
+frame's commit makes it visible. An abort rolls the queues back to the last
+commit, so nothing of a bad frame ever leaves the bridge.
+
+Ordering
+~~~~~~~~
+
+Each port has a posted queue of 512 beats (4 KB) in block RAM and a non-posted
+queue of 8 descriptors. A non-posted request is offered to the tracker only
+after every earlier posted write to the same port has left, so it never passes
+one. When both a posted write and a request from the tracker are ready, the
+port's transmit mux alternates between them at TLP boundaries, each only while
+the link holds a credit of its class. A posted write may pass a
+non-posted request that is stalled for a tag, buffer space, the port's limit or
+a downstream credit. Completions of one port go upstream in the order of their
+requests. Completions of different ports, and those of the register file and of
+decode, have no order among each other.
+
+A write followed by a read of the same endpoint address therefore reaches the
+endpoint first, and the read returns the written data as long as the endpoint
+serves its requests in arrival order, which ours do.
+
+Tracker
+~~~~~~~
+
+Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
+four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
+is free, its bytes are reserved in the reorder buffer, and the port has fewer
+reads outstanding than its limit, all in the same cycle. I/O requests take a tag
+in the same way.
+
+.. table:: Tracker entry
+
+   =================================  ================================================================
+   Field                              Use
+   =================================  ================================================================
+   requester ID, tag, TC, attributes  Identity of the host's request, restored on every completion
+   type, length, address[11:0]        Expected pieces, lower address and byte count of each completion
+   reorder buffer offset              First word of the entry's reserved region
+   bytes received                     Committed bytes, checked against each piece
+   bytes sent upstream                Bytes whose merged completion has gone to the arbiter
+   state                              Live, abandoned or quarantined
+   =================================  ================================================================
+
+A returning piece is matched by tag as soon as its descriptor arrives, and the
+match only gives the write offset into the reorder buffer. The check of the
+byte count and the lower address, the decrement and any error take effect when
+the frame commits. An aborted frame leaves the table untouched, and its replay
+is matched again from the committed counts. This read-modify-write is a
+pipeline with a bypass that covers the uncommitted pieces of the frame in
+progress as well, so back-to-back pieces for one tag see the updated count.
+Allocate, match and update can each happen in every cycle. Payload writes never
+leave the region reserved for the entry. Each bank keeps its lowest free tag in
+a register. The allocation takes the banks in turn and skips a bank that the
+update stage writes in the same cycle, so no bank of the tag SRAM ever takes two
+writes at once.
+
+The port's limit counts its live requests, those allocated and not yet
+answered upstream. Abandoned and quarantined tags are not free, but they do not
+count against the limit, because no host request waits on them.
+
+A piece is good when its lower address equals the entry's address plus the
+bytes received, its byte count equals the bytes still to come, and its dword
+count fits both the remaining bytes and the 128-byte split rule. A piece with
+status UR or CA ends the request. The merge still sends, as normal data, every
+complete 256-byte piece already received, and then one completion of that
+status for the rest. A good piece whose counts disagree, or that arrives
+out of address order, is a byte-count error. The request then ends in the same
+way, with complete pieces sent and one CA completion for the rest, its buffer
+space is freed and its tag is quarantined, so any later piece for it is discarded. A quarantined
+tag comes back only at the port's next flush, and more than 32 of them retrain
+the port. A piece for a tag that is free or whose request has already ended is
+discarded.
+
+A tag returns to the free pool only when the last completion of its request has
+been handed to the arbiter (or its error completion has), never when the last
+piece arrives. Until then the entry can still answer for unsent bytes if the
+link is lost.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer of each port is 48 KB in 24 EBRs, 12 rows of two EBRs, 6,144
+words of 8 bytes. The low and high dwords of each word sit in separate EBRs
+with their own addresses, so a piece or a completion that starts in the middle
+of a word is written and read without a realignment register. Space is a
+circular buffer in request order, freed as completions leave. A read reserves
+``ceil((addr mod 8 + length) / 8)`` words, so a 512-byte read at a multiple of 8
+takes 64 words and one at an odd dword takes 65. An IOWr reserves none. Payload
+is written as it arrives and counts as received only once its frame commits.
+The read side registers every EBR output and narrows the 12 rows to one in two
+registered steps, 4 to 1 and then 3 to 1, ahead of the arbiter's mux.
+
+Merge
+~~~~~
+
+The merge works on the head request of its port. It emits a completion as soon
+as the bytes up to the next 256-byte address boundary, or to the end of the
+request, have been received. Each completion carries the host's requester ID,
+tag, TC and attributes, BRIDGE_ID as completer ID, the byte count still owed
+before it and the lower address of its first byte. The last one has
+request-completed set.
+
+For the read of the descriptor example the endpoint returns five pieces.
+
+.. table:: Pieces from endpoint 0 (local tag 5)
+
+   ==============  =============  ==========  ======  ===========  ===========
+   Bytes           Lower address  Byte count  Dwords  DW0          DW1
+   ==============  =============  ==========  ======  ===========  ===========
+   0x644 to 0x67F  0x644          512         15      0x0200_0644  0x0100_000F
+   0x680 to 0x6FF  0x680          452         32      0x01C4_0680  0x0100_0020
+   0x700 to 0x77F  0x700          324         32      0x0144_0700  0x0100_0020
+   0x780 to 0x7FF  0x780          196         32      0x00C4_0780  0x0100_0020
+   0x800 to 0x843  0x800          68          17      0x4044_0800  0x0100_0011
+   ==============  =============  ==========  ======  ===========  ===========
+
+The bridge returns three completions to the host, with DW2 = 0x0001_0012 on
+each.
+
+.. table:: Merged completions (host tag 0x12)
+
+   ==============  =============  ==========  ======  ===========  ===========  ========================
+   Bytes           Lower address  Byte count  Dwords  DW0          DW1          Sent once received up to
+   ==============  =============  ==========  ======  ===========  ===========  ========================
+   0x644 to 0x6FF  0x644          512         47      0x0200_0644  0x0300_002F  0x6FF (pieces 1 and 2)
+   0x700 to 0x7FF  0x700          324         64      0x0144_0700  0x0300_0040  0x7FF (pieces 3 and 4)
+   0x800 to 0x843  0x800          68          17      0x4044_0800  0x0300_0011  0x843 (piece 5)
+   ==============  =============  ==========  ======  ===========  ===========  ========================
+
+The read reserves 65 words (0x644 is 4 past a multiple of 8).
+
+Arbiter
+~~~~~~~
+
+The completion arbiter feeds the upstream link from the three merge outputs,
+the three error outputs of the ports, the register file and decode's UR
+completions. Error outputs go first, in round robin among themselves. All other
+sources share the link in round robin per completion, and the pointer moves to
+the source after the one served. A completion, once started, is never
+interrupted. The arbiter owns the credit counters of every link.
+
+
+Lost link
+---------
+
+Downstream
+~~~~~~~~~~
+
+When a downstream link is lost, its port drops new posted traffic and sends one
+CA completion per outstanding request, tracker entries first in request order,
+then the entries of its non-posted queue. Each CA covers the bytes not yet sent
+upstream, with the lower address of the first of them. Merged completions already
+in the port's output queue leave first. The port discards what its reorder
+buffer holds, returns all tags, quarantined and abandoned ones included, and
+after the sweep answers new non-posted requests at once with CA.
+The other ports carry on. Retraining then carries a flush, so the endpoint drops
+the reads it still holds and no answer to an old tag can follow.
+
+For example, port 0 holds two reads when it goes down. Read A, 512 bytes at
+0x2000_0400, has 384 bytes received and its first merged completion of 256
+bytes sent. Read B, 512 bytes at 0x2000_0800, is fully received but waits behind
+A, so none of it is sent. A gets one CA with byte count 256 and lower address
+0x500, and B gets one CA with byte count 512 and lower address 0x800. The bytes
+received but not sent are discarded.
+
+Requests that arrive for a down port after the sweep has begun wait until it
+ends. While they wait, decode may pause the host's non-posted stream for at most
+the sweep time. Posted writes to the other ports keep flowing. Writes still in
+the port's retry buffer are lost with it.
+
+Upstream
+~~~~~~~~
+
+When the upstream link is lost, or the host asks for a flush in training, every
+issued tracker entry on every port is marked abandoned. Its later pieces are
+discarded and nothing goes upstream for it, and its local tag stays out of use
+until its last piece arrives (a good piece with request completed set, or an
+error status) or its port is flushed. The reorder buffers are emptied, the
+non-posted queues are emptied without answers, and posted writes already
+committed are still delivered to their ports. The downstream links stay up.
+
+Without this rule old data could answer a new read. Say endpoint 0 holds a
+512-byte read under local tag 5 when the host link drops. Port 0 is not
+flushed, so if tag 5 were freed and reused, the old pieces would match the new
+entry.
+
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously in its own clock. No port accepts a transfer while the logic
+behind it is in reset. Every crossing refuses transfers while its far side is in
+reset, the asynchronous FIFOs by showing full to the writer and empty to the
+reader.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Domain
+     - Asserted by
+     - Effect
+   * - core_clk
+     - board reset, core PLL out of lock
+     - Queues, trackers, reorder buffers, arbiter and all four link layers restart. Every link retrains with flush, so endpoints drop the reads they hold and the host learns that no completion will come for requests it sent before. Register contents are kept.
+   * - tx_sclk
+     - board reset, transmit PLL out of lock
+     - All transmit gearboxes stop and the core-to-PHY FIFOs show full. Every far end sees its clock stop and retrains, and the bridge then loses all four links as described above, with the core state kept.
+   * - rx_sclk[i]
+     - board reset, receive clock absent, retraining of link i
+     - The capture logic of link i restarts, rx_trained drops and its FIFO shows empty. The link layer declares link i lost, with the effects of a downstream or upstream link loss.
+   * - reg_clk
+     - board reset
+     - Registers return to their reset values. The SPI port ignores the bus and drives MISO low, and in-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps routing with its copy of the old configuration while reg_clk is in reset and takes the reset values as soon as it ends, so the host must program the windows again.
+
+The receive capture logic runs on the CLKDIVF output and is timed and simulated
+with that divided clock and its phase against rx_eclk, never with an ideal
+150 MHz clock.
+
+
+Latency
+-------
+
+Request latency runs from the last bit of the frame that carries the request at
+the upstream receive pins to the first bit of the frame that carries it at the
+downstream transmit pins. Completion latency runs from the last bit of the frame
+that carries the last needed piece at the downstream receive pins to the first
+bit of the frame that carries the completion at the upstream transmit pins. The
+last needed piece is the last to arrive of the pieces of this completion and of
+every earlier completion of the same port. Neither figure includes the
+serialization of the forwarded frame. Both are measured in simulation per port.
+The histograms count the part inside the core, in core cycles, from the commit
+of the carrying frame to the output link taking the first beat of the
+descriptor.
+
+The targets are 500 ns for a request and 800 ns for a completion. The idle and
+loaded figures are derived in the section on sizes and margins.
+
+
+Sizes and margins
+-----------------
+
+Link rates
+~~~~~~~~~~
+
+A downstream link carries 2 x 600 Mb/s = 1.2 Gb/s, 150 MB/s or 6.67 ns per
+byte. The upstream link carries 3.6 Gb/s, 450 MB/s or 2.22 ns per byte. A
+512-byte frame lasts 3.41 µs downstream and 1.14 µs upstream. A 280-byte frame
+(one 256-byte write or completion) lasts 1.87 µs downstream and 0.62 µs
+upstream. One stream word lasts 26.7 ns downstream and 8.9 ns upstream.
+
+Payload rate
+~~~~~~~~~~~~
+
+The customer's figure of 3.2 Gb/s is 3.6 x 128 / 144, 128-byte pieces behind a
+16-byte descriptor with no framing. Framing adds 8 bytes per frame. Three
+144-byte pieces fill a 440-byte frame and a fourth does not fit, so aligned
+128-byte pieces carry 1.2 x 384 / 440 = 1.047 Gb/s per port, 3.14 Gb/s for
+three ports. The 3.2 figure is therefore 2% high, and the promise of 3.0 is what
+we check.
+
+A 512-byte read at an address that is not a multiple of 128 comes back in five
+pieces, 592 bytes of TLPs for 512 of payload (for example 64, 128, 128, 128 and
+64 bytes). Without packing each piece would take its own frame and the port
+would carry 1.2 x 512 / 632 = 0.972 Gb/s. With packing under load, a frame
+closes only when the next TLP does not fit, so it holds at least
+504 - 144 + 4 = 364 bytes of TLPs and the framing costs at most 8 / 364 = 2.2%.
+The port then carries at least 1.2 x 512 / (592 x 1.022) = 1.016 Gb/s, and
+1.019 Gb/s for the packer's usual order at every dword alignment. Three ports
+carry 3.05 to 3.06 Gb/s.
+
+.. table:: Completion direction, per port and for three ports
+
+   ======================================  ===============  ==============  ============
+   Traffic                                 Without framing  With packing    Three ports
+   ======================================  ===============  ==============  ============
+   512-byte reads, aligned to 128          1.067            1.047           3.14
+   512-byte reads, any dword alignment     1.038            1.016 to 1.019  3.05 to 3.06
+   256-byte reads, aligned to 128          1.067            1.047           3.14
+   256-byte reads, not aligned to 128      1.011            0.993           2.98
+   128-byte reads, random dword alignment  0.963            0.947           2.84
+   ======================================  ===============  ==============  ============
+
+Figures are Gb/s of payload. Unaligned 256-byte reads come back in three pieces,
+304 bytes of TLPs for 256 of payload. With no framing at all they would carry
+3.03 Gb/s and just meet the promise, and it is the framing that puts them 0.7%
+short.
+
+The request direction carries the writes and the read requests. 3.0 Gb/s of
+256-byte writes is 1.465 million writes per second in 280-byte frames (two
+272-byte TLPs do not fit one frame), 3.28 Gb/s on the upstream wire. Reads of
+512 bytes at 3.0 Gb/s add 0.73 million 16-byte requests per second, 0.094 Gb/s
+packed into write frames or 0.141 Gb/s in frames of their own. The upstream
+receive link is then 94 to 95% busy. Each downstream link gets a third of this,
+94 to 95% of 1.2 Gb/s.
+
+The upstream transmit link carries the merged completions. An aligned 512-byte
+read returns as two 272-byte completions, 91% of the link at 3.0 Gb/s. An
+unaligned one returns as three completions, 560 bytes of TLPs, which is 95% when
+every completion takes its own frame and 93% with packing.
+
+With 128-byte reads the request direction fails. 3.0 Gb/s of 256-byte writes
+plus 3.0 Gb/s of 128-byte reads is 2.93 million read requests per second, and
+the upstream receive link needs 3.84 Gb/s (107%) with reads in their own frames,
+3.66 Gb/s (102%) packed. The credit loops below bind this mix as well.
+
+The 3.0 Gb/s promise each way, with traffic spread evenly over the three ports,
+therefore holds for 256-byte writes together with 512-byte reads at any dword
+alignment. It also holds with 256-byte reads aligned to 128 bytes, whose 1.465
+million requests per second bring the upstream receive link to 96% packed or
+99% in frames of their own. It does not hold for 256-byte reads at other
+alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the link and
+on the credit loops below.
+
+Credit loops
+~~~~~~~~~~~~
+
+A credit comes back in the next header of its class. A TLP frame carries the
+posted limit only on even sequence numbers and the non-posted limit only on odd
+ones, and the far end believes a header only when the frame's CRC passes. In the
+worst case a slot is freed just after a header of its class left, so the news
+waits for the rest of that frame, one frame of the other class and the whole
+frame that carries it, three frames in all. Idle links return credits in the
+keepalive control frame within 1 µs. We take 145 ns for receive latency (PHY,
+FIFO and CRC), 90 ns for transmit latency and 50 ns for the sender to act, all
+assumed until measured.
+
+.. list-table:: Credit loops at 3.0 Gb/s
+   :header-rows: 1
+   :widths: 28 34 12 12 14
+
+   * - Class
+     - Loop
+     - Rate
+     - Slots needed
+     - Slots granted
+   * - Upstream posted, 256-byte writes
+     - 0.62 frame + 0.15 + 0.08 decode + 3 x 1.14 + 0.15 + 0.05 = 4.46 µs
+     - 1.465 M/s
+     - 6.5, plus about 3 waiting for their ports
+     - 15
+   * - Upstream non-posted, 512-byte reads
+     - 4.46 µs
+     - 0.73 M/s
+     - 3.3
+     - 7
+   * - Upstream non-posted, 128-byte reads
+     - 2.91 µs with 280-byte upstream frames, 4.46 µs worst
+     - 2.93 M/s
+     - 8.5 to 13
+     - 7
+   * - Endpoint posted, 256-byte writes
+     - 1.87 frame + 0.15 + 0.1 endpoint + 3 x 3.41 + 0.15 + 0.05 = 12.55 µs
+     - 0.49 M/s
+     - 6.1
+     - 8
+   * - Endpoint non-posted, 512-byte reads
+     - 12.55 µs
+     - 0.24 M/s
+     - 3.1
+     - 8
+   * - Endpoint non-posted, 128-byte reads
+     - 10.8 µs with the read in its own frame
+     - 0.98 M/s
+     - 10.6
+     - 8
+
+The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
+every loop, with the least margin (1.9 slots) on the endpoint's posted credits.
+128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
+grants, which is a second reason that mix falls short.
+
+Retry buffers
+~~~~~~~~~~~~~
+
+A frame stays in the retry buffer until its ack is believed. In the worst case
+the far end has just begun a 512-byte frame when our frame arrives. It then
+sends the ack in a control frame right after, or in the next TLP frame when
+that is 32 words or shorter, believed at its CRC. The ack arrives after the far
+receive latency, the far frame, at most 32 words and the transmit and receive
+latencies, 0.15 + 3.41 + 0.85 + 0.24 = 4.65 µs downstream and
+0.15 + 1.14 + 0.28 + 0.24 = 1.80 µs upstream. T_replay (5 µs and 3 µs) is longer,
+so a healthy link never replays by timer, with 0.35 µs to spare downstream and
+1.20 µs upstream. Without the early control frame the ack could wait for a whole
+second frame of 512 bytes (7.21 µs downstream), past the timer.
+
+.. table:: Retry buffer demand
+
+   ==========================================  ==============================  ========
+   Case                                        Downstream                      Upstream
+   ==========================================  ==============================  ========
+   Bytes sent in the ack time, plus one frame  1,209                           1,323
+   Bytes sent in T_replay, plus one frame      1,262                           1,862
+   Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   35
+   Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
+   ==========================================  ==============================  ========
+
+Every case fits the limit of 64 unacknowledged frames. A downstream transmitter
+sends only requests and never has more than 8 posted and 8 non-posted TLPs
+uncredited, so at most 16 frames and 2,368 bytes (8 writes of 272 bytes and
+8 reads of 16, with headers). The upstream transmitter sends completions, which
+have no credit, so its bound is the 64-frame limit and the byte demand above,
+about 1.9 KB.
+
+Tags and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 Gb/s of 512-byte reads a port issues a read every 4.1 µs. A tag lives
+from allocation until the last merged completion leaves, about 1.87 (behind a
+write) + 0.36 + 1.0 (endpoint service, assumed) + 4.03 (five pieces on the
+link) + 0.41 + 1.87 (three upstream completions) = 9.5 µs, so 2.3 reads are
+outstanding, plus up to 8 waiting at the endpoint for its non-posted slots.
+About 11 tags are in use at full rate, well inside the default limit of 24.
+
+With the largest reservation of 65 words, a reorder buffer holds
+6,144 / 65 = 94 reads of 512 bytes. The sum of the three limits is clamped at 72,
+so even one port with the whole sum can never run out of buffer space, and a
+read never waits for space.
+
+Hunt deadline
+~~~~~~~~~~~~~
+
+The hunt deadline must cover the recovery from one bit error at full load both
+ways. We take the worst case of the review. Port 0 is busy in both directions
+with frames near 512 bytes and one bit error spoils a completion frame. When
+the bridge's receiver enters hunt, its transmitter has just begun a 512-byte
+frame.
+
+.. table:: Recovery from one bit error
+
+   ========================================================  ===============  =============
+   Step                                                      Downstream (µs)  Upstream (µs)
+   ========================================================  ===============  =============
+   Our transmitter finishes its frame                        3.413            1.138
+   Control frame with the NAK                                0.053            0.018
+   Our transmit latency and the far receive latency          0.235            0.235
+   Far transmitter abandons its frame, its transmit latency  0.090            0.090
+   Our receive latency for the R words                       0.120            0.120
+   68 R words                                                1.813            0.604
+   Total                                                     5.72             2.21
+   Deadline, margin                                          7, 1.28          4, 1.79
+   ========================================================  ===============  =============
+
+Both rules of the transmitter matter here. If the far end finished its frame
+instead of abandoning it, 3.41 µs would be added (9.14 µs downstream). If the
+NAK waited for the next TLP frame and its CRC, another 3.36 µs would be added
+(9.08 µs). Either would take a healthy port down on one bit error, which is the
+failing case of the review.
+
+When no NAK arrives at all, only the sender's replay timer can end the hunt.
+Its oldest unacknowledged frame is the bad one, which left the sender 0.24 µs
+before the receiver entered hunt. On an idle link the resync run then ends
+5 - 0.24 + 0.09 + 1.81 + 0.12 = 6.79 µs after the hunt began, inside 7 µs with
+0.21 µs to spare, and upstream 3 - 0.24 + 0.09 + 0.60 + 0.12 = 3.58 µs against
+4 µs. When the sender is busy it first finishes its frame, up to 3.41 µs more,
+and the deadline expires. A NAK is lost only when a second bit error hits every
+header that carries it, so this is a case of two errors in one recovery.
+
+Lost-link detection
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst detection of a downstream link loss
+   :header-rows: 1
+   :widths: 40 46 14
+
+   * - Failure
+     - Detection
+     - µs
+   * - Receive clock stops
+     - 1 µs after the last toggle of rx_sclk / 16 (53 ns apart), with synchronization
+     - 1.08
+   * - Link silent
+     - 4 µs without a sign of life
+     - 4.0
+   * - Endpoint resets or retrains
+     - Its frame in progress and the TS word
+     - 3.65
+   * - Receive pair fails (endpoint to bridge)
+     - Frame in progress 3.41, receive latency 0.15, hunt deadline 7
+     - 10.56
+   * - Transmit pair fails (bridge to endpoint)
+     - Our frame in progress 3.41 and the far receive latency 0.15 until the endpoint enters hunt, its hunt deadline 7, its frame in progress 3.41, TS latency 0.24
+     - 14.21
+   * - Replays make no progress
+     - 4 x (5 + 1.92) at least
+     - 27.7
+
+The failed transmit pair is the slowest that the 20 µs bound must cover. It
+relies on the endpoint retraining as soon as its receive side fails and on our
+receiver taking the TS word as a far-end retrain. The four-replay rule is only
+a backstop and lies outside the bound.
+
+Lost-link sweep and the limit clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request outstanding to a port gets an error completion within 20 µs, also
+when all three ports fail together at any register setting. An error completion
+is a bare descriptor of 16 bytes, and 16 of them fill a 264-byte frame, so each
+costs 16.5 bytes or 36.7 ns upstream.
+
+.. table:: Time for the sweep
+
+   ===========================================================  =====
+   Item                                                         µs
+   ===========================================================  =====
+   Bound                                                        20.00
+   Worst detection (failed transmit pair)                       14.21
+   Core reaction, about 4 cycles (assumed)                      0.05
+   Upstream frame in flight, 512 bytes                          1.14
+   Merged completion already started at the arbiter, 272 bytes  0.60
+   Transmit latency to the pins                                 0.09
+   Kept in hand                                                 1.00
+   Left for error completions                                   2.91
+   ===========================================================  =====
+
+That leaves room for 2.91 / 0.0367 = 79 error completions. The non-posted queues
+hold at most 7 requests in all, the upstream non-posted credits, so the tags in
+use on the three ports may add up to 72. The default limit is 24 per port, and
+the hardware keeps the sum of the three limits at 72 or below whatever is
+written. The core emits an error completion every two cycles (22 ns), faster
+than the link takes them, so the link sets the pace.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+.. table:: Latency on an idle output link (estimates)
+
+   ==============================  ============  ===============
+   Stage                           Request (ns)  Completion (ns)
+   ==============================  ============  ===============
+   Receive PHY and deskew          80            80
+   PHY-to-core FIFO                40            40
+   CRC and commit                  25            25
+   Decode and queue                80
+   Tracker (allocation or commit)  45            45
+   Reorder buffer read and merge                 80
+   Arbiter                                       50
+   Transmit link and PHY           90            90
+   Total                           360           410
+   ==============================  ============  ===============
+
+A posted write skips the tracker and takes about 315 ns. On an idle link both
+targets are met with 140 ns and 390 ns to spare.
+
+Under the promised load each downstream link is 95% busy with 280-byte write
+frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
+completion frames of 0.62 µs. A request or completion that finds a frame in
+progress waits for the rest of it. With frames of constant length the mean
+wait is 0.95 x half a frame.
+
+.. list-table:: Latency at full load
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Case
+     - Request (ns)
+     - Completion (ns)
+   * - Idle link
+     - 360
+     - 410
+   * - Mean, frame in progress only
+     - 360 + 887 = 1,247
+     - 410 + 296 = 706
+   * - One 280-byte frame in progress
+     - 360 + 1,867 = 2,227
+     - 410 + 622 = 1,032
+   * - Largest frame of the mix in progress (504 bytes down, 512 up)
+     - 360 + 3,360 = 3,720
+     - 410 + 1,138 = 1,548
+   * - Completion behind one completion of each other port
+     -
+     - 410 + 622 + 2 x 622 = 2,276
+   * - Read behind k posted writes to its port
+     - 2,227 + k x 1,867
+     -
+   * - Share meeting the target
+     - 12%
+     - 65%
+
+A request meets 500 ns only if it waits no more than 140 ns, which happens on
+an idle link (5% of the time) or in the last 140 ns of a frame
+(0.95 x 140 / 1,867), 12% in all. A completion meets 800 ns only if it waits
+no more than 390 ns, 0.05 + 0.95 x 390 / 622 = 65% in all, and less when other
+ports have completions queued.
+
+The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
+downstream link 95% busy with frames of 1.87 µs, so the mean request latency is
+1.25 µs. To bound the wait by 140 ns every frame would have to be shorter than
+21 bytes, and the shortest frame carrying a request is 24 bytes. The
+completion target of 800 ns is met on average at full load but not in the
+worst case. We keep both targets and report the idle and loaded figures
+measured per port.
+
+
+Register map
+------------
+
+The BAR0 window is 8 KB of 32-bit registers, reached in-band at BAR0_BASE and
+from offset 0 through the SPI port. The interface document gives every field,
+reset value and access rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Offsets
+     - Registers
+   * - 0x0000 to 0x0018
+     - ID, VERSION, CONTROL, STATUS, BAR0_BASE_LO, BAR0_BASE_HI, BRIDGE_ID
+   * - 0x0040 + 0x20p
+     - Window base and limit, outstanding read limit (24 after reset), tags in use and quarantined, tag high-water mark of port p
+   * - 0x0100 + 0x40i
+     - Nine counters of link i (frames, CRC and framing errors, NAKs, replays, losses, last loss reason)
+   * - 0x0200 + 4l
+     - Training result of lane l, 12 lanes
+   * - 0x0300 to 0x032C
+     - Malformed requests, UR and CA completions, byte-count errors and dropped writes per port, unclaimed writes
+   * - 0x1000 + 0x200p
+     - 64 bins of request latency of port p
+   * - 0x1100 + 0x200p
+     - 64 bins of completion latency of port p
+
+Unused offsets read 0 and ignore writes, and reads never have side effects.
+
+
+Model checking
+--------------
+
+The link replay protocol is model-checked in Murphi (``make model``) ahead of
+its RTL. The model has two ends with lossy channels, NAK epochs, the resync
+run, the replay timer and retraining with flush. It checks that every delivered
+frame is the next one from the sender's retry buffer, delivered once and in
+order, that no frame sent before a retraining is delivered after it, that the
+receiver always expects a frame inside the sender's window, that every frame is
+in the end acknowledged or dropped by a flush, and that a single fault never
+takes the link down.
+
+To keep the run under five minutes the model leaves things out. Sequence
+numbers run modulo 4 with at most 2 unacknowledged frames, each channel holds
+at most 3 messages, and a frame, a control frame or a resync run is one message,
+so cut-through delivery, commit and abort are not modelled. Credits, the
+liveness timer, the clock-stop detector and keepalive timing are left out, and a
+clock stop or lost liveness appears only as an outside link loss. Timers fire
+only when the system is quiet, which their lengths guarantee in hardware. At
+most two channel faults happen between two points where everything is
+acknowledged, and a link loss during training is not modelled.
+
+Writing the model settled three rules stated above. The sender takes the far
+epoch from every good header and not from NAKs alone. A resync run is
+recognised inside a frame and ends it. A transmitter sends a control frame when
+its receiver enters or leaves hunt.
+
+The tracker pipeline of one port is model-checked cycle by cycle, with its tag
+table, the speculative and committed counts of each tag, the bypass from the
+update stage, the reorder buffer, the merge, the upstream flush and the
+lost-link sweep. The model checks that completions reach the host in request
+order and address order and only with committed data, that every error
+completion covers exactly the bytes still owed and has a cause, that no count
+read at a descriptor is stale, that payload lands at its own offset inside its
+own region, that no tag and no buffer word is owned twice, that no bank takes
+two writes in one cycle, that the limit holds, and that every request is
+answered and every tag comes back. It runs with 2 tags in one bank, 3 requests
+of 2 units each, a buffer of 5 units, merge chunks of 2 units, a limit of 2, up
+to 2 pieces per frame and one endpoint error. The run is made twice, once with
+one upstream flush and once with one link loss, so a flush and a link loss in
+one run are not checked. Writing it settled the allocation rule against bank
+conflicts and the order in which an ended request sends its complete pieces
+before its error completion.
+
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Effect
+   * - Bit error inside a resync run past its fourth word, or in every header carrying a NAK while the sender is busy
+     - With a second error in one recovery the hunt deadline can expire, and the port goes down with its requests aborted
+   * - A receive link stuck at all ones with its clock running
+     - Every word is R, which counts as life in sync, so only the replay rule can notice it, and only while frames are unacknowledged
+   * - Reset value of the port windows
+     - Each window covers the dword at address 0 until programmed
+   * - Poisoned completion pieces
+     - The poisoned bit of a piece is not carried into the merged completion, so poisoned data reaches the host as good data
+   * - Loaded latency
+     - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
