@@ -17,8 +17,8 @@ package bridge_pkg;
   localparam int RCB_BYTES         = 128;     // endpoint split boundary
   localparam int MERGE_BYTES       = 256;     // upstream completion boundary
   localparam int NUM_TAGS          = 256;
-  localparam int NP_LIMIT_DEFAULT  = 52;
-  localparam int NP_LIMIT_SUM_MAX  = 160;
+  localparam int NP_LIMIT_DEFAULT  = 44;
+  localparam int NP_LIMIT_SUM_MAX  = 132;
   localparam int QUARANTINE_MAX    = 32;
   localparam int ROB_WORDS         = 6144;    // 8-byte words, 48 KB
 
@@ -56,7 +56,7 @@ package bridge_pkg;
   localparam int KEEPALIVE_CYCLES      = 1 * CYCLES_PER_US;
   localparam int CLOCK_STOP_CYCLES     = 1 * CYCLES_PER_US;
   localparam int LIVENESS_CYCLES       = 4 * CYCLES_PER_US;
-  localparam int HUNT_DN_CYCLES        = 7 * CYCLES_PER_US;
+  localparam int HUNT_DN_CYCLES        = 8 * CYCLES_PER_US;
   localparam int HUNT_UP_CYCLES        = 4 * CYCLES_PER_US;
   localparam int REPLAY_DN_CYCLES      = 5 * CYCLES_PER_US;
   localparam int REPLAY_UP_CYCLES      = 3 * CYCLES_PER_US;
