@@ -1,0 +1,189 @@
+// Transmit PHY logic of one link in front of its ODDRX2F gearboxes
+//
+// Each lane sends one byte per row of two tx_sclk cycles, low nibble first. In
+// training the rows are each lane's TS, started on all lanes in the same cycle,
+// and the fourth TS begun after tx_train falls is followed by row 0 of the byte
+// stream, whose beats come from core_clk or are IDLE when none is waiting. When
+// tx_train rises the waiting beats go out, IDLE fills up to the end of the group
+// of rows (a multiple of 8 and of LANES bytes) and the TS resume there.
+module phy_tx_core #(
+  parameter int LANES = 6
+) (
+  input  logic              tx_sclk,
+  input  logic              tx_rst_n,
+  output logic [3:0]        nibble [LANES],
+
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+  input  logic [63:0]       tx_word,
+  input  logic              tx_word_valid,
+  output logic              tx_word_ready,
+  input  logic              tx_train,
+  input  logic [7:0]        tx_ts_ctl,
+  output logic              tx_in_data_mode
+);
+
+  function automatic int gcd(int a, int b);
+    return (b == 0) ? a : gcd(b, a % b);
+  endfunction
+
+  // Rows repeat their byte positions within a beat after ROWS rows
+  localparam int ROWS      = 8 / gcd(8, LANES);
+  localparam int RW        = (ROWS > 1) ? $clog2(ROWS) : 1;
+  localparam int ENTRY_TS  = 4;
+
+  // Either domain in reset holds both sides of the crossing in reset
+  logic rst_n, write_rst_n;
+
+  reset_sync data_reset  (.clk(tx_sclk),  .async_rst_n(tx_rst_n & core_rst_n), .rst_n(rst_n));
+  reset_sync write_reset (.clk(core_clk), .async_rst_n(tx_rst_n & core_rst_n), .rst_n(write_rst_n));
+
+  // Crossings from core_clk
+  logic        train, fifo_full, fifo_empty, fifo_read, data_mode, data_mode_core;
+  logic [7:0]  ctl;
+  logic [63:0] fifo_data;
+
+  phy_bus_sync #(.WIDTH(9), .RESET_VALUE(9'h100)) control_sync (
+    .src_clk   (core_clk),
+    .src_rst_n (write_rst_n),
+    .src_data  ({tx_train, tx_ts_ctl}),
+    .dst_clk   (tx_sclk),
+    .dst_rst_n (rst_n),
+    .dst_data  ({train, ctl})
+  );
+
+  async_fifo #(.WIDTH(64), .DEPTH(8)) beat_fifo (
+    .wr_clk   (core_clk),
+    .wr_rst_n (write_rst_n),
+    .wr_en    (tx_word_valid && tx_word_ready),
+    .wr_data  (tx_word),
+    .wr_full  (fifo_full),
+    .rd_clk   (tx_sclk),
+    .rd_rst_n (rst_n),
+    .rd_en    (fifo_read),
+    .rd_data  (fifo_data),
+    .rd_empty (fifo_empty)
+  );
+
+  sync_bit data_mode_sync (.clk(core_clk), .rst_n(write_rst_n), .d(data_mode), .q(data_mode_core));
+
+  assign tx_word_ready   = !fifo_full && data_mode_core;
+  assign tx_in_data_mode = data_mode_core;
+
+  // Row sequencing
+  // Each row lasts two cycles. In the first the next row is planned from the
+  // FIFO state and registered, in the second its bytes are assembled and the
+  // FIFO is read, so the FIFO flags never reach the row multiplexers directly.
+  logic          phase, ts_clean, fetch, fresh_ok;
+  logic [2:0]    ts_row, entry_count;
+  logic [RW-1:0] data_row;
+  logic [7:0]    ts_ctl;
+  logic [63:0]   beat, fresh_beat;
+  logic [7:0]    row [LANES];
+  logic [7:0]    next_row [LANES];
+  logic          enter, leave;
+  logic [RW-1:0] plan_data_row;
+
+  function automatic logic row_fetches(input logic [RW-1:0] index);
+    logic result;
+    result = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (index == RW'(r))
+        result = ((r * LANES) % 8 == 0) || ((r * LANES) / 8 != (r * LANES + LANES - 1) / 8);
+    end
+    return result;
+  endfunction
+
+  assign enter = !data_mode && ts_row == 3'd7 && ts_clean && !train && entry_count == 3'(ENTRY_TS - 1);
+  assign leave = data_mode && data_row == RW'(ROWS - 1) && train && fifo_empty;
+  assign plan_data_row = (!data_mode || data_row == RW'(ROWS - 1)) ? '0 : data_row + 1'b1;
+
+  // A TS counts towards data mode entry only when it began after tx_train fell
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase       <= 1'b0;
+      data_mode   <= 1'b0;
+      ts_row      <= 3'd7;
+      data_row    <= '0;
+      ts_ctl      <= '0;
+      ts_clean    <= 1'b0;
+      entry_count <= '0;
+      fetch       <= 1'b0;
+      fresh_ok    <= 1'b0;
+    end else begin
+      phase <= !phase;
+      if (train) entry_count <= '0;
+      if (!phase) begin
+        fresh_ok <= !fifo_empty;
+        if ((data_mode && !leave) || enter) begin
+          data_mode <= 1'b1;
+          data_row  <= plan_data_row;
+          ts_row    <= 3'd7;
+          fetch     <= row_fetches(plan_data_row);
+        end else begin
+          data_mode <= 1'b0;
+          ts_row    <= ts_row + 3'd1;
+          fetch     <= 1'b0;
+          if (ts_row == 3'd7) begin
+            ts_ctl   <= ctl;
+            ts_clean <= !train;
+          end
+        end
+        if (!data_mode && ts_row == 3'd7) begin
+          if (enter)                   entry_count <= '0;
+          else if (ts_clean && !train) entry_count <= entry_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  // In training the FIFO is drained and its beats dropped. None should be there,
+  // since tx_word_ready stays low outside data mode.
+  assign fresh_beat = fresh_ok ? fifo_data : 64'd0;
+  assign fifo_read  = phase && (data_mode ? (fetch && fresh_ok) : !fifo_empty);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (ts_row)
+        3'd3:    next_row[lane] = bridge_pkg::TS_T1;
+        3'd4:    next_row[lane] = 8'(lane);
+        3'd5:    next_row[lane] = ts_ctl;
+        3'd6:    next_row[lane] = ~8'(lane);
+        3'd7:    next_row[lane] = ~ts_ctl;
+        default: next_row[lane] = bridge_pkg::TS_T0;
+      endcase
+    end
+    if (data_mode) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (data_row == RW'(r)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if ((r * LANES) % 8 != 0 && (r * LANES + lane) / 8 == (r * LANES) / 8)
+              next_row[lane] = beat[8 * ((r * LANES + lane) % 8) +: 8];
+            else
+              next_row[lane] = fresh_beat[8 * ((r * LANES + lane) % 8) +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // Row and nibble registers feeding the ODDRX2F inputs
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row[lane]    <= '0;
+        nibble[lane] <= '0;
+      end
+    end else if (phase) begin
+      if (data_mode && fetch) beat <= fresh_beat;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row[lane]    <= next_row[lane];
+        nibble[lane] <= next_row[lane][3:0];
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) nibble[lane] <= row[lane][7:4];
+    end
+  end
+
+endmodule
