@@ -2,9 +2,10 @@ Clocks and resets
 =================
 
 All bridge clocks come from the 25 MHz board oscillator or from the four
-forwarded receive clocks. Two PLLs in the upper left corner make the core clock
-and the transmit clocks, the oscillator itself is the register clock, and each
-forwarded clock is its own pair of receive clocks. Each domain has its own reset,
+forwarded receive clocks. The transmit PLL in the upper left corner makes the
+transmit clocks and the core PLL in the lower left corner makes the core clock.
+The oscillator itself is the register clock, and each forwarded clock is its
+own pair of receive clocks. Each domain has its own reset,
 asserted asynchronously and released in its own clock, and every crossing
 between domains goes through one of the synchronizers listed below.
 
@@ -68,12 +69,20 @@ Clocks
 The transmit PLL gives CLKOP and CLKOS the same coarse phase of one VCO cycle, so
 every rising edge of tx_sclk falls on a rising edge of tx_eclk at the PLL. At
 the gearboxes tx_sclk arrives through the primary clock network and tx_eclk
-through the edge clock tree, and the timing budgets document carries the
-assumed window for that phase. Bank 7 takes its edge clock through the left
-ECLKBRIDGECS so that nextpnr places it on edge clock 1, which leaves edge
-clock 0 and CLKDIV0 of the left side to the upstream receive link and edge
-clock 1 and CLKDIV1 of bank 6 to port 0. Ports 1 and 2 receive in bank 2 on its
-two edge clocks and the two right CLKDIVF.
+through the edge clock tree. nextpnr does not time the transfer between them,
+so the timing budgets document carries that phase as an assumed window.
+
+nextpnr gives the two edge clocks of a bank to the gearboxes in the order it
+meets them, and it meets the transmit gearboxes first. Bank 7 therefore takes
+its transmit edge clock through the left ECLKBRIDGECS, which nextpnr always
+places on edge clock 1, using only the bridge's CLK0 input. That leaves edge
+clock 0 of bank 7 and CLKDIV0 of the left side to the upstream receive link,
+and edge clock 1 of bank 6 and CLKDIV1 to port 0. Ports 1 and 2 both receive in
+bank 2, on its two edge clocks and the two right CLKDIVF, because a second
+receive bank on the right would also ask for CLKDIV0. The I/O-ring build placed
+port 1 on edge clock 1 and CLKDIV1 and port 2 on edge clock 0 and CLKDIV0, and
+the pin checks read every clock cell's placement back from the routed design
+and fail a build in which a CLKDIVF sits on another index than its edge clock.
 
 The receive capture runs on rx_sclk, the CLKDIVF output, and is timed and
 simulated with that divided clock and its phase against rx_eclk. The phase is
@@ -85,29 +94,46 @@ Receive clock start-up
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A watch in core_clk sees a toggle made from rx_sclk divided by 16, one change
-every 53 ns. After 16 changes the clock counts as running. The watch then stops
-the edge clock with ECLKSYNCB STOP, resets the CLKDIVF and every IDDRX2F of the
-link while the clock is stopped, releases them and restarts the edge clock, each
-step held for 8 core cycles. Only then is the receive logic of the link let out
-of reset. The sequence takes 24 cycles, well inside the 90 cycles of the
-clock-stop test. A lost clock (no change for 90 core cycles) or a retrain
-request from the link layer starts it over.
+every 53 ns. After 16 changes the clock counts as running, and a sequence in
+core_clk starts the link's capture.
+
+.. table:: Receive start-up, in core cycles
+
+   ====  =======================================================================
+   Step  Action
+   ====  =======================================================================
+   1     Wait for 16 changes of the clock-watch toggle
+   2     Stop the edge clock with ECLKSYNCB STOP, 8 cycles
+   3     Assert RST of the CLKDIVF and of every IDDRX2F of the link, with STOP still held, 8 cycles
+   4     Release RST, with STOP still held, 8 cycles
+   5     Release STOP and wait for 2 changes of the toggle
+   6     Release the reset of the link's rx_sclk logic
+   ====  =======================================================================
+
+The divider and every IDDRX2F of the link thus start on the same edge clock
+cycle, which fixes the phase of rx_sclk against rx_eclk. The edge clock is
+stopped for 24 cycles, well inside the 90 cycles of the clock-stop test, so the
+sequence never shows as a lost clock. A lost clock (no change for 90 core
+cycles) or a retrain request from the link layer (rx_retrain) starts it over
+from step 1. The ALIGNWD input of the CLKDIVF is not used.
 
 Transmit start-up
 ~~~~~~~~~~~~~~~~~
 
-When the transmit reset ends, tx_sclk logic holds the edge clocks stopped for
-16 cycles and the ODDRX2F reset for the first 8 of them, so every serializer
-starts on the same edge clock cycle against tx_sclk.
+When the transmit reset ends after the transmit PLL has locked, logic in
+tx_sclk holds both transmit edge clocks stopped for 16 cycles and releases the
+ODDRX2F reset at cycle 8, so every serializer starts on the same edge clock
+cycle against tx_sclk.
 
 Crossings
 ---------
 
 Every crossing uses one of the synchronizers below, or is a control of a clock
-cell held long enough to need none. Each
-routed delay in the table runs from the last register in the source clock to
-the first register in the destination clock, and it must not exceed the bound.
-A script reads these delays from the nextpnr report of the routed design.
+cell held long enough to need none. Each routed delay in the table runs from the
+last register in the source clock to the first register in the destination
+clock, and it must not exceed the bound. A script reads these delays from the
+nextpnr report of the routed design, because nextpnr ignores false-path
+constraints and cannot be told which paths cross.
 
 .. list-table:: Synchronizers
    :header-rows: 1
@@ -116,21 +142,21 @@ A script reads these delays from the nextpnr report of the routed design.
    * - Cell
      - Method
    * - sync_bit
-     - Two flops for a level. The path into the first flop is the crossing.
+     - Two flops for a level, or three where a bus qualified by the level needs two destination periods. The path into the first flop is the crossing.
    * - reset_sync
      - Three flops, cleared asynchronously and released by shifting in ones.
    * - async_fifo
      - Gray-coded pointers through two flops each way. Each side also takes the far side's reset through a sync_bit, and while the far side is in reset the writer sees full and the reader empty. The memory is written in the write clock and read without a register in the read clock.
    * - phy_bus_sync
-     - A hold register in the source clock, reloaded each time its request toggle has been acknowledged, and a request and an acknowledge toggle through sync_bit. The hold register is stable from its request until the acknowledge returns.
+     - A hold register in the source clock, reloaded each time its request toggle has been acknowledged, and a request and an acknowledge toggle through sync_bit. The hold register is stable from its request until the acknowledge returns, and the handshake runs all the time, so the copy recovers by itself from a reset of either side.
    * - pulse_sync
      - A toggle in the source clock through a sync_bit, and an edge detector in the destination. Pulses closer than three destination cycles merge, which the register file never produces.
    * - four-phase handshake
-     - A request level through a sync_bit (three flops into core_clk) and an acknowledge level back. The bus is set before the request rises and held until the acknowledge has fallen.
+     - A request level through a sync_bit (three flops into core_clk, two into reg_clk) and an acknowledge level back. The bus is set before the request rises and held until the acknowledge has fallen.
 
-.. list-table:: Crossings
+.. list-table:: Crossings of one receive link i
    :header-rows: 1
-   :widths: 24 11 11 13 29 12
+   :widths: 22 11 11 13 31 12
 
    * - Crossing
      - From
@@ -138,11 +164,11 @@ A script reads these delays from the nextpnr report of the routed design.
      - Cell
      - Source to destination
      - Bound (ns)
-   * - Receive beats of link i
+   * - Receive beats
      - rx_sclk[i]
      - core_clk
      - async_fifo
-     - beat_fifo.wr_gray to wr_gray_r1, rd_gray to rd_gray_w1
+     - beat_fifo.wr_gray to wr_gray_r1, beat_fifo.rd_gray to rd_gray_w1
      - 6.67
    * -
      -
@@ -151,18 +177,24 @@ A script reads these delays from the nextpnr report of the routed design.
      - beat_fifo.mem to the rx_word register
      - 11.1
    * -
+     - core_clk
+     - rx_sclk[i]
      -
-     -
-     -
-     - beat_fifo.u_rd_alive and u_wr_alive inputs
+     - fifo_rst_n to beat_fifo.u_rd_alive
      - 6.67
-   * - rx_trained, rx_data_mode of link i
+   * -
+     - rx_sclk[i]
+     - core_clk
+     -
+     - capture_reset output to beat_fifo.u_wr_alive
+     - 11.1
+   * - rx_trained, rx_data_mode
      - rx_sclk[i]
      - core_clk
      - sync_bit
-     - trained_sync, data_mode_sync
+     - training sequencer state, decoded, to trained_sync and data_mode_sync
      - 11.1
-   * - TS control byte and lane results of link i
+   * - TS control byte and lane results
      - rx_sclk[i]
      - core_clk
      - phy_bus_sync
@@ -174,43 +206,60 @@ A script reads these delays from the nextpnr report of the routed design.
      -
      - status_sync.acknowledge to ack_sync
      - 6.67
-   * - rx_clock_alive of link i
+   * - Clock watch (rx_clock_alive)
      - rx_sclk[i]
      - core_clk
      - sync_bit
      - toggle_count[3] to startup.toggle_sync
      - 11.1
-   * - Receive start-up of link i
+   * - Receive start-up
      - core_clk
      - rx_eclk[i], rx_sclk[i]
-     - direct
-     - startup.eclk_stop to ECLKSYNCB STOP, startup.divider_reset to CLKDIVF RST and IDDRX2F RST
+     - direct, held 8 cycles
+     - startup.eclk_stop to ECLKSYNCB STOP, startup.divider_reset to CLKDIVF RST and every IDDRX2F RST
      - 11.1
-   * - Receive logic reset of link i
+   * - Receive logic reset
      - core_clk
      - rx_sclk[i]
      - reset_sync
-     - core_rst_n to base_reset, release_capture to capture_reset
+     - core_rst_n to base_reset, startup.release_capture to capture_reset
      - 6.67
-   * - Transmit beats of link i
+
+.. list-table:: Crossings of one transmit link i
+   :header-rows: 1
+   :widths: 22 11 11 13 31 12
+
+   * - Crossing
+     - From
+     - To
+     - Cell
+     - Source to destination
+     - Bound (ns)
+   * - Transmit beats
      - core_clk
      - tx_sclk
      - async_fifo
-     - beat_fifo.wr_gray to wr_gray_r1, rd_gray to rd_gray_w1
+     - beat_fifo.wr_gray to wr_gray_r1, beat_fifo.rd_gray to rd_gray_w1
      - 6.67
    * -
      -
      -
      -
-     - beat_fifo.mem to the row and beat registers
+     - beat_fifo.mem to the row, nibble and beat registers
      - 6.67
    * -
+     - core_clk
+     - tx_sclk
      -
-     -
-     -
-     - beat_fifo.u_rd_alive and u_wr_alive inputs
+     - write_reset output to beat_fifo.u_rd_alive
      - 6.67
-   * - tx_train and TS control byte of link i
+   * -
+     - tx_sclk
+     - core_clk
+     -
+     - data_reset output to beat_fifo.u_wr_alive
+     - 11.1
+   * - tx_train and TS control byte
      - core_clk
      - tx_sclk
      - phy_bus_sync
@@ -222,23 +271,40 @@ A script reads these delays from the nextpnr report of the routed design.
      -
      - control_sync.acknowledge to ack_sync
      - 11.1
-   * - tx_in_data_mode of link i
+   * - tx_in_data_mode
      - tx_sclk
      - core_clk
      - sync_bit
-     - data_mode_sync
+     - data_mode register to data_mode_sync
      - 11.1
-   * - Transmit PHY resets of link i
-     - core_clk, tx_sclk
-     - tx_sclk, core_clk
+   * - Transmit PHY resets
+     - core_clk
+     - tx_sclk
      - reset_sync
-     - tx_rst_n and core_rst_n to data_reset and write_reset
+     - core_rst_n (with tx_rst_n) to data_reset
      - 6.67
+   * -
+     - tx_sclk
+     - core_clk
+     - reset_sync
+     - tx_rst_n (with core_rst_n) to write_reset
+     - 11.1
+
+.. list-table:: Other crossings
+   :header-rows: 1
+   :widths: 22 11 11 13 31 12
+
+   * - Crossing
+     - From
+     - To
+     - Cell
+     - Source to destination
+     - Bound (ns)
    * - Transmit start-up
      - tx_sclk
      - tx_eclk
-     - direct
-     - tx_startup.eclk_stop to both ECLKSYNCB STOP, serializer_reset to ODDRX2F RST
+     - direct, held 8 and 16 cycles
+     - tx_startup.eclk_stop to both transmit ECLKSYNCB STOP, tx_startup.serializer_reset to every ODDRX2F RST
      - 6.67
    * - In-band access request of decode
      - core_clk
@@ -250,7 +316,7 @@ A script reads these delays from the nextpnr report of the routed design.
      -
      -
      - bus
-     - ib_write, ib_addr, ib_wdata into reg_bank, stable while ib_req is high
+     - reg_core.ib_write, ib_addr, ib_wdata into reg_bank, stable while ib_req is high
      - 40
    * - In-band access answer
      - reg_clk
@@ -292,7 +358,7 @@ A script reads these delays from the nextpnr report of the routed design.
      -
      -
      - bus
-     - reg_bank.fetch_addr into reg_core
+     - reg_bank.fetch_addr into reg_core, through its decode to fetch_data and the counter and histogram RAM addresses
      - 22.2
    * -
      - core_clk
@@ -310,25 +376,37 @@ A script reads these delays from the nextpnr report of the routed design.
      - reg_clk
      - core_clk
      - pulse_sync
-     - u_sync_clear, g_retrain.u_sync_retrain toggles
+     - u_sync_clear and g_retrain[p].u_sync_retrain toggles to their sync_bit
      - 11.1
    * - Far domain in reset
-     - core_clk, reg_clk
-     - reg_clk, core_clk
+     - core_clk
+     - reg_clk
      - sync_bit
-     - core_rst_n to u_sync_core_alive, reg_rst_n to u_sync_reg_alive
-     - 40, 11.1
+     - core_rst_n to u_sync_core_alive
+     - 40
+   * -
+     - reg_clk
+     - core_clk
+     - sync_bit
+     - reg_rst_n to u_sync_reg_alive
+     - 11.1
    * - SPI pins
      - pads
      - reg_clk
      - sync_bit
-     - spi_sck, spi_cs_n, spi_mosi to u_sck, u_cs, u_mosi, each path
+     - spi_sck, spi_cs_n, spi_mosi to u_spi.u_sck, u_spi.u_cs, u_spi.u_mosi, each path
      - 20, and within 10 of each other
    * - Domain resets
-     - board_reset_n, LOCK
+     - board_reset_n, PLL LOCK
      - each domain
      - reset_sync
      - core_reset, reg_reset, tx_reset
+     - asynchronous, no bound
+   * - PLL resets
+     - board_reset_n
+     - both PLLs
+     - direct
+     - PLL RST pins
      - asynchronous, no bound
 
 The bounds are one period of the destination clock for a level, a pointer or a
@@ -336,10 +414,29 @@ reset release, and one period of the faster clock for the Gray pointers, so at
 most one pointer bit is ever in flight. A bus of a four-phase handshake is held
 stable while its request is high. Into core_clk its request passes three flops,
 so the bus has two core periods (22.2 ns) to settle, and into reg_clk it has one
-reg_clk period. FIFO data has two destination cycles
-behind the pointer, and we bound it at one to keep margin. The start-up
-controls are each held for 8 cycles of their clock, so a bound of one period
-keeps their order. The SPI bounds come from the SPI timing budget.
+reg_clk period. FIFO data has two destination cycles behind the pointer, and we
+bound it at one to keep margin. The hold register of a phy_bus_sync is sampled
+two destination cycles after its request toggle at the earliest, and we bound
+it at one as well. The start-up controls are each held for 8 cycles of their
+clock, so a bound of one period keeps their order. The SPI bounds come from the
+SPI timing budget.
+
+Two sources break the rule that a register drives the first synchronizer flop
+directly. The levels rx_trained and rx_data_mode are decoded from the state
+register of the receive training sequencer in front of their sync_bit, and a
+decode can glitch while several state bits change. A glitch shows as one core
+cycle of trained or data mode at most. The link layer ignores such a pulse in
+training, since it waits for rx_trained to hold for 16 cycles before it reads
+the control byte and leaves for the drain on any loss of rx_trained first. The
+transmit PHY resets take the AND of tx_rst_n and core_rst_n as their
+asynchronous input. That gate can glitch only while one input rises and the
+other falls, and the falling one asserts the reset anyway. The release still
+passes the three flops of reset_sync.
+
+nextpnr prints hold results only for paths that fail, so a routed report
+without a hold line means that no hold violation was found. The timing check
+fails on any hold line. No real hold violation has yet occurred, so the check
+was shown to fail only on a constructed log.
 
 Resets
 ------
@@ -368,9 +465,9 @@ Resets
      - PLL RST pin, asynchronous
 
 board_reset_n resets every domain and both PLLs. After a core reset alone the
-core's copy of the configuration is empty, and decode takes no request until
-the register file has published its current values again. Any other reset acts on its
-own domain alone, and the table below gives what each does. No port accepts a
+core's copy of the configuration is marked invalid, and decode takes no request
+until the register file has published its current values again. Any other reset
+acts on its own domain alone, and the table below gives what each does. No port accepts a
 transfer while the logic behind it is in reset, because each crossing refuses
 transfers while its far side is in reset and the transmit PHY holds both of its
 sides in reset when either tx_rst_n or core_rst_n is low.
@@ -384,11 +481,11 @@ sides in reset when either tx_rst_n or core_rst_n is low.
    * - core_clk
      - The transaction core, the link layers and the core side of every PHY restart, and so do the receive logic and the transmit PHY logic, which follow core_rst_n. The forwarded clocks keep running and the data lanes send zeros, so every far end sees IDLE and, within 4 µs, loses the link or sees the bridge's TS. Every link then trains with flush, the endpoints drop the reads they hold and the host drops what it had sent. The register file keeps its contents.
    * - tx_sclk
-     - The transmit PHYs and both sides of their FIFOs hold in reset, tx_word_ready and tx_in_data_mode fall, and the edge clocks stop, so every forwarded transmit clock stops. Every far end then retrains within about 1 µs and the bridge loses all four links, with the sweeps of lost downstream links and the abandoning of entries of a lost upstream link. The core keeps its state and delivers committed posted writes once the links are back.
+     - The transmit PHYs and both sides of their FIFOs hold in reset, tx_word_ready and tx_in_data_mode fall, and the edge clocks stop, so every forwarded transmit clock stops. The link layers take the fall of tx_in_data_mode as a loss of all four links (reason 7), with the sweeps of lost downstream links and the abandoning of entries of a lost upstream link, and every far end sees its clock stop and retrains within about 1 µs. The core keeps its state and delivers committed posted writes once the links are back.
    * - rx_sclk[i]
-     - The capture logic of link i restarts and its FIFO shows empty. rx_trained falls, the link layer declares link i lost (reason 7) and the link trains again.
+     - The capture logic of link i restarts and its FIFO shows empty. rx_trained falls, the link layer declares link i lost (reason 7, or 1 when the clock has stopped) and the link trains again.
    * - reg_clk
-     - The registers return to their reset values and the SPI port drives MISO low and ignores the bus. In-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps its copy of the configuration meanwhile, so routing goes on, and when the reset ends the register file publishes its reset values to that copy. From then on the windows are as after board reset until the host programs them again.
+     - The registers return to their reset values and the SPI port drives MISO low and ignores the bus. In-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps its copy of the configuration meanwhile, so routing goes on, and when the reset ends the register file publishes its reset values to that copy. From then on every port window is off, as after board reset, until the host programs it again.
 
 A test of each reset alone asserts it in the middle of traffic and then makes
 an access in the first cycle after it ends. That access must be refused by the

@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and recomputed its budgets, and each
 row below is a fault they could show, with the fix now in the specification.
 Rows 1 to 10 come from the review of the plan and rows 11 to 16 from the review
-of the changes that followed it. The tests are testbench cases run with
-``+TEST=<name>``, and the model runs are ``make model``.
+of the changes that followed it. Row 17 was found while building the far-end
+model of the link, and row 18 by the I/O-ring build that proved the pin plan.
+The tests are testbench cases run with ``+TEST=<name>``, and the other covers
+are make targets. The status gives the result of each cover that has been run.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ of the changes that followed it. The tests are testbench cases run with
    * - 1
      - A bit error in a descriptor's length or type moves the expected CRC. The receiver can no longer find frame starts, every later frame fails and a healthy port is taken down with all its reads aborted.
      - high
-     - On a bad CRC the receiver discards until a resync run. The sender sends the resync run before every replay, and replays on a timer when the NAK is lost.
+     - On a bad CRC the receiver discards until a resync run. The sender sends the resync run before every replay. The NAK is repeated while the receiver hunts, and the sender replays on a timer when no NAK gets through.
      - tb_descriptor_bitflip, tb_lost_nak
      - not yet run
    * - 2
@@ -29,13 +31,13 @@ of the changes that followed it. The tests are testbench cases run with
      - high
      - The match only gives the write offset. The count check, the decrement and any error take effect at the frame's commit, an abort leaves the table untouched, and the bypass covers the uncommitted pieces of the frame.
      - make model-tracker, tb_crc_multi_piece
-     - not yet run
+     - model-tracker passed, testbench case not yet run
    * - 3
      - A downstream clock stops while the endpoint holds reads. The bridge aborts them and frees the tags, the link retrains, a tag is reused and the endpoint's old answer is merged as good data. A core reset alone does the same.
      - high
      - Training after a link loss or a core reset carries a flush, and the far end drops its pending reads and its retry buffer before it reports ready.
      - make model-link, tb_clock_stop_flush, tb_reset_core
-     - not yet run
+     - model-link passed at two and three faults, its one-fault run and the testbench cases not yet run
    * - 4
      - With large limits on every port, three ports lost together need hundreds of error completions at 24 bytes each, about twice the 20 µs. New reads to a down port share the sweep's priority and slow it further.
      - high
@@ -81,15 +83,15 @@ of the changes that followed it. The tests are testbench cases run with
    * - 11
      - Port 0 is busy both ways with frames near 512 bytes when one bit error spoils a completion frame. The NAK can leave only after the bridge's frame in progress and the endpoint finishes its own frame before the resync, about 6.8 µs of discarding, and the port is declared down after 4 µs.
      - high
-     - A hunt deadline (7 µs downstream, 4 µs upstream) replaces the liveness test in hunt. The NAK goes out in a control frame right after the frame in progress and the sender abandons its frame at once on a NAK, so recovery takes at most 5.72 µs. The limit sum is lowered to fit the longer detection.
+     - A hunt deadline (8 µs downstream, 4 µs upstream) replaces the liveness test in hunt. The NAK goes out in a control frame right after the frame in progress and the sender abandons its frame at once on a NAK, so recovery takes at most 5.85 µs. The limit sum is lowered to fit the longer detection.
      - tb_bit_error_512, make model-link
-     - not yet run
+     - model-link passed at two and three faults, its one-fault run and the testbench case not yet run
    * - 12
      - Endpoint 0 holds a 512-byte read under local tag 5 when the host link drops. Pending reads are dropped but port 0 is not flushed, so when tag 5 is reused the old pieces match the new entry.
      - high
      - Every issued entry is marked abandoned, its pieces are discarded and its tag stays out of use until its last piece arrives or the port is flushed.
      - tb_host_loss_pending, make model-tracker
-     - not yet run
+     - model-tracker passed, testbench case not yet run
    * - 13
      - Lost-link aborts carried the bytes received rather than the bytes not yet sent upstream. Read A has 384 bytes received and 256 sent, read B is fully received with none sent, and both get the wrong byte count.
      - high
@@ -99,7 +101,7 @@ of the changes that followed it. The tests are testbench cases run with
    * - 14
      - A failed transmit pair from the bridge to endpoint 0 is noticed only by the rule of four replays, about 27 µs.
      - high
-     - The endpoint retrains as soon as its receive side fails and the bridge takes the training pattern as link loss, 14.21 µs at worst. The limit sum is lowered to 72 so this detection and the sweep fit 20 µs.
+     - The endpoint retrains when its receiver passes its hunt deadline, its TS starts within one control frame, and the bridge takes the training pattern as link loss, 11.9 µs at worst. The sum of the limits is clamped at 132 so that this detection and the sweep fit 20 µs.
      - tb_stuck_tx_lane
      - not yet run
    * - 15
@@ -107,10 +109,29 @@ of the changes that followed it. The tests are testbench cases run with
      - high
      - The buffer space is freed but the tag is quarantined until the port's next flush, and the port retrains when more than 32 tags are quarantined.
      - tb_bytecount_error, make model-tracker
-     - not yet run
+     - model-tracker passed, testbench case not yet run
    * - 16
      - During recovery, payload in a stored link trace looks like the single resync word, and the receiver takes a payload word for a header position.
      - high
      - The resync is a run of 68 R words or more, longer than any frame can hold, sent as 72 and searched for in every state, inside frames too.
      - tb_resync_payload
      - not yet run
+   * - 17
+     - Bit errors spoil a frame in each direction of port 0 within one frame time, so both receivers hunt at once. A hunting transmitter sends only control frames, which the hunting far receiver discards, so neither receiver ever sees a resync run and both deadlines take a healthy port down.
+     - high
+     - While its receiver hunts, a transmitter repeats two control frames with the NAK and a resync run of 72 R words, so each receiver finds a run within one round (2.03 µs on two lanes). A resync run already under way serves as a replay's run. The worst case measured on two lanes, 7.68 µs, sets the downstream hunt deadline at 8 µs, and the limit clamp follows from the longer detection.
+     - make models-test, tb_mutual_hunt
+     - models-test passed, testbench case not yet run
+   * - 18
+     - The plan puts the receive links of ports 1 and 2 in banks 2 and 3. nextpnr gives a bank's edge clocks to the transmit gearboxes first and gives a bank with one user edge clock 0, so both left receive links ask for CLKDIV1, both right ones for CLKDIV0, and packing fails.
+     - high
+     - The bank 7 transmit edge clock passes the left ECLKBRIDGECS, which nextpnr places on edge clock 1, and ports 1 and 2 both receive in bank 2. The placement of every clock cell is read back from the routed design.
+     - make ring-synth ring-pnr pins-check
+     - passed
+
+The open point of the review, whether ODDRX2F accepts an SCLK taken from the
+PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16
+transmit gearboxes packed, placed and routed on tx_sclk from the transmit PLL's
+CLKOS, so the single transmit clock stands. nextpnr does not time the transfer
+from SCLK to ECLK inside the gearboxes, so that phase stays an assumed figure of
+the timing budgets.

@@ -42,13 +42,18 @@ link. Each lane runs at 600 Mb/s and its forwarded clock is a 300 MHz toggle
 that changes with the data. Every output group starts from the same ODDRX2F
 clocks, so lanes and clock leave together to within the transmit skew of the
 timing budgets document. The receiver trains every lane on its own, so any
-static skew of up to 8 UI between lanes of one link passes.
+static skew of up to 8 UI between lanes of one link passes. The PHY loopback
+simulation passes up to 28 UI. A link whose lanes are more than 32 UI apart
+trains its receiver but never enters data mode, so it stays down and carries
+nothing. A receiver is trained about 81 µs after its reset or a retrain.
 
 During training each transmit link sends TS on every lane. The control byte
 has flush set, since the bridge asks for a flush on every training, rx_ok once
 the link's receiver is trained, and flushed once the bridge has done any flush
 the far end asked for. A link is up when both directions are in data mode,
-which STATUS and status_led_n show.
+which STATUS and status_led_n show. While the receiver of a link hunts, its
+transmitter repeats two control frames with the NAK and a resync run of 72 R
+words, as the specification gives under Transmitter.
 
 The bridge forwards a request only after the CRC of the frame that carried it
 has passed, and it sends a completion only from data whose frames have
@@ -127,7 +132,7 @@ Identification and control
      - STATUS
      - RO
      - 0
-     - [3:0] link i up on bit i. [7:4] receiver of link i trained on bit 4+i. [10:8] lost-link sweep of port p in progress on bit 8+p.
+     - [3:0] link i up on bit i. [7:4] receiver of link i trained on bit 4+i. [10:8] lost-link sweep of port p in progress on bit 8+p. [12] a histogram event was lost since the counters were last cleared.
    * - 0x0010
      - BAR0_BASE_LO
      - RW
@@ -145,9 +150,9 @@ Identification and control
      - [15:0] requester ID of every request to an endpoint and completer ID of every completion to the host
 
 A disabled port behaves as a port whose link is lost. Its outstanding reads
-are swept with CA completions, its posted writes are dropped and counted, its
-new non-posted requests get CA completions, and its link retrains with flush
-before the port carries traffic again. The retrain bits
+are swept with CA completions, its posted writes are dropped and counted, and
+its new non-posted requests get CA completions. When it is enabled again, its
+link retrains with flush before the port carries traffic. The retrain bits
 take the port's link down at once (loss reason 6), with the sweep of a lost
 link, and the link then trains again with flush. Clearing the counters sets
 every counter and histogram bin to 0, and each tag high-water mark to the tags
@@ -158,23 +163,22 @@ Ports
 
 Each port p has eight registers at 0x0040 + 0x20p.
 
-======  ==============  ======  =====  ==================================================================
-Offset  Name            Access  Reset  Fields
-======  ==============  ======  =====  ==================================================================
-+0x00   PORTp_BASE_LO   RW      0      Window base bits [31:2], [1:0] read 0
-+0x04   PORTp_BASE_HI   RW      0      Window base bits [63:32]
-+0x08   PORTp_LIMIT_LO  RW      0      Window limit bits [31:2], inclusive, [1:0] read 0
-+0x0C   PORTp_LIMIT_HI  RW      0      Window limit bits [63:32]
-+0x10   PORTp_NP_LIMIT  RW      24     [6:0] most reads outstanding at once, clamped (see below)
-+0x14   PORTp_STATUS    RO      0      [8:0] tags in use, [24:16] tags quarantined
-+0x18   PORTp_TAG_HWM   RO      0      [8:0] highest count of tags in use since the counters were cleared
-======  ==============  ======  =====  ==================================================================
+======  ==============  ======  ===========  ==================================================================
+Offset  Name            Access  Reset        Fields
+======  ==============  ======  ===========  ==================================================================
++0x00   PORTp_BASE_LO   RW      0xFFFF_FFFC  Window base bits [31:2], [1:0] read 0
++0x04   PORTp_BASE_HI   RW      0xFFFF_FFFF  Window base bits [63:32]
++0x08   PORTp_LIMIT_LO  RW      0            Window limit bits [31:2], inclusive, [1:0] read 0
++0x0C   PORTp_LIMIT_HI  RW      0            Window limit bits [63:32]
++0x10   PORTp_NP_LIMIT  RW      44           [7:0] most reads outstanding at once, clamped (see below)
++0x14   PORTp_STATUS    RO      0            [8:0] tags in use, [24:16] tags quarantined
++0x18   PORTp_TAG_HWM   RO      0            [8:0] highest count of tags in use since the counters were cleared
+======  ==============  ======  ===========  ==================================================================
 
 A request is routed to port p when the address of its first dword lies between
-base and limit. The window is off while its limit is below its base. After reset
-every window is base 0 and limit 0, which covers the dword at address 0, and
-port 0 takes it since the lowest port wins where windows overlap. BAR0 wins
-over every port window.
+base and limit. The window is off while its limit is below its base, so every
+window is off after reset until the host programs it. Where windows overlap the
+lowest port wins, and BAR0 wins over every port window.
 
 Tags in use counts the port's live requests, allocated and not yet answered
 upstream, and a port issues a read only while that count is below its limit.
@@ -196,7 +200,7 @@ Offset  Name            Counts
 +0x0C   FRAMING_ERRORS  Framing errors and unparsable TLPs
 +0x10   NAKS_SENT       Entries into hunt
 +0x14   NAKS_RECEIVED   New NAKs acted on
-+0x18   REPLAYS         Resync runs sent before a replay
++0x18   REPLAYS         Replays started, by a NAK or by the replay timer
 +0x1C   LINK_DOWNS      Link losses
 +0x20   LAST_DOWN       [2:0] reason of the last link loss (not a counter)
 ======  ==============  ==================================================================
@@ -220,10 +224,20 @@ Training results
 ~~~~~~~~~~~~~~~~
 
 TRAINl at 0x0200 + 4l gives the training of lane l, lanes 0 to 5 upstream and
-lanes 6 + 2p and 7 + 2p for port p. Bits [8:0] hold the DELAYF tap (0 to 127),
-bits [11:9] the bit slips applied, and bit 15 is set once the lane is locked.
+lanes 6 + 2p and 7 + 2p for port p.
+
+=======  ===========================================================
+Bits     Field
+=======  ===========================================================
+[8:0]    DELAYF tap at the centre of the eye, 0 to 127
+[10:9]   Bit slips applied by ALIGNWD, 0 to 3
+[11]     Nibble select, which of two rx_sclk cycles starts a byte
+[15]     Lane locked to the TS marker
+=======  ===========================================================
+
 The values follow the receiver within a few hundred nanoseconds and keep the
-last training while the link is up.
+last training while the link is up. During a new training they show the
+search in progress.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -268,18 +282,21 @@ each, bin k at +4k. Bin k counts latencies of 4k to 4k + 3 core cycles (44.4 ns
 per bin) and bin 63 also counts everything longer. A request is counted when
 the downstream link takes its descriptor, from the commit of the frame that
 carried it. A merged completion of port p is counted when the upstream link
-takes its descriptor, from the commit of the frame that carried its last needed
-piece, error completions of the merge included. Error completions of a
-lost-link sweep are not counted.
+takes its descriptor, error completions of the merge included. Its start is the
+latest commit on the port's downstream link at the moment the merge first offers
+the completion. That is the commit of its last needed piece, unless the merge
+output was still held by an earlier completion, and then the count can come
+out short. Error completions of a lost-link sweep are not
+counted.
 
 Outstanding limit clamp
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The three PORTp_NP_LIMIT values never add up to more than 72. A write that would
-take the sum above 72 stores 72 minus the other two limits instead, and reads
-back that value. For example, with 24 on every port a write of 60 to port 0
-stores 24. After writes of 0 to ports 1 and 2, a write of 500 to port 0 stores
-72. A port whose limit is 0 issues no reads, and reads routed to it wait in its
+The three PORTp_NP_LIMIT values never add up to more than 132. A write that
+would take the sum above 132 stores 132 minus the other two limits instead, and
+reads back that value. For example, with 44 on every port a write of 60 to port
+0 stores 44. After writes of 0 to ports 1 and 2, a write of 500 to port 0 stores
+132. A port whose limit is 0 issues no reads, and reads routed to it wait in its
 non-posted queue, where they hold upstream non-posted credits. Lowering a limit
 below the tags in use stops new reads until enough have finished, and tags
 already issued are never taken back.
@@ -309,7 +326,7 @@ Where requests meet
      - The read never passes the write, so the endpoint sees the write first and the read returns the written data.
    * - Read followed by a write of the same endpoint address
      - The write may pass the read while the read waits for a tag, buffer space, its limit or a credit. The read then returns either the old or the new data, and the order is free.
-   * - Limit writes whose sum exceeds 72
+   * - Limit writes whose sum exceeds 132
      - The write is reduced to the remainder, as in the clamp above. Writes from SPI and in-band are clamped the same way, in the order they are applied.
    * - Non-posted request to a port that is going down
      - It always gets a completion. If it entered the port's queue or tracker before the sweep began, the sweep answers it with CA. Otherwise it waits for the end of the sweep and gets CA then. Data already sent upstream stays valid and the CA covers only the rest.
@@ -318,14 +335,16 @@ Where requests meet
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
-     - The counters live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 44 core cycles (0.49 µs). A read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+     - The link counters are registers in each link layer, and a read returns the value of the cycle in which it is fetched. The error counters at 0x0300 live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 12 core cycles (0.13 µs), and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
-     - Events are queued two deep and counted one per cycle, so a bin lags its events by a few cycles. A read returns one RAM word.
+     - Events are queued two deep and counted one per cycle, so a bin lags its events by a few cycles. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur
-     - The clear writes 0 into every counter word in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
+     - The link counters clear in one cycle. The clear writes 0 into every error counter word in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
    * - SPI read of a register held in core_clk while the core is in reset
      - The read returns 0.
    * - Force retrain of a port that is already down
      - Nothing more happens. The link keeps training.
+   * - Port disabled and enabled again while its endpoint still holds reads
+     - The reads were answered with CA when the port was disabled. The link retrains with flush before the port carries traffic, so the endpoint drops those reads and no late answer can meet a reused tag.
    * - Read from BAR0 while a BAR0 write waits for its frame to commit
      - Decode holds every later request, the read included, until the write is done.

@@ -107,9 +107,8 @@ The request-type codes and the position of the Req Type field at bits [78:75]
 are those of the Gen3 DMA paper, section TLP descriptor format, Table 1. Any
 other request type is malformed.
 
-A read must not cross a 4 KB boundary. The bridge forwards a request to an
-endpoint with only the requester ID and tag replaced. Malformed requests are
-dropped and counted in ERR_MALFORMED.
+A request must not cross a 4 KB boundary. The bridge forwards a request to an
+endpoint with only the requester ID and tag replaced.
 
 Completion descriptor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -213,45 +212,99 @@ requests and its retry buffer. No bit shift of a TS stream other than the true
 one matches T0 T0 T0 T1 for any LN from 0 to 5 and CT from 0 to 7, which a
 script in the PHY tests proves.
 
-The receiver sweeps the DELAYF of all lanes together from tap 0 until CFLAG. A
-tap is good when every captured nibble equals the one a TS period earlier, and
-each lane keeps the centre of its widest run of good taps, which must be 16
-taps at least. Each lane then steps to its centre, slips the IDDRX2F word
-boundary one bit at a time (ALIGNWD) and picks the nibble in fabric until
-T0 T0 T0 T1 lines up, and all lanes are deskewed to the TS boundary. Skew of up to 8 UI either way between
-lanes must pass. Four good TS in a row (marker on every lane, lane numbers and
-control bytes consistent) make the receiver trained, and four bad TS in a row
-while trained start the training again.
+Receiver training
+~~~~~~~~~~~~~~~~~
+
+The receive PHY of a link trains all its lanes together from the TS, in four
+steps.
+
+The eye search sweeps the DELAYF of every lane from tap 0 upward, one tap at a
+time, until CFLAG is set on every lane. At each tap the PHY waits 24 rx_sclk
+cycles for the new delay to settle and then checks 64 cycles, four TS periods.
+A tap is good on a lane when every nibble captured in the check equals the one
+16 cycles earlier, because each lane repeats its TS every 16 nibbles. The eye
+of a lane is its longest run of good taps, and its centre is
+start + (length - 1) / 2. If any lane's eye is shorter than 16 taps, the sweep
+starts again. One sweep takes about 77 µs (128 taps of about 90 cycles).
+
+Each lane then steps to its centre and looks for T0 T0 T0 T1 in windows of 64
+cycles, ignoring the first 12 cycles of each window while the gearbox settles.
+The marker is searched at both nibble phases at once, and a lane locks when it
+sees the marker twice, 16 cycles apart. After a window without a lock the lane
+slips its IDDRX2F word boundary by one bit (ALIGNWD). A lane that has not locked
+after 3 slips sends the whole link back to the eye search. The bit-slip field of
+the training result holds the nibble select in bit 2 and the slip count in bits
+1:0.
+
+Deskew starts from an arm taken in the middle of a TS on lane 0. From its first
+TS boundary after the arm, each lane writes its bytes into its own elastic
+buffer of 8 bytes, and the buffers are read together, one byte per lane, so the
+rows come out deskewed. Because the arm falls in mid-TS, every lane within half
+a TS (32 UI) of lane 0 starts at the same boundary. The requirement is 8 UI
+either way, and the PHY loopback simulation passes up to 28 UI. A lane more than
+32 UI off starts one TS late. Its TS still look good, so the receiver reports
+trained, but some lane always shows the marker where data would begin, so the
+link never enters data mode. Such a link fails safe and carries no data.
+
+A TS is good when every lane shows the marker in the same row, each LN equals
+its lane index, the complements agree, and every lane carries the same CT. Four
+good TS in a row make the receiver trained, about 81 µs after its reset. Four
+bad TS in a row while trained send it back to the eye search. The control byte
+handed to the link layer (rx_ts_ctl) changes only when two good TS in a row
+carry the same value, so a single corrupted TS never moves it.
 
 Data mode
 ~~~~~~~~~
 
 A transmitter enters data mode once its own receiver reports rx_ok, it has seen
-rx_ok and flushed from the far end in two consecutive TS, and it has then sent at
-least four more TS with rx_ok and flushed set. Data mode starts at a TS
+rx_ok and flushed from the far end in two consecutive TS, and it has then sent
+at least four more TS with rx_ok and flushed set. Data mode starts at a TS
 boundary, with the first data byte on lane 0 in the cycle where the next TS
-would have begun. A trained receiver that sees a non-TS on all lanes at a TS
-boundary enters data mode and counts stream words from there, word 0 starting at
-lane 0 of that boundary. The link is up once both directions are in data mode.
+would have begun. The bridge's link layer drops tx_train once rx_ts_ctl shows
+rx_ok and flushed, which already takes two TS. Its transmit PHY then starts the
+data where the fourth TS begun after tx_train fell would end, and it holds
+tx_word_ready low outside data mode.
 
-After training the first TLP frame carries sequence number 0, the ack field
-reads 1023 until a frame has been received, and both credit counts restart (see
-Credits).
+A trained receiver that sees a non-TS on all lanes at a TS boundary enters data
+mode and counts stream words from there, word 0 starting at lane 0 of that
+boundary. The receive PHY takes this decision at the first TS boundary after a
+good TS where no lane shows the marker in rows 0 to 3. Waiting for those rows
+delays its data by 6 rx_sclk cycles (40 ns), which the latency figures include.
+The link is up once both directions are in data mode.
+
+After training both sides restart their sequence numbers at 0, the ack field
+reads 1023 until a frame has been received, the NAK epoch starts at 0 on both
+sides, and both credit counts restart (see Credits).
 
 Retraining
 ~~~~~~~~~~
 
 To retrain, a transmitter finishes the frame in progress, pads with IDLE words
-to a stream position that is a multiple of both 8 and ``N`` bytes (8 downstream,
-24 upstream), and sends TS on all lanes. The PHY does the padding when the link
-layer raises tx_train. The three T0 bytes that open a TS on every lane destripe
-to at least one stream word 0xC5C5_C5C5 at a header position, and since bits
-[31:30] of that word are 11 it can never be a header. A receiver in data mode
-that sees 0xC5C5_C5C5 at a header position, in any framer state but hunt, takes
-it as a far-end retrain and declares link loss at once. A link loss on either
-side makes both directions retrain. The side that lost the link sets flush in
-its TS, because the loss was a link loss or its own core reset, and the bridge
-sets flush in every training, the first after board reset included.
+to a stream position that is a multiple of 4 bytes and of ``N`` bytes, and sends
+TS on all lanes. In the bridge the link layer lets its frame finish and then
+raises tx_train. The transmit PHY sends what its FIFO still holds, pads with
+IDLE to a multiple of 8 and ``N`` bytes (8 downstream, 24 upstream), a whole
+number of beats and rows, and starts the TS there. The link layer never lets
+tx_word_valid drop inside a frame, because the PHY sends IDLE whenever its FIFO
+runs dry and the far receiver would parse that IDLE as a frame word.
+
+The three T0 bytes that open a TS on every lane destripe to at least one stream
+word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
+11 it can never be a header. A receiver in data mode that sees 0xC5C5_C5C5 at a
+header position, in any framer state but hunt, takes it as a far-end retrain and
+declares link loss at once. A link loss on either side makes both directions
+retrain. The side that lost the link sets flush in its TS, because the loss was
+a link loss or its own core reset, and the bridge sets flush in every training,
+the first after board reset included.
+
+A far end whose receiver hunts past its deadline retrains. While its receiver
+hunts, its transmitter sends only control frames and resync runs, so it finishes
+a control frame in progress or cuts a resync run at the next word, pads and
+sends TS at once. A receiver in sync sees R words only at header positions, so a
+run cut short is harmless. The TS therefore starts within one control frame, at
+a header position of our receiver, which takes it as a far-end retrain. A
+receiver that is itself in hunt ignores the TS word and learns of the retrain
+only from its own hunt deadline.
 
 Stream words
 ~~~~~~~~~~~~
@@ -336,32 +389,47 @@ nothing sent it sends a control frame.
 Every TLP frame stays in the retry buffer until acknowledged, with at most 64
 unacknowledged frames. The retry buffer keeps the TLPs and the sequence number
 only. The ack, nak, epoch and credit fields are filled in each time a frame is
-sent or replayed, and the CRC is computed as the frame goes out.
+sent or replayed, and the CRC is computed as the frame goes out. The bridge's
+retry buffer holds 512 beats (4 KB) on a downstream link and 1,024 beats (8 KB)
+upstream.
 
-When the nak or epoch it would send changes, because its own receiver entered
-or left hunt, the transmitter sends a control frame as soon as the frame in
-progress ends, ahead of any queued TLP frame. It does the same when its ack has
-advanced and the next TLP frame is longer than 32 words or there is none,
-because the fields of a TLP frame count only at its CRC and two long frames in
-a row would outlast the far replay timer. Every header it sends while its
-receiver is in hunt has nak = 1.
+A pending ack or a new NAK goes out in a control frame right after the frame in
+progress whenever the next TLP frame would be longer than 32 words or nothing is
+queued, without waiting for the keepalive. The fields of a TLP frame count only
+at its CRC, and two long frames in a row would outlast the far replay timer.
+
+While its own receiver hunts, the transmitter finishes the frame or resync run
+in progress and then repeats a round of two control frames and one resync run
+of 72 R words until its receiver leaves hunt. Both control frames carry nak = 1
+and the current epoch. No TLP frame goes out during the hunt, and afterwards
+the transmitter resumes TLP frames, replays first. Each new hunt starts its
+round with the control frames. A lost or corrupted NAK is therefore repeated
+within one control frame, and the far end acts on the first good header with
+nak = 1 and a new epoch. The resync run of the round matters when both
+receivers hunt at once, as described under Mutual hunt. A far end in sync
+counts those R words as a harmless run.
 
 The transmitter keeps the last epoch it has seen from the far end and takes it
 from every good header. A header with nak = 1 whose epoch differs from the kept
-one is a new NAK. On a new NAK the transmitter abandons the frame in progress at
-once (the far receiver discards it anyway), sends the resync run of 72 R words,
-replays every unacknowledged frame from ack + 1 in order, and then goes on with
-new frames. Because the epoch is taken from every good header and not from NAKs
-alone, a hunt whose NAK never arrived still counts as handled, and a later hunt
-is never mistaken for it.
+one is a new NAK, and a header with nak = 0 marks its epoch as handled. On a
+new NAK the transmitter abandons the frame in progress at once (the far
+receiver discards it anyway), sends the resync run of 72 R words, replays every
+unacknowledged frame from ack + 1 in order, and then goes on with new frames.
+Because the epoch is taken from every good header and not from NAKs alone, a
+hunt whose NAK never arrived still counts as handled, and a later hunt is never
+mistaken for it.
 
 The replay timer runs while unacknowledged frames exist and no replay is in
 progress. It counts from the end of the oldest unacknowledged frame or from the
 last advance of the ack, whichever is later, and it expires after T_replay
 (5 µs on a downstream link, 3 µs upstream). New frames sent meanwhile do not
-restart it, so it fires under load too. On expiry the transmitter finishes
-the frame in progress, sends the resync run and replays. Four replays in a row
-without the ack advancing are a link loss.
+restart it, so it fires under load too. On expiry the transmitter finishes the
+frame in progress, sends the resync run and replays. A resync run already under
+way when a NAK or the replay timer comes due serves as the replay's run, and no
+second run follows it. After four replays without the ack advancing, the link
+is lost when a fifth would start. The bridge also holds its timer at zero while
+its own receiver hunts and while it sends a resync run, so the timer starts
+afresh after either.
 
 Receiver
 ~~~~~~~~
@@ -384,6 +452,12 @@ returns to sync and clears nak. The run is counted in every state, inside a
 frame too. A frame in which 68 R words arrive in a row has been abandoned by its
 sender, so it ends there as a bad frame, and the first non-R word after the run
 is again a header position.
+
+The bridge checks the CRC three cycles behind its framer, which parses ahead on
+the guess that every frame is good and is set back when one is not. When the
+CRC word of a bad frame and every word after it are R, its sender has already
+begun a resync run. The receiver then waits for that run without a new NAK, and
+it enters hunt only if another word comes before the run reaches 68.
 
 The TLPs of a frame whose sequence number is the expected one go to the core as
 they arrive. At the frame end the receiver pulses commit when the CRC is good
@@ -429,13 +503,13 @@ or an R word. IDLE is not. The link is lost when any of the following happens.
    * - No life in sync
      - No sign of life for 4 µs
    * - Hunt deadline
-     - No resync run found within D_hunt of entering hunt, 7 µs downstream and 4 µs upstream (the 4 µs test does not run in hunt)
+     - No resync run found within D_hunt of entering hunt, 8 µs downstream and 4 µs upstream (the 4 µs test does not run in hunt)
    * - Far-end retrain
      - 0xC5C5_C5C5 at a header position
    * - Replays
-     - Four replays in a row without ack progress
+     - Four replays in a row without ack progress, when a fifth would start
    * - Training lost
-     - The PHY drops rx_trained
+     - The PHY drops rx_trained or leaves data mode in either direction
    * - Quarantine full
      - More than 32 quarantined tags on a downstream port
    * - Forced
@@ -491,25 +565,33 @@ Decode and windows
 Request decode checks each request against the BAR0 window and the three port
 windows. BAR0 is 8 KB of 32-bit registers at BAR0_BASE. A port window runs from
 its base to its limit, both inclusive, and is off while its limit is below its
-base. A request is routed by the address of its first dword. BAR0 takes memory
+base. Every port window is off after reset, with base 0xFFFF_FFFF_FFFF_FFFC and
+limit 0, so no request reaches a port before the host has programmed its
+window. A request is routed by the address of its first dword. BAR0 takes memory
 requests only and wins over any port window, and where port windows overlap,
-the lower port number wins. An I/O request whose address is above 4 GB is
-malformed.
+the lower port number wins.
+
+A request that breaks a rule of the descriptor format is malformed, and so is
+an I/O request above 4 GB and a TLP that carries payload where its type has
+none or lacks it where its type needs it. Malformed requests are dropped and
+counted in ERR_MALFORMED.
 
 BAR0 takes single-dword reads and writes. A longer BAR0 read gets an
-Unsupported Request completion and a longer BAR0 write is dropped and counted
-in ERR_UNCLAIMED. An in-band
-BAR0 write waits for the commit of its frame and is complete in the register
-file, and in the core's copy of the configuration, before decode takes the next
-request. A write that moves a window therefore takes effect for the request
-right behind it. A non-posted request that matches no window gets an
-Unsupported Request completion, and a posted one is dropped and counted in
-ERR_UNCLAIMED. A posted write to
-a port that is down or disabled is dropped at the head of the port's posted
-queue and counted in DROP_POSTED. A non-posted request to such a port gets a
-Completer Abort completion. Disabling a port is handled as a loss of its link,
-with the sweep, and the link retrains with flush before the port is used again,
-so the endpoint drops the reads it still holds before their tags come back.
+Unsupported Request completion, and a longer or poisoned BAR0 write is dropped
+and counted in ERR_UNCLAIMED. An in-band BAR0 write waits for the commit of its
+frame and is complete in the register file, and in the core's copy of the
+configuration, before decode takes the next request. A write that moves a
+window therefore takes effect for the request right behind it. BAR0 reads wait
+in a queue of 8 for the commit of their frame and are served in order, ahead of
+a later write. A non-posted request that matches no window gets an Unsupported
+Request completion, and a posted one is dropped and counted in ERR_UNCLAIMED.
+
+A posted write to a port that is down or disabled is dropped at the head of the
+port's posted queue and counted in DROP_POSTED. A non-posted request to such a
+port gets a Completer Abort completion. Disabling a port is handled as a loss of
+its link, with the sweep. A port that is disabled and enabled again retrains
+its link with flush before it carries traffic, so the endpoint drops the reads
+it still holds before their tags come back.
 
 Decode writes each request into the queue of its target as it arrives, and the
 frame's commit makes it visible. An abort rolls the queues back to the last
@@ -518,16 +600,18 @@ commit, so nothing of a bad frame ever leaves the bridge.
 Ordering
 ~~~~~~~~
 
-Each port has a posted queue of 512 beats (4 KB) in block RAM and a non-posted
-queue of 8 descriptors. A non-posted request is offered to the tracker only
-after every earlier posted write to the same port has left, so it never passes
-one. When both a posted write and a request from the tracker are ready, the
-port's transmit mux alternates between them at TLP boundaries, each only while
-the link holds a credit of its class. A posted write may pass a
-non-posted request that is stalled for a tag, buffer space, the port's limit or
-a downstream credit. Completions of one port go upstream in the order of their
-requests. Completions of different ports, and those of the register file and of
-decode, have no order among each other.
+Each port has a posted queue of 512 beats (4 KB) in block RAM. The non-posted
+requests of all three ports share one pool of 8 descriptors, since the 7
+upstream non-posted credits bound them all together, and a queue of entry
+numbers per port keeps their arrival order. A non-posted request is offered to
+its port's tracker only after every earlier posted write to the same port has
+left, so it never passes one. When both a posted write and a request from the
+tracker are ready, the port's transmit mux alternates between them at TLP
+boundaries, each only while the link holds a credit of its class. A posted
+write may pass a non-posted request that is stalled for a tag, buffer space,
+the port's limit or a downstream credit. Completions of one port go upstream in
+the order of their requests. Completions of different ports, and those of the
+register file and of decode, have no order among each other.
 
 A write followed by a read of the same endpoint address therefore reaches the
 endpoint first, and the read returns the written data as long as the endpoint
@@ -540,7 +624,8 @@ Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
 four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
 is free, its bytes are reserved in the reorder buffer, and the port has fewer
 reads outstanding than its limit, all in the same cycle. I/O requests take a tag
-in the same way.
+in the same way. Up to two requests taken from the queue wait in the tracker
+for their allocation.
 
 .. table:: Tracker entry
 
@@ -557,15 +642,26 @@ in the same way.
 
 A returning piece is matched by tag as soon as its descriptor arrives, and the
 match only gives the write offset into the reorder buffer. The check of the
-byte count and the lower address, the decrement and any error take effect when
-the frame commits. An aborted frame leaves the table untouched, and its replay
-is matched again from the committed counts. This read-modify-write is a
-pipeline with a bypass that covers the uncommitted pieces of the frame in
-progress as well, so back-to-back pieces for one tag see the updated count.
-Allocate, match and update can each happen in every cycle. Payload writes never
-leave the region reserved for the entry. Each bank keeps its lowest free tag in
-a register. The allocation takes the banks in turn and skips a bank that the
-update stage writes in the same cycle, so no bank of the tag SRAM ever takes two
+byte count and the lower address, the new count and any error take effect when
+the frame commits. An aborted frame leaves the committed counts untouched, and
+its replay is matched again from them.
+
+Each tag has two count slots in its bank of the tag SRAM. Two bits per tag name
+the slot that holds the committed count and tell whether the frame in progress
+has written the other one. A piece is read, corrected and checked in three
+stages, and its new count goes into the slot that is not committed. A commit
+flips the committed slot of every tag the frame wrote and an abort clears their
+written bits, so neither touches the SRAM. A descriptor read while an older
+piece or a frame end is still in the stages is corrected from it, so
+back-to-back pieces for one tag see the count the earlier piece left. Allocate,
+match and update can each happen in every cycle. Payload writes never leave the
+region reserved for the entry.
+
+A finder keeps the lowest free tag of each bank in a register, two registered
+levels behind the per-tag bits, and a bank rests for three cycles after an
+allocation until its finder has seen the tag taken. The allocation takes the
+banks in turn and skips the bank that a piece will write in the same cycle as
+the allocation clears its count slots, so no bank of the tag SRAM ever takes two
 writes at once.
 
 The port's limit counts its live requests, those allocated and not yet
@@ -574,16 +670,18 @@ count against the limit, because no host request waits on them.
 
 A piece is good when its lower address equals the entry's address plus the
 bytes received, its byte count equals the bytes still to come, and its dword
-count fits both the remaining bytes and the 128-byte split rule. A piece with
-status UR or CA ends the request. The merge still sends, as normal data, every
-complete 256-byte piece already received, and then one completion of that
-status for the rest. A good piece whose counts disagree, or that arrives
-out of address order, is a byte-count error. The request then ends in the same
-way, with complete pieces sent and one CA completion for the rest, its buffer
-space is freed and its tag is quarantined, so any later piece for it is discarded. A quarantined
-tag comes back only at the port's next flush, and more than 32 of them retrain
-the port. A piece for a tag that is free or whose request has already ended is
-discarded.
+count lies between 1 and 64 and does not exceed the bytes still to come. A
+completion of an I/O write carries no data. The tracker does not check that a
+piece ends at a 128-byte boundary, so a piece that ends elsewhere but arrives
+in address order is merged as normal data. A piece with status UR or CA ends
+the request. The merge still sends, as normal data, every complete 256-byte
+piece already received, and then one completion of that status for the rest. A
+good piece whose counts disagree, or that arrives out of address order, is a
+byte-count error. The request then ends in the same way, with complete pieces
+sent and one CA completion for the rest, its buffer space is freed and its tag
+is quarantined, so any later piece for it is discarded. A quarantined tag comes
+back only at the port's next flush, and more than 32 of them retrain the port.
+A piece for a tag that is free or whose request has already ended is discarded.
 
 A tag returns to the free pool only when the last completion of its request has
 been handed to the arbiter (or its error completion has), never when the last
@@ -651,7 +749,9 @@ the three error outputs of the ports, the register file and decode's UR
 completions. Error outputs go first, in round robin among themselves. All other
 sources share the link in round robin per completion, and the pointer moves to
 the source after the one served. A completion, once started, is never
-interrupted. The arbiter owns the credit counters of every link.
+interrupted. The grant is registered and held for one whole completion, which
+costs one idle cycle per completion. The credit counters of each link live in
+its link layer.
 
 
 Lost link
@@ -720,13 +820,13 @@ reader.
      - Queues, trackers, reorder buffers, arbiter and all four link layers restart. Every link retrains with flush, so endpoints drop the reads they hold and the host learns that no completion will come for requests it sent before. Register contents are kept.
    * - tx_sclk
      - board reset, transmit PLL out of lock
-     - All transmit gearboxes stop and the core-to-PHY FIFOs show full. Every far end sees its clock stop and retrains, and the bridge then loses all four links as described above, with the core state kept.
+     - All transmit gearboxes and forwarded clocks stop and the core-to-PHY FIFOs show full. The link layers take the fall of tx_in_data_mode as a loss of all four links, with the effects described under Lost link, and every far end sees its clock stop and retrains. The core keeps its state.
    * - rx_sclk[i]
      - board reset, receive clock absent, retraining of link i
      - The capture logic of link i restarts, rx_trained drops and its FIFO shows empty. The link layer declares link i lost, with the effects of a downstream or upstream link loss.
    * - reg_clk
      - board reset
-     - Registers return to their reset values. The SPI port ignores the bus and drives MISO low, and in-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps routing with its copy of the old configuration while reg_clk is in reset and takes the reset values as soon as it ends, so the host must program the windows again.
+     - Registers return to their reset values. The SPI port ignores the bus and drives MISO low, and in-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps routing with its copy of the old configuration while reg_clk is in reset and takes the reset values as soon as it ends, which turn every port window off, so the host must program the windows again.
 
 The receive capture logic runs on the CLKDIVF output and is timed and simulated
 with that divided clock and its phase against rx_eclk, never with an ideal
@@ -746,7 +846,7 @@ every earlier completion of the same port. Neither figure includes the
 serialization of the forwarded frame. Both are measured in simulation per port.
 The histograms count the part inside the core, in core cycles, from the commit
 of the carrying frame to the output link taking the first beat of the
-descriptor.
+descriptor, as the interface document gives in detail.
 
 The targets are 500 ns for a request and 800 ns for a completion. The idle and
 loaded figures are derived in the section on sizes and margins.
@@ -755,14 +855,21 @@ loaded figures are derived in the section on sizes and margins.
 Sizes and margins
 -----------------
 
-Link rates
-~~~~~~~~~~
+Link rates and latencies
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A downstream link carries 2 x 600 Mb/s = 1.2 Gb/s, 150 MB/s or 6.67 ns per
 byte. The upstream link carries 3.6 Gb/s, 450 MB/s or 2.22 ns per byte. A
 512-byte frame lasts 3.41 µs downstream and 1.14 µs upstream. A 280-byte frame
 (one 256-byte write or completion) lasts 1.87 µs downstream and 0.62 µs
 upstream. One stream word lasts 26.7 ns downstream and 8.9 ns upstream.
+
+The bridge's own link latencies come from the latency budget at the end of this
+section. Its receive latency, from the last bit at the pins to the frame's
+commit, is 0.20 µs upstream and 0.23 µs downstream. Its transmit latency, from
+the link layer taking a beat to the first bit at the pins, is 0.10 µs upstream
+and 0.13 µs downstream. For the far ends we assume 0.15 µs to receive, 0.09 µs
+to transmit and 0.05 µs for a sender to act on a header.
 
 Payload rate
 ~~~~~~~~~~~~
@@ -836,9 +943,8 @@ ones, and the far end believes a header only when the frame's CRC passes. In the
 worst case a slot is freed just after a header of its class left, so the news
 waits for the rest of that frame, one frame of the other class and the whole
 frame that carries it, three frames in all. Idle links return credits in the
-keepalive control frame within 1 µs. We take 145 ns for receive latency (PHY,
-FIFO and CRC), 90 ns for transmit latency and 50 ns for the sender to act, all
-assumed until measured.
+keepalive control frame within 1 µs. The loops below use the latencies given
+under link rates.
 
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
@@ -850,38 +956,38 @@ assumed until measured.
      - Slots needed
      - Slots granted
    * - Upstream posted, 256-byte writes
-     - 0.62 frame + 0.15 + 0.08 decode + 3 x 1.14 + 0.15 + 0.05 = 4.46 µs
+     - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
      - 1.465 M/s
-     - 6.5, plus about 3 waiting for their ports
+     - 6.8, plus about 3 waiting for their ports
      - 15
    * - Upstream non-posted, 512-byte reads
-     - 4.46 µs
+     - 4.62 µs
      - 0.73 M/s
-     - 3.3
+     - 3.4
      - 7
    * - Upstream non-posted, 128-byte reads
-     - 2.91 µs with 280-byte upstream frames, 4.46 µs worst
+     - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
      - 2.93 M/s
-     - 8.5 to 13
+     - 9.0 to 13.5
      - 7
    * - Endpoint posted, 256-byte writes
-     - 1.87 frame + 0.15 + 0.1 endpoint + 3 x 3.41 + 0.15 + 0.05 = 12.55 µs
+     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 = 12.72 µs
      - 0.49 M/s
-     - 6.1
+     - 6.2
      - 8
    * - Endpoint non-posted, 512-byte reads
-     - 12.55 µs
+     - 12.72 µs
      - 0.24 M/s
      - 3.1
      - 8
    * - Endpoint non-posted, 128-byte reads
-     - 10.8 µs with the read in its own frame
+     - 11.0 µs with the read in its own frame
      - 0.98 M/s
-     - 10.6
+     - 10.8
      - 8
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
-every loop, with the least margin (1.9 slots) on the endpoint's posted credits.
+every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
 128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
 grants, which is a second reason that mix falls short.
 
@@ -891,46 +997,51 @@ Retry buffers
 A frame stays in the retry buffer until its ack is believed. In the worst case
 the far end has just begun a 512-byte frame when our frame arrives. It then
 sends the ack in a control frame right after, or in the next TLP frame when
-that is 32 words or shorter, believed at its CRC. The ack arrives after the far
-receive latency, the far frame, at most 32 words and the transmit and receive
-latencies, 0.15 + 3.41 + 0.85 + 0.24 = 4.65 µs downstream and
-0.15 + 1.14 + 0.28 + 0.24 = 1.80 µs upstream. T_replay (5 µs and 3 µs) is longer,
-so a healthy link never replays by timer, with 0.35 µs to spare downstream and
-1.20 µs upstream. Without the early control frame the ack could wait for a whole
-second frame of 512 bytes (7.21 µs downstream), past the timer.
+that is 32 words or shorter, believed at its CRC. Counted from the end of our
+frame in the link layer, the ack arrives after our transmit latency, the far
+receive latency, the far frame, at most 32 words, the far transmit latency and
+our receive latency, 0.13 + 0.15 + 3.41 + 0.85 + 0.09 + 0.23 = 4.86 µs
+downstream and 0.10 + 0.15 + 1.14 + 0.28 + 0.09 + 0.20 = 1.96 µs upstream.
+T_replay (5 µs and 3 µs) is longer, so a healthy link never replays by timer,
+with 0.14 µs to spare downstream and 1.04 µs upstream. Without the early control
+frame the ack could wait for a whole second frame of 512 bytes (7.42 µs
+downstream), past the timer.
 
 .. table:: Retry buffer demand
 
    ==========================================  ==============================  ========
    Case                                        Downstream                      Upstream
    ==========================================  ==============================  ========
-   Bytes sent in the ack time, plus one frame  1,209                           1,323
+   Bytes sent in the ack time, plus one frame  1,241                           1,395
    Bytes sent in T_replay, plus one frame      1,262                           1,862
-   Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   35
+   Frames of 24 bytes sent in the ack time     31, and at most 16 by credits   37
    Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
    ==========================================  ==============================  ========
 
 Every case fits the limit of 64 unacknowledged frames. A downstream transmitter
 sends only requests and never has more than 8 posted and 8 non-posted TLPs
 uncredited, so at most 16 frames and 2,368 bytes (8 writes of 272 bytes and
-8 reads of 16, with headers). The upstream transmitter sends completions, which
-have no credit, so its bound is the 64-frame limit and the byte demand above,
-about 1.9 KB.
+8 reads of 16, with headers), inside its buffer of 4 KB. The upstream
+transmitter sends completions, which have no credit, so its bound is the
+64-frame limit and the byte demand above, about 1.9 KB against a buffer of
+8 KB.
 
 Tags and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At 1.0 Gb/s of 512-byte reads a port issues a read every 4.1 µs. A tag lives
 from allocation until the last merged completion leaves, about 1.87 (behind a
-write) + 0.36 + 1.0 (endpoint service, assumed) + 4.03 (five pieces on the
-link) + 0.41 + 1.87 (three upstream completions) = 9.5 µs, so 2.3 reads are
+write) + 0.46 + 1.0 (endpoint service, assumed) + 4.03 (five pieces on the
+link) + 0.50 + 1.87 (three upstream completions) = 9.7 µs, so 2.4 reads are
 outstanding, plus up to 8 waiting at the endpoint for its non-posted slots.
-About 11 tags are in use at full rate, well inside the default limit of 24.
+About 11 tags are in use at full rate, well inside the default limit of 44.
 
 With the largest reservation of 65 words, a reorder buffer holds
-6,144 / 65 = 94 reads of 512 bytes. The sum of the three limits is clamped at 72,
-so even one port with the whole sum can never run out of buffer space, and a
-read never waits for space.
+6,144 / 65 = 94 reads of 512 bytes. At the default limit a port reserves at most
+44 x 65 = 2,860 words, less than half its buffer, so a read never waits for
+space. A port given more than 94 of the 132 that the three limits may add up to
+can fill its buffer with 512-byte reads. Its next read then waits for space,
+which the allocation rule allows, and nothing else changes.
 
 Hunt deadline
 ~~~~~~~~~~~~~
@@ -948,28 +1059,51 @@ frame.
    ========================================================  ===============  =============
    Our transmitter finishes its frame                        3.413            1.138
    Control frame with the NAK                                0.053            0.018
-   Our transmit latency and the far receive latency          0.235            0.235
+   Our transmit latency and the far receive latency          0.278            0.248
    Far transmitter abandons its frame, its transmit latency  0.090            0.090
-   Our receive latency for the R words                       0.120            0.120
+   Our PHY and FIFO latency for the R words                  0.201            0.178
    68 R words                                                1.813            0.604
-   Total                                                     5.72             2.21
-   Deadline, margin                                          7, 1.28          4, 1.79
+   Total                                                     5.85             2.28
+   Deadline, margin                                          8, 2.15          4, 1.72
    ========================================================  ===============  =============
 
 Both rules of the transmitter matter here. If the far end finished its frame
-instead of abandoning it, 3.41 µs would be added (9.14 µs downstream). If the
+instead of abandoning it, 3.41 µs would be added (9.26 µs downstream). If the
 NAK waited for the next TLP frame and its CRC, another 3.36 µs would be added
-(9.08 µs). Either would take a healthy port down on one bit error, which is the
+(9.21 µs). Either would take a healthy port down on one bit error, which is the
 failing case of the review.
 
-When no NAK arrives at all, only the sender's replay timer can end the hunt.
-Its oldest unacknowledged frame is the bad one, which left the sender 0.24 µs
-before the receiver entered hunt. On an idle link the resync run then ends
-5 - 0.24 + 0.09 + 1.81 + 0.12 = 6.79 µs after the hunt began, inside 7 µs with
-0.21 µs to spare, and upstream 3 - 0.24 + 0.09 + 0.60 + 0.12 = 3.58 µs against
-4 µs. When the sender is busy it first finishes its frame, up to 3.41 µs more,
-and the deadline expires. A NAK is lost only when a second bit error hits every
-header that carries it, so this is a case of two errors in one recovery.
+Because every control frame of the hunt round carries the NAK, a lost NAK costs
+one control frame, 0.05 µs downstream. The replay timer stays as the backstop
+for a NAK that never gets through. The oldest unacknowledged frame is then the
+bad one, which left the sender 0.32 µs before our receiver entered hunt (the far
+transmit latency and our receive latency). On an idle link the resync run then
+ends 5 - 0.32 + 0.09 + 1.81 + 0.20 = 6.78 µs after the hunt began, inside 8 µs,
+and upstream 3 - 0.29 + 0.09 + 0.60 + 0.18 = 3.58 µs against 4 µs. When the
+sender is busy it first finishes its frame, up to 3.41 µs more, and the deadline
+expires. That takes a second fault in the same recovery.
+
+Mutual hunt
+~~~~~~~~~~~
+
+Both receivers of a link hunt at once when bit errors spoil a frame in each
+direction within about one frame time. Each transmitter then sends into a
+receiver that discards everything, its NAKs included. If a hunting transmitter
+sent only control frames, neither receiver would ever see a resync run, and
+both would wait until their deadlines took the link down. The far-end model
+showed this stall. The hunt round of two control frames and a resync run of 72
+words ends it, because each receiver then finds a resync run within one round,
+2.03 µs on two lanes (16 + 288 bytes) and 0.68 µs on six.
+
+On two lanes the far-end model measured mutual hunts of up to 7.68 µs. Our
+receiver hunts while our transmitter finishes its frame (3.41 µs) and sends one
+round (2.03 µs), whose resync run brings the far receiver back. The far end
+then reads our next NAK (0.1 µs) and replays behind a resync run of its own
+(1.92 µs). These terms add up to 7.46 µs, and the link latencies make up the
+rest. The downstream deadline is 8 µs so that this case passes, with 0.32 µs to
+spare. On six lanes the same terms give 1.14 + 0.68 + 0.1 + 0.64 = 2.56 µs
+against 4 µs. The current self-tests of the models, with the two errors 400 ns
+and 1,400 ns apart, hunt for at most 5.23 µs on two lanes and 1.81 µs on six.
 
 Lost-link detection
 ~~~~~~~~~~~~~~~~~~~
@@ -988,22 +1122,26 @@ Lost-link detection
      - 4 µs without a sign of life
      - 4.0
    * - Endpoint resets or retrains
-     - Its frame in progress and the TS word
-     - 3.65
+     - Its frame in progress 3.41, TS started within 0.1 and seen 0.35 later
+     - 3.86
    * - Receive pair fails (endpoint to bridge)
-     - Frame in progress 3.41, receive latency 0.15, hunt deadline 7
-     - 10.56
+     - Frame in progress 3.41, receive latency 0.23, hunt deadline 8
+     - 11.64
    * - Transmit pair fails (bridge to endpoint)
-     - Our frame in progress 3.41 and the far receive latency 0.15 until the endpoint enters hunt, its hunt deadline 7, its frame in progress 3.41, TS latency 0.24
-     - 14.21
+     - Damage seen by the endpoint at the end of a 512-byte frame 3.41, its hunt deadline 8, its TS started within 0.1 and seen 0.35 later
+     - 11.86
    * - Replays make no progress
      - 4 x (5 + 1.92) at least
      - 27.7
 
-The failed transmit pair is the slowest that the 20 µs bound must cover. It
-relies on the endpoint retraining as soon as its receive side fails and on our
-receiver taking the TS word as a far-end retrain. The four-replay rule is only
-a backstop and lies outside the bound.
+The failed transmit pair is the slowest case that the 20 µs bound must cover,
+and we take it as 11.9 µs. It relies on the endpoint retraining as soon as its
+receiver passes its hunt deadline, on its TS starting within one control frame
+as described under Retraining, and on our receiver taking the TS word as a
+far-end retrain. The 0.35 µs for seeing the TS covers the far transmit latency,
+our receive PHY and the framer, 0.09 + 0.20 + 0.03 = 0.32 µs. The self-test of
+the far-end model detects a stuck lane of a two-lane link after 11.51 µs. The
+four-replay rule is only a backstop and lies outside the bound.
 
 Lost-link sweep and the limit clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,43 +1157,85 @@ costs 16.5 bytes or 36.7 ns upstream.
    Item                                                         µs
    ===========================================================  =====
    Bound                                                        20.00
-   Worst detection (failed transmit pair)                       14.21
+   Worst detection (failed transmit pair)                       11.90
    Core reaction, about 4 cycles (assumed)                      0.05
    Upstream frame in flight, 512 bytes                          1.14
    Merged completion already started at the arbiter, 272 bytes  0.60
    Transmit latency to the pins                                 0.09
    Kept in hand                                                 1.00
-   Left for error completions                                   2.91
+   Left for error completions                                   5.22
    ===========================================================  =====
 
-That leaves room for 2.91 / 0.0367 = 79 error completions. The non-posted queues
-hold at most 7 requests in all, the upstream non-posted credits, so the tags in
-use on the three ports may add up to 72. The default limit is 24 per port, and
-the hardware keeps the sum of the three limits at 72 or below whatever is
-written. The core emits an error completion every two cycles (22 ns), faster
-than the link takes them, so the link sets the pace.
+That leaves room for 5.22 / 0.0367 = 142 error completions. The non-posted
+queues hold at most 7 requests in all, the upstream non-posted credits, so the
+tags in use on the three ports may add up to 135. The hardware keeps the sum of
+the three limits at 132 or below whatever is written, and the default limit is
+44 per port, which fills that sum exactly. The core emits an error completion
+every three cycles (33 ns, two beats and the arbiter's idle cycle), faster than
+the link takes them, so the link sets the pace.
+
+The whole sweep then needs 139 x 36.7 ns = 5.10 µs, 0.12 µs less than it has.
+The limits were derived with a transmit latency of 0.09 µs. The latency budget
+below gives 0.10 µs upstream, 45 ns of link layer (estimated) and up to 53 ns
+of PHY (measured), and the 0.12 µs left over covers the difference.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-.. table:: Latency on an idle output link (estimates)
+.. list-table:: Latency on an idle output link
+   :header-rows: 1
+   :widths: 34 16 16 34
 
-   ==============================  ============  ===============
-   Stage                           Request (ns)  Completion (ns)
-   ==============================  ============  ===============
-   Receive PHY and deskew          80            80
-   PHY-to-core FIFO                40            40
-   CRC and commit                  25            25
-   Decode and queue                80
-   Tracker (allocation or commit)  45            45
-   Reorder buffer read and merge                 80
-   Arbiter                                       50
-   Transmit link and PHY           90            90
-   Total                           360           410
-   ==============================  ============  ===============
+   * - Stage
+     - Request (ns)
+     - Completion (ns)
+     - Source
+   * - Receive PHY, deskew and FIFO
+     - 178
+     - 201
+     - PHY loopback simulation, 149 to 178 on six lanes, 170 to 201 on two
+   * - CRC and commit
+     - 25
+     - 25
+     - estimate
+   * - Decode and queue
+     - 80
+     -
+     - estimate
+   * - Tracker (allocation or commit)
+     - 45
+     - 45
+     - estimate
+   * - Reorder buffer read and merge
+     -
+     - 80
+     - estimate
+   * - Arbiter
+     -
+     - 50
+     - estimate
+   * - Transmit link layer
+     - 45
+     - 45
+     - estimate
+   * - Transmit PHY
+     - 83
+     - 53
+     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
+   * - Total
+     - 456
+     - 499
+     -
 
-A posted write skips the tracker and takes about 315 ns. On an idle link both
-targets are met with 140 ns and 390 ns to spare.
+The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
+primitive models and the channel model on both lane counts and four seeds. It
+measures from tx_word accepted to the first bit at the pins, and from the first
+bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
+starts at the last bit of the frame. Both PHY figures are taken at their worst.
+The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
+receive PHY and its FIFO. A posted write skips the tracker and takes about
+411 ns. On an idle link both targets are still met, the request with only 44 ns
+to spare and the completion with 301 ns.
 
 Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
@@ -1071,40 +1251,40 @@ wait is 0.95 x half a frame.
      - Request (ns)
      - Completion (ns)
    * - Idle link
-     - 360
-     - 410
+     - 456
+     - 499
    * - Mean, frame in progress only
-     - 360 + 887 = 1,247
-     - 410 + 296 = 706
+     - 456 + 887 = 1,343
+     - 499 + 296 = 795
    * - One 280-byte frame in progress
-     - 360 + 1,867 = 2,227
-     - 410 + 622 = 1,032
+     - 456 + 1,867 = 2,323
+     - 499 + 622 = 1,121
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
-     - 360 + 3,360 = 3,720
-     - 410 + 1,138 = 1,548
+     - 456 + 3,360 = 3,816
+     - 499 + 1,138 = 1,637
    * - Completion behind one completion of each other port
      -
-     - 410 + 622 + 2 x 622 = 2,276
+     - 499 + 622 + 2 x 622 = 2,365
    * - Read behind k posted writes to its port
-     - 2,227 + k x 1,867
+     - 2,323 + k x 1,867
      -
    * - Share meeting the target
-     - 12%
-     - 65%
+     - 7%
+     - 51%
 
-A request meets 500 ns only if it waits no more than 140 ns, which happens on
-an idle link (5% of the time) or in the last 140 ns of a frame
-(0.95 x 140 / 1,867), 12% in all. A completion meets 800 ns only if it waits
-no more than 390 ns, 0.05 + 0.95 x 390 / 622 = 65% in all, and less when other
+A request meets 500 ns only if it waits no more than 44 ns, which happens on an
+idle link (5% of the time) or in the last 44 ns of a frame
+(0.95 x 44 / 1,867), 7% in all. A completion meets 800 ns only if it waits no
+more than 301 ns, 0.05 + 0.95 x 301 / 622 = 51% in all, and less when other
 ports have completions queued.
 
 The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so the mean request latency is
-1.25 µs. To bound the wait by 140 ns every frame would have to be shorter than
-21 bytes, and the shortest frame carrying a request is 24 bytes. The
-completion target of 800 ns is met on average at full load but not in the
-worst case. We keep both targets and report the idle and loaded figures
-measured per port.
+1.34 µs. To bound the wait by 44 ns every frame would have to be shorter than 7
+bytes, and the shortest frame carrying a request is 24 bytes. The completion
+target of 800 ns is met on average at full load, by 5 ns, but not in the worst
+case. We keep both targets and report the idle and loaded figures measured per
+port.
 
 
 Register map
@@ -1123,7 +1303,7 @@ reset value and access rule.
    * - 0x0000 to 0x0018
      - ID, VERSION, CONTROL, STATUS, BAR0_BASE_LO, BAR0_BASE_HI, BRIDGE_ID
    * - 0x0040 + 0x20p
-     - Window base and limit, outstanding read limit (24 after reset), tags in use and quarantined, tag high-water mark of port p
+     - Window base and limit, outstanding read limit (44 after reset), tags in use and quarantined, tag high-water mark of port p
    * - 0x0100 + 0x40i
      - Nine counters of link i (frames, CRC and framing errors, NAKs, replays, losses, last loss reason)
    * - 0x0200 + 4l
@@ -1141,24 +1321,35 @@ Unused offsets read 0 and ignore writes, and reads never have side effects.
 Model checking
 --------------
 
-The link replay protocol is model-checked in Murphi (``make model``) ahead of
-its RTL. The model has two ends with lossy channels, NAK epochs, the resync
+The link replay protocol is model-checked in Murphi (``make model-link``) ahead
+of its RTL. The model has two ends with lossy channels, NAK epochs, the resync
 run, the replay timer and retraining with flush. It checks that every delivered
 frame is the next one from the sender's retry buffer, delivered once and in
-order, that no frame sent before a retraining is delivered after it, that the
-receiver always expects a frame inside the sender's window, that every frame is
-in the end acknowledged or dropped by a flush, and that a single fault never
-takes the link down.
+order, that no frame sent before a retraining is delivered after it, that every
+ack covers only delivered frames, that the receiver always expects a frame
+inside the sender's window, that every frame is in the end acknowledged or
+dropped by a flush, and that a single fault never takes the link down.
 
-To keep the run under five minutes the model leaves things out. Sequence
+To keep each run under five minutes the model leaves things out. Sequence
 numbers run modulo 4 with at most 2 unacknowledged frames, each channel holds
 at most 3 messages, and a frame, a control frame or a resync run is one message,
 so cut-through delivery, commit and abort are not modelled. Credits, the
 liveness timer, the clock-stop detector and keepalive timing are left out, and a
 clock stop or lost liveness appears only as an outside link loss. Timers fire
-only when the system is quiet, which their lengths guarantee in hardware. At
-most two channel faults happen between two points where everything is
-acknowledged, and a link loss during training is not modelled.
+only when both channels are empty and nothing useful is left to send, which
+their lengths guarantee in hardware. Training sequences merge into one message,
+and a link loss during training is not modelled. The model is untimed, so the
+hunt round and the mutual-hunt stall, which depend on frame lengths and
+deadlines, lie outside it. The self-tests of the far-end model and the
+testbench cover them.
+
+The make target runs three sizes, each counting faults from the last point
+where everything was acknowledged. The first allows one fault anywhere. The
+second allows two, the later one hitting only NAK or resync traffic and no new
+frames being sent meanwhile. The third allows three, with channels of 2
+messages and a replay limit of 2. ``make model-link-bug`` plants a sender that
+acts on every NAK, and the model must find the link taken down by a single
+fault.
 
 Writing the model settled three rules stated above. The sender takes the far
 epoch from every good header and not from NAKs alone. A resync run is
@@ -1192,13 +1383,15 @@ Known weaknesses
 
    * - Weakness
      - Effect
-   * - Bit error inside a resync run past its fourth word, or in every header carrying a NAK while the sender is busy
+   * - Bit error inside a resync run past its fourth word, or in both NAK control frames of every round while the sender is busy
      - With a second error in one recovery the hunt deadline can expire, and the port goes down with its requests aborted
    * - A receive link stuck at all ones with its clock running
      - Every word is R, which counts as life in sync, so only the replay rule can notice it, and only while frames are unacknowledged
-   * - Reset value of the port windows
-     - Each window covers the dword at address 0 until programmed
+   * - Lanes of one link skewed by more than 32 UI
+     - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
    * - Poisoned completion pieces
      - The poisoned bit of a piece is not carried into the merged completion, so poisoned data reaches the host as good data
+   * - Idle request latency
+     - 456 ns against 500 ns rests on estimates for the link layer and decode, and a stage 44 ns slower than estimated misses the target on an idle link
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget

@@ -39,9 +39,11 @@ sweep runs from tap 0 until CFLAG, 128 taps or 3,200 ps, and it must hold a
 whole eye wherever the eye falls, so it needs one UI and one eye,
 1,667 + 1,217 = 2,884 ps. That leaves 316 ps.
 
-Lane-to-lane skew is taken up by the deskew buffer, 4 bytes deep per lane (32
-UI). The link must pass skews of up to 8 UI (13.3 ns) either way, and the board
-routes each group to within 2 UI *(assumed)*.
+Lane-to-lane skew is taken up by the deskew, which lines up every lane within
+half a TS (32 UI) of lane 0 through an elastic buffer of 8 bytes per lane. The
+link must pass skews of up to 8 UI (13.3 ns) either way, the PHY loopback
+simulation passes 28 UI, and the board routes each group to within 2 UI
+*(assumed)*.
 
 LVDS transmit
 -------------
@@ -70,7 +72,7 @@ deskew range.
    * - Skew between pairs of one bank
      - 150 ps
      - *(assumed)*
-   * - Extra skew between the bank 7 and bank 6 edge clocks (port 0 lane 0 against its clock)
+   * - Extra skew between the bank 7 and bank 6 edge clocks, the bank 7 clock passing the ECLKBRIDGECS (port 0 lane 0 against its clock)
      - 300 ps
      - *(assumed)*
    * - Largest static skew within one link
@@ -85,11 +87,13 @@ following tx_eclk edges. The transmit PLL gives its CLKOS and CLKOP the same
 coarse phase, so each tx_sclk edge falls on a tx_eclk edge at the PLL. The
 primary clock network and the edge clock tree then add different delays. We
 assume the ODDRX2F transfers correctly while tx_sclk reaches it no more than
-1.2 ns before or after the tx_eclk edge it belongs to *(assumed)*. The routed
-delays of both clock paths to every ODDRX2F are read from the I/O-ring build
-and must fall inside that window. The start-up sequence stops the edge clocks
-while the serializers leave reset, so every gearbox starts on the same edge
-clock cycle.
+1.2 ns before or after the tx_eclk edge it belongs to *(assumed)*. nextpnr does
+not time this transfer. No edge clock is among the clocks it times, and the
+I/O-ring build showed that it times the 48 data inputs of the gearboxes against
+tx_sclk and nothing between tx_sclk and tx_eclk. The window therefore stays an
+assumed figure that no routed report checks. The start-up sequence stops the
+edge clocks while the serializers leave reset, so every gearbox starts on the
+same edge clock cycle.
 
 SPI
 ---
