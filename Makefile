@@ -9,7 +9,8 @@ SEED    ?= 1
 JOBS    ?= 4
 
 RTL_PKG := rtl/pkg/bridge_pkg.sv
-RTL_SRC := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG) rtl/io/io_ring_top.sv,$(shell find rtl -name '*.sv')))
+RTL_ALL := $(sort $(filter-out rtl/io/io_ring_top.sv,$(shell find rtl -name '*.sv')))
+RTL_SRC := $(RTL_PKG) $(filter-out $(RTL_PKG),$(filter %_pkg.sv,$(RTL_ALL))) $(filter-out %_pkg.sv,$(RTL_ALL))
 SIM_MODELS := $(sort $(wildcard sim/models/*.sv))
 LPF     := constraints/bridge.lpf
 

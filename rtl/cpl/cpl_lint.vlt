@@ -1,0 +1,7 @@
+`verilator_config
+// Descriptors are decoded field by field, so the fields a unit does not use stay unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'np_fields'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'r_desc'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'down_fields'*"
+// The shared package holds the constants of every unit
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"

@@ -1,0 +1,75 @@
+// Types shared by the units of the completion port
+package cpl_pkg;
+
+  localparam int BANKS      = 4;
+  localparam int BANK_DEPTH = 64;
+  localparam int WORD_W     = 13;
+  localparam int ROB_ROWS   = 12;
+  localparam int ROW_DEPTH  = 512;
+  localparam int ROB_LAT    = 4;
+
+  // Count status of a tag
+  localparam logic [1:0] ST_SC = 2'd0;
+  localparam logic [1:0] ST_UR = 2'd1;
+  localparam logic [1:0] ST_CA = 2'd2;
+  localparam logic [1:0] ST_BC = 2'd3;
+
+  // Dwords accounted for a request and how it ended
+  typedef struct packed {
+    logic [1:0] status;
+    logic [7:0] rcv;
+  } count_t;
+
+  // Order queue entry, written at allocation and read by the merge
+  typedef struct packed {
+    logic [7:0]  local_tag;
+    logic [15:0] requester_id;
+    logic [7:0]  tag;
+    logic [2:0]  tc;
+    logic [2:0]  attr;
+    logic        iowr;
+    logic [7:0]  len;
+    logic [9:0]  addr;
+    logic [12:0] base;
+  } entry_t;
+
+  // Static part of a tag, read when its descriptor arrives
+  typedef struct packed {
+    logic        iowr;
+    logic [7:0]  len;
+    logic [9:0]  addr;
+    logic [12:0] base;
+  } static_t;
+
+  function automatic logic [WORD_W-1:0] word_add(input logic [WORD_W-1:0] base, input logic [7:0] offset);
+    logic [WORD_W:0] sum;
+    sum = {1'b0, base} + {6'd0, offset};
+    if (sum >= 14'(bridge_pkg::ROB_WORDS)) sum = sum - 14'(bridge_pkg::ROB_WORDS);
+    return sum[WORD_W-1:0];
+  endfunction
+
+  function automatic logic [WORD_W-1:0] word_inc(input logic [WORD_W-1:0] word);
+    return (word == WORD_W'(bridge_pkg::ROB_WORDS - 1)) ? '0 : word + 1'b1;
+  endfunction
+
+  // Completion descriptor as two beats
+  function automatic logic [127:0] cpl_desc(
+    input logic [11:0] lower_address, input logic [12:0] byte_count, input logic done,
+    input logic [10:0] dword_count, input logic [2:0] status, input logic [15:0] requester_id,
+    input logic [7:0] tag, input logic [15:0] completer_id, input logic [2:0] tc, input logic [2:0] attr);
+    bridge_pkg::cpl_desc_t d;
+    d = '0;
+    d.lower_address = lower_address;
+    d.byte_count    = byte_count;
+    d.request_done  = done;
+    d.dword_count   = dword_count;
+    d.status        = status;
+    d.requester_id  = requester_id;
+    d.tag           = tag;
+    d.completer_id  = completer_id;
+    d.tc            = tc;
+    d.attr          = attr;
+    return d;
+  endfunction
+
+endpackage

@@ -1,0 +1,786 @@
+// Developer testbench of cpl_port against a small endpoint model
+`timescale 1ps/1ps
+
+module tb_cpl;
+  import bridge_pkg::*;
+
+  localparam logic [15:0] BRIDGE_ID = 16'h0100;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5556 clk = ~clk;
+
+  // DUT
+  logic [127:0] np_desc;
+  logic np_valid, np_ready;
+  logic [127:0] req_desc;
+  logic req_valid, req_ready;
+  tlp_beat_t rx_beat;
+  logic rx_valid, rx_commit, rx_abort;
+  tlp_beat_t cpl_beat, err_beat;
+  logic cpl_valid, cpl_ready, err_valid, err_ready;
+  logic link_up, up_flush;
+  logic [8:0] np_limit;
+  logic [8:0] tags_in_use, tag_hwm, quarantined;
+  logic sweep_active, retrain_req;
+  logic [31:0] ca_count, ur_count, bytecount_errors, unexpected;
+
+  cpl_port dut (
+    .clk, .rst_n,
+    .np_desc, .np_valid, .np_ready,
+    .req_desc, .req_valid, .req_ready,
+    .rx_beat, .rx_valid, .rx_commit, .rx_abort,
+    .cpl_beat, .cpl_valid, .cpl_ready,
+    .err_beat, .err_valid, .err_ready,
+    .link_up, .up_flush, .np_limit, .bridge_id (BRIDGE_ID), .clear_counters (1'b0),
+    .tags_in_use, .tag_hwm, .quarantined, .sweep_active, .retrain_req,
+    .ca_count, .ur_count, .bytecount_errors, .unexpected
+  );
+
+  // Results
+  string case_name;
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit ok, string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed <= 20) $display("FAIL %s: %s at %0t", case_name, what, $time);
+    end
+  endfunction
+
+  // Host requests and what the host must see for each
+  typedef enum int { PLAN_OK, PLAN_UR, PLAN_BADCOUNT, PLAN_ZERO } plan_t;
+
+  typedef struct {
+    int        uid;
+    logic [3:0] rtype;
+    logic [63:0] addr;
+    int        len;
+    logic [15:0] rid;
+    logic [7:0] tag;
+    logic [2:0] tc;
+    logic [2:0] attr;
+    plan_t     plan;
+    int        plan_at;
+    int        sent;
+    bit        accepted;
+    bit        abandoned;
+    bit        finished;
+  } host_req_t;
+
+  host_req_t reqs[$];
+  int next_np = 0;
+  int next_expect = 0;
+
+  function automatic logic [31:0] data_word(int uid, int index);
+    return {uid[15:0], 16'(index)} ^ 32'h5A00_00A5;
+  endfunction
+
+  function automatic int accounted(host_req_t r);
+    return (r.rtype == REQ_IORD || r.rtype == REQ_IOWR) ? 1 : r.len;
+  endfunction
+
+  // End of the chunk the merge sends from dword offset sent
+  function automatic int chunk_end(host_req_t r, int sent);
+    int a, to_boundary, rest;
+    a = int'(r.addr[11:2]) + sent;
+    to_boundary = 64 - (a % 64);
+    rest = accounted(r) - sent;
+    return sent + (to_boundary < rest ? to_boundary : rest);
+  endfunction
+
+  function automatic void add_request(logic [3:0] rtype, logic [63:0] addr, int len, plan_t plan, int plan_at);
+    host_req_t r;
+    r.uid = reqs.size();
+    r.rtype = rtype;
+    r.addr = addr;
+    r.len = len;
+    r.rid = 16'h2000 + 16'(r.uid % 7);
+    r.tag = 8'(r.uid);
+    r.tc = 3'(r.uid % 8);
+    r.attr = 3'((r.uid / 3) % 8);
+    r.plan = plan;
+    r.plan_at = plan_at;
+    r.sent = 0;
+    r.accepted = 0;
+    r.abandoned = 0;
+    r.finished = 0;
+    reqs.push_back(r);
+  endfunction
+
+  function automatic logic [127:0] make_np(host_req_t r);
+    req_desc_t d;
+    d = '0;
+    d.address = r.addr[63:2];
+    d.dword_count = (r.rtype == REQ_MRD) ? 11'(r.len) : 11'd1;
+    d.req_type = r.rtype;
+    d.requester_id = r.rid;
+    d.tag = r.tag;
+    d.completer_id = 16'(r.uid);
+    d.tc = r.tc;
+    d.attr = r.attr;
+    return d;
+  endfunction
+
+  // Host driver
+  int np_gap = 0;
+  bit np_hold = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && np_valid && np_ready) begin
+      reqs[next_np].accepted = 1;
+      next_np++;
+    end
+  end
+
+  always @(negedge clk) begin
+    np_valid <= 1'b0;
+    if (rst_n && !np_hold && next_np < reqs.size() && ($urandom_range(99) >= np_gap)) begin
+      np_valid <= 1'b1;
+      np_desc <= make_np(reqs[next_np]);
+    end
+  end
+
+  // Upstream side: reassemble TLPs from both outputs and check them in request order
+  int cpl_stall = 0;
+  logic [31:0] cpl_dw[$];
+  logic [31:0] err_dw[$];
+
+  always @(negedge clk) begin
+    cpl_ready <= $urandom_range(99) >= cpl_stall;
+    err_ready <= $urandom_range(99) >= cpl_stall;
+  end
+
+  function automatic void skip_abandoned();
+    while (next_expect < reqs.size() && reqs[next_expect].abandoned) next_expect++;
+  endfunction
+
+  function automatic void check_tlp(logic [31:0] dw[$], bit on_error_output);
+    cpl_desc_t d;
+    host_req_t r;
+    int n, want_end, want_sent;
+    bit is_io;
+    d = cpl_desc_t'({dw[3], dw[2], dw[1], dw[0]});
+    skip_abandoned();
+    if (next_expect >= reqs.size()) begin
+      check(0, $sformatf("completion with no request outstanding (tag %0h)", d.tag));
+      return;
+    end
+    r = reqs[next_expect];
+    is_io = r.rtype == REQ_IORD || r.rtype == REQ_IOWR;
+    check(d.requester_id == r.rid && d.tag == r.tag && d.tc == r.tc && d.attr == r.attr,
+          $sformatf("identity of request %0d", r.uid));
+    check(d.completer_id == BRIDGE_ID, "completer ID");
+    check(d.lower_address == 12'(r.addr[11:0] + 12'(4 * r.sent)), $sformatf("lower address of request %0d", r.uid));
+    check(d.byte_count == (r.rtype == REQ_IOWR ? 13'd4 : 13'(4 * (accounted(r) - r.sent))),
+          $sformatf("byte count of request %0d (got %0d, sent %0d)", r.uid, d.byte_count, r.sent));
+    if (d.status == CPL_SC) begin
+      check(!on_error_output, "data completion on the error output");
+      want_end = chunk_end(r, r.sent);
+      n = (r.rtype == REQ_IOWR) ? 0 : want_end - r.sent;
+      check(d.dword_count == 11'(n), $sformatf("dword count of request %0d (got %0d, want %0d)", r.uid, d.dword_count, n));
+      check(dw.size() == 4 + int'(d.dword_count), "payload length");
+      for (int i = 0; i < int'(d.dword_count) && 4 + i < dw.size(); i++)
+        check(dw[4 + i] == data_word(r.uid, r.sent + i), $sformatf("payload of request %0d dword %0d", r.uid, r.sent + i));
+      if (r.plan == PLAN_UR || r.plan == PLAN_BADCOUNT || r.plan == PLAN_ZERO)
+        check(want_end <= r.plan_at, $sformatf("data past the error point of request %0d", r.uid));
+      reqs[next_expect].sent = want_end;
+      check(d.request_done == (want_end == accounted(r)), "request completed bit");
+      if (want_end == accounted(r)) begin
+        reqs[next_expect].finished = 1;
+        next_expect++;
+      end
+    end else begin
+      check(d.dword_count == 0 && dw.size() == 4 && d.request_done, "error completion shape");
+      if (on_error_output) begin
+        check(d.status == CPL_CA, "lost-link completion is CA");
+      end else begin
+        want_sent = 0;
+        while (want_sent < accounted(r) && chunk_end(r, want_sent) <= r.plan_at) want_sent = chunk_end(r, want_sent);
+        check(r.sent == want_sent, $sformatf("error of request %0d after %0d dwords, expected after %0d", r.uid, r.sent, want_sent));
+        if (r.plan == PLAN_UR) check(d.status == CPL_UR, "UR forwarded");
+        else check(d.status == CPL_CA && r.plan != PLAN_OK, $sformatf("CA for request %0d", r.uid));
+      end
+      reqs[next_expect].finished = 1;
+      next_expect++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && cpl_valid && cpl_ready) begin
+      if (cpl_beat.sop) cpl_dw.delete();
+      cpl_dw.push_back(cpl_beat.data[31:0]);
+      if (cpl_beat.hi_valid) cpl_dw.push_back(cpl_beat.data[63:32]);
+      if (cpl_beat.eop) check_tlp(cpl_dw, 0);
+    end
+    if (rst_n && err_valid && err_ready) begin
+      if (err_beat.sop) err_dw.delete();
+      err_dw.push_back(err_beat.data[31:0]);
+      if (err_beat.hi_valid) err_dw.push_back(err_beat.data[63:32]);
+      if (err_beat.eop) check_tlp(err_dw, 1);
+    end
+  end
+
+  // Endpoint model: keeps every remapped request it received and answers in pieces
+  typedef struct {
+    int uid;
+    logic [7:0] ltag;
+    int off;
+    int committed;
+    bit bad_sent;
+  } ep_req_t;
+
+  ep_req_t ep[$];
+  int ep_req_ready = 100;
+  bit ep_hold = 0;
+
+  always @(negedge clk) req_ready <= $urandom_range(99) < ep_req_ready;
+
+  always @(posedge clk) begin
+    if (rst_n && req_valid && req_ready && link_up) begin
+      req_desc_t d;
+      ep_req_t e;
+      d = req_desc_t'(req_desc);
+      e.uid = int'(d.completer_id);
+      e.ltag = d.tag;
+      e.off = 0;
+      e.committed = 0;
+      e.bad_sent = 0;
+      check(d.requester_id == BRIDGE_ID, "request leaves under the bridge ID");
+      check(d.address == reqs[e.uid].addr[63:2] && d.req_type == reqs[e.uid].rtype, "request forwarded unchanged");
+      foreach (ep[i]) check(ep[i].ltag != d.tag, $sformatf("local tag %0d reused while outstanding", d.tag));
+      ep.push_back(e);
+    end
+  end
+
+  typedef struct {
+    int         index;
+    int         start;
+    int         len;
+    logic [2:0] status;
+    bit         bad;
+    bit         zero;
+  } piece_t;
+
+  // Piece policy: 0 split at 128-byte boundaries, 1 small pieces of 1 to 3 dwords
+  int piece_mode = 0;
+  int frame_max = 4;
+  int abort_pct = 0;
+  int rx_gap = 0;
+  int commit_join_pct = 30;
+
+  function automatic piece_t next_piece(int index);
+    piece_t p;
+    host_req_t r;
+    int a, to_rcb, rest;
+    r = reqs[ep[index].uid];
+    p.index = index;
+    p.start = ep[index].off;
+    p.status = CPL_SC;
+    p.bad = 0;
+    p.zero = 0;
+    rest = accounted(r) - p.start;
+    a = int'(r.addr[11:2]) + p.start;
+    to_rcb = 32 - (a % 32);
+    if (piece_mode == 1) p.len = $urandom_range(3, 1);
+    else p.len = to_rcb;
+    if (p.len > rest) p.len = rest;
+    if (r.plan == PLAN_UR && p.start >= r.plan_at) begin
+      p.status = CPL_UR;
+      p.len = rest;
+      reqs[ep[index].uid].plan_at = p.start;
+    end else if (r.plan == PLAN_BADCOUNT && p.start == r.plan_at && !ep[index].bad_sent) begin
+      p.bad = 1;
+    end else if (r.plan == PLAN_ZERO && p.start == r.plan_at && !ep[index].bad_sent) begin
+      p.zero = 1;
+    end
+    return p;
+  endfunction
+
+  function automatic void piece_beats(piece_t p, ref tlp_beat_t beats[$]);
+    host_req_t r;
+    cpl_desc_t d;
+    logic [31:0] dw[$];
+    int payload;
+    tlp_beat_t b;
+    r = reqs[ep[p.index].uid];
+    payload = (p.status != CPL_SC || r.rtype == REQ_IOWR || p.zero) ? 0 : p.len;
+    d = '0;
+    d.lower_address = 12'(r.addr[11:0] + 12'(4 * p.start));
+    d.byte_count = (r.rtype == REQ_IOWR) ? 13'd4 : 13'(4 * (accounted(r) - p.start));
+    if (p.bad) d.byte_count = d.byte_count + 13'd4;
+    d.request_done = p.status != CPL_SC || p.start + p.len == accounted(r);
+    d.dword_count = 11'(payload);
+    d.status = p.status;
+    d.requester_id = BRIDGE_ID;
+    d.tag = ep[p.index].ltag;
+    d.completer_id = 16'h0777;
+    dw = '{d[31:0], d[63:32], d[95:64], d[127:96]};
+    for (int i = 0; i < payload; i++) dw.push_back(data_word(r.uid, p.start + i));
+    for (int i = 0; i < dw.size(); i += 2) begin
+      b.data = {(i + 1 < dw.size()) ? dw[i + 1] : 32'd0, dw[i]};
+      b.sop = i == 0;
+      b.eop = i + 2 >= dw.size();
+      b.hi_valid = i + 1 < dw.size();
+      beats.push_back(b);
+    end
+  endfunction
+
+  // Progress a piece leaves at the endpoint once its frame is acknowledged
+  function automatic void advance(piece_t p);
+    host_req_t r;
+    r = reqs[ep[p.index].uid];
+    if (p.bad || p.zero) begin
+      ep[p.index].bad_sent = 1;
+      return;
+    end
+    ep[p.index].off = (p.status != CPL_SC) ? accounted(r) : p.start + p.len;
+  endfunction
+
+  task automatic rx_cycle(bit valid, tlp_beat_t beat, bit commit, bit abort);
+    rx_valid <= valid;
+    rx_beat <= beat;
+    rx_commit <= commit;
+    rx_abort <= abort;
+    @(negedge clk);
+    rx_valid <= 1'b0;
+    rx_commit <= 1'b0;
+    rx_abort <= 1'b0;
+  endtask
+
+  bit pending_commit = 0;
+  int frames_sent = 0;
+  piece_t replay_pieces[$];
+
+  // One frame: pieces from several requests, several pieces of one tag allowed, possibly aborted
+  task automatic send_frame();
+    piece_t pieces[$];
+    tlp_beat_t beats[$];
+    int saved_off[$];
+    int saved_bad[$];
+    int n, k, cut;
+    bit aborting;
+    n = $urandom_range(frame_max, 1);
+    foreach (ep[i]) begin
+      saved_off.push_back(ep[i].off);
+      saved_bad.push_back(ep[i].bad_sent);
+    end
+    if (replay_pieces.size() != 0) begin
+      // the link replays the frame that failed, piece for piece
+      pieces = replay_pieces;
+      replay_pieces.delete();
+      foreach (pieces[i]) advance(pieces[i]);
+    end else begin
+      for (int i = 0; i < n; i++) begin
+        int cand[$];
+        foreach (ep[j]) if (ep[j].off < accounted(reqs[ep[j].uid])) cand.push_back(j);
+        if (cand.size() == 0) break;
+        k = cand[$urandom_range(cand.size() - 1)];
+        pieces.push_back(next_piece(k));
+        advance(pieces[$]);
+      end
+    end
+    if (pieces.size() == 0) return;
+    foreach (pieces[i]) piece_beats(pieces[i], beats);
+    aborting = $urandom_range(99) < abort_pct;
+    cut = aborting ? $urandom_range(beats.size() - 1) : beats.size();
+
+    for (int i = 0; i < cut; i++) begin
+      while ($urandom_range(99) < rx_gap) begin
+        rx_cycle(0, beats[i], pending_commit, 0);
+        pending_commit = 0;
+      end
+      rx_cycle(1, beats[i], pending_commit && beats[i].sop, 0);
+      if (beats[i].sop) pending_commit = 0;
+    end
+    if (pending_commit) begin
+      rx_cycle(0, beats[0], 1, 0);
+      pending_commit = 0;
+    end
+    if (aborting) begin
+      rx_cycle(0, beats[0], 0, 1);
+      foreach (ep[i]) begin
+        ep[i].off = saved_off[i];
+        ep[i].bad_sent = saved_bad[i];
+      end
+      replay_pieces = pieces;
+      repeat ($urandom_range(6)) rx_cycle(0, beats[0], 0, 0);
+    end else begin
+      if ($urandom_range(99) < commit_join_pct) pending_commit = 1;
+      else rx_cycle(0, beats[0], 1, 0);
+      frames_sent++;
+    end
+  endtask
+
+  task automatic flush_commit();
+    tlp_beat_t b;
+    b = '0;
+    if (pending_commit) rx_cycle(0, b, 1, 0);
+    pending_commit = 0;
+  endtask
+
+  // Drop requests the endpoint has fully answered
+  function automatic void ep_retire();
+    for (int i = ep.size() - 1; i >= 0; i--)
+      if (ep[i].off >= accounted(reqs[ep[i].uid])) ep.delete(i);
+  endfunction
+
+  bit ep_run = 0;
+
+  initial begin
+    tlp_beat_t idle;
+    idle = '0;
+    rx_valid = 0;
+    rx_commit = 0;
+    rx_abort = 0;
+    rx_beat = idle;
+    forever begin
+      @(negedge clk);
+      if (ep_run && link_up && !ep_hold && ep.size() != 0) begin
+        send_frame();
+        ep_retire();
+      end else begin
+        flush_commit();
+      end
+    end
+  end
+
+  // Case helpers
+  task automatic reset_dut();
+    rst_n = 1'b0;
+    link_up = 1'b1;
+    up_flush = 1'b0;
+    np_limit = 9'd30;
+    ep_run = 0;
+    ep.delete();
+    reqs.delete();
+    next_np = 0;
+    next_expect = 0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    ep_run = 1;
+  endtask
+
+  function automatic logic [63:0] random_addr(int len);
+    logic [63:0] a;
+    int off;
+    off = $urandom_range(1023 - len + 1, 0);
+    a = {32'h0000_0001, 4'h0, 16'($urandom), 12'd0};
+    return a + 64'(4 * off);
+  endfunction
+
+  task automatic wait_done(int limit_cycles);
+    int n;
+    n = 0;
+    while (n < limit_cycles) begin
+      skip_abandoned();
+      if (next_expect >= reqs.size() && next_np >= reqs.size()) break;
+      @(negedge clk);
+      n++;
+    end
+    check(n < limit_cycles, $sformatf("all requests answered (%0d of %0d)", next_expect, reqs.size()));
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic finish_case(bit expect_idle);
+    if (expect_idle) begin
+      check(tags_in_use == 0, $sformatf("no request left outstanding (%0d)", tags_in_use));
+    end
+    $display("%s: %0d passed, %0d failed", case_name, passed, failed);
+  endtask
+
+  // Cases
+  task automatic case_interleave();
+    reset_dut();
+    frame_max = 4;
+    rx_gap = 20;
+    cpl_stall = 20;
+    for (int i = 0; i < 120; i++) begin
+      int len;
+      len = $urandom_range(128, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(200000);
+    check(bytecount_errors == 0 && ca_count == 0, "no error completion");
+    finish_case(1);
+  endtask
+
+  task automatic case_back_to_back();
+    reset_dut();
+    piece_mode = 1;
+    frame_max = 8;
+    rx_gap = 0;
+    cpl_stall = 0;
+    commit_join_pct = 60;
+    for (int i = 0; i < 60; i++) begin
+      int len;
+      logic [3:0] t;
+      t = (i % 5 == 3) ? REQ_IORD : (i % 5 == 4) ? REQ_IOWR : REQ_MRD;
+      len = $urandom_range(16, 1);
+      add_request(t, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(200000);
+    check(bytecount_errors == 0 && unexpected == 0, "no stale count");
+    finish_case(1);
+  endtask
+
+  task automatic case_frame_abort();
+    reset_dut();
+    piece_mode = 1;
+    frame_max = 6;
+    abort_pct = 40;
+    rx_gap = 5;
+    for (int i = 0; i < 40; i++) begin
+      int len;
+      len = $urandom_range(40, 2);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(300000);
+    check(bytecount_errors == 0 && ca_count == 0, "replayed pieces matched from committed counts");
+    finish_case(1);
+  endtask
+
+  task automatic case_byte_count();
+    reset_dut();
+    frame_max = 3;
+    abort_pct = 10;
+    for (int i = 0; i < 30; i++) begin
+      int len;
+      len = $urandom_range(128, 40);
+      if (i % 6 == 2) add_request(REQ_MRD, random_addr(len), len, PLAN_BADCOUNT, 32 - int'(0));
+      else if (i % 6 == 4) add_request(REQ_MRD, random_addr(len), len, PLAN_UR, 8);
+      else if (i % 6 == 5) add_request(REQ_MRD, random_addr(len), len, PLAN_ZERO, 0);
+      else add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    foreach (reqs[i]) if (reqs[i].plan == PLAN_BADCOUNT) begin
+      int a;
+      a = int'(reqs[i].addr[11:2]);
+      reqs[i].plan_at = 32 - (a % 32);
+    end
+    wait_done(300000);
+    check(bytecount_errors == 10, $sformatf("byte-count errors counted (%0d)", bytecount_errors));
+    check(quarantined == 10, $sformatf("tags quarantined (%0d)", quarantined));
+    check(ur_count == 5, $sformatf("UR forwarded (%0d)", ur_count));
+    finish_case(1);
+  endtask
+
+  task automatic case_tag_pool();
+    reset_dut();
+    np_limit = 9'd256;
+    ep_hold = 1;
+    for (int i = 0; i < 300; i++) add_request(REQ_MRD, random_addr(1), 1, PLAN_OK, 0);
+    repeat (600) @(negedge clk);
+    check(tags_in_use == 256, $sformatf("all 256 tags in use (%0d)", tags_in_use));
+    check(next_np <= 258, "requests wait for a free tag");
+    ep_hold = 0;
+    wait_done(200000);
+    check(tag_hwm == 256, "high-water mark");
+    finish_case(1);
+    np_limit = 9'd1;
+  endtask
+
+  task automatic case_buffer_full();
+    reset_dut();
+    np_limit = 9'd256;
+    ep_hold = 1;
+    for (int i = 0; i < 130; i++) add_request(REQ_MRD, {32'd1, 20'h12345, 12'h004}, 128, PLAN_OK, 0);
+    repeat (600) @(negedge clk);
+    check(tags_in_use == 94, $sformatf("buffer holds 94 unaligned 512-byte reads (%0d)", tags_in_use));
+    ep_hold = 0;
+    wait_done(400000);
+    finish_case(1);
+  endtask
+
+  task automatic case_tag_return();
+    int violations;
+    reset_dut();
+    np_limit = 9'd1;
+    piece_mode = 1;
+    violations = 0;
+    for (int i = 0; i < 20; i++) add_request(REQ_MRD, random_addr(8), 8, PLAN_OK, 0);
+    fork
+      begin
+        while (next_expect < reqs.size()) begin
+          @(posedge clk);
+          if (req_valid && req_ready) begin
+            req_desc_t d;
+            d = req_desc_t'(req_desc);
+            if (int'(d.completer_id) > next_expect) violations++;
+          end
+        end
+      end
+      wait_done(100000);
+    join
+    check(violations == 0, "a tag leaves again only after the last completion went upstream");
+    finish_case(1);
+  endtask
+
+  task automatic case_link_down();
+    reset_dut();
+    np_limit = 9'd60;
+    rx_gap = 10;
+    cpl_stall = 10;
+    for (int i = 0; i < 80; i++) begin
+      int len;
+      len = $urandom_range(128, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    repeat (3000) @(negedge clk);
+    link_up = 1'b0;
+    ep.delete();
+    repeat (40) @(negedge clk);
+    check(sweep_active || next_expect >= reqs.size() || next_np > 0, "sweep runs");
+    wait_done(100000);
+    check(tags_in_use == 0, "tags returned by the sweep");
+    for (int i = 0; i < 10; i++) add_request(REQ_MRD, random_addr(16), 16, PLAN_OK, 0);
+    wait_done(20000);
+    link_up = 1'b1;
+    repeat (20) @(negedge clk);
+    for (int i = 0; i < 20; i++) begin
+      int len;
+      len = $urandom_range(64, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(100000);
+    check(unexpected == 0, "no stale piece after the flush");
+    finish_case(1);
+  endtask
+
+  task automatic case_up_flush();
+    int abandoned;
+    reset_dut();
+    np_limit = 9'd60;
+    rx_gap = 10;
+    for (int i = 0; i < 60; i++) begin
+      int len;
+      len = $urandom_range(128, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    repeat (2500) @(negedge clk);
+    np_hold = 1;
+    @(negedge clk);
+    up_flush = 1'b1;
+    @(negedge clk);
+    up_flush = 1'b0;
+    abandoned = 0;
+    foreach (reqs[i]) if (reqs[i].accepted && !reqs[i].finished) begin
+      reqs[i].abandoned = 1;
+      abandoned++;
+    end
+    // requests never accepted were emptied from the queue with the flush
+    for (int i = next_np; i < reqs.size(); i++) reqs[i].abandoned = 1;
+    next_np = reqs.size();
+    np_hold = 0;
+    check(abandoned > 0, "requests outstanding at the flush");
+    wait_done(200000);
+    repeat (2000) @(negedge clk);
+    for (int i = 0; i < 40; i++) begin
+      int len;
+      len = $urandom_range(64, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(200000);
+    check(tags_in_use == 0, "nothing outstanding");
+    check(dut.u_tracker.held == '0, "abandoned tags returned after their last piece");
+    finish_case(1);
+  endtask
+
+  // Frames sent by hand, every piece given, beats back to back, committed
+  task automatic send_directed(piece_t pieces[$]);
+    tlp_beat_t beats[$];
+    foreach (pieces[i]) piece_beats(pieces[i], beats);
+    foreach (beats[i]) rx_cycle(1, beats[i], 0, 0);
+    rx_cycle(0, beats[0], 1, 0);
+  endtask
+
+  function automatic piece_t directed_piece(int uid, int start, int len, bit zero);
+    piece_t p;
+    p.index = -1;
+    foreach (ep[i]) if (ep[i].uid == uid) p.index = i;
+    p.start = start;
+    p.len = len;
+    p.status = CPL_SC;
+    p.bad = 0;
+    p.zero = zero;
+    return p;
+  endfunction
+
+  // Counterexamples of the tracker model, replayed on the RTL
+  task automatic case_model_cex();
+    piece_t f[$];
+    reset_dut();
+
+    // Allocation every cycle while pieces stream through stage C on every bank
+    np_limit = 9'd64;
+    piece_mode = 1;
+    frame_max = 8;
+    for (int i = 0; i < 400; i++) begin
+      int len;
+      len = $urandom_range(4, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(200000);
+
+    // A zero-length malformed piece and, one descriptor later, a piece of the same tag
+    ep_hold = 1;
+    cpl_stall = 100;
+    add_request(REQ_MRD, 64'h1_0000_4000, 16, PLAN_ZERO, 0);
+    add_request(REQ_MRD, 64'h1_0000_5000, 16, PLAN_OK, 0);
+    add_request(REQ_MRD, 64'h1_0000_6000, 16, PLAN_OK, 0);
+    wait (ep.size() == 3);
+    repeat (4) @(negedge clk);
+    f.delete();
+    f.push_back(directed_piece(400, 0, 0, 1));
+    f.push_back(directed_piece(400, 0, 16, 0));
+    send_directed(f);
+
+    // Then the two good requests, and a stray piece with payload for the quarantined tag, whose
+    // payload must not land behind the last written piece
+    f.delete();
+    f.push_back(directed_piece(402, 0, 16, 0));
+    f.push_back(directed_piece(401, 0, 16, 0));
+    send_directed(f);
+    f.delete();
+    f.push_back(directed_piece(400, 0, 16, 0));
+    send_directed(f);
+    repeat (20) @(negedge clk);
+    check(quarantined == 1, $sformatf("tag quarantined (%0d)", quarantined));
+    check(unexpected == 2, $sformatf("later pieces of the quarantined tag discarded (%0d)", unexpected));
+    cpl_stall = 0;
+    ep.delete();
+    wait_done(20000);
+    finish_case(1);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) case_name = "interleave";
+    np_valid = 0;
+    cpl_ready = 0;
+    err_ready = 0;
+    req_ready = 0;
+    link_up = 1;
+    up_flush = 0;
+    np_limit = 30;
+    case (case_name)
+      "interleave":    case_interleave();
+      "back_to_back":  case_back_to_back();
+      "frame_abort":   case_frame_abort();
+      "byte_count":    case_byte_count();
+      "tag_pool":      case_tag_pool();
+      "buffer_full":   case_buffer_full();
+      "tag_return":    case_tag_return();
+      "link_down":     case_link_down();
+      "up_flush":      case_up_flush();
+      "model_cex":     case_model_cex();
+      default: begin
+        failed++;
+        $display("%s: unknown case", case_name);
+      end
+    endcase
+    $finish;
+  end
+
+endmodule
