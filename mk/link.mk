@@ -1,0 +1,73 @@
+# Link layer: model, lint, developer tests, synthesis and out-of-context place and route
+
+LINK_BUILD := build/link
+LINK_RTL := rtl/pkg/bridge_pkg.sv rtl/common/sdp_ram.sv rtl/link/link_crc_pkg.sv rtl/link/link_crc32.sv \
+            rtl/link/link_tx.sv rtl/link/link_rx.sv rtl/link/link_layer.sv
+
+.PHONY: model-link model-link-bug link-lint link-test link-synth link-ooc
+
+# Replay protocol model
+model-link:
+	bash model/link_run.sh $(LINK_BUILD)/model single 75 pass
+	bash model/link_run.sh $(LINK_BUILD)/model double 95 pass \
+	  FAULT_MAX=2 CALM_FAULTS=2 OUTSIDE_LOSS=false LATER_ANY=false NEW_AFTER_FAULT=false
+	bash model/link_run.sh $(LINK_BUILD)/model triple 130 pass \
+	  FAULT_MAX=3 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
+	  NEW_AFTER_FAULT=false
+
+model-link-bug:
+	bash model/link_run.sh $(LINK_BUILD)/model ignore_epoch 80 'a single fault took the link down' \
+	  BUG_IGNORE_EPOCH=true
+
+# Lint of the link layer, both kinds of port
+LINK_LINT := verilator --lint-only -Wall rtl/link/link_lint.vlt $(LINK_RTL) --top-module link_layer
+
+link-lint:
+	$(LINK_LINT) -GIS_UPSTREAM=0
+	$(LINK_LINT) -GIS_UPSTREAM=1
+
+# Developer tests: two link layers back to back at the upstream and downstream beat rates
+LINK_TB := tests/link/link_wire.sv tests/link/link_tb.sv
+LINK_VFLAGS := --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+               --top-module link_tb
+
+$(LINK_BUILD)/sim_up/Vlink_tb: $(LINK_RTL) $(LINK_TB) mk/link.mk
+	@mkdir -p $(@D)
+	verilator $(LINK_VFLAGS) -GRATE_NUM=5 -GRATE_DEN=8 -Mdir $(@D) $(LINK_RTL) $(LINK_TB) > $(@D)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+$(LINK_BUILD)/sim_dn/Vlink_tb: $(LINK_RTL) $(LINK_TB) mk/link.mk
+	@mkdir -p $(@D)
+	verilator $(LINK_VFLAGS) -GRATE_NUM=5 -GRATE_DEN=24 -GUP=0 -Mdir $(@D) $(LINK_RTL) $(LINK_TB) > $(@D)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+link-test: $(LINK_BUILD)/sim_up/Vlink_tb $(LINK_BUILD)/sim_dn/Vlink_tb
+	@set -o pipefail; for rate in up dn; do \
+	  echo "beat rate $$rate"; \
+	  timeout 900 $(LINK_BUILD)/sim_$$rate/Vlink_tb | tee $(LINK_BUILD)/sim_$$rate/run.log | grep -E 'PASS|FAIL|ERROR|passed'; \
+	  grep -qE '^[0-9]+ passed, 0 failed$$' $(LINK_BUILD)/sim_$$rate/run.log || exit 1; \
+	done
+
+# Synthesis of both kinds of port, and place and route of the upstream one out of context at 120 MHz
+link-synth: $(LINK_BUILD)/synth_up/link_layer.json $(LINK_BUILD)/synth_dn/link_layer.json
+
+$(LINK_BUILD)/synth_up/link_layer.json: $(LINK_RTL) mk/link.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS -G IS_UPSTREAM=1 -G LANES=6 --top link_layer $(LINK_RTL); \
+	  synth_ecp5 -nowidelut -top link_layer -json $@; tee -o $(@D)/stat.txt stat"
+
+$(LINK_BUILD)/synth_dn/link_layer.json: $(LINK_RTL) mk/link.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS -G IS_UPSTREAM=0 -G LANES=2 --top link_layer $(LINK_RTL); \
+	  synth_ecp5 -nowidelut -top link_layer -json $@; tee -o $(@D)/stat.txt stat"
+
+link-ooc: $(LINK_BUILD)/synth_up/link_layer.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed 1 \
+	  --json $< --report $(LINK_BUILD)/synth_up/ooc_report.json > $(LINK_BUILD)/synth_up/ooc.log 2>&1 \
+	  || { tail -20 $(LINK_BUILD)/synth_up/ooc.log; exit 1; }
+	python3 -c "import json, sys; \
+	  r = json.load(open('$(LINK_BUILD)/synth_up/ooc_report.json')); \
+	  f = r['fmax']; u = r['utilization']; \
+	  [print(f'{c}: {v[\"achieved\"]:.1f} MHz (target {v[\"constraint\"]:.1f})') for c, v in f.items()]; \
+	  [print(f'{k}: {v[\"used\"]}') for k, v in u.items() if k in ('TRELLIS_COMB', 'TRELLIS_FF', 'DP16KD', 'TRELLIS_RAMW')]; \
+	  sys.exit(0 if f and all(v['achieved'] >= v['constraint'] for v in f.values()) else 1)"

@@ -1,0 +1,295 @@
+// Link layer of one link: framing, CRC, sequence numbers, replay, credits and training
+//
+// The transmit and receive halves run in core_clk at one 64-bit beat per cycle.
+// Training drives the PHY's training sequence and carries a flush after every
+// reset or link loss; the far end's flush request is answered by dropping the
+// retry buffer and telling the core, and only then do we report flushed. A loss
+// lets the frame in progress finish, reports its reason and starts training again.
+module link_layer
+  import bridge_pkg::*;
+#(
+  parameter int LANES       = DN_LANES,
+  parameter bit IS_UPSTREAM = 1'b0,
+  parameter bit RX_REQUESTS = IS_UPSTREAM  // the far end sends requests (the bridge's upstream port)
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // PHY receive side
+  input  logic [63:0] rx_word,
+  input  logic        rx_word_valid,
+  input  logic        rx_trained,
+  input  logic        rx_data_mode,
+  input  logic [7:0]  rx_ts_ctl,
+  input  logic        rx_clock_alive,
+  output logic        rx_retrain,
+
+  // PHY transmit side
+  output logic [63:0] tx_word,
+  output logic        tx_word_valid,
+  input  logic        tx_word_ready,
+  output logic        tx_train,
+  output logic [7:0]  tx_ts_ctl,
+  input  logic        tx_in_data_mode,
+
+  // Core receive stream
+  output tlp_beat_t   rx_beat,
+  output logic        rx_valid,
+  output logic        rx_commit,
+  output logic        rx_abort,
+
+  // Core transmit stream
+  input  tlp_beat_t   tx_beat,
+  input  logic        tx_valid,
+  output logic        tx_ready,
+  input  logic [1:0]  tx_class,
+  output logic [1:0]  tx_credit_ok,
+  input  logic        credit_free_p,
+  input  logic        credit_free_np,
+
+  // Link state
+  output logic        link_up,
+  output logic        link_down_event,
+  output logic [2:0]  down_reason,
+  output logic        flush_done_event,
+  input  logic        flush_req,
+  input  logic        retrain_req,
+
+  // Counters
+  input  logic        counter_clear,
+  output logic [31:0] frames_rx,
+  output logic [31:0] frames_tx,
+  output logic [31:0] crc_errors,
+  output logic [31:0] framing_errors,
+  output logic [31:0] naks_sent,
+  output logic [31:0] naks_received,
+  output logic [31:0] replays,
+  output logic [31:0] link_downs
+);
+
+  localparam int BUF_BEATS     = IS_UPSTREAM ? 1024 : 512;
+  localparam int REPLAY_CYCLES = IS_UPSTREAM ? REPLAY_UP_CYCLES : REPLAY_DN_CYCLES;
+  localparam int HUNT_CYCLES   = IS_UPSTREAM ? HUNT_UP_CYCLES : HUNT_DN_CYCLES;
+  localparam int OWN_P_SLOTS   = IS_UPSTREAM ? UP_RX_POSTED_SLOTS : DN_RX_POSTED_SLOTS;
+  localparam int OWN_NP_SLOTS  = IS_UPSTREAM ? UP_RX_NP_SLOTS : DN_RX_NP_SLOTS;
+  // The host takes only completions from us, so no request credit is needed upstream
+  localparam int FAR_P_SLOTS   = IS_UPSTREAM ? 0 : DN_RX_POSTED_SLOTS;
+  localparam int FAR_NP_SLOTS  = IS_UPSTREAM ? 0 : DN_RX_NP_SLOTS;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int DRAIN_CYCLES  = 5 * CYCLES_PER_US;
+
+  typedef enum logic [1:0] { L_TRAIN, L_WAIT, L_UP, L_STOP } state_t;
+
+  state_t state;
+  logic   flushed, flush_owed, tx_clear, tx_accept, tx_active, tx_drained;
+  logic   rx_clear, rx_active;
+
+  // Halves
+  logic [9:0] own_ack, far_ack;
+  logic       own_nak, own_epoch, own_resend, far_valid, far_nak, far_epoch;
+  logic [3:0] own_limit_p, own_limit_np, far_limit_p, far_limit_np;
+  logic       far_p_valid, far_np_valid;
+  logic       frame_sent, replay_started, nak_taken, replay_limit;
+  logic       frame_good, crc_error, framing_error, hunt_entered, far_retrain, no_life, hunt_deadline;
+
+  assign tx_clear  = state == L_TRAIN;
+  assign tx_accept = state == L_UP;
+  assign tx_active = state == L_UP;
+  assign rx_clear  = (state == L_TRAIN && !flushed) || state == L_STOP;
+  assign rx_active = rx_data_mode && flushed && state != L_STOP;
+
+  link_tx #(
+    .BUF_BEATS     (BUF_BEATS),
+    .REPLAY_CYCLES (REPLAY_CYCLES),
+    .FAR_P_SLOTS   (FAR_P_SLOTS),
+    .FAR_NP_SLOTS  (FAR_NP_SLOTS),
+    .OWN_P_SLOTS   (OWN_P_SLOTS),
+    .OWN_NP_SLOTS  (OWN_NP_SLOTS)
+  ) transmit (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (tx_clear),
+    .accept         (tx_accept),
+    .active         (tx_active),
+    .drained        (tx_drained),
+    .tx_beat        (tx_beat),
+    .tx_valid       (tx_valid),
+    .tx_ready       (tx_ready),
+    .tx_class       (tx_class),
+    .tx_credit_ok   (tx_credit_ok),
+    .own_ack        (own_ack),
+    .own_nak        (own_nak),
+    .own_epoch      (own_epoch),
+    .own_limit_p    (own_limit_p),
+    .own_limit_np   (own_limit_np),
+    .own_resend     (own_resend),
+    .own_hunt       (hunt_entered),
+    .far_valid      (far_valid),
+    .far_ack        (far_ack),
+    .far_nak        (far_nak),
+    .far_epoch      (far_epoch),
+    .far_p_valid    (far_p_valid),
+    .far_limit_p    (far_limit_p),
+    .far_np_valid   (far_np_valid),
+    .far_limit_np   (far_limit_np),
+    .tx_word        (tx_word),
+    .tx_word_valid  (tx_word_valid),
+    .tx_word_ready  (tx_word_ready),
+    .frame_sent     (frame_sent),
+    .replay_started (replay_started),
+    .nak_taken      (nak_taken),
+    .replay_limit   (replay_limit)
+  );
+
+  link_rx #(
+    .RX_REQUESTS  (RX_REQUESTS),
+    .HUNT_CYCLES  (HUNT_CYCLES),
+    .OWN_P_SLOTS  (OWN_P_SLOTS),
+    .OWN_NP_SLOTS (OWN_NP_SLOTS)
+  ) receive (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (rx_clear),
+    .active         (rx_active),
+    .rx_word        (rx_word),
+    .rx_word_valid  (rx_word_valid),
+    .rx_beat        (rx_beat),
+    .rx_valid       (rx_valid),
+    .rx_commit      (rx_commit),
+    .rx_abort       (rx_abort),
+    .credit_free_p  (credit_free_p),
+    .credit_free_np (credit_free_np),
+    .own_ack        (own_ack),
+    .own_nak        (own_nak),
+    .own_epoch      (own_epoch),
+    .own_limit_p    (own_limit_p),
+    .own_limit_np   (own_limit_np),
+    .own_resend     (own_resend),
+    .far_valid      (far_valid),
+    .far_ack        (far_ack),
+    .far_nak        (far_nak),
+    .far_epoch      (far_epoch),
+    .far_p_valid    (far_p_valid),
+    .far_limit_p    (far_limit_p),
+    .far_np_valid   (far_np_valid),
+    .far_limit_np   (far_limit_np),
+    .frame_good     (frame_good),
+    .crc_error      (crc_error),
+    .framing_error  (framing_error),
+    .hunt_entered   (hunt_entered),
+    .far_retrain    (far_retrain),
+    .no_life        (no_life),
+    .hunt_deadline  (hunt_deadline)
+  );
+
+  // Causes of a link loss, first match wins
+  logic       lose, data_seen;
+  logic [2:0] reason;
+
+  always_comb begin
+    lose   = 1'b1;
+    reason = DOWN_NONE;
+    if (!rx_clock_alive)                       reason = DOWN_CLOCK_STOP;
+    else if (retrain_req)                      reason = DOWN_FORCED;
+    else if (far_retrain)                      reason = DOWN_FAR_TRAIN;
+    else if (!rx_trained || (data_seen && !rx_data_mode)) reason = DOWN_TRAINING;
+    else if (hunt_deadline)                    reason = DOWN_HUNT;
+    else if (no_life)                          reason = DOWN_NO_LIFE;
+    else if (replay_limit)                     reason = DOWN_REPLAYS;
+    else                                       lose   = 1'b0;
+    if (state != L_WAIT && state != L_UP)      lose   = 1'b0;
+  end
+
+  // Training and link state
+  logic [4:0]  settle;
+  logic        far_ok;
+  logic [$clog2(DRAIN_CYCLES+1)-1:0] drain_timer;
+
+  assign far_ok    = settle == 5'(SETTLE_CYCLES);
+  assign tx_train  = state == L_TRAIN;
+  assign tx_ts_ctl = {5'b0, flushed, flush_owed || flush_req, rx_trained};
+  assign link_up   = state == L_UP && rx_data_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state            <= L_TRAIN;
+      flushed          <= 1'b0;
+      flush_owed       <= 1'b1;
+      settle           <= '0;
+      data_seen        <= 1'b0;
+      drain_timer      <= '0;
+      rx_retrain       <= 1'b0;
+      link_down_event  <= 1'b0;
+      down_reason      <= DOWN_NONE;
+      flush_done_event <= 1'b0;
+    end else begin
+      rx_retrain       <= 1'b0;
+      link_down_event  <= 1'b0;
+      flush_done_event <= 1'b0;
+
+      if (!rx_trained)               settle <= '0;
+      else if (!far_ok)              settle <= settle + 5'd1;
+      if (state == L_UP && rx_data_mode) data_seen <= 1'b1;
+
+      case (state)
+        L_TRAIN: begin
+          data_seen <= 1'b0;
+          if (far_ok && !flushed) begin
+            flushed          <= 1'b1;
+            flush_done_event <= rx_ts_ctl[TS_FLUSH];
+          end
+          if (far_ok && flushed && rx_ts_ctl[TS_RX_OK] && rx_ts_ctl[TS_FLUSHED]) state <= L_WAIT;
+        end
+        L_WAIT: if (tx_in_data_mode) begin
+          state      <= L_UP;
+          flush_owed <= 1'b0;
+        end
+        L_STOP: begin
+          drain_timer <= drain_timer + 1'b1;
+          if (tx_drained || drain_timer == ($bits(drain_timer))'(DRAIN_CYCLES)) begin
+            state   <= L_TRAIN;
+            flushed <= 1'b0;
+          end
+        end
+        default: ;
+      endcase
+
+      if (lose) begin
+        state           <= L_STOP;
+        flush_owed      <= 1'b1;
+        drain_timer     <= '0;
+        rx_retrain      <= 1'b1;
+        link_down_event <= 1'b1;
+        down_reason     <= reason;
+      end
+    end
+  end
+
+  // Counters
+  logic [7:0]  count_event;
+  logic [31:0] count [8];
+
+  assign count_event = {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
+                        frame_sent, frame_good};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '{default: '0};
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (counter_clear)                             count[i] <= '0;
+        else if (count_event[i] && count[i] != '1)     count[i] <= count[i] + 32'd1;
+      end
+    end
+  end
+
+  assign frames_rx      = count[0];
+  assign frames_tx      = count[1];
+  assign crc_errors     = count[2];
+  assign framing_errors = count[3];
+  assign naks_sent      = count[4];
+  assign naks_received  = count[5];
+  assign replays        = count[6];
+  assign link_downs     = count[7];
+
+endmodule

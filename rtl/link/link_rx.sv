@@ -1,0 +1,642 @@
+// Receive half of the link layer
+//
+// A framer walks both stream words of each beat in one cycle and tags every
+// word (header, TLP word, CRC word), reading the TLP lengths from the
+// descriptors. The next stage checks the CRC, decides the fate of each frame at
+// its CRC word, and realigns the TLP words of in-sequence frames into core beats,
+// which leave through a small queue with their commit or abort. A bad frame
+// sends the framer into hunt until a run of resync words; such a run also ends
+// any frame it lands in.
+module link_rx
+  import bridge_pkg::*;
+  import link_crc_pkg::*;
+#(
+  parameter bit RX_REQUESTS    = 1'b0,
+  parameter int HUNT_CYCLES    = HUNT_DN_CYCLES,
+  parameter int OWN_P_SLOTS    = DN_RX_POSTED_SLOTS,
+  parameter int OWN_NP_SLOTS   = DN_RX_NP_SLOTS
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Link state
+  input  logic        clear,            // training: back to sequence 0
+  input  logic        active,           // data mode: words are framed
+
+  // PHY
+  input  logic [63:0] rx_word,
+  input  logic        rx_word_valid,
+
+  // Core
+  output tlp_beat_t   rx_beat,
+  output logic        rx_valid,
+  output logic        rx_commit,
+  output logic        rx_abort,
+  input  logic        credit_free_p,
+  input  logic        credit_free_np,
+
+  // Fields for our transmitter
+  output logic [9:0]  own_ack,
+  output logic        own_nak,
+  output logic        own_epoch,
+  output logic [3:0]  own_limit_p,
+  output logic [3:0]  own_limit_np,
+  output logic        own_resend,
+
+  // Fields of every good header from the far end
+  output logic        far_valid,
+  output logic [9:0]  far_ack,
+  output logic        far_nak,
+  output logic        far_epoch,
+  output logic        far_p_valid,
+  output logic [3:0]  far_limit_p,
+  output logic        far_np_valid,
+  output logic [3:0]  far_limit_np,
+
+  // Events
+  output logic        frame_good,
+  output logic        crc_error,
+  output logic        framing_error,
+  output logic        hunt_entered,
+  output logic        far_retrain,
+  output logic        no_life,
+  output logic        hunt_deadline
+);
+
+  localparam int LEN_POS     = RX_REQUESTS ? 2 : 1;
+  localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
+  localparam int OUT_DEPTH   = 32;
+
+  typedef enum logic [1:0] { M_HDR, M_BODY, M_CRC, M_HUNT } mode_t;
+
+  typedef struct packed {
+    mode_t      mode;
+    logic [1:0] pre;                    // words of the current TLP before its length word
+    logic       known;                  // the length word has passed
+    logic [6:0] remain;                 // words of the current TLP still to come
+    logic [6:0] len;                    // words of the current TLP
+    logic [3:0] left;                   // TLPs after the current one
+    logic [6:0] words;                  // TLP words of the frame before the current TLP
+    logic       deliver;                // the frame is the expected one
+    logic [6:0] run;                    // resync words in a row
+    logic [9:0] expect_seq;             // next sequence, assuming earlier frames pass
+  } framer_t;
+
+  // Everything the framer needs from one word, decoded a stage ahead
+  typedef struct packed {
+    logic       resync;
+    logic       idle;
+    logic       ts_seen;
+    logic       tlp_header;
+    logic       control_header;
+    logic       len_bad;
+    logic [6:0] len;
+    logic [6:0] rest;                   // words after the length word
+    logic [3:0] count;
+  } decode_t;
+
+  typedef struct packed {
+    logic header;
+    logic control;
+    logic content;                      // covered by the CRC
+    logic tlp;
+    logic sop;
+    logic eop;
+    logic crc;
+    logic deliver;
+    logic error;
+    logic retrain;
+    logic life;
+    logic resync_exit;
+    logic truncated;
+  } tag_t;
+
+  function automatic decode_t decode(logic [31:0] word);
+    decode_t     d;
+    logic [10:0] count;
+    logic [6:0]  payload;
+    count            = word[10:0];
+    d.resync         = word == WORD_RESYNC;
+    d.idle           = word == WORD_IDLE;
+    d.ts_seen        = word == WORD_TS_SEEN;
+    d.tlp_header     = word[31:30] == HDR_TLP;
+    d.control_header = word[31:30] == HDR_CTRL && word[21:20] == 2'b00 && word[7:0] == 8'h00;
+    if (RX_REQUESTS) begin
+      d.len_bad = word[14:13] != 2'b00 || (word[11] && (count == 11'd0 || count > 11'd64));
+      payload   = word[11] ? count[6:0] : 7'd0;
+    end else begin
+      d.len_bad = count > 11'd64;
+      payload   = count[6:0];
+    end
+    d.len   = payload + 7'd4;
+    d.rest  = payload + 7'(3 - LEN_POS);
+    d.count = word[7:4];
+    return d;
+  endfunction
+
+  // One word of the framer; the wide compares and sums come in precomputed
+  function automatic void framer_step(input framer_t state, input decode_t d, input logic seq_match,
+                                      input logic forced, input logic words_ok,
+                                      output framer_t next, output tag_t tag);
+    mode_t mode;
+
+    next     = state;
+    tag      = '0;
+    next.run = d.resync ? (state.run == 7'd127 ? state.run : state.run + 7'd1) : 7'd0;
+    mode     = forced ? M_HDR : state.mode;
+
+    tag.truncated   = forced && (state.mode == M_BODY || state.mode == M_CRC);
+    tag.resync_exit = forced && state.mode == M_HUNT;
+    tag.deliver     = state.deliver && !forced;
+
+    case (mode)
+      M_HDR: begin
+        next.mode = M_HDR;
+        if (d.idle) begin
+        end else if (d.resync) begin
+          tag.life = 1'b1;
+        end else if (d.ts_seen) begin
+          tag.retrain = 1'b1;
+        end else if (d.tlp_header) begin
+          tag.header   = 1'b1;
+          tag.content  = 1'b1;
+          tag.life     = 1'b1;
+          tag.deliver  = seq_match;
+          next.mode    = M_BODY;
+          next.pre     = '0;
+          next.known   = 1'b0;
+          next.left    = d.count;
+          next.words   = '0;
+          next.deliver = seq_match;
+        end else if (d.control_header) begin
+          tag.header   = 1'b1;
+          tag.control  = 1'b1;
+          tag.content  = 1'b1;
+          tag.life     = 1'b1;
+          tag.deliver  = 1'b0;
+          next.mode    = M_CRC;
+          next.deliver = 1'b0;
+        end else begin
+          tag.error    = 1'b1;
+          next.mode    = M_HUNT;
+          next.deliver = 1'b0;
+        end
+      end
+      M_BODY: begin
+        tag.content = 1'b1;
+        tag.tlp     = 1'b1;
+        tag.sop     = !state.known && state.pre == 2'd0;
+        if (!state.known && state.pre == 2'(LEN_POS)) begin
+          if (d.len_bad || !words_ok) begin
+            tag.error    = 1'b1;
+            tag.tlp      = 1'b0;
+            next.mode    = M_HUNT;
+            next.deliver = 1'b0;
+          end else begin
+            next.known  = 1'b1;
+            next.remain = d.rest;
+            next.len    = d.len;
+          end
+        end else if (!state.known) begin
+          next.pre = state.pre + 2'd1;
+        end else if (state.remain == 7'd1) begin
+          tag.eop    = 1'b1;
+          next.pre   = '0;
+          next.known = 1'b0;
+          next.words = state.words + state.len;
+          next.left  = state.left - 4'd1;
+          if (state.left == 4'd0) next.mode = M_CRC;
+        end else begin
+          next.remain = state.remain - 7'd1;
+        end
+      end
+      M_CRC: begin
+        tag.crc   = 1'b1;
+        tag.life  = 1'b1;
+        next.mode = M_HDR;
+        if (state.deliver) next.expect_seq = state.expect_seq + 10'd1;
+        next.deliver = 1'b0;
+      end
+      default: begin
+        next.mode = M_HUNT;
+      end
+    endcase
+  endfunction
+
+  // Input register, with both words decoded
+  logic [63:0] word_in;
+  logic        valid_in;
+  decode_t     dec_lo, dec_hi;
+  logic [9:0]  seq_lo, seq_hi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_in  <= '0;
+      valid_in <= 1'b0;
+      dec_lo   <= '0;
+      dec_hi   <= '0;
+      seq_lo   <= '0;
+      seq_hi   <= '0;
+    end else begin
+      word_in  <= rx_word;
+      valid_in <= rx_word_valid && active && !clear;
+      dec_lo   <= decode(rx_word[31:0]);
+      dec_hi   <= decode(rx_word[63:32]);
+      seq_lo   <= rx_word[29:20];
+      seq_hi   <= rx_word[61:52];
+    end
+  end
+
+  // Framer, both words of a beat. The upper word sees the state the lower one leaves, and
+  // every compare it needs is made beside the lower word's step rather than behind it.
+  // The frame word sum is shared because a length word and the end of a TLP never share a beat.
+  framer_t    framer, framer_mid, framer_next;
+  tag_t       tag_lo, tag_hi;
+  logic       squash, forced_lo, forced_hi, match_lo, match_hi, words_ok, crc_first;
+  logic [9:0] expected, expect_next;
+  logic [6:0] len_word;
+
+  assign expect_next = framer.expect_seq + 10'd1;
+  assign crc_first   = framer.mode == M_CRC && !forced_lo;
+  assign forced_lo   = !dec_lo.resync && framer.run >= 7'(RESYNC_DETECT_WORDS);
+  assign forced_hi   = !dec_hi.resync && dec_lo.resync && framer.run >= 7'(RESYNC_DETECT_WORDS - 1);
+  assign match_lo    = seq_lo == framer.expect_seq;
+  assign match_hi    = (crc_first && framer.deliver) ? seq_hi == expect_next
+                                                     : seq_hi == framer.expect_seq;
+  assign len_word    = (!framer.known && framer.pre == 2'(LEN_POS)) ? dec_lo.len : dec_hi.len;
+  assign words_ok    = ({1'b0, framer.words} + {1'b0, len_word}) <= 8'(FRAME_WORDS);
+
+  always_comb begin
+    framer_step(framer, dec_lo, match_lo, forced_lo, words_ok, framer_mid, tag_lo);
+    framer_step(framer_mid, dec_hi, match_hi, forced_hi, words_ok, framer_next, tag_hi);
+  end
+
+  logic [63:0] word_s;
+  tag_t        tag_lo_s, tag_hi_s;
+  logic        valid_s;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framer   <= '{mode: M_HDR, default: '0};
+      valid_s  <= 1'b0;
+      word_s   <= '0;
+      tag_lo_s <= '0;
+      tag_hi_s <= '0;
+    end else if (clear || !active) begin
+      framer   <= '{mode: M_HDR, default: '0};
+      valid_s  <= 1'b0;
+    end else begin
+      valid_s  <= valid_in && !squash;
+      word_s   <= word_in;
+      tag_lo_s <= tag_lo;
+      tag_hi_s <= tag_hi;
+      if (squash) begin
+        framer.mode       <= M_HUNT;
+        framer.deliver    <= 1'b0;
+        framer.expect_seq <= expected;
+        if (valid_in) framer.run <= framer_next.run;
+      end else if (valid_in) begin
+        framer <= framer_next;
+      end
+    end
+  end
+
+  // CRC of the frame in flight, checked one stage later
+  logic [31:0] crc, crc_out, header, header_now;
+  logic        crc_at_lo, crc_at_hi, crc_good, crc_word_valid;
+
+  // A frame starting in the upper word is fed with a zero word ahead of its header, and a CRC
+  // word in the upper word is fed with the last TLP word, so every step takes two words
+  logic [31:0] crc_start;
+  logic [63:0] crc_data;
+  logic        crc_step;
+
+  assign crc_start = tag_lo_s.header ? CRC_INIT : tag_hi_s.header ? CRC_INIT_ODD : crc;
+  assign crc_data  = tag_lo_s.content ? word_s : {word_s[63:32], 32'd0};
+  assign crc_step  = tag_lo_s.content || tag_hi_s.header;
+
+  link_crc32 check_crc (
+    .crc_in  (crc_start),
+    .data    (crc_data),
+    .crc_out (crc_out)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc    <= CRC_INIT;
+      header <= '0;
+    end else if (valid_s) begin
+      if (crc_step) crc <= crc_out;
+      if (tag_hi_s.header)      header <= word_s[63:32];
+      else if (tag_lo_s.header) header <= word_s[31:0];
+    end
+  end
+
+  logic [63:0] word_c;
+  tag_t        tag_lo_c, tag_hi_c;
+  logic        valid_c, lo_match, residue_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_c     <= '0;
+      tag_lo_c   <= '0;
+      tag_hi_c   <= '0;
+      valid_c    <= 1'b0;
+      lo_match   <= 1'b0;
+      residue_ok <= 1'b0;
+      header_now <= '0;
+    end else begin
+      word_c     <= word_s;
+      tag_lo_c   <= tag_lo_s;
+      tag_hi_c   <= tag_hi_s;
+      valid_c    <= valid_s && !squash && !clear && active;
+      lo_match   <= ~crc == word_s[31:0];
+      residue_ok <= crc_out == CRC_RESIDUE;
+      header_now <= (tag_hi_s.crc && tag_lo_s.header) ? word_s[31:0] : header;
+    end
+  end
+
+  assign crc_at_lo      = valid_c && tag_lo_c.crc;
+  assign crc_at_hi      = valid_c && tag_hi_c.crc && !(tag_lo_c.truncated || tag_hi_c.truncated);
+  assign crc_word_valid = crc_at_lo || crc_at_hi;
+  assign crc_good       = crc_at_lo ? lo_match : residue_ok;
+
+  // The TLP count of a header only matters to the framer
+  logic unused_count;
+  assign unused_count = ^header_now[7:4];
+
+  // Fate of the frame at its CRC word
+  logic       is_control, delivering, in_hunt;
+  logic [9:0] seq, behind;
+  logic       accepted, duplicate, future, bad, lo_dead;
+
+  assign is_control = header_now[31:30] == HDR_CTRL;
+  assign seq        = header_now[29:20];
+  assign behind     = expected - seq;
+  assign accepted   = crc_word_valid && crc_good && !is_control && seq == expected;
+  assign duplicate  = crc_word_valid && crc_good && !is_control && behind != 10'd0 && behind <= 10'd512;
+  assign future     = crc_word_valid && crc_good && !is_control && seq != expected && !duplicate;
+  assign bad        = crc_word_valid && !crc_good;
+  assign squash     = bad || future;
+  assign lo_dead    = crc_at_lo && (bad || future);
+
+  logic error_now, truncated_now, enter_hunt, lo_resync, hi_resync;
+  logic cause, cause_in_run, quiet_start, exit_now, silent;
+
+  assign error_now     = valid_c && (tag_lo_c.error || (tag_hi_c.error && !lo_dead));
+  assign truncated_now = valid_c && (tag_lo_c.truncated || (tag_hi_c.truncated && !lo_dead));
+  assign lo_resync     = word_c[31:0] == WORD_RESYNC;
+  assign hi_resync     = word_c[63:32] == WORD_RESYNC;
+  assign exit_now      = valid_c && (tag_lo_c.resync_exit || tag_hi_c.resync_exit);
+
+  // A frame that fails on a resync word was cut short by its sender, whose resync run is
+  // under way. We hunt without a NAK, and raise the NAK only if the run breaks too early;
+  // otherwise a NAK that arrives late makes the sender cut its next frame, and so on.
+  assign cause        = !in_hunt && (bad || future || error_now);
+  assign cause_in_run = (bad && (crc_at_lo ? lo_resync && hi_resync : hi_resync))
+                     || (error_now && (tag_lo_c.error ? lo_resync && hi_resync : hi_resync));
+  assign quiet_start  = cause && cause_in_run;
+  assign enter_hunt   = (cause && !cause_in_run)
+                     || (in_hunt && silent && valid_c && !(lo_resync && hi_resync) && !exit_now);
+
+  // Receiver state and the fields our transmitter sends
+  logic [3:0] freed_p, freed_np;
+
+  assign own_ack      = expected - 10'd1;
+  assign own_nak      = in_hunt && !silent;
+  assign own_limit_p  = 4'(OWN_P_SLOTS) + freed_p;
+  assign own_limit_np = 4'(OWN_NP_SLOTS) + freed_np;
+  assign own_resend   = duplicate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected  <= '0;
+      in_hunt   <= 1'b0;
+      silent    <= 1'b0;
+      own_epoch <= 1'b0;
+      freed_p   <= '0;
+      freed_np  <= '0;
+    end else if (clear) begin
+      expected  <= '0;
+      in_hunt   <= 1'b0;
+      silent    <= 1'b0;
+      own_epoch <= 1'b0;
+      freed_p   <= '0;
+      freed_np  <= '0;
+    end else begin
+      if (accepted) expected <= expected + 10'd1;
+      if (enter_hunt) begin
+        in_hunt   <= 1'b1;
+        silent    <= 1'b0;
+        own_epoch <= !own_epoch;
+      end else if (quiet_start) begin
+        in_hunt   <= 1'b1;
+        silent    <= 1'b1;
+      end else if (exit_now) begin
+        in_hunt   <= 1'b0;
+        silent    <= 1'b0;
+      end
+      if (credit_free_p)  freed_p  <= freed_p + 4'd1;
+      if (credit_free_np) freed_np <= freed_np + 4'd1;
+    end
+  end
+
+  // Far fields, from good frames only
+  always_comb begin
+    far_valid    = crc_word_valid && crc_good;
+    far_ack      = header_now[19:10];
+    far_nak      = header_now[9];
+    far_epoch    = header_now[8];
+    far_p_valid  = far_valid && (is_control || !seq[0]);
+    far_np_valid = far_valid && (is_control || seq[0]);
+    far_limit_p  = is_control ? header_now[29:26] : header_now[3:0];
+    far_limit_np = is_control ? header_now[25:22] : header_now[3:0];
+  end
+
+  // Realignment of delivered TLP words into core beats
+  typedef enum logic [1:0] { K_BEAT, K_COMMIT, K_ABORT } kind_t;
+
+  typedef struct packed {
+    kind_t     kind;
+    tlp_beat_t beat;
+  } entry_t;
+
+  logic        carry_valid, carry_sop;
+  logic [31:0] carry;
+
+  entry_t      push_entry [2];
+  logic [1:0]  push_valid;
+  logic        carry_valid_next, carry_sop_next, delivering_next;
+  logic [31:0] carry_next;
+
+  // Each word pushes at most one entry: a beat, or the commit or abort of its frame
+  always_comb begin
+    logic        use_word [2];
+    logic [31:0] word [2];
+    tag_t        tag [2];
+
+    push_entry       = '{default: entry_t'(0)};
+    push_valid       = '0;
+    carry_valid_next = carry_valid;
+    carry_sop_next   = carry_sop;
+    carry_next       = carry;
+    delivering_next  = delivering;
+    word[0]          = word_c[31:0];
+    word[1]          = word_c[63:32];
+    tag[0]           = tag_lo_c;
+    tag[1]           = tag_hi_c;
+    use_word[0]      = valid_c;
+    use_word[1]      = valid_c && !lo_dead;
+
+    for (int i = 0; i < 2; i++) begin
+      if (use_word[i] && delivering_next && (tag[i].truncated || tag[i].error)) begin
+        push_valid[i]      = 1'b1;
+        push_entry[i].kind = K_ABORT;
+        delivering_next    = 1'b0;
+        carry_valid_next   = 1'b0;
+      end else if (use_word[i] && delivering_next && tag[i].crc) begin
+        push_valid[i]      = 1'b1;
+        push_entry[i].kind = accepted ? K_COMMIT : K_ABORT;
+        delivering_next    = 1'b0;
+        carry_valid_next   = 1'b0;
+      end else if (use_word[i] && delivering_next && tag[i].tlp) begin
+        if (carry_valid_next && !tag[i].sop) begin
+          push_valid[i]               = 1'b1;
+          push_entry[i].beat.data     = {word[i], carry_next};
+          push_entry[i].beat.sop      = carry_sop_next;
+          push_entry[i].beat.eop      = tag[i].eop;
+          push_entry[i].beat.hi_valid = 1'b1;
+          carry_valid_next            = 1'b0;
+        end else if (tag[i].eop) begin
+          push_valid[i]               = 1'b1;
+          push_entry[i].beat.data     = {32'd0, word[i]};
+          push_entry[i].beat.sop      = tag[i].sop;
+          push_entry[i].beat.eop      = 1'b1;
+          carry_valid_next            = 1'b0;
+        end else begin
+          carry_valid_next = 1'b1;
+          carry_sop_next   = tag[i].sop;
+          carry_next       = word[i];
+        end
+      end
+      if (use_word[i] && tag[i].header) begin
+        delivering_next  = tag[i].deliver;
+        carry_valid_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_valid <= 1'b0;
+      carry_sop   <= 1'b0;
+      carry       <= '0;
+      delivering  <= 1'b0;
+    end else if (clear) begin
+      carry_valid <= 1'b0;
+      delivering  <= 1'b0;
+    end else begin
+      carry_valid <= carry_valid_next;
+      carry_sop   <= carry_sop_next;
+      carry       <= carry_next;
+      delivering  <= delivering_next;
+    end
+  end
+
+  // Output queue, up to two entries in and one out per cycle. Entries alternate between two
+  // LUT-RAM banks, so each bank takes at most one write per cycle.
+  localparam int BANK_DEPTH = 16;
+
+  entry_t     bank_even [BANK_DEPTH];
+  entry_t     bank_odd [BANK_DEPTH];
+  logic [4:0] out_wr, out_rd, second_wr;
+  entry_t     head, even_data, odd_data;
+  logic       open_frame, even_write, odd_write;
+  logic [3:0] even_addr, odd_addr;
+
+  assign second_wr  = out_wr + 5'(push_valid[0]);
+  assign even_write = (push_valid[0] && !out_wr[0]) || (push_valid[1] && !second_wr[0]);
+  assign odd_write  = (push_valid[0] && out_wr[0]) || (push_valid[1] && second_wr[0]);
+  assign even_data  = (push_valid[0] && !out_wr[0]) ? push_entry[0] : push_entry[1];
+  assign odd_data   = (push_valid[0] && out_wr[0]) ? push_entry[0] : push_entry[1];
+  assign even_addr  = (push_valid[0] && !out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
+  assign odd_addr   = (push_valid[0] && out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
+  assign head       = out_rd[0] ? bank_odd[out_rd[4:1]] : bank_even[out_rd[4:1]];
+
+  always_ff @(posedge clk) begin
+    if (even_write) bank_even[even_addr] <= even_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd_write) bank_odd[odd_addr] <= odd_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_wr     <= '0;
+      out_rd     <= '0;
+      rx_beat    <= '0;
+      rx_valid   <= 1'b0;
+      rx_commit  <= 1'b0;
+      rx_abort   <= 1'b0;
+      open_frame <= 1'b0;
+    end else if (clear) begin
+      out_wr     <= '0;
+      out_rd     <= '0;
+      rx_valid   <= 1'b0;
+      rx_commit  <= 1'b0;
+      // A frame cut by the link loss is aborted once
+      rx_abort   <= open_frame;
+      open_frame <= 1'b0;
+    end else begin
+      out_wr    <= out_wr + 5'(push_valid[0]) + 5'(push_valid[1]);
+      rx_valid  <= 1'b0;
+      rx_commit <= 1'b0;
+      rx_abort  <= 1'b0;
+      if (out_wr != out_rd) begin
+        out_rd     <= out_rd + 5'd1;
+        rx_beat    <= head.beat;
+        rx_valid   <= head.kind == K_BEAT;
+        rx_commit  <= head.kind == K_COMMIT;
+        rx_abort   <= head.kind == K_ABORT;
+        open_frame <= head.kind == K_BEAT;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n || clear)
+                                (out_wr - out_rd) <= 5'(OUT_DEPTH - 2))
+    else $error("link_rx: core queue overflow");
+`endif
+
+  // Liveness in sync, deadline in hunt
+  logic [$clog2(LIVENESS_CYCLES+1)-1:0] life_timer;
+  logic [$clog2(HUNT_CYCLES+1)-1:0]     hunt_timer;
+  logic                                 life_seen;
+
+  assign life_seen = valid_c && (tag_lo_c.life || tag_hi_c.life);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      life_timer <= '0;
+      hunt_timer <= '0;
+    end else begin
+      if (clear || !active || life_seen || in_hunt) life_timer <= '0;
+      else if (!no_life)                            life_timer <= life_timer + 1'b1;
+      if (clear || !active || !in_hunt)             hunt_timer <= '0;
+      else if (!hunt_deadline)                      hunt_timer <= hunt_timer + 1'b1;
+    end
+  end
+
+  assign no_life       = life_timer == ($bits(life_timer))'(LIVENESS_CYCLES);
+  assign hunt_deadline = hunt_timer == ($bits(hunt_timer))'(HUNT_CYCLES);
+
+  // Events
+  assign frame_good    = accepted;
+  assign crc_error     = bad;
+  assign framing_error = error_now || truncated_now;
+  assign hunt_entered  = enter_hunt;
+  assign far_retrain   = valid_c && (tag_lo_c.retrain || (tag_hi_c.retrain && !lo_dead));
+
+endmodule
