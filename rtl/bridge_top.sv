@@ -1,0 +1,380 @@
+// Top level of the three-port transaction bridge
+module bridge_top
+  import bridge_pkg::*;
+(
+  input  logic       osc_clk,
+  input  logic       board_reset_n,
+  input  logic       spi_sck,
+  input  logic       spi_cs_n,
+  input  logic       spi_mosi,
+  output logic       spi_miso,
+  output logic       alert_n,
+  output logic [3:0] status_led_n,
+  input  logic       up_rx_clk,
+  input  logic [5:0] up_rx_data,
+  output logic       up_tx_clk,
+  output logic [5:0] up_tx_data,
+  input  logic [2:0] dn_rx_clk,
+  input  logic [5:0] dn_rx_data,
+  output logic [2:0] dn_tx_clk,
+  output logic [5:0] dn_tx_data
+);
+
+  localparam int STAMP_W = 16;
+
+  // Clocks, resets and pads
+  logic core_clk, core_rst_n, reg_clk, reg_rst_n;
+  logic spi_sck_in, spi_cs_n_in, spi_mosi_in, spi_miso_out, alert_n_out;
+  logic [3:0] status_led_n_out;
+
+  // PHY side of each link
+  logic [3:0]  rx_retrain, rx_word_valid, rx_trained, rx_data_mode, rx_clock_alive;
+  logic [63:0] rx_word [4];
+  logic [7:0]  rx_ts_ctl [4];
+  logic [63:0] tx_word [4];
+  logic [3:0]  tx_word_valid, tx_word_ready, tx_train, tx_in_data_mode;
+  logic [7:0]  tx_ts_ctl [4];
+  logic [8:0]  lane_delay_tap [12];
+  logic [2:0]  lane_bit_slip [12];
+  logic [11:0] lane_trained;
+
+  bridge_io u_io (
+    .osc_clk          (osc_clk),
+    .board_reset_n    (board_reset_n),
+    .spi_sck          (spi_sck),
+    .spi_cs_n         (spi_cs_n),
+    .spi_mosi         (spi_mosi),
+    .spi_miso         (spi_miso),
+    .alert_n          (alert_n),
+    .status_led_n     (status_led_n),
+    .up_rx_clk        (up_rx_clk),
+    .up_rx_data       (up_rx_data),
+    .up_tx_clk        (up_tx_clk),
+    .up_tx_data       (up_tx_data),
+    .dn_rx_clk        (dn_rx_clk),
+    .dn_rx_data       (dn_rx_data),
+    .dn_tx_clk        (dn_tx_clk),
+    .dn_tx_data       (dn_tx_data),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .spi_sck_in       (spi_sck_in),
+    .spi_cs_n_in      (spi_cs_n_in),
+    .spi_mosi_in      (spi_mosi_in),
+    .spi_miso_out     (spi_miso_out),
+    .alert_n_out      (alert_n_out),
+    .status_led_n_out (status_led_n_out),
+    .rx_retrain       (rx_retrain),
+    .rx_word          (rx_word),
+    .rx_word_valid    (rx_word_valid),
+    .rx_trained       (rx_trained),
+    .rx_data_mode     (rx_data_mode),
+    .rx_ts_ctl        (rx_ts_ctl),
+    .rx_clock_alive   (rx_clock_alive),
+    .tx_word          (tx_word),
+    .tx_word_valid    (tx_word_valid),
+    .tx_word_ready    (tx_word_ready),
+    .tx_train         (tx_train),
+    .tx_ts_ctl        (tx_ts_ctl),
+    .tx_in_data_mode  (tx_in_data_mode),
+    .lane_delay_tap   (lane_delay_tap),
+    .lane_bit_slip    (lane_bit_slip),
+    .lane_trained     (lane_trained)
+  );
+
+  // Core side of each link
+  tlp_beat_t [NUM_LINKS-1:0]      link_rx_beat, link_tx_beat;
+  logic [NUM_LINKS-1:0]           link_rx_valid, link_rx_commit, link_rx_abort;
+  logic [NUM_LINKS-1:0]           link_tx_valid, link_tx_ready;
+  logic [NUM_LINKS-1:0][1:0]      link_tx_class, link_tx_credit_ok;
+  logic [NUM_LINKS-1:0]           link_credit_free_p, link_credit_free_np;
+  logic [NUM_LINKS-1:0]           link_up, link_down_event, link_flush_done, link_force_retrain;
+  logic [NUM_LINKS-1:0][2:0]      link_down_reason;
+  logic [NUM_LINKS-1:0][7:0][31:0] link_counters;
+  logic                           rx_drained, clear_counters;
+
+  for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
+    link_layer #(
+      .LANES       (i == 0 ? UP_LANES : DN_LANES),
+      .IS_UPSTREAM (i == 0)
+    ) u_link (
+      .clk              (core_clk),
+      .rst_n            (core_rst_n),
+      .rx_word          (rx_word[i]),
+      .rx_word_valid    (rx_word_valid[i]),
+      .rx_trained       (rx_trained[i]),
+      .rx_data_mode     (rx_data_mode[i]),
+      .rx_ts_ctl        (rx_ts_ctl[i]),
+      .rx_clock_alive   (rx_clock_alive[i]),
+      .rx_retrain       (rx_retrain[i]),
+      .tx_word          (tx_word[i]),
+      .tx_word_valid    (tx_word_valid[i]),
+      .tx_word_ready    (tx_word_ready[i]),
+      .tx_train         (tx_train[i]),
+      .tx_ts_ctl        (tx_ts_ctl[i]),
+      .tx_in_data_mode  (tx_in_data_mode[i]),
+      .rx_beat          (link_rx_beat[i]),
+      .rx_valid         (link_rx_valid[i]),
+      .rx_commit        (link_rx_commit[i]),
+      .rx_abort         (link_rx_abort[i]),
+      .tx_beat          (link_tx_beat[i]),
+      .tx_valid         (link_tx_valid[i]),
+      .tx_ready         (link_tx_ready[i]),
+      .tx_class         (link_tx_class[i]),
+      .tx_credit_ok     (link_tx_credit_ok[i]),
+      .credit_free_p    (link_credit_free_p[i]),
+      .credit_free_np   (link_credit_free_np[i]),
+      .link_up          (link_up[i]),
+      .link_down_event  (link_down_event[i]),
+      .down_reason      (link_down_reason[i]),
+      .flush_done_event (link_flush_done[i]),
+      .flush_req        (1'b1),
+      .retrain_req      (link_force_retrain[i]),
+      .counter_clear    (clear_counters),
+      .frames_rx        (link_counters[i][0]),
+      .frames_tx        (link_counters[i][1]),
+      .crc_errors       (link_counters[i][2]),
+      .framing_errors   (link_counters[i][3]),
+      .naks_sent        (link_counters[i][4]),
+      .naks_received    (link_counters[i][5]),
+      .replays          (link_counters[i][6]),
+      .link_downs       (link_counters[i][7])
+    );
+  end
+
+  // The upstream link layer has no input yet for decode's drained state, which a
+  // new upstream session must wait for while old posted writes still drain
+  logic rx_drained_unused;
+
+  assign rx_drained_unused = rx_drained;
+
+  // Completions need no credit upstream, and an endpoint has no requests of ours to flush
+  logic [1:0]           up_credit_ok_unused;
+  logic [NUM_PORTS-1:0] port_flush_unused;
+
+  assign up_credit_ok_unused = link_tx_credit_ok[0];
+  assign port_flush_unused   = link_flush_done[NUM_LINKS-1:1];
+
+  // Endpoints send completions only, so no receive slot of theirs is ever freed here
+  assign link_credit_free_p[NUM_LINKS-1:1]  = '0;
+  assign link_credit_free_np[NUM_LINKS-1:1] = '0;
+
+  // Register file
+  logic [STAMP_W-1:0]         now;
+  logic                       bar0_req, bar0_write, bar0_done;
+  logic [12:2]                bar0_addr;
+  logic [31:0]                bar0_wdata, bar0_rdata;
+  logic                       cfg_valid;
+  logic [63:13]               cfg_bar0_base;
+  logic [15:0]                cfg_bridge_id;
+  logic [NUM_PORTS-1:0]       cfg_port_enable;
+  logic [NUM_PORTS-1:0][63:2] cfg_port_base, cfg_port_limit;
+  logic [NUM_PORTS-1:0][8:0]  cfg_np_limit;
+  logic                       counters_saturated;
+  logic [11:0][15:0]          train_result;
+
+  always_comb begin
+    for (int lane = 0; lane < 12; lane++)
+      train_result[lane] = {lane_trained[lane], 3'd0, lane_bit_slip[lane], lane_delay_tap[lane]};
+  end
+
+  // Transaction core
+  logic [NUM_PORTS-1:0][127:0]       np_desc, req_desc;
+  logic [NUM_PORTS-1:0]              np_valid, np_ready, req_valid, req_ready;
+  tlp_beat_t                         reg_cpl_beat, ur_cpl_beat;
+  logic                              reg_cpl_valid, reg_cpl_ready, ur_cpl_valid, ur_cpl_ready;
+  tlp_beat_t [NUM_PORTS-1:0]         merge_beat, error_beat;
+  logic [NUM_PORTS-1:0]              merge_valid, merge_ready, error_valid, error_ready;
+  logic                              ev_malformed, ev_unclaimed, ev_ur;
+  logic [NUM_PORTS-1:0]              ev_posted_dropped, ev_ca;
+  logic [NUM_PORTS-1:0]              req_latency_valid, cpl_latency_valid;
+  logic [NUM_PORTS-1:0][5:0]         req_latency_bin, cpl_latency_bin;
+  logic [NUM_PORTS-1:0]              sweep_active;
+  logic [NUM_PORTS-1:0][8:0]         tags_in_use, tags_quarantined, tag_high_water;
+  logic [NUM_PORTS-1:0]              port_retrain_req, register_retrain;
+  logic [NUM_PORTS-1:0][31:0]        bytecount_errors, ca_count_unused, ur_count_unused, unexpected_unused;
+
+  decode_queues #(.STAMP_W(STAMP_W)) u_decode (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .now               (now),
+    .up_rx_beat        (link_rx_beat[0]),
+    .up_rx_valid       (link_rx_valid[0]),
+    .up_rx_commit      (link_rx_commit[0]),
+    .up_rx_abort       (link_rx_abort[0]),
+    .up_link_up        (link_up[0]),
+    .up_flush_done     (link_flush_done[0]),
+    .credit_free_p     (link_credit_free_p[0]),
+    .credit_free_np    (link_credit_free_np[0]),
+    .rx_drained        (rx_drained),
+    .cfg_valid         (cfg_valid),
+    .bar0_base         (cfg_bar0_base),
+    .port_base         (cfg_port_base),
+    .port_limit        (cfg_port_limit),
+    .port_enable       (cfg_port_enable),
+    .bridge_id         (cfg_bridge_id),
+    .bar0_req          (bar0_req),
+    .bar0_write        (bar0_write),
+    .bar0_addr         (bar0_addr),
+    .bar0_wdata        (bar0_wdata),
+    .bar0_done         (bar0_done),
+    .bar0_rdata        (bar0_rdata),
+    .reg_cpl_beat      (reg_cpl_beat),
+    .reg_cpl_valid     (reg_cpl_valid),
+    .reg_cpl_ready     (reg_cpl_ready),
+    .ur_cpl_beat       (ur_cpl_beat),
+    .ur_cpl_valid      (ur_cpl_valid),
+    .ur_cpl_ready      (ur_cpl_ready),
+    .port_link_up      (link_up[NUM_LINKS-1:1]),
+    .np_desc           (np_desc),
+    .np_valid          (np_valid),
+    .np_ready          (np_ready),
+    .req_desc          (req_desc),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .dn_tx_beat        (link_tx_beat[NUM_LINKS-1:1]),
+    .dn_tx_valid       (link_tx_valid[NUM_LINKS-1:1]),
+    .dn_tx_ready       (link_tx_ready[NUM_LINKS-1:1]),
+    .dn_tx_class       (link_tx_class[NUM_LINKS-1:1]),
+    .dn_tx_credit_ok   (link_tx_credit_ok[NUM_LINKS-1:1]),
+    .ev_malformed      (ev_malformed),
+    .ev_unclaimed      (ev_unclaimed),
+    .ev_posted_dropped (ev_posted_dropped),
+    .req_latency_valid (req_latency_valid),
+    .req_latency_bin   (req_latency_bin)
+  );
+
+  // While the upstream link is down or flushing, non-posted work for it is dropped
+  logic up_purge;
+
+  assign up_purge = !link_up[0] || link_flush_done[0];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    cpl_port u_cpl (
+      .clk              (core_clk),
+      .rst_n            (core_rst_n),
+      .np_desc          (np_desc[p]),
+      .np_valid         (np_valid[p]),
+      .np_ready         (np_ready[p]),
+      .req_desc         (req_desc[p]),
+      .req_valid        (req_valid[p]),
+      .req_ready        (req_ready[p]),
+      .rx_beat          (link_rx_beat[p + 1]),
+      .rx_valid         (link_rx_valid[p + 1]),
+      .rx_commit        (link_rx_commit[p + 1]),
+      .rx_abort         (link_rx_abort[p + 1]),
+      .cpl_beat         (merge_beat[p]),
+      .cpl_valid        (merge_valid[p]),
+      .cpl_ready        (merge_ready[p]),
+      .err_beat         (error_beat[p]),
+      .err_valid        (error_valid[p]),
+      .err_ready        (error_ready[p]),
+      .link_up          (link_up[p + 1] && cfg_port_enable[p]),
+      .up_flush         (up_purge),
+      .np_limit         (cfg_np_limit[p]),
+      .bridge_id        (cfg_bridge_id),
+      .clear_counters   (clear_counters),
+      .tags_in_use      (tags_in_use[p]),
+      .tag_hwm          (tag_high_water[p]),
+      .quarantined      (tags_quarantined[p]),
+      .sweep_active     (sweep_active[p]),
+      .retrain_req      (port_retrain_req[p]),
+      .ca_count         (ca_count_unused[p]),
+      .ur_count         (ur_count_unused[p]),
+      .bytecount_errors (bytecount_errors[p]),
+      .unexpected       (unexpected_unused[p])
+    );
+  end
+
+  // A port retrains on the register's request or when its quarantine overflows
+  assign link_force_retrain = {register_retrain | port_retrain_req, 1'b0};
+
+  cpl_arbiter #(.STAMP_W(STAMP_W)) u_arbiter (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .now               (now),
+    .merge_beat        (merge_beat),
+    .merge_valid       (merge_valid),
+    .merge_ready       (merge_ready),
+    .merge_commit      (link_rx_commit[NUM_LINKS-1:1]),
+    .flush             (up_purge),
+    .error_beat        (error_beat),
+    .error_valid       (error_valid),
+    .error_ready       (error_ready),
+    .reg_beat          (reg_cpl_beat),
+    .reg_valid         (reg_cpl_valid),
+    .reg_ready         (reg_cpl_ready),
+    .ur_beat           (ur_cpl_beat),
+    .ur_valid          (ur_cpl_valid),
+    .ur_ready          (ur_cpl_ready),
+    .up_tx_beat        (link_tx_beat[0]),
+    .up_tx_valid       (link_tx_valid[0]),
+    .up_tx_ready       (link_tx_ready[0]),
+    .up_tx_class       (link_tx_class[0]),
+    .ev_ur             (ev_ur),
+    .ev_ca             (ev_ca),
+    .cpl_latency_valid (cpl_latency_valid),
+    .cpl_latency_bin   (cpl_latency_bin)
+  );
+
+  regfile #(.STAMP_W(STAMP_W)) u_regs (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .spi_sck            (spi_sck_in),
+    .spi_cs_n           (spi_cs_n_in),
+    .spi_mosi           (spi_mosi_in),
+    .spi_miso           (spi_miso_out),
+    .now                (now),
+    .bar0_req           (bar0_req),
+    .bar0_write         (bar0_write),
+    .bar0_addr          (bar0_addr),
+    .bar0_wdata         (bar0_wdata),
+    .bar0_done          (bar0_done),
+    .bar0_rdata         (bar0_rdata),
+    .cfg_valid          (cfg_valid),
+    .cfg_bar0_base      (cfg_bar0_base),
+    .cfg_bridge_id      (cfg_bridge_id),
+    .cfg_port_enable    (cfg_port_enable),
+    .cfg_port_base      (cfg_port_base),
+    .cfg_port_limit     (cfg_port_limit),
+    .cfg_np_limit       (cfg_np_limit),
+    .force_retrain      (register_retrain),
+    .clear_counters     (clear_counters),
+    .link_up            (link_up),
+    .rx_trained         (rx_trained),
+    .sweep_active       (sweep_active),
+    .tags_in_use        (tags_in_use),
+    .tags_quarantined   (tags_quarantined),
+    .tag_high_water     (tag_high_water),
+    .train_result       (train_result),
+    .link_counters      (link_counters),
+    .link_down_event    (link_down_event),
+    .link_down_reason   (link_down_reason),
+    .ev_malformed       (ev_malformed),
+    .ev_ur              (ev_ur),
+    .ev_ca              (ev_ca),
+    .bytecount_errors   (bytecount_errors),
+    .ev_posted_dropped  (ev_posted_dropped),
+    .ev_unclaimed       (ev_unclaimed),
+    .req_latency_valid  (req_latency_valid),
+    .req_latency_bin    (req_latency_bin),
+    .cpl_latency_valid  (cpl_latency_valid),
+    .cpl_latency_bin    (cpl_latency_bin),
+    .counters_saturated (counters_saturated)
+  );
+
+  // Status outputs, active low
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_led_n_out <= '1;
+      alert_n_out      <= 1'b0;
+    end else begin
+      status_led_n_out <= ~link_up;
+      alert_n_out      <= (&link_up) && !counters_saturated;
+    end
+  end
+
+endmodule

@@ -1,0 +1,705 @@
+// Request decode and per-port ordering queues
+//
+// Each upstream request is checked, routed by address to the register window,
+// a port window or nowhere, and written at once into the queue of its target,
+// where its frame's commit makes it visible and an abort removes it again. A
+// register write waits for its frame's commit and for the register file to
+// finish it, shadow included, before decode reads the next request, so that
+// request sees the new windows. Unclaimed reads get an Unsupported Request
+// completion, and every freed receive slot returns an upstream credit.
+module decode_queues
+  import bridge_pkg::*;
+#(
+  parameter int STAMP_W = 16
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [STAMP_W-1:0]             now,
+
+  // Upstream receive
+  input  tlp_beat_t                      up_rx_beat,
+  input  logic                           up_rx_valid,
+  input  logic                           up_rx_commit,
+  input  logic                           up_rx_abort,
+  input  logic                           up_link_up,
+  input  logic                           up_flush_done,
+  output logic                           credit_free_p,
+  output logic                           credit_free_np,
+  output logic                           rx_drained,
+
+  // Configuration shadow
+  input  logic                           cfg_valid,
+  input  logic [63:13]                   bar0_base,
+  input  logic [NUM_PORTS-1:0][63:2]     port_base,
+  input  logic [NUM_PORTS-1:0][63:2]     port_limit,
+  input  logic [NUM_PORTS-1:0]           port_enable,
+  input  logic [15:0]                    bridge_id,
+
+  // In-band register access
+  output logic                           bar0_req,
+  output logic                           bar0_write,
+  output logic [12:2]                    bar0_addr,
+  output logic [31:0]                    bar0_wdata,
+  input  logic                           bar0_done,
+  input  logic [31:0]                    bar0_rdata,
+
+  // Local completions
+  output tlp_beat_t                      reg_cpl_beat,
+  output logic                           reg_cpl_valid,
+  input  logic                           reg_cpl_ready,
+  output tlp_beat_t                      ur_cpl_beat,
+  output logic                           ur_cpl_valid,
+  input  logic                           ur_cpl_ready,
+
+  // Ports
+  input  logic [NUM_PORTS-1:0]           port_link_up,
+  output logic [NUM_PORTS-1:0][127:0]    np_desc,
+  output logic [NUM_PORTS-1:0]           np_valid,
+  input  logic [NUM_PORTS-1:0]           np_ready,
+  input  logic [NUM_PORTS-1:0][127:0]    req_desc,
+  input  logic [NUM_PORTS-1:0]           req_valid,
+  output logic [NUM_PORTS-1:0]           req_ready,
+  output tlp_beat_t [NUM_PORTS-1:0]      dn_tx_beat,
+  output logic [NUM_PORTS-1:0]           dn_tx_valid,
+  input  logic [NUM_PORTS-1:0]           dn_tx_ready,
+  output logic [NUM_PORTS-1:0][1:0]      dn_tx_class,
+  input  logic [NUM_PORTS-1:0][1:0]      dn_tx_credit_ok,
+
+  // Events
+  output logic                           ev_malformed,
+  output logic                           ev_unclaimed,
+  output logic [NUM_PORTS-1:0]           ev_posted_dropped,
+  output logic [NUM_PORTS-1:0]           req_latency_valid,
+  output logic [NUM_PORTS-1:0][5:0]      req_latency_bin
+);
+
+  typedef enum logic [3:0] {
+    S_DESC0, S_DESC1, S_PW0, S_PW1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA, S_BWAIT, S_BWRITE
+  } state_t;
+
+  localparam int UR_W   = 10 + 13 + 16 + 8 + 3 + 3;
+  localparam int B0Q_W  = 11 + 16 + 8 + 3 + 3;
+
+  state_t state;
+  logic   purge;
+
+  assign purge = !up_link_up || up_flush_done;
+
+  // Receive buffer
+  tlp_beat_t head;
+  logic      head_valid, head_pop;
+  logic      end_known, end_commit, end_reached;
+  logic [STAMP_W-1:0] end_stamp, frame_stamp;
+  logic      rx_empty, rx_overflow;
+  logic      apply_commit, apply_abort;
+
+  rx_buffer #(.STAMP_W(STAMP_W)) u_rx (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .now         (now),
+    .in_beat     (up_rx_beat),
+    .in_valid    (up_rx_valid),
+    .in_commit   (up_rx_commit),
+    .in_abort    (up_rx_abort),
+    .head        (head),
+    .head_valid  (head_valid),
+    .head_pop    (head_pop),
+    .end_known   (end_known),
+    .end_commit  (end_commit),
+    .end_stamp   (end_stamp),
+    .end_reached (end_reached),
+    .end_pop     (end_reached),
+    .empty       (rx_empty),
+    .overflow    (rx_overflow)
+  );
+
+  assign apply_commit = end_reached && end_commit;
+  assign apply_abort  = end_reached && !end_commit;
+
+  // Queues take the frame outcome one cycle later, a cycle in which decode writes nothing
+  logic queue_commit, queue_rollback;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_commit   <= 1'b0;
+      queue_rollback <= 1'b0;
+      frame_stamp    <= '0;
+    end else begin
+      queue_commit   <= apply_commit;
+      queue_rollback <= apply_abort;
+      frame_stamp    <= end_stamp;
+    end
+  end
+
+  // Window match on the address beat
+  logic [NUM_PORTS-1:0] port_hit_now, port_hit;
+  logic                 bar0_hit_now, bar0_hit;
+
+  always_comb begin
+    bar0_hit_now = head.data[63:13] == bar0_base;
+    for (int p = 0; p < NUM_PORTS; p++)
+      port_hit_now[p] = (head.data[63:2] >= port_base[p]) && (head.data[63:2] <= port_limit[p]);
+  end
+
+  // Descriptor fields
+  logic [63:0]  desc_lo, desc_hi;
+  logic [3:0]   req_type;
+  logic [10:0]  dwords;
+  logic         is_mrd, is_mwr, is_iord, is_iowr, is_io, has_data, type_ok, count_ok;
+  logic         crosses_4k, io_high, shape_ok, malformed;
+  logic [11:0]  end_dword;
+
+  assign req_type   = head.data[14:11];
+  assign dwords     = head.data[10:0];
+  assign is_mrd     = req_type == REQ_MRD;
+  assign is_mwr     = req_type == REQ_MWR;
+  assign is_iord    = req_type == REQ_IORD;
+  assign is_iowr    = req_type == REQ_IOWR;
+  assign is_io      = is_iord || is_iowr;
+  assign has_data   = is_mwr || is_iowr;
+  assign type_ok    = req_type[3:2] == 2'b00;
+  assign count_ok   = is_mwr ? (dwords >= 11'd1 && dwords <= 11'd64) :
+                      is_mrd ? (dwords >= 11'd1 && dwords <= 11'd128) : (dwords == 11'd1);
+  assign end_dword  = {2'b00, desc_lo[11:2]} + {1'b0, dwords};
+  assign crosses_4k = end_dword > 12'd1024;
+  assign io_high    = is_io && desc_lo[63:32] != 32'd0;
+  assign shape_ok   = has_data ? !head.eop : head.eop;
+  assign malformed  = !type_ok || !count_ok || crosses_4k || head.data[63] || io_high || !shape_ok ||
+                      head.sop;
+
+  logic [1:0] first_port;
+  logic       any_port;
+
+  always_comb begin
+    any_port   = |port_hit;
+    first_port = 2'd0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--)
+      if (port_hit[p]) first_port = 2'(p);
+  end
+
+  // Registered slots written one cycle after the decision
+  logic               np_slot, ur_slot, b0q_slot;
+  logic [1:0]         np_slot_port;
+  logic [127:0]       np_slot_entry;
+  logic [UR_W-1:0]    ur_slot_entry;
+  logic [B0Q_W-1:0]   b0q_slot_entry;
+  logic [1:0]         target;
+
+  // Per-frame tallies applied at commit
+  logic [4:0] frame_free_p, frame_free_np, frame_malformed, frame_unclaimed;
+  logic       tally_free_p, tally_free_np, tally_malformed, tally_unclaimed;
+
+  // Posted write into a port queue
+  logic      posted_write, posted_first;
+  tlp_beat_t posted_beat;
+
+  // Posted beat chosen by state alone, with the frame-end gating in the write enable
+  always_comb begin
+    case (state)
+      S_PW0:   posted_beat = '{data: desc_lo, sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
+      S_PW1:   posted_beat = '{data: {desc_hi[63:32], bridge_id, desc_hi[15:0]},
+                               sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
+      default: posted_beat = head;
+    endcase
+  end
+
+  // Register engine
+  typedef enum logic [1:0] {E_IDLE, E_READ, E_WRITE} engine_t;
+  engine_t         engine;
+  logic            write_grant, write_done, read_purged;
+  logic            b0q_valid, b0q_empty, b0q_full, b0q_pop, b0q_early_commit;
+  logic [B0Q_W-1:0] b0q_head;
+  logic            reg_cpl_busy, reg_cpl_done;
+
+  // Decoder
+  always_comb begin
+    head_pop        = 1'b0;
+    posted_write    = 1'b0;
+    posted_first    = 1'b0;
+    tally_free_p    = 1'b0;
+    tally_free_np   = 1'b0;
+    tally_malformed = 1'b0;
+    tally_unclaimed = 1'b0;
+    b0q_early_commit = 1'b0;
+    if (!end_reached || state == S_BWAIT) begin
+      case (state)
+        S_DESC0:  head_pop = head_valid && cfg_valid;
+        S_DESC1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA: head_pop = head_valid;
+        default: ;
+      endcase
+
+      case (state)
+        S_DESC0: if (head_pop && head.sop && head.eop) tally_malformed = 1'b1;
+        S_DESC1: if (head_pop) begin
+          if (malformed) begin
+            tally_malformed = 1'b1;
+            tally_free_p    = type_ok && is_mwr;
+            tally_free_np   = type_ok && !is_mwr;
+          end else if (is_mwr && (bar0_hit ? (dwords != 11'd1 || head.data[15]) : !any_port)) begin
+            tally_unclaimed = 1'b1;
+            tally_free_p    = 1'b1;
+          end
+        end
+        S_PW0: begin
+          posted_write = 1'b1;
+          posted_first = 1'b1;
+        end
+        S_PW1: posted_write = 1'b1;
+        S_PDATA:  posted_write = head_pop;
+        S_BWAIT:  b0q_early_commit = end_known && end_commit;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= S_DESC0;
+      desc_lo        <= '0;
+      desc_hi        <= '0;
+      bar0_hit       <= 1'b0;
+      port_hit       <= '0;
+      target         <= '0;
+      np_slot        <= 1'b0;
+      ur_slot        <= 1'b0;
+      b0q_slot       <= 1'b0;
+      np_slot_port   <= '0;
+      np_slot_entry  <= '0;
+      ur_slot_entry  <= '0;
+      b0q_slot_entry <= '0;
+      bar0_wdata     <= '0;
+    end else begin
+      np_slot  <= 1'b0;
+      ur_slot  <= 1'b0;
+      b0q_slot <= 1'b0;
+
+      if (end_reached && state != S_BWAIT) begin
+        if (!end_commit) state <= S_DESC0;
+      end else begin
+        case (state)
+          S_DESC0: if (head_pop) begin
+            desc_lo  <= head.data;
+            bar0_hit <= bar0_hit_now;
+            port_hit <= port_hit_now;
+            if (head.sop && !head.eop) state <= S_DESC1;
+            else if (!head.eop)        state <= S_SKIP;
+          end
+
+          S_DESC1: if (head_pop) begin
+            desc_hi        <= head.data;
+            target         <= first_port;
+            np_slot_port   <= first_port;
+            np_slot_entry  <= {head.data, desc_lo};
+            ur_slot_entry  <= {desc_lo[11:2], dwords, 2'b00, head.data[31:16], head.data[39:32],
+                               head.data[59:57], head.data[62:60]};
+            b0q_slot_entry <= {desc_lo[12:2], head.data[31:16], head.data[39:32],
+                               head.data[59:57], head.data[62:60]};
+            state          <= head.eop ? S_DESC0 : S_SKIP;
+            if (!malformed) begin
+              // A register write with poisoned data is dropped like an unclaimed one
+              if (bar0_hit && !is_io) begin
+                if (dwords != 11'd1 || (is_mwr && head.data[15])) begin
+                  if (!has_data) ur_slot <= !purge;
+                end else if (is_mwr) begin
+                  state <= S_BWDATA;
+                end else begin
+                  b0q_slot <= !purge;
+                end
+              end else if (any_port) begin
+                if (is_mwr)       state <= S_PW0;
+                else if (is_iowr) state <= S_NPDATA;
+                else              np_slot <= !purge;
+              end else if (!is_mwr) begin
+                ur_slot <= !purge;
+              end
+            end
+          end
+
+          S_PW0:  state <= S_PW1;
+          S_PW1:  state <= S_PDATA;
+          S_PDATA, S_SKIP: if (head_pop && head.eop) state <= S_DESC0;
+
+          S_NPDATA: if (head_pop) begin
+            np_slot       <= !purge;
+            np_slot_entry <= {desc_hi, head.data[31:0], desc_lo[31:0]};
+            state         <= head.eop ? S_DESC0 : S_SKIP;
+          end
+
+          S_BWDATA: if (head_pop) begin
+            bar0_wdata <= head.data[31:0];
+            state      <= head.eop ? S_BWAIT : S_SKIP;
+          end
+
+          S_BWAIT: if (end_known) state <= end_commit ? S_BWRITE : S_DESC0;
+
+          S_BWRITE: if (write_done) state <= S_DESC0;
+
+          default: state <= S_DESC0;
+        endcase
+      end
+    end
+  end
+
+  // Tallies of dropped requests are registered and then summed per frame, and
+  // the total at the frame end includes a tally still in the register
+  logic tally_free_p_q, tally_free_np_q, tally_malformed_q, tally_unclaimed_q;
+  logic [4:0] total_free_p, total_free_np, total_malformed, total_unclaimed;
+
+  assign total_free_p    = frame_free_p + {4'd0, tally_free_p_q};
+  assign total_free_np   = frame_free_np + {4'd0, tally_free_np_q};
+  assign total_malformed = frame_malformed + {4'd0, tally_malformed_q};
+  assign total_unclaimed = frame_unclaimed + {4'd0, tally_unclaimed_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tally_free_p_q    <= 1'b0;
+      tally_free_np_q   <= 1'b0;
+      tally_malformed_q <= 1'b0;
+      tally_unclaimed_q <= 1'b0;
+      frame_free_p      <= '0;
+      frame_free_np     <= '0;
+      frame_malformed   <= '0;
+      frame_unclaimed   <= '0;
+    end else begin
+      tally_free_p_q    <= tally_free_p;
+      tally_free_np_q   <= tally_free_np;
+      tally_malformed_q <= tally_malformed;
+      tally_unclaimed_q <= tally_unclaimed;
+      if (end_reached) begin
+        frame_free_p    <= '0;
+        frame_free_np   <= '0;
+        frame_malformed <= '0;
+        frame_unclaimed <= '0;
+      end else begin
+        frame_free_p    <= total_free_p;
+        frame_free_np   <= total_free_np;
+        frame_malformed <= total_malformed;
+        frame_unclaimed <= total_unclaimed;
+      end
+    end
+  end
+
+  // Posted writes reach the port queues through a register, ahead of the delayed commit
+  logic      pw_write, pw_first;
+  logic [1:0] pw_target;
+  tlp_beat_t pw_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pw_write  <= 1'b0;
+      pw_first  <= 1'b0;
+      pw_target <= '0;
+      pw_beat   <= '0;
+    end else begin
+      pw_write  <= posted_write;
+      pw_first  <= posted_first;
+      pw_target <= target;
+      pw_beat   <= posted_beat;
+    end
+  end
+
+  // Ports
+  logic [NUM_PORTS-1:0]      port_idle, posted_freed, np_freed, posted_sent;
+  logic [NUM_PORTS-1:0][4:0] posted_unsent;
+  logic [NUM_PORTS-1:0][STAMP_W-1:0] np_stamp;
+  logic                      pool_empty;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    port_queues #(.STAMP_W(STAMP_W)) u_port (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .now            (now),
+      .port_up        (port_link_up[p] && port_enable[p]),
+      .posted_write   (pw_write && pw_target == 2'(p)),
+      .posted_first   (pw_first && pw_target == 2'(p)),
+      .posted_beat    (pw_beat),
+      .frame_commit   (queue_commit),
+      .frame_rollback (queue_rollback),
+      .frame_stamp    (frame_stamp),
+      .posted_unsent  (posted_unsent[p]),
+      .posted_sent_now (posted_sent[p]),
+      .np_taken       (np_freed[p]),
+      .np_stamp       (np_stamp[p]),
+      .purge          (purge),
+      .req_desc       (req_desc[p]),
+      .req_valid      (req_valid[p]),
+      .req_ready      (req_ready[p]),
+      .tx_beat        (dn_tx_beat[p]),
+      .tx_valid       (dn_tx_valid[p]),
+      .tx_ready       (dn_tx_ready[p]),
+      .tx_class       (dn_tx_class[p]),
+      .tx_credit_ok   (dn_tx_credit_ok[p]),
+      .posted_freed   (posted_freed[p]),
+      .posted_dropped (ev_posted_dropped[p]),
+      .latency_valid  (req_latency_valid[p]),
+      .latency_bin    (req_latency_bin[p]),
+      .idle           (port_idle[p])
+    );
+  end
+
+  np_pool #(.STAMP_W(STAMP_W)) u_np_pool (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .write          (np_slot),
+    .write_port     (np_slot_port),
+    .write_entry    (np_slot_entry),
+    .frame_commit   (queue_commit),
+    .frame_rollback (queue_rollback),
+    .frame_stamp    (frame_stamp),
+    .purge          (purge),
+    .posted_unsent  (posted_unsent),
+    .posted_sent    (posted_sent),
+    .np_desc        (np_desc),
+    .np_stamp       (np_stamp),
+    .np_valid       (np_valid),
+    .np_ready       (np_ready),
+    .np_taken       (np_freed),
+    .empty          (pool_empty)
+  );
+
+  function automatic logic [127:0] completion(input logic [11:0] lower_address,
+                                              input logic [12:0] byte_count,
+                                              input logic [2:0]  status,
+                                              input logic [10:0] dword_count,
+                                              input logic [15:0] requester_id,
+                                              input logic [7:0]  tag,
+                                              input logic [2:0]  traffic_class,
+                                              input logic [2:0]  attributes,
+                                              input logic [15:0] completer_id);
+    cpl_desc_t c;
+    c               = '0;
+    c.lower_address = lower_address;
+    c.byte_count    = byte_count;
+    c.request_done  = 1'b1;
+    c.dword_count   = dword_count;
+    c.status        = status;
+    c.requester_id  = requester_id;
+    c.tag           = tag;
+    c.completer_id  = completer_id;
+    c.tc            = traffic_class;
+    c.attr          = attributes;
+    return c;
+  endfunction
+
+  // Unsupported Request completions
+  logic [UR_W-1:0] ur_head;
+  logic            ur_valid, ur_empty, ur_full, ur_pop, ur_beat1;
+  logic [127:0]    ur_desc;
+  logic [2:0]      ur_unused_index_w, ur_unused_index_r;
+
+  commit_fifo #(.WIDTH(UR_W), .DEPTH(8)) u_ur_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (ur_slot),
+    .push_data  (ur_slot_entry),
+    .commit     (queue_commit),
+    .rollback   (queue_rollback),
+    .drop       (purge),
+    .pop        (ur_pop),
+    .head       (ur_head),
+    .head_valid (ur_valid),
+    .push_index (ur_unused_index_w),
+    .head_index (ur_unused_index_r),
+    .empty      (ur_empty),
+    .full       (ur_full)
+  );
+
+  assign ur_desc = completion({ur_head[UR_W-1 -: 10], 2'b00}, ur_head[42:30], CPL_UR, 11'd0,
+                              ur_head[29:14], ur_head[13:6], ur_head[5:3], ur_head[2:0], bridge_id);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                            ur_beat1 <= 1'b0;
+    else if (purge)                        ur_beat1 <= 1'b0;
+    else if (ur_cpl_valid && ur_cpl_ready) ur_beat1 <= !ur_beat1;
+  end
+
+  assign ur_cpl_valid = ur_valid && !purge;
+  assign ur_cpl_beat  = ur_beat1 ? '{data: ur_desc[127:64], sop: 1'b0, eop: 1'b1, hi_valid: 1'b1}
+                                 : '{data: ur_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
+  assign ur_pop       = ur_cpl_valid && ur_cpl_ready && ur_beat1;
+
+  // Register reads queued until their frame commits
+  logic [2:0] b0q_unused_index_w, b0q_unused_index_r;
+
+  commit_fifo #(.WIDTH(B0Q_W), .DEPTH(8)) u_bar0_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (b0q_slot),
+    .push_data  (b0q_slot_entry),
+    .commit     (queue_commit || b0q_early_commit),
+    .rollback   (queue_rollback),
+    .drop       (purge),
+    .pop        (b0q_pop),
+    .head       (b0q_head),
+    .head_valid (b0q_valid),
+    .push_index (b0q_unused_index_w),
+    .head_index (b0q_unused_index_r),
+    .empty      (b0q_empty),
+    .full       (b0q_full)
+  );
+
+  // Register engine, queued reads first and then the write that decode holds
+  logic [B0Q_W-2:0] read_entry;
+  logic [127:0]     reg_cpl_desc;
+  logic [31:0]      reg_cpl_data;
+  logic [1:0]       reg_cpl_beat_index;
+
+  assign write_grant = engine == E_IDLE && state == S_BWRITE && b0q_empty;
+  assign write_done  = engine == E_WRITE && bar0_done;
+  assign b0q_pop     = engine == E_READ && bar0_done && !purge && !read_purged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine      <= E_IDLE;
+      bar0_req    <= 1'b0;
+      bar0_write  <= 1'b0;
+      bar0_addr   <= '0;
+      read_entry  <= '0;
+      read_purged <= 1'b0;
+    end else begin
+      case (engine)
+        E_IDLE: begin
+          read_purged <= 1'b0;
+          if (write_grant) begin
+            engine     <= E_WRITE;
+            bar0_req   <= 1'b1;
+            bar0_write <= 1'b1;
+            bar0_addr  <= desc_lo[12:2];
+          end else if (b0q_valid && !reg_cpl_busy && !purge) begin
+            engine     <= E_READ;
+            bar0_req   <= 1'b1;
+            bar0_write <= 1'b0;
+            bar0_addr  <= b0q_head[B0Q_W-1 -: 11];
+            read_entry <= b0q_head[B0Q_W-2:0];
+          end
+        end
+        E_READ: begin
+          if (purge) read_purged <= 1'b1;
+          if (bar0_done) begin
+            engine   <= E_IDLE;
+            bar0_req <= 1'b0;
+          end
+        end
+        E_WRITE: if (bar0_done) begin
+          engine   <= E_IDLE;
+          bar0_req <= 1'b0;
+        end
+        default: engine <= E_IDLE;
+      endcase
+    end
+  end
+
+  // Register read completion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_cpl_busy       <= 1'b0;
+      reg_cpl_desc       <= '0;
+      reg_cpl_data       <= '0;
+      reg_cpl_beat_index <= '0;
+    end else begin
+      if (b0q_pop) begin
+        reg_cpl_busy       <= 1'b1;
+        reg_cpl_beat_index <= 2'd0;
+        reg_cpl_data       <= bar0_rdata;
+        reg_cpl_desc       <= completion({read_entry[B0Q_W-2 -: 10], 2'b00}, 13'd4, CPL_SC, 11'd1,
+                                         read_entry[29:14], read_entry[13:6], read_entry[5:3],
+                                         read_entry[2:0], bridge_id);
+      end else if (purge) begin
+        reg_cpl_busy <= 1'b0;
+      end else if (reg_cpl_valid && reg_cpl_ready) begin
+        reg_cpl_beat_index <= reg_cpl_beat_index + 1'b1;
+        if (reg_cpl_beat_index == 2'd2) reg_cpl_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign reg_cpl_done  = reg_cpl_valid && reg_cpl_ready && reg_cpl_beat_index == 2'd2;
+  assign reg_cpl_valid = reg_cpl_busy && !purge;
+
+  always_comb begin
+    case (reg_cpl_beat_index)
+      2'd0:    reg_cpl_beat = '{data: reg_cpl_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
+      2'd1:    reg_cpl_beat = '{data: reg_cpl_desc[127:64], sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
+      default: reg_cpl_beat = '{data: {32'd0, reg_cpl_data}, sop: 1'b0, eop: 1'b1, hi_valid: 1'b0};
+    endcase
+  end
+
+  // Credit return to the upstream link, one slot per cycle. Freed slots are
+  // registered first and counted a cycle later.
+  logic [5:0]           return_p, return_np, add_p, add_np;
+  logic [5:0]           drain_malformed, drain_unclaimed;
+  logic [NUM_PORTS-1:0] posted_freed_q, np_freed_q;
+  logic                 write_done_q, ur_pop_q, reg_cpl_done_q;
+  logic [4:0]           commit_free_p_q, commit_free_np_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      posted_freed_q   <= '0;
+      np_freed_q       <= '0;
+      write_done_q     <= 1'b0;
+      ur_pop_q         <= 1'b0;
+      reg_cpl_done_q   <= 1'b0;
+      commit_free_p_q  <= '0;
+      commit_free_np_q <= '0;
+    end else begin
+      posted_freed_q   <= posted_freed;
+      np_freed_q       <= np_freed;
+      write_done_q     <= write_done;
+      ur_pop_q         <= ur_pop;
+      reg_cpl_done_q   <= reg_cpl_done;
+      commit_free_p_q  <= apply_commit ? total_free_p : 5'd0;
+      commit_free_np_q <= apply_commit ? total_free_np : 5'd0;
+    end
+  end
+
+  always_comb begin
+    add_p  = {5'd0, write_done_q} + {1'b0, commit_free_p_q};
+    add_np = {5'd0, ur_pop_q} + {5'd0, reg_cpl_done_q} + {1'b0, commit_free_np_q};
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      add_p  = add_p + {5'd0, posted_freed_q[p]};
+      add_np = add_np + {5'd0, np_freed_q[p]};
+    end
+  end
+
+  assign credit_free_p  = up_link_up && return_p != 0;
+  assign credit_free_np = up_link_up && return_np != 0;
+  assign ev_malformed   = drain_malformed != 0;
+  assign ev_unclaimed   = drain_unclaimed != 0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_p        <= '0;
+      return_np       <= '0;
+      drain_malformed <= '0;
+      drain_unclaimed <= '0;
+    end else begin
+      if (!up_link_up) begin
+        return_p  <= '0;
+        return_np <= '0;
+      end else begin
+        return_p  <= return_p + add_p - {5'd0, credit_free_p};
+        return_np <= return_np + add_np - {5'd0, credit_free_np};
+      end
+      drain_malformed <= drain_malformed - {5'd0, ev_malformed} +
+                         (apply_commit ? {1'b0, total_malformed} : 6'd0);
+      drain_unclaimed <= drain_unclaimed - {5'd0, ev_unclaimed} +
+                         (apply_commit ? {1'b0, total_unclaimed} : 6'd0);
+    end
+  end
+
+  assign rx_drained = rx_empty && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
+                      (&port_idle) && pool_empty && ur_empty && b0q_empty && engine == E_IDLE &&
+                      !reg_cpl_busy;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) !rx_overflow)
+    else $error("decode_queues: receive buffer overflow");
+  assert property (@(posedge clk) !(ur_slot && ur_full))
+    else $error("decode_queues: UR queue overflow");
+  assert property (@(posedge clk) !(b0q_slot && b0q_full))
+    else $error("decode_queues: register read queue overflow");
+  assert property (@(posedge clk) apply_commit |-> state inside {S_DESC0, S_BWAIT})
+    else $error("decode_queues: commit inside a TLP");
+`endif
+
+endmodule

@@ -1,0 +1,168 @@
+// Request and completion latency histograms of one port in one block RAM
+//
+// Words 0 to 63 count request latencies and 64 to 127 completion latencies.
+// Each event is queued and then counted by a read-modify-write at one event
+// per cycle. The RAM word is registered in fabric before the increment, and the
+// words written in the two cycles before are forwarded. A read from the
+// register file takes the RAM for one cycle ahead of the events.
+module histogram_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        req_valid,
+  input  logic [5:0]  req_bin,
+  input  logic        cpl_valid,
+  input  logic [5:0]  cpl_bin,
+
+  input  logic        read_req,
+  input  logic [6:0]  read_index,
+  output logic        read_valid,
+  output logic [31:0] read_data,
+
+  output logic        lost
+);
+
+  logic       clearing;
+  logic [6:0] clear_index;
+
+  // Event queues, two deep
+  logic [5:0] req_head, cpl_head;
+  logic       req_pending, cpl_pending, req_take, cpl_take, req_full, cpl_full;
+  logic       prefer_cpl;
+
+  lut_fifo #(.WIDTH(6), .DEPTH(2)) u_req_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (clearing),
+    .push       (req_valid),
+    .push_data  (req_bin),
+    .pop        (req_take),
+    .head       (req_head),
+    .head_valid (req_pending),
+    .full       (req_full)
+  );
+
+  lut_fifo #(.WIDTH(6), .DEPTH(2)) u_cpl_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (clearing),
+    .push       (cpl_valid),
+    .push_data  (cpl_bin),
+    .pop        (cpl_take),
+    .head       (cpl_head),
+    .head_valid (cpl_pending),
+    .full       (cpl_full)
+  );
+
+  assign lost = !clearing && ((req_valid && req_full) || (cpl_valid && cpl_full));
+
+  // Stage A
+  logic       a_inc;
+  logic [6:0] a_index;
+
+  always_comb begin
+    req_take = 1'b0;
+    cpl_take = 1'b0;
+    a_inc    = 1'b0;
+    a_index  = read_index;
+    if (!clearing && !read_req) begin
+      if (req_pending && (!cpl_pending || !prefer_cpl)) begin
+        req_take = 1'b1;
+        a_inc    = 1'b1;
+        a_index  = {1'b0, req_head};
+      end else if (cpl_pending) begin
+        cpl_take = 1'b1;
+        a_inc    = 1'b1;
+        a_index  = {1'b1, cpl_head};
+      end
+    end
+  end
+
+  // Stage B registers the word, stage C increments and writes
+  logic        b_inc, b_read, c_inc, c_read;
+  logic [6:0]  b_index, c_index;
+  logic [31:0] ram_out, c_data, c_current;
+  logic [32:0] sum;
+  logic        c_match_newer, c_match_older;
+  logic        ram_wr_en;
+  logic [6:0]  ram_wr_addr;
+  logic [31:0] ram_wr_data;
+  logic             recent_valid;
+  logic [6:0]       recent_index;
+  logic [1:0][31:0] recent_data;
+
+  block_ram #(.WIDTH(32), .DEPTH(128)) u_ram (
+    .clk     (clk),
+    .wr_en   (ram_wr_en),
+    .wr_addr (ram_wr_addr),
+    .wr_data (ram_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (a_index),
+    .rd_data (ram_out)
+  );
+
+  // The newest matching write wins; the matches are found a stage early
+  always_comb begin
+    c_current = c_data;
+    if (c_match_older) c_current = recent_data[1];
+    if (c_match_newer) c_current = recent_data[0];
+  end
+
+  assign sum         = {1'b0, c_current} + 33'd1;
+  assign ram_wr_en   = clearing || c_inc;
+  assign ram_wr_addr = clearing ? clear_index : c_index;
+  assign ram_wr_data = clearing ? 32'd0 : (sum[32] ? c_current : sum[31:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing     <= 1'b1;
+      clear_index  <= '0;
+      prefer_cpl   <= 1'b0;
+      b_inc        <= 1'b0;
+      b_read       <= 1'b0;
+      b_index      <= '0;
+      c_inc        <= 1'b0;
+      c_read       <= 1'b0;
+      c_index      <= '0;
+      c_data        <= '0;
+      c_match_newer <= 1'b0;
+      c_match_older <= 1'b0;
+      recent_valid  <= 1'b0;
+      recent_index  <= '0;
+      recent_data  <= '0;
+      read_valid   <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      if (clear) begin
+        clearing    <= 1'b1;
+        clear_index <= '0;
+      end else if (clearing) begin
+        clear_index <= clear_index + 1'b1;
+        if (clear_index == 7'd127) clearing <= 1'b0;
+      end
+
+      if (req_take)      prefer_cpl <= 1'b1;
+      else if (cpl_take) prefer_cpl <= 1'b0;
+
+      b_inc   <= a_inc;
+      b_read  <= read_req;
+      b_index <= a_index;
+      c_inc   <= b_inc;
+      c_read  <= b_read;
+      c_index <= b_index;
+      c_data  <= ram_out;
+
+      // At stage C the newer write is the one made now, the older the one before
+      c_match_newer <= ram_wr_en && ram_wr_addr == b_index;
+      c_match_older <= recent_valid && recent_index == b_index;
+
+      recent_valid <= ram_wr_en;
+      recent_index <= ram_wr_addr;
+      recent_data  <= {recent_data[0], ram_wr_data};
+
+      read_valid <= c_read;
+      if (c_read) read_data <= c_current;
+    end
+  end
+
+endmodule

@@ -1,0 +1,424 @@
+`timescale 1ps/1ps
+// Register file through SPI and the in-band path, and the register bank alone
+module tb_regfile;
+  import bridge_pkg::*;
+  import tb_core_pkg::*;
+
+  localparam int STAMP_W = 16;
+
+  // SPI timing: 5 MHz, the master samples MISO a setup time before its rising
+  // edge, and MISO reaches the master after the pad and board delay (assumed)
+  localparam time SPI_HALF    = 100ns;
+  localparam time SPI_SETUP   = 10ns;
+  localparam time MISO_DELAY  = 15ns;
+
+  logic core_clk = 1'b0, reg_clk = 1'b0;
+  logic core_rst_n = 1'b0, reg_rst_n = 1'b0;
+
+  always #5556 core_clk = !core_clk;
+  always #20000 reg_clk = !reg_clk;
+
+  logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0, spi_miso, miso_board;
+  assign #(MISO_DELAY) miso_board = spi_miso;
+
+  logic [STAMP_W-1:0] now;
+  logic        bar0_req = 1'b0, bar0_write = 1'b0, bar0_done;
+  logic [12:2] bar0_addr = '0;
+  logic [31:0] bar0_wdata = '0, bar0_rdata;
+
+  logic                       cfg_valid;
+  logic [63:13]               cfg_bar0_base;
+  logic [15:0]                cfg_bridge_id;
+  logic [NUM_PORTS-1:0]       cfg_port_enable, force_retrain;
+  logic [NUM_PORTS-1:0][63:2] cfg_port_base, cfg_port_limit;
+  logic [NUM_PORTS-1:0][8:0]  cfg_np_limit;
+  logic                       ev_malformed = 1'b0;
+  logic [NUM_PORTS-1:0]       req_latency_valid = '0;
+  logic [NUM_PORTS-1:0][5:0]  req_latency_bin = '0;
+  logic [NUM_LINKS-1:0][7:0][31:0] link_counters = '0;
+  logic                       saturated, hist_lost;
+
+  regfile #(.STAMP_W(STAMP_W)) dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .spi_sck            (spi_sck),
+    .spi_cs_n           (spi_cs_n),
+    .spi_mosi           (spi_mosi),
+    .spi_miso           (spi_miso),
+    .now                (now),
+    .bar0_req           (bar0_req),
+    .bar0_write         (bar0_write),
+    .bar0_addr          (bar0_addr),
+    .bar0_wdata         (bar0_wdata),
+    .bar0_done          (bar0_done),
+    .bar0_rdata         (bar0_rdata),
+    .cfg_valid          (cfg_valid),
+    .cfg_bar0_base      (cfg_bar0_base),
+    .cfg_bridge_id      (cfg_bridge_id),
+    .cfg_port_enable    (cfg_port_enable),
+    .cfg_port_base      (cfg_port_base),
+    .cfg_port_limit     (cfg_port_limit),
+    .cfg_np_limit       (cfg_np_limit),
+    .force_retrain      (force_retrain),
+    .clear_counters     (),
+    .link_up            (4'b1011),
+    .rx_trained         (4'b1111),
+    .sweep_active       (3'b010),
+    .tags_in_use        ({9'd3, 9'd2, 9'd1}),
+    .tags_quarantined   ({9'd0, 9'd5, 9'd0}),
+    .tag_high_water     ({9'd30, 9'd20, 9'd10}),
+    .train_result       ({12{16'h8000}} | 192'h0),
+    .link_counters      (link_counters),
+    .link_down_event    ('0),
+    .link_down_reason   ('0),
+    .ev_malformed       (ev_malformed),
+    .ev_ur              (1'b0),
+    .ev_ca              ('0),
+    .bytecount_errors   ({32'd0, 32'd7, 32'd0}),
+    .ev_posted_dropped  ('0),
+    .ev_unclaimed       (1'b0),
+    .req_latency_valid  (req_latency_valid),
+    .req_latency_bin    (req_latency_bin),
+    .cpl_latency_valid  ('0),
+    .cpl_latency_bin    ('0),
+    .counters_saturated (saturated)
+  );
+
+  // SPI master, each rising edge one picosecond after a reg_clk edge so the
+  // synchronizer takes its longest path
+  task automatic spi_frame(input bit [7:0] bytes_out[$], output bit [7:0] bytes_in[$]);
+    bytes_in.delete();
+    @(posedge reg_clk);
+    #1;
+    spi_cs_n = 1'b0;
+    #(20ns);
+    foreach (bytes_out[b]) begin
+      bit [7:0] in;
+      for (int i = 7; i >= 0; i--) begin
+        spi_mosi = bytes_out[b][i];
+        #(SPI_HALF - SPI_SETUP);
+        in[i] = miso_board;
+        #(SPI_SETUP);
+        spi_sck = 1'b1;
+        #(SPI_HALF);
+        spi_sck = 1'b0;
+      end
+      bytes_in.push_back(in);
+    end
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(200ns);
+  endtask
+
+  task automatic spi_write(int offset, bit [31:0] value);
+    bit [7:0] ignored[$];
+    spi_frame('{8'h02, 8'(offset >> 8) & 8'h1F, 8'(offset), value[31:24], value[23:16],
+                value[15:8], value[7:0]}, ignored);
+  endtask
+
+  task automatic spi_read(int offset, output bit [31:0] value);
+    bit [7:0] got[$];
+    spi_frame('{8'h03, 8'(offset >> 8) & 8'h1F, 8'(offset), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, got);
+    value = {got[4], got[5], got[6], got[7]};
+  endtask
+
+  // In-band access from the core side
+  task automatic inband(bit write, int offset, bit [31:0] data, output bit [31:0] value);
+    @(posedge core_clk);
+    #100;
+    bar0_req   = 1'b1;
+    bar0_write = write;
+    bar0_addr  = 11'(offset >> 2);
+    bar0_wdata = data;
+    do @(posedge core_clk); while (!bar0_done);
+    value = bar0_rdata;
+    #100;
+    bar0_req = 1'b0;
+  endtask
+
+  // Register bank alone, driven cycle by cycle
+  logic        bank_spi_req = 1'b0, bank_spi_write = 1'b0, bank_ib_req = 1'b0, bank_ib_write = 1'b0;
+  logic [12:2] bank_spi_addr = '0, bank_ib_addr = '0;
+  logic [31:0] bank_spi_wdata = '0, bank_ib_wdata = '0;
+  logic        bank_ib_ack, bank_pub_req, bank_spi_rvalid;
+  logic [31:0] bank_spi_rdata, bank_ib_rdata;
+  logic [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] bank_np_limit;
+  logic [15:0] bank_bridge_id;
+  int          same_cycle_seen;
+
+  reg_bank u_bank (
+    .clk             (reg_clk),
+    .rst_n           (reg_rst_n),
+    .spi_req         (bank_spi_req),
+    .spi_write       (bank_spi_write),
+    .spi_addr        (bank_spi_addr),
+    .spi_wdata       (bank_spi_wdata),
+    .spi_rvalid      (bank_spi_rvalid),
+    .spi_rdata       (bank_spi_rdata),
+    .ib_req          (bank_ib_req),
+    .ib_write        (bank_ib_write),
+    .ib_addr         (bank_ib_addr),
+    .ib_wdata        (bank_ib_wdata),
+    .ib_ack          (bank_ib_ack),
+    .ib_rdata        (bank_ib_rdata),
+    .core_alive      (1'b1),
+    .pub_req         (bank_pub_req),
+    .pub_ack         (bank_pub_req),
+    .shadow_valid    (1'b1),
+    .pub_bar0_base   (),
+    .pub_bridge_id   (bank_bridge_id),
+    .pub_port_enable (),
+    .pub_port_base   (),
+    .pub_port_limit  (),
+    .pub_np_limit    (bank_np_limit),
+    .fetch_req       (),
+    .fetch_addr      (),
+    .fetch_ack       (1'b0),
+    .fetch_data      ('0),
+    .clear_counters  (),
+    .force_retrain   ()
+  );
+
+  always @(posedge reg_clk) if (u_bank.ib_apply && bank_spi_req && bank_spi_write) same_cycle_seen++;
+
+  // In-band write raised one cycle ahead, so it is applied in the cycle the SPI write arrives
+  task automatic same_cycle(int ib_offset, bit [31:0] ib_value, int spi_offset, bit [31:0] spi_value,
+                            output bit [15:0] id_after_first,
+                            output bit [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] limits_after_first);
+    @(posedge reg_clk);
+    #1;
+    bank_ib_req   = 1'b1;
+    bank_ib_write = 1'b1;
+    bank_ib_addr  = 11'(ib_offset >> 2);
+    bank_ib_wdata = ib_value;
+    @(posedge reg_clk);
+    #1;
+    bank_spi_req   = 1'b1;
+    bank_spi_write = 1'b1;
+    bank_spi_addr  = 11'(spi_offset >> 2);
+    bank_spi_wdata = spi_value;
+    @(posedge reg_clk);
+    #1;
+    bank_spi_req       = 1'b0;
+    id_after_first     = u_bank.bridge_id;
+    limits_after_first = u_bank.np_limit;
+    do @(posedge reg_clk); while (!bank_ib_ack);
+    #1;
+    bank_ib_req = 1'b0;
+    do @(posedge reg_clk); while (bank_ib_ack);
+  endtask
+
+  bit [31:0] value, value2;
+  bit [5:0]  alternate[5] = '{6'd9, 6'd10, 6'd9, 6'd10, 6'd9};
+  time       started;
+  bit [15:0] id_first;
+  bit [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] limits_first;
+
+  initial begin
+    #100ns;
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    wait (cfg_valid);
+    #1us;
+
+    // Reads of the local registers over SPI
+    spi_read(32'h000, value);
+    check(value == 32'h534C_5450, $sformatf("SPI reads ID 0x%08h", value));
+    spi_read(32'h004, value);
+    check(value == 32'h0001_0000, $sformatf("SPI reads VERSION 0x%08h", value));
+    spi_read(32'h008, value);
+    check(value == 32'h0000_0007, $sformatf("SPI reads CONTROL 0x%08h", value));
+    spi_read(32'h010, value);
+    check(value == 32'hFEB0_0000, $sformatf("SPI reads BAR0_BASE_LO 0x%08h", value));
+    spi_read(32'h050, value);
+    check(value == NP_LIMIT_DEFAULT, $sformatf("SPI reads PORT0_NP_LIMIT %0d", value));
+
+    // Writes over SPI reach the register and the core shadow
+    spi_write(32'h018, 32'h0000_BEEF);
+    spi_read(32'h018, value);
+    check(value == 32'h0000_BEEF, $sformatf("SPI write then read BRIDGE_ID 0x%08h", value));
+    #2us;
+    check(cfg_bridge_id == 16'hBEEF, "BRIDGE_ID shadow follows the SPI write");
+    inband(0, 32'h018, 0, value);
+    check(value == 32'h0000_BEEF, "in-band read sees the SPI write");
+    spi_write(32'h064, 32'h1234_5678);
+    spi_read(32'h064, value);
+    check(value == 32'h1234_5678, $sformatf("SPI write then read PORT1_BASE_HI 0x%08h", value));
+    spi_write(32'h040, 32'hFFFF_FFFF);
+    spi_read(32'h040, value);
+    check(value == 32'hFFFF_FFFC, $sformatf("window base reads dword aligned 0x%08h", value));
+    spi_read(32'h0FC, value);
+    check(value == 32'h0, "unused offset reads 0");
+
+    // Read-only registers fetched from core_clk within the dummy byte
+    spi_read(32'h00C, value);
+    check(value == 32'h0000_02FB, $sformatf("SPI reads STATUS 0x%08h", value));
+    spi_read(32'h074, value);
+    check(value == 32'h0005_0002, $sformatf("SPI reads PORT1_STATUS 0x%08h", value));
+    spi_read(32'h098, value);
+    check(value == 32'd30, $sformatf("SPI reads PORT2_TAG_HWM %0d", value));
+    spi_read(32'h214, value);
+    check(value == 32'h0000_8000, $sformatf("SPI reads TRAIN5 0x%08h", value));
+    repeat (3) begin
+      @(posedge core_clk);
+      #100;
+      ev_malformed = 1'b1;
+      @(posedge core_clk);
+      #100;
+      ev_malformed = 1'b0;
+    end
+    // Link counters step by one per event, as the link layers count
+    repeat (5) begin
+      @(posedge core_clk);
+      #100;
+      link_counters[2][1] = link_counters[2][1] + 1;
+    end
+    repeat (2) begin
+      repeat (3) @(posedge core_clk);
+      #100;
+      link_counters[3][7] = link_counters[3][7] + 1;
+    end
+    repeat (4) begin
+      @(posedge core_clk);
+      #100;
+      req_latency_valid[1] = 1'b1;
+      req_latency_bin[1]   = 6'd9;
+    end
+    // Alternating bins on consecutive cycles need the write of two cycles before
+    foreach (alternate[k]) begin
+      @(posedge core_clk);
+      #100;
+      req_latency_bin[1] = alternate[k];
+    end
+    @(posedge core_clk);
+    #100;
+    req_latency_valid[1] = 1'b0;
+    #1us;
+    spi_read(32'h300, value);
+    check(value == 32'd3, $sformatf("SPI reads ERR_MALFORMED %0d", value));
+    spi_read(32'h318, value);
+    check(value == 32'd7, $sformatf("SPI reads ERR_BYTECOUNT_1 from its port %0d", value));
+    spi_read(32'h184, value);
+    check(value == 32'd5, $sformatf("SPI reads LINK2 frames sent %0d", value));
+    spi_read(32'h1DC, value);
+    check(value == 32'd2, $sformatf("SPI reads LINK3 link downs %0d", value));
+    check(!saturated, "no error counter saturated");
+
+    // A CRC error counter two short of saturation takes three more events
+    dut.u_core.u_counters.u_ram.mem[8 * 1 + 2] = 32'hFFFF_FFFD;
+    repeat (3) begin
+      repeat (50) @(posedge core_clk);
+      #100;
+      link_counters[1][2] = link_counters[1][2] + 1;
+    end
+    #2us;
+    check(saturated, "a saturated CRC error counter raises the alert");
+    spi_read(32'h148, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("the counter holds at its maximum (0x%08h)", value));
+    spi_read(32'h1200 + 4 * 9, value);
+    check(value == 32'd7, $sformatf("SPI reads HIST_REQ_1 bin 9 %0d", value));
+    inband(0, 32'h1200 + 4 * 10, 0, value);
+    check(value == 32'd2, $sformatf("in-band reads HIST_REQ_1 bin 10 %0d", value));
+
+    // Counters clear
+    spi_write(32'h008, 32'h0000_0107);
+    #2us;
+    spi_read(32'h300, value);
+    check(value == 32'd0, "clear counters empties ERR_MALFORMED");
+    spi_read(32'h008, value);
+    check(value == 32'h0000_0007, "clear bit reads back 0");
+
+    // Limit clamp, with DEF the default limit and MAX the largest sum
+    spi_write(32'h050, NP_LIMIT_SUM_MAX);
+    spi_read(32'h050, value);
+    check(value == NP_LIMIT_SUM_MAX - 2 * NP_LIMIT_DEFAULT,
+          $sformatf("PORT0 limit MAX clamps to MAX - 2 DEF (reads %0d)", value));
+    spi_write(32'h090, 32'd10);
+    inband(1, 32'h050, 32'hFFFF_FFFF, value);
+    inband(0, 32'h050, 0, value);
+    check(value == NP_LIMIT_SUM_MAX - NP_LIMIT_DEFAULT - 10,
+          $sformatf("PORT0 limit all ones clamps to MAX - DEF - 10 (reads %0d)", value));
+    spi_write(32'h070, NP_LIMIT_DEFAULT + 1);
+    spi_read(32'h070, value);
+    check(value == NP_LIMIT_DEFAULT, $sformatf("PORT1 limit DEF + 1 stays at DEF (reads %0d)", value));
+    check(cfg_np_limit[0] == 9'(NP_LIMIT_SUM_MAX - NP_LIMIT_DEFAULT - 10) &&
+          cfg_np_limit[1] == 9'(NP_LIMIT_DEFAULT) && cfg_np_limit[2] == 9'd10,
+          "limit shadow matches the clamped values");
+    spi_write(32'h050, 32'd20);
+    spi_write(32'h070, NP_LIMIT_SUM_MAX - 30);
+    spi_read(32'h070, value);
+    check(value == NP_LIMIT_SUM_MAX - 30, $sformatf("PORT1 limit MAX - 30 fits after PORT0 drops (reads %0d)", value));
+    spi_read(32'h090, value2);
+    spi_read(32'h050, value);
+    check(value + value2 + NP_LIMIT_SUM_MAX - 30 == NP_LIMIT_SUM_MAX, "the three limits sum to MAX");
+
+    // In-band write acknowledged only once the shadow holds it
+    inband(1, 32'h088, 32'h4000_0000, value);
+    check(cfg_port_limit[2][31:2] == 30'h1000_0000, "shadow updated before the in-band write completes");
+
+    // SPI and in-band writes to one register in the same cycle: the SPI value remains
+    same_cycle(32'h018, 32'h0000_1111, 32'h018, 32'h0000_2222, id_first, limits_first);
+    check(id_first == 16'h1111, "in-band write applied first");
+    check(u_bank.bridge_id == 16'h2222, "SPI write applied next and remains");
+    #1us;
+    check(bank_bridge_id == 16'h2222, "published value is the SPI value");
+    same_cycle(32'h050, NP_LIMIT_SUM_MAX, 32'h070, NP_LIMIT_SUM_MAX, id_first, limits_first);
+    check(limits_first[0] == NP_LIMIT_SUM_MAX - 2 * NP_LIMIT_DEFAULT &&
+          u_bank.np_limit[0] == NP_LIMIT_SUM_MAX - 2 * NP_LIMIT_DEFAULT &&
+          u_bank.np_limit[1] == NP_LIMIT_DEFAULT,
+          $sformatf("same-cycle limit writes clamp in order (%0d, %0d)", u_bank.np_limit[0], u_bank.np_limit[1]));
+    check(same_cycle_seen == 2, "both ties reached the bank in one cycle");
+
+    // Core reset alone: the shadow is republished from the bank, and an in-band
+    // read in the first cycle after the reset ends is served
+    spi_write(32'h018, 32'h0000_BEEF);
+    #2us;
+    @(posedge core_clk);
+    #100;
+    core_rst_n = 1'b0;
+    #300ns;
+    @(posedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+    check(!cfg_valid, "shadow invalid right after a core reset");
+    inband(0, 32'h018, 0, value);
+    check(value == 32'h0000_BEEF, $sformatf("in-band read right after a core reset (0x%08h)", value));
+    wait (cfg_valid);
+    check(cfg_bridge_id == 16'hBEEF, "core shadow republished after a core reset");
+
+    // Reg reset alone in the middle of an in-band read of a core register; the
+    // read completes once reg_clk runs again and the bank returns to its defaults
+    started = $time;
+    fork
+      inband(0, 32'h300, 0, value);
+      begin
+        repeat (3) @(posedge core_clk);
+        reg_rst_n = 1'b0;
+        #400ns;
+        @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    check($time - started < 3us, $sformatf("in-band read across a reg reset completes (%0t)", $time - started));
+    spi_read(32'h018, value);
+    check(value == 32'h0000_0100, $sformatf("SPI read right after a reg reset sees the default (0x%08h)", value));
+    #2us;
+    check(cfg_bridge_id == 16'h0100, "core shadow follows the bank's defaults after a reg reset");
+
+    summary();
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL: time-out");
+    failed++;
+    summary();
+    $finish;
+  end
+
+endmodule
