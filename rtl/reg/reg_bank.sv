@@ -151,7 +151,7 @@ module reg_bank
       port_enable    <= '1;
       bar0_base      <= BAR0_RESET[63:13];
       bridge_id      <= ID_RESET;
-      port_base      <= '0;
+      port_base      <= '1;
       port_limit     <= '0;
       np_limit       <= {NUM_PORTS{LIMIT_RESET}};
       clear_counters <= 1'b0;
@@ -208,7 +208,7 @@ module reg_bank
       pub_bar0_base   <= BAR0_RESET[63:13];
       pub_bridge_id   <= ID_RESET;
       pub_port_enable <= '1;
-      pub_port_base   <= '0;
+      pub_port_base   <= '1;
       pub_port_limit  <= '0;
       pub_np_limit    <= {NUM_PORTS{LIMIT_RESET}};
     end else begin

@@ -233,6 +233,10 @@ module tb_regfile;
     check(value == 32'h0000_0007, $sformatf("SPI reads CONTROL 0x%08h", value));
     spi_read(32'h010, value);
     check(value == 32'hFEB0_0000, $sformatf("SPI reads BAR0_BASE_LO 0x%08h", value));
+    spi_read(32'h080, value);
+    check(value == 32'hFFFF_FFFC, $sformatf("SPI reads PORT2_BASE_LO 0x%08h, window off", value));
+    spi_read(32'h084, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("SPI reads PORT2_BASE_HI 0x%08h, window off", value));
     spi_read(32'h050, value);
     check(value == NP_LIMIT_DEFAULT, $sformatf("SPI reads PORT0_NP_LIMIT %0d", value));
 
