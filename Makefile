@@ -31,7 +31,7 @@ help:
 lint:
 	@mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall --timing -Wno-fatal --top-module bridge_top \
-	  rtl/lint.vlt $(SIM_MODELS) $(RTL_SRC) 2>&1 | tee $(BUILD)/lint/lint.log
+	  $(sort $(shell find rtl -name "*.vlt")) $(SIM_MODELS) $(RTL_SRC) 2>&1 | tee $(BUILD)/lint/lint.log
 	@! grep -q '^%\(Warning\|Error\)' $(BUILD)/lint/lint.log || \
 	  { echo "lint: warnings or errors above"; exit 1; }
 

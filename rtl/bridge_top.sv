@@ -287,8 +287,21 @@ module bridge_top
     );
   end
 
-  // A port retrains on the register's request or when its quarantine overflows
-  assign link_force_retrain = {register_retrain | port_retrain_req, 1'b0};
+  // Re-enabled port
+  // A disabled port has swept its requests and returned its tags while the
+  // endpoint may still answer them, so the link retrains with a flush before
+  // the port carries traffic again.
+  logic [NUM_PORTS-1:0] port_enable_q, port_reenabled;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) port_enable_q <= '1;
+    else             port_enable_q <= cfg_port_enable;
+  end
+
+  assign port_reenabled = cfg_port_enable & ~port_enable_q;
+
+  // A port retrains on the register's request, on re-enable, or when its quarantine overflows
+  assign link_force_retrain = {register_retrain | port_retrain_req | port_reenabled, 1'b0};
 
   cpl_arbiter #(.STAMP_W(STAMP_W)) u_arbiter (
     .clk               (core_clk),
