@@ -62,6 +62,7 @@ cpl-lint:
 	verilator --lint-only -Wall --top-module cpl_port rtl/cpl/cpl_lint.vlt $(CPL_SRC)
 
 $(CPL_SIM): $(CPL_SRC) tests/cpl/tb_cpl.sv
+	@mkdir -p $(CPL_BUILD)/sim
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cpl \
 	  -Mdir $(CPL_BUILD)/sim/obj -o tb_cpl $(CPL_SRC) tests/cpl/tb_cpl.sv > $(CPL_BUILD)/sim.log 2>&1 \
 	  || (tail -20 $(CPL_BUILD)/sim.log; exit 1)
