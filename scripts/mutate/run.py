@@ -104,18 +104,17 @@ def main():
     log_dir = os.path.abspath(args.log_dir)
 
     rows = load()
-    if args.only:
-        wanted = set(args.only.split(","))
-        rows = [r for r in rows if r["id"] in wanted]
     active = [r for r in rows if r["status"] == "active"]
     for r in rows:
         if r["status"] != "active":
             print(f"fault {r['id']}: {r['status']}, not run")
     if len(active) < 3:
         sys.exit(f"mutate: only {len(active)} active faults; at least three are required")
-    kinds = {r["file"].endswith(".lpf") for r in active}
-    if True not in kinds:
+    if not any(r["file"].endswith(".lpf") for r in active):
         sys.exit("mutate: no active fault in constraints or flow settings")
+    if args.only:
+        wanted = set(args.only.split(","))
+        active = [r for r in active if r["id"] in wanted]
 
     bad = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
