@@ -266,16 +266,17 @@ module link_layer
   end
 
   // Counters
+  // Events are registered once, since they come from deep decisions
   logic [7:0]  count_event;
   logic [31:0] count [8];
 
-  assign count_event = {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
-                        frame_sent, frame_good};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '{default: '0};
+      count       <= '{default: '0};
+      count_event <= '0;
     end else begin
+      count_event <= {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
+                      frame_sent, frame_good};
       for (int i = 0; i < 8; i++) begin
         if (counter_clear)                             count[i] <= '0;
         else if (count_event[i] && count[i] != '1)     count[i] <= count[i] + 32'd1;

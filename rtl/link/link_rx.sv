@@ -134,15 +134,19 @@ module link_rx
     return d;
   endfunction
 
-  // One word of the framer; the wide compares and sums come in precomputed
+  // One word of the framer; the wide compares and sums come in precomputed, so that the
+  // upper word's step holds no carry chain behind the lower word's
   function automatic void framer_step(input framer_t state, input decode_t d, input logic seq_match,
                                       input logic forced, input logic words_ok,
+                                      input logic [6:0] run_more, input logic [6:0] remain_less,
+                                      input logic remain_one, input logic [9:0] seq_more,
+                                      input logic [6:0] words_more,
                                       output framer_t next, output tag_t tag);
     mode_t mode;
 
     next     = state;
     tag      = '0;
-    next.run = d.resync ? (state.run == 7'd127 ? state.run : state.run + 7'd1) : 7'd0;
+    next.run = d.resync ? run_more : 7'd0;
     mode     = forced ? M_HDR : state.mode;
 
     tag.truncated   = forced && (state.mode == M_BODY || state.mode == M_CRC);
@@ -199,22 +203,22 @@ module link_rx
           end
         end else if (!state.known) begin
           next.pre = state.pre + 2'd1;
-        end else if (state.remain == 7'd1) begin
+        end else if (remain_one) begin
           tag.eop    = 1'b1;
           next.pre   = '0;
           next.known = 1'b0;
-          next.words = state.words + state.len;
+          next.words = words_more;
           next.left  = state.left - 4'd1;
           if (state.left == 4'd0) next.mode = M_CRC;
         end else begin
-          next.remain = state.remain - 7'd1;
+          next.remain = remain_less;
         end
       end
       M_CRC: begin
         tag.crc   = 1'b1;
         tag.life  = 1'b1;
         next.mode = M_HDR;
-        if (state.deliver) next.expect_seq = state.expect_seq + 10'd1;
+        if (state.deliver) next.expect_seq = seq_more;
         next.deliver = 1'b0;
       end
       default: begin
@@ -228,22 +232,31 @@ module link_rx
   logic        valid_in;
   decode_t     dec_lo, dec_hi;
   logic [9:0]  seq_lo, seq_hi;
+  decode_t     dec_lo_now;
+  logic [6:0]  rest_less_lo;
+  logic        rest_one_lo;
+
+  assign dec_lo_now = decode(rx_word[31:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_in  <= '0;
-      valid_in <= 1'b0;
-      dec_lo   <= '0;
-      dec_hi   <= '0;
-      seq_lo   <= '0;
-      seq_hi   <= '0;
+      word_in      <= '0;
+      valid_in     <= 1'b0;
+      dec_lo       <= '0;
+      rest_less_lo <= '0;
+      rest_one_lo  <= 1'b0;
+      dec_hi       <= '0;
+      seq_lo       <= '0;
+      seq_hi       <= '0;
     end else begin
-      word_in  <= rx_word;
-      valid_in <= rx_word_valid && active && !clear;
-      dec_lo   <= decode(rx_word[31:0]);
-      dec_hi   <= decode(rx_word[63:32]);
-      seq_lo   <= rx_word[29:20];
-      seq_hi   <= rx_word[61:52];
+      word_in      <= rx_word;
+      valid_in     <= rx_word_valid && active && !clear;
+      dec_lo       <= dec_lo_now;
+      rest_less_lo <= dec_lo_now.rest - 7'd1;
+      rest_one_lo  <= dec_lo_now.rest == 7'd1;
+      dec_hi       <= decode(rx_word[63:32]);
+      seq_lo       <= rx_word[29:20];
+      seq_hi       <= rx_word[61:52];
     end
   end
 
@@ -254,7 +267,7 @@ module link_rx
   tag_t       tag_lo, tag_hi;
   logic       squash, forced_lo, forced_hi, match_lo, match_hi, words_ok, crc_first;
   logic [9:0] expected, expect_next;
-  logic [6:0] len_word;
+  logic [7:0] sum_lo, sum_hi;
 
   assign expect_next = framer.expect_seq + 10'd1;
   assign crc_first   = framer.mode == M_CRC && !forced_lo;
@@ -263,12 +276,42 @@ module link_rx
   assign match_lo    = seq_lo == framer.expect_seq;
   assign match_hi    = (crc_first && framer.deliver) ? seq_hi == expect_next
                                                      : seq_hi == framer.expect_seq;
-  assign len_word    = (!framer.known && framer.pre == 2'(LEN_POS)) ? dec_lo.len : dec_hi.len;
-  assign words_ok    = ({1'b0, framer.words} + {1'b0, len_word}) <= 8'(FRAME_WORDS);
+  assign sum_lo      = {1'b0, framer.words} + {1'b0, dec_lo.len};
+  assign sum_hi      = {1'b0, framer.words} + {1'b0, dec_hi.len};
+  assign words_ok    = (!framer.known && framer.pre == 2'(LEN_POS)) ? sum_lo <= 8'(FRAME_WORDS)
+                                                                    : sum_hi <= 8'(FRAME_WORDS);
+
+  // Sums for both steps, from the registered state
+  // The lower word's step loaded the remaining count from its length word, or counted it down
+  logic [6:0] run_one, run_two, run_hi, remain_less_lo, remain_less_hi;
+  logic       remain_one_hi, loaded_lo, counted_lo;
+  logic [6:0] words_more_lo, words_loaded;
+
+  assign words_more_lo = framer.words + framer.len;
+  assign words_loaded  = sum_lo[6:0];
+
+  assign run_one        = (framer.run == 7'd127) ? 7'd127 : framer.run + 7'd1;
+  assign run_two        = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
+  assign run_hi         = dec_lo.resync ? run_two : 7'd1;
+  assign remain_less_lo = framer.remain - 7'd1;
 
   always_comb begin
-    framer_step(framer, dec_lo, match_lo, forced_lo, words_ok, framer_mid, tag_lo);
-    framer_step(framer_mid, dec_hi, match_hi, forced_hi, words_ok, framer_next, tag_hi);
+    framer_step(framer, dec_lo, match_lo, forced_lo, words_ok, run_one, remain_less_lo,
+                framer.remain == 7'd1, expect_next, words_more_lo, framer_mid, tag_lo);
+    loaded_lo  = !framer.known && framer_mid.known;
+    counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
+    if (loaded_lo) begin
+      remain_less_hi = rest_less_lo;
+      remain_one_hi  = rest_one_lo;
+    end else if (counted_lo) begin
+      remain_less_hi = framer.remain - 7'd2;
+      remain_one_hi  = framer.remain == 7'd2;
+    end else begin
+      remain_less_hi = remain_less_lo;
+      remain_one_hi  = framer.remain == 7'd1;
+    end
+    framer_step(framer_mid, dec_hi, match_hi, forced_hi, words_ok, run_hi, remain_less_hi,
+                remain_one_hi, expect_next, loaded_lo ? words_loaded : words_more_lo, framer_next, tag_hi);
   end
 
   logic [63:0] word_s;
@@ -380,30 +423,18 @@ module link_rx
   assign squash     = bad || future;
   assign lo_dead    = crc_at_lo && (bad || future);
 
-  logic error_now, truncated_now, enter_hunt, lo_resync, hi_resync;
-  logic cause, cause_in_run, quiet_start, exit_now, silent;
+  logic error_now, truncated_now, enter_hunt, exit_now;
 
   assign error_now     = valid_c && (tag_lo_c.error || (tag_hi_c.error && !lo_dead));
   assign truncated_now = valid_c && (tag_lo_c.truncated || (tag_hi_c.truncated && !lo_dead));
-  assign lo_resync     = word_c[31:0] == WORD_RESYNC;
-  assign hi_resync     = word_c[63:32] == WORD_RESYNC;
   assign exit_now      = valid_c && (tag_lo_c.resync_exit || tag_hi_c.resync_exit);
-
-  // A frame that fails on a resync word was cut short by its sender, whose resync run is
-  // under way. We hunt without a NAK, and raise the NAK only if the run breaks too early;
-  // otherwise a NAK that arrives late makes the sender cut its next frame, and so on.
-  assign cause        = !in_hunt && (bad || future || error_now);
-  assign cause_in_run = (bad && (crc_at_lo ? lo_resync && hi_resync : hi_resync))
-                     || (error_now && (tag_lo_c.error ? lo_resync && hi_resync : hi_resync));
-  assign quiet_start  = cause && cause_in_run;
-  assign enter_hunt   = (cause && !cause_in_run)
-                     || (in_hunt && silent && valid_c && !(lo_resync && hi_resync) && !exit_now);
+  assign enter_hunt    = !in_hunt && (bad || future || error_now);
 
   // Receiver state and the fields our transmitter sends
   logic [3:0] freed_p, freed_np;
 
   assign own_ack      = expected - 10'd1;
-  assign own_nak      = in_hunt && !silent;
+  assign own_nak      = in_hunt;
   assign own_limit_p  = 4'(OWN_P_SLOTS) + freed_p;
   assign own_limit_np = 4'(OWN_NP_SLOTS) + freed_np;
   assign own_resend   = duplicate;
@@ -412,14 +443,12 @@ module link_rx
     if (!rst_n) begin
       expected  <= '0;
       in_hunt   <= 1'b0;
-      silent    <= 1'b0;
       own_epoch <= 1'b0;
       freed_p   <= '0;
       freed_np  <= '0;
     end else if (clear) begin
       expected  <= '0;
       in_hunt   <= 1'b0;
-      silent    <= 1'b0;
       own_epoch <= 1'b0;
       freed_p   <= '0;
       freed_np  <= '0;
@@ -427,14 +456,9 @@ module link_rx
       if (accepted) expected <= expected + 10'd1;
       if (enter_hunt) begin
         in_hunt   <= 1'b1;
-        silent    <= 1'b0;
         own_epoch <= !own_epoch;
-      end else if (quiet_start) begin
-        in_hunt   <= 1'b1;
-        silent    <= 1'b1;
       end else if (exit_now) begin
         in_hunt   <= 1'b0;
-        silent    <= 1'b0;
       end
       if (credit_free_p)  freed_p  <= freed_p + 4'd1;
       if (credit_free_np) freed_np <= freed_np + 4'd1;
@@ -454,6 +478,29 @@ module link_rx
   end
 
   // Realignment of delivered TLP words into core beats
+  // The words and the frame's fate are registered once more before the queue write
+  logic [63:0] word_d;
+  tag_t        tag_lo_d, tag_hi_d;
+  logic        valid_d, lo_dead_d, accepted_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_d     <= '0;
+      tag_lo_d   <= '0;
+      tag_hi_d   <= '0;
+      valid_d    <= 1'b0;
+      lo_dead_d  <= 1'b0;
+      accepted_d <= 1'b0;
+    end else begin
+      word_d     <= word_c;
+      tag_lo_d   <= tag_lo_c;
+      tag_hi_d   <= tag_hi_c;
+      valid_d    <= valid_c && !clear;
+      lo_dead_d  <= lo_dead;
+      accepted_d <= accepted;
+    end
+  end
+
   typedef enum logic [1:0] { K_BEAT, K_COMMIT, K_ABORT } kind_t;
 
   typedef struct packed {
@@ -481,12 +528,12 @@ module link_rx
     carry_sop_next   = carry_sop;
     carry_next       = carry;
     delivering_next  = delivering;
-    word[0]          = word_c[31:0];
-    word[1]          = word_c[63:32];
-    tag[0]           = tag_lo_c;
-    tag[1]           = tag_hi_c;
-    use_word[0]      = valid_c;
-    use_word[1]      = valid_c && !lo_dead;
+    word[0]          = word_d[31:0];
+    word[1]          = word_d[63:32];
+    tag[0]           = tag_lo_d;
+    tag[1]           = tag_hi_d;
+    use_word[0]      = valid_d;
+    use_word[1]      = valid_d && !lo_dead_d;
 
     for (int i = 0; i < 2; i++) begin
       if (use_word[i] && delivering_next && (tag[i].truncated || tag[i].error)) begin
@@ -496,7 +543,7 @@ module link_rx
         carry_valid_next   = 1'b0;
       end else if (use_word[i] && delivering_next && tag[i].crc) begin
         push_valid[i]      = 1'b1;
-        push_entry[i].kind = accepted ? K_COMMIT : K_ABORT;
+        push_entry[i].kind = accepted_d ? K_COMMIT : K_ABORT;
         delivering_next    = 1'b0;
         carry_valid_next   = 1'b0;
       end else if (use_word[i] && delivering_next && tag[i].tlp) begin

@@ -67,8 +67,10 @@ module link_tx
   localparam int AW          = $clog2(BUF_BEATS);
   localparam int TLPQ_DEPTH  = 32;
   localparam int OUT_DEPTH   = 8;
+  localparam int OUT_LOW     = 1;
   localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
   localparam int RESYNC_BEATS = RESYNC_SEND_WORDS / 2;
+  localparam int EARLY_ACK_WORDS = 32;
 
   typedef logic [AW:0] ptr_t;
 
@@ -83,8 +85,8 @@ module link_tx
   logic [3:0] limit_p, limit_np, used_p, used_np;
   logic       credit_p, credit_np;
 
-  assign credit_p     = (limit_p - used_p) != 4'd0;
-  assign credit_np    = (limit_np - used_np) != 4'd0;
+  assign credit_p     = limit_p != used_p;
+  assign credit_np    = limit_np != used_np;
   assign tx_credit_ok = {credit_np, credit_p};
 
   // Ring and TLP intake
@@ -99,8 +101,9 @@ module link_tx
   logic [5:0]  tlpq_wr, tlpq_rd;
   logic [12:0] tlpq_head;
 
-  assign space_ok   = (wr_ptr - free_ptr) < ptr_t'(BUF_BEATS);
-  assign tlpq_full  = (tlpq_wr - tlpq_rd) == 6'(TLPQ_DEPTH);
+  // Fill levels as equalities of the wrapped pointers, which keeps subtractions off tx_ready
+  assign space_ok   = !(wr_ptr[AW-1:0] == free_ptr[AW-1:0] && wr_ptr[AW] != free_ptr[AW]);
+  assign tlpq_full  = tlpq_wr[4:0] == tlpq_rd[4:0] && tlpq_wr[5] != tlpq_rd[5];
   assign tlpq_empty = tlpq_wr == tlpq_rd;
   assign class_ok   = (tx_class == CLASS_POSTED) ? credit_p
                     : (tx_class == CLASS_NP)     ? credit_np : 1'b1;
@@ -189,18 +192,16 @@ module link_tx
   );
 
   // Plan of the next frame
+  // The planner rests in the cycle a frame takes its plan, so that the take does not sit in
+  // front of the length sum
   ptr_t       plan_start;
   logic [6:0] plan_beats, plan_words;
   logic [4:0] plan_tlps;
-  logic       take_plan;
-  logic [6:0] base_beats, base_words;
-  logic [4:0] base_tlps;
+  logic       take_plan, plan_fits;
 
-  assign base_beats = take_plan ? 7'd0 : plan_beats;
-  assign base_words = take_plan ? 7'd0 : plan_words;
-  assign base_tlps  = take_plan ? 5'd0 : plan_tlps;
-  assign tlpq_pop   = !tlpq_empty && base_tlps != 5'(MAX_FRAME_TLPS)
-                    && ({1'b0, base_words} + {1'b0, tlpq_head[6:0]}) <= 8'(FRAME_WORDS);
+  assign plan_fits = !tlpq_empty && plan_tlps != 5'(MAX_FRAME_TLPS)
+                   && ({1'b0, plan_words} + {1'b0, tlpq_head[6:0]}) <= 8'(FRAME_WORDS);
+  assign tlpq_pop  = plan_fits && !take_plan;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,15 +224,21 @@ module link_tx
       if (keep_beat) wr_ptr <= wr_ptr + 1'b1;
       if (tlpq_push) tlpq_wr <= tlpq_wr + 6'd1;
       if (tlpq_pop)  tlpq_rd <= tlpq_rd + 6'd1;
-      if (take_plan) plan_start <= plan_start + ptr_t'(plan_beats);
-      plan_beats <= base_beats + (tlpq_pop ? {1'b0, tlpq_head[12:7]} : 7'd0);
-      plan_words <= base_words + (tlpq_pop ? tlpq_head[6:0] : 7'd0);
-      plan_tlps  <= base_tlps + (tlpq_pop ? 5'd1 : 5'd0);
+      if (take_plan) begin
+        plan_start <= plan_start + ptr_t'(plan_beats);
+        plan_beats <= '0;
+        plan_words <= '0;
+        plan_tlps  <= '0;
+      end else if (tlpq_pop) begin
+        plan_beats <= plan_beats + {1'b0, tlpq_head[12:7]};
+        plan_words <= plan_words + tlpq_head[6:0];
+        plan_tlps  <= plan_tlps + 5'd1;
+      end
     end
   end
 
   // Retry table, one entry per unacknowledged frame
-  logic [9:0] next_seq, acked, replay_seq;
+  logic [9:0] next_seq, acked, oldest_seq, replay_seq;
   logic [9:0] unacked;
   frame_t     table_mem [RETRY_FRAMES];
   frame_t     replay_entry, new_entry;
@@ -239,7 +246,7 @@ module link_tx
 
   assign unacked      = next_seq - acked - 10'd1;
   assign replay_entry = table_mem[replay_seq[5:0]];
-  assign oldest_start = table_mem[6'(acked + 10'd1)].start;
+  assign oldest_start = table_mem[oldest_seq[5:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
                           odd: !plan_words[0]};
 
@@ -248,22 +255,56 @@ module link_tx
   end
 
   // Header fields
-  logic [9:0] sent_ack;
-  logic       sent_nak, sent_epoch;
-  logic [3:0] sent_limit_p, sent_limit_np;
-  logic       keepalive_due, urgent, fields_due, resend, after_resync;
+  // Our receiver's fields pass two registers, so that the control frame's CRC is computed
+  // from a registered header. Every header uses the same late copy, so what we record as
+  // sent is what went out.
+  typedef struct packed {
+    logic [9:0] ack;
+    logic       nak;
+    logic       epoch;
+    logic [3:0] limit_p;
+    logic [3:0] limit_np;
+  } fields_t;
 
-  assign urgent     = own_nak != sent_nak || own_epoch != sent_epoch;
-  assign fields_due = urgent || own_ack != sent_ack || own_limit_p != sent_limit_p
-                   || own_limit_np != sent_limit_np || keepalive_due || resend;
+  localparam fields_t FIELDS_RESET = '{ack: 10'h3FF, nak: 1'b0, epoch: 1'b0,
+                                       limit_p: 4'(OWN_P_SLOTS), limit_np: 4'(OWN_NP_SLOTS)};
+
+  fields_t     fields_early, fields;
+  logic [31:0] control_word, control_crc, control_crc_early;
+  logic [9:0]  sent_ack;
+  logic [3:0]  sent_limit_p, sent_limit_np;
+  logic        keepalive_due, ack_due, limits_due, resend;
+
+  function automatic logic [31:0] control_header(fields_t f);
+    return {HDR_CTRL, f.limit_p, f.limit_np, 2'b00, f.ack, f.nak, f.epoch, 8'h00};
+  endfunction
 
   function automatic logic [31:0] tlp_header(logic [9:0] seq, logic [3:0] tlps);
-    return {HDR_TLP, seq, own_ack, own_nak, own_epoch, tlps, seq[0] ? own_limit_np : own_limit_p};
+    return {HDR_TLP, seq, fields.ack, fields.nak, fields.epoch, tlps, seq[0] ? fields.limit_np : fields.limit_p};
   endfunction
 
-  function automatic logic [31:0] control_header();
-    return {HDR_CTRL, own_limit_p, own_limit_np, 2'b00, own_ack, own_nak, own_epoch, 8'h00};
-  endfunction
+  link_crc32 control_frame_crc (
+    .crc_in  (CRC_INIT_ODD),
+    .data    ({control_header(fields_early), 32'd0}),
+    .crc_out (control_crc_early)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fields_early <= FIELDS_RESET;
+      fields       <= FIELDS_RESET;
+      control_crc  <= '0;
+    end else begin
+      fields_early <= '{ack: own_ack, nak: own_nak, epoch: own_epoch, limit_p: own_limit_p,
+                        limit_np: own_limit_np};
+      fields       <= fields_early;
+      control_crc  <= ~control_crc_early;
+    end
+  end
+
+  assign control_word = control_header(fields);
+  assign ack_due      = fields.ack != sent_ack || resend;
+  assign limits_due   = fields.limit_p != sent_limit_p || fields.limit_np != sent_limit_np;
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
@@ -272,7 +313,9 @@ module link_tx
   logic [63:0] out_data;
 
   assign out_count     = out_wr - out_rd;
-  assign out_room      = out_count <= 4'(OUT_DEPTH - 3);
+  // The queue is kept nearly empty, since the PHY's own FIFO covers the gaps and every beat
+  // held here delays the NAKs and acks behind it. Up to three ring reads are in flight.
+  assign out_room      = out_count <= 4'(OUT_LOW);
   assign tx_word       = out_mem[out_rd[2:0]];
   assign tx_word_valid = out_count != 4'd0;
 
@@ -291,39 +334,63 @@ module link_tx
   end
 
   // Engine
-  typedef enum logic [1:0] { E_IDLE, E_RESYNC, E_FRAME, E_LAST } engine_t;
+  typedef enum logic [2:0] { E_IDLE, E_RESYNC, E_FRAME, E_LAST, E_CRC } engine_t;
+  typedef enum logic [2:0] { PICK_NONE, PICK_CONTROL, PICK_RUN, PICK_REPLAY, PICK_NEW } pick_t;
 
   engine_t    engine;
   ptr_t       cur_start;
   logic [6:0] cur_beats;
   logic [9:0] cur_seq;
   logic [6:0] issue_left;
-  logic       ram_valid, ring_valid, carry_valid, first_beat, resync_due, cur_acked, cur_odd;
-  logic [31:0] carry, crc, crc_base, crc_next, previous_hi;
+  logic       ram_valid, ring_valid, carry_valid, cur_acked, cur_odd;
+  logic [31:0] carry, crc, crc_next, crc_final, previous_hi;
   logic [5:0] resync_left;
-  logic       start_resync, start_replay, start_control, start_new, frame_end;
+  logic       start_resync, start_replay, start_control, start_new, frame_end, started;
   logic       emit_content, emit_last, emit_control, emit_resync;
   logic [63:0] content_beat, crc_data;
-  logic       kill;
+  logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
+  logic [1:0] hunt_step;
+  pick_t      pick, pick_q;
+  logic       pick_hunt, act, nak_act, nak_late, timer_fire;
+  logic       header_valid, header_nak, header_epoch;
+  logic [9:0] header_ack;
 
-  assign drained = engine == E_IDLE && out_count == 4'd0;
+  assign drained    = engine == E_IDLE && out_count == 4'd0;
+  assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
-  // Frame selection at a frame boundary; a new NAK goes out ahead of everything
+  // Frame selection
+  // While our receiver hunts we send two control frames with the NAK and then a resync run,
+  // over and over. Otherwise a pending ack goes out at once in a control frame unless a
+  // short TLP frame can carry it, then come the resync run of a replay, the replay itself
+  // and new frames. The choice is registered and taken at the next frame boundary; events
+  // that change it (a start, a NAK, the end of a run) void it for one cycle. A frame started
+  // in the cycle a NAK arrives is cut in the next one with any other frame in progress.
   always_comb begin
-    start_resync  = 1'b0;
-    start_replay  = 1'b0;
-    start_control = 1'b0;
-    start_new     = 1'b0;
-    if (engine == E_IDLE && active && out_room) begin
-      if (urgent || after_resync)                                start_control = 1'b1;
-      else if (resync_due)                                       start_resync  = 1'b1;
-      else if (replay_seq != next_seq)                           start_replay  = 1'b1;
-      else if (plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES)) start_new     = 1'b1;
-      else if (fields_due)                                       start_control = 1'b1;
+    pick = PICK_NONE;
+    if (!out_room) begin
+    end else if (own_nak) begin
+      if (hunt_step == 2'd2)                         pick = PICK_RUN;
+      else if (fields.nak && fields.epoch == own_epoch) pick = PICK_CONTROL;
+    end else if (ack_due && (!plan_ready || plan_words > 7'(EARLY_ACK_WORDS - 2))) begin
+      pick = PICK_CONTROL;
+    end else if (nak_pending || timer_fire) begin
+      pick = PICK_RUN;
+    end else if (replay_seq != next_seq) begin
+      pick = PICK_REPLAY;
+    end else if (plan_ready) begin
+      pick = PICK_NEW;
+    end else if (limits_due || keepalive_due) begin
+      pick = PICK_CONTROL;
     end
   end
 
-  assign take_plan = start_new;
+  assign act           = engine == E_IDLE && active && pick_hunt == own_nak;
+  assign start_control = act && pick_q == PICK_CONTROL;
+  assign start_resync  = act && pick_q == PICK_RUN;
+  assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq;
+  assign start_new     = act && pick_q == PICK_NEW;
+  assign started       = start_control || start_resync || start_replay || start_new;
+  assign take_plan     = start_new;
 
   // Realignment of ring beats behind the header word
   // The ring's output is registered once more, since the EBR's own clock-to-out is long
@@ -340,39 +407,32 @@ module link_tx
     end
   end
 
-  assign emit_last    = engine == E_LAST && out_count < 4'(OUT_DEPTH);
+  assign emit_last    = engine == E_CRC && out_count < 4'(OUT_DEPTH);
   assign emit_control = start_control;
-  assign emit_resync  = engine == E_RESYNC && out_count < 4'(OUT_DEPTH);
-  assign crc_base     = first_beat ? (cur_odd ? CRC_INIT_ODD : CRC_INIT) : crc;
+  assign emit_resync  = engine == E_RESYNC && out_room;
+  assign run_end      = emit_resync && resync_left == 6'd1;
 
   // Odd frames are fed to the CRC one word behind the output, starting with a zero word
   always_comb begin
     crc_data = cur_odd ? {content_beat[31:0], previous_hi} : content_beat;
-    if (emit_control)   crc_data = {control_header(), 32'd0};
-    else if (emit_last) crc_data = {carry, previous_hi};
+    if (engine == E_LAST) crc_data = {carry, previous_hi};
   end
 
   link_crc32 frame_crc (
-    .crc_in  (emit_control ? CRC_INIT_ODD : crc_base),
+    .crc_in  (crc),
     .data    (crc_data),
     .crc_out (crc_next)
   );
 
+  // The beat is chosen by the engine state alone, so the queue's fill level gates only the write
   always_comb begin
-    out_push = 1'b0;
-    out_data = content_beat;
-    if (emit_content) begin
-      out_push = 1'b1;
-    end else if (emit_last) begin
-      out_push = 1'b1;
-      out_data = carry_valid ? {~crc_next, carry} : {WORD_IDLE, ~crc};
-    end else if (emit_control) begin
-      out_push = 1'b1;
-      out_data = {~crc_next, control_header()};
-    end else if (emit_resync) begin
-      out_push = 1'b1;
-      out_data = {WORD_RESYNC, WORD_RESYNC};
-    end
+    case (engine)
+      E_FRAME:  out_data = content_beat;
+      E_CRC:    out_data = carry_valid ? {crc_final, carry} : {WORD_IDLE, crc_final};
+      E_RESYNC: out_data = {WORD_RESYNC, WORD_RESYNC};
+      default:  out_data = {control_crc, control_word};
+    endcase
+    out_push = emit_content || emit_last || emit_control || emit_resync;
   end
 
   assign frame_end   = emit_last;
@@ -380,32 +440,77 @@ module link_tx
   assign ram_rd_addr = cur_start[AW-1:0] + AW'(cur_beats - issue_left);
 
   // Acknowledgements and NAKs from the far end
-  logic [9:0] ack_step;
-  logic       progress, nak_act, timer_fire, trigger, nak_epoch_seen;
+  // The far header's fields are compared as they arrive and applied a cycle later. Acks only
+  // move forward, so a compare made against the ack of the header just before still holds.
+  logic [9:0] ack_step, header_ack_next;
+  logic       progress, header_past_replay, limit_hit;
+  logic       nak_epoch_seen;
   logic [2:0] replays;
-  logic [9:0] unacked_after;
 
-  assign ack_step      = far_ack - acked;
-  assign progress      = far_valid && ack_step != 10'd0 && ack_step <= unacked;
-  assign unacked_after = progress ? next_seq - far_ack - 10'd1 : unacked;
-  assign nak_act       = far_valid && far_nak && far_epoch != nak_epoch_seen;
-  assign trigger       = nak_act || timer_fire;
-  assign kill          = (nak_act || own_hunt) && (engine == E_FRAME || engine == E_LAST);
+  assign ack_step = far_ack - acked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_valid       <= 1'b0;
+      header_ack         <= '0;
+      header_ack_next    <= '0;
+      header_nak         <= 1'b0;
+      header_epoch       <= 1'b0;
+      progress           <= 1'b0;
+      header_past_replay <= 1'b0;
+    end else begin
+      header_valid       <= far_valid && !clear;
+      header_ack         <= far_ack;
+      header_ack_next    <= far_ack + 10'd1;
+      header_nak         <= far_nak;
+      header_epoch       <= far_epoch;
+      progress           <= far_valid && !clear && ack_step != 10'd0 && ack_step <= unacked;
+      header_past_replay <= ((far_ack - replay_seq) & 10'h3FF) < 10'(RETRY_FRAMES);
+    end
+  end
+
+  assign nak_act = header_valid && header_nak && header_epoch != nak_epoch_seen;
+  assign kill    = nak_late && (engine == E_FRAME || engine == E_LAST || engine == E_CRC);
+
+  // A resync run under way when a replay falls due serves as the replay's run
+  assign adopt     = engine == E_RESYNC && !run_replay && !own_nak && (nak_pending || timer_fire);
+  assign replay_go = (start_resync && !own_nak) || adopt;
+  assign limit_hit = replay_go && unacked != 10'd0 && replays == 3'(REPLAY_LIMIT);
 
   // Replay timer and keepalive timer
+  // The replay timer runs from the later of the last ack progress and the last end of the
+  // oldest unacknowledged frame, and rests while a replay is under way.
   logic [$clog2(REPLAY_CYCLES+1)-1:0]    replay_timer;
   logic [$clog2(KEEPALIVE_CYCLES+1)-1:0] keepalive_timer;
+  logic                                  oldest_end, replaying, end_armed;
+  logic [3:0]                            end_mark;
+
+  // The oldest frame's end counts when its last beat leaves for the PHY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_armed <= 1'b0;
+      end_mark  <= '0;
+    end else if (clear) begin
+      end_armed <= 1'b0;
+    end else if (frame_end && cur_seq == oldest_seq) begin
+      end_armed <= 1'b1;
+      end_mark  <= out_wr + 4'd1;
+    end else if (oldest_end) begin
+      end_armed <= 1'b0;
+    end
+  end
 
   assign timer_fire    = replay_timer == ($bits(replay_timer))'(REPLAY_CYCLES) && unacked != 10'd0;
   assign keepalive_due = keepalive_timer == ($bits(keepalive_timer))'(KEEPALIVE_CYCLES);
+  assign oldest_end    = end_armed && out_rd == end_mark;
+  assign replaying     = replay_seq != next_seq || (engine == E_RESYNC && run_replay) || replay_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_timer    <= '0;
       keepalive_timer <= '0;
     end else begin
-      if (clear || !active || unacked_after == 10'd0 || progress || frame_end || trigger
-          || engine == E_RESYNC)
+      if (clear || !active || unacked == 10'd0 || progress || oldest_end || replaying)
         replay_timer <= '0;
       else if (!timer_fire)
         replay_timer <= replay_timer + 1'b1;
@@ -425,7 +530,7 @@ module link_tx
       free_ptr <= '0;
     end else if (clear) begin
       free_ptr <= '0;
-    end else if ((engine == E_FRAME || engine == E_LAST) && cur_acked) begin
+    end else if ((engine == E_FRAME || engine == E_LAST || engine == E_CRC) && cur_acked) begin
       free_ptr <= cur_start;
     end else if (unacked != 10'd0) begin
       free_ptr <= oldest_start;
@@ -447,83 +552,89 @@ module link_tx
       carry_valid    <= 1'b0;
       carry          <= '0;
       crc            <= CRC_INIT;
+      crc_final      <= '0;
       previous_hi    <= '0;
       cur_odd        <= 1'b0;
-      first_beat     <= 1'b0;
       resync_left    <= '0;
-      resync_due     <= 1'b0;
+      run_replay     <= 1'b0;
+      nak_pending    <= 1'b0;
+      hunt_step      <= '0;
+      pick_q         <= PICK_NONE;
+      pick_hunt      <= 1'b0;
+      nak_late       <= 1'b0;
       next_seq       <= '0;
       acked          <= 10'h3FF;
+      oldest_seq     <= '0;
       replay_seq     <= '0;
       replays        <= '0;
       nak_epoch_seen <= 1'b0;
       sent_ack       <= 10'h3FF;
-      sent_nak       <= 1'b0;
-      sent_epoch     <= 1'b0;
       sent_limit_p   <= 4'(OWN_P_SLOTS);
       sent_limit_np  <= 4'(OWN_NP_SLOTS);
       resend         <= 1'b0;
-      after_resync   <= 1'b0;
     end else if (clear) begin
       engine         <= E_IDLE;
       ram_valid      <= 1'b0;
       ring_valid     <= 1'b0;
       carry_valid    <= 1'b0;
-      resync_due     <= 1'b0;
+      run_replay     <= 1'b0;
+      nak_pending    <= 1'b0;
+      hunt_step      <= '0;
+      pick_q         <= PICK_NONE;
+      nak_late       <= 1'b0;
       next_seq       <= '0;
       acked          <= 10'h3FF;
+      oldest_seq     <= '0;
       replay_seq     <= '0;
       replays        <= '0;
       nak_epoch_seen <= 1'b0;
       sent_ack       <= 10'h3FF;
-      sent_nak       <= 1'b0;
-      sent_epoch     <= 1'b0;
       sent_limit_p   <= 4'(OWN_P_SLOTS);
       sent_limit_np  <= 4'(OWN_NP_SLOTS);
       resend         <= 1'b0;
-      after_resync   <= 1'b0;
     end else begin
       ram_valid  <= ram_rd_en;
       ring_valid <= ram_valid && !kill;
       ring_beat  <= ram_rd_data;
+      pick_q     <= (started || nak_act || run_end || adopt) ? PICK_NONE : pick;
+      pick_hunt  <= own_nak;
+      nak_late   <= nak_act;
 
-      // Far fields, in wire order
-      if (far_valid) nak_epoch_seen <= far_epoch;
+      // Far fields, in wire order; a header without nak marks its epoch as handled
+      if (header_valid) nak_epoch_seen <= header_epoch;
       if (progress) begin
-        acked <= far_ack;
-        if (((far_ack - replay_seq) & 10'h3FF) < 10'(RETRY_FRAMES)) replay_seq <= far_ack + 10'd1;
+        acked      <= header_ack;
+        oldest_seq <= header_ack_next;
+        if (header_past_replay) replay_seq <= header_ack_next;
       end
 
       // Four replays without progress end the link; a NAK with nothing to replay only resyncs
+      if (nak_act) nak_pending <= 1'b1;
       if (progress) replays <= '0;
-      // Our own hunt also abandons the frame in progress and sends a resync run and a
-      // replay, since the far receiver may be hunting too and would discard our NAK
-      // otherwise; it is not counted as a replay. A control frame follows every resync run,
-      // so that a far receiver just out of hunt learns our fields at once.
-      if (start_control) after_resync <= 1'b0;
-      if (own_hunt && engine != E_RESYNC) resync_due <= 1'b1;
-      if (trigger) begin
-        resync_due <= engine != E_RESYNC;
-        if (unacked_after != 10'd0 && replays != 3'(REPLAY_LIMIT))
+      if (replay_go) begin
+        nak_pending <= 1'b0;
+        run_replay  <= 1'b1;
+        if (unacked != 10'd0 && replays != 3'(REPLAY_LIMIT))
           replays <= (progress ? 3'd0 : replays) + 3'd1;
       end
+
+      // Hunt round: control, control, resync run
+      if (own_hunt) hunt_step <= '0;
+      else if (started && own_nak) hunt_step <= (hunt_step == 2'd2) ? 2'd0 : hunt_step + 2'd1;
 
       // Header fields sent
       if (own_resend) resend <= 1'b1;
       if (start_new || start_replay || start_control) begin
-        resend     <= own_resend;
-        sent_ack   <= own_ack;
-        sent_nak   <= own_nak;
-        sent_epoch <= own_epoch;
+        resend   <= own_resend;
+        sent_ack <= fields.ack;
       end
       if (start_control || ((start_new || start_replay) && !(start_new ? next_seq[0] : replay_seq[0])))
-        sent_limit_p <= own_limit_p;
+        sent_limit_p <= fields.limit_p;
       if (start_control || ((start_new || start_replay) && (start_new ? next_seq[0] : replay_seq[0])))
-        sent_limit_np <= own_limit_np;
+        sent_limit_np <= fields.limit_np;
 
       if (emit_content) begin
         crc         <= crc_next;
-        first_beat  <= 1'b0;
         previous_hi <= content_beat[63:32];
         if (carry_valid) begin
           carry_valid <= ring_beat[64];
@@ -541,7 +652,7 @@ module link_tx
           if (start_resync) begin
             engine      <= E_RESYNC;
             resync_left <= 6'(RESYNC_BEATS);
-            resync_due  <= 1'b0;
+            run_replay  <= !own_nak;
           end else if (start_replay || start_new) begin
             engine      <= E_FRAME;
             cur_start   <= start_new ? new_entry.start : replay_entry.start;
@@ -553,21 +664,26 @@ module link_tx
             carry_valid <= 1'b1;
             carry       <= start_new ? tlp_header(next_seq, 4'(plan_tlps - 5'd1))
                                      : tlp_header(replay_seq, replay_entry.tlps);
-            first_beat  <= 1'b1;
+            crc         <= (start_new ? new_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
             replay_seq  <= replay_seq + 10'd1;
             if (start_new) next_seq <= next_seq + 10'd1;
           end
         end
-        E_RESYNC: if (emit_resync) begin
-          resync_left <= resync_left - 6'd1;
-          if (resync_left == 6'd1) begin
-            engine       <= E_IDLE;
-            after_resync <= 1'b1;
-            replay_seq <= progress ? far_ack + 10'd1 : acked + 10'd1;
-          end
+        E_RESYNC: begin
+          if (emit_resync) resync_left <= resync_left - 6'd1;
+          if (run_end && (run_replay || adopt)) replay_seq <= progress ? header_ack_next : oldest_seq;
+          if (run_end) run_replay <= 1'b0;
+
+          // A retrain cuts the run at once, since a far receiver in sync sees it as harmless
+          if (run_end || !active) engine <= E_IDLE;
         end
         E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid) engine <= E_LAST;
-        E_LAST:  if (emit_last) engine <= E_IDLE;
+        // The last CRC step is registered before the CRC word is queued
+        E_LAST: begin
+          crc_final <= carry_valid ? ~crc_next : ~crc;
+          engine    <= E_CRC;
+        end
+        E_CRC:   if (emit_last) engine <= E_IDLE;
         default: engine <= E_IDLE;
       endcase
 
@@ -581,8 +697,12 @@ module link_tx
 
   // Events
   assign frame_sent     = start_new || start_replay;
-  assign replay_started = trigger && unacked_after != 10'd0 && replays != 3'(REPLAY_LIMIT);
+  assign replay_started = replay_go && unacked != 10'd0 && replays != 3'(REPLAY_LIMIT);
   assign nak_taken      = nak_act;
-  assign replay_limit   = trigger && unacked_after != 10'd0 && replays == 3'(REPLAY_LIMIT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) replay_limit <= 1'b0;
+    else        replay_limit <= limit_hit && !clear;
+  end
 
 endmodule

@@ -221,6 +221,35 @@ module link_tb;
     end
   end
 
+  // Hunt rules of the transmitter, checked on its frame starts
+  // While its receiver hunts, a transmitter starts no TLP frame, every control frame carries
+  // the NAK and its current epoch, and a resync run follows at most two control frames.
+  for (genvar side = 0; side < 2; side++) begin : g_hunt
+    int controls_in_row = 0;
+    always @(posedge clk) begin
+      if (rst_n && g_side[side].dut.transmit.own_nak) begin
+        if (g_side[side].dut.transmit.start_new || g_side[side].dut.transmit.start_replay) begin
+          $display("ERROR side %0d: TLP frame started while the receiver hunts", side);
+          errors++;
+        end
+        if (g_side[side].dut.transmit.start_control
+            && (!g_side[side].dut.transmit.fields.nak
+                || g_side[side].dut.transmit.fields.epoch != g_side[side].dut.transmit.own_epoch)) begin
+          $display("ERROR side %0d: control frame without the current NAK while the receiver hunts", side);
+          errors++;
+        end
+        if (g_side[side].dut.transmit.start_control) controls_in_row++;
+        if (g_side[side].dut.transmit.start_resync) controls_in_row = 0;
+        if (controls_in_row > 2) begin
+          $display("ERROR side %0d: more than two control frames in a row without a resync run", side);
+          errors++;
+          controls_in_row = 0;
+        end
+      end
+      if (g_side[side].dut.transmit.own_hunt) controls_in_row = 0;
+    end
+  end
+
   // Test control
   int passed = 0, failed = 0;
 
@@ -329,7 +358,8 @@ module link_tb;
       queue_traffic(300);
       drain(400);
       finish_case("traffic", link_up[A] && link_up[B] && delivered[A] == 300 && delivered[B] == 300
-                  && downs[A] == 0 && downs[B] == 0 && crc_errors[A] == 0 && crc_errors[B] == 0);
+                  && downs[A] == 0 && downs[B] == 0 && crc_errors[A] == 0 && crc_errors[B] == 0
+                  && replays[A] == 0 && replays[B] == 0);
     end
 
     if (only == "" || only == "corrupt") begin

@@ -2,7 +2,7 @@
 module link_wire #(
   parameter int RATE_NUM   = 5,         // beats per RATE_DEN core cycles on the lanes
   parameter int RATE_DEN   = 8,
-  parameter int LATENCY    = 12,        // beat slots from transmitter to receiver
+  parameter int LATENCY    = 4,         // beat slots from transmitter to receiver, as the receive PHY
   parameter bit REQUESTS   = 1'b1       // the direction carries requests, else completions
 ) (
   input  logic        clk,
@@ -24,7 +24,8 @@ module link_wire #(
   input  logic        rx_retrain
 );
 
-  localparam int FIFO_DEPTH = 16;
+  // Depth of the transmit PHY's beat FIFO
+  localparam int FIFO_DEPTH = 8;
   localparam logic [31:0] TS_WORD = 32'hC5C5_C5C5;
 
   typedef struct {
