@@ -113,20 +113,20 @@ module link_rx
 
   function automatic decode_t decode(logic [31:0] word);
     decode_t     d;
-    logic [10:0] count;
+    logic [10:0] dwords;
     logic [6:0]  payload;
-    count            = word[10:0];
+    dwords           = word[10:0];
     d.resync         = word == WORD_RESYNC;
     d.idle           = word == WORD_IDLE;
     d.ts_seen        = word == WORD_TS_SEEN;
     d.tlp_header     = word[31:30] == HDR_TLP;
     d.control_header = word[31:30] == HDR_CTRL && word[21:20] == 2'b00 && word[7:0] == 8'h00;
     if (RX_REQUESTS) begin
-      d.len_bad = word[14:13] != 2'b00 || (word[11] && (count == 11'd0 || count > 11'd64));
-      payload   = word[11] ? count[6:0] : 7'd0;
+      d.len_bad = word[14:13] != 2'b00 || (word[11] && (dwords == 11'd0 || dwords > 11'd64));
+      payload   = word[11] ? dwords[6:0] : 7'd0;
     end else begin
-      d.len_bad = count > 11'd64;
-      payload   = count[6:0];
+      d.len_bad = dwords > 11'd64;
+      payload   = dwords[6:0];
     end
     d.len   = payload + 7'd4;
     d.rest  = payload + 7'(3 - LEN_POS);
@@ -136,7 +136,7 @@ module link_rx
 
   // One word of the framer; the wide compares and sums come in precomputed, so that the
   // upper word's step holds no carry chain behind the lower word's
-  function automatic void framer_step(input framer_t state, input decode_t d, input logic seq_match,
+  function automatic void framer_step(input framer_t current, input decode_t d, input logic seq_match,
                                       input logic forced, input logic words_ok,
                                       input logic [6:0] run_more, input logic [6:0] remain_less,
                                       input logic remain_one, input logic [9:0] seq_more,
@@ -144,14 +144,14 @@ module link_rx
                                       output framer_t next, output tag_t tag);
     mode_t mode;
 
-    next     = state;
+    next     = current;
     tag      = '0;
     next.run = d.resync ? run_more : 7'd0;
-    mode     = forced ? M_HDR : state.mode;
+    mode     = forced ? M_HDR : current.mode;
 
-    tag.truncated   = forced && (state.mode == M_BODY || state.mode == M_CRC);
-    tag.resync_exit = forced && state.mode == M_HUNT;
-    tag.deliver     = state.deliver && !forced;
+    tag.truncated   = forced && (current.mode == M_BODY || current.mode == M_CRC);
+    tag.resync_exit = forced && current.mode == M_HUNT;
+    tag.deliver     = current.deliver && !forced;
 
     case (mode)
       M_HDR: begin
@@ -189,8 +189,8 @@ module link_rx
       M_BODY: begin
         tag.content = 1'b1;
         tag.tlp     = 1'b1;
-        tag.sop     = !state.known && state.pre == 2'd0;
-        if (!state.known && state.pre == 2'(LEN_POS)) begin
+        tag.sop     = !current.known && current.pre == 2'd0;
+        if (!current.known && current.pre == 2'(LEN_POS)) begin
           if (d.len_bad || !words_ok) begin
             tag.error    = 1'b1;
             tag.tlp      = 1'b0;
@@ -201,15 +201,15 @@ module link_rx
             next.remain = d.rest;
             next.len    = d.len;
           end
-        end else if (!state.known) begin
-          next.pre = state.pre + 2'd1;
+        end else if (!current.known) begin
+          next.pre = current.pre + 2'd1;
         end else if (remain_one) begin
           tag.eop    = 1'b1;
           next.pre   = '0;
           next.known = 1'b0;
           next.words = words_more;
-          next.left  = state.left - 4'd1;
-          if (state.left == 4'd0) next.mode = M_CRC;
+          next.left  = current.left - 4'd1;
+          if (current.left == 4'd0) next.mode = M_CRC;
         end else begin
           next.remain = remain_less;
         end
@@ -218,7 +218,7 @@ module link_rx
         tag.crc   = 1'b1;
         tag.life  = 1'b1;
         next.mode = M_HDR;
-        if (state.deliver) next.expect_seq = seq_more;
+        if (current.deliver) next.expect_seq = seq_more;
         next.deliver = 1'b0;
       end
       default: begin
