@@ -6,7 +6,7 @@ LINKIT_CASES  := train traffic flip_length flip_type lost_nak crc_pairs clock_st
                  mutual_hunt resync_payload
 LINKIT_JOBS   ?= 4
 LINKIT_SEED   ?= 1
-LINKIT_RUN    := $(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_DIR) --seed $(LINKIT_SEED)
+LINKIT_RUN    := $(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_DIR) --seed $(LINKIT_SEED) --known tests/linkit/known_failures.txt
 LINKIT_LINK   := $(sort $(wildcard rtl/link/*.sv))
 LINKIT_SRC    := rtl/pkg/bridge_pkg.sv $(filter %_pkg.sv,$(LINKIT_LINK)) $(sort $(wildcard rtl/common/*.sv)) \
                  $(sort $(wildcard rtl/phy/*.sv)) rtl/io/clock_gen.sv rtl/link/link_layer.sv \

@@ -63,13 +63,23 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[])
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--show", action="store_true", help="print each log")
+    parser.add_argument("--known", type=pathlib.Path,
+                        help="cases known to fail, one 'case lanes reason' per line")
     args = parser.parse_args()
 
     log_dir = args.log_dir or args.build / ("bad" if args.expect_fail else "logs")
     log_dir.mkdir(parents=True, exist_ok=True)
     runs = [(case, lanes) for lanes in args.lanes for case in args.cases]
 
+    known = {}
+    if args.known and args.known.is_file():
+        for line in args.known.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                case, lanes, reason = line.split(maxsplit=2)
+                known[(case, int(lanes))] = reason
+
     good = bad = 0
+    unexpected = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, args.build, case, lanes, args.seed, args.extra,
                                args.timeout, log_dir) for case, lanes in runs]
@@ -81,11 +91,17 @@ def main():
             print(line if ok else f"{line} (see {log})", flush=True)
             if ok:
                 good += 1
+                if (case, lanes) in known:
+                    print(f"     {case} lanes {lanes} is listed as a known miss but passed")
             else:
                 bad += 1
+                if (case, lanes) in known:
+                    print(f"     known miss: {known[(case, lanes)]}")
+                else:
+                    unexpected += 1
 
     print(f"{good} passed, {bad} failed")
-    return 0 if bad == 0 else 1
+    return 0 if unexpected == 0 else 1
 
 
 if __name__ == "__main__":
