@@ -1,0 +1,103 @@
+# Top-level testbench
+.PHONY: tb-build tb-ci tb-case tb-full tb-cov tb-netlist tb-icarus tb-planted tb-refmodel
+
+TB_BUILD   := $(BUILD)/tb
+TB_JOBS    ?= 3
+TB_RUN     := $(PYTHON) sim/tb/run_cases.py
+TB_FAREND  := sim/farend/farend_pkg.sv sim/farend/farend_wires.sv sim/channel/lvds_channel.sv
+TB_OWN     := sim/refmodel/refmodel_pkg.sv sim/tb/tb_pkg.sv sim/tb/spi_master.sv sim/tb/tb_top.sv
+TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_paths.svh
+TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
+TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN)
+TB_CASES   := tests/cases/tb_ci.cases
+TB_VFLAGS  := --binary --timing -j 4 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
+              -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
+TB_SIM     := $(TB_BUILD)/obj/Vtb_top
+TB_COV_SIM := $(TB_BUILD)/cov_obj/Vtb_top
+TB_NET_SIM := $(TB_BUILD)/netlist_obj/Vtb_top
+TB_REF_SIM := $(TB_BUILD)/refmodel_obj/Vrefmodel_test
+ECP5_CELLS := /usr/local/share/yosys/ecp5
+
+# Verilator builds; the generated makefile recompiles only what changed
+$(TB_SIM): $(TB_SOURCES) $(TB_HEADERS) mk/tb.mk
+	@mkdir -p $(TB_BUILD)
+	verilator $(TB_VFLAGS) -Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(TB_BUILD)/build.log; tail -5 $(TB_BUILD)/build.log; exit 1; }
+
+$(TB_COV_SIM): $(TB_SOURCES) $(TB_HEADERS) mk/tb.mk
+	@mkdir -p $(TB_BUILD)
+	verilator $(TB_VFLAGS) --coverage-line -Mdir $(TB_BUILD)/cov_obj $(TB_SOURCES) > $(TB_BUILD)/cov_build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(TB_BUILD)/cov_build.log; tail -5 $(TB_BUILD)/cov_build.log; exit 1; }
+
+tb-build: $(TB_SIM)
+
+# Short cases, side by side
+tb-ci: $(TB_SIM)
+	$(TB_RUN) --sim $(TB_SIM) --list $(TB_CASES) --jobs $(TB_JOBS) --timeout 1500 --log-dir $(TB_BUILD)/ci
+
+tb-case: $(TB_SIM)
+	@test -n "$(CASE)" || { echo "tb-case: give CASE=label"; exit 1; }
+	$(TB_RUN) --sim $(TB_SIM) --list $(TB_CASES) --list tests/cases/tb_full.cases \
+	  --list tests/cases/tb_planted.cases --only $(CASE) --jobs 1 --timeout 14400 --log-dir $(TB_BUILD)/case
+
+# Reference model against the specification's worked example and its mutants
+$(TB_REF_SIM): sim/farend/farend_wires.sv sim/farend/farend_pkg.sv sim/refmodel/refmodel_pkg.sv \
+               sim/refmodel/refmodel_test.sv mk/tb.mk
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 4 --timescale 1ps/1ps --top-module refmodel_test -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(TB_BUILD)/refmodel_obj $(filter %.sv,$^) > $(TB_BUILD)/refmodel_build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(TB_BUILD)/refmodel_build.log; exit 1; }
+
+tb-refmodel: $(TB_REF_SIM)
+	$(TB_REF_SIM) > $(TB_BUILD)/refmodel.log 2>&1; grep '^refmodel_test\|^TEST' $(TB_BUILD)/refmodel.log
+	@grep -q '^TEST tb_refmodel PASS' $(TB_BUILD)/refmodel.log
+
+# Faults planted in the scoreboard input: passes only when every one is caught
+tb-planted: tb-refmodel $(TB_SIM)
+	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_planted.cases --expect-fail --jobs $(TB_JOBS) \
+	  --timeout 1500 --log-dir $(TB_BUILD)/planted
+
+# Long runs: rates, latency, long traffic
+tb-full: $(TB_SIM)
+	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_full.cases --jobs $(TB_JOBS) --timeout 14400 \
+	  --log-dir $(TB_BUILD)/full
+
+# Line coverage of rtl/ over the short cases
+tb-cov: $(TB_COV_SIM)
+	rm -rf $(TB_BUILD)/cov
+	$(TB_RUN) --sim $(TB_COV_SIM) --list $(TB_CASES) --jobs $(TB_JOBS) --timeout 3000 \
+	  --log-dir $(TB_BUILD)/cov/logs --coverage-dir $(TB_BUILD)/cov/data; cases=$$?; \
+	verilator_coverage --write-info $(TB_BUILD)/cov/merged.info $(TB_BUILD)/cov/data/*.dat && \
+	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-min 1 $(TB_BUILD)/cov/data/*.dat > /dev/null && \
+	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov/merged.info --prefix rtl/ --target 90 \
+	  | tee $(TB_BUILD)/cov/report.txt; report=$${PIPESTATUS[0]}; \
+	test $$cases -eq 0 && test $$report -eq 0
+
+# Smoke test on the synthesized netlist with the installed ECP5 cell models
+$(TB_BUILD)/netlist/bridge_top.v: $(BUILD)/synth/bridge_top.json
+	@mkdir -p $(TB_BUILD)/netlist
+	yosys -q -l $(TB_BUILD)/netlist/yosys.log -p "read_json $<; write_verilog -noattr $@"
+
+$(TB_NET_SIM): $(TB_BUILD)/netlist/bridge_top.v $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_HEADERS) mk/tb.mk
+	verilator $(TB_VFLAGS) -DTB_NETLIST -I$(ECP5_CELLS) -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Mdir $(TB_BUILD)/netlist_obj \
+	  $(ECP5_CELLS)/cells_sim.v $(SIM_MODELS) $(TB_BUILD)/netlist/bridge_top.v $(TB_FAREND) $(TB_OWN) \
+	  > $(TB_BUILD)/netlist_build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(TB_BUILD)/netlist_build.log; tail -5 $(TB_BUILD)/netlist_build.log; exit 1; }
+
+tb-netlist: $(TB_NET_SIM)
+	$(TB_RUN) --sim $(TB_NET_SIM) --list $(TB_CASES) --only tb_smoke,tb_bar0_spi --jobs 2 --timeout 14400 \
+	  --log-dir $(TB_BUILD)/netlist_runs
+
+# Short four-state run in Icarus. Icarus cannot parse the RTL, so yosys turns it into plain
+# Verilog first (processes only, no optimization) with the primitives left to sim/models.
+$(TB_BUILD)/icarus/bridge_top.v: $(RTL_SRC) $(SIM_MODELS) sim/tb/icarus_convert.tcl
+	@mkdir -p $(TB_BUILD)/icarus
+	TOP=bridge_top OUT=$@ MODELS="$(SIM_MODELS)" RTL_SRC="$(TB_RTL)" \
+	  yosys -q -l $(TB_BUILD)/icarus/convert.log -c sim/tb/icarus_convert.tcl
+
+tb-icarus: $(TB_BUILD)/icarus/bridge_top.v $(SIM_MODELS) sim/tb/spi_master.sv sim/tb/icarus_top.sv
+	iverilog -g2012 -o $(TB_BUILD)/icarus/icarus_top.vvp -s icarus_top $(TB_BUILD)/icarus/bridge_top.v \
+	  $(SIM_MODELS) sim/tb/spi_master.sv sim/tb/icarus_top.sv > $(TB_BUILD)/icarus/build.log 2>&1 || \
+	  { head -40 $(TB_BUILD)/icarus/build.log; exit 1; }
+	vvp -n $(TB_BUILD)/icarus/icarus_top.vvp +RUN_US=80 > $(TB_BUILD)/icarus/run.log 2>&1; \
+	  tail -8 $(TB_BUILD)/icarus/run.log; grep -q '^TEST tb_icarus PASS' $(TB_BUILD)/icarus/run.log
