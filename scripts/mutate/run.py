@@ -61,9 +61,15 @@ def plant(root, row):
 
 
 def copy_tree(dest):
-    files = subprocess.run(["git", "ls-files", "-z", "--cached", "--others",
-                            "--exclude-standard"], capture_output=True,
-                           check=True).stdout.decode().split("\0")
+    listing = subprocess.run(["git", "ls-files", "-z", "--cached", "--others",
+                              "--exclude-standard"], capture_output=True)
+    if listing.returncode == 0:
+        files = listing.stdout.decode().split("\0")
+    else:
+        files = []
+        for top, dirs, names in os.walk("."):
+            dirs[:] = [d for d in dirs if d not in ("build", ".git", "obj_dir")]
+            files += [os.path.relpath(os.path.join(top, n)) for n in names]
     for name in filter(None, files):
         if not os.path.isfile(name):
             continue
