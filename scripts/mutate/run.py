@@ -89,7 +89,7 @@ def run_row(row, log_dir, timeout):
         with open(log, "w") as f:
             try:
                 rc = subprocess.run(["make", "--no-print-directory", "-C", root,
-                                     row["check"], "BUILD=build"],
+                                     *row["check"].split(), "BUILD=build"],
                                     stdout=f, stderr=subprocess.STDOUT,
                                     timeout=timeout).returncode
             except subprocess.TimeoutExpired:
