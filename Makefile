@@ -54,7 +54,7 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 	$(PYTHON) scripts/synth/check_pack.py $(BUILD)/pack/report.json
 
 # CI set: targets in one group run side by side
-CI_GROUP1 := lint pins-check pins-check-bad phy-test models-test link-test linkit-test cpl-test core-test
+CI_GROUP1 := lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
 CI_GROUP2 := tb-ci tb-planted synth
 CI_GROUP3 := pack mutate
 ci:

@@ -1,11 +1,13 @@
 # Floorplan regions for nextpnr, run with --pre-place
 #
 # Each receive link's capture logic is every flip-flop on its rx_sclk plus the
-# LUTs that feed only those flip-flops. It goes beside the link's pads. In the
-# full design the link layer of each port follows its receive pads and the
-# reorder buffer of each port (its EBRs named with "reorder") takes half of an
+# LUTs that feed only those flip-flops. It goes beside the link's pads, and the
+# transmit logic on tx_sclk goes beside the transmit pads on the left edge. In
+# the full design the link layer of each port follows its receive pads and the
+# reorder buffer of each port (the 24 EBRs under its u_rob) takes half of an
 # EBR row. FLOORPLAN_DESIGN selects the rules (ring or bridge), and in the
 # bridge every rule must catch cells.
+import collections
 import os
 import re
 
@@ -20,6 +22,7 @@ RX_REGIONS = {
     2: (100, 28, 124, 52),
     3: (100, 28, 124, 52),
 }
+TX_REGION = (2, 4, 20, 94)
 LINK_REGIONS = {
     1: (2, 40, 40, 80),
     2: (84, 20, 124, 60),
@@ -55,6 +58,9 @@ def followers(cells, chosen):
     for name, cell in cells:
         if cell.type != "TRELLIS_COMB" or name in chosen:
             continue
+        # A LUT RAM is written in the other clock and stays with its write port
+        if "MODE" in cell.params and str(cell.params["MODE"]) == "DPRAM":
+            continue
         loads = []
         for port in ("F", "OFX"):
             if port not in cell.ports or cell.ports[port].net is None:
@@ -65,14 +71,31 @@ def followers(cells, chosen):
     return added
 
 
-def constrain(region, box, names):
-    ctx.createRectangularRegion(region, *box)
-    for name in sorted(names):
-        ctx.constrainCellToRegion(name, region)
-    print(f"floorplan: {region} {box} holds {len(names)} cells")
+def carry_chains(cells):
+    """Cells of each carry chain, from its first cell along FCO to FCI."""
+    following = {}
+    for name, cell in cells:
+        if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
+            continue
+        for user in each(cell.ports["FCO"].net.users):
+            if user.port == "FCI":
+                following[name] = user.cell.name
+    for first in set(following) - set(following.values()):
+        chain = [first]
+        while chain[-1] in following:
+            chain.append(following[chain[-1]])
+        yield chain
 
 
 cells = [(name, cell) for name, cell in each(ctx.cells)]
+boxes, region_of = {}, {}
+
+
+def assign(region, box, names):
+    boxes[region] = box
+    for name in names:
+        region_of[name] = region
+
 
 # Receive capture per link, by clock
 for link, box in RX_REGIONS.items():
@@ -81,8 +104,18 @@ for link, box in RX_REGIONS.items():
               if cell.type == "TRELLIS_FF" and clock.search(net_of(cell, "CLK") or "")}
     if not chosen:
         raise RuntimeError(f"floorplan: no flip-flop on rx_sclk[{link}]")
-    chosen |= followers(cells, chosen)
-    constrain(f"rx_capture_{link}", box, chosen)
+    assign(f"rx_capture_{link}", box, chosen | followers(cells, chosen))
+
+# Transmit gearboxes and resets, by clock
+# The reset gates of the transmit PHYs drive flip-flops all along the left edge,
+# and without this region the placer pulls the PHYs of ports 1 and 2 towards
+# their link layers on the right side.
+clock = re.compile(r"tx_sclk$")
+chosen = {name for name, cell in cells
+          if cell.type == "TRELLIS_FF" and clock.search(net_of(cell, "CLK") or "")}
+if not chosen:
+    raise RuntimeError("floorplan: no flip-flop on tx_sclk")
+assign("tx_gearbox", TX_REGION, chosen | followers(cells, chosen))
 
 if design == "bridge":
     # Link layers of the downstream ports
@@ -92,13 +125,37 @@ if design == "bridge":
                   if cell.type in ("TRELLIS_FF", "TRELLIS_COMB") and name.startswith(prefix)}
         if not chosen:
             raise RuntimeError(f"floorplan: no cell under {prefix}")
-        constrain(f"link_{link}", box, chosen)
+        assign(f"link_{link}", box, chosen)
 
     # Reorder buffers on the EBR rows
     for port, box in ROB_REGIONS.items():
         prefix = f"g_port[{port}].u_cpl."
         chosen = {name for name, cell in cells
-                  if cell.type == "DP16KD" and name.startswith(prefix) and "reorder" in name}
+                  if cell.type == "DP16KD" and name.startswith(prefix + "u_rob.")}
         if len(chosen) != 24:
             raise RuntimeError(f"floorplan: {len(chosen)} reorder EBRs under {prefix}, expected 24")
-        constrain(f"reorder_{port}", box, chosen)
+        assign(f"reorder_{port}", box, chosen)
+
+# Carry chains
+# Synthesis names some cells of a chain after nets of another unit, so a rule can
+# catch part of a chain. The placer moves a chain as one piece and cannot legalise
+# one whose cells sit in different regions or partly outside its region, so every
+# cell of a chain goes where most of its constrained cells go.
+joined = 0
+for chain in carry_chains(cells):
+    votes = collections.Counter(region_of[name] for name in chain if name in region_of)
+    if votes and len(votes) + (len(chain) > sum(votes.values())) > 1:
+        region = votes.most_common(1)[0][0]
+        for name in chain:
+            region_of[name] = region
+        joined += 1
+
+members = collections.defaultdict(list)
+for name, region in region_of.items():
+    members[region].append(name)
+for region, box in boxes.items():
+    ctx.createRectangularRegion(region, *box)
+    for name in sorted(members[region]):
+        ctx.constrainCellToRegion(name, region)
+    print(f"floorplan: {region} {box} holds {len(members[region])} cells")
+print(f"floorplan: {joined} carry chains brought into one region")

@@ -28,38 +28,71 @@ Logic placement
 Each receive link's capture, deskew and gearbox run in its own rx_sclk and
 must stay beside its pads, because the IDDRX2F outputs reach the fabric only
 through the routing next to the edge. The asynchronous FIFO into core_clk is the
-natural boundary. The link layer of a port, its tracker and its reorder buffer
-then sit between the port's receive pads and the EBR row that holds its
-reorder buffer.
+natural boundary. The same holds for the transmit gearboxes on tx_sclk, whose
+pads all sit on the left edge, including those of ports 1 and 2. The link layer
+of a port, its tracker and its reorder buffer then sit between the port's receive
+pads and the EBR row that holds its reorder buffer.
 
 Regions
 -------
 
 ``constraints/floorplan.py`` runs before placement and fixes these regions.
-Coordinates are tiles, and each box includes its edges. A receive link's capture
-logic is found by its clock (every flip-flop on the link's rx_sclk and every LUT
-that feeds only those flip-flops), so the rule does not depend on instance names.
+Coordinates are tiles, and each box includes its edges. A link's capture and
+gearbox logic is found by its clock (every flip-flop on the clock and every LUT
+that feeds only those flip-flops), so that rule does not depend on instance names.
 
-============================ ======================= ============================
+============================ ======================= ==================================
 Cells                        Region (x0, y0, x1, y1) Reason
-============================ ======================= ============================
+============================ ======================= ==================================
 rx_sclk[0] capture           (2, 8, 24, 46)          upstream pads, bank 7
 rx_sclk[1] capture           (2, 44, 24, 62)         port 0 pads, bank 6
 rx_sclk[2] and [3] capture   (100, 28, 124, 52)      port 1 and 2 pads, bank 2
+tx_sclk gearboxes and resets (2, 4, 20, 94)          every transmit pad, banks 6 and 7
 link layer of port 0         (2, 40, 40, 80)         beside port 0 receive
 link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2
 reorder buffer of port 0     EBR row 46, x 2 to 62   left half of the middle row
 reorder buffer of port 1     EBR row 46, x 64 to 124 right half of the middle row
 reorder buffer of port 2     EBR row 22, x 64 to 124 right half of the upper row
-============================ ======================= ============================
+============================ ======================= ==================================
 
 The LFE5U-85F has its 208 EBRs in four rows of 52 (die rows 22, 46, 70 and 82),
 so half a row holds the 24 EBRs of one reorder buffer with two to spare. The link
 and reorder rules find their cells by the instance names of the top level
-(``g_link[i].u_link`` and the EBRs under ``g_port[p].u_cpl`` whose names contain
-``reorder``). In the full design every rule must catch cells, or the script stops
-nextpnr, so a renamed instance cannot drop out of the floorplan unnoticed.
+(``g_link[i].u_link`` and the 24 EBRs under ``g_port[p].u_cpl.u_rob``). In the
+full design every rule must catch cells, or the script stops nextpnr, so a
+renamed instance cannot drop out of the floorplan unnoticed.
+
+Synthesis names many LUTs and flip-flops after a net they drive, and that net
+can belong to another unit. A counter of link 3, for example, came out named
+after a signal of port 0's merge. Name rules therefore catch most, not all, of a
+unit, and they can catch a few cells of a neighbour. This matters for carry
+chains, because the placer moves a chain as one piece and cannot legalise a chain
+whose cells belong to different regions or lie partly outside its region. The
+script therefore gives every cell of a chain the region of most of its
+constrained cells.
+
+Results and limits
+------------------
 
 On the I/O ring the receive regions raised the two right-side receive clocks from
 about 158 MHz to above 260 MHz on all four seeds, because their capture logic no
 longer strays towards the left edge.
+
+On the whole design without the transmit region, the placer pulled the transmit
+gearboxes of ports 1 and 2 to the right side beside their link layers, and the
+reset gate of the transmit PHYs to the middle of the die. tx_sclk then reached
+120 to 132 MHz against 150, with 6.5 ns of its 7.6 ns worst path in routing.
+The transmit region keeps them on the left edge.
+
+Regions around whole units do not pay off with the static placer. We tried one
+region per completion port (about 14,000 cells each) and one for the upstream link
+layer. The analytic placement ignores regions, so its strict legalisation then has
+to pull tens of thousands of cells into their boxes by random search, and it ran
+for more than 20 minutes on each of four seeds without finishing. The default
+placer, which honours regions while it spreads, stopped at its first
+legalisation on a carry chain split between regions, before the chain rule above
+existed. Compact completion ports therefore still need either that placer with
+the chain rule, or registers at the unit boundaries so that their spread costs
+less.
+
+The run records under ``runs/`` give the figures of each run and its worst paths.

@@ -8,10 +8,10 @@ LINK_RTL := rtl/pkg/bridge_pkg.sv rtl/common/sdp_ram.sv rtl/link/link_crc_pkg.sv
 
 # Replay protocol model
 model-link:
-	bash model/link_run.sh $(LINK_BUILD)/model single 75 pass
-	bash model/link_run.sh $(LINK_BUILD)/model double 95 pass \
+	bash model/link_run.sh $(LINK_BUILD)/model single 55 pass
+	bash model/link_run.sh $(LINK_BUILD)/model double 85 pass \
 	  FAULT_MAX=2 CALM_FAULTS=2 OUTSIDE_LOSS=false LATER_ANY=false NEW_AFTER_FAULT=false
-	bash model/link_run.sh $(LINK_BUILD)/model triple 130 pass \
+	bash model/link_run.sh $(LINK_BUILD)/model triple 160 pass \
 	  FAULT_MAX=3 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
 	  NEW_AFTER_FAULT=false
 

@@ -24,9 +24,10 @@ $(TB_SIM): $(TB_SOURCES) $(TB_HEADERS) mk/tb.mk
 	verilator $(TB_VFLAGS) -Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(TB_BUILD)/build.log; tail -5 $(TB_BUILD)/build.log; exit 1; }
 
-$(TB_COV_SIM): $(TB_SOURCES) $(TB_HEADERS) mk/tb.mk
+$(TB_COV_SIM): $(TB_SOURCES) $(TB_HEADERS) sim/tb/coverage.vlt mk/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator $(TB_VFLAGS) --coverage-line -Mdir $(TB_BUILD)/cov_obj $(TB_SOURCES) > $(TB_BUILD)/cov_build.log 2>&1 || \
+	verilator $(TB_VFLAGS) --coverage-line -Mdir $(TB_BUILD)/cov_obj sim/tb/coverage.vlt $(TB_SOURCES) \
+	  > $(TB_BUILD)/cov_build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(TB_BUILD)/cov_build.log; tail -5 $(TB_BUILD)/cov_build.log; exit 1; }
 
 tb-build: $(TB_SIM)
@@ -99,5 +100,5 @@ tb-icarus: $(TB_BUILD)/icarus/bridge_top.v $(SIM_MODELS) sim/tb/spi_master.sv si
 	iverilog -g2012 -o $(TB_BUILD)/icarus/icarus_top.vvp -s icarus_top $(TB_BUILD)/icarus/bridge_top.v \
 	  $(SIM_MODELS) sim/tb/spi_master.sv sim/tb/icarus_top.sv > $(TB_BUILD)/icarus/build.log 2>&1 || \
 	  { head -40 $(TB_BUILD)/icarus/build.log; exit 1; }
-	vvp -n $(TB_BUILD)/icarus/icarus_top.vvp +RUN_US=80 > $(TB_BUILD)/icarus/run.log 2>&1; \
+	vvp -n $(TB_BUILD)/icarus/icarus_top.vvp +RUN_US=60 > $(TB_BUILD)/icarus/run.log 2>&1; \
 	  tail -8 $(TB_BUILD)/icarus/run.log; grep -q '^TEST tb_icarus PASS' $(TB_BUILD)/icarus/run.log

@@ -11,7 +11,8 @@ import os
 import re
 import sys
 
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+# A clock that misses its target is printed as an error, one that meets it as information
+FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD_LINE = re.compile(r"Hold/min time violation")
 DEFAULT_TARGETS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "constraints", "clock_targets.tsv")
 
@@ -57,7 +58,7 @@ def read_log(path):
     if not any(line.strip() == "Info: Program finished normally." for line in final):
         raise TimingError(f"{path}: nextpnr did not finish normally")
     holds = [line for line in final if HOLD_LINE.search(line)]
-    errors = [line for line in lines if line.startswith("ERROR")]
+    errors = [line for line in lines if line.startswith("ERROR") and not FMAX_LINE.match(line)]
     log_fmax = {}
     for line in final:
         match = FMAX_LINE.match(line)

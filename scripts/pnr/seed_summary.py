@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--crossings", required=True)
+    parser.add_argument("--crossing-source", choices=("netlist", "report"), default="netlist",
+                        help="time crossings on the routed netlist, or read direct nets from the report")
     arguments = parser.parse_args()
     if arguments.committed not in arguments.seeds:
         print(f"pnr: FAIL, committed seed {arguments.committed} is not among {arguments.seeds}")
@@ -34,9 +36,13 @@ def main():
                                           "--report", os.path.join(folder, "report.json"),
                                           "--log", os.path.join(folder, "nextpnr.log"),
                                           "--targets", arguments.targets])
-        crossing_code, crossing_output = run([os.path.join(HERE, "check_crossings.py"),
-                                              "--report", os.path.join(folder, "report.json"),
-                                              "--crossings", arguments.crossings])
+        if arguments.crossing_source == "netlist":
+            source = ["--routed", os.path.join(folder, "routed.json"),
+                      "--delays", os.path.join(folder, "route_delays.tsv")]
+        else:
+            source = ["--report", os.path.join(folder, "report.json")]
+        crossing_code, crossing_output = run([os.path.join(HERE, "check_crossings.py")] + source +
+                                             ["--crossings", arguments.crossings])
         with open(os.path.join(folder, "checks.txt"), "w") as handle:
             handle.write(timing_output + crossing_output)
         passed = status == "0" and timing_code == 0 and crossing_code == 0

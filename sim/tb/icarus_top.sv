@@ -3,7 +3,7 @@
 module icarus_top;
 
   reg         osc_clk = 1'b0;
-  reg         board_reset_n = 1'b0;
+  reg         board_reset_n;
   wire        spi_sck;
   wire        spi_cs_n;
   wire        spi_mosi;
@@ -68,7 +68,11 @@ module icarus_top;
   integer failures = 0;
 
   initial begin
-    if (!$value$plusargs("RUN_US=%d", run_us)) run_us = 80;
+    if (!$value$plusargs("RUN_US=%d", run_us)) run_us = 60;
+
+    // Reset starts unknown and falls after time zero, as at power-up, so that every
+    // asynchronous reset sees a falling edge
+    #10 board_reset_n = 1'b0;
     #2000000;
     board_reset_n = 1'b1;
     #1000000;

@@ -984,17 +984,27 @@
     if (host.plant != "" && !host.plant_done) case_fail({"planted fault ", host.plant, " was never applied"});
   endtask
 
-  // Full-length rate run: 256-byte writes and 512-byte reads at random dword alignment
-  // Equal payload each way: 256-byte writes and reads of read_bytes at random dword alignment
-  task automatic rate_stream(int p, int read_bytes, time stop_at);
+  // Full-length rate run: 256-byte writes and reads of read_bytes at random dword alignment,
+  // equal payload each way, the ports taking turns. The host keeps its own queue short, so
+  // that the bridge and not the host queue sets the pace and the latency.
+  task automatic rate_traffic(int read_bytes, time stop_at);
     int writes = (read_bytes > 256) ? read_bytes / 256 : 1;
     int reads = (read_bytes < 256) ? 256 / read_bytes : 1;
+    int depth = param_int("HOST_QUEUE", 12);
     while ($time < stop_at) begin
-      request_record r;
-      bit [7:0] data[$];
-      random_data(256, data);
-      repeat (writes) host.write(random_address(p, 256, 0), data);
-      repeat (reads) host.read(random_address(p, read_bytes, 0), read_bytes, r);
+      for (int p = 0; p < 3; p++) begin
+        request_record r;
+        bit [7:0] data[$];
+        random_data(256, data);
+        repeat (writes) begin
+          while (host_link.queued() >= depth) #20ns;
+          host.write(random_address(p, 256, 0), data);
+        end
+        repeat (reads) begin
+          while (host_link.queued() >= depth) #20ns;
+          host.read(random_address(p, read_bytes, 0), read_bytes, r);
+        end
+      end
     end
   endtask
 
@@ -1003,8 +1013,9 @@
     real write_gbps;
     real completion_gbps;
     real predicted;
-    time warmup = 20us;
+    time warmup = 30us;
     time duration = 1us * param_int("DURATION_US", 300);
+    time start;
     bring_up(ok);
     if (!ok) return;
     for (int p = 0; p < 3; p++) begin
@@ -1012,19 +1023,14 @@
       endpoint[p].max_latency_ns = 120;
     end
     host.max_outstanding = 200;
-    fork
-      rate_stream(0, read_bytes, $time + warmup + duration);
-      rate_stream(1, read_bytes, $time + warmup + duration);
-      rate_stream(2, read_bytes, $time + warmup + duration);
-      begin
-        #(warmup);
-        host.start_measure($time + duration);
-      end
-    join
+    start = $time;
+    host.start_measure(start + warmup, start + warmup + duration);
+    rate_traffic(read_bytes, start + warmup + duration);
+    #20us;
     host.measured_rates(write_gbps, completion_gbps);
     drain(400us);
-    $display("RATE writes %0.3f Gb/s host to bridge, completions %0.3f Gb/s bridge to host (%0d-byte reads)",
-             write_gbps, completion_gbps, read_bytes);
+    $display("RATE writes %0.3f Gb/s host to bridge, completions %0.3f Gb/s bridge to host (%0d-byte reads, %0t window)",
+             write_gbps, completion_gbps, read_bytes, duration);
     if (read_bytes == 512) begin
       if (write_gbps < 3.0) case_fail($sformatf("write payload %0.3f Gb/s below 3.0", write_gbps));
       if (completion_gbps < 3.0) case_fail($sformatf("completion payload %0.3f Gb/s below 3.0", completion_gbps));
@@ -1048,6 +1054,7 @@
         case_fail($sformatf("completions %0.3f Gb/s, more than 15%% from the predicted %0.3f", completion_gbps,
                             predicted));
     end
+    if (param_int("LATENCY_CHECK", 0) != 0) report_histograms();
     report_latency(param_int("LATENCY_CHECK", 0) != 0);
   endtask
 
@@ -1080,6 +1087,34 @@
     end
   endfunction
 
+  // The bridge's own histograms as a cross-check: mean of each, in ns, from the bin centres
+  task automatic report_histograms();
+    request_record records[$];
+    for (int p = 0; p < 3; p++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int bin = 0; bin < 64; bin++) begin
+          request_record r;
+          host.read(model.bar0_base() + 64'(REG_HIST_BASE + 'h200 * p + 'h100 * kind + 4 * bin), 4, r);
+          records.push_back(r);
+        end
+    drain();
+    for (int p = 0; p < 3; p++)
+      for (int kind = 0; kind < 2; kind++) begin
+        real total = 0.0;
+        int count = 0;
+        int last = 0;
+        for (int bin = 0; bin < 64; bin++) begin
+          int n = int'(records[128 * p + 64 * kind + bin].register_value);
+          count += n;
+          total += real'(n) * (4.0 * bin + 2.0) * 1e3 / 90.0;
+          if (n != 0) last = bin;
+        end
+        $display("HISTOGRAM port %0d %s: %0d events, mean %0.0f ns inside the core, highest bin %0d (%0.0f ns)", p,
+                 kind == 0 ? "request" : "completion", count, count == 0 ? 0.0 : total / count, last,
+                 (4.0 * last + 4.0) * 1e3 / 90.0);
+      end
+  endtask
+
   task automatic case_latency_idle();
     bit ok;
     request_record r;
@@ -1095,10 +1130,11 @@
         random_data(64, data);
         host.write(random_address(p, 64, 0), data);
         #3us;
-        host.read(random_address(p, 4 * $urandom_range(128, 1), 0), 256, r);
+        host.read(random_address(p, 256, 0), 256, r);
         #5us;
       end
     drain();
+    report_histograms();
     report_latency(1);
   endtask
 

@@ -43,7 +43,8 @@ package tb_pkg;
   class host_model;
     farend_link   link;
     bridge_model  model;
-    semaphore     send_lock;
+    int           next_ticket;
+    int           now_serving;
     bit [15:0]    requester_ids[$];
     bit           tag_busy[int];
     int           outstanding;
@@ -67,13 +68,13 @@ package tb_pkg;
     time          measure_start;
     time          measure_stop;
     tlp_item      measured_writes[$];
+    request_record measured_reads[$];
     longint       completion_bytes_in_window;
     longint       write_bytes_in_window;
 
     function new(farend_link link, bridge_model model);
       this.link = link;
       this.model = model;
-      send_lock = new(1);
       requester_ids = '{16'h0008, 16'h0010, 16'h0A21};
     endfunction
 
@@ -208,17 +209,23 @@ package tb_pkg;
     endtask
 
     // Wire order equals model order
+    // Senders are served in arrival order. A lock would let the sender that
+    // releases it take it again at once whenever the agent's queue is full,
+    // so one stream would starve the others.
     task automatic send_request(tlp_item t, output request_record r);
+      int ticket;
       while (!link.link_up) #100ns;
-      send_lock.get(1);
+      ticket = next_ticket++;
+      wait (now_serving == ticket);
       r = model.host_request(t);
       link.send(t);
-      send_lock.put(1);
+      now_serving++;
       requests_sent++;
       if (t.tclass == 0) begin
         writes_sent++;
         if (measuring) measured_writes.push_back(t);
       end
+      if (t.tclass != 0 && measuring) measured_reads.push_back(r);
     endtask
 
     task automatic write(bit [63:0] address, bit [7:0] data[$], bit [2:0] traffic_class = 0,
@@ -299,12 +306,14 @@ package tb_pkg;
       ok = (model.open_count() == 0);
     endtask
 
-    function void start_measure(time stop_at);
+    // Everything sent from now is recorded; the window counts what crossed the pins inside it
+    function void start_measure(time window_start, time window_stop);
       measuring = 1;
-      measure_start = $time;
-      measure_stop = stop_at;
+      measure_start = window_start;
+      measure_stop = window_stop;
       completion_bytes_in_window = 0;
       measured_writes.delete();
+      measured_reads.delete();
     endfunction
 
     function void measured_rates(output real write_gbps, output real completion_gbps);
