@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Shared helpers of the core developer testbenches
+// Shared tasks of the core developer testbenches
 package tb_core_pkg;
 
   int passed;

@@ -447,7 +447,7 @@ module tb_cpl;
     end
   end
 
-  // Case helpers
+  // Case tasks
   task automatic reset_dut();
     rst_n = 1'b0;
     link_up = 1'b1;

@@ -610,7 +610,7 @@ module linkit_tb #(
     end
   end
 
-  // Helpers
+  // Common tasks
   task automatic wait_ns(input longint ns);
     #(ns * NS);
   endtask

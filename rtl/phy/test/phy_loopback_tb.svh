@@ -209,7 +209,7 @@ module phy_loopback_tb;
     end
   end
 
-  // Helpers
+  // Common tasks
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
