@@ -81,18 +81,17 @@ longer strays towards the left edge.
 On the whole design without the transmit region, the placer pulled the transmit
 gearboxes of ports 1 and 2 to the right side beside their link layers, and the
 reset gate of the transmit PHYs to the middle of the die. tx_sclk then reached
-120 to 132 MHz against 150, with 6.5 ns of its 7.6 ns worst path in routing.
-The transmit region keeps them on the left edge.
+120 to 132 MHz against 150, with 6.5 to 7.4 ns of its 7.6 to 8.3 ns worst path in
+routing. With the transmit region it reached 177 to 185 MHz on all four seeds.
 
 Regions around whole units do not pay off with the static placer. We tried one
 region per completion port (about 14,000 cells each) and one for the upstream link
-layer. The analytic placement ignores regions, so its strict legalisation then has
-to pull tens of thousands of cells into their boxes by random search, and it ran
-for more than 20 minutes on each of four seeds without finishing. The default
-placer, which honours regions while it spreads, stopped at its first
-legalisation on a carry chain split between regions, before the chain rule above
-existed. Compact completion ports therefore still need either that placer with
-the chain rule, or registers at the unit boundaries so that their spread costs
-less.
+layer. The analytic phase of that placer ignores regions, so its strict
+legalisation then has to pull tens of thousands of cells into their boxes by
+random search, and it ran for more than 20 minutes without finishing. The default
+placer honours regions while it spreads, but it stops at its first legalisation
+on this netlist (75% of the LUTs used), with or without the carry chain rule. The
+completion ports therefore still spread over most of the die height, and their
+tracker and merge paths carry 10 ns of routing.
 
 The run records under ``runs/`` give the figures of each run and its worst paths.

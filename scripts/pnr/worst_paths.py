@@ -4,9 +4,9 @@
 # nextpnr reports one critical path per clock. To see the other causes we time
 # the routed netlist again from the routed delay of every arc (written by
 # route_delays.py) and a table of cell delays. The cell delays are those that
-# nextpnr-ecp5 prints for speed grade 8 in its path reports; arcs it never
-# printed use the nearest kind, so the totals agree with nextpnr to a few tens
-# of picoseconds on the paths both report.
+# nextpnr-ecp5 prints for speed grade 8 in its path reports, and arcs it never
+# printed take the nearest kind. With --report the worst path of the clock is
+# compared with nextpnr's own, which it has matched on every run so far.
 import argparse
 import collections
 import json

@@ -69,12 +69,12 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 53.7, 55.5, 58.4 MHz (seeds 1, 3, 4; seed 2 did not route) | not met | runs/2026-12-21-full-pnr-1 |
-| tx_sclk 150 MHz | 128.0, 120.4, 131.7 MHz | not met | runs/2026-12-21-full-pnr-1 |
-| rx_sclk 150 MHz, four links | 186 to 222 MHz | met | runs/2026-12-21-full-pnr-1 |
-| reg_clk 25 MHz | 74 to 77 MHz | met | runs/2026-12-21-full-pnr-1 |
-| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1 |
-| Crossings within their routed bounds | every crossing matched; core_rst_n into the receive base_reset 7.8 to 8.5 ns against 6.67 | one crossing not met | runs/2026-12-21-full-pnr-1 |
+| core_clk 90 MHz in the full device | 56.5, 55.4, 55.6, 58.6 MHz (seeds 1 to 4) | not met | runs/2026-12-21-full-pnr-2 |
+| tx_sclk 150 MHz | 184.9, 183.8, 177.7, 176.6 MHz with the transmit region (120 to 132 MHz without it) | met | runs/2026-12-21-full-pnr-2 |
+| rx_sclk 150 MHz, four links | 188 to 236 MHz | met | runs/2026-12-21-full-pnr-2 |
+| reg_clk 25 MHz | 73 to 78 MHz | met | runs/2026-12-21-full-pnr-2 |
+| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1 and -2 |
+| Crossings within their routed bounds | every crossing matched; all within bound on seeds 2 to 4; on the committed seed 1, core_rst_n into a receive base_reset takes 8.82 ns against 6.67 | not met on seed 1 | runs/2026-12-21-full-pnr-2 |
 | Tracker and reorder read path out of context at 120 MHz | tracker 122 to 130, read path 180 to 184, whole port 120.5 to 124.7 MHz | met | runs/2026-12-21-ooc-tracker |
 | Other units out of context (a third above their clock) | PHY 216 to 246 MHz at 200, decode 133 to 135, arbiter 130 to 135, link layer 110 to 113 at 120 | link layer not met | runs/2026-12-21-ooc-units |
 | Size | 47,352 LUT4, 3,105 CCU2C, 1,062 LUT RAM, 29,780 FF, 103 EBR in synthesis; 62,346 logic cells after packing (74.5%) against the plan's 58% | over the estimate | CI set on a clean clone of edbec88 |
@@ -92,23 +92,25 @@ its commands, report excerpts and placement picture.
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test or by reasoning, with its reason.
 
-1. core_clk does not close in the full device: 58.4 MHz at best against
-   90 MHz (runs/2026-12-21-full-pnr-1, one attempt). The worst paths are in
+1. core_clk does not close in the full device: 58.6 MHz at best against
+   90 MHz (runs/2026-12-21-full-pnr-1 and -2). The worst paths are in
    the link layers (16 to 26 cells through the receive parser and the transmit
    CRC) and in four unregistered control paths: the upstream purge into every
    tracker, each port's link state into its tracker, the link's transmit ready
    into the tracker's allocation, and the counter bank's add after its EBR.
    The run record lists the register for each. The link layer committed after
    that netlist already registers its header fields and counter events.
-2. tx_sclk reaches 120 to 132 MHz against 150 because the transmit PHYs of
-   ports 1 and 2 were placed beside their link layers on the right while their
-   pads are on the left. A left-edge region for every tx_sclk register is
-   being tried in a second run.
+2. No seed passes the release rule. core_clk misses on all four seeds and the
+   committed seed also misses the crossing of item 3. In the second run every
+   seed routed and tx_sclk met 150 MHz on all four with a left-edge region for
+   its registers (runs/2026-12-21-full-pnr-2).
 3. The crossing from core_rst_n into each receive link's base_reset
-   synchronizer takes 7.8 to 8.5 ns against its 6.67 ns bound on the right-side
-   links. A core_clk register near each link is the fix.
-4. Seed 2 of the first full run did not finish routing (17,000 arcs still
-   congested after 55 minutes), so only three seeds were reported.
+   synchronizer takes 8.82 ns against its 6.67 ns bound on seed 1 of the second
+   run (6.22 to 6.48 ns on seeds 2 to 4). A core_clk register near each link is
+   the fix.
+4. core_clk stayed at 55 to 59 MHz in the second run (two attempts so far,
+   the second with floorplan fixes only), which confirms that its paths need
+   registers in the RTL rather than placement.
 5. The link layer reaches 110 to 113 MHz out of context against 120 MHz
    (runs/2026-12-21-ooc-units). Its remaining paths run from the credit
    registers through the transmit ready signal and through the receive framer.

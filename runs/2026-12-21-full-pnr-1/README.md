@@ -58,11 +58,11 @@ Synthesis gave 48,056 LUT4, 3,095 CCU2C, 1,062 TRELLIS_DPR16X4, 27,500 flip-flop
 and 103 EBRs. The plan's total is 48,400 LUTs and 136 EBRs.
 
 We split the LUTs by unit with a separate `synth_ecp5 -noflatten` run of our own
-(`read_slang --best-effort-hierarchy`, under `build/pnr/units/`). It read the
-work tree of 18:20, whose link layer and register file had already changed since
-the netlist above, and without flattening nothing is shared across unit
-boundaries, so its total is 51,569 LUT4 and 35,385 flip-flops against 48,056 and
-27,500. The split is still a fair guide.
+(`read_slang --best-effort-hierarchy`, under `build/pnr/units/`). It read a newer
+work tree, whose link layer and register file had already changed since the
+netlist above, and without flattening nothing is shared across unit boundaries,
+so its total is 51,569 LUT4 and 35,385 flip-flops against 48,056 and 27,500. The
+split is still a fair guide.
 
 | Unit | Count | LUT4 each | CCU2C | LUT RAM | FF | EBR | Plan LUTs | Plan EBRs |
 |---|---|---|---|---|---|---|---|---|
@@ -146,9 +146,9 @@ tx_sclk failed on one path type in every seed. On seed 1 its worst is 7.81 ns,
 0.86 ns of logic and 6.95 ns of routing: the reset output of the transmit PHYs
 (synthesis merged the equal reset synchronizers of the four links into one) goes
 through a LUT at (26,61) and on to flip-flops of the upstream gearbox at (5,3).
-Another 290 endpoints fail the same way, among them gearbox flip-flops of ports 1
-and 2 that were placed at x 84 to 113 beside their link layers, while their pads
-are on the left edge.
+Of the 290 tx_sclk endpoints that fail on seed 1, most are on this reset, and the
+rest are gearbox flip-flops of ports 1 and 2 that were placed at x 84 to 113
+beside their link layers, while their pads are on the left edge.
 
 ## Crossings
 
@@ -240,7 +240,9 @@ its units):
 
 ## Not checked
 
-Seed 2 was not routed, so it has no timing or crossing figures. The per-unit
+Seed 2 was not routed, so it has no timing or crossing figures. The crossing
+list did not exist yet when the run was made, and the figures above come from
+checking its routed netlists against the list afterwards. The per-unit
 split comes from a newer work tree than the netlist. The LUT RAM cells have no
 write-clock-to-output delay in nextpnr, so the FIFO data crossings are timed from
 the RAM output onwards.
