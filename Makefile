@@ -70,3 +70,10 @@ ooc: phy-ooc link-ooc cpl-ooc core-ooc
 
 clean-cache:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/ci
+
+# Bitstream of the committed seed, packed whatever its timing result
+bitstream:
+	@test -f $(PNR_DIR)/seed-$(PNR_SEED)/bridge.config || \
+	  { echo "bitstream: no routed configuration of seed $(PNR_SEED), run make pnr first"; exit 1; }
+	ecppack --compress $(PNR_DIR)/seed-$(PNR_SEED)/bridge.config $(PNR_DIR)/seed-$(PNR_SEED)/bridge.bit
+	@test -s $(PNR_DIR)/seed-$(PNR_SEED)/bridge.bit

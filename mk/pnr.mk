@@ -23,7 +23,7 @@ pnr-run-%: $(PNR_JSON) $(LPF) $(PNR_FLOORPLAN)
 	FLOORPLAN_DESIGN=$(PNR_DESIGN) /usr/bin/time -f "%e s, %M KB" -o $(PNR_DIR)/seed-$*/time \
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(PNR_JSON) \
 	  --seed $* --placer $(PNR_PLACER) --threads 1 --pre-place $(PNR_FLOORPLAN) $(PNR_OPTIONS) \
-	  --write $(PNR_DIR)/seed-$*/routed.json --placed-svg $(PNR_DIR)/seed-$*/placed.svg \
+	  --write $(PNR_DIR)/seed-$*/routed.json --textcfg $(PNR_DIR)/seed-$*/bridge.config --placed-svg $(PNR_DIR)/seed-$*/placed.svg \
 	  --report $(PNR_DIR)/seed-$*/report.json --detailed-timing-report \
 	  -l $(PNR_DIR)/seed-$*/nextpnr.log -q > /dev/null 2>&1; \
 	  echo $$? > $(PNR_DIR)/seed-$*/status
