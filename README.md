@@ -142,7 +142,10 @@ or a weakness found by a test or by reasoning, with its reason.
    out. The 8 µs hunt deadline still holds, so the link stays up. The case runs
    in CI as a listed miss.
 10. Line coverage, the smoke test on the synthesized netlist, the four-state
-    Icarus run and the bitstream have not been run at full size.
+    Icarus run and the bitstream have not been run at full size. The two
+    place-and-route runs did not write a configuration file, and reloading
+    their routed netlists into nextpnr to write one aborted, so the bitstream
+    needs the next `make pnr`, which now writes it.
 11. The latency histograms are approximate for completions: the completion
     port has no time-stamp sideband, so a completion is stamped with the port's
     latest downstream commit when it is first offered, which reads short when
