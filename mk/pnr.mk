@@ -6,6 +6,8 @@ PNR_CROSSING_SOURCE ?= netlist
 PNR_DIR       ?= $(BUILD)/pnr
 PNR_SEED      := 1
 PNR_SEEDS     := $(PNR_SEED) 2 3 4
+# The default placer stops at its first legalisation on the whole design, and
+# router2 does not converge on it, so the static placer and router1 are used.
 PNR_PLACER    ?= static
 PNR_OPTIONS   ?=
 PNR_TARGETS   := constraints/clock_targets.tsv
