@@ -108,9 +108,11 @@ or a weakness found by a test or by reasoning, with its reason.
    synchronizer takes 8.82 ns against its 6.67 ns bound on seed 1 of the second
    run (6.22 to 6.48 ns on seeds 2 to 4). A core_clk register near each link is
    the fix.
-4. core_clk stayed at 55 to 59 MHz in the second run (two attempts so far,
-   the second with floorplan fixes only), which confirms that its paths need
-   registers in the RTL rather than placement.
+4. core_clk stayed at 55 to 59 MHz in the second run, which had floorplan
+   fixes only, and a third run with nextpnr's second router on the same
+   placements did not converge (runs/2026-12-21-full-pnr-3). Its paths need
+   registers in the RTL rather than placement, and no run on a netlist with
+   those registers has been made yet.
 5. The link layer reaches 110 to 113 MHz out of context against 120 MHz
    (runs/2026-12-21-ooc-units). Its remaining paths run from the credit
    registers through the transmit ready signal and through the receive framer.
