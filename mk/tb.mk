@@ -6,10 +6,11 @@ TB_JOBS    ?= 3
 TB_RUN     := $(PYTHON) sim/tb/run_cases.py
 TB_FAREND  := sim/farend/farend_pkg.sv sim/farend/farend_wires.sv sim/channel/lvds_channel.sv
 TB_OWN     := sim/refmodel/refmodel_pkg.sv sim/tb/tb_pkg.sv sim/tb/spi_master.sv sim/tb/tb_top.sv
-TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_paths.svh
+TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh
 TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
 TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN)
-TB_CASES   := tests/cases/tb_ci.cases
+TB_CASES   := tests/cases/tb_ci.cases tests/cases/tb_checks.cases
+TB_CASE_LISTS := $(addprefix --list ,$(TB_CASES))
 TB_VFLAGS  := --binary --timing -j 4 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 TB_SIM     := $(TB_BUILD)/obj/Vtb_top
@@ -34,11 +35,11 @@ tb-build: $(TB_SIM)
 
 # Short cases, side by side
 tb-ci: $(TB_SIM)
-	$(TB_RUN) --sim $(TB_SIM) --list $(TB_CASES) --jobs $(TB_JOBS) --timeout 1500 --log-dir $(TB_BUILD)/ci
+	$(TB_RUN) --sim $(TB_SIM) $(TB_CASE_LISTS) --jobs $(TB_JOBS) --timeout 1500 --log-dir $(TB_BUILD)/ci
 
 tb-case: $(TB_SIM)
 	@test -n "$(CASE)" || { echo "tb-case: give CASE=label"; exit 1; }
-	$(TB_RUN) --sim $(TB_SIM) --list $(TB_CASES) --list tests/cases/tb_full.cases \
+	$(TB_RUN) --sim $(TB_SIM) $(TB_CASE_LISTS) --list tests/cases/tb_full.cases \
 	  --list tests/cases/tb_planted.cases --only $(CASE) --jobs 1 --timeout 14400 --log-dir $(TB_BUILD)/case
 
 # Reference model against the specification's worked example and its mutants
@@ -66,7 +67,7 @@ tb-full: $(TB_SIM)
 # Line coverage of rtl/ over the short cases
 tb-cov: $(TB_COV_SIM)
 	rm -rf $(TB_BUILD)/cov
-	$(TB_RUN) --sim $(TB_COV_SIM) --list $(TB_CASES) --jobs $(TB_JOBS) --timeout 3000 \
+	$(TB_RUN) --sim $(TB_COV_SIM) $(TB_CASE_LISTS) --jobs $(TB_JOBS) --timeout 3000 \
 	  --log-dir $(TB_BUILD)/cov/logs --coverage-dir $(TB_BUILD)/cov/data; cases=$$?; \
 	verilator_coverage --write-info $(TB_BUILD)/cov/merged.info $(TB_BUILD)/cov/data/*.dat && \
 	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-min 1 $(TB_BUILD)/cov/data/*.dat > /dev/null && \
@@ -86,7 +87,7 @@ $(TB_NET_SIM): $(TB_BUILD)/netlist/bridge_top.v $(SIM_MODELS) $(TB_FAREND) $(TB_
 	  { grep -m 20 '%Error' $(TB_BUILD)/netlist_build.log; tail -5 $(TB_BUILD)/netlist_build.log; exit 1; }
 
 tb-netlist: $(TB_NET_SIM)
-	$(TB_RUN) --sim $(TB_NET_SIM) --list $(TB_CASES) --only tb_smoke,tb_bar0_spi --jobs 2 --timeout 14400 \
+	$(TB_RUN) --sim $(TB_NET_SIM) $(TB_CASE_LISTS) --only tb_smoke,tb_bar0_spi --jobs 2 --timeout 14400 \
 	  --log-dir $(TB_BUILD)/netlist_runs
 
 # Short four-state run in Icarus. Icarus cannot parse the RTL, so yosys turns it into plain

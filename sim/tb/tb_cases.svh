@@ -1176,5 +1176,9 @@
     else if (name == "tb_rate_read128") case_rate(128);
     else if (name == "tb_latency_idle") case_latency_idle();
     else if (name == "tb_latency_load") case_rate(512);
-    else case_fail({"unknown case ", name});
+    else begin
+      bit found;
+      run_check_case(name, found);
+      if (!found) case_fail({"unknown case ", name});
+    end
   endtask

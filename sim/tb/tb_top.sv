@@ -301,6 +301,7 @@ module tb_top;
   endtask
 
   `include "tb_paths.svh"
+  `include "tb_checks.svh"
   `include "tb_cases.svh"
 
   // Run one case and report
