@@ -95,6 +95,18 @@ module bridge_top
   logic                           rx_drained, clear_counters;
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
+    logic retrain_replica, clear_replica;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        retrain_replica <= 1'b0;
+        clear_replica   <= 1'b0;
+      end else begin
+        retrain_replica <= link_force_retrain[i];
+        clear_replica   <= clear_counters;
+      end
+    end
+
     link_layer #(
       .LANES       (i == 0 ? UP_LANES : DN_LANES),
       .IS_UPSTREAM (i == 0)
@@ -130,8 +142,8 @@ module bridge_top
       .down_reason      (link_down_reason[i]),
       .flush_done_event (link_flush_done[i]),
       .flush_req        (1'b1),
-      .retrain_req      (link_force_retrain[i]),
-      .counter_clear    (clear_counters),
+      .retrain_req      (retrain_replica),
+      .counter_clear    (clear_replica),
       .frames_rx        (link_counters[i][0]),
       .frames_tx        (link_counters[i][1]),
       .crc_errors       (link_counters[i][2]),
@@ -203,8 +215,8 @@ module bridge_top
     .up_rx_valid       (link_rx_valid[0]),
     .up_rx_commit      (link_rx_commit[0]),
     .up_rx_abort       (link_rx_abort[0]),
-    .up_link_up        (link_up[0]),
-    .up_flush_done     (link_flush_done[0]),
+    .up_link_up        (up_state_replica[0]),
+    .up_flush_done     (up_state_replica[1]),
     .credit_free_p     (link_credit_free_p[0]),
     .credit_free_np    (link_credit_free_np[0]),
     .rx_drained        (rx_drained),
@@ -226,7 +238,7 @@ module bridge_top
     .ur_cpl_beat       (ur_cpl_beat),
     .ur_cpl_valid      (ur_cpl_valid),
     .ur_cpl_ready      (ur_cpl_ready),
-    .port_link_up      (link_up[NUM_LINKS-1:1]),
+    .port_link_up      (port_up_replica),
     .np_desc           (np_desc),
     .np_valid          (np_valid),
     .np_ready          (np_ready),
@@ -245,12 +257,45 @@ module bridge_top
     .req_latency_bin   (req_latency_bin)
   );
 
-  // While the upstream link is down or flushing, non-posted work for it is dropped
-  logic up_purge;
+  // Link state for each destination
+  // Link state and the upstream purge leave one register per destination, so
+  // no control net crosses the die into logic. Decode, the ports and the
+  // arbiter see each change one cycle after the link layer reports it.
+  logic                 up_purge;
+  logic [1:0]           up_state_replica;
+  logic [NUM_PORTS-1:0] port_up_replica;
+  logic                 arbiter_purge_replica;
 
   assign up_purge = !link_up[0] || link_flush_done[0];
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      up_state_replica      <= 2'b00;
+      port_up_replica       <= '0;
+      arbiter_purge_replica <= 1'b1;
+    end else begin
+      up_state_replica      <= {link_flush_done[0], link_up[0]};
+      port_up_replica       <= link_up[NUM_LINKS-1:1];
+      arbiter_purge_replica <= up_purge;
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    // While the upstream link is down or flushing, non-posted work for it is dropped
+    logic purge_replica, enabled_up_replica, clear_replica;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        purge_replica      <= 1'b1;
+        enabled_up_replica <= 1'b0;
+        clear_replica      <= 1'b0;
+      end else begin
+        purge_replica      <= up_purge;
+        enabled_up_replica <= link_up[p + 1] && cfg_port_enable[p];
+        clear_replica      <= clear_counters;
+      end
+    end
+
     cpl_port u_cpl (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
@@ -270,11 +315,11 @@ module bridge_top
       .err_beat         (error_beat[p]),
       .err_valid        (error_valid[p]),
       .err_ready        (error_ready[p]),
-      .link_up          (link_up[p + 1] && cfg_port_enable[p]),
-      .up_flush         (up_purge),
+      .link_up          (enabled_up_replica),
+      .up_flush         (purge_replica),
       .np_limit         (cfg_np_limit[p]),
       .bridge_id        (cfg_bridge_id),
-      .clear_counters   (clear_counters),
+      .clear_counters   (clear_replica),
       .tags_in_use      (tags_in_use[p]),
       .tag_hwm          (tag_high_water[p]),
       .quarantined      (tags_quarantined[p]),
@@ -311,7 +356,7 @@ module bridge_top
     .merge_valid       (merge_valid),
     .merge_ready       (merge_ready),
     .merge_commit      (link_rx_commit[NUM_LINKS-1:1]),
-    .flush             (up_purge),
+    .flush             (arbiter_purge_replica),
     .error_beat        (error_beat),
     .error_valid       (error_valid),
     .error_ready       (error_ready),
