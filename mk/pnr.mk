@@ -37,6 +37,8 @@ pnr-run-%: $(PNR_JSON) $(LPF) $(PNR_FLOORPLAN)
 	    --delays $(PNR_DIR)/seed-$*/route_delays.tsv --report $(PNR_DIR)/seed-$*/report.json \
 	    --clock $${clock%:*} --period $${clock#*:} --count 8; \
 	done > $(PNR_DIR)/seed-$*/paths.txt 2>&1
+	-$(PYTHON) scripts/pnr/unit_map.py --routed $(PNR_DIR)/seed-$*/routed.json \
+	  --png $(PNR_DIR)/seed-$*/units.png > $(PNR_DIR)/seed-$*/units.txt 2>&1
 
 pnr: $(PNR_JSON)
 	$(MAKE) --no-print-directory -j4 $(addprefix pnr-run-,$(PNR_SEEDS))
