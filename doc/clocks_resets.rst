@@ -123,7 +123,9 @@ Transmit start-up
 When the transmit reset ends after the transmit PLL has locked, logic in
 tx_sclk holds both transmit edge clocks stopped for 16 cycles and releases the
 ODDRX2F reset at cycle 8, so every serializer starts on the same edge clock
-cycle against tx_sclk.
+cycle against tx_sclk. Each transmit link takes that reset through its own
+tx_sclk register beside its pads (link_serializer_reset), so its serializers
+leave reset at cycle 9, seven cycles before the edge clocks restart.
 
 Crossings
 ---------
@@ -222,7 +224,7 @@ constraints and cannot be told which paths cross.
      - core_clk
      - rx_sclk[i]
      - reset_sync
-     - core_rst_n to base_reset, startup.release_capture to capture_reset
+     - core_reset_local to base_reset, startup.release_capture to capture_reset
      - 6.67
 
 .. list-table:: Crossings of one transmit link i
@@ -281,13 +283,13 @@ constraints and cannot be told which paths cross.
      - core_clk
      - tx_sclk
      - reset_sync
-     - core_rst_n (with tx_rst_n) to data_reset
+     - core_reset_local (with tx_rst_n) to data_reset
      - 6.67
    * -
      - tx_sclk
      - core_clk
      - reset_sync
-     - tx_rst_n (with core_rst_n) to write_reset
+     - tx_reset_local (with core_rst_n) to write_reset
      - 11.1
 
 .. list-table:: Other crossings
@@ -304,7 +306,7 @@ constraints and cannot be told which paths cross.
      - tx_sclk
      - tx_eclk
      - direct, held 8 and 16 cycles
-     - tx_startup.eclk_stop to both transmit ECLKSYNCB STOP, tx_startup.serializer_reset to every ODDRX2F RST
+     - tx_startup.eclk_stop to both transmit ECLKSYNCB STOP, each link's link_serializer_reset to its ODDRX2F RST
      - 6.67
    * - In-band access request of decode
      - core_clk
@@ -428,10 +430,23 @@ decode can glitch while several state bits change. A glitch shows as one core
 cycle of trained or data mode at most. The link layer ignores such a pulse in
 training, since it waits for rx_trained to hold for 16 cycles before it reads
 the control byte and leaves for the drain on any loss of rx_trained first. The
-transmit PHY resets take the AND of tx_rst_n and core_rst_n as their
-asynchronous input. That gate can glitch only while one input rises and the
-other falls, and the falling one asserts the reset anyway. The release still
-passes the three flops of reset_sync.
+transmit PHY resets take the AND of their own domain's reset and the far
+domain's local copy as their asynchronous input. That gate can glitch only
+while one input rises and the other falls, and the falling one asserts the
+reset anyway. The release still passes the three flops of reset_sync.
+
+The resets of the far domain reach each PHY through registers of that PHY
+alone. Every receive link copies core_rst_n into its own core_clk register
+(core_reset_local), and every transmit link copies core_rst_n into a core_clk
+register and tx_rst_n into a tx_sclk register (core_reset_local and
+tx_reset_local). Each copy is set asynchronously by its domain reset and
+released one cycle after it. Its only loads are the synchronizer it feeds, so
+the placer can put it beside them. The keep attribute stops synthesis from merging the copies of
+different links, so each crossing is one short net. Before this, one core_clk
+register and one inverter drove the base_reset synchronizers of all four
+receive links, and the two right-side links met their 6.67 ns bound or missed
+it by placement alone (8.82 ns on the committed seed of
+runs/2026-12-21-full-pnr-2).
 
 nextpnr prints hold results only for paths that fail, so a routed report
 without a hold line means that no hold violation was found. The timing check

@@ -49,19 +49,35 @@ phy-synth: $(addprefix $(PHY_DIR)/synth/,$(addsuffix .json,$(PHY_SYNTH_UNITS)) b
 	    END {printf " LUT4 %5d  CCU2C %4d  DPR16X4 %3d  FF %5d\n", l, c, r, f}' $(PHY_DIR)/synth/$$unit.stat; \
 	done
 
-# Out-of-context place and route of the six-lane cores, clocks a third above their rates
+# Out-of-context place and route of the six-lane cores, clocks a third above their
+# rates, on three seeds side by side. nextpnr fails a run that misses a clock, and
+# the summary gives each clock's figure after routing.
 PHY_OOC_UNITS := phy_rx_core.6 phy_tx_core.6
+PHY_OOC_SEEDS ?= 1 2 3
 
-$(PHY_DIR)/ooc/%.log: $(PHY_DIR)/synth/%.json rtl/phy/phy_ooc_clocks.py
-	@mkdir -p $(PHY_DIR)/ooc
-	nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --pre-pack rtl/phy/phy_ooc_clocks.py \
-	  --seed $(SEED) --report $(PHY_DIR)/ooc/$*.json -l $@ -q > /dev/null || \
-	  { grep -E 'ERROR|Max frequency' $@; exit 1; }
+define phy_ooc_run
+$(PHY_DIR)/ooc/seed$(2)/$(1).log: $(PHY_DIR)/synth/$(1).json rtl/phy/phy_ooc_clocks.py
+	@mkdir -p $(PHY_DIR)/ooc/seed$(2)
+	nextpnr-ecp5 $(DEVICE) --out-of-context --json $$< --pre-pack rtl/phy/phy_ooc_clocks.py \
+	  --seed $(2) --threads 1 --report $(PHY_DIR)/ooc/seed$(2)/$(1).json -l $$@.part -q > /dev/null || \
+	  { grep -E 'ERROR|Max frequency' $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
 
-phy-ooc: $(addprefix $(PHY_DIR)/ooc/,$(addsuffix .log,$(PHY_OOC_UNITS)))
+$(foreach unit,$(PHY_OOC_UNITS),$(foreach seed,$(PHY_OOC_SEEDS),$(eval $(call phy_ooc_run,$(unit),$(seed)))))
+
+PHY_OOC_LOGS := $(foreach unit,$(PHY_OOC_UNITS),$(foreach seed,$(PHY_OOC_SEEDS),$(PHY_DIR)/ooc/seed$(seed)/$(unit).log))
+
+phy-ooc: $(PHY_OOC_UNITS:%=$(PHY_DIR)/synth/%.json)
+	$(MAKE) --no-print-directory -j3 $(PHY_OOC_LOGS)
 	@for unit in $(PHY_OOC_UNITS); do \
-	  echo "$$unit:"; grep -E 'Total LUT4s|Total DFFs' $(PHY_DIR)/ooc/$$unit.log | head -2; \
-	  grep 'Max frequency' $(PHY_DIR)/ooc/$$unit.log | tail -2; \
+	  echo "$$unit: $$(grep -E 'Total (LUT4|DFF)s' $(PHY_DIR)/ooc/seed$(firstword $(PHY_OOC_SEEDS))/$$unit.log | \
+	    head -2 | sed 's/.*Total //' | tr -s ' ' | paste -sd, -)"; \
+	  for seed in $(PHY_OOC_SEEDS); do \
+	    awk -v seed=$$seed -F"'" '/Max frequency for clock/ {last[$$2] = $$3} \
+	      END {for (clock in last) printf "  seed %s %-9s%s\n", seed, clock, last[clock]}' \
+	      $(PHY_DIR)/ooc/seed$$seed/$$unit.log | sort -k3; \
+	  done; \
 	done
 
 # Loopback through a skewed channel with our primitive models

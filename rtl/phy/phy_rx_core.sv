@@ -44,9 +44,18 @@ module phy_rx_core #(
   localparam int AW            = $clog2(DESKEW_DEPTH);
 
   // Resets
-  logic base_rst_n, rst_n, release_capture;
+  // Every link takes core_rst_n through its own core_clk register, which the
+  // placer puts beside the link, so the crossing into base_reset is one short
+  // net. The keep stops synthesis from merging the four copies into one.
+  logic core_reset_local, base_rst_n, rst_n, release_capture;
 
-  reset_sync base_reset    (.clk(rx_sclk), .async_rst_n(core_rst_n),      .rst_n(base_rst_n));
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_reset_local <= 1'b1;
+    else             core_reset_local <= 1'b0;
+  end
+
+  reset_sync base_reset    (.clk(rx_sclk), .async_rst_n(!core_reset_local), .rst_n(base_rst_n));
   reset_sync capture_reset (.clk(rx_sclk), .async_rst_n(release_capture), .rst_n(rst_n));
 
   // Clock watch toggle and start-up sequence

@@ -22,6 +22,17 @@ module phy_tx #(
   localparam logic [3:0] CLOCK_PATTERN = 4'b1010;
 
   logic [3:0] nibble [LANES];
+  logic       link_serializer_reset;
+
+  // Serializer reset of this link
+  // A copy per link keeps the shared start-up register from driving gearboxes
+  // along the whole left edge. It lags by one cycle, and the edge clocks still
+  // restart seven cycles after the release.
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge tx_rst_n) begin
+    if (!tx_rst_n) link_serializer_reset <= 1'b1;
+    else           link_serializer_reset <= serializer_reset;
+  end
 
   phy_tx_core #(.LANES(LANES)) core (
     .tx_sclk         (tx_sclk),
@@ -42,7 +53,7 @@ module phy_tx #(
     ODDRX2F lane_serializer (
       .SCLK (tx_sclk),
       .ECLK (tx_eclk[lane]),
-      .RST  (serializer_reset),
+      .RST  (link_serializer_reset),
       .D0   (nibble[lane][0]),
       .D1   (nibble[lane][1]),
       .D2   (nibble[lane][2]),
@@ -55,7 +66,7 @@ module phy_tx #(
   ODDRX2F clock_serializer (
     .SCLK (tx_sclk),
     .ECLK (tx_eclk[LANES]),
-    .RST  (serializer_reset),
+    .RST  (link_serializer_reset),
     .D0   (CLOCK_PATTERN[0]),
     .D1   (CLOCK_PATTERN[1]),
     .D2   (CLOCK_PATTERN[2]),

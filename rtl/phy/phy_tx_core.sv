@@ -33,10 +33,26 @@ module phy_tx_core #(
   localparam int ENTRY_TS  = 4;
 
   // Either domain in reset holds both sides of the crossing in reset
+  // The far domain's reset reaches each side through a register of this link
+  // alone, kept from merging with the other links' copies, so every crossing is
+  // one short net and no gate is shared between the links.
+  (* keep *) logic core_reset_local, tx_reset_local;
   logic rst_n, write_rst_n;
 
-  reset_sync data_reset  (.clk(tx_sclk),  .async_rst_n(tx_rst_n & core_rst_n), .rst_n(rst_n));
-  reset_sync write_reset (.clk(core_clk), .async_rst_n(tx_rst_n & core_rst_n), .rst_n(write_rst_n));
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_reset_local <= 1'b1;
+    else             core_reset_local <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge tx_rst_n) begin
+    if (!tx_rst_n) tx_reset_local <= 1'b1;
+    else           tx_reset_local <= 1'b0;
+  end
+
+  reset_sync data_reset  (.clk(tx_sclk),  .async_rst_n(tx_rst_n && !core_reset_local), .rst_n(rst_n));
+  reset_sync write_reset (.clk(core_clk), .async_rst_n(core_rst_n && !tx_reset_local), .rst_n(write_rst_n));
 
   // Crossings from core_clk
   logic        train, fifo_full, fifo_empty, fifo_read, data_mode, data_mode_core;
