@@ -528,6 +528,17 @@ plus the slots freed so far. A sender may send a TLP of class ``c`` while
 slots. After training ``consumed`` is 0 and the limit is the initial slot count
 on both sides.
 
+The bridge's link layer registers its check. tx_credit_ok shows a class while
+at least two slots are left, counting a request whose first beat is stored in
+the same cycle, so the check is one slot conservative. The core offers the
+first beat of a request only while tx_credit_ok shows its class, and the link
+layer takes every beat offered while tx_ready is high without looking at its
+class (a testbench assertion checks that no request is stored without credit).
+tx_ready is a register too. It is high while the retry buffer has room for
+three more beats and the TLP queue for three more TLPs, because the link layer
+registers each beat before storing it, and it does not depend on the beat
+offered.
+
 .. table:: Initial receive slots
 
    =========================  ==============================  ==========
@@ -946,48 +957,60 @@ frame that carries it, three frames in all. Idle links return credits in the
 keepalive control frame within 1 µs. The loops below use the latencies given
 under link rates.
 
+The bridge's own credit check is registered (see Credits), so towards an
+endpoint it uses one slot fewer than the endpoint grants, and a returned credit
+reaches it two core cycles (22 ns) later than the header. The host's check is
+its own, so the upstream rows keep every slot granted.
+
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
-   :widths: 28 34 12 12 14
+   :widths: 26 32 10 12 10 10
 
    * - Class
      - Loop
      - Rate
      - Slots needed
-     - Slots granted
+     - Slots usable
+     - Margin
    * - Upstream posted, 256-byte writes
      - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
      - 1.465 M/s
      - 6.8, plus about 3 waiting for their ports
      - 15
+     - 5.2
    * - Upstream non-posted, 512-byte reads
      - 4.62 µs
      - 0.73 M/s
      - 3.4
      - 7
+     - 3.6
    * - Upstream non-posted, 128-byte reads
      - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
      - 2.93 M/s
      - 9.0 to 13.5
      - 7
+     - short
    * - Endpoint posted, 256-byte writes
-     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 = 12.72 µs
+     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
      - 0.49 M/s
      - 6.2
-     - 8
+     - 7 of 8
+     - 0.8
    * - Endpoint non-posted, 512-byte reads
-     - 12.72 µs
+     - 12.74 µs
      - 0.24 M/s
      - 3.1
-     - 8
+     - 7 of 8
+     - 3.9
    * - Endpoint non-posted, 128-byte reads
      - 11.0 µs with the read in its own frame
      - 0.98 M/s
      - 10.8
-     - 8
+     - 7 of 8
+     - short
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
-every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
+every loop, with the least margin (0.8 slots) on the endpoint's posted credits.
 128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
 grants, which is a second reason that mix falls short.
 

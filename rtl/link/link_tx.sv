@@ -81,64 +81,77 @@ module link_tx
     logic       odd;                    // header and TLP words add up to an odd count
   } frame_t;
 
-  // Credits of the far receiver
-  logic [3:0] limit_p, limit_np, used_p, used_np;
-  logic       credit_p, credit_np;
+  // Core beats are registered on entry, and tx_ready and tx_credit_ok are registered on exit.
+  // Both therefore look two beats ahead: ready needs room for the beat in the input register
+  // and the beat taken in the same cycle, and a class shows credit only with two slots left.
+  tlp_beat_t  in_beat;
+  logic       in_valid;
+  logic [1:0] in_class;
 
-  assign credit_p     = limit_p != used_p;
-  assign credit_np    = limit_np != used_np;
-  assign tx_credit_ok = {credit_np, credit_p};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_beat  <= '0;
+      in_valid <= 1'b0;
+      in_class <= '0;
+    end else begin
+      in_beat  <= tx_beat;
+      in_valid <= tx_valid && tx_ready;
+      in_class <= tx_class;
+    end
+  end
+
+  // Credits of the far receiver
+  logic [3:0] limit_p, limit_np, used_p, used_np, left_p, left_np;
+  logic       in_sop_p, in_sop_np;
+
+  assign left_p  = limit_p - used_p;
+  assign left_np = limit_np - used_np;
 
   // Ring and TLP intake
   typedef enum logic [1:0] { IN_IDLE, IN_KEEP, IN_DROP } intake_t;
 
   intake_t     intake;
-  ptr_t        wr_ptr, free_ptr;
-  logic        space_ok, class_ok, tlpq_full, tlpq_empty, sop_ok, keep_beat;
-  logic [5:0]  tlp_beats;
+  ptr_t        wr_ptr, free_ptr, ring_used;
+  logic        tlpq_empty, keep_beat;
+  logic [5:0]  tlp_beats, tlpq_used;
   logic [6:0]  tlp_words;
   logic [12:0] tlpq [TLPQ_DEPTH];
   logic [5:0]  tlpq_wr, tlpq_rd;
   logic [12:0] tlpq_head;
 
-  // Fill levels as equalities of the wrapped pointers, which keeps subtractions off tx_ready
-  assign space_ok   = !(wr_ptr[AW-1:0] == free_ptr[AW-1:0] && wr_ptr[AW] != free_ptr[AW]);
-  assign tlpq_full  = tlpq_wr[4:0] == tlpq_rd[4:0] && tlpq_wr[5] != tlpq_rd[5];
+  assign ring_used  = wr_ptr - free_ptr;
+  assign tlpq_used  = tlpq_wr - tlpq_rd;
   assign tlpq_empty = tlpq_wr == tlpq_rd;
-  assign class_ok   = (tx_class == CLASS_POSTED) ? credit_p
-                    : (tx_class == CLASS_NP)     ? credit_np : 1'b1;
-  assign sop_ok     = class_ok && !tlpq_full && space_ok;
+  assign keep_beat  = in_valid && accept && (intake == IN_KEEP || (intake == IN_IDLE && in_beat.sop));
+  assign in_sop_p   = keep_beat && in_beat.sop && in_class == CLASS_POSTED;
+  assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
 
-  always_comb begin
-    tx_ready = 1'b1;
-    if (accept) begin
-      case (intake)
-        IN_KEEP: tx_ready = space_ok;
-        IN_IDLE: tx_ready = !tx_beat.sop || sop_ok;
-        default: tx_ready = 1'b1;
-      endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_ready     <= 1'b0;
+      tx_credit_ok <= '0;
+    end else begin
+      tx_ready     <= !accept || (ring_used <= ptr_t'(BUF_BEATS - 3) && tlpq_used <= 6'(TLPQ_DEPTH - 3));
+      tx_credit_ok <= {left_np >= (in_sop_np ? 4'd3 : 4'd2), left_p >= (in_sop_p ? 4'd3 : 4'd2)};
     end
   end
-
-  assign keep_beat = tx_valid && tx_ready && accept
-                   && (intake == IN_KEEP || (intake == IN_IDLE && tx_beat.sop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       intake    <= IN_IDLE;
       tlp_beats <= '0;
       tlp_words <= '0;
-    end else if (tx_valid && tx_ready) begin
-      if (tx_beat.eop) begin
+    end else if (in_valid) begin
+      if (in_beat.eop) begin
         intake <= IN_IDLE;
-      end else if (intake == IN_IDLE && tx_beat.sop) begin
+      end else if (intake == IN_IDLE && in_beat.sop) begin
         intake <= accept ? IN_KEEP : IN_DROP;
       end else if (intake == IN_KEEP && !accept) begin
         intake <= IN_DROP;
       end
       if (keep_beat) begin
-        tlp_beats <= tx_beat.sop ? 6'd1 : tlp_beats + 6'd1;
-        tlp_words <= (tx_beat.sop ? 7'd0 : tlp_words) + (tx_beat.hi_valid ? 7'd2 : 7'd1);
+        tlp_beats <= in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
+        tlp_words <= (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
       end
     end else if (!accept && intake == IN_KEEP) begin
       intake <= IN_DROP;
@@ -158,22 +171,29 @@ module link_tx
       limit_p  <= 4'(FAR_P_SLOTS);
       limit_np <= 4'(FAR_NP_SLOTS);
     end else begin
-      if (keep_beat && tx_beat.sop && tx_class == CLASS_POSTED) used_p  <= used_p + 4'd1;
-      if (keep_beat && tx_beat.sop && tx_class == CLASS_NP)     used_np <= used_np + 4'd1;
+      if (in_sop_p)     used_p   <= used_p + 4'd1;
+      if (in_sop_np)    used_np  <= used_np + 4'd1;
       if (far_p_valid)  limit_p  <= far_limit_p;
       if (far_np_valid) limit_np <= far_limit_np;
     end
   end
 
+`ifndef SYNTHESIS
+  // The core offers a request only while its class shows credit
+  credit_kept: assert property (@(posedge clk) disable iff (!rst_n || clear)
+                                !(in_sop_p && limit_p == used_p) && !(in_sop_np && limit_np == used_np))
+    else $error("link_tx: request stored without a credit of its class");
+`endif
+
   // Complete TLPs wait in order for the planner
   logic tlpq_push, tlpq_pop;
 
-  assign tlpq_push = keep_beat && tx_beat.eop;
+  assign tlpq_push = keep_beat && in_beat.eop;
   assign tlpq_head = tlpq[tlpq_rd[4:0]];
 
   always_ff @(posedge clk) begin
-    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {tx_beat.sop ? 6'd1 : tlp_beats + 6'd1,
-                                          (tx_beat.sop ? 7'd0 : tlp_words) + (tx_beat.hi_valid ? 7'd2 : 7'd1)};
+    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {in_beat.sop ? 6'd1 : tlp_beats + 6'd1,
+                                          (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1)};
   end
 
   // Ring memory: hi_valid and the data of each beat
@@ -185,7 +205,7 @@ module link_tx
     .clk     (clk),
     .wr_en   (keep_beat),
     .wr_addr (wr_ptr[AW-1:0]),
-    .wr_data ({tx_beat.hi_valid, tx_beat.data}),
+    .wr_data ({in_beat.hi_valid, in_beat.data}),
     .rd_en   (ram_rd_en),
     .rd_addr (ram_rd_addr),
     .rd_data (ram_rd_data)
@@ -244,7 +264,6 @@ module link_tx
   frame_t     replay_entry, new_entry;
   ptr_t       oldest_start;
 
-  assign unacked      = next_seq - acked - 10'd1;
   assign replay_entry = table_mem[replay_seq[5:0]];
   assign oldest_start = table_mem[oldest_seq[5:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
@@ -467,6 +486,14 @@ module link_tx
       progress           <= far_valid && !clear && ack_step != 10'd0 && ack_step <= unacked;
       header_past_replay <= ((far_ack - replay_seq) & 10'h3FF) < 10'(RETRY_FRAMES);
     end
+  end
+
+  // The count of unacknowledged frames is registered from the next sequence and the next oldest
+  // frame, since the frame choice and the replay rules all test it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)     unacked <= '0;
+    else if (clear) unacked <= '0;
+    else            unacked <= next_seq - (progress ? header_ack_next : oldest_seq) + 10'(start_new);
   end
 
   assign nak_act = header_valid && header_nak && header_epoch != nak_epoch_seen;

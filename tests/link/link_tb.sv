@@ -120,7 +120,7 @@ module link_tb;
     return t;
   endfunction
 
-  // Core transmit drivers, on the falling edge so that ready is settled before the rising one
+  // Core transmit drivers, on the falling edge so that ready and credit are settled before the rising one
   for (genvar side = 0; side < 2; side++) begin : g_drive
     initial begin
       tx_valid[side] = 1'b0;
@@ -133,6 +133,12 @@ module link_tb;
         while (to_send[side].size() == 0 || !rst_n) @(negedge clk);
         t = to_send[side].pop_front();
         beat = 0;
+        // A request starts only while its class shows credit
+        #1;
+        while (t.tclass != CLASS_CPL && !tx_credit_ok[side][t.tclass[0]]) begin
+          @(negedge clk);
+          #1;
+        end
         while (beat * 2 < t.dw.size()) begin
           tx_valid[side]         = 1'b1;
           tx_class[side]         = t.tclass;
