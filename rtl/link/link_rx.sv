@@ -76,7 +76,7 @@ module link_rx
     logic [6:0] remain;                 // words of the current TLP still to come
     logic [6:0] len;                    // words of the current TLP
     logic [3:0] left;                   // TLPs after the current one
-    logic [6:0] words;                  // TLP words of the frame before the current TLP
+    logic [6:0] room;                   // TLP words the frame can still take before the current TLP
     logic       deliver;                // the frame is the expected one
     logic [6:0] run;                    // resync words in a row
     logic [9:0] expect_seq;             // next sequence, assuming earlier frames pass
@@ -140,7 +140,7 @@ module link_rx
                                       input logic forced, input logic words_ok,
                                       input logic [6:0] run_more, input logic [6:0] remain_less,
                                       input logic remain_one, input logic [9:0] seq_more,
-                                      input logic [6:0] words_more,
+                                      input logic [6:0] room_less,
                                       output framer_t next, output tag_t tag);
     mode_t mode;
 
@@ -170,7 +170,7 @@ module link_rx
           next.pre     = '0;
           next.known   = 1'b0;
           next.left    = d.count;
-          next.words   = '0;
+          next.room    = 7'(FRAME_WORDS);
           next.deliver = seq_match;
         end else if (d.control_header) begin
           tag.header   = 1'b1;
@@ -207,7 +207,7 @@ module link_rx
           tag.eop    = 1'b1;
           next.pre   = '0;
           next.known = 1'b0;
-          next.words = words_more;
+          next.room  = room_less;
           next.left  = current.left - 4'd1;
           if (current.left == 4'd0) next.mode = M_CRC;
         end else begin
@@ -263,32 +263,32 @@ module link_rx
   // Framer, both words of a beat. The upper word sees the state the lower one leaves, and
   // every compare it needs is made beside the lower word's step rather than behind it.
   // The frame word sum is shared because a length word and the end of a TLP never share a beat.
+  // The frame's room is kept as a count down, so the length check is one compare of two registers
+  // and the run's thresholds are flags set as the run is written.
   framer_t    framer, framer_mid, framer_next;
   tag_t       tag_lo, tag_hi;
   logic       squash, forced_lo, forced_hi, match_lo, match_hi, words_ok, crc_first;
+  logic       run_full, run_near;
   logic [9:0] expected, expect_next;
-  logic [7:0] sum_lo, sum_hi;
 
   assign expect_next = framer.expect_seq + 10'd1;
   assign crc_first   = framer.mode == M_CRC && !forced_lo;
-  assign forced_lo   = !dec_lo.resync && framer.run >= 7'(RESYNC_DETECT_WORDS);
-  assign forced_hi   = !dec_hi.resync && dec_lo.resync && framer.run >= 7'(RESYNC_DETECT_WORDS - 1);
+  assign forced_lo   = !dec_lo.resync && run_full;
+  assign forced_hi   = !dec_hi.resync && dec_lo.resync && run_near;
   assign match_lo    = seq_lo == framer.expect_seq;
   assign match_hi    = (crc_first && framer.deliver) ? seq_hi == expect_next
                                                      : seq_hi == framer.expect_seq;
-  assign sum_lo      = {1'b0, framer.words} + {1'b0, dec_lo.len};
-  assign sum_hi      = {1'b0, framer.words} + {1'b0, dec_hi.len};
-  assign words_ok    = (!framer.known && framer.pre == 2'(LEN_POS)) ? sum_lo <= 8'(FRAME_WORDS)
-                                                                    : sum_hi <= 8'(FRAME_WORDS);
+  assign words_ok    = (!framer.known && framer.pre == 2'(LEN_POS)) ? dec_lo.len <= framer.room
+                                                                    : dec_hi.len <= framer.room;
 
   // Sums for both steps, from the registered state
   // The lower word's step loaded the remaining count from its length word, or counted it down
   logic [6:0] run_one, run_two, run_hi, remain_less_lo, remain_less_hi;
   logic       remain_one_hi, loaded_lo, counted_lo;
-  logic [6:0] words_more_lo, words_loaded;
+  logic [6:0] room_less_lo, room_loaded;
 
-  assign words_more_lo = framer.words + framer.len;
-  assign words_loaded  = sum_lo[6:0];
+  assign room_less_lo = framer.room - framer.len;
+  assign room_loaded  = framer.room - dec_lo.len;
 
   assign run_one        = (framer.run == 7'd127) ? 7'd127 : framer.run + 7'd1;
   assign run_two        = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
@@ -297,7 +297,7 @@ module link_rx
 
   always_comb begin
     framer_step(framer, dec_lo, match_lo, forced_lo, words_ok, run_one, remain_less_lo,
-                framer.remain == 7'd1, expect_next, words_more_lo, framer_mid, tag_lo);
+                framer.remain == 7'd1, expect_next, room_less_lo, framer_mid, tag_lo);
     loaded_lo  = !framer.known && framer_mid.known;
     counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
     if (loaded_lo) begin
@@ -311,7 +311,7 @@ module link_rx
       remain_one_hi  = framer.remain == 7'd1;
     end
     framer_step(framer_mid, dec_hi, match_hi, forced_hi, words_ok, run_hi, remain_less_hi,
-                remain_one_hi, expect_next, loaded_lo ? words_loaded : words_more_lo, framer_next, tag_hi);
+                remain_one_hi, expect_next, loaded_lo ? room_loaded : room_less_lo, framer_next, tag_hi);
   end
 
   logic [63:0] word_s;
@@ -321,18 +321,26 @@ module link_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       framer   <= '{mode: M_HDR, default: '0};
+      run_full <= 1'b0;
+      run_near <= 1'b0;
       valid_s  <= 1'b0;
       word_s   <= '0;
       tag_lo_s <= '0;
       tag_hi_s <= '0;
     end else if (clear || !active) begin
       framer   <= '{mode: M_HDR, default: '0};
+      run_full <= 1'b0;
+      run_near <= 1'b0;
       valid_s  <= 1'b0;
     end else begin
       valid_s  <= valid_in && !squash;
       word_s   <= word_in;
       tag_lo_s <= tag_lo;
       tag_hi_s <= tag_hi;
+      if (valid_in) begin
+        run_full <= framer_next.run >= 7'(RESYNC_DETECT_WORDS);
+        run_near <= framer_next.run >= 7'(RESYNC_DETECT_WORDS - 1);
+      end
       if (squash) begin
         framer.mode       <= M_HUNT;
         framer.deliver    <= 1'b0;
@@ -573,20 +581,29 @@ module link_rx
     end
   end
 
+  // The entries are registered before the queue, so the bank choice starts from flip-flops
+  entry_t     push_q [2];
+  logic [1:0] push_valid_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_valid <= 1'b0;
-      carry_sop   <= 1'b0;
-      carry       <= '0;
-      delivering  <= 1'b0;
+      carry_valid  <= 1'b0;
+      carry_sop    <= 1'b0;
+      carry        <= '0;
+      delivering   <= 1'b0;
+      push_q       <= '{default: entry_t'(0)};
+      push_valid_q <= '0;
     end else if (clear) begin
-      carry_valid <= 1'b0;
-      delivering  <= 1'b0;
+      carry_valid  <= 1'b0;
+      delivering   <= 1'b0;
+      push_valid_q <= '0;
     end else begin
-      carry_valid <= carry_valid_next;
-      carry_sop   <= carry_sop_next;
-      carry       <= carry_next;
-      delivering  <= delivering_next;
+      carry_valid  <= carry_valid_next;
+      carry_sop    <= carry_sop_next;
+      carry        <= carry_next;
+      delivering   <= delivering_next;
+      push_q       <= push_entry;
+      push_valid_q <= push_valid;
     end
   end
 
@@ -601,13 +618,13 @@ module link_rx
   logic       open_frame, even_write, odd_write;
   logic [3:0] even_addr, odd_addr;
 
-  assign second_wr  = out_wr + 5'(push_valid[0]);
-  assign even_write = (push_valid[0] && !out_wr[0]) || (push_valid[1] && !second_wr[0]);
-  assign odd_write  = (push_valid[0] && out_wr[0]) || (push_valid[1] && second_wr[0]);
-  assign even_data  = (push_valid[0] && !out_wr[0]) ? push_entry[0] : push_entry[1];
-  assign odd_data   = (push_valid[0] && out_wr[0]) ? push_entry[0] : push_entry[1];
-  assign even_addr  = (push_valid[0] && !out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
-  assign odd_addr   = (push_valid[0] && out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
+  assign second_wr  = out_wr + 5'(push_valid_q[0]);
+  assign even_write = (push_valid_q[0] && !out_wr[0]) || (push_valid_q[1] && !second_wr[0]);
+  assign odd_write  = (push_valid_q[0] && out_wr[0]) || (push_valid_q[1] && second_wr[0]);
+  assign even_data  = (push_valid_q[0] && !out_wr[0]) ? push_q[0] : push_q[1];
+  assign odd_data   = (push_valid_q[0] && out_wr[0]) ? push_q[0] : push_q[1];
+  assign even_addr  = (push_valid_q[0] && !out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
+  assign odd_addr   = (push_valid_q[0] && out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
   assign head       = out_rd[0] ? bank_odd[out_rd[4:1]] : bank_even[out_rd[4:1]];
 
   always_ff @(posedge clk) begin
@@ -636,7 +653,7 @@ module link_rx
       rx_abort   <= open_frame;
       open_frame <= 1'b0;
     end else begin
-      out_wr    <= out_wr + 5'(push_valid[0]) + 5'(push_valid[1]);
+      out_wr    <= out_wr + 5'(push_valid_q[0]) + 5'(push_valid_q[1]);
       rx_valid  <= 1'b0;
       rx_commit <= 1'b0;
       rx_abort  <= 1'b0;
