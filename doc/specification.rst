@@ -518,6 +518,11 @@ or an R word. IDLE is not. The link is lost when any of the following happens.
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
 
+The bridge registers every cause before acting on it, so a loss takes effect
+one core cycle after its cause, and link_down_event and the fall of link_up
+reach the core one cycle after that. link_up rises one cycle after the link
+state comes up.
+
 Credits
 ~~~~~~~
 

@@ -182,19 +182,38 @@ module link_layer
     .hunt_deadline  (hunt_deadline)
   );
 
-  // Causes of a link loss, first match wins
+  // Causes of a link loss, registered as they arrive, first match wins
   logic       lose, data_seen;
   logic [2:0] reason;
+  logic       clock_dead, retrain_asked, far_retrain_seen, training_lost, hunt_late, life_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_dead       <= 1'b0;
+      retrain_asked    <= 1'b0;
+      far_retrain_seen <= 1'b0;
+      training_lost    <= 1'b0;
+      hunt_late        <= 1'b0;
+      life_lost        <= 1'b0;
+    end else begin
+      clock_dead       <= !rx_clock_alive;
+      retrain_asked    <= retrain_req;
+      far_retrain_seen <= far_retrain;
+      training_lost    <= !rx_trained || (data_seen && !rx_data_mode);
+      hunt_late        <= hunt_deadline;
+      life_lost        <= no_life;
+    end
+  end
 
   always_comb begin
     lose   = 1'b1;
     reason = DOWN_NONE;
-    if (!rx_clock_alive)                       reason = DOWN_CLOCK_STOP;
-    else if (retrain_req)                      reason = DOWN_FORCED;
-    else if (far_retrain)                      reason = DOWN_FAR_TRAIN;
-    else if (!rx_trained || (data_seen && !rx_data_mode)) reason = DOWN_TRAINING;
-    else if (hunt_deadline)                    reason = DOWN_HUNT;
-    else if (no_life)                          reason = DOWN_NO_LIFE;
+    if (clock_dead)                            reason = DOWN_CLOCK_STOP;
+    else if (retrain_asked)                    reason = DOWN_FORCED;
+    else if (far_retrain_seen)                 reason = DOWN_FAR_TRAIN;
+    else if (training_lost)                    reason = DOWN_TRAINING;
+    else if (hunt_late)                        reason = DOWN_HUNT;
+    else if (life_lost)                        reason = DOWN_NO_LIFE;
     else if (replay_limit)                     reason = DOWN_REPLAYS;
     else                                       lose   = 1'b0;
     if (state != L_WAIT && state != L_UP)      lose   = 1'b0;
@@ -205,10 +224,20 @@ module link_layer
   logic        far_ok;
   logic [$clog2(DRAIN_CYCLES+1)-1:0] drain_timer;
 
-  assign far_ok    = settle == 5'(SETTLE_CYCLES);
-  assign tx_train  = state == L_TRAIN;
-  assign tx_ts_ctl = {5'b0, flushed, flush_owed || flush_req, rx_trained};
-  assign link_up   = state == L_UP && rx_data_mode;
+  assign far_ok = settle == 5'(SETTLE_CYCLES);
+
+  // Outputs to the PHY and the core follow the state one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_train  <= 1'b1;
+      tx_ts_ctl <= '0;
+      link_up   <= 1'b0;
+    end else begin
+      tx_train  <= state == L_TRAIN;
+      tx_ts_ctl <= {5'b0, flushed, flush_owed || flush_req, rx_trained};
+      link_up   <= state == L_UP && rx_data_mode && !lose;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,21 +295,26 @@ module link_layer
   end
 
   // Counters
-  // Events are registered once, since they come from deep decisions
+  // Events are registered once, since they come from deep decisions. The counters have no
+  // asynchronous reset, so reset and clear use the flip-flops' own synchronous reset and the
+  // adder's carry out stops a full counter.
   logic [7:0]  count_event;
   logic [31:0] count [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count       <= '{default: '0};
-      count_event <= '0;
-    end else begin
-      count_event <= {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
-                      frame_sent, frame_good};
-      for (int i = 0; i < 8; i++) begin
-        if (counter_clear)                             count[i] <= '0;
-        else if (count_event[i] && count[i] != '1)     count[i] <= count[i] + 32'd1;
-      end
+    if (!rst_n) count_event <= '0;
+    else        count_event <= {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
+                                frame_sent, frame_good};
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_count
+    logic [32:0] count_more;
+
+    assign count_more = {1'b0, count[i]} + 33'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || counter_clear)               count[i] <= '0;
+      else if (count_event[i] && !count_more[32]) count[i] <= count_more[31:0];
     end
   end
 
