@@ -387,23 +387,42 @@ module link_rx
   tag_t        tag_lo_c, tag_hi_c;
   logic        valid_c, lo_match, residue_ok;
 
+  // The sequence tests of the fate are made a stage early against the expected number and the
+  // one after it, and the fate picks one by whether the previous cycle accepted a frame
+  logic [31:0] header_soon;
+  logic [9:0]  seq_soon, behind_soon, behind_soon_more;
+  logic        seq_is_expected, seq_is_next, seq_behind, seq_behind_next, accepted_d;
+
+  assign header_soon      = (tag_hi_s.crc && tag_lo_s.header) ? word_s[31:0] : header;
+  assign seq_soon         = header_soon[29:20];
+  assign behind_soon      = expected - seq_soon;
+  assign behind_soon_more = expected + 10'd1 - seq_soon;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_c     <= '0;
       tag_lo_c   <= '0;
       tag_hi_c   <= '0;
-      valid_c    <= 1'b0;
-      lo_match   <= 1'b0;
-      residue_ok <= 1'b0;
-      header_now <= '0;
+      valid_c         <= 1'b0;
+      lo_match        <= 1'b0;
+      residue_ok      <= 1'b0;
+      header_now      <= '0;
+      seq_is_expected <= 1'b0;
+      seq_is_next     <= 1'b0;
+      seq_behind      <= 1'b0;
+      seq_behind_next <= 1'b0;
     end else begin
-      word_c     <= word_s;
-      tag_lo_c   <= tag_lo_s;
-      tag_hi_c   <= tag_hi_s;
-      valid_c    <= valid_s && !squash && !clear && active;
-      lo_match   <= ~crc == word_s[31:0];
-      residue_ok <= crc_out == CRC_RESIDUE;
-      header_now <= (tag_hi_s.crc && tag_lo_s.header) ? word_s[31:0] : header;
+      word_c          <= word_s;
+      tag_lo_c        <= tag_lo_s;
+      tag_hi_c        <= tag_hi_s;
+      valid_c         <= valid_s && !squash && !clear && active;
+      lo_match        <= ~crc == word_s[31:0];
+      residue_ok      <= crc_out == CRC_RESIDUE;
+      header_now      <= header_soon;
+      seq_is_expected <= behind_soon == 10'd0;
+      seq_is_next     <= behind_soon_more == 10'd0;
+      seq_behind      <= behind_soon != 10'd0 && behind_soon <= 10'd512;
+      seq_behind_next <= behind_soon_more != 10'd0 && behind_soon_more <= 10'd512;
     end
   end
 
@@ -412,21 +431,21 @@ module link_rx
   assign crc_word_valid = crc_at_lo || crc_at_hi;
   assign crc_good       = crc_at_lo ? lo_match : residue_ok;
 
-  // The TLP count of a header only matters to the framer
-  logic unused_count;
-  assign unused_count = ^header_now[7:4];
+  // The TLP count of a header only matters to the framer, and the sequence only through the flags
+  logic unused_fields;
+  assign unused_fields = ^{header_now[21], header_now[7:4]};
 
   // Fate of the frame at its CRC word
-  logic       is_control, delivering, in_hunt;
-  logic [9:0] seq, behind;
+  logic       is_control, delivering, in_hunt, in_sequence, behind, seq_odd;
   logic       accepted, duplicate, future, bad, lo_dead;
 
-  assign is_control = header_now[31:30] == HDR_CTRL;
-  assign seq        = header_now[29:20];
-  assign behind     = expected - seq;
-  assign accepted   = crc_word_valid && crc_good && !is_control && seq == expected;
-  assign duplicate  = crc_word_valid && crc_good && !is_control && behind != 10'd0 && behind <= 10'd512;
-  assign future     = crc_word_valid && crc_good && !is_control && seq != expected && !duplicate;
+  assign is_control  = header_now[31:30] == HDR_CTRL;
+  assign seq_odd     = header_now[20];
+  assign in_sequence = accepted_d ? seq_is_next : seq_is_expected;
+  assign behind      = accepted_d ? seq_behind_next : seq_behind;
+  assign accepted    = crc_word_valid && crc_good && !is_control && in_sequence;
+  assign duplicate   = crc_word_valid && crc_good && !is_control && behind;
+  assign future      = crc_word_valid && crc_good && !is_control && !in_sequence && !behind;
   assign bad        = crc_word_valid && !crc_good;
   assign squash     = bad || future;
   assign lo_dead    = crc_at_lo && (bad || future);
@@ -479,8 +498,8 @@ module link_rx
     far_ack      = header_now[19:10];
     far_nak      = header_now[9];
     far_epoch    = header_now[8];
-    far_p_valid  = far_valid && (is_control || !seq[0]);
-    far_np_valid = far_valid && (is_control || seq[0]);
+    far_p_valid  = far_valid && (is_control || !seq_odd);
+    far_np_valid = far_valid && (is_control || seq_odd);
     far_limit_p  = is_control ? header_now[29:26] : header_now[3:0];
     far_limit_np = is_control ? header_now[25:22] : header_now[3:0];
   end
@@ -489,7 +508,7 @@ module link_rx
   // The words and the frame's fate are registered once more before the queue write
   logic [63:0] word_d;
   tag_t        tag_lo_d, tag_hi_d;
-  logic        valid_d, lo_dead_d, accepted_d;
+  logic        valid_d, lo_dead_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

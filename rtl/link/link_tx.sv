@@ -366,7 +366,8 @@ module link_tx
   logic [5:0] resync_left;
   logic       start_resync, start_replay, start_control, start_new, frame_end, started;
   logic       emit_content, emit_last, emit_control, emit_resync;
-  logic [63:0] content_beat, crc_data;
+  logic [63:0] content_beat, crc_data, crc_feed;
+  logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
   logic [1:0] hunt_step;
   pick_t      pick, pick_q;
@@ -431,15 +432,14 @@ module link_tx
   assign emit_resync  = engine == E_RESYNC && out_room;
   assign run_end      = emit_resync && resync_left == 6'd1;
 
-  // Odd frames are fed to the CRC one word behind the output, starting with a zero word
-  always_comb begin
-    crc_data = cur_odd ? {content_beat[31:0], previous_hi} : content_beat;
-    if (engine == E_LAST) crc_data = {carry, previous_hi};
-  end
+  // Odd frames are fed to the CRC one word behind the output, starting with a zero word. Each
+  // step is registered before the CRC takes it, so the beat's realignment and the CRC's XOR
+  // trees fall in different cycles.
+  assign crc_data = cur_odd ? {content_beat[31:0], previous_hi} : content_beat;
 
   link_crc32 frame_crc (
     .crc_in  (crc),
-    .data    (crc_data),
+    .data    (crc_feed),
     .crc_out (crc_next)
   );
 
@@ -579,6 +579,8 @@ module link_tx
       carry_valid    <= 1'b0;
       carry          <= '0;
       crc            <= CRC_INIT;
+      crc_feed       <= '0;
+      crc_feed_valid <= 1'b0;
       crc_final      <= '0;
       previous_hi    <= '0;
       cur_odd        <= 1'b0;
@@ -604,6 +606,7 @@ module link_tx
       ram_valid      <= 1'b0;
       ring_valid     <= 1'b0;
       carry_valid    <= 1'b0;
+      crc_feed_valid <= 1'b0;
       run_replay     <= 1'b0;
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
@@ -660,9 +663,13 @@ module link_tx
       if (start_control || ((start_new || start_replay) && (start_new ? next_seq[0] : replay_seq[0])))
         sent_limit_np <= fields.limit_np;
 
+      if (crc_feed_valid) crc <= crc_next;
+      crc_feed_valid <= 1'b0;
+
       if (emit_content) begin
-        crc         <= crc_next;
-        previous_hi <= content_beat[63:32];
+        crc_feed       <= crc_data;
+        crc_feed_valid <= 1'b1;
+        previous_hi    <= content_beat[63:32];
         if (carry_valid) begin
           carry_valid <= ring_beat[64];
           carry       <= ring_beat[63:32];
@@ -704,10 +711,15 @@ module link_tx
           // A retrain cuts the run at once, since a far receiver in sync sees it as harmless
           if (run_end || !active) engine <= E_IDLE;
         end
-        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid) engine <= E_LAST;
-        // The last CRC step is registered before the CRC word is queued
+        // An odd frame's last word takes one more CRC step, whose result is registered before
+        // the CRC word is queued
+        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid) begin
+          engine         <= E_LAST;
+          crc_feed       <= {carry, previous_hi};
+          crc_feed_valid <= carry_valid;
+        end
         E_LAST: begin
-          crc_final <= carry_valid ? ~crc_next : ~crc;
+          crc_final <= crc_feed_valid ? ~crc_next : ~crc;
           engine    <= E_CRC;
         end
         E_CRC:   if (emit_last) engine <= E_IDLE;
@@ -716,8 +728,9 @@ module link_tx
 
       // A NAK abandons the frame in progress, since the far receiver discards it
       if (kill) begin
-        engine     <= E_IDLE;
-        issue_left <= '0;
+        engine         <= E_IDLE;
+        issue_left     <= '0;
+        crc_feed_valid <= 1'b0;
       end
     end
   end
