@@ -48,7 +48,7 @@ link-test: $(LINK_BUILD)/sim_up/Vlink_tb $(LINK_BUILD)/sim_dn/Vlink_tb
 	  grep -qE '^[0-9]+ passed, 0 failed$$' $(LINK_BUILD)/sim_$$rate/run.log || exit 1; \
 	done
 
-# Synthesis of both kinds of port, and place and route of the upstream one out of context at 120 MHz
+# Synthesis of both kinds of port, and place and route of each out of context at 120 MHz
 link-synth: $(LINK_BUILD)/synth_up/link_layer.json $(LINK_BUILD)/synth_dn/link_layer.json
 
 $(LINK_BUILD)/synth_up/link_layer.json: $(LINK_RTL) mk/link.mk
@@ -61,13 +61,52 @@ $(LINK_BUILD)/synth_dn/link_layer.json: $(LINK_RTL) mk/link.mk
 	yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS -G IS_UPSTREAM=0 -G LANES=2 --top link_layer $(LINK_RTL); \
 	  synth_ecp5 -nowidelut -top link_layer -json $@; tee -o $(@D)/stat.txt stat"
 
-link-ooc: $(LINK_BUILD)/synth_up/link_layer.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed 1 \
-	  --json $< --report $(LINK_BUILD)/synth_up/ooc_report.json > $(LINK_BUILD)/synth_up/ooc.log 2>&1 \
-	  || { tail -20 $(LINK_BUILD)/synth_up/ooc.log; exit 1; }
-	python3 -c "import json, sys; \
-	  r = json.load(open('$(LINK_BUILD)/synth_up/ooc_report.json')); \
-	  f = r['fmax']; u = r['utilization']; \
-	  [print(f'{c}: {v[\"achieved\"]:.1f} MHz (target {v[\"constraint\"]:.1f})') for c, v in f.items()]; \
-	  [print(f'{k}: {v[\"used\"]}') for k, v in u.items() if k in ('TRELLIS_COMB', 'TRELLIS_FF', 'DP16KD', 'TRELLIS_RAMW')]; \
-	  sys.exit(0 if f and all(v['achieved'] >= v['constraint'] for v in f.values()) else 1)"
+# Three seeds side by side per port. Cells on the worst path count its start and end
+# registers and every LUT, carry cell (both halves as one) and RAM it passes.
+LINK_OOC_SEEDS := 1 2 3
+
+define LINK_OOC_SUMMARY
+import json, sys
+ok = True
+for report in sys.argv[1:]:
+    try:
+        data = json.load(open(report))
+        fmax = data["fmax"]
+        path = data["critical_paths"][0]["path"]
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"{report}: no usable report ({error})")
+        ok = False
+        continue
+    if not fmax:
+        print(f"{report}: no clock was timed")
+        ok = False
+        continue
+    passed = {step["from"]["cell"].split("$CCU2_")[0] for step in path if step["type"] == "logic"}
+    cells = len(passed) + 2
+    start = path[0]["from"]["cell"]
+    end = path[-1]["to"]["cell"]
+    used = data["utilization"]
+    for clock, value in fmax.items():
+        met = value["achieved"] >= value["constraint"]
+        ok = ok and met
+        print(f"{report}: {clock} {value['achieved']:.2f} MHz (target {value['constraint']:.1f}) "
+              f"{'met' if met else 'MISSED'}, worst path {cells} cells, {start[:60]} -> {end[:60]}")
+    print("  " + ", ".join(f"{kind} {used[kind]['used']}" for kind in
+                           ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD") if kind in used))
+sys.exit(0 if ok else 1)
+endef
+export LINK_OOC_SUMMARY
+
+link-ooc: $(LINK_BUILD)/synth_up/link_layer.json $(LINK_BUILD)/synth_dn/link_layer.json
+	@set -e; for port in up dn; do \
+	  for seed in $(LINK_OOC_SEEDS); do \
+	    rm -f $(LINK_BUILD)/synth_$$port/ooc_$$seed.json; \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed $$seed \
+	      --threads 1 --json $(LINK_BUILD)/synth_$$port/link_layer.json \
+	      --report $(LINK_BUILD)/synth_$$port/ooc_$$seed.json \
+	      > $(LINK_BUILD)/synth_$$port/ooc_$$seed.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	python3 -c "$$LINK_OOC_SUMMARY" $(foreach port,up dn,$(foreach seed,$(LINK_OOC_SEEDS),\
+	  $(LINK_BUILD)/synth_$(port)/ooc_$(seed).json))
