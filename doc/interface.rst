@@ -331,11 +331,11 @@ Where requests meet
    * - Non-posted request to a port that is going down
      - It always gets a completion. If it entered the port's queue or tracker before the sweep began, the sweep answers it with CA. Otherwise it waits for the end of the sweep and gets CA then. Data already sent upstream stays valid and the CA covers only the rest.
    * - Posted write to a port that is going down
-     - A write that left the posted queue before the loss may be delivered or lost with the retry buffer, and is not counted. A write still in the queue is dropped and counted in DROP_POSTED.
+     - A write that left the posted queue before the loss, or in the two core cycles before decode sees the loss, may be delivered or lost with the retry buffer, and is not counted. A write still in the queue after that is dropped and counted in DROP_POSTED.
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
-     - The link counters are registers in each link layer, and a read returns the value of the cycle in which it is fetched. The error counters at 0x0300 live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 12 core cycles (0.13 µs), and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+     - The link counters are registers in each link layer, and a read returns the value of the cycle in which it is fetched. The error counters at 0x0300 live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
      - Events are queued two deep and counted one per cycle, so a bin lags its events by a few cycles. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur

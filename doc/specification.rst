@@ -597,6 +597,13 @@ Decode writes each request into the queue of its target as it arrives, and the
 frame's commit makes it visible. An abort rolls the queues back to the last
 commit, so nothing of a bad frame ever leaves the bridge.
 
+Decode registers every signal it takes from another unit before using it. The
+top level registers the link states once on their way, so decode acts on a
+change of a port's link state, the upstream link state or a flush two core
+cycles after the link layer makes it. It uses the core's copy of the
+configuration one cycle after that copy changes, which an in-band register
+write covers because decode waits for the write to finish.
+
 Ordering
 ~~~~~~~~
 
@@ -609,7 +616,18 @@ left, so it never passes one. When both a posted write and a request from the
 tracker are ready, the port's transmit mux alternates between them at TLP
 boundaries, each only while the link holds a credit of its class. A posted
 write may pass a non-posted request that is stalled for a tag, buffer space,
-the port's limit or a downstream credit. Completions of one port go upstream in
+the port's limit or a downstream credit.
+
+Every signal between the port queues and their neighbours leaves a register.
+The tracker's request is taken into a holding register, and req_ready is high
+exactly while that register is empty. The mux hands its beats to a two-entry
+output buffer whose head drives the link, and the credit flags of the link are
+registered before the mux looks at them. The link itself refuses a TLP
+without a credit, so a TLP that entered the buffer on a stale flag only waits
+there. A non-posted request reaches the link three cycles after the tracker
+offers it on an idle port, and a posted write two cycles after it reaches the
+head of its queue. A posted write counts as sent, for ordering and for its
+credit, when it enters the output buffer. Completions of one port go upstream in
 the order of their requests. Completions of different ports, and those of the
 register file and of decode, have no order among each other.
 
@@ -752,6 +770,14 @@ the source after the one served. A completion, once started, is never
 interrupted. The grant is registered and held for one whole completion, which
 costs one idle cycle per completion. The credit counters of each link live in
 its link layer.
+
+The arbiter picks from registered copies of the valid signals, and every ready
+is a register. A ready is raised only while the arbiter's four-entry queue
+holds two beats or fewer, so the queue has room for the beat of the cycle the
+ready is decided and of the next, and the link's ready never reaches a source. The beats pass the queue into a head register that
+drives the link. A completion offered to an idle arbiter reaches the link four
+cycles after its first beat is offered, and a source whose completion ends is
+left out of the next pick.
 
 
 Lost link

@@ -13,7 +13,6 @@ CORE_ALL_SRC  := $(CORE_ALL_PKG) $(filter-out %_pkg.sv,$(CORE_ALL_SV))
 CORE_WAIVERS  := $(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)) tests/core/lint.vlt
 
 .PHONY: core-lint core-synth core-test core-ooc
-.SECONDARY: $(addprefix $(CORE_DIR)/ooc/,$(addsuffix .netlist.json,$(CORE_OOC)))
 
 # Whole design once every unit exists, our own units until then
 core-lint:
@@ -62,18 +61,24 @@ core-test: $(foreach t,$(CORE_TESTS),$(CORE_DIR)/$(t)/sim)
 	done; \
 	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
-# Out-of-context timing at 120 MHz, the two units side by side
+# Out-of-context timing at 120 MHz, three seeds of one unit side by side
+CORE_OOC       := decode_queues cpl_arbiter reg_core
+CORE_OOC_SEEDS := 1 2 3
+CORE_OOC_MHZ   := 120
+
 $(CORE_DIR)/ooc/%.netlist.json: $(CORE_SRC)
 	@mkdir -p $(CORE_DIR)/ooc
 	yosys -q -l $(CORE_DIR)/ooc/$*.yosys.log -p "read_slang -D SYNTHESIS --top $* $(CORE_SRC); \
 	  synth_ecp5 -nowidelut -top $* -json $@"
 
-$(CORE_DIR)/ooc/%.routed.json: $(CORE_DIR)/ooc/%.netlist.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq 120 --seed $(SEED) --json $< --write $@ \
-	  --report $(CORE_DIR)/ooc/$*.report.json -l $(CORE_DIR)/ooc/$*.nextpnr.log -q
-
-core-ooc:
-	$(MAKE) -j 2 $(addprefix $(CORE_DIR)/ooc/,$(addsuffix .routed.json,$(CORE_OOC)))
+core-ooc: $(addprefix $(CORE_DIR)/ooc/,$(addsuffix .netlist.json,$(CORE_OOC)))
 	@for top in $(CORE_OOC); do \
-	  grep -E "Max frequency for clock" $(CORE_DIR)/ooc/$$top.nextpnr.log | tail -1 | sed "s/^/$$top: /" || exit 1; \
+	  for s in $(CORE_OOC_SEEDS); do \
+	    rm -f $(CORE_DIR)/ooc/$$top-$$s.json; \
+	    nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(CORE_OOC_MHZ) --seed $$s \
+	      --json $(CORE_DIR)/ooc/$$top.netlist.json --report $(CORE_DIR)/ooc/$$top-$$s.json \
+	      -l $(CORE_DIR)/ooc/$$top-$$s.log -q > /dev/null 2>&1 & \
+	  done; wait; \
 	done
+	$(PYTHON) tests/core/ooc_report.py $(CORE_OOC_MHZ) \
+	  $(foreach t,$(CORE_OOC),$(foreach s,$(CORE_OOC_SEEDS),$(CORE_DIR)/ooc/$(t)-$(s)))

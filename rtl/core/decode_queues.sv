@@ -81,9 +81,37 @@ module decode_queues
   localparam int B0Q_W  = 11 + 16 + 8 + 3 + 3;
 
   state_t state;
-  logic   purge;
 
-  assign purge = !up_link_up || up_flush_done;
+  // Inputs from other units are registered before they fan out
+  logic                       purge, up_link_q, cfg_ready;
+  logic [63:13]               bar0_base_q;
+  logic [NUM_PORTS-1:0][63:2] port_base_q, port_limit_q;
+  logic [NUM_PORTS-1:0]       port_enable_q, port_up;
+  logic [15:0]                bridge_id_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      purge         <= 1'b1;
+      up_link_q     <= 1'b0;
+      cfg_ready     <= 1'b0;
+      bar0_base_q   <= '0;
+      port_base_q   <= '1;
+      port_limit_q  <= '0;
+      port_enable_q <= '0;
+      port_up       <= '0;
+      bridge_id_q   <= '0;
+    end else begin
+      purge         <= !up_link_up || up_flush_done;
+      up_link_q     <= up_link_up;
+      cfg_ready     <= cfg_valid;
+      bar0_base_q   <= bar0_base;
+      port_base_q   <= port_base;
+      port_limit_q  <= port_limit;
+      port_enable_q <= port_enable;
+      port_up       <= port_link_up & port_enable_q;
+      bridge_id_q   <= bridge_id;
+    end
+  end
 
   // Receive buffer
   tlp_beat_t head;
@@ -136,9 +164,9 @@ module decode_queues
   logic                 bar0_hit_now, bar0_hit;
 
   always_comb begin
-    bar0_hit_now = head.data[63:13] == bar0_base;
+    bar0_hit_now = head.data[63:13] == bar0_base_q;
     for (int p = 0; p < NUM_PORTS; p++)
-      port_hit_now[p] = (head.data[63:2] >= port_base[p]) && (head.data[63:2] <= port_limit[p]);
+      port_hit_now[p] = (head.data[63:2] >= port_base_q[p]) && (head.data[63:2] <= port_limit_q[p]);
   end
 
   // Descriptor fields
@@ -197,7 +225,7 @@ module decode_queues
   always_comb begin
     case (state)
       S_PW0:   posted_beat = '{data: desc_lo, sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
-      S_PW1:   posted_beat = '{data: {desc_hi[63:32], bridge_id, desc_hi[15:0]},
+      S_PW1:   posted_beat = '{data: {desc_hi[63:32], bridge_id_q, desc_hi[15:0]},
                                sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
       default: posted_beat = head;
     endcase
@@ -209,7 +237,7 @@ module decode_queues
   logic            write_grant, write_done, read_purged;
   logic            b0q_valid, b0q_empty, b0q_full, b0q_pop, b0q_early_commit;
   logic [B0Q_W-1:0] b0q_head;
-  logic            reg_cpl_busy, reg_cpl_done;
+  logic            reg_cpl_busy, reg_cpl_done, reg_cpl_load;
 
   // Decoder
   always_comb begin
@@ -223,7 +251,7 @@ module decode_queues
     b0q_early_commit = 1'b0;
     if (!end_reached || state == S_BWAIT) begin
       case (state)
-        S_DESC0:  head_pop = head_valid && cfg_valid;
+        S_DESC0:  head_pop = head_valid && cfg_ready;
         S_DESC1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA: head_pop = head_valid;
         default: ;
       endcase
@@ -409,7 +437,7 @@ module decode_queues
       .clk            (clk),
       .rst_n          (rst_n),
       .now            (now),
-      .port_up        (port_link_up[p] && port_enable[p]),
+      .port_up        (port_up[p]),
       .posted_write   (pw_write && pw_target == 2'(p)),
       .posted_first   (pw_first && pw_target == 2'(p)),
       .posted_beat    (pw_beat),
@@ -505,18 +533,31 @@ module decode_queues
   );
 
   assign ur_desc = completion({ur_head[UR_W-1 -: 10], 2'b00}, ur_head[42:30], CPL_UR, 11'd0,
-                              ur_head[29:14], ur_head[13:6], ur_head[5:3], ur_head[2:0], bridge_id);
+                              ur_head[29:14], ur_head[13:6], ur_head[5:3], ur_head[2:0], bridge_id_q);
+
+  // Beats leave from a register that takes the next one as the arbiter takes the last
+  logic ur_load;
+
+  assign ur_load = !ur_cpl_valid || ur_cpl_ready;
+  assign ur_pop  = ur_load && ur_valid && ur_beat1 && !purge;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                            ur_beat1 <= 1'b0;
-    else if (purge)                        ur_beat1 <= 1'b0;
-    else if (ur_cpl_valid && ur_cpl_ready) ur_beat1 <= !ur_beat1;
+    if (!rst_n) begin
+      ur_beat1     <= 1'b0;
+      ur_cpl_valid <= 1'b0;
+      ur_cpl_beat  <= '0;
+    end else if (purge) begin
+      ur_beat1     <= 1'b0;
+      ur_cpl_valid <= 1'b0;
+    end else if (ur_load) begin
+      ur_cpl_valid <= ur_valid;
+      if (ur_valid) begin
+        ur_beat1    <= !ur_beat1;
+        ur_cpl_beat <= ur_beat1 ? '{data: ur_desc[127:64], sop: 1'b0, eop: 1'b1, hi_valid: 1'b1}
+                                : '{data: ur_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
+      end
+    end
   end
-
-  assign ur_cpl_valid = ur_valid && !purge;
-  assign ur_cpl_beat  = ur_beat1 ? '{data: ur_desc[127:64], sop: 1'b0, eop: 1'b1, hi_valid: 1'b1}
-                                 : '{data: ur_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
-  assign ur_pop       = ur_cpl_valid && ur_cpl_ready && ur_beat1;
 
   // Register reads queued until their frame commits
   logic [2:0] b0q_unused_index_w, b0q_unused_index_r;
@@ -603,25 +644,34 @@ module decode_queues
         reg_cpl_data       <= bar0_rdata;
         reg_cpl_desc       <= completion({read_entry[B0Q_W-2 -: 10], 2'b00}, 13'd4, CPL_SC, 11'd1,
                                          read_entry[29:14], read_entry[13:6], read_entry[5:3],
-                                         read_entry[2:0], bridge_id);
+                                         read_entry[2:0], bridge_id_q);
       end else if (purge) begin
         reg_cpl_busy <= 1'b0;
-      end else if (reg_cpl_valid && reg_cpl_ready) begin
+      end else if (reg_cpl_load && reg_cpl_busy) begin
         reg_cpl_beat_index <= reg_cpl_beat_index + 1'b1;
         if (reg_cpl_beat_index == 2'd2) reg_cpl_busy <= 1'b0;
       end
     end
   end
 
-  assign reg_cpl_done  = reg_cpl_valid && reg_cpl_ready && reg_cpl_beat_index == 2'd2;
-  assign reg_cpl_valid = reg_cpl_busy && !purge;
+  // Beats leave from a register, as the UR completions do
+  assign reg_cpl_load = !reg_cpl_valid || reg_cpl_ready;
+  assign reg_cpl_done = reg_cpl_load && reg_cpl_busy && reg_cpl_beat_index == 2'd2 && !purge;
 
-  always_comb begin
-    case (reg_cpl_beat_index)
-      2'd0:    reg_cpl_beat = '{data: reg_cpl_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
-      2'd1:    reg_cpl_beat = '{data: reg_cpl_desc[127:64], sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
-      default: reg_cpl_beat = '{data: {32'd0, reg_cpl_data}, sop: 1'b0, eop: 1'b1, hi_valid: 1'b0};
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_cpl_valid <= 1'b0;
+      reg_cpl_beat  <= '0;
+    end else if (purge) begin
+      reg_cpl_valid <= 1'b0;
+    end else if (reg_cpl_load) begin
+      reg_cpl_valid <= reg_cpl_busy;
+      case (reg_cpl_beat_index)
+        2'd0:    reg_cpl_beat <= '{data: reg_cpl_desc[63:0],   sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
+        2'd1:    reg_cpl_beat <= '{data: reg_cpl_desc[127:64], sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
+        default: reg_cpl_beat <= '{data: {32'd0, reg_cpl_data}, sop: 1'b0, eop: 1'b1, hi_valid: 1'b0};
+      endcase
+    end
   end
 
   // Credit return to the upstream link, one slot per cycle. Freed slots are
@@ -661,10 +711,17 @@ module decode_queues
     end
   end
 
-  assign credit_free_p  = up_link_up && return_p != 0;
-  assign credit_free_np = up_link_up && return_np != 0;
-  assign ev_malformed   = drain_malformed != 0;
-  assign ev_unclaimed   = drain_unclaimed != 0;
+  // Each output pulse is registered from the count it leaves behind
+  logic [5:0] return_p_next, return_np_next, drain_malformed_next, drain_unclaimed_next;
+
+  always_comb begin
+    return_p_next        = up_link_q ? return_p + add_p - {5'd0, credit_free_p} : 6'd0;
+    return_np_next       = up_link_q ? return_np + add_np - {5'd0, credit_free_np} : 6'd0;
+    drain_malformed_next = drain_malformed - {5'd0, ev_malformed} +
+                           (apply_commit ? {1'b0, total_malformed} : 6'd0);
+    drain_unclaimed_next = drain_unclaimed - {5'd0, ev_unclaimed} +
+                           (apply_commit ? {1'b0, total_unclaimed} : 6'd0);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -672,24 +729,28 @@ module decode_queues
       return_np       <= '0;
       drain_malformed <= '0;
       drain_unclaimed <= '0;
+      credit_free_p   <= 1'b0;
+      credit_free_np  <= 1'b0;
+      ev_malformed    <= 1'b0;
+      ev_unclaimed    <= 1'b0;
     end else begin
-      if (!up_link_up) begin
-        return_p  <= '0;
-        return_np <= '0;
-      end else begin
-        return_p  <= return_p + add_p - {5'd0, credit_free_p};
-        return_np <= return_np + add_np - {5'd0, credit_free_np};
-      end
-      drain_malformed <= drain_malformed - {5'd0, ev_malformed} +
-                         (apply_commit ? {1'b0, total_malformed} : 6'd0);
-      drain_unclaimed <= drain_unclaimed - {5'd0, ev_unclaimed} +
-                         (apply_commit ? {1'b0, total_unclaimed} : 6'd0);
+      return_p        <= return_p_next;
+      return_np       <= return_np_next;
+      drain_malformed <= drain_malformed_next;
+      drain_unclaimed <= drain_unclaimed_next;
+      credit_free_p   <= up_link_q && up_link_up && return_p_next != 0;
+      credit_free_np  <= up_link_q && up_link_up && return_np_next != 0;
+      ev_malformed    <= drain_malformed_next != 0;
+      ev_unclaimed    <= drain_unclaimed_next != 0;
     end
   end
 
-  assign rx_drained = rx_empty && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
-                      (&port_idle) && pool_empty && ur_empty && b0q_empty && engine == E_IDLE &&
-                      !reg_cpl_busy;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rx_drained <= 1'b0;
+    else        rx_drained <= rx_empty && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
+                              (&port_idle) && pool_empty && ur_empty && b0q_empty && engine == E_IDLE &&
+                              !reg_cpl_busy && !reg_cpl_valid && !ur_cpl_valid;
+  end
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) !rx_overflow)

@@ -5,7 +5,8 @@
 // numbers per port for arrival order and visibility from the frame's commit.
 // An entry is offered to its port's tracker once every earlier posted write to
 // that port has left, which a per-entry count tracks. An offer is loaded in two
-// steps, a pick among the ports and then the read into the offer register.
+// steps, a pick among the ports and then the read into the offer register, and
+// only into an empty offer register, so the tracker's ready feeds no pick.
 module np_pool
   import bridge_pkg::*;
 #(
@@ -137,8 +138,8 @@ module np_pool
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      candidate[p] = order_valid[p] && wait_count[order_head[p]] == 0 && !purge &&
-                     (!np_valid[p] || np_ready[p]) && !(load_valid && load_port == 2'(p));
+      candidate[p] = order_valid[p] && wait_count[order_head[p]] == 0 && !purge && !np_valid[p] &&
+                     !(load_valid && load_port == 2'(p));
     pick       = '0;
     pick_valid = 1'b0;
     for (int k = NUM_PORTS; k >= 1; k--) begin

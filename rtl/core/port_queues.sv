@@ -3,9 +3,11 @@
 // Posted writes are stored whole in block RAM and become visible at their
 // frame's commit. The count of posted writes not yet sent lets the non-posted
 // pool hold a read until every earlier write to this port has left. The
-// transmit mux alternates between the posted head and the tracker's request at
-// TLP boundaries, each only while the link holds a credit of its class, and
-// drops posted writes at the head while the port is down.
+// tracker's request is taken into a holding register, and the transmit mux
+// alternates between the posted head and that request at TLP boundaries, each
+// only while the link holds a credit of its class, and drops posted writes at
+// the head while the port is down. Beats reach the link from a two-entry
+// output buffer, so every signal to the link and the tracker is a register.
 module port_queues
   import bridge_pkg::*;
 #(
@@ -176,15 +178,48 @@ module port_queues
     .full       (req_stamp_full)
   );
 
-  // Transmit mux
-  logic       prefer_np;
-  logic       want_posted, want_np, req_is_iowr, tx_accept;
-  tlp_beat_t  np_beat;
+  // Request holding register, empty while req_ready is high
+  logic [127:0] np_hold;
+  logic         np_done;
 
-  assign req_is_iowr = req_desc[78:75] == REQ_IOWR;
-  assign want_posted = posted_head_valid && port_up && tx_credit_ok[0];
-  assign want_np     = req_valid && tx_credit_ok[1];
-  assign tx_accept   = tx_valid && tx_ready;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= 1'b1;
+      np_hold   <= '0;
+    end else if (req_valid && req_ready) begin
+      req_ready <= 1'b0;
+      np_hold   <= req_desc;
+    end else if (np_done) begin
+      req_ready <= 1'b1;
+    end
+  end
+
+  // Link side registers, taken a cycle late because the link enforces credits itself
+  logic [1:0] credit_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) credit_ok <= '0;
+    else        credit_ok <= tx_credit_ok;
+  end
+
+  // Transmit mux
+  typedef struct packed {
+    tlp_beat_t          beat;
+    logic [1:0]         tclass;
+    logic               stamped;
+    logic [STAMP_W-1:0] stamp;
+  } out_t;
+
+  logic       prefer_np;
+  logic       want_posted, want_np, req_is_iowr;
+  logic       in_valid, in_ready, in_accept, out_accept;
+  tlp_beat_t  np_beat;
+  out_t       in_entry, out_head, out_skid;
+  logic       skid_valid;
+
+  assign req_is_iowr = np_hold[78:75] == REQ_IOWR;
+  assign want_posted = posted_head_valid && port_up && credit_ok[0];
+  assign want_np     = !req_ready && credit_ok[1];
 
   // An I/O write carries its data dword in the upper address half through the
   // tracker, which decode makes safe by refusing I/O addresses above 4 GB.
@@ -192,96 +227,125 @@ module port_queues
     np_beat = '0;
     case (tx_state)
       TX_NP0: begin
-        np_beat.data     = {32'd0, req_desc[31:0]};
+        np_beat.data     = {32'd0, np_hold[31:0]};
         np_beat.sop      = 1'b1;
         np_beat.hi_valid = 1'b1;
-        if (!req_is_iowr) np_beat.data[63:32] = req_desc[63:32];
+        if (!req_is_iowr) np_beat.data[63:32] = np_hold[63:32];
       end
       TX_NP1: begin
-        np_beat.data     = req_desc[127:64];
+        np_beat.data     = np_hold[127:64];
         np_beat.eop      = !req_is_iowr;
         np_beat.hi_valid = 1'b1;
       end
       default: begin
-        np_beat.data = {32'd0, req_desc[63:32]};
+        np_beat.data = {32'd0, np_hold[63:32]};
         np_beat.eop  = 1'b1;
       end
     endcase
   end
 
   always_comb begin
-    tx_valid   = 1'b0;
-    tx_beat    = posted_head;
-    posted_pop = 1'b0;
-    req_ready  = 1'b0;
+    in_valid         = 1'b0;
+    in_entry.beat    = posted_head;
+    in_entry.tclass  = CLASS_POSTED;
+    in_entry.stamped = posted_head.sop;
+    in_entry.stamp   = posted_stamp_head[STAMP_W-1:0];
+    posted_pop       = 1'b0;
     case (tx_state)
       TX_POSTED: begin
-        tx_valid   = posted_head_valid;
-        posted_pop = tx_accept;
+        in_valid   = posted_head_valid;
+        posted_pop = in_accept;
       end
       TX_DROP: posted_pop = posted_head_valid;
       TX_NP0, TX_NP1, TX_NP2: begin
-        tx_valid  = 1'b1;
-        tx_beat   = np_beat;
-        req_ready = tx_accept && np_beat.eop;
+        in_valid         = 1'b1;
+        in_entry.beat    = np_beat;
+        in_entry.tclass  = CLASS_NP;
+        in_entry.stamped = tx_state == TX_NP0 && req_stamp_valid;
+        in_entry.stamp   = req_stamp;
       end
       default: ;
     endcase
   end
 
+  assign in_ready      = !skid_valid;
+  assign in_accept     = in_valid && in_ready;
+  assign np_done       = in_accept && tx_state != TX_POSTED && np_beat.eop;
+  assign req_stamp_pop = tx_state == TX_NP0 && in_accept;
+
   assign posted_start    = posted_pop && posted_head.sop;
   assign posted_sent_now = posted_pop && posted_head.eop;
   assign posted_freed    = posted_sent_now;
-  assign posted_dropped  = tx_state == TX_DROP && posted_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_state  <= TX_IDLE;
-      tx_class  <= CLASS_POSTED;
-      prefer_np <= 1'b0;
+      tx_state       <= TX_IDLE;
+      prefer_np      <= 1'b0;
+      posted_dropped <= 1'b0;
     end else begin
+      posted_dropped <= tx_state == TX_DROP && posted_start;
       case (tx_state)
         TX_IDLE: begin
           if (posted_head_valid && !port_up) begin
             tx_state <= TX_DROP;
           end else if (want_posted && (!want_np || !prefer_np)) begin
             tx_state  <= TX_POSTED;
-            tx_class  <= CLASS_POSTED;
             prefer_np <= 1'b1;
           end else if (want_np) begin
             tx_state  <= TX_NP0;
-            tx_class  <= CLASS_NP;
             prefer_np <= 1'b0;
           end
         end
         TX_POSTED, TX_DROP: if (posted_sent_now) tx_state <= TX_IDLE;
-        TX_NP0: if (tx_accept) tx_state <= TX_NP1;
-        TX_NP1: if (tx_accept) tx_state <= req_is_iowr ? TX_NP2 : TX_IDLE;
-        TX_NP2: if (tx_accept) tx_state <= TX_IDLE;
+        TX_NP0: if (in_accept) tx_state <= TX_NP1;
+        TX_NP1: if (in_accept) tx_state <= req_is_iowr ? TX_NP2 : TX_IDLE;
+        TX_NP2: if (in_accept) tx_state <= TX_IDLE;
         default: tx_state <= TX_IDLE;
       endcase
     end
   end
 
-  // Request latency from frame commit to the link taking the descriptor
-  logic [STAMP_W-1:0] latency;
-  logic               latency_event;
-
-  assign req_stamp_pop = tx_state == TX_NP0 && tx_accept;
-  assign latency_event = tx_accept && tx_beat.sop && (tx_state == TX_POSTED || req_stamp_valid);
-  assign latency = now - ((tx_state == TX_POSTED) ? posted_stamp_head[STAMP_W-1:0] : req_stamp);
+  // Output buffer, its head driving the link
+  assign out_accept = tx_valid && tx_ready;
+  assign tx_beat    = out_head.beat;
+  assign tx_class   = out_head.tclass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tx_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+      out_head   <= '0;
+      out_skid   <= '0;
+    end else if (!tx_valid || out_accept) begin
+      tx_valid   <= skid_valid || in_accept;
+      skid_valid <= 1'b0;
+      out_head   <= skid_valid ? out_skid : in_entry;
+    end else if (in_accept) begin
+      skid_valid <= 1'b1;
+      out_skid   <= in_entry;
+    end
+  end
+
+  // Request latency from frame commit to the link taking the descriptor
+  logic               latency_event;
+  logic [STAMP_W-1:0] latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_event <= 1'b0;
+      latency       <= '0;
       latency_valid <= 1'b0;
       latency_bin   <= '0;
     end else begin
+      latency_event <= out_accept && out_head.beat.sop && out_head.stamped;
+      latency       <= now - out_head.stamp;
       latency_valid <= latency_event;
       latency_bin   <= (latency >= STAMP_W'(252)) ? 6'd63 : latency[7:2];
     end
   end
 
-  assign idle = (posted_wr == posted_rd) && posted_reader_empty && tx_state == TX_IDLE;
+  assign idle = (posted_wr == posted_rd) && posted_reader_empty && tx_state == TX_IDLE && !tx_valid &&
+                req_ready;
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk)

@@ -3,9 +3,11 @@
 // Each source adds its events to a small accumulator, and a scanner visits one
 // source per cycle and adds its accumulator into the RAM word with saturation,
 // so a counter lags its events by at most one scan of the sources. The RAM word
-// is registered in fabric before the adder, and because the scanner comes back
-// to a word only after every other source, no access ever meets a write still
-// in flight to the same word. A read takes the RAM port for one cycle.
+// is registered in fabric before the adder and the sum is registered before the
+// saturation and the write. Events that arrive while a word is in flight stay in
+// its accumulator, and the scanner comes back to a word only after every other
+// source, so no read ever meets a write still in flight to the same word. A read
+// takes the RAM port for one cycle.
 module counter_bank #(
   parameter int          COUNTERS   = 12,
   parameter logic [63:0] ERROR_MASK = '0,
@@ -30,12 +32,12 @@ module counter_bank #(
   logic [5:0]       scan_index, clear_index;
   logic             clearing;
 
-  // Stage A reads, stage B registers the word, stage C adds and writes
-  logic             a_valid, b_valid, b_read, c_valid, c_read;
-  logic [5:0]       a_index, b_index, c_index;
+  // Stage A reads, B registers the word, C adds, D saturates and writes
+  logic             a_valid, b_valid, b_read, c_valid, c_read, d_valid;
+  logic [5:0]       a_index, b_index, c_index, d_index;
   logic [ACC_W-1:0] a_amount, b_amount, c_amount;
   logic [31:0]      ram_out, c_data;
-  logic [32:0]      sum;
+  logic [32:0]      d_sum;
   logic             ram_wr_en;
   logic [5:0]       ram_wr_addr;
   logic [31:0]      ram_wr_data;
@@ -59,10 +61,9 @@ module counter_bank #(
     .rd_data (ram_out)
   );
 
-  assign sum         = {1'b0, c_data} + 33'(c_amount);
-  assign ram_wr_en   = clearing || (c_valid && c_amount != 0);
-  assign ram_wr_addr = clearing ? clear_index : c_index;
-  assign ram_wr_data = clearing ? 32'd0 : (sum[32] ? '1 : sum[31:0]);
+  assign ram_wr_en   = clearing || d_valid;
+  assign ram_wr_addr = clearing ? clear_index : d_index;
+  assign ram_wr_data = clearing ? 32'd0 : (d_sum[32] ? '1 : d_sum[31:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,6 +80,9 @@ module counter_bank #(
       c_index     <= '0;
       c_amount    <= '0;
       c_data      <= '0;
+      d_valid     <= 1'b0;
+      d_index     <= '0;
+      d_sum       <= '0;
       read_valid  <= 1'b0;
       read_data   <= '0;
       saturated   <= 1'b0;
@@ -114,18 +118,22 @@ module counter_bank #(
       c_amount <= b_amount;
       c_data   <= ram_out;
 
+      d_valid  <= c_valid && c_amount != 0 && !clear;
+      d_index  <= c_index;
+      d_sum    <= {1'b0, c_data} + 33'(c_amount);
+
       read_valid <= c_read;
       if (c_read) read_data <= c_data;
 
       if (clear)
         saturated <= 1'b0;
-      else if (c_valid && c_amount != 0 && (sum[32] || sum[31:0] == '1) && ERROR_MASK[c_index])
+      else if (d_valid && (d_sum[32] || d_sum[31:0] == '1) && ERROR_MASK[d_index])
         saturated <= 1'b1;
     end
   end
 
 `ifndef SYNTHESIS
-  initial assert (COUNTERS >= 3) else $error("counter_bank: a scan shorter than the pipeline");
+  initial assert (COUNTERS >= 4) else $error("counter_bank: a scan shorter than the pipeline");
 `endif
 
 endmodule

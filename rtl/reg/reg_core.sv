@@ -161,30 +161,30 @@ module reg_core
   // ports count. A link counter steps by at most one per cycle, so each change
   // of its lowest bit is one event, and the copy here equals it from every
   // reset or clear on. Multiplexing the link values instead would cost about a
-  // thousand LUTs.
-  logic [NUM_LINKS-1:0][7:0] link_bit0;
+  // thousand LUTs. Every event is registered once before it is counted.
+  logic [NUM_LINKS-1:0][7:0] link_bit0, link_bit0_last;
   logic [43:0] events;
   logic        counter_read, counter_read_valid;
   logic [5:0]  counter_index;
   logic [31:0] counter_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) link_bit0 <= '0;
-    else begin
+    if (!rst_n) begin
+      link_bit0      <= '0;
+      link_bit0_last <= '0;
+      events         <= '0;
+    end else begin
       for (int i = 0; i < NUM_LINKS; i++)
         for (int k = 0; k < 8; k++) link_bit0[i][k] <= link_counters[i][k][0];
+      link_bit0_last <= link_bit0;
+      events[31:0]   <= link_bit0 ^ link_bit0_last;
+      events[32]     <= ev_malformed;
+      events[33]     <= ev_ur;
+      events[36:34]  <= ev_ca;
+      events[39:37]  <= '0;
+      events[42:40]  <= ev_posted_dropped;
+      events[43]     <= ev_unclaimed;
     end
-  end
-
-  always_comb begin
-    for (int i = 0; i < NUM_LINKS; i++)
-      for (int k = 0; k < 8; k++) events[8*i + k] = link_counters[i][k][0] ^ link_bit0[i][k];
-    events[32]    = ev_malformed;
-    events[33]    = ev_ur;
-    events[36:34] = ev_ca;
-    events[39:37] = '0;
-    events[42:40] = ev_posted_dropped;
-    events[43]    = ev_unclaimed;
   end
 
   counter_bank #(.COUNTERS(44), .ERROR_MASK(ERROR_MASK)) u_counters (
@@ -238,6 +238,35 @@ module reg_core
     else if (|hist_lost)     histogram_lost <= 1'b1;
   end
 
+  // Status inputs registered before the fetch multiplexer
+  logic [NUM_LINKS-1:0]       link_up_q, rx_trained_q;
+  logic [NUM_PORTS-1:0]       sweep_active_q;
+  logic [NUM_PORTS-1:0][8:0]  tags_in_use_q, tags_quarantined_q, tag_high_water_q;
+  logic [11:0][15:0]          train_result_q;
+  logic [NUM_PORTS-1:0][31:0] bytecount_errors_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up_q          <= '0;
+      rx_trained_q       <= '0;
+      sweep_active_q     <= '0;
+      tags_in_use_q      <= '0;
+      tags_quarantined_q <= '0;
+      tag_high_water_q   <= '0;
+      train_result_q     <= '0;
+      bytecount_errors_q <= '0;
+    end else begin
+      link_up_q          <= link_up;
+      rx_trained_q       <= rx_trained;
+      sweep_active_q     <= sweep_active;
+      tags_in_use_q      <= tags_in_use;
+      tags_quarantined_q <= tags_quarantined;
+      tag_high_water_q   <= tag_high_water;
+      train_result_q     <= train_result;
+      bytecount_errors_q <= bytecount_errors;
+    end
+  end
+
   // Fetch decode
   logic        is_link_block, is_error_block, is_train_block, is_hist;
   logic        is_counter;
@@ -258,18 +287,18 @@ module reg_core
   always_comb begin
     status_value = '0;
     if (fetch_addr == 11'h003)
-      status_value = {19'd0, histogram_lost, 1'b0, sweep_active, rx_trained, link_up};
+      status_value = {19'd0, histogram_lost, 1'b0, sweep_active_q, rx_trained_q, link_up_q};
     if (is_link_block && fetch_addr[5:2] == 4'd8)
       status_value = {29'd0, down_reason[fetch_addr[7:6]]};
     if (is_train_block && fetch_addr[7:2] < 6'd12)
-      status_value = {16'd0, train_result[fetch_addr[5:2]]};
+      status_value = {16'd0, train_result_q[fetch_addr[5:2]]};
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (is_error_block && fetch_addr[7:2] == 6'(5 + p))
-        status_value = bytecount_errors[p];
+        status_value = bytecount_errors_q[p];
       if (fetch_addr[12:5] == 8'(2 + p) && fetch_addr[4:2] == 3'd5)
-        status_value = {7'd0, tags_quarantined[p], 7'd0, tags_in_use[p]};
+        status_value = {7'd0, tags_quarantined_q[p], 7'd0, tags_in_use_q[p]};
       if (fetch_addr[12:5] == 8'(2 + p) && fetch_addr[4:2] == 3'd6)
-        status_value = {23'd0, tag_high_water[p]};
+        status_value = {23'd0, tag_high_water_q[p]};
     end
   end
 

@@ -86,8 +86,8 @@ module regfile
   logic        reg_ib_ack, reg_pub_req, reg_fetch_req;
   logic [31:0] reg_ib_rdata;
   logic [12:2] reg_fetch_addr;
-  logic        reg_clear, core_clear;
-  logic [NUM_PORTS-1:0] reg_retrain;
+  logic        reg_clear, core_clear_pulse, core_clear;
+  logic [NUM_PORTS-1:0] reg_retrain, core_retrain_pulse;
 
   logic [63:13]               reg_pub_bar0_base;
   logic [15:0]                reg_pub_bridge_id;
@@ -118,7 +118,7 @@ module regfile
     .src_pulse (reg_clear),
     .dst_clk   (core_clk),
     .dst_rst_n (core_rst_n),
-    .dst_pulse (core_clear)
+    .dst_pulse (core_clear_pulse)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_retrain
@@ -128,8 +128,19 @@ module regfile
       .src_pulse (reg_retrain[p]),
       .dst_clk   (core_clk),
       .dst_rst_n (core_rst_n),
-      .dst_pulse (force_retrain[p])
+      .dst_pulse (core_retrain_pulse[p])
     );
+  end
+
+  // The pulses leave for the links and ports from registers
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_clear    <= 1'b0;
+      force_retrain <= '0;
+    end else begin
+      core_clear    <= core_clear_pulse;
+      force_retrain <= core_retrain_pulse;
+    end
   end
 
   // Register bank in reg_clk
