@@ -207,6 +207,29 @@ module bridge_top
   logic [NUM_PORTS-1:0]              port_retrain_req, register_retrain;
   logic [NUM_PORTS-1:0][31:0]        bytecount_errors, ca_count_unused, ur_count_unused, unexpected_unused;
 
+  // Link state for each destination
+  // Link state and the upstream purge leave one register per destination, so
+  // no control net crosses the die into logic. Decode, the ports and the
+  // arbiter see each change one cycle after the link layer reports it.
+  logic                 up_purge;
+  logic [1:0]           up_state_replica;
+  logic [NUM_PORTS-1:0] port_up_replica;
+  logic                 arbiter_purge_replica;
+
+  assign up_purge = !link_up[0] || link_flush_done[0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      up_state_replica      <= 2'b00;
+      port_up_replica       <= '0;
+      arbiter_purge_replica <= 1'b1;
+    end else begin
+      up_state_replica      <= {link_flush_done[0], link_up[0]};
+      port_up_replica       <= link_up[NUM_LINKS-1:1];
+      arbiter_purge_replica <= up_purge;
+    end
+  end
+
   decode_queues #(.STAMP_W(STAMP_W)) u_decode (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -256,29 +279,6 @@ module bridge_top
     .req_latency_valid (req_latency_valid),
     .req_latency_bin   (req_latency_bin)
   );
-
-  // Link state for each destination
-  // Link state and the upstream purge leave one register per destination, so
-  // no control net crosses the die into logic. Decode, the ports and the
-  // arbiter see each change one cycle after the link layer reports it.
-  logic                 up_purge;
-  logic [1:0]           up_state_replica;
-  logic [NUM_PORTS-1:0] port_up_replica;
-  logic                 arbiter_purge_replica;
-
-  assign up_purge = !link_up[0] || link_flush_done[0];
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      up_state_replica      <= 2'b00;
-      port_up_replica       <= '0;
-      arbiter_purge_replica <= 1'b1;
-    end else begin
-      up_state_replica      <= {link_flush_done[0], link_up[0]};
-      port_up_replica       <= link_up[NUM_LINKS-1:1];
-      arbiter_purge_replica <= up_purge;
-    end
-  end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     // While the upstream link is down or flushing, non-posted work for it is dropped

@@ -11,8 +11,8 @@ hierarchy -top $top
 
 # Registers named *_replica are copies of one signal for far-apart destinations,
 # so they are kept apart rather than merged into one
-proc
-setattr -set keep 1 w:*_replica %ci1:+[Q] w:*_replica %d
+yosys proc
+setattr -set keep 1 w:*_replica {%ci1:+[Q]} w:*_replica %d
 
 synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -q -o $out/stat.txt stat -width
