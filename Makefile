@@ -62,7 +62,7 @@ ci:
 
 full:
 	$(PYTHON) scripts/run_checks.py --jobs 4 --log-dir $(BUILD)/full \
-	  synth : pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check bitstream
+	  synth : pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check bitstream tb-cov-full
 
 model: model-link model-tracker
 
