@@ -490,7 +490,9 @@ Liveness and link loss
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A sign of life is a frame start, a frame end (bad CRC included), a control frame
-or an R word. IDLE is not. The link is lost when any of the following happens.
+or one of the first 72 R words of a run, the length of a resync run. IDLE is
+not, and neither is an R word after the 72nd in a row. The link is lost when
+any of the following happens.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +519,16 @@ or an R word. IDLE is not. The link is lost when any of the following happens.
 
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
+
+A receive link whose lanes are all stuck at one or all at zero while its clock
+runs is therefore lost like a silent one. Stuck ones read as an endless run of
+R words and stuck zeros as IDLE. At header positions the liveness timer ends
+the link 4 µs after the last sign of life, which at most 72 R words delay
+(1.92 µs downstream). Inside a frame the frame ends in a bad CRC or a framing
+error and the hunt deadline ends the link, as for a failed receive pair under
+Lost-link detection. Without the limit on R words, lanes stuck at one during a
+resync run would keep a dead link up, and only the four-replay rule would ever
+take it down.
 
 The bridge registers every cause before acting on it, so a loss takes effect
 one core cycle after its cause, and link_down_event and the fall of link_up

@@ -137,7 +137,7 @@ module link_rx
   // One word of the framer; the wide compares and sums come in precomputed, so that the
   // upper word's step holds no carry chain behind the lower word's
   function automatic void framer_step(input framer_t current, input decode_t d, input logic seq_match,
-                                      input logic forced, input logic words_ok,
+                                      input logic forced, input logic run_alive, input logic words_ok,
                                       input logic [6:0] run_more, input logic [6:0] remain_less,
                                       input logic remain_one, input logic [9:0] seq_more,
                                       input logic [6:0] room_less,
@@ -158,7 +158,7 @@ module link_rx
         next.mode = M_HDR;
         if (d.idle) begin
         end else if (d.resync) begin
-          tag.life = 1'b1;
+          tag.life = run_alive;
         end else if (d.ts_seen) begin
           tag.retrain = 1'b1;
         end else if (d.tlp_header) begin
@@ -264,11 +264,12 @@ module link_rx
   // every compare it needs is made beside the lower word's step rather than behind it.
   // The frame word sum is shared because a length word and the end of a TLP never share a beat.
   // The frame's room is kept as a count down, so the length check is one compare of two registers
-  // and the run's thresholds are flags set as the run is written.
+  // and the run's thresholds are flags set as the run is written. R words are life only within
+  // the length of a resync run, so lanes stuck at ones look silent.
   framer_t    framer, framer_mid, framer_next;
   tag_t       tag_lo, tag_hi;
   logic       squash, forced_lo, forced_hi, match_lo, match_hi, words_ok, crc_first;
-  logic       run_full, run_near;
+  logic       run_full, run_near, run_alive, run_alive_hi;
   logic [9:0] expected, expect_next;
 
   assign expect_next = framer.expect_seq + 10'd1;
@@ -296,7 +297,7 @@ module link_rx
   assign remain_less_lo = framer.remain - 7'd1;
 
   always_comb begin
-    framer_step(framer, dec_lo, match_lo, forced_lo, words_ok, run_one, remain_less_lo,
+    framer_step(framer, dec_lo, match_lo, forced_lo, run_alive, words_ok, run_one, remain_less_lo,
                 framer.remain == 7'd1, expect_next, room_less_lo, framer_mid, tag_lo);
     loaded_lo  = !framer.known && framer_mid.known;
     counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
@@ -310,8 +311,9 @@ module link_rx
       remain_less_hi = remain_less_lo;
       remain_one_hi  = framer.remain == 7'd1;
     end
-    framer_step(framer_mid, dec_hi, match_hi, forced_hi, words_ok, run_hi, remain_less_hi,
-                remain_one_hi, expect_next, loaded_lo ? room_loaded : room_less_lo, framer_next, tag_hi);
+    framer_step(framer_mid, dec_hi, match_hi, forced_hi, !dec_lo.resync || run_alive_hi, words_ok, run_hi,
+                remain_less_hi, remain_one_hi, expect_next, loaded_lo ? room_loaded : room_less_lo,
+                framer_next, tag_hi);
   end
 
   logic [63:0] word_s;
@@ -320,26 +322,32 @@ module link_rx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      framer   <= '{mode: M_HDR, default: '0};
-      run_full <= 1'b0;
-      run_near <= 1'b0;
-      valid_s  <= 1'b0;
-      word_s   <= '0;
+      framer       <= '{mode: M_HDR, default: '0};
+      run_full     <= 1'b0;
+      run_near     <= 1'b0;
+      run_alive    <= 1'b1;
+      run_alive_hi <= 1'b1;
+      valid_s      <= 1'b0;
+      word_s       <= '0;
       tag_lo_s <= '0;
       tag_hi_s <= '0;
     end else if (clear || !active) begin
-      framer   <= '{mode: M_HDR, default: '0};
-      run_full <= 1'b0;
-      run_near <= 1'b0;
-      valid_s  <= 1'b0;
+      framer       <= '{mode: M_HDR, default: '0};
+      run_full     <= 1'b0;
+      run_near     <= 1'b0;
+      run_alive    <= 1'b1;
+      run_alive_hi <= 1'b1;
+      valid_s      <= 1'b0;
     end else begin
       valid_s  <= valid_in && !squash;
       word_s   <= word_in;
       tag_lo_s <= tag_lo;
       tag_hi_s <= tag_hi;
       if (valid_in) begin
-        run_full <= framer_next.run >= 7'(RESYNC_DETECT_WORDS);
-        run_near <= framer_next.run >= 7'(RESYNC_DETECT_WORDS - 1);
+        run_full     <= framer_next.run >= 7'(RESYNC_DETECT_WORDS);
+        run_near     <= framer_next.run >= 7'(RESYNC_DETECT_WORDS - 1);
+        run_alive    <= framer_next.run < 7'(RESYNC_SEND_WORDS);
+        run_alive_hi <= framer_next.run < 7'(RESYNC_SEND_WORDS - 1);
       end
       if (squash) begin
         framer.mode       <= M_HUNT;

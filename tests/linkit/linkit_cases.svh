@@ -367,6 +367,58 @@
     check_link_held("traffic after the stuck lane");
   endtask
 
+  // Every lane towards the bridge reads ones or zeros while its clock runs: with
+  // the far end idle, in the middle of its long frames, and from inside the
+  // resync run of its hunt round, where stuck ones continue the run without a
+  // break. R words count as life only up to a resync run, so every start is a
+  // loss by the liveness timer in sync or by the hunt deadline inside a frame.
+  task automatic case_stuck_receive(input logic value);
+    string  starts[3] = '{"far end idle", "far long frames", "far resync run"};
+    longint word_ps = longint'(32.0 / LANES * UI_PS);
+    bridge_shape = MIXED;
+    for (int k = 0; k < 3; k++) begin
+      string  label = $sformatf("receive stuck at %0d, %s", value, starts[k]);
+      int     downs = down_count;
+      longint start;
+      bit     seen, up;
+      far_shape = (k == 1) ? LONG : OFF;
+      bridge_shape = (k == 2) ? OFF : MIXED;
+      #(30 * US);
+
+      // The far receiver hunts after a damaged frame, and its transmitter sends
+      // two control frames and then 72 R words; the lanes stick 30 words in
+      if (k == 2) begin
+        far.corrupt_rx_frame(0, 1, 5);
+        bridge_send(make_tlp(IS_UPSTREAM, LONG));
+        start = $time;
+        while (!far.hunting() && $time - start < 20 * US) #(1 * NS);
+        check(far.hunting(), $sformatf("%s: the far receiver hunts", label));
+        #(90 * NS + 34 * word_ps);
+      end
+
+      start = $time;
+      for (int lane = 0; lane < LANES; lane++) to_bridge.stick_lane(lane, value, 40 * US);
+      wait_down(downs, 30 * US, seen);
+      check(seen, $sformatf("%s: the bridge declares link loss", label));
+      if (seen) begin
+        check(down_why[downs] == int'(bridge_pkg::DOWN_NO_LIFE) || down_why[downs] == int'(bridge_pkg::DOWN_HUNT),
+              $sformatf("%s: reason %0d, expected %0d (no life) or %0d (hunt deadline)", label, down_why[downs],
+                        bridge_pkg::DOWN_NO_LIFE, bridge_pkg::DOWN_HUNT));
+        check(down_time[downs] - start <= RX_FAILED_PS,
+              $sformatf("%s: loss seen after %0d ns, limit %0d ns", label, (down_time[downs] - start) / NS,
+                        RX_FAILED_PS / NS));
+      end
+      #(40 * US);
+      wait_link_up(1500 * US, up);
+      check(up, $sformatf("%s: the link trains again once the lanes work", label));
+    end
+
+    bridge_shape = MIXED;
+    note_link_state();
+    #(50 * US);
+    check_link_held($sformatf("traffic after the receive stuck at %0d", value));
+  endtask
+
   // Errors both ways while both transmitters are busy with long frames, so each
   // NAK waits behind a frame the other receiver discards
   task automatic case_mutual_hunt();
@@ -522,6 +574,8 @@
       "crc_pairs":      case_crc_pairs();
       "clock_stop":     case_clock_stop();
       "stuck_lane":     case_stuck_lane();
+      "stuck_ones":     case_stuck_receive(1'b1);
+      "stuck_zeros":    case_stuck_receive(1'b0);
       "mutual_hunt":    case_mutual_hunt();
       "resync_payload": case_resync_payload();
       default:          check(1'b0, $sformatf("case %s exists", case_name));

@@ -24,11 +24,15 @@ module linkit_tb #(
   // that repeats it. A failed bridge transmit pair is seen at the end of a
   // 512-byte frame, the far end hunts to its deadline and its TS follows within
   // 0.1 us, seen 0.35 us later: 11.9 us on two lanes, and the same sum gives
-  // 5.6 us on six. A stopped clock is seen 1.08 us after the last toggle, and
-  // we allow the link layer 0.05 us to report it.
+  // 5.6 us on six. A failed receive pair is seen after the frame in progress,
+  // our receive latency and our hunt deadline: 3.41 + 0.23 + 8 = 11.64 us on
+  // two lanes and 1.14 + 0.20 + 4 = 5.34 us on six. A stopped clock is seen
+  // 1.08 us after the last toggle, and we allow the link layer 0.05 us to
+  // report it.
   localparam longint RECOVERY_PS     = IS_UPSTREAM ? 2_300_000 : 5_880_000;
   localparam longint CONTROL_PS      = IS_UPSTREAM ? 18_000 : 53_000;
   localparam longint FAILED_PAIR_PS  = IS_UPSTREAM ? 5_600_000 : 11_900_000;
+  localparam longint RX_FAILED_PS    = IS_UPSTREAM ? 5_340_000 : 11_640_000;
   localparam longint CLOCK_STOP_SEEN = 1_130_000;
   localparam longint HUNT_DEADLINE   = IS_UPSTREAM ? 4 * US : 8 * US;
   localparam longint FRAME_PS        = longint'(128.0 * 32.0 / LANES * UI_PS);
