@@ -1123,6 +1123,39 @@ and upstream 3 - 0.29 + 0.09 + 0.60 + 0.18 = 3.58 µs against 4 µs. When the
 sender is busy it first finishes its frame, up to 3.41 µs more, and the deadline
 expires. That takes a second fault in the same recovery.
 
+With the roles swapped the same steps give the recovery of the far receiver,
+which the one-link test measures. Our transmitter then abandons its frame, and
+the beats of that frame already queued for the PHY still go out ahead of the
+resync run. They are at most 10 beats, 8 in the transmit PHY's beat FIFO, 1 in
+the link layer's output queue and 1 being serialized, which take 0.533 µs
+downstream and 0.178 µs upstream.
+
+.. table:: Recovery of the far receiver from one bit error
+
+   ========================================================  ===============  =============
+   Step                                                      Downstream (µs)  Upstream (µs)
+   ========================================================  ===============  =============
+   Far transmitter finishes its frame                        3.413            1.138
+   Control frame with the NAK                                0.053            0.018
+   Far transmit latency and our receive latency              0.320            0.290
+   Beats of our abandoned frame queued for the PHY           0.533            0.178
+   Our transmit latency and the far receive latency          0.280            0.250
+   68 R words                                                1.813            0.604
+   Total                                                     6.41             2.48
+   With a lost NAK, one more control frame                   6.47             2.50
+   Deadline, margin with a lost NAK                          8, 1.53          4, 1.50
+   ========================================================  ===============  =============
+
+This table corrects an earlier derivation, which took our transmit latency
+from an empty PHY FIFO and left out the queued beats. It gave 5.88 µs
+downstream (5.93 µs with a lost NAK) and 2.30 µs upstream, and the one-link
+test measured 6.4 µs for a lost NAK on two lanes against it. The corrected
+figures still leave more than 1.5 µs to the hunt deadline on both kinds of
+link. The 20 µs lost-link sweep does not change, because its slowest detection,
+the failed transmit pair, waits for the far end's hunt deadline and not for a
+recovery, and the queued beats of a frame in flight are part of that frame's
+time on the wire, which the sweep already counts.
+
 Mutual hunt
 ~~~~~~~~~~~
 

@@ -36,10 +36,10 @@ linkit-case: linkit-build
 
 # Bad inputs the cases must reject: lanes skewed by a whole TS period, a far
 # end whose CRC differs from the specification's, a receiver that takes a run
-# of 60 resync words as a resync, and a receiver that takes every IDLE and
-# every R word as a sign of life
+# of 60 resync words as a resync, and a link layer that takes every IDLE and
+# every R word as a sign of life and finishes its frame after a NAK
 LINKIT_PLANTED := $(LINKIT_DIR)/planted
-LINKIT_LIFE    := $(LINKIT_DIR)/planted_life
+LINKIT_RULES   := $(LINKIT_DIR)/planted_rules
 
 $(LINKIT_PLANTED)/lanes2/Vlinkit_tb: $(LINKIT_SRC) tests/linkit/linkit_cases.svh mk/linkit.mk
 	@mkdir -p $(LINKIT_PLANTED)/rtl $(@D)
@@ -48,18 +48,21 @@ $(LINKIT_PLANTED)/lanes2/Vlinkit_tb: $(LINKIT_SRC) tests/linkit/linkit_cases.svh
 	verilator $(LINKIT_VFLAGS) -GLANES=2 -Mdir $(@D) $(filter-out rtl/link/link_rx.sv,$(LINKIT_SRC)) \
 	  $(LINKIT_PLANTED)/rtl/link_rx.sv > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
-$(LINKIT_LIFE)/lanes2/Vlinkit_tb: $(LINKIT_SRC) tests/linkit/linkit_cases.svh mk/linkit.mk
-	@mkdir -p $(LINKIT_LIFE)/rtl $(@D)
+$(LINKIT_RULES)/lanes2/Vlinkit_tb: $(LINKIT_SRC) tests/linkit/linkit_cases.svh mk/linkit.mk
+	@mkdir -p $(LINKIT_RULES)/rtl $(@D)
 	sed -e "s/if (d.idle) begin/if (d.idle) begin tag.life = 1'b1;/" -e "s/tag.life = run_alive;/tag.life = 1'b1;/" \
-	  rtl/link/link_rx.sv > $(LINKIT_LIFE)/rtl/link_rx.sv
-	test $$(grep -c "tag.life = 1'b1;" $(LINKIT_LIFE)/rtl/link_rx.sv) -eq 2
-	verilator $(LINKIT_VFLAGS) -GLANES=2 -Mdir $(@D) $(filter-out rtl/link/link_rx.sv,$(LINKIT_SRC)) \
-	  $(LINKIT_LIFE)/rtl/link_rx.sv > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+	  rtl/link/link_rx.sv > $(LINKIT_RULES)/rtl/link_rx.sv
+	test $$(grep -c "tag.life = 1'b1;" $(LINKIT_RULES)/rtl/link_rx.sv) -eq 2
+	sed "s/assign kill    = nak_late \&\&/assign kill    = 1'b0 \&\&/" rtl/link/link_tx.sv > $(LINKIT_RULES)/rtl/link_tx.sv
+	grep -q "assign kill    = 1'b0 &&" $(LINKIT_RULES)/rtl/link_tx.sv
+	verilator $(LINKIT_VFLAGS) -GLANES=2 -Mdir $(@D) $(filter-out rtl/link/link_rx.sv rtl/link/link_tx.sv,$(LINKIT_SRC)) \
+	  $(LINKIT_RULES)/rtl/link_rx.sv $(LINKIT_RULES)/rtl/link_tx.sv > $(@D)/build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
-linkit-bad: linkit-build $(LINKIT_PLANTED)/lanes2/Vlinkit_tb $(LINKIT_LIFE)/lanes2/Vlinkit_tb
+linkit-bad: linkit-build $(LINKIT_PLANTED)/lanes2/Vlinkit_tb $(LINKIT_RULES)/lanes2/Vlinkit_tb
 	$(LINKIT_RUN) --lanes 2 6 --cases train --jobs $(LINKIT_JOBS) --expect-fail --extra +bad=skew +limit_us=2500
 	$(LINKIT_RUN) --lanes 2 6 --cases traffic --jobs $(LINKIT_JOBS) --expect-fail --extra +bad=crc +limit_us=2500
 	$(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_PLANTED) --seed $(LINKIT_SEED) --lanes 2 \
 	  --cases resync_payload --jobs 1 --expect-fail
-	$(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_LIFE) --seed $(LINKIT_SEED) --lanes 2 \
-	  --cases stuck_ones stuck_zeros --jobs 2 --expect-fail
+	$(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_RULES) --seed $(LINKIT_SEED) --lanes 2 \
+	  --cases stuck_ones stuck_zeros lost_nak --jobs 3 --expect-fail

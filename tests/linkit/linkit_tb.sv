@@ -16,12 +16,12 @@ module linkit_tb #(
   localparam longint NS          = 1_000;
 
   // Limits of the specification
-  // Recovery of the far receiver from one bit error follows the hunt-deadline
-  // table with the roles swapped and the specification's latencies: the far
-  // frame in progress, the NAK control frame, far transmit and our receive
-  // latency, our transmit latency, the far receive latency and 68 R words,
-  // 5.88 us downstream and 2.30 us upstream. A lost NAK adds the control frame
-  // that repeats it. A failed bridge transmit pair is seen at the end of a
+  // Recovery of the far receiver from one bit error follows the specification's
+  // table for it: the far frame in progress, the NAK control frame, far
+  // transmit and our receive latency, the 10 beats of our abandoned frame
+  // already queued for the PHY, our transmit latency, the far receive latency
+  // and 68 R words, 6.41 us downstream and 2.48 us upstream. A lost NAK adds
+  // the control frame that repeats it. A failed bridge transmit pair is seen at the end of a
   // 512-byte frame, the far end hunts to its deadline and its TS follows within
   // 0.1 us, seen 0.35 us later: 11.9 us on two lanes, and the same sum gives
   // 5.6 us on six. A failed receive pair is seen after the frame in progress,
@@ -29,7 +29,7 @@ module linkit_tb #(
   // two lanes and 1.14 + 0.20 + 4 = 5.34 us on six. A stopped clock is seen
   // 1.08 us after the last toggle, and we allow the link layer 0.05 us to
   // report it.
-  localparam longint RECOVERY_PS     = IS_UPSTREAM ? 2_300_000 : 5_880_000;
+  localparam longint RECOVERY_PS     = IS_UPSTREAM ? 2_478_000 : 6_412_000;
   localparam longint CONTROL_PS      = IS_UPSTREAM ? 18_000 : 53_000;
   localparam longint FAILED_PAIR_PS  = IS_UPSTREAM ? 5_600_000 : 11_900_000;
   localparam longint RX_FAILED_PS    = IS_UPSTREAM ? 5_340_000 : 11_640_000;
