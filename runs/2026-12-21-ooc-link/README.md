@@ -37,6 +37,15 @@ build/link/synth_up/ooc_1.json: clk 130.68 MHz (target 120.0) met, worst path 12
 build/link/synth_dn/ooc_2.json: clk 130.33 MHz (target 120.0) met, worst path 11 cells, hunt_deadline_LUT4_D_C_... -> ...
 ```
 
+The limit on R words as a sign of life (676fc64) touched the receive framer
+again, so `make link-ooc` was run once more on f30cef3. Every seed still meets
+120 MHz.
+
+| Port | Seed 1 | Seed 2 | Seed 3 | Worst paths | Cells | LUT4 | FF |
+|---|---|---|---|---|---|---|---|
+| upstream | 136.59 | 126.90 | 128.60 | receive framer through both word steps | 10 to 11 | 3,522 | 1,937 |
+| downstream | 129.45 | 133.26 | 131.35 | receive framer, and the framer's tags into the receive CRC | 10 to 11 | 3,417 | 1,927 |
+
 ## Changes
 
 Transmit. Core beats enter through a register, and tx_ready and tx_credit_ok are
