@@ -622,10 +622,18 @@ Tracker
 
 Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
 four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
-is free, its bytes are reserved in the reorder buffer, and the port has fewer
-reads outstanding than its limit, all in the same cycle. I/O requests take a tag
-in the same way. Up to two requests taken from the queue wait in the tracker
-for their allocation.
+is free, its bytes are reserved in the reorder buffer, the port has fewer reads
+outstanding than its limit and the request buffer has room, all in the same
+cycle. I/O requests take a tag in the same way. Up to two requests taken from
+the queue wait in the tracker for their allocation.
+
+The remapped request goes into a buffer of two entries, and the first entry
+drives req_desc and req_valid towards the port's transmit mux. An allocation
+needs only the registered flag of the second entry, so req_ready and the link's
+transmit ready never reach it. The limit is compared in a register for both
+outcomes of each cycle's allocation, so a new limit takes effect one cycle after
+it arrives. np_ready comes from a flip-flop, and so does every status output of
+the port.
 
 .. table:: Tracker entry
 
@@ -688,6 +696,15 @@ been handed to the arbiter (or its error completion has), never when the last
 piece arrives. Until then the entry can still answer for unsent bytes if the
 link is lost.
 
+The top level registers link_up and up_flush beside each port, so the port sees
+a link loss or an upstream flush one core cycle after its link layer reports it.
+In that cycle the tracker can still allocate, and the new request can enter the
+buffer of a link that is already down. The buffer is emptied when the port sees
+the loss, and the sweep answers the request with CA like any other outstanding
+one. After an upstream flush such a request is abandoned with the others. A
+frame that commits in that cycle still updates the counts, and its pieces count
+as received.
+
 Reorder buffer
 ~~~~~~~~~~~~~~
 
@@ -740,6 +757,16 @@ each.
    ==============  =============  ==========  ======  ===========  ===========  ========================
 
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
+
+The merge reads the committed count of its head whenever no descriptor claims
+the bank, and compares it with the end of the next chunk in a register. A chunk
+therefore starts at the earliest two cycles after its count was read. The
+compare made in the first cycle of a new head or chunk is dropped, because the
+chunk's end is loaded in that cycle. Merged completions leave through a queue of
+eight beats and an output register, and error completions through their own
+output register. Both valid flags fall one cycle after the port sees up_flush.
+The arbiter takes no beat while the port's up_flush is high, so a beat still
+offered in that cycle is never taken.
 
 Arbiter
 ~~~~~~~

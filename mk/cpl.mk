@@ -53,7 +53,7 @@ cpl-model-bug-%:
 CPL_SRC := rtl/pkg/bridge_pkg.sv rtl/common/sdp_ram.sv rtl/cpl/cpl_pkg.sv rtl/cpl/cpl_rob.sv \
            rtl/cpl/cpl_tracker.sv rtl/cpl/cpl_merge.sv rtl/cpl/cpl_port.sv
 CPL_CASES := interleave back_to_back frame_abort byte_count tag_pool buffer_full tag_return \
-             link_down up_flush model_cex
+             link_down up_flush model_cex flush_edge link_edge
 CPL_SIM := $(CPL_BUILD)/sim/obj/tb_cpl
 
 .PHONY: cpl-lint cpl-test cpl-synth cpl-ooc
@@ -79,14 +79,18 @@ cpl-test: $(CPL_SIM)
 	done; \
 	echo "$$total_pass passed, $$total_fail failed"; test $$total_fail -eq 0
 
-# Synthesis of the port and of its two units on their own
-CPL_SYNTH_TOPS := cpl_port cpl_tracker cpl_rob
+# Synthesis of the port and of its units on their own, with the logic depth of every path
+CPL_SYNTH_TOPS := cpl_port cpl_tracker cpl_merge cpl_rob
+CPL_DEPTH_LIMIT := 8
 
 cpl-synth: $(addprefix $(CPL_BUILD)/synth/,$(addsuffix .json,$(CPL_SYNTH_TOPS)))
 	@for t in $(CPL_SYNTH_TOPS); do \
 	  printf '%-12s' $$t; grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$' $(CPL_BUILD)/synth/$$t.stat \
 	    | awk '{printf " %s=%s", $$2, $$1} END {print ""}'; \
 	done
+	@rc=0; for t in $(CPL_SYNTH_TOPS); do \
+	  python3 tests/cpl/logic_depth.py $(CPL_BUILD)/synth/$$t.json --top $$t --limit $(CPL_DEPTH_LIMIT) --show 4 || rc=1; \
+	done; exit $$rc
 
 $(CPL_BUILD)/synth/%.json: $(CPL_SRC)
 	@mkdir -p $(CPL_BUILD)/synth
@@ -94,7 +98,7 @@ $(CPL_BUILD)/synth/%.json: $(CPL_SRC)
 	  synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(CPL_BUILD)/synth/$*.stat stat"
 
 # Out-of-context place and route at 120 MHz, three seeds of each top side by side
-CPL_OOC_TOPS := cpl_tracker cpl_rob cpl_port
+CPL_OOC_TOPS := cpl_tracker cpl_merge cpl_rob cpl_port
 CPL_OOC_SEEDS := 1 2 3
 CPL_OOC_MHZ := 120
 

@@ -73,9 +73,11 @@ type
     qn: QCnt;
     aptr: CellT;
     used: OccT;
+    relq: boolean;
     dat: array[CellT] of Data;
     reqout: record valid: boolean; tag: TagT; req: ReqT; end;
     view: record valid: boolean; v: Val; end;
+    seen: record valid: boolean; v: Val; end;
     sent: CntT;
     mode: Mode;
   end;
@@ -245,9 +247,11 @@ begin
     undefine dut.dat[x];
   end;
   dut.used := 0;
+  dut.relq := false;
   dut.qn := 0;
   dut.sent := 0;
   dut.view.valid := false;
+  dut.seen.valid := false;
 end;
 
 -- Idle fields of free tags hold no information
@@ -272,6 +276,7 @@ begin
     if !dut.c.snap.spec then undefine dut.c.snap.slot[1 - dut.c.snap.cur]; end;
   end;
   if !dut.view.valid then undefine dut.view.v; end;
+  if !dut.seen.valid then undefine dut.seen.v; end;
   if dut.w.valid & dut.w.left = 0 then dut.w.valid := false; end;
   if !dut.w.valid then undefine dut.w; dut.w.valid := false; end;
   for r: ReqT do
@@ -312,6 +317,7 @@ var
   x: CellT;
   ce: CntT;
   released: boolean;
+  acted: boolean;
   alloc: boolean;
   ab: BankT;
   found: boolean;
@@ -330,6 +336,12 @@ begin
   cval.rcv := 0;
   cval.st := ST_SC;
   ab := 0;
+
+  -- Space of a request released last cycle returns now, a cycle before allocation can use it
+  if o.relq then
+    dut.used := o.used - LEN;
+    dut.relq := false;
+  end;
 
   -- Frame end in stage C; a piece still writing from stage D belongs to the frame it ends
   if o.c.kind = T_COMMIT then
@@ -455,13 +467,14 @@ begin
     dut.p1.unit := o.r.unit;
   end;
 
-  -- Merge: read the committed count of the head when the tag SRAM read port is free
-  if o.mode = M_RUN & o.qn > 0 & ev != E_FLUSH & rdy & o.view.valid then
+  -- Merge: acts on the count that was read two cycles ago and compared last cycle
+  acted := false;
+  if o.mode = M_RUN & o.qn > 0 & ev != E_FLUSH & rdy & o.seen.valid then
     t := o.q[o.qh];
     assert o.tg[t].held "order queue entry whose tag was returned";
     r := o.s[t].req;
     ce := chunk_end(o.sent);
-    if o.view.v.rcv >= ce then
+    if o.seen.v.rcv >= ce then
       for u: UnitT do
         if u >= o.sent & u < ce then
           x := cell(o.s[t].base, u);
@@ -471,17 +484,19 @@ begin
       end;
       host_data(r, o.sent, ce);
       dut.sent := ce;
+      acted := true;
       if ce = LEN then released := true; end;
-    elsif o.view.v.st != ST_SC then
-      if o.view.v.st = ST_UR then host_err(r, o.sent, ST_UR, false, true);
+    elsif o.seen.v.st != ST_SC then
+      if o.seen.v.st = ST_UR then host_err(r, o.sent, ST_UR, false, true);
       else host_err(r, o.sent, ST_CA, false, true); end;
+      acted := true;
       released := true;
     end;
     if released then
       dut.tg[t].held := false;
       dut.qh := (o.qh + 1) % TAGS;
       dut.qn := o.qn - 1;
-      dut.used := o.used - LEN;
+      dut.relq := true;
       dut.sent := 0;
       free_region(o.s[t].base);
     end;
@@ -495,6 +510,10 @@ begin
     dut.view.v := o.d[t][o.tg[t].cur];
   end;
   if released then dut.view.valid := false; end;
+
+  -- The compare made while the merge acts is dropped, since the next chunk needs a fresh one
+  dut.seen := o.view;
+  if acted then dut.seen.valid := false; end;
 
   -- Lost-link sweep: one CA per outstanding request in request order, then all tags back
   if o.mode = M_SWEEP then
@@ -609,8 +628,10 @@ begin
     env.exp_sent := 0;
     dut.qn := 0;
     dut.used := 0;
+    dut.relq := false;
     dut.sent := 0;
     dut.view.valid := false;
+    dut.seen.valid := false;
     for xx: CellT do undefine env.robown[xx]; undefine dut.dat[xx]; end;
   end;
 
@@ -849,8 +870,10 @@ begin
   dut.qn := 0;
   dut.aptr := 0;
   dut.used := 0;
+  dut.relq := false;
   dut.reqout.valid := false;
   dut.view.valid := false;
+  dut.seen.valid := false;
   dut.sent := 0;
   dut.mode := M_RUN;
   env.nextreq := 0;
@@ -882,4 +905,4 @@ invariant "outstanding within the limit"
   dut.qn <= LIMIT;
 
 invariant "buffer use matches the order queue"
-  dut.mode != M_RUN | dut.used = dut.qn * LEN;
+  dut.mode != M_RUN | dut.used = (dut.relq ? dut.qn + 1 : dut.qn) * LEN;

@@ -5,3 +5,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'r_desc'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'down_fields'*"
 // The shared package holds the constants of every unit
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
+// The lowest bit never decides the highest set bit
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'v'[0]*"

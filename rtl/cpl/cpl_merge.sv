@@ -127,10 +127,22 @@ module cpl_merge
     prep_lo <= word_add(hv.base, p[8:1] + 8'(p[0]));
   end
 
-  always_comb begin
-    view_ok = view_valid && view_seq == head_ptr;
-    data_ready = view_ok && view_count.rcv >= prep_end;
-    error_ready = view_ok && view_count.status != ST_SC && !data_ready;
+  // The count compare is registered, and only one made while the head waited counts, because the
+  // chunk values of a new head or chunk are ready one cycle into H_WAIT
+  logic view_ur;
+
+  assign view_ok = view_valid && view_seq == head_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_ready <= 1'b0;
+      error_ready <= 1'b0;
+      view_ur <= 1'b0;
+    end else begin
+      data_ready <= state == H_WAIT && view_ok && view_count.rcv >= prep_end;
+      error_ready <= state == H_WAIT && view_ok && view_count.status != ST_SC && view_count.rcv < prep_end;
+      view_ur <= view_count.status == ST_UR;
+    end
   end
 
   // Completion about to start from the head
@@ -140,18 +152,19 @@ module cpl_merge
 
   always_comb begin
     last = error_ready || prep_last;
-    status = !data_ready ? (view_count.status == ST_UR ? CPL_UR : CPL_CA) : CPL_SC;
+    status = !data_ready ? (view_ur ? CPL_UR : CPL_CA) : CPL_SC;
     dwords = data_ready ? prep_dwords : 8'd0;
   end
 
   // Read pipeline credits against the output queue
   logic [3:0] out_count;
-  logic [3:0] in_flight;
+  logic out_push, out_pop;
+  logic [3:0] credits;
   logic issue;
   logic last_issue;
   logic slot_free;
 
-  assign slot_free = {1'b0, out_count} + {1'b0, in_flight} < 5'(OUT_DEPTH);
+  assign slot_free = credits != 4'd0;
 
   // Slot sequencer: two descriptor beats, then payload beats
   logic [7:0] beats_left;
@@ -203,17 +216,13 @@ module cpl_merge
   assign rob_rd_lo_addr = rd_lo;
   assign rob_rd_hi_addr = rd_hi;
 
-  // Sweep and down-port answers share one error descriptor register
-  logic [127:0] err_desc;
-  logic [1:0] err_left;
+  // Sweep and down-port answers share one error descriptor register and the error output register
+  logic [127:0] err_next;
+  logic [63:0] err_second;
   logic err_busy;
+  logic err_load;
 
-  assign err_busy = err_left != 2'd0;
-  assign err_valid = err_busy && !up_flush;
-  assign err_beat.data = err_left == 2'd2 ? err_desc[63:0] : err_desc[127:64];
-  assign err_beat.sop = err_left == 2'd2;
-  assign err_beat.eop = err_left == 2'd1;
-  assign err_beat.hi_valid = 1'b1;
+  assign err_busy = err_valid;
 
   req_desc_t down_fields;
   logic hv_loaded;
@@ -221,12 +230,57 @@ module cpl_merge
 
   assign down_fields = req_desc_t'(stage_desc);
   assign down_io = down_fields.req_type == REQ_IORD || down_fields.req_type == REQ_IOWR;
+
+  always_comb begin
+    err_load = (state == H_SWEEP_EMIT && !err_busy) || stage_take;
+    if (state == H_DOWN)
+      err_next = cpl_desc(.lower_address({down_fields.address[9:0], 2'b00}),
+                          .byte_count(down_io ? 13'd4 : {down_fields.dword_count, 2'b00}),
+                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
+                          .requester_id(down_fields.requester_id), .tag(down_fields.tag),
+                          .completer_id(bridge_id), .tc(down_fields.tc), .attr(down_fields.attr));
+    else
+      err_next = cpl_desc(.lower_address({chunk_addr, 2'b00}),
+                          .byte_count(hv.iowr ? 13'd4 : {3'd0, remaining, 2'b00}),
+                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
+                          .requester_id(hv.requester_id), .tag(hv.tag),
+                          .completer_id(bridge_id), .tc(hv.tc), .attr(hv.attr));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+      err_beat <= '0;
+      err_second <= '0;
+    end else if (up_flush) begin
+      err_valid <= 1'b0;
+    end else if (err_load) begin
+      err_valid <= 1'b1;
+      err_second <= err_next[127:64];
+      err_beat.data <= err_next[63:0];
+      err_beat.sop <= 1'b1;
+      err_beat.eop <= 1'b0;
+      err_beat.hi_valid <= 1'b1;
+    end else if (err_valid && err_ready) begin
+      err_valid <= !err_beat.eop;
+      err_beat.data <= err_second;
+      err_beat.sop <= 1'b0;
+      err_beat.eop <= 1'b1;
+    end
+  end
   assign run = link_up && (state == H_FETCH || state == H_LOAD || state == H_PREP || state == H_WAIT
                            || state == H_DATA);
-  assign sweep_active = state == H_SWEEP_WAIT || state == H_SWEEP_READ || state == H_SWEEP_LOAD
-                        || state == H_SWEEP_EMIT;
+  logic sweeping;
+
+  assign sweeping = state == H_SWEEP_WAIT || state == H_SWEEP_READ || state == H_SWEEP_LOAD
+                    || state == H_SWEEP_EMIT;
   assign stage_take = state == H_DOWN && stage_valid && !err_busy && !link_up;
   assign pop = (last_issue && cur_release) || (state == H_SWEEP_EMIT && !err_busy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) sweep_active <= 1'b0;
+    else sweep_active <= sweeping;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,14 +291,12 @@ module cpl_merge
       sent <= '0;
       desc_left <= '0;
       beats_left <= '0;
-      err_left <= '0;
       hv_loaded <= 1'b0;
       port_flush <= 1'b0;
       ca_event <= 1'b0;
       ur_event <= 1'b0;
       hv <= '0;
       cur_desc <= '0;
-      err_desc <= '0;
       cur_release <= 1'b0;
       cur_last_hi <= 1'b0;
       cur_payload_swap <= 1'b0;
@@ -260,8 +312,6 @@ module cpl_merge
       if (push_valid) tail_ptr <= tail_ptr + 1'b1;
       count <= count + 9'(push_valid) - 9'(pop);
       if (pop) head_ptr <= head_ptr + 1'b1;
-
-      if (err_busy && err_ready) err_left <= err_left - 1'b1;
 
       if (issue) begin
         if (desc_left != 2'd0) begin
@@ -279,9 +329,8 @@ module cpl_merge
         sent <= '0;
         desc_left <= '0;
         beats_left <= '0;
-        err_left <= '0;
         hv_loaded <= 1'b0;
-        if (sweep_active) state <= H_SWEEP_READ;
+        if (sweeping) state <= H_SWEEP_READ;
         else if (state != H_DOWN) state <= H_FETCH;
       end else begin
         unique case (state)
@@ -337,7 +386,7 @@ module cpl_merge
 
           // Lost link: the merged output drains, then one CA per outstanding request
           H_SWEEP_WAIT: begin
-            if (out_count == 4'd0 && pipe_valid == '0 && !release_valid)
+            if (out_count == 4'd0 && pipe_valid == '0 && !cpl_valid && !release_valid)
               state <= hv_loaded ? H_SWEEP_EMIT : H_SWEEP_READ;
           end
 
@@ -360,12 +409,6 @@ module cpl_merge
 
           H_SWEEP_EMIT: begin
             if (!err_busy) begin
-              err_desc <= cpl_desc(.lower_address({chunk_addr, 2'b00}),
-                                   .byte_count(hv.iowr ? 13'd4 : {3'd0, remaining, 2'b00}),
-                                   .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
-                                   .requester_id(hv.requester_id), .tag(hv.tag),
-                                   .completer_id(bridge_id), .tc(hv.tc), .attr(hv.attr));
-              err_left <= 2'd2;
               ca_event <= 1'b1;
               hv_loaded <= 1'b0;
               sent <= '0;
@@ -376,12 +419,6 @@ module cpl_merge
           // Down: every new non-posted request is answered at once
           H_DOWN: begin
             if (stage_take) begin
-              err_desc <= cpl_desc(.lower_address({down_fields.address[9:0], 2'b00}),
-                                   .byte_count(down_io ? 13'd4 : {down_fields.dword_count, 2'b00}),
-                                   .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
-                                   .requester_id(down_fields.requester_id), .tag(down_fields.tag),
-                                   .completer_id(bridge_id), .tc(down_fields.tc), .attr(down_fields.attr));
-              err_left <= 2'd2;
               ca_event <= 1'b1;
             end else if (link_up && !err_busy) begin
               state <= H_FETCH;
@@ -395,16 +432,17 @@ module cpl_merge
   end
 
   // Pipeline matched to the reorder buffer latency
+  // Credits count the free places of the output queue less the slots in the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
-      in_flight <= '0;
+      credits <= 4'(OUT_DEPTH);
     end else if (up_flush) begin
       pipe_valid <= '0;
-      in_flight <= '0;
+      credits <= 4'(OUT_DEPTH);
     end else begin
       pipe_valid <= {pipe_valid[ROB_LAT-2:0], issue};
-      in_flight <= in_flight + 4'(issue) - 4'(pipe_valid[ROB_LAT-1]);
+      credits <= credits - 4'(issue) + 4'(out_pop);
     end
   end
 
@@ -430,7 +468,6 @@ module cpl_merge
   out_t out_q [OUT_DEPTH];
   logic [2:0] out_rd, out_wr;
   out_t out_in;
-  logic out_push, out_pop;
 
   always_comb begin
     slot_t s;
@@ -445,16 +482,22 @@ module cpl_merge
     out_in.words = pipe_words[ROB_LAT-1];
   end
 
+  // The queue head moves into the output register whenever that is empty or taken
+  out_t out_reg;
+  logic out_take;
+
   assign out_push = pipe_valid[ROB_LAT-1] && !up_flush;
-  assign out_pop = cpl_valid && cpl_ready;
-  assign cpl_valid = out_count != 4'd0 && !up_flush;
-  assign cpl_beat = out_q[out_rd].beat;
+  assign out_take = cpl_valid && cpl_ready;
+  assign out_pop = out_count != 4'd0 && (!cpl_valid || cpl_ready);
+  assign cpl_beat = out_reg.beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_rd <= '0;
       out_wr <= '0;
       out_count <= '0;
+      cpl_valid <= 1'b0;
+      out_reg <= '0;
       release_valid <= 1'b0;
       release_tag <= '0;
       release_words <= '0;
@@ -464,14 +507,19 @@ module cpl_merge
         out_rd <= '0;
         out_wr <= '0;
         out_count <= '0;
+        cpl_valid <= 1'b0;
       end else begin
         if (out_push) out_wr <= out_wr + 1'b1;
         if (out_pop) out_rd <= out_rd + 1'b1;
         out_count <= out_count + 4'(out_push) - 4'(out_pop);
-        if (out_pop && out_q[out_rd].release_tag_valid) begin
+        if (!cpl_valid || cpl_ready) begin
+          cpl_valid <= out_count != 4'd0;
+          out_reg <= out_q[out_rd];
+        end
+        if (out_take && out_reg.release_tag_valid) begin
           release_valid <= 1'b1;
-          release_tag <= out_q[out_rd].tag;
-          release_words <= out_q[out_rd].words;
+          release_tag <= out_reg.tag;
+          release_words <= out_reg.words;
         end
       end
     end
@@ -480,5 +528,13 @@ module cpl_merge
   always_ff @(posedge clk) begin
     if (out_push) out_q[out_wr] <= out_in;
   end
+
+`ifndef SYNTHESIS
+  // The credits keep the output queue from overflowing
+  always_ff @(posedge clk) begin
+    if (!up_flush && out_push && !out_pop && out_count == 4'(OUT_DEPTH))
+      $error("cpl_merge: output queue overflow");
+  end
+`endif
 
 endmodule

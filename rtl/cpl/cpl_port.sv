@@ -103,15 +103,14 @@ module cpl_port
     .run, .port_flush, .sweep_active, .ca_event, .ur_event
   );
 
-  // Too many quarantined tags: the port retrains, and its flush returns them
-  assign retrain_req = quarantined > 9'(QUARANTINE_MAX);
-
-  // Counters
+  // Counters, and a retrain when too many tags are quarantined, since the flush returns them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ca_count <= '0;
       ur_count <= '0;
+      retrain_req <= 1'b0;
     end else begin
+      retrain_req <= quarantined > 9'(QUARANTINE_MAX);
       if (clear_counters) ca_count <= '0;
       else if (ca_event && ca_count != 32'hFFFF_FFFF) ca_count <= ca_count + 1'b1;
       if (clear_counters) ur_count <= '0;

@@ -98,22 +98,27 @@ module cpl_tracker
                     : 7'(({1'b0, np_staged.len} + {8'd0, np_fields.address[0]} + 9'd1) >> 1);
   end
 
-  assign np_ready = stage_count != 2'd2;
-
   // A ring of two, so a pop moves a pointer and never the entries
+  logic [1:0] stage_count_next;
+
+  assign stage_count_next = stage_count + 2'(np_valid && np_ready) - 2'(stage_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count <= '0;
       stage_rd <= 1'b0;
       stage_wr <= 1'b0;
+      np_ready <= 1'b0;
     end else if (up_flush) begin
       stage_count <= '0;
       stage_rd <= 1'b0;
       stage_wr <= 1'b0;
+      np_ready <= 1'b1;
     end else begin
       if (np_valid && np_ready) stage_wr <= !stage_wr;
       if (stage_pop) stage_rd <= !stage_rd;
-      stage_count <= stage_count + 2'(np_valid && np_ready) - 2'(stage_pop);
+      stage_count <= stage_count_next;
+      np_ready <= stage_count_next != 2'd2;
     end
   end
 
@@ -205,7 +210,7 @@ module cpl_tracker
   logic d_write;
   logic [7:0] d_tag;
   logic d_done;
-  logic [19:0] d_word;
+  logic d_slot;
   count_t d_new;
 
   // Static table, written at allocation, read at the descriptor
@@ -234,48 +239,76 @@ module cpl_tracker
   always_ff @(posedge clk) s_rd <= s_early;
 
   // Any beat that could be a descriptor's second beat claims its bank's read port; the merge reads
-  // a bank only when no beat claims it, without waiting for the parser
-  logic match_claim;
-  assign match_claim = r_valid && !r_beat.sop;
-
-  // Banked count table: two slots per tag, one write port per bank shared by allocation and stage D
-  logic [19:0] bank_rd [BANKS];
-  logic [BANKS-1:0] bank_we;
-  logic [5:0] bank_wr_addr [BANKS];
-  logic [19:0] bank_wr_data [BANKS];
+  // a bank only when no beat claims it, without waiting for the parser. Claims, read addresses and
+  // the tag's low nibble are registered from the input beat beside r_beat, and the head tag taken
+  // a cycle early is the one the merge still waits on, since a head waits two cycles after loading.
+  logic [BANKS-1:0] claim;
   logic [5:0] bank_rd_addr [BANKS];
-  logic [19:0] c_word;
+  logic [1:0] head_bank;
+  logic [15:0] a_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) claim[b] <= rx_valid && !rx_beat.sop && rx_beat.data[1:0] == 2'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      bank_rd_addr[b] <= (rx_valid && !rx_beat.sop && rx_beat.data[1:0] == 2'(b)) ? rx_beat.data[7:2]
+                                                                                   : head_tag[7:2];
+    head_bank <= head_tag[1:0];
+    a_low <= 16'(1) << rx_beat.data[3:0];
+  end
+
+  // Banked count table: two slots per tag, each slot in its own LUT RAM so stage D writes its new
+  // count without the other slot, one write address per bank shared by allocation and stage D. The
+  // reads are asynchronous and the bank is chosen ahead of the registers, so stage B starts from
+  // one registered word for the descriptor and one for the merge head.
+  logic [19:0] bank_out [BANKS];
+  logic [BANKS-1:0] bank_we0, bank_we1;
+  logic [5:0] bank_wr_addr [BANKS];
+  logic [9:0] bank_wr_data [BANKS];
+  logic [19:0] desc_word, view_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [9:0] slot0 [BANK_DEPTH];
+    logic [9:0] slot1 [BANK_DEPTH];
+
     always_comb begin
-      logic c_here;
+      logic c_here, a_here;
       c_here = d_write && d_tag[1:0] == 2'(b);
-      bank_we[b] = c_here || (alloc_q && alloc_q_tag[1:0] == 2'(b));
+      a_here = alloc_q && alloc_q_tag[1:0] == 2'(b);
+      bank_we0[b] = (c_here && !d_slot) || a_here;
+      bank_we1[b] = (c_here && d_slot) || a_here;
       bank_wr_addr[b] = c_here ? d_tag[7:2] : alloc_q_tag[7:2];
-      bank_wr_data[b] = c_here ? d_word : 20'd0;
-      bank_rd_addr[b] = (match_claim && a_tag[1:0] == 2'(b)) ? a_tag[7:2] : head_tag[7:2];
+      bank_wr_data[b] = c_here ? d_new : 10'd0;
     end
 
-    sdp_ram #(.WIDTH(20), .DEPTH(BANK_DEPTH)) u_count (
-      .clk,
-      .wr_en   (bank_we[b]),
-      .wr_addr (bank_wr_addr[b]),
-      .wr_data (bank_wr_data[b]),
-      .rd_en   (1'b1),
-      .rd_addr (bank_rd_addr[b]),
-      .rd_data (bank_rd[b])
-    );
+    always_ff @(posedge clk) begin
+      if (bank_we0[b]) slot0[bank_wr_addr[b]] <= bank_wr_data[b];
+      if (bank_we1[b]) slot1[bank_wr_addr[b]] <= bank_wr_data[b];
+    end
+
+    assign bank_out[b] = {slot1[bank_rd_addr[b]], slot0[bank_rd_addr[b]]};
+  end
+
+  always_ff @(posedge clk) begin
+    desc_word <= bank_out[a_tag[1:0]];
+    view_word <= bank_out[head_bank];
   end
 
   // Per-tag bits at the descriptor, first half of the 256 to 1 selection
   logic [3:0] a_group [16];
   logic [3:0] b_group [16];
+  logic [15:0] b_high;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [7:0] t;
-      t = {4'(g), a_tag[3:0]};
-      a_group[g] = {held[t], cur[t], spec[t], !held[t] && donec[t]};
+      a_group[g] = {|(a_low & held[16 * g +: 16]), |(a_low & cur[16 * g +: 16]), |(a_low & spec[16 * g +: 16]),
+                    |(a_low & ~held[16 * g +: 16] & donec[16 * g +: 16])};
     end
   end
 
@@ -309,6 +342,7 @@ module cpl_tracker
     b_dwc <= h_dwc;
     b_killed <= up_flush;
     b_group <= a_group;
+    b_high <= 16'(1) << a_tag[7:4];
     b_fix_kind <= c_kind;
     b_fix_pending <= d_write && d_tag == a_tag;
     b_fix_pending_new <= d_new;
@@ -341,8 +375,9 @@ module cpl_tracker
     snap_t s;
     logic sc, ur, ca;
 
-    bits = b_group[b_tag[7:4]];
-    word = bank_rd[b_tag[1:0]];
+    bits = '0;
+    for (int g = 0; g < 16; g++) bits |= b_high[g] ? b_group[g] : 4'd0;
+    word = desc_word;
     s.slot1 = word[19:10];
     s.slot0 = word[9:0];
     s.held = bits[3];
@@ -432,35 +467,59 @@ module cpl_tracker
     c_dwords <= b_dwc[7:0];
   end
 
-  // Stage C: effective count, checks, speculative write
-  count_t c_eff;
+  // Stage C: effective count, checks, speculative write. The checks run on both slots at once and
+  // the effective slot picks among their results, so the slot choice is not in front of the compares.
+  typedef struct packed {
+    logic   ended;
+    logic   match;
+    logic   done;
+    count_t next;
+  } check_t;
+
+  function automatic check_t check_slot(input count_t eff, input logic free, input logic [7:0] len,
+                                        input logic [7:0] t_bc, input logic bc_valid, input logic [9:0] t_la,
+                                        input logic shape_ok, input logic sc, input logic [7:0] lim,
+                                        input logic [7:0] acc, input logic [1:0] st);
+    check_t r;
+    r.ended = free || eff.status != ST_SC || eff.rcv == len;
+    r.match = bc_valid && eff.rcv == t_bc && t_la[9:8] == 2'b00 && eff.rcv == t_la[7:0]
+              && shape_ok && (!sc || eff.rcv <= lim);
+
+    if (r.ended) r.next = eff;
+    else if (!r.match) r.next = '{status: ST_BC, rcv: eff.rcv};
+    else if (sc) r.next = '{status: ST_SC, rcv: eff.rcv + acc};
+    else r.next = '{status: st, rcv: eff.rcv};
+
+    // Done without waiting for the sum: rcv + acc equals len exactly when rcv equals len - acc
+    if (r.ended) r.done = (eff.status == ST_SC && eff.rcv == len) || eff.status == ST_UR || eff.status == ST_CA;
+    else if (!r.match) r.done = 1'b0;
+    else if (sc) r.done = eff.rcv == lim;
+    else r.done = 1'b1;
+    return r;
+  endfunction
+
+  logic [7:0] c_rcv;
   logic c_ended;
   logic c_match;
   logic c_done;
   logic c_payload_ok;
+  check_t c_check0, c_check1, c_check;
 
   always_comb begin
-    c_eff = (c_snap.spec ^ c_snap.cur) ? c_snap.slot1 : c_snap.slot0;
-    c_ended = c_snap.free || c_eff.status != ST_SC || c_eff.rcv == c_static.len;
-    c_match = c_bc_valid && c_eff.rcv == c_t_bc && c_t_la[9:8] == 2'b00 && c_eff.rcv == c_t_la[7:0]
-              && c_shape_ok && (!c_sc || c_eff.rcv <= c_lim);
-
-    if (c_ended) c_new = c_eff;
-    else if (!c_match) c_new = '{status: ST_BC, rcv: c_eff.rcv};
-    else if (c_sc) c_new = '{status: ST_SC, rcv: c_eff.rcv + c_acc};
-    else c_new = '{status: c_st, rcv: c_eff.rcv};
-
-    // Done without waiting for the sum: rcv + acc equals len exactly when rcv equals len - acc
-    if (c_ended) c_done = (c_eff.status == ST_SC && c_eff.rcv == c_static.len) || c_eff.status == ST_UR
-                          || c_eff.status == ST_CA;
-    else if (!c_match) c_done = 1'b0;
-    else if (c_sc) c_done = c_eff.rcv == c_lim;
-    else c_done = 1'b1;
+    c_rcv = (c_snap.spec ^ c_snap.cur) ? c_snap.slot1.rcv : c_snap.slot0.rcv;
+    c_check0 = check_slot(c_snap.slot0, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
+                          c_sc, c_lim, c_acc, c_st);
+    c_check1 = check_slot(c_snap.slot1, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
+                          c_sc, c_lim, c_acc, c_st);
+    c_check = (c_snap.spec ^ c_snap.cur) ? c_check1 : c_check0;
+    c_ended = c_check.ended;
+    c_match = c_check.match;
+    c_new = c_check.next;
+    c_done = c_check.done;
 
     // A finished tag rewrites its own value, so only a free tag is left alone
     c_write = c_kind == K_PIECE && !c_snap.free;
     c_slot = !c_snap.cur;
-    c_word = c_slot ? {c_new, c_snap.slot0} : {c_snap.slot1, c_new};
     c_payload_ok = !c_ended && c_match && c_sc && !c_static.iowr && c_snap.held && !c_killed;
   end
 
@@ -470,13 +529,13 @@ module cpl_tracker
       d_write <= 1'b0;
       d_tag <= '0;
       d_done <= 1'b0;
-      d_word <= '0;
+      d_slot <= 1'b0;
       d_new <= '0;
     end else begin
       d_write <= c_write;
       d_tag <= c_tag;
       d_done <= c_done;
-      d_word <= c_word;
+      d_slot <= c_slot;
       d_new <= c_new;
     end
   end
@@ -484,6 +543,7 @@ module cpl_tracker
   // Frame counters take effect at commit
   logic [4:0] frame_errors;
   logic c_error;
+  logic d_unexpected;
 
   assign c_error = c_kind == K_PIECE && !c_ended && !c_match;
 
@@ -493,7 +553,9 @@ module cpl_tracker
       quarantined <= '0;
       bytecount_errors <= '0;
       unexpected <= '0;
+      d_unexpected <= 1'b0;
     end else begin
+      d_unexpected <= c_kind == K_PIECE && c_ended;
       if (c_kind == K_COMMIT || c_kind == K_ABORT) frame_errors <= '0;
       else if (c_error) frame_errors <= frame_errors + 1'b1;
 
@@ -505,7 +567,7 @@ module cpl_tracker
         bytecount_errors <= bytecount_errors + 32'(frame_errors);
 
       if (clear_counters) unexpected <= '0;
-      else if (c_kind == K_PIECE && c_ended && unexpected != 32'hFFFF_FFFF) unexpected <= unexpected + 1'b1;
+      else if (d_unexpected && unexpected != 32'hFFFF_FFFF) unexpected <= unexpected + 1'b1;
     end
   end
 
@@ -527,7 +589,7 @@ module cpl_tracker
   always_ff @(posedge clk) begin
     w_ok <= c_payload_ok && !up_flush;
     w_base <= c_static.base;
-    w_pos <= {1'b0, c_eff.rcv} + {8'd0, c_static.addr[0]};
+    w_pos <= {1'b0, c_rcv} + {8'd0, c_static.addr[0]};
     w_dwords <= c_ended ? 8'd0 : c_dwords;
   end
 
@@ -586,9 +648,14 @@ module cpl_tracker
     end
   end
 
+  // Highest set bit of eight, as two levels of halves so it maps to three LUT levels
   function automatic logic [2:0] first_of_8(input logic [7:0] v);
-    for (int i = 7; i >= 0; i--) if (v[i]) return 3'(i);
-    return 3'd0;
+    logic high, middle;
+    logic [3:1] half;
+    high = |v[7:4];
+    half = high ? v[7:5] : v[3:1];
+    middle = |half[3:2];
+    return {high, middle, middle ? half[3] : half[1]};
   endfunction
 
   // Free-tag finder: lowest free tag per bank in two registered levels. A bank rests for three cycles
@@ -643,21 +710,22 @@ module cpl_tracker
   // Allocation: free tag in a bank that stage C leaves alone, reserved words and a slot below the limit
   logic [12:0] free_words;
   logic head_fits;
-  logic [12:0] free_kept, free_taken;
+  logic [12:0] free_taken, free_next, free_kept_next, free_taken_next;
   logic [6:0] words_kept, words_taken;
   logic fits_kept, fits_taken, fits_answered;
 
-  // Whether next cycle's head fits, for both outcomes of this cycle's allocation
+  // Whether next cycle's head fits, for both outcomes of this cycle's allocation. Words released in
+  // this cycle count only from the next compare on, which keeps each compare behind one subtraction.
   always_comb begin
-    logic [1:0] count_kept;
-    free_kept = free_words + (release_valid ? {6'd0, release_words} : 13'd0);
-    free_taken = free_kept - {6'd0, stage_words[stage_rd]};
-    count_kept = stage_count;
-    words_kept = (count_kept == 2'd0) ? np_staged.words : stage_words[stage_rd];
-    words_taken = (count_kept == 2'd2) ? stage_words[!stage_rd] : np_staged.words;
-    fits_kept = free_kept >= {6'd0, words_kept};
+    free_taken = free_words - {6'd0, stage_words[stage_rd]};
+    free_kept_next = free_words + (release_valid ? {6'd0, release_words} : 13'd0);
+    free_taken_next = free_taken + (release_valid ? {6'd0, release_words} : 13'd0);
+    free_next = alloc_fire ? free_taken_next : free_kept_next;
+    words_kept = (stage_count == 2'd0) ? np_staged.words : stage_words[stage_rd];
+    words_taken = (stage_count == 2'd2) ? stage_words[!stage_rd] : np_staged.words;
+    fits_kept = free_words >= {6'd0, words_kept};
     fits_taken = free_taken >= {6'd0, words_taken};
-    fits_answered = free_kept >= {6'd0, words_taken};
+    fits_answered = free_words >= {6'd0, words_taken};
   end
   logic [8:0] outstanding;
   logic [WORD_W-1:0] alloc_ptr;
@@ -696,12 +764,23 @@ module cpl_tracker
   end
   req_desc_t head_fields;
 
+  // Remapped requests wait in a two-entry buffer, so allocation sees only the registered skid_valid
+  // and never req_ready
+  logic skid_valid;
+  logic [127:0] skid_desc, new_desc;
+  logic under_limit;
+
   always_comb begin
+    req_desc_t remapped;
     head_fields = req_desc_t'(stage_head.desc);
     alloc_fire = run && !up_flush && stage_count != 2'd0 && bank_found
-                 && head_fits && outstanding < np_limit
-                 && (!req_valid || req_ready);
+                 && head_fits && under_limit && !skid_valid;
     alloc_tag = {cand_index[alloc_bank], alloc_bank};
+
+    remapped = head_fields;
+    remapped.requester_id = bridge_id;
+    remapped.tag = alloc_tag;
+    new_desc = remapped;
 
     alloc_static.iowr = stage_head.iowr;
     alloc_static.len = stage_head.len;
@@ -722,15 +801,23 @@ module cpl_tracker
   assign push_valid = alloc_fire;
   assign stage_pop = alloc_fire || (stage_take && stage_count != 2'd0);
 
+  // Limit check for both outcomes of this cycle's allocation
+  logic [8:0] outstanding_kept, outstanding_taken;
+
+  always_comb begin
+    outstanding_kept = outstanding - 9'(release_valid);
+    outstanding_taken = outstanding_kept + 9'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_words <= 13'(ROB_WORDS);
       outstanding <= '0;
+      under_limit <= 1'b0;
       head_fits <= 1'b0;
       tag_hwm <= '0;
       alloc_ptr <= '0;
       rr_bank <= '0;
-      req_valid <= 1'b0;
       alloc_q <= 1'b0;
       alloc_q_tag <= '0;
     end else begin
@@ -739,31 +826,44 @@ module cpl_tracker
       if (up_flush || port_flush) begin
         free_words <= 13'(ROB_WORDS);
         outstanding <= '0;
+        under_limit <= 1'b0;
         head_fits <= 1'b0;
       end else begin
-        free_words <= alloc_fire ? free_taken : free_kept;
-        outstanding <= outstanding + 9'(alloc_fire) - 9'(release_valid);
+        free_words <= free_next;
+        outstanding <= alloc_fire ? outstanding_taken : outstanding_kept;
+        under_limit <= alloc_fire ? outstanding_taken < np_limit : outstanding_kept < np_limit;
         head_fits <= alloc_fire ? fits_taken : stage_pop ? fits_answered : fits_kept;
       end
       if (clear_counters) tag_hwm <= outstanding;
       else if (outstanding > tag_hwm) tag_hwm <= outstanding;
       rr_bank <= rr_next;
       if (alloc_fire) alloc_ptr <= word_add(alloc_ptr, {1'b0, stage_head.words});
-      if (!link_up) req_valid <= 1'b0;
-      else if (alloc_fire) req_valid <= 1'b1;
-      else if (req_ready) req_valid <= 1'b0;
     end
   end
 
-  // The output register follows the staging head while free, so only req_valid depends on allocation
-  always_ff @(posedge clk) begin
-    if (!req_valid || req_ready) begin
-      req_desc_t remapped;
-      remapped = head_fields;
-      remapped.requester_id = bridge_id;
-      remapped.tag = alloc_tag;
-      req_desc <= remapped;
+  // Request buffer: req_desc is the output register and skid_desc the second entry
+  logic req_take;
+
+  assign req_take = req_valid && req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!link_up) begin
+      req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!req_valid || req_take) begin
+      req_valid <= skid_valid || alloc_fire;
+      skid_valid <= skid_valid && alloc_fire;
+    end else if (alloc_fire) begin
+      skid_valid <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!req_valid || req_take) req_desc <= skid_valid ? skid_desc : new_desc;
+    if (alloc_fire) skid_desc <= new_desc;
   end
 
   assign tags_in_use = outstanding;
@@ -821,12 +921,11 @@ module cpl_tracker
   // Committed count of the merge head, read when the descriptor leaves its bank alone
   logic v1_issue;
   logic [7:0] v1_seq;
-  logic [1:0] v1_bank;
   logic [3:0] v1_select;
   logic v1_group [16];
   logic v_issue;
 
-  assign v_issue = head_valid && !(match_claim && a_tag[1:0] == head_tag[1:0]);
+  assign v_issue = head_valid && !claim[head_tag[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -840,11 +939,10 @@ module cpl_tracker
 
   always_ff @(posedge clk) begin
     v1_seq <= head_seq;
-    v1_bank <= head_tag[1:0];
     v1_select <= head_tag[7:4];
     for (int g = 0; g < 16; g++) v1_group[g] <= cur[16 * g + int'(head_tag[3:0])];
     view_seq <= v1_seq;
-    view_count <= v1_group[v1_select] ? bank_rd[v1_bank][19:10] : bank_rd[v1_bank][9:0];
+    view_count <= v1_group[v1_select] ? view_word[19:10] : view_word[9:0];
   end
 
   assign pipe_idle = !r_valid && !r_commit && !r_abort && b_kind == K_NONE && c_kind == K_NONE

@@ -22,7 +22,8 @@ def worst_path_lines(paths, count=6):
     path = paths[0]["path"]
     logic = sum(step["delay"] for step in path if step["type"] == "logic")
     routing = sum(step["delay"] for step in path if step["type"] == "routing")
-    lines = [f"  {len(path)} steps, logic {logic:.2f} ns, routing {routing:.2f} ns"]
+    cells = sum(1 for step in path if step["type"] == "logic")
+    lines = [f"  {cells} cells, logic {logic:.2f} ns, routing {routing:.2f} ns"]
     for step in sorted(path, key=lambda s: -s["delay"])[:count]:
         source = step.get("from", {})
         lines.append(f"  {step['type']:8s} {step['delay']:5.2f} ns  {source.get('cell', '')}.{source.get('port', '')}")

@@ -20,6 +20,7 @@ module tb_cpl;
   tlp_beat_t cpl_beat, err_beat;
   logic cpl_valid, cpl_ready, err_valid, err_ready;
   logic link_up, up_flush;
+  logic port_link_up, port_flush;
   logic [8:0] np_limit;
   logic [8:0] tags_in_use, tag_hwm, quarantined;
   logic sweep_active, retrain_req;
@@ -30,12 +31,19 @@ module tb_cpl;
     .np_desc, .np_valid, .np_ready,
     .req_desc, .req_valid, .req_ready,
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
-    .cpl_beat, .cpl_valid, .cpl_ready,
-    .err_beat, .err_valid, .err_ready,
-    .link_up, .up_flush, .np_limit, .bridge_id (BRIDGE_ID), .clear_counters (1'b0),
+    .cpl_beat, .cpl_valid, .cpl_ready (cpl_ready && !port_flush),
+    .err_beat, .err_valid, .err_ready (err_ready && !port_flush),
+    .link_up (port_link_up), .up_flush (port_flush), .np_limit, .bridge_id (BRIDGE_ID), .clear_counters (1'b0),
     .tags_in_use, .tag_hwm, .quarantined, .sweep_active, .retrain_req,
     .ca_count, .ur_count, .bytecount_errors, .unexpected
   );
+
+  // The top level registers link_up and up_flush beside the port, and the arbiter takes nothing
+  // while the flush is high
+  always_ff @(posedge clk) begin
+    port_link_up <= link_up;
+    port_flush <= up_flush;
+  end
 
   // Results
   string case_name;
@@ -208,14 +216,26 @@ module tb_cpl;
     end
   endfunction
 
+  // A completion cut by a flush is dropped by the arbiter, so framing restarts there
+  bit cpl_open = 0;
+  bit err_open = 0;
+
   always @(posedge clk) begin
-    if (rst_n && cpl_valid && cpl_ready) begin
+    if (port_flush) begin
+      cpl_open = 0;
+      err_open = 0;
+    end
+    if (rst_n && cpl_valid && cpl_ready && !port_flush) begin
+      check(cpl_beat.sop != cpl_open, "merged completion framing");
+      cpl_open = !cpl_beat.eop;
       if (cpl_beat.sop) cpl_dw.delete();
       cpl_dw.push_back(cpl_beat.data[31:0]);
       if (cpl_beat.hi_valid) cpl_dw.push_back(cpl_beat.data[63:32]);
       if (cpl_beat.eop) check_tlp(cpl_dw, 0);
     end
-    if (rst_n && err_valid && err_ready) begin
+    if (rst_n && err_valid && err_ready && !port_flush) begin
+      check(err_beat.sop != err_open, "error completion framing");
+      err_open = !err_beat.eop;
       if (err_beat.sop) err_dw.delete();
       err_dw.push_back(err_beat.data[31:0]);
       if (err_beat.hi_valid) err_dw.push_back(err_beat.data[63:32]);
@@ -688,6 +708,81 @@ module tb_cpl;
     finish_case(1);
   endtask
 
+  // Upstream flushes at every offset against allocations and commits in every cycle. The port sees
+  // the flush a cycle after the host side, so a completion may still finish in that cycle and an
+  // allocation may still be made.
+  task automatic case_flush_edge();
+    reset_dut();
+    np_limit = 9'd60;
+    piece_mode = 1;
+    frame_max = 4;
+    rx_gap = 0;
+    cpl_stall = 10;
+    commit_join_pct = 60;
+    for (int round = 0; round < 24; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        int len;
+        len = $urandom_range(24, 1);
+        add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+      end
+      repeat (30 + round) @(negedge clk);
+      np_hold = 1;
+      @(negedge clk);
+      up_flush = 1'b1;
+      @(negedge clk);
+      up_flush = 1'b0;
+      foreach (reqs[i]) if (reqs[i].accepted && !reqs[i].finished) reqs[i].abandoned = 1;
+      for (int i = next_np; i < reqs.size(); i++) reqs[i].abandoned = 1;
+      next_np = reqs.size();
+      np_hold = 0;
+      repeat (3) @(negedge clk);
+    end
+    wait_done(200000);
+    repeat (3000) @(negedge clk);
+    for (int i = 0; i < 30; i++) begin
+      int len;
+      len = $urandom_range(64, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(200000);
+    check(tags_in_use == 0, "nothing outstanding");
+    check(dut.u_tracker.held == '0, "abandoned tags returned after their last piece");
+    finish_case(1);
+  endtask
+
+  // Link losses at every offset; the port sees each loss a cycle after the link, so a request may
+  // still leave for a link that is gone and is then answered by the sweep
+  task automatic case_link_edge();
+    reset_dut();
+    np_limit = 9'd60;
+    piece_mode = 1;
+    frame_max = 4;
+    rx_gap = 0;
+    cpl_stall = 10;
+    for (int round = 0; round < 16; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        int len;
+        len = $urandom_range(24, 1);
+        add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+      end
+      repeat (20 + round) @(negedge clk);
+      link_up = 1'b0;
+      ep.delete();
+      wait_done(50000);
+      check(tags_in_use == 0, $sformatf("tags returned by the sweep in round %0d", round));
+      link_up = 1'b1;
+      repeat (5) @(negedge clk);
+    end
+    for (int i = 0; i < 20; i++) begin
+      int len;
+      len = $urandom_range(64, 1);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    wait_done(100000);
+    check(unexpected == 0, "no stale piece after the flushes");
+    finish_case(1);
+  endtask
+
   // Frames sent by hand, every piece given, beats back to back, committed
   task automatic send_directed(piece_t pieces[$]);
     tlp_beat_t beats[$];
@@ -775,6 +870,8 @@ module tb_cpl;
       "link_down":     case_link_down();
       "up_flush":      case_up_flush();
       "model_cex":     case_model_cex();
+      "flush_edge":    case_flush_edge();
+      "link_edge":     case_link_edge();
       default: begin
         failed++;
         $display("%s: unknown case", case_name);
