@@ -490,7 +490,9 @@ Liveness and link loss
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A sign of life is a frame start, a frame end (bad CRC included), a control frame
-or an R word. IDLE is not. The link is lost when any of the following happens.
+or one of the first 72 R words of a run, the length of a resync run. IDLE is
+not, and neither is an R word after the 72nd in a row. The link is lost when
+any of the following happens.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +520,21 @@ or an R word. IDLE is not. The link is lost when any of the following happens.
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
 
+A receive link whose lanes are all stuck at one or all at zero while its clock
+runs is therefore lost like a silent one. Stuck ones read as an endless run of
+R words and stuck zeros as IDLE. At header positions the liveness timer ends
+the link 4 µs after the last sign of life, which at most 72 R words delay
+(1.92 µs downstream). Inside a frame the frame ends in a bad CRC or a framing
+error and the hunt deadline ends the link, as for a failed receive pair under
+Lost-link detection. Without the limit on R words, lanes stuck at one during a
+resync run would keep a dead link up, and only the four-replay rule would ever
+take it down.
+
+The bridge registers every cause before acting on it, so a loss takes effect
+one core cycle after its cause, and link_down_event and the fall of link_up
+reach the core one cycle after that. link_up rises one cycle after the link
+state comes up.
+
 Credits
 ~~~~~~~
 
@@ -527,6 +544,17 @@ plus the slots freed so far. A sender may send a TLP of class ``c`` while
 ``(limit_c - consumed_c) mod 16`` is not zero. No class ever has more than 15
 slots. After training ``consumed`` is 0 and the limit is the initial slot count
 on both sides.
+
+The bridge's link layer registers its check. tx_credit_ok shows a class while
+at least two slots are left, counting a request whose first beat is stored in
+the same cycle, so the check is one slot conservative. The core offers the
+first beat of a request only while tx_credit_ok shows its class, and the link
+layer takes every beat offered while tx_ready is high without looking at its
+class (a testbench assertion checks that no request is stored without credit).
+tx_ready is a register too. It is high while the retry buffer has room for
+three more beats and the TLP queue for three more TLPs, because the link layer
+registers each beat before storing it, and it does not depend on the beat
+offered.
 
 .. table:: Initial receive slots
 
@@ -597,6 +625,13 @@ Decode writes each request into the queue of its target as it arrives, and the
 frame's commit makes it visible. An abort rolls the queues back to the last
 commit, so nothing of a bad frame ever leaves the bridge.
 
+Decode registers every signal it takes from another unit before using it. The
+top level registers the link states once on their way, so decode acts on a
+change of a port's link state, the upstream link state or a flush two core
+cycles after the link layer makes it. It uses the core's copy of the
+configuration one cycle after that copy changes, which an in-band register
+write covers because decode waits for the write to finish.
+
 Ordering
 ~~~~~~~~
 
@@ -609,7 +644,18 @@ left, so it never passes one. When both a posted write and a request from the
 tracker are ready, the port's transmit mux alternates between them at TLP
 boundaries, each only while the link holds a credit of its class. A posted
 write may pass a non-posted request that is stalled for a tag, buffer space,
-the port's limit or a downstream credit. Completions of one port go upstream in
+the port's limit or a downstream credit.
+
+Every signal between the port queues and their neighbours leaves a register.
+The tracker's request is taken into a holding register, and req_ready is high
+exactly while that register is empty. The mux hands its beats to a two-entry
+output buffer whose head drives the link, and the credit flags of the link are
+registered before the mux looks at them. The link itself refuses a TLP
+without a credit, so a TLP that entered the buffer on a stale flag only waits
+there. A non-posted request reaches the link three cycles after the tracker
+offers it on an idle port, and a posted write two cycles after it reaches the
+head of its queue. A posted write counts as sent, for ordering and for its
+credit, when it enters the output buffer. Completions of one port go upstream in
 the order of their requests. Completions of different ports, and those of the
 register file and of decode, have no order among each other.
 
@@ -622,10 +668,18 @@ Tracker
 
 Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
 four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
-is free, its bytes are reserved in the reorder buffer, and the port has fewer
-reads outstanding than its limit, all in the same cycle. I/O requests take a tag
-in the same way. Up to two requests taken from the queue wait in the tracker
-for their allocation.
+is free, its bytes are reserved in the reorder buffer, the port has fewer reads
+outstanding than its limit and the request buffer has room, all in the same
+cycle. I/O requests take a tag in the same way. Up to two requests taken from
+the queue wait in the tracker for their allocation.
+
+The remapped request goes into a buffer of two entries, and the first entry
+drives req_desc and req_valid towards the port's transmit mux. An allocation
+needs only the registered flag of the second entry, so req_ready and the link's
+transmit ready never reach it. The limit is compared in a register for both
+outcomes of each cycle's allocation, so a new limit takes effect one cycle after
+it arrives. np_ready comes from a flip-flop, and so does every status output of
+the port.
 
 .. table:: Tracker entry
 
@@ -688,6 +742,15 @@ been handed to the arbiter (or its error completion has), never when the last
 piece arrives. Until then the entry can still answer for unsent bytes if the
 link is lost.
 
+The top level registers link_up and up_flush beside each port, so the port sees
+a link loss or an upstream flush one core cycle after its link layer reports it.
+In that cycle the tracker can still allocate, and the new request can enter the
+buffer of a link that is already down. The buffer is emptied when the port sees
+the loss, and the sweep answers the request with CA like any other outstanding
+one. After an upstream flush such a request is abandoned with the others. A
+frame that commits in that cycle still updates the counts, and its pieces count
+as received.
+
 Reorder buffer
 ~~~~~~~~~~~~~~
 
@@ -741,6 +804,16 @@ each.
 
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
 
+The merge reads the committed count of its head whenever no descriptor claims
+the bank, and compares it with the end of the next chunk in a register. A chunk
+therefore starts at the earliest two cycles after its count was read. The
+compare made in the first cycle of a new head or chunk is dropped, because the
+chunk's end is loaded in that cycle. Merged completions leave through a queue of
+eight beats and an output register, and error completions through their own
+output register. Both valid flags fall one cycle after the port sees up_flush.
+The arbiter takes no beat while the port's up_flush is high, so a beat still
+offered in that cycle is never taken.
+
 Arbiter
 ~~~~~~~
 
@@ -752,6 +825,14 @@ the source after the one served. A completion, once started, is never
 interrupted. The grant is registered and held for one whole completion, which
 costs one idle cycle per completion. The credit counters of each link live in
 its link layer.
+
+The arbiter picks from registered copies of the valid signals, and every ready
+is a register. A ready is raised only while the arbiter's four-entry queue
+holds two beats or fewer, so the queue has room for the beat of the cycle the
+ready is decided and of the next, and the link's ready never reaches a source. The beats pass the queue into a head register that
+drives the link. A completion offered to an idle arbiter reaches the link four
+cycles after its first beat is offered, and a source whose completion ends is
+left out of the next pick.
 
 
 Lost link
@@ -946,48 +1027,60 @@ frame that carries it, three frames in all. Idle links return credits in the
 keepalive control frame within 1 µs. The loops below use the latencies given
 under link rates.
 
+The bridge's own credit check is registered (see Credits), so towards an
+endpoint it uses one slot fewer than the endpoint grants, and a returned credit
+reaches it two core cycles (22 ns) later than the header. The host's check is
+its own, so the upstream rows keep every slot granted.
+
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
-   :widths: 28 34 12 12 14
+   :widths: 26 32 10 12 10 10
 
    * - Class
      - Loop
      - Rate
      - Slots needed
-     - Slots granted
+     - Slots usable
+     - Margin
    * - Upstream posted, 256-byte writes
      - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
      - 1.465 M/s
      - 6.8, plus about 3 waiting for their ports
      - 15
+     - 5.2
    * - Upstream non-posted, 512-byte reads
      - 4.62 µs
      - 0.73 M/s
      - 3.4
      - 7
+     - 3.6
    * - Upstream non-posted, 128-byte reads
      - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
      - 2.93 M/s
      - 9.0 to 13.5
      - 7
+     - short
    * - Endpoint posted, 256-byte writes
-     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 = 12.72 µs
+     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
      - 0.49 M/s
      - 6.2
-     - 8
+     - 7 of 8
+     - 0.8
    * - Endpoint non-posted, 512-byte reads
-     - 12.72 µs
+     - 12.74 µs
      - 0.24 M/s
      - 3.1
-     - 8
+     - 7 of 8
+     - 3.9
    * - Endpoint non-posted, 128-byte reads
      - 11.0 µs with the read in its own frame
      - 0.98 M/s
      - 10.8
-     - 8
+     - 7 of 8
+     - short
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
-every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
+every loop, with the least margin (0.8 slots) on the endpoint's posted credits.
 128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
 grants, which is a second reason that mix falls short.
 
@@ -1082,6 +1175,39 @@ ends 5 - 0.32 + 0.09 + 1.81 + 0.20 = 6.78 µs after the hunt began, inside 8 µs
 and upstream 3 - 0.29 + 0.09 + 0.60 + 0.18 = 3.58 µs against 4 µs. When the
 sender is busy it first finishes its frame, up to 3.41 µs more, and the deadline
 expires. That takes a second fault in the same recovery.
+
+With the roles swapped the same steps give the recovery of the far receiver,
+which the one-link test measures. Our transmitter then abandons its frame, and
+the beats of that frame already queued for the PHY still go out ahead of the
+resync run. They are at most 10 beats, 8 in the transmit PHY's beat FIFO, 1 in
+the link layer's output queue and 1 being serialized, which take 0.533 µs
+downstream and 0.178 µs upstream.
+
+.. table:: Recovery of the far receiver from one bit error
+
+   ========================================================  ===============  =============
+   Step                                                      Downstream (µs)  Upstream (µs)
+   ========================================================  ===============  =============
+   Far transmitter finishes its frame                        3.413            1.138
+   Control frame with the NAK                                0.053            0.018
+   Far transmit latency and our receive latency              0.320            0.290
+   Beats of our abandoned frame queued for the PHY           0.533            0.178
+   Our transmit latency and the far receive latency          0.280            0.250
+   68 R words                                                1.813            0.604
+   Total                                                     6.41             2.48
+   With a lost NAK, one more control frame                   6.47             2.50
+   Deadline, margin with a lost NAK                          8, 1.53          4, 1.50
+   ========================================================  ===============  =============
+
+This table corrects an earlier derivation, which took our transmit latency
+from an empty PHY FIFO and left out the queued beats. It gave 5.88 µs
+downstream (5.93 µs with a lost NAK) and 2.30 µs upstream, and the one-link
+test measured 6.4 µs for a lost NAK on two lanes against it. The corrected
+figures still leave more than 1.5 µs to the hunt deadline on both kinds of
+link. The 20 µs lost-link sweep does not change, because its slowest detection,
+the failed transmit pair, waits for the far end's hunt deadline and not for a
+recovery, and the queued beats of a frame in flight are part of that frame's
+time on the wire, which the sweep already counts.
 
 Mutual hunt
 ~~~~~~~~~~~
