@@ -546,15 +546,17 @@ slots. After training ``consumed`` is 0 and the limit is the initial slot count
 on both sides.
 
 The bridge's link layer registers its check. tx_credit_ok shows a class while
-at least two slots are left, counting a request whose first beat is stored in
-the same cycle, so the check is one slot conservative. The core offers the
+at least one slot is left after the request in the link layer's input register
+and any request taken in the same cycle, so the registered check loses no slot
+and a far end that grants a single slot is still served. The core offers the
 first beat of a request only while tx_credit_ok shows its class, and the link
 layer takes every beat offered while tx_ready is high without looking at its
 class (a testbench assertion checks that no request is stored without credit).
-tx_ready is a register too. It is high while the retry buffer has room for
-three more beats and the TLP queue for three more TLPs, because the link layer
-registers each beat before storing it, and it does not depend on the beat
-offered.
+A new credit shows on tx_credit_ok one core cycle after the header that brings
+it is believed. tx_ready is a register too. It is high while the retry buffer
+has room for three more beats and the TLP queue for three more TLPs, because
+the link layer registers each beat before storing it, and it does not depend on
+the beat offered.
 
 .. table:: Initial receive slots
 
@@ -974,10 +976,10 @@ frame that carries it, three frames in all. Idle links return credits in the
 keepalive control frame within 1 µs. The loops below use the latencies given
 under link rates.
 
-The bridge's own credit check is registered (see Credits), so towards an
-endpoint it uses one slot fewer than the endpoint grants, and a returned credit
-reaches it two core cycles (22 ns) later than the header. The host's check is
-its own, so the upstream rows keep every slot granted.
+The bridge's own credit check is registered (see Credits). It still uses every
+slot an endpoint grants, and a returned credit reaches it one core cycle later
+and the request it releases is stored one cycle later, 22 ns in all, which the
+endpoint rows add.
 
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
@@ -987,7 +989,7 @@ its own, so the upstream rows keep every slot granted.
      - Loop
      - Rate
      - Slots needed
-     - Slots usable
+     - Slots granted
      - Margin
    * - Upstream posted, 256-byte writes
      - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
@@ -1011,23 +1013,23 @@ its own, so the upstream rows keep every slot granted.
      - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
      - 0.49 M/s
      - 6.2
-     - 7 of 8
-     - 0.8
+     - 8
+     - 1.8
    * - Endpoint non-posted, 512-byte reads
      - 12.74 µs
      - 0.24 M/s
      - 3.1
-     - 7 of 8
-     - 3.9
+     - 8
+     - 4.9
    * - Endpoint non-posted, 128-byte reads
      - 11.0 µs with the read in its own frame
      - 0.98 M/s
      - 10.8
-     - 7 of 8
+     - 8
      - short
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
-every loop, with the least margin (0.8 slots) on the endpoint's posted credits.
+every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
 128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
 grants, which is a second reason that mix falls short.
 

@@ -82,8 +82,9 @@ module link_tx
   } frame_t;
 
   // Core beats are registered on entry, and tx_ready and tx_credit_ok are registered on exit.
-  // Both therefore look two beats ahead: ready needs room for the beat in the input register
-  // and the beat taken in the same cycle, and a class shows credit only with two slots left.
+  // Ready therefore needs room for the beat in the input register and the beat taken in the
+  // same cycle. The credit register counts the request in the input register and the one taken
+  // in the same cycle, so it stays exact and a far end that grants a single slot still gets used.
   tlp_beat_t  in_beat;
   logic       in_valid;
   logic [1:0] in_class;
@@ -102,7 +103,7 @@ module link_tx
 
   // Credits of the far receiver
   logic [3:0] limit_p, limit_np, used_p, used_np, left_p, left_np;
-  logic       in_sop_p, in_sop_np;
+  logic       in_sop_p, in_sop_np, take_p, take_np;
 
   assign left_p  = limit_p - used_p;
   assign left_np = limit_np - used_np;
@@ -125,6 +126,13 @@ module link_tx
   assign keep_beat  = in_valid && accept && (intake == IN_KEEP || (intake == IN_IDLE && in_beat.sop));
   assign in_sop_p   = keep_beat && in_beat.sop && in_class == CLASS_POSTED;
   assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
+  assign take_p     = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_POSTED;
+  assign take_np    = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_NP;
+
+  // A class has credit when at least one slot is left after both pending requests
+  function automatic logic slot_left(logic [3:0] left, logic stored, logic taken);
+    return left >= 4'd3 || (left == 4'd2 && !(stored && taken)) || (left == 4'd1 && !stored && !taken);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,7 +140,7 @@ module link_tx
       tx_credit_ok <= '0;
     end else begin
       tx_ready     <= !accept || (ring_used <= ptr_t'(BUF_BEATS - 3) && tlpq_used <= 6'(TLPQ_DEPTH - 3));
-      tx_credit_ok <= {left_np >= (in_sop_np ? 4'd3 : 4'd2), left_p >= (in_sop_p ? 4'd3 : 4'd2)};
+      tx_credit_ok <= {slot_left(left_np, in_sop_np, take_np), slot_left(left_p, in_sop_p, take_p)};
     end
   end
 

@@ -46,11 +46,22 @@ again, so `make link-ooc` was run once more on f30cef3. Every seed still meets
 | upstream | 136.59 | 126.90 | 128.60 | receive framer through both word steps | 10 to 11 | 3,522 | 1,937 |
 | downstream | 129.45 | 133.26 | 131.35 | receive framer, and the framer's tags into the receive CRC | 10 to 11 | 3,417 | 1,927 |
 
+The exact credit register (see Changes) was checked the same way.
+
+| Port | Seed 1 | Seed 2 | Seed 3 | Worst paths | Cells | LUT4 | FF |
+|---|---|---|---|---|---|---|---|
+| upstream | 134.63 | 137.53 | 131.15 | two carry chains into a transmit register (synthesis named its nets after hunt_deadline), TLP queue read through the planner's sums, receive word into the CRC | 11 | 3,509 | 1,937 |
+| downstream | 133.49 | 136.61 | 131.63 | receive framer, receive word into the CRC, TLP queue read into `plan_beats` | 10 to 13 | 3,471 | 1,927 |
+
 ## Changes
 
 Transmit. Core beats enter through a register, and tx_ready and tx_credit_ok are
-flip-flops. The credit check shows a class only while two slots are left, so it
-is one slot conservative, which the credit loops of the specification allow.
+flip-flops. At ca8886e the credit check showed a class only while two slots were
+left, one slot conservative. That never sends to an endpoint that grants a
+single slot, which the top-level case tb_stalls showed (114 requests still open
+at its time limit), so the credit register now also counts the request taken
+in the same cycle and is exact. The figures after that change are in the last
+table below.
 The count of unacknowledged frames is a register computed from the next
 sequence number and the next oldest frame. Each CRC step is registered before
 the CRC takes it. The retry ring's EBR output was already registered in the
