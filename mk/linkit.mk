@@ -37,7 +37,7 @@ linkit-case: linkit-build
 # Bad inputs the cases must reject: lanes skewed by a whole TS period, a far
 # end whose CRC differs from the specification's, a receiver that takes a run
 # of 60 resync words as a resync, and a link layer that takes every IDLE and
-# every R word as a sign of life and finishes its frame after a NAK
+# every R word as a sign of life and leaves NAKs to its replay timer
 LINKIT_PLANTED := $(LINKIT_DIR)/planted
 LINKIT_RULES   := $(LINKIT_DIR)/planted_rules
 
@@ -53,8 +53,8 @@ $(LINKIT_RULES)/lanes2/Vlinkit_tb: $(LINKIT_SRC) tests/linkit/linkit_cases.svh m
 	sed -e "s/if (d.idle) begin/if (d.idle) begin tag.life = 1'b1;/" -e "s/tag.life = run_alive;/tag.life = 1'b1;/" \
 	  rtl/link/link_rx.sv > $(LINKIT_RULES)/rtl/link_rx.sv
 	test $$(grep -c "tag.life = 1'b1;" $(LINKIT_RULES)/rtl/link_rx.sv) -eq 2
-	sed "s/assign kill    = nak_late \&\&/assign kill    = 1'b0 \&\&/" rtl/link/link_tx.sv > $(LINKIT_RULES)/rtl/link_tx.sv
-	grep -q "assign kill    = 1'b0 &&" $(LINKIT_RULES)/rtl/link_tx.sv
+	sed "s/assign nak_act = header_valid \&\&/assign nak_act = 1'b0 \&\&/" rtl/link/link_tx.sv > $(LINKIT_RULES)/rtl/link_tx.sv
+	grep -q "assign nak_act = 1'b0 &&" $(LINKIT_RULES)/rtl/link_tx.sv
 	verilator $(LINKIT_VFLAGS) -GLANES=2 -Mdir $(@D) $(filter-out rtl/link/link_rx.sv rtl/link/link_tx.sv,$(LINKIT_SRC)) \
 	  $(LINKIT_RULES)/rtl/link_rx.sv $(LINKIT_RULES)/rtl/link_tx.sv > $(@D)/build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
