@@ -677,15 +677,31 @@ answered upstream. Abandoned and quarantined tags are not free, but they do not
 count against the limit, because no host request waits on them.
 
 A piece is good when its lower address equals the entry's address plus the
-bytes received, its byte count equals the bytes still to come, and its dword
-count lies between 1 and 64 and does not exceed the bytes still to come. A
-completion of an I/O write carries no data. The tracker does not check that a
-piece ends at a 128-byte boundary, so a piece that ends elsewhere but arrives
-in address order is merged as normal data. A piece with status UR or CA ends
-the request. The merge still sends, as normal data, every complete 256-byte
+bytes received, its byte count equals the bytes still to come, its dword count
+lies between 1 and 64 and does not exceed the bytes still to come, and it keeps
+the split rule. A completion of an I/O write carries no data. A piece with
+status UR or CA ends the request.
+
+The split rule follows from the endpoints' 128-byte split completions. A
+successful memory read piece must end at the first 128-byte address boundary
+after its lower address, or at the end of the request if that comes first, so
+its dword count equals the smaller of its own byte count in dwords and
+32 - lower address[6:2]. A piece that is shorter or longer breaks the rule and
+is a byte-count error, even when its other fields agree. The check needs only
+the piece's own descriptor, so the parser makes it at the first descriptor beat.
+For example, a piece with lower address 0x644 and byte count 512 must carry
+15 dwords, and one carrying 16 ends the request with a CA completion. Because
+every piece then lies inside one 128-byte block, a piece never spans two merged
+completions.
+
+A piece with the poisoned bit set is stored and counted like any other. Each
+count slot also holds a poison bit for the 256-byte chunk being received. A
+piece that starts a chunk sets the bit to its own poisoned bit, and later
+pieces of the chunk add theirs, so the bit follows commits and aborts with the
+count. The merge still sends, as normal data, every complete 256-byte
 piece already received, and then one completion of that status for the rest. A
-good piece whose counts disagree, or that arrives out of address order, is a
-byte-count error. The request then ends in the same way, with complete pieces
+good piece whose counts disagree, that breaks the split rule, or that arrives out
+of address order, is a byte-count error. The request then ends in the same way, with complete pieces
 sent and one CA completion for the rest, its buffer space is freed and its tag
 is quarantined, so any later piece for it is discarded. A quarantined tag comes
 back only at the port's next flush, and more than 32 of them retrain the port.
@@ -767,6 +783,52 @@ eight beats and an output register, and error completions through their own
 output register. Both valid flags fall one cycle after the port sees up_flush.
 The arbiter takes no beat while the port's up_flush is high, so a beat still
 offered in that cycle is never taken.
+
+Every merged completion, error completions of the merge included, leaves with a
+latency stamp on cpl_stamp, which holds for all its beats. The stamp is the
+value of now in the cycle in which the frame that carried the completion's last
+needed piece asserted rx_commit, with the last needed piece as the Latency
+section defines it. The arbiter takes the latency as now minus cpl_stamp when
+the upstream link takes the first beat.
+
+The tracker numbers the committed frames of its port in a 16-bit sequence. The
+piece that completes a 256-byte chunk, or that ends its request with an error,
+writes the sequence number of its frame into a table by tag and chunk, and each
+commit writes its time into a second table by sequence number. Both tables have
+1,024 entries and sit in one EBR each. When the merge starts a completion it
+reads the sequence number of the chunk, keeps the later of it and the previous
+completion's as the frontier, and then reads the frontier's commit time. This
+is exact because the pieces of one request commit in address order, so the piece
+that completes a chunk is the last of the chunk's pieces to commit. For an error
+completion the number comes from the piece that ended the request.
+
+The time table keeps the last 1,024 commits. If more than 1,023 frames have
+committed since the frontier's frame, the stamp is now at the lookup less 2,048,
+so the latency still reads as at least 2,048 cycles and falls in the last
+histogram bin. Every frame carries at least one piece. A port has at most 132
+live reads of at most five pieces each and at most 33 quarantined tags with
+four pieces still to come, so fewer than 1,024 pieces can arrive while a
+completion waits, unless the endpoint answers tags it does not hold.
+
+A merged completion that holds any byte of a poisoned piece has the poisoned
+bit set. The piece that completes a chunk writes the chunk's poison bit beside
+its sequence number, and the merge sets the bit in the descriptor as the first
+beat leaves the read pipeline. Error completions carry no data and never have
+the poisoned bit set.
+
+Every error completion of the port carries one of the codes below, and every SC
+completion carries error code 0.
+
+.. table:: Error codes of the port's completions
+
+   ====  ========  ===========================================================================
+   Code  Status    Cause
+   ====  ========  ===========================================================================
+   0x1   UR or CA  The endpoint ended the request with that status, and the merge forwards it
+   0x2   CA        Byte-count, order or split-rule error in a piece, and the tag is quarantined
+   0x3   CA        Lost-link sweep of a request that was outstanding on the port
+   0x4   CA        Request for a port that is down or disabled, answered after the sweep
+   ====  ========  ===========================================================================
 
 Arbiter
 ~~~~~~~

@@ -7,3 +7,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'down_fields'
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
 // The lowest bit never decides the highest set bit
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'v'[0]*"
+// The merge takes a chunk's poison from its stamp entry, not from the count
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'view_count'[8]*"

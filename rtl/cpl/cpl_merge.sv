@@ -6,9 +6,12 @@
 module cpl_merge
   import bridge_pkg::*;
   import cpl_pkg::*;
-(
+#(
+  parameter int STAMP_W = 16
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [STAMP_W-1:0] now,
 
   input  logic              push_valid,
   input  entry_t            push_entry,
@@ -33,6 +36,14 @@ module cpl_merge
   output tlp_beat_t         cpl_beat,
   output logic              cpl_valid,
   input  logic              cpl_ready,
+  output logic [STAMP_W-1:0] cpl_stamp,
+
+  input  logic [15:0]       frame_seq,
+  output logic [7:0]        seq_tag,
+  output logic [1:0]        seq_chunk,
+  input  chunk_seq_t        seq_entry,
+  output logic [9:0]        ring_addr,
+  input  logic [STAMP_W-1:0] ring_stamp,
 
   output tlp_beat_t         err_beat,
   output logic              err_valid,
@@ -78,6 +89,7 @@ module cpl_merge
   head_state_t state;
   entry_t hv;
   logic [7:0] sent;
+  logic [1:0] chunk;
   logic pop;
 
   assign head_valid = state == H_WAIT;
@@ -129,7 +141,7 @@ module cpl_merge
 
   // The count compare is registered, and only one made while the head waited counts, because the
   // chunk values of a new head or chunk are ready one cycle into H_WAIT
-  logic view_ur;
+  logic view_ur, view_bc;
 
   assign view_ok = view_valid && view_seq == head_ptr;
 
@@ -138,10 +150,12 @@ module cpl_merge
       data_ready <= 1'b0;
       error_ready <= 1'b0;
       view_ur <= 1'b0;
+      view_bc <= 1'b0;
     end else begin
       data_ready <= state == H_WAIT && view_ok && view_count.rcv >= prep_end;
       error_ready <= state == H_WAIT && view_ok && view_count.status != ST_SC && view_count.rcv < prep_end;
       view_ur <= view_count.status == ST_UR;
+      view_bc <= view_count.status == ST_BC;
     end
   end
 
@@ -236,13 +250,13 @@ module cpl_merge
     if (state == H_DOWN)
       err_next = cpl_desc(.lower_address({down_fields.address[9:0], 2'b00}),
                           .byte_count(down_io ? 13'd4 : {down_fields.dword_count, 2'b00}),
-                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
+                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA), .error_code(ERR_PORT_DOWN),
                           .requester_id(down_fields.requester_id), .tag(down_fields.tag),
                           .completer_id(bridge_id), .tc(down_fields.tc), .attr(down_fields.attr));
     else
       err_next = cpl_desc(.lower_address({chunk_addr, 2'b00}),
                           .byte_count(hv.iowr ? 13'd4 : {3'd0, remaining, 2'b00}),
-                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA),
+                          .done(1'b1), .dword_count(11'd0), .status(CPL_CA), .error_code(ERR_LINK_LOST),
                           .requester_id(hv.requester_id), .tag(hv.tag),
                           .completer_id(bridge_id), .tc(hv.tc), .attr(hv.attr));
   end
@@ -289,6 +303,7 @@ module cpl_merge
       tail_ptr <= '0;
       count <= '0;
       sent <= '0;
+      chunk <= '0;
       desc_left <= '0;
       beats_left <= '0;
       hv_loaded <= 1'b0;
@@ -344,6 +359,7 @@ module cpl_merge
             hv <= table_rd;
             hv_loaded <= 1'b1;
             sent <= '0;
+            chunk <= '0;
             state <= link_up ? H_PREP : H_SWEEP_WAIT;
           end
 
@@ -357,6 +373,7 @@ module cpl_merge
             end else if (data_ready || error_ready) begin
               cur_desc <= cpl_desc(.lower_address({prep_addr, 2'b00}), .byte_count(prep_byte_count),
                                    .done(last), .dword_count({3'd0, dwords}), .status(status),
+                                   .error_code(data_ready ? 4'd0 : view_bc ? ERR_BYTE_COUNT : ERR_ENDPOINT),
                                    .requester_id(hv.requester_id), .tag(hv.tag), .completer_id(bridge_id),
                                    .tc(hv.tc), .attr(hv.attr));
               cur_release <= last;
@@ -373,6 +390,7 @@ module cpl_merge
                 else ca_event <= 1'b1;
               end
               sent <= last ? 8'd0 : prep_end;
+              chunk <= chunk + 2'(data_ready && !last);
               state <= H_DATA;
             end
           end
@@ -431,6 +449,52 @@ module cpl_merge
     end
   end
 
+  // Latency stamp and poison of the completion being emitted. The chunk's frame sequence is read while
+  // the head waits, and the latest of it and of every earlier completion's is kept as the frontier.
+  // The commit time of the frontier is read two cycles later, before the first beat leaves the
+  // pipeline. A frontier more than 1023 commits old has left the table of commit times, and then the
+  // stamp is the present time less 2048.
+  localparam int RING = 1024;
+
+  logic fire;
+  logic look_valid, front_valid, stamp_load;
+  logic [15:0] look_seq, frontier;
+  logic frontier_old;
+  logic cur_poison;
+  logic [STAMP_W-1:0] cur_stamp;
+
+  assign fire = state == H_WAIT && link_up && !up_flush && (data_ready || error_ready);
+  assign seq_tag = hv.local_tag;
+  assign seq_chunk = chunk;
+  assign ring_addr = frontier[9:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+      front_valid <= 1'b0;
+      stamp_load <= 1'b0;
+      frontier <= '0;
+      frontier_old <= 1'b1;
+      cur_poison <= 1'b0;
+      cur_stamp <= '0;
+    end else begin
+      look_valid <= fire;
+      front_valid <= look_valid;
+      stamp_load <= front_valid;
+      if (fire) begin
+        look_seq <= seq_entry.seq;
+        cur_poison <= data_ready && seq_entry.poison;
+      end
+      if (look_valid && (frontier_old || frame_seq - look_seq <= frame_seq - frontier)) begin
+        frontier <= look_seq;
+        frontier_old <= frame_seq - look_seq >= 16'(RING);
+      end else begin
+        frontier_old <= frontier_old || frame_seq - frontier >= 16'(RING);
+      end
+      if (stamp_load) cur_stamp <= frontier_old ? now - STAMP_W'(2 * RING) : ring_stamp;
+    end
+  end
+
   // Pipeline matched to the reorder buffer latency
   // Credits count the free places of the output queue less the slots in the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -463,6 +527,7 @@ module cpl_merge
     logic      release_tag_valid;
     logic [7:0] tag;
     logic [6:0] words;
+    logic [STAMP_W-1:0] stamp;
   } out_t;
 
   out_t out_q [OUT_DEPTH];
@@ -474,12 +539,15 @@ module cpl_merge
     s = pipe_slot[ROB_LAT-1];
     out_in.beat.data = s.desc ? s.data
                      : (s.swap ? {rob_rd_lo_data, rob_rd_hi_data} : {rob_rd_hi_data, rob_rd_lo_data});
+    // Poisoned data sets EP in the second descriptor dword, which leaves with the first beat
+    if (s.desc && s.sop) out_in.beat.data[46] = cur_poison;
     out_in.beat.sop = s.sop;
     out_in.beat.eop = s.eop;
     out_in.beat.hi_valid = s.hi_valid;
     out_in.release_tag_valid = s.release_tag_valid;
     out_in.tag = pipe_tag[ROB_LAT-1];
     out_in.words = pipe_words[ROB_LAT-1];
+    out_in.stamp = cur_stamp;
   end
 
   // The queue head moves into the output register whenever that is empty or taken
@@ -490,6 +558,7 @@ module cpl_merge
   assign out_take = cpl_valid && cpl_ready;
   assign out_pop = out_count != 4'd0 && (!cpl_valid || cpl_ready);
   assign cpl_beat = out_reg.beat;
+  assign cpl_stamp = out_reg.stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,11 +14,25 @@ package cpl_pkg;
   localparam logic [1:0] ST_CA = 2'd2;
   localparam logic [1:0] ST_BC = 2'd3;
 
-  // Dwords accounted for a request and how it ended
+  // Dwords accounted for a request, how it ended, and whether a piece of the chunk being received
+  // was poisoned
   typedef struct packed {
     logic [1:0] status;
+    logic       poison;
     logic [7:0] rcv;
   } count_t;
+
+  // Frame sequence of the commit that completed a chunk, and whether the chunk holds poisoned data
+  typedef struct packed {
+    logic        poison;
+    logic [15:0] seq;
+  } chunk_seq_t;
+
+  // Error codes of the completions the port generates
+  localparam logic [3:0] ERR_ENDPOINT   = 4'h1;
+  localparam logic [3:0] ERR_BYTE_COUNT = 4'h2;
+  localparam logic [3:0] ERR_LINK_LOST  = 4'h3;
+  localparam logic [3:0] ERR_PORT_DOWN  = 4'h4;
 
   // Order queue entry, written at allocation and read by the merge
   typedef struct packed {
@@ -55,11 +69,13 @@ package cpl_pkg;
   // Completion descriptor as two beats
   function automatic logic [127:0] cpl_desc(
     input logic [11:0] lower_address, input logic [12:0] byte_count, input logic done,
-    input logic [10:0] dword_count, input logic [2:0] status, input logic [15:0] requester_id,
-    input logic [7:0] tag, input logic [15:0] completer_id, input logic [2:0] tc, input logic [2:0] attr);
+    input logic [10:0] dword_count, input logic [2:0] status, input logic [3:0] error_code,
+    input logic [15:0] requester_id, input logic [7:0] tag, input logic [15:0] completer_id,
+    input logic [2:0] tc, input logic [2:0] attr);
     bridge_pkg::cpl_desc_t d;
     d = '0;
     d.lower_address = lower_address;
+    d.error_code    = error_code;
     d.byte_count    = byte_count;
     d.request_done  = done;
     d.dword_count   = dword_count;

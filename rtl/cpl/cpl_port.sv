@@ -5,9 +5,12 @@
 module cpl_port
   import bridge_pkg::*;
   import cpl_pkg::*;
-(
+#(
+  parameter int STAMP_W = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [STAMP_W-1:0] now,
 
   input  logic [127:0] np_desc,
   input  logic         np_valid,
@@ -25,6 +28,7 @@ module cpl_port
   output tlp_beat_t    cpl_beat,
   output logic         cpl_valid,
   input  logic         cpl_ready,
+  output logic [STAMP_W-1:0] cpl_stamp,
 
   output tlp_beat_t    err_beat,
   output logic         err_valid,
@@ -66,9 +70,15 @@ module cpl_port
   logic [WORD_W-1:0] wr_lo_addr, wr_hi_addr, rd_lo_addr, rd_hi_addr;
   logic [31:0] wr_lo_data, wr_hi_data, rd_lo_data, rd_hi_data;
   logic rd_en;
+  logic [15:0] frame_seq;
+  logic [7:0] seq_tag;
+  logic [1:0] seq_chunk;
+  chunk_seq_t seq_entry;
+  logic [9:0] ring_addr;
+  logic [STAMP_W-1:0] ring_stamp;
 
-  cpl_tracker u_tracker (
-    .clk, .rst_n,
+  cpl_tracker #(.STAMP_W(STAMP_W)) u_tracker (
+    .clk, .rst_n, .now,
     .np_desc, .np_valid, .np_ready,
     .req_desc, .req_valid, .req_ready,
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
@@ -79,6 +89,7 @@ module cpl_port
     .stage_valid, .stage_desc, .stage_take,
     .rob_lo_en (wr_lo_en), .rob_lo_addr (wr_lo_addr), .rob_lo_data (wr_lo_data),
     .rob_hi_en (wr_hi_en), .rob_hi_addr (wr_hi_addr), .rob_hi_data (wr_hi_data),
+    .frame_seq, .seq_tag, .seq_chunk, .seq_entry, .ring_addr, .ring_stamp,
     .pipe_idle, .tags_in_use, .tag_hwm, .quarantined, .bytecount_errors, .unexpected
   );
 
@@ -89,14 +100,15 @@ module cpl_port
     .rd_en, .rd_lo_addr, .rd_hi_addr, .rd_lo_data, .rd_hi_data
   );
 
-  cpl_merge u_merge (
-    .clk, .rst_n,
+  cpl_merge #(.STAMP_W(STAMP_W)) u_merge (
+    .clk, .rst_n, .now,
     .push_valid, .push_entry,
     .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_count,
     .release_valid, .release_tag, .release_words,
     .rob_rd_en (rd_en), .rob_rd_lo_addr (rd_lo_addr), .rob_rd_hi_addr (rd_hi_addr),
     .rob_rd_lo_data (rd_lo_data), .rob_rd_hi_data (rd_hi_data),
-    .cpl_beat, .cpl_valid, .cpl_ready,
+    .cpl_beat, .cpl_valid, .cpl_ready, .cpl_stamp,
+    .frame_seq, .seq_tag, .seq_chunk, .seq_entry, .ring_addr, .ring_stamp,
     .err_beat, .err_valid, .err_ready,
     .stage_valid, .stage_desc, .stage_take,
     .bridge_id, .link_up, .up_flush, .pipe_idle,

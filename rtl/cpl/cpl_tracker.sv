@@ -7,9 +7,12 @@
 module cpl_tracker
   import bridge_pkg::*;
   import cpl_pkg::*;
-(
+#(
+  parameter int STAMP_W = 16
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [STAMP_W-1:0] now,
 
   input  logic [127:0]      np_desc,
   input  logic              np_valid,
@@ -56,6 +59,13 @@ module cpl_tracker
   output logic              rob_hi_en,
   output logic [WORD_W-1:0] rob_hi_addr,
   output logic [31:0]       rob_hi_data,
+
+  output logic [15:0]       frame_seq,
+  input  logic [7:0]        seq_tag,
+  input  logic [1:0]        seq_chunk,
+  output chunk_seq_t        seq_entry,
+  input  logic [9:0]        ring_addr,
+  output logic [STAMP_W-1:0] ring_stamp,
 
   output logic              pipe_idle,
   output logic [8:0]        tags_in_use,
@@ -159,6 +169,8 @@ module cpl_tracker
   logic [12:0] h_bc;
   logic [2:0]  h_status;
   logic [10:0] h_dwc;
+  logic h_split_ok;
+  logic h_ep;
   cpl_desc_t r_desc;
 
   // A beat in the cycle of a commit or abort belongs to the next frame
@@ -198,6 +210,9 @@ module cpl_tracker
       h_bc <= r_desc.byte_count;
       h_status <= r_desc.status;
       h_dwc <= r_desc.dword_count;
+      h_ep <= r_desc.poisoned;
+      h_split_ok <= r_desc.dword_count == ((r_desc.byte_count[12:2] < 11'd32 - 11'(r_desc.lower_address[6:2]))
+                                           ? r_desc.byte_count[12:2] : 11'd32 - 11'(r_desc.lower_address[6:2]));
     end
   end
 
@@ -267,15 +282,17 @@ module cpl_tracker
   // count without the other slot, one write address per bank shared by allocation and stage D. The
   // reads are asynchronous and the bank is chosen ahead of the registers, so stage B starts from
   // one registered word for the descriptor and one for the merge head.
-  logic [19:0] bank_out [BANKS];
+  localparam int CW = $bits(count_t);
+
+  logic [2*CW-1:0] bank_out [BANKS];
   logic [BANKS-1:0] bank_we0, bank_we1;
   logic [5:0] bank_wr_addr [BANKS];
-  logic [9:0] bank_wr_data [BANKS];
-  logic [19:0] desc_word, view_word;
+  count_t bank_wr_data [BANKS];
+  logic [2*CW-1:0] desc_word, view_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [9:0] slot0 [BANK_DEPTH];
-    logic [9:0] slot1 [BANK_DEPTH];
+    count_t slot0 [BANK_DEPTH];
+    count_t slot1 [BANK_DEPTH];
 
     always_comb begin
       logic c_here, a_here;
@@ -284,7 +301,7 @@ module cpl_tracker
       bank_we0[b] = (c_here && !d_slot) || a_here;
       bank_we1[b] = (c_here && d_slot) || a_here;
       bank_wr_addr[b] = c_here ? d_tag[7:2] : alloc_q_tag[7:2];
-      bank_wr_data[b] = c_here ? d_new : 10'd0;
+      bank_wr_data[b] = c_here ? d_new : '0;
     end
 
     always_ff @(posedge clk) begin
@@ -319,6 +336,8 @@ module cpl_tracker
   logic [12:0] b_bc;
   logic [2:0] b_status;
   logic [10:0] b_dwc;
+  logic b_split_ok;
+  logic b_ep;
   logic b_killed;
   logic [1:0] b_fix_kind;
   logic b_fix_same;
@@ -340,6 +359,8 @@ module cpl_tracker
     b_bc <= h_bc;
     b_status <= h_status;
     b_dwc <= h_dwc;
+    b_split_ok <= h_split_ok;
+    b_ep <= h_ep;
     b_killed <= up_flush;
     b_group <= a_group;
     b_high <= 16'(1) << a_tag[7:4];
@@ -371,15 +392,15 @@ module cpl_tracker
 
   always_comb begin
     logic [3:0] bits;
-    logic [19:0] word;
+    logic [2*CW-1:0] word;
     snap_t s;
     logic sc, ur, ca;
 
     bits = '0;
     for (int g = 0; g < 16; g++) bits |= b_high[g] ? b_group[g] : 4'd0;
     word = desc_word;
-    s.slot1 = word[19:10];
-    s.slot0 = word[9:0];
+    s.slot1 = word[2*CW-1:CW];
+    s.slot0 = word[CW-1:0];
     s.held = bits[3];
     s.cur = bits[2];
     s.spec = bits[1];
@@ -425,7 +446,7 @@ module cpl_tracker
     b_t_la = b_la - s_rd.addr;
     b_acc = s_rd.iowr ? 8'd1 : b_dwc[7:0];
     b_lim = {1'b0, s_rd.len} - {1'b0, b_acc};
-    if (sc) b_shape_ok = s_rd.iowr ? b_dwc == 11'd0 : (b_dwc != 11'd0 && b_dwc <= 11'd64 && !b_lim[8]);
+    if (sc) b_shape_ok = s_rd.iowr ? b_dwc == 11'd0 : (b_dwc != 11'd0 && b_dwc <= 11'd64 && !b_lim[8] && b_split_ok);
     else b_shape_ok = (ur || ca) && b_dwc == 11'd0;
   end
 
@@ -442,6 +463,7 @@ module cpl_tracker
   logic c_sc;
   logic [1:0] c_st;
   logic [7:0] c_dwords;
+  logic c_ep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,6 +487,7 @@ module cpl_tracker
     c_sc <= b_status == CPL_SC;
     c_st <= b_st;
     c_dwords <= b_dwc[7:0];
+    c_ep <= b_ep;
   end
 
   // Stage C: effective count, checks, speculative write. The checks run on both slots at once and
@@ -479,16 +502,21 @@ module cpl_tracker
   function automatic check_t check_slot(input count_t eff, input logic free, input logic [7:0] len,
                                         input logic [7:0] t_bc, input logic bc_valid, input logic [9:0] t_la,
                                         input logic shape_ok, input logic sc, input logic [7:0] lim,
-                                        input logic [7:0] acc, input logic [1:0] st);
+                                        input logic [7:0] acc, input logic [1:0] st, input logic [5:0] addr,
+                                        input logic ep);
     check_t r;
+    logic chunk_start;
     r.ended = free || eff.status != ST_SC || eff.rcv == len;
     r.match = bc_valid && eff.rcv == t_bc && t_la[9:8] == 2'b00 && eff.rcv == t_la[7:0]
               && shape_ok && (!sc || eff.rcv <= lim);
 
+    // A piece that starts a merged chunk clears the poison of the previous one
+    chunk_start = eff.rcv == 8'd0 || addr + eff.rcv[5:0] == 6'd0;
+
     if (r.ended) r.next = eff;
-    else if (!r.match) r.next = '{status: ST_BC, rcv: eff.rcv};
-    else if (sc) r.next = '{status: ST_SC, rcv: eff.rcv + acc};
-    else r.next = '{status: st, rcv: eff.rcv};
+    else if (!r.match) r.next = '{status: ST_BC, poison: eff.poison, rcv: eff.rcv};
+    else if (sc) r.next = '{status: ST_SC, poison: (eff.poison && !chunk_start) || ep, rcv: eff.rcv + acc};
+    else r.next = '{status: st, poison: eff.poison, rcv: eff.rcv};
 
     // Done without waiting for the sum: rcv + acc equals len exactly when rcv equals len - acc
     if (r.ended) r.done = (eff.status == ST_SC && eff.rcv == len) || eff.status == ST_UR || eff.status == ST_CA;
@@ -508,9 +536,9 @@ module cpl_tracker
   always_comb begin
     c_rcv = (c_snap.spec ^ c_snap.cur) ? c_snap.slot1.rcv : c_snap.slot0.rcv;
     c_check0 = check_slot(c_snap.slot0, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
-                          c_sc, c_lim, c_acc, c_st);
+                          c_sc, c_lim, c_acc, c_st, c_static.addr[5:0], c_ep);
     c_check1 = check_slot(c_snap.slot1, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
-                          c_sc, c_lim, c_acc, c_st);
+                          c_sc, c_lim, c_acc, c_st, c_static.addr[5:0], c_ep);
     c_check = (c_snap.spec ^ c_snap.cur) ? c_check1 : c_check0;
     c_ended = c_check.ended;
     c_match = c_check.match;
@@ -539,6 +567,67 @@ module cpl_tracker
       d_new <= c_new;
     end
   end
+
+  // Chunk stamps: a piece that completes a merged chunk, or ends its request with an error, writes
+  // the sequence number of its frame under its tag and chunk, and the frame's commit writes the time
+  // of its rx_commit under that number. Pieces never cross a 128-byte boundary, so a piece completes
+  // at most the chunk it starts in.
+  logic d_open, d_good;
+  logic [7:0] d_rcv0, d_len;
+  logic [5:0] d_addr;
+  logic [1:0] d_chunk;
+  logic d_chunk_end, seq_we;
+  logic [STAMP_W-1:0] r_now, b_now, c_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_open <= 1'b0;
+      frame_seq <= '0;
+    end else begin
+      d_open <= c_kind == K_PIECE && !c_snap.free && !c_ended;
+      if (c_kind == K_COMMIT) frame_seq <= frame_seq + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_good <= c_match && c_sc;
+    d_rcv0 <= c_rcv;
+    d_len <= c_static.len;
+    d_addr <= c_static.addr[5:0];
+    r_now <= now;
+    b_now <= r_now;
+    c_now <= b_now;
+  end
+
+  always_comb begin
+    logic [6:0] first;
+    first = 7'd64 - {1'b0, d_addr};
+    if ({1'b0, d_rcv0} < {2'b00, first}) d_chunk = 2'd0;
+    else if ({1'b0, d_rcv0} < {2'b00, first} + 9'd64) d_chunk = 2'd1;
+    else d_chunk = 2'd2;
+    d_chunk_end = d_new.rcv == d_len || d_addr + d_new.rcv[5:0] == 6'd0;
+    seq_we = d_open && (!d_good || d_chunk_end);
+  end
+
+  sdp_ram #(.WIDTH($bits(chunk_seq_t)), .DEPTH(1024)) u_chunk_seq (
+    .clk,
+    .wr_en   (seq_we),
+    .wr_addr ({d_tag, d_chunk}),
+    .wr_data ({d_good && d_new.poison, frame_seq}),
+    .rd_en   (1'b1),
+    .rd_addr ({seq_tag, seq_chunk}),
+    .rd_data (seq_entry)
+  );
+
+  sdp_ram #(.WIDTH(STAMP_W), .DEPTH(1024)) u_commit_time (
+    .clk,
+    .wr_en   (c_kind == K_COMMIT),
+    .wr_addr (frame_seq[9:0]),
+    .wr_data (c_now),
+    .rd_en   (1'b1),
+    .rd_addr (ring_addr),
+    .rd_data (ring_stamp)
+  );
 
   // Frame counters take effect at commit
   logic [4:0] frame_errors;
@@ -942,7 +1031,7 @@ module cpl_tracker
     v1_select <= head_tag[7:4];
     for (int g = 0; g < 16; g++) v1_group[g] <= cur[16 * g + int'(head_tag[3:0])];
     view_seq <= v1_seq;
-    view_count <= v1_group[v1_select] ? view_word[19:10] : view_word[9:0];
+    view_count <= v1_group[v1_select] ? view_word[2*CW-1:CW] : view_word[CW-1:0];
   end
 
   assign pipe_idle = !r_valid && !r_commit && !r_abort && b_kind == K_NONE && c_kind == K_NONE

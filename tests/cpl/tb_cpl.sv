@@ -25,9 +25,17 @@ module tb_cpl;
   logic [8:0] tags_in_use, tag_hwm, quarantined;
   logic sweep_active, retrain_req;
   logic [31:0] ca_count, ur_count, bytecount_errors, unexpected;
+  logic [15:0] now, cpl_stamp;
+
+  // Free-running time, from an odd start so that it wraps during a case
+  longint cycle = 0;
+  longint time_offset = 64'hFE80;
+
+  always_ff @(posedge clk) cycle <= cycle + 1;
+  assign now = 16'(cycle + time_offset);
 
   cpl_port dut (
-    .clk, .rst_n,
+    .clk, .rst_n, .now, .cpl_stamp,
     .np_desc, .np_valid, .np_ready,
     .req_desc, .req_valid, .req_ready,
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
@@ -59,7 +67,7 @@ module tb_cpl;
   endfunction
 
   // Host requests and what the host must see for each
-  typedef enum int { PLAN_OK, PLAN_UR, PLAN_BADCOUNT, PLAN_ZERO } plan_t;
+  typedef enum int { PLAN_OK, PLAN_UR, PLAN_BADCOUNT, PLAN_ZERO, PLAN_SHORT, PLAN_LONG, PLAN_POISON } plan_t;
 
   typedef struct {
     int        uid;
@@ -76,9 +84,13 @@ module tb_cpl;
     bit        accepted;
     bit        abandoned;
     bit        finished;
+    bit        late_down;
+    longint    chunk_time[3];
+    longint    error_time;
   } host_req_t;
 
   host_req_t reqs[$];
+  bit late_down = 0;
   int next_np = 0;
   int next_expect = 0;
 
@@ -99,6 +111,18 @@ module tb_cpl;
     return sent + (to_boundary < rest ? to_boundary : rest);
   endfunction
 
+  function automatic int chunk_of(host_req_t r, int position);
+    int k, at;
+    k = 0;
+    at = 0;
+    while (at < accounted(r)) begin
+      at = chunk_end(r, at);
+      if (position < at) return k;
+      k++;
+    end
+    return k;
+  endfunction
+
   function automatic void add_request(logic [3:0] rtype, logic [63:0] addr, int len, plan_t plan, int plan_at);
     host_req_t r;
     r.uid = reqs.size();
@@ -115,6 +139,9 @@ module tb_cpl;
     r.accepted = 0;
     r.abandoned = 0;
     r.finished = 0;
+    r.late_down = late_down;
+    r.chunk_time = '{-1, -1, -1};
+    r.error_time = -1;
     reqs.push_back(r);
   endfunction
 
@@ -165,11 +192,15 @@ module tb_cpl;
     while (next_expect < reqs.size() && reqs[next_expect].abandoned) next_expect++;
   endfunction
 
-  function automatic void check_tlp(logic [31:0] dw[$], bit on_error_output);
+  // Latest commit among the needed pieces of every completion sent so far
+  longint last_needed = -1;
+
+  function automatic void check_tlp(logic [31:0] dw[$], bit on_error_output, logic [15:0] stamp);
     cpl_desc_t d;
     host_req_t r;
     int n, want_end, want_sent;
     bit is_io;
+    longint needed;
     d = cpl_desc_t'({dw[3], dw[2], dw[1], dw[0]});
     skip_abandoned();
     if (next_expect >= reqs.size()) begin
@@ -196,29 +227,46 @@ module tb_cpl;
         check(want_end <= r.plan_at, $sformatf("data past the error point of request %0d", r.uid));
       reqs[next_expect].sent = want_end;
       check(d.request_done == (want_end == accounted(r)), "request completed bit");
+      check(d.error_code == 4'd0, "error code 0 on data");
+      check(d.poisoned == (r.plan == PLAN_POISON && r.sent <= r.plan_at && r.plan_at < want_end),
+            $sformatf("poisoned bit of request %0d from dword %0d", r.uid, r.sent));
+      needed = r.chunk_time[chunk_of(r, r.sent)];
       if (want_end == accounted(r)) begin
         reqs[next_expect].finished = 1;
         next_expect++;
       end
     end else begin
-      check(d.dword_count == 0 && dw.size() == 4 && d.request_done, "error completion shape");
+      check(d.dword_count == 0 && dw.size() == 4 && d.request_done && !d.poisoned, "error completion shape");
+      needed = r.error_time;
       if (on_error_output) begin
         check(d.status == CPL_CA, "lost-link completion is CA");
+        if (r.late_down) check(d.error_code == 4'h4, $sformatf("request %0d answered by a down port", r.uid));
+        else if (r.sent != 0) check(d.error_code == 4'h3, $sformatf("request %0d answered by the sweep", r.uid));
+        else check(d.error_code == 4'h3 || d.error_code == 4'h4, $sformatf("request %0d lost-link code", r.uid));
       end else begin
         want_sent = 0;
         while (want_sent < accounted(r) && chunk_end(r, want_sent) <= r.plan_at) want_sent = chunk_end(r, want_sent);
         check(r.sent == want_sent, $sformatf("error of request %0d after %0d dwords, expected after %0d", r.uid, r.sent, want_sent));
-        if (r.plan == PLAN_UR) check(d.status == CPL_UR, "UR forwarded");
-        else check(d.status == CPL_CA && r.plan != PLAN_OK, $sformatf("CA for request %0d", r.uid));
+        if (r.plan == PLAN_UR) check(d.status == CPL_UR && d.error_code == 4'h1, "UR forwarded");
+        else check(d.status == CPL_CA && d.error_code == 4'h2 && r.plan != PLAN_OK && r.plan != PLAN_POISON,
+                   $sformatf("CA for request %0d", r.uid));
       end
       reqs[next_expect].finished = 1;
       next_expect++;
+    end
+    if (!on_error_output) begin
+      check(needed >= 0, $sformatf("needed piece of request %0d committed", r.uid));
+      if (needed > last_needed) last_needed = needed;
+      check(stamp == 16'(last_needed + time_offset),
+            $sformatf("stamp of request %0d from dword %0d (got %04h, want %04h)", r.uid, r.sent, stamp,
+                      16'(last_needed + time_offset)));
     end
   endfunction
 
   // A completion cut by a flush is dropped by the arbiter, so framing restarts there
   bit cpl_open = 0;
   bit err_open = 0;
+  logic [15:0] sop_stamp;
 
   always @(posedge clk) begin
     if (port_flush) begin
@@ -228,10 +276,14 @@ module tb_cpl;
     if (rst_n && cpl_valid && cpl_ready && !port_flush) begin
       check(cpl_beat.sop != cpl_open, "merged completion framing");
       cpl_open = !cpl_beat.eop;
-      if (cpl_beat.sop) cpl_dw.delete();
+      if (cpl_beat.sop) begin
+        cpl_dw.delete();
+        sop_stamp = cpl_stamp;
+      end
+      check(cpl_stamp == sop_stamp, "stamp held through the completion");
       cpl_dw.push_back(cpl_beat.data[31:0]);
       if (cpl_beat.hi_valid) cpl_dw.push_back(cpl_beat.data[63:32]);
-      if (cpl_beat.eop) check_tlp(cpl_dw, 0);
+      if (cpl_beat.eop) check_tlp(cpl_dw, 0, sop_stamp);
     end
     if (rst_n && err_valid && err_ready && !port_flush) begin
       check(err_beat.sop != err_open, "error completion framing");
@@ -239,7 +291,7 @@ module tb_cpl;
       if (err_beat.sop) err_dw.delete();
       err_dw.push_back(err_beat.data[31:0]);
       if (err_beat.hi_valid) err_dw.push_back(err_beat.data[63:32]);
-      if (err_beat.eop) check_tlp(err_dw, 1);
+      if (err_beat.eop) check_tlp(err_dw, 1, 16'd0);
     end
   end
 
@@ -277,15 +329,16 @@ module tb_cpl;
 
   typedef struct {
     int         index;
+    int         uid;
     int         start;
     int         len;
     logic [2:0] status;
     bit         bad;
     bit         zero;
+    bit         split;
+    bit         poison;
   } piece_t;
 
-  // Piece policy: 0 split at 128-byte boundaries, 1 small pieces of 1 to 3 dwords
-  int piece_mode = 0;
   int frame_max = 4;
   int abort_pct = 0;
   int rx_gap = 0;
@@ -297,15 +350,17 @@ module tb_cpl;
     int a, to_rcb, rest;
     r = reqs[ep[index].uid];
     p.index = index;
+    p.uid = ep[index].uid;
     p.start = ep[index].off;
     p.status = CPL_SC;
     p.bad = 0;
     p.zero = 0;
+    p.split = 0;
+    p.poison = 0;
     rest = accounted(r) - p.start;
     a = int'(r.addr[11:2]) + p.start;
     to_rcb = 32 - (a % 32);
-    if (piece_mode == 1) p.len = $urandom_range(3, 1);
-    else p.len = to_rcb;
+    p.len = to_rcb;
     if (p.len > rest) p.len = rest;
     if (r.plan == PLAN_UR && p.start >= r.plan_at) begin
       p.status = CPL_UR;
@@ -315,6 +370,16 @@ module tb_cpl;
       p.bad = 1;
     end else if (r.plan == PLAN_ZERO && p.start == r.plan_at && !ep[index].bad_sent) begin
       p.zero = 1;
+    end else if (r.plan == PLAN_SHORT && p.start == r.plan_at && !ep[index].bad_sent) begin
+      // ends one dword before the 128-byte boundary, or before the end of the request
+      p.split = 1;
+      p.len = p.len - 1;
+    end else if (r.plan == PLAN_LONG && p.start == r.plan_at && !ep[index].bad_sent) begin
+      // runs one dword past the 128-byte boundary
+      p.split = 1;
+      p.len = p.len + 1;
+    end else if (r.plan == PLAN_POISON && p.start == r.plan_at) begin
+      p.poison = 1;
     end
     return p;
   endfunction
@@ -334,6 +399,7 @@ module tb_cpl;
     d.request_done = p.status != CPL_SC || p.start + p.len == accounted(r);
     d.dword_count = 11'(payload);
     d.status = p.status;
+    d.poisoned = p.poison;
     d.requester_id = BRIDGE_ID;
     d.tag = ep[p.index].ltag;
     d.completer_id = 16'h0777;
@@ -352,14 +418,36 @@ module tb_cpl;
   function automatic void advance(piece_t p);
     host_req_t r;
     r = reqs[ep[p.index].uid];
-    if (p.bad || p.zero) begin
+    if (p.bad || p.zero || p.split) begin
       ep[p.index].bad_sent = 1;
       return;
     end
     ep[p.index].off = (p.status != CPL_SC) ? accounted(r) : p.start + p.len;
   endfunction
 
+  // Pieces of frames sent but not yet committed, and the commit time each needed piece leaves
+  piece_t awaiting[$];
+
+  function automatic void commit_pieces();
+    foreach (awaiting[i]) begin
+      piece_t p;
+      p = awaiting[i];
+      if (p.status != CPL_SC || p.bad || p.zero || p.split) begin
+        if (reqs[p.uid].error_time < 0) reqs[p.uid].error_time = cycle;
+      end else begin
+        host_req_t r;
+        int k;
+        r = reqs[p.uid];
+        k = chunk_of(r, p.start);
+        if (k < 3) r.chunk_time[k] = cycle;
+        reqs[p.uid] = r;
+      end
+    end
+    awaiting.delete();
+  endfunction
+
   task automatic rx_cycle(bit valid, tlp_beat_t beat, bit commit, bit abort);
+    if (commit) commit_pieces();
     rx_valid <= valid;
     rx_beat <= beat;
     rx_commit <= commit;
@@ -428,6 +516,7 @@ module tb_cpl;
       replay_pieces = pieces;
       repeat ($urandom_range(6)) rx_cycle(0, beats[0], 0, 0);
     end else begin
+      foreach (pieces[i]) awaiting.push_back(pieces[i]);
       if ($urandom_range(99) < commit_join_pct) pending_commit = 1;
       else rx_cycle(0, beats[0], 1, 0);
       frames_sent++;
@@ -476,6 +565,9 @@ module tb_cpl;
     ep_run = 0;
     ep.delete();
     reqs.delete();
+    awaiting.delete();
+    last_needed = -1;
+    late_down = 0;
     next_np = 0;
     next_expect = 0;
     repeat (5) @(negedge clk);
@@ -530,16 +622,17 @@ module tb_cpl;
 
   task automatic case_back_to_back();
     reset_dut();
-    piece_mode = 1;
     frame_max = 8;
     rx_gap = 0;
     cpl_stall = 0;
     commit_join_pct = 60;
-    for (int i = 0; i < 60; i++) begin
+    // Few requests outstanding, each of several 128-byte pieces, so one tag's pieces follow each other
+    np_limit = 9'd3;
+    for (int i = 0; i < 80; i++) begin
       int len;
       logic [3:0] t;
       t = (i % 5 == 3) ? REQ_IORD : (i % 5 == 4) ? REQ_IOWR : REQ_MRD;
-      len = $urandom_range(16, 1);
+      len = (i % 2 == 0) ? $urandom_range(128, 33) : $urandom_range(16, 1);
       add_request(t, random_addr(len), len, PLAN_OK, 0);
     end
     wait_done(200000);
@@ -549,7 +642,6 @@ module tb_cpl;
 
   task automatic case_frame_abort();
     reset_dut();
-    piece_mode = 1;
     frame_max = 6;
     abort_pct = 40;
     rx_gap = 5;
@@ -587,6 +679,64 @@ module tb_cpl;
     finish_case(1);
   endtask
 
+  // Pieces that break the 128-byte split rule end their request with a byte-count error, and a
+  // poisoned piece poisons exactly the merged completion that holds its bytes
+  task automatic case_split_poison();
+    reset_dut();
+    frame_max = 3;
+    abort_pct = 10;
+    for (int i = 0; i < 36; i++) begin
+      int len;
+      len = $urandom_range(128, 72);
+      if (i % 3 == 0) add_request(REQ_MRD, random_addr(len), len, PLAN_SHORT, 0);
+      else if (i % 3 == 1) add_request(REQ_MRD, random_addr(len), len, PLAN_LONG, 0);
+      else add_request(REQ_MRD, random_addr(len), len, PLAN_POISON, 0);
+    end
+    // The rule is broken or the poison set on a middle piece, which always spans a whole 128-byte block
+    foreach (reqs[i]) begin
+      int a, piece;
+      a = int'(reqs[i].addr[11:2]);
+      piece = $urandom_range(1, 2);
+      reqs[i].plan_at = 32 - (a % 32) + 32 * (piece - 1);
+    end
+    wait_done(300000);
+    check(bytecount_errors == 24, $sformatf("split errors counted (%0d)", bytecount_errors));
+    check(quarantined == 24, $sformatf("tags quarantined (%0d)", quarantined));
+    check(ca_count == 24, $sformatf("CA completions (%0d)", ca_count));
+    finish_case(1);
+  endtask
+
+  // Completion stamps against their definition: pieces of many requests interleave and commit out of
+  // request order, with long gaps and aborted frames, while the upstream side stalls
+  task automatic case_stamps();
+    reset_dut();
+    np_limit = 9'd40;
+    frame_max = 6;
+    abort_pct = 15;
+    rx_gap = 30;
+    cpl_stall = 40;
+    ep_hold = 1;
+    for (int i = 0; i < 40; i++) begin
+      int len;
+      len = $urandom_range(128, 1);
+      add_request(i % 9 == 4 ? REQ_IORD : REQ_MRD, random_addr(len), i % 9 == 4 ? 1 : len, PLAN_OK, 0);
+    end
+    repeat (300) @(negedge clk);
+    ep_hold = 0;
+    wait_done(300000);
+    for (int i = 0; i < 60; i++) begin
+      int len;
+      len = $urandom_range(128, 1);
+      if (i % 10 == 3) add_request(REQ_MRD, random_addr(len), len, PLAN_UR, 0);
+      else if (i % 10 == 7) add_request(REQ_IOWR, random_addr(1), 1, PLAN_OK, 0);
+      else add_request(REQ_MRD, random_addr(len), len, PLAN_OK, 0);
+    end
+    // The UR answers the second piece, so a first chunk may already have gone out
+    foreach (reqs[i]) if (reqs[i].plan == PLAN_UR) reqs[i].plan_at = 32 - (int'(reqs[i].addr[11:2]) % 32);
+    wait_done(300000);
+    finish_case(1);
+  endtask
+
   task automatic case_tag_pool();
     reset_dut();
     np_limit = 9'd256;
@@ -618,7 +768,6 @@ module tb_cpl;
     int violations;
     reset_dut();
     np_limit = 9'd1;
-    piece_mode = 1;
     violations = 0;
     for (int i = 0; i < 20; i++) add_request(REQ_MRD, random_addr(8), 8, PLAN_OK, 0);
     fork
@@ -714,7 +863,6 @@ module tb_cpl;
   task automatic case_flush_edge();
     reset_dut();
     np_limit = 9'd60;
-    piece_mode = 1;
     frame_max = 4;
     rx_gap = 0;
     cpl_stall = 10;
@@ -755,7 +903,6 @@ module tb_cpl;
   task automatic case_link_edge();
     reset_dut();
     np_limit = 9'd60;
-    piece_mode = 1;
     frame_max = 4;
     rx_gap = 0;
     cpl_stall = 10;
@@ -788,6 +935,7 @@ module tb_cpl;
     tlp_beat_t beats[$];
     foreach (pieces[i]) piece_beats(pieces[i], beats);
     foreach (beats[i]) rx_cycle(1, beats[i], 0, 0);
+    foreach (pieces[i]) awaiting.push_back(pieces[i]);
     rx_cycle(0, beats[0], 1, 0);
   endtask
 
@@ -795,11 +943,14 @@ module tb_cpl;
     piece_t p;
     p.index = -1;
     foreach (ep[i]) if (ep[i].uid == uid) p.index = i;
+    p.uid = uid;
     p.start = start;
     p.len = len;
     p.status = CPL_SC;
     p.bad = 0;
     p.zero = zero;
+    p.split = 0;
+    p.poison = 0;
     return p;
   endfunction
 
@@ -810,7 +961,6 @@ module tb_cpl;
 
     // Allocation every cycle while pieces stream through stage C on every bank
     np_limit = 9'd64;
-    piece_mode = 1;
     frame_max = 8;
     for (int i = 0; i < 400; i++) begin
       int len;
@@ -870,6 +1020,8 @@ module tb_cpl;
       "link_down":     case_link_down();
       "up_flush":      case_up_flush();
       "model_cex":     case_model_cex();
+      "split_poison":  case_split_poison();
+      "stamps":        case_stamps();
       "flush_edge":    case_flush_edge();
       "link_edge":     case_link_edge();
       default: begin
