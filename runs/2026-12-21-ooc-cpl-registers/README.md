@@ -119,3 +119,21 @@ These are out-of-context runs with unconstrained inputs and outputs. The full de
 placed again, so the effect on the 12 ns tracker and merge paths of the full place and route is
 not measured. The top level does not register `link_up` and `up_flush` yet, so the top-level
 testbench still drives the port with the combinational signals.
+
+## After the latency stamps, poison and split rule
+
+Commit 0f2d486 adds the frame-sequence and commit-time tables (one EBR each in the tracker), the
+frontier and stamp registers of the merge, a poison bit in every count slot and the split-rule
+check at the first descriptor beat. The same `make cpl-synth` and `make cpl-ooc` gave:
+
+| Top | Seed 1 | Seed 2 | Seed 3 | Worst path, cells | LUT4 (synthesis) | FF | EBR |
+|---|---|---|---|---|---|---|---|
+| cpl_tracker | 146.5 | 152.1 | 145.3 | staging pointer through allocation into a flush-cleared register, 14 (carry) | 6,095 | 3,013 | 3 |
+| cpl_merge | 155.6 | 156.5 | 157.2 | chunk adders into `prep_lo`, 17 (carry) | 638 | 1,046 | 2 |
+| cpl_port | 126.7 | 131.4 | 143.8 | descriptor beat through the split-rule compare into `h_split_ok`, 17 (carry) | 8,280 | 5,286 | 29 |
+
+The read path is unchanged (180.1 to 183.5 MHz). The two tables bring the tracker to 3 EBRs
+against the plan's 8. On the same commit `make cpl-test` passes all 14 cases (225,550 checks),
+the 31 cases of the top-level CI list pass (`make tb-ci`), and planted faults 2 and 6 are caught
+as before. The top level does not connect `now` and `cpl_stamp` yet, so `make lint` of the
+whole design reports the two missing pins of `cpl_port` until it does.
