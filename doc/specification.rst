@@ -802,13 +802,13 @@ is exact because the pieces of one request commit in address order, so the piece
 that completes a chunk is the last of the chunk's pieces to commit. For an error
 completion the number comes from the piece that ended the request.
 
-The time table keeps the last 1,024 commits. If more than 1,023 frames have
-committed since the frontier's frame, the stamp is now at the lookup less 2,048,
+The time table keeps the last 1,024 commits. If 1,023 or more frames have
+committed after the frontier's frame, the stamp is now at the lookup less 2,048,
 so the latency still reads as at least 2,048 cycles and falls in the last
 histogram bin. Every frame carries at least one piece. A port has at most 132
 live reads of at most five pieces each and at most 33 quarantined tags with
-four pieces still to come, so fewer than 1,024 pieces can arrive while a
-completion waits, unless the endpoint answers tags it does not hold.
+four pieces still to come, so at most 792 pieces can arrive while a completion
+waits, unless the endpoint answers tags it does not hold.
 
 A merged completion that holds any byte of a poisoned piece has the poisoned
 bit set. The piece that completes a chunk writes the chunk's poison bit beside
