@@ -198,6 +198,9 @@ module bridge_top
   logic                              reg_cpl_valid, reg_cpl_ready, ur_cpl_valid, ur_cpl_ready;
   tlp_beat_t [NUM_PORTS-1:0]         merge_beat, error_beat;
   logic [NUM_PORTS-1:0]              merge_valid, merge_ready, error_valid, error_ready;
+  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp, merge_stamp_unused;
+
+  assign merge_stamp_unused = merge_stamp;
   logic                              ev_malformed, ev_unclaimed, ev_ur;
   logic [NUM_PORTS-1:0]              ev_posted_dropped, ev_ca;
   logic [NUM_PORTS-1:0]              req_latency_valid, cpl_latency_valid;
@@ -296,9 +299,10 @@ module bridge_top
       end
     end
 
-    cpl_port u_cpl (
+    cpl_port #(.STAMP_W(STAMP_W)) u_cpl (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
+      .now              (now),
       .np_desc          (np_desc[p]),
       .np_valid         (np_valid[p]),
       .np_ready         (np_ready[p]),
@@ -311,6 +315,7 @@ module bridge_top
       .rx_abort         (link_rx_abort[p + 1]),
       .cpl_beat         (merge_beat[p]),
       .cpl_valid        (merge_valid[p]),
+      .cpl_stamp        (merge_stamp[p]),
       .cpl_ready        (merge_ready[p]),
       .err_beat         (error_beat[p]),
       .err_valid        (error_valid[p]),
