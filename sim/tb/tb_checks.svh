@@ -278,6 +278,7 @@
   int        check_crc_word;
   int        check_crc_length;
   int        check_crc_bad;
+  int        check_crc_frames;
   bit        check_crc_on;
   initial check_crc_on = param_int("CHECK_TX_CRC", 0) != 0;
 
@@ -297,6 +298,7 @@
       end
       1: begin
         if (check_crc_tlps == 0) begin
+          check_crc_frames++;
           if (w != ~check_crc_value) begin
             check_crc_bad++;
             $display("[%0t] check: upstream TLP frame leaves the link layer with CRC 0x%08h, its words give 0x%08h",
@@ -325,8 +327,14 @@
     endcase
   endfunction
 
+  int check_crc_gaps;
+
   always @(posedge `TB_CORE_CLOCK) if (check_crc_on) begin
     if (!dut.tx_in_data_mode[0]) check_crc_state = 0;
+    else if (check_crc_state != 0 && !dut.tx_word_valid[0] && dut.tx_word_ready[0]) begin
+      check_crc_gaps++;
+      $display("[%0t] check: upstream tx_word_valid low inside a frame while the PHY is ready", $time);
+    end
     else if (dut.tx_word_valid[0] && dut.tx_word_ready[0]) begin
       check_crc_take(dut.tx_word[0][31:0]);
       check_crc_take(dut.tx_word[0][63:32]);
@@ -750,6 +758,39 @@
     check_spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL clear bit reads 0");
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
+  endtask
+
+  // Every register over SPI against the same register in-band, on a quiet bridge. This
+  // takes about 1.4 ms of simulated time at 13 us per SPI read, too long for CI.
+  task automatic case_regs_spi_all();
+    bit ok;
+    check_reg_t rw[$];
+    check_reg_t ro[$];
+    int offsets[$];
+    int unused[$];
+    bit [31:0] inband[$];
+    bring_up(ok);
+    if (!ok) return;
+    check_rw_registers(rw);
+    check_ro_registers(ro);
+    check_unused_offsets(unused);
+    foreach (rw[k]) offsets.push_back(rw[k].offset);
+    foreach (ro[k])
+      if (ro[k].offset != check_link_reg(0, CHECK_LINK_FRAMES_RX) &&
+          ro[k].offset != check_link_reg(0, CHECK_LINK_FRAMES_TX)) offsets.push_back(ro[k].offset);
+    for (int p = 0; p < 3; p++)
+      for (int bin = 0; bin < 128; bin += 9) offsets.push_back(REG_HIST_BASE + 'h200 * p + 4 * bin);
+    foreach (unused[k]) offsets.push_back(unused[k]);
+    check_wait_quiet();
+    check_read_many(offsets, inband);
+    foreach (offsets[k]) begin
+      bit [31:0] value;
+      spi.read_register(offsets[k], value);
+      if (check_planted("spi") && k == 5) value ^= 32'h8;
+      if (value !== inband[k])
+        case_fail($sformatf("0x%04h reads 0x%08h over SPI and 0x%08h in-band", offsets[k], value, inband[k]));
+    end
+    $display("tb: %0d registers read both ways", offsets.size());
   endtask
 
   // In-band and SPI writes to one register in the same reg_clk cycle
@@ -1361,6 +1402,28 @@
         case_fail($sformatf("port %0d: no request or no completion measured", p));
     end
     if (mismatches != 0) case_fail($sformatf("%0d histogram bins differ from the testbench's measurement", mismatches));
+
+    // Saturation of the bins. Every request bin of port 2 is deposited one below the top,
+    // and a few writes then step some of them to the top and never past it.
+    check_probes_start();
+    for (int bin = 0; bin < 64; bin++) check_deposit_histogram(2, bin, 32'hFFFF_FFFE);
+    for (int n = 0; n < 4; n++) begin
+      bit [7:0] data[$];
+      random_data(256, data);
+      host.write(random_address(2, 256, 0), data);
+    end
+    drain();
+    #3us;
+    check_probes_on = 0;
+    offsets.delete();
+    for (int bin = 0; bin < 64; bin++) offsets.push_back(REG_HIST_BASE + 'h400 + 4 * bin);
+    check_read_many(offsets, values);
+    for (int bin = 0; bin < 64; bin++) begin
+      bit [31:0] expected = (check_req_hist[2][bin] != 0) ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
+      if (values[bin] != expected)
+        case_fail($sformatf("port 2 request bin %0d reads 0x%08h after %0d events from 0xFFFF_FFFE", bin, values[bin],
+                            check_req_hist[2][bin]));
+    end
 `endif
   endtask
 
@@ -1408,8 +1471,13 @@
     drain();
   endtask
 
-  // Error completions: the status and error code the specification gives for each cause
+  // Error completions: the status and error code the specification gives for each cause,
+  // from its table of the port's error codes. Decode's own UR completions have none yet.
   function automatic int check_error_code(string cause);
+    if (cause == "UR from the endpoint" || cause == "CA from the endpoint") return 1;
+    if (cause == "byte-count error" || cause == "split-rule error") return 2;
+    if (cause == "lost-link sweep") return 3;
+    if (cause == "read to a disabled port") return 4;
     return -1;
   endfunction
 
@@ -1495,6 +1563,7 @@
     int bad[3] = '{-1, 0, 2};
     bring_up(ok);
     if (!ok) return;
+    check_monitor_start();
     check_clear_counters();
     for (int p = 0; p < 3; p++) endpoint[p].hold = 1;
     for (int p = 0; p < 3; p++) begin
@@ -1529,6 +1598,7 @@
         case_fail($sformatf("ERR_CA_%0d reads %0d, expected %0d", p, values[3 * p + 1], expected));
       if (values[3 * p + 2][24:16] != 9'(expected))
         case_fail($sformatf("port %0d quarantines %0d tags, expected %0d", p, values[3 * p + 2][24:16], expected));
+      if (bad[p] >= 0) check_expect_error(bridge_model::key_of(r[p].requester_id, r[p].tag), STATUS_CA, "split-rule error");
     end
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
@@ -1688,9 +1758,19 @@
     // taken once the stream has run long enough to fill both
     endpoint[1].receive_stall_until = $time + 1ms;
     check_measure_writes('{1, 2}, 40us, window / 2, withheld);
-    $display("RATE with endpoint 1 withholding credits, port 2 carries %0.3f Gb/s (%0.3f alone)", withheld[2],
-             reference[2]);
-    case_fail("the interface document states no rate for the other ports while an endpoint withholds credits");
+    begin
+      // Once 15 writes wait at port 1 the host can send no posted write to any port, so
+      // port 2 gets at most the one write already on its link when the window opens
+      int port2_writes = int'(withheld[2] * (real'(window / 2) * 1e-12) * 1e9 / 2048.0 + 0.5);
+      int allowed = check_planted("blocked") ? -1 : 1;
+      $display("RATE with endpoint 1 withholding credits, port 2 carries %0.3f Gb/s (%0d writes in %0t, %0.3f alone)",
+               withheld[2], port2_writes, window / 2, reference[2]);
+      if (port2_writes > allowed)
+        case_fail($sformatf("port 2 took %0d writes while the host's posted credits were held at port 1",
+                            port2_writes));
+    end
+
+    // The block lasts until the endpoint returns credits, and then every write arrives
     endpoint[1].receive_stall_until = 0;
     drain();
   endtask
@@ -1701,6 +1781,7 @@
     check_fault = param_string("CHECK_FAULT", "");
     if (name == "tb_regs_inband") case_regs_inband();
     else if (name == "tb_regs_spi") case_regs_spi();
+    else if (name == "tb_regs_spi_all") case_regs_spi_all();
     else if (name == "tb_regs_collision") case_regs_collision();
     else if (name == "tb_counters") case_counters();
     else if (name == "tb_malformed_length") case_malformed_length();
@@ -1712,4 +1793,7 @@
     else if (name == "tb_stuck_rx_zeros") case_stuck_rx(0);
     else if (name == "tb_port_down_rate") case_port_down_rate();
     else found = 1'b0;
+    if (check_crc_on)
+      $display("tb: %0d upstream TLP frames checked at the link layer's output, %0d with a bad CRC, %0d gaps",
+               check_crc_frames, check_crc_bad, check_crc_gaps);
   endtask
