@@ -97,9 +97,14 @@ dword and BRIDGE_ID as completer ID.
 
 Unused offsets and unused bits read 0 and ignore writes. Writes to read-only
 registers are ignored. Reads never have side effects. Counters are 32 bits and
-saturate at 0xFFFF_FFFF. The read-write registers are held in reg_clk, and a
-change is copied to the core by a handshake. The read-only registers are held
-in core_clk and fetched by a second handshake.
+saturate at 0xFFFF_FFFF. Every register has the same reset value, access and
+side effect in-band and over SPI. The read-write registers are held in reg_clk,
+and the core keeps a copy of the ones it uses (CONTROL port enables, BAR0 base,
+BRIDGE_ID, port windows and limits). An SPI write reaches that copy by a
+handshake, within about 0.5 µs. An in-band write is applied to the copy as soon
+as the register file's core side takes it and reaches reg_clk about 0.4 µs
+later, so the clear and retrain bits of CONTROL act only then. The read-only
+registers are held in core_clk and fetched by a second handshake.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +175,7 @@ Offset  Name            Access  Reset        Fields
 +0x04   PORTp_BASE_HI   RW      0xFFFF_FFFF  Window base bits [63:32]
 +0x08   PORTp_LIMIT_LO  RW      0            Window limit bits [31:2], inclusive, [1:0] read 0
 +0x0C   PORTp_LIMIT_HI  RW      0            Window limit bits [63:32]
-+0x10   PORTp_NP_LIMIT  RW      44           [7:0] most reads outstanding at once, clamped (see below)
++0x10   PORTp_NP_LIMIT  RW      44           [7:0] most reads outstanding at once, clamped (see below), [31:8] ignored
 +0x14   PORTp_STATUS    RO      0            [8:0] tags in use, [24:16] tags quarantined
 +0x18   PORTp_TAG_HWM   RO      0            [8:0] highest count of tags in use since the counters were cleared
 ======  ==============  ======  ===========  ==================================================================
@@ -282,11 +287,12 @@ each, bin k at +4k. Bin k counts latencies of 4k to 4k + 3 core cycles (44.4 ns
 per bin) and bin 63 also counts everything longer. A request is counted when
 the downstream link takes its descriptor, from the commit of the frame that
 carried it. A merged completion of port p is counted when the upstream link
-takes its descriptor, error completions of the merge included. Its start is the
-latest commit on the port's downstream link at the moment the merge first offers
-the completion. That is the commit of its last needed piece, unless the merge
-output was still held by an earlier completion, and then the count can come
-out short. Error completions of a lost-link sweep are not
+takes its descriptor, error completions of the merge included, from the commit
+of the frame that carried its last needed piece. The port stamps each merged
+completion with the core time of that commit, and the latency is the core time
+at which the upstream link takes the descriptor minus the stamp. For example, a
+completion whose last piece committed at time 1000 and whose descriptor leaves
+at time 1030 is counted in bin 7. Error completions of a lost-link sweep are not
 counted.
 
 Outstanding limit clamp
@@ -295,7 +301,7 @@ Outstanding limit clamp
 The three PORTp_NP_LIMIT values never add up to more than 132. A write that
 would take the sum above 132 stores 132 minus the other two limits instead, and
 reads back that value. For example, with 44 on every port a write of 60 to port
-0 stores 44. After writes of 0 to ports 1 and 2, a write of 500 to port 0 stores
+0 stores 44. After writes of 0 to ports 1 and 2, a write of 200 to port 0 stores
 132. A port whose limit is 0 issues no reads, and reads routed to it wait in its
 non-posted queue, where they hold upstream non-posted credits. Lowering a limit
 below the tags in use stops new reads until enough have finished, and tags
@@ -314,12 +320,18 @@ Where requests meet
      - The in-band write is applied first and the SPI write in the next cycle, so the SPI value remains. The in-band write still completes, and each side's read afterwards returns the SPI value.
    * - SPI and in-band reads of one register in the same cycle
      - Both return the same value. Their order is free.
+   * - A read and a write of one register from the two sides at about the same time
+     - A read returns the register as it is in the reg_clk cycle in which the register file serves it. An SPI read is served in the cycle after its last address bit is taken, and an in-band read in the cycle after its request reaches reg_clk, behind a waiting SPI read. A write applied in an earlier cycle is seen and one applied in the same cycle is not.
    * - In-band BAR0 write that moves a port window, then at once a request into the new range
-     - Decode takes the request only after the write is in the register file and in the core's copy, so the request goes to the port of the new window.
+     - The write is applied to the core's copy of the configuration as the register file's core side takes it, one core cycle after decode hands it over, and decode takes the next request two cycles after that, so the request goes to the port of the new window. The write reaches the registers in reg_clk about 0.4 µs later, through a queue of 16 writes.
+   * - In-band BAR0 read behind an in-band BAR0 write
+     - The read waits until every queued in-band write is in the registers in reg_clk, so it returns the written value, or the SPI value where an SPI write to the same register came later.
+   * - SPI write to a register while an in-band write to the same register crosses
+     - The register file applies the two in the order they reach reg_clk, the in-band write first in a tie, so the later one remains. The core's copy holds the in-band value from the moment it is taken, and the remaining value once that write and every in-band write queued behind it have crossed, about 0.4 µs per write.
    * - In-band write that moves BAR0 itself, then at once a BAR0 access at the new base
      - The access reaches the registers at the new base. One at the old base is decoded against the port windows.
    * - SPI write to a window register while in-band requests flow
-     - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request.
+     - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request. While in-band writes to configuration registers are queued or crossing, the change waits until they have crossed.
    * - Two completions ready in one cycle at the arbiter
      - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in request order.
    * - Write followed by a read of the same endpoint address
@@ -332,12 +344,16 @@ Where requests meet
      - It always gets a completion. If it entered the port's queue or tracker before the sweep began, the sweep answers it with CA. Otherwise it waits for the end of the sweep and gets CA then. Data already sent upstream stays valid and the CA covers only the rest.
    * - Posted write to a port that is going down
      - A write that left the posted queue before the loss, or in the two core cycles before decode sees the loss, may be delivered or lost with the retry buffer, and is not counted. A write still in the queue after that is dropped and counted in DROP_POSTED.
+   * - Posted write to a port that is down or disabled
+     - Decode drops it as it reads it and counts it in DROP_POSTED, and its upstream posted credit returns at the commit of its frame, so writes to the other ports go on at full rate.
+   * - One endpoint returns no posted credits while its link stays up
+     - The bridge sends that port the 8 writes its credits allow, and further writes to it wait in its posted queue, each holding one of the 15 posted credits the host shares among all ports. Once 15 writes wait there, the host can send no posted write to any port. Reads to that port wait behind its writes and hold non-posted credits, so after 7 of them the host can send no read either. Completions keep flowing. The block lasts until the endpoint returns credits, its link is lost or the port is disabled, which drops the waiting writes and counts them in DROP_POSTED. The credits are shared because the link counts them per class and not per port, and a write that cannot be stored must wait in front of every request behind it.
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
      - The link counters are registers in each link layer, and a read returns the value of the cycle in which it is fetched. The error counters at 0x0300 live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
-     - Events are queued two deep and counted one per cycle, so a bin lags its events by a few cycles. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
+     - Events are queued two deep, and events of one bin that follow each other are gathered and added together, so a bin lags its events by a few cycles after the last of them. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur
      - The link counters clear in one cycle. The clear writes 0 into every error counter word in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
    * - SPI read of a register held in core_clk while the core is in reset

@@ -579,17 +579,27 @@ counted in ERR_MALFORMED.
 BAR0 takes single-dword reads and writes. A longer BAR0 read gets an
 Unsupported Request completion, and a longer or poisoned BAR0 write is dropped
 and counted in ERR_UNCLAIMED. An in-band BAR0 write waits for the commit of its
-frame and is complete in the register file, and in the core's copy of the
-configuration, before decode takes the next request. A write that moves a
-window therefore takes effect for the request right behind it. BAR0 reads wait
-in a queue of 8 for the commit of their frame and are served in order, ahead of
-a later write. A non-posted request that matches no window gets an Unsupported
-Request completion, and a posted one is dropped and counted in ERR_UNCLAIMED.
+frame and is then applied to the core's copy of the configuration, and decode
+takes the next request three cycles after it hands the write over. A write that moves a window therefore
+takes effect for the request right behind it. The write itself joins a queue of
+16 in-band writes on their way to the registers in reg_clk, and decode waits
+only while that queue is full. BAR0 reads wait in a queue of 8 for the commit
+of their frame and are served in order, ahead of a later write, and each read
+reaches the registers only after every write queued before it. A non-posted
+request that matches no window gets an Unsupported Request completion, and a
+posted one is dropped and counted in ERR_UNCLAIMED. Decode's UR completion carries status UR and error code 0, no data, the byte
+count and lower address of the whole request, the request-completed bit,
+BRIDGE_ID as completer ID, and the requester ID, tag, traffic class and
+attributes of the request. For example, an unmatched 33-dword read at
+0x3_0000_0124 gets byte count 132 and lower address 0x124.
 
-A posted write to a port that is down or disabled is dropped at the head of the
-port's posted queue and counted in DROP_POSTED. A non-posted request to such a
-port gets a Completer Abort completion. Disabling a port is handled as a loss of
-its link, with the sweep. A port that is disabled and enabled again retrains
+A posted write to a port that is down or disabled is dropped at decode, skipped
+in the receive buffer and counted in DROP_POSTED, so it frees its upstream
+posted credit at its frame's commit and the other ports carry on at full rate.
+A write already in the port's posted queue when the port goes down is dropped
+at the head of that queue and counted the same way. A non-posted request to
+such a port gets a Completer Abort completion. Disabling a port is handled as a
+loss of its link, with the sweep. A port that is disabled and enabled again retrains
 its link with flush before it carries traffic, so the endpoint drops the reads
 it still holds before their tags come back.
 
@@ -601,8 +611,8 @@ Decode registers every signal it takes from another unit before using it. The
 top level registers the link states once on their way, so decode acts on a
 change of a port's link state, the upstream link state or a flush two core
 cycles after the link layer makes it. It uses the core's copy of the
-configuration one cycle after that copy changes, which an in-band register
-write covers because decode waits for the write to finish.
+configuration one cycle after that copy changes, which is the cycle in which it
+takes the request behind an in-band register write.
 
 Ordering
 ~~~~~~~~

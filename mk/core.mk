@@ -82,3 +82,51 @@ core-ooc: $(addprefix $(CORE_DIR)/ooc/,$(addsuffix .netlist.json,$(CORE_OOC)))
 	done
 	$(PYTHON) tests/core/ooc_report.py $(CORE_OOC_MHZ) \
 	  $(foreach t,$(CORE_OOC),$(foreach s,$(CORE_OOC_SEEDS),$(CORE_DIR)/ooc/$(t)-$(s)))
+
+# Unit tests on the synthesized netlists of decode, the arbiter and the register file.
+# The installed cell library declares DP16KD without any behaviour, so our model is read
+# first and the library's empty declaration is dropped as a duplicate.
+CORE_NET_DIR   := $(CORE_DIR)/netlist
+CORE_NET_UNITS := decode_queues cpl_arbiter regfile
+CORE_NET_CELLS := $(shell yosys-config --datdir)/ecp5
+CORE_NET_TESTS := tb_regfile tb_decode
+CORE_NET_VFLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+                   -Wno-MODDUP -j 3 -DTB_NETLIST -I$(CORE_NET_CELLS)
+
+.PHONY: core-netlist
+
+$(CORE_NET_DIR)/%.v: $(CORE_SRC)
+	@mkdir -p $(CORE_NET_DIR)
+	yosys -q -l $(CORE_NET_DIR)/$*.yosys.log -p "read_slang -D SYNTHESIS --top $* \
+	  $(CORE_NET_CELLS)/cells_bb.v $(CORE_SRC); hierarchy -top $*; synth_ecp5 -nowidelut -top $*; \
+	  write_verilog -noattr $@"
+
+$(CORE_NET_DIR)/tb_regfile/sim: $(CORE_NET_DIR)/regfile.v tests/core/dp16kd_model.sv tests/core/tb_regfile.sv
+	@mkdir -p $(CORE_NET_DIR)/tb_regfile
+	verilator $(CORE_NET_VFLAGS) --top-module tb_regfile -Mdir $(CORE_NET_DIR)/tb_regfile -o sim \
+	  tests/core/dp16kd_model.sv $(CORE_NET_CELLS)/cells_sim.v $< rtl/pkg/bridge_pkg.sv rtl/reg/reg_bank.sv \
+	  tests/core/tb_core_pkg.sv tests/core/tb_regfile.sv > $(CORE_NET_DIR)/tb_regfile/build.log 2>&1 \
+	  || { tail -20 $(CORE_NET_DIR)/tb_regfile/build.log; exit 1; }
+
+$(CORE_NET_DIR)/tb_decode/sim: $(addprefix $(CORE_NET_DIR)/,$(addsuffix .v,$(CORE_NET_UNITS))) \
+                               tests/core/dp16kd_model.sv tests/core/tb_decode.sv
+	@mkdir -p $(CORE_NET_DIR)/tb_decode
+	verilator $(CORE_NET_VFLAGS) --top-module tb_decode -Mdir $(CORE_NET_DIR)/tb_decode -o sim \
+	  tests/core/dp16kd_model.sv $(CORE_NET_CELLS)/cells_sim.v \
+	  $(addprefix $(CORE_NET_DIR)/,$(addsuffix .v,$(CORE_NET_UNITS))) rtl/pkg/bridge_pkg.sv \
+	  tests/core/tb_core_pkg.sv tests/core/tb_decode.sv > $(CORE_NET_DIR)/tb_decode/build.log 2>&1 \
+	  || { tail -20 $(CORE_NET_DIR)/tb_decode/build.log; exit 1; }
+
+core-netlist: $(foreach t,$(CORE_NET_TESTS),$(CORE_NET_DIR)/$(t)/sim)
+	@pass=0; fail=0; \
+	for t in $(CORE_NET_TESTS); do \
+	  timeout 900 $(CORE_NET_DIR)/$$t/sim > $(CORE_NET_DIR)/$$t/run.log 2>&1; rc=$$?; \
+	  grep '^FAIL' $(CORE_NET_DIR)/$$t/run.log | head -20; \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CORE_NET_DIR)/$$t/run.log | tail -1); \
+	  if [ $$rc -ne 0 ] || [ -z "$$line" ]; then \
+	    echo "$$t: no result (exit $$rc)"; tail -5 $(CORE_NET_DIR)/$$t/run.log; fail=$$((fail + 1)); continue; \
+	  fi; \
+	  echo "$$t on the netlist: $$line"; \
+	  pass=$$((pass + $${line%% passed*})); f=$${line#*, }; fail=$$((fail + $${f%% failed})); \
+	done; \
+	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]

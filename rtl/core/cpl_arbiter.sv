@@ -19,7 +19,7 @@ module cpl_arbiter
   input  tlp_beat_t [NUM_PORTS-1:0]         merge_beat,
   input  logic [NUM_PORTS-1:0]              merge_valid,
   output logic [NUM_PORTS-1:0]              merge_ready,
-  input  logic [NUM_PORTS-1:0]              merge_commit,
+  input  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp,
   input  logic                              flush,
 
   input  tlp_beat_t [NUM_PORTS-1:0]         error_beat,
@@ -149,30 +149,6 @@ module cpl_arbiter
     end
   end
 
-  // A merged completion is stamped with its port's latest downstream commit as
-  // it is first offered, which is the commit of its last needed piece unless
-  // the merge output was already backed up
-  logic [NUM_PORTS-1:0][STAMP_W-1:0] last_commit, offer_stamp;
-  logic [NUM_PORTS-1:0]              offered;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_commit <= '0;
-      offer_stamp <= '0;
-      offered     <= '0;
-    end else begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (merge_commit[p]) last_commit[p] <= now;
-        if (!offered[p] && merge_valid[p]) begin
-          offered[p]     <= 1'b1;
-          offer_stamp[p] <= merge_commit[p] ? now : last_commit[p];
-        end else if (flush || endings[3 + p]) begin
-          offered[p] <= 1'b0;
-        end
-      end
-    end
-  end
-
   // Queue of accepted beats
   typedef struct packed {
     tlp_beat_t          beat;
@@ -194,7 +170,7 @@ module cpl_arbiter
       end
     end
     for (int p = 0; p < NUM_PORTS; p++)
-      if (accepts[3 + p]) in_entry.stamp = in_entry.stamp | offer_stamp[p];
+      if (accepts[3 + p]) in_entry.stamp = in_entry.stamp | merge_stamp[p];
   end
 
   assign push       = |accepts;

@@ -215,7 +215,8 @@ module decode_queues
 
   // Per-frame tallies applied at commit
   logic [4:0] frame_free_p, frame_free_np, frame_malformed, frame_unclaimed;
-  logic       tally_free_p, tally_free_np, tally_malformed, tally_unclaimed;
+  logic       tally_free_p, tally_free_np, tally_malformed, tally_unclaimed, tally_dropped;
+  logic [NUM_PORTS-1:0][4:0] frame_dropped;
 
   // Posted write into a port queue
   logic      posted_write, posted_first;
@@ -248,6 +249,7 @@ module decode_queues
     tally_free_np   = 1'b0;
     tally_malformed = 1'b0;
     tally_unclaimed = 1'b0;
+    tally_dropped   = 1'b0;
     b0q_early_commit = 1'b0;
     if (!end_reached || state == S_BWAIT) begin
       case (state)
@@ -266,6 +268,9 @@ module decode_queues
           end else if (is_mwr && (bar0_hit ? (dwords != 11'd1 || head.data[15]) : !any_port)) begin
             tally_unclaimed = 1'b1;
             tally_free_p    = 1'b1;
+          end else if (is_mwr && !bar0_hit && !port_up[first_port]) begin
+            tally_dropped = 1'b1;
+            tally_free_p  = 1'b1;
           end
         end
         S_PW0: begin
@@ -334,7 +339,8 @@ module decode_queues
                   b0q_slot <= !purge;
                 end
               end else if (any_port) begin
-                if (is_mwr)       state <= S_PW0;
+                // A write to a down port is skipped here and never holds a posted credit
+                if (is_mwr)       state <= port_up[first_port] ? S_PW0 : S_SKIP;
                 else if (is_iowr) state <= S_NPDATA;
                 else              np_slot <= !purge;
               end else if (!is_mwr) begin
@@ -370,13 +376,20 @@ module decode_queues
 
   // Tallies of dropped requests are registered and then summed per frame, and
   // the total at the frame end includes a tally still in the register
-  logic tally_free_p_q, tally_free_np_q, tally_malformed_q, tally_unclaimed_q;
+  logic tally_free_p_q, tally_free_np_q, tally_malformed_q, tally_unclaimed_q, tally_dropped_q;
+  logic [1:0] tally_dropped_port;
   logic [4:0] total_free_p, total_free_np, total_malformed, total_unclaimed;
+  logic [NUM_PORTS-1:0][4:0] total_dropped;
 
   assign total_free_p    = frame_free_p + {4'd0, tally_free_p_q};
   assign total_free_np   = frame_free_np + {4'd0, tally_free_np_q};
   assign total_malformed = frame_malformed + {4'd0, tally_malformed_q};
   assign total_unclaimed = frame_unclaimed + {4'd0, tally_unclaimed_q};
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      total_dropped[p] = frame_dropped[p] + {4'd0, tally_dropped_q && tally_dropped_port == 2'(p)};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,6 +397,9 @@ module decode_queues
       tally_free_np_q   <= 1'b0;
       tally_malformed_q <= 1'b0;
       tally_unclaimed_q <= 1'b0;
+      tally_dropped_q   <= 1'b0;
+      tally_dropped_port <= '0;
+      frame_dropped     <= '0;
       frame_free_p      <= '0;
       frame_free_np     <= '0;
       frame_malformed   <= '0;
@@ -393,16 +409,20 @@ module decode_queues
       tally_free_np_q   <= tally_free_np;
       tally_malformed_q <= tally_malformed;
       tally_unclaimed_q <= tally_unclaimed;
+      tally_dropped_q   <= tally_dropped;
+      tally_dropped_port <= first_port;
       if (end_reached) begin
         frame_free_p    <= '0;
         frame_free_np   <= '0;
         frame_malformed <= '0;
         frame_unclaimed <= '0;
+        frame_dropped   <= '0;
       end else begin
         frame_free_p    <= total_free_p;
         frame_free_np   <= total_free_np;
         frame_malformed <= total_malformed;
         frame_unclaimed <= total_unclaimed;
+        frame_dropped   <= total_dropped;
       end
     end
   end
@@ -427,7 +447,7 @@ module decode_queues
   end
 
   // Ports
-  logic [NUM_PORTS-1:0]      port_idle, posted_freed, np_freed, posted_sent;
+  logic [NUM_PORTS-1:0]      port_idle, posted_freed, np_freed, posted_sent, head_dropped;
   logic [NUM_PORTS-1:0][4:0] posted_unsent;
   logic [NUM_PORTS-1:0][STAMP_W-1:0] np_stamp;
   logic                      pool_empty;
@@ -458,7 +478,7 @@ module decode_queues
       .tx_class       (dn_tx_class[p]),
       .tx_credit_ok   (dn_tx_credit_ok[p]),
       .posted_freed   (posted_freed[p]),
-      .posted_dropped (ev_posted_dropped[p]),
+      .posted_dropped (head_dropped[p]),
       .latency_valid  (req_latency_valid[p]),
       .latency_bin    (req_latency_bin[p]),
       .idle           (port_idle[p])
@@ -713,6 +733,7 @@ module decode_queues
 
   // Each output pulse is registered from the count it leaves behind
   logic [5:0] return_p_next, return_np_next, drain_malformed_next, drain_unclaimed_next;
+  logic [NUM_PORTS-1:0][5:0] drain_dropped, drain_dropped_next;
 
   always_comb begin
     return_p_next        = up_link_q ? return_p + add_p - {5'd0, credit_free_p} : 6'd0;
@@ -721,6 +742,9 @@ module decode_queues
                            (apply_commit ? {1'b0, total_malformed} : 6'd0);
     drain_unclaimed_next = drain_unclaimed - {5'd0, ev_unclaimed} +
                            (apply_commit ? {1'b0, total_unclaimed} : 6'd0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      drain_dropped_next[p] = drain_dropped[p] - {5'd0, ev_posted_dropped[p]} + {5'd0, head_dropped[p]} +
+                              (apply_commit ? {1'b0, total_dropped[p]} : 6'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -729,6 +753,8 @@ module decode_queues
       return_np       <= '0;
       drain_malformed <= '0;
       drain_unclaimed <= '0;
+      drain_dropped   <= '0;
+      ev_posted_dropped <= '0;
       credit_free_p   <= 1'b0;
       credit_free_np  <= 1'b0;
       ev_malformed    <= 1'b0;
@@ -738,6 +764,8 @@ module decode_queues
       return_np       <= return_np_next;
       drain_malformed <= drain_malformed_next;
       drain_unclaimed <= drain_unclaimed_next;
+      drain_dropped   <= drain_dropped_next;
+      for (int p = 0; p < NUM_PORTS; p++) ev_posted_dropped[p] <= drain_dropped_next[p] != 0;
       credit_free_p   <= up_link_q && up_link_up && return_p_next != 0;
       credit_free_np  <= up_link_q && up_link_up && return_np_next != 0;
       ev_malformed    <= drain_malformed_next != 0;

@@ -6,7 +6,8 @@
 // sources write in one cycle the in-band write goes first, so the SPI value
 // remains. Every configuration change is published to the core_clk shadow by
 // a second handshake, and an in-band write is acknowledged once the shadow
-// holds it.
+// holds it. A publication that starts after an in-band write was applied is
+// marked as covering it, which lets the core side tell it from older ones.
 module reg_bank
   import bridge_pkg::*;
 #(
@@ -42,6 +43,7 @@ module reg_bank
   output logic [NUM_PORTS-1:0][63:2] pub_port_base,
   output logic [NUM_PORTS-1:0][63:2] pub_port_limit,
   output logic [NUM_PORTS-1:0][LIMIT_W-1:0] pub_np_limit,
+  output logic                       pub_covers,
 
   // Read-only registers in core_clk
   output logic                       fetch_req,
@@ -142,8 +144,7 @@ module reg_bank
     for (int p = 0; p < NUM_PORTS; p++)
       if (write_addr[12:5] != 8'(2 + p)) others = others + {2'b00, np_limit[p]};
     room    = LIMIT_SUM - others;
-    clamped = (write_data[31:LIMIT_W] != 0 || {2'b00, write_data[LIMIT_W-1:0]} > room) ?
-              room[LIMIT_W-1:0] : write_data[LIMIT_W-1:0];
+    clamped = {2'b00, write_data[LIMIT_W-1:0]} > room ? room[LIMIT_W-1:0] : write_data[LIMIT_W-1:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,6 +212,7 @@ module reg_bank
       pub_port_base   <= '1;
       pub_port_limit  <= '0;
       pub_np_limit    <= {NUM_PORTS{LIMIT_RESET}};
+      pub_covers      <= 1'b0;
     end else begin
       case (pub_state)
         PUB_IDLE: if ((dirty || !shadow_valid) && core_alive) begin
@@ -222,6 +224,7 @@ module reg_bank
           pub_port_base   <= port_base;
           pub_port_limit  <= port_limit;
           pub_np_limit    <= np_limit;
+          pub_covers      <= ib_state == IB_PUBLISH;
         end
         PUB_HIGH: if (pub_ack) begin
           pub_state <= PUB_LOW;

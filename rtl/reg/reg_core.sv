@@ -6,6 +6,12 @@
 // status and training results. Every transfer to or from reg_clk is a
 // four-phase handshake whose bus is held stable while its request is high, so
 // only the request and acknowledge bits pass through synchronizers.
+//
+// An in-band write is taken into a queue and applied to the shadow at once, so
+// decode can go on three cycles later, and the queue then carries it to reg_clk.
+// While a configuration write waits in the queue or crosses, publications
+// from reg_clk are acknowledged but not taken, since they may predate it. The
+// one that covers the last such write brings every SPI change made meanwhile.
 module reg_core
   import bridge_pkg::*;
 #(
@@ -41,6 +47,7 @@ module reg_core
   input  logic [NUM_PORTS-1:0][63:2]        pub_port_base,
   input  logic [NUM_PORTS-1:0][63:2]        pub_port_limit,
   input  logic [NUM_PORTS-1:0][LIMIT_W-1:0] pub_np_limit,
+  input  logic                              pub_covers,
   output logic                              pub_ack,
   output logic                              shadow_valid,
   output logic [63:13]                      cfg_bar0_base,
@@ -97,34 +104,145 @@ module reg_core
     else        now <= now + 1'b1;
   end
 
-  // In-band accesses
-  typedef enum logic [1:0] {IB_IDLE, IB_HIGH, IB_LOW} ib_state_t;
-  ib_state_t ib_state;
+  // Configuration registers that the shadow holds
+  typedef struct packed {
+    logic [63:13]                     bar0_base;
+    logic [15:0]                      bridge_id;
+    logic [NUM_PORTS-1:0]             port_enable;
+    logic [NUM_PORTS-1:0][63:2]       port_base;
+    logic [NUM_PORTS-1:0][63:2]       port_limit;
+    logic [NUM_PORTS-1:0][LIMIT_W-1:0] np_limit;
+  } config_t;
+
+  function automatic logic is_config(input logic [12:2] a);
+    return a == 11'h002 || a == 11'h004 || a == 11'h005 || a == 11'h006 ||
+           (a[12:5] >= 8'd2 && a[12:5] < 8'(2 + NUM_PORTS) && a[4:2] <= 3'd4);
+  endfunction
+
+  // The write as the register bank applies it, limit clamp included
+  function automatic config_t apply_write(input config_t c, input logic [12:2] a, input logic [31:0] d);
+    logic [LIMIT_W+1:0] others, room;
+    config_t r;
+    r = c;
+    case (a)
+      11'h002: r.port_enable     = d[NUM_PORTS-1:0];
+      11'h004: r.bar0_base[31:13] = d[31:13];
+      11'h005: r.bar0_base[63:32] = d;
+      11'h006: r.bridge_id        = d[15:0];
+      default: begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (a[12:5] == 8'(2 + p)) begin
+            others = '0;
+            for (int q = 0; q < NUM_PORTS; q++)
+              if (q != p) others = others + {2'b00, c.np_limit[q]};
+            room = (LIMIT_W+2)'(NP_LIMIT_SUM_MAX) - others;
+            case (a[4:2])
+              3'd0: r.port_base[p][31:2]  = d[31:2];
+              3'd1: r.port_base[p][63:32] = d;
+              3'd2: r.port_limit[p][31:2] = d[31:2];
+              3'd3: r.port_limit[p][63:32] = d;
+              3'd4: r.np_limit[p] = {2'b00, d[LIMIT_W-1:0]} > room ? room[LIMIT_W-1:0] : d[LIMIT_W-1:0];
+              default: ;
+            endcase
+          end
+        end
+      end
+    endcase
+    return r;
+  endfunction
+
+  // Decode's request, registered on arrival and served once while it stays high
+  logic        request, request_write, served;
+  logic [12:2] request_addr;
+  logic [31:0] request_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ib_state   <= IB_IDLE;
-      ib_req     <= 1'b0;
-      ib_write   <= 1'b0;
-      ib_addr    <= '0;
-      ib_wdata   <= '0;
-      bar0_done  <= 1'b0;
-      bar0_rdata <= '0;
+      request       <= 1'b0;
+      request_write <= 1'b0;
+      request_addr  <= '0;
+      request_data  <= '0;
     end else begin
-      bar0_done <= 1'b0;
+      request       <= bar0_req;
+      request_write <= bar0_write;
+      request_addr  <= bar0_addr;
+      request_data  <= bar0_wdata;
+    end
+  end
+
+  // In-band write queue
+  localparam int WQ_DEPTH = 16;
+
+  logic        write_take, queue_full, queue_valid, queue_pop, local_config;
+  logic [43:0] queue_head;
+  logic [4:0]  queued_config;
+  logic        flight_config;
+
+  assign write_take   = request && request_write && !served && reg_alive && !queue_full;
+  assign local_config = write_take && is_config(request_addr);
+
+  lut_fifo #(.WIDTH(44), .DEPTH(WQ_DEPTH)) u_write_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (1'b0),
+    .push       (write_take),
+    .push_data  ({is_config(request_addr), request_addr, request_data}),
+    .pop        (queue_pop),
+    .head       (queue_head),
+    .head_valid (queue_valid),
+    .full       (queue_full)
+  );
+
+  // In-band accesses, queued writes first and a read only behind all of them
+  typedef enum logic [1:0] {IB_IDLE, IB_HIGH, IB_LOW} ib_state_t;
+  ib_state_t ib_state;
+  logic      read_take;
+
+  assign queue_pop = ib_state == IB_IDLE && queue_valid && reg_alive && !ib_ack;
+  assign read_take = ib_state == IB_IDLE && !queue_valid && request && !request_write && !served &&
+                     reg_alive && !ib_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ib_state      <= IB_IDLE;
+      ib_req        <= 1'b0;
+      ib_write      <= 1'b0;
+      ib_addr       <= '0;
+      ib_wdata      <= '0;
+      bar0_done     <= 1'b0;
+      bar0_rdata    <= '0;
+      flight_config <= 1'b0;
+      queued_config <= '0;
+      served        <= 1'b0;
+    end else begin
+      bar0_done <= write_take;
+      if (write_take || read_take) served <= 1'b1;
+      else if (!request)           served <= 1'b0;
+      queued_config <= queued_config + {4'd0, local_config} - {4'd0, queue_pop && queue_head[43]};
       case (ib_state)
-        IB_IDLE: if (bar0_req && !bar0_done && reg_alive && !ib_ack) begin
-          ib_state <= IB_HIGH;
-          ib_req   <= 1'b1;
-          ib_write <= bar0_write;
-          ib_addr  <= bar0_addr;
-          ib_wdata <= bar0_wdata;
+        IB_IDLE: begin
+          if (queue_pop) begin
+            ib_state      <= IB_HIGH;
+            ib_req        <= 1'b1;
+            ib_write      <= 1'b1;
+            ib_addr       <= queue_head[42:32];
+            ib_wdata      <= queue_head[31:0];
+            flight_config <= queue_head[43];
+          end else if (read_take) begin
+            ib_state <= IB_HIGH;
+            ib_req   <= 1'b1;
+            ib_write <= 1'b0;
+            ib_addr  <= request_addr;
+          end
         end
         IB_HIGH: if (ib_ack) begin
-          ib_state   <= IB_LOW;
-          ib_req     <= 1'b0;
-          bar0_done  <= 1'b1;
-          bar0_rdata <= ib_rdata;
+          ib_state      <= IB_LOW;
+          ib_req        <= 1'b0;
+          flight_config <= 1'b0;
+          if (!ib_write) begin
+            bar0_done  <= 1'b1;
+            bar0_rdata <= ib_rdata;
+          end
         end
         IB_LOW: if (!ib_ack) ib_state <= IB_IDLE;
         default: ib_state <= IB_IDLE;
@@ -132,30 +250,59 @@ module reg_core
     end
   end
 
-  // Shadow capture
+  // Shadow. A publication is taken only when no configuration write is newer
+  // than it, where one that covers the write in flight is older only than the
+  // writes still queued.
+  config_t shadow, published;
+  logic    take_publication;
+
+  always_comb begin
+    published.bar0_base   = pub_bar0_base;
+    published.bridge_id   = pub_bridge_id;
+    published.port_enable = pub_port_enable;
+    published.port_base   = pub_port_base;
+    published.port_limit  = pub_port_limit;
+    published.np_limit    = pub_np_limit;
+  end
+
+  assign take_publication = queued_config == 0 && !local_config && (pub_covers || !flight_config);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pub_ack         <= 1'b0;
-      shadow_valid    <= 1'b0;
-      cfg_bar0_base   <= BAR0_RESET[63:13];
-      cfg_bridge_id   <= 16'h0100;
-      cfg_port_enable <= '1;
-      cfg_port_base   <= '0;
-      cfg_port_limit  <= '0;
-      cfg_np_limit    <= {NUM_PORTS{9'(NP_LIMIT_DEFAULT)}};
-    end else if (pub_req && !pub_ack) begin
-      pub_ack         <= 1'b1;
-      shadow_valid    <= 1'b1;
-      cfg_bar0_base   <= pub_bar0_base;
-      cfg_bridge_id   <= pub_bridge_id;
-      cfg_port_enable <= pub_port_enable;
-      cfg_port_base   <= pub_port_base;
-      cfg_port_limit  <= pub_port_limit;
-      for (int p = 0; p < NUM_PORTS; p++) cfg_np_limit[p] <= 9'(pub_np_limit[p]);
-    end else if (!pub_req && pub_ack) begin
-      pub_ack <= 1'b0;
+      pub_ack      <= 1'b0;
+      shadow_valid <= 1'b0;
+      shadow       <= '{bar0_base:   BAR0_RESET[63:13],
+                        bridge_id:   16'h0100,
+                        port_enable: '1,
+                        port_base:   '1,
+                        port_limit:  '0,
+                        np_limit:    {NUM_PORTS{LIMIT_W'(NP_LIMIT_DEFAULT)}}};
+    end else begin
+      if (pub_req && !pub_ack) begin
+        pub_ack      <= 1'b1;
+        shadow_valid <= 1'b1;
+        if (take_publication) shadow <= published;
+      end else if (!pub_req && pub_ack) begin
+        pub_ack <= 1'b0;
+      end
+      if (local_config) shadow <= apply_write(shadow, request_addr, request_data);
     end
   end
+
+  assign cfg_bar0_base   = shadow.bar0_base;
+  assign cfg_bridge_id   = shadow.bridge_id;
+  assign cfg_port_enable = shadow.port_enable;
+  assign cfg_port_base   = shadow.port_base;
+  assign cfg_port_limit  = shadow.port_limit;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) cfg_np_limit[p] = 9'(shadow.np_limit[p]);
+  end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) queued_config <= 5'(WQ_DEPTH))
+    else $error("reg_core: more configuration writes counted than queued");
+`endif
 
   // Counters in one RAM, apart from the byte-count errors that the completion
   // ports count. A link counter steps by at most one per cycle, so each change
@@ -167,6 +314,7 @@ module reg_core
   logic        counter_read, counter_read_valid;
   logic [5:0]  counter_index;
   logic [31:0] counter_data;
+  logic        bank_saturated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +344,7 @@ module reg_core
     .read_index (counter_index),
     .read_valid (counter_read_valid),
     .read_data  (counter_data),
-    .saturated  (counters_saturated)
+    .saturated  (bank_saturated)
   );
 
   // Last link-down reason per link
@@ -264,6 +412,21 @@ module reg_core
       tag_high_water_q   <= tag_high_water;
       train_result_q     <= train_result;
       bytecount_errors_q <= bytecount_errors;
+    end
+  end
+
+  // The byte-count errors are counted in the ports, so their saturation is added here
+  logic bytecount_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bytecount_full     <= 1'b0;
+      counters_saturated <= 1'b0;
+    end else begin
+      bytecount_full <= 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (bytecount_errors_q[p] == '1) bytecount_full <= 1'b1;
+      counters_saturated <= bank_saturated || bytecount_full;
     end
   end
 

@@ -94,6 +94,7 @@ module regfile
   logic [NUM_PORTS-1:0]       reg_pub_port_enable;
   logic [NUM_PORTS-1:0][63:2] reg_pub_port_base, reg_pub_port_limit;
   logic [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] reg_pub_np_limit;
+  logic                       reg_pub_covers;
 
   // Synchronized copies, named by their destination domain
   logic reg_ib_req_s, reg_pub_ack_s, reg_fetch_ack_s, reg_shadow_valid_s, reg_core_alive;
@@ -169,6 +170,7 @@ module regfile
     .pub_port_base   (reg_pub_port_base),
     .pub_port_limit  (reg_pub_port_limit),
     .pub_np_limit    (reg_pub_np_limit),
+    .pub_covers      (reg_pub_covers),
     .fetch_req       (reg_fetch_req),
     .fetch_addr      (reg_fetch_addr),
     .fetch_ack       (reg_fetch_ack_s),
@@ -202,6 +204,7 @@ module regfile
     .pub_port_base      (reg_pub_port_base),
     .pub_port_limit     (reg_pub_port_limit),
     .pub_np_limit       (reg_pub_np_limit),
+    .pub_covers         (reg_pub_covers),
     .pub_ack            (core_pub_ack),
     .shadow_valid       (core_shadow_valid),
     .cfg_bar0_base      (cfg_bar0_base),

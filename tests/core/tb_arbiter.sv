@@ -19,7 +19,7 @@ module tb_arbiter;
   int              length [8];
   int              remaining [8];
   int              total [8];
-  logic [NUM_PORTS-1:0] merge_commit;
+  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp;
   logic                 flush;
 
   tlp_beat_t  up_beat;
@@ -36,7 +36,7 @@ module tb_arbiter;
     .merge_beat        (beat[5:3]),
     .merge_valid       (valid[5:3]),
     .merge_ready       (ready[5:3]),
-    .merge_commit      (merge_commit),
+    .merge_stamp       (merge_stamp),
     .flush             (flush),
     .error_beat        (beat[2:0]),
     .error_valid       (valid[2:0]),
@@ -77,12 +77,16 @@ module tb_arbiter;
   int current = -1;
   bit interleaved;
   int ur_events, ca_events, lat_events;
-  int lat_bins[$];
+  int lat_bins[$], lat_expected[$];
 
   always @(posedge clk) begin
     if (up_valid && up_ready) begin
       int s = int'(up_beat.data[31:24]);
       if (up_beat.sop) current = s;
+      if (up_beat.sop && s >= 3 && s <= 5) begin
+        automatic int elapsed = int'(STAMP_W'(now - merge_stamp[s - 3]));
+        lat_expected.push_back(elapsed >= 252 ? 63 : elapsed / 4);
+      end
       else if (s != current) interleaved = 1;
       if (up_beat.eop) order.push_back(s);
     end
@@ -109,19 +113,18 @@ module tb_arbiter;
       total[s]     = 0;
       remaining[s] = 0;
     end
-    merge_commit = '0;
+    merge_stamp  = '0;
     flush        = 1'b0;
     #50ns;
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
 
-    // Every source busy: the three error sources drain before any other
-    // Each port's last downstream commit is 40 cycles before its completions are offered
+    // Every source busy: the three error sources drain before any other. The
+    // merged completions carry stamps 40, 100 and 300 cycles before they are offered.
     @(negedge clk);
-    merge_commit = '1;
-    @(negedge clk);
-    merge_commit = '0;
-    repeat (39) @(negedge clk);
+    merge_stamp[0] = now - 16'd40;
+    merge_stamp[1] = now - 16'd100;
+    merge_stamp[2] = now - 16'd300;
     for (int s = 0; s < 8; s++) offer(s, 2 + s % 3, 2);
     repeat (300) @(posedge clk);
     check(order.size() == 16, $sformatf("all 16 completions leave (%0d)", order.size()));
@@ -138,8 +141,11 @@ module tb_arbiter;
     check(lat_events == 6, $sformatf("latency taken for merged completions only (%0d)", lat_events));
     begin
       bit bins_ok = 1;
-      foreach (lat_bins[i]) if (lat_bins[i] < 10 || lat_bins[i] >= 40) bins_ok = 0;
-      check(bins_ok, $sformatf("latency bins follow the stamps (%p)", lat_bins));
+      foreach (lat_bins[i]) if (lat_bins[i] != lat_expected[i]) bins_ok = 0;
+      check(bins_ok && lat_bins.size() == lat_expected.size(),
+            $sformatf("latency bins are now minus the stamp at the first beat (%p, expected %p)",
+                      lat_bins, lat_expected));
+      check(lat_bins.size() == 6 && 63 inside {lat_bins}, "a stamp 300 cycles old falls in bin 63");
     end
     check(dut.up_tx_class == CLASS_CPL, "transmit class is completion");
 

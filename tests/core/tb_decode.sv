@@ -50,7 +50,14 @@ module tb_decode;
   logic      up_tx_valid, up_tx_ready;
   logic [1:0] up_tx_class;
 
-  decode_queues #(.STAMP_W(STAMP_W)) dut (
+  // The netlist build takes each unit as synthesized, without parameters
+`ifdef TB_NETLIST
+  `define TB_STAMP
+`else
+  `define TB_STAMP #(.STAMP_W(STAMP_W))
+`endif
+
+  decode_queues `TB_STAMP dut (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .now               (now),
@@ -100,7 +107,7 @@ module tb_decode;
     .req_latency_bin   (req_latency_bin)
   );
 
-  regfile #(.STAMP_W(STAMP_W)) u_regs (
+  regfile `TB_STAMP u_regs (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .reg_clk            (reg_clk),
@@ -148,14 +155,14 @@ module tb_decode;
     .counters_saturated (saturated)
   );
 
-  cpl_arbiter #(.STAMP_W(STAMP_W)) u_arbiter (
+  cpl_arbiter `TB_STAMP u_arbiter (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .now               (now),
     .merge_beat        ('0),
     .merge_valid       ('0),
     .merge_ready       (),
-    .merge_commit      ('0),
+    .merge_stamp       ('0),
     .flush             (!up_link_up || up_flush_done),
     .error_beat        ('0),
     .error_valid       ('0),
@@ -212,7 +219,9 @@ module tb_decode;
   seen_t up_seen[$];
   int    credits_p, credits_np, rewinds;
 
+`ifndef TB_NETLIST
   always @(posedge core_clk) if (dut.u_rx.finish_abort && !dut.u_rx.reader_inside) rewinds++;
+`endif
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_monitor
     bit [31:0] words[$];
@@ -231,6 +240,8 @@ module tb_decode;
   end
 
   bit [31:0] up_words[$];
+  int drop_pulses;
+  always @(posedge core_clk) if (ev_posted_dropped[2]) drop_pulses++;
   always @(posedge core_clk) begin
     if (up_tx_valid && up_tx_ready) begin
       if (up_tx_beat.sop) up_words.delete();
@@ -409,16 +420,27 @@ module tb_decode;
     cycles(100);
     check(port_seen[2].size() == 2, "write past the inclusive limit is not delivered");
 
-    // A register write that widens a window, and a write into the new range in the same frame
-    bar0_write32(32'h48, 32'h01FF_FFFC + window_base(0));
-    bar0_write32(32'h4C, 32'h0000_0010);
-    d0 = request(REQ_MWR, window_base(0) + 64'h0180_0000, 2, 16'h0010, 8'h31);
-    data = '{32'h5555_0001, 32'h5555_0002};
-    add_tlp(d0, data);
-    send_frame();
-    wait_port(0, 3);
-    check(port_seen[0].size() == 3 && same_tlp(port_seen[0][2], with_requester(d0, 16'h0100), data),
-          "register write takes effect for the next request of its frame");
+    // A register write that widens a window, and a write into the new range in the same frame.
+    // The write behind them leaves within 30 cycles of the frame's commit, far from the
+    // register file's crossing to reg_clk and back.
+    begin
+      time committed;
+      bar0_write32(32'h48, 32'h01FF_FFFC + window_base(0));
+      bar0_write32(32'h4C, 32'h0000_0010);
+      d0 = request(REQ_MWR, window_base(0) + 64'h0180_0000, 2, 16'h0010, 8'h31);
+      data = '{32'h5555_0001, 32'h5555_0002};
+      add_tlp(d0, data);
+      send_frame();
+      committed = $time;
+      wait_port(0, 3);
+      check(port_seen[0].size() == 3 && same_tlp(port_seen[0][2], with_requester(d0, 16'h0100), data),
+            "register write takes effect for the next request of its frame");
+      check(port_seen[0].size() == 3 && port_seen[0][2].at - committed < 30 * 11112,
+            $sformatf("request behind two register writes leaves %0d ns after the commit",
+                      (port_seen[0][2].at - committed) / 1000));
+      $display("request behind two register writes: %0d ns from commit to the port",
+               (port_seen[0][2].at - committed) / 1000);
+    end
 
     // The same across back-to-back frames, moving port 1's window to a new base
     bar0_write32(32'h60, 32'h0000_0000);
@@ -488,6 +510,24 @@ module tb_decode;
             up_seen[seen_count].dw[0][11:0] == 12'h124 && up_seen[seen_count].dw[0][30] &&
             up_seen[seen_count].dw[1][31:16] == 16'h0A21 && up_seen[seen_count].dw[2][7:0] == 8'h66 &&
             up_seen[seen_count].dw[2][23:8] == 16'h0100, "UR completion for an unmatched read");
+      check(up_seen.size() == seen_count + 1 && up_seen[seen_count].dw[0][15:12] == 4'd0 &&
+            up_seen[seen_count].dw[0][31] == 1'b0 && up_seen[seen_count].dw[0][29] == 1'b0 &&
+            up_seen[seen_count].dw[1][10:0] == 11'd0 && up_seen[seen_count].dw[1][15:14] == 2'b00 &&
+            up_seen[seen_count].dw[2][24] == 1'b0 && up_seen[seen_count].dw[2][27:25] == 3'd2 &&
+            up_seen[seen_count].dw[2][30:28] == 3'd1 && up_seen[seen_count].dw[2][31] == 1'b0 &&
+            up_seen[seen_count].dw[3] == 32'd0,
+            "UR completion has error code 0, no data, copied TC and attributes, reserved bits 0");
+
+      // An I/O read that matches no window owes four bytes
+      seen_count = up_seen.size();
+      add_tlp(request(REQ_IORD, 64'h0000_0000_7000_0008, 1, 16'h0A22, 8'h67), none);
+      send_frame();
+      for (int i = 0; i < 500 && up_seen.size() == seen_count; i++) cycles(1);
+      check(up_seen.size() == seen_count + 1 && up_seen[seen_count].dw[1][13:11] == CPL_UR &&
+            up_seen[seen_count].dw[0][28:16] == 13'd4 && up_seen[seen_count].dw[0][11:0] == 12'h008 &&
+            up_seen[seen_count].dw[0][30] && up_seen[seen_count].dw[0][15:12] == 4'd0 &&
+            up_seen[seen_count].dw[1][31:16] == 16'h0A22 && up_seen[seen_count].dw[2][7:0] == 8'h67,
+            "UR completion for an unmatched I/O read owes 4 bytes at its address");
     end
 
     // I/O above 4 GB is malformed, so port 2's window moves below it for an I/O write
@@ -521,7 +561,7 @@ module tb_decode;
     bar0_read32(32'h300, value);
     check(value == 32'd7, $sformatf("ERR_MALFORMED counts 7 (reads %0d)", value));
     bar0_read32(32'h304, value);
-    check(value == 32'd1, $sformatf("ERR_UR counts 1 (reads %0d)", value));
+    check(value == 32'd2, $sformatf("ERR_UR counts 2 (reads %0d)", value));
     bar0_read32(32'h32C, value);
     check(value == 32'd1, $sformatf("unclaimed posted writes count 1 (reads %0d)", value));
 
@@ -572,6 +612,8 @@ module tb_decode;
     begin
       int rewinds_before;
       rewinds_before = rewinds;
+      // The register read ahead of the write keeps decode waiting for its crossing
+      add_tlp(request(REQ_MRD, BAR0, 1, 16'h0008, 8'h5A), none);
       bar0_write32(32'h18, 32'h0000_0100);
       send_frame();
       d1 = request(REQ_MWR, 64'h0000_0020_0000_0080, 4, 16'h0010, 8'h64);
@@ -585,7 +627,9 @@ module tb_decode;
       send_frame();
       wait_port(1, 9);
       cycles(100);
+`ifndef TB_NETLIST
       check(rewinds == rewinds_before + 1, "aborted frame behind a register write is removed from the buffer");
+`endif
       check(port_seen[1].size() == 9 && same_tlp(port_seen[1][8], with_requester(d0, 16'h0100), data),
             "its replay is delivered once");
     end
@@ -599,6 +643,30 @@ module tb_decode;
     check(local_tag[2] == 8'd4, "read reaches the tracker of a down port");
     bar0_read32(32'h328, value);
     check(value == 32'd1, $sformatf("DROP_POSTED_2 counts 1 (reads %0d)", value));
+
+    // Writes to the down port are dropped at decode and return their credits at
+    // once, while a write to port 0 behind them is delivered
+    begin
+      int seen0;
+      seen0 = port_seen[0].size();
+      credits_before_p = credits_p;
+      for (int k = 0; k < 12; k++)
+        add_tlp(request(REQ_MWR, 64'h8000_0200 + 64'(16 * k), 4, 16'h0010, 8'h74), '{4{32'h0D0D_0D0D}});
+      d0 = request(REQ_MWR, window_base(0) + 64'h500, 1, 16'h0010, 8'h75);
+      add_tlp(d0, '{32'h0000_5005});
+      send_frame();
+      cycles(20);
+      check(credits_p == credits_before_p + 12,
+            $sformatf("the 12 dropped writes return their credits within 20 cycles (%0d)", credits_p - credits_before_p));
+      wait_port(0, seen0 + 1);
+      check(port_seen[0].size() == seen0 + 1 && same_tlp(port_seen[0][seen0], with_requester(d0, 16'h0100), '{32'h0000_5005}),
+            "a write to port 0 behind them is delivered");
+      // A count lags its events by up to 50 cycles
+      cycles(50);
+      bar0_read32(32'h328, value);
+      check(value == 32'd13, $sformatf("DROP_POSTED_2 counts 13 (reads %0d, %0d pulses)", value, drop_pulses));
+
+    end
     port_link_up[2] = 1'b1;
 
     // An upstream flush empties the non-posted queues
@@ -618,7 +686,7 @@ module tb_decode;
     check(!np_valid[0], "flush empties the non-posted queue");
     tracker_stall[0] = 1'b0;
     cycles(50);
-    check(port_seen[0].size() == 5, "flushed reads never leave");
+    check(port_seen[0].size() == 6, "flushed reads never leave");
 
     // Request latency histogram has seen every request
     begin
@@ -630,10 +698,9 @@ module tb_decode;
         total += int'(value);
         if (k >= 45) late += int'(value);
       end
-      check(total == 5, $sformatf("port 0 request histogram holds 5 requests (holds %0d)", total));
-      // The first write waited behind twelve register writes, and a write and a
-      // read were held about 200 cycles for credit
-      check(late == 3, $sformatf("three requests fall past bin 45 (%0d)", late));
+      check(total == 6, $sformatf("port 0 request histogram holds 6 requests (holds %0d)", total));
+      // A write and a read were held about 200 cycles for credit
+      check(late == 2, $sformatf("two requests fall past bin 45 (%0d)", late));
     end
 
     // Reads of all ports wait together in the non-posted pool and leave in order per port

@@ -37,8 +37,13 @@ module tb_regfile;
   logic [NUM_PORTS-1:0][5:0]  req_latency_bin = '0;
   logic [NUM_LINKS-1:0][7:0][31:0] link_counters = '0;
   logic                       saturated, hist_lost;
+  logic [NUM_PORTS-1:0][31:0] bytecount_errors = {32'd0, 32'd7, 32'd0};
 
+`ifdef TB_NETLIST
+  regfile dut (
+`else
   regfile #(.STAMP_W(STAMP_W)) dut (
+`endif
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .reg_clk            (reg_clk),
@@ -76,7 +81,7 @@ module tb_regfile;
     .ev_malformed       (ev_malformed),
     .ev_ur              (1'b0),
     .ev_ca              ('0),
-    .bytecount_errors   ({32'd0, 32'd7, 32'd0}),
+    .bytecount_errors   (bytecount_errors),
     .ev_posted_dropped  ('0),
     .ev_unclaimed       (1'b0),
     .req_latency_valid  (req_latency_valid),
@@ -212,6 +217,10 @@ module tb_regfile;
   endtask
 
   bit [31:0] value, value2;
+  bit        watch_id = 1'b0;
+  bit [15:0] id_seen[$];
+
+  always @(posedge core_clk) if (watch_id && cfg_bridge_id != $past(cfg_bridge_id)) id_seen.push_back(cfg_bridge_id);
   bit [5:0]  alternate[5] = '{6'd9, 6'd10, 6'd9, 6'd10, 6'd9};
   time       started;
   bit [15:0] id_first;
@@ -311,7 +320,9 @@ module tb_regfile;
     check(value == 32'd2, $sformatf("SPI reads LINK3 link downs %0d", value));
     check(!saturated, "no error counter saturated");
 
-    // A CRC error counter two short of saturation takes three more events
+    // A CRC error counter two short of saturation takes three more events. The
+    // netlist build has no RAM to preset, so it leaves this step out.
+`ifndef TB_NETLIST
     dut.u_core.u_counters.u_ram.mem[8 * 1 + 2] = 32'hFFFF_FFFD;
     repeat (3) begin
       repeat (50) @(posedge core_clk);
@@ -322,6 +333,7 @@ module tb_regfile;
     check(saturated, "a saturated CRC error counter raises the alert");
     spi_read(32'h148, value);
     check(value == 32'hFFFF_FFFF, $sformatf("the counter holds at its maximum (0x%08h)", value));
+`endif
     spi_read(32'h1200 + 4 * 9, value);
     check(value == 32'd7, $sformatf("SPI reads HIST_REQ_1 bin 9 %0d", value));
     inband(0, 32'h1200 + 4 * 10, 0, value);
@@ -359,9 +371,81 @@ module tb_regfile;
     spi_read(32'h050, value);
     check(value + value2 + NP_LIMIT_SUM_MAX - 30 == NP_LIMIT_SUM_MAX, "the three limits sum to MAX");
 
-    // In-band write acknowledged only once the shadow holds it
+    // In-band write completes in the core within a few cycles, with the shadow already holding it
+    started = $time;
     inband(1, 32'h088, 32'h4000_0000, value);
-    check(cfg_port_limit[2][31:2] == 30'h1000_0000, "shadow updated before the in-band write completes");
+    check($time - started <= 6 * 11112, $sformatf("in-band write completes in %0t", $time - started));
+    check(cfg_port_limit[2][31:2] == 30'h1000_0000, "shadow holds the in-band write as it completes");
+    inband(0, 32'h088, 0, value);
+    check(value == 32'h4000_0000, $sformatf("in-band read right behind it returns the new value (0x%08h)", value));
+
+    // Limits take only bits [7:0], in-band as over SPI
+    spi_write(32'h070, 32'd0);
+    spi_write(32'h090, 32'd0);
+    inband(1, 32'h050, 32'h5555_5555, value);
+    check(cfg_np_limit[0] == 9'h55, $sformatf("limit write of 0x5555_5555 gives 0x55 in the shadow (%0d)", cfg_np_limit[0]));
+    spi_read(32'h050, value);
+    check(value == 32'h55, $sformatf("and 0x55 in the register (%0d)", value));
+    spi_write(32'h070, NP_LIMIT_DEFAULT);
+    spi_write(32'h090, NP_LIMIT_DEFAULT);
+    inband(1, 32'h050, 32'h0000_0101, value);
+    check(cfg_np_limit[0] == 9'd1, $sformatf("limit write of 0x101 gives 1 in the shadow (%0d)", cfg_np_limit[0]));
+    spi_read(32'h050, value);
+    check(value == 32'd1, $sformatf("and 1 in the register (%0d)", value));
+    spi_write(32'h050, NP_LIMIT_DEFAULT);
+
+    // A burst of in-band writes while SPI writes publish other registers: the
+    // shadow takes every in-band value in order and never an older one
+    begin
+      bit slow;
+      slow = 0;
+      id_seen.delete();
+      watch_id = 1'b1;
+      fork
+        for (int k = 1; k <= 16; k++) begin
+          started = $time;
+          inband(1, 32'h018, 32'h0A00 + k, value);
+          if ($time - started > 6 * 11112) slow = 1;
+          repeat (k % 3) @(posedge core_clk);
+        end
+        for (int k = 1; k <= 3; k++) spi_write(32'h04C, 32'h0000_0070 + k);
+      join
+      #3us;
+      watch_id = 1'b0;
+      check(!slow, "every write of the burst completes within six cycles, far below one crossing to reg_clk");
+      check(id_seen.size() == 16 && id_seen[0] == 16'h0A01 && id_seen[15] == 16'h0A10,
+            $sformatf("shadow takes the 16 values in order and nothing else (%p)", id_seen));
+      check(cfg_port_limit[0][63:32] == 32'h0000_0073, "and the SPI writes arrive in the shadow");
+      inband(0, 32'h018, 0, value);
+      check(value == 32'h0000_0A10, $sformatf("the register holds the last in-band value (0x%08h)", value));
+    end
+
+    // A port's byte-count error counter at its maximum raises the alert as well
+    begin
+      bit was_saturated;
+      was_saturated = saturated;
+      bytecount_errors[2] = 32'hFFFF_FFFF;
+      repeat (4) @(posedge core_clk);
+      #100;
+      check(!was_saturated && saturated, "ERR_BYTECOUNT_2 at its maximum raises the alert");
+      bytecount_errors[2] = 32'd0;
+    end
+
+    // SPI write to the same register while an in-band write crosses: the later SPI value remains
+    fork
+      inband(1, 32'h018, 32'h0000_3333, value);
+      begin
+        repeat (3) @(posedge core_clk);
+        #100;
+        check(cfg_bridge_id == 16'h3333, "shadow holds the in-band value in the second cycle after the request");
+        spi_write(32'h018, 32'h0000_4444);
+      end
+    join
+    #2us;
+    check(cfg_bridge_id == 16'h4444, $sformatf("shadow ends with the later SPI value (0x%04h)", cfg_bridge_id));
+    inband(0, 32'h018, 0, value);
+    spi_read(32'h018, value2);
+    check(value == 32'h4444 && value2 == 32'h4444, "both sides read the SPI value");
 
     // SPI and in-band writes to one register in the same cycle: the SPI value remains
     same_cycle(32'h018, 32'h0000_1111, 32'h018, 32'h0000_2222, id_first, limits_first);
