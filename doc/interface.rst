@@ -351,11 +351,11 @@ Where requests meet
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
-     - The link counters are registers in each link layer, and a read returns the value of the cycle in which it is fetched. The error counters at 0x0300 live in one block RAM that a scanner updates one counter per core cycle, so a count lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+     - The register file counts every step of each link layer's counters again, and keeps those counts and the error counters at 0x0300 in one block RAM that a scanner updates one counter per core cycle. A count therefore lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
      - Events are queued two deep, and events of one bin that follow each other are gathered and added together, so a bin lags its events by a few cycles after the last of them. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur
-     - The link counters clear in one cycle. The clear writes 0 into every error counter word in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
+     - The clear writes 0 into every counter word, link counters included, in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0.
    * - SPI read of a register held in core_clk while the core is in reset
      - The read returns 0.
    * - Force retrain of a port that is already down
@@ -363,4 +363,4 @@ Where requests meet
    * - Port disabled and enabled again while its endpoint still holds reads
      - The reads were answered with CA when the port was disabled. The link retrains with flush before the port carries traffic, so the endpoint drops those reads and no late answer can meet a reused tag.
    * - Read from BAR0 while a BAR0 write waits for its frame to commit
-     - Decode holds every later request, the read included, until the write is done.
+     - Decode holds every later request, the read included, until the write is committed and taken by the register file, and the read reaches the registers after the write.
