@@ -105,7 +105,16 @@ module tb_arbiter;
   endtask
 
   int ready_gaps;
-  always @(posedge clk) up_ready <= ($urandom_range(0, 3) != 0);
+  bit always_ready;
+  always @(posedge clk) up_ready <= always_ready || ($urandom_range(0, 3) != 0);
+
+  // Cycles from the first to the last beat of each completion on the link
+  int first_beat_cycle, last_span, cycle_count;
+  always @(posedge clk) begin
+    cycle_count++;
+    if (up_valid && up_ready && up_beat.sop) first_beat_cycle = cycle_count;
+    if (up_valid && up_ready && up_beat.eop) last_span = cycle_count - first_beat_cycle;
+  end
 
   initial begin
     for (int s = 0; s < 8; s++) begin
@@ -159,6 +168,16 @@ module tb_arbiter;
     offer(1, 2, 1);
     repeat (200) @(posedge clk);
     check(order.size() == 5 && order[0] == 3 && order[1] == 1, $sformatf("late error completion goes next (%p)", order));
+
+    // A link that always takes sees a long completion at one beat per cycle
+    order.delete();
+    always_ready = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    offer(6, 30, 1);
+    repeat (60) @(posedge clk);
+    check(order.size() == 1 && last_span == 29, $sformatf("30 beats leave in 30 cycles (span %0d)", last_span));
+    always_ready = 1'b0;
 
     // An upstream flush drops a completion in progress and everything offered
     order.delete();
