@@ -198,9 +198,7 @@ module bridge_top
   logic                              reg_cpl_valid, reg_cpl_ready, ur_cpl_valid, ur_cpl_ready;
   tlp_beat_t [NUM_PORTS-1:0]         merge_beat, error_beat;
   logic [NUM_PORTS-1:0]              merge_valid, merge_ready, error_valid, error_ready;
-  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp, merge_stamp_unused;
-
-  assign merge_stamp_unused = merge_stamp;
+  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp;
   logic                              ev_malformed, ev_unclaimed, ev_ur;
   logic [NUM_PORTS-1:0]              ev_posted_dropped, ev_ca;
   logic [NUM_PORTS-1:0]              req_latency_valid, cpl_latency_valid;
@@ -360,7 +358,7 @@ module bridge_top
     .merge_beat        (merge_beat),
     .merge_valid       (merge_valid),
     .merge_ready       (merge_ready),
-    .merge_commit      (link_rx_commit[NUM_LINKS-1:1]),
+    .merge_stamp       (merge_stamp),
     .flush             (arbiter_purge_replica),
     .error_beat        (error_beat),
     .error_valid       (error_valid),
