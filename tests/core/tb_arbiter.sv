@@ -19,7 +19,7 @@ module tb_arbiter;
   int              length [8];
   int              remaining [8];
   int              total [8];
-  logic [NUM_PORTS-1:0] merge_commit;
+  logic [NUM_PORTS-1:0][STAMP_W-1:0] merge_stamp;
   logic                 flush;
 
   tlp_beat_t  up_beat;
@@ -36,7 +36,7 @@ module tb_arbiter;
     .merge_beat        (beat[5:3]),
     .merge_valid       (valid[5:3]),
     .merge_ready       (ready[5:3]),
-    .merge_commit      (merge_commit),
+    .merge_stamp       (merge_stamp),
     .flush             (flush),
     .error_beat        (beat[2:0]),
     .error_valid       (valid[2:0]),
@@ -77,12 +77,16 @@ module tb_arbiter;
   int current = -1;
   bit interleaved;
   int ur_events, ca_events, lat_events;
-  int lat_bins[$];
+  int lat_bins[$], lat_expected[$];
 
   always @(posedge clk) begin
     if (up_valid && up_ready) begin
       int s = int'(up_beat.data[31:24]);
       if (up_beat.sop) current = s;
+      if (up_beat.sop && s >= 3 && s <= 5) begin
+        automatic int elapsed = int'(STAMP_W'(now - merge_stamp[s - 3]));
+        lat_expected.push_back(elapsed >= 252 ? 63 : elapsed / 4);
+      end
       else if (s != current) interleaved = 1;
       if (up_beat.eop) order.push_back(s);
     end
@@ -101,7 +105,16 @@ module tb_arbiter;
   endtask
 
   int ready_gaps;
-  always @(posedge clk) up_ready <= ($urandom_range(0, 3) != 0);
+  bit always_ready;
+  always @(posedge clk) up_ready <= always_ready || ($urandom_range(0, 3) != 0);
+
+  // Cycles from the first to the last beat of each completion on the link
+  int first_beat_cycle, last_span, cycle_count;
+  always @(posedge clk) begin
+    cycle_count++;
+    if (up_valid && up_ready && up_beat.sop) first_beat_cycle = cycle_count;
+    if (up_valid && up_ready && up_beat.eop) last_span = cycle_count - first_beat_cycle;
+  end
 
   initial begin
     for (int s = 0; s < 8; s++) begin
@@ -109,19 +122,18 @@ module tb_arbiter;
       total[s]     = 0;
       remaining[s] = 0;
     end
-    merge_commit = '0;
+    merge_stamp  = '0;
     flush        = 1'b0;
     #50ns;
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
 
-    // Every source busy: the three error sources drain before any other
-    // Each port's last downstream commit is 40 cycles before its completions are offered
+    // Every source busy: the three error sources drain before any other. The
+    // merged completions carry stamps 40, 100 and 300 cycles before they are offered.
     @(negedge clk);
-    merge_commit = '1;
-    @(negedge clk);
-    merge_commit = '0;
-    repeat (39) @(negedge clk);
+    merge_stamp[0] = now - 16'd40;
+    merge_stamp[1] = now - 16'd100;
+    merge_stamp[2] = now - 16'd300;
     for (int s = 0; s < 8; s++) offer(s, 2 + s % 3, 2);
     repeat (300) @(posedge clk);
     check(order.size() == 16, $sformatf("all 16 completions leave (%0d)", order.size()));
@@ -138,8 +150,11 @@ module tb_arbiter;
     check(lat_events == 6, $sformatf("latency taken for merged completions only (%0d)", lat_events));
     begin
       bit bins_ok = 1;
-      foreach (lat_bins[i]) if (lat_bins[i] < 10 || lat_bins[i] >= 40) bins_ok = 0;
-      check(bins_ok, $sformatf("latency bins follow the stamps (%p)", lat_bins));
+      foreach (lat_bins[i]) if (lat_bins[i] != lat_expected[i]) bins_ok = 0;
+      check(bins_ok && lat_bins.size() == lat_expected.size(),
+            $sformatf("latency bins are now minus the stamp at the first beat (%p, expected %p)",
+                      lat_bins, lat_expected));
+      check(lat_bins.size() == 6 && 63 inside {lat_bins}, "a stamp 300 cycles old falls in bin 63");
     end
     check(dut.up_tx_class == CLASS_CPL, "transmit class is completion");
 
@@ -153,6 +168,16 @@ module tb_arbiter;
     offer(1, 2, 1);
     repeat (200) @(posedge clk);
     check(order.size() == 5 && order[0] == 3 && order[1] == 1, $sformatf("late error completion goes next (%p)", order));
+
+    // A link that always takes sees a long completion at one beat per cycle
+    order.delete();
+    always_ready = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    offer(6, 30, 1);
+    repeat (60) @(posedge clk);
+    check(order.size() == 1 && last_span == 29, $sformatf("30 beats leave in 30 cycles (span %0d)", last_span));
+    always_ready = 1'b0;
 
     // An upstream flush drops a completion in progress and everything offered
     order.delete();
