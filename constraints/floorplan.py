@@ -28,11 +28,23 @@ LINK_REGIONS = {
     2: (84, 20, 124, 60),
     3: (84, 20, 124, 60),
 }
-ROB_REGIONS = {
-    0: (2, 46, 62, 46),
-    1: (64, 46, 124, 46),
-    2: (64, 22, 124, 22),
+# The first layout puts the reorder buffers of ports 0 and 1 on the middle EBR row and
+# that of port 2 on the upper one. Port 2's tracker then lands at the bottom of the die,
+# far from its buffer and merge, so the second layout moves port 2's buffer to the
+# third row, beside that tracker, and leaves the upper right to port 1.
+ROB_LAYOUTS = {
+    "middle": {
+        0: (2, 46, 62, 46),
+        1: (64, 46, 124, 46),
+        2: (64, 22, 124, 22),
+    },
+    "apart": {
+        0: (2, 46, 62, 46),
+        1: (64, 46, 124, 46),
+        2: (36, 70, 96, 70),
+    },
 }
+ROB_REGIONS = ROB_LAYOUTS[os.environ.get("FLOORPLAN_ROB", "apart")]
 
 
 def each(sequence):
