@@ -360,8 +360,12 @@ payload words) and a CRC word. A control frame is a header word and a CRC word,
 
 The receiver finds the length of every TLP from its descriptor. A request
 carries payload when its type is MWr or IOWr, and a completion carries its dword
-count of payload. A TLP whose type cannot be parsed, or a frame that would run
-past 128 words, is a framing error.
+count of payload. The count is taken as it stands, so a write with dword count 0
+is its 4-word descriptor alone. A TLP whose count breaks the descriptor rules
+still frames by its count and is delivered, and decode drops it as malformed
+(see Decode and windows). Only a request type outside 00xx, which cannot be
+parsed, or a TLP that would run its frame past 128 words (a dword count above
+122 always does) is a framing error.
 
 The CRC is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
 value 0xFFFF_FFFF, result inverted). It covers the frame bytes in stream order
@@ -479,7 +483,13 @@ DW2 has bit 95 clear and DW3 is zero. So in valid traffic the longest run of R
 words is 64 payload words and a CRC word, 65 words. If we honour only the
 fields that already make a TLP unparsable, a completion could hold DW2, DW3, 64
 payload words and the CRC, 67 words. A run of 68 is therefore longer than
-anything in any frame.
+anything in any frame that keeps the descriptor rules.
+
+A malformed request that frames by its dword count (see Frames) can carry up
+to 122 payload words. If 67 or more of them in a row are all ones, the receiver
+ends its frame as abandoned, the sender's replays meet the same end, and the
+four-replay rule takes the link down. Only a sender that breaks the descriptor
+rules can cause this.
 
 The sender sends 72 so that the receiver still sees 68 in a row when a bit error
 hits any of the first four R words. An error further in breaks the run, and the

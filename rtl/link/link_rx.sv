@@ -121,12 +121,14 @@ module link_rx
     d.ts_seen        = word == WORD_TS_SEEN;
     d.tlp_header     = word[31:30] == HDR_TLP;
     d.control_header = word[31:30] == HDR_CTRL && word[21:20] == 2'b00 && word[7:0] == 8'h00;
+    // A dword count that cannot fit a frame is cut to one word too long for any frame, so the
+    // room check turns it into a framing error. Decode judges every other count.
+    payload = (dwords > 11'(FRAME_WORDS - 4)) ? 7'(FRAME_WORDS - 3) : dwords[6:0];
     if (RX_REQUESTS) begin
-      d.len_bad = word[14:13] != 2'b00 || (word[11] && (dwords == 11'd0 || dwords > 11'd64));
-      payload   = word[11] ? dwords[6:0] : 7'd0;
+      d.len_bad = word[14:13] != 2'b00;
+      if (!word[11]) payload = 7'd0;
     end else begin
-      d.len_bad = dwords > 11'd64;
-      payload   = dwords[6:0];
+      d.len_bad = 1'b0;
     end
     d.len   = payload + 7'd4;
     d.rest  = payload + 7'(3 - LEN_POS);

@@ -120,6 +120,28 @@ module link_tb;
     return t;
   endfunction
 
+  // A TLP of the given dword count and number of payload words. A request from B is an MWr,
+  // a completion from A carries the count in DW1.
+  function automatic tlp_t make_sized(int side, int id, int count, int payload);
+    tlp_t t;
+    t.id = id;
+    if (side == B) begin
+      t.tclass = CLASS_POSTED;
+      t.dw.push_back({id[29:0], 2'b00});
+      t.dw.push_back(32'h0);
+      t.dw.push_back({17'h00100, 4'b0001, 11'(count)});
+      t.dw.push_back(32'(id));
+    end else begin
+      t.tclass = CLASS_CPL;
+      t.dw.push_back({20'h0, 12'(id * 4)});
+      t.dw.push_back({21'h0, 11'(count)});
+      t.dw.push_back(32'h0);
+      t.dw.push_back(32'(id));
+    end
+    repeat (payload) t.dw.push_back($urandom());
+    return t;
+  endfunction
+
   // Core transmit drivers, on the falling edge so that ready and credit are settled before the rising one
   for (genvar side = 0; side < 2; side++) begin : g_drive
     initial begin
@@ -366,6 +388,29 @@ module link_tb;
       finish_case("traffic", link_up[A] && link_up[B] && delivered[A] == 300 && delivered[B] == 300
                   && downs[A] == 0 && downs[B] == 0 && crc_errors[A] == 0 && crc_errors[B] == 0
                   && replays[A] == 0 && replays[B] == 0);
+    end
+
+    // Dword counts that break the descriptor rules still frame by their length field. A count of
+    // 0 is a TLP of its descriptor alone, and counts up to 122 fit a frame. A count that would run
+    // the frame past 128 words is a framing error.
+    if (only == "" || only == "length") begin
+      int counts [5] = '{0, 65, 100, 122, 1};
+      int framing_before;
+      reset_all();
+      wait_up(40);
+      for (int s = 0; s < 2; s++) begin
+        foreach (counts[i]) begin
+          to_send[s].push_back(make_sized(s, next_id[s], counts[i], counts[i]));
+          next_id[s]++;
+        end
+      end
+      drain(200);
+      framing_before = framing_errors[A] + framing_errors[B];
+      to_send[B].push_back(make_sized(B, next_id[B], 123, 0));
+      next_id[B]++;
+      repeat (2000) @(posedge clk);
+      finish_case("length", delivered[A] == 5 && delivered[B] == 5 && framing_before == 0
+                  && crc_errors[A] + crc_errors[B] == 0 && framing_errors[A] > 0);
     end
 
     if (only == "" || only == "corrupt") begin
