@@ -514,7 +514,8 @@ module link_tx
 
   // Replay timer and keepalive timer
   // The replay timer runs from the later of the last ack progress and the last end of the
-  // oldest unacknowledged frame, and rests while a replay is under way.
+  // oldest unacknowledged frame. It rests while a replay is under way, while our receiver hunts
+  // and during any resync run, because the far end's ack may then be waiting behind its replay.
   logic [$clog2(REPLAY_CYCLES+1)-1:0]    replay_timer;
   logic [$clog2(KEEPALIVE_CYCLES+1)-1:0] keepalive_timer;
   logic                                  oldest_end, replaying, end_armed;
@@ -538,14 +539,14 @@ module link_tx
   assign timer_fire    = replay_timer == ($bits(replay_timer))'(REPLAY_CYCLES) && unacked != 10'd0;
   assign keepalive_due = keepalive_timer == ($bits(keepalive_timer))'(KEEPALIVE_CYCLES);
   assign oldest_end    = end_armed && out_rd == end_mark;
-  assign replaying     = replay_seq != next_seq || (engine == E_RESYNC && run_replay) || replay_go;
+  assign replaying     = replay_seq != next_seq || engine == E_RESYNC || replay_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_timer    <= '0;
       keepalive_timer <= '0;
     end else begin
-      if (clear || !active || unacked == 10'd0 || progress || oldest_end || replaying)
+      if (clear || !active || unacked == 10'd0 || progress || oldest_end || replaying || own_nak)
         replay_timer <= '0;
       else if (!timer_fire)
         replay_timer <= replay_timer + 1'b1;

@@ -460,6 +460,42 @@
     end
   endtask
 
+  // The bridge's receiver hunts while the ack of its last frame is on its way:
+  // the far end acks in a control frame right behind a frame the bridge
+  // rejects, so the ack comes again only in the far end's replay. The bridge's
+  // replay timer rests during the hunt and its resync runs, so it must not fire
+  // before that ack arrives.
+  task automatic case_hunt_timer();
+    note_link_state();
+    bridge_shape = OFF;
+    far_shape = LONG;
+    far_depth = 8;
+    #(20 * US);
+    for (int k = 0; k < 3; k++) begin
+      string label = $sformatf("hunt with an ack on its way %0d", k);
+      int hunts = link_naks_sent;
+      int naks = link_naks_received;
+      int replays = link_replays;
+      int frames = far.frames_tx;
+      int received = far_received;
+      bit seen;
+
+      // A short frame from the bridge reaches the far end while the far frame
+      // it is sending carries a flipped bit
+      wait_until_far(0, frames, 20 * US, seen);
+      bridge_send(make_tlp(IS_UPSTREAM, SMALL));
+      #(200 * NS);
+      to_bridge.flip_next_bit($urandom_range(0, LANES - 1));
+      #(30 * US);
+      check(far_received == received + 1, $sformatf("%s: the far end receives the bridge's TLP", label));
+      check(link_naks_sent == hunts + 1, $sformatf("%s: the bridge hunts once (%0d)", label, link_naks_sent - hunts));
+      check(link_replays - replays == link_naks_received - naks,
+            $sformatf("%s: the bridge replays only on NAKs (%0d replays, %0d NAKs)", label,
+                      link_replays - replays, link_naks_received - naks));
+    end
+    check_link_held("hunts with acks on their way");
+  endtask
+
   // Payloads of resync words and of frame images, in sync and while the
   // bridge's receiver hunts. A hunt whose NAK the far end cannot see, because
   // the lanes towards it read zero for a while, leaves the bridge hunting
@@ -578,6 +614,7 @@
       "stuck_zeros":    case_stuck_receive(1'b0);
       "mutual_hunt":    case_mutual_hunt();
       "resync_payload": case_resync_payload();
+      "hunt_timer":     case_hunt_timer();
       default:          check(1'b0, $sformatf("case %s exists", case_name));
     endcase
   endtask
