@@ -3,7 +3,8 @@
 
 LINKIT_DIR    := $(BUILD)/linkit
 LINKIT_CASES  := train traffic flip_length flip_type lost_nak crc_pairs clock_stop stuck_lane \
-                 stuck_ones stuck_zeros mutual_hunt resync_payload hunt_timer
+                 stuck_ones stuck_zeros mutual_hunt resync_payload hunt_timer \
+                 latency starve
 LINKIT_JOBS   ?= 4
 LINKIT_SEED   ?= 1
 LINKIT_RUN    := $(PYTHON) tests/linkit/run_cases.py --build $(LINKIT_DIR) --seed $(LINKIT_SEED) --known tests/linkit/known_failures.txt

@@ -1,11 +1,15 @@
 // Transmit half of the link layer
 //
-// TLPs from the core are stored whole in one EBR ring, which is also the retry
+// TLPs from the core are stored in one EBR ring, which is also the retry
 // buffer: a frame is a run of consecutive TLPs in the ring and its space is
 // freed only when the far end acknowledges it. A planner gathers complete TLPs
-// into the next frame while the current one goes out, so a frame never waits for
-// data. The engine sends frames, control frames and resync runs as 64-bit beats,
-// each frame starting on a beat boundary, and computes the CRC as it goes.
+// into the next frame while the current one goes out. With nothing complete
+// queued, a frame of one TLP starts as soon as that TLP's length is known from
+// its descriptor and follows its beats into the ring (cut-through). If a beat is
+// missing when the frame needs it, the frame ends in a resync run and goes again
+// from the ring once the TLP is complete. The engine sends frames, control frames
+// and resync runs as 64-bit beats, each frame starting on a beat boundary, and
+// computes the CRC as it goes.
 module link_tx
   import bridge_pkg::*;
   import link_crc_pkg::*;
@@ -114,8 +118,8 @@ module link_tx
   intake_t     intake;
   ptr_t        wr_ptr, free_ptr, ring_used;
   logic        tlpq_empty, keep_beat;
-  logic [5:0]  tlp_beats, tlpq_used;
-  logic [6:0]  tlp_words;
+  logic [5:0]  tlp_beats, tlpq_used, end_beats;
+  logic [6:0]  tlp_words, end_words;
   logic [12:0] tlpq [TLPQ_DEPTH];
   logic [5:0]  tlpq_wr, tlpq_rd;
   logic [12:0] tlpq_head;
@@ -128,6 +132,8 @@ module link_tx
   assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
   assign take_p     = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_POSTED;
   assign take_np    = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_NP;
+  assign end_beats  = in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
+  assign end_words  = (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
 
   // A class has credit when at least one slot is left after both pending requests
   function automatic logic slot_left(logic [3:0] left, logic stored, logic taken);
@@ -158,8 +164,8 @@ module link_tx
         intake <= IN_DROP;
       end
       if (keep_beat) begin
-        tlp_beats <= in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
-        tlp_words <= (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
+        tlp_beats <= end_beats;
+        tlp_words <= end_words;
       end
     end else if (!accept && intake == IN_KEEP) begin
       intake <= IN_DROP;
@@ -193,15 +199,56 @@ module link_tx
     else $error("link_tx: request stored without a credit of its class");
 `endif
 
-  // Complete TLPs wait in order for the planner
-  logic tlpq_push, tlpq_pop;
+  // Length of the TLP in the intake, from its descriptor
+  // A completion gives its dword count in beat 0, a request in beat 1 with the payload flag of
+  // its type. A count that cannot fit a frame is never cut through.
+  logic       len_known, len_fits, tlp_completion;
+  logic [6:0] len_words;
+  logic [5:0] len_beats;
 
-  assign tlpq_push = keep_beat && in_beat.eop;
+  function automatic logic [7:0] descriptor_words(logic [6:0] count, logic payload);
+    return 8'd4 + (payload ? {1'b0, count} : 8'd0);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len_known      <= 1'b0;
+      len_fits       <= 1'b0;
+      len_words      <= '0;
+      len_beats      <= '0;
+      tlp_completion <= 1'b0;
+    end else if (keep_beat) begin
+      if (in_beat.sop) begin
+        tlp_completion <= in_class == CLASS_CPL;
+        len_known      <= in_class == CLASS_CPL && !in_beat.eop;
+      end else if (tlp_beats == 6'd1 && !tlp_completion) begin
+        len_known      <= !in_beat.eop;
+      end else if (in_beat.eop) begin
+        len_known      <= 1'b0;
+      end
+      if (in_beat.sop ? in_class == CLASS_CPL : tlp_beats == 6'd1 && !tlp_completion) begin
+        len_fits  <= in_beat.sop ? in_beat.data[42:32] <= 11'(FRAME_WORDS - 4)
+                                 : !in_beat.data[11] || in_beat.data[10:0] <= 11'(FRAME_WORDS - 4);
+        len_words <= 7'(in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
+                                    : descriptor_words(in_beat.data[6:0], in_beat.data[11]));
+        len_beats <= 6'((in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
+                                     : descriptor_words(in_beat.data[6:0], in_beat.data[11])) + 8'd1 >> 1);
+      end
+    end
+  end
+
+  // Complete TLPs wait in order for the planner; a TLP already sent cut through skips the queue.
+  // Its end is registered before it moves the plan's start and is checked against the length.
+  logic       tlpq_push, tlpq_pop, cut_live, cut_end, cut_end_q, start_cut;
+  logic [5:0] end_beats_q;
+  logic [6:0] end_words_q;
+
+  assign cut_end   = keep_beat && in_beat.eop && (cut_live || start_cut);
+  assign tlpq_push = keep_beat && in_beat.eop && !(cut_live || start_cut);
   assign tlpq_head = tlpq[tlpq_rd[4:0]];
 
   always_ff @(posedge clk) begin
-    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {in_beat.sop ? 6'd1 : tlp_beats + 6'd1,
-                                          (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1)};
+    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {end_beats, end_words};
   end
 
   // Ring memory: hi_valid and the data of each beat
@@ -257,6 +304,8 @@ module link_tx
         plan_beats <= '0;
         plan_words <= '0;
         plan_tlps  <= '0;
+      end else if (cut_end_q) begin
+        plan_start <= plan_start + ptr_t'(end_beats_q);
       end else if (tlpq_pop) begin
         plan_beats <= plan_beats + {1'b0, tlpq_head[12:7]};
         plan_words <= plan_words + tlpq_head[6:0];
@@ -269,16 +318,29 @@ module link_tx
   logic [9:0] next_seq, acked, oldest_seq, replay_seq;
   logic [9:0] unacked;
   frame_t     table_mem [RETRY_FRAMES];
-  frame_t     replay_entry, new_entry;
+  frame_t     replay_entry, new_entry, fresh_entry, table_entry;
   ptr_t       oldest_start;
+  logic [5:0] cut_seq, table_seq;
+  logic       table_write, cut_wrong;
 
   assign replay_entry = table_mem[replay_seq[5:0]];
   assign oldest_start = table_mem[oldest_seq[5:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
                           odd: !plan_words[0]};
+  assign fresh_entry  = start_cut ? '{start: plan_start, beats: {1'b0, len_beats}, tlps: 4'd0, odd: !len_words[0]}
+                                  : new_entry;
+
+  // A cut-through TLP whose length differs from its descriptor is recorded as it really is, so
+  // its replay sends what the ring holds
+  assign cut_wrong   = cut_end_q && end_words_q != len_words;
+  assign table_write = take_plan || start_cut || cut_wrong;
+  assign table_seq   = (take_plan || start_cut) ? next_seq[5:0] : cut_seq;
+  assign table_entry = (take_plan || start_cut) ? fresh_entry
+                                                : '{start: plan_start, beats: {1'b0, end_beats_q}, tlps: 4'd0,
+                                                    odd: !end_words_q[0]};
 
   always_ff @(posedge clk) begin
-    if (take_plan) table_mem[next_seq[5:0]] <= new_entry;
+    if (table_write) table_mem[table_seq] <= table_entry;
   end
 
   // Header fields
@@ -362,7 +424,7 @@ module link_tx
 
   // Engine
   typedef enum logic [2:0] { E_IDLE, E_RESYNC, E_FRAME, E_LAST, E_CRC } engine_t;
-  typedef enum logic [2:0] { PICK_NONE, PICK_CONTROL, PICK_RUN, PICK_REPLAY, PICK_NEW } pick_t;
+  typedef enum logic [2:0] { PICK_NONE, PICK_CONTROL, PICK_RUN, PICK_REPLAY, PICK_NEW, PICK_CUT } pick_t;
 
   engine_t    engine;
   ptr_t       cur_start;
@@ -377,6 +439,10 @@ module link_tx
   logic [63:0] content_beat, crc_data, crc_feed;
   logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
+  logic       cut_ready, cut_room, cur_cut, cut_wait, starved, abandon, start_fresh, next_ready;
+  logic [5:0] cut_lead;
+  logic [6:0] next_words;
+  logic [15:0] abandons;
   logic [1:0] hunt_step;
   pick_t      pick, pick_q;
   logic       pick_hunt, act, nak_act, nak_late, timer_fire;
@@ -385,6 +451,14 @@ module link_tx
 
   assign drained    = engine == E_IDLE && out_count == 4'd0;
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
+
+  // A frame of one TLP may start before that TLP is complete when nothing complete is queued
+  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue entry
+  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
+                      && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
+                      && !(in_valid && in_beat.eop);
+  assign next_ready = plan_ready || cut_ready;
+  assign next_words = plan_ready ? plan_words : len_words;
 
   // Frame selection
   // While our receiver hunts we send two control frames with the NAK and then a resync run,
@@ -399,7 +473,7 @@ module link_tx
     end else if (own_nak) begin
       if (hunt_step == 2'd2)                         pick = PICK_RUN;
       else if (fields.nak && fields.epoch == own_epoch) pick = PICK_CONTROL;
-    end else if (ack_due && (!plan_ready || plan_words > 7'(EARLY_ACK_WORDS - 2))) begin
+    end else if (ack_due && (!next_ready || next_words > 7'(EARLY_ACK_WORDS - 2))) begin
       pick = PICK_CONTROL;
     end else if (nak_pending || timer_fire) begin
       pick = PICK_RUN;
@@ -407,6 +481,8 @@ module link_tx
       pick = PICK_REPLAY;
     end else if (plan_ready) begin
       pick = PICK_NEW;
+    end else if (cut_ready) begin
+      pick = PICK_CUT;
     end else if (limits_due || keepalive_due) begin
       pick = PICK_CONTROL;
     end
@@ -415,9 +491,11 @@ module link_tx
   assign act           = engine == E_IDLE && active && pick_hunt == own_nak;
   assign start_control = act && pick_q == PICK_CONTROL;
   assign start_resync  = act && pick_q == PICK_RUN;
-  assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq;
+  assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq && !cut_live;
   assign start_new     = act && pick_q == PICK_NEW;
-  assign started       = start_control || start_resync || start_replay || start_new;
+  assign start_cut     = act && pick_q == PICK_CUT;
+  assign start_fresh   = start_new || start_cut;
+  assign started       = start_control || start_resync || start_replay || start_fresh;
   assign take_plan     = start_new;
 
   // Realignment of ring beats behind the header word
@@ -462,9 +540,16 @@ module link_tx
     out_push = emit_content || emit_last || emit_control || emit_resync;
   end
 
+  // A cut-through frame reads only beats already written, and its CRC waits for the TLP's end.
+  // Should the next beat be missing while the output queue needs one, the frame is abandoned
+  // before the PHY can run dry inside it.
+  assign cut_wait    = cur_cut && cut_live;
   assign frame_end   = emit_last;
-  assign ram_rd_en   = engine == E_FRAME && issue_left != 7'd0 && out_room;
+  assign ram_rd_en   = engine == E_FRAME && issue_left != 7'd0 && out_room && (!cut_wait || cut_lead != 6'd0);
   assign ram_rd_addr = cur_start[AW-1:0] + AW'(cur_beats - issue_left);
+  assign starved     = engine == E_FRAME && cut_wait && out_room
+                       && (issue_left != 7'd0 ? cut_lead == 6'd0 : !ram_valid && !ring_valid);
+  assign abandon     = starved || (cut_wrong && cur_cut && engine == E_FRAME);
 
   // Acknowledgements and NAKs from the far end
   // The far header's fields are compared as they arrive and applied a cycle later. Acks only
@@ -501,7 +586,7 @@ module link_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)     unacked <= '0;
     else if (clear) unacked <= '0;
-    else            unacked <= next_seq - (progress ? header_ack_next : oldest_seq) + 10'(start_new);
+    else            unacked <= next_seq - (progress ? header_ack_next : oldest_seq) + 10'(start_fresh);
   end
 
   assign nak_act = header_valid && header_nak && header_epoch != nak_epoch_seen;
@@ -551,7 +636,7 @@ module link_tx
       else if (!timer_fire)
         replay_timer <= replay_timer + 1'b1;
 
-      if (clear || !active || start_new || start_replay || start_control)
+      if (clear || !active || start_fresh || start_replay || start_control)
         keepalive_timer <= '0;
       else if (!keepalive_due)
         keepalive_timer <= keepalive_timer + 1'b1;
@@ -633,7 +718,7 @@ module link_tx
       resend         <= 1'b0;
     end else begin
       ram_valid  <= ram_rd_en;
-      ring_valid <= ram_valid && !kill;
+      ring_valid <= ram_valid && !kill && !abandon;
       ring_beat  <= ram_rd_data;
       pick_q     <= (started || nak_act || run_end || adopt) ? PICK_NONE : pick;
       pick_hunt  <= own_nak;
@@ -663,13 +748,13 @@ module link_tx
 
       // Header fields sent
       if (own_resend) resend <= 1'b1;
-      if (start_new || start_replay || start_control) begin
+      if (start_fresh || start_replay || start_control) begin
         resend   <= own_resend;
         sent_ack <= fields.ack;
       end
-      if (start_control || ((start_new || start_replay) && !(start_new ? next_seq[0] : replay_seq[0])))
+      if (start_control || ((start_fresh || start_replay) && !(start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_p <= fields.limit_p;
-      if (start_control || ((start_new || start_replay) && (start_new ? next_seq[0] : replay_seq[0])))
+      if (start_control || ((start_fresh || start_replay) && (start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_np <= fields.limit_np;
 
       if (crc_feed_valid) crc <= crc_next;
@@ -696,20 +781,20 @@ module link_tx
             engine      <= E_RESYNC;
             resync_left <= 6'(RESYNC_BEATS);
             run_replay  <= !own_nak;
-          end else if (start_replay || start_new) begin
+          end else if (start_replay || start_fresh) begin
             engine      <= E_FRAME;
-            cur_start   <= start_new ? new_entry.start : replay_entry.start;
-            cur_beats   <= start_new ? new_entry.beats : replay_entry.beats;
-            cur_odd     <= start_new ? new_entry.odd : replay_entry.odd;
+            cur_start   <= start_fresh ? fresh_entry.start : replay_entry.start;
+            cur_beats   <= start_fresh ? fresh_entry.beats : replay_entry.beats;
+            cur_odd     <= start_fresh ? fresh_entry.odd : replay_entry.odd;
             previous_hi <= '0;
-            cur_seq     <= start_new ? next_seq : replay_seq;
-            issue_left  <= start_new ? plan_beats : replay_entry.beats;
+            cur_seq     <= start_fresh ? next_seq : replay_seq;
+            issue_left  <= start_fresh ? fresh_entry.beats : replay_entry.beats;
             carry_valid <= 1'b1;
-            carry       <= start_new ? tlp_header(next_seq, 4'(plan_tlps - 5'd1))
-                                     : tlp_header(replay_seq, replay_entry.tlps);
-            crc         <= (start_new ? new_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
+            carry       <= start_fresh ? tlp_header(next_seq, fresh_entry.tlps)
+                                       : tlp_header(replay_seq, replay_entry.tlps);
+            crc         <= (start_fresh ? fresh_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
             replay_seq  <= replay_seq + 10'd1;
-            if (start_new) next_seq <= next_seq + 10'd1;
+            if (start_fresh) next_seq <= next_seq + 10'd1;
           end
         end
         E_RESYNC: begin
@@ -722,7 +807,7 @@ module link_tx
         end
         // An odd frame's last word takes one more CRC step, whose result is registered before
         // the CRC word is queued
-        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid) begin
+        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid && !cut_wait) begin
           engine         <= E_LAST;
           crc_feed       <= {carry, previous_hi};
           crc_feed_valid <= carry_valid;
@@ -741,11 +826,74 @@ module link_tx
         issue_left     <= '0;
         crc_feed_valid <= 1'b0;
       end
+
+      // A starved cut-through frame ends in a resync run, which the far receiver takes as the
+      // frame's end, and goes again from the ring once its TLP is complete. The run is not a
+      // replay, so it counts towards no replay limit.
+      if (abandon && !kill) begin
+        engine         <= E_RESYNC;
+        resync_left    <= 6'(RESYNC_BEATS);
+        run_replay     <= 1'b0;
+        issue_left     <= '0;
+        crc_feed_valid <= 1'b0;
+        replay_seq     <= cur_seq;
+      end
     end
   end
 
+  // Cut-through state
+  // cut_live holds from the start of a cut-through frame until its TLP's last beat is stored,
+  // and cut_lead counts the beats stored but not yet read for the frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_live    <= 1'b0;
+      cut_lead    <= '0;
+      cut_seq     <= '0;
+      cut_room    <= 1'b0;
+      cur_cut     <= 1'b0;
+      abandons    <= '0;
+      cut_end_q   <= 1'b0;
+      end_beats_q <= '0;
+      end_words_q <= '0;
+    end else if (clear) begin
+      cut_live  <= 1'b0;
+      cut_lead  <= '0;
+      cut_room  <= 1'b0;
+      cur_cut   <= 1'b0;
+      cut_end_q <= 1'b0;
+    end else begin
+      cut_end_q   <= cut_end;
+      end_beats_q <= end_beats;
+      end_words_q <= end_words;
+      cut_room <= ring_used <= ptr_t'(BUF_BEATS - 3 - 64) && tlpq_used <= 6'(TLPQ_DEPTH - 4);
+      if (start_cut) begin
+        cut_seq  <= next_seq[5:0];
+        cut_lead <= tlp_beats + 6'(keep_beat);
+      end else begin
+        cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_end_q) - 6'(ram_rd_en);
+      end
+      if (cut_end_q)      cut_live <= 1'b0;
+      else if (start_cut) cut_live <= 1'b1;
+      if (start_cut)                                       cur_cut <= 1'b1;
+      else if (start_new || start_replay || kill || abandon || frame_end) cur_cut <= 1'b0;
+      if (abandon && !kill) abandons <= abandons + 16'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The core delivers a TLP's beats back to back, so a cut-through frame never starves. A case
+  // that starves one on purpose sets starve_expected.
+  bit starve_expected = 1'b0;
+
+  cut_fed: assert property (@(posedge clk) disable iff (!rst_n || clear || starve_expected) !abandon)
+    else $error("link_tx: a cut-through frame ran out of beats and was abandoned");
+
+  cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
+    else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
+`endif
+
   // Events
-  assign frame_sent     = start_new || start_replay;
+  assign frame_sent     = start_fresh || start_replay;
   assign replay_started = replay_go && unacked != 10'd0 && replays != 3'(REPLAY_LIMIT);
   assign nak_taken      = nak_act;
 

@@ -496,6 +496,100 @@
     check_link_held("hunts with acks on their way");
   endtask
 
+  // Latency of the link layer on an idle link. Transmit runs from the core's
+  // first beat taken to the frame's header taken by the PHY, receive from the
+  // last beat of the frame leaving the PHY to its commit.
+  longint core_cycle = 0;
+  longint sop_cycle = -1;
+  longint header_cycle = -1;
+  longint busy_cycle = -1;
+  longint commit_cycle = -1;
+  longint commit_wait = -1;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (sop_cycle < 0 && tx_valid && tx_ready && tx_beat.sop) sop_cycle = core_cycle;
+    if (sop_cycle >= 0 && header_cycle < 0 && tx_word_valid && tx_word_ready && tx_word[31:30] == 2'b01)
+      header_cycle = core_cycle;
+    if (rx_word_valid && rx_word != 64'd0) busy_cycle = core_cycle;
+    if (rx_commit && commit_cycle < 0) begin
+      commit_cycle = core_cycle;
+      commit_wait = core_cycle - busy_cycle;
+    end
+  end
+
+  task automatic case_latency();
+    int sizes[2] = '{16, 64};
+    note_link_state();
+    foreach (sizes[i]) begin
+      longint worst = 0;
+      longint total = 0;
+      for (int k = 0; k < 8; k++) begin
+        bit quiet;
+        wait_quiet(20 * US, quiet);
+        #($urandom_range(2000, 3000) * NS);
+        sop_cycle = -1;
+        header_cycle = -1;
+        bridge_send(IS_UPSTREAM ? completion(sizes[i]) : request(4'b0001, sizes[i]));
+        while (header_cycle < 0) @(posedge core_clk);
+        total += header_cycle - sop_cycle;
+        if (header_cycle - sop_cycle > worst) worst = header_cycle - sop_cycle;
+      end
+      $display("latency: %0d-dword TLP, first beat to header at the PHY, mean %0.1f, worst %0d core cycles",
+               sizes[i], real'(total) / 8.0, worst);
+      check(worst <= LINK_TX_CYCLES, $sformatf("a %0d-dword TLP leaves in %0d core cycles at most (took %0d)",
+                                               sizes[i], LINK_TX_CYCLES, worst));
+    end
+    foreach (sizes[i]) begin
+      longint worst = 0;
+      longint total = 0;
+      for (int k = 0; k < 8; k++) begin
+        bit quiet;
+        wait_quiet(20 * US, quiet);
+        #($urandom_range(2000, 3000) * NS);
+        commit_cycle = -1;
+        far_send(IS_UPSTREAM ? request(4'b0001, sizes[i]) : completion(sizes[i]));
+        while (commit_cycle < 0) @(posedge core_clk);
+        total += commit_wait;
+        if (commit_wait > worst) worst = commit_wait;
+      end
+      $display("latency: %0d-dword TLP, last frame beat from the PHY to commit, mean %0.1f, worst %0d core cycles",
+               sizes[i], real'(total) / 8.0, worst);
+    end
+    check_link_held("idle latency");
+  endtask
+
+  // A source that pauses inside a TLP starves a frame that began before the
+  // TLP was complete, which then ends in a resync run and goes again whole
+  task automatic case_starve();
+    bit quiet;
+    int resent;
+    note_link_state();
+    link.transmit.starve_expected = 1'b1;
+    random_gaps = 1'b1;
+    starve_beat = 4;
+    starve_cycles = 40;
+    for (int k = 0; k < 6; k++) begin
+      wait_quiet(50 * US, quiet);
+      #($urandom_range(1000, 3000) * NS);
+      bridge_send(IS_UPSTREAM ? completion(40) : request(4'b0001, 40));
+    end
+    wait_quiet(50 * US, quiet);
+    check(quiet, "starved TLPs are delivered");
+    resent = link.transmit.abandons;
+    check(resent == 6, $sformatf("each starved frame is abandoned once (%0d of 6)", resent));
+    starve_beat = -1;
+    bridge_shape = MIXED;
+    far_shape = MIXED;
+    #(50 * US);
+    stop_traffic();
+    wait_quiet(100 * US, quiet);
+    check(quiet, "traffic after the starved TLPs drains");
+    check(link.transmit.abandons == resent, "a source without pauses starves no frame");
+    link.transmit.starve_expected = 1'b0;
+    check_link_held("starved TLPs");
+  endtask
+
   // Payloads of resync words and of frame images, in sync and while the
   // bridge's receiver hunts. A hunt whose NAK the far end cannot see, because
   // the lanes towards it read zero for a while, leaves the bridge hunting
@@ -615,6 +709,8 @@
       "mutual_hunt":    case_mutual_hunt();
       "resync_payload": case_resync_payload();
       "hunt_timer":     case_hunt_timer();
+      "latency":        case_latency();
+      "starve":         case_starve();
       default:          check(1'b0, $sformatf("case %s exists", case_name));
     endcase
   endtask

@@ -34,6 +34,10 @@ module linkit_tb #(
   localparam longint FAILED_PAIR_PS  = IS_UPSTREAM ? 5_600_000 : 11_900_000;
   localparam longint RX_FAILED_PS    = IS_UPSTREAM ? 5_340_000 : 11_640_000;
   localparam longint CLOCK_STOP_SEEN = 1_130_000;
+
+  // The transmit link layer of the latency budget, 89 ns from the core's first
+  // beat to the frame's header at the PHY
+  localparam longint LINK_TX_CYCLES  = 8;
   localparam longint HUNT_DEADLINE   = IS_UPSTREAM ? 4 * US : 8 * US;
   localparam longint FRAME_PS        = longint'(128.0 * 32.0 / LANES * UI_PS);
   localparam int     RX_POSTED_SLOTS = IS_UPSTREAM ? bridge_pkg::UP_RX_POSTED_SLOTS : 0;
@@ -277,6 +281,9 @@ module linkit_tb #(
   int      offer_beat = 0;
   int      gap_left = 0;
   bit      random_gaps = 1'b1;
+  int      starve_beat = -1;
+  int      starve_cycles = 0;
+  int      starve_left = 0;
 
   tlp_item far_sent[$];
   int      bridge_next = 0;
@@ -488,8 +495,10 @@ module linkit_tb #(
   endfunction
 
   // Transmit driver: valid stays high from sop to eop, a request starts only
-  // with a credit of its class
+  // with a credit of its class. A starving source pauses once inside each TLP,
+  // after the beat given by starve_beat.
   function automatic void transmit_driver();
+    if (starve_left > 0) starve_left--;
     if (tx_valid && tx_ready) begin
       // A TLP taken while the link is down is dropped by the link layer, so it
       // belongs to the epoch that has just ended
@@ -498,6 +507,7 @@ module linkit_tb #(
         bridge_sent_epoch.push_back(link_up ? down_count : -1);
       end
       offer_beat++;
+      if (offer_beat == starve_beat) starve_left = starve_cycles;
       if (2 * offer_beat >= offer.dw.size()) begin
         offer = null;
         gap_left = random_gaps ? $urandom_range(0, 3) : 0;
@@ -526,7 +536,7 @@ module linkit_tb #(
     transmit_driver();
     credit_free_p  <= posted;
     credit_free_np <= non_posted;
-    tx_valid       <= (offer != null);
+    tx_valid       <= (offer != null) && starve_left == 0;
     if (offer != null) begin
       tx_beat  <= beat_of(offer, offer_beat);
       tx_class <= 2'(offer.tclass);
