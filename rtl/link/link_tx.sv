@@ -206,8 +206,8 @@ module link_tx
   logic [6:0] len_words;
   logic [5:0] len_beats;
 
-  function automatic logic [7:0] descriptor_words(logic [6:0] count, logic payload);
-    return 8'd4 + (payload ? {1'b0, count} : 8'd0);
+  function automatic logic [7:0] descriptor_words(logic [6:0] dwords, logic payload);
+    return 8'd4 + (payload ? {1'b0, dwords} : 8'd0);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
