@@ -383,12 +383,30 @@ ack 5, one TLP and posted limit 3 is 0x4060_1403.
 Transmitter
 ~~~~~~~~~~~
 
-The transmitter packs TLPs that are already queued into one frame, up to 512
-bytes and 16 TLPs. It starts a frame only when the frame's first TLP is
-complete in its buffer, so a frame never waits for data in the middle. A
+The transmitter packs TLPs that are already complete in its buffer into one
+frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
+the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
+length is in the buffer, which is the dword count in beat 0 of a completion or
+beat 1 of a request, and the frame then follows the TLP's beats into the buffer
+(cut-through). A TLP whose count cannot fit a frame is never cut through. A
 request needs a credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
+
+The core's sources hand over the beats of a TLP back to back once it has
+started, and the core side is faster than any link, so a cut-through frame
+does not run short of data. Should a beat still be missing when the frame needs
+it, with at most one beat left in the transmitter's output queue, the
+transmitter abandons the frame with a resync run before the PHY can run dry
+inside it. It sends the frame again from the retry buffer, under the same
+sequence number, once the TLP is complete. The far receiver ends the abandoned
+frame at the 68th R word or at its CRC word, which is then an R word. In the
+second case it may NAK, and the transmitter replays as for any NAK. The run of
+an abandoned frame counts towards no replay limit and holds the replay timer
+like any other run. A TLP whose beats do not match its dword count is abandoned
+in the same way and recorded in the retry buffer as it really is. A simulation
+assertion in the transmitter fails on every abandoned frame, and the
+transmitter counts them.
 
 Every TLP frame stays in the retry buffer until acknowledged, with at most 64
 unacknowledged frames. The retry buffer keeps the TLPs and the sequence number
@@ -1335,7 +1353,7 @@ Latency budget
    * - CRC and commit
      - 25
      - 25
-     - estimate
+     - estimate, the one-link test measures up to 89 (8 core cycles) from the frame's last beat at the PHY to commit
    * - Decode and queue
      - 80
      -
@@ -1353,16 +1371,16 @@ Latency budget
      - 50
      - estimate
    * - Transmit link layer
-     - 45
-     - 45
-     - estimate
+     - 89
+     - 89
+     - one-link test, 7 to 8 core cycles from the first beat to the frame's header at the PHY
    * - Transmit PHY
      - 83
      - 53
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
    * - Total
-     - 456
-     - 499
+     - 500
+     - 543
      -
 
 The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
@@ -1372,8 +1390,19 @@ bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
 starts at the last bit of the frame. Both PHY figures are taken at their worst.
 The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
 receive PHY and its FIFO. A posted write skips the tracker and takes about
-411 ns. On an idle link both targets are still met, the request with only 44 ns
-to spare and the completion with 301 ns.
+455 ns. On an idle link both targets are still met, the request with nothing
+to spare and the completion with 257 ns.
+
+The transmit link layer row runs from the core's first beat to the frame's
+header at the PHY. A frame starts once the TLP's length is stored, which takes
+beat 1 of a request and beat 0 of a completion, and its first beat then passes
+the retry buffer's read pipeline. This row and the receive measurement come
+from ``make linkit-test`` (case latency, seed 1, both lane counts) at 6140cdc.
+Before frames were cut through, the same case measured 17 core cycles (189 ns)
+for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
+above still take 25 ns for the receive link layer, and 45 ns for a beat that is
+already in the link layer, such as the header of a control frame or the last
+beat of a frame. Both are estimates.
 
 Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
