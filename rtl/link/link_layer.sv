@@ -69,6 +69,10 @@ module link_layer
 
   localparam int BUF_BEATS     = IS_UPSTREAM ? 1024 : 512;
   localparam int REPLAY_CYCLES = IS_UPSTREAM ? REPLAY_UP_CYCLES : REPLAY_DN_CYCLES;
+  // Ack timing of the specification's Retry buffers section, 0.8 and 1.4 us after the last advance
+  // and 0 and 0.5 us after the ack falls due
+  localparam int ACK_RIDE_CYCLES = IS_UPSTREAM ? 126 : 72;
+  localparam int ACK_DUE_CYCLES  = IS_UPSTREAM ? 45 : 0;
   localparam int HUNT_CYCLES   = IS_UPSTREAM ? HUNT_UP_CYCLES : HUNT_DN_CYCLES;
   localparam int OWN_P_SLOTS   = IS_UPSTREAM ? UP_RX_POSTED_SLOTS : DN_RX_POSTED_SLOTS;
   localparam int OWN_NP_SLOTS  = IS_UPSTREAM ? UP_RX_NP_SLOTS : DN_RX_NP_SLOTS;
@@ -101,6 +105,8 @@ module link_layer
   link_tx #(
     .BUF_BEATS     (BUF_BEATS),
     .REPLAY_CYCLES (REPLAY_CYCLES),
+    .ACK_RIDE_CYCLES (ACK_RIDE_CYCLES),
+    .ACK_DUE_CYCLES  (ACK_DUE_CYCLES),
     .FAR_P_SLOTS   (FAR_P_SLOTS),
     .FAR_NP_SLOTS  (FAR_NP_SLOTS),
     .OWN_P_SLOTS   (OWN_P_SLOTS),

@@ -16,6 +16,8 @@ module link_tx
 #(
   parameter int BUF_BEATS     = 512,
   parameter int REPLAY_CYCLES = REPLAY_DN_CYCLES,
+  parameter int ACK_RIDE_CYCLES = 72,
+  parameter int ACK_DUE_CYCLES  = 0,
   parameter int FAR_P_SLOTS   = DN_RX_POSTED_SLOTS,
   parameter int FAR_NP_SLOTS  = DN_RX_NP_SLOTS,
   parameter int OWN_P_SLOTS   = DN_RX_POSTED_SLOTS,
@@ -74,7 +76,6 @@ module link_tx
   localparam int OUT_LOW     = 1;
   localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
   localparam int RESYNC_BEATS = RESYNC_SEND_WORDS / 2;
-  localparam int EARLY_ACK_WORDS = 32;
 
   typedef logic [AW:0] ptr_t;
 
@@ -362,7 +363,7 @@ module link_tx
   logic [31:0] control_word, control_crc, control_crc_early;
   logic [9:0]  sent_ack;
   logic [3:0]  sent_limit_p, sent_limit_np;
-  logic        keepalive_due, ack_due, limits_due, resend;
+  logic        keepalive_due, ack_due, ack_new, limits_due, resend;
 
   function automatic logic [31:0] control_header(fields_t f);
     return {HDR_CTRL, f.limit_p, f.limit_np, 2'b00, f.ack, f.nak, f.epoch, 8'h00};
@@ -392,21 +393,26 @@ module link_tx
   end
 
   assign control_word = control_header(fields);
-  assign ack_due      = fields.ack != sent_ack || resend;
+  assign ack_new      = fields.ack != sent_ack;
+  assign ack_due      = ack_new || resend;
   assign limits_due   = fields.limit_p != sent_limit_p || fields.limit_np != sent_limit_np;
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
-  logic [3:0]  out_wr, out_rd, out_count;
-  logic        out_push, out_room;
+  logic [3:0]  out_wr, out_rd, out_count, hold_mark;
+  logic        out_push, out_room, hold_armed, holding, first_beat, hold_short;
   logic [63:0] out_data;
 
-  assign out_count     = out_wr - out_rd;
   // The queue is kept nearly empty, since the PHY's own FIFO covers the gaps and every beat
   // held here delays the NAKs and acks behind it. Up to three ring reads are in flight.
-  assign out_room      = out_count <= 4'(OUT_LOW);
+  // The first beat of a TLP frame waits here until two beats are queued, and three in a frame of
+  // fewer than eight beats, because a PHY that starts from empty would otherwise run dry inside
+  // the frame and send IDLE. The CRC word comes three cycles after the last TLP beat.
+  assign out_count     = out_wr - out_rd;
+  assign holding       = hold_armed && out_rd == hold_mark && out_count < (hold_short ? 4'd3 : 4'd2) && active;
+  assign out_room      = out_count <= 4'(OUT_LOW) || (holding && out_count <= 4'(OUT_LOW + 1));
   assign tx_word       = out_mem[out_rd[2:0]];
-  assign tx_word_valid = out_count != 4'd0;
+  assign tx_word_valid = out_count != 4'd0 && !holding;
 
   always_ff @(posedge clk) begin
     if (out_push) out_mem[out_wr[2:0]] <= out_data;
@@ -440,8 +446,11 @@ module link_tx
   logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
   logic       cut_ready, cut_room, cur_cut, cut_wait, starved, abandon, start_fresh, next_ready;
+  logic       ack_late, ack_landed, cur_ack_new, run_cut;
   logic [5:0] cut_lead;
-  logic [6:0] next_words;
+  logic [$clog2(ACK_RIDE_CYCLES+1)-1:0] landed_age;
+  logic [$clog2(ACK_DUE_CYCLES+2)-1:0]  due_age;
+  logic                                 ride_ok, due_stale;
   logic [15:0] abandons;
   logic [1:0] hunt_step;
   pick_t      pick, pick_q;
@@ -458,13 +467,34 @@ module link_tx
                       && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
                       && !(in_valid && in_beat.eop);
   assign next_ready = plan_ready || cut_ready;
-  assign next_words = plan_ready ? plan_words : len_words;
+
+  // A pending ack rides in the next TLP frame while our last frame that advanced the ack ended
+  // less than ACK_RIDE_CYCLES ago, because the far replay timer restarted there and a frame of
+  // 512 bytes still lands in time, or while the ack has been due for less than ACK_DUE_CYCLES.
+  // Otherwise it goes out at once in a control frame.
+  assign ack_late   = landed_age == ($bits(landed_age))'(ACK_RIDE_CYCLES);
+  assign ack_landed = (start_control && ack_new) || (frame_end && cur_ack_new);
+  assign due_stale  = due_age == ($bits(due_age))'(ACK_DUE_CYCLES);
+  assign ride_ok    = !ack_late || ack_landed || !due_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_age  <= '0;
+      due_age     <= '0;
+      cur_ack_new <= 1'b0;
+    end else begin
+      if (clear || ack_landed) landed_age <= '0;
+      else if (!ack_late)      landed_age <= landed_age + 1'b1;
+      if (clear || !ack_due)   due_age <= '0;
+      else if (!due_stale)     due_age <= due_age + 1'b1;
+      if (start_fresh || start_replay) cur_ack_new <= ack_new;
+    end
+  end
 
   // Frame selection
   // While our receiver hunts we send two control frames with the NAK and then a resync run,
-  // over and over. Otherwise a pending ack goes out at once in a control frame unless a
-  // short TLP frame can carry it, then come the resync run of a replay, the replay itself
-  // and new frames. The choice is registered and taken at the next frame boundary; events
+  // over and over. Otherwise a pending ack that no TLP frame can carry in time goes out in a
+  // control frame, then come the resync run of a replay, the replay itself and new frames. The choice is registered and taken at the next frame boundary; events
   // that change it (a start, a NAK, the end of a run) void it for one cycle. A frame started
   // in the cycle a NAK arrives is cut in the next one with any other frame in progress.
   always_comb begin
@@ -473,7 +503,7 @@ module link_tx
     end else if (own_nak) begin
       if (hunt_step == 2'd2)                         pick = PICK_RUN;
       else if (fields.nak && fields.epoch == own_epoch) pick = PICK_CONTROL;
-    end else if (ack_due && (!next_ready || next_words > 7'(EARLY_ACK_WORDS - 2))) begin
+    end else if (ack_due && (!next_ready || !ride_ok)) begin
       pick = PICK_CONTROL;
     end else if (nak_pending || timer_fire) begin
       pick = PICK_RUN;
@@ -592,8 +622,10 @@ module link_tx
   assign nak_act = header_valid && header_nak && header_epoch != nak_epoch_seen;
   assign kill    = nak_late && (engine == E_FRAME || engine == E_LAST || engine == E_CRC);
 
-  // A resync run under way when a replay falls due serves as the replay's run
-  assign adopt     = engine == E_RESYNC && !run_replay && !own_nak && (nak_pending || timer_fire);
+  // A resync run under way when a replay falls due serves as the replay's run. The run of an
+  // abandoned frame does not, since a far receiver that took some of its R words as frame words
+  // may never see 68 of them in a row.
+  assign adopt     = engine == E_RESYNC && !run_replay && !run_cut && !own_nak && (nak_pending || timer_fire);
   assign replay_go = (start_resync && !own_nak) || adopt;
   assign limit_hit = replay_go && unacked != 10'd0 && replays == 3'(REPLAY_LIMIT);
 
@@ -680,6 +712,7 @@ module link_tx
       cur_odd        <= 1'b0;
       resync_left    <= '0;
       run_replay     <= 1'b0;
+      run_cut        <= 1'b0;
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
@@ -702,6 +735,7 @@ module link_tx
       carry_valid    <= 1'b0;
       crc_feed_valid <= 1'b0;
       run_replay     <= 1'b0;
+      run_cut        <= 1'b0;
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
@@ -800,7 +834,10 @@ module link_tx
         E_RESYNC: begin
           if (emit_resync) resync_left <= resync_left - 6'd1;
           if (run_end && (run_replay || adopt)) replay_seq <= progress ? header_ack_next : oldest_seq;
-          if (run_end) run_replay <= 1'b0;
+          if (run_end) begin
+            run_replay <= 1'b0;
+            run_cut    <= 1'b0;
+          end
 
           // A retrain cuts the run at once, since a far receiver in sync sees it as harmless
           if (run_end || !active) engine <= E_IDLE;
@@ -831,12 +868,36 @@ module link_tx
       // frame's end, and goes again from the ring once its TLP is complete. The run is not a
       // replay, so it counts towards no replay limit.
       if (abandon && !kill) begin
+        run_cut        <= 1'b1;
         engine         <= E_RESYNC;
         resync_left    <= 6'(RESYNC_BEATS);
         run_replay     <= 1'b0;
         issue_left     <= '0;
         crc_feed_valid <= 1'b0;
         replay_seq     <= cur_seq;
+      end
+    end
+  end
+
+  // Hold of a frame's first beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_armed <= 1'b0;
+      hold_mark  <= '0;
+      hold_short <= 1'b0;
+      first_beat <= 1'b0;
+    end else if (clear) begin
+      hold_armed <= 1'b0;
+      first_beat <= 1'b0;
+    end else begin
+      if (start_fresh || start_replay) first_beat <= 1'b1;
+      else if (emit_content)           first_beat <= 1'b0;
+      if (emit_content && first_beat) begin
+        hold_armed <= 1'b1;
+        hold_short <= cur_beats < 7'd8;
+        hold_mark  <= out_wr;
+      end else if (tx_word_valid && tx_word_ready && out_rd == hold_mark) begin
+        hold_armed <= 1'b0;
       end
     end
   end

@@ -174,10 +174,12 @@ module link_tb;
             @(negedge clk);
             #1;
           end
-          if (beat == 0 && (side == A ? g_side[A].dut.tx_accept : g_side[B].dut.tx_accept))
-            in_flight[side].push_back(t);
           beat++;
           @(negedge clk);
+          // The link layer registers each beat before it keeps or drops it, so the first beat's
+          // fate is read in the next cycle
+          if (beat == 1 && (side == A ? g_side[A].dut.transmit.keep_beat : g_side[B].dut.transmit.keep_beat))
+            in_flight[side].push_back(t);
         end
         tx_valid[side] = 1'b0;
       end

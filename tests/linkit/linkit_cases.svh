@@ -141,6 +141,14 @@
     tlps = burst_tlps.size();
   endtask
 
+  int controls_counted = 0;
+  int frames_counted = 0;
+
+  always @(posedge core_clk) begin
+    if (link.transmit.start_control) controls_counted++;
+    if (link.transmit.frame_sent) frames_counted++;
+  end
+
   task automatic case_traffic();
     bit quiet;
     int tlps_to_far, tlps_to_bridge, frames_far, commits_bridge, received_far, received_bridge;
@@ -181,10 +189,21 @@
           2 * (commits - commits_bridge) <= tlps_to_bridge,
           "the bridge delivers packed frames whole");
 
-    // Frames of 512 bytes both ways, where acks take longest
+    // Frames of 512 bytes both ways, where acks take longest. On the host link
+    // the bridge acks in its frame headers and sends few control frames. On an
+    // endpoint link a far frame as long as ours needs a control frame for its
+    // ack (specification, Retry buffers), so the count is only shown.
     bridge_shape = LONG;
     far_shape = LONG;
-    #(150 * US);
+    #(20 * US);
+    controls_counted = 0;
+    frames_counted = 0;
+    #(130 * US);
+    $display("full load: the bridge sent %0d control frames and %0d TLP frames", controls_counted, frames_counted);
+    if (IS_UPSTREAM)
+      check(frames_counted > 0 && 10 * controls_counted <= frames_counted,
+            $sformatf("under full load acks ride in frame headers (%0d control frames for %0d TLP frames)",
+                      controls_counted, frames_counted));
     stop_traffic();
     wait_quiet(200 * US, quiet);
     check(quiet, "full load drains");

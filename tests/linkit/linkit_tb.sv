@@ -35,9 +35,9 @@ module linkit_tb #(
   localparam longint RX_FAILED_PS    = IS_UPSTREAM ? 5_340_000 : 11_640_000;
   localparam longint CLOCK_STOP_SEEN = 1_130_000;
 
-  // The transmit link layer of the latency budget, 89 ns from the core's first
+  // The transmit link layer of the latency budget, 100 ns from the core's first
   // beat to the frame's header at the PHY
-  localparam longint LINK_TX_CYCLES  = 8;
+  localparam longint LINK_TX_CYCLES  = 9;
   localparam longint HUNT_DEADLINE   = IS_UPSTREAM ? 4 * US : 8 * US;
   localparam longint FRAME_PS        = longint'(128.0 * 32.0 / LANES * UI_PS);
   localparam int     RX_POSTED_SLOTS = IS_UPSTREAM ? bridge_pkg::UP_RX_POSTED_SLOTS : 0;
