@@ -393,6 +393,11 @@ request needs a credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
 
+The first beat of a TLP frame waits in the transmitter's output queue until a
+second one is queued, or a third in a frame of fewer than eight beats, so that
+a PHY whose FIFO has run empty between frames does not run dry inside the next
+one. The CRC word follows the last TLP beat after three core cycles.
+
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
 does not run short of data. Should a beat still be missing when the frame needs
@@ -403,7 +408,9 @@ sequence number, once the TLP is complete. The far receiver ends the abandoned
 frame at the 68th R word or at its CRC word, which is then an R word. In the
 second case it may NAK, and the transmitter replays as for any NAK. The run of
 an abandoned frame counts towards no replay limit and holds the replay timer
-like any other run. A TLP whose beats do not match its dword count is abandoned
+like any other run. A NAK that arrives during it gets a run of its own, because
+a far receiver that took some of the R words for frame words may never see 68
+in a row. A TLP whose beats do not match its dword count is abandoned
 in the same way and recorded in the retry buffer as it really is. A simulation
 assertion in the transmitter fails on every abandoned frame, and the
 transmitter counts them.
@@ -415,10 +422,18 @@ sent or replayed, and the CRC is computed as the frame goes out. The bridge's
 retry buffer holds 512 beats (4 KB) on a downstream link and 1,024 beats (8 KB)
 upstream.
 
-A pending ack or a new NAK goes out in a control frame right after the frame in
-progress whenever the next TLP frame would be longer than 32 words or nothing is
-queued, without waiting for the keepalive. The fields of a TLP frame count only
-at its CRC, and two long frames in a row would outlast the far replay timer.
+A pending ack rides in the header of the next TLP frame when the far replay
+timer allows it, which is in two cases. Either our last frame that advanced the
+ack ended less than T_land ago (0.8 µs downstream, 1.4 µs upstream), because
+the far timer restarted at that advance, or the ack has been due for less than
+T_due. A far end takes T_due = 0.2 µs downstream and 0.8 µs upstream. The bridge
+takes 0 and 0.5 µs, which also covers a link between two bridges, whose own
+latencies are longer. Otherwise, and whenever no TLP frame is ready, the ack
+goes out in a control frame at the next frame boundary. The fields of a frame
+count only at its CRC. A transmitter whose every frame carries a newer ack, as
+under steady traffic from the far end, therefore sends no control frames for
+acks. Both ends of every link follow this rule, and its limits are derived
+under Retry buffers.
 
 While its own receiver hunts, the transmitter finishes the frame or resync run
 in progress and then repeats a round of two control frames and one resync run
@@ -1019,6 +1034,26 @@ Figures are Gb/s of payload. Unaligned 256-byte reads come back in three pieces,
 3.03 Gb/s and just meet the promise, and it is the framing that puts them 0.7%
 short.
 
+The table counts no control frames, which holds while acks ride in frame
+headers. Under an earlier rule a pending ack went out in a control frame
+whenever the next TLP frame was longer than 32 words. The bridge's write frames
+reach each endpoint about 0.49 million times a second, more often than the
+endpoint's completion frames leave (about 0.33 million a second of some 440
+bytes at 1.0 Gb/s), so nearly every completion frame was followed by an 8-byte
+control frame. That is 8 / 448 = 1.8% of the link and takes the 1.016 to 1.019
+Gb/s of packed 512-byte reads down to 0.998 to 1.001 Gb/s, the promise with
+nothing left for keepalives or gaps in the endpoint's queue. The top-level rate
+case (tb_rate_full, seed 50, at 01cb5f7) measured 0.982 to 0.988 Gb/s per port,
+2.957 Gb/s for three. Under the ack rule of the Transmitter section each
+completion frame of a busy endpoint starts with a newer ack, because the
+bridge's write frames arrive more often, so it carries the ack and the frame
+after it may do the same. Control frames for acks are left to pauses in the
+endpoint's traffic. The upstream link paid the same price for the host's write
+frames, an 8-byte control frame after nearly every completion frame of 280 to
+512 bytes, 1.6 to 2.9% of its time, which the rule removes as well. The gain on
+the endpoint links waits for the testbench's far end to follow the rule and has
+not been measured yet.
+
 The request direction carries the writes and the read requests. 3.0 Gb/s of
 256-byte writes is 1.465 million writes per second in 280-byte frames (two
 272-byte TLPs do not fit one frame), 3.28 Gb/s on the upstream wire. Reads of
@@ -1117,27 +1152,43 @@ grants, which is a second reason that mix falls short.
 Retry buffers
 ~~~~~~~~~~~~~
 
-A frame stays in the retry buffer until its ack is believed. In the worst case
-the far end has just begun a 512-byte frame when our frame arrives. It then
-sends the ack in a control frame right after, or in the next TLP frame when
-that is 32 words or shorter, believed at its CRC. Counted from the end of our
-frame in the link layer, the ack arrives after our transmit latency, the far
-receive latency, the far frame, at most 32 words, the far transmit latency and
-our receive latency, 0.13 + 0.15 + 3.41 + 0.85 + 0.09 + 0.23 = 4.86 µs
-downstream and 0.10 + 0.15 + 1.14 + 0.28 + 0.09 + 0.20 = 1.96 µs upstream.
-T_replay (5 µs and 3 µs) is longer, so a healthy link never replays by timer,
-with 0.14 µs to spare downstream and 1.04 µs upstream. Without the early control
-frame the ack could wait for a whole second frame of 512 bytes (7.42 µs
-downstream), past the timer.
+A frame stays in the retry buffer until its ack is believed. The replay timer
+counts from the later of the end of the oldest unacknowledged frame and the last
+advance of the ack, so an ack that rides in a frame is in time in both cases of
+the Transmitter section. After an advance, the next frame starts within T_land
+and lands within T_land, a 512-byte frame and the beats of it queued for the
+PHY, 0.8 + 3.41 + 0.53 = 4.74 µs downstream and 1.4 + 1.14 + 0.18 = 2.72 µs
+upstream, since both frames take the same path. An ack due for at most T_due
+lands after the far transmit latency, our receive latency, T_due, a 512-byte
+frame, the queued beats, our transmit latency and the far receive latency,
+0.09 + 0.23 + 0.2 + 3.41 + 0.53 + 0.13 + 0.15 = 4.74 µs downstream and
+0.09 + 0.20 + 0.8 + 1.14 + 0.18 + 0.10 + 0.15 = 2.66 µs upstream, and the same
+sums hold with the roles swapped. Otherwise a control frame carries the ack. The
+worst case is then an ack that falls due just after the sender began a 512-byte
+frame that did not advance the ack, 0.09 + 0.23 + 3.41 + 0.05 + 0.53 + 0.13 +
+0.15 = 4.59 µs downstream and 0.09 + 0.20 + 1.14 + 0.02 + 0.18 + 0.10 + 0.15 =
+1.88 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a healthy
+link never replays by timer, with at least 0.26 µs to spare downstream and
+0.28 µs upstream. Without the control frame the ack could wait for a whole
+second frame of 512 bytes (7.42 µs downstream), past the timer. A far frame that
+advanced the ack but failed its CRC restarts no timer, and a replay that may
+follow is harmless.
+
+When the far end's frames are as long as ours, as with 512-byte frames both
+ways on a downstream link, T_due is too short for them to carry the ack and a
+control frame follows nearly every frame, 8 bytes in 520 or 1.5% of the link.
+The one-link test (``make linkit-test``, case traffic, seed 1, at 44a6ad5)
+counts 37 control frames for 37 TLP frames there and none for 114 TLP frames on
+the host link, where the earlier rule sent 112 for 112.
 
 .. table:: Retry buffer demand
 
    ==========================================  ==============================  ========
    Case                                        Downstream                      Upstream
    ==========================================  ==============================  ========
-   Bytes sent in the ack time, plus one frame  1,241                           1,395
+   Bytes sent in the ack time, plus one frame  1,223                           1,736
    Bytes sent in T_replay, plus one frame      1,262                           1,862
-   Frames of 24 bytes sent in the ack time     31, and at most 16 by credits   37
+   Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   52
    Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
    ==========================================  ==============================  ========
 
@@ -1371,15 +1422,15 @@ Latency budget
      - 50
      - estimate
    * - Transmit link layer
+     - 100
      - 89
-     - 89
-     - one-link test, 7 to 8 core cycles from the first beat to the frame's header at the PHY
+     - one-link test, 9 core cycles on two lanes and 7 to 8 on six from the first beat to the frame's header at the PHY
    * - Transmit PHY
      - 83
      - 53
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
    * - Total
-     - 500
+     - 511
      - 543
      -
 
@@ -1389,17 +1440,18 @@ measures from tx_word accepted to the first bit at the pins, and from the first
 bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
 starts at the last bit of the frame. Both PHY figures are taken at their worst.
 The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
-receive PHY and its FIFO. A posted write skips the tracker and takes about
-455 ns. On an idle link both targets are still met, the request with nothing
-to spare and the completion with 257 ns.
+receive PHY and its FIFO. On an idle link the completion target is met with
+257 ns to spare. The request comes to 511 ns with the estimates above, 11 ns
+over its target, and a posted write, which skips the tracker, to about 466 ns.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
-beat 1 of a request and beat 0 of a completion, and its first beat then passes
-the retry buffer's read pipeline. This row and the receive measurement come
-from ``make linkit-test`` (case latency, seed 1, both lane counts) at 6140cdc.
-Before frames were cut through, the same case measured 17 core cycles (189 ns)
-for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
+beat 1 of a request and beat 0 of a completion, its first beat then passes the
+retry buffer's read pipeline, and it waits in the output queue for the second.
+This row and the receive measurement come from ``make linkit-test`` (case
+latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
+alike. Before frames were cut through (e512b33), the same case measured 17 core
+cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
 above still take 25 ns for the receive link layer, and 45 ns for a beat that is
 already in the link layer, such as the header of a control frame or the last
 beat of a frame. Both are estimates.
