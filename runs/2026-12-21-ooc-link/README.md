@@ -53,6 +53,23 @@ The exact credit register (see Changes) was checked the same way.
 | upstream | 134.63 | 137.53 | 131.15 | two carry chains into a transmit register (synthesis named its nets after hunt_deadline), TLP queue read through the planner's sums, receive word into the CRC | 11 | 3,509 | 1,937 |
 | downstream | 133.49 | 136.61 | 131.63 | receive framer, receive word into the CRC, TLP queue read into `plan_beats` | 10 to 13 | 3,471 | 1,927 |
 
+Cut-through (6140cdc) and the ack rule with the first-beat hold (44a6ad5)
+added logic in front of the retry table and the frame start, and every seed
+still meets 120 MHz, with less margin than before.
+
+| Commit | Port | Seed 1 | Seed 2 | Seed 3 | Worst paths | Cells |
+|---|---|---|---|---|---|---|
+| 6140cdc | upstream | 124.33 | 124.50 | 123.43 | TLP queue read through the planner's sums into the frame start and the retry table | 12 |
+| 6140cdc | downstream | 136.61 | 123.05 | 125.61 | TLP queue read through the planner's length sum | 13 |
+| 44a6ad5 | upstream | 135.19 | 130.51 | 128.93 | receive framer, TLP queue read into the retry table, next sequence into the replay sequence | 10 to 12 |
+| 44a6ad5 | downstream | 132.64 | 130.68 | 123.92 | TLP queue read into the retry table entry, receive queue bank choice | 10 to 12 |
+
+At 44a6ad5 synthesis gives 3,666 LUT4 and 2,005 FF upstream and 3,658 LUT4 and
+1,992 FF downstream, and placement 5,354 and 5,336 TRELLIS_COMB. The first
+cut-through run, before the end of a cut-through TLP was registered ahead of the
+retry table, reached only 121.27 MHz on the downstream port's seed 2, with the
+descriptor length compare into the retry table's LUT RAM as its worst path.
+
 ## Changes
 
 Transmit. Core beats enter through a register, and tx_ready and tx_credit_ok are
