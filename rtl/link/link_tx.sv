@@ -1,17 +1,23 @@
 // Transmit half of the link layer
 //
-// TLPs from the core are stored whole in one EBR ring, which is also the retry
+// TLPs from the core are stored in one EBR ring, which is also the retry
 // buffer: a frame is a run of consecutive TLPs in the ring and its space is
 // freed only when the far end acknowledges it. A planner gathers complete TLPs
-// into the next frame while the current one goes out, so a frame never waits for
-// data. The engine sends frames, control frames and resync runs as 64-bit beats,
-// each frame starting on a beat boundary, and computes the CRC as it goes.
+// into the next frame while the current one goes out. With nothing complete
+// queued, a frame of one TLP starts as soon as that TLP's length is known from
+// its descriptor and follows its beats into the ring (cut-through). If a beat is
+// missing when the frame needs it, the frame ends in a resync run and goes again
+// from the ring once the TLP is complete. The engine sends frames, control frames
+// and resync runs as 64-bit beats, each frame starting on a beat boundary, and
+// computes the CRC as it goes.
 module link_tx
   import bridge_pkg::*;
   import link_crc_pkg::*;
 #(
   parameter int BUF_BEATS     = 512,
   parameter int REPLAY_CYCLES = REPLAY_DN_CYCLES,
+  parameter int ACK_RIDE_CYCLES = 72,
+  parameter int ACK_DUE_CYCLES  = 0,
   parameter int FAR_P_SLOTS   = DN_RX_POSTED_SLOTS,
   parameter int FAR_NP_SLOTS  = DN_RX_NP_SLOTS,
   parameter int OWN_P_SLOTS   = DN_RX_POSTED_SLOTS,
@@ -70,7 +76,6 @@ module link_tx
   localparam int OUT_LOW     = 1;
   localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
   localparam int RESYNC_BEATS = RESYNC_SEND_WORDS / 2;
-  localparam int EARLY_ACK_WORDS = 32;
 
   typedef logic [AW:0] ptr_t;
 
@@ -114,8 +119,8 @@ module link_tx
   intake_t     intake;
   ptr_t        wr_ptr, free_ptr, ring_used;
   logic        tlpq_empty, keep_beat;
-  logic [5:0]  tlp_beats, tlpq_used;
-  logic [6:0]  tlp_words;
+  logic [5:0]  tlp_beats, tlpq_used, end_beats;
+  logic [6:0]  tlp_words, end_words;
   logic [12:0] tlpq [TLPQ_DEPTH];
   logic [5:0]  tlpq_wr, tlpq_rd;
   logic [12:0] tlpq_head;
@@ -128,6 +133,8 @@ module link_tx
   assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
   assign take_p     = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_POSTED;
   assign take_np    = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_NP;
+  assign end_beats  = in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
+  assign end_words  = (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
 
   // A class has credit when at least one slot is left after both pending requests
   function automatic logic slot_left(logic [3:0] left, logic stored, logic taken);
@@ -158,8 +165,8 @@ module link_tx
         intake <= IN_DROP;
       end
       if (keep_beat) begin
-        tlp_beats <= in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
-        tlp_words <= (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
+        tlp_beats <= end_beats;
+        tlp_words <= end_words;
       end
     end else if (!accept && intake == IN_KEEP) begin
       intake <= IN_DROP;
@@ -193,15 +200,56 @@ module link_tx
     else $error("link_tx: request stored without a credit of its class");
 `endif
 
-  // Complete TLPs wait in order for the planner
-  logic tlpq_push, tlpq_pop;
+  // Length of the TLP in the intake, from its descriptor
+  // A completion gives its dword count in beat 0, a request in beat 1 with the payload flag of
+  // its type. A count that cannot fit a frame is never cut through.
+  logic       len_known, len_fits, tlp_completion;
+  logic [6:0] len_words;
+  logic [5:0] len_beats;
 
-  assign tlpq_push = keep_beat && in_beat.eop;
+  function automatic logic [7:0] descriptor_words(logic [6:0] dwords, logic payload);
+    return 8'd4 + (payload ? {1'b0, dwords} : 8'd0);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len_known      <= 1'b0;
+      len_fits       <= 1'b0;
+      len_words      <= '0;
+      len_beats      <= '0;
+      tlp_completion <= 1'b0;
+    end else if (keep_beat) begin
+      if (in_beat.sop) begin
+        tlp_completion <= in_class == CLASS_CPL;
+        len_known      <= in_class == CLASS_CPL && !in_beat.eop;
+      end else if (tlp_beats == 6'd1 && !tlp_completion) begin
+        len_known      <= !in_beat.eop;
+      end else if (in_beat.eop) begin
+        len_known      <= 1'b0;
+      end
+      if (in_beat.sop ? in_class == CLASS_CPL : tlp_beats == 6'd1 && !tlp_completion) begin
+        len_fits  <= in_beat.sop ? in_beat.data[42:32] <= 11'(FRAME_WORDS - 4)
+                                 : !in_beat.data[11] || in_beat.data[10:0] <= 11'(FRAME_WORDS - 4);
+        len_words <= 7'(in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
+                                    : descriptor_words(in_beat.data[6:0], in_beat.data[11]));
+        len_beats <= 6'((in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
+                                     : descriptor_words(in_beat.data[6:0], in_beat.data[11])) + 8'd1 >> 1);
+      end
+    end
+  end
+
+  // Complete TLPs wait in order for the planner; a TLP already sent cut through skips the queue.
+  // Its end is registered before it moves the plan's start and is checked against the length.
+  logic       tlpq_push, tlpq_pop, cut_live, cut_end, cut_end_q, start_cut;
+  logic [5:0] end_beats_q;
+  logic [6:0] end_words_q;
+
+  assign cut_end   = keep_beat && in_beat.eop && (cut_live || start_cut);
+  assign tlpq_push = keep_beat && in_beat.eop && !(cut_live || start_cut);
   assign tlpq_head = tlpq[tlpq_rd[4:0]];
 
   always_ff @(posedge clk) begin
-    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {in_beat.sop ? 6'd1 : tlp_beats + 6'd1,
-                                          (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1)};
+    if (tlpq_push) tlpq[tlpq_wr[4:0]] <= {end_beats, end_words};
   end
 
   // Ring memory: hi_valid and the data of each beat
@@ -257,6 +305,8 @@ module link_tx
         plan_beats <= '0;
         plan_words <= '0;
         plan_tlps  <= '0;
+      end else if (cut_end_q) begin
+        plan_start <= plan_start + ptr_t'(end_beats_q);
       end else if (tlpq_pop) begin
         plan_beats <= plan_beats + {1'b0, tlpq_head[12:7]};
         plan_words <= plan_words + tlpq_head[6:0];
@@ -269,16 +319,29 @@ module link_tx
   logic [9:0] next_seq, acked, oldest_seq, replay_seq;
   logic [9:0] unacked;
   frame_t     table_mem [RETRY_FRAMES];
-  frame_t     replay_entry, new_entry;
+  frame_t     replay_entry, new_entry, fresh_entry, table_entry;
   ptr_t       oldest_start;
+  logic [5:0] cut_seq, table_seq;
+  logic       table_write, cut_wrong;
 
   assign replay_entry = table_mem[replay_seq[5:0]];
   assign oldest_start = table_mem[oldest_seq[5:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
                           odd: !plan_words[0]};
+  assign fresh_entry  = start_cut ? '{start: plan_start, beats: {1'b0, len_beats}, tlps: 4'd0, odd: !len_words[0]}
+                                  : new_entry;
+
+  // A cut-through TLP whose length differs from its descriptor is recorded as it really is, so
+  // its replay sends what the ring holds
+  assign cut_wrong   = cut_end_q && end_words_q != len_words;
+  assign table_write = take_plan || start_cut || cut_wrong;
+  assign table_seq   = (take_plan || start_cut) ? next_seq[5:0] : cut_seq;
+  assign table_entry = (take_plan || start_cut) ? fresh_entry
+                                                : '{start: plan_start, beats: {1'b0, end_beats_q}, tlps: 4'd0,
+                                                    odd: !end_words_q[0]};
 
   always_ff @(posedge clk) begin
-    if (take_plan) table_mem[next_seq[5:0]] <= new_entry;
+    if (table_write) table_mem[table_seq] <= table_entry;
   end
 
   // Header fields
@@ -300,7 +363,7 @@ module link_tx
   logic [31:0] control_word, control_crc, control_crc_early;
   logic [9:0]  sent_ack;
   logic [3:0]  sent_limit_p, sent_limit_np;
-  logic        keepalive_due, ack_due, limits_due, resend;
+  logic        keepalive_due, ack_due, ack_new, limits_due, resend;
 
   function automatic logic [31:0] control_header(fields_t f);
     return {HDR_CTRL, f.limit_p, f.limit_np, 2'b00, f.ack, f.nak, f.epoch, 8'h00};
@@ -330,21 +393,26 @@ module link_tx
   end
 
   assign control_word = control_header(fields);
-  assign ack_due      = fields.ack != sent_ack || resend;
+  assign ack_new      = fields.ack != sent_ack;
+  assign ack_due      = ack_new || resend;
   assign limits_due   = fields.limit_p != sent_limit_p || fields.limit_np != sent_limit_np;
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
-  logic [3:0]  out_wr, out_rd, out_count;
-  logic        out_push, out_room;
+  logic [3:0]  out_wr, out_rd, out_count, hold_mark;
+  logic        out_push, out_room, hold_armed, holding, first_beat, hold_short;
   logic [63:0] out_data;
 
-  assign out_count     = out_wr - out_rd;
   // The queue is kept nearly empty, since the PHY's own FIFO covers the gaps and every beat
   // held here delays the NAKs and acks behind it. Up to three ring reads are in flight.
-  assign out_room      = out_count <= 4'(OUT_LOW);
+  // The first beat of a TLP frame waits here until two beats are queued, and three in a frame of
+  // fewer than eight beats, because a PHY that starts from empty would otherwise run dry inside
+  // the frame and send IDLE. The CRC word comes three cycles after the last TLP beat.
+  assign out_count     = out_wr - out_rd;
+  assign holding       = hold_armed && out_rd == hold_mark && out_count < (hold_short ? 4'd3 : 4'd2) && active;
+  assign out_room      = out_count <= 4'(OUT_LOW) || (holding && out_count <= 4'(OUT_LOW + 1));
   assign tx_word       = out_mem[out_rd[2:0]];
-  assign tx_word_valid = out_count != 4'd0;
+  assign tx_word_valid = out_count != 4'd0 && !holding;
 
   always_ff @(posedge clk) begin
     if (out_push) out_mem[out_wr[2:0]] <= out_data;
@@ -362,7 +430,7 @@ module link_tx
 
   // Engine
   typedef enum logic [2:0] { E_IDLE, E_RESYNC, E_FRAME, E_LAST, E_CRC } engine_t;
-  typedef enum logic [2:0] { PICK_NONE, PICK_CONTROL, PICK_RUN, PICK_REPLAY, PICK_NEW } pick_t;
+  typedef enum logic [2:0] { PICK_NONE, PICK_CONTROL, PICK_RUN, PICK_REPLAY, PICK_NEW, PICK_CUT } pick_t;
 
   engine_t    engine;
   ptr_t       cur_start;
@@ -377,6 +445,13 @@ module link_tx
   logic [63:0] content_beat, crc_data, crc_feed;
   logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
+  logic       cut_ready, cut_room, cur_cut, cut_wait, starved, abandon, start_fresh, next_ready;
+  logic       ack_late, ack_landed, cur_ack_new, run_cut;
+  logic [5:0] cut_lead;
+  logic [$clog2(ACK_RIDE_CYCLES+1)-1:0] landed_age;
+  logic [$clog2(ACK_DUE_CYCLES+2)-1:0]  due_age;
+  logic                                 ride_ok, due_stale;
+  logic [15:0] abandons;
   logic [1:0] hunt_step;
   pick_t      pick, pick_q;
   logic       pick_hunt, act, nak_act, nak_late, timer_fire;
@@ -386,11 +461,40 @@ module link_tx
   assign drained    = engine == E_IDLE && out_count == 4'd0;
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
+  // A frame of one TLP may start before that TLP is complete when nothing complete is queued
+  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue entry
+  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
+                      && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
+                      && !(in_valid && in_beat.eop);
+  assign next_ready = plan_ready || cut_ready;
+
+  // A pending ack rides in the next TLP frame while our last frame that advanced the ack ended
+  // less than ACK_RIDE_CYCLES ago, because the far replay timer restarted there and a frame of
+  // 512 bytes still lands in time, or while the ack has been due for less than ACK_DUE_CYCLES.
+  // Otherwise it goes out at once in a control frame.
+  assign ack_late   = landed_age == ($bits(landed_age))'(ACK_RIDE_CYCLES);
+  assign ack_landed = (start_control && ack_new) || (frame_end && cur_ack_new);
+  assign due_stale  = due_age == ($bits(due_age))'(ACK_DUE_CYCLES);
+  assign ride_ok    = !ack_late || ack_landed || !due_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_age  <= '0;
+      due_age     <= '0;
+      cur_ack_new <= 1'b0;
+    end else begin
+      if (clear || ack_landed) landed_age <= '0;
+      else if (!ack_late)      landed_age <= landed_age + 1'b1;
+      if (clear || !ack_due)   due_age <= '0;
+      else if (!due_stale)     due_age <= due_age + 1'b1;
+      if (start_fresh || start_replay) cur_ack_new <= ack_new;
+    end
+  end
+
   // Frame selection
   // While our receiver hunts we send two control frames with the NAK and then a resync run,
-  // over and over. Otherwise a pending ack goes out at once in a control frame unless a
-  // short TLP frame can carry it, then come the resync run of a replay, the replay itself
-  // and new frames. The choice is registered and taken at the next frame boundary; events
+  // over and over. Otherwise a pending ack that no TLP frame can carry in time goes out in a
+  // control frame, then come the resync run of a replay, the replay itself and new frames. The choice is registered and taken at the next frame boundary; events
   // that change it (a start, a NAK, the end of a run) void it for one cycle. A frame started
   // in the cycle a NAK arrives is cut in the next one with any other frame in progress.
   always_comb begin
@@ -399,7 +503,7 @@ module link_tx
     end else if (own_nak) begin
       if (hunt_step == 2'd2)                         pick = PICK_RUN;
       else if (fields.nak && fields.epoch == own_epoch) pick = PICK_CONTROL;
-    end else if (ack_due && (!plan_ready || plan_words > 7'(EARLY_ACK_WORDS - 2))) begin
+    end else if (ack_due && (!next_ready || !ride_ok)) begin
       pick = PICK_CONTROL;
     end else if (nak_pending || timer_fire) begin
       pick = PICK_RUN;
@@ -407,6 +511,8 @@ module link_tx
       pick = PICK_REPLAY;
     end else if (plan_ready) begin
       pick = PICK_NEW;
+    end else if (cut_ready) begin
+      pick = PICK_CUT;
     end else if (limits_due || keepalive_due) begin
       pick = PICK_CONTROL;
     end
@@ -415,9 +521,11 @@ module link_tx
   assign act           = engine == E_IDLE && active && pick_hunt == own_nak;
   assign start_control = act && pick_q == PICK_CONTROL;
   assign start_resync  = act && pick_q == PICK_RUN;
-  assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq;
+  assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq && !cut_live;
   assign start_new     = act && pick_q == PICK_NEW;
-  assign started       = start_control || start_resync || start_replay || start_new;
+  assign start_cut     = act && pick_q == PICK_CUT;
+  assign start_fresh   = start_new || start_cut;
+  assign started       = start_control || start_resync || start_replay || start_fresh;
   assign take_plan     = start_new;
 
   // Realignment of ring beats behind the header word
@@ -462,9 +570,16 @@ module link_tx
     out_push = emit_content || emit_last || emit_control || emit_resync;
   end
 
+  // A cut-through frame reads only beats already written, and its CRC waits for the TLP's end.
+  // Should the next beat be missing while the output queue needs one, the frame is abandoned
+  // before the PHY can run dry inside it.
+  assign cut_wait    = cur_cut && cut_live;
   assign frame_end   = emit_last;
-  assign ram_rd_en   = engine == E_FRAME && issue_left != 7'd0 && out_room;
+  assign ram_rd_en   = engine == E_FRAME && issue_left != 7'd0 && out_room && (!cut_wait || cut_lead != 6'd0);
   assign ram_rd_addr = cur_start[AW-1:0] + AW'(cur_beats - issue_left);
+  assign starved     = engine == E_FRAME && cut_wait && out_room
+                       && (issue_left != 7'd0 ? cut_lead == 6'd0 : !ram_valid && !ring_valid);
+  assign abandon     = starved || (cut_wrong && cur_cut && engine == E_FRAME);
 
   // Acknowledgements and NAKs from the far end
   // The far header's fields are compared as they arrive and applied a cycle later. Acks only
@@ -501,20 +616,23 @@ module link_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)     unacked <= '0;
     else if (clear) unacked <= '0;
-    else            unacked <= next_seq - (progress ? header_ack_next : oldest_seq) + 10'(start_new);
+    else            unacked <= next_seq - (progress ? header_ack_next : oldest_seq) + 10'(start_fresh);
   end
 
   assign nak_act = header_valid && header_nak && header_epoch != nak_epoch_seen;
   assign kill    = nak_late && (engine == E_FRAME || engine == E_LAST || engine == E_CRC);
 
-  // A resync run under way when a replay falls due serves as the replay's run
-  assign adopt     = engine == E_RESYNC && !run_replay && !own_nak && (nak_pending || timer_fire);
+  // A resync run under way when a replay falls due serves as the replay's run. The run of an
+  // abandoned frame does not, since a far receiver that took some of its R words as frame words
+  // may never see 68 of them in a row.
+  assign adopt     = engine == E_RESYNC && !run_replay && !run_cut && !own_nak && (nak_pending || timer_fire);
   assign replay_go = (start_resync && !own_nak) || adopt;
   assign limit_hit = replay_go && unacked != 10'd0 && replays == 3'(REPLAY_LIMIT);
 
   // Replay timer and keepalive timer
   // The replay timer runs from the later of the last ack progress and the last end of the
-  // oldest unacknowledged frame, and rests while a replay is under way.
+  // oldest unacknowledged frame. It rests while a replay is under way, while our receiver hunts
+  // and during any resync run, because the far end's ack may then be waiting behind its replay.
   logic [$clog2(REPLAY_CYCLES+1)-1:0]    replay_timer;
   logic [$clog2(KEEPALIVE_CYCLES+1)-1:0] keepalive_timer;
   logic                                  oldest_end, replaying, end_armed;
@@ -538,19 +656,19 @@ module link_tx
   assign timer_fire    = replay_timer == ($bits(replay_timer))'(REPLAY_CYCLES) && unacked != 10'd0;
   assign keepalive_due = keepalive_timer == ($bits(keepalive_timer))'(KEEPALIVE_CYCLES);
   assign oldest_end    = end_armed && out_rd == end_mark;
-  assign replaying     = replay_seq != next_seq || (engine == E_RESYNC && run_replay) || replay_go;
+  assign replaying     = replay_seq != next_seq || engine == E_RESYNC || replay_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_timer    <= '0;
       keepalive_timer <= '0;
     end else begin
-      if (clear || !active || unacked == 10'd0 || progress || oldest_end || replaying)
+      if (clear || !active || unacked == 10'd0 || progress || oldest_end || replaying || own_nak)
         replay_timer <= '0;
       else if (!timer_fire)
         replay_timer <= replay_timer + 1'b1;
 
-      if (clear || !active || start_new || start_replay || start_control)
+      if (clear || !active || start_fresh || start_replay || start_control)
         keepalive_timer <= '0;
       else if (!keepalive_due)
         keepalive_timer <= keepalive_timer + 1'b1;
@@ -594,6 +712,7 @@ module link_tx
       cur_odd        <= 1'b0;
       resync_left    <= '0;
       run_replay     <= 1'b0;
+      run_cut        <= 1'b0;
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
@@ -616,6 +735,7 @@ module link_tx
       carry_valid    <= 1'b0;
       crc_feed_valid <= 1'b0;
       run_replay     <= 1'b0;
+      run_cut        <= 1'b0;
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
@@ -632,7 +752,7 @@ module link_tx
       resend         <= 1'b0;
     end else begin
       ram_valid  <= ram_rd_en;
-      ring_valid <= ram_valid && !kill;
+      ring_valid <= ram_valid && !kill && !abandon;
       ring_beat  <= ram_rd_data;
       pick_q     <= (started || nak_act || run_end || adopt) ? PICK_NONE : pick;
       pick_hunt  <= own_nak;
@@ -662,13 +782,13 @@ module link_tx
 
       // Header fields sent
       if (own_resend) resend <= 1'b1;
-      if (start_new || start_replay || start_control) begin
+      if (start_fresh || start_replay || start_control) begin
         resend   <= own_resend;
         sent_ack <= fields.ack;
       end
-      if (start_control || ((start_new || start_replay) && !(start_new ? next_seq[0] : replay_seq[0])))
+      if (start_control || ((start_fresh || start_replay) && !(start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_p <= fields.limit_p;
-      if (start_control || ((start_new || start_replay) && (start_new ? next_seq[0] : replay_seq[0])))
+      if (start_control || ((start_fresh || start_replay) && (start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_np <= fields.limit_np;
 
       if (crc_feed_valid) crc <= crc_next;
@@ -695,33 +815,36 @@ module link_tx
             engine      <= E_RESYNC;
             resync_left <= 6'(RESYNC_BEATS);
             run_replay  <= !own_nak;
-          end else if (start_replay || start_new) begin
+          end else if (start_replay || start_fresh) begin
             engine      <= E_FRAME;
-            cur_start   <= start_new ? new_entry.start : replay_entry.start;
-            cur_beats   <= start_new ? new_entry.beats : replay_entry.beats;
-            cur_odd     <= start_new ? new_entry.odd : replay_entry.odd;
+            cur_start   <= start_fresh ? fresh_entry.start : replay_entry.start;
+            cur_beats   <= start_fresh ? fresh_entry.beats : replay_entry.beats;
+            cur_odd     <= start_fresh ? fresh_entry.odd : replay_entry.odd;
             previous_hi <= '0;
-            cur_seq     <= start_new ? next_seq : replay_seq;
-            issue_left  <= start_new ? plan_beats : replay_entry.beats;
+            cur_seq     <= start_fresh ? next_seq : replay_seq;
+            issue_left  <= start_fresh ? fresh_entry.beats : replay_entry.beats;
             carry_valid <= 1'b1;
-            carry       <= start_new ? tlp_header(next_seq, 4'(plan_tlps - 5'd1))
-                                     : tlp_header(replay_seq, replay_entry.tlps);
-            crc         <= (start_new ? new_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
+            carry       <= start_fresh ? tlp_header(next_seq, fresh_entry.tlps)
+                                       : tlp_header(replay_seq, replay_entry.tlps);
+            crc         <= (start_fresh ? fresh_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
             replay_seq  <= replay_seq + 10'd1;
-            if (start_new) next_seq <= next_seq + 10'd1;
+            if (start_fresh) next_seq <= next_seq + 10'd1;
           end
         end
         E_RESYNC: begin
           if (emit_resync) resync_left <= resync_left - 6'd1;
           if (run_end && (run_replay || adopt)) replay_seq <= progress ? header_ack_next : oldest_seq;
-          if (run_end) run_replay <= 1'b0;
+          if (run_end) begin
+            run_replay <= 1'b0;
+            run_cut    <= 1'b0;
+          end
 
           // A retrain cuts the run at once, since a far receiver in sync sees it as harmless
           if (run_end || !active) engine <= E_IDLE;
         end
         // An odd frame's last word takes one more CRC step, whose result is registered before
         // the CRC word is queued
-        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid) begin
+        E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid && !cut_wait) begin
           engine         <= E_LAST;
           crc_feed       <= {carry, previous_hi};
           crc_feed_valid <= carry_valid;
@@ -740,11 +863,98 @@ module link_tx
         issue_left     <= '0;
         crc_feed_valid <= 1'b0;
       end
+
+      // A starved cut-through frame ends in a resync run, which the far receiver takes as the
+      // frame's end, and goes again from the ring once its TLP is complete. The run is not a
+      // replay, so it counts towards no replay limit.
+      if (abandon && !kill) begin
+        run_cut        <= 1'b1;
+        engine         <= E_RESYNC;
+        resync_left    <= 6'(RESYNC_BEATS);
+        run_replay     <= 1'b0;
+        issue_left     <= '0;
+        crc_feed_valid <= 1'b0;
+        replay_seq     <= cur_seq;
+      end
     end
   end
 
+  // Hold of a frame's first beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_armed <= 1'b0;
+      hold_mark  <= '0;
+      hold_short <= 1'b0;
+      first_beat <= 1'b0;
+    end else if (clear) begin
+      hold_armed <= 1'b0;
+      first_beat <= 1'b0;
+    end else begin
+      if (start_fresh || start_replay) first_beat <= 1'b1;
+      else if (emit_content)           first_beat <= 1'b0;
+      if (emit_content && first_beat) begin
+        hold_armed <= 1'b1;
+        hold_short <= cur_beats < 7'd8;
+        hold_mark  <= out_wr;
+      end else if (tx_word_valid && tx_word_ready && out_rd == hold_mark) begin
+        hold_armed <= 1'b0;
+      end
+    end
+  end
+
+  // Cut-through state
+  // cut_live holds from the start of a cut-through frame until its TLP's last beat is stored,
+  // and cut_lead counts the beats stored but not yet read for the frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_live    <= 1'b0;
+      cut_lead    <= '0;
+      cut_seq     <= '0;
+      cut_room    <= 1'b0;
+      cur_cut     <= 1'b0;
+      abandons    <= '0;
+      cut_end_q   <= 1'b0;
+      end_beats_q <= '0;
+      end_words_q <= '0;
+    end else if (clear) begin
+      cut_live  <= 1'b0;
+      cut_lead  <= '0;
+      cut_room  <= 1'b0;
+      cur_cut   <= 1'b0;
+      cut_end_q <= 1'b0;
+    end else begin
+      cut_end_q   <= cut_end;
+      end_beats_q <= end_beats;
+      end_words_q <= end_words;
+      cut_room <= ring_used <= ptr_t'(BUF_BEATS - 3 - 64) && tlpq_used <= 6'(TLPQ_DEPTH - 4);
+      if (start_cut) begin
+        cut_seq  <= next_seq[5:0];
+        cut_lead <= tlp_beats + 6'(keep_beat);
+      end else begin
+        cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_end_q) - 6'(ram_rd_en);
+      end
+      if (cut_end_q)      cut_live <= 1'b0;
+      else if (start_cut) cut_live <= 1'b1;
+      if (start_cut)                                       cur_cut <= 1'b1;
+      else if (start_new || start_replay || kill || abandon || frame_end) cur_cut <= 1'b0;
+      if (abandon && !kill) abandons <= abandons + 16'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The core delivers a TLP's beats back to back, so a cut-through frame never starves. A case
+  // that starves one on purpose sets starve_expected.
+  bit starve_expected = 1'b0;
+
+  cut_fed: assert property (@(posedge clk) disable iff (!rst_n || clear || starve_expected) !abandon)
+    else $error("link_tx: a cut-through frame ran out of beats and was abandoned");
+
+  cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
+    else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
+`endif
+
   // Events
-  assign frame_sent     = start_new || start_replay;
+  assign frame_sent     = start_fresh || start_replay;
   assign replay_started = replay_go && unacked != 10'd0 && replays != 3'(REPLAY_LIMIT);
   assign nak_taken      = nak_act;
 
