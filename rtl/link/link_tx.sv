@@ -118,7 +118,7 @@ module link_tx
 
   intake_t     intake;
   ptr_t        wr_ptr, free_ptr, ring_used;
-  logic        tlpq_empty, keep_beat;
+  logic        tlpq_empty, keep_beat, in_start;
   logic [5:0]  tlp_beats, tlpq_used, end_beats;
   logic [6:0]  tlp_words, end_words;
   logic [12:0] tlpq [TLPQ_DEPTH];
@@ -128,7 +128,8 @@ module link_tx
   assign ring_used  = wr_ptr - free_ptr;
   assign tlpq_used  = tlpq_wr - tlpq_rd;
   assign tlpq_empty = tlpq_wr == tlpq_rd;
-  assign keep_beat  = in_valid && accept && (intake == IN_KEEP || (intake == IN_IDLE && in_beat.sop));
+  assign in_start   = in_beat.sop && intake != IN_KEEP;
+  assign keep_beat  = in_valid && accept && (intake == IN_KEEP || in_start);
   assign in_sop_p   = keep_beat && in_beat.sop && in_class == CLASS_POSTED;
   assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
   assign take_p     = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_POSTED;
@@ -157,9 +158,11 @@ module link_tx
       tlp_beats <= '0;
       tlp_words <= '0;
     end else if (in_valid) begin
+      // A sender that flushes can cut a TLP the link had begun to drop, so a
+      // first beat always starts a new TLP rather than waiting for an end
       if (in_beat.eop) begin
         intake <= IN_IDLE;
-      end else if (intake == IN_IDLE && in_beat.sop) begin
+      end else if (in_start) begin
         intake <= accept ? IN_KEEP : IN_DROP;
       end else if (intake == IN_KEEP && !accept) begin
         intake <= IN_DROP;
@@ -198,6 +201,11 @@ module link_tx
   credit_kept: assert property (@(posedge clk) disable iff (!rst_n || clear)
                                 !(in_sop_p && limit_p == used_p) && !(in_sop_np && limit_np == used_np))
     else $error("link_tx: request stored without a credit of its class");
+
+  // A TLP is only ever cut while the link drops it
+  whole_tlp: assert property (@(posedge clk) disable iff (!rst_n || clear)
+                              !(in_valid && in_beat.sop && intake == IN_KEEP))
+    else $error("link_tx: first beat of a TLP while the last one is still being stored");
 `endif
 
   // Length of the TLP in the intake, from its descriptor
