@@ -90,9 +90,12 @@ module EHXPLLL #(
   bit     running = 1'b0;
   event   outputs_start;
 
-  initial begin
-    {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
-  end
+  // Power-up
+  // The outputs are first set at 1 ps, so a four-state simulator shows them
+  // unknown until the PLL has power and LOCK falls after time zero. Every
+  // edge-triggered reset behind LOCK then sees that fall, whatever order the
+  // simulator starts its processes in. A two-state simulator starts them at 0.
+  initial #1 {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
 
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
