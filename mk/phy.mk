@@ -90,8 +90,10 @@ $(PHY_DIR)/sim/lanes%/phy_loopback: $(PHY_SRC) $(PHY_TB) $(SIM_MODELS)
 phy-sim: $(PHY_DIR)/sim/lanes6/phy_loopback $(PHY_DIR)/sim/lanes2/phy_loopback
 	$(PYTHON) rtl/phy/run_loopback.py --build $(PHY_DIR)/sim --lanes 6 2 --seeds $(PHY_SEEDS) --jobs 3
 
-# The loopback must fail for lanes skewed beyond what the TS can resolve, and
-# for a copy of the receive gearbox that swaps the first two bytes of each beat
+# The loopback must fail for lanes skewed beyond what the TS can resolve, for a
+# copy of the receive gearbox that swaps the first two bytes of each beat, and
+# with either PHY's SCLK half an edge clock cycle late, which the gearbox models
+# must flag
 PHY_PLANTED := $(PHY_DIR)/planted
 
 $(PHY_PLANTED)/lanes6/phy_loopback: $(PHY_SRC) $(PHY_TB) $(SIM_MODELS) mk/phy.mk
@@ -108,5 +110,9 @@ phy-sim-bad: $(PHY_DIR)/sim/lanes6/phy_loopback $(PHY_DIR)/sim/lanes2/phy_loopba
 	$(PYTHON) rtl/phy/run_loopback.py --build $(PHY_DIR)/sim --lanes 6 2 --seeds 1 --expect-fail \
 	  --extra +spread_ui=40 +limit_us=3000
 	$(PYTHON) rtl/phy/run_loopback.py --build $(PHY_PLANTED) --lanes 6 --seeds 1 --expect-fail
+	$(PYTHON) rtl/phy/run_loopback.py --build $(PHY_DIR)/sim --lanes 2 --seeds 1 --expect-fail \
+	  --expect-message '^.*ODDRX2F .*SCLK edge' --extra +tx_sclk_shift_ps=1667
+	$(PYTHON) rtl/phy/run_loopback.py --build $(PHY_DIR)/sim --lanes 2 --seeds 1 --expect-fail \
+	  --expect-message '^.*IDDRX2F .*SCLK edge' --extra +rx_sclk_shift_ps=1667
 
 phy-test: phy-lint phy-ts-proof phy-ts-proof-bad phy-sim phy-sim-bad

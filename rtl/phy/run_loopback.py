@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--expect-fail", action="store_true",
                         help="every run must fail, to show the test catches the fault")
+    parser.add_argument("--expect-message", default=None,
+                        help="with --expect-fail, a run counts as caught only when its output matches this pattern")
     parser.add_argument("--extra", nargs="*", default=[])
     args = parser.parse_args()
 
@@ -46,11 +48,11 @@ def main():
     bad = 0
     for lanes, seed, passed, output, latency in results:
         expected = not passed if args.expect_fail else passed
+        if expected and args.expect_fail and args.expect_message:
+            expected = re.search(args.expect_message, output, re.M) is not None
         verdict = "ok" if expected else "UNEXPECTED"
         state = "pass" if passed else "fail"
         print(f"lanes {lanes} seed {seed}: {state} ({verdict})")
-        for line in latency:
-            print(f"    {line}")
         if not expected:
             tail = [line for line in output.splitlines() if "ERROR" in line or "Fatal" in line]
             for line in (tail or output.splitlines()[-5:])[:5]:
@@ -59,6 +61,20 @@ def main():
             good += 1
         else:
             bad += 1
+    figures = {}
+    for lanes, seed, passed, output, latency in results:
+        for line in latency:
+            for field in line.split():
+                key, _, value = field.partition("=")
+                if value.isdigit():
+                    figures.setdefault((lanes, key), []).append(int(value) / 1000.0)
+    for lanes in args.lanes:
+        keys = [key for (count, key) in figures if count == lanes]
+        if keys:
+            print(f"latency on {lanes} lanes, ns, min to max over {len(figures[(lanes, keys[0])])} beats:")
+            for key in keys:
+                values = figures[(lanes, key)]
+                print(f"    {key:14s} {min(values):7.1f} to {max(values):7.1f}")
     print(f"{good} passed, {bad} failed")
     return 1 if bad else 0
 

@@ -3,7 +3,8 @@
 module IDDRX2F #(
   parameter GSR       = "ENABLED",
   parameter longint SETUP_PS = 150,
-  parameter longint HOLD_PS  = 150
+  parameter longint HOLD_PS  = 150,
+  parameter longint SCLK_WINDOW_PS = 1200
 ) (
   input  logic D,
   input  logic SCLK,
@@ -37,6 +38,35 @@ module IDDRX2F #(
     if ($time - last_d_edge < SETUP_PS) sample_bit = 1'($urandom);
     else sample_bit = D;
     samples = {samples[14:0], sample_bit};
+  end
+
+  // SCLK phase
+  // Every rising SCLK edge must come within SCLK_WINDOW_PS of a rising ECLK
+  // edge, as it does when SCLK is the CLKDIVF output of this ECLK. The check
+  // runs once ECLK has run for a whole SCLK cycle, so a stopped edge clock or a
+  // held gearbox is never flagged.
+  longint eclk_rise = -1_000_000_000;
+  longint eclk_rise_before = -1_000_000_000;
+  longint sclk_rise = -1;
+  longint sclk_period = 0;
+
+  always @(posedge ECLK) begin
+    eclk_rise_before = eclk_rise;
+    eclk_rise = $time;
+  end
+
+  task automatic check_sclk_phase(input longint sclk_edge, input longint period);
+    #(SCLK_WINDOW_PS);
+    if (!RST && period > 0 && eclk_rise_before > sclk_edge - period - SCLK_WINDOW_PS &&
+        eclk_rise < sclk_edge - SCLK_WINDOW_PS)
+      $fatal(1, "IDDRX2F %m: SCLK edge at %0d ps comes %0d ps after an ECLK rising edge, outside its %0d ps window",
+             sclk_edge, sclk_edge - eclk_rise, SCLK_WINDOW_PS);
+  endtask
+
+  always @(posedge SCLK) begin
+    if (sclk_rise >= 0) sclk_period = $time - sclk_rise;
+    sclk_rise = $time;
+    if (!RST) fork check_sclk_phase($time, sclk_period); join_none
   end
 
   // Word output

@@ -7,6 +7,7 @@ module phy_loopback_tb;
   localparam int HALF_ECLK_PS = 1666;
   localparam int UI_PS        = HALF_ECLK_PS;
   localparam logic [31:0] TS_WORD = 32'hC5C5_C5C5;
+  localparam logic [63:0] MARKER = 64'h8000_0000_0000_0001;
 
   int seed       = 1;
   int skew_ui    = 8;
@@ -54,6 +55,25 @@ module phy_loopback_tb;
 
   ECLKSYNCB tx_sync (.ECLKI(tx_pll_eclk), .STOP(tx_eclk_stop), .ECLKO(tx_eclk));
 
+  // SCLK of each PHY, late by a given shift to plant a wrong phase at its gearboxes
+  int   tx_sclk_shift_ps = 0;
+  int   rx_sclk_shift_ps = 0;
+  logic tx_sclk_late = 1'b0;
+  logic rx_sclk_late = 1'b0;
+  logic tx_sclk_phy, rx_sclk_phy;
+  logic rx_eclk, rx_sclk, rx_eclk_stop, rx_div_reset;
+
+  initial begin
+    if ($value$plusargs("tx_sclk_shift_ps=%d", tx_sclk_shift_ps)) ;
+    if ($value$plusargs("rx_sclk_shift_ps=%d", rx_sclk_shift_ps)) ;
+  end
+
+  always @(tx_sclk) tx_sclk_late <= #(tx_sclk_shift_ps) tx_sclk;
+  always @(rx_sclk) rx_sclk_late <= #(rx_sclk_shift_ps) rx_sclk;
+
+  assign tx_sclk_phy = (tx_sclk_shift_ps == 0) ? tx_sclk : tx_sclk_late;
+  assign rx_sclk_phy = (rx_sclk_shift_ps == 0) ? rx_sclk : rx_sclk_late;
+
   // Transmit PHY
   logic [63:0]      tx_word = '0;
   logic             tx_word_valid = 1'b0;
@@ -64,7 +84,7 @@ module phy_loopback_tb;
   logic             tx_clk_pad;
 
   phy_tx #(.LANES(LANES)) tx (
-    .tx_sclk          (tx_sclk),
+    .tx_sclk          (tx_sclk_phy),
     .tx_eclk          ({(LANES + 1){tx_eclk}}),
     .tx_rst_n         (tx_rst_n),
     .serializer_reset (serializer_reset),
@@ -113,7 +133,6 @@ module phy_loopback_tb;
   end
 
   // Receive clocks and PHY
-  logic        rx_eclk, rx_sclk, rx_eclk_stop, rx_div_reset;
   logic        rx_retrain = 1'b0;
   logic [63:0] rx_word;
   logic        rx_word_valid, rx_trained, rx_data_mode, rx_clock_alive;
@@ -129,7 +148,7 @@ module phy_loopback_tb;
   phy_rx #(.LANES(LANES)) rx (
     .pad_data       (line),
     .rx_eclk        (rx_eclk),
-    .rx_sclk        (rx_sclk),
+    .rx_sclk        (rx_sclk_phy),
     .eclk_stop      (rx_eclk_stop),
     .divider_reset  (rx_div_reset),
     .core_clk       (core_clk),
@@ -152,7 +171,7 @@ module phy_loopback_tb;
   int          load_percent = 70;
   bit          marker_beat = 1'b0;
 
-  longint accept_time, tx_pin_time, rx_pin_time, word_time;
+  longint accept_time, tx_pin_time, word_time;
   bit     marker_accepted = 1'b0;
 
   always @(posedge core_clk) begin
@@ -166,7 +185,7 @@ module phy_loopback_tb;
     end
     if (!tx_word_valid || tx_word_ready) begin
       if (to_send > 0 && (marker_beat || int'($urandom % 100) < load_percent)) begin
-        tx_word       <= marker_beat ? 64'd1 : {$urandom, $urandom} | 64'h0000_0001_0000_0001;
+        tx_word       <= marker_beat ? MARKER : {$urandom, $urandom} | 64'h0000_0001_0000_0001;
         tx_word_valid <= 1'b1;
         to_send       <= to_send - 1;
       end else begin
@@ -266,26 +285,68 @@ module phy_loopback_tb;
     $display("%0t: first TS at stream word %0d", $time, first_ts_word);
   endtask
 
-  // Pin-to-pin latency of a lone beat on an idle link
-
+  // Latency of a lone beat on an idle link, stage by stage
+  // The marker beat has only its first and last bits set, so the first two rises
+  // at the transmit pads name the lanes of its first and last bits. Register
+  // stages are timed at the clock edge that loads them, and the word counts as
+  // handed over at the edge that loads rx_word.
   task automatic measure_latency();
+    longint           tx_read_time, first_pin_time, last_pin_time, deskew_time, fifo_time;
+    int               first_lane, last_lane, rises;
+    logic [LANES-1:0] pads_before;
+
     wait_core(200 + $urandom % 8);
     marker_accepted = 1'b0;
     marker_beat     = 1'b1;
     to_send         = 1;
+    rises           = 0;
+    pads_before     = '0;
     wait (marker_accepted);
     fork
-      begin @(posedge (|tx_pad)); tx_pin_time = $time; end
-      begin @(posedge (|line));   rx_pin_time = $time; end
       begin
-        @(posedge core_clk);
-        while (!(rx_word_valid && rx_word == 64'd1)) @(posedge core_clk);
+        do @(posedge tx_sclk_phy); while (!(tx.core.fifo_read && tx.core.fifo_data == MARKER));
+        tx_read_time = $time;
+      end
+      while (rises < 2) begin
+        @(tx_pad);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (tx_pad[lane] && !pads_before[lane]) begin
+            if (rises == 0) begin
+              first_lane  = lane;
+              tx_pin_time = $time;
+            end else begin
+              last_lane = lane;
+            end
+            rises++;
+          end
+        end
+        pads_before = tx_pad;
+      end
+      begin
+        wait (rises >= 1);
+        @(posedge line[first_lane]);
+        first_pin_time = $time;
+      end
+      begin
+        wait (rises >= 2);
+        @(posedge line[last_lane]);
+        last_pin_time = $time;
+        do @(posedge rx_sclk_phy); while (!(rx.core.pop && rx.core.read_byte[last_lane] == 8'h80));
+        deskew_time = $time;
+      end
+      begin
+        do @(posedge rx_sclk_phy); while (!(rx.core.beat_valid && rx.core.beat == MARKER));
+        fifo_time = $time;
+      end
+      begin
+        do @(posedge core_clk); while (!(rx.core.fifo_read && rx.core.fifo_data == MARKER));
         word_time = $time;
       end
     join
-    $display("latency: tx_word to pin %0d ps (%0.1f tx_sclk cycles), pin to rx_word %0d ps (%0.1f core cycles)",
-             tx_pin_time - accept_time, real'(tx_pin_time - accept_time) / (4 * HALF_ECLK_PS),
-             word_time - rx_pin_time, real'(word_time - rx_pin_time) / 11_110.0);
+    $display("latency: tx_fifo=%0d tx_pin=%0d tx_total=%0d rx_deskew=%0d rx_beat=%0d rx_word=%0d rx_from_last=%0d rx_from_first=%0d",
+             tx_read_time - accept_time, tx_pin_time - tx_read_time, tx_pin_time - accept_time,
+             deskew_time - last_pin_time, fifo_time - deskew_time, word_time - fifo_time,
+             word_time - last_pin_time, word_time - first_pin_time);
   endtask
 
   // Whole-run limit
@@ -312,7 +373,7 @@ module phy_loopback_tb;
 
     enter_data_mode();
     send_and_check(beats);
-    repeat (3) measure_latency();
+    repeat (8) measure_latency();
     return_to_training();
 
     // Receiver retrain while the transmitter sends TS
