@@ -139,7 +139,7 @@ module phy_rx_core #(
       any_failed    <= |align_failed;
       any_overflow  <= |overflow;
       streaming     <= (state == DESKEW) || (state == TRAINED) || (state == DATA);
-      arm_now       <= (state == DESKEW) && (position[0] == 4'd7);
+      arm_now       <= (state == DESKEW) && (position[0] == 4'd6);
     end
   end
 
@@ -168,15 +168,15 @@ module phy_rx_core #(
   logic beat_lost;
 
   // Elastic buffer read and TS checks
-  // A row is read, from a register, at most every other cycle. One cycle later
-  // the lanes are compared, and in the cycle after that the checks and the data
-  // path act on the row window, which holds still until the next read.
+  // A row is read at most every other cycle, in the cycle after its last byte
+  // was written. One cycle later the lanes are compared, and in the cycle after
+  // that the checks act on the row window, which holds still until the next read.
   logic          armed, reading, pop, row_step, row_check;
   logic [AW-1:0] read_pointer;
   logic [2:0]    row_position;
   logic [31:0]   row_window [LANES];
   logic [LANES-1:0] marker_lanes, info_lanes;
-  logic          marker_seen, ts_verdict, ts_good, last_good, enter_data, enter_next, consume;
+  logic          marker_seen, ts_verdict, ts_good, last_good, enter_data, enter_next, consume, take;
   logic [7:0]    row_ctl, last_ctl;
   logic          ctl_repeated;
   logic [LANES-1:0] marker_now;
@@ -223,9 +223,10 @@ module phy_rx_core #(
       if (state != TRAINED && state != DATA) begin
         enter_next <= 1'b0;
         consume    <= 1'b0;
-      end else if (row_step) begin
-        enter_next <= (state == TRAINED) && last_good && (row_position == 3'd3) && !(|marker_now);
-        consume    <= (state == DATA) || (last_good && (row_position == 3'd3) && !(|marker_now));
+      end else begin
+        if (row_step)
+          enter_next <= !consume && (state == TRAINED) && last_good && (row_position == 3'd3) && !(|marker_now);
+        if (enter_data) consume <= 1'b1;
       end
       if (row_step) begin
         marker_lanes <= marker_now;
@@ -392,22 +393,59 @@ module phy_rx_core #(
   end
 
   // Beats of the byte stream
-  logic [7:0]  oldest_row [LANES];
+  // Data mode starts with rows 0 to 3 of its boundary in the row window, and a
+  // fifth may arrive in the cycle of the decision. The gearbox takes one row in
+  // every cycle, twice the row rate, until it has caught up, and from then on
+  // it takes each row in the cycle after it was read. Its row is registered, so
+  // the gearbox and the FIFO see only registers. rows_left counts the rows in
+  // the window behind it, the oldest of which is the same row whether or not
+  // the window shifts, so the read does not reach the multiplexer.
+  logic [7:0]  stream_row [LANES];
+  logic [2:0]  rows_left;
   logic [63:0] beat;
   logic        beat_valid, data_mode;
 
   assign data_mode = (state == DATA);
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) oldest_row[lane] = row_window[lane][7:0];
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      take      <= 1'b0;
+      rows_left <= '0;
+    end else if (enter_data) begin
+      take      <= 1'b1;
+      rows_left <= 3'd3 + 3'(pop);
+    end else if (consume && (state == TRAINED || state == DATA)) begin
+      take      <= (rows_left != 3'd0) || pop;
+      rows_left <= (rows_left != 3'd0) ? rows_left - 3'd1 + 3'(pop) : 3'd0;
+    end else begin
+      take      <= 1'b0;
+      rows_left <= '0;
+    end
+  end
+
+  // Before entry the register holds the oldest row, row 0 when entry is decided
+  always_ff @(posedge rx_sclk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!consume) begin
+        stream_row[lane] <= row_window[lane][7:0];
+      end else begin
+        case (rows_left)
+          3'd0:    stream_row[lane] <= read_byte[lane];
+          3'd1:    stream_row[lane] <= row_window[lane][31:24];
+          3'd2:    stream_row[lane] <= row_window[lane][23:16];
+          3'd3:    stream_row[lane] <= row_window[lane][15:8];
+          default: stream_row[lane] <= row_window[lane][7:0];
+        endcase
+      end
+    end
   end
 
   phy_rx_gearbox #(.LANES(LANES)) gearbox (
     .clk        (rx_sclk),
     .rst_n      (rst_n),
     .enable     (consume),
-    .row_valid  (row_check),
-    .row        (oldest_row),
+    .row_valid  (take),
+    .row        (stream_row),
     .beat       (beat),
     .beat_valid (beat_valid)
   );

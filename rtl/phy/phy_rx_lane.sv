@@ -195,12 +195,14 @@ module phy_rx_lane #(
   assign bit_slip = {nibble_select, slips};
 
   // Elastic buffer, written from the first TS boundary after the arm
+  // A byte is written in the cycle its second nibble arrives, one cycle before
+  // it would reach the top of the history.
   logic [7:0]  buffer [DESKEW_DEPTH];
   logic [AW-1:0] write_pointer;
   logic [AW:0] level;
   logic        write, started;
 
-  assign write     = deskew_arm && position[0] && (started || position == 4'd1);
+  assign write     = deskew_arm && !position[0] && (started || position == 4'd0);
   assign read_byte = buffer[read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,13 +210,11 @@ module phy_rx_lane #(
       started       <= 1'b0;
       write_pointer <= '0;
       level         <= '0;
-      buffer_ready  <= 1'b0;
       overflow      <= 1'b0;
     end else if (!deskew_arm) begin
       started       <= 1'b0;
       write_pointer <= '0;
       level         <= '0;
-      buffer_ready  <= 1'b0;
       overflow      <= 1'b0;
     end else begin
       overflow <= write && !pop && (level == (AW+1)'(DESKEW_DEPTH));
@@ -224,12 +224,14 @@ module phy_rx_lane #(
       end
       if (write && !pop)      level <= level + 1'b1;
       else if (!write && pop) level <= level - 1'b1;
-      buffer_ready <= (level > (AW+1)'(pop)) || write;
     end
   end
 
+  // A byte is there to pop in the next cycle
+  assign buffer_ready = (level > (AW+1)'(pop)) || write;
+
   always_ff @(posedge clk) begin
-    if (write) buffer[write_pointer] <= history[63:56];
+    if (write) buffer[write_pointer] <= {nibble, history[63:60]};
   end
 
 endmodule

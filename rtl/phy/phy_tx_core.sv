@@ -5,7 +5,10 @@
 // and the fourth TS begun after tx_train falls is followed by row 0 of the byte
 // stream, whose beats come from core_clk or are IDLE when none is waiting. When
 // tx_train rises the waiting beats go out, IDLE fills up to the end of the group
-// of rows (a multiple of 8 and of LANES bytes) and the TS resume there.
+// of rows (a multiple of 8 and of LANES bytes) and the TS resume there. Where a
+// stream word is whole rows (two lanes), a beat that finds the link idle starts
+// at the next word boundary rather than the next beat boundary, behind a single
+// IDLE word.
 module phy_tx_core #(
   parameter int LANES = 6
 ) (
@@ -31,6 +34,8 @@ module phy_tx_core #(
   localparam int ROWS      = 8 / gcd(8, LANES);
   localparam int RW        = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int ENTRY_TS  = 4;
+  localparam bit WORD_START = (4 % LANES == 0);
+  localparam int WORD_ROWS  = WORD_START ? 4 / LANES : 0;
 
   // Either domain in reset holds both sides of the crossing in reset
   // The far domain's reset reaches each side through a register of this link
@@ -99,6 +104,8 @@ module phy_tx_core #(
   logic [7:0]    next_row [LANES];
   logic          enter, leave;
   logic [RW-1:0] plan_data_row;
+  logic          offset, idle_beat, shift_start, plan_fetch;
+  logic [RW-1:0] start_row, other_start_row;
 
   function automatic logic row_fetches(input logic [RW-1:0] index);
     logic result;
@@ -111,8 +118,19 @@ module phy_tx_core #(
   endfunction
 
   assign enter = !data_mode && ts_row == 3'd7 && ts_clean && !train && entry_count == 3'(ENTRY_TS - 1);
-  assign leave = data_mode && data_row == RW'(ROWS - 1) && train && fifo_empty;
+  assign leave = data_mode && data_row == RW'(ROWS - 1) && train && fifo_empty && (!offset || idle_beat);
   assign plan_data_row = (!data_mode || data_row == RW'(ROWS - 1)) ? '0 : data_row + 1'b1;
+
+  // Word starts
+  // With offset set, beats start at the word boundary in the middle of the group
+  // and end in the next group. An IDLE beat is cut at its word boundary when a
+  // beat is waiting there, which moves the start of the beats by one word.
+  assign start_row       = offset ? RW'(WORD_ROWS) : '0;
+  assign other_start_row = offset ? '0 : RW'(WORD_ROWS);
+  assign shift_start     = WORD_START && data_mode && !leave && idle_beat && !fifo_empty &&
+                           (plan_data_row == other_start_row);
+  assign plan_fetch      = WORD_START ? (plan_data_row == start_row) || shift_start
+                                      : row_fetches(plan_data_row);
 
   // A TS counts towards data mode entry only when it began after tx_train fell
   always_ff @(posedge tx_sclk or negedge rst_n) begin
@@ -126,6 +144,8 @@ module phy_tx_core #(
       entry_count <= '0;
       fetch       <= 1'b0;
       fresh_ok    <= 1'b0;
+      offset      <= 1'b0;
+      idle_beat   <= 1'b1;
     end else begin
       phase <= !phase;
       if (train) entry_count <= '0;
@@ -135,9 +155,13 @@ module phy_tx_core #(
           data_mode <= 1'b1;
           data_row  <= plan_data_row;
           ts_row    <= 3'd7;
-          fetch     <= row_fetches(plan_data_row);
+          fetch     <= plan_fetch;
+          if (shift_start) offset    <= !offset;
+          if (plan_fetch)  idle_beat <= fifo_empty;
         end else begin
           data_mode <= 1'b0;
+          offset    <= 1'b0;
+          idle_beat <= 1'b1;
           ts_row    <= ts_row + 3'd1;
           fetch     <= 1'b0;
           if (ts_row == 3'd7) begin
@@ -169,7 +193,20 @@ module phy_tx_core #(
         default: next_row[lane] = bridge_pkg::TS_T0;
       endcase
     end
-    if (data_mode) begin
+    if (data_mode && WORD_START) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (data_row == RW'(r)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (offset)
+              next_row[lane] = fetch ? fresh_beat[8 * ((r * LANES + lane + 4) % 8) +: 8]
+                                     : beat[8 * ((r * LANES + lane + 4) % 8) +: 8];
+            else
+              next_row[lane] = fetch ? fresh_beat[8 * ((r * LANES + lane) % 8) +: 8]
+                                     : beat[8 * ((r * LANES + lane) % 8) +: 8];
+          end
+        end
+      end
+    end else if (data_mode) begin
       for (int r = 0; r < ROWS; r++) begin
         if (data_row == RW'(r)) begin
           for (int lane = 0; lane < LANES; lane++) begin

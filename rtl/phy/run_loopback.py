@@ -74,7 +74,7 @@ def main():
             print(f"latency on {lanes} lanes, ns, min to max over {len(figures[(lanes, keys[0])])} beats:")
             for key in keys:
                 values = figures[(lanes, key)]
-                print(f"    {key:14s} {min(values):7.1f} to {max(values):7.1f}")
+                print(f"    {key:24s} {min(values):7.1f} to {max(values):7.1f}")
     print(f"{good} passed, {bad} failed")
     return 1 if bad else 0
 

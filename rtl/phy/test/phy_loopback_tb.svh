@@ -166,7 +166,7 @@ module phy_loopback_tb;
   );
 
   // Beat source
-  logic [63:0] sent [$];
+  logic [31:0] sent [$];
   int          to_send = 0;
   int          load_percent = 70;
   bit          marker_beat = 1'b0;
@@ -176,7 +176,8 @@ module phy_loopback_tb;
 
   always @(posedge core_clk) begin
     if (tx_word_valid && tx_word_ready) begin
-      sent.push_back(tx_word);
+      sent.push_back(tx_word[31:0]);
+      sent.push_back(tx_word[63:32]);
       if (marker_beat) begin
         accept_time     = $time;
         marker_accepted = 1'b1;
@@ -195,7 +196,8 @@ module phy_loopback_tb;
   end
 
   // Receive scoreboard
-  // IDLE beats are skipped and every other beat must be the next one sent.
+  // IDLE words are skipped and every other word must be the next one sent. A
+  // beat sent behind a single IDLE word arrives split over two beats.
   int  words_since_entry = 0;
   int  first_ts_word = -1;
   int  received = 0;
@@ -209,22 +211,24 @@ module phy_loopback_tb;
     end
     if (rx_word_valid) begin
       for (int half = 0; half < 2; half++) begin
-        if (first_ts_word < 0 && rx_word[32 * half +: 32] == TS_WORD) first_ts_word = words_since_entry + half;
-      end
-      words_since_entry += 2;
-      if (first_ts_word < 0 && rx_word != 64'd0) begin
-        if (sent.size() == 0) begin
-          errors++;
-          $display("ERROR %0t: beat %h received but none sent", $time, rx_word);
-        end else begin
-          if (rx_word != sent[0]) begin
+        logic [31:0] word;
+        word = rx_word[32 * half +: 32];
+        if (first_ts_word < 0 && word == TS_WORD) first_ts_word = words_since_entry + half;
+        if (first_ts_word < 0 && word != 32'd0) begin
+          if (sent.size() == 0) begin
             errors++;
-            if (errors < 10) $display("ERROR %0t: beat %h, expected %h", $time, rx_word, sent[0]);
+            $display("ERROR %0t: word %h received but none sent", $time, word);
+          end else begin
+            if (word != sent[0]) begin
+              errors++;
+              if (errors < 10) $display("ERROR %0t: word %h, expected %h", $time, word, sent[0]);
+            end
+            void'(sent.pop_front());
+            received++;
           end
-          void'(sent.pop_front());
-          received++;
         end
       end
+      words_since_entry += 2;
     end
   end
 
@@ -271,8 +275,8 @@ module phy_loopback_tb;
     to_send = count;
     while (to_send > 0 || tx_word_valid) @(posedge core_clk);
     wait_core(200);
-    check(sent.size() == 0, $sformatf("%0d beats sent but not received", sent.size()));
-    check(received - start == count, $sformatf("received %0d beats of %0d", received - start, count));
+    check(sent.size() == 0, $sformatf("%0d words sent but not received", sent.size()));
+    check(received - start == 2 * count, $sformatf("received %0d words of %0d", received - start, 2 * count));
   endtask
 
   task automatic return_to_training();
@@ -288,11 +292,14 @@ module phy_loopback_tb;
   // Latency of a lone beat on an idle link, stage by stage
   // The marker beat has only its first and last bits set, so the first two rises
   // at the transmit pads name the lanes of its first and last bits. Register
-  // stages are timed at the clock edge that loads them, and the word counts as
-  // handed over at the edge that loads rx_word.
+  // stages are timed at the clock edge that loads them, the receive stages at the
+  // beat that carries the marker's last word, and the word counts as handed over
+  // at the edge that loads rx_word.
   task automatic measure_latency();
     longint           tx_read_time, first_pin_time, last_pin_time, deskew_time, fifo_time;
     int               first_lane, last_lane, rises;
+    bit               split;
+    string            late;
     logic [LANES-1:0] pads_before;
 
     wait_core(200 + $urandom % 8);
@@ -335,18 +342,24 @@ module phy_loopback_tb;
         deskew_time = $time;
       end
       begin
-        do @(posedge rx_sclk_phy); while (!(rx.core.beat_valid && rx.core.beat == MARKER));
+        do @(posedge rx_sclk_phy);
+        while (!(rx.core.beat_valid && (rx.core.beat[63:32] == MARKER[63:32] || rx.core.beat[31:0] == MARKER[63:32])));
         fifo_time = $time;
+        split     = rx.core.beat[31:0] == MARKER[63:32];
       end
       begin
-        do @(posedge core_clk); while (!(rx.core.fifo_read && rx.core.fifo_data == MARKER));
+        do @(posedge core_clk);
+        while (!(rx.core.fifo_read && (rx.core.fifo_data[63:32] == MARKER[63:32] || rx.core.fifo_data[31:0] == MARKER[63:32])));
         word_time = $time;
       end
     join
-    $display("latency: tx_fifo=%0d tx_pin=%0d tx_total=%0d rx_deskew=%0d rx_beat=%0d rx_word=%0d rx_from_last=%0d rx_from_first=%0d",
+    // A marker whose last word is the low half of a received beat waits for the
+    // next word, and its receive figures are kept apart
+    late = split ? "_low_half" : "";
+    $display("latency: tx_fifo=%0d tx_pin=%0d tx_total=%0d rx_deskew=%0d rx_beat%s=%0d rx_word=%0d rx_from_last%s=%0d rx_from_first%s=%0d",
              tx_read_time - accept_time, tx_pin_time - tx_read_time, tx_pin_time - accept_time,
-             deskew_time - last_pin_time, fifo_time - deskew_time, word_time - fifo_time,
-             word_time - last_pin_time, word_time - first_pin_time);
+             deskew_time - last_pin_time, late, fifo_time - deskew_time, word_time - fifo_time,
+             late, word_time - last_pin_time, late, word_time - first_pin_time);
   endtask
 
   // Whole-run limit
