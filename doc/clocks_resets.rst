@@ -87,7 +87,8 @@ and fail a build in which a CLKDIVF sits on another index than its edge clock.
 The receive capture runs on rx_sclk, the CLKDIVF output, and is timed and
 simulated with that divided clock and its phase against rx_eclk. The phase is
 fixed by the start-up sequence below, which releases every IDDRX2F of a link
-together with its CLKDIVF. The FREQUENCY constraints give the forwarded clocks
+together with its CLKDIVF. The gearbox models check the phase at every SCLK
+edge, as the timing budgets document describes. The FREQUENCY constraints give the forwarded clocks
 at 300 MHz, and nextpnr derives rx_sclk from them through the CLKDIVF.
 
 Receive clock start-up

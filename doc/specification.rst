@@ -239,12 +239,15 @@ the training result holds the nibble select in bit 2 and the slip count in bits
 Deskew starts from an arm taken in the middle of a TS on lane 0. From its first
 TS boundary after the arm, each lane writes its bytes into its own elastic
 buffer of 8 bytes, and the buffers are read together, one byte per lane, so the
-rows come out deskewed. Because the arm falls in mid-TS, every lane within half
-a TS (32 UI) of lane 0 starts at the same boundary. The requirement is 8 UI
-either way, and the PHY loopback simulation passes up to 28 UI. A lane more than
-32 UI off starts one TS late. Its TS still look good, so the receiver reports
-trained, but some lane always shows the marker where data would begin, so the
-link never enters data mode. Such a link fails safe and carries no data.
+rows come out deskewed. A byte is written in the cycle its second nibble leaves
+the IDDRX2F, and a row is read in the cycle after the latest lane wrote its
+byte, so the read point follows the latest lane with no slack. Because the arm
+falls in mid-TS, every lane within half a TS (32 UI) of lane 0 starts at the
+same boundary. The requirement is 8 UI either way, and the PHY loopback
+simulation passes up to 28 UI. A lane more than 32 UI off starts one TS late.
+Its TS still look good, so the receiver reports trained, but some lane always
+shows the marker where data would begin, so the link never enters data mode.
+Such a link fails safe and carries no data.
 
 A TS is good when every lane shows the marker in the same row, each LN equals
 its lane index, the complements agree, and every lane carries the same CT. Four
@@ -268,9 +271,88 @@ tx_word_ready low outside data mode.
 A trained receiver that sees a non-TS on all lanes at a TS boundary enters data
 mode and counts stream words from there, word 0 starting at lane 0 of that
 boundary. The receive PHY takes this decision at the first TS boundary after a
-good TS where no lane shows the marker in rows 0 to 3. Waiting for those rows
-delays its data by 6 rx_sclk cycles (40 ns), which the latency figures include.
-The link is up once both directions are in data mode.
+good TS where no lane shows the marker in rows 0 to 3. Only the first rows of
+data mode wait for it. They are then all in the row window, and the gearbox
+takes a row in every cycle, twice the rate at which rows arrive, so within
+eight cycles it has caught up and each row reaches the gearbox in the cycle
+after it leaves the elastic buffer. The link is up once both directions are in data mode.
+
+On a downstream link a stream word is exactly two rows. When a beat reaches the
+transmit PHY while it is sending an IDLE beat, the beat goes out from the next
+word boundary, behind a single IDLE word, and the beats after it keep that
+offset of one word until the next IDLE beat. A beat thus waits at most one word
+(26.7 ns) for the link instead of a whole beat. The receiver cuts its beats from
+the stream without regard to the sender's, so such a beat arrives as the upper
+half of one received beat and the lower half of the next. On the upstream link
+a row holds a word and a half, and beats start only at beat boundaries.
+
+The PHY latency on an idle link is given below, stage by stage, from the PHY
+loopback simulation (``make phy-sim``, both lane counts, four seeds and eight
+beats each, commit c4336af). Receive latency runs from the last bit of a beat
+at the receive pins and transmit latency from tx_word being taken to the first
+bit at the transmit pins. A register stage ends at the clock edge that loads it,
+and the word is handed to the link layer at the edge that loads rx_word. A word
+in the lower half of a received beat waits for the word after it, which on two
+lanes takes two more rows (26.7 ns). On six lanes it takes at most one more row
+(13.3 ns), a case the loopback does not produce because the upstream
+transmitter keeps its beats aligned.
+
+.. list-table:: PHY latency on an idle link
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Stage
+     - Cycles
+     - Six lanes (ns)
+     - Two lanes (ns)
+   * - Last bit at the pins to its row read from the elastic buffer
+     - 2 rx_sclk after the nibble leaves the IDDRX2F, and up to 4 more behind a later lane
+     - 17.4 to 44.0
+     - 16.7 to 36.5
+   * - Row read to beat written into the FIFO
+     - 1 rx_sclk, 5 when the word is the lower half on two lanes
+     - 6.6 to 6.8
+     - 6.6 to 6.8, lower half 33.2 to 33.4
+   * - Beat written to rx_word (commit into core_clk)
+     - 2 to 3 core_clk
+     - 22.5 to 33.2
+     - 22.5 to 33.1
+   * - Receive, pins to rx_word
+     -
+     - 47.0 to 80.0
+     - 46.6 to 73.8, lower half 73.4 to 96.0
+   * - tx_word taken to its beat read from the FIFO in tx_sclk
+     - 3 to 7 tx_sclk
+     - 20.0 to 46.3
+     - 20.3 to 45.8
+   * - Beat read to the first bit at the pins
+     - 1.5 tx_sclk
+     - 10.0
+     - 10.0
+   * - Transmit, tx_word to the pins
+     -
+     - 30.0 to 56.3
+     - 30.3 to 55.8
+
+The same simulation on the PHY of commit b3c3a84 gave 107.2 to 143.8 ns of
+receive latency on six lanes and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns
+of transmit latency on two lanes. Three changes made the difference. The row
+window no longer delays the data once the gearbox has caught up (46.7 ns), each
+byte is written into the elastic buffer and each row read from it one cycle
+earlier (13.3 ns), and a downstream beat waits for a word boundary rather than a
+beat boundary (26.7 ns at most).
+
+The receive PHY reports no stuck lane, because in data mode it cannot tell one
+from traffic. The stream is neither scrambled nor coded, IDLE is all zeros and
+payload bytes are free. A lane of a healthy link can therefore stay at 0 for as
+long as the link is idle, since the keepalive control frames repeat the same
+bytes and those may be zero on that lane, and at 1 for as long as the payload
+holds 0xFF in that lane's byte positions. No bound on the time without a
+transition separates a stuck lane from either, so the link layer finds stuck
+lanes in the words (see Liveness and link loss). A single stuck lane corrupts
+the frames, which end in a bad CRC or a framing error. All lanes at 0 give
+IDLE, and all lanes at 1 give R words, which stop counting as life after the
+72nd.
 
 After training both sides restart their sequence numbers at 0, the ack field
 reads 1023 until a frame has been received, the NAK epoch starts at 0 on both

@@ -95,6 +95,12 @@ assumed figure that no routed report checks. The start-up sequence stops the
 edge clocks while the serializers leave reset, so every gearbox starts on the
 same edge clock cycle.
 
+Our ODDRX2F and IDDRX2F models hold every simulation to the same window. Each
+stops the run when a rising SCLK edge comes more than 1.2 ns from a rising ECLK
+edge while its edge clock runs and it is out of reset, and ``make phy-sim-bad``
+shows the check firing on each PHY with its SCLK half an edge clock cycle
+(1.67 ns) late.
+
 SPI
 ---
 
