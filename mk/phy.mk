@@ -49,10 +49,10 @@ phy-synth: $(addprefix $(PHY_DIR)/synth/,$(addsuffix .json,$(PHY_SYNTH_UNITS)) b
 	    END {printf " LUT4 %5d  CCU2C %4d  DPR16X4 %3d  FF %5d\n", l, c, r, f}' $(PHY_DIR)/synth/$$unit.stat; \
 	done
 
-# Out-of-context place and route of the six-lane cores, clocks a third above their
+# Out-of-context place and route of the PHY cores on both lane counts, clocks a third above their
 # rates, on three seeds side by side. nextpnr fails a run that misses a clock, and
 # the summary gives each clock's figure after routing.
-PHY_OOC_UNITS := phy_rx_core.6 phy_tx_core.6
+PHY_OOC_UNITS := phy_rx_core.6 phy_tx_core.6 phy_rx_core.2 phy_tx_core.2
 PHY_OOC_SEEDS ?= 1 2 3
 
 define phy_ooc_run

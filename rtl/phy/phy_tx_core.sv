@@ -193,18 +193,18 @@ module phy_tx_core #(
         default: next_row[lane] = bridge_pkg::TS_T0;
       endcase
     end
+    // A beat starts on its fetch row with bytes 0 to LANES-1 whatever the offset,
+    // so the FIFO output never passes the row and offset multiplexers
     if (data_mode && WORD_START) begin
       for (int r = 0; r < ROWS; r++) begin
         if (data_row == RW'(r)) begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (offset)
-              next_row[lane] = fetch ? fresh_beat[8 * ((r * LANES + lane + 4) % 8) +: 8]
-                                     : beat[8 * ((r * LANES + lane + 4) % 8) +: 8];
-            else
-              next_row[lane] = fetch ? fresh_beat[8 * ((r * LANES + lane) % 8) +: 8]
-                                     : beat[8 * ((r * LANES + lane) % 8) +: 8];
-          end
+          for (int lane = 0; lane < LANES; lane++)
+            next_row[lane] = offset ? beat[8 * ((r * LANES + lane + 4) % 8) +: 8]
+                                    : beat[8 * ((r * LANES + lane) % 8) +: 8];
         end
+      end
+      if (fetch) begin
+        for (int lane = 0; lane < LANES; lane++) next_row[lane] = fresh_beat[8 * lane +: 8];
       end
     end else if (data_mode) begin
       for (int r = 0; r < ROWS; r++) begin
