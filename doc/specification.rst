@@ -288,7 +288,7 @@ a row holds a word and a half, and beats start only at beat boundaries.
 
 The PHY latency on an idle link is given below, stage by stage, from the PHY
 loopback simulation (``make phy-sim``, both lane counts, four seeds and eight
-beats each, commit c4336af). Receive latency runs from the last bit of a beat
+beats each, commit 402b70e). Receive latency runs from the last bit of a beat
 at the receive pins and transmit latency from tx_word being taken to the first
 bit at the transmit pins. A register stage ends at the clock edge that loads it,
 and the word is handed to the link layer at the edge that loads rx_word. A word
