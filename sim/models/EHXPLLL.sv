@@ -94,8 +94,14 @@ module EHXPLLL #(
   // The outputs are first set at 1 ps, so a four-state simulator shows them
   // unknown until the PLL has power and LOCK falls after time zero. Every
   // edge-triggered reset behind LOCK then sees that fall, whatever order the
-  // simulator starts its processes in. A two-state simulator starts them at 0.
-  initial #1 {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
+  // simulator starts its processes in, and a reset held from time zero leaves
+  // LOCK alone until then. A two-state simulator starts them at 0.
+  bit powered = 1'b0;
+
+  initial begin
+    #1 {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
+    powered = 1'b1;
+  end
 
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
@@ -104,7 +110,7 @@ module EHXPLLL #(
   always @(posedge CLKI or posedge in_reset) begin
     if (in_reset) begin
       running = 1'b0;
-      LOCK = 1'b0;
+      if (powered) LOCK = 1'b0;
       edges = 0;
       first_edge = -1;
     end else begin

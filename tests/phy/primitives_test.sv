@@ -538,11 +538,21 @@ module primitives_test;
 
   always @(posedge pll_lock) lock_time = $time;
 
+  // LOCK must first go low after time zero, so that a four-state simulator shows
+  // the fall to every edge-triggered reset behind it whatever order it starts
+  // its processes in. A two-state simulator starts LOCK at 0 and sees no edge.
+  bit lock_fell_late = 1'b0;
+
+  always @(negedge pll_lock) if ($time > 0) lock_fell_late = 1'b1;
+
   task automatic test_pll();
     real expected_op;
     real op_period, os_period, core_period;
     reference_period = 40000.0 / (1.0 + 100e-6);
     #100000;
+`ifndef VERILATOR
+    check(lock_fell_late, "EHXPLLL LOCK falls after time zero in a four-state simulator");
+`endif
     check(op_count == 0 && pll_lock == 1'b0, "EHXPLLL gives no clock in reset");
     pll_reset = 1'b0;
     release_time_pll = $time;

@@ -122,6 +122,14 @@ planted_primitives divider_release_misaligned CLKDIVF.sv 'count   <= RATIO - 2;'
 planted_primitives cflag_stuck_low DELAYF.sv 'assign CFLAG = .*;' 'assign CFLAG = 1'"'"'b0;'
 planted_primitives pll_locks_early EHXPLLL.sv 'LOCK_TIME_PS    = 10_000_000' 'LOCK_TIME_PS    = 2_000_000'
 
+# The four-state check of LOCK runs in Icarus only
+if plant pll_lock_low_at_time_zero EHXPLLL.sv '#1 {CLKOP' '#0 {CLKOP' &&
+   build_test pll_lock_low_at_time_zero iverilog -g2012 -o "$build/planted/pll_lock_low_at_time_zero/test.vvp" \
+     "$build/planted/pll_lock_low_at_time_zero"/*.sv tests/phy/primitives_test.sv; then
+  run_test fail pll_lock_low_at_time_zero --check "EHXPLLL LOCK falls after time zero in a four-state simulator" \
+    vvp -n "$build/planted/pll_lock_low_at_time_zero/test.vvp"
+fi
+
 # Far ends back to back
 for lanes in 2 6; do
   if build_test "farend_loop_$lanes" "${verilate[@]}" --Mdir "$build/farend_loop_$lanes" \
