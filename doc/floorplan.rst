@@ -52,11 +52,17 @@ link layer of port 0         (2, 40, 40, 80)         beside port 0 receive
 link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2
 reorder buffer of port 0     EBR row 46, x 2 to 62   left half of the middle row
 reorder buffer of port 1     EBR row 46, x 64 to 124 right half of the middle row
-reorder buffer of port 2     EBR row 22, x 64 to 124 right half of the upper row
+reorder buffer of port 2     EBR row 70, x 36 to 96  middle of the third row, beside its tracker
 ============================ ======================= ==================================
 
 The LFE5U-85F has its 208 EBRs in four rows of 52 (die rows 22, 46, 70 and 82),
-so half a row holds the 24 EBRs of one reorder buffer with two to spare. The link
+so half a row holds the 24 EBRs of one reorder buffer with two to spare. Port 2's
+buffer first sat on the upper row, beside its link layer. Its tracker, the
+largest part of the port at about 9,500 cells, was then placed at the bottom of
+the die, so the port spanned the whole die height and its tracker and merge
+paths carried 9 ns of routing. With the buffer on the third row the placer keeps
+port 2 in the lower right and port 1 in the upper right. ``FLOORPLAN_ROB=middle``
+gives the earlier layout back. The link
 and reorder rules find their cells by the instance names of the top level
 (``g_link[i].u_link`` and the 24 EBRs under ``g_port[p].u_cpl.u_rob``). In the
 full design every rule must catch cells, or the script stops nextpnr, so a
