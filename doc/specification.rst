@@ -239,12 +239,15 @@ the training result holds the nibble select in bit 2 and the slip count in bits
 Deskew starts from an arm taken in the middle of a TS on lane 0. From its first
 TS boundary after the arm, each lane writes its bytes into its own elastic
 buffer of 8 bytes, and the buffers are read together, one byte per lane, so the
-rows come out deskewed. Because the arm falls in mid-TS, every lane within half
-a TS (32 UI) of lane 0 starts at the same boundary. The requirement is 8 UI
-either way, and the PHY loopback simulation passes up to 28 UI. A lane more than
-32 UI off starts one TS late. Its TS still look good, so the receiver reports
-trained, but some lane always shows the marker where data would begin, so the
-link never enters data mode. Such a link fails safe and carries no data.
+rows come out deskewed. A byte is written in the cycle its second nibble leaves
+the IDDRX2F, and a row is read in the cycle after the latest lane wrote its
+byte, so the read point follows the latest lane with no slack. Because the arm
+falls in mid-TS, every lane within half a TS (32 UI) of lane 0 starts at the
+same boundary. The requirement is 8 UI either way, and the PHY loopback
+simulation passes up to 28 UI. A lane more than 32 UI off starts one TS late.
+Its TS still look good, so the receiver reports trained, but some lane always
+shows the marker where data would begin, so the link never enters data mode.
+Such a link fails safe and carries no data.
 
 A TS is good when every lane shows the marker in the same row, each LN equals
 its lane index, the complements agree, and every lane carries the same CT. Four
@@ -268,9 +271,88 @@ tx_word_ready low outside data mode.
 A trained receiver that sees a non-TS on all lanes at a TS boundary enters data
 mode and counts stream words from there, word 0 starting at lane 0 of that
 boundary. The receive PHY takes this decision at the first TS boundary after a
-good TS where no lane shows the marker in rows 0 to 3. Waiting for those rows
-delays its data by 6 rx_sclk cycles (40 ns), which the latency figures include.
-The link is up once both directions are in data mode.
+good TS where no lane shows the marker in rows 0 to 3. Only the first rows of
+data mode wait for it. They are then all in the row window, and the gearbox
+takes a row in every cycle, twice the rate at which rows arrive, so within
+eight cycles it has caught up and each row reaches the gearbox in the cycle
+after it leaves the elastic buffer. The link is up once both directions are in data mode.
+
+On a downstream link a stream word is exactly two rows. When a beat reaches the
+transmit PHY while it is sending an IDLE beat, the beat goes out from the next
+word boundary, behind a single IDLE word, and the beats after it keep that
+offset of one word until the next IDLE beat. A beat thus waits at most one word
+(26.7 ns) for the link instead of a whole beat. The receiver cuts its beats from
+the stream without regard to the sender's, so such a beat arrives as the upper
+half of one received beat and the lower half of the next. On the upstream link
+a row holds a word and a half, and beats start only at beat boundaries.
+
+The PHY latency on an idle link is given below, stage by stage, from the PHY
+loopback simulation (``make phy-sim``, both lane counts, four seeds and eight
+beats each, commit 402b70e). Receive latency runs from the last bit of a beat
+at the receive pins and transmit latency from tx_word being taken to the first
+bit at the transmit pins. A register stage ends at the clock edge that loads it,
+and the word is handed to the link layer at the edge that loads rx_word. A word
+in the lower half of a received beat waits for the word after it, which on two
+lanes takes two more rows (26.7 ns). On six lanes it takes at most one more row
+(13.3 ns), a case the loopback does not produce because the upstream
+transmitter keeps its beats aligned.
+
+.. list-table:: PHY latency on an idle link
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Stage
+     - Cycles
+     - Six lanes (ns)
+     - Two lanes (ns)
+   * - Last bit at the pins to its row read from the elastic buffer
+     - 2 rx_sclk after the nibble leaves the IDDRX2F, and up to 4 more behind a later lane
+     - 17.4 to 44.0
+     - 16.7 to 36.5
+   * - Row read to beat written into the FIFO
+     - 1 rx_sclk, 5 when the word is the lower half on two lanes
+     - 6.6 to 6.8
+     - 6.6 to 6.8, lower half 33.2 to 33.4
+   * - Beat written to rx_word (commit into core_clk)
+     - 2 to 3 core_clk
+     - 22.5 to 33.2
+     - 22.5 to 33.1
+   * - Receive, pins to rx_word
+     -
+     - 47.0 to 80.0
+     - 46.6 to 73.8, lower half 73.4 to 96.0
+   * - tx_word taken to its beat read from the FIFO in tx_sclk
+     - 3 to 7 tx_sclk
+     - 20.0 to 46.3
+     - 20.3 to 45.8
+   * - Beat read to the first bit at the pins
+     - 1.5 tx_sclk
+     - 10.0
+     - 10.0
+   * - Transmit, tx_word to the pins
+     -
+     - 30.0 to 56.3
+     - 30.3 to 55.8
+
+The same simulation on the PHY of commit b3c3a84 gave 107.2 to 143.8 ns of
+receive latency on six lanes and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns
+of transmit latency on two lanes. Three changes made the difference. The row
+window no longer delays the data once the gearbox has caught up (46.7 ns), each
+byte is written into the elastic buffer and each row read from it one cycle
+earlier (13.3 ns), and a downstream beat waits for a word boundary rather than a
+beat boundary (26.7 ns at most).
+
+The receive PHY reports no stuck lane, because in data mode it cannot tell one
+from traffic. The stream is neither scrambled nor coded, IDLE is all zeros and
+payload bytes are free. A lane of a healthy link can therefore stay at 0 for as
+long as the link is idle, since the keepalive control frames repeat the same
+bytes and those may be zero on that lane, and at 1 for as long as the payload
+holds 0xFF in that lane's byte positions. No bound on the time without a
+transition separates a stuck lane from either, so the link layer finds stuck
+lanes in the words (see Liveness and link loss). A single stuck lane corrupts
+the frames, which end in a bad CRC or a framing error. All lanes at 0 give
+IDLE, and all lanes at 1 give R words, which stop counting as life after the
+72nd.
 
 After training both sides restart their sequence numbers at 0, the ack field
 reads 1023 until a frame has been received, the NAK epoch starts at 0 on both
@@ -360,8 +442,12 @@ payload words) and a CRC word. A control frame is a header word and a CRC word,
 
 The receiver finds the length of every TLP from its descriptor. A request
 carries payload when its type is MWr or IOWr, and a completion carries its dword
-count of payload. A TLP whose type cannot be parsed, or a frame that would run
-past 128 words, is a framing error.
+count of payload. The count is taken as it stands, so a write with dword count 0
+is its 4-word descriptor alone. A TLP whose count breaks the descriptor rules
+still frames by its count and is delivered, and decode drops it as malformed
+(see Decode and windows). Only a request type outside 00xx, which cannot be
+parsed, or a TLP that would run its frame past 128 words (a dword count above
+122 always does) is a framing error.
 
 The CRC is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
 value 0xFFFF_FFFF, result inverted). It covers the frame bytes in stream order
@@ -379,12 +465,37 @@ ack 5, one TLP and posted limit 3 is 0x4060_1403.
 Transmitter
 ~~~~~~~~~~~
 
-The transmitter packs TLPs that are already queued into one frame, up to 512
-bytes and 16 TLPs. It starts a frame only when the frame's first TLP is
-complete in its buffer, so a frame never waits for data in the middle. A
+The transmitter packs TLPs that are already complete in its buffer into one
+frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
+the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
+length is in the buffer, which is the dword count in beat 0 of a completion or
+beat 1 of a request, and the frame then follows the TLP's beats into the buffer
+(cut-through). A TLP whose count cannot fit a frame is never cut through. A
 request needs a credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
+
+The first beat of a TLP frame waits in the transmitter's output queue until a
+second one is queued, or a third in a frame of fewer than eight beats, so that
+a PHY whose FIFO has run empty between frames does not run dry inside the next
+one. The CRC word follows the last TLP beat after three core cycles.
+
+The core's sources hand over the beats of a TLP back to back once it has
+started, and the core side is faster than any link, so a cut-through frame
+does not run short of data. Should a beat still be missing when the frame needs
+it, with at most one beat left in the transmitter's output queue, the
+transmitter abandons the frame with a resync run before the PHY can run dry
+inside it. It sends the frame again from the retry buffer, under the same
+sequence number, once the TLP is complete. The far receiver ends the abandoned
+frame at the 68th R word or at its CRC word, which is then an R word. In the
+second case it may NAK, and the transmitter replays as for any NAK. The run of
+an abandoned frame counts towards no replay limit and holds the replay timer
+like any other run. A NAK that arrives during it gets a run of its own, because
+a far receiver that took some of the R words for frame words may never see 68
+in a row. A TLP whose beats do not match its dword count is abandoned
+in the same way and recorded in the retry buffer as it really is. A simulation
+assertion in the transmitter fails on every abandoned frame, and the
+transmitter counts them.
 
 Every TLP frame stays in the retry buffer until acknowledged, with at most 64
 unacknowledged frames. The retry buffer keeps the TLPs and the sequence number
@@ -393,10 +504,18 @@ sent or replayed, and the CRC is computed as the frame goes out. The bridge's
 retry buffer holds 512 beats (4 KB) on a downstream link and 1,024 beats (8 KB)
 upstream.
 
-A pending ack or a new NAK goes out in a control frame right after the frame in
-progress whenever the next TLP frame would be longer than 32 words or nothing is
-queued, without waiting for the keepalive. The fields of a TLP frame count only
-at its CRC, and two long frames in a row would outlast the far replay timer.
+A pending ack rides in the header of the next TLP frame when the far replay
+timer allows it, which is in two cases. Either our last frame that advanced the
+ack ended less than T_land ago (0.8 µs downstream, 1.4 µs upstream), because
+the far timer restarted at that advance, or the ack has been due for less than
+T_due. A far end takes T_due = 0.2 µs downstream and 0.8 µs upstream. The bridge
+takes 0 and 0.5 µs, which also covers a link between two bridges, whose own
+latencies are longer. Otherwise, and whenever no TLP frame is ready, the ack
+goes out in a control frame at the next frame boundary. The fields of a frame
+count only at its CRC. A transmitter whose every frame carries a newer ack, as
+under steady traffic from the far end, therefore sends no control frames for
+acks. Both ends of every link follow this rule, and its limits are derived
+under Retry buffers.
 
 While its own receiver hunts, the transmitter finishes the frame or resync run
 in progress and then repeats a round of two control frames and one resync run
@@ -479,7 +598,13 @@ DW2 has bit 95 clear and DW3 is zero. So in valid traffic the longest run of R
 words is 64 payload words and a CRC word, 65 words. If we honour only the
 fields that already make a TLP unparsable, a completion could hold DW2, DW3, 64
 payload words and the CRC, 67 words. A run of 68 is therefore longer than
-anything in any frame.
+anything in any frame that keeps the descriptor rules.
+
+A malformed request that frames by its dword count (see Frames) can carry up
+to 122 payload words. If 67 or more of them in a row are all ones, the receiver
+ends its frame as abandoned, the sender's replays meet the same end, and the
+four-replay rule takes the link down. Only a sender that breaks the descriptor
+rules can cause this.
 
 The sender sends 72 so that the receiver still sees 68 in a row when a bit error
 hits any of the first four R words. An error further in breaks the run, and the
@@ -1063,6 +1188,26 @@ Figures are Gb/s of payload. Unaligned 256-byte reads come back in three pieces,
 3.03 Gb/s and just meet the promise, and it is the framing that puts them 0.7%
 short.
 
+The table counts no control frames, which holds while acks ride in frame
+headers. Under an earlier rule a pending ack went out in a control frame
+whenever the next TLP frame was longer than 32 words. The bridge's write frames
+reach each endpoint about 0.49 million times a second, more often than the
+endpoint's completion frames leave (about 0.33 million a second of some 440
+bytes at 1.0 Gb/s), so nearly every completion frame was followed by an 8-byte
+control frame. That is 8 / 448 = 1.8% of the link and takes the 1.016 to 1.019
+Gb/s of packed 512-byte reads down to 0.998 to 1.001 Gb/s, the promise with
+nothing left for keepalives or gaps in the endpoint's queue. The top-level rate
+case (tb_rate_full, seed 50, at 01cb5f7) measured 0.982 to 0.988 Gb/s per port,
+2.957 Gb/s for three. Under the ack rule of the Transmitter section each
+completion frame of a busy endpoint starts with a newer ack, because the
+bridge's write frames arrive more often, so it carries the ack and the frame
+after it may do the same. Control frames for acks are left to pauses in the
+endpoint's traffic. The upstream link paid the same price for the host's write
+frames, an 8-byte control frame after nearly every completion frame of 280 to
+512 bytes, 1.6 to 2.9% of its time, which the rule removes as well. The gain on
+the endpoint links waits for the testbench's far end to follow the rule and has
+not been measured yet.
+
 The request direction carries the writes and the read requests. 3.0 Gb/s of
 256-byte writes is 1.465 million writes per second in 280-byte frames (two
 272-byte TLPs do not fit one frame), 3.28 Gb/s on the upstream wire. Reads of
@@ -1161,27 +1306,43 @@ grants, which is a second reason that mix falls short.
 Retry buffers
 ~~~~~~~~~~~~~
 
-A frame stays in the retry buffer until its ack is believed. In the worst case
-the far end has just begun a 512-byte frame when our frame arrives. It then
-sends the ack in a control frame right after, or in the next TLP frame when
-that is 32 words or shorter, believed at its CRC. Counted from the end of our
-frame in the link layer, the ack arrives after our transmit latency, the far
-receive latency, the far frame, at most 32 words, the far transmit latency and
-our receive latency, 0.13 + 0.15 + 3.41 + 0.85 + 0.09 + 0.23 = 4.86 µs
-downstream and 0.10 + 0.15 + 1.14 + 0.28 + 0.09 + 0.20 = 1.96 µs upstream.
-T_replay (5 µs and 3 µs) is longer, so a healthy link never replays by timer,
-with 0.14 µs to spare downstream and 1.04 µs upstream. Without the early control
-frame the ack could wait for a whole second frame of 512 bytes (7.42 µs
-downstream), past the timer.
+A frame stays in the retry buffer until its ack is believed. The replay timer
+counts from the later of the end of the oldest unacknowledged frame and the last
+advance of the ack, so an ack that rides in a frame is in time in both cases of
+the Transmitter section. After an advance, the next frame starts within T_land
+and lands within T_land, a 512-byte frame and the beats of it queued for the
+PHY, 0.8 + 3.41 + 0.53 = 4.74 µs downstream and 1.4 + 1.14 + 0.18 = 2.72 µs
+upstream, since both frames take the same path. An ack due for at most T_due
+lands after the far transmit latency, our receive latency, T_due, a 512-byte
+frame, the queued beats, our transmit latency and the far receive latency,
+0.09 + 0.23 + 0.2 + 3.41 + 0.53 + 0.13 + 0.15 = 4.74 µs downstream and
+0.09 + 0.20 + 0.8 + 1.14 + 0.18 + 0.10 + 0.15 = 2.66 µs upstream, and the same
+sums hold with the roles swapped. Otherwise a control frame carries the ack. The
+worst case is then an ack that falls due just after the sender began a 512-byte
+frame that did not advance the ack, 0.09 + 0.23 + 3.41 + 0.05 + 0.53 + 0.13 +
+0.15 = 4.59 µs downstream and 0.09 + 0.20 + 1.14 + 0.02 + 0.18 + 0.10 + 0.15 =
+1.88 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a healthy
+link never replays by timer, with at least 0.26 µs to spare downstream and
+0.28 µs upstream. Without the control frame the ack could wait for a whole
+second frame of 512 bytes (7.42 µs downstream), past the timer. A far frame that
+advanced the ack but failed its CRC restarts no timer, and a replay that may
+follow is harmless.
+
+When the far end's frames are as long as ours, as with 512-byte frames both
+ways on a downstream link, T_due is too short for them to carry the ack and a
+control frame follows nearly every frame, 8 bytes in 520 or 1.5% of the link.
+The one-link test (``make linkit-test``, case traffic, seed 1, at 44a6ad5)
+counts 37 control frames for 37 TLP frames there and none for 114 TLP frames on
+the host link, where the earlier rule sent 112 for 112.
 
 .. table:: Retry buffer demand
 
    ==========================================  ==============================  ========
    Case                                        Downstream                      Upstream
    ==========================================  ==============================  ========
-   Bytes sent in the ack time, plus one frame  1,241                           1,395
+   Bytes sent in the ack time, plus one frame  1,223                           1,736
    Bytes sent in T_replay, plus one frame      1,262                           1,862
-   Frames of 24 bytes sent in the ack time     31, and at most 16 by credits   37
+   Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   52
    Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
    ==========================================  ==============================  ========
 
@@ -1397,7 +1558,7 @@ Latency budget
    * - CRC and commit
      - 25
      - 25
-     - estimate
+     - estimate, the one-link test measures up to 89 (8 core cycles) from the frame's last beat at the PHY to commit
    * - Decode and queue
      - 80
      -
@@ -1415,16 +1576,16 @@ Latency budget
      - 50
      - estimate
    * - Transmit link layer
-     - 45
-     - 45
-     - estimate
+     - 100
+     - 89
+     - one-link test, 9 core cycles on two lanes and 7 to 8 on six from the first beat to the frame's header at the PHY
    * - Transmit PHY
      - 83
      - 53
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
    * - Total
-     - 456
-     - 499
+     - 511
+     - 543
      -
 
 The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
@@ -1433,9 +1594,21 @@ measures from tx_word accepted to the first bit at the pins, and from the first
 bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
 starts at the last bit of the frame. Both PHY figures are taken at their worst.
 The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
-receive PHY and its FIFO. A posted write skips the tracker and takes about
-411 ns. On an idle link both targets are still met, the request with only 44 ns
-to spare and the completion with 301 ns.
+receive PHY and its FIFO. On an idle link the completion target is met with
+257 ns to spare. The request comes to 511 ns with the estimates above, 11 ns
+over its target, and a posted write, which skips the tracker, to about 466 ns.
+
+The transmit link layer row runs from the core's first beat to the frame's
+header at the PHY. A frame starts once the TLP's length is stored, which takes
+beat 1 of a request and beat 0 of a completion, its first beat then passes the
+retry buffer's read pipeline, and it waits in the output queue for the second.
+This row and the receive measurement come from ``make linkit-test`` (case
+latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
+alike. Before frames were cut through (e512b33), the same case measured 17 core
+cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
+above still take 25 ns for the receive link layer, and 45 ns for a beat that is
+already in the link layer, such as the header of a control frame or the last
+beat of a frame. Both are estimates.
 
 Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
