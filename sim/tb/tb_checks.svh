@@ -1472,8 +1472,9 @@
   endtask
 
   // Error completions: the status and error code the specification gives for each cause,
-  // from its table of the port's error codes. Decode's own UR completions have none yet.
+  // code 0 on decode's UR and the port's table of codes otherwise
   function automatic int check_error_code(string cause);
+    if (cause == "read outside every window" || cause == "BAR0 read of two dwords") return 0;
     if (cause == "UR from the endpoint" || cause == "CA from the endpoint") return 1;
     if (cause == "byte-count error" || cause == "split-rule error") return 2;
     if (cause == "lost-link sweep") return 3;
@@ -1753,21 +1754,47 @@
       case_fail($sformatf("DROP_POSTED_0 reads %0d, the host sent %0d writes to the disabled port", value,
                           model.posted_dropped_expected - dropped_before));
 
-    // Endpoint 1 withholds its posted credits while the host writes to ports 1 and 2
-    // The endpoint's 8 slots and the port's posted queue fill first, so the rate is
-    // taken once the stream has run long enough to fill both
-    endpoint[1].receive_stall_until = $time + 1ms;
-    check_measure_writes('{1, 2}, 40us, window / 2, withheld);
+    // Endpoint 1 withholds its posted credits. It takes the 8 writes its credits allow and
+    // 15 more wait in port 1's queue, each holding one of the host's 15 posted credits, so
+    // by the interface document the host can then send no posted write to any port while
+    // completions keep flowing. Port 0 is still disabled, so port 2 carries the read.
     begin
-      // Once 15 writes wait at port 1 the host can send no posted write to any port, so
-      // port 2 gets at most the one write already on its link when the window opens
-      int port2_writes = int'(withheld[2] * (real'(window / 2) * 1e-12) * 1e9 / 2048.0 + 0.5);
-      int allowed = check_planted("blocked") ? -1 : 1;
+      request_record read;
+      int port2_start;
+      int port2_writes;
+      int allowed = check_planted("blocked") ? -1 : 0;
+      time blocked_window = 20us;
+      endpoint[2].hold = 1;
+      host.read(random_address(2, 256, 0), 256, read);
+      wait_pending(2, 1, 20us);
+      endpoint[1].receive_stall_until = $time + 1ms;
+      for (int n = 0; n < 8 + 15; n++) begin
+        bit [7:0] data[$];
+        random_data(256, data);
+        host.write(random_address(1, 256, 1), data);
+      end
+      begin
+        time stop = $time + 60us;
+        while (host_link.queued() != 0 && $time < stop) #100ns;
+        if (host_link.queued() != 0) case_fail("the host could not send 23 writes to port 1 against 8 + 15 slots");
+      end
+      #5us;
+      port2_start = endpoint[2].writes_received;
+      for (int n = 0; n < 2; n++) begin
+        bit [7:0] data[$];
+        random_data(256, data);
+        host.write(random_address(2, 256, 1), data);
+      end
+      endpoint[2].hold = 0;
+      #(blocked_window);
+      port2_writes = endpoint[2].writes_received - port2_start;
+      withheld[2] = real'(port2_writes) * 2048.0 / (real'(blocked_window) * 1e-12) / 1e9;
       $display("RATE with endpoint 1 withholding credits, port 2 carries %0.3f Gb/s (%0d writes in %0t, %0.3f alone)",
-               withheld[2], port2_writes, window / 2, reference[2]);
+               withheld[2], port2_writes, blocked_window, reference[2]);
       if (port2_writes > allowed)
         case_fail($sformatf("port 2 took %0d writes while the host's posted credits were held at port 1",
                             port2_writes));
+      if (!read.closed) case_fail("a completion did not reach the host while posted credits were held");
     end
 
     // The block lasts until the endpoint returns credits, and then every write arrives
