@@ -341,17 +341,6 @@
     end
   end
 
-  bit check_trace_replays = 0;
-  initial check_trace_replays = param_int("TRACE_REPLAYS", 0) != 0;
-  always @(posedge `TB_CORE_CLOCK) if (check_trace_replays) begin
-    if (dut.g_link[1].u_link.transmit.replay_started)
-      $display("[%0t] diag: link 1 replay, timer %0d nak %0d", $time, dut.g_link[1].u_link.transmit.timer_fire,
-               dut.g_link[1].u_link.transmit.nak_pending);
-    if (dut.g_link[3].u_link.transmit.replay_started)
-      $display("[%0t] diag: link 3 replay, timer %0d nak %0d", $time, dut.g_link[3].u_link.transmit.timer_fire,
-               dut.g_link[3].u_link.transmit.nak_pending);
-  end
-
   // Same-cycle register writes, seen at the register bank in reg_clk
   bit     check_collision_on;
   longint check_reg_cycle;
