@@ -1809,7 +1809,9 @@
     else if (name == "tb_stuck_rx_zeros") case_stuck_rx(0);
     else if (name == "tb_port_down_rate") case_port_down_rate();
     else found = 1'b0;
+`ifndef TB_NETLIST
     if (check_crc_on)
       $display("tb: %0d upstream TLP frames checked at the link layer's output, %0d with a bad CRC, %0d gaps",
                check_crc_frames, check_crc_bad, check_crc_gaps);
+`endif
   endtask
