@@ -862,6 +862,7 @@ package refmodel_pkg;
         request_record w = posted_expect[p].at(k);
         w.optional_delivery = 1;
         for (int i = 0; i < w.bytes; i++) memory[p].forget(w.address + 64'(i));
+        forget_open_reads(p, w.address, w.bytes);
       end
     endfunction
 
@@ -892,12 +893,14 @@ package refmodel_pkg;
         r.closed = 1;
         close(r);
       end
+      // A write lost with the retry buffer leaves older data for the reads queued behind it
       for (int p = 0; p < 3; p++) begin
         for (int k = 0; k < np_expect[p].size(); k++) np_expect[p].at(k).optional_delivery = 1;
         for (int k = 0; k < posted_expect[p].size(); k++) begin
           request_record w = posted_expect[p].at(k);
           w.optional_delivery = 1;
           for (int i = 0; i < w.bytes; i++) memory[p].forget(w.address + 64'(i));
+          forget_open_reads(p, w.address, w.bytes);
         end
       end
     endfunction
