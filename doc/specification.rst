@@ -672,8 +672,14 @@ Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
 four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
 is free, its bytes are reserved in the reorder buffer, the port has fewer reads
 outstanding than its limit and the request buffer has room, all in the same
-cycle. I/O requests take a tag in the same way. Up to two requests taken from
-the queue wait in the tracker for their allocation.
+cycle. I/O requests take a tag in the same way. The descriptor at the head of
+the queue is taken into a register at the tracker's edge before any logic sees
+it, and up to two requests taken from the queue, that register included, wait
+in the tracker for their allocation. A request still in the edge register is
+checked against the free space without its word count. It needs
+(length + a0 + 1) / 2 words, rounded down, where a0 is bit 0 of its dword
+address, and that is at most the free words exactly when
+2 × free + 1 − a0 > length, so the compare has no adder in front of it.
 
 The remapped request goes into a buffer of two entries, and the first entry
 drives req_desc and req_valid towards the port's transmit mux. An allocation
@@ -709,7 +715,11 @@ stages, and its new count goes into the slot that is not committed. A commit
 flips the committed slot of every tag the frame wrote and an abort clears their
 written bits, so neither touches the SRAM. A descriptor read while an older
 piece or a frame end is still in the stages is corrected from it, so
-back-to-back pieces for one tag see the count the earlier piece left. Allocate,
+back-to-back pieces for one tag see the count the earlier piece left. The
+correction writes the slot that the earlier piece chose for itself. That is
+always the slot the tag's committed-slot bit leaves free, so the count words of
+the snapshot do not wait for the 256-to-1 selection of that bit, and a
+simulation assertion checks that the two agree. Allocate,
 match and update can each happen in every cycle. Payload writes never leave the
 region reserved for the entry.
 
@@ -753,6 +763,8 @@ of address order, is a byte-count error. The request then ends in the same way, 
 sent and one CA completion for the rest, its buffer space is freed and its tag
 is quarantined, so any later piece for it is discarded. A quarantined tag comes
 back only at the port's next flush, and more than 32 of them retrain the port.
+The quarantine and byte-count error counts take a frame's errors one cycle
+after its commit.
 A piece for a tag that is free or whose request has already ended is discarded.
 
 A tag returns to the free pool only when the last completion of its request has

@@ -95,7 +95,8 @@ cpl-synth: $(addprefix $(CPL_BUILD)/synth/,$(addsuffix .json,$(CPL_SYNTH_TOPS)))
 
 $(CPL_BUILD)/synth/%.json: $(CPL_SRC)
 	@mkdir -p $(CPL_BUILD)/synth
-	yosys -q -l $(CPL_BUILD)/synth/$*.log -p "read_slang -D SYNTHESIS $(CPL_SRC) --top $*; \
+	yosys -q -l $(CPL_BUILD)/synth/$*.log -p "read_slang -D SYNTHESIS $(CPL_SRC) --top $*; hierarchy -top $*; proc; \
+	  setattr -set keep 1 w:*_replica %ci1:+[Q] w:*_replica %d; \
 	  synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(CPL_BUILD)/synth/$*.stat stat"
 
 # Out-of-context place and route at 120 MHz, three seeds of each top side by side

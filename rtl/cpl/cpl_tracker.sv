@@ -97,21 +97,28 @@ module cpl_tracker
   req_desc_t np_fields;
   logic stage_pop;
 
+  // Edge register of the NP queue head: decode's descriptor reaches no logic before a flip-flop here
+  logic [127:0] in_desc;
+  logic in_valid;
+
   always_comb begin
     logic io;
-    np_fields = req_desc_t'(np_desc);
+    np_fields = req_desc_t'(in_desc);
     io = np_fields.req_type == REQ_IORD || np_fields.req_type == REQ_IOWR;
-    np_staged.desc = np_desc;
+    np_staged.desc = in_desc;
     np_staged.iowr = np_fields.req_type == REQ_IOWR;
     np_staged.len = io ? 8'd1 : np_fields.dword_count[7:0];
     np_staged.words = np_staged.iowr ? 7'd0
                     : 7'(({1'b0, np_staged.len} + {8'd0, np_fields.address[0]} + 9'd1) >> 1);
   end
 
-  // A ring of two, so a pop moves a pointer and never the entries
+  // A ring of two, so a pop moves a pointer and never the entries. The edge register counts
+  // against the ring, so its entry always finds room in the next cycle.
   logic [1:0] stage_count_next;
+  logic in_valid_next;
 
-  assign stage_count_next = stage_count + 2'(np_valid && np_ready) - 2'(stage_pop);
+  assign stage_count_next = stage_count + 2'(in_valid) - 2'(stage_pop);
+  assign in_valid_next = np_valid && np_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,23 +126,28 @@ module cpl_tracker
       stage_rd <= 1'b0;
       stage_wr <= 1'b0;
       np_ready <= 1'b0;
+      in_valid <= 1'b0;
     end else if (up_flush) begin
       stage_count <= '0;
       stage_rd <= 1'b0;
       stage_wr <= 1'b0;
       np_ready <= 1'b1;
+      in_valid <= 1'b0;
     end else begin
-      if (np_valid && np_ready) stage_wr <= !stage_wr;
+      if (in_valid) stage_wr <= !stage_wr;
       if (stage_pop) stage_rd <= !stage_rd;
       stage_count <= stage_count_next;
-      np_ready <= stage_count_next != 2'd2;
+      in_valid <= in_valid_next;
+      np_ready <= 3'(stage_count_next) + 3'(in_valid_next) <= 3'd1;
     end
   end
+
+  always_ff @(posedge clk) in_desc <= np_desc;
 
   logic [6:0] stage_words [2];
 
   always_ff @(posedge clk) begin
-    if (np_valid && np_ready) begin
+    if (in_valid) begin
       stage_q[stage_wr] <= np_staged;
       stage_words[stage_wr] <= np_staged.words;
     end
@@ -169,7 +181,7 @@ module cpl_tracker
   logic [12:0] h_bc;
   logic [2:0]  h_status;
   logic [10:0] h_dwc;
-  logic h_split_ok;
+  logic h_split_short, h_split_eq_count, h_split_eq_block;
   logic h_ep;
   cpl_desc_t r_desc;
 
@@ -204,6 +216,14 @@ module cpl_tracker
     end
   end
 
+  // Split rule as sums on the carry chain: a byte count below 32 - la[6:2] dwords adds to la[6:2]
+  // without a carry out of five bits, and a dword count equal to it adds to a multiple of 32
+  logic [5:0] split_bc_sum;
+  logic [4:0] split_dwc_sum;
+
+  assign split_bc_sum = {1'b0, r_desc.byte_count[6:2]} + {1'b0, r_desc.lower_address[6:2]};
+  assign split_dwc_sum = r_desc.dword_count[4:0] + r_desc.lower_address[6:2];
+
   always_ff @(posedge clk) begin
     if (r_valid && r_beat.sop) begin
       h_la <= r_desc.lower_address[11:2];
@@ -211,8 +231,10 @@ module cpl_tracker
       h_status <= r_desc.status;
       h_dwc <= r_desc.dword_count;
       h_ep <= r_desc.poisoned;
-      h_split_ok <= r_desc.dword_count == ((r_desc.byte_count[12:2] < 11'd32 - 11'(r_desc.lower_address[6:2]))
-                                           ? r_desc.byte_count[12:2] : 11'd32 - 11'(r_desc.lower_address[6:2]));
+      h_split_short <= r_desc.byte_count[12:7] == 6'd0 && !split_bc_sum[5];
+      h_split_eq_count <= r_desc.dword_count == r_desc.byte_count[12:2];
+      h_split_eq_block <= r_desc.dword_count[10:6] == 5'd0 && split_dwc_sum == 5'd0
+                          && r_desc.dword_count[5] == (r_desc.lower_address[6:2] == 5'd0);
     end
   end
 
@@ -224,7 +246,6 @@ module cpl_tracker
   count_t c_new;
   logic d_write;
   logic [7:0] d_tag;
-  logic d_done;
   logic d_slot;
   count_t d_new;
 
@@ -340,8 +361,8 @@ module cpl_tracker
   logic b_ep;
   logic b_killed;
   logic [1:0] b_fix_kind;
-  logic b_fix_same;
-  logic b_fix_pending;
+  logic b_same0, b_same1;
+  logic b_pending0, b_pending1;
   count_t b_fix_pending_new;
   count_t b_fix_new;
 
@@ -359,15 +380,17 @@ module cpl_tracker
     b_bc <= h_bc;
     b_status <= h_status;
     b_dwc <= h_dwc;
-    b_split_ok <= h_split_ok;
+    b_split_ok <= h_split_short ? h_split_eq_count : h_split_eq_block;
     b_ep <= h_ep;
     b_killed <= up_flush;
     b_group <= a_group;
     b_high <= 16'(1) << a_tag[7:4];
     b_fix_kind <= c_kind;
-    b_fix_pending <= d_write && d_tag == a_tag;
+    b_pending0 <= d_write && d_tag == a_tag && !d_slot;
+    b_pending1 <= d_write && d_tag == a_tag && d_slot;
     b_fix_pending_new <= d_new;
-    b_fix_same <= c_write && c_tag == a_tag;
+    b_same0 <= c_write && c_tag == a_tag && !c_slot;
+    b_same1 <= c_write && c_tag == a_tag && c_slot;
     b_fix_new <= c_new;
   end
 
@@ -390,39 +413,32 @@ module cpl_tracker
   logic b_shape_ok;
   logic [1:0] b_st;
 
+  logic [3:0] b_bits;
+
   always_comb begin
-    logic [3:0] bits;
-    logic [2*CW-1:0] word;
     snap_t s;
     logic sc, ur, ca;
 
-    bits = '0;
-    for (int g = 0; g < 16; g++) bits |= b_high[g] ? b_group[g] : 4'd0;
-    word = desc_word;
-    s.slot1 = word[2*CW-1:CW];
-    s.slot0 = word[CW-1:0];
-    s.held = bits[3];
-    s.cur = bits[2];
-    s.spec = bits[1];
-    s.free = bits[0];
+    b_bits = '0;
+    for (int g = 0; g < 16; g++) b_bits |= b_high[g] ? b_group[g] : 4'd0;
+    s.held = b_bits[3];
+    s.cur = b_bits[2];
+    s.spec = b_bits[1];
+    s.free = b_bits[0];
 
-    // Piece in stage D while this descriptor was read: slot and per-tag bit written at that edge
-    if (b_fix_pending) begin
-      if (s.cur) s.slot0 = b_fix_pending_new;
-      else s.slot1 = b_fix_pending_new;
-      s.spec = 1'b1;
-    end
+    // Pieces in stage D and leaving stage C while this descriptor was read write the slot that
+    // they chose themselves. It is the one this tag's current bit leaves speculative, so the slot
+    // words do not wait for the 256 to 1 selection of that bit.
+    s.slot0 = b_same0 ? b_fix_new : b_pending0 ? b_fix_pending_new : desc_word[CW-1:0];
+    s.slot1 = b_same1 ? b_fix_new : b_pending1 ? b_fix_pending_new : desc_word[2*CW-1:CW];
+    if (b_pending0 || b_pending1 || b_same0 || b_same1) s.spec = 1'b1;
 
-    // Event that left stage C while this descriptor was read
+    // Frame end that left stage C while this descriptor was read
     if (b_fix_kind == K_COMMIT && s.spec) begin
       s.cur = !s.cur;
       s.spec = 1'b0;
     end else if (b_fix_kind == K_ABORT) begin
       s.spec = 1'b0;
-    end else if (b_fix_kind == K_PIECE && b_fix_same) begin
-      if (s.cur) s.slot0 = b_fix_new;
-      else s.slot1 = b_fix_new;
-      s.spec = 1'b1;
     end
 
     // Event leaving stage C now; a piece of the same tag cannot be one cycle ahead
@@ -556,13 +572,11 @@ module cpl_tracker
     if (!rst_n) begin
       d_write <= 1'b0;
       d_tag <= '0;
-      d_done <= 1'b0;
       d_slot <= 1'b0;
       d_new <= '0;
     end else begin
       d_write <= c_write;
       d_tag <= c_tag;
-      d_done <= c_done;
       d_slot <= c_slot;
       d_new <= c_new;
     end
@@ -629,12 +643,11 @@ module cpl_tracker
     .rd_data (ring_stamp)
   );
 
-  // Frame counters take effect at commit
+  // Frame counters take effect at commit. They count from stage D, a cycle behind the checks, so
+  // that no check result drives a counter's enable directly.
   logic [4:0] frame_errors;
-  logic c_error;
+  logic d_error, d_commit, d_frame_end;
   logic d_unexpected;
-
-  assign c_error = c_kind == K_PIECE && !c_ended && !c_match;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -643,16 +656,23 @@ module cpl_tracker
       bytecount_errors <= '0;
       unexpected <= '0;
       d_unexpected <= 1'b0;
+      d_error <= 1'b0;
+      d_commit <= 1'b0;
+      d_frame_end <= 1'b0;
     end else begin
       d_unexpected <= c_kind == K_PIECE && c_ended;
-      if (c_kind == K_COMMIT || c_kind == K_ABORT) frame_errors <= '0;
-      else if (c_error) frame_errors <= frame_errors + 1'b1;
+      d_error <= c_kind == K_PIECE && !c_ended && !c_match;
+      d_commit <= c_kind == K_COMMIT;
+      d_frame_end <= c_kind == K_COMMIT || c_kind == K_ABORT;
+
+      if (d_frame_end) frame_errors <= '0;
+      else if (d_error) frame_errors <= frame_errors + 1'b1;
 
       if (port_flush) quarantined <= '0;
-      else if (c_kind == K_COMMIT) quarantined <= quarantined + 9'(frame_errors);
+      else if (d_commit) quarantined <= quarantined + 9'(frame_errors);
 
       if (clear_counters) bytecount_errors <= '0;
-      else if (c_kind == K_COMMIT && bytecount_errors <= 32'hFFFF_FFFF - 32'(frame_errors))
+      else if (d_commit && bytecount_errors <= 32'hFFFF_FFFF - 32'(frame_errors))
         bytecount_errors <= bytecount_errors + 32'(frame_errors);
 
       if (clear_counters) unexpected <= '0;
@@ -800,21 +820,30 @@ module cpl_tracker
   logic [12:0] free_words;
   logic head_fits;
   logic [12:0] free_taken, free_next, free_kept_next, free_taken_next;
-  logic [6:0] words_kept, words_taken;
   logic fits_kept, fits_taken, fits_answered;
+  logic in_fits_free, in_fits_taken;
+  logic [14:0] in_over_free, in_over_taken;
 
   // Whether next cycle's head fits, for both outcomes of this cycle's allocation. Words released in
   // this cycle count only from the next compare on, which keeps each compare behind one subtraction.
+  // The entry in the edge register is checked without its word count: free words cover
+  // (len + a0 + 1) / 2 exactly when {free, !a0} > len, so no adder sits in front of the compare,
+  // and an I/O read of one dword needs one free word. The compare is {free, !a0} + ~len, whose
+  // top bit is clear exactly when it holds, written as a sum to keep it on the carry chain.
   always_comb begin
+    logic in_io;
     free_taken = free_words - {6'd0, stage_words[stage_rd]};
     free_kept_next = free_words + (release_valid ? {6'd0, release_words} : 13'd0);
     free_taken_next = free_taken + (release_valid ? {6'd0, release_words} : 13'd0);
     free_next = alloc_fire ? free_taken_next : free_kept_next;
-    words_kept = (stage_count == 2'd0) ? np_staged.words : stage_words[stage_rd];
-    words_taken = (stage_count == 2'd2) ? stage_words[!stage_rd] : np_staged.words;
-    fits_kept = free_words >= {6'd0, words_kept};
-    fits_taken = free_taken >= {6'd0, words_taken};
-    fits_answered = free_words >= {6'd0, words_taken};
+    in_over_free = {1'b0, free_words, !np_fields.address[0]} + {7'h7F, ~np_fields.dword_count[7:0]};
+    in_over_taken = {1'b0, free_taken, !np_fields.address[0]} + {7'h7F, ~np_fields.dword_count[7:0]};
+    in_io = np_fields.req_type == REQ_IORD || np_fields.req_type == REQ_IOWR;
+    in_fits_free = np_staged.iowr || (in_io ? free_words != 13'd0 : !in_over_free[14]);
+    in_fits_taken = np_staged.iowr || (in_io ? free_taken != 13'd0 : !in_over_taken[14]);
+    fits_kept = (stage_count == 2'd0) ? in_fits_free : free_words >= {6'd0, stage_words[stage_rd]};
+    fits_taken = (stage_count == 2'd2) ? free_taken >= {6'd0, stage_words[!stage_rd]} : in_fits_taken;
+    fits_answered = (stage_count == 2'd2) ? free_words >= {6'd0, stage_words[!stage_rd]} : in_fits_free;
   end
   logic [8:0] outstanding;
   logic [WORD_W-1:0] alloc_ptr;
@@ -952,7 +981,8 @@ module cpl_tracker
 
   always_ff @(posedge clk) begin
     if (!req_valid || req_take) req_desc <= skid_valid ? skid_desc : new_desc;
-    if (alloc_fire) skid_desc <= new_desc;
+    // Only an allocation without a waiting entry loads it, so no allocation enable is needed
+    if (!skid_valid) skid_desc <= new_desc;
   end
 
   assign tags_in_use = outstanding;
@@ -977,6 +1007,29 @@ module cpl_tracker
     end
   end
 
+  // Frame end and done bit of stage D, one copy per group of 16 tags
+  logic [15:0] commit_group, end_group, done_group;
+
+  for (genvar g = 0; g < 16; g++) begin : g_event
+    logic commit_replica, end_replica, done_replica;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        commit_replica <= 1'b0;
+        end_replica <= 1'b0;
+        done_replica <= 1'b0;
+      end else begin
+        commit_replica <= b_kind == K_COMMIT;
+        end_replica <= b_kind == K_COMMIT || b_kind == K_ABORT;
+        done_replica <= c_done;
+      end
+    end
+
+    assign commit_group[g] = commit_replica;
+    assign end_group[g] = end_replica;
+    assign done_group[g] = done_replica;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
@@ -992,17 +1045,17 @@ module cpl_tracker
 
         // A frame end always follows the pieces still pending in stage D
         if (port_flush || alloc_hit[t]) spec[t] <= 1'b0;
-        else if (c_kind == K_COMMIT || c_kind == K_ABORT) spec[t] <= 1'b0;
+        else if (end_group[t / 16]) spec[t] <= 1'b0;
         else if (d_hit[t]) spec[t] <= 1'b1;
 
         if (alloc_hit[t]) cur[t] <= 1'b0;
-        else if (c_kind == K_COMMIT && staged[t]) cur[t] <= !cur[t];
+        else if (commit_group[t / 16] && staged[t]) cur[t] <= !cur[t];
 
         if (port_flush) donec[t] <= 1'b1;
         else if (alloc_hit[t]) donec[t] <= 1'b0;
-        else if (c_kind == K_COMMIT && staged[t]) donec[t] <= d_hit[t] ? d_done : dones[t];
+        else if (commit_group[t / 16] && staged[t]) donec[t] <= d_hit[t] ? done_group[t / 16] : dones[t];
 
-        if (d_hit[t]) dones[t] <= d_done;
+        if (d_hit[t]) dones[t] <= done_group[t / 16];
       end
     end
   end
@@ -1051,6 +1104,9 @@ module cpl_tracker
       $error("cpl_tracker: two writes to one count bank");
     if (checking && b_kind == K_PIECE && c_write && c_tag == b_tag)
       $error("cpl_tracker: descriptors of one tag one cycle apart");
+    if (checking && b_kind == K_PIECE && !b_bits[0]
+        && (((b_pending0 || b_same0) && !b_bits[2]) || ((b_pending1 || b_same1) && b_bits[2])))
+      $error("cpl_tracker: corrected write in the current slot of its tag");
     if (checking && alloc_fire && (held[alloc_tag] || !donec[alloc_tag] || (alloc_q && alloc_q_tag == alloc_tag)))
       $error("cpl_tracker: allocated a tag in use");
   end
