@@ -719,18 +719,23 @@ module cpl_tracker
       pay_valid <= {pay_valid[1:0], a_payload};
       if (w_new) begin
         wp_ok <= w_ok && !up_flush;
-        wp_half <= w_pos[0];
         wp_left <= w_dwords;
-        wp_word <= word_add(w_base, w_pos[8:1]);
-        wp_next <= word_add(w_base, w_pos[8:1] + 8'd1);
       end else begin
         if (up_flush) wp_ok <= 1'b0;
-        if (pay_valid[2] && wp_left != 8'd0) begin
+        if (pay_valid[2] && wp_left != 8'd0)
           wp_left <= (pay_beat[2].hi_valid && wp_left >= 8'd2) ? wp_left - 8'd2 : wp_left - 8'd1;
-          wp_word <= wp_next;
-          wp_next <= word_inc(wp_next);
-        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_new) begin
+      wp_half <= w_pos[0];
+      wp_word <= word_add(w_base, w_pos[8:1]);
+      wp_next <= word_add(w_base, w_pos[8:1] + 8'd1);
+    end else if (pay_valid[2] && wp_left != 8'd0) begin
+      wp_word <= wp_next;
+      wp_next <= word_inc(wp_next);
     end
   end
 
@@ -740,21 +745,26 @@ module cpl_tracker
     pay_beat[2] <= pay_beat[1];
   end
 
+  logic wp_go, wp_two;
+
+  assign wp_go  = pay_valid[2] && wp_left != 8'd0 && wp_ok && !up_flush;
+  assign wp_two = pay_beat[2].hi_valid && wp_left >= 8'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rob_lo_en <= 1'b0;
       rob_hi_en <= 1'b0;
     end else begin
-      logic go, two;
-      go = pay_valid[2] && wp_left != 8'd0 && wp_ok && !up_flush;
-      two = pay_beat[2].hi_valid && wp_left >= 8'd2;
-      rob_lo_en <= go && (!wp_half || two);
-      rob_hi_en <= go && (wp_half || two);
-      rob_lo_addr <= wp_half ? wp_next : wp_word;
-      rob_hi_addr <= wp_word;
-      rob_lo_data <= wp_half ? pay_beat[2].data[63:32] : pay_beat[2].data[31:0];
-      rob_hi_data <= wp_half ? pay_beat[2].data[31:0] : pay_beat[2].data[63:32];
+      rob_lo_en <= wp_go && (!wp_half || wp_two);
+      rob_hi_en <= wp_go && (wp_half || wp_two);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rob_lo_addr <= wp_half ? wp_next : wp_word;
+    rob_hi_addr <= wp_word;
+    rob_lo_data <= wp_half ? pay_beat[2].data[63:32] : pay_beat[2].data[31:0];
+    rob_hi_data <= wp_half ? pay_beat[2].data[31:0] : pay_beat[2].data[63:32];
   end
 
   // Highest set bit of eight, as two levels of halves so it maps to three LUT levels
@@ -781,17 +791,20 @@ module cpl_tracker
     logic any;
     logic [1:0] cooldown_next;
 
+    logic [7:0] usable [8];
+
+    always_comb begin
+      for (int g = 0; g < 8; g++)
+        for (int i = 0; i < 8; i++) usable[g][i] = !held[4*(8*g + i) + b] && donec[4*(8*g + i) + b];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        group_any <= '0;
-      end else begin
-        for (int g = 0; g < 8; g++) begin
-          logic [7:0] v;
-          for (int i = 0; i < 8; i++) v[i] = !held[4*(8*g + i) + b] && donec[4*(8*g + i) + b];
-          group_any[g] <= |v;
-          group_first[g] <= first_of_8(v);
-        end
-      end
+      if (!rst_n) group_any <= '0;
+      else for (int g = 0; g < 8; g++) group_any[g] <= |usable[g];
+    end
+
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < 8; g++) group_first[g] <= first_of_8(usable[g]);
     end
 
     always_comb begin
