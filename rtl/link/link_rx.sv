@@ -2,11 +2,13 @@
 //
 // A framer walks both stream words of each beat in one cycle and tags every
 // word (header, TLP word, CRC word), reading the TLP lengths from the
-// descriptors. The next stage checks the CRC, decides the fate of each frame at
-// its CRC word, and realigns the TLP words of in-sequence frames into core beats,
-// which leave through a small queue with their commit or abort. A bad frame
-// sends the framer into hunt until a run of resync words; such a run also ends
-// any frame it lands in.
+// descriptors. The stage ahead of it makes every length sum against the
+// frame's room, so the framer's own loop holds only muxes and flags. The next
+// stage checks the CRC, decides the fate of each frame at its CRC word, and
+// realigns the TLP words of in-sequence frames into core beats, which leave
+// through a small queue with their commit or abort. A bad frame sends the
+// framer into hunt until a run of resync words; such a run also ends any frame
+// it lands in.
 module link_rx
   import bridge_pkg::*;
   import link_crc_pkg::*;
@@ -74,12 +76,14 @@ module link_rx
     logic [1:0] pre;                    // words of the current TLP before its length word
     logic       known;                  // the length word has passed
     logic [6:0] remain;                 // words of the current TLP still to come
-    logic [6:0] len;                    // words of the current TLP
+    logic       remain_one;             // remain is 1
+    logic       remain_two;             // remain is 2
     logic [3:0] left;                   // TLPs after the current one
-    logic [6:0] room;                   // TLP words the frame can still take before the current TLP
+    logic [6:0] room;                   // TLP words the frame can still take after the current TLP
     logic       deliver;                // the frame is the expected one
     logic [6:0] run;                    // resync words in a row
     logic [9:0] expect_seq;             // next sequence, assuming earlier frames pass
+    logic [9:0] expect_plus;            // expect_seq + 1
   } framer_t;
 
   // Everything the framer needs from one word, decoded a stage ahead
@@ -94,6 +98,31 @@ module link_rx
     logic [6:0] rest;                   // words after the length word
     logic [3:0] count;
   } decode_t;
+
+  // What the framer's step takes from one word
+  typedef struct packed {
+    logic       resync;
+    logic       idle;
+    logic       ts_seen;
+    logic       tlp_header;
+    logic       control_header;
+    logic       len_bad;
+    logic [6:0] rest;
+    logic       rest_one;
+    logic       rest_two;
+    logic [3:0] count;
+  } word_t;
+
+  // The length sums of a word against the frame's room, a stage ahead of the framer
+  typedef struct packed {
+    word_t      w;
+    logic       fits;                   // len fits the room the framer held a cycle ago
+    logic       fits_new;               // len fits an empty frame
+    logic [6:0] room_after;
+    logic [6:0] room_after_new;
+    logic [6:0] rest_less;
+    logic       rest_three;
+  } prepared_t;
 
   typedef struct packed {
     logic header;
@@ -136,13 +165,79 @@ module link_rx
     return d;
   endfunction
 
-  // One word of the framer; the wide compares and sums come in precomputed, so that the
-  // upper word's step holds no carry chain behind the lower word's
-  function automatic void framer_step(input framer_t current, input decode_t d, input logic seq_match,
-                                      input logic forced, input logic run_alive, input logic words_ok,
-                                      input logic [6:0] run_more, input logic [6:0] remain_less,
-                                      input logic remain_one, input logic [9:0] seq_more,
-                                      input logic [6:0] room_less,
+  function automatic prepared_t prepare(decode_t d, logic [6:0] room);
+    prepared_t  p;
+    logic [7:0] after, after_new;
+    after            = {1'b0, room} - {1'b0, d.len};
+    after_new        = 8'(FRAME_WORDS) - {1'b0, d.len};
+    p.w.resync         = d.resync;
+    p.w.idle           = d.idle;
+    p.w.ts_seen        = d.ts_seen;
+    p.w.tlp_header     = d.tlp_header;
+    p.w.control_header = d.control_header;
+    p.w.len_bad        = d.len_bad;
+    p.w.rest           = d.rest;
+    p.w.rest_one       = d.rest == 7'd1;
+    p.w.rest_two       = d.rest == 7'd2;
+    p.w.count          = d.count;
+    p.fits           = !after[7];
+    p.fits_new       = !after_new[7];
+    p.room_after     = after[6:0];
+    p.room_after_new = after_new[6:0];
+    p.rest_less      = d.rest - 7'd1;
+    p.rest_three     = d.rest == 7'd3;
+    return p;
+  endfunction
+
+  // Counts down and thresholds in plain gates, so that none of them puts a carry chain into the
+  // framer's loop
+  function automatic logic [6:0] decrement(logic [6:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      decrement[i] = value[i] ^ borrow;
+      borrow       = borrow && !value[i];
+    end
+  endfunction
+
+  function automatic logic [3:0] decrement_left(logic [3:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      decrement_left[i] = value[i] ^ borrow;
+      borrow            = borrow && !value[i];
+    end
+  endfunction
+
+  function automatic logic at_least(logic [6:0] value, logic [6:0] bound);
+    logic above, equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 6; i >= 0; i--) begin
+      above = above || (equal && value[i] && !bound[i]);
+      equal = equal && (value[i] == bound[i]);
+    end
+    return above || equal;
+  endfunction
+
+  // Counts that the step of one word may take on
+  typedef struct packed {
+    logic [6:0] remain_less;
+    logic       less_one;               // remain_less is 1
+    logic       less_two;               // remain_less is 2
+    logic       remain_one;
+    logic [3:0] left_less;
+    logic       left_zero;
+    logic       fits;
+    logic [6:0] room_after;
+  } counts_t;
+
+  // One word of the framer; every sum and compare comes in precomputed, so the two steps of a
+  // beat hold no carry chain
+  function automatic void framer_step(input framer_t current, input word_t d, input logic seq_match,
+                                      input logic forced, input logic run_alive, input counts_t c,
+                                      input logic [6:0] run_more,
+                                      input logic [9:0] seq_after,
                                       output framer_t next, output tag_t tag);
     mode_t mode;
 
@@ -193,34 +288,40 @@ module link_rx
         tag.tlp     = 1'b1;
         tag.sop     = !current.known && current.pre == 2'd0;
         if (!current.known && current.pre == 2'(LEN_POS)) begin
-          if (d.len_bad || !words_ok) begin
+          if (d.len_bad || !c.fits) begin
             tag.error    = 1'b1;
             tag.tlp      = 1'b0;
             next.mode    = M_HUNT;
             next.deliver = 1'b0;
           end else begin
-            next.known  = 1'b1;
-            next.remain = d.rest;
-            next.len    = d.len;
+            next.known      = 1'b1;
+            next.remain     = d.rest;
+            next.remain_one = d.rest_one;
+            next.remain_two = d.rest_two;
+            next.room       = c.room_after;
           end
         end else if (!current.known) begin
           next.pre = current.pre + 2'd1;
-        end else if (remain_one) begin
+        end else if (c.remain_one) begin
           tag.eop    = 1'b1;
           next.pre   = '0;
           next.known = 1'b0;
-          next.room  = room_less;
-          next.left  = current.left - 4'd1;
-          if (current.left == 4'd0) next.mode = M_CRC;
+          next.left  = c.left_less;
+          if (c.left_zero) next.mode = M_CRC;
         end else begin
-          next.remain = remain_less;
+          next.remain     = c.remain_less;
+          next.remain_one = c.less_one;
+          next.remain_two = c.less_two;
         end
       end
       M_CRC: begin
         tag.crc   = 1'b1;
         tag.life  = 1'b1;
         next.mode = M_HDR;
-        if (current.deliver) next.expect_seq = seq_more;
+        if (current.deliver) begin
+          next.expect_seq  = current.expect_plus;
+          next.expect_plus = seq_after;
+        end
         next.deliver = 1'b0;
       end
       default: begin
@@ -234,129 +335,156 @@ module link_rx
   logic        valid_in;
   decode_t     dec_lo, dec_hi;
   logic [9:0]  seq_lo, seq_hi;
-  decode_t     dec_lo_now;
-  logic [6:0]  rest_less_lo;
-  logic        rest_one_lo;
-
-  assign dec_lo_now = decode(rx_word[31:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_in      <= '0;
-      valid_in     <= 1'b0;
-      dec_lo       <= '0;
-      rest_less_lo <= '0;
-      rest_one_lo  <= 1'b0;
-      dec_hi       <= '0;
-      seq_lo       <= '0;
-      seq_hi       <= '0;
+      word_in  <= '0;
+      valid_in <= 1'b0;
+      dec_lo   <= '0;
+      dec_hi   <= '0;
+      seq_lo   <= '0;
+      seq_hi   <= '0;
     end else begin
-      word_in      <= rx_word;
-      valid_in     <= rx_word_valid && active && !clear;
-      dec_lo       <= dec_lo_now;
-      rest_less_lo <= dec_lo_now.rest - 7'd1;
-      rest_one_lo  <= dec_lo_now.rest == 7'd1;
-      dec_hi       <= decode(rx_word[63:32]);
-      seq_lo       <= rx_word[29:20];
-      seq_hi       <= rx_word[61:52];
+      word_in  <= rx_word;
+      valid_in <= rx_word_valid && active && !clear;
+      dec_lo   <= decode(rx_word[31:0]);
+      dec_hi   <= decode(rx_word[63:32]);
+      seq_lo   <= rx_word[29:20];
+      seq_hi   <= rx_word[61:52];
+    end
+  end
+
+  // Length sums against the room, one stage ahead of the framer. The framer may change its room
+  // in the cycle the sums are made: at a header it starts a fresh frame, so the sums against an
+  // empty frame are kept too, and at a length word it takes the TLP, but the next length word
+  // is at least four words behind, so no word of the following beat needs the room.
+  framer_t     framer, framer_mid, framer_next;
+  prepared_t   prep_lo, prep_hi;
+  logic [63:0] word_e;
+  logic [9:0]  seq_e_lo, seq_e_hi;
+  logic        valid_e, room_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_e   <= '0;
+      valid_e  <= 1'b0;
+      prep_lo  <= '0;
+      prep_hi  <= '0;
+      seq_e_lo <= '0;
+      seq_e_hi <= '0;
+    end else begin
+      word_e   <= word_in;
+      valid_e  <= valid_in && active && !clear;
+      prep_lo  <= prepare(dec_lo, framer.room);
+      prep_hi  <= prepare(dec_hi, framer.room);
+      seq_e_lo <= seq_lo;
+      seq_e_hi <= seq_hi;
     end
   end
 
   // Framer, both words of a beat. The upper word sees the state the lower one leaves, and
-  // every compare it needs is made beside the lower word's step rather than behind it.
-  // The frame word sum is shared because a length word and the end of a TLP never share a beat.
-  // The frame's room is kept as a count down, so the length check is one compare of two registers
-  // and the run's thresholds are flags set as the run is written. R words are life only within
-  // the length of a resync run, so lanes stuck at ones look silent.
-  framer_t    framer, framer_mid, framer_next;
+  // every count it needs is made beside the lower word's step rather than behind it.
+  // R words are life only within the length of a resync run, so lanes stuck at ones look silent.
   tag_t       tag_lo, tag_hi;
-  logic       squash, forced_lo, forced_hi, match_lo, match_hi, words_ok, crc_first;
+  logic       squash, forced_lo, forced_hi, match_lo, match_hi, crc_first;
   logic       run_full, run_near, run_alive, run_alive_hi;
-  logic [9:0] expected, expect_next;
+  logic [9:0] expected, seq_after;
+  counts_t    counts_lo, counts_hi;
+  logic       loaded_lo, counted_lo;
+  logic [6:0] run_two, run_hi;
 
-  assign expect_next = framer.expect_seq + 10'd1;
-  assign crc_first   = framer.mode == M_CRC && !forced_lo;
-  assign forced_lo   = !dec_lo.resync && run_full;
-  assign forced_hi   = !dec_hi.resync && dec_lo.resync && run_near;
-  assign match_lo    = seq_lo == framer.expect_seq;
-  assign match_hi    = (crc_first && framer.deliver) ? seq_hi == expect_next
-                                                     : seq_hi == framer.expect_seq;
-  assign words_ok    = (!framer.known && framer.pre == 2'(LEN_POS)) ? dec_lo.len <= framer.room
-                                                                    : dec_hi.len <= framer.room;
+  assign crc_first = framer.mode == M_CRC && !forced_lo;
+  assign forced_lo = !prep_lo.w.resync && run_full;
+  assign forced_hi = !prep_hi.w.resync && prep_lo.w.resync && run_near;
+  assign match_lo  = seq_e_lo == framer.expect_seq;
+  assign match_hi  = (crc_first && framer.deliver) ? seq_e_hi == framer.expect_plus
+                                                   : seq_e_hi == framer.expect_seq;
+  assign seq_after = framer.expect_plus + 10'd1;
 
-  // Sums for both steps, from the registered state
-  // The lower word's step loaded the remaining count from its length word, or counted it down
-  logic [6:0] run_one, run_two, run_hi, remain_less_lo, remain_less_hi;
-  logic       remain_one_hi, loaded_lo, counted_lo;
-  logic [6:0] room_less_lo, room_loaded;
-
-  assign room_less_lo = framer.room - framer.len;
-  assign room_loaded  = framer.room - dec_lo.len;
-
-  assign run_one        = (framer.run == 7'd127) ? 7'd127 : framer.run + 7'd1;
-  assign run_two        = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
-  assign run_hi         = dec_lo.resync ? run_two : 7'd1;
-  assign remain_less_lo = framer.remain - 7'd1;
+  // The run of the lower word is overwritten by the upper one, so only the upper sum is kept
+  assign run_two = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
+  assign run_hi  = prep_lo.w.resync ? run_two : 7'd1;
 
   always_comb begin
-    framer_step(framer, dec_lo, match_lo, forced_lo, run_alive, words_ok, run_one, remain_less_lo,
-                framer.remain == 7'd1, expect_next, room_less_lo, framer_mid, tag_lo);
+    counts_lo.remain_less = decrement(framer.remain);
+    counts_lo.less_one    = framer.remain_two;
+    counts_lo.less_two    = framer.remain == 7'd3;
+    counts_lo.remain_one  = framer.remain_one;
+    counts_lo.left_less   = decrement_left(framer.left);
+    counts_lo.left_zero   = framer.left == 4'd0;
+    counts_lo.fits        = room_fresh ? prep_lo.fits_new : prep_lo.fits;
+    counts_lo.room_after  = room_fresh ? prep_lo.room_after_new : prep_lo.room_after;
+
+    framer_step(framer, prep_lo.w, match_lo, forced_lo, run_alive, counts_lo, 7'd0,
+                seq_after, framer_mid, tag_lo);
+
+    // An upper word that ends a TLP or carries a length follows a lower word that changed
+    // neither the TLP count nor the room, so it takes the registered ones
     loaded_lo  = !framer.known && framer_mid.known;
     counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
+    counts_hi  = counts_lo;
     if (loaded_lo) begin
-      remain_less_hi = rest_less_lo;
-      remain_one_hi  = rest_one_lo;
+      counts_hi.remain_less = prep_lo.rest_less;
+      counts_hi.less_one    = prep_lo.w.rest_two;
+      counts_hi.less_two    = prep_lo.rest_three;
+      counts_hi.remain_one  = prep_lo.w.rest_one;
     end else if (counted_lo) begin
-      remain_less_hi = framer.remain - 7'd2;
-      remain_one_hi  = framer.remain == 7'd2;
-    end else begin
-      remain_less_hi = remain_less_lo;
-      remain_one_hi  = framer.remain == 7'd1;
+      counts_hi.remain_less = {6'(decrement({1'b0, framer.remain[6:1]})), framer.remain[0]};
+      counts_hi.less_one    = framer.remain == 7'd3;
+      counts_hi.less_two    = framer.remain == 7'd4;
+      counts_hi.remain_one  = framer.remain_two;
     end
-    framer_step(framer_mid, dec_hi, match_hi, forced_hi, !dec_lo.resync || run_alive_hi, words_ok, run_hi,
-                remain_less_hi, remain_one_hi, expect_next, loaded_lo ? room_loaded : room_less_lo,
-                framer_next, tag_hi);
+    counts_hi.fits       = room_fresh ? prep_hi.fits_new : prep_hi.fits;
+    counts_hi.room_after = room_fresh ? prep_hi.room_after_new : prep_hi.room_after;
+
+    framer_step(framer_mid, prep_hi.w, match_hi, forced_hi, !prep_lo.w.resync || run_alive_hi,
+                counts_hi, run_hi, seq_after, framer_next, tag_hi);
   end
 
   logic [63:0] word_s;
   tag_t        tag_lo_s, tag_hi_s;
   logic        valid_s;
 
+  // The run thresholds of the next beat come from the registered run, two words ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      framer       <= '{mode: M_HDR, default: '0};
+      framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
       run_full     <= 1'b0;
       run_near     <= 1'b0;
       run_alive    <= 1'b1;
       run_alive_hi <= 1'b1;
+      room_fresh   <= 1'b0;
       valid_s      <= 1'b0;
       word_s       <= '0;
       tag_lo_s <= '0;
       tag_hi_s <= '0;
     end else if (clear || !active) begin
-      framer       <= '{mode: M_HDR, default: '0};
+      framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
       run_full     <= 1'b0;
       run_near     <= 1'b0;
       run_alive    <= 1'b1;
       run_alive_hi <= 1'b1;
+      room_fresh   <= 1'b0;
       valid_s      <= 1'b0;
     end else begin
-      valid_s  <= valid_in && !squash;
-      word_s   <= word_in;
-      tag_lo_s <= tag_lo;
-      tag_hi_s <= tag_hi;
-      if (valid_in) begin
-        run_full     <= framer_next.run >= 7'(RESYNC_DETECT_WORDS);
-        run_near     <= framer_next.run >= 7'(RESYNC_DETECT_WORDS - 1);
-        run_alive    <= framer_next.run < 7'(RESYNC_SEND_WORDS);
-        run_alive_hi <= framer_next.run < 7'(RESYNC_SEND_WORDS - 1);
+      valid_s    <= valid_e && !squash;
+      word_s     <= word_e;
+      tag_lo_s   <= tag_lo;
+      tag_hi_s   <= tag_hi;
+      room_fresh <= valid_e && !squash && (tag_lo.header || tag_hi.header);
+      if (valid_e) begin
+        run_full     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 2));
+        run_near     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 3));
+        run_alive    <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 2)));
+        run_alive_hi <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 3)));
       end
       if (squash) begin
-        framer.mode       <= M_HUNT;
-        framer.deliver    <= 1'b0;
-        framer.expect_seq <= expected;
-        if (valid_in) framer.run <= framer_next.run;
-      end else if (valid_in) begin
+        framer.mode        <= M_HUNT;
+        framer.deliver     <= 1'b0;
+        framer.expect_seq  <= expected;
+        framer.expect_plus <= expected + 10'd1;
+        if (valid_e) framer.run <= framer_next.run;
+      end else if (valid_e) begin
         framer <= framer_next;
       end
     end
@@ -441,9 +569,10 @@ module link_rx
   assign crc_word_valid = crc_at_lo || crc_at_hi;
   assign crc_good       = crc_at_lo ? lo_match : residue_ok;
 
-  // The TLP count of a header only matters to the framer, and the sequence only through the flags
+  // The TLP count of a header only matters to the framer, and the sequence only through the flags.
+  // An upper word never ends a TLP in the lower word's place, so it needs no later counts.
   logic unused_fields;
-  assign unused_fields = ^{header_now[21], header_now[7:4]};
+  assign unused_fields = ^{header_now[21], header_now[7:4], prep_hi.rest_less, prep_hi.rest_three};
 
   // Fate of the frame at its CRC word
   logic       is_control, delivering, in_hunt, in_sequence, behind, seq_odd;
