@@ -1,6 +1,6 @@
 # Shorter routes in the completion tracker
 
-The fifth full place and route left core_clk at 78.0 MHz (seed 1) and 83.3 MHz (seed 3) against
+The fourth full place and route (runs/2026-12-21-full-pnr-4) left core_clk at 78.0 MHz (seed 1) and 83.3 MHz (seed 3) against
 90 MHz. Three of its worst paths were in the completion port, and each had little logic but long
 routes, because a tracker of about 9,500 cells spreads over most of the die height (port 2's over
 rows 7 to 90):
