@@ -1570,7 +1570,7 @@ Latency budget
    * - CRC and commit
      - 25
      - 25
-     - estimate, the one-link test measures up to 89 (8 core cycles) from the frame's last beat at the PHY to commit
+     - estimate, the one-link test measures up to 100 (9 core cycles) from the frame's last beat at the PHY to commit
    * - Decode and queue
      - 80
      -
@@ -1770,12 +1770,8 @@ Known weaknesses
      - Effect
    * - Bit error inside a resync run past its fourth word, or in both NAK control frames of every round while the sender is busy
      - With a second error in one recovery the hunt deadline can expire, and the port goes down with its requests aborted
-   * - A receive link stuck at all ones with its clock running
-     - Every word is R, which counts as life in sync, so only the replay rule can notice it, and only while frames are unacknowledged
    * - Lanes of one link skewed by more than 32 UI
      - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
-   * - Poisoned completion pieces
-     - The poisoned bit of a piece is not carried into the merged completion, so poisoned data reaches the host as good data
    * - Idle request latency
      - 456 ns against 500 ns rests on estimates for the link layer and decode, and a stage 44 ns slower than estimated misses the target on an idle link
    * - Loaded latency
