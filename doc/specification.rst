@@ -644,13 +644,29 @@ cycles after the link layer makes it. It uses the core's copy of the
 configuration one cycle after that copy changes, which is the cycle in which it
 takes the request behind an in-band register write.
 
+Every beat passes one decode stage on its way from the receive buffer to the
+decoder. The stage registers the beat together with the checks of its request
+type, dword count, payload shape, 4 KB boundary and I/O address, so the decoder
+acts on registered flags and never on the buffer's head. The checks of the
+second descriptor beat take the address from the first beat, which the stage
+register still holds at that point. The window matches are made from the stage
+register in the cycle in which the decoder takes the address beat, so they use
+the configuration of that cycle and not that of the cycle the beat entered the
+stage. The frame ends of the receive buffer count the beats the decoder has
+taken, so an abort or commit reaches the decoder behind the last beat of its
+frame. The stage adds up to one core cycle (11 ns) to the request latency.
+
 Ordering
 ~~~~~~~~
 
 Each port has a posted queue of 512 beats (4 KB) in block RAM. The non-posted
 requests of all three ports share one pool of 8 descriptors, since the 7
 upstream non-posted credits bound them all together, and a queue of entry
-numbers per port keeps their arrival order. A non-posted request is offered to
+numbers per port keeps their arrival order. The head of each of these queues is
+moved into a register before the pool picks a port, and every entry keeps a
+registered flag that its count of earlier posted writes is zero. The register
+adds one core cycle (11 ns) between a frame's commit and the offer of its
+non-posted request. A non-posted request is offered to
 its port's tracker only after every earlier posted write to the same port has
 left, so it never passes one. When both a posted write and a request from the
 tracker are ready, the port's transmit mux alternates between them at TLP

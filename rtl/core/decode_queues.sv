@@ -115,7 +115,7 @@ module decode_queues
 
   // Receive buffer
   tlp_beat_t head;
-  logic      head_valid, head_pop;
+  logic      head_valid, head_pop, beat_pop;
   logic      end_known, end_commit, end_reached;
   logic [STAMP_W-1:0] end_stamp, frame_stamp;
   logic      rx_empty, rx_overflow;
@@ -132,6 +132,7 @@ module decode_queues
     .head        (head),
     .head_valid  (head_valid),
     .head_pop    (head_pop),
+    .beat_done   (beat_pop),
     .end_known   (end_known),
     .end_commit  (end_commit),
     .end_stamp   (end_stamp),
@@ -159,41 +160,84 @@ module decode_queues
     end
   end
 
+  // Decode stage. Each beat is checked as it leaves the receive buffer's head,
+  // so the decoder sees registered flags. The checks of a descriptor's second
+  // beat take the first from the stage register, which still holds it.
+  tlp_beat_t    beat;
+  logic         beat_valid, beat_load;
+  logic [10:0]  room;
+  logic         high_set;
+  logic         is_mwr, is_iowr, is_io, has_data, type_ok, fields_bad, crosses_4k, bar0_shape_bad;
+
+  logic [3:0]   next_type;
+  logic [10:0]  next_dwords;
+  logic         next_mrd, next_mwr, next_iord, next_iowr, next_count_ok, next_shape_ok;
+
+  assign next_type     = head.data[14:11];
+  assign next_dwords   = head.data[10:0];
+  assign next_mrd      = next_type == REQ_MRD;
+  assign next_mwr      = next_type == REQ_MWR;
+  assign next_iord     = next_type == REQ_IORD;
+  assign next_iowr     = next_type == REQ_IOWR;
+  assign next_count_ok = next_mwr ? (next_dwords >= 11'd1 && next_dwords <= 11'd64) :
+                         next_mrd ? (next_dwords >= 11'd1 && next_dwords <= 11'd128) : (next_dwords == 11'd1);
+  assign next_shape_ok = (next_mwr || next_iowr) ? !head.eop : head.eop;
+
+  assign beat_load = head_valid && (!beat_valid || beat_pop);
+  assign head_pop  = beat_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat           <= '0;
+      beat_valid     <= 1'b0;
+      room           <= '0;
+      high_set       <= 1'b0;
+      is_mwr         <= 1'b0;
+      is_iowr        <= 1'b0;
+      is_io          <= 1'b0;
+      has_data       <= 1'b0;
+      type_ok        <= 1'b0;
+      fields_bad     <= 1'b0;
+      crosses_4k     <= 1'b0;
+      bar0_shape_bad <= 1'b0;
+    end else begin
+      if (beat_load) begin
+        beat           <= head;
+        beat_valid     <= 1'b1;
+        room           <= 11'd1024 - {1'b0, head.data[11:2]};
+        high_set       <= head.data[63:32] != 32'd0;
+        is_mwr         <= next_mwr;
+        is_iowr        <= next_iowr;
+        is_io          <= next_iord || next_iowr;
+        has_data       <= next_mwr || next_iowr;
+        type_ok        <= next_type[3:2] == 2'b00;
+        fields_bad     <= next_type[3:2] != 2'b00 || !next_count_ok || head.data[63] || !next_shape_ok ||
+                          head.sop || ((next_iord || next_iowr) && high_set);
+        crosses_4k     <= next_dwords > room;
+        bar0_shape_bad <= next_dwords != 11'd1 || (next_mwr && head.data[15]);
+      end else if (beat_pop) begin
+        beat_valid <= 1'b0;
+      end
+    end
+  end
+
   // Window match on the address beat
   logic [NUM_PORTS-1:0] port_hit_now, port_hit;
   logic                 bar0_hit_now, bar0_hit;
 
   always_comb begin
-    bar0_hit_now = head.data[63:13] == bar0_base_q;
+    bar0_hit_now = beat.data[63:13] == bar0_base_q;
     for (int p = 0; p < NUM_PORTS; p++)
-      port_hit_now[p] = (head.data[63:2] >= port_base_q[p]) && (head.data[63:2] <= port_limit_q[p]);
+      port_hit_now[p] = (beat.data[63:2] >= port_base_q[p]) && (beat.data[63:2] <= port_limit_q[p]);
   end
 
   // Descriptor fields
   logic [63:0]  desc_lo, desc_hi;
-  logic [3:0]   req_type;
   logic [10:0]  dwords;
-  logic         is_mrd, is_mwr, is_iord, is_iowr, is_io, has_data, type_ok, count_ok;
-  logic         crosses_4k, io_high, shape_ok, malformed;
-  logic [11:0]  end_dword;
+  logic         malformed;
 
-  assign req_type   = head.data[14:11];
-  assign dwords     = head.data[10:0];
-  assign is_mrd     = req_type == REQ_MRD;
-  assign is_mwr     = req_type == REQ_MWR;
-  assign is_iord    = req_type == REQ_IORD;
-  assign is_iowr    = req_type == REQ_IOWR;
-  assign is_io      = is_iord || is_iowr;
-  assign has_data   = is_mwr || is_iowr;
-  assign type_ok    = req_type[3:2] == 2'b00;
-  assign count_ok   = is_mwr ? (dwords >= 11'd1 && dwords <= 11'd64) :
-                      is_mrd ? (dwords >= 11'd1 && dwords <= 11'd128) : (dwords == 11'd1);
-  assign end_dword  = {2'b00, desc_lo[11:2]} + {1'b0, dwords};
-  assign crosses_4k = end_dword > 12'd1024;
-  assign io_high    = is_io && desc_lo[63:32] != 32'd0;
-  assign shape_ok   = has_data ? !head.eop : head.eop;
-  assign malformed  = !type_ok || !count_ok || crosses_4k || head.data[63] || io_high || !shape_ok ||
-                      head.sop;
+  assign dwords    = beat.data[10:0];
+  assign malformed = fields_bad || crosses_4k;
 
   logic [1:0] first_port;
   logic       any_port;
@@ -228,7 +272,7 @@ module decode_queues
       S_PW0:   posted_beat = '{data: desc_lo, sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
       S_PW1:   posted_beat = '{data: {desc_hi[63:32], bridge_id_q, desc_hi[15:0]},
                                sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
-      default: posted_beat = head;
+      default: posted_beat = beat;
     endcase
   end
 
@@ -242,7 +286,7 @@ module decode_queues
 
   // Decoder
   always_comb begin
-    head_pop        = 1'b0;
+    beat_pop        = 1'b0;
     posted_write    = 1'b0;
     posted_first    = 1'b0;
     tally_free_p    = 1'b0;
@@ -253,19 +297,19 @@ module decode_queues
     b0q_early_commit = 1'b0;
     if (!end_reached || state == S_BWAIT) begin
       case (state)
-        S_DESC0:  head_pop = head_valid && cfg_ready;
-        S_DESC1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA: head_pop = head_valid;
+        S_DESC0:  beat_pop = beat_valid && cfg_ready;
+        S_DESC1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA: beat_pop = beat_valid;
         default: ;
       endcase
 
       case (state)
-        S_DESC0: if (head_pop && head.sop && head.eop) tally_malformed = 1'b1;
-        S_DESC1: if (head_pop) begin
+        S_DESC0: if (beat_pop && beat.sop && beat.eop) tally_malformed = 1'b1;
+        S_DESC1: if (beat_pop) begin
           if (malformed) begin
             tally_malformed = 1'b1;
             tally_free_p    = type_ok && is_mwr;
             tally_free_np   = type_ok && !is_mwr;
-          end else if (is_mwr && (bar0_hit ? (dwords != 11'd1 || head.data[15]) : !any_port)) begin
+          end else if (is_mwr && (bar0_hit ? bar0_shape_bad : !any_port)) begin
             tally_unclaimed = 1'b1;
             tally_free_p    = 1'b1;
           end else if (is_mwr && !bar0_hit && !port_up[first_port]) begin
@@ -278,7 +322,7 @@ module decode_queues
           posted_first = 1'b1;
         end
         S_PW1: posted_write = 1'b1;
-        S_PDATA:  posted_write = head_pop;
+        S_PDATA:  posted_write = beat_pop;
         S_BWAIT:  b0q_early_commit = end_known && end_commit;
         default: ;
       endcase
@@ -310,28 +354,28 @@ module decode_queues
         if (!end_commit) state <= S_DESC0;
       end else begin
         case (state)
-          S_DESC0: if (head_pop) begin
-            desc_lo  <= head.data;
+          S_DESC0: if (beat_pop) begin
+            desc_lo  <= beat.data;
             bar0_hit <= bar0_hit_now;
             port_hit <= port_hit_now;
-            if (head.sop && !head.eop) state <= S_DESC1;
-            else if (!head.eop)        state <= S_SKIP;
+            if (beat.sop && !beat.eop) state <= S_DESC1;
+            else if (!beat.eop)        state <= S_SKIP;
           end
 
-          S_DESC1: if (head_pop) begin
-            desc_hi        <= head.data;
+          S_DESC1: if (beat_pop) begin
+            desc_hi        <= beat.data;
             target         <= first_port;
             np_slot_port   <= first_port;
-            np_slot_entry  <= {head.data, desc_lo};
-            ur_slot_entry  <= {desc_lo[11:2], dwords, 2'b00, head.data[31:16], head.data[39:32],
-                               head.data[59:57], head.data[62:60]};
-            b0q_slot_entry <= {desc_lo[12:2], head.data[31:16], head.data[39:32],
-                               head.data[59:57], head.data[62:60]};
-            state          <= head.eop ? S_DESC0 : S_SKIP;
+            np_slot_entry  <= {beat.data, desc_lo};
+            ur_slot_entry  <= {desc_lo[11:2], dwords, 2'b00, beat.data[31:16], beat.data[39:32],
+                               beat.data[59:57], beat.data[62:60]};
+            b0q_slot_entry <= {desc_lo[12:2], beat.data[31:16], beat.data[39:32],
+                               beat.data[59:57], beat.data[62:60]};
+            state          <= beat.eop ? S_DESC0 : S_SKIP;
             if (!malformed) begin
               // A register write with poisoned data is dropped like an unclaimed one
               if (bar0_hit && !is_io) begin
-                if (dwords != 11'd1 || (is_mwr && head.data[15])) begin
+                if (bar0_shape_bad) begin
                   if (!has_data) ur_slot <= !purge;
                 end else if (is_mwr) begin
                   state <= S_BWDATA;
@@ -351,17 +395,17 @@ module decode_queues
 
           S_PW0:  state <= S_PW1;
           S_PW1:  state <= S_PDATA;
-          S_PDATA, S_SKIP: if (head_pop && head.eop) state <= S_DESC0;
+          S_PDATA, S_SKIP: if (beat_pop && beat.eop) state <= S_DESC0;
 
-          S_NPDATA: if (head_pop) begin
+          S_NPDATA: if (beat_pop) begin
             np_slot       <= !purge;
-            np_slot_entry <= {desc_hi, head.data[31:0], desc_lo[31:0]};
-            state         <= head.eop ? S_DESC0 : S_SKIP;
+            np_slot_entry <= {desc_hi, beat.data[31:0], desc_lo[31:0]};
+            state         <= beat.eop ? S_DESC0 : S_SKIP;
           end
 
-          S_BWDATA: if (head_pop) begin
-            bar0_wdata <= head.data[31:0];
-            state      <= head.eop ? S_BWAIT : S_SKIP;
+          S_BWDATA: if (beat_pop) begin
+            bar0_wdata <= beat.data[31:0];
+            state      <= beat.eop ? S_BWAIT : S_SKIP;
           end
 
           S_BWAIT: if (end_known) state <= end_commit ? S_BWRITE : S_DESC0;
@@ -694,31 +738,40 @@ module decode_queues
     end
   end
 
-  // Credit return to the upstream link, one slot per cycle. Freed slots are
-  // registered first and counted a cycle later.
+  // Credit return to the upstream link, one slot per cycle. Freed slots and
+  // the tallies of a committed frame are registered first and counted a cycle later.
   logic [5:0]           return_p, return_np, add_p, add_np;
   logic [5:0]           drain_malformed, drain_unclaimed;
-  logic [NUM_PORTS-1:0] posted_freed_q, np_freed_q;
+  logic [NUM_PORTS-1:0] posted_freed_q, np_freed_q, head_dropped_q;
   logic                 write_done_q, ur_pop_q, reg_cpl_done_q;
-  logic [4:0]           commit_free_p_q, commit_free_np_q;
+  logic [4:0]           commit_free_p_q, commit_free_np_q, commit_malformed_q, commit_unclaimed_q;
+  logic [NUM_PORTS-1:0][4:0] commit_dropped_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      posted_freed_q   <= '0;
-      np_freed_q       <= '0;
-      write_done_q     <= 1'b0;
-      ur_pop_q         <= 1'b0;
-      reg_cpl_done_q   <= 1'b0;
-      commit_free_p_q  <= '0;
-      commit_free_np_q <= '0;
+      posted_freed_q     <= '0;
+      np_freed_q         <= '0;
+      head_dropped_q     <= '0;
+      write_done_q       <= 1'b0;
+      ur_pop_q           <= 1'b0;
+      reg_cpl_done_q     <= 1'b0;
+      commit_free_p_q    <= '0;
+      commit_free_np_q   <= '0;
+      commit_malformed_q <= '0;
+      commit_unclaimed_q <= '0;
+      commit_dropped_q   <= '0;
     end else begin
-      posted_freed_q   <= posted_freed;
-      np_freed_q       <= np_freed;
-      write_done_q     <= write_done;
-      ur_pop_q         <= ur_pop;
-      reg_cpl_done_q   <= reg_cpl_done;
-      commit_free_p_q  <= apply_commit ? total_free_p : 5'd0;
-      commit_free_np_q <= apply_commit ? total_free_np : 5'd0;
+      posted_freed_q     <= posted_freed;
+      np_freed_q         <= np_freed;
+      head_dropped_q     <= head_dropped;
+      write_done_q       <= write_done;
+      ur_pop_q           <= ur_pop;
+      reg_cpl_done_q     <= reg_cpl_done;
+      commit_free_p_q    <= apply_commit ? total_free_p : 5'd0;
+      commit_free_np_q   <= apply_commit ? total_free_np : 5'd0;
+      commit_malformed_q <= apply_commit ? total_malformed : 5'd0;
+      commit_unclaimed_q <= apply_commit ? total_unclaimed : 5'd0;
+      for (int p = 0; p < NUM_PORTS; p++) commit_dropped_q[p] <= apply_commit ? total_dropped[p] : 5'd0;
     end
   end
 
@@ -731,20 +784,23 @@ module decode_queues
     end
   end
 
-  // Each output pulse is registered from the count it leaves behind
+  // Each output pulse is registered from the count it leaves behind. The first
+  // credit of a commit is sent from the commit cycle itself, ahead of its count.
   logic [5:0] return_p_next, return_np_next, drain_malformed_next, drain_unclaimed_next;
+  logic       commit_p, commit_np;
+
+  assign commit_p  = apply_commit && (frame_free_p != 5'd0 || tally_free_p_q);
+  assign commit_np = apply_commit && (frame_free_np != 5'd0 || tally_free_np_q);
   logic [NUM_PORTS-1:0][5:0] drain_dropped, drain_dropped_next;
 
   always_comb begin
     return_p_next        = up_link_q ? return_p + add_p - {5'd0, credit_free_p} : 6'd0;
     return_np_next       = up_link_q ? return_np + add_np - {5'd0, credit_free_np} : 6'd0;
-    drain_malformed_next = drain_malformed - {5'd0, ev_malformed} +
-                           (apply_commit ? {1'b0, total_malformed} : 6'd0);
-    drain_unclaimed_next = drain_unclaimed - {5'd0, ev_unclaimed} +
-                           (apply_commit ? {1'b0, total_unclaimed} : 6'd0);
+    drain_malformed_next = drain_malformed - {5'd0, ev_malformed} + {1'b0, commit_malformed_q};
+    drain_unclaimed_next = drain_unclaimed - {5'd0, ev_unclaimed} + {1'b0, commit_unclaimed_q};
     for (int p = 0; p < NUM_PORTS; p++)
-      drain_dropped_next[p] = drain_dropped[p] - {5'd0, ev_posted_dropped[p]} + {5'd0, head_dropped[p]} +
-                              (apply_commit ? {1'b0, total_dropped[p]} : 6'd0);
+      drain_dropped_next[p] = drain_dropped[p] - {5'd0, ev_posted_dropped[p]} + {5'd0, head_dropped_q[p]} +
+                              {1'b0, commit_dropped_q[p]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -766,8 +822,8 @@ module decode_queues
       drain_unclaimed <= drain_unclaimed_next;
       drain_dropped   <= drain_dropped_next;
       for (int p = 0; p < NUM_PORTS; p++) ev_posted_dropped[p] <= drain_dropped_next[p] != 0;
-      credit_free_p   <= up_link_q && up_link_up && return_p_next != 0;
-      credit_free_np  <= up_link_q && up_link_up && return_np_next != 0;
+      credit_free_p   <= up_link_q && up_link_up && (return_p_next != 0 || commit_p);
+      credit_free_np  <= up_link_q && up_link_up && (return_np_next != 0 || commit_np);
       ev_malformed    <= drain_malformed_next != 0;
       ev_unclaimed    <= drain_unclaimed_next != 0;
     end
@@ -775,7 +831,7 @@ module decode_queues
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) rx_drained <= 1'b0;
-    else        rx_drained <= rx_empty && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
+    else        rx_drained <= rx_empty && !beat_valid && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
                               (&port_idle) && pool_empty && ur_empty && b0q_empty && engine == E_IDLE &&
                               !reg_cpl_busy && !reg_cpl_valid && !ur_cpl_valid;
   end

@@ -39,7 +39,7 @@ module np_pool
 
   logic [127:0]                   mem [DEPTH];
   logic [STAMP_W-1:0]             stamps [DEPTH];
-  logic [DEPTH-1:0]               used, pending;
+  logic [DEPTH-1:0]               used, pending, clear;
   logic [DEPTH-1:0][1:0]          owner;
   logic [DEPTH-1:0][4:0]          wait_count;
 
@@ -60,9 +60,10 @@ module np_pool
     if (store) mem[free_index] <= write_entry;
   end
 
-  // Arrival order per port
-  logic [NUM_PORTS-1:0][IW-1:0] order_head;
-  logic [NUM_PORTS-1:0]         order_valid, order_pop, order_unused_empty, order_full;
+  // Arrival order per port, with each queue's head moved into a register
+  logic [NUM_PORTS-1:0][IW-1:0] order_out, order_head;
+  logic [NUM_PORTS-1:0]         order_out_valid, order_fetch, order_valid, order_pop;
+  logic [NUM_PORTS-1:0]         order_unused_empty, order_full;
   logic [NUM_PORTS-1:0][IW-1:0] order_unused_push, order_unused_head;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_order
@@ -74,14 +75,31 @@ module np_pool
       .commit     (frame_commit),
       .rollback   (frame_rollback),
       .drop       (purge),
-      .pop        (order_pop[p]),
-      .head       (order_head[p]),
-      .head_valid (order_valid[p]),
+      .pop        (order_fetch[p]),
+      .head       (order_out[p]),
+      .head_valid (order_out_valid[p]),
       .push_index (order_unused_push[p]),
       .head_index (order_unused_head[p]),
       .empty      (order_unused_empty[p]),
       .full       (order_full[p])
     );
+
+    // A port is picked again only after its offer is taken, so fetching into an empty register costs nothing
+    assign order_fetch[p] = order_out_valid[p] && !order_valid[p] && !purge;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        order_valid[p] <= 1'b0;
+        order_head[p]  <= '0;
+      end else if (purge) begin
+        order_valid[p] <= 1'b0;
+      end else if (order_fetch[p]) begin
+        order_valid[p] <= 1'b1;
+        order_head[p]  <= order_out[p];
+      end else if (order_pop[p]) begin
+        order_valid[p] <= 1'b0;
+      end
+    end
   end
 
   // Second load step, the picked entry moving into its port's offer register
@@ -100,11 +118,12 @@ module np_pool
     else        sent_q <= posted_sent;
   end
 
-  // Entry state
+  // Entry state, with a flag for a count of zero kept beside each count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used       <= '0;
       pending    <= '0;
+      clear      <= '1;
       owner      <= '0;
       wait_count <= '0;
       for (int i = 0; i < DEPTH; i++) stamps[i] <= '0;
@@ -115,8 +134,12 @@ module np_pool
           pending[i]    <= 1'b1;
           owner[i]      <= write_port;
           wait_count[i] <= posted_unsent[write_port];
+          clear[i]      <= posted_unsent[write_port] == 5'd0;
         end else begin
-          if (sent_q[owner[i]] && wait_count[i] != 0) wait_count[i] <= wait_count[i] - 1'b1;
+          if (sent_q[owner[i]] && wait_count[i] != 0) begin
+            wait_count[i] <= wait_count[i] - 1'b1;
+            clear[i]      <= wait_count[i] == 5'd1;
+          end
           if (frame_commit && pending[i]) begin
             pending[i] <= 1'b0;
             stamps[i]  <= frame_stamp;
@@ -138,7 +161,7 @@ module np_pool
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      candidate[p] = order_valid[p] && wait_count[order_head[p]] == 0 && !purge && !np_valid[p] &&
+      candidate[p] = order_valid[p] && clear[order_head[p]] && !purge && !np_valid[p] &&
                      !(load_valid && load_port == 2'(p));
     pick       = '0;
     pick_valid = 1'b0;

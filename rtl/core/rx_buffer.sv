@@ -4,8 +4,10 @@
 // and the buffer fills only while decode waits for an in-band register write,
 // as far as the upstream credits allow. Each frame end is queued with its
 // position and the time of the link's commit, so decode learns a frame's
-// outcome before reading all of it. An aborted frame that decode has not yet
-// started is removed here, and one it has started is cut at the fetch position.
+// outcome before reading all of it. The position of a frame end is compared with
+// the beats that decode reports done, which lag the head by decode's own stage.
+// An aborted frame that decode has not yet started is removed here, and one it
+// has started is cut at the fetch position.
 module rx_buffer
   import bridge_pkg::*;
 #(
@@ -25,6 +27,7 @@ module rx_buffer
   output tlp_beat_t head,
   output logic      head_valid,
   input  logic      head_pop,
+  input  logic      beat_done,
 
   output logic      end_known,
   output logic      end_commit,
@@ -161,7 +164,7 @@ module rx_buffer
       read_count <= '0;
     end else begin
       if (fetch) rd_ptr <= rd_ptr + 1'b1;
-      if (head_pop && head_valid) read_count <= read_count + 1'b1;
+      if (beat_done) read_count <= read_count + 1'b1;
     end
   end
 
