@@ -58,6 +58,8 @@ words, as the specification gives under Transmitter.
 The bridge forwards a request only after the CRC of the frame that carried it
 has passed, and it sends a completion only from data whose frames have
 committed. A frame that fails its CRC leaves no trace beyond the link counters.
+A merged completion that holds a byte of a poisoned piece goes to the host with
+its poisoned bit set, and the other completions of the same read go out clean.
 
 SPI port
 --------

@@ -124,7 +124,7 @@ Bits      Field                   Use
 [31]      reserved                0, a completion with 1 is malformed
 [42:32]   dword count             Payload dwords in this completion, 0 to 64
 [45:43]   completion status       000 SC, 001 UR, 100 CA, others malformed
-[46]      poisoned                0 on every completion the bridge sends, not checked on pieces
+[46]      poisoned                Read from every piece, set on a merged completion that holds a poisoned byte
 [47]      reserved                0
 [63:48]   requester ID            BRIDGE_ID downstream, the host's requester ID upstream
 [71:64]   tag                     Local tag downstream, the host's tag upstream
