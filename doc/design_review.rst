@@ -7,6 +7,10 @@ row below is a fault they could show, with the fix now in the specification.
 Rows 1 to 10 come from the review of the plan and rows 11 to 16 from the review
 of the changes that followed it. Row 17 was found while building the far-end
 model of the link, and row 18 by the I/O-ring build that proved the pin plan.
+Rows 19 to 23 come from the same kind of review of the changes made for timing
+closure, latency and rate (cut-through transmit, the ack rule, in-band writes
+applied at once, registered link state), with row 23 an older fault found while
+redoing the sweep budget.
 The tests are testbench cases run with ``+TEST=<name>``, and the other covers
 are make targets. The status gives the result of each cover that has been run.
 
@@ -128,6 +132,36 @@ are make targets. The status gives the result of each cover that has been run.
      - The bank 7 transmit edge clock passes the left ECLKBRIDGECS, which nextpnr places on edge clock 1, and ports 1 and 2 both receive in bank 2. The placement of every clock cell is read back from the routed design.
      - make ring-synth ring-pnr pins-check
      - passed
+   * - 19
+     - Cut-through raised the idle latency budget to 511 ns for a request and 543 ns for a completion, but the table of latency at full load, its shares and the known weaknesses still start from 456 and 499 ns. Redone from 511 ns no request meets 500 ns even on an idle link, and about 44% of loaded completions rather than 51% meet 800 ns.
+     - medium
+     - Redo the loaded table and the contradiction text from the measured stages, and list the idle request target as missed. A two-lane link could release a short frame's first beat once its last TLP beat is stored, since each beat lasts 4.8 core cycles on the wire.
+     - tb_latency_idle, tb_latency_load, make linkit-test (case latency)
+     - open, in the README's known issues
+   * - 20
+     - Under the promised mix the bridge's write frames leave every 1.97 µs and the endpoint's completion frames arrive every 3.03 µs. With T_due 0 downstream an ack rides only within 0.8 µs of the last advancing frame, so from the second exchange on every completion frame is acked by a control frame, 1.8% of the bridge-to-endpoint link, and the request direction needs 95.5 to 96.8% of it rather than 94 to 95%.
+     - low
+     - Let an ack ride while the time since the last advance plus the frame's own time on the wire stays within T_land plus the longest frame (4.74 µs worst case as before), or count the 1.8% in the rate arithmetic.
+     - make linkit-test with 280-byte bridge frames against 440-byte far frames on two lanes, counting ack control frames; tb_rate_full
+     - open, in the README's known issues
+   * - 21
+     - The Merge section sets the poisoned bit on a merged completion that holds a poisoned byte, while the descriptor table said bit 46 is 0 on every completion the bridge sends, so a model written from the table fails the design.
+     - low
+     - The descriptor table and the interface document now give the Merge section's rule.
+     - tb_cpl case split_poison, tb_poisoned_piece
+     - documents fixed
+   * - 22
+     - The host writes CONTROL bit 8 to clear the counters and reads a link counter at once. The read waits only until the write reaches reg_clk, the clear then takes 64 core cycles to scan the counter RAM, and a read in that window returns the count from before the clear. The table of where requests meet gives no outcome for this.
+     - low
+     - Answer 0 for a word the scan has not reached, or hold the fetch until the scan ends (0.71 µs), and state the outcome.
+     - register case writing CONTROL[8] and reading the last link counter at once, in-band and over SPI
+     - open, in the README's known issues
+   * - 23
+     - The clamp keeps the three limits within 132 but not the tags in use. Ports 0 and 2 hold 44 live reads each, the host sets their limits to 0 and port 1's to 132, and port 1 fills. All three links then fail with 227 error completions to send, and the last leaves at 22.1 µs, past 20 µs.
+     - medium
+     - Bound the tags in use, for example by stopping allocation while the registered sum of the three live counts is 129 or more, or clamp with the larger of each other port's limit and its tags in use.
+     - tb_lost_link_all with limits 0, 132 and 0 after ports 0 and 2 filled
+     - open, in the README's known issues
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16
