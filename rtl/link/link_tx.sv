@@ -461,8 +461,8 @@ module link_tx
   assign drained    = engine == E_IDLE && out_count == 4'd0;
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
-  // A frame of one TLP may start before that TLP is complete when nothing complete is queued
-  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue entry
+  // A frame of one TLP may start before that TLP is complete when nothing complete is queued.
+  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue entry.
   assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
                       && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
                       && !(in_valid && in_beat.eop);
@@ -494,9 +494,10 @@ module link_tx
   // Frame selection
   // While our receiver hunts we send two control frames with the NAK and then a resync run,
   // over and over. Otherwise a pending ack that no TLP frame can carry in time goes out in a
-  // control frame, then come the resync run of a replay, the replay itself and new frames. The choice is registered and taken at the next frame boundary; events
-  // that change it (a start, a NAK, the end of a run) void it for one cycle. A frame started
-  // in the cycle a NAK arrives is cut in the next one with any other frame in progress.
+  // control frame, then come the resync run of a replay, the replay itself and new frames.
+  // The choice is registered and taken at the next frame boundary; events that change it (a
+  // start, a NAK, the end of a run) void it for one cycle. A frame started in the cycle a NAK
+  // arrives is cut in the next one with any other frame in progress.
   always_comb begin
     pick = PICK_NONE;
     if (!out_room) begin
