@@ -461,9 +461,11 @@ module link_tx
   assign drained    = engine == E_IDLE && out_count == 4'd0;
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
-  // A frame of one TLP may start before that TLP is complete when nothing complete is queued.
-  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue entry.
-  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
+  // A frame of one TLP of eight beats or more may start before that TLP is complete when nothing
+  // complete is queued. Shorter TLPs gain little and leave the PHY too little slack for the gaps
+  // of a frame that follows its TLP into the ring. A TLP ending in this cycle goes to the planner
+  // instead, so the cut never races its queue entry.
+  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && len_beats >= 6'd8 && !cut_live && tlpq_empty
                       && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
                       && !(in_valid && in_beat.eop);
   assign next_ready = plan_ready || cut_ready;
