@@ -388,7 +388,9 @@ frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
 the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
 length is in the buffer, which is the dword count in beat 0 of a completion or
 beat 1 of a request, and the frame then follows the TLP's beats into the buffer
-(cut-through). A TLP whose count cannot fit a frame is never cut through. A
+(cut-through). Only a TLP of eight beats or more is cut through, because a
+shorter one gains little and its frame leaves the PHY too little slack for the
+gaps of a frame that follows its TLP into the buffer. A
 request needs a credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
@@ -396,7 +398,10 @@ nothing sent it sends a control frame.
 The first beat of a TLP frame waits in the transmitter's output queue until a
 second one is queued, or a third in a frame of fewer than eight beats, so that
 a PHY whose FIFO has run empty between frames does not run dry inside the next
-one. The CRC word follows the last TLP beat after three core cycles.
+one. The CRC word follows the last TLP beat after three core cycles. This rule
+and the eight-beat limit were found by simulation (the one-link test and the
+top-level idle latency case) and are not derived. A frame that still runs the
+PHY dry reaches the far end with a bad CRC and is replayed.
 
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
@@ -1451,7 +1456,13 @@ retry buffer's read pipeline, and it waits in the output queue for the second.
 This row and the receive measurement come from ``make linkit-test`` (case
 latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
 alike. Before frames were cut through (e512b33), the same case measured 17 core
-cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
+cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion.
+The top-level idle latency case (tb_latency_idle, seed 52) measured a mean
+request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
+completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
+589 ns and 1,176 ns (585 ns and 1,522 ns). A read request, whose frame is too
+short to be cut through, waits for its hold, so the worst request figure did
+not improve. The link rates
 above still take 25 ns for the receive link layer, and 45 ns for a beat that is
 already in the link layer, such as the header of a control frame or the last
 beat of a frame. Both are estimates.
