@@ -1457,7 +1457,7 @@ This row and the receive measurement come from ``make linkit-test`` (case
 latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
 alike. Before frames were cut through (e512b33), the same case measured 17 core
 cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion.
-The top-level idle latency case (tb_latency_idle, seed 52) measured a mean
+The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
 request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
 completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
 589 ns and 1,176 ns (585 ns and 1,522 ns). A read request, whose frame is too

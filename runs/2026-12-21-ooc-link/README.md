@@ -63,9 +63,13 @@ still meets 120 MHz, with less margin than before.
 | 6140cdc | downstream | 136.61 | 123.05 | 125.61 | TLP queue read through the planner's length sum | 13 |
 | 44a6ad5 | upstream | 135.19 | 130.51 | 128.93 | receive framer, TLP queue read into the retry table, next sequence into the replay sequence | 10 to 12 |
 | 44a6ad5 | downstream | 132.64 | 130.68 | 123.92 | TLP queue read into the retry table entry, receive queue bank choice | 10 to 12 |
+| b698247 | upstream | 131.48 | 124.92 | 129.18 | TLP queue read through the planner's sums | 11 to 13 |
+| b698247 | downstream | 136.67 | 136.84 | 132.56 | TLP queue read, TLP queue into tx_ready, receive word into the CRC | 9 to 11 |
 
 At 44a6ad5 synthesis gives 3,666 LUT4 and 2,005 FF upstream and 3,658 LUT4 and
-1,992 FF downstream, and placement 5,354 and 5,336 TRELLIS_COMB. The first
+1,992 FF downstream, and placement 5,354 and 5,336 TRELLIS_COMB. At b698247,
+which cuts through only TLPs of eight beats or more, it gives 3,663 and 3,659
+LUT4 with the same flip-flops, and 5,343 and 5,329 TRELLIS_COMB. The first
 cut-through run, before the end of a cut-through TLP was registered ahead of the
 retry table, reached only 121.27 MHz on the downstream port's seed 2, with the
 descriptor length compare into the retry table's LUT RAM as its worst path.
