@@ -11,7 +11,7 @@ TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
 TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN)
 TB_CASES   := tests/cases/tb_ci.cases tests/cases/tb_checks.cases
 TB_CASE_LISTS := $(addprefix --list ,$(TB_CASES))
-TB_VFLAGS  := --binary --timing -j 4 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
+TB_VFLAGS  := --binary --timing -j 3 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 TB_SIM     := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM := $(TB_BUILD)/cov_obj/Vtb_top
@@ -46,7 +46,7 @@ tb-case: $(TB_SIM)
 $(TB_REF_SIM): sim/farend/farend_wires.sv sim/farend/farend_pkg.sv sim/refmodel/refmodel_pkg.sv \
                sim/refmodel/refmodel_test.sv mk/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 4 --timescale 1ps/1ps --top-module refmodel_test -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 3 --timescale 1ps/1ps --top-module refmodel_test -Wno-fatal -Wno-lint -Wno-style \
 	  -Mdir $(TB_BUILD)/refmodel_obj $(filter %.sv,$^) > $(TB_BUILD)/refmodel_build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(TB_BUILD)/refmodel_build.log; exit 1; }
 
@@ -75,13 +75,17 @@ tb-cov: $(TB_COV_SIM)
 	  | tee $(TB_BUILD)/cov/report.txt; report=$${PIPESTATUS[0]}; \
 	test $$cases -eq 0 && test $$report -eq 0
 
-# Smoke test on the synthesized netlist with the installed ECP5 cell models
-$(TB_BUILD)/netlist/bridge_top.v: $(BUILD)/synth/bridge_top.json
+# Smoke test on the synthesized netlist with the installed ECP5 cell models. The generated C++
+# of 80,000 cells takes hours to optimize, so it is compiled without optimization.
+TB_NETLIST_JSON ?= $(BUILD)/synth/bridge_top.json
+
+$(TB_BUILD)/netlist/bridge_top.v: $(TB_NETLIST_JSON)
 	@mkdir -p $(TB_BUILD)/netlist
 	yosys -q -l $(TB_BUILD)/netlist/yosys.log -p "read_json $<; write_verilog -noattr $@"
 
 $(TB_NET_SIM): $(TB_BUILD)/netlist/bridge_top.v $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_HEADERS) mk/tb.mk
 	verilator $(TB_VFLAGS) -DTB_NETLIST -I$(ECP5_CELLS) -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Mdir $(TB_BUILD)/netlist_obj \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(ECP5_CELLS)/cells_sim.v $(SIM_MODELS) $(TB_BUILD)/netlist/bridge_top.v $(TB_FAREND) $(TB_OWN) \
 	  > $(TB_BUILD)/netlist_build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(TB_BUILD)/netlist_build.log; tail -5 $(TB_BUILD)/netlist_build.log; exit 1; }

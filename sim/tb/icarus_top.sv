@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Four-state run: every link looped back, no unknown output after reset
+// Four-state run with every link looped back to its own receiver
 module icarus_top;
 
   reg         osc_clk = 1'b0;

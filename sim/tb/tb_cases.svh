@@ -969,6 +969,14 @@
         for (int p = 0; p < 3; p++) if (links[1 + p]) model.port_lost(p);
         pulse_domain_reset(domain, 1us);
       end
+      begin
+        bit [31:0] value;
+        #3us;
+        wait_reset_end(domain);
+        spi.read_register(REG_STATUS, value);
+        $display("tb: STATUS over SPI from the first %s cycle after its reset: 0x%08h", domain, value);
+        if ($isunknown(value)) case_fail("STATUS read right after the reset is unknown");
+      end
     join
     if (links[0]) wait_host_up(300us);
     for (int p = 0; p < 3; p++) if (links[1 + p]) restore_port(p, 300us);
@@ -991,6 +999,7 @@
     int writes = (read_bytes > 256) ? read_bytes / 256 : 1;
     int reads = (read_bytes < 256) ? 256 / read_bytes : 1;
     int depth = param_int("HOST_QUEUE", 12);
+    if (param_int("READS_ONLY", 0) != 0) writes = 0;
     while ($time < stop_at) begin
       for (int p = 0; p < 3; p++) begin
         request_record r;

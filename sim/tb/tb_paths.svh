@@ -17,7 +17,9 @@
 `endif
 `ifndef TB_RX_RESET_NET0
   `define TB_RX_RESET_NET0 dut.u_io.up_rx.core.rst_n
+  `define TB_RX_CLOCK0 dut.u_io.up_rx.core.rx_sclk
   `define TB_RX_RESET_NET2 dut.u_io.g_port[1].rx.core.rst_n
+  `define TB_RX_CLOCK2 dut.u_io.g_port[1].rx.core.rx_sclk
 `endif
 
 `ifdef TB_NETLIST
@@ -80,6 +82,18 @@
             else if (domain == "reg") begin
               @(posedge `TB_REG_RESET_NET);
               @(posedge `TB_REG_CLOCK);
+            end
+            else if (domain == "tx") begin
+              @(posedge `TB_TX_RESET_NET);
+              @(posedge `TB_TX_CLOCK);
+            end
+            else if (domain == "rx0") begin
+              @(posedge `TB_RX_RESET_NET0);
+              @(posedge `TB_RX_CLOCK0);
+            end
+            else if (domain == "rx2") begin
+              @(posedge `TB_RX_RESET_NET2);
+              @(posedge `TB_RX_CLOCK2);
             end
           end
           begin

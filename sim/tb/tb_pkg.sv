@@ -361,6 +361,7 @@ package tb_pkg;
     int             min_latency_ns = 40;
     int             max_latency_ns = 600;
     bit             interleave = 1;
+    int             interleave_window = 4;
     int             burst_percent = 25;
     int             max_queued = 6;
     bit             hold;
@@ -542,7 +543,8 @@ package tb_pkg;
         int k;
         int pieces;
         pending_request p;
-        foreach (pending[i]) if (eligible(i)) candidates.push_back(i);
+        // Pieces interleave among the oldest few requests, as a completer working roughly in order would
+        foreach (pending[i]) if (eligible(i) && candidates.size() < interleave_window) candidates.push_back(i);
         if (candidates.size() == 0) begin
           #20ns;
           continue;

@@ -138,6 +138,8 @@ module tb_top;
       endpoint[p].max_latency_ns = param_int("EP_MAX_NS", 600);
       endpoint[p].burst_percent = param_int("EP_BURST", 25);
       endpoint[p].interleave = param_int("EP_INTERLEAVE", 1) != 0;
+      endpoint[p].interleave_window = param_int("EP_WINDOW", 4);
+      endpoint[p].max_queued = param_int("EP_QUEUE", 6);
     end
     if (param_int("TRACE_LINK", -1) == 0) host_link.trace = 1;
     for (int p = 0; p < 3; p++) if (param_int("TRACE_LINK", -1) == p + 1) port_link[p].trace = 1;
