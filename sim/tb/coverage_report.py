@@ -11,6 +11,8 @@ def main():
     parser.add_argument("info", help="lcov info file written by verilator_coverage --write-info")
     parser.add_argument("--prefix", default="rtl/", help="count only source files under this folder")
     parser.add_argument("--target", type=float, default=90.0, help="required line coverage in percent")
+    parser.add_argument("--missed", action="store_true",
+                        help="list the lines each file below the target misses")
     args = parser.parse_args()
 
     if not os.path.isfile(args.info):
@@ -50,6 +52,21 @@ def main():
         print(f"{path:48} {len(rows):6} {hit:6} {100.0 * hit / len(rows):6.1f}%")
     percent = 100.0 * covered / total
     print(f"{'total':48} {total:6} {covered:6} {percent:6.1f}%")
+    if args.missed:
+        for path in sorted(hits):
+            rows = hits[path]
+            hit = sum(1 for c in rows.values() if c > 0)
+            if 100.0 * hit >= args.target * len(rows):
+                continue
+            print(f"\n{path}: {100.0 * hit / len(rows):.1f}%, missed lines")
+            try:
+                with open(path) as f:
+                    source = f.read().splitlines()
+            except OSError:
+                source = []
+            for row in sorted(r for r, c in rows.items() if c == 0):
+                text = source[row - 1].strip() if 0 < row <= len(source) else ""
+                print(f"  {row:5}  {text[:100]}")
     if percent < args.target:
         print(f"line coverage {percent:.1f}% is below the target of {args.target:.0f}%")
         return 1

@@ -42,6 +42,21 @@ def load_cases(paths):
     return cases
 
 
+def load_known(path):
+    known = {}
+    if not path:
+        return known
+    if not os.path.isfile(path):
+        sys.exit(f"run_cases: known-miss list {path} is missing")
+    with open(path) as f:
+        for line in f:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                name, _, reason = line.partition(" ")
+                known[name] = reason.strip()
+    return known
+
+
 def run_case(sim, label, params, log_dir, timeout, extra, coverage_dir):
     name = label.split("/", 1)[0]
     stem = label.replace("/", "-")
@@ -89,11 +104,13 @@ def main():
                         help="every case carries a planted fault and must fail")
     parser.add_argument("--plusarg", action="append", default=[], help="extra +ARG for every case")
     parser.add_argument("--coverage-dir", help="write one coverage file per case here")
+    parser.add_argument("--known", help="cases known to fail, one 'label reason' per line; they still run")
     args = parser.parse_args()
 
     if not os.access(args.sim, os.X_OK):
         sys.exit(f"run_cases: simulator {args.sim} is missing")
     cases = load_cases(args.list)
+    known = load_known(args.known)
     if args.only:
         wanted = args.only.split(",")
         unknown = [w for w in wanted if w not in {c[0] for c in cases}]
@@ -105,7 +122,7 @@ def main():
     if args.coverage_dir:
         os.makedirs(args.coverage_dir, exist_ok=True)
 
-    passed, failed = [], []
+    passed, failed, missed, unlisted_pass = [], [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_case, args.sim, label, params, args.log_dir, args.timeout, extra,
                                args.coverage_dir): why
@@ -113,22 +130,32 @@ def main():
         caught = 0
         for future in concurrent.futures.as_completed(futures):
             label, ok, reason, seconds, sim_time, log = future.result()
+            why = futures[future]
             status = "PASS" if ok else "FAIL"
             detail = f"  {reason}" if reason else ""
             print(f"{status}  {label:34} {seconds:7.1f} s  {sim_time:>10} simulated{detail}", flush=True)
             (passed if ok else failed).append(label)
-            why = futures[future]
+            if label in known and not args.expect_fail:
+                if ok:
+                    unlisted_pass.append(label)
+                    print(f"      {label} is listed as a known miss but passed; update {args.known}")
+                else:
+                    missed.append(label)
+                    print(f"      known miss: {known[label]}")
             if args.expect_fail and not ok:
                 if why and why not in reason:
                     print(f"      {label} failed, but not with a reason containing {why!r}")
                 else:
                     caught += 1
 
-    print(f"{len(passed)} passed, {len(failed)} failed")
+    summary = f"{len(passed)} passed, {len(failed)} failed"
+    if missed:
+        summary += f", {len(missed)} of them known misses"
+    print(summary)
     if args.expect_fail:
         print(f"{caught} of {len(cases)} planted faults caught")
         return 0 if caught == len(cases) else 1
-    return 1 if failed else 0
+    return 1 if len(failed) > len(missed) or unlisted_pass else 0
 
 
 if __name__ == "__main__":
