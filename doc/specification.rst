@@ -934,6 +934,35 @@ million requests per second bring the upstream receive link to 96% packed or
 alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the link and
 on the credit loops below.
 
+The rate is measured in simulation over a window of 1 ms that opens after 50 µs
+of traffic. The host sends the three ports the same requests in turn, one
+request per port at a time, so the load is even over the ports at every moment,
+and it asks for as many bytes as it writes. The testbench counts the payload of
+every write and completion whose frame ends at the far-end receive pins inside
+the window. The warm-up covers the longest loop of the traffic, the endpoint
+credit loop of 12.7 µs, about four times over.
+
+Payload that is in flight at an edge of the window is counted at one edge and
+not at the other, so the count is off by the change in payload in flight across
+the window. At the default limits that change can reach 44 reads of 512 bytes
+per port and the writes that the credits allow, about 75 KB, against 375 KB that
+3.0 Gb/s carries in 1 ms. The testbench therefore measures the payload in flight
+at both edges and fails a run in which it falls by more than 1% of the bytes
+counted. Only a fall can raise the count above the rate carried in a steady
+state, while a rise means that the bridge takes requests faster than it answers
+them and the count is already on the low side. With that check the window is
+long enough once it holds enough requests to average the packing at random
+alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
+60 µs runs in CI and accepts a fall of up to 5%.
+
+A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
+passes when each direction lands between 90% and 103% of its own bound. The
+writes are bounded by the request link, 3.6 / (280 / 256 + 16 / R) Gb/s for
+reads of R bytes packed behind the writes (2.95 Gb/s for R = 128). The
+completions are bounded by the lowest of the three-port figure of the completion
+table and the two credit loops below, which for 128-byte reads is the endpoint
+credit loop, 3 x 8 / 11.0 µs x 128 bytes = 2.23 Gb/s.
+
 Credit loops
 ~~~~~~~~~~~~
 

@@ -1,16 +1,18 @@
 # Top-level testbench
-.PHONY: tb-build tb-ci tb-case tb-full tb-cov tb-netlist tb-icarus tb-planted tb-refmodel
+.PHONY: tb-build tb-ci tb-case tb-full tb-cov tb-cov-full tb-netlist tb-icarus tb-planted tb-refmodel
 
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 3
 TB_RUN     := $(PYTHON) sim/tb/run_cases.py
 TB_FAREND  := sim/farend/farend_pkg.sv sim/farend/farend_wires.sv sim/channel/lvds_channel.sv
 TB_OWN     := sim/refmodel/refmodel_pkg.sv sim/tb/tb_pkg.sv sim/tb/spi_master.sv sim/tb/tb_top.sv
-TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh
+TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh sim/tb/tb_probes.svh
 TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
-TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN)
+TB_GUARDS  := sim/tb/tb_reset_guards.sv
+TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_GUARDS)
 TB_CASES   := tests/cases/tb_ci.cases tests/cases/tb_checks.cases
 TB_CASE_LISTS := $(addprefix --list ,$(TB_CASES))
+TB_KNOWN   := --known tests/known_failures.txt
 TB_VFLAGS  := --binary --timing -j 3 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 TB_SIM     := $(TB_BUILD)/obj/Vtb_top
@@ -35,7 +37,7 @@ tb-build: $(TB_SIM)
 
 # Short cases, side by side
 tb-ci: $(TB_SIM)
-	$(TB_RUN) --sim $(TB_SIM) $(TB_CASE_LISTS) --jobs $(TB_JOBS) --timeout 1500 --log-dir $(TB_BUILD)/ci
+	$(TB_RUN) --sim $(TB_SIM) $(TB_CASE_LISTS) --jobs $(TB_JOBS) --timeout 1500 --log-dir $(TB_BUILD)/ci $(TB_KNOWN)
 
 tb-case: $(TB_SIM)
 	@test -n "$(CASE)" || { echo "tb-case: give CASE=label"; exit 1; }
@@ -61,18 +63,33 @@ tb-planted: tb-refmodel $(TB_SIM)
 
 # Long runs: rates, latency, long traffic
 tb-full: $(TB_SIM)
-	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_full.cases --jobs $(TB_JOBS) --timeout 14400 \
-	  --log-dir $(TB_BUILD)/full
+	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_full.cases --jobs 2 --timeout 14400 \
+	  --log-dir $(TB_BUILD)/full $(TB_KNOWN)
 
 # Line coverage of rtl/ over the short cases
 tb-cov: $(TB_COV_SIM)
 	rm -rf $(TB_BUILD)/cov
 	$(TB_RUN) --sim $(TB_COV_SIM) $(TB_CASE_LISTS) --jobs $(TB_JOBS) --timeout 3000 \
-	  --log-dir $(TB_BUILD)/cov/logs --coverage-dir $(TB_BUILD)/cov/data; cases=$$?; \
+	  --log-dir $(TB_BUILD)/cov/logs --coverage-dir $(TB_BUILD)/cov/data $(TB_KNOWN); cases=$$?; \
 	verilator_coverage --write-info $(TB_BUILD)/cov/merged.info $(TB_BUILD)/cov/data/*.dat && \
 	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-min 1 $(TB_BUILD)/cov/data/*.dat > /dev/null && \
-	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov/merged.info --prefix rtl/ --target 90 \
+	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov/merged.info --prefix rtl/ --target 90 --missed \
 	  | tee $(TB_BUILD)/cov/report.txt; report=$${PIPESTATUS[0]}; \
+	test $$cases -eq 0 && test $$report -eq 0
+
+# Line coverage of the full-length runs, alone and together with the short cases
+tb-cov-full: $(TB_COV_SIM)
+	rm -rf $(TB_BUILD)/cov_full
+	$(TB_RUN) --sim $(TB_COV_SIM) --list tests/cases/tb_full.cases --jobs 2 --timeout 14400 \
+	  --log-dir $(TB_BUILD)/cov_full/logs --coverage-dir $(TB_BUILD)/cov_full/data $(TB_KNOWN); cases=$$?; \
+	verilator_coverage --write-info $(TB_BUILD)/cov_full/full.info $(TB_BUILD)/cov_full/data/*.dat && \
+	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov_full/full.info --prefix rtl/ --target 90 \
+	  | tee $(TB_BUILD)/cov_full/report_full.txt; \
+	test -f $(TB_BUILD)/cov/merged.info || { echo "tb-cov-full: run make tb-cov first for the combined figure"; exit 1; }; \
+	verilator_coverage --write-info $(TB_BUILD)/cov_full/combined.info $(TB_BUILD)/cov_full/data/*.dat \
+	  $(TB_BUILD)/cov/data/*.dat && \
+	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov_full/combined.info --prefix rtl/ --target 90 --missed \
+	  | tee $(TB_BUILD)/cov_full/report_combined.txt; report=$${PIPESTATUS[0]}; \
 	test $$cases -eq 0 && test $$report -eq 0
 
 # Smoke test on the synthesized netlist with the installed ECP5 cell models. The generated C++

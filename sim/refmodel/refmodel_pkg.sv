@@ -203,6 +203,16 @@ package refmodel_pkg;
     endfunction
   endclass
 
+  // One latency sample with the far-end items that bound it
+  class latency_event;
+    int      port;
+    bit      is_completion;
+    bit      is_write;
+    tlp_item from_item;
+    tlp_item to_item;
+    real     ns;
+  endclass
+
   // Reference model: decode, register file, ordering and completion prediction
   class bridge_model;
     bit [31:0]      registers[int];
@@ -214,6 +224,7 @@ package refmodel_pkg;
     bit             sweep_seen[3];
     int unsigned    next_seq;
     time            last_needed[3];
+    tlp_item        last_needed_item[3];
 
     request_record  open_requests[int];
     request_list    port_order[3];
@@ -236,7 +247,13 @@ package refmodel_pkg;
     int             malformed_sent;
     sample_list     request_latency_ns[3];
     sample_list     completion_latency_ns[3];
+    latency_event   latency_events[$];
+    bit             keep_latency_events;
     bit             verbose;
+
+    // Channel delays between the far-end pins and the bridge's pins, taken off every latency
+    time            request_wire[3];
+    time            completion_wire[3];
 
     localparam int MODE_UP   = 0;
     localparam int MODE_LOST = 1;
@@ -770,8 +787,7 @@ package refmodel_pkg;
         r.delivered = 1;
         r.endpoint_item = t;
         posted_checked++;
-        if (t.t_frame_first != 0 && r.host_item.t_sent_last != 0)
-          request_latency_ns[p].push(real'(t.t_frame_first - r.host_item.t_sent_last) / 1000.0);
+        note_request_latency(p, r, t, 1);
         return r;
       end
 
@@ -806,9 +822,24 @@ package refmodel_pkg;
       r.endpoint_item = t;
       r.local_tag = d[103:96];
       np_checked++;
-      if (t.t_frame_first != 0 && r.host_item.t_sent_last != 0)
-        request_latency_ns[p].push(real'(t.t_frame_first - r.host_item.t_sent_last) / 1000.0);
+      note_request_latency(p, r, t, 0);
       return r;
+    endfunction
+
+    function void note_request_latency(int p, request_record r, tlp_item t, bit is_write);
+      latency_event e;
+      real ns;
+      if (t.t_frame_first == 0 || r.host_item.t_sent_last == 0) return;
+      ns = real'(t.t_frame_first - r.host_item.t_sent_last - request_wire[p]) / 1000.0;
+      request_latency_ns[p].push(ns);
+      if (!keep_latency_events) return;
+      e = new();
+      e.port = p;
+      e.is_write = is_write;
+      e.from_item = r.host_item;
+      e.to_item = t;
+      e.ns = ns;
+      latency_events.push_back(e);
     endfunction
 
     function void check_forwarded_fields(int p, request_record r, bit [127:0] d);
@@ -828,12 +859,17 @@ package refmodel_pkg;
     function void record_completion_latency(request_record r, tlp_item t, int stop);
       int p = r.target;
       time needed;
+      tlp_item needed_item;
       bit complete = 0;
       if (p < 0 || p > 2) return;
       needed = last_needed[p];
+      needed_item = last_needed_item[p];
       foreach (r.endpoint_pieces[k]) begin
         if (r.endpoint_pieces[k].t_sent_last == 0) return;
-        if (r.endpoint_pieces[k].t_sent_last > needed) needed = r.endpoint_pieces[k].t_sent_last;
+        if (r.endpoint_pieces[k].t_sent_last > needed) begin
+          needed = r.endpoint_pieces[k].t_sent_last;
+          needed_item = r.endpoint_pieces[k];
+        end
         if (r.endpoint_piece_end[k] >= stop) begin
           complete = 1;
           break;
@@ -841,8 +877,20 @@ package refmodel_pkg;
       end
       if (!complete) return;
       last_needed[p] = needed;
-      if (t.t_frame_first != 0 && t.t_frame_first > needed)
-        completion_latency_ns[p].push(real'(t.t_frame_first - needed) / 1000.0);
+      last_needed_item[p] = needed_item;
+      if (t.t_frame_first != 0 && t.t_frame_first > needed) begin
+        real ns = real'(t.t_frame_first - needed - completion_wire[p]) / 1000.0;
+        completion_latency_ns[p].push(ns);
+        if (keep_latency_events && needed_item != null) begin
+          latency_event e = new();
+          e.port = p;
+          e.is_completion = 1;
+          e.from_item = needed_item;
+          e.to_item = t;
+          e.ns = ns;
+          latency_events.push_back(e);
+        end
+      end
     endfunction
 
     // Port p lost its link: open requests may end in CA within the bound

@@ -891,33 +891,51 @@
   endtask
 
   // Each domain's reset alone in mid-traffic
+  // The register file resets while the ports carry traffic. The core routes with its old
+  // copy of the windows until the reset ends, so the traffic stops before then. Register
+  // reads sent during the reset wait in decode, with everything behind them, and are answered
+  // in the first cycles after it, with reset values; SPI reads in the first reg_clk cycle.
   task automatic case_reset_reg();
     bit ok;
     bit [31:0] value;
-    request_record r;
+    request_record waiting;
+    time reset_at;
     bring_up(ok);
     if (!ok) return;
+    reset_at = $time + 3us;
     fork
-      traffic_all_ports(30, 4, 512, 50, 0, 200);
-    join
-    drain();
-    fork
-      pulse_domain_reset("reg", 2us);
       begin
-        // In-band register reads across the reset wait for it or read reset values
-        repeat (20) begin
+        while ($time < reset_at + 4us) random_traffic($urandom_range(2), 1, 4, 512, 50, 0, 200);
+        while (host_link.queued() != 0) #100ns;
+        if ($time > reset_at + 8us) case_fail("traffic still queued at the host near the end of the reset");
+      end
+      begin
+        #(reset_at - $time);
+        pulse_domain_reset("reg", 12us);
+      end
+      begin
+        #(reset_at - $time + 9us);
+        repeat (4) begin
+          request_record r;
           host.read(model.bar0_base() + REG_ID, 4, r);
           #150ns;
         end
+        host.read(model.bar0_base() + 64'(port_register(0, 'h0)), 4, waiting);
+        waiting.register_mask = 0;
       end
       begin
+        #(reset_at - $time);
         wait_reset_end("reg");
+        model.reset_registers();
         spi.read_register(REG_ID, value);
         if (value != 32'h534C_5450) case_fail($sformatf("SPI read in the first reg_clk cycle after reset: 0x%08h", value));
       end
     join
-    model.reset_registers();
     drain();
+    if (!waiting.closed) case_fail("window register read held across the reset was not answered");
+    else if (waiting.register_value != 32'hFFFF_FFFC)
+      case_fail($sformatf("window base read right after the reset gave 0x%08h, reset value 0xFFFFFFFC",
+                          waiting.register_value));
     expect_register(REG_CONTROL, 32'h7, '1, "CONTROL after reg reset");
     expect_register(port_register(0, 'h8), 0, '1, "window limit after reg reset");
     program_windows();
@@ -992,107 +1010,244 @@
     if (host.plant != "" && !host.plant_done) case_fail({"planted fault ", host.plant, " was never applied"});
   endtask
 
-  // Full-length rate run: 256-byte writes and reads of read_bytes at random dword alignment,
-  // equal payload each way, the ports taking turns. The host keeps its own queue short, so
-  // that the bridge and not the host queue sets the pace and the latency.
-  task automatic rate_traffic(int read_bytes, time stop_at);
+  // Both receivers of one downstream link hunt at once: a bad CRC in each direction within
+  // about one frame, under writes one way and completions the other. Each hunt must end in a
+  // resync well before the 8 us deadline and the link must stay up.
+  task automatic case_mutual_hunt();
+    bit ok;
+    bring_up(ok);
+    if (!ok) return;
+    for (int p = 0; p < 3; p++) begin
+      time overlap = 0;
+      time longest = 0;
+      int attempt = 0;
+      while (overlap == 0 && attempt < 4) begin
+        time bridge_since = 0;
+        attempt++;
+        fork
+          random_traffic(p, 24, 256, 512, 50, 0, 300);
+          begin
+            #(1ns * $urandom_range(6000, 3000));
+            port_link[p].corrupt_tx_frame(0, 5, 3 + attempt);
+            port_link[p].corrupt_rx_frame(0, 5, 3 + attempt);
+            repeat (2000) begin
+              #10ns;
+              if (bridge_hunting(p + 1)) begin
+                if (bridge_since == 0) bridge_since = $time;
+                if ($time - bridge_since > longest) longest = $time - bridge_since;
+                if (port_link[p].hunting()) overlap += 10ns;
+              end
+              else bridge_since = 0;
+            end
+          end
+        join
+        drain();
+      end
+      $display("tb: port %0d mutual hunt after %0d attempts, both hunting for %0t, longest bridge hunt %0t, far end %0t",
+               p, attempt, overlap, longest, port_link[p].longest_hunt);
+      if (overlap == 0) case_fail($sformatf("port %0d: the two receivers never hunted at once", p));
+      if (longest >= 8us) case_fail($sformatf("port %0d: bridge hunted for %0t", p, longest));
+      if (port_link[p].longest_hunt >= 8us) case_fail($sformatf("port %0d: far end hunted for %0t", p,
+                                                               port_link[p].longest_hunt));
+    end
+    expect_no_link_loss("after mutual hunts");
+  endtask
+
+  // A transfer planted across a crossing while its far side is in reset must trip a guard
+  task automatic case_reset_guard();
+    bit ok;
+    request_record r;
+    bring_up(ok);
+    if (!ok) return;
+    fork
+      traffic_all_ports(10, 4, 512, 50, 0, 200);
+      begin
+        #2us;
+        plant_guard_violation();
+      end
+    join
+    #20us;
+    if (guard_violations == 0) case_fail("planted transfer into a crossing in reset went unseen");
+  endtask
+
+  // Rate runs
+  // Each round sends every port the same requests in turn, one request per port at a
+  // time, so the load is spread evenly over the ports in simulated time and the bytes
+  // asked for match the bytes written. The host keeps its own queue short, so that the
+  // bridge and not the host queue sets the pace and the latency.
+  function automatic bit [63:0] rate_address(int p, int bytes, string alignment);
+    int page = $urandom_range(255);
+    int offset;
+    if (alignment == "128") offset = 128 * $urandom_range((4096 - bytes) / 128);
+    else begin
+      offset = 4 * $urandom_range((4096 - bytes) / 4);
+      if (alignment == "off128") while (offset % 128 == 0) offset = 4 * $urandom_range((4096 - bytes) / 4);
+    end
+    return default_port_base(p) + 64'(page) * 4096 + 64'(offset);
+  endfunction
+
+  task automatic rate_traffic(int read_bytes, string alignment, time stop_at);
     int writes = (read_bytes > 256) ? read_bytes / 256 : 1;
     int reads = (read_bytes < 256) ? 256 / read_bytes : 1;
     int depth = param_int("HOST_QUEUE", 12);
     if (param_int("READS_ONLY", 0) != 0) writes = 0;
     while ($time < stop_at) begin
-      for (int p = 0; p < 3; p++) begin
-        request_record r;
-        bit [7:0] data[$];
-        random_data(256, data);
-        repeat (writes) begin
+      repeat (writes)
+        for (int p = 0; p < 3; p++) begin
+          bit [7:0] data[$];
+          random_data(256, data);
           while (host_link.queued() >= depth) #20ns;
-          host.write(random_address(p, 256, 0), data);
+          host.write(rate_address(p, 256, "128"), data);
         end
-        repeat (reads) begin
+      repeat (reads)
+        for (int p = 0; p < 3; p++) begin
+          request_record r;
           while (host_link.queued() >= depth) #20ns;
-          host.read(random_address(p, read_bytes, 0), read_bytes, r);
+          host.read(rate_address(p, read_bytes, alignment), read_bytes, r);
         end
-      end
     end
   endtask
 
-  task automatic case_rate(int read_bytes);
+  // Payload on the wire between the far ends at time t: reads and writes the host has sent
+  // and whose data has not yet arrived at its far end
+  function automatic void payload_in_flight(output longint read_bytes, output longint write_bytes);
+    read_bytes = 0;
+    write_bytes = 0;
+    foreach (model.open_requests[k]) begin
+      request_record r = model.open_requests[k];
+      if (r.kind == KIND_MRD && r.target >= 0 && r.target < 3 && r.host_item != null &&
+          r.host_item.t_sent_last != 0)
+        read_bytes += r.bytes - r.bytes_done;
+    end
+    for (int p = 0; p < 3; p++)
+      for (int k = 0; k < model.posted_expect[p].size(); k++) begin
+        request_record w = model.posted_expect[p].at(k);
+        if (!w.delivered && w.host_item != null && w.host_item.t_sent_last != 0) write_bytes += w.bytes;
+      end
+  endfunction
+
+  // Traffic mixes of the specification's payload-rate table. A promised mix must carry
+  // 3.0 Gb/s each way; any other must land between 90% and 103% of its prediction.
+  task automatic case_rate(int read_bytes, string alignment);
     bit ok;
-    real write_gbps;
-    real completion_gbps;
+    bit promised;
     real predicted;
-    time warmup = 30us;
-    time duration = 1us * param_int("DURATION_US", 300);
+    real bounds[4];
+    real rates[2];
+    longint in_flight_start[2];
+    longint in_flight_stop[2];
+    string direction[2] = '{"writes", "completions"};
+    time warmup = 1us * param_int("WARMUP_US", 50);
+    time duration = 1us * param_int("DURATION_US", 1000);
     time start;
+    rate_meter meter;
+    int throttled = param_int("THROTTLE_PORT", -1);
+    real drift_percent = real'(param_int("DRIFT_PERCENT", 1));
     bring_up(ok);
     if (!ok) return;
     for (int p = 0; p < 3; p++) begin
       endpoint[p].min_latency_ns = 40;
       endpoint[p].max_latency_ns = 120;
     end
+    if (throttled >= 0) begin
+      endpoint[throttled].piece_gap_ns = param_int("THROTTLE_GAP_NS", 1500);
+      endpoint[throttled].receive_stall_percent = 30;
+      $display("tb: endpoint %0d throttled, %0d ns after every piece and receive stalls", throttled,
+               endpoint[throttled].piece_gap_ns);
+    end
     host.max_outstanding = 200;
     start = $time;
-    host.start_measure(start + warmup, start + warmup + duration);
-    rate_traffic(read_bytes, start + warmup + duration);
+    meter = new(start + warmup, start + warmup + duration);
+    host.meter = meter;
+    for (int p = 0; p < 3; p++) endpoint[p].meter = meter;
+    fork
+      rate_traffic(read_bytes, alignment, start + warmup + duration);
+      begin
+        #(warmup);
+        payload_in_flight(in_flight_start[1], in_flight_start[0]);
+        #(duration);
+        payload_in_flight(in_flight_stop[1], in_flight_stop[0]);
+      end
+    join
     #20us;
-    host.measured_rates(write_gbps, completion_gbps);
     drain(400us);
-    $display("RATE writes %0.3f Gb/s host to bridge, completions %0.3f Gb/s bridge to host (%0d-byte reads, %0t window)",
-             write_gbps, completion_gbps, read_bytes, duration);
-    if (read_bytes == 512) begin
-      if (write_gbps < 3.0) case_fail($sformatf("write payload %0.3f Gb/s below 3.0", write_gbps));
-      if (completion_gbps < 3.0) case_fail($sformatf("completion payload %0.3f Gb/s below 3.0", completion_gbps));
+    rates[0] = meter.write_gbps();
+    rates[1] = meter.completion_gbps();
+
+    // Predictions, Gb/s of payload each way for three ports
+    promised = read_bytes == 512 || (read_bytes == 256 && alignment == "128");
+    if (read_bytes == 512) bounds[0] = 3.05;
+    else if (read_bytes == 256 && alignment == "128") bounds[0] = 3.14;
+    else if (read_bytes == 256) bounds[0] = 2.98;
+    else bounds[0] = 2.84;
+    bounds[1] = 3.6 / (280.0 / 256.0 + 16.0 / real'(read_bytes));
+    bounds[2] = (read_bytes == 128) ? 7.0 / 3.07e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
+    bounds[3] = (read_bytes == 128) ? 3.0 * 8.0 / 11.0e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
+    predicted = bounds[0];
+    foreach (bounds[k]) if (k != 1 && bounds[k] < predicted) predicted = bounds[k];
+    $display("RATE mix %0d-byte reads, %s alignment, with 256-byte writes, window %0t after %0t of warm-up",
+             read_bytes, alignment == "dword" ? "random dword" : alignment == "128" ? "128-byte" : "not 128-byte",
+             duration, warmup);
+    $display("RATE bounds %0.3f (completion link) %0.3f (request link) %0.3f (upstream credits) %0.3f (endpoint credits)",
+             bounds[0], bounds[1], bounds[2], bounds[3]);
+    for (int d = 0; d < 2; d++) begin
+      real drift = real'(d == 0 ? in_flight_stop[0] - in_flight_start[0] : in_flight_stop[1] - in_flight_start[1]) *
+                   8.0 / (real'(duration) * 1e-12) / 1e9;
+      // Writes are bounded by the request link, completions by the rest
+      real expected = (d == 0) ? bounds[1] : predicted;
+      real low = promised ? 3.0 : 0.90 * expected;
+      real high = 1.03 * expected;
+      $display("RATE %-11s measured %0.3f Gb/s (ports %0.3f %0.3f %0.3f), predicted %0.3f, band %0.3f to %0.3f, in-flight change %0.3f Gb/s",
+               direction[d], rates[d],
+               d == 0 ? meter.write_gbps(0) : meter.completion_gbps(0),
+               d == 0 ? meter.write_gbps(1) : meter.completion_gbps(1),
+               d == 0 ? meter.write_gbps(2) : meter.completion_gbps(2), expected, low, high, drift);
+      if (rates[d] < low)
+        case_fail($sformatf("%s payload %0.3f Gb/s below %0.3f", direction[d], rates[d], low));
+      if (rates[d] > high)
+        case_fail($sformatf("%s payload %0.3f Gb/s above the predicted %0.3f", direction[d], rates[d], expected));
+      // Only a fall of the payload in flight can raise the count above the steady rate
+      if (drift < -0.01 * drift_percent * rates[d])
+        case_fail($sformatf("%s in flight fell by %0.3f Gb/s over the window, not a steady state", direction[d],
+                            -drift));
     end
-    else begin
-      // Bounds from the specification's arithmetic for this mix (Gb/s of payload each way):
-      // completion direction at random alignment, request direction packed, and the two
-      // non-posted credit loops (7 upstream slots per 2.91 us, 8 endpoint slots per 10.8 us a port)
-      real bounds[4];
-      bounds[0] = 3.0 * 0.947;
-      bounds[1] = 3.0 * 3.6 / 3.66;
-      bounds[2] = 7.0 / 2.91e-6 * real'(read_bytes) * 8.0 / 1e9;
-      bounds[3] = 3.0 * 8.0 / 10.8e-6 * real'(read_bytes) * 8.0 / 1e9;
-      predicted = bounds[0];
-      foreach (bounds[k]) if (bounds[k] < predicted) predicted = bounds[k];
-      $display("RATE bounds %0.3f (completions) %0.3f (requests) %0.3f (upstream credits) %0.3f (endpoint credits), predicted %0.3f Gb/s",
-               bounds[0], bounds[1], bounds[2], bounds[3], predicted);
-      if (completion_gbps >= 3.0)
-        case_fail($sformatf("no shortfall with %0d-byte reads: %0.3f Gb/s", read_bytes, completion_gbps));
-      if (completion_gbps < 0.85 * predicted || completion_gbps > 1.15 * predicted)
-        case_fail($sformatf("completions %0.3f Gb/s, more than 15%% from the predicted %0.3f", completion_gbps,
-                            predicted));
-    end
-    if (param_int("LATENCY_CHECK", 0) != 0) report_histograms();
     report_latency(param_int("LATENCY_CHECK", 0) != 0);
+    report_stages();
+    if (param_int("LATENCY_CHECK", 0) != 0) report_histograms();
   endtask
 
-  function automatic void latency_stats(sample_list samples, output real mean, output real worst);
-    mean = 0;
-    worst = 0;
-    foreach (samples.values[k]) begin
-      mean += samples.values[k];
-      if (samples.values[k] > worst) worst = samples.values[k];
+  // Latency distribution of each port, pins to pins
+  function automatic real percentile(real sorted[$], real fraction);
+    int k;
+    if (sorted.size() == 0) return 0.0;
+    k = int'($floor(fraction * real'(sorted.size() - 1) + 0.5));
+    return sorted[k];
+  endfunction
+
+  function automatic void report_distribution(string what, int p, sample_list samples, real target, bit check);
+    real sorted[$] = samples.values;
+    real mean = 0.0;
+    int under = 0;
+    sorted.sort();
+    foreach (sorted[k]) begin
+      mean += sorted[k];
+      if (sorted[k] < target) under++;
     end
-    if (samples.size() != 0) mean /= samples.size();
+    if (sorted.size() != 0) mean /= sorted.size();
+    $display("LATENCY port %0d %-10s n %5d  min %5.0f  median %5.0f  p90 %5.0f  p99 %5.0f  max %5.0f  mean %5.0f ns, %5.1f%% under %0.0f ns",
+             p, what, sorted.size(), percentile(sorted, 0.0), percentile(sorted, 0.5), percentile(sorted, 0.9),
+             percentile(sorted, 0.99), percentile(sorted, 1.0), mean,
+             sorted.size() == 0 ? 0.0 : 100.0 * under / sorted.size(), target);
+    if (!check) return;
+    if (sorted.size() == 0) case_fail($sformatf("port %0d: no %s latency measured", p, what));
+    else if (sorted[$] >= target)
+      case_fail($sformatf("port %0d %s latency %0.0f ns, target %0.0f", p, what, sorted[$], target));
   endfunction
 
   function automatic void report_latency(bit check);
     for (int p = 0; p < 3; p++) begin
-      real request_mean, request_worst, completion_mean, completion_worst;
-      latency_stats(model.request_latency_ns[p], request_mean, request_worst);
-      latency_stats(model.completion_latency_ns[p], completion_mean, completion_worst);
-      $display("LATENCY port %0d request mean %0.0f ns worst %0.0f ns (%0d), completion mean %0.0f ns worst %0.0f ns (%0d)",
-               p, request_mean, request_worst, model.request_latency_ns[p].size(), completion_mean,
-               completion_worst, model.completion_latency_ns[p].size());
-      if (check) begin
-        if (model.request_latency_ns[p].size() == 0 || model.completion_latency_ns[p].size() == 0)
-          case_fail($sformatf("port %0d: no latency measured", p));
-        if (request_worst >= 500.0)
-          case_fail($sformatf("port %0d request latency %0.0f ns, target 500", p, request_worst));
-        if (completion_worst >= 800.0)
-          case_fail($sformatf("port %0d completion latency %0.0f ns, target 800", p, completion_worst));
-      end
+      report_distribution("request", p, model.request_latency_ns[p], 500.0, check);
+      report_distribution("completion", p, model.completion_latency_ns[p], 800.0, check);
     end
   endfunction
 
@@ -1124,6 +1279,7 @@
       end
   endtask
 
+  // Idle links: one request at a time on each port, each read answered after a fixed delay
   task automatic case_latency_idle();
     bit ok;
     request_record r;
@@ -1133,18 +1289,45 @@
       endpoint[p].min_latency_ns = 100;
       endpoint[p].max_latency_ns = 100;
     end
-    for (int n = 0; n < 20; n++)
+    for (int n = 0; n < param_int("COUNT", 20); n++)
       for (int p = 0; p < 3; p++) begin
         bit [7:0] data[$];
         random_data(64, data);
         host.write(random_address(p, 64, 0), data);
         #3us;
-        host.read(random_address(p, 256, 0), 256, r);
-        #5us;
+        host.read(rate_address(p, 512, "dword"), 512, r);
+        #8us;
       end
     drain();
     report_histograms();
     report_latency(1);
+    report_stages();
+  endtask
+
+  // A request right behind an in-band register write, in the same frame, on idle links
+  task automatic case_latency_register();
+    bit ok;
+    request_record r;
+    int first_sample[3];
+    bring_up(ok);
+    if (!ok) return;
+    for (int p = 0; p < 3; p++) first_sample[p] = model.request_latency_ns[p].size();
+    for (int n = 0; n < param_int("COUNT", 6); n++)
+      for (int p = 0; p < 3; p++) begin
+        bit [7:0] data[$];
+        random_data(64, data);
+        host.register_write(REG_BRIDGE_ID, 32'h0100);
+        if (n % 2 == 0) host.write(random_address(p, 64, 0), data);
+        else host.read(random_address(p, 64, 0), 64, r);
+        #6us;
+      end
+    drain();
+    for (int p = 0; p < 3; p++) begin
+      sample_list behind = new();
+      for (int k = first_sample[p]; k < model.request_latency_ns[p].size(); k++)
+        behind.push(model.request_latency_ns[p].values[k]);
+      report_distribution("request", p, behind, 500.0, 1);
+    end
   endtask
 
   // Dispatch
@@ -1180,11 +1363,19 @@
     else if (name == "tb_reset_tx") case_reset_link("tx", 4'b1111);
     else if (name == "tb_reset_rx_up") case_reset_link("rx0", 4'b0001);
     else if (name == "tb_reset_rx_port") case_reset_link("rx2", 4'b0100);
+    else if (name == "tb_reset_rx_port0") case_reset_link("rx1", 4'b0010);
+    else if (name == "tb_reset_rx_port2") case_reset_link("rx3", 4'b1000);
+    else if (name == "tb_reset_guard") case_reset_guard();
+    else if (name == "tb_mutual_hunt") case_mutual_hunt();
     else if (name == "tb_planted") case_planted();
-    else if (name == "tb_rate_full") case_rate(512);
-    else if (name == "tb_rate_read128") case_rate(128);
+    else if (name == "tb_rate_full") case_rate(512, "dword");
+    else if (name == "tb_rate_short") case_rate(512, "dword");
+    else if (name == "tb_rate_read256") case_rate(256, "128");
+    else if (name == "tb_rate_read256u") case_rate(256, "off128");
+    else if (name == "tb_rate_read128") case_rate(128, "dword");
     else if (name == "tb_latency_idle") case_latency_idle();
-    else if (name == "tb_latency_load") case_rate(512);
+    else if (name == "tb_latency_load") case_rate(512, "dword");
+    else if (name == "tb_latency_register") case_latency_register();
     else begin
       bit found;
       run_check_case(name, found);

@@ -4,6 +4,16 @@ package tb_pkg;
   import farend_pkg::*;
   import refmodel_pkg::*;
 
+  // Reset guards bound into the design report here
+  int    guard_violations;
+  string guard_first;
+
+  function automatic void guard_violation(string where, string what);
+    guard_violations++;
+    if (guard_violations == 1) guard_first = $sformatf("reset guard %s: %s", where, what);
+    if (guard_violations <= 10) $display("[%0t] RESET GUARD %s: %s", $time, where, what);
+  endfunction
+
   // Window plan used by every case
   // Windows stay below 4 GB because I/O requests above it are malformed
   function automatic bit [63:0] default_port_base(int p);
@@ -39,6 +49,39 @@ package tb_pkg;
     return t;
   endfunction
 
+  // Payload counted at the far-end receive pins, by the last bit of the carrying frame
+  class rate_meter;
+    time    window_start;
+    time    window_stop;
+    longint write_bytes[3];
+    longint completion_bytes[3];
+
+    function new(time window_start, time window_stop);
+      this.window_start = window_start;
+      this.window_stop = window_stop;
+    endfunction
+
+    function bit counts(tlp_item t);
+      return t.t_frame_last >= window_start && t.t_frame_last < window_stop;
+    endfunction
+
+    function real gbps(longint bytes);
+      return real'(bytes) * 8.0 / (real'(window_stop - window_start) * 1e-12) / 1e9;
+    endfunction
+
+    function real write_gbps(int p = -1);
+      longint total = 0;
+      for (int k = 0; k < 3; k++) if (p < 0 || p == k) total += write_bytes[k];
+      return gbps(total);
+    endfunction
+
+    function real completion_gbps(int p = -1);
+      longint total = 0;
+      for (int k = 0; k < 3; k++) if (p < 0 || p == k) total += completion_bytes[k];
+      return gbps(total);
+    endfunction
+  endclass
+
   // Host: issues requests with its own tags and checks every completion
   class host_model;
     farend_link   link;
@@ -63,14 +106,8 @@ package tb_pkg;
     tlp_item      plant_held;
     time          plant_held_at;
 
-    // Rate measurement
-    bit           measuring;
-    time          measure_start;
-    time          measure_stop;
-    tlp_item      measured_writes[$];
-    request_record measured_reads[$];
-    longint       completion_bytes_in_window;
-    longint       write_bytes_in_window;
+    // Completion payload per port, when a case measures the rate
+    rate_meter    meter;
 
     function new(farend_link link, bridge_model model);
       this.link = link;
@@ -114,9 +151,9 @@ package tb_pkg;
     function void deliver(tlp_item t);
       request_record r;
       int dwords = t.dw.size() - 4;
-      if (measuring && t.t_frame_last >= measure_start && t.t_frame_last < measure_stop)
-        completion_bytes_in_window += 4 * dwords;
       r = model.host_completion(t);
+      if (meter != null && r != null && r.target >= 0 && r.target < 3 && meter.counts(t))
+        meter.completion_bytes[r.target] += 4 * dwords;
       if (r != null && r.closed) release_tag(r);
     endfunction
 
@@ -221,11 +258,7 @@ package tb_pkg;
       link.send(t);
       now_serving++;
       requests_sent++;
-      if (t.tclass == 0) begin
-        writes_sent++;
-        if (measuring) measured_writes.push_back(t);
-      end
-      if (t.tclass != 0 && measuring) measured_reads.push_back(r);
+      if (t.tclass == 0) writes_sent++;
     endtask
 
     task automatic write(bit [63:0] address, bit [7:0] data[$], bit [2:0] traffic_class = 0,
@@ -305,27 +338,6 @@ package tb_pkg;
       while (model.open_count() != 0 && $time < stop) #100ns;
       ok = (model.open_count() == 0);
     endtask
-
-    // Everything sent from now is recorded; the window counts what crossed the pins inside it
-    function void start_measure(time window_start, time window_stop);
-      measuring = 1;
-      measure_start = window_start;
-      measure_stop = window_stop;
-      completion_bytes_in_window = 0;
-      measured_writes.delete();
-      measured_reads.delete();
-    endfunction
-
-    function void measured_rates(output real write_gbps, output real completion_gbps);
-      real seconds = real'(measure_stop - measure_start) * 1e-12;
-      write_bytes_in_window = 0;
-      foreach (measured_writes[k])
-        if (measured_writes[k].t_sent_last >= measure_start && measured_writes[k].t_sent_last < measure_stop)
-          write_bytes_in_window += 4 * (measured_writes[k].dw.size() - 4);
-      write_gbps = real'(write_bytes_in_window) * 8.0 / seconds / 1e9;
-      completion_gbps = real'(completion_bytes_in_window) * 8.0 / seconds / 1e9;
-      measuring = 0;
-    endfunction
   endclass
 
   // One read an endpoint still owes pieces for
@@ -372,6 +384,8 @@ package tb_pkg;
     bit [2:0]       fault_status = STATUS_CA;
     time            receive_stall_until;
     int             receive_stall_percent;
+    int             piece_gap_ns;
+    rate_meter      meter;
 
     // Observations
     int             flushes;
@@ -438,6 +452,7 @@ package tb_pkg;
 
       if (kind == KIND_MWR) begin
         writes_received++;
+        if (meter != null && meter.counts(t)) meter.write_bytes[port] += 4 * (t.dw.size() - 4);
         for (int i = 0; i < bytes && 4 + i / 4 < t.dw.size(); i++) memory[address + 64'(i)] = payload_byte(t, i);
         return;
       end
@@ -569,6 +584,7 @@ package tb_pkg;
           queued.push_back(t);
           pieces_sent++;
           p.offset = stop;
+          if (piece_gap_ns != 0) #(1ns * piece_gap_ns);
         end
         if (p.offset >= p.bytes) retire(p);
       end
@@ -617,6 +633,142 @@ package tb_pkg;
 
     function int pending_count();
       return pending.size();
+    endfunction
+  endclass
+
+  // Latency probes
+  // Keys name a TLP by the descriptor fields that the bridge does not rewrite. A request keeps
+  // its address, length and type; a completion keeps DW0, DW1 and its tag.
+  function automatic string request_key(bit [31:0] dw0, bit [31:0] dw1, bit [31:0] dw2);
+    return $sformatf("r%08h%08h%04h", dw0, dw1, dw2[15:0]);
+  endfunction
+
+  function automatic string completion_key(bit [31:0] dw0, bit [31:0] dw1, bit [31:0] dw2);
+    return $sformatf("c%08h%08h%02h", dw0, dw1, dw2[7:0]);
+  endfunction
+
+  function automatic string item_key(tlp_item t, bit is_completion);
+    if (t == null || t.dw.size() < 4) return "";
+    return is_completion ? completion_key(t.dw[0], t.dw[1], t.dw[2]) : request_key(t.dw[0], t.dw[1], t.dw[2]);
+  endfunction
+
+  class time_list;
+    time values[$];
+  endclass
+
+  // Probe times by key, each taken once, earliest first
+  class time_index;
+    time_list lists[string];
+
+    function void add(string key, time t);
+      if (!lists.exists(key)) lists[key] = new();
+      lists[key].values.push_back(t);
+    endfunction
+
+    // A piece can be the last needed one of more than one completion, so receive times stay
+    function time find(string key, time after);
+      if (!lists.exists(key)) return 0;
+      foreach (lists[key].values[k]) if (lists[key].values[k] >= after) return lists[key].values[k];
+      return 0;
+    endfunction
+
+    function time take(string key, time after);
+      if (!lists.exists(key)) return 0;
+      foreach (lists[key].values[k])
+        if (lists[key].values[k] >= after) begin
+          time t = lists[key].values[k];
+          lists[key].values.delete(k);
+          return t;
+        end
+      return 0;
+    endfunction
+  endclass
+
+  class frame_keys;
+    string keys[$];
+    time   header_at;
+    time   crc_at;
+  endclass
+
+  class frame_list;
+    frame_keys items[$];
+  endclass
+
+  // Follows the stream words of one link direction as a receiver in sync would, and hands
+  // back each TLP frame with the keys of its TLPs
+  class word_parser;
+    bit        completions;
+    int        state;
+    int        tlps_left;
+    int        position;
+    int        payload_left;
+    int        resync_run;
+    bit [31:0] descriptor[4];
+    frame_keys current;
+
+    function new(bit completions);
+      this.completions = completions;
+    endfunction
+
+    function void restart();
+      state = 0;
+      resync_run = 0;
+    endfunction
+
+    function frame_keys word(bit [31:0] w, time now);
+      frame_keys done;
+      if (w == 32'hFFFF_FFFF) resync_run++;
+      else begin
+        if (resync_run >= 68) state = 0;
+        resync_run = 0;
+      end
+      case (state)
+        0: begin
+          if (w[31:30] == 2'b01 && w != 32'hFFFF_FFFF) begin
+            current = new();
+            current.header_at = now;
+            tlps_left = int'(w[7:4]) + 1;
+            position = 0;
+            state = 1;
+          end
+          else if (w[31:30] == 2'b10 && w != 32'hFFFF_FFFF) state = 2;
+        end
+        1: begin
+          if (tlps_left == 0) begin
+            current.crc_at = now;
+            done = current;
+            state = 0;
+          end
+          else if (position < 4) begin
+            descriptor[position] = w;
+            position++;
+            if (position == 4) begin
+              if (completions) begin
+                payload_left = int'(descriptor[1][10:0]);
+                current.keys.push_back(completion_key(descriptor[0], descriptor[1], descriptor[2]));
+              end
+              else begin
+                bit [3:0] kind = descriptor[2][14:11];
+                payload_left = (kind == 4'b0001 || kind == 4'b0011) ? int'(descriptor[2][10:0]) : 0;
+                current.keys.push_back(request_key(descriptor[0], descriptor[1], descriptor[2]));
+              end
+              if (payload_left == 0) begin
+                tlps_left--;
+                position = 0;
+              end
+            end
+          end
+          else begin
+            payload_left--;
+            if (payload_left == 0) begin
+              tlps_left--;
+              position = 0;
+            end
+          end
+        end
+        default: state = 0;
+      endcase
+      return done;
     endfunction
   endclass
 

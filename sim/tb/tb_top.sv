@@ -110,6 +110,7 @@ module tb_top;
     osc_ppm = real'(param_int("OSC_PPM", 0));
     model = new();
     model.verbose = param_int("VERBOSE", 0) != 0;
+    model.keep_latency_events = 1;
 
     host_cfg = new();
     host_cfg.lanes = 6;
@@ -161,6 +162,7 @@ module tb_top;
       port2_to_bridge.set_skew(lane, $urandom_range(skew_ps));
       bridge_to_port2.set_skew(lane, $urandom_range(skew_ps));
     end
+    set_wire_delays();
     host_to_bridge.set_jitter(jitter_ps);
     bridge_to_host.set_jitter(jitter_ps);
     port0_to_bridge.set_jitter(jitter_ps);
@@ -170,6 +172,33 @@ module tb_top;
     port2_to_bridge.set_jitter(jitter_ps);
     bridge_to_port2.set_jitter(jitter_ps);
   endtask
+
+  // Latency runs pin to pin at the bridge. The shortest lane delay of each channel is taken
+  // off, so a figure is high by at most the lane skew and the jitter.
+  `define TB_LANE_FLOOR(channel, lanes, result) \
+    begin \
+      result = channel.skew_ps[0]; \
+      for (int lane = 1; lane < lanes; lane++) if (channel.skew_ps[lane] < result) result = channel.skew_ps[lane]; \
+      result += channel.BASE_PS; \
+    end
+
+  longint wire_in_ps[4];
+  longint wire_out_ps[4];
+
+  function automatic void set_wire_delays();
+    `TB_LANE_FLOOR(host_to_bridge, 6, wire_in_ps[0])
+    `TB_LANE_FLOOR(bridge_to_host, 6, wire_out_ps[0])
+    `TB_LANE_FLOOR(port0_to_bridge, 2, wire_in_ps[1])
+    `TB_LANE_FLOOR(port1_to_bridge, 2, wire_in_ps[2])
+    `TB_LANE_FLOOR(port2_to_bridge, 2, wire_in_ps[3])
+    `TB_LANE_FLOOR(bridge_to_port0, 2, wire_out_ps[1])
+    `TB_LANE_FLOOR(bridge_to_port1, 2, wire_out_ps[2])
+    `TB_LANE_FLOOR(bridge_to_port2, 2, wire_out_ps[3])
+    for (int p = 0; p < 3; p++) begin
+      model.request_wire[p] = 1ps * (wire_in_ps[0] + wire_out_ps[p + 1]);
+      model.completion_wire[p] = 1ps * (wire_in_ps[p + 1] + wire_out_ps[0]);
+    end
+  endfunction
 
   function automatic bit all_links_up();
     return host_link.link_up && port_link[0].link_up && port_link[1].link_up && port_link[2].link_up;
@@ -303,6 +332,7 @@ module tb_top;
   endtask
 
   `include "tb_paths.svh"
+  `include "tb_probes.svh"
   `include "tb_checks.svh"
   `include "tb_cases.svh"
 
@@ -342,6 +372,11 @@ module tb_top;
                p, port_link[p].frames_tx, port_link[p].frames_rx, port_link[p].crc_errors, port_link[p].naks_sent,
                port_link[p].naks_received, port_link[p].replays, port_link[p].retrains, endpoint[p].flushes,
                endpoint[p].pending_count(), endpoint[p].queued.size());
+    // A guard that fired names the failure, whatever else went wrong after it
+    if (guard_violations != 0) begin
+      case_fail($sformatf("%s (%0d in all)", guard_first, guard_violations));
+      case_error = $sformatf("%s (%0d in all)", guard_first, guard_violations);
+    end
     if (model.errors == 0 && case_errors == 0) $display("TEST %s PASS", test_name);
     else if (case_errors != 0) $display("TEST %s FAIL: %s", test_name, case_error);
     else $display("TEST %s FAIL: %s", test_name, model.first_error);
