@@ -104,6 +104,7 @@ package farend_pkg;
     bit               trace_frames = 1'b0;
     event             flush_requested;
     int               frames_tx = 0;
+    int               controls_tx = 0;
     int               frames_rx = 0;
     int               crc_errors = 0;
     int               naks_sent = 0;
@@ -533,6 +534,7 @@ package farend_pkg;
       bit [31:0] crc;
       frame_words.delete();
       if (record == null) begin
+        controls_tx++;
         header = 32'h8000_0000;
         header[29:26] = advertised(0);
         header[25:22] = advertised(1);

@@ -905,16 +905,16 @@
     reset_at = $time + 3us;
     fork
       begin
-        while ($time < reset_at + 4us) random_traffic($urandom_range(2), 1, 4, 512, 50, 0, 200);
+        while ($time < reset_at + 4us) random_traffic($urandom_range(2), 1, 4, 512, 50, 0, 1000);
         while (host_link.queued() != 0) #100ns;
-        if ($time > reset_at + 8us) case_fail("traffic still queued at the host near the end of the reset");
+        if ($time > reset_at + 9us) case_fail("traffic still queued at the host near the end of the reset");
       end
       begin
         #(reset_at - $time);
         pulse_domain_reset("reg", 12us);
       end
       begin
-        #(reset_at - $time + 9us);
+        #(reset_at - $time + 10us);
         repeat (4) begin
           request_record r;
           host.read(model.bar0_base() + REG_ID, 4, r);

@@ -152,9 +152,10 @@ package tb_pkg;
       request_record r;
       int dwords = t.dw.size() - 4;
       r = model.host_completion(t);
-      if (meter != null && r != null && r.target >= 0 && r.target < 3 && meter.counts(t))
-        meter.completion_bytes[r.target] += 4 * dwords;
-      if (r != null && r.closed) release_tag(r);
+      if (r == null) return;
+      if (meter != null)
+        if (r.target >= 0 && r.target < 3 && meter.counts(t)) meter.completion_bytes[r.target] += 4 * dwords;
+      if (r.closed) release_tag(r);
     endfunction
 
     function void release_tag(request_record r);
@@ -452,7 +453,8 @@ package tb_pkg;
 
       if (kind == KIND_MWR) begin
         writes_received++;
-        if (meter != null && meter.counts(t)) meter.write_bytes[port] += 4 * (t.dw.size() - 4);
+        if (meter != null)
+          if (meter.counts(t)) meter.write_bytes[port] += 4 * (t.dw.size() - 4);
         for (int i = 0; i < bytes && 4 + i / 4 < t.dw.size(); i++) memory[address + 64'(i)] = payload_byte(t, i);
         return;
       end

@@ -364,12 +364,12 @@ module tb_top;
     $display("tb: host sent %0d requests (%0d writes), endpoints received %0d/%0d/%0d reads and sent %0d/%0d/%0d pieces",
              host.requests_sent, host.writes_sent, endpoint[0].reads_received, endpoint[1].reads_received,
              endpoint[2].reads_received, endpoint[0].pieces_sent, endpoint[1].pieces_sent, endpoint[2].pieces_sent);
-    $display("tb: link agents host frames tx/rx %0d/%0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d",
-             host_link.frames_tx, host_link.frames_rx, host_link.crc_errors, host_link.naks_sent,
+    $display("tb: link agents host frames tx/rx %0d/%0d control frames tx %0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d",
+             host_link.frames_tx, host_link.frames_rx, host_link.controls_tx, host_link.crc_errors, host_link.naks_sent,
              host_link.naks_received, host_link.replays, host_link.retrains, host.flushes);
     for (int p = 0; p < 3; p++)
-      $display("tb: link agents port%0d frames tx/rx %0d/%0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d, endpoint owes %0d reads, %0d pieces queued",
-               p, port_link[p].frames_tx, port_link[p].frames_rx, port_link[p].crc_errors, port_link[p].naks_sent,
+      $display("tb: link agents port%0d frames tx/rx %0d/%0d control frames tx %0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d, endpoint owes %0d reads, %0d pieces queued",
+               p, port_link[p].frames_tx, port_link[p].frames_rx, port_link[p].controls_tx, port_link[p].crc_errors, port_link[p].naks_sent,
                port_link[p].naks_received, port_link[p].replays, port_link[p].retrains, endpoint[p].flushes,
                endpoint[p].pending_count(), endpoint[p].queued.size());
     // A guard that fired names the failure, whatever else went wrong after it
