@@ -1023,11 +1023,11 @@ every write and completion whose frame ends at the far-end receive pins inside
 the window. The warm-up covers the longest loop of the traffic, the endpoint
 credit loop of 12.7 µs, about four times over.
 
-Payload that is in flight at an edge of the window is counted at one edge and
-not at the other, so the count is off by the change in payload in flight across
-the window. At the default limits that change can reach 44 reads of 512 bytes
-per port and the writes that the credits allow, about 75 KB, against 375 KB that
-3.0 Gb/s carries in 1 ms. The testbench therefore measures the payload in flight
+Payload is in flight at both edges of the window, so the count differs from the
+steady rate by the change of that payload across the window. At the default
+limits the change can reach 44 reads of 512 bytes per port and the writes that
+the credits allow, about 75 KB, against the 375 KB that 3.0 Gb/s carries in
+1 ms. The testbench therefore measures the payload in flight
 at both edges and fails a run in which it falls by more than 1% of the bytes
 counted. Only a fall can raise the count above the rate carried in a steady
 state, while a rise means that the bridge takes requests faster than it answers
