@@ -563,8 +563,8 @@ package refmodel_pkg;
       if (t.dw.size() != 4 + dword_count)
         fail($sformatf("completion rid=0x%04h tag=0x%02h: %0d payload words for dword count %0d",
                        requester_id, tag, t.dw.size() - 4, dword_count));
-      if (d[29] || d[31] || d[47] || d[88] || d[95] || d[127:96] != 0 || d[46])
-        fail($sformatf("completion rid=0x%04h tag=0x%02h: reserved, locked or poisoned bit set (desc %032h)",
+      if (d[29] || d[31] || d[47] || d[88] || d[95] || d[127:96] != 0)
+        fail($sformatf("completion rid=0x%04h tag=0x%02h: reserved or locked bit set (desc %032h)",
                        requester_id, tag, d));
 
       key = key_of(requester_id, tag);
@@ -584,6 +584,8 @@ package refmodel_pkg;
       if (status == STATUS_SC && error_code != 0)
         fail($sformatf("%s: error code %0d on a successful completion", who, error_code));
 
+      if (d[46] && (status != STATUS_SC || r.target == TARGET_BAR0 || r.target == TARGET_NONE))
+        fail($sformatf("%s: poisoned bit set on a completion without endpoint data", r.describe()));
       if (status == STATUS_SC) check_success(r, t, lower_address, byte_count, done, dword_count);
       else check_error(r, status, lower_address, byte_count, done, dword_count);
 
@@ -637,6 +639,9 @@ package refmodel_pkg;
         return;
       end
 
+      if (t.dw[1][14] != poisoned_between(r, start, stop))
+        fail($sformatf("%s: piece %0d poisoned bit %0d, expected %0d", who, r.completions_seen, t.dw[1][14],
+                       poisoned_between(r, start, stop)));
       if (lower_address != 12'(r.address + 64'(start)))
         fail($sformatf("%s: piece %0d lower address 0x%03h, expected 0x%03h", who, r.completions_seen,
                        lower_address, 12'(r.address + 64'(start))));
@@ -669,6 +674,19 @@ package refmodel_pkg;
       record_completion_latency(r, t, stop);
       r.bytes_done = stop;
       if (stop >= r.bytes || done) r.closed = 1;
+    endfunction
+
+    // A merged completion is poisoned when any endpoint piece with a byte in [start, stop) was
+    function bit poisoned_between(request_record r, int start, int stop);
+      int piece_start = 0;
+      foreach (r.endpoint_pieces[k]) begin
+        int piece_stop = r.endpoint_piece_end[k];
+        if (piece_start < stop && piece_stop > start && r.endpoint_pieces[k].dw.size() > 1 &&
+            r.endpoint_pieces[k].dw[1][14])
+          return 1;
+        piece_start = piece_stop;
+      end
+      return 0;
     endfunction
 
     function void check_error(request_record r, bit [2:0] status, bit [11:0] lower_address, int byte_count,
