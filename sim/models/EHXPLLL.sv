@@ -90,8 +90,17 @@ module EHXPLLL #(
   bit     running = 1'b0;
   event   outputs_start;
 
+  // Power-up
+  // The outputs are first set at 1 ps, so a four-state simulator shows them
+  // unknown until the PLL has power and LOCK falls after time zero. Every
+  // edge-triggered reset behind LOCK then sees that fall, whatever order the
+  // simulator starts its processes in, and a reset held from time zero leaves
+  // LOCK alone until then. A two-state simulator starts them at 0.
+  bit powered = 1'b0;
+
   initial begin
-    {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
+    #1 {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
+    powered = 1'b1;
   end
 
   assign INTLOCK = LOCK;
@@ -101,7 +110,7 @@ module EHXPLLL #(
   always @(posedge CLKI or posedge in_reset) begin
     if (in_reset) begin
       running = 1'b0;
-      LOCK = 1'b0;
+      if (powered) LOCK = 1'b0;
       edges = 0;
       first_edge = -1;
     end else begin
