@@ -76,6 +76,7 @@ package farend_pkg;
 
   class farend_cfg;
     int  lanes = 2;
+    bit  ack_in_frames = 0;
     real ppm = 0.0;
     int  init_posted_slots = 8;
     int  init_np_slots = 8;
@@ -165,6 +166,9 @@ package farend_pkg;
     local longint     last_frame_end = 0;
     local longint     last_ack_progress = 0;
     local bit [9:0]   ack_sent = 10'h3FF;
+    local longint     ack_due_since = 0;
+    local longint     last_advance_end = 0;
+    local bit         frame_advances = 1'b0;
     local bit [3:0]   peer_limit[2];
     local bit [3:0]   consumed[2];
     local bit         peer_epoch = 1'b0;
@@ -520,8 +524,19 @@ package farend_pkg;
         nak_drop_pending = 1'b0;
         header[9:8] = {1'b0, ~rx_nak_epoch};
       end
+      frame_advances = rx_ack != ack_sent;
       ack_sent = rx_ack;
       return header;
+    endfunction
+
+    // Ack rule: a pending ack rides in the next TLP frame while the far replay timer allows
+    // it, that is while our last frame that advanced the ack ended less than T_land ago or the
+    // ack has been due for less than T_due; otherwise it goes in a control frame
+    local function bit ack_rides();
+      longint t_land = cfg.is_host ? 1_400_000 : 800_000;
+      longint t_due = cfg.is_host ? 800_000 : 200_000;
+      if (next_frame_words() == 0) return 1'b0;
+      return ($time - last_advance_end < t_land) || ($time - ack_due_since < t_due);
     endfunction
 
     local function bit [3:0] advertised(int tclass);
@@ -625,6 +640,7 @@ package farend_pkg;
         if (frame_position == frame_words.size()) begin
           in_frame = 1'b0;
           last_frame_end = $time;
+          if (frame_advances) last_advance_end = $time;
           if (frame_record != null) begin
             frame_record.sent_end = $time;
             frame_end = 1'b1;
@@ -663,9 +679,10 @@ package farend_pkg;
       end
 
       // Early ack
-      // Fields of a TLP frame count only after its CRC, and two long frames in a
-      // row outlast the far replay timer.
-      if (rx_ack != ack_sent && (next_frame_words() == 0 || next_frame_words() > EARLY_ACK_WORDS)) begin
+      // Fields of a TLP frame count only after its CRC. Under the older rule kept for the
+      // one-link tests an ack goes alone whenever the next frame is long.
+      if (rx_ack != ack_sent && (cfg.ack_in_frames ? !ack_rides()
+                                 : (next_frame_words() == 0 || next_frame_words() > EARLY_ACK_WORDS))) begin
         start_frame(null);
         return next_tx_word(frame_end);
       end
@@ -1184,6 +1201,7 @@ package farend_pkg;
           receive_epoch.push_back(training_epoch);
         end
         rx_frame_tlps.delete();
+        if (rx_ack == ack_sent) ack_due_since = $time;
         rx_ack = seq;
         expected_seq++;
         frames_rx++;

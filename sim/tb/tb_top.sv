@@ -117,6 +117,7 @@ module tb_top;
     host_cfg.is_host = 1;
     host_cfg.hunt_deadline = 4us;
     host_cfg.replay_timeout = 3us;
+    host_cfg.ack_in_frames = param_int("OLD_ACK_RULE", 0) == 0;
     host_cfg.ppm = ($urandom_range(2000) / 1000.0 - 1.0) * ppm_spread;
     host_link = new("host", host_cfg, host_wires);
     host = new(host_link, model);
@@ -126,6 +127,7 @@ module tb_top;
     for (int p = 0; p < 3; p++) begin
       port_cfg[p] = new();
       port_cfg[p].lanes = 2;
+      port_cfg[p].ack_in_frames = param_int("OLD_ACK_RULE", 0) == 0;
       port_cfg[p].ppm = ($urandom_range(2000) / 1000.0 - 1.0) * ppm_spread;
       port_cfg[p].init_posted_slots = param_int("EP_POSTED_SLOTS", 8);
       port_cfg[p].init_np_slots = param_int("EP_NP_SLOTS", 8);
