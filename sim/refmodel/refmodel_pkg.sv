@@ -203,6 +203,16 @@ package refmodel_pkg;
     endfunction
   endclass
 
+  // One latency sample with the far-end items that bound it
+  class latency_event;
+    int      port;
+    bit      is_completion;
+    bit      is_write;
+    tlp_item from_item;
+    tlp_item to_item;
+    real     ns;
+  endclass
+
   // Reference model: decode, register file, ordering and completion prediction
   class bridge_model;
     bit [31:0]      registers[int];
@@ -214,6 +224,7 @@ package refmodel_pkg;
     bit             sweep_seen[3];
     int unsigned    next_seq;
     time            last_needed[3];
+    tlp_item        last_needed_item[3];
 
     request_record  open_requests[int];
     request_list    port_order[3];
@@ -236,7 +247,13 @@ package refmodel_pkg;
     int             malformed_sent;
     sample_list     request_latency_ns[3];
     sample_list     completion_latency_ns[3];
+    latency_event   latency_events[$];
+    bit             keep_latency_events;
     bit             verbose;
+
+    // Channel delays between the far-end pins and the bridge's pins, taken off every latency
+    time            request_wire[3];
+    time            completion_wire[3];
 
     localparam int MODE_UP   = 0;
     localparam int MODE_LOST = 1;
@@ -546,8 +563,8 @@ package refmodel_pkg;
       if (t.dw.size() != 4 + dword_count)
         fail($sformatf("completion rid=0x%04h tag=0x%02h: %0d payload words for dword count %0d",
                        requester_id, tag, t.dw.size() - 4, dword_count));
-      if (d[29] || d[31] || d[47] || d[88] || d[95] || d[127:96] != 0 || d[46])
-        fail($sformatf("completion rid=0x%04h tag=0x%02h: reserved, locked or poisoned bit set (desc %032h)",
+      if (d[29] || d[31] || d[47] || d[88] || d[95] || d[127:96] != 0)
+        fail($sformatf("completion rid=0x%04h tag=0x%02h: reserved or locked bit set (desc %032h)",
                        requester_id, tag, d));
 
       key = key_of(requester_id, tag);
@@ -567,6 +584,8 @@ package refmodel_pkg;
       if (status == STATUS_SC && error_code != 0)
         fail($sformatf("%s: error code %0d on a successful completion", who, error_code));
 
+      if (d[46] && (status != STATUS_SC || r.target == TARGET_BAR0 || r.target == TARGET_NONE))
+        fail($sformatf("%s: poisoned bit set on a completion without endpoint data", r.describe()));
       if (status == STATUS_SC) check_success(r, t, lower_address, byte_count, done, dword_count);
       else check_error(r, status, lower_address, byte_count, done, dword_count);
 
@@ -620,6 +639,9 @@ package refmodel_pkg;
         return;
       end
 
+      if (t.dw[1][14] != poisoned_between(r, start, stop))
+        fail($sformatf("%s: piece %0d poisoned bit %0d, expected %0d", who, r.completions_seen, t.dw[1][14],
+                       poisoned_between(r, start, stop)));
       if (lower_address != 12'(r.address + 64'(start)))
         fail($sformatf("%s: piece %0d lower address 0x%03h, expected 0x%03h", who, r.completions_seen,
                        lower_address, 12'(r.address + 64'(start))));
@@ -652,6 +674,19 @@ package refmodel_pkg;
       record_completion_latency(r, t, stop);
       r.bytes_done = stop;
       if (stop >= r.bytes || done) r.closed = 1;
+    endfunction
+
+    // A merged completion is poisoned when any endpoint piece with a byte in [start, stop) was
+    function bit poisoned_between(request_record r, int start, int stop);
+      int piece_start = 0;
+      foreach (r.endpoint_pieces[k]) begin
+        int piece_stop = r.endpoint_piece_end[k];
+        if (piece_start < stop && piece_stop > start && r.endpoint_pieces[k].dw.size() > 1 &&
+            r.endpoint_pieces[k].dw[1][14])
+          return 1;
+        piece_start = piece_stop;
+      end
+      return 0;
     endfunction
 
     function void check_error(request_record r, bit [2:0] status, bit [11:0] lower_address, int byte_count,
@@ -770,8 +805,7 @@ package refmodel_pkg;
         r.delivered = 1;
         r.endpoint_item = t;
         posted_checked++;
-        if (t.t_frame_first != 0 && r.host_item.t_sent_last != 0)
-          request_latency_ns[p].push(real'(t.t_frame_first - r.host_item.t_sent_last) / 1000.0);
+        note_request_latency(p, r, t, 1);
         return r;
       end
 
@@ -806,9 +840,24 @@ package refmodel_pkg;
       r.endpoint_item = t;
       r.local_tag = d[103:96];
       np_checked++;
-      if (t.t_frame_first != 0 && r.host_item.t_sent_last != 0)
-        request_latency_ns[p].push(real'(t.t_frame_first - r.host_item.t_sent_last) / 1000.0);
+      note_request_latency(p, r, t, 0);
       return r;
+    endfunction
+
+    function void note_request_latency(int p, request_record r, tlp_item t, bit is_write);
+      latency_event e;
+      real ns;
+      if (t.t_frame_first == 0 || r.host_item.t_sent_last == 0) return;
+      ns = real'(t.t_frame_first - r.host_item.t_sent_last - request_wire[p]) / 1000.0;
+      request_latency_ns[p].push(ns);
+      if (!keep_latency_events) return;
+      e = new();
+      e.port = p;
+      e.is_write = is_write;
+      e.from_item = r.host_item;
+      e.to_item = t;
+      e.ns = ns;
+      latency_events.push_back(e);
     endfunction
 
     function void check_forwarded_fields(int p, request_record r, bit [127:0] d);
@@ -828,12 +877,17 @@ package refmodel_pkg;
     function void record_completion_latency(request_record r, tlp_item t, int stop);
       int p = r.target;
       time needed;
+      tlp_item needed_item;
       bit complete = 0;
       if (p < 0 || p > 2) return;
       needed = last_needed[p];
+      needed_item = last_needed_item[p];
       foreach (r.endpoint_pieces[k]) begin
         if (r.endpoint_pieces[k].t_sent_last == 0) return;
-        if (r.endpoint_pieces[k].t_sent_last > needed) needed = r.endpoint_pieces[k].t_sent_last;
+        if (r.endpoint_pieces[k].t_sent_last > needed) begin
+          needed = r.endpoint_pieces[k].t_sent_last;
+          needed_item = r.endpoint_pieces[k];
+        end
         if (r.endpoint_piece_end[k] >= stop) begin
           complete = 1;
           break;
@@ -841,8 +895,20 @@ package refmodel_pkg;
       end
       if (!complete) return;
       last_needed[p] = needed;
-      if (t.t_frame_first != 0 && t.t_frame_first > needed)
-        completion_latency_ns[p].push(real'(t.t_frame_first - needed) / 1000.0);
+      last_needed_item[p] = needed_item;
+      if (t.t_frame_first != 0 && t.t_frame_first > needed) begin
+        real ns = real'(t.t_frame_first - needed - completion_wire[p]) / 1000.0;
+        completion_latency_ns[p].push(ns);
+        if (keep_latency_events && needed_item != null) begin
+          latency_event e = new();
+          e.port = p;
+          e.is_completion = 1;
+          e.from_item = needed_item;
+          e.to_item = t;
+          e.ns = ns;
+          latency_events.push_back(e);
+        end
+      end
     endfunction
 
     // Port p lost its link: open requests may end in CA within the bound
