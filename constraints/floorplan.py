@@ -131,7 +131,12 @@ assign("tx_gearbox", TX_REGION, chosen | followers(cells, chosen))
 
 if design == "bridge":
     # Link layers of the downstream ports
-    for link, box in LINK_REGIONS.items():
+    # At 80% of the LUTs the static placer's strict legalisation cannot fit the
+    # link regions, so they can be left out with FLOORPLAN_LINKS=off
+    links = os.environ.get("FLOORPLAN_LINKS", "on")
+    if links not in ("on", "off"):
+        raise RuntimeError(f"FLOORPLAN_LINKS must be on or off, not '{links}'")
+    for link, box in (LINK_REGIONS.items() if links == "on" else []):
         prefix = f"g_link[{link}].u_link."
         chosen = {name for name, cell in cells
                   if cell.type in ("TRELLIS_FF", "TRELLIS_COMB") and name.startswith(prefix)}

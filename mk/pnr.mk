@@ -13,6 +13,7 @@ PNR_OPTIONS   ?=
 PNR_TARGETS   := constraints/clock_targets.tsv
 PNR_FLOORPLAN := constraints/floorplan.py
 PNR_ROB       ?= apart
+PNR_LINKS     ?= on
 PNR_PATH_CLOCKS := core_clk:11.111 tx_sclk:6.667
 
 .PHONY: pnr pnr-seed pnr-check pnr-ring pnr-check-bad
@@ -23,7 +24,7 @@ PNR_PATH_CLOCKS := core_clk:11.111 tx_sclk:6.667
 pnr-run-%: $(PNR_JSON) $(LPF) $(PNR_FLOORPLAN)
 	@rm -rf $(PNR_DIR)/seed-$* && mkdir -p $(PNR_DIR)/seed-$*
 	sha256sum $(PNR_JSON) > $(PNR_DIR)/seed-$*/netlist.sha256
-	FLOORPLAN_DESIGN=$(PNR_DESIGN) FLOORPLAN_ROB=$(PNR_ROB) /usr/bin/time -f "%e s, %M KB" -o $(PNR_DIR)/seed-$*/time \
+	FLOORPLAN_DESIGN=$(PNR_DESIGN) FLOORPLAN_ROB=$(PNR_ROB) FLOORPLAN_LINKS=$(PNR_LINKS) /usr/bin/time -f "%e s, %M KB" -o $(PNR_DIR)/seed-$*/time \
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(PNR_JSON) \
 	  --seed $* --placer $(PNR_PLACER) --threads 1 --pre-place $(PNR_FLOORPLAN) $(PNR_OPTIONS) \
 	  --write $(PNR_DIR)/seed-$*/routed.json --textcfg $(PNR_DIR)/seed-$*/bridge.config --placed-svg $(PNR_DIR)/seed-$*/placed.svg \

@@ -93,17 +93,18 @@ tb-cov-full: $(TB_COV_SIM)
 	test $$cases -eq 0 && test $$report -eq 0
 
 # Smoke test on the synthesized netlist with the installed ECP5 cell models. The generated C++
-# of 80,000 cells takes hours to optimize, so it is compiled without optimization.
+# of 80,000 cells takes hours to optimize, so it is compiled without optimization. The installed
+# library declares DP16KD without behaviour, so our own block RAM model is read ahead of it.
 TB_NETLIST_JSON ?= $(BUILD)/synth/bridge_top.json
 
 $(TB_BUILD)/netlist/bridge_top.v: $(TB_NETLIST_JSON)
 	@mkdir -p $(TB_BUILD)/netlist
 	yosys -q -l $(TB_BUILD)/netlist/yosys.log -p "read_json $<; write_verilog -noattr $@"
 
-$(TB_NET_SIM): $(TB_BUILD)/netlist/bridge_top.v $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_HEADERS) mk/tb.mk
-	verilator $(TB_VFLAGS) -DTB_NETLIST -I$(ECP5_CELLS) -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Mdir $(TB_BUILD)/netlist_obj \
+$(TB_NET_SIM): $(TB_BUILD)/netlist/bridge_top.v tests/core/dp16kd_model.sv $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_HEADERS) mk/tb.mk
+	verilator $(TB_VFLAGS) -DTB_NETLIST -I$(ECP5_CELLS) -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-MODDUP -Mdir $(TB_BUILD)/netlist_obj \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(ECP5_CELLS)/cells_sim.v $(SIM_MODELS) $(TB_BUILD)/netlist/bridge_top.v $(TB_FAREND) $(TB_OWN) \
+	  tests/core/dp16kd_model.sv $(ECP5_CELLS)/cells_sim.v $(SIM_MODELS) $(TB_BUILD)/netlist/bridge_top.v $(TB_FAREND) $(TB_OWN) \
 	  > $(TB_BUILD)/netlist_build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(TB_BUILD)/netlist_build.log; tail -5 $(TB_BUILD)/netlist_build.log; exit 1; }
 
