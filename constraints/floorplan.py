@@ -44,6 +44,7 @@ ROB_LAYOUTS = {
         2: (36, 70, 96, 70),
     },
 }
+ROB_LAYOUTS["off"] = {}
 ROB_REGIONS = ROB_LAYOUTS[os.environ.get("FLOORPLAN_ROB", "apart")]
 
 
