@@ -124,7 +124,7 @@ Bits      Field                   Use
 [31]      reserved                0, a completion with 1 is malformed
 [42:32]   dword count             Payload dwords in this completion, 0 to 64
 [45:43]   completion status       000 SC, 001 UR, 100 CA, others malformed
-[46]      poisoned                0 on every completion the bridge sends, not checked on pieces
+[46]      poisoned                Read from every piece, set on a merged completion that holds a poisoned byte
 [47]      reserved                0
 [63:48]   requester ID            BRIDGE_ID downstream, the host's requester ID upstream
 [71:64]   tag                     Local tag downstream, the host's tag upstream
@@ -470,7 +470,9 @@ frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
 the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
 length is in the buffer, which is the dword count in beat 0 of a completion or
 beat 1 of a request, and the frame then follows the TLP's beats into the buffer
-(cut-through). A TLP whose count cannot fit a frame is never cut through. A
+(cut-through). Only a TLP of eight beats or more is cut through, because a
+shorter one gains little and its frame leaves the PHY too little slack for the
+gaps of a frame that follows its TLP into the buffer. A
 request needs a credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
@@ -478,7 +480,10 @@ nothing sent it sends a control frame.
 The first beat of a TLP frame waits in the transmitter's output queue until a
 second one is queued, or a third in a frame of fewer than eight beats, so that
 a PHY whose FIFO has run empty between frames does not run dry inside the next
-one. The CRC word follows the last TLP beat after three core cycles.
+one. The CRC word follows the last TLP beat after three core cycles. This rule
+and the eight-beat limit were found by simulation (the one-link test and the
+top-level idle latency case) and are not derived. A frame that still runs the
+PHY dry reaches the far end with a bad CRC and is replayed.
 
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
@@ -769,13 +774,29 @@ cycles after the link layer makes it. It uses the core's copy of the
 configuration one cycle after that copy changes, which is the cycle in which it
 takes the request behind an in-band register write.
 
+Every beat passes one decode stage on its way from the receive buffer to the
+decoder. The stage registers the beat together with the checks of its request
+type, dword count, payload shape, 4 KB boundary and I/O address, so the decoder
+acts on registered flags and never on the buffer's head. The checks of the
+second descriptor beat take the address from the first beat, which the stage
+register still holds at that point. The window matches are made from the stage
+register in the cycle in which the decoder takes the address beat, so they use
+the configuration of that cycle and not that of the cycle the beat entered the
+stage. The frame ends of the receive buffer count the beats the decoder has
+taken, so an abort or commit reaches the decoder behind the last beat of its
+frame. The stage adds up to one core cycle (11 ns) to the request latency.
+
 Ordering
 ~~~~~~~~
 
 Each port has a posted queue of 512 beats (4 KB) in block RAM. The non-posted
 requests of all three ports share one pool of 8 descriptors, since the 7
 upstream non-posted credits bound them all together, and a queue of entry
-numbers per port keeps their arrival order. A non-posted request is offered to
+numbers per port keeps their arrival order. The head of each of these queues is
+moved into a register before the pool picks a port, and every entry keeps a
+registered flag that its count of earlier posted writes is zero. The register
+adds one core cycle (11 ns) between a frame's commit and the offer of its
+non-posted request. A non-posted request is offered to
 its port's tracker only after every earlier posted write to the same port has
 left, so it never passes one. When both a posted write and a request from the
 tracker are ready, the port's transmit mux alternates between them at TLP
@@ -807,8 +828,14 @@ Each downstream port has a tracker of 256 local tags held in a banked tag SRAM,
 four banks by tag bits [1:0]. A read leaves the non-posted queue only when a tag
 is free, its bytes are reserved in the reorder buffer, the port has fewer reads
 outstanding than its limit and the request buffer has room, all in the same
-cycle. I/O requests take a tag in the same way. Up to two requests taken from
-the queue wait in the tracker for their allocation.
+cycle. I/O requests take a tag in the same way. The descriptor at the head of
+the queue is taken into a register at the tracker's edge before any logic sees
+it, and up to two requests taken from the queue, that register included, wait
+in the tracker for their allocation. A request still in the edge register is
+checked against the free space without its word count. It needs
+(length + a0 + 1) / 2 words, rounded down, where a0 is bit 0 of its dword
+address, and that is at most the free words exactly when
+2 × free + 1 − a0 > length, so the compare has no adder in front of it.
 
 The remapped request goes into a buffer of two entries, and the first entry
 drives req_desc and req_valid towards the port's transmit mux. An allocation
@@ -844,7 +871,11 @@ stages, and its new count goes into the slot that is not committed. A commit
 flips the committed slot of every tag the frame wrote and an abort clears their
 written bits, so neither touches the SRAM. A descriptor read while an older
 piece or a frame end is still in the stages is corrected from it, so
-back-to-back pieces for one tag see the count the earlier piece left. Allocate,
+back-to-back pieces for one tag see the count the earlier piece left. The
+correction writes the slot that the earlier piece chose for itself. That is
+always the slot the tag's committed-slot bit leaves free, so the count words of
+the snapshot do not wait for the 256-to-1 selection of that bit, and a
+simulation assertion checks that the two agree. Allocate,
 match and update can each happen in every cycle. Payload writes never leave the
 region reserved for the entry.
 
@@ -888,6 +919,8 @@ of address order, is a byte-count error. The request then ends in the same way, 
 sent and one CA completion for the rest, its buffer space is freed and its tag
 is quarantined, so any later piece for it is discarded. A quarantined tag comes
 back only at the port's next flush, and more than 32 of them retrain the port.
+The quarantine and byte-count error counts take a frame's errors one cycle
+after its commit.
 A piece for a tag that is free or whose request has already ended is discarded.
 
 A tag returns to the free pool only when the last completion of its request has
@@ -1234,6 +1267,35 @@ million requests per second bring the upstream receive link to 96% packed or
 alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the link and
 on the credit loops below.
 
+The rate is measured in simulation over a window of 1 ms that opens after 50 µs
+of traffic. The host sends the three ports the same requests in turn, one
+request per port at a time, so the load is even over the ports at every moment,
+and it asks for as many bytes as it writes. The testbench counts the payload of
+every write and completion whose frame ends at the far-end receive pins inside
+the window. The warm-up covers the longest loop of the traffic, the endpoint
+credit loop of 12.7 µs, about four times over.
+
+Payload is in flight at both edges of the window, so the count differs from the
+steady rate by the change of that payload across the window. At the default
+limits the change can reach 44 reads of 512 bytes per port and the writes that
+the credits allow, about 75 KB, against the 375 KB that 3.0 Gb/s carries in
+1 ms. The testbench therefore measures the payload in flight
+at both edges and fails a run in which it falls by more than 1% of the bytes
+counted. Only a fall can raise the count above the rate carried in a steady
+state, while a rise means that the bridge takes requests faster than it answers
+them and the count is already on the low side. With that check the window is
+long enough once it holds enough requests to average the packing at random
+alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
+60 µs runs in CI and accepts a fall of up to 5%.
+
+A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
+passes when each direction lands between 90% and 103% of its own bound. The
+writes are bounded by the request link, 3.6 / (280 / 256 + 16 / R) Gb/s for
+reads of R bytes packed behind the writes (2.95 Gb/s for R = 128). The
+completions are bounded by the lowest of the three-port figure of the completion
+table and the two credit loops below, which for 128-byte reads is the endpoint
+credit loop, 3 x 8 / 11.0 µs x 128 bytes = 2.23 Gb/s.
+
 Credit loops
 ~~~~~~~~~~~~
 
@@ -1558,7 +1620,7 @@ Latency budget
    * - CRC and commit
      - 25
      - 25
-     - estimate, the one-link test measures up to 89 (8 core cycles) from the frame's last beat at the PHY to commit
+     - estimate, the one-link test measures up to 100 (9 core cycles) from the frame's last beat at the PHY to commit
    * - Decode and queue
      - 80
      -
@@ -1605,7 +1667,13 @@ retry buffer's read pipeline, and it waits in the output queue for the second.
 This row and the receive measurement come from ``make linkit-test`` (case
 latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
 alike. Before frames were cut through (e512b33), the same case measured 17 core
-cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion. The link rates
+cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion.
+The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
+request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
+completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
+589 ns and 1,176 ns (585 ns and 1,522 ns). A read request, whose frame is too
+short to be cut through, waits for its hold, so the worst request figure did
+not improve. The link rates
 above still take 25 ns for the receive link layer, and 45 ns for a beat that is
 already in the link layer, such as the header of a control frame or the last
 beat of a frame. Both are estimates.
@@ -1758,12 +1826,8 @@ Known weaknesses
      - Effect
    * - Bit error inside a resync run past its fourth word, or in both NAK control frames of every round while the sender is busy
      - With a second error in one recovery the hunt deadline can expire, and the port goes down with its requests aborted
-   * - A receive link stuck at all ones with its clock running
-     - Every word is R, which counts as life in sync, so only the replay rule can notice it, and only while frames are unacknowledged
    * - Lanes of one link skewed by more than 32 UI
      - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
-   * - Poisoned completion pieces
-     - The poisoned bit of a piece is not carried into the merged completion, so poisoned data reaches the host as good data
    * - Idle request latency
      - 456 ns against 500 ns rests on estimates for the link layer and decode, and a stage 44 ns slower than estimated misses the target on an idle link
    * - Loaded latency

@@ -110,12 +110,14 @@ module tb_top;
     osc_ppm = real'(param_int("OSC_PPM", 0));
     model = new();
     model.verbose = param_int("VERBOSE", 0) != 0;
+    model.keep_latency_events = 1;
 
     host_cfg = new();
     host_cfg.lanes = 6;
     host_cfg.is_host = 1;
     host_cfg.hunt_deadline = 4us;
     host_cfg.replay_timeout = 3us;
+    host_cfg.ack_in_frames = param_int("OLD_ACK_RULE", 0) == 0;
     host_cfg.ppm = ($urandom_range(2000) / 1000.0 - 1.0) * ppm_spread;
     host_link = new("host", host_cfg, host_wires);
     host = new(host_link, model);
@@ -125,6 +127,7 @@ module tb_top;
     for (int p = 0; p < 3; p++) begin
       port_cfg[p] = new();
       port_cfg[p].lanes = 2;
+      port_cfg[p].ack_in_frames = param_int("OLD_ACK_RULE", 0) == 0;
       port_cfg[p].ppm = ($urandom_range(2000) / 1000.0 - 1.0) * ppm_spread;
       port_cfg[p].init_posted_slots = param_int("EP_POSTED_SLOTS", 8);
       port_cfg[p].init_np_slots = param_int("EP_NP_SLOTS", 8);
@@ -138,6 +141,8 @@ module tb_top;
       endpoint[p].max_latency_ns = param_int("EP_MAX_NS", 600);
       endpoint[p].burst_percent = param_int("EP_BURST", 25);
       endpoint[p].interleave = param_int("EP_INTERLEAVE", 1) != 0;
+      endpoint[p].interleave_window = param_int("EP_WINDOW", 4);
+      endpoint[p].max_queued = param_int("EP_QUEUE", 6);
     end
     if (param_int("TRACE_LINK", -1) == 0) host_link.trace = 1;
     for (int p = 0; p < 3; p++) if (param_int("TRACE_LINK", -1) == p + 1) port_link[p].trace = 1;
@@ -159,6 +164,7 @@ module tb_top;
       port2_to_bridge.set_skew(lane, $urandom_range(skew_ps));
       bridge_to_port2.set_skew(lane, $urandom_range(skew_ps));
     end
+    set_wire_delays();
     host_to_bridge.set_jitter(jitter_ps);
     bridge_to_host.set_jitter(jitter_ps);
     port0_to_bridge.set_jitter(jitter_ps);
@@ -168,6 +174,33 @@ module tb_top;
     port2_to_bridge.set_jitter(jitter_ps);
     bridge_to_port2.set_jitter(jitter_ps);
   endtask
+
+  // Latency runs pin to pin at the bridge. The shortest lane delay of each channel is taken
+  // off, so a figure is high by at most the lane skew and the jitter.
+  `define TB_LANE_FLOOR(channel, lanes, result) \
+    begin \
+      result = channel.skew_ps[0]; \
+      for (int lane = 1; lane < lanes; lane++) if (channel.skew_ps[lane] < result) result = channel.skew_ps[lane]; \
+      result += channel.BASE_PS; \
+    end
+
+  longint wire_in_ps[4];
+  longint wire_out_ps[4];
+
+  function automatic void set_wire_delays();
+    `TB_LANE_FLOOR(host_to_bridge, 6, wire_in_ps[0])
+    `TB_LANE_FLOOR(bridge_to_host, 6, wire_out_ps[0])
+    `TB_LANE_FLOOR(port0_to_bridge, 2, wire_in_ps[1])
+    `TB_LANE_FLOOR(port1_to_bridge, 2, wire_in_ps[2])
+    `TB_LANE_FLOOR(port2_to_bridge, 2, wire_in_ps[3])
+    `TB_LANE_FLOOR(bridge_to_port0, 2, wire_out_ps[1])
+    `TB_LANE_FLOOR(bridge_to_port1, 2, wire_out_ps[2])
+    `TB_LANE_FLOOR(bridge_to_port2, 2, wire_out_ps[3])
+    for (int p = 0; p < 3; p++) begin
+      model.request_wire[p] = 1ps * (wire_in_ps[0] + wire_out_ps[p + 1]);
+      model.completion_wire[p] = 1ps * (wire_in_ps[p + 1] + wire_out_ps[0]);
+    end
+  endfunction
 
   function automatic bit all_links_up();
     return host_link.link_up && port_link[0].link_up && port_link[1].link_up && port_link[2].link_up;
@@ -301,6 +334,7 @@ module tb_top;
   endtask
 
   `include "tb_paths.svh"
+  `include "tb_probes.svh"
   `include "tb_checks.svh"
   `include "tb_cases.svh"
 
@@ -332,14 +366,19 @@ module tb_top;
     $display("tb: host sent %0d requests (%0d writes), endpoints received %0d/%0d/%0d reads and sent %0d/%0d/%0d pieces",
              host.requests_sent, host.writes_sent, endpoint[0].reads_received, endpoint[1].reads_received,
              endpoint[2].reads_received, endpoint[0].pieces_sent, endpoint[1].pieces_sent, endpoint[2].pieces_sent);
-    $display("tb: link agents host frames tx/rx %0d/%0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d",
-             host_link.frames_tx, host_link.frames_rx, host_link.crc_errors, host_link.naks_sent,
+    $display("tb: link agents host frames tx/rx %0d/%0d control frames tx %0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d",
+             host_link.frames_tx, host_link.frames_rx, host_link.controls_tx, host_link.crc_errors, host_link.naks_sent,
              host_link.naks_received, host_link.replays, host_link.retrains, host.flushes);
     for (int p = 0; p < 3; p++)
-      $display("tb: link agents port%0d frames tx/rx %0d/%0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d, endpoint owes %0d reads, %0d pieces queued",
-               p, port_link[p].frames_tx, port_link[p].frames_rx, port_link[p].crc_errors, port_link[p].naks_sent,
+      $display("tb: link agents port%0d frames tx/rx %0d/%0d control frames tx %0d crc %0d naks %0d/%0d replays %0d retrains %0d flushes %0d, endpoint owes %0d reads, %0d pieces queued",
+               p, port_link[p].frames_tx, port_link[p].frames_rx, port_link[p].controls_tx, port_link[p].crc_errors, port_link[p].naks_sent,
                port_link[p].naks_received, port_link[p].replays, port_link[p].retrains, endpoint[p].flushes,
                endpoint[p].pending_count(), endpoint[p].queued.size());
+    // A guard that fired names the failure, whatever else went wrong after it
+    if (guard_violations != 0) begin
+      case_fail($sformatf("%s (%0d in all)", guard_first, guard_violations));
+      case_error = $sformatf("%s (%0d in all)", guard_first, guard_violations);
+    end
     if (model.errors == 0 && case_errors == 0) $display("TEST %s PASS", test_name);
     else if (case_errors != 0) $display("TEST %s FAIL: %s", test_name, case_error);
     else $display("TEST %s FAIL: %s", test_name, model.first_error);
