@@ -369,9 +369,8 @@
 `endif
 
   // Completions to the host, seen before the reference model
-  // The host model's own receive loop is parked, so every completion passes here first.
-  // A poisoned bit that the case expects is checked and cleared, because the reference
-  // model takes any poisoned completion for a fault.
+  // The host model's own receive loop is parked, so every completion passes here first,
+  // and then goes on unchanged to the reference model, which checks the poisoned bit too.
   typedef struct {
     int        key;
     bit [127:0] desc;
@@ -430,7 +429,6 @@
           $display("[%0t] check: completion of %s bytes %0d to %0d has EP without poisoned data", $time,
                    r.describe(), s.start, stop);
         end
-        if (d[46]) t.dw[1][14] = 1'b0;
       end
     end
     check_seen.push_back(s);
