@@ -133,8 +133,8 @@ assign("tx_gearbox", TX_REGION, chosen | followers(cells, chosen))
 if design == "bridge":
     # Link layers of the downstream ports
     # At 80% of the LUTs the static placer's strict legalisation cannot fit the
-    # link regions, so they can be left out with FLOORPLAN_LINKS=off
-    links = os.environ.get("FLOORPLAN_LINKS", "on")
+    # link regions, so they are left out unless FLOORPLAN_LINKS=on
+    links = os.environ.get("FLOORPLAN_LINKS", "off")
     if links not in ("on", "off"):
         raise RuntimeError(f"FLOORPLAN_LINKS must be on or off, not '{links}'")
     for link, box in (LINK_REGIONS.items() if links == "on" else []):
