@@ -53,8 +53,10 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log -q
 	$(PYTHON) scripts/synth/check_pack.py $(BUILD)/pack/report.json
 
-# CI set: targets in one group run side by side
-CI_GROUP1 := lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
+# CI set: targets in one group run side by side. The testbench is built in the
+# first group, so that the cases of the second find it built rather than each
+# building it at once in one folder.
+CI_GROUP1 := tb-build lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
 CI_GROUP2 := tb-ci tb-planted synth
 CI_GROUP3 := pack mutate
 ci:
