@@ -48,8 +48,8 @@ rx_sclk[0] capture           (2, 8, 24, 46)          upstream pads, bank 7
 rx_sclk[1] capture           (2, 44, 24, 62)         port 0 pads, bank 6
 rx_sclk[2] and [3] capture   (100, 28, 124, 52)      port 1 and 2 pads, bank 2
 tx_sclk gearboxes and resets (2, 4, 20, 94)          every transmit pad, banks 6 and 7
-link layer of port 0         (2, 40, 40, 80)         beside port 0 receive
-link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2
+link layer of port 0         (2, 40, 40, 80)         beside port 0 receive, only with FLOORPLAN_LINKS=on
+link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2, only with FLOORPLAN_LINKS=on
 reorder buffer of port 0     EBR row 46, x 2 to 62   left half of the middle row
 reorder buffer of port 1     EBR row 46, x 64 to 124 right half of the middle row
 reorder buffer of port 2     EBR row 70, x 36 to 96  middle of the third row, beside its tracker
@@ -99,5 +99,13 @@ placer honours regions while it spreads, but it stops at its first legalisation
 on this netlist (75% of the LUTs used), with or without the carry chain rule. The
 completion ports therefore still spread over most of the die height, and their
 tracker and merge paths carry 10 ns of routing.
+
+After the pipelining of every unit the design grew to 80% of the LUTs, and the
+static placer's strict legalisation then failed on all four seeds with the
+link-layer regions ("Unable to find legal placement for all cells"). Without
+them it legalised every seed, so the flow leaves them out unless
+``FLOORPLAN_LINKS=on`` is given. The price is that the placer spreads the link
+layers of ports 1 and 2 over much of the die, and their paths are the worst of
+the best seed since. A region that fits at this fill is the next step.
 
 The run records under ``runs/`` give the figures of each run and its worst paths.
