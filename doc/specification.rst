@@ -366,9 +366,11 @@ to a stream position that is a multiple of 4 bytes and of ``N`` bytes, and sends
 TS on all lanes. In the bridge the link layer lets its frame finish and then
 raises tx_train. The transmit PHY sends what its FIFO still holds, pads with
 IDLE to a multiple of 8 and ``N`` bytes (8 downstream, 24 upstream), a whole
-number of beats and rows, and starts the TS there. The link layer never lets
-tx_word_valid drop inside a frame, because the PHY sends IDLE whenever its FIFO
-runs dry and the far receiver would parse that IDLE as a frame word.
+number of beats and rows, and starts the TS there. The PHY sends IDLE whenever
+its FIFO runs dry, and the far receiver would parse that IDLE as a frame word,
+so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
+frame, for the three core cycles before the CRC word, and the first-beat hold
+of the Transmitter section keeps enough beats queued to cover them.
 
 The three T0 bytes that open a TS on every lane destripe to at least one stream
 word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
