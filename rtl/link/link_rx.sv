@@ -66,6 +66,7 @@ module link_rx
 );
 
   localparam int LEN_POS     = RX_REQUESTS ? 2 : 1;
+  localparam int RUN_WAIT    = 3;
   localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
   localparam int OUT_DEPTH   = 32;
 
@@ -287,7 +288,20 @@ module link_rx
         tag.content = 1'b1;
         tag.tlp     = 1'b1;
         tag.sop     = !current.known && current.pre == 2'd0;
-        if (!current.known && current.pre == 2'(LEN_POS)) begin
+        // A resync word where the length belongs means the sender cut the frame for a run, which
+        // it does on a NAK we may have sent before we resynced. We wait for the run to end the
+        // frame rather than hunt again, and hunt only if another word comes first.
+        if (!current.known && current.pre == 2'(RUN_WAIT)) begin
+          tag.tlp = 1'b0;
+          if (!d.resync) begin
+            tag.error    = 1'b1;
+            next.mode    = M_HUNT;
+            next.deliver = 1'b0;
+          end
+        end else if (!current.known && current.pre == 2'(LEN_POS) && d.resync) begin
+          tag.tlp  = 1'b0;
+          next.pre = 2'(RUN_WAIT);
+        end else if (!current.known && current.pre == 2'(LEN_POS)) begin
           if (d.len_bad || !c.fits) begin
             tag.error    = 1'b1;
             tag.tlp      = 1'b0;
@@ -495,13 +509,15 @@ module link_rx
   logic        crc_at_lo, crc_at_hi, crc_good, crc_word_valid;
 
   // A frame starting in the upper word is fed with a zero word ahead of its header, and a CRC
-  // word in the upper word is fed with the last TLP word, so every step takes two words
+  // word in the upper word is fed with the last TLP word, so every step takes two words. A lower
+  // word beside such a header can still be tagged as content when a run cut the frame before it,
+  // and it must not reach the new frame's CRC.
   logic [31:0] crc_start;
   logic [63:0] crc_data;
   logic        crc_step;
 
   assign crc_start = tag_lo_s.header ? CRC_INIT : tag_hi_s.header ? CRC_INIT_ODD : crc;
-  assign crc_data  = tag_lo_s.content ? word_s : {word_s[63:32], 32'd0};
+  assign crc_data  = (tag_lo_s.content && !tag_hi_s.header) ? word_s : {word_s[63:32], 32'd0};
   assign crc_step  = tag_lo_s.content || tag_hi_s.header;
 
   link_crc32 check_crc (

@@ -713,6 +713,50 @@
     check_link_held("resync payloads");
   endtask
 
+  // Both receivers hunt while the far end sends a frame of twelve completions
+  // of 6 words (74 words with header and CRC). The lanes to the bridge read
+  // ones from the middle of word 22 of that frame (payload of the fourth
+  // completion) to word 110, which is inside the far end's
+  // first resync run after two control frames, as when the far end cuts its
+  // frame for a run on a NAK that the bridge sent before it resynced. The run
+  // lands on a later TLP's length word, and the bridge must end the frame at
+  // the run without hunting again, or each new NAK cuts the far end's next
+  // replay the same way. The word timing is set for 2 lanes.
+  task automatic case_run_cut();
+    longint word_ps = longint'(32.0 / LANES * UI_PS);
+    note_link_state();
+    bridge_shape = OFF;
+    far_shape = OFF;
+    #(20 * US);
+    for (int k = 0; k < 3; k++) begin
+      string label = $sformatf("far frame cut by a resync run %0d", k);
+      int hunts = link_naks_sent;
+      int received = bridge_received;
+      int frames = far.frames_tx;
+      longint start;
+      bit seen, quiet;
+      quiet_direction(1'b1);
+      quiet_direction(1'b0);
+
+      far.corrupt_rx_frame(0, 1, 9);
+      bridge_send(make_tlp(IS_UPSTREAM, SMALL));
+      repeat (12) far_send(completion(2));
+      wait_until_far(0, frames, 20 * US, seen);
+      start = $time;
+      #(45 * word_ps / 2);
+      for (int lane = 0; lane < LANES; lane++) to_bridge.stick_lane(lane, 1'b1, 88 * word_ps);
+      while (!far.hunting() && $time - start < 70 * word_ps) #(1 * NS);
+      check(far.hunting(), $sformatf("%s: the far receiver hunts before its frame ends", label));
+
+      wait_quiet(100 * US, quiet);
+      check(quiet && bridge_received == received + 12,
+            $sformatf("%s: every TLP delivered once (%0d of 12)", label, bridge_received - received));
+      check(link_naks_sent == hunts, $sformatf("%s: the bridge does not hunt (%0d hunts)", label,
+                                              link_naks_sent - hunts));
+    end
+    check_link_held("far frames cut by resync runs");
+  endtask
+
   task automatic run_case();
     case (case_name)
       "train":          case_train();
@@ -730,6 +774,7 @@
       "hunt_timer":     case_hunt_timer();
       "latency":        case_latency();
       "starve":         case_starve();
+      "run_cut":        case_run_cut();
       default:          check(1'b0, $sformatf("case %s exists", case_name));
     endcase
   endtask
