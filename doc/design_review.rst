@@ -59,13 +59,13 @@ are make targets. The status gives the result of each cover that has been run.
      - high
      - Any frame restarts the keepalive timer, and frames pack queued TLPs up to 512 bytes. The specification records the traffic mix that the promise covers.
      - tb_rate_full
-     - failed: 0.98 Gb/s of completions, limited by the host model's uneven load (known issues)
+     - failed: 2.992 Gb/s of completions against 3.0 over 1 ms, writes 3.142 (tb_rate_full on ff6291e, README known issues)
    * - 7
      - 256-byte writes and 128-byte reads at 3.0 Gb/s each need 107% of the upstream receive link, which the plan's arithmetic hid by assuming 512-byte reads.
      - medium
      - The specification states the mix the promise holds for, with the arithmetic against the customer's figure.
      - tb_rate_full, tb_rate_read128
-     - failed, as above
+     - the 512-byte mix as in row 6; the 128-byte mix carries 2.767 Gb/s, above its predicted band (tb_rate_read128 on 01cb5f7)
    * - 8
      - The host widens a window with a posted register write and writes into the new range right after. The register write is still crossing to reg_clk, so the data write is decoded against the old window and lost.
      - medium
@@ -83,7 +83,7 @@ are make targets. The status gives the result of each cover that has been run.
      - medium
      - The specification gives both latencies, idle and at full load, with the queueing arithmetic, and records where rate and latency contradict.
      - tb_latency_idle, tb_latency_load
-     - failed: idle request latency 558 ns on port 0, loaded case not completed (known issues)
+     - failed: idle request up to 516 ns and completion up to 1,145 ns (tb_latency_idle on ff6291e); loaded medians 1.3 µs and 1.5 to 1.7 µs (tb_latency_load on 01cb5f7)
    * - 11
      - Port 0 is busy both ways with frames near 512 bytes when one bit error spoils a completion frame. The NAK can leave only after the bridge's frame in progress and the endpoint finishes its own frame before the resync, about 6.8 µs of discarding, and the port is declared down after 4 µs.
      - high

@@ -585,6 +585,13 @@ CRC word of a bad frame and every word after it are R, its sender has already
 begun a resync run. The receiver then waits for that run without a new NAK, and
 it enters hunt only if another word comes before the run reaches 68.
 
+The same holds for an R word where a TLP's length belongs (the second word of a
+completion's first beat, the first word of a request's second beat), which no
+valid TLP contains. The sender has cut its frame for a resync run, as a far end
+does on a NAK that we sent before we left hunt. The receiver waits for the run,
+which ends the frame as truncated, and enters hunt only if another word comes
+before the run reaches 68.
+
 The TLPs of a frame whose sequence number is the expected one go to the core as
 they arrive. At the frame end the receiver pulses commit when the CRC is good
 and abort on a bad CRC, a truncated frame, a framing error or a link loss. A

@@ -30,6 +30,7 @@ linkit-link-present:
 
 linkit-test: linkit-build
 	$(LINKIT_RUN) --lanes 2 6 --cases $(LINKIT_CASES) --jobs $(LINKIT_JOBS)
+	$(LINKIT_RUN) --lanes 2 --cases run_cut --jobs 1
 
 linkit-case: linkit-build
 	@test -n "$(CASE)" || { echo "linkit-case: give CASE=name and LANES=2 or 6"; exit 1; }

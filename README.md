@@ -40,7 +40,8 @@ make ci
 ```
 
 It lints the whole design, runs every unit test and the bit-level one-link
-test, runs the 31 short top-level testbench cases and the planted
+test, runs the short top-level testbench cases (traffic, resets, lost links,
+registers, counters, histograms and error paths) and the planted
 reference-model faults, synthesizes the whole design, packs it for the
 device, and plants the faults of `scripts/mutate/faults.tsv` in copies of the
 tree, each of which must be caught. It ends with one line `N passed, M
@@ -69,104 +70,124 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 56.5, 55.4, 55.6, 58.6 MHz (seeds 1 to 4) | not met | runs/2026-12-21-full-pnr-2 |
-| tx_sclk 150 MHz | 184.9, 183.8, 177.7, 176.6 MHz with the transmit region (120 to 132 MHz without it) | met | runs/2026-12-21-full-pnr-2 |
-| rx_sclk 150 MHz, four links | 188 to 236 MHz | met | runs/2026-12-21-full-pnr-2 |
-| reg_clk 25 MHz | 73 to 78 MHz | met | runs/2026-12-21-full-pnr-2 |
-| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1 and -2 |
-| Crossings within their routed bounds | every crossing matched; all within bound on seeds 2 to 4; on the committed seed 1, core_rst_n into a receive base_reset takes 8.82 ns against 6.67 | not met on seed 1 | runs/2026-12-21-full-pnr-2 |
-| Tracker and reorder read path out of context at 120 MHz | tracker 122 to 130, read path 180 to 184, whole port 120.5 to 124.7 MHz | met | runs/2026-12-21-ooc-tracker |
-| Other units out of context (a third above their clock) | PHY 216 to 246 MHz at 200, decode 133 to 135, arbiter 130 to 135, link layer 110 to 113 at 120 | link layer not met | runs/2026-12-21-ooc-units |
-| Size | 47,352 LUT4, 3,105 CCU2C, 1,062 LUT RAM, 29,780 FF, 103 EBR in synthesis; 62,346 logic cells after packing (74.5%) against the plan's 58% | over the estimate | CI set on a clean clone of edbec88 |
-| Short top-level testbench cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links) | 31 passed, 0 failed | met | CI set on a clean clone of edbec88 (15 passed, 0 failed, 15 minutes) |
-| Every outstanding request of a lost port answered within 20 µs, all three ports at the largest limits | tb_lost_link_one, tb_lost_link_all pass | met in simulation | CI set on a clean clone of edbec88 |
-| A completion merged in the wrong order or with a wrong count fails the testbench | planted reference-model faults all caught | met | CI set on a clean clone of edbec88 |
-| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model` on edbec88 |
-| 3.0 Gb/s of payload each way | not shown: on 732880b tb_rate_full left 14 reads open at its drain limit; with the host model's send order fixed as committed in edbec88 it drains and measures 0.98 Gb/s of completions, limited by the host model sending most traffic to port 0 | not met | tb_rate_full (SEED=50) on 732880b, and on 732880b with the host-model change of edbec88 |
-| Request under 500 ns, completion under 800 ns | idle request latency 558 ns on port 0; the loaded figures were not measured | not met | tb-full on commit 732880b |
-| Line coverage 90%, netlist smoke test, four-state run, bitstream | not run at full size | open | |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set on a clean clone of edbec88 |
+| core_clk 90 MHz in the full device | 89.25 MHz on seed 2 (4 endpoints over 11.1 ns, worst 11.20 ns); 78.0 to 83.5 MHz on three seeds of the run before; the other seeds of this run did not finish routing | not met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| tx_sclk 150 MHz | 179.5 MHz (seed 2); 187.4 to 199.2 MHz in runs/2026-12-21-full-pnr-4 | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| rx_sclk 150 MHz, four links | 195.4 to 219.7 MHz (seed 2) | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| reg_clk 25 MHz | 76.5 MHz (seed 2) | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1, -2 and -4 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on seed 2 (receive base_reset 1.93 ns against 6.67), after one row was made to name its source block | all 44 crossings listed and within bound on seed 2 (receive base_reset 1.93 ns against 6.67), after one row was made to name its source block_STATE | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
+| PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
+| Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.142, completions 2.992 Gb/s over 1 ms (0.993 to 1.000 per port) | completions not met | tb_rate_full on ff6291e |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned to 128: 3.031 each way; not aligned: 2.891 of completions against 2.98; 128-byte reads: 2.767 against the 2.23 the credit-loop arithmetic predicts | 128-byte mix outside its band | tb_rate_read256, tb_rate_read256u, tb_rate_read128 on 01cb5f7 |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 516 ns, completion worst 1,145 ns | not met | tb_latency_idle on ff6291e |
+| The same at the promised load | request median 1.3 µs, none under 500 ns; completion median 1.5 to 1.7 µs, 2.6 to 4.1% under 800 ns | not met, and contradicts the rate (recorded in the specification) | tb_latency_load on 01cb5f7 |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, CI_REF |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, CI_REF |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | CI_TB | CI_TB_STATE | CI set, CI_REF |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, CI_REF |
+| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model` on b698247 (link) and 43ac737 (tracker) |
+| Line coverage 90% | 98.2% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.2% over the full-length runs alone | met for the CI set | `make tb-cov` and `make tb-cov-full` on d3a3086 |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on the netlist of c19b334 |
+| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on d3a3086 |
+| Bitstream packs | seed 2's configuration packs with `ecppack --compress`; seed 1, the committed seed, has not routed | packs, no release seed | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, CI_REF |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
-or a weakness found by a test or by reasoning, with its reason.
+or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk does not close in the full device: 58.6 MHz at best against
-   90 MHz (runs/2026-12-21-full-pnr-1 and -2). The worst paths are in
-   the link layers (16 to 26 cells through the receive parser and the transmit
-   CRC) and in four unregistered control paths: the upstream purge into every
-   tracker, each port's link state into its tracker, the link's transmit ready
-   into the tracker's allocation, and the counter bank's add after its EBR.
-   The run record lists the register for each. The link layer committed after
-   that netlist already registers its header fields and counter events.
-2. No seed passes the release rule. core_clk misses on all four seeds and the
-   committed seed also misses the crossing of item 3. In the second run every
-   seed routed and tx_sclk met 150 MHz on all four with a left-edge region for
-   its registers (runs/2026-12-21-full-pnr-2).
-3. The crossing from core_rst_n into each receive link's base_reset
-   synchronizer takes 8.82 ns against its 6.67 ns bound on seed 1 of the second
-   run (6.22 to 6.48 ns on seeds 2 to 4). A core_clk register near each link is
-   the fix.
-4. core_clk stayed at 55 to 59 MHz in the second run, which had floorplan
-   fixes only, and a third run with nextpnr's second router on the same
-   placements did not converge (runs/2026-12-21-full-pnr-3). Its paths need
-   registers in the RTL rather than placement, and no run on a netlist with
-   those registers has been made yet.
-5. The link layer reaches 110 to 113 MHz out of context against 120 MHz
-   (runs/2026-12-21-ooc-units). Its remaining paths run from the credit
-   registers through the transmit ready signal and through the receive framer.
-6. The design is larger than the plan: 62,346 logic cells (74.5% of the
-   device, CI set at edbec88) against the plan's 58%. Each downstream link port is 4,849 LUT4 against 2,800
-   and the upstream one 5,738 against 4,000 (two 64-bit CRC engines and eight
-   32-bit counters per link), and each tracker 6,055 against 5,000 (per-tag
-   next-state logic for commit and abort in one cycle). The tracker and merge
-   use 27 EBRs per port against 32 planned, and the links 2 to 4 against 6 to 10.
-7. The payload rate of 3.0 Gb/s each way has not been shown. tb_rate_full
-   measured 0.98 Gb/s of completions (SEED=50, with the host model of edbec88)
-   because the host model fills its link
-   queue with port-0 requests in zero simulated time before the other streams
-   start, so one 1.2 Gb/s downstream link carries almost all the load. The
-   measured write rate also prints 0.000, a measurement fault of the host
-   model. tb_rate_read128 measured 0.92 against the predicted 2.28 Gb/s for
-   the same reason.
-8. The idle request latency on port 0 is 558 ns against 500 ns (tb_latency_idle).
-   The receive PHY takes 149 to 201 ns from the pin, against the plan's
-   estimate of 120 ns, because of its four-row data-mode decision and deskew.
-   A request directly behind an in-band register write also waits about 0.43 µs
-   for the write to reach the core's copy. The loaded latency was not
-   measured. The specification's arithmetic shows that at the promised load
-   only about 7% of requests and 51% of completions can meet the targets, which
-   it records as a contradiction between the rate and latency figures.
-9. In the one-link bit-level test, the lost-NAK case on 2 lanes recovers in
-   6.4 µs against its 5.93 µs bound, because the transmit PHY's beat FIFO
-   (0.43 µs on 2 lanes) drains the abandoned frame before the resync run goes
-   out. The 8 µs hunt deadline still holds, so the link stays up. The case runs
-   in CI as a listed miss.
-10. Line coverage, the smoke test on the synthesized netlist, the four-state
-    Icarus run and the bitstream have not been run at full size. The two
-    place-and-route runs did not write a configuration file, and reloading
-    their routed netlists into nextpnr to write one aborted, so the bitstream
-    needs the next `make pnr`, which now writes it.
-11. The latency histograms are approximate for completions: the completion
-    port has no time-stamp sideband, so a completion is stamped with the port's
-    latest downstream commit when it is first offered, which reads short when
-    the merge output is backed up.
-12. Poisoned completion pieces reach the host as good data, the error-code
-    field of error completions is sent as 0, and the 128-byte split rule of
-    endpoint pieces is not checked.
-13. A receive link stuck at all ones on every lane looks alive, because R words
-    count as a sign of life. Only the clock watch and training protect it.
-14. The upstream posted credits are shared by the three ports, so a port whose
-    endpoint is slow can hold up writes to the other ports at the host.
-15. There is no top-level testbench case for a mutual hunt. It is covered by
-    the far-end self-test and the one-link test.
-16. Hold is checked by nextpnr's convention of printing only failing hold
-    paths, and the check was seen to fail only on a made-up log. The transfer
-    from SCLK to ECLK inside the transmit gearboxes is not timed by nextpnr and
-    stays an assumed figure in the timing budgets.
-17. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
-    fails safe, and the requirement is 8 UI.
-18. The three-fault run of the link model takes 126 s of its 160 s limit on an
-    idle machine, so on a loaded machine it can time out, which counts as a
-    failure.
+1. core_clk does not close in the full device. The best seed reaches 89.25 MHz
+   against 90 MHz (seed 2 of runs/2026-12-22-full-pnr-5, 4 endpoints over by at
+   most 0.09 ns). Three attempts with registers in the RTL took core_clk from
+   55 to 59 MHz to 78 to 84 MHz (runs/2026-12-21-full-pnr-4) and then to 89.25.
+   The ten worst paths left are all in the link layers of ports 1 and 2, 9 to
+   13 cells with 8 to 9 ns of routing, because the placer spreads those two
+   link layers over the die once their regions are left out (item 3). The other
+   three seeds of that run were still routing when this was written.
+2. No seed passes the release rule, because core_clk misses on every seed.
+3. The design is larger than the plan: 66,802 logic cells after packing (79.9%
+   of the device, c19b334) against the plan's 58%. The pipelining of this
+   work, cut-through transmit, exact completion stamps and the in-band write
+   queue added about 4,000 cells to the 62,805 of runs/2026-12-21-full-pnr-4.
+   At this fill the static placer's strict legalisation no longer fits the
+   link-layer regions, and router1 has left one seed unrouted in each of the
+   last two runs.
+4. The completion payload misses 3.0 Gb/s by a little: 2.992 Gb/s over 1 ms
+   (tb_rate_full on ff6291e, writes 3.142). With the new ack rule the ports
+   carry 0.993 to 1.000 Gb/s, at the specification's own 0.998 to 1.001 for
+   this mix, which leaves nothing for keepalives or gaps. The short CI version
+   (tb_rate_short, 60 µs) measures 2.98 Gb/s and is a listed miss.
+5. The 128-byte read mix carries 2.767 Gb/s of completions, 24% above the
+   2.23 Gb/s that the specification's endpoint credit-loop arithmetic predicts,
+   so tb_rate_read128 fails against its band. The arithmetic takes the worst
+   case of three frames per credit return, and the measured loop is shorter.
+6. Idle latency: requests up to 516 ns against 500 ns and completions up to
+   1,145 ns against 800 ns (tb_latency_idle on ff6291e). The receive PHY was
+   shortened to 47 to 80 ns and the transmitter cuts TLPs of eight beats or
+   more through, but the reorder buffer and merge take up to 600 ns and the
+   link layer up to 356 ns for a completion. Cut-through of shorter TLPs ran
+   the PHY dry inside a frame and is not used. A request in the same frame as
+   an in-band register write takes up to 594 ns (tb_latency_register).
+7. Loaded latency: at the promised load no request meets 500 ns (median
+   1.3 µs) and 2.6 to 4.1% of completions meet 800 ns, below the
+   specification's 7% and 51%, whose loaded table still starts from the
+   earlier idle estimates (design review row 19).
+8. The upstream receive FIFO hands the core a beat in the two core cycles
+   after its write side's asynchronous reset, before the reset reaches the
+   reader through its synchronizer. The reset guard of tb_reset_rx_up catches
+   it, and the case is a listed miss.
+9. MUTUAL_HUNT_ISSUE
+10. The request latency histograms count about 355 more events than the
+    downstream links took descriptors, in the lowest bins (tb_histogram, a
+    listed miss); the completion bins match bin for bin. The cause has not been
+    traced.
+11. With endpoint 1 withholding its posted credits, two writes to port 2 still
+    reach their endpoint after 23 writes to port 1 (8 credited, 15 waiting),
+    while doc/interface.rst says the host can then send no posted write to any
+    port (tb_port_down_rate, a listed miss). The document or the credit release
+    has to change. With port 0 down, ports 1 and 2 carry 1.092 Gb/s each,
+    against the link's 1.097.
+12. The limit clamp keeps the sum of the three limits within 132 but not the
+    tags in use, so lowering two ports' limits while they hold reads and raising
+    the third can leave 227 error completions owed when all links fail, 22.1 µs
+    by the sweep arithmetic (design review row 23). No case covers it.
+13. A counter read right behind a CONTROL write that clears the counters can
+    return the count from before the clear, for the 0.71 µs the clear takes
+    (design review row 22).
+14. With the promised mix the bridge acks almost every endpoint completion
+    frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
+    the request-direction arithmetic leaves out (design review row 20).
+15. The upstream posted credits are shared by the three ports, so an endpoint
+    that withholds its credits blocks posted writes to the other ports at the
+    host (doc/interface.rst states this). Writes to a down or disabled port are
+    dropped at decode and no longer hold the credits.
+16. The link transmitter relies on the PHY's FIFO holding two or three beats
+    when a frame starts, because its CRC word follows the last TLP beat three
+    core cycles later. An underrun would cost a bad-CRC frame and a replay, not
+    wrong data. None was seen after cut-through was limited to TLPs of eight
+    beats or more.
+17. The link counters are counted in the register file's RAM and lag the
+    events by about 50 core cycles. SPI configuration changes wait while
+    in-band configuration writes are queued, up to 6.4 µs.
+18. Hold is checked by nextpnr's convention of printing only failing hold
+    paths. The transfer from SCLK to ECLK inside the gearboxes is not timed by
+    nextpnr and stays an assumed figure in the timing budgets; the gearbox
+    models stop on an SCLK edge more than 1.2 ns from an ECLK edge.
+19. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
+    fails safe, and the requirement is 8 UI; the PHY loopback passes 28 UI.
+20. The three-fault run of the link model takes about 126 s of its 160 s limit
+    on an idle machine, so on a loaded machine it can time out, which counts as
+    a failure.
+21. The full-length runs reach 93.2% of the lines alone; SPI, register,
+    link-loss and sweep lines are reached only by the short cases.
+    link_crc32.sv stays at 18.2% because its matrix function runs at
+    elaboration.
+22. The completion stamps are exact while fewer than 1,023 frames commit after
+    the needed one; beyond that a completion reads at least 2,048 cycles old
+    and lands in the last bin. No case reaches that limit.
+23. The heap placer cannot place this design with its regions: it stops at its
+    first legalisation, and with a near-unbounded attempt limit it was still
+    legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
