@@ -7,8 +7,10 @@ per-slot correction flags and replicated decodes, and port 2's reorder buffer
 moved to the third EBR row. It took two attempts. With the link-layer regions
 of the earlier runs the static placer could not legalise any seed, because the
 design had grown to 80% of the LUTs. Without them, seed 2 reached 89.25 MHz on
-core_clk against 90, with 4 endpoints failing by at most 0.09 ns. It misses the
-target, so no seed passes.
+core_clk against 90, with 4 endpoints failing by at most 0.09 ns, and seed 3
+83.38 MHz. A third attempt on the newer netlist of commit 27ea173 routed the
+committed seed 1 at 84.99 MHz, and its configuration packs into a bitstream with
+`make bitstream`. Every seed misses the target, so no seed passes.
 
 ## What was run
 
@@ -22,7 +24,15 @@ flip-flops and 109 EBRs, sha256
 make synth
 make -j4 pnr-run-1 pnr-run-2 pnr-run-3 pnr-run-4 PNR_DIR=build/pnr/run6 PNR_JSON=build/pnr/run6/input.json
 make -j4 pnr-run-1 pnr-run-2 pnr-run-3 pnr-run-4 PNR_DIR=build/pnr/run7 PNR_JSON=build/pnr/run7/input.json PNR_LINKS=off
+make synth    # commit 27ea173, where PNR_LINKS=off became the default
+make -j4 pnr-run-1 pnr-run-2 pnr-run-3 pnr-run-4 PNR_DIR=build/pnr/run8 PNR_JSON=build/pnr/run8/input.json
+make bitstream PNR_DIR=build/pnr/run8
 ```
+
+The netlist of 27ea173 (sha256
+`f2fa63cc2caca1ebb98d677a40668e3d9a21d86c25f00e94eaac27ddea838cd2`, 49,569 LUT4)
+adds cut-through only for TLPs of eight beats or more (b698247) to that of
+c19b334.
 
 nextpnr-ecp5 0.11.1 ran with `--placer static --threads 1`, router1 and no
 allow-fail or allow-unconstrained option. The first attempt (run6) used the
@@ -42,32 +52,35 @@ against 61.0 to 65.6 MHz with the third-row layout.
 
 ## Results
 
-| Clock | Target MHz | Run 4 seeds 1 / 2 / 3 | Run 5 seed 2 |
+| Clock | Target MHz | Run 4 seeds 1 / 2 / 3 | This run, c19b334, seeds 2 / 3 | This run, 27ea173, seed 1 |
+|---|---|---|---|---|
+| core_clk | 90 | 78.04 / 83.54 / 83.31 | **89.25** / 83.38 | 84.99 |
+| tx_sclk | 150 | 199.24 / 187.41 / 195.50 | 179.53 / 179.79 | 188.43 |
+| rx_sclk[0] | 150 | 204.42 / 198.45 / 201.33 | 195.35 / 174.95 | 202.18 |
+| rx_sclk[1] | 150 | 198.49 / 226.55 / 214.18 | 219.68 / 202.22 | 229.52 |
+| rx_sclk[2] | 150 | 201.98 / 203.00 / 219.35 | 208.38 / 213.58 | 231.80 |
+| rx_sclk[3] | 150 | 210.66 / 221.73 / 209.69 | 201.37 / 201.57 | 201.01 |
+| reg_clk | 25 | 77.56 / 80.83 / 77.89 | 76.45 / 78.00 | 78.59 |
+
+| Figure | Run 4 seeds 1 / 2 / 3 | c19b334 seeds 2 / 3 | 27ea173 seed 1 |
 |---|---|---|---|
-| core_clk | 90 | 78.04 / 83.54 / 83.31 | **89.25** |
-| tx_sclk | 150 | 199.24 / 187.41 / 195.50 | 179.53 |
-| rx_sclk[0] | 150 | 204.42 / 198.45 / 201.33 | 195.35 |
-| rx_sclk[1] | 150 | 198.49 / 226.55 / 214.18 | 219.68 |
-| rx_sclk[2] | 150 | 201.98 / 203.00 / 219.35 | 208.38 |
-| rx_sclk[3] | 150 | 210.66 / 221.73 / 209.69 | 201.37 |
-| reg_clk | 25 | 77.56 / 80.83 / 77.89 | 76.45 |
+| core_clk endpoints over 11.1 ns | 37 / 13 / 29 | 4 / 16 | 6 |
+| worst core_clk path | 12.81 / 12.12 / 12.00 ns | 11.20 / 12.0 ns | 12.06 ns |
+| tx_sclk worst path | 5.02 / 5.34 / 5.12 ns | 5.57 / 5.31 ns | 5.31 ns |
+| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 ns / - | 1.86 ns |
 
-| Figure | Run 4 seeds 1 / 2 / 3 | Run 5 seed 2 |
-|---|---|---|
-| core_clk endpoints over 11.1 ns | 37 / 13 / 29 | 4 |
-| worst core_clk path | 12.81 / 12.12 / 12.00 ns | 11.20 ns |
-| tx_sclk worst path | 5.02 / 5.34 / 5.12 ns | 5.57 ns |
-| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 ns |
-
-Seed 2 routed in 1,769 s in all. Seeds 1, 3 and 4 were still in router1 when
-this record was written, with 18,000 to 127,000 overused wires after about
-40 minutes of routing; SEEDS_NOTE
+Seed 2 of c19b334 routed in 1,769 s and seed 1 of 27ea173 in 1,027 s. The other
+seeds were still in router1 when this record was written, with 8,000 to
+255,000 overused wires after 30 to 50 minutes of routing, so they have no
+figures.
 
 No hold violation was printed. The crossing check first reported one row
 missing and 20 unlisted publication paths, because synthesis had named some
 registers of the publication bus after the synchronized request. With that row
 also naming its source block (commit after c19b334) the check on the same
-routed netlist gives:
+routed netlist gives the line below. On 27ea173's seed 1 one more row had to take
+register-clock registers that synthesis named after the fetch acknowledge; with
+both rows the three routed seeds give:
 
 ```
 crossings: PASS, 44 crossings within their bounds, 16929 arcs all listed
@@ -86,8 +99,9 @@ crossings: PASS, 44 crossings within their bounds, 16929 arcs all listed
 Every path of the ten worst is inside the link layers of ports 1 and 2, with 8
 to 9 ns of routing for 9 to 13 cells. Without their regions the placer spread
 these two link layers over most of the die (`placement.png`, yellow and
-brown: port 1's link layer spans x 11 to 109 and y 4 to 80). The logic is short
-enough. The next fix is placement: a region for each of these two link layers
+brown: port 1's link layer spans x 11 to 109 and y 4 to 80). Seed 1 of 27ea173
+fails the same way, with its eight worst paths in port 1's link layer (9 to 14
+cells, 8.1 to 9.4 ns of routing). The logic is short enough. The next fix is placement: a region for each of these two link layers
 that the strict legalisation can fit at 80% fill, or fewer cells in them.
 
 `placement.png` is seed 2, drawn by `scripts/pnr/unit_map.py` (links red to
@@ -96,9 +110,8 @@ file pink, arbiter black, PHY grey).
 
 ## Not checked
 
-The configuration of seed 2 packs: `ecppack --compress` wrote a 1,541,454-byte
-bitstream from it, which is not committed. The committed seed 1 has not routed,
-so `make bitstream` has nothing to pack yet. The
-netlist of c19b334 is older than the landing commit, which adds cut-through only
-for TLPs of eight beats or more (b698247) and testbench changes; those were not
-placed and routed here.
+`make bitstream PNR_DIR=build/pnr/run8` packed the committed seed's
+configuration into a 1,543,927-byte bitstream (not committed), and seed 2 of
+c19b334 packs as well. The landing commit adds to 27ea173 the link receiver's
+wait for a resync run at a TLP's length position, which was not placed and
+routed here.
