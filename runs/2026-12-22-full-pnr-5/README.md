@@ -67,7 +67,7 @@ against 61.0 to 65.6 MHz with the third-row layout.
 | core_clk endpoints over 11.1 ns | 37 / 13 / 29 | 4 / 16 / 8 | 6 |
 | worst core_clk path | 12.81 / 12.12 / 12.00 ns | 11.20 / 12.0 / 11.51 ns | 12.06 ns |
 | tx_sclk worst path | 5.02 / 5.34 / 5.12 ns | 5.57 / 5.31 / 5.26 ns | 5.31 ns |
-| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 / - / 1.38 ns | 1.86 ns |
+| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 / 1.59 / 1.38 ns | 1.86 ns |
 
 Seed 2 of c19b334 routed in 1,769 s, seed 4 in 3,335 s and seed 1 of 27ea173 in
 1,027 s. Seed 1 of c19b334 was stopped in router1 with 54,000 overused wires
