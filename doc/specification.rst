@@ -1838,6 +1838,10 @@ Known weaknesses
    * - Lanes of one link skewed by more than 32 UI
      - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
    * - Idle request latency
-     - 456 ns against 500 ns rests on estimates for the link layer and decode, and a stage 44 ns slower than estimated misses the target on an idle link
+     - The budget with the measured transmit link layer is 511 ns against 500 ns, and the top-level testbench measures up to 516 ns, so an idle request misses the target by a few percent
+   * - Idle completion latency
+     - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
+   * - Sum of the limits against the tags in use
+     - The clamp bounds the three limits but not the tags already in use, so lowering two limits while their ports hold reads and raising the third can leave more error completions owed than the 20 µs sweep allows
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget

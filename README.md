@@ -70,12 +70,12 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 89.25 MHz on seed 2 (4 endpoints over 11.1 ns, worst 11.20 ns); 78.0 to 83.5 MHz on three seeds of the run before; the other seeds of this run did not finish routing | not met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
-| tx_sclk 150 MHz | 179.5 MHz (seed 2); 187.4 to 199.2 MHz in runs/2026-12-21-full-pnr-4 | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
-| rx_sclk 150 MHz, four links | 195.4 to 219.7 MHz (seed 2) | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
-| reg_clk 25 MHz | 76.5 MHz (seed 2) | met | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
-| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1, -2 and -4 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on seed 2 (receive base_reset 1.93 ns against 6.67), after one row was made to name its source block | all 44 crossings listed and within bound on seed 2 (receive base_reset 1.93 ns against 6.67), after one row was made to name its source block_STATE | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| core_clk 90 MHz in the full device | 89.25, 83.38 and 86.84 MHz on seeds 2 to 4 of c19b334's netlist (seed 2 with 4 endpoints over 11.1 ns, worst 11.20 ns); 84.99 MHz on the committed seed 1 of 27ea173's netlist; the other seeds did not finish routing | not met | runs/2026-12-22-full-pnr-5 |
+| tx_sclk 150 MHz | 179.5 to 190.2 MHz on the four routed seeds | met | runs/2026-12-22-full-pnr-5 |
+| rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz | met | runs/2026-12-22-full-pnr-5 |
+| reg_clk 25 MHz | 76.5 to 81.8 MHz | met | runs/2026-12-22-full-pnr-5 |
+| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1, -2 and -4, runs/2026-12-22-full-pnr-5 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on the four routed seeds (receive base_reset 1.38 to 1.93 ns against 6.67), after two rows of the register file were made to name their registers as synthesis now calls them | met on the routed seeds | runs/2026-12-22-full-pnr-5 |
 | core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
 | PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
 | Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |
@@ -91,7 +91,7 @@ its commands, report excerpts and placement picture.
 | Line coverage 90% | 98.2% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.2% over the full-length runs alone | met for the CI set | `make tb-cov` and `make tb-cov-full` on d3a3086 |
 | Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on the netlist of c19b334 |
 | Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on d3a3086 |
-| Bitstream packs | seed 2's configuration packs with `ecppack --compress`; seed 1, the committed seed, has not routed | packs, no release seed | runs/2026-12-22-full-pnr-5 (netlist of c19b334) |
+| Bitstream packs | `make bitstream` packs the committed seed of 27ea173's netlist (1,543,927 bytes, not committed) | packs; the seed misses core_clk | runs/2026-12-22-full-pnr-5 |
 | Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, CI_REF |
 
 ## Known issues
@@ -100,13 +100,18 @@ Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
 1. core_clk does not close in the full device. The best seed reaches 89.25 MHz
-   against 90 MHz (seed 2 of runs/2026-12-22-full-pnr-5, 4 endpoints over by at
-   most 0.09 ns). Three attempts with registers in the RTL took core_clk from
-   55 to 59 MHz to 78 to 84 MHz (runs/2026-12-21-full-pnr-4) and then to 89.25.
-   The ten worst paths left are all in the link layers of ports 1 and 2, 9 to
-   13 cells with 8 to 9 ns of routing, because the placer spreads those two
-   link layers over the die once their regions are left out (item 3). The other
-   three seeds of that run were still routing when this was written.
+   against 90 MHz (seed 2 of c19b334's netlist, 4 endpoints over by at most
+   0.09 ns), and the committed seed reaches 84.99 MHz on the newer netlist of
+   27ea173 (runs/2026-12-22-full-pnr-5). Three attempts took core_clk from 55
+   to 59 MHz (runs/2026-12-21-full-pnr-2, floorplan only) to 78 to 84 MHz
+   (runs/2026-12-21-full-pnr-4, registers on every unit boundary and in the
+   link layers) and then to 83 to 89 MHz (a second round of registers and a
+   new reorder-buffer layout). The worst paths left are in the link layers of
+   ports 1 and 2, 9 to 14 cells with 8 to 9.5 ns of routing, because the
+   placer spreads those two link layers over the die once their regions are
+   left out (item 3). The next fix is a region for each that the strict
+   legalisation can fit at this fill. The landing commit also carries a
+   receive-framer fix that was not placed and routed.
 2. No seed passes the release rule, because core_clk misses on every seed.
 3. The design is larger than the plan: 66,802 logic cells after packing (79.9%
    of the device, c19b334) against the plan's 58%. The pipelining of this
@@ -139,7 +144,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    after its write side's asynchronous reset, before the reset reaches the
    reader through its synchronizer. The reset guard of tb_reset_rx_up catches
    it, and the case is a listed miss.
-9. MUTUAL_HUNT_ISSUE
+9. One frame from the bridge reached the host with a bad CRC in a clean
+   tb_rate_full run (seed 50) and was replayed. It was not traced. The link
+   recovers by its replay, so no wrong data reaches the host.
 10. The request latency histograms count about 355 more events than the
     downstream links took descriptors, in the lowest bins (tb_histogram, a
     listed miss); the completion bins match bin for bin. The cause has not been
