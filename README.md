@@ -145,8 +145,10 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    reader through its synchronizer. The reset guard of tb_reset_rx_up catches
    it, and the case is a listed miss.
 9. One frame from the bridge reached the host with a bad CRC in a clean
-   tb_rate_full run (seed 50) and was replayed. It was not traced. The link
-   recovers by its replay, so no wrong data reaches the host.
+   tb_rate_full run (seed 50 on ff6291e) and was replayed. It may be a frame
+   abandoned on purpose by the cut-through transmitter or a PHY underrun
+   (item 16); it was not traced. The link recovers by its replay, so no wrong
+   data reaches the host.
 10. The request latency histograms count about 355 more events than the
     downstream links took descriptors, in the lowest bins (tb_histogram, a
     listed miss); the completion bins match bin for bin. The cause has not been
@@ -174,8 +176,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 16. The link transmitter relies on the PHY's FIFO holding two or three beats
     when a frame starts, because its CRC word follows the last TLP beat three
     core cycles later. An underrun would cost a bad-CRC frame and a replay, not
-    wrong data. None was seen after cut-through was limited to TLPs of eight
-    beats or more.
+    wrong data. The top-level idle case saw none after cut-through was limited
+    to TLPs of eight beats or more, but item 9 may be one.
 17. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
     in-band configuration writes are queued, up to 6.4 µs.
