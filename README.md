@@ -79,10 +79,10 @@ its commands, report excerpts and placement picture.
 | core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
 | PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
 | Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.142, completions 2.992 Gb/s over 1 ms (0.993 to 1.000 per port) | completions not met | tb_rate_full on ff6291e |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned to 128: 3.031 each way; not aligned: 2.891 of completions against 2.98; 128-byte reads: 2.767 against the 2.23 the credit-loop arithmetic predicts | 128-byte mix outside its band | tb_rate_read256, tb_rate_read256u, tb_rate_read128 on 01cb5f7 |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 516 ns, completion worst 1,145 ns | not met | tb_latency_idle on ff6291e |
-| The same at the promised load | request median 1.3 µs, none under 500 ns; completion median 1.5 to 1.7 µs, 2.6 to 4.1% under 800 ns | not met, and contradicts the rate (recorded in the specification) | tb_latency_load on 01cb5f7 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.142, completions 2.992 Gb/s over 1 ms (0.993 to 1.000 per port) | completions not met | runs/2026-12-22-rate-latency (tb_rate_full on ff6291e) |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned to 128: 3.031 each way; not aligned: 2.891 of completions against 2.98; 128-byte reads: 2.767 against the 2.23 the credit-loop arithmetic predicts | 128-byte mix outside its band | runs/2026-12-22-rate-latency (01cb5f7) |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 516 ns, completion worst 1,145 ns | not met | runs/2026-12-22-rate-latency (tb_latency_idle on ff6291e) |
+| The same at the promised load | request median 1.3 µs, none under 500 ns; completion median 1.5 to 1.7 µs, 2.6 to 4.1% under 800 ns | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-22-rate-latency (tb_latency_load on 01cb5f7) |
 | Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, CI_REF |
 | Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, CI_REF |
 | Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | CI_TB | CI_TB_STATE | CI set, CI_REF |
