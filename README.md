@@ -45,8 +45,9 @@ registers, counters, histograms and error paths) and the planted
 reference-model faults, synthesizes the whole design, packs it for the
 device, and plants the faults of `scripts/mutate/faults.tsv` in copies of the
 tree, each of which must be caught. It ends with one line `N passed, M
-failed`. Checks listed in `tests/known_failures.txt` still run and count as
-failed, but do not fail the run.
+failed`. Checks and testbench cases listed in `tests/known_failures.txt`
+still run and are reported with their reason, but do not fail the run, and a
+listed case that passes fails it, so the list stays current.
 
 | Target | What it runs |
 |---|---|
