@@ -71,12 +71,12 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 89.25, 83.38 and 86.84 MHz on seeds 2 to 4 of c19b334's netlist (seed 2 with 4 endpoints over 11.1 ns, worst 11.20 ns); 84.99 MHz on the committed seed 1 of 27ea173's netlist; the other seeds did not finish routing | not met | runs/2026-12-22-full-pnr-5 |
-| tx_sclk 150 MHz | 179.5 to 190.2 MHz on the four routed seeds | met | runs/2026-12-22-full-pnr-5 |
-| rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz | met | runs/2026-12-22-full-pnr-5 |
-| reg_clk 25 MHz | 76.5 to 81.8 MHz | met | runs/2026-12-22-full-pnr-5 |
+| core_clk 90 MHz in the full device | 89.25, 83.38 and 86.84 MHz on seeds 2 to 4 of c19b334's netlist (seed 2 with 4 endpoints over 11.1 ns, worst 11.20 ns); 84.99, 78.87 and 82.37 MHz on seeds 1 to 3 of 27ea173's netlist; one seed of each did not finish routing | not met | runs/2026-12-22-full-pnr-5 |
+| tx_sclk 150 MHz | 178.7 to 190.2 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
+| rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
+| reg_clk 25 MHz | 76.5 to 81.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
 | Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1, -2 and -4, runs/2026-12-22-full-pnr-5 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on the four routed seeds (receive base_reset 1.38 to 1.93 ns against 6.67), after two rows of the register file were made to name their registers as synthesis now calls them | met on the routed seeds | runs/2026-12-22-full-pnr-5 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on the six routed seeds (receive base_reset 1.37 to 1.93 ns against 6.67), after two rows of the register file were made to name their registers as synthesis now calls them | met on the routed seeds | runs/2026-12-22-full-pnr-5 |
 | core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
 | PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
 | Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |

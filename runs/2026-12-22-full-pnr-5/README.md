@@ -52,27 +52,27 @@ against 61.0 to 65.6 MHz with the third-row layout.
 
 ## Results
 
-| Clock | Target MHz | Run 4 seeds 1 / 2 / 3 | This run, c19b334, seeds 2 / 3 / 4 | This run, 27ea173, seed 1 |
+| Clock | Target MHz | Run 4 seeds 1 / 2 / 3 | This run, c19b334, seeds 2 / 3 / 4 | This run, 27ea173, seeds 1 / 2 / 3 |
 |---|---|---|---|---|
-| core_clk | 90 | 78.04 / 83.54 / 83.31 | **89.25** / 83.38 / 86.84 | 84.99 |
-| tx_sclk | 150 | 199.24 / 187.41 / 195.50 | 179.53 / 179.79 / 190.19 | 188.43 |
-| rx_sclk[0] | 150 | 204.42 / 198.45 / 201.33 | 195.35 / 174.95 / 197.32 | 202.18 |
-| rx_sclk[1] | 150 | 198.49 / 226.55 / 214.18 | 219.68 / 202.22 / 227.63 | 229.52 |
-| rx_sclk[2] | 150 | 201.98 / 203.00 / 219.35 | 208.38 / 213.58 / 226.86 | 231.80 |
-| rx_sclk[3] | 150 | 210.66 / 221.73 / 209.69 | 201.37 / 201.57 / 205.76 | 201.01 |
-| reg_clk | 25 | 77.56 / 80.83 / 77.89 | 76.45 / 78.00 / 81.75 | 78.59 |
+| core_clk | 90 | 78.04 / 83.54 / 83.31 | **89.25** / 83.38 / 86.84 | 84.99 / 78.87 / 82.37 |
+| tx_sclk | 150 | 199.24 / 187.41 / 195.50 | 179.53 / 179.79 / 190.19 | 188.43 / 178.70 / 181.49 |
+| rx_sclk[0] | 150 | 204.42 / 198.45 / 201.33 | 195.35 / 174.95 / 197.32 | 202.18 / 215.38 / 213.17 |
+| rx_sclk[1] | 150 | 198.49 / 226.55 / 214.18 | 219.68 / 202.22 / 227.63 | 229.52 / 223.71 / 205.59 |
+| rx_sclk[2] | 150 | 201.98 / 203.00 / 219.35 | 208.38 / 213.58 / 226.86 | 231.80 / 214.36 / 215.10 |
+| rx_sclk[3] | 150 | 210.66 / 221.73 / 209.69 | 201.37 / 201.57 / 205.76 | 201.01 / 201.98 / 195.54 |
+| reg_clk | 25 | 77.56 / 80.83 / 77.89 | 76.45 / 78.00 / 81.75 | 78.59 / 81.26 / 80.26 |
 
-| Figure | Run 4 seeds 1 / 2 / 3 | c19b334 seeds 2 / 3 / 4 | 27ea173 seed 1 |
+| Figure | Run 4 seeds 1 / 2 / 3 | c19b334 seeds 2 / 3 / 4 | 27ea173 seeds 1 / 2 / 3 |
 |---|---|---|---|
-| core_clk endpoints over 11.1 ns | 37 / 13 / 29 | 4 / 16 / 8 | 6 |
-| worst core_clk path | 12.81 / 12.12 / 12.00 ns | 11.20 / 12.0 / 11.51 ns | 12.06 ns |
-| tx_sclk worst path | 5.02 / 5.34 / 5.12 ns | 5.57 / 5.31 / 5.26 ns | 5.31 ns |
-| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 / 1.59 / 1.38 ns | 1.86 ns |
+| core_clk endpoints over 11.1 ns | 37 / 13 / 29 | 4 / 16 / 8 | 6 / 7 / 10 |
+| worst core_clk path | 12.81 / 12.12 / 12.00 ns | 11.20 / 12.0 / 11.51 ns | 12.06 / 12.97 / 12.44 ns |
+| tx_sclk worst path | 5.02 / 5.34 / 5.12 ns | 5.57 / 5.31 / 5.26 ns | 5.31 / 5.60 / 5.51 ns |
+| receive base_reset crossing (bound 6.67 ns) | 1.38 / 1.35 / 1.42 ns | 1.93 / 1.59 / 1.38 ns | 1.86 / 1.37 / 1.62 ns |
 
-Seed 2 of c19b334 routed in 1,769 s, seed 4 in 3,335 s and seed 1 of 27ea173 in
-1,027 s. Seed 1 of c19b334 was stopped in router1 with 54,000 overused wires
-after 50 minutes, and seeds 2 to 4 of 27ea173 were still in router1 when this
-record was written, so they have no figures.
+Seeds 2 and 4 of c19b334 routed in 1,769 and 3,335 s, and seeds 1 to 3 of
+27ea173 in 1,027, 1,439 and 2,398 s. Seed 1 of c19b334 and seed 4 of 27ea173 were
+stopped in router1 after about 50 minutes with tens of thousands of overused
+wires, so they have no figures.
 
 No hold violation was printed. The crossing check first reported one row
 missing and 20 unlisted publication paths, because synthesis had named some
@@ -80,7 +80,7 @@ registers of the publication bus after the synchronized request. With that row
 also naming its source block (commit after c19b334) the check on the same
 routed netlist gives the line below. On 27ea173's seed 1 one more row had to take
 register-clock registers that synthesis named after the fetch acknowledge; with
-both rows the four routed seeds give:
+both rows the six routed seeds give:
 
 ```
 crossings: PASS, 44 crossings within their bounds, 16929 arcs all listed
