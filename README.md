@@ -145,11 +145,13 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    after its write side's asynchronous reset, before the reset reaches the
    reader through its synchronizer. The reset guard of tb_reset_rx_up catches
    it, and the case is a listed miss.
-9. One frame from the bridge reached the host with a bad CRC in a clean
-   tb_rate_full run (seed 50 on ff6291e) and was replayed. It may be a frame
-   abandoned on purpose by the cut-through transmitter or a PHY underrun
-   (item 16); it was not traced. The link recovers by its replay, so no wrong
-   data reaches the host.
+9. The bridge sends the host an occasional frame with a bad CRC that no test
+   planted: one in a clean tb_rate_full run (seed 50 on ff6291e), and one in
+   tb_counters in the CI set on 32ccb4c, where upstream FRAMES_TX also counts
+   86 frames against the 85 the host took, so tb_counters is a listed miss. It
+   is a frame cut short by the transmitter, either a cut-through frame
+   abandoned on purpose or a PHY underrun (item 16); it was not traced. The
+   link recovers by its replay, so no wrong data reaches the host.
 10. The request latency histograms count about 355 more events than the
     downstream links took descriptors, in the lowest bins (tb_histogram, a
     listed miss); the completion bins match bin for bin. The cause has not been
@@ -198,6 +200,11 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 22. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-23. The heap placer cannot place this design with its regions: it stops at its
+23. The CI set takes about 75 minutes on a clean clone against the 20-minute
+    aim. The top-level testbench compiles to one C++ function of 14.5 MB that
+    takes about 28 minutes to build without a compiler cache, and the planted
+    merge fault builds it again in its copy of the tree. Verilator's object
+    cache is not enabled in the flow.
+24. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
