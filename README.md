@@ -84,16 +84,16 @@ its commands, report excerpts and placement picture.
 | Other mixes of the rate table within their predicted band | 256-byte reads aligned to 128: 3.031 each way; not aligned: 2.891 of completions against 2.98; 128-byte reads: 2.767 against the 2.23 the credit-loop arithmetic predicts | 128-byte mix outside its band | runs/2026-12-22-rate-latency (01cb5f7) |
 | Request under 500 ns, completion under 800 ns (idle) | request worst 516 ns, completion worst 1,145 ns | not met | runs/2026-12-22-rate-latency (tb_latency_idle on ff6291e) |
 | The same at the promised load | request median 1.3 µs, none under 500 ns; completion median 1.5 to 1.7 µs, 2.6 to 4.1% under 800 ns | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-22-rate-latency (tb_latency_load on 01cb5f7) |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, CI_REF |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, CI_REF |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | CI_TB | CI_TB_STATE | CI set, CI_REF |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, CI_REF |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, clean clone of 32ccb4c |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, clean clone of 32ccb4c |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 49 cases: 42 passed and 7 failed, 6 of them listed misses (rate, idle and register-write latency, the upstream receive reset, request histograms, credit withholding) and tb_counters, listed since (item 9) | not met, every failure listed | CI set, clean clone of 32ccb4c |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 32ccb4c |
 | Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link` on 6577956 (model/link.m unchanged since) and `make model-tracker` on 43ac737 |
 | Line coverage 90% | 98.2% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.2% over the full-length runs alone | met for the CI set | `make tb-cov` and `make tb-cov-full` on d3a3086 |
 | Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on the netlist of c19b334 |
 | Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on d3a3086 |
 | Bitstream packs | `make bitstream` packs the committed seed of 27ea173's netlist (1,543,927 bytes, not committed) | packs; the seed misses core_clk | runs/2026-12-22-full-pnr-5 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, CI_REF |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 32ccb4c |
 
 ## Known issues
 
