@@ -135,8 +135,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    shortened to 47 to 80 ns and the transmitter cuts TLPs of eight beats or
    more through, but the reorder buffer and merge take up to 600 ns and the
    link layer up to 356 ns for a completion. Cut-through of shorter TLPs ran
-   the PHY dry inside a frame and is not used. A request in the same frame as
-   an in-band register write takes up to 594 ns (tb_latency_register).
+   the PHY dry inside a frame and is not used. In the CI set on 32ccb4c the
+   short idle case measures 535 ns for a request, and a request in the same
+   frame as an in-band register write takes 616 ns (tb_latency_register).
 7. Loaded latency: at the promised load no request meets 500 ns (median
    1.3 µs) and 2.6 to 4.1% of completions meet 800 ns, below the
    specification's 7% and 51%, whose loaded table still starts from the
@@ -149,8 +150,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    planted: one in a clean tb_rate_full run (seed 50 on ff6291e), and one in
    tb_counters in the CI set on 32ccb4c, where upstream FRAMES_TX also counts
    86 frames against the 85 the host took, so tb_counters is a listed miss. It
-   is a frame cut short by the transmitter, either a cut-through frame
-   abandoned on purpose or a PHY underrun (item 16); it was not traced. The
+   is most likely a frame cut short by the transmitter, either a cut-through
+   frame abandoned on purpose or a PHY underrun (item 16); it was not traced. The
    link recovers by its replay, so no wrong data reaches the host.
 10. The request latency histograms count about 355 more events than the
     downstream links took descriptors, in the lowest bins (tb_histogram, a
