@@ -783,11 +783,15 @@ its link layer.
 
 The arbiter picks from registered copies of the valid signals, and every ready
 is a register. A ready is raised only while the arbiter's four-entry queue
-holds two beats or fewer, so the queue has room for the beat of the cycle the
-ready is decided and of the next, and the link's ready never reaches a source. The beats pass the queue into a head register that
-drives the link. A completion offered to an idle arbiter reaches the link four
-cycles after its first beat is offered, and a source whose completion ends is
-left out of the next pick.
+holds two beats or fewer, so the queue has room for the beat of the cycle in
+which the ready is decided and for the beat of the next, and the link's ready
+never reaches a source. The beats pass the queue into a head register that
+drives the link, at one beat per cycle while the link takes them. A completion
+offered to an idle arbiter reaches the link four cycles after its first beat is
+offered, and a source whose completion ends is left out of the next pick.
+Each merged completion carries the port's stamp of the commit of its last
+needed piece, which the arbiter keeps with the beat for the completion latency
+histogram.
 
 
 Lost link
