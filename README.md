@@ -201,8 +201,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 22. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-23. The CI set takes about 75 minutes on a clean clone against the 20-minute
-    aim. The top-level testbench compiles to one C++ function of 14.5 MB that
+23. The CI set took 59 minutes (3,549 s) on a clean clone of 32ccb4c against
+    the 20-minute aim. The top-level testbench compiles to one C++ function of 14.5 MB that
     takes about 28 minutes to build without a compiler cache, and the planted
     merge fault builds it again in its copy of the tree. Verilator's object
     cache is not enabled in the flow.
