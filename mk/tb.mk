@@ -15,6 +15,7 @@ TB_CASE_LISTS := $(addprefix --list ,$(TB_CASES))
 TB_KNOWN   := --known tests/known_failures.txt
 TB_VFLAGS  := --binary --timing -j 3 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
+TB_CFLAGS  := $(filter-out --binary -j 3,$(TB_VFLAGS)) --main --exe
 TB_SIM     := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM := $(TB_BUILD)/cov_obj/Vtb_top
 TB_NET_SIM := $(TB_BUILD)/netlist_obj/Vtb_top
@@ -22,16 +23,30 @@ TB_REF_SIM := $(TB_BUILD)/refmodel_obj/Vrefmodel_test
 ECP5_CELLS := /usr/local/share/yosys/ecp5
 
 # Verilator builds; the generated makefile recompiles only what changed
+# The cases end up in one coroutine of about 10 MB of C++, which g++ takes half an
+# hour to build at -Os and 20 s at -O0, so the files that hold it are built first
+# without optimization, and without the precompiled header, which holds only for
+# the -Os flags. The rest of the model keeps Verilator's -Os.
+TB_COROUTINE := eval_initial__TOP__tb_top__Vtiming
+
+tb_compile = cases=$$(grep -l '$(TB_COROUTINE)' $(1)/Vtb_top_tb_top__*.cpp | grep -v '__Slow'); \
+  if test -z "$$cases"; then echo "tb: no generated file holds $(TB_COROUTINE)"; false; else \
+  $(MAKE) --no-print-directory -C $(1) -f Vtb_top.mk Vtb_top__pch.h.fast.gch && \
+  $(MAKE) --no-print-directory -C $(1) -f Vtb_top.mk -j 3 OPT_FAST=-O0 VK_PCH_I_FAST= \
+    $$(for f in $$cases; do basename $${f%.cpp}.o; done) && \
+  $(MAKE) --no-print-directory -C $(1) -f Vtb_top.mk -j 3 Vtb_top; fi
+
 $(TB_SIM): $(TB_SOURCES) $(TB_HEADERS) mk/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator $(TB_VFLAGS) -Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 || \
-	  { grep -m 20 '%Error' $(TB_BUILD)/build.log; tail -5 $(TB_BUILD)/build.log; exit 1; }
+	{ verilator $(TB_CFLAGS) -Mdir $(TB_BUILD)/obj $(TB_SOURCES) && \
+	  $(call tb_compile,$(TB_BUILD)/obj); } > $(TB_BUILD)/build.log 2>&1 || \
+	  { grep -m 20 '%Error\|^tb:' $(TB_BUILD)/build.log; tail -5 $(TB_BUILD)/build.log; exit 1; }
 
 $(TB_COV_SIM): $(TB_SOURCES) $(TB_HEADERS) sim/tb/coverage.vlt mk/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator $(TB_VFLAGS) --coverage-line -Mdir $(TB_BUILD)/cov_obj sim/tb/coverage.vlt $(TB_SOURCES) \
-	  > $(TB_BUILD)/cov_build.log 2>&1 || \
-	  { grep -m 20 '%Error' $(TB_BUILD)/cov_build.log; tail -5 $(TB_BUILD)/cov_build.log; exit 1; }
+	{ verilator $(TB_CFLAGS) --coverage-line -Mdir $(TB_BUILD)/cov_obj sim/tb/coverage.vlt $(TB_SOURCES) && \
+	  $(call tb_compile,$(TB_BUILD)/cov_obj); } > $(TB_BUILD)/cov_build.log 2>&1 || \
+	  { grep -m 20 '%Error\|^tb:' $(TB_BUILD)/cov_build.log; tail -5 $(TB_BUILD)/cov_build.log; exit 1; }
 
 tb-build: $(TB_SIM)
 
