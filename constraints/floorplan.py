@@ -23,10 +23,11 @@ RX_REGIONS = {
     3: (100, 28, 124, 52),
 }
 TX_REGION = (2, 4, 20, 94)
+# Receive halves of the link layers of ports 1 and 2, on the right beside their pads
+# and their completion ports, one half of the die height each
 LINK_REGIONS = {
-    1: (2, 40, 40, 80),
-    2: (84, 20, 124, 60),
-    3: (84, 20, 124, 60),
+    2: (64, 2, 124, 44),
+    3: (64, 50, 124, 94),
 }
 # The first layout puts the reorder buffers of ports 0 and 1 on the middle EBR row and
 # that of port 2 on the upper one. Port 2's tracker then lands at the bottom of the die,
@@ -131,14 +132,14 @@ if not chosen:
 assign("tx_gearbox", TX_REGION, chosen | followers(cells, chosen))
 
 if design == "bridge":
-    # Link layers of the downstream ports
-    # At 80% of the LUTs the static placer's strict legalisation cannot fit the
-    # link regions, so they are left out unless FLOORPLAN_LINKS=on
-    links = os.environ.get("FLOORPLAN_LINKS", "off")
-    if links not in ("on", "off"):
-        raise RuntimeError(f"FLOORPLAN_LINKS must be on or off, not '{links}'")
-    for link, box in (LINK_REGIONS.items() if links == "on" else []):
-        prefix = f"g_link[{link}].u_link."
+    # Link layers of ports 1 and 2
+    # FLOORPLAN_LINKS picks the receive halves (receive), the whole link layers (whole)
+    # or neither (off)
+    links = os.environ.get("FLOORPLAN_LINKS", "receive")
+    if links not in ("receive", "whole", "off"):
+        raise RuntimeError(f"FLOORPLAN_LINKS must be receive, whole or off, not '{links}'")
+    for link, box in (LINK_REGIONS.items() if links != "off" else []):
+        prefix = f"g_link[{link}].u_link." + ("receive." if links == "receive" else "")
         chosen = {name for name, cell in cells
                   if cell.type in ("TRELLIS_FF", "TRELLIS_COMB") and name.startswith(prefix)}
         if not chosen:

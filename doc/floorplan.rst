@@ -48,8 +48,8 @@ rx_sclk[0] capture           (2, 8, 24, 46)          upstream pads, bank 7
 rx_sclk[1] capture           (2, 44, 24, 62)         port 0 pads, bank 6
 rx_sclk[2] and [3] capture   (100, 28, 124, 52)      port 1 and 2 pads, bank 2
 tx_sclk gearboxes and resets (2, 4, 20, 94)          every transmit pad, banks 6 and 7
-link layer of port 0         (2, 40, 40, 80)         beside port 0 receive, only with FLOORPLAN_LINKS=on
-link layers of ports 1 and 2 (84, 20, 124, 60)       beside bank 2, only with FLOORPLAN_LINKS=on
+port 1 link receive half     (64, 2, 124, 44)        upper right, beside bank 2 and port 1
+port 2 link receive half     (64, 50, 124, 94)       lower right, beside bank 2 and port 2
 reorder buffer of port 0     EBR row 46, x 2 to 62   left half of the middle row
 reorder buffer of port 1     EBR row 46, x 64 to 124 right half of the middle row
 reorder buffer of port 2     EBR row 70, x 36 to 96  middle of the third row, beside its tracker
@@ -102,10 +102,22 @@ tracker and merge paths carry 10 ns of routing.
 
 After the pipelining of every unit the design grew to 80% of the LUTs, and the
 static placer's strict legalisation then failed on all four seeds with the
-link-layer regions ("Unable to find legal placement for all cells"). Without
-them it legalised every seed, so the flow leaves them out unless
-``FLOORPLAN_LINKS=on`` is given. The price is that the placer spreads the link
-layers of ports 1 and 2 over much of the die, and their paths are the worst of
-the best seed since. A region that fits at this fill is the next step.
+earlier link-layer regions, which put both right-hand link layers and their
+capture logic into one box of 41 by 41 tiles ("Unable to find legal placement
+for all cells"). Without link regions every seed legalised, but the placer
+spread the link layers of ports 1 and 2 over most of the die, because each
+talks to its receive pads on the right edge and to its transmit pads on the
+left.
+
+The regions now give each of these two link layers half of the right side, 61
+tiles wide, port 1 in the upper half and port 2 in the lower, where their
+completion ports sit. Boxes of this size legalise at 80% fill. Either the whole
+link layer (``FLOORPLAN_LINKS=whole``) or only its receive half
+(``FLOORPLAN_LINKS=receive``, the default) can be constrained. On the netlist of
+27ea173 the two forms gave 85.5 and 85.3 to 86.4 MHz on core_clk, against 79 to
+85 MHz without regions (runs/2026-12-22-full-pnr-6). The receive half is the
+smaller constraint and leaves the transmit half free to sit between the decode
+queues and the transmit pads, so it is the default, and ``FLOORPLAN_LINKS=off``
+leaves the regions out.
 
 The run records under ``runs/`` give the figures of each run and its worst paths.

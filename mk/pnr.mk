@@ -13,7 +13,7 @@ PNR_OPTIONS   ?=
 PNR_TARGETS   := constraints/clock_targets.tsv
 PNR_FLOORPLAN := constraints/floorplan.py
 PNR_ROB       ?= apart
-PNR_LINKS     ?= off
+PNR_LINKS     ?= receive
 PNR_PATH_CLOCKS := core_clk:11.111 tx_sclk:6.667
 
 .PHONY: pnr pnr-seed pnr-check pnr-ring pnr-check-bad
