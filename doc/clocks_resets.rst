@@ -149,7 +149,7 @@ constraints and cannot be told which paths cross.
    * - reset_sync
      - Three flops, cleared asynchronously and released by shifting in ones.
    * - async_fifo
-     - Gray-coded pointers through two flops each way. Each side also takes the far side's reset through a sync_bit, and while the far side is in reset the writer sees full and the reader empty. The memory is written in the write clock and read without a register in the read clock.
+     - Gray-coded pointers through two flops each way. Each side also takes the far side's reset through a sync_bit, which the far reset clears asynchronously and which releases through its two flops. The writer sees full and the reader empty from the moment the far side enters reset until two of their own cycles after it leaves, and the reader returns its pointer to zero while the writer is in reset. The memory is written in the write clock and read without a register in the read clock.
    * - phy_bus_sync
      - A hold register in the source clock, reloaded each time its request toggle has been acknowledged, and a request and an acknowledge toggle through sync_bit. The hold register is stable from its request until the acknowledge returns, and the handshake runs all the time, so the copy recovers by itself from a reset of either side.
    * - pulse_sync
@@ -183,13 +183,13 @@ constraints and cannot be told which paths cross.
      - core_clk
      - rx_sclk[i]
      -
-     - fifo_rst_n to beat_fifo.u_rd_alive
+     - fifo_rst_n to beat_fifo.u_rd_alive, data input and clear
      - 6.67
    * -
      - rx_sclk[i]
      - core_clk
      -
-     - capture_reset output to beat_fifo.u_wr_alive
+     - capture_reset output to beat_fifo.u_wr_alive, data input and clear
      - 11.1
    * - rx_trained, rx_data_mode
      - rx_sclk[i]
@@ -254,13 +254,13 @@ constraints and cannot be told which paths cross.
      - core_clk
      - tx_sclk
      -
-     - write_reset output to beat_fifo.u_rd_alive
+     - write_reset output to beat_fifo.u_wr_alive, data input and clear
      - 6.67
    * -
      - tx_sclk
      - core_clk
      -
-     - data_reset output to beat_fifo.u_wr_alive
+     - data_reset output to beat_fifo.u_rd_alive, data input and clear
      - 11.1
    * - tx_train and TS control byte
      - core_clk
@@ -435,6 +435,23 @@ transmit PHY resets take the AND of their own domain's reset and the far
 domain's local copy as their asynchronous input. That gate can glitch only
 while one input rises and the other falls, and the falling one asserts the
 reset anyway. The release still passes the three flops of reset_sync.
+The two sync_bit cells of each async_fifo that carry the far side's reset are
+cleared by the AND of both sides' resets, the same kind of gate, and release
+through their own two flops.
+
+The reader of an async_fifo sets its pointer to zero in its first cycle after
+the writer's reset asserts, and that jump of several Gray bits crosses to the
+writer. The writer's pointer synchronizer must still be held in reset when the
+jump arrives, at most one read cycle plus the 6.67 ns bound after the reset
+asserts. It is, because each writer reset comes from a reset_sync, which holds
+it for more than two cycles after its cause ends, and each cause is a register
+that stays asserted for at least one cycle of its own clock.
+
+The receive writer's reset (capture_reset) follows release_capture, a core_clk
+register, so it lasts at least 11.1 ns plus two rx_sclk cycles (24.4 ns),
+against 17.8 ns for a core cycle plus the bound. The transmit writer's reset
+(write_reset) follows tx_reset_local, a tx_sclk register, so it lasts at least
+6.67 ns plus two core cycles (28.9 ns), against 13.3 ns.
 
 The resets of the far domain reach each PHY through registers of that PHY
 alone. Every receive link copies core_rst_n into its own core_clk register
@@ -485,8 +502,8 @@ core's copy of the configuration is marked invalid, and decode takes no request
 until the register file has published its current values again. Any other reset
 acts on its own domain alone, and the table below gives what each does. No port accepts a
 transfer while the logic behind it is in reset, because each crossing refuses
-transfers while its far side is in reset and the transmit PHY holds both of its
-sides in reset when either tx_rst_n or core_rst_n is low.
+transfers from the moment its far side enters reset and the transmit PHY holds
+both of its sides in reset when either tx_rst_n or core_rst_n is low.
 
 .. list-table:: One domain in reset
    :header-rows: 1
@@ -499,7 +516,7 @@ sides in reset when either tx_rst_n or core_rst_n is low.
    * - tx_sclk
      - The transmit PHYs and both sides of their FIFOs hold in reset, tx_word_ready and tx_in_data_mode fall, and the edge clocks stop, so every forwarded transmit clock stops. The link layers take the fall of tx_in_data_mode as a loss of all four links (reason 7), with the sweeps of lost downstream links and the abandoning of entries of a lost upstream link, and every far end sees its clock stop and retrains within about 1 µs. The core keeps its state and delivers committed posted writes once the links are back.
    * - rx_sclk[i]
-     - The capture logic of link i restarts and its FIFO shows empty. rx_trained falls, the link layer declares link i lost (reason 7, or 1 when the clock has stopped) and the link trains again.
+     - The capture logic of link i restarts, and its FIFO shows empty from the moment the reset asserts, with the read pointer back at zero. rx_trained falls, the link layer declares link i lost (reason 7, or 1 when the clock has stopped) and the link trains again.
    * - reg_clk
      - The registers return to their reset values and the SPI port drives MISO low and ignores the bus. In-band BAR0 accesses wait in decode until the register file is out of reset. The core keeps its copy of the configuration meanwhile, so routing goes on, and when the reset ends the register file publishes its reset values to that copy. From then on every port window is off, as after board reset, until the host programs it again.
 

@@ -34,8 +34,11 @@ module async_fifo #(
   endfunction
 
   // Far-side reset state
-  sync_bit u_rd_alive (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_rst_n), .q(rd_alive_w));
-  sync_bit u_wr_alive (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_rst_n), .q(wr_alive_r));
+  // The far reset also clears each flag asynchronously, so a side refuses
+  // transfers from the moment the far side enters reset rather than two of its
+  // own cycles later. Release still passes both flops.
+  sync_bit u_rd_alive (.clk(wr_clk), .rst_n(wr_rst_n && rd_rst_n), .d(rd_rst_n), .q(rd_alive_w));
+  sync_bit u_wr_alive (.clk(rd_clk), .rst_n(rd_rst_n && wr_rst_n), .d(wr_rst_n), .q(wr_alive_r));
 
   // Write side
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -61,8 +64,13 @@ module async_fifo #(
                    (wr_gray == {~rd_gray_w2[AW:AW-1], rd_gray_w2[AW-2:0]});
 
   // Read side
+  // The reader starts again from zero while the writer is in reset, as the
+  // writer does, so the two pointers agree when the writer comes back.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (!wr_alive_r) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (rd_en && !rd_empty) begin
