@@ -1741,12 +1741,15 @@
       case_fail($sformatf("DROP_POSTED_0 reads %0d, the host sent %0d writes to the disabled port", value,
                           model.posted_dropped_expected - dropped_before));
 
-    // Endpoint 1 withholds its posted credits. It takes the 8 writes its credits allow and
-    // 15 more wait in port 1's queue, each holding one of the host's 15 posted credits, so
-    // by the interface document the host can then send no posted write to any port while
-    // completions keep flowing. Port 0 is still disabled, so port 2 carries the read.
+    // Endpoint 1 withholds its posted credits. Its receive loop is already waiting for a
+    // TLP when the stall begins, so it takes one write and frees that slot before it stops,
+    // and then holds the 8 writes its credits allow. 15 more wait in port 1's queue, each
+    // holding one of the host's 15 posted slots, so by the interface document the host can
+    // then send no posted write to any port while completions keep flowing. Port 0 is still
+    // disabled, so port 2 carries the read.
     begin
       request_record read;
+      int port1_start;
       int port2_start;
       int port2_writes;
       int allowed = check_planted("blocked") ? -1 : 0;
@@ -1755,7 +1758,8 @@
       host.read(random_address(2, 256, 0), 256, read);
       wait_pending(2, 1, 20us);
       endpoint[1].receive_stall_until = $time + 1ms;
-      for (int n = 0; n < 8 + 15; n++) begin
+      port1_start = endpoint[1].writes_received;
+      for (int n = 0; n < 1 + 8 + 15; n++) begin
         bit [7:0] data[$];
         random_data(256, data);
         host.write(random_address(1, 256, 1), data);
@@ -1763,9 +1767,12 @@
       begin
         time stop = $time + 60us;
         while (host_link.queued() != 0 && $time < stop) #100ns;
-        if (host_link.queued() != 0) case_fail("the host could not send 23 writes to port 1 against 8 + 15 slots");
+        if (host_link.queued() != 0) case_fail("the host could not send 24 writes to port 1 against 9 + 15 slots");
       end
       #5us;
+      if (endpoint[1].writes_received - port1_start != 1)
+        case_fail($sformatf("endpoint 1 took %0d writes after its stall began, the case expects 1",
+                            endpoint[1].writes_received - port1_start));
       port2_start = endpoint[2].writes_received;
       for (int n = 0; n < 2; n++) begin
         bit [7:0] data[$];
