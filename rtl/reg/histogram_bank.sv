@@ -77,8 +77,10 @@ module histogram_bank (
     end
   end
 
-  // A full amount is sent alone, so that its bin is not sent again in the next cycle
-  assign match_bin  = collect_valid && event_index == collect_index;
+  // A full amount is sent alone, so that its bin is not sent again in the next cycle.
+  // With no event waiting, event_index shows the request queue's stale head, so a
+  // match needs event_valid as well.
+  assign match_bin  = collect_valid && event_valid && event_index == collect_index;
   assign same_bin   = match_bin && collect_amount != '1;
   assign send       = collect_valid && !read_req && !same_bin;
   assign take_event = event_valid && (same_bin || (send && !match_bin) || !collect_valid);

@@ -309,6 +309,17 @@ module tb_regfile;
     @(posedge core_clk);
     #100;
     req_latency_valid[1] = 1'b0;
+    // Two lone events of one bin leave that bin as the stale head of the empty queue
+    repeat (2) begin
+      @(posedge core_clk);
+      #100;
+      req_latency_valid[0] = 1'b1;
+      req_latency_bin[0]   = 6'd20;
+      @(posedge core_clk);
+      #100;
+      req_latency_valid[0] = 1'b0;
+      repeat (10) @(posedge core_clk);
+    end
     #1us;
     spi_read(32'h300, value);
     check(value == 32'd3, $sformatf("SPI reads ERR_MALFORMED %0d", value));
@@ -338,6 +349,8 @@ module tb_regfile;
     check(value == 32'd7, $sformatf("SPI reads HIST_REQ_1 bin 9 %0d", value));
     inband(0, 32'h1200 + 4 * 10, 0, value);
     check(value == 32'd2, $sformatf("in-band reads HIST_REQ_1 bin 10 %0d", value));
+    spi_read(32'h1000 + 4 * 20, value);
+    check(value == 32'd2, $sformatf("two lone events read 2 in HIST_REQ_0 bin 20 (%0d)", value));
 
     // Counters clear
     spi_write(32'h008, 32'h0000_0107);
