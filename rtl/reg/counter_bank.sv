@@ -7,7 +7,8 @@
 // saturation and the write. Events that arrive while a word is in flight stay in
 // its accumulator, and the scanner comes back to a word only after every other
 // source, so no read ever meets a write still in flight to the same word. A read
-// takes the RAM port for one cycle.
+// takes the RAM port for one cycle. A read taken while a clear sweeps returns 0,
+// the value every word holds once the sweep is over.
 module counter_bank #(
   parameter int          COUNTERS   = 12,
   parameter logic [63:0] ERROR_MASK = '0,
@@ -34,6 +35,7 @@ module counter_bank #(
 
   // Stage A reads, B registers the word, C adds, D saturates and writes
   logic             a_valid, b_valid, b_read, c_valid, c_read, d_valid;
+  logic             b_blank, c_blank;
   logic [5:0]       a_index, b_index, c_index, d_index;
   logic [ACC_W-1:0] a_amount, b_amount, c_amount;
   logic [31:0]      ram_out, c_data;
@@ -73,10 +75,12 @@ module counter_bank #(
       clearing    <= 1'b1;
       b_valid     <= 1'b0;
       b_read      <= 1'b0;
+      b_blank     <= 1'b0;
       b_index     <= '0;
       b_amount    <= '0;
       c_valid     <= 1'b0;
       c_read      <= 1'b0;
+      c_blank     <= 1'b0;
       c_index     <= '0;
       c_amount    <= '0;
       c_data      <= '0;
@@ -109,11 +113,13 @@ module counter_bank #(
 
       b_valid  <= a_valid;
       b_read   <= read_req;
+      b_blank  <= clearing || clear;
       b_index  <= a_index;
       b_amount <= a_valid ? a_amount : '0;
 
       c_valid  <= b_valid;
       c_read   <= b_read;
+      c_blank  <= b_blank;
       c_index  <= b_index;
       c_amount <= b_amount;
       c_data   <= ram_out;
@@ -123,7 +129,7 @@ module counter_bank #(
       d_sum    <= {1'b0, c_data} + 33'(c_amount);
 
       read_valid <= c_read;
-      if (c_read) read_data <= c_data;
+      if (c_read) read_data <= c_blank ? 32'd0 : c_data;
 
       if (clear)
         saturated <= 1'b0;

@@ -7,7 +7,8 @@
 // the add and the sum before the write. Because the collector never sends one
 // bin twice in a row, the words written in the two cycles before the add are
 // the only ones still in flight, and those are forwarded. A read from the
-// register file takes the RAM for one cycle ahead of the events.
+// register file takes the RAM for one cycle ahead of the events, and one taken
+// while a clear sweeps returns 0.
 module histogram_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -88,7 +89,7 @@ module histogram_bank (
   assign cpl_take   = take_event && event_index[6];
 
   // Stage A reads, B registers the word, C adds, D saturates and writes
-  logic        b_inc, b_read, c_inc, c_read, d_inc;
+  logic        b_inc, b_read, c_inc, c_read, d_inc, b_blank, c_blank;
   logic [6:0]  a_index, b_index, c_index, d_index;
   logic [5:0]  b_amount, c_amount;
   logic [31:0] ram_out, c_data, c_current;
@@ -134,10 +135,12 @@ module histogram_bank (
       collect_amount <= '0;
       b_inc          <= 1'b0;
       b_read         <= 1'b0;
+      b_blank        <= 1'b0;
       b_index        <= '0;
       b_amount       <= '0;
       c_inc          <= 1'b0;
       c_read         <= 1'b0;
+      c_blank        <= 1'b0;
       c_index        <= '0;
       c_amount       <= '0;
       c_data         <= '0;
@@ -177,10 +180,12 @@ module histogram_bank (
 
       b_inc    <= send;
       b_read   <= read_req;
+      b_blank  <= clearing || clear;
       b_index  <= a_index;
       b_amount <= collect_amount;
       c_inc    <= b_inc;
       c_read   <= b_read;
+      c_blank  <= b_blank;
       c_index  <= b_index;
       c_amount <= b_amount;
       c_data   <= ram_out;
@@ -197,7 +202,7 @@ module histogram_bank (
       recent_data  <= {recent_data[0], ram_wr_data};
 
       read_valid <= c_read;
-      if (c_read) read_data <= c_current;
+      if (c_read) read_data <= c_blank ? 32'd0 : c_current;
     end
   end
 

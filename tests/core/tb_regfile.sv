@@ -33,8 +33,8 @@ module tb_regfile;
   logic [NUM_PORTS-1:0][63:2] cfg_port_base, cfg_port_limit;
   logic [NUM_PORTS-1:0][8:0]  cfg_np_limit;
   logic                       ev_malformed = 1'b0;
-  logic [NUM_PORTS-1:0]       req_latency_valid = '0;
-  logic [NUM_PORTS-1:0][5:0]  req_latency_bin = '0;
+  logic [NUM_PORTS-1:0]       req_latency_valid = '0, cpl_latency_valid = '0;
+  logic [NUM_PORTS-1:0][5:0]  req_latency_bin = '0, cpl_latency_bin = '0;
   logic [NUM_LINKS-1:0][7:0][31:0] link_counters = '0;
   logic                       saturated, hist_lost;
   logic [NUM_PORTS-1:0][31:0] bytecount_errors = {32'd0, 32'd7, 32'd0};
@@ -86,8 +86,8 @@ module tb_regfile;
     .ev_unclaimed       (1'b0),
     .req_latency_valid  (req_latency_valid),
     .req_latency_bin    (req_latency_bin),
-    .cpl_latency_valid  ('0),
-    .cpl_latency_bin    ('0),
+    .cpl_latency_valid  (cpl_latency_valid),
+    .cpl_latency_bin    (cpl_latency_bin),
     .counters_saturated (saturated)
   );
 
@@ -216,6 +216,38 @@ module tb_regfile;
     do @(posedge reg_clk); while (bank_ib_ack);
   endtask
 
+`ifndef TB_NETLIST
+  // Counter bank alone, driven cycle by cycle on core_clk
+  logic        count_clear = 1'b0, count_read = 1'b0, count_valid;
+  logic [43:0] count_events = '0;
+  logic [5:0]  count_index = '0;
+  logic [31:0] count_data;
+
+  counter_bank #(.COUNTERS(44)) u_count (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .clear      (count_clear),
+    .events     (count_events),
+    .read_req   (count_read),
+    .read_index (count_index),
+    .read_valid (count_valid),
+    .read_data  (count_data),
+    .saturated  ()
+  );
+
+  task automatic count_read_word(int index, output bit [31:0] data);
+    @(posedge core_clk);
+    #100;
+    count_read  = 1'b1;
+    count_index = 6'(index);
+    @(posedge core_clk);
+    #100;
+    count_read = 1'b0;
+    do @(posedge core_clk); while (!count_valid);
+    data = count_data;
+  endtask
+`endif
+
   bit [31:0] value, value2;
   bit        watch_id = 1'b0;
   bit [15:0] id_seen[$];
@@ -314,10 +346,13 @@ module tb_regfile;
       @(posedge core_clk);
       #100;
       req_latency_valid[0] = 1'b1;
-      req_latency_bin[0]   = 6'd20;
+      req_latency_bin[0]   = 6'd60;
+      cpl_latency_valid[0] = 1'b1;
+      cpl_latency_bin[0]   = 6'd63;
       @(posedge core_clk);
       #100;
       req_latency_valid[0] = 1'b0;
+      cpl_latency_valid[0] = 1'b0;
       repeat (10) @(posedge core_clk);
     end
     #1us;
@@ -349,8 +384,42 @@ module tb_regfile;
     check(value == 32'd7, $sformatf("SPI reads HIST_REQ_1 bin 9 %0d", value));
     inband(0, 32'h1200 + 4 * 10, 0, value);
     check(value == 32'd2, $sformatf("in-band reads HIST_REQ_1 bin 10 %0d", value));
-    spi_read(32'h1000 + 4 * 20, value);
-    check(value == 32'd2, $sformatf("two lone events read 2 in HIST_REQ_0 bin 20 (%0d)", value));
+    spi_read(32'h1000 + 4 * 60, value);
+    check(value == 32'd2, $sformatf("two lone events read 2 in HIST_REQ_0 bin 60 (%0d)", value));
+
+    // An in-band read right behind an in-band clear reaches the core about 0.5 us
+    // after the clear, while the histogram sweep is near word 45 of 128
+    spi_read(32'h1100 + 4 * 63, value);
+    check(value == 32'd2, $sformatf("HIST_CPL_0 bin 63 reads %0d before the clear", value));
+    inband(1, 32'h008, 32'h0000_0107, value);
+    inband(0, 32'h1100 + 4 * 63, 0, value);
+    check(value == 32'd0, $sformatf("HIST_CPL_0 bin 63 read right behind a clear reads %0d", value));
+
+`ifndef TB_NETLIST
+    // A read two cycles behind a clear, long before the sweep reaches its word
+    repeat (5) begin
+      @(posedge core_clk);
+      #100;
+      count_events[40] = 1'b1;
+      @(posedge core_clk);
+      #100;
+      count_events[40] = 1'b0;
+    end
+    repeat (100) @(posedge core_clk);
+    count_read_word(40, value);
+    check(value == 32'd5, $sformatf("counter bank word 40 reads %0d after 5 events", value));
+    @(posedge core_clk);
+    #100;
+    count_clear = 1'b1;
+    @(posedge core_clk);
+    #100;
+    count_clear = 1'b0;
+    count_read_word(40, value);
+    check(value == 32'd0, $sformatf("word 40 read two cycles behind a clear reads %0d", value));
+    repeat (70) @(posedge core_clk);
+    count_read_word(40, value);
+    check(value == 32'd0, $sformatf("word 40 reads %0d once the sweep is over", value));
+`endif
 
     // Counters clear
     spi_write(32'h008, 32'h0000_0107);
