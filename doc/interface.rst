@@ -177,7 +177,7 @@ Offset  Name            Access  Reset        Fields
 +0x04   PORTp_BASE_HI   RW      0xFFFF_FFFF  Window base bits [63:32]
 +0x08   PORTp_LIMIT_LO  RW      0            Window limit bits [31:2], inclusive, [1:0] read 0
 +0x0C   PORTp_LIMIT_HI  RW      0            Window limit bits [63:32]
-+0x10   PORTp_NP_LIMIT  RW      44           [7:0] most reads outstanding at once, clamped (see below), [31:8] ignored
++0x10   PORTp_NP_LIMIT  RW      44           [7:0] most reads outstanding at once, clamped and capped (see below), [31:8] ignored
 +0x14   PORTp_STATUS    RO      0            [8:0] tags in use, [24:16] tags quarantined
 +0x18   PORTp_TAG_HWM   RO      0            [8:0] highest count of tags in use since the counters were cleared
 ======  ==============  ======  ===========  ==================================================================
@@ -188,9 +188,10 @@ window is off after reset until the host programs it. Where windows overlap the
 lowest port wins, and BAR0 wins over every port window.
 
 Tags in use counts the port's live requests, allocated and not yet answered
-upstream, and a port issues a read only while that count is below its limit.
-Abandoned and quarantined tags are not free but are not counted there.
-Quarantined tags are shown apart.
+upstream. A port issues a read only while that count is below its limit and
+the tags in use of the three ports add up to less than 128. Abandoned and
+quarantined tags are not free but are not counted there. Quarantined tags are
+shown apart.
 
 Link counters
 ~~~~~~~~~~~~~
@@ -308,6 +309,17 @@ reads back that value. For example, with 44 on every port a write of 60 to port
 non-posted queue, where they hold upstream non-posted credits. Lowering a limit
 below the tags in use stops new reads until enough have finished, and tags
 already issued are never taken back.
+
+Because a lowered limit keeps its tags, the limits alone do not bound the tags
+in use. The tags in use of the three ports are therefore capped at 128
+together. The cap sees the other ports' counts five core cycles late, so the
+sum can pass 128 by the few reads taken in that time, which the sweep
+arithmetic of the specification (Lost-link sweep and the limit clamp) allows
+for. For example, if ports 0 and 2
+hold 44 reads each when their limits are set to 0 and port 1's to 132, port 1
+issues at most 40 reads until theirs finish. With the default limits of 44
+the cap acts only when all three ports are nearly full. PORTp_NP_LIMIT reads
+back the clamped value and never the cap.
 
 Where requests meet
 -------------------

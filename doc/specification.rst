@@ -1602,18 +1602,34 @@ costs 16.5 bytes or 36.7 ns upstream.
    Left for error completions                                   5.22
    ===========================================================  =====
 
-That leaves room for 5.22 / 0.0367 = 142 error completions. The non-posted
-queues hold at most 7 requests in all, the upstream non-posted credits, so the
-tags in use on the three ports may add up to 135. The hardware keeps the sum of
-the three limits at 132 or below whatever is written, and the default limit is
-44 per port, which fills that sum exactly. The core emits an error completion
-every three cycles (33 ns, two beats and the arbiter's idle cycle), faster than
-the link takes them, so the link sets the pace.
+That leaves room for 5.22 / 0.0367 = 142 error completions. Besides the tags
+in use, 13 requests can be owed. The upstream non-posted credits cover 7
+requests between the host and the trackers, and each tracker's input register
+and two-entry stage hold 2 more whose credits have already been returned. The
+tags in use on the three ports may therefore add up to 129.
 
-The whole sweep then needs 139 x 36.7 ns = 5.10 µs, 0.12 µs less than it has.
-The limits were derived with a transmit latency of 0.09 µs. The latency budget
-below gives 0.10 µs upstream, 45 ns of link layer (estimated) and up to 53 ns
-of PHY (measured), and the 0.12 µs left over covers the difference.
+The limits alone do not bound the tags in use, because a lowered limit takes
+no tag back. With 44 reads held on each of ports 0 and 2, the host can set
+their limits to 0 and port 1's to 132, and the three ports could then hold 220.
+So the register file gives each tracker the smaller of its limit and 128 minus
+the tags in use of the other two ports, and a port takes a tag only while the
+three hold fewer than 128 together. The other ports' counts reach that cap five
+core cycles late, so in those cycles two ports can each take a tag the other
+does not yet see. Every such tag comes out of a tracker's stage, which refills
+from the credited requests, and the credits they free cannot come back from
+the host as new requests within five cycles. Tags in use, staged and credited
+requests together therefore never exceed 128 + 13 = 141. The register clamp
+keeps the sum of the three limits at 132 or below whatever is written, and the
+default limit of 44 per port fills that sum, so with the default limits the
+cap acts only when all three ports are nearly full.
+
+The core emits an error completion every three cycles (33 ns, two beats and
+the arbiter's idle cycle), faster than the link takes them, so the link sets
+the pace. The whole sweep then needs 141 x 36.7 ns = 5.17 µs, 0.05 µs less
+than it has. The limits were derived with a transmit latency of 0.09 µs. The
+latency budget below gives 0.10 µs upstream, 45 ns of link layer (estimated)
+and up to 53 ns of PHY (measured), and the 0.05 µs left over covers the
+difference.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -1845,7 +1861,5 @@ Known weaknesses
      - The budget with the measured transmit link layer is 511 ns against 500 ns, and the top-level testbench measures up to 516 ns, so an idle request misses the target by a few percent
    * - Idle completion latency
      - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
-   * - Sum of the limits against the tags in use
-     - The clamp bounds the three limits but not the tags already in use, so lowering two limits while their ports hold reads and raising the third can leave more error completions owed than the 20 µs sweep allows
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget

@@ -295,9 +295,6 @@ module reg_core
   assign cfg_port_base   = shadow.port_base;
   assign cfg_port_limit  = shadow.port_limit;
 
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) cfg_np_limit[p] = 9'(shadow.np_limit[p]);
-  end
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n) queued_config <= 5'(WQ_DEPTH))
@@ -412,6 +409,30 @@ module reg_core
       tag_high_water_q   <= tag_high_water;
       train_result_q     <= train_result;
       bytecount_errors_q <= bytecount_errors;
+    end
+  end
+
+  // Tag cap. Each port is given the smaller of its limit and what the other two
+  // ports leave of TAG_CAP, so it takes a tag only while the three hold fewer.
+  // The other ports' counts arrive five cycles late. The sweep bound allows for
+  // that, because a request handed to a tracker in those cycles cannot yet have
+  // been replaced by a new one from the host.
+  localparam int TAG_CAP = 128;
+
+  logic [NUM_PORTS-1:0][9:0]         others_in_use;
+  logic [NUM_PORTS-1:0][LIMIT_W-1:0] tag_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      others_in_use <= '0;
+      tag_room      <= '0;
+      cfg_np_limit  <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        others_in_use[p] <= 10'(tags_in_use_q[(p + 1) % NUM_PORTS]) + 10'(tags_in_use_q[(p + 2) % NUM_PORTS]);
+        tag_room[p]      <= (others_in_use[p] >= 10'(TAG_CAP)) ? '0 : LIMIT_W'(10'(TAG_CAP) - others_in_use[p]);
+        cfg_np_limit[p]  <= 9'((shadow.np_limit[p] < tag_room[p]) ? shadow.np_limit[p] : tag_room[p]);
+      end
     end
   end
 

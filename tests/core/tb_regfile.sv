@@ -38,6 +38,7 @@ module tb_regfile;
   logic [NUM_LINKS-1:0][7:0][31:0] link_counters = '0;
   logic                       saturated, hist_lost;
   logic [NUM_PORTS-1:0][31:0] bytecount_errors = {32'd0, 32'd7, 32'd0};
+  logic [NUM_PORTS-1:0][8:0]  tags_in_use = {9'd3, 9'd2, 9'd1};
 
 `ifdef TB_NETLIST
   regfile dut (
@@ -71,7 +72,7 @@ module tb_regfile;
     .link_up            (4'b1011),
     .rx_trained         (4'b1111),
     .sweep_active       (3'b010),
-    .tags_in_use        ({9'd3, 9'd2, 9'd1}),
+    .tags_in_use        (tags_in_use),
     .tags_quarantined   ({9'd0, 9'd5, 9'd0}),
     .tag_high_water     ({9'd30, 9'd20, 9'd10}),
     .train_result       ({12{16'h8000}} | 192'h0),
@@ -475,6 +476,27 @@ module tb_regfile;
     spi_read(32'h050, value);
     check(value == 32'd1, $sformatf("and 1 in the register (%0d)", value));
     spi_write(32'h050, NP_LIMIT_DEFAULT);
+
+    // Tag cap: ports 0 and 2 hold 44 reads each when their limits drop to 0 and port 1's rises to MAX
+    tags_in_use = {9'd44, 9'd0, 9'd44};
+    spi_write(32'h050, 32'd0);
+    spi_write(32'h090, 32'd0);
+    spi_write(32'h070, NP_LIMIT_SUM_MAX);
+    spi_read(32'h070, value);
+    check(value == NP_LIMIT_SUM_MAX, $sformatf("PORT1 limit reads %0d", value));
+    check(cfg_np_limit[1] == 9'd40, $sformatf("port 1 is given %0d with 88 tags in use elsewhere", cfg_np_limit[1]));
+    tags_in_use = {9'd0, 9'd100, 9'd0};
+    repeat (6) @(posedge core_clk);
+    check(cfg_np_limit[1] == 9'd128, $sformatf("port 1 alone is given %0d, the cap", cfg_np_limit[1]));
+    tags_in_use = {9'd100, 9'd27, 9'd0};
+    repeat (6) @(posedge core_clk);
+    check(cfg_np_limit[1] == 9'd28, $sformatf("port 1 is given %0d with 100 tags in use at port 2", cfg_np_limit[1]));
+    tags_in_use = {9'd3, 9'd2, 9'd1};
+    spi_write(32'h070, NP_LIMIT_DEFAULT);
+    spi_write(32'h050, NP_LIMIT_DEFAULT);
+    spi_write(32'h090, NP_LIMIT_DEFAULT);
+    #2us;
+    check(cfg_np_limit == {3{9'(NP_LIMIT_DEFAULT)}}, "default limits given again with few tags in use");
 
     // A burst of in-band writes while SPI writes publish other registers: the
     // shadow takes every in-band value in order and never an older one
