@@ -315,11 +315,11 @@ in use. The tags in use of the three ports are therefore capped at 128
 together. The cap sees the other ports' counts five core cycles late, so the
 sum can pass 128 by the few reads taken in that time, which the sweep
 arithmetic of the specification (Lost-link sweep and the limit clamp) allows
-for. For example, if ports 0 and 2
-hold 44 reads each when their limits are set to 0 and port 1's to 132, port 1
-issues at most 40 reads until theirs finish. With the default limits of 44
-the cap acts only when all three ports are nearly full. PORTp_NP_LIMIT reads
-back the clamped value and never the cap.
+for. For example, if ports 0 and 2 hold 44 reads each when their limits are
+set to 0 and port 1's to 132, port 1 issues at most 40 reads until theirs
+finish. With the default limits of 44 the cap acts only when all three ports
+are nearly full. PORTp_NP_LIMIT reads back the clamped value and never the
+cap.
 
 Where requests meet
 -------------------

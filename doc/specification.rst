@@ -1605,8 +1605,7 @@ costs 16.5 bytes or 36.7 ns upstream.
 That leaves room for 5.22 / 0.0367 = 142 error completions. Besides the tags
 in use, 13 requests can be owed. The upstream non-posted credits cover 7
 requests between the host and the trackers, and each tracker's input register
-and two-entry stage hold 2 more whose credits have already been returned. The
-tags in use on the three ports may therefore add up to 129.
+and two-entry stage hold 2 more whose credits have already been returned.
 
 The limits alone do not bound the tags in use, because a lowered limit takes
 no tag back. With 44 reads held on each of ports 0 and 2, the host can set
@@ -1614,8 +1613,8 @@ their limits to 0 and port 1's to 132, and the three ports could then hold 220.
 So the register file gives each tracker the smaller of its limit and 128 minus
 the tags in use of the other two ports, and a port takes a tag only while the
 three hold fewer than 128 together. The other ports' counts reach that cap five
-core cycles late, so in those cycles two ports can each take a tag the other
-does not yet see. Every such tag comes out of a tracker's stage, which refills
+core cycles late, so in those cycles the ports can take tags that the cap does
+not yet count. Every such tag comes out of a tracker's stage, which refills
 from the credited requests, and the credits they free cannot come back from
 the host as new requests within five cycles. Tags in use, staged and credited
 requests together therefore never exceed 128 + 13 = 141. The register clamp
