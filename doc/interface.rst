@@ -369,7 +369,7 @@ Where requests meet
    * - Histogram bin read while it counts
      - Events are queued two deep, and events of one bin that follow each other are gathered and added together, so a bin lags its events by a few cycles after the last of them. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur
-     - The clear writes 0 into every counter word, link counters included, in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0. A read that reaches the counters or histograms while they are being cleared returns 0. The clear reaches the core side within two reg_clk and four core_clk cycles of its write being applied in reg_clk, ahead of any later read, so a read right behind the clearing write returns 0 from SPI and in-band alike.
+     - The clear writes 0 into every counter word, link counters included, in 64 core cycles and every histogram word in 128, and events during that time are lost. Events after it count from 0. A read that reaches the counters or histograms while they are being cleared returns 0. The clear reaches the core side within two reg_clk and four core_clk cycles of its write being applied in reg_clk, and a later read from the same side as the write reaches the core after that, so a read right behind the clearing write returns 0, over SPI and in-band alike.
    * - SPI read of a register held in core_clk while the core is in reset
      - The read returns 0.
    * - Force retrain of a port that is already down
