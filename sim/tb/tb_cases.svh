@@ -632,6 +632,7 @@
     bit ok;
     request_record r;
     int limit[3];
+    int held[3] = '{0, 0, 0};
     int down[$];
     time lost_at;
     int unsigned lost_seq;
@@ -655,8 +656,20 @@
     foreach (down[k])
       for (int n = 0; n < limit[down[k]]; n++) host.read(random_address(down[k], 256, 0), 256, r);
     for (int n = 0; n < 6; n++) host.read(random_address(down[0], 256, 0), 256, r);
-    foreach (down[k]) wait_pending(down[k], limit[down[k]], 60us);
+    // The three ports hold at most 128 tags together, taken in the order the reads are sent
+    begin
+      int room = 128;
+      foreach (down[k]) begin
+        held[down[k]] = (limit[down[k]] < room) ? limit[down[k]] : room;
+        room -= held[down[k]];
+      end
+    end
+    foreach (down[k]) wait_pending(down[k], held[down[k]], 60us);
     #3us;
+    foreach (down[k])
+      if (endpoint[down[k]].pending_count() > held[down[k]])
+        case_fail($sformatf("port %0d endpoint holds %0d reads, above the %0d that its limit and the tag cap allow",
+                            down[k], endpoint[down[k]].pending_count(), held[down[k]]));
 
     lost_at = $time;
     lost_seq = model.next_seq;
