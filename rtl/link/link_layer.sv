@@ -81,11 +81,12 @@ module link_layer
   localparam int FAR_NP_SLOTS  = IS_UPSTREAM ? 0 : DN_RX_NP_SLOTS;
   localparam int SETTLE_CYCLES = 16;
   localparam int DRAIN_CYCLES  = 5 * CYCLES_PER_US;
+  localparam int DRAIN_LAG     = 3;
 
   typedef enum logic [1:0] { L_TRAIN, L_WAIT, L_UP, L_STOP } state_t;
 
-  state_t state;
-  logic   flushed, flush_owed, tx_clear, tx_accept, tx_active, tx_drained;
+  state_t state, state_next;
+  logic   flushed, flushed_next, flush_owed, tx_clear, tx_up, tx_drained;
   logic   rx_clear, rx_active;
 
   // Halves
@@ -95,12 +96,6 @@ module link_layer
   logic       far_p_valid, far_np_valid;
   logic       frame_sent, replay_started, nak_taken, replay_limit;
   logic       frame_good, crc_error, framing_error, hunt_entered, far_retrain, no_life, hunt_deadline;
-
-  assign tx_clear  = state == L_TRAIN;
-  assign tx_accept = state == L_UP;
-  assign tx_active = state == L_UP;
-  assign rx_clear  = (state == L_TRAIN && !flushed) || state == L_STOP;
-  assign rx_active = rx_data_mode && flushed && state != L_STOP;
 
   link_tx #(
     .BUF_BEATS     (BUF_BEATS),
@@ -114,30 +109,30 @@ module link_layer
   ) transmit (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (tx_clear),
-    .accept         (tx_accept),
-    .active         (tx_active),
+    .clear_in       (tx_clear),
+    .accept_in      (tx_up),
+    .active_in      (tx_up),
     .drained        (tx_drained),
     .tx_beat        (tx_beat),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),
     .tx_class       (tx_class),
     .tx_credit_ok   (tx_credit_ok),
-    .own_ack        (own_ack),
-    .own_nak        (own_nak),
-    .own_epoch      (own_epoch),
-    .own_limit_p    (own_limit_p),
-    .own_limit_np   (own_limit_np),
-    .own_resend     (own_resend),
-    .own_hunt       (hunt_entered),
-    .far_valid      (far_valid),
-    .far_ack        (far_ack),
-    .far_nak        (far_nak),
-    .far_epoch      (far_epoch),
-    .far_p_valid    (far_p_valid),
-    .far_limit_p    (far_limit_p),
-    .far_np_valid   (far_np_valid),
-    .far_limit_np   (far_limit_np),
+    .own_ack_in      (own_ack),
+    .own_nak_in      (own_nak),
+    .own_epoch_in    (own_epoch),
+    .own_limit_p_in  (own_limit_p),
+    .own_limit_np_in (own_limit_np),
+    .own_resend_in   (own_resend),
+    .own_hunt_in     (hunt_entered),
+    .far_valid_in    (far_valid),
+    .far_ack_in      (far_ack),
+    .far_nak_in      (far_nak),
+    .far_epoch_in    (far_epoch),
+    .far_p_valid_in  (far_p_valid),
+    .far_limit_p_in  (far_limit_p),
+    .far_np_valid_in (far_np_valid),
+    .far_limit_np_in (far_limit_np),
     .tx_word        (tx_word),
     .tx_word_valid  (tx_word_valid),
     .tx_word_ready  (tx_word_ready),
@@ -155,8 +150,9 @@ module link_layer
   ) receive (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (rx_clear),
-    .active         (rx_active),
+    .clear_in       (rx_clear),
+    .active_in      (rx_active),
+    .data_mode      (rx_data_mode),
     .rx_word        (rx_word),
     .rx_word_valid  (rx_word_valid),
     .rx_beat        (rx_beat),
@@ -189,9 +185,12 @@ module link_layer
   );
 
   // Causes of a link loss, registered as they arrive, first match wins
+  // The halves and the transmit PHY may be placed at either edge of the die, so every signal
+  // from them is registered here before it reaches the state.
   logic       lose, data_seen;
   logic [2:0] reason;
   logic       clock_dead, retrain_asked, far_retrain_seen, training_lost, hunt_late, life_lost;
+  logic       replays_out, drained_seen, tx_mode_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,6 +200,9 @@ module link_layer
       training_lost    <= 1'b0;
       hunt_late        <= 1'b0;
       life_lost        <= 1'b0;
+      replays_out      <= 1'b0;
+      drained_seen     <= 1'b0;
+      tx_mode_seen     <= 1'b0;
     end else begin
       clock_dead       <= !rx_clock_alive;
       retrain_asked    <= retrain_req;
@@ -208,6 +210,9 @@ module link_layer
       training_lost    <= !rx_trained || (data_seen && !rx_data_mode);
       hunt_late        <= hunt_deadline;
       life_lost        <= no_life;
+      replays_out      <= replay_limit;
+      drained_seen     <= tx_drained;
+      tx_mode_seen     <= tx_in_data_mode;
     end
   end
 
@@ -220,17 +225,57 @@ module link_layer
     else if (training_lost)                    reason = DOWN_TRAINING;
     else if (hunt_late)                        reason = DOWN_HUNT;
     else if (life_lost)                        reason = DOWN_NO_LIFE;
-    else if (replay_limit)                     reason = DOWN_REPLAYS;
+    else if (replays_out)                      reason = DOWN_REPLAYS;
     else                                       lose   = 1'b0;
     if (state != L_WAIT && state != L_UP)      lose   = 1'b0;
   end
 
   // Training and link state
   logic [4:0]  settle;
-  logic        far_ok;
+  logic        far_ok, drain_done;
   logic [$clog2(DRAIN_CYCLES+1)-1:0] drain_timer;
 
   assign far_ok = settle == 5'(SETTLE_CYCLES);
+
+  // The transmitter may start a frame until its registered copy of the state shows the stop,
+  // and its drained flag passes two registers, so the flag counts only from the fourth cycle of
+  // the stop. Any frame started before then shows in it.
+  assign drain_done = (drained_seen && drain_timer >= ($bits(drain_timer))'(DRAIN_LAG))
+                      || drain_timer == ($bits(drain_timer))'(DRAIN_CYCLES);
+
+  always_comb begin
+    state_next   = state;
+    flushed_next = flushed;
+    case (state)
+      L_TRAIN: begin
+        if (far_ok && !flushed) flushed_next = 1'b1;
+        if (far_ok && flushed && rx_ts_ctl[TS_RX_OK] && rx_ts_ctl[TS_FLUSHED]) state_next = L_WAIT;
+      end
+      L_WAIT: if (tx_mode_seen) state_next = L_UP;
+      L_STOP: if (drain_done) begin
+        state_next   = L_TRAIN;
+        flushed_next = 1'b0;
+      end
+      default: ;
+    endcase
+    if (lose) state_next = L_STOP;
+  end
+
+  // The state goes to the halves from registers loaded with the next state, so they see it in
+  // the same cycle as the state register does and a single register of their own adds one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_clear  <= 1'b1;
+      tx_up     <= 1'b0;
+      rx_clear  <= 1'b1;
+      rx_active <= 1'b0;
+    end else begin
+      tx_clear  <= state_next == L_TRAIN;
+      tx_up     <= state_next == L_UP;
+      rx_clear  <= (state_next == L_TRAIN && !flushed_next) || state_next == L_STOP;
+      rx_active <= flushed_next && state_next != L_STOP;
+    end
+  end
 
   // Outputs to the PHY and the core follow the state one cycle late
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,31 +311,20 @@ module link_layer
       else if (!far_ok)              settle <= settle + 5'd1;
       if (state == L_UP && rx_data_mode) data_seen <= 1'b1;
 
+      state   <= state_next;
+      flushed <= flushed_next;
+
       case (state)
         L_TRAIN: begin
           data_seen <= 1'b0;
-          if (far_ok && !flushed) begin
-            flushed          <= 1'b1;
-            flush_done_event <= rx_ts_ctl[TS_FLUSH];
-          end
-          if (far_ok && flushed && rx_ts_ctl[TS_RX_OK] && rx_ts_ctl[TS_FLUSHED]) state <= L_WAIT;
+          if (far_ok && !flushed) flush_done_event <= rx_ts_ctl[TS_FLUSH];
         end
-        L_WAIT: if (tx_in_data_mode) begin
-          state      <= L_UP;
-          flush_owed <= 1'b0;
-        end
-        L_STOP: begin
-          drain_timer <= drain_timer + 1'b1;
-          if (tx_drained || drain_timer == ($bits(drain_timer))'(DRAIN_CYCLES)) begin
-            state   <= L_TRAIN;
-            flushed <= 1'b0;
-          end
-        end
+        L_WAIT:  if (tx_mode_seen) flush_owed <= 1'b0;
+        L_STOP:  drain_timer <= drain_timer + 1'b1;
         default: ;
       endcase
 
       if (lose) begin
-        state           <= L_STOP;
         flush_owed      <= 1'b1;
         drain_timer     <= '0;
         rx_retrain      <= 1'b1;

@@ -22,8 +22,9 @@ module link_rx
   input  logic        rst_n,
 
   // Link state
-  input  logic        clear,            // training: back to sequence 0
-  input  logic        active,           // data mode: words are framed
+  input  logic        clear_in,         // training: back to sequence 0
+  input  logic        active_in,        // the link state lets words be framed
+  input  logic        data_mode,        // the PHY is in data mode
 
   // PHY
   input  logic [63:0] rx_word,
@@ -71,6 +72,22 @@ module link_rx
   localparam int OUT_DEPTH   = 32;
 
   typedef enum logic [1:0] { M_HDR, M_BODY, M_CRC, M_HUNT } mode_t;
+
+  // Link state, registered on entry because the state machine may be placed across the die.
+  // The PHY's data mode is taken as it comes, so no word of a dropped link is framed.
+  logic clear, allowed, active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear   <= 1'b1;
+      allowed <= 1'b0;
+    end else begin
+      clear   <= clear_in;
+      allowed <= active_in;
+    end
+  end
+
+  assign active = allowed && data_mode;
 
   typedef struct packed {
     mode_t      mode;
@@ -612,33 +629,28 @@ module link_rx
   assign exit_now      = valid_c && (tag_lo_c.resync_exit || tag_hi_c.resync_exit);
   assign enter_hunt    = !in_hunt && (bad || future || error_now);
 
-  // Receiver state and the fields our transmitter sends
+  // Receiver state
   logic [3:0] freed_p, freed_np;
-
-  assign own_ack      = expected - 10'd1;
-  assign own_nak      = in_hunt;
-  assign own_limit_p  = 4'(OWN_P_SLOTS) + freed_p;
-  assign own_limit_np = 4'(OWN_NP_SLOTS) + freed_np;
-  assign own_resend   = duplicate;
+  logic       epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected  <= '0;
       in_hunt   <= 1'b0;
-      own_epoch <= 1'b0;
+      epoch     <= 1'b0;
       freed_p   <= '0;
       freed_np  <= '0;
     end else if (clear) begin
       expected  <= '0;
       in_hunt   <= 1'b0;
-      own_epoch <= 1'b0;
+      epoch     <= 1'b0;
       freed_p   <= '0;
       freed_np  <= '0;
     end else begin
       if (accepted) expected <= expected + 10'd1;
       if (enter_hunt) begin
         in_hunt   <= 1'b1;
-        own_epoch <= !own_epoch;
+        epoch     <= !epoch;
       end else if (exit_now) begin
         in_hunt   <= 1'b0;
       end
@@ -647,16 +659,45 @@ module link_rx
     end
   end
 
-  // Far fields, from good frames only
-  always_comb begin
-    far_valid    = crc_word_valid && crc_good;
-    far_ack      = header_now[19:10];
-    far_nak      = header_now[9];
-    far_epoch    = header_now[8];
-    far_p_valid  = far_valid && (is_control || !seq_odd);
-    far_np_valid = far_valid && (is_control || seq_odd);
-    far_limit_p  = is_control ? header_now[29:26] : header_now[3:0];
-    far_limit_np = is_control ? header_now[25:22] : header_now[3:0];
+  // Fields for our transmitter and of good far headers, registered before they leave, since
+  // the transmitter may be placed at the other edge of the die. Every field takes the same
+  // cycle, so they stay in step.
+  logic far_good;
+
+  assign far_good = crc_word_valid && crc_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_ack      <= 10'h3FF;
+      own_nak      <= 1'b0;
+      own_epoch    <= 1'b0;
+      own_limit_p  <= 4'(OWN_P_SLOTS);
+      own_limit_np <= 4'(OWN_NP_SLOTS);
+      own_resend   <= 1'b0;
+      far_valid    <= 1'b0;
+      far_ack      <= '0;
+      far_nak      <= 1'b0;
+      far_epoch    <= 1'b0;
+      far_p_valid  <= 1'b0;
+      far_np_valid <= 1'b0;
+      far_limit_p  <= '0;
+      far_limit_np <= '0;
+    end else begin
+      own_ack      <= expected - 10'd1;
+      own_nak      <= in_hunt;
+      own_epoch    <= epoch;
+      own_limit_p  <= 4'(OWN_P_SLOTS) + freed_p;
+      own_limit_np <= 4'(OWN_NP_SLOTS) + freed_np;
+      own_resend   <= duplicate;
+      far_valid    <= far_good;
+      far_ack      <= header_now[19:10];
+      far_nak      <= header_now[9];
+      far_epoch    <= header_now[8];
+      far_p_valid  <= far_good && (is_control || !seq_odd);
+      far_np_valid <= far_good && (is_control || seq_odd);
+      far_limit_p  <= is_control ? header_now[29:26] : header_now[3:0];
+      far_limit_np <= is_control ? header_now[25:22] : header_now[3:0];
+    end
   end
 
   // Realignment of delivered TLP words into core beats
@@ -851,7 +892,7 @@ module link_rx
   // Liveness in sync, deadline in hunt
   logic [$clog2(LIVENESS_CYCLES+1)-1:0] life_timer;
   logic [$clog2(HUNT_CYCLES+1)-1:0]     hunt_timer;
-  logic                                 life_seen;
+  logic                                 life_seen, life_over, hunt_over;
 
   assign life_seen = valid_c && (tag_lo_c.life || tag_hi_c.life);
 
@@ -861,20 +902,34 @@ module link_rx
       hunt_timer <= '0;
     end else begin
       if (clear || !active || life_seen || in_hunt) life_timer <= '0;
-      else if (!no_life)                            life_timer <= life_timer + 1'b1;
+      else if (!life_over)                          life_timer <= life_timer + 1'b1;
       if (clear || !active || !in_hunt)             hunt_timer <= '0;
-      else if (!hunt_deadline)                      hunt_timer <= hunt_timer + 1'b1;
+      else if (!hunt_over)                          hunt_timer <= hunt_timer + 1'b1;
     end
   end
 
-  assign no_life       = life_timer == ($bits(life_timer))'(LIVENESS_CYCLES);
-  assign hunt_deadline = hunt_timer == ($bits(hunt_timer))'(HUNT_CYCLES);
+  assign life_over = life_timer == ($bits(life_timer))'(LIVENESS_CYCLES);
+  assign hunt_over = hunt_timer == ($bits(hunt_timer))'(HUNT_CYCLES);
 
-  // Events
-  assign frame_good    = accepted;
-  assign crc_error     = bad;
-  assign framing_error = error_now || truncated_now;
-  assign hunt_entered  = enter_hunt;
-  assign far_retrain   = valid_c && (tag_lo_c.retrain || (tag_hi_c.retrain && !lo_dead));
+  // Events, registered before they leave
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_good    <= 1'b0;
+      crc_error     <= 1'b0;
+      framing_error <= 1'b0;
+      hunt_entered  <= 1'b0;
+      far_retrain   <= 1'b0;
+      no_life       <= 1'b0;
+      hunt_deadline <= 1'b0;
+    end else begin
+      frame_good    <= accepted;
+      crc_error     <= bad;
+      framing_error <= error_now || truncated_now;
+      hunt_entered  <= enter_hunt;
+      far_retrain   <= valid_c && (tag_lo_c.retrain || (tag_hi_c.retrain && !lo_dead));
+      no_life       <= life_over;
+      hunt_deadline <= hunt_over;
+    end
+  end
 
 endmodule

@@ -27,9 +27,9 @@ module link_tx
   input  logic        rst_n,
 
   // Link state
-  input  logic        clear,            // training: drop every frame and TLP
-  input  logic        accept,           // link up: TLPs are stored, else dropped
-  input  logic        active,           // the engine may start frames
+  input  logic        clear_in,         // training: drop every frame and TLP
+  input  logic        accept_in,        // link up: TLPs are stored, else dropped
+  input  logic        active_in,        // the engine may start frames
   output logic        drained,          // nothing in progress and nothing waiting for the PHY
 
   // Core
@@ -40,23 +40,23 @@ module link_tx
   output logic [1:0]  tx_credit_ok,
 
   // Fields of our receiver
-  input  logic [9:0]  own_ack,
-  input  logic        own_nak,
-  input  logic        own_epoch,
-  input  logic [3:0]  own_limit_p,
-  input  logic [3:0]  own_limit_np,
-  input  logic        own_resend,       // a duplicate arrived, so our ack goes out again
-  input  logic        own_hunt,         // our receiver has just entered hunt
+  input  logic [9:0]  own_ack_in,
+  input  logic        own_nak_in,
+  input  logic        own_epoch_in,
+  input  logic [3:0]  own_limit_p_in,
+  input  logic [3:0]  own_limit_np_in,
+  input  logic        own_resend_in,    // a duplicate arrived, so our ack goes out again
+  input  logic        own_hunt_in,      // our receiver has just entered hunt
 
   // Fields of every good header from the far end
-  input  logic        far_valid,
-  input  logic [9:0]  far_ack,
-  input  logic        far_nak,
-  input  logic        far_epoch,
-  input  logic        far_p_valid,
-  input  logic [3:0]  far_limit_p,
-  input  logic        far_np_valid,
-  input  logic [3:0]  far_limit_np,
+  input  logic        far_valid_in,
+  input  logic [9:0]  far_ack_in,
+  input  logic        far_nak_in,
+  input  logic        far_epoch_in,
+  input  logic        far_p_valid_in,
+  input  logic [3:0]  far_limit_p_in,
+  input  logic        far_np_valid_in,
+  input  logic [3:0]  far_limit_np_in,
 
   // PHY
   output logic [63:0] tx_word,
@@ -78,6 +78,58 @@ module link_tx
   localparam int RESYNC_BEATS = RESYNC_SEND_WORDS / 2;
 
   typedef logic [AW:0] ptr_t;
+
+  // Link state and receiver fields, registered on entry
+  // The receive half and the state machine may be placed at the other edge of the die, and
+  // their outputs leave registers there too. Everything from the receiver takes the same two
+  // cycles, so its fields stay in step with each other.
+  logic       clear, accept, active;
+  logic [9:0] own_ack, far_ack;
+  logic       own_nak, own_epoch, own_resend, own_hunt;
+  logic [3:0] own_limit_p, own_limit_np, far_limit_p, far_limit_np;
+  logic       far_valid, far_nak, far_epoch, far_p_valid, far_np_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear        <= 1'b1;
+      accept       <= 1'b0;
+      active       <= 1'b0;
+      own_ack      <= 10'h3FF;
+      own_nak      <= 1'b0;
+      own_epoch    <= 1'b0;
+      own_limit_p  <= 4'(OWN_P_SLOTS);
+      own_limit_np <= 4'(OWN_NP_SLOTS);
+      own_resend   <= 1'b0;
+      own_hunt     <= 1'b0;
+      far_valid    <= 1'b0;
+      far_ack      <= '0;
+      far_nak      <= 1'b0;
+      far_epoch    <= 1'b0;
+      far_p_valid  <= 1'b0;
+      far_limit_p  <= '0;
+      far_np_valid <= 1'b0;
+      far_limit_np <= '0;
+    end else begin
+      clear        <= clear_in;
+      accept       <= accept_in;
+      active       <= active_in;
+      own_ack      <= own_ack_in;
+      own_nak      <= own_nak_in;
+      own_epoch    <= own_epoch_in;
+      own_limit_p  <= own_limit_p_in;
+      own_limit_np <= own_limit_np_in;
+      own_resend   <= own_resend_in;
+      own_hunt     <= own_hunt_in;
+      far_valid    <= far_valid_in;
+      far_ack      <= far_ack_in;
+      far_nak      <= far_nak_in;
+      far_epoch    <= far_epoch_in;
+      far_p_valid  <= far_p_valid_in;
+      far_limit_p  <= far_limit_p_in;
+      far_np_valid <= far_np_valid_in;
+      far_limit_np <= far_limit_np_in;
+    end
+  end
 
   typedef struct packed {
     ptr_t       start;
@@ -407,8 +459,9 @@ module link_tx
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
-  logic [3:0]  out_wr, out_rd, out_count, hold_mark;
-  logic        out_push, out_room, hold_armed, holding, first_beat, hold_short;
+  logic [3:0]  out_wr, out_rd, out_sent, out_count, out_queued, out_after, hold_mark;
+  logic        out_push, out_room, hold_armed, holding, first_beat, hold_short, held, out_next;
+  logic        emit_content;
   logic [63:0] out_data;
 
   // The queue is kept nearly empty, since the PHY's own FIFO covers the gaps and every beat
@@ -417,22 +470,42 @@ module link_tx
   // fewer than eight beats, because a PHY that starts from empty would otherwise run dry inside
   // the frame and send IDLE. The CRC word comes three cycles after the last TLP beat.
   assign out_count     = out_wr - out_rd;
+  assign out_queued    = out_count + 4'(tx_word_valid);
   assign holding       = hold_armed && out_rd == hold_mark && out_count < (hold_short ? 4'd3 : 4'd2) && active;
-  assign out_room      = out_count <= 4'(OUT_LOW) || (holding && out_count <= 4'(OUT_LOW + 1));
-  assign tx_word       = out_mem[out_rd[2:0]];
-  assign tx_word_valid = out_count != 4'd0 && !holding;
+  assign out_room      = out_queued <= 4'(OUT_LOW) || (holding && out_queued <= 4'(OUT_LOW + 1));
 
   always_ff @(posedge clk) begin
     if (out_push) out_mem[out_wr[2:0]] <= out_data;
   end
 
+  // Boundary register towards the PHY
+  // tx_word_ready is a register of the PHY at the far edge of the die, so it only enables this
+  // stage. The stage is loaded with the count the queue has after this cycle's push, and a beat
+  // pushed into an empty queue goes straight in, so a beat reaches tx_word in the cycle it
+  // would have reached the queue's head and the stage adds no latency. out_sent counts the
+  // beats the PHY has taken.
+  assign out_after = out_count + 4'(out_push);
+  assign held      = active && ((hold_armed && out_rd == hold_mark && out_after < (hold_short ? 4'd3 : 4'd2))
+                                || (emit_content && first_beat && out_count == 4'd0));
+  assign out_next  = out_after != 4'd0 && !held;
+
+  always_ff @(posedge clk) begin
+    if (!tx_word_valid || tx_word_ready) tx_word <= (out_count == 4'd0) ? out_data : out_mem[out_rd[2:0]];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_wr <= '0;
-      out_rd <= '0;
+      out_wr        <= '0;
+      out_rd        <= '0;
+      out_sent      <= '0;
+      tx_word_valid <= 1'b0;
     end else begin
       if (out_push) out_wr <= out_wr + 4'd1;
-      if (tx_word_valid && tx_word_ready) out_rd <= out_rd + 4'd1;
+      if (tx_word_valid && tx_word_ready) out_sent <= out_sent + 4'd1;
+      if (!tx_word_valid || tx_word_ready) begin
+        out_rd        <= out_rd + 4'(out_next);
+        tx_word_valid <= out_next;
+      end
     end
   end
 
@@ -449,7 +522,7 @@ module link_tx
   logic [31:0] carry, crc, crc_next, crc_final, previous_hi;
   logic [5:0] resync_left;
   logic       start_resync, start_replay, start_control, start_new, frame_end, started;
-  logic       emit_content, emit_last, emit_control, emit_resync;
+  logic       emit_last, emit_control, emit_resync;
   logic [63:0] content_beat, crc_data, crc_feed;
   logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
@@ -466,7 +539,11 @@ module link_tx
   logic       header_valid, header_nak, header_epoch;
   logic [9:0] header_ack;
 
-  assign drained    = engine == E_IDLE && out_count == 4'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) drained <= 1'b1;
+    else        drained <= engine == E_IDLE && out_count == 4'd0 && !tx_word_valid;
+  end
+
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
   // A frame of one TLP of eight beats or more may start before that TLP is complete when nothing
@@ -666,7 +743,7 @@ module link_tx
 
   assign timer_fire    = replay_timer == ($bits(replay_timer))'(REPLAY_CYCLES) && unacked != 10'd0;
   assign keepalive_due = keepalive_timer == ($bits(keepalive_timer))'(KEEPALIVE_CYCLES);
-  assign oldest_end    = end_armed && out_rd == end_mark;
+  assign oldest_end    = end_armed && out_sent == end_mark;
   assign replaying     = replay_seq != next_seq || engine == E_RESYNC || replay_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -891,6 +968,9 @@ module link_tx
   end
 
   // Hold of a frame's first beat
+  // The hold ends once out_rd has passed its beat, a cycle after the beat left the queue, so
+  // tx_word_ready does not reach it. At most eight beats are ahead of the held one, so out_rd
+  // can only pass hold_mark by leaving it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_armed <= 1'b0;
@@ -907,7 +987,7 @@ module link_tx
         hold_armed <= 1'b1;
         hold_short <= cur_beats < 7'd8;
         hold_mark  <= out_wr;
-      end else if (tx_word_valid && tx_word_ready && out_rd == hold_mark) begin
+      end else if (out_rd == hold_mark + 4'd1) begin
         hold_armed <= 1'b0;
       end
     end
@@ -964,14 +1044,19 @@ module link_tx
     else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
 `endif
 
-  // Events
-  assign frame_sent     = start_fresh || start_replay;
-  assign replay_started = replay_go && unacked != 10'd0 && replays != 3'(REPLAY_LIMIT);
-  assign nak_taken      = nak_act;
-
+  // Events, registered before they leave
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) replay_limit <= 1'b0;
-    else        replay_limit <= limit_hit && !clear;
+    if (!rst_n) begin
+      frame_sent     <= 1'b0;
+      replay_started <= 1'b0;
+      nak_taken      <= 1'b0;
+      replay_limit   <= 1'b0;
+    end else begin
+      frame_sent     <= start_fresh || start_replay;
+      replay_started <= replay_go && unacked != 10'd0 && replays != 3'(REPLAY_LIMIT);
+      nak_taken      <= nak_act;
+      replay_limit   <= limit_hit && !clear;
+    end
   end
 
 endmodule

@@ -73,11 +73,14 @@ module phy_tx_core #(
     .dst_data  ({train, ctl})
   );
 
-  async_fifo #(.WIDTH(64), .DEPTH(8)) beat_fifo (
+  // The link layer may sit at the other edge of the die, so its beat is registered on entry
+  // and tx_word_ready is a register. Data mode reaches the ready one cycle late.
+  async_fifo #(.WIDTH(64), .DEPTH(8), .STAGED_WRITE(1'b1)) beat_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (write_rst_n),
     .wr_en    (tx_word_valid && tx_word_ready),
     .wr_data  (tx_word),
+    .wr_hold  (!data_mode_core),
     .wr_full  (fifo_full),
     .rd_clk   (tx_sclk),
     .rd_rst_n (rst_n),
@@ -88,7 +91,7 @@ module phy_tx_core #(
 
   sync_bit data_mode_sync (.clk(core_clk), .rst_n(write_rst_n), .d(data_mode), .q(data_mode_core));
 
-  assign tx_word_ready   = !fifo_full && data_mode_core;
+  assign tx_word_ready   = !fifo_full;
   assign tx_in_data_mode = data_mode_core;
 
   // Row sequencing
