@@ -364,11 +364,16 @@ Retraining
 To retrain, a transmitter finishes the frame in progress, pads with IDLE words
 to a stream position that is a multiple of 4 bytes and of ``N`` bytes, and sends
 TS on all lanes. In the bridge the link layer lets its frame finish and then
-raises tx_train. The transmit PHY sends what its FIFO still holds, pads with
-IDLE to a multiple of 8 and ``N`` bytes (8 downstream, 24 upstream), a whole
-number of beats and rows, and starts the TS there. The PHY sends IDLE whenever
-its FIFO runs dry, and the far receiver would parse that IDLE as a frame word,
-so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
+raises tx_train. The transmitter sees the stop one core cycle after the state
+machine and may still start a frame in that cycle, and its drained flag reaches
+the state machine through two registers. The state machine therefore takes the
+flag only from the fourth cycle of the stop. tx_train rises five core cycles
+after the stop begins when the transmitter is idle, and otherwise once its
+frame and queued beats have left, or after 5 µs. The transmit PHY sends what
+its FIFO still holds, pads with IDLE to a multiple of 8 and ``N`` bytes
+(8 downstream, 24 upstream), a whole number of beats and rows, and starts the
+TS there. The PHY sends IDLE whenever its FIFO runs dry, and the far receiver
+would parse that IDLE as a frame word, so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
 frame, for the three core cycles before the CRC word, and the first-beat hold
 of the Transmitter section keeps enough beats queued to cover them.
 
@@ -557,6 +562,33 @@ is lost when a fifth would start. The bridge also holds its timer at zero while
 its own receiver hunts and while it sends a resync run, so the timer starts
 afresh after either.
 
+In the bridge the transmit half, the receive half, the link state machine and
+the transmit PHY may be placed at opposite edges of the die, because the
+receive pads are on one edge and the transmit pads on the other. Every signal
+between them therefore leaves a register and is registered again on arrival.
+The fields that our receiver hands the transmitter (ack, nak, epoch, limits, a
+duplicate's resend and the entry into hunt) and the fields of every good far
+header pass both registers. So a far ack frees retry buffer space and restarts
+the replay timer, and a new NAK cuts the frame in progress, two core cycles
+later than a direct connection would allow, and our own ack and limits reach
+the headers we send 22 ns later. All these fields take the same path, so they
+stay in step with each other, and a hunt round still starts with its control
+frames. The loss after the fifth replay takes effect two cycles after the replay
+would start, because the state machine registers the transmitter's flag once
+more.
+
+The transmitter hands its beats to the PHY from a register. That register is
+loaded from the output queue as the queue stands after the cycle's push, and a
+beat pushed into an empty queue goes straight in, so the register adds no
+latency. The PHY registers each beat once more before its FIFO, which adds one
+core cycle (11 ns) to the transmit latency. tx_word_ready is a register of the
+transmit PHY. It is high while the FIFO has two free slots after the beat in
+the PHY's input register, counted against the read pointer as synchronized in
+that cycle, so it never depends on the beat offered. A read in tx_sclk
+therefore shows in tx_word_ready one core cycle later than in the FIFO's own
+flag, and a change of data mode one cycle late. A frame's end counts for the
+replay timer when the PHY takes its last beat.
+
 Receiver
 ~~~~~~~~
 
@@ -599,6 +631,15 @@ frame with any other sequence number is not delivered at all. The receiver
 takes the ack, nak, epoch and credit fields from every frame with a good CRC,
 duplicates included, in wire order, so the fields only move forward. It ignores
 the fields of a frame with a bad CRC.
+
+In the bridge the receiver registers its fields and events before they leave
+(see Transmitter for the fields). A far-end retrain, the end of the liveness
+time and the hunt deadline therefore reach the link state machine one cycle
+later than they are found, and the loss takes effect two core cycles after its
+cause. The link state reaches the receiver through a register of its own, so
+the receiver starts framing and is cleared one core cycle after the state
+machine changes state. The PHY's data mode gates the words directly, so no
+word that arrives after the PHY has left data mode is framed.
 
 Resync run
 ~~~~~~~~~~
@@ -691,8 +732,10 @@ and a far end that grants a single slot is still served. The core offers the
 first beat of a request only while tx_credit_ok shows its class, and the link
 layer takes every beat offered while tx_ready is high without looking at its
 class (a testbench assertion checks that no request is stored without credit).
-A new credit shows on tx_credit_ok one core cycle after the header that brings
-it is believed. tx_ready is a register too. It is high while the retry buffer
+A new credit shows on tx_credit_ok three core cycles after the header that
+brings it is believed, because the far header's fields pass the receiver's
+output register and the transmitter's input register on the way (see
+Transmitter). tx_ready is a register too. It is high while the retry buffer
 has room for three more beats and the TLP queue for three more TLPs, because
 the link layer registers each beat before storing it, and it does not depend on
 the beat offered.
@@ -1193,9 +1236,12 @@ upstream. One stream word lasts 26.7 ns downstream and 8.9 ns upstream.
 The bridge's own link latencies come from the latency budget at the end of this
 section. Its receive latency, from the last bit at the pins to the frame's
 commit, is 0.20 µs upstream and 0.23 µs downstream. Its transmit latency, from
-the link layer taking a beat to the first bit at the pins, is 0.10 µs upstream
-and 0.13 µs downstream. For the far ends we assume 0.15 µs to receive, 0.09 µs
-to transmit and 0.05 µs for a sender to act on a header.
+the link layer taking a beat to the first bit at the pins, is 0.11 µs upstream
+and 0.14 µs downstream, with the PHY's input register. A far header's fields
+and our receiver's own fields reach our transmitter 0.02 µs (two core cycles)
+after the receiver has them (see Transmitter). For the far ends we assume
+0.15 µs to receive, 0.09 µs to transmit and 0.05 µs for a sender to act on a
+header.
 
 Payload rate
 ~~~~~~~~~~~~
@@ -1322,9 +1368,10 @@ keepalive control frame within 1 µs. The loops below use the latencies given
 under link rates.
 
 The bridge's own credit check is registered (see Credits). It still uses every
-slot an endpoint grants, and a returned credit reaches it one core cycle later
-and the request it releases is stored one cycle later, 22 ns in all, which the
-endpoint rows add.
+slot an endpoint grants. A returned credit reaches it three core cycles after
+the header is believed and the request it releases is stored one cycle later,
+44 ns in all, which the endpoint rows add. The upstream rows add the 0.02 µs
+in which our own limit reaches the transmitter.
 
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
@@ -1337,31 +1384,31 @@ endpoint rows add.
      - Slots granted
      - Margin
    * - Upstream posted, 256-byte writes
-     - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
+     - 0.62 frame + 0.20 + 0.08 decode + 0.02 + 0.11 + 3 x 1.14 + 0.15 + 0.05 = 4.65 µs
      - 1.465 M/s
      - 6.8, plus about 3 waiting for their ports
      - 15
      - 5.2
    * - Upstream non-posted, 512-byte reads
-     - 4.62 µs
+     - 4.65 µs
      - 0.73 M/s
      - 3.4
      - 7
      - 3.6
    * - Upstream non-posted, 128-byte reads
-     - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
+     - 3.10 µs with 280-byte upstream frames, 4.65 µs worst
      - 2.93 M/s
-     - 9.0 to 13.5
+     - 9.1 to 13.6
      - 7
      - short
    * - Endpoint posted, 256-byte writes
-     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
+     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.04 = 12.76 µs
      - 0.49 M/s
      - 6.2
      - 8
      - 1.8
    * - Endpoint non-posted, 512-byte reads
-     - 12.74 µs
+     - 12.76 µs
      - 0.24 M/s
      - 3.1
      - 8
@@ -1388,17 +1435,19 @@ the Transmitter section. After an advance, the next frame starts within T_land
 and lands within T_land, a 512-byte frame and the beats of it queued for the
 PHY, 0.8 + 3.41 + 0.53 = 4.74 µs downstream and 1.4 + 1.14 + 0.18 = 2.72 µs
 upstream, since both frames take the same path. An ack due for at most T_due
-lands after the far transmit latency, our receive latency, T_due, a 512-byte
-frame, the queued beats, our transmit latency and the far receive latency,
-0.09 + 0.23 + 0.2 + 3.41 + 0.53 + 0.13 + 0.15 = 4.74 µs downstream and
-0.09 + 0.20 + 0.8 + 1.14 + 0.18 + 0.10 + 0.15 = 2.66 µs upstream, and the same
-sums hold with the roles swapped. Otherwise a control frame carries the ack. The
-worst case is then an ack that falls due just after the sender began a 512-byte
-frame that did not advance the ack, 0.09 + 0.23 + 3.41 + 0.05 + 0.53 + 0.13 +
-0.15 = 4.59 µs downstream and 0.09 + 0.20 + 1.14 + 0.02 + 0.18 + 0.10 + 0.15 =
-1.88 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a healthy
-link never replays by timer, with at least 0.26 µs to spare downstream and
-0.28 µs upstream. Without the control frame the ack could wait for a whole
+lands after the far transmit latency, our receive latency, the path of our ack
+to our transmitter, T_due, a 512-byte frame, the queued beats, our transmit
+latency and the far receive latency, 0.09 + 0.23 + 0.02 + 0.2 + 3.41 + 0.53 +
+0.14 + 0.15 = 4.77 µs downstream and 0.09 + 0.20 + 0.02 + 0.8 + 1.14 + 0.18 +
+0.11 + 0.15 = 2.69 µs upstream. The same sums hold with the roles swapped,
+since the far ack then takes the same 0.02 µs to reach our transmitter.
+Otherwise a control frame carries the ack. The worst case is then an ack that
+falls due just after the sender began a 512-byte frame that did not advance the
+ack, 0.09 + 0.23 + 0.02 + 3.41 + 0.05 + 0.53 + 0.14 + 0.15 = 4.62 µs
+downstream and 0.09 + 0.20 + 0.02 + 1.14 + 0.02 + 0.18 + 0.11 + 0.15 =
+1.91 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a
+healthy link never replays by timer, with at least 0.23 µs to spare downstream
+and 0.28 µs upstream. Without the control frame the ack could wait for a whole
 second frame of 512 bytes (7.42 µs downstream), past the timer. A far frame that
 advanced the ack but failed its CRC restarts no timer, and a replay that may
 follow is harmless.
@@ -1415,7 +1464,7 @@ the host link, where the earlier rule sent 112 for 112.
    ==========================================  ==============================  ========
    Case                                        Downstream                      Upstream
    ==========================================  ==============================  ========
-   Bytes sent in the ack time, plus one frame  1,223                           1,736
+   Bytes sent in the ack time, plus one frame  1,228                           1,736
    Bytes sent in T_replay, plus one frame      1,262                           1,862
    Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   52
    Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
@@ -1653,14 +1702,14 @@ Latency budget
    * - Transmit link layer
      - 100
      - 89
-     - one-link test, 9 core cycles on two lanes and 7 to 8 on six from the first beat to the frame's header at the PHY
+     - one-link test, 9 core cycles on two lanes and 8 on six from the first beat to the frame's header at the PHY
    * - Transmit PHY
-     - 83
-     - 53
-     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
+     - 94
+     - 64
+     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
    * - Total
-     - 511
-     - 543
+     - 522
+     - 554
      -
 
 The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
@@ -1670,8 +1719,13 @@ bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
 starts at the last bit of the frame. Both PHY figures are taken at their worst.
 The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
 receive PHY and its FIFO. On an idle link the completion target is met with
-257 ns to spare. The request comes to 511 ns with the estimates above, 11 ns
-over its target, and a posted write, which skips the tracker, to about 466 ns.
+246 ns to spare. The request comes to 522 ns with the estimates above, 22 ns
+over its target, and a posted write, which skips the tracker, to about 477 ns.
+The PHY's input register adds one core cycle (11 ns) to both transmit figures.
+The loopback simulation with it (``make phy-test`` at 66e325e, four seeds and
+32 beats per lane count) measures 41.4 to 63.6 ns of transmit latency on two
+lanes and 41.8 to 66.4 ns on six, where the table under Data mode, taken
+without the register, gives 30.3 to 55.8 ns and 30.0 to 56.3 ns.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -1679,8 +1733,11 @@ beat 1 of a request and beat 0 of a completion, its first beat then passes the
 retry buffer's read pipeline, and it waits in the output queue for the second.
 This row and the receive measurement come from ``make linkit-test`` (case
 latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
-alike. Before frames were cut through (e512b33), the same case measured 17 core
-cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion.
+alike. At 66e325e, with the registers between the link layer's halves and the
+PHY (see Transmitter), the same case measures 9 core cycles on two lanes and 8
+on six. Before frames were cut through (e512b33), the same case measured 17
+core cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte
+completion.
 The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
 request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
 completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
