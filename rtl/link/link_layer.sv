@@ -335,17 +335,20 @@ module link_layer
   end
 
   // Counters
-  // Events are registered once, since they come from deep decisions. The counters have no
-  // asynchronous reset, so reset and clear use the flip-flops' own synchronous reset and the
-  // adder's carry out stops a full counter.
+  // The halves register their events, so each one only enables its counter here. The counters
+  // have no asynchronous reset, so reset and clear use the flip-flops' own synchronous reset and
+  // the adder's carry out stops a full counter.
   logic [7:0]  count_event;
   logic [31:0] count [8];
+  logic        lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) count_event <= '0;
-    else        count_event <= {lose, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
-                                frame_sent, frame_good};
+    if (!rst_n) lost <= 1'b0;
+    else        lost <= lose;
   end
+
+  assign count_event = {lost, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
+                        frame_sent, frame_good};
 
   for (genvar i = 0; i < 8; i++) begin : g_count
     logic [32:0] count_more;
