@@ -322,21 +322,23 @@ transmitter keeps its beats aligned.
      - 47.0 to 80.0
      - 46.6 to 73.8, lower half 73.4 to 96.0
    * - tx_word taken to its beat read from the FIFO in tx_sclk
-     - 3 to 7 tx_sclk
-     - 20.0 to 46.3
-     - 20.3 to 45.8
+     - 1 core_clk, then 3 to 7 tx_sclk
+     - 31.8 to 56.4
+     - 31.4 to 53.6
    * - Beat read to the first bit at the pins
      - 1.5 tx_sclk
      - 10.0
      - 10.0
    * - Transmit, tx_word to the pins
      -
-     - 30.0 to 56.3
-     - 30.3 to 55.8
+     - 41.8 to 66.4
+     - 41.4 to 63.6
 
-The same simulation on the PHY of commit b3c3a84 gave 107.2 to 143.8 ns of
-receive latency on six lanes and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns
-of transmit latency on two lanes. Three changes made the difference. The row
+The transmit rows come from the same simulation at commit 293525c, where the
+transmit PHY registers each beat before its FIFO. The same simulation on the
+PHY of commit b3c3a84 gave 107.2 to 143.8 ns of receive latency on six lanes
+and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns of transmit latency on two
+lanes. Three changes made the difference. The row
 window no longer delays the data once the gearbox has caught up (46.7 ns), each
 byte is written into the elastic buffer and each row read from it one cycle
 earlier (13.3 ns), and a downstream beat waits for a word boundary rather than a
@@ -712,8 +714,11 @@ take it down.
 
 The bridge registers every cause before acting on it, so a loss takes effect
 one core cycle after its cause, and link_down_event and the fall of link_up
-reach the core one cycle after that. link_up rises one cycle after the link
-state comes up.
+reach the core one cycle after that. A far-end retrain, the end of the
+liveness time, the hunt deadline and the replay limit are found in the link
+layer's halves and registered there first, so these take effect two core
+cycles after their cause. link_up rises one cycle after the link state comes
+up.
 
 Credits
 ~~~~~~~
