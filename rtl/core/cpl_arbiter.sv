@@ -4,9 +4,10 @@
 // and the merged, register and Unsupported Request completions share the rest
 // in round robin. A registered grant holds for one whole completion, which
 // costs one idle cycle per completion. The pick works on registered copies of
-// the valids, every ready is a register, and the beats pass a four-entry queue
-// and a head register on their way to the link. While the upstream link is
-// down or flushing, every source is dropped, a completion in progress too.
+// the valids, every ready is a register, and the beats pass a four-entry queue,
+// or go straight past it when it is empty, into a head register that drives the
+// link. While the upstream link is down or flushing, every source is dropped, a
+// completion in progress too.
 module cpl_arbiter
   import bridge_pkg::*;
 #(
@@ -76,51 +77,44 @@ module cpl_arbiter
     else        waiting <= valids & ~endings & {SOURCES{!flush}};
   end
 
-  // Pick, where the lowest k after the last grant wins, so the loops run downwards.
-  // The pick is registered, and it leaves out the source granted now, whose
-  // completion may be ending, so that it never names a source already done.
-  logic [SOURCES-1:0] granted, candidates, pick_onehot;
-  logic [SW-1:0]      error_last, share_last, pick, pick_next;
-  logic               pick_valid, pick_valid_next, idle;
+  // Pick, one-hot: in each group the first request above the last one served, else
+  // the first request. It is taken only while no source is granted, and the
+  // registered valids already leave out a source whose completion has just ended.
+  logic [SOURCES-1:0] granted, pick_onehot;
+  logic [2:0]         error_above, error_pick;
+  logic [4:0]         share_above, share_pick;
+  logic [SW-1:0]      pick_next, grant_index;
+  logic               pick_valid_next, pick_error, idle;
 
-  assign idle       = granted == '0;
-  assign candidates = waiting & ~granted;
+  function automatic logic [4:0] lowest(input logic [4:0] requests);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      lowest[i] = requests[i] && !seen;
+      seen = seen || requests[i];
+    end
+  endfunction
+
+  function automatic logic [4:0] above(input logic [4:0] onehot);
+    for (int i = 0; i < 5; i++) above[i] = i > 0 && |(onehot & 5'((1 << i) - 1));
+  endfunction
+
+  assign idle = granted == '0;
 
   always_comb begin
-    logic [SW-1:0] s;
-    pick_next       = '0;
-    pick_valid_next = 1'b0;
-    for (int k = 3; k >= 1; k--) begin
-      s = SW'((int'(error_last) + k) % 3);
-      if (candidates[s]) begin
-        pick_next       = s;
-        pick_valid_next = 1'b1;
-      end
-    end
-    if (!pick_valid_next) begin
-      for (int k = 5; k >= 1; k--) begin
-        s = SW'(3 + (int'(share_last) - 3 + k) % 5);
-        if (candidates[s]) begin
-          pick_next       = s;
-          pick_valid_next = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick       <= '0;
-      pick_valid <= 1'b0;
-    end else begin
-      pick       <= pick_next;
-      pick_valid <= pick_valid_next && !flush;
-    end
-  end
-
-  always_comb begin
-    pick_onehot       = '0;
-    pick_onehot[pick] = pick_valid && idle;
+    logic [2:0] errors, error_turn;
+    logic [4:0] shares;
+    errors = waiting[2:0];
+    shares = waiting[7:3];
+    error_turn = (errors & error_above) != 3'd0 ? errors & error_above : errors;
+    error_pick = {error_turn[2] && error_turn[1:0] == 2'd0, error_turn[1] && !error_turn[0], error_turn[0]};
+    share_pick = lowest((shares & share_above) != 5'd0 ? shares & share_above : shares);
+    pick_error = errors != 3'd0;
+    pick_valid_next = waiting != '0;
+    pick_onehot = (pick_error ? {5'd0, error_pick} : {share_pick, 3'd0}) & {SOURCES{idle}};
+    pick_next = '0;
+    for (int k = 0; k < 3; k++) if (pick_error && error_pick[k]) pick_next = SW'(k);
+    for (int k = 0; k < 5; k++) if (!pick_error && share_pick[k]) pick_next = SW'(3 + k);
   end
 
   // Grant and ready, one register each per source. A ready is raised only while
@@ -133,18 +127,20 @@ module cpl_arbiter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      granted    <= '0;
-      readys     <= '0;
-      error_last <= SW'(2);
-      share_last <= SW'(7);
+      granted     <= '0;
+      readys      <= '0;
+      grant_index <= '0;
+      error_above <= '0;
+      share_above <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         granted[s] <= !flush && ((granted[s] && !endings[s]) || pick_onehot[s]);
         readys[s]  <= !flush && space && ((granted[s] && !endings[s]) || pick_onehot[s]);
       end
-      if (pick_valid && idle) begin
-        if (pick < SW'(3)) error_last <= pick;
-        else               share_last <= pick;
+      if (pick_valid_next && idle) begin
+        grant_index <= pick_next;
+        if (pick_error) error_above <= {error_pick[1:0] != 2'd0, error_pick[0], 1'b0};
+        else            share_above <= above(share_pick);
       end
     end
   end
@@ -156,29 +152,27 @@ module cpl_arbiter
     logic [STAMP_W-1:0] stamp;
   } entry_t;
 
+  // Only the granted source can be ready, so its registered index selects the beat
   entry_t        in_entry, head;
   entry_t        queue [DEPTH];
   logic [1:0]    wr_index, rd_index;
-  logic          push, pop, out_accept;
+  logic          push, pop, bypass, out_accept;
 
   always_comb begin
-    in_entry = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      if (accepts[s]) begin
-        in_entry.beat   = in_entry.beat | beats[s];
-        in_entry.source = in_entry.source | SW'(s);
-      end
-    end
+    in_entry        = '0;
+    in_entry.beat   = beats[grant_index];
+    in_entry.source = grant_index;
     for (int p = 0; p < NUM_PORTS; p++)
-      if (accepts[3 + p]) in_entry.stamp = in_entry.stamp | merge_stamp[p];
+      if (grant_index == SW'(3 + p)) in_entry.stamp = merge_stamp[p];
   end
 
   assign push       = |accepts;
   assign out_accept = up_tx_valid && up_tx_ready;
   assign pop        = queued != 3'd0 && (!up_tx_valid || up_tx_ready);
+  assign bypass     = push && queued == 3'd0 && (!up_tx_valid || up_tx_ready);
 
   always_ff @(posedge clk) begin
-    if (push) queue[wr_index] <= in_entry;
+    if (push && !bypass) queue[wr_index] <= in_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,12 +188,12 @@ module cpl_arbiter
       rd_index    <= '0;
       up_tx_valid <= 1'b0;
     end else begin
-      queued <= queued + {2'd0, push} - {2'd0, pop};
-      if (push) wr_index <= wr_index + 1'b1;
-      if (pop) begin
-        rd_index    <= rd_index + 1'b1;
+      queued <= queued + {2'd0, push && !bypass} - {2'd0, pop};
+      if (push && !bypass) wr_index <= wr_index + 1'b1;
+      if (pop) rd_index <= rd_index + 1'b1;
+      if (pop || bypass) begin
         up_tx_valid <= 1'b1;
-        head        <= queue[rd_index];
+        head        <= pop ? queue[rd_index] : in_entry;
       end else if (out_accept) begin
         up_tx_valid <= 1'b0;
       end
@@ -238,7 +232,7 @@ module cpl_arbiter
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && queued == 3'(DEPTH) && !pop))
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !bypass && queued == 3'(DEPTH) && !pop))
     else $error("cpl_arbiter: queue overflow");
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(readys))
     else $error("cpl_arbiter: more than one ready");

@@ -1,8 +1,9 @@
 // Merge of one port: rebuilds completions of up to 256 bytes in request order under the host's identity.
 // The head entry of the order queue waits until its committed count covers the next 256-byte boundary
-// (or the request end), then its descriptor and payload reads enter a pipeline matched to the reorder
-// buffer latency, ahead of a small output queue. A lost link sweeps the queue with one CA per entry
-// on the error output, and while the port stays down every new non-posted request gets a CA there.
+// (or the request end), then its payload reads enter a pipeline matched to the reorder buffer latency
+// and its descriptor joins them two stages in, ahead of a small output queue. A lost link sweeps the
+// queue with one CA per entry on the error output, and while the port stays down every new
+// non-posted request gets a CA there.
 module cpl_merge
   import bridge_pkg::*;
   import cpl_pkg::*;
@@ -92,7 +93,10 @@ module cpl_merge
   logic [1:0] chunk;
   logic pop;
 
-  assign head_valid = state == H_WAIT;
+  // The count is also read while a completion of the head streams, so the compare for its next chunk
+  // is ready as it starts waiting. The tracker takes the tag a cycle ahead of head_valid, which
+  // H_PREP gives a new head.
+  assign head_valid = state == H_WAIT || state == H_DATA;
   assign head_tag = hv.local_tag;
   assign head_seq = head_ptr;
   assign table_rd_addr = head_ptr;
@@ -117,6 +121,8 @@ module cpl_merge
   logic [7:0] prep_dwords;
   logic prep_swap;
   logic [WORD_W-1:0] prep_hi, prep_lo;
+  logic [7:0] prep_rest;
+  logic prep_any, prep_one;
 
   // After the first chunk, sent always sits on a 256-byte boundary, so the next boundary is
   // either the first one or sent plus 64 dwords, and one compare with the length decides the end
@@ -139,8 +145,15 @@ module cpl_merge
     prep_lo <= word_add(hv.base, p[8:1] + 8'(p[0]));
   end
 
+  // Payload beats of the chunk, a cycle behind its dwords, which is still before it can fire
+  always_ff @(posedge clk) begin
+    prep_any <= prep_dwords != 8'd0;
+    prep_one <= prep_dwords == 8'd1 || prep_dwords == 8'd2;
+    prep_rest <= ((prep_dwords + 8'd1) >> 1) - 8'd1;
+  end
+
   // The count compare is registered, and only one made while the head waited counts, because the
-  // chunk values of a new head or chunk are ready one cycle into H_WAIT
+  // chunk values of a new head or chunk are loaded as it enters H_WAIT
   logic view_ur, view_bc;
 
   assign view_ok = view_valid && view_seq == head_ptr;
@@ -172,19 +185,24 @@ module cpl_merge
 
   // Read pipeline credits against the output queue
   logic [3:0] out_count;
-  logic out_push, out_pop;
+  logic out_push, out_pop, out_bypass;
   logic [3:0] credits;
-  logic issue;
+  logic fire;
+  logic payload_issue;
+  logic inject;
   logic last_issue;
-  logic slot_free;
 
-  assign slot_free = credits != 4'd0;
+  // Slot sequencer. The payload reads start in the cycle the completion fires, from addresses
+  // loaded while the head waited, and the two descriptor beats enter the pipeline two stages
+  // later, so that they still lead the payload.
+  localparam int INJECT = ROB_LAT - 2;
 
-  // Slot sequencer: two descriptor beats, then payload beats
   logic [7:0] beats_left;
-  logic [1:0] desc_left;
-  logic [127:0] cur_desc;
+  logic desc_second;
+  logic [127:0] fire_desc;
+  logic [63:0] cur_second;
   logic cur_release;
+  logic cur_payload;
   logic cur_payload_swap;
   logic cur_last_hi;
   logic [WORD_W-1:0] rd_lo, rd_hi;
@@ -200,30 +218,52 @@ module cpl_merge
   } slot_t;
 
   slot_t issue_slot;
+  slot_t inject_slot;
   slot_t pipe_slot [ROB_LAT];
   logic [ROB_LAT-1:0] pipe_valid;
   logic [7:0] pipe_tag [ROB_LAT];
   logic [6:0] pipe_words [ROB_LAT];
 
-  // Request being emitted: its tag and words are returned when its last completion leaves
-  logic [7:0] emit_tag;
-  logic [6:0] emit_words;
-
+  // The head's tag and words are returned when its last completion leaves
   function automatic logic [6:0] region_words(input logic iowr, input logic [7:0] len, input logic addr2);
     return iowr ? 7'd0 : 7'(({1'b0, len} + {8'd0, addr2} + 9'd1) >> 1);
   endfunction
 
+  // A completion fires only into an empty injection stage and with room for both of its first two
+  // cycles, two slots each
+  assign fire = state == H_WAIT && link_up && !up_flush && (data_ready || error_ready) && credits >= 4'd4
+                && !pipe_valid[INJECT-2] && !pipe_valid[INJECT-1];
+
   always_comb begin
-    issue = state == H_DATA && (desc_left != 2'd0 || beats_left != 8'd0) && slot_free && !up_flush;
-    last_issue = issue && ((desc_left == 2'd1 && beats_left == 8'd0) || (desc_left == 2'd0 && beats_left == 8'd1));
+    logic data_issue, one_left, release_now, last_hi;
+    fire_desc = cpl_desc(.lower_address({prep_addr, 2'b00}), .byte_count(prep_byte_count),
+                         .done(last), .dword_count({3'd0, dwords}), .status(status),
+                         .error_code(data_ready ? 4'd0 : view_bc ? ERR_BYTE_COUNT : ERR_ENDPOINT),
+                         .requester_id(hv.requester_id), .tag(hv.tag), .completer_id(bridge_id),
+                         .tc(hv.tc), .attr(hv.attr));
+
+    // Payload slot
+    one_left = fire ? prep_one : beats_left == 8'd1;
+    release_now = fire ? last : cur_release;
+    last_hi = fire ? !dwords[0] : cur_last_hi;
+    data_issue = state == H_DATA && beats_left != 8'd0 && credits > {3'd0, desc_second} && !up_flush;
+    payload_issue = fire ? data_ready && prep_any : data_issue;
+    last_issue = state == H_DATA && (beats_left == 8'd0 || (beats_left == 8'd1 && payload_issue));
     issue_slot = '0;
-    issue_slot.desc = desc_left != 2'd0;
-    issue_slot.data = desc_left == 2'd2 ? cur_desc[63:0] : cur_desc[127:64];
-    issue_slot.sop = desc_left == 2'd2;
-    issue_slot.eop = last_issue;
-    issue_slot.hi_valid = desc_left != 2'd0 || beats_left != 8'd1 || cur_last_hi;
-    issue_slot.swap = cur_payload_swap;
-    issue_slot.release_tag_valid = last_issue && cur_release;
+    issue_slot.eop = one_left;
+    issue_slot.hi_valid = !one_left || last_hi;
+    issue_slot.swap = fire ? prep_swap : cur_payload_swap;
+    issue_slot.release_tag_valid = one_left && release_now;
+
+    // Descriptor slot
+    inject = fire || (desc_second && !up_flush);
+    inject_slot = '0;
+    inject_slot.desc = 1'b1;
+    inject_slot.data = fire ? fire_desc[63:0] : cur_second;
+    inject_slot.sop = fire;
+    inject_slot.eop = !fire && !cur_payload;
+    inject_slot.hi_valid = 1'b1;
+    inject_slot.release_tag_valid = !fire && !cur_payload && cur_release;
   end
 
   assign rob_rd_en = 1'b1;
@@ -304,21 +344,20 @@ module cpl_merge
       count <= '0;
       sent <= '0;
       chunk <= '0;
-      desc_left <= '0;
+      desc_second <= 1'b0;
       beats_left <= '0;
       hv_loaded <= 1'b0;
       port_flush <= 1'b0;
       ca_event <= 1'b0;
       ur_event <= 1'b0;
       hv <= '0;
-      cur_desc <= '0;
+      cur_second <= '0;
       cur_release <= 1'b0;
+      cur_payload <= 1'b0;
       cur_last_hi <= 1'b0;
       cur_payload_swap <= 1'b0;
       rd_lo <= '0;
       rd_hi <= '0;
-      emit_tag <= '0;
-      emit_words <= '0;
     end else begin
       port_flush <= 1'b0;
       ca_event <= 1'b0;
@@ -328,21 +367,18 @@ module cpl_merge
       count <= count + 9'(push_valid) - 9'(pop);
       if (pop) head_ptr <= head_ptr + 1'b1;
 
-      if (issue) begin
-        if (desc_left != 2'd0) begin
-          desc_left <= desc_left - 1'b1;
-        end else begin
-          beats_left <= beats_left - 1'b1;
-          rd_lo <= word_inc(rd_lo);
-          rd_hi <= word_inc(rd_hi);
-        end
+      desc_second <= fire;
+      if (payload_issue) begin
+        rd_lo <= word_inc(rd_lo);
+        rd_hi <= word_inc(rd_hi);
+        if (!fire) beats_left <= beats_left - 1'b1;
       end
 
       if (up_flush) begin
         head_ptr <= tail_ptr + 8'(push_valid);
         count <= '0;
         sent <= '0;
-        desc_left <= '0;
+        desc_second <= 1'b0;
         beats_left <= '0;
         hv_loaded <= 1'b0;
         if (sweeping) state <= H_SWEEP_READ;
@@ -368,23 +404,19 @@ module cpl_merge
           end
 
           H_WAIT: begin
-            if (!link_up) begin
-              state <= H_SWEEP_WAIT;
-            end else if (data_ready || error_ready) begin
-              cur_desc <= cpl_desc(.lower_address({prep_addr, 2'b00}), .byte_count(prep_byte_count),
-                                   .done(last), .dword_count({3'd0, dwords}), .status(status),
-                                   .error_code(data_ready ? 4'd0 : view_bc ? ERR_BYTE_COUNT : ERR_ENDPOINT),
-                                   .requester_id(hv.requester_id), .tag(hv.tag), .completer_id(bridge_id),
-                                   .tc(hv.tc), .attr(hv.attr));
-              cur_release <= last;
-              desc_left <= 2'd2;
-              beats_left <= (dwords + 8'd1) >> 1;
-              cur_last_hi <= !dwords[0];
-              cur_payload_swap <= prep_swap;
+            if (!fire) begin
               rd_hi <= prep_hi;
               rd_lo <= prep_lo;
-              emit_tag <= hv.local_tag;
-              emit_words <= region_words(hv.iowr, hv.len, hv.addr[0]);
+            end
+            if (!link_up) begin
+              state <= H_SWEEP_WAIT;
+            end else if (fire) begin
+              cur_second <= fire_desc[127:64];
+              cur_release <= last;
+              cur_payload <= data_ready && prep_any;
+              beats_left <= data_ready && prep_any ? prep_rest : 8'd0;
+              cur_last_hi <= !dwords[0];
+              cur_payload_swap <= prep_swap;
               if (!data_ready) begin
                 if (status == CPL_UR) ur_event <= 1'b1;
                 else ca_event <= 1'b1;
@@ -395,10 +427,11 @@ module cpl_merge
             end
           end
 
+          // The next chunk's values are registered in the first cycle here, so it can wait at once
           H_DATA: begin
             if (last_issue) begin
               if (cur_release) hv_loaded <= 1'b0;
-              state <= cur_release ? H_FETCH : H_PREP;
+              state <= cur_release ? H_FETCH : H_WAIT;
             end
           end
 
@@ -450,44 +483,44 @@ module cpl_merge
   end
 
   // Latency stamp and poison of the completion being emitted. The chunk's frame sequence is read while
-  // the head waits, and the latest of it and of every earlier completion's is kept as the frontier.
-  // The commit time of the frontier is read two cycles later, before the first beat leaves the
-  // pipeline. A frontier more than 1023 commits old has left the table of commit times, and then the
-  // stamp is the present time less 2048.
+  // the head waits, and the later of it and of every earlier completion's frontier is formed in every
+  // cycle, so the commit time of that candidate is already being read when the completion fires, and
+  // the candidate becomes the frontier. A frontier more than 1023 commits old has left the table of
+  // commit times, and then the stamp is the present time less 2048.
   localparam int RING = 1024;
 
-  logic fire;
-  logic look_valid, front_valid, stamp_load;
-  logic [15:0] look_seq, frontier;
-  logic frontier_old;
+  logic stamp_load;
+  logic [15:0] candidate, frontier;
+  logic candidate_old, frontier_old;
   logic cur_poison;
   logic [STAMP_W-1:0] cur_stamp;
 
-  assign fire = state == H_WAIT && link_up && !up_flush && (data_ready || error_ready);
   assign seq_tag = hv.local_tag;
   assign seq_chunk = chunk;
-  assign ring_addr = frontier[9:0];
+  assign ring_addr = candidate[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      look_valid <= 1'b0;
-      front_valid <= 1'b0;
       stamp_load <= 1'b0;
+      candidate <= '0;
+      candidate_old <= 1'b1;
       frontier <= '0;
       frontier_old <= 1'b1;
       cur_poison <= 1'b0;
       cur_stamp <= '0;
     end else begin
-      look_valid <= fire;
-      front_valid <= look_valid;
-      stamp_load <= front_valid;
-      if (fire) begin
-        look_seq <= seq_entry.seq;
-        cur_poison <= data_ready && seq_entry.poison;
+      stamp_load <= fire;
+      if (frontier_old || frame_seq - seq_entry.seq <= frame_seq - frontier) begin
+        candidate <= seq_entry.seq;
+        candidate_old <= frame_seq - seq_entry.seq >= 16'(RING);
+      end else begin
+        candidate <= frontier;
+        candidate_old <= frontier_old || frame_seq - frontier >= 16'(RING);
       end
-      if (look_valid && (frontier_old || frame_seq - look_seq <= frame_seq - frontier)) begin
-        frontier <= look_seq;
-        frontier_old <= frame_seq - look_seq >= 16'(RING);
+      if (fire) begin
+        frontier <= candidate;
+        frontier_old <= candidate_old;
+        cur_poison <= data_ready && seq_entry.poison;
       end else begin
         frontier_old <= frontier_old || frame_seq - frontier >= 16'(RING);
       end
@@ -505,19 +538,25 @@ module cpl_merge
       pipe_valid <= '0;
       credits <= 4'(OUT_DEPTH);
     end else begin
-      pipe_valid <= {pipe_valid[ROB_LAT-2:0], issue};
-      credits <= credits - 4'(issue) + 4'(out_pop);
+      pipe_valid <= {pipe_valid[ROB_LAT-2:0], payload_issue};
+      if (inject) pipe_valid[INJECT] <= 1'b1;
+      credits <= credits - 4'(payload_issue) - 4'(inject) + 4'(out_pop || out_bypass);
     end
   end
 
   always_ff @(posedge clk) begin
     pipe_slot[0] <= issue_slot;
-    pipe_tag[0] <= emit_tag;
-    pipe_words[0] <= emit_words;
+    pipe_tag[0] <= hv.local_tag;
+    pipe_words[0] <= region_words(hv.iowr, hv.len, hv.addr[0]);
     for (int i = 1; i < ROB_LAT; i++) begin
       pipe_slot[i] <= pipe_slot[i-1];
       pipe_tag[i] <= pipe_tag[i-1];
       pipe_words[i] <= pipe_words[i-1];
+    end
+    if (inject) begin
+      pipe_slot[INJECT] <= inject_slot;
+      pipe_tag[INJECT] <= hv.local_tag;
+      pipe_words[INJECT] <= region_words(hv.iowr, hv.len, hv.addr[0]);
     end
   end
 
@@ -550,13 +589,15 @@ module cpl_merge
     out_in.stamp = cur_stamp;
   end
 
-  // The queue head moves into the output register whenever that is empty or taken
+  // The queue head moves into the output register whenever that is empty or taken, and a beat that
+  // finds the queue empty goes straight there
   out_t out_reg;
   logic out_take;
 
   assign out_push = pipe_valid[ROB_LAT-1] && !up_flush;
   assign out_take = cpl_valid && cpl_ready;
   assign out_pop = out_count != 4'd0 && (!cpl_valid || cpl_ready);
+  assign out_bypass = out_push && out_count == 4'd0 && (!cpl_valid || cpl_ready);
   assign cpl_beat = out_reg.beat;
   assign cpl_stamp = out_reg.stamp;
 
@@ -578,12 +619,12 @@ module cpl_merge
         out_count <= '0;
         cpl_valid <= 1'b0;
       end else begin
-        if (out_push) out_wr <= out_wr + 1'b1;
+        if (out_push && !out_bypass) out_wr <= out_wr + 1'b1;
         if (out_pop) out_rd <= out_rd + 1'b1;
-        out_count <= out_count + 4'(out_push) - 4'(out_pop);
+        out_count <= out_count + 4'(out_push && !out_bypass) - 4'(out_pop);
         if (!cpl_valid || cpl_ready) begin
-          cpl_valid <= out_count != 4'd0;
-          out_reg <= out_q[out_rd];
+          cpl_valid <= out_count != 4'd0 || out_bypass;
+          out_reg <= out_count != 4'd0 ? out_q[out_rd] : out_in;
         end
         if (out_take && out_reg.release_tag_valid) begin
           release_valid <= 1'b1;
@@ -595,7 +636,7 @@ module cpl_merge
   end
 
   always_ff @(posedge clk) begin
-    if (out_push) out_q[out_wr] <= out_in;
+    if (out_push && !out_bypass) out_q[out_wr] <= out_in;
   end
 
 `ifndef SYNTHESIS
@@ -603,6 +644,8 @@ module cpl_merge
   always_ff @(posedge clk) begin
     if (!up_flush && out_push && !out_pop && out_count == 4'(OUT_DEPTH))
       $error("cpl_merge: output queue overflow");
+    if (!up_flush && inject && pipe_valid[INJECT-1])
+      $error("cpl_merge: descriptor beat injected over a payload beat");
   end
 `endif
 

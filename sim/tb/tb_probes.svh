@@ -163,6 +163,13 @@
     endfunction
   endclass
 
+  // Probe times of one completion, pins in to pins out
+  class stage_sample;
+    int    port;
+    string key;
+    time   at[7];
+  endclass
+
   function automatic void report_stages();
     stage_table reads = new();
     stage_table writes = new();
@@ -173,6 +180,7 @@
     int lost[string];
     bit debug = param_int("PROBE_DEBUG", 0) != 0;
     string unmatched = "";
+    stage_sample slowest[$];
     make_probes();
     foreach (model.latency_events[k]) begin
       latency_event e = model.latency_events[k];
@@ -234,6 +242,13 @@
       sums.add("link transmit", link_take, phy_take);
       sums.add("PHY transmit", phy_take, pin_out);
       sums.add("total", pin_in, pin_out);
+      if (c) begin
+        stage_sample s = new();
+        s.port = p;
+        s.key = out_key;
+        s.at = '{pin_in, deskew, commit, offer, link_take, phy_take, pin_out};
+        slowest.push_back(s);
+      end
     end
     foreach (lost[stage]) unmatched = {unmatched, $sformatf(", %0d lost at %s", lost[stage], stage)};
     $display("STAGES %0d of %0d latency samples matched at every probe%s, mean / worst in ns", matched,
@@ -242,5 +257,12 @@
     foreach (rows[k])
       $display("STAGES %-18s %13s  %13s  %13s", rows[k], reads.text(rows[k]), writes.text(rows[k]),
                completions.text(rows[k]));
+    slowest.rsort(s) with (s.at[6] - s.at[0]);
+    for (int k = 0; k < param_int("STAGE_WORST", 5) && k < slowest.size(); k++)
+      $display("STAGES slow completion port %0d %s at %0t: %0.0f ns, %0.0f to deskew, %0.0f to commit, %0.0f to offer, %0.0f to link, %0.0f to PHY, %0.0f to pins",
+               slowest[k].port, slowest[k].key, slowest[k].at[0], real'(slowest[k].at[6] - slowest[k].at[0]) / 1000.0,
+               real'(slowest[k].at[1] - slowest[k].at[0]) / 1000.0, real'(slowest[k].at[2] - slowest[k].at[1]) / 1000.0,
+               real'(slowest[k].at[3] - slowest[k].at[2]) / 1000.0, real'(slowest[k].at[4] - slowest[k].at[3]) / 1000.0,
+               real'(slowest[k].at[5] - slowest[k].at[4]) / 1000.0, real'(slowest[k].at[6] - slowest[k].at[5]) / 1000.0);
     if (matched == 0) case_fail("no latency sample matched at every stage probe");
   endfunction
