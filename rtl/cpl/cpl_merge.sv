@@ -230,9 +230,12 @@ module cpl_merge
   endfunction
 
   // A completion fires only into an empty injection stage and with room for both of its first two
-  // cycles, two slots each
+  // cycles, two slots each. It also waits until the stamp's candidate has seen the chunk, which
+  // holds back only a chunk whose predecessor had at most one payload beat.
+  logic [2:0] fired;
+
   assign fire = state == H_WAIT && link_up && !up_flush && (data_ready || error_ready) && credits >= 4'd4
-                && !pipe_valid[INJECT-2] && !pipe_valid[INJECT-1];
+                && !pipe_valid[INJECT-2] && !pipe_valid[INJECT-1] && !fired[2];
 
   always_comb begin
     logic data_issue, one_left, release_now, last_hi;
@@ -483,12 +486,13 @@ module cpl_merge
   end
 
   // Latency stamp and poison of the completion being emitted. The chunk's frame sequence is read while
-  // the head waits, and the later of it and of every earlier completion's frontier is formed in every
-  // cycle, so the commit time of that candidate is already being read when the completion fires, and
-  // the candidate becomes the frontier. A frontier more than 1023 commits old has left the table of
-  // commit times, and then the stamp is the present time less 2048.
+  // the head waits and registered, and the later of it and of every earlier completion's frontier is
+  // formed in every cycle, so the commit time of that candidate is already being read when the
+  // completion fires, and the candidate becomes the frontier. A frontier more than 1023 commits old
+  // has left the table of commit times, and then the stamp is the present time less 2048.
   localparam int RING = 1024;
 
+  logic [15:0] chunk_seq;
   logic stamp_load;
   logic [15:0] candidate, frontier;
   logic candidate_old, frontier_old;
@@ -501,6 +505,8 @@ module cpl_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fired <= '0;
+      chunk_seq <= '0;
       stamp_load <= 1'b0;
       candidate <= '0;
       candidate_old <= 1'b1;
@@ -509,10 +515,12 @@ module cpl_merge
       cur_poison <= 1'b0;
       cur_stamp <= '0;
     end else begin
+      fired <= {fired[1:0], fire};
+      chunk_seq <= seq_entry.seq;
       stamp_load <= fire;
-      if (frontier_old || frame_seq - seq_entry.seq <= frame_seq - frontier) begin
-        candidate <= seq_entry.seq;
-        candidate_old <= frame_seq - seq_entry.seq >= 16'(RING);
+      if (frontier_old || frame_seq - chunk_seq <= frame_seq - frontier) begin
+        candidate <= chunk_seq;
+        candidate_old <= frame_seq - chunk_seq >= 16'(RING);
       end else begin
         candidate <= frontier;
         candidate_old <= frontier_old || frame_seq - frontier >= 16'(RING);
