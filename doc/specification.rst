@@ -1000,12 +1000,21 @@ each.
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
 
 The merge reads the committed count of its head whenever no descriptor claims
-the bank, and compares it with the end of the next chunk in a register. A chunk
-therefore starts at the earliest two cycles after its count was read. The
-compare made in the first cycle of a new head or chunk is dropped, because the
-chunk's end is loaded in that cycle. Merged completions leave through a queue of
-eight beats and an output register, and error completions through their own
-output register. Both valid flags fall one cycle after the port sees up_flush.
+the bank, from the second cycle after the head is loaded, while it waits and
+while its completions stream. It compares the count with the end of the next
+chunk in a register, so a chunk starts at the earliest two cycles after its
+count was read. The read addresses of the chunk's first payload beat are loaded
+while it waits, so its payload reads enter the reorder buffer's read pipeline
+in the cycle it starts. Its two descriptor beats join the pipeline two stages
+later and still lead the payload, and the first beat is offered three cycles
+after the start. A chunk starts only when those two stages are empty and the
+output queue has room for four beats, so the next completion of the head
+follows the last payload beat of the one before without a gap.
+
+Merged completions leave through a queue of eight beats and an output register,
+and a beat that finds the queue empty goes straight to the register. Error
+completions leave through their own output register. Both valid flags fall one
+cycle after the port sees up_flush.
 The arbiter takes no beat while the port's up_flush is high, so a beat still
 offered in that cycle is never taken.
 
@@ -1020,11 +1029,14 @@ The tracker numbers the committed frames of its port in a 16-bit sequence. The
 piece that completes a 256-byte chunk, or that ends its request with an error,
 writes the sequence number of its frame into a table by tag and chunk, and each
 commit writes its time into a second table by sequence number. Both tables have
-1,024 entries and sit in one EBR each. When the merge starts a completion it
-reads the sequence number of the chunk, keeps the later of it and the previous
-completion's as the frontier, and then reads the frontier's commit time. This
-is exact because the pieces of one request commit in address order, so the piece
-that completes a chunk is the last of the chunk's pieces to commit. For an error
+1,024 entries and sit in one EBR each. While the head waits, the merge reads
+and registers the sequence number of the chunk, forms in every cycle the later
+of it and the previous completion's frontier, and reads the commit time of that
+candidate. When the chunk starts, the candidate becomes the frontier and its
+time is already there. A chunk whose predecessor started three cycles before
+waits one cycle, until the candidate has seen it. This is exact because the
+pieces of one request commit in address order, so the piece that completes a
+chunk is the last of the chunk's pieces to commit. For an error
 completion the number comes from the piece that ended the request.
 
 The time table keeps the last 1,024 commits. If 1,023 or more frames have
@@ -1067,14 +1079,17 @@ interrupted. The grant is registered and held for one whole completion, which
 costs one idle cycle per completion. The credit counters of each link live in
 its link layer.
 
-The arbiter picks from registered copies of the valid signals, and every ready
-is a register. A ready is raised only while the arbiter's four-entry queue
-holds two beats or fewer, so the queue has room for the beat of the cycle in
-which the ready is decided and for the beat of the next, and the link's ready
-never reaches a source. The beats pass the queue into a head register that
-drives the link, at one beat per cycle while the link takes them. A completion
-offered to an idle arbiter reaches the link four cycles after its first beat is
-offered, and a source whose completion ends is left out of the next pick.
+The arbiter picks from registered copies of the valid signals straight into
+the registered grant, and every ready is a register. A ready is raised only
+while the arbiter's four-entry queue holds two beats or fewer, so the queue has
+room for the beat of the cycle in which the ready is decided and for the beat
+of the next, and the link's ready never reaches a source. The beats pass the
+queue into a head register that drives the link, at one beat per cycle while
+the link takes them, and a beat that finds the queue empty goes straight to the
+head register. A completion offered to an idle arbiter reaches the link three
+cycles after its first beat is offered. A source whose completion ends is left
+out of the next pick, so its own next completion starts at the earliest three
+cycles after the last beat.
 Each merged completion carries the port's stamp of the commit of its last
 needed piece, which the arbiter keeps with the beat for the completion latency
 histogram.
@@ -1627,29 +1642,29 @@ Latency budget
      - Completion (ns)
      - Source
    * - Receive PHY, deskew and FIFO
-     - 178
-     - 201
-     - PHY loopback simulation, 149 to 178 on six lanes, 170 to 201 on two
+     - 72 / 84
+     - 78 / 101
+     - tb_latency_idle, last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
-     - 25
-     - 25
-     - estimate, the one-link test measures up to 100 (9 core cycles) from the frame's last beat at the PHY to commit
+     - 94 / 100
+     - 95 / 100
+     - tb_latency_idle, CRC word to rx_commit
    * - Decode and queue
-     - 80
+     - 110 / 111
      -
-     - estimate
+     - tb_latency_idle, commit to the tracker taking the read (a write reaches the link in 114 / 122)
    * - Tracker (allocation or commit)
-     - 45
-     - 45
-     - estimate
+     - 66 / 66
+     - in the next row
+     - tb_latency_idle, allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 80
-     - estimate
+     - 186 / 511
+     - tb_latency_idle, commit to the merge offering the first beat, 111 for the first completion of a commit
    * - Arbiter
      -
-     - 50
-     - estimate
+     - 33 / 33
+     - tb_latency_idle, offer to the link taking the first beat
    * - Transmit link layer
      - 100
      - 89
@@ -1659,19 +1674,42 @@ Latency budget
      - 53
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
    * - Total
-     - 511
-     - 543
-     -
+     - 532 / 548
+     - 631 / 1,916
+     - tb_latency_idle, pins to pins, measured and not the sum of the rows
 
-The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
-primitive models and the channel model on both lane counts and four seeds. It
-measures from tx_word accepted to the first bit at the pins, and from the first
-bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
-starts at the last bit of the frame. Both PHY figures are taken at their worst.
-The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
-receive PHY and its FIFO. On an idle link the completion target is met with
-257 ns to spare. The request comes to 511 ns with the estimates above, 11 ns
-over its target, and a posted write, which skips the tracker, to about 466 ns.
+The figures marked tb_latency_idle are the mean and the worst over the 300
+samples of the top-level idle case (``make tb-case CASE=tb_latency_idle``, seed
+52, commit 8fa10a6), read requests for the request column. The case sends each
+port in turn a 64-byte write and a 512-byte read at a random dword address, one
+at a time, and the stages come from probes on the nets between the PHYs, the
+link layers and the core. A read request takes 532 ns on average and 548 ns at
+worst, so an idle read misses 500 ns. A posted write skips the tracker and
+takes 425 / 449 ns, which meets it. In the same run the transmit link layer and
+PHY took 144 and 45 ns for a read request, and 98 and 42 ns for a completion
+whose frame started at once.
+
+A completion meets 800 ns only when its frame can start at once. The endpoint
+returns the five pieces of a read in two frames, so one commit can release two
+merged completions. The first of them takes 458 ns on average and 539 ns at
+worst. The second waits while the first streams out of the merge, 34 beats for
+256 bytes, and then for the first one's frame on the upstream link, which lasts
+622 ns for 256 bytes. It takes 809 ns on average and up to 1,080 ns. A faster
+merge only moves that wait from the merge row to the transmit rows, because the
+transmitter cuts the first completion through in a frame of its own and a frame
+header carries its TLP count. A completion released alone can wait in the same
+way behind the frames of the earlier completions of its read. When pieces 1 to
+4 share the first frame (a first piece of 14 dwords or less), completions 1 and
+2 need 1,066 ns on the upstream link, but the 72-byte fifth piece lands only
+640 ns after the first frame, and completion 3 takes 807 to 901 ns. Two bad-CRC
+frames to the host and their replays account for the four samples above
+1,600 ns.
+
+Sending the second completion of a commit in the first one's frame would give
+it the first one's latency. Taken from the samples of this run, the idle worst
+case would then be completion 3 of such a read, at about 850 to 900 ns, so the
+idle completion target also needs about 100 ns less on the path of a first
+completion.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -1695,7 +1733,8 @@ Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
 completion frames of 0.62 µs. A request or completion that finds a frame in
 progress waits for the rest of it. With frames of constant length the mean
-wait is 0.95 x half a frame.
+wait is 0.95 x half a frame. The table starts from the measured idle means, 532
+ns for a read request and 458 ns for a completion whose frame starts at once.
 
 .. list-table:: Latency at full load
    :header-rows: 1
@@ -1705,40 +1744,52 @@ wait is 0.95 x half a frame.
      - Request (ns)
      - Completion (ns)
    * - Idle link
-     - 456
-     - 499
+     - 532
+     - 458
    * - Mean, frame in progress only
-     - 456 + 887 = 1,343
-     - 499 + 296 = 795
+     - 532 + 887 = 1,419
+     - 458 + 296 = 754
    * - One 280-byte frame in progress
-     - 456 + 1,867 = 2,323
-     - 499 + 622 = 1,121
+     - 532 + 1,867 = 2,399
+     - 458 + 622 = 1,080
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
-     - 456 + 3,360 = 3,816
-     - 499 + 1,138 = 1,637
+     - 532 + 3,360 = 3,892
+     - 458 + 1,138 = 1,596
    * - Completion behind one completion of each other port
      -
-     - 499 + 622 + 2 x 622 = 2,365
+     - 458 + 622 + 2 x 622 = 2,324
    * - Read behind k posted writes to its port
-     - 2,323 + k x 1,867
+     - 2,399 + k x 1,867
      -
    * - Share meeting the target
-     - 7%
-     - 51%
+     - 0% of reads, 9% of writes
+     - 57%
 
-A request meets 500 ns only if it waits no more than 44 ns, which happens on an
-idle link (5% of the time) or in the last 44 ns of a frame
-(0.95 x 44 / 1,867), 7% in all. A completion meets 800 ns only if it waits no
-more than 301 ns, 0.05 + 0.95 x 301 / 622 = 51% in all, and less when other
-ports have completions queued.
+A read request misses 500 ns even on an idle link. A posted write (425 ns idle)
+meets it only if it waits no more than 75 ns, which happens on an idle link (5%
+of the time) or in the last 75 ns of a frame (0.95 x 75 / 1,867), 9% in all. A
+completion meets 800 ns only if it waits no more than 342 ns,
+0.05 + 0.95 x 342 / 622 = 57% in all, and less when other ports have
+completions queued or when it waits behind another completion of its own read,
+as on an idle link.
 
 The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
-downstream link 95% busy with frames of 1.87 µs, so the mean request latency is
-1.34 µs. To bound the wait by 44 ns every frame would have to be shorter than 7
-bytes, and the shortest frame carrying a request is 24 bytes. The completion
-target of 800 ns is met on average at full load, by 5 ns, but not in the worst
-case. We keep both targets and report the idle and loaded figures measured per
-port.
+downstream link 95% busy with frames of 1.87 µs, so the mean read request
+latency is 1.42 µs. To bound a write's wait by 75 ns every frame would have to
+be shorter than 12 bytes, and the shortest frame carrying a request is 24 bytes.
+The completion target of 800 ns is met on average at full load, by 46 ns, but
+not in the worst case. We keep both targets and report the idle and loaded
+figures measured per port.
+
+The design therefore meets neither target in the worst case. On idle links it
+meets 500 ns for posted writes and misses it for reads by up to 48 ns, and it
+misses 800 ns for a completion that waits behind another completion of its
+read. At the promised load it misses both. The loaded case (``make tb-case
+CASE=tb_latency_load``, seed 53, 300 µs, commit 8fa10a6) finds 0.7% of
+requests and 18 to 24% of completions within target per port, with completion
+medians of 1.15 to 1.28 µs. That is below the 57% above, because a loaded
+completion also waits behind the other completions of its read and of the
+other ports, 383 ns on average in the merge and 154 ns in the arbiter.
 
 
 Register map

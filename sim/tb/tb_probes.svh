@@ -174,6 +174,9 @@
     stage_table reads = new();
     stage_table writes = new();
     stage_table completions = new();
+    stage_table leading = new();
+    stage_table following = new();
+    tlp_item previous_needed[3];
     string rows[$] = '{"pins to deskew", "deskew to commit", "decode and queue", "tracker", "transmit mux",
                        "reorder and merge", "arbiter", "link transmit", "PHY transmit", "total"};
     int matched = 0;
@@ -194,6 +197,13 @@
       time pin_out = e.to_item.t_frame_first - 1ps * wire_out_ps[out_link];
       time deskew, commit, np_take, tracker_out, offer, link_take, phy_take;
       stage_table sums = c ? completions : e.is_write ? writes : reads;
+      stage_table split;
+
+      // A completion whose last needed piece is that of the completion before it left with it
+      if (c) begin
+        split = e.from_item == previous_needed[p] ? following : leading;
+        previous_needed[p] = e.from_item;
+      end
       if (in_key == "" || out_key == "") continue;
       deskew = probe_deskew[in_link].find(in_key, pin_in);
       commit = probe_commit[in_link].find(in_key, deskew);
@@ -244,6 +254,13 @@
       sums.add("total", pin_in, pin_out);
       if (c) begin
         stage_sample s = new();
+        split.add("pins to deskew", pin_in, deskew);
+        split.add("deskew to commit", deskew, commit);
+        split.add("reorder and merge", commit, offer);
+        split.add("arbiter", offer, link_take);
+        split.add("link transmit", link_take, phy_take);
+        split.add("PHY transmit", phy_take, pin_out);
+        split.add("total", pin_in, pin_out);
         s.port = p;
         s.key = out_key;
         s.at = '{pin_in, deskew, commit, offer, link_take, phy_take, pin_out};
@@ -253,10 +270,11 @@
     foreach (lost[stage]) unmatched = {unmatched, $sformatf(", %0d lost at %s", lost[stage], stage)};
     $display("STAGES %0d of %0d latency samples matched at every probe%s, mean / worst in ns", matched,
              model.latency_events.size(), unmatched);
-    $display("STAGES %-18s %13s  %13s  %13s", "stage", "read request", "write", "completion");
+    $display("STAGES %-18s %13s  %13s  %13s  %15s  %15s", "stage", "read request", "write", "completion",
+             "first of commit", "next of commit");
     foreach (rows[k])
-      $display("STAGES %-18s %13s  %13s  %13s", rows[k], reads.text(rows[k]), writes.text(rows[k]),
-               completions.text(rows[k]));
+      $display("STAGES %-18s %13s  %13s  %13s  %15s  %15s", rows[k], reads.text(rows[k]), writes.text(rows[k]),
+               completions.text(rows[k]), leading.text(rows[k]), following.text(rows[k]));
     slowest.rsort(s) with (s.at[6] - s.at[0]);
     for (int k = 0; k < param_int("STAGE_WORST", 5) && k < slowest.size(); k++)
       $display("STAGES slow completion port %0d %s at %0t: %0.0f ns, %0.0f to deskew, %0.0f to commit, %0.0f to offer, %0.0f to link, %0.0f to PHY, %0.0f to pins",
