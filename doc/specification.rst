@@ -1009,7 +1009,9 @@ in the cycle it starts. Its two descriptor beats join the pipeline two stages
 later and still lead the payload, and the first beat is offered three cycles
 after the start. A chunk starts only when those two stages are empty and the
 output queue has room for four beats, so the next completion of the head
-follows the last payload beat of the one before without a gap.
+follows the last payload beat of the one before without a gap. On an idle port
+the first beat is offered at most ten cycles after the commit of the last
+needed piece, and the completions that one commit releases leave back to back.
 
 Merged completions leave through a queue of eight beats and an output register,
 and a beat that finds the queue empty goes straight to the register. Error

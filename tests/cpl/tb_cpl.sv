@@ -954,6 +954,60 @@ module tb_cpl;
     return p;
   endfunction
 
+  // Merge timing on an idle port: the first beat is offered at most ten cycles after the commit,
+  // and the completions that one commit releases leave back to back
+  localparam int COMMIT_TO_OFFER = 10;
+
+  longint commit_at = -1;
+  longint offer_at[$];
+  longint end_at[$];
+
+  always @(posedge clk) begin
+    if (rst_n && rx_commit) commit_at = cycle;
+    if (rst_n && cpl_valid && cpl_beat.sop && (offer_at.size() == end_at.size())) offer_at.push_back(cycle);
+    if (rst_n && cpl_valid && cpl_ready && cpl_beat.eop) end_at.push_back(cycle);
+  end
+
+  task automatic case_latency();
+    piece_t f[$];
+    longint committed;
+    reset_dut();
+    cpl_stall = 0;
+    ep_hold = 1;
+
+    // 96 dwords from dword 48 of a 256-byte block: pieces of 16, 32, 32 and 16 dwords and
+    // completions of 16, 64 and 16 dwords, all in one frame
+    for (int round = 0; round < 4; round++) begin
+      int uid;
+      uid = reqs.size();
+      offer_at.delete();
+      end_at.delete();
+      add_request(REQ_MRD, 64'h1_0000_2000 + 64'(round * 'h1000) + 64'(48 * 4), 96, PLAN_OK, 0);
+      wait (ep.size() == 1);
+      repeat (10 + 7 * round) @(negedge clk);
+      f.delete();
+      f.push_back(directed_piece(uid, 0, 16, 0));
+      f.push_back(directed_piece(uid, 16, 32, 0));
+      f.push_back(directed_piece(uid, 48, 32, 0));
+      f.push_back(directed_piece(uid, 80, 16, 0));
+      send_directed(f);
+      committed = commit_at;
+      ep[0].off = 96;
+      ep_retire();
+      wait_done(2000);
+      check(offer_at.size() == 3 && end_at.size() == 3, $sformatf("three completions (%0d)", offer_at.size()));
+      if (offer_at.size() == 3 && end_at.size() == 3) begin
+        check(offer_at[0] - committed <= COMMIT_TO_OFFER,
+              $sformatf("first beat offered %0d cycles after the commit, at most %0d", offer_at[0] - committed,
+                        COMMIT_TO_OFFER));
+        check(offer_at[1] == end_at[0] + 1 && offer_at[2] == end_at[1] + 1,
+              $sformatf("completions of one commit back to back (ends %p, offers %p)", end_at, offer_at));
+        check(end_at[2] - offer_at[0] == 10 + 34 + 10 - 1, "54 beats in 54 cycles");
+      end
+    end
+    finish_case(1);
+  endtask
+
   // Counterexamples of the tracker model, replayed on the RTL
   task automatic case_model_cex();
     piece_t f[$];
@@ -1024,6 +1078,7 @@ module tb_cpl;
       "stamps":        case_stamps();
       "flush_edge":    case_flush_edge();
       "link_edge":     case_link_edge();
+      "latency":       case_latency();
       default: begin
         failed++;
         $display("%s: unknown case", case_name);
