@@ -91,6 +91,24 @@ depth fell from 10.1 to 5.0 cells. The merge alone went from 155.6 to 157.2 MHz
 (runs/2026-12-21-ooc-cpl-replicas) to 141.5 to 157.2 MHz, with the same worst
 path.
 
+## Checks
+
+On 8fa10a6 unless noted:
+
+| Check | Command | Result |
+|---|---|---|
+| unit cases | `make cpl-test` | 15 cases, 225,609 checks passed, 0 failed (with the new case latency, on the commit that adds it) |
+| new unit case on the old merge | case latency with cpl_merge.sv of 70896ab | fails: 14 cycles from commit to offer, six-cycle gaps |
+| stale stamp guard | case model_cex without the one-cycle wait | fails, 17 checks |
+| arbiter unit test | `make core-test` | 124 passed, 0 failed |
+| lint | `make lint` | clean |
+| completion port out of context | `make cpl-ooc` | met on every seed, table above |
+| planted fault 6 | `scripts/mutate/run.py --only 6` | caught by tb_rw_sizes (the merge's assertion aborts it) |
+| top-level cases | `make tb-case` for tb_rw_sizes, tb_poisoned_piece | pass |
+| histogram | tb_histogram | completion bins match bin for bin; request bins differ as before (listed miss) |
+| idle latency | tb_latency_idle, tb_latency_idle/short | fail, listed misses (requests 548 and 535 ns) |
+| CI set | `make tb-ci TB_JOBS=2` | 43 passed, 6 failed, all six listed misses; the target fails because tb_counters, a listed miss, passed (no unplanted bad-CRC frame this time) |
+
 ## Not done
 
 The second completion of a commit can only leave in the first one's frame if
