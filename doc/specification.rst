@@ -1662,7 +1662,7 @@ Latency budget
    * - Reorder buffer read and merge
      -
      - 186 / 511
-     - tb_latency_idle, commit to the merge offering the first beat, 111 for the first completion of a commit
+     - tb_latency_idle, commit to the merge offering the first beat, 112 / 178 for the first completion a commit releases
    * - Arbiter
      -
      - 33 / 33

@@ -9,8 +9,9 @@ commit together. The second completion then waits while the first streams out
 of the merge (34 beats for 256 bytes) and afterwards for the first one's frame
 on the upstream link (622 ns for 280 bytes), because the transmitter cuts the
 first completion through in a frame of its own. The merge wait is hidden behind
-that frame, so making the merge faster moves time from the merge probe to the
-link probe and leaves the total where it was.
+that frame, so a faster merge moves the second completion's wait from the merge
+probe to the link probe, and the second completion gains only what the first
+one gains.
 
 For example, on 70896ab port 2 committed pieces 4 and 5 at 165,542 ns. The
 merge fired the 256-byte completion at 165,620 and the link started its frame
@@ -45,18 +46,18 @@ completion samples, on 70896ab and on 8fa10a6:
 | Stage | Before | After |
 |---|---|---|
 | reorder and merge, all | 246 / 600 | 186 / 511 |
-| reorder and merge, first completion of a commit | 156 / 156 | 111 / 111 |
+| reorder and merge, first of two completions of a commit | 156 / 156 | 111 / 111 |
 | arbiter | 56 / 56 | 33 / 33 |
 | link transmit, all | 135 / 1,278 | 161 / 1,322 |
 | total, all | 674 / 1,909 | 631 / 1,916 |
-| total, first completion of a commit | 522 / 633 | 458 / 539 |
-| total, second completion of a commit | 875 / 1,155 | 809 / 1,080 |
-| total, completion released alone | 568 / 894 | 511 / 901 |
+| total, first of two completions of a commit | 522 / 633 | 458 / 539 |
+| total, second of two completions of a commit | 875 / 1,155 | 809 / 1,080 |
+| total, only completion of its commit | 568 / 894 | 511 / 901 |
 
 The rows split by kind leave out the frames that reached the host with a bad
 CRC and were replayed: one on 70896ab (1,909 and 1,762 ns), two on 8fa10a6
 (1,916, 1,831, 1,770 and 1,684 ns). Requests are unchanged (532 / 548 ns for
-reads, 425 / 449 for writes). The completion released alone that takes up to
+reads, 425 / 449 for writes). The only completion of a commit that takes up to
 901 ns is the last one of a read whose first four pieces share a frame. The
 upstream link needs 1,066 ns for the first two completions, and the fifth piece
 lands 640 ns after the first frame.
@@ -71,6 +72,11 @@ At the promised load (`make tb-case CASE=tb_latency_load`, seed 53, 300 µs):
 | reorder and merge | 451 / 1,844 ns | 383 / 1,667 ns |
 | read request median | 3,579 to 3,953 ns | 3,604 to 3,900 ns |
 | completion payload | 3.057 Gb/s | 3.050 Gb/s |
+
+The payload rate did not move beyond the spread between seeds. tb_rate_full
+(1 ms, seeds 50, 60 and 61, `build/tb/obj/Vtb_top +TEST=tb_rate_full` with the
+list's arguments) measured 3.010, 3.003 and 2.981 Gb/s of completions on 70896ab
+and 2.985, 2.972 and 3.000 Gb/s on 8fa10a6, with 3.144 Gb/s of writes on both.
 
 Out of context at 120 MHz (`make cpl-ooc`, seeds 1 to 3) on 8fa10a6:
 
