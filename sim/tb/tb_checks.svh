@@ -12,8 +12,10 @@
   `define TB_CHECK_TX_BEAT(i)   dut.link_tx_beat[i]
   `define TB_CHECK_SPI_WRITE    (dut.u_regs.spi_req && dut.u_regs.spi_write)
   `define TB_CHECK_IB_WRITE     (dut.u_regs.u_bank.ib_state == 3'd1)
+  `define TB_CHECK_IB_READ      (dut.u_regs.u_bank.ib_state == 3'd3)
   `define TB_CHECK_COUNTER_WORD dut.u_regs.u_core.u_counters.u_ram.mem
   `define TB_CHECK_HIST_WORD(p) dut.u_regs.u_core.g_hist[p].u_hist.u_ram.mem
+  `define TB_CHECK_LINK_DOWN(i) dut.link_down_event[i]
 `endif
 
   localparam int CHECK_LINK_FRAMES_RX = 'h00;
@@ -346,12 +348,14 @@
   longint check_reg_cycle;
   longint check_spi_write_cycle;
   longint check_ib_write_cycle;
+  longint check_ib_read_cycle;
 
   always @(posedge `TB_REG_CLOCK) begin
     if (check_collision_on) begin
       check_reg_cycle++;
       if (`TB_CHECK_SPI_WRITE && check_spi_write_cycle < 0) check_spi_write_cycle = check_reg_cycle;
       if (`TB_CHECK_IB_WRITE && check_ib_write_cycle < 0) check_ib_write_cycle = check_reg_cycle;
+      if (`TB_CHECK_IB_READ && check_ib_read_cycle < 0) check_ib_read_cycle = check_reg_cycle;
     end
   end
 
@@ -1789,6 +1793,386 @@
     drain();
   endtask
 
+  // Counter clear, then a read at once
+  // Events of port 2, an unsupported read and an unclaimed write make the counters below
+  // non-zero. Each trial clears them with CONTROL bit 8 and reads them at once. No event
+  // follows the clear and no tag is in use, so every read must return 0.
+  task automatic check_clear_events(bit [7:0] data[$]);
+    request_record r;
+    for (int n = 0; n < 4; n++) begin
+      host.write(page_address(2, 'h100 + 64 * n), data);
+      host.read(page_address(2, 'h400 + 64 * n), 64, r);
+    end
+    host.read(64'h0000_0030_0000_0000, 4, r);
+    host.write(64'h0000_0000_7000_0000, data);
+    check_wait_quiet();
+  endtask
+
+  task automatic check_clear_targets(output int targets[$], output string names[$]);
+    bit [31:0] values[$];
+    int offsets[$];
+    int request_bin = -1;
+    int completion_bin = -1;
+    for (int bin = 0; bin < 16; bin++) offsets.push_back(REG_HIST_BASE + 'h400 + 4 * bin);
+    for (int bin = 0; bin < 48; bin++) offsets.push_back(REG_HIST_BASE + 'h500 + 4 * bin);
+    check_read_many(offsets, values);
+    foreach (values[k]) if (values[k] != 0) begin
+      if (k < 16 && request_bin < 0) request_bin = k;
+      if (k >= 16) completion_bin = k - 16;
+    end
+    if (request_bin < 0 || completion_bin < 0) case_fail("the traffic of port 2 reached no histogram bin");
+
+    // The bins and counters cleared last come first, so the first reads are the quickest
+    targets = '{REG_HIST_BASE + 'h500 + 4 * completion_bin, REG_ERR_UNCLAIMED, REG_ERR_UR,
+                check_link_reg(3, CHECK_LINK_FRAMES_TX), check_link_reg(3, CHECK_LINK_FRAMES_RX),
+                check_port_reg(2, 'h18), REG_HIST_BASE + 'h400 + 4 * request_bin};
+    names = '{$sformatf("HIST_CPL_2 bin %0d", completion_bin), "ERR_UNCLAIMED", "ERR_UR", "port 2 FRAMES_TX",
+              "port 2 FRAMES_RX", "PORT2_TAG_HWM", $sformatf("HIST_REQ_2 bin %0d", request_bin)};
+  endtask
+
+  task automatic check_clear_before(int targets[$], string names[$]);
+    bit [31:0] values[$];
+    check_read_many(targets, values);
+    foreach (values[k])
+      if (values[k] == 0) case_fail($sformatf("%s reads 0 before the clear, so the clear cannot be seen", names[k]));
+  endtask
+
+  task automatic check_clear_after(string how, int targets[$], string names[$], bit [31:0] values[$]);
+    foreach (targets[k]) begin
+      bit [31:0] expected = check_planted("clear") ? 32'h1 : 32'h0;
+      $display("tb: %s: %s reads %0d", how, names[k], values[k]);
+      if (values[k] !== expected)
+        case_fail($sformatf("%s: %s reads %0d right after the counter clear, expected %0d", how, names[k], values[k],
+                            expected));
+    end
+  endtask
+
+  task automatic case_clear_read();
+    bit ok;
+    bit [7:0] data[$];
+    int targets[$];
+    string names[$];
+    bring_up(ok);
+    if (!ok) return;
+    random_data(64, data);
+
+    // In-band: the write and the reads leave in one upstream frame
+    repeat (param_int("TRIALS", 1)) begin
+      request_record records[$];
+      bit [31:0] values[$];
+      int frames;
+      check_clear_events(data);
+      check_clear_targets(targets, names);
+      check_clear_before(targets, names);
+      check_settle_link(0);
+      frames = host_link.frames_tx;
+      host.register_write(REG_CONTROL, 32'h0000_0107);
+      foreach (targets[k]) begin
+        request_record r;
+        host.read(model.bar0_base() + 64'(targets[k]), 4, r);
+        records.push_back(r);
+      end
+      check_wait_quiet();
+      if (host_link.frames_tx - frames != 1)
+        case_fail($sformatf("the clear and its reads took %0d upstream frames, not one", host_link.frames_tx - frames));
+      foreach (records[k]) values.push_back(records[k].register_value);
+      check_clear_after("in-band clear, reads in the same frame", targets, names, values);
+    end
+
+    // SPI clear, and one in-band read that reaches the register file a few reg_clk
+    // cycles after the SPI write is applied, so that the register file serves it after
+    // the clear. Each side's delay to the register bank is measured alone first.
+`ifndef TB_NETLIST
+    begin
+      time spi_latency;
+      time read_latency;
+      int after[$] = '{1, 3, 8};
+      check_collision_on = 1;
+      begin
+        time start = $time;
+        check_spi_write_cycle = -1;
+        fork spi.write_register(REG_CONTROL, 32'h0000_0007); join_none
+        wait (check_spi_write_cycle >= 0);
+        spi_latency = $time - start;
+        #2us;
+      end
+      begin
+        request_record r;
+        time start;
+        check_settle_link(0);
+        start = $time;
+        check_ib_read_cycle = -1;
+        host.read(model.bar0_base() + REG_ID, 4, r);
+        wait (check_ib_read_cycle >= 0);
+        read_latency = $time - start;
+        check_wait_quiet();
+      end
+      $display("tb: SPI write reaches the bank %0t after its frame starts, an in-band read %0t after it is sent",
+               spi_latency, read_latency);
+      foreach (after[n]) begin
+        int k = n % 3;
+        request_record r;
+        bit [31:0] values[$];
+        int one_target[$];
+        string one_name[$];
+        check_clear_events(data);
+        check_clear_targets(targets, names);
+        check_clear_before(targets, names);
+        one_target = '{targets[k]};
+        one_name = '{names[k]};
+        check_settle_link(0);
+        check_spi_write_cycle = -1;
+        check_ib_read_cycle = -1;
+        fork
+          spi.write_register(REG_CONTROL, 32'h0000_0107);
+          begin
+            #(spi_latency - read_latency + 40ns * after[n]);
+            host.read(model.bar0_base() + 64'(targets[k]), 4, r);
+          end
+        join
+        check_wait_quiet();
+        values.push_back(r.register_value);
+        $display("tb: SPI clear in reg_clk cycle %0d, in-band read of %s in cycle %0d", check_spi_write_cycle,
+                 names[k], check_ib_read_cycle);
+        if (check_ib_read_cycle > check_spi_write_cycle)
+          check_clear_after($sformatf("SPI clear, in-band read %0d cycles later", check_ib_read_cycle -
+                                      check_spi_write_cycle), one_target, one_name, values);
+        else $display("tb: the read reached the bank before the clear was applied, so it is not judged");
+      end
+      check_collision_on = 0;
+    end
+`else
+    case_fail("the register bank probes are not reachable in the netlist");
+`endif
+
+    // SPI clear, then SPI reads, the first in the next frame
+    begin
+      bit [31:0] values[$];
+      check_clear_events(data);
+      check_clear_targets(targets, names);
+      check_clear_before(targets, names);
+      spi.write_register(REG_CONTROL, 32'h0000_0107);
+      targets = targets[0:2];
+      names = names[0:2];
+      foreach (targets[k]) begin
+        bit [31:0] value;
+        spi.read_register(targets[k], value);
+        values.push_back(value);
+      end
+      check_clear_after("SPI clear, SPI reads at once", targets, names, values);
+    end
+    check_expect(REG_CONTROL, 32'h7, '1, "CONTROL after the clears");
+    traffic_all_ports(4, 4, 512, 50, 0);
+    drain();
+  endtask
+
+  // Limits moved under load, then all three links lost
+  // Ports 0 and 2 hold 44 reads each when their limits drop to 0 and port 1's rises to
+  // 132, and port 1 is then offered 132 reads. At most 135 tags may be in use on the three
+  // ports, the 142 error completions that fit the sweep less the 7 requests the non-posted
+  // queues can hold. Every transmit pair then fails, the slowest loss to detect, and every
+  // read outstanding at the fault must end within 20 us of it, and within the 8.10 us left
+  // after the worst detection of 11.90 us.
+  localparam int  CHECK_TAGS_ALLOWED = 135;
+  localparam time CHECK_SWEEP_AFTER_DETECTION = 20us - 11.9us;
+
+  time check_down_at[3];
+  bit  check_down_watch;
+  time check_write_taken_at[3];
+  bit  check_write_watch;
+  int  check_tags_peak;
+  time check_tags_peak_at;
+  bit  check_tags_watch;
+
+`ifndef TB_NETLIST
+  always @(posedge `TB_CORE_CLOCK)
+    if (check_down_watch)
+      for (int p = 0; p < 3; p++) if (`TB_CHECK_LINK_DOWN(p + 1) && check_down_at[p] == 0) check_down_at[p] = $time;
+
+  always @(posedge `TB_CORE_CLOCK)
+    if (check_write_watch)
+      for (int p = 0; p < 3; p++)
+        if (`TB_CHECK_TX_VALID(p + 1) && `TB_CHECK_TX_READY(p + 1) && `TB_CHECK_TX_BEAT(p + 1).sop &&
+            check_write_taken_at[p] == 0)
+          check_write_taken_at[p] = $time;
+`endif
+
+  // The endpoints hold every read, so the reads they hold are tags the bridge has in use
+  task automatic check_watch_tags();
+    check_tags_peak = 0;
+    check_tags_watch = 1;
+    fork
+      while (check_tags_watch) begin
+        int sum = 0;
+        for (int p = 0; p < 3; p++) sum += endpoint[p].pending_count();
+        if (sum > check_tags_peak) begin
+          check_tags_peak = sum;
+          check_tags_peak_at = $time;
+        end
+        #20ns;
+      end
+    join_none
+  endtask
+
+  task automatic check_wait_settled(time limit);
+    time stop = $time + limit;
+    time still_since = $time;
+    int last = -1;
+    while ($time < stop && $time - still_since < 10us) begin
+      int sum = 0;
+      for (int p = 0; p < 3; p++) sum += endpoint[p].reads_received;
+      if (sum != last || host_link.queued() != 0) begin
+        last = sum;
+        still_since = $time;
+      end
+      #200ns;
+    end
+    if ($time - still_since < 10us) case_fail($sformatf("reads still reaching the endpoints after %0t", limit));
+  endtask
+
+  task automatic case_limit_sweep();
+    bit ok;
+    request_record r;
+    bit [31:0] values[$];
+    int offsets[$];
+    int lowered_reads[2];
+    int ca_before[3];
+    int in_use = 0;
+    int owed = 0;
+    time fault_at[3];
+    int unsigned lost_seq;
+    time answered_at[3];
+    int queued_reads = param_int("QUEUED_READS", 6);
+    bring_up(ok);
+    if (!ok) return;
+`ifdef TB_NETLIST
+    case_fail("the link-loss probe is not reachable in the netlist");
+    return;
+`else
+    for (int p = 0; p < 3; p++) endpoint[p].hold = 1;
+    check_watch_tags();
+
+    // Ports 0 and 2 fill to their default limit
+    for (int n = 0; n < 44; n++) begin
+      host.read(random_address(0, 256, 0), 256, r);
+      host.read(random_address(2, 256, 0), 256, r);
+    end
+    wait_pending(0, 44, 60us);
+    wait_pending(2, 44, 60us);
+
+    // Two limits lowered below the tags in use, the third raised to the whole sum
+    host.register_write(check_port_reg(0, 'h10), 0);
+    host.register_write(check_port_reg(2, 'h10), 0);
+    host.register_write(check_port_reg(1, 'h10), 132);
+    offsets = '{check_port_reg(0, 'h10), check_port_reg(1, 'h10), check_port_reg(2, 'h10)};
+    check_read_many(offsets, values);
+    $display("tb: limits now %0d/%0d/%0d", values[0], values[1], values[2]);
+    lowered_reads[0] = endpoint[0].reads_received;
+    lowered_reads[1] = endpoint[2].reads_received;
+
+    // Port 1 is offered its whole limit, and a few reads wait for the lowered ports
+    for (int n = 0; n < 132; n++) host.read(random_address(1, 256, 0), 256, r);
+    for (int n = 0; n < queued_reads; n++) host.read(random_address((n % 2) * 2, 256, 0), 256, r);
+    check_wait_settled(150us);
+
+    offsets = '{check_port_reg(0, 'h14), check_port_reg(1, 'h14), check_port_reg(2, 'h14)};
+    check_read_many(offsets, values);
+    foreach (values[p]) in_use += int'(values[p][8:0]);
+    $display("tb: tags in use %0d/%0d/%0d, %0d in all; the endpoints hold %0d/%0d/%0d", values[0][8:0],
+             values[1][8:0], values[2][8:0], in_use, endpoint[0].pending_count(), endpoint[1].pending_count(),
+             endpoint[2].pending_count());
+    if (check_planted("tags")) in_use = CHECK_TAGS_ALLOWED + 1;
+    if (in_use > CHECK_TAGS_ALLOWED)
+      case_fail($sformatf("PORTp_STATUS shows %0d tags in use on the three ports, more than the %0d the sweep allows",
+                          in_use, CHECK_TAGS_ALLOWED));
+    if (endpoint[0].reads_received != lowered_reads[0] || endpoint[2].reads_received != lowered_reads[1])
+      case_fail($sformatf("ports 0 and 2 issued %0d and %0d reads after their limits dropped to 0",
+                          endpoint[0].reads_received - lowered_reads[0], endpoint[2].reads_received - lowered_reads[1]));
+
+    // Every transmit pair fails inside a write frame, past its descriptor, so that each
+    // endpoint finds the damage only at the frame's CRC. It then hunts to its deadline
+    // and retrains, the slowest loss to detect.
+    check_tags_watch = 0;
+    for (int p = 0; p < 3; p++) begin
+      owed += model.open_count_port(p);
+      ca_before[p] = model.ca_seen[p];
+      check_down_at[p] = 0;
+      check_write_taken_at[p] = 0;
+      answered_at[p] = 0;
+      fault_at[p] = 0;
+    end
+    check_down_watch = 1;
+    check_write_watch = 1;
+    lost_seq = model.next_seq;
+    for (int p = 0; p < 3; p++) begin
+      bit [7:0] data[$];
+      random_data(256, data);
+      host.write(page_address(p, 'h800), data);
+    end
+    for (int p = 0; p < 3; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          time stop = $time + 20us;
+          while (check_write_taken_at[q] == 0 && $time < stop) #10ns;
+          if (check_write_taken_at[q] == 0) case_fail($sformatf("port %0d never started the write frame", q));
+          else #(check_write_taken_at[q] + 1ns * param_int("STICK_NS", 350) - $time);
+          fault_at[q] = $time;
+          model.port_lost(q);
+          port_link[q].stick_lane(1, 40us);
+        end
+      join_none
+    end
+    begin
+      time stop = $time + 50us;
+      bit all = 0;
+      while (!all && $time < stop) begin
+        all = 1;
+        for (int p = 0; p < 3; p++) begin
+          if (fault_at[p] != 0 && answered_at[p] == 0 && model.open_before(p, lost_seq) == 0) answered_at[p] = $time;
+          if (answered_at[p] == 0) all = 0;
+        end
+        #20ns;
+      end
+    end
+    check_down_watch = 0;
+    check_write_watch = 0;
+
+    $display("tb: %0d reads owed at the fault, peak of %0d held at the endpoints at %0t", owed, check_tags_peak,
+             check_tags_peak_at);
+    if (check_tags_peak > CHECK_TAGS_ALLOWED)
+      case_fail($sformatf("the endpoints held %0d reads at once, more than the %0d tags in use the sweep allows",
+                          check_tags_peak, CHECK_TAGS_ALLOWED));
+    for (int p = 0; p < 3; p++) begin
+      $display("tb: port %0d: fault %0t after its write frame started, loss seen %0t after the fault, last answer %0t after it, %0d CA",
+               p, fault_at[p] - check_write_taken_at[p], check_down_at[p] - fault_at[p], answered_at[p] - fault_at[p],
+               model.ca_seen[p] - ca_before[p]);
+      if (check_down_at[p] == 0) case_fail($sformatf("port %0d never saw its link lost", p));
+      if (answered_at[p] == 0 || answered_at[p] > fault_at[p] + 20us)
+        case_fail($sformatf("port %0d: reads outstanding at the fault answered %0t after it, beyond 20 us", p,
+                            (answered_at[p] == 0) ? $time - fault_at[p] : answered_at[p] - fault_at[p]));
+      else if (check_down_at[p] != 0 && answered_at[p] > check_down_at[p] + CHECK_SWEEP_AFTER_DETECTION)
+        case_fail($sformatf("port %0d: sweep ends %0t after the loss was seen, beyond the %0t left after the worst detection",
+                            p, answered_at[p] - check_down_at[p], CHECK_SWEEP_AFTER_DETECTION));
+    end
+
+    // The ports come back with their tags free
+    for (int p = 0; p < 3; p++) wait_port_open(p, 0, 20us);
+    offsets = '{check_port_reg(0, 'h14), check_port_reg(1, 'h14), check_port_reg(2, 'h14)};
+    check_read_many(offsets, values);
+    foreach (values[p]) if (values[p][8:0] != 0) case_fail($sformatf("port %0d holds %0d tags after the sweep", p,
+                                                                     values[p][8:0]));
+    for (int p = 0; p < 3; p++) endpoint[p].hold = 0;
+    #(fault_at[2] + 41us - $time);
+    for (int p = 0; p < 3; p++) restore_port(p, 300us);
+    host.register_write(check_port_reg(1, 'h10), 44);
+    host.register_write(check_port_reg(0, 'h10), 44);
+    host.register_write(check_port_reg(2, 'h10), 44);
+    traffic_all_ports(6, 4, 512, 50, 0);
+    drain();
+`endif
+  endtask
+
   // Dispatch
   task automatic run_check_case(string name, output bit found);
     found = 1'b1;
@@ -1806,6 +2190,8 @@
     else if (name == "tb_stuck_rx_ones") case_stuck_rx(1);
     else if (name == "tb_stuck_rx_zeros") case_stuck_rx(0);
     else if (name == "tb_port_down_rate") case_port_down_rate();
+    else if (name == "tb_clear_read") case_clear_read();
+    else if (name == "tb_limit_sweep") case_limit_sweep();
     else found = 1'b0;
 `ifndef TB_NETLIST
     if (check_crc_on)
