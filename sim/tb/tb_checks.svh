@@ -517,7 +517,8 @@
       regs.push_back('{check_port_reg(p, 'h18), 32'h0, 32'h0000_01FF, 1});
     end
     for (int i = 0; i < 4; i++) begin
-      for (int field = 0; field < 'h20; field += 4) regs.push_back('{check_link_reg(i, field), 32'h0, '1, 0});
+      for (int field = 0; field < 'h20; field += 4)
+        regs.push_back('{check_link_reg(i, field), 32'h0, '1, i != 0 || field > CHECK_LINK_FRAMES_TX});
       regs.push_back('{check_link_reg(i, CHECK_LINK_LAST_DOWN), 32'h0, 32'h7, 1});
     end
     for (int lane = 0; lane < 12; lane++) regs.push_back('{REG_TRAIN_BASE + 4 * lane, 32'h0, 32'h0000_8FFF, 0});
@@ -563,6 +564,7 @@
     end
     foreach (ro[k]) begin
       bit [31:0] value = first[rw.size() + k];
+      if (check_planted("walk") && ro[k].offset == check_link_reg(3, CHECK_LINK_CRC)) value ^= 32'h1;
       if (ro[k].reset_known && ro[k].offset != REG_STATUS && value !== ro[k].reset)
         case_fail($sformatf("read-only 0x%04h reads 0x%08h after reset, expected 0x%08h", ro[k].offset, value,
                             ro[k].reset));
@@ -575,6 +577,17 @@
     for (int lane = 0; lane < 12; lane++)
       if (!first[rw.size() + 9 + 36 + lane][15])
         case_fail($sformatf("TRAIN of lane %0d 0x%08h without its lock bit", lane, first[rw.size() + 9 + 36 + lane]));
+
+    // Every histogram bin, request and completion, before any traffic to a port
+    offsets.delete();
+    for (int p = 0; p < 3; p++) for (int bin = 0; bin < 128; bin++) offsets.push_back(REG_HIST_BASE + 'h200 * p + 4 * bin);
+    check_read_many(offsets, second);
+    if (check_planted("walk")) second[200] ^= 32'h1;
+    foreach (second[k])
+      if (second[k] !== 0) case_fail($sformatf("histogram word 0x%04h reads %0d after reset", offsets[k], second[k]));
+    $display("tb: not checked in-band: 0x000C STATUS reset value 0, because an in-band access needs the host link up (tb_regs_spi reads it over SPI)");
+    $display("tb: not checked in-band: 0x0100 and 0x0104 upstream FRAMES_RX and FRAMES_TX reset value 0, because they count these very reads");
+    $display("tb: not checked in-band: 0x0200 to 0x022C TRAIN reset values, because the table gives none and every lane trains before the first access");
 
     // Writable bits: every pattern reads back through the register's mask. The port
     // windows, BAR0 and the enables move traffic, so nothing else is in flight meanwhile.
@@ -657,6 +670,31 @@
       host.write(model.bar0_base() + REG_BRIDGE_ID, data);
     end
     check_expect(REG_BRIDGE_ID, 32'h100, '1, "BRIDGE_ID after a two-dword write");
+    check_wait_quiet();
+
+    // CONTROL bit 8 clears the counters and reads 0
+    begin
+      bit [31:0] value;
+      check_read(REG_ERR_UR, value);
+      if (value == 0) case_fail("ERR_UR reads 0 before the clear");
+      check_clear_counters();
+      check_expect(REG_ERR_UR, check_planted("walk") ? 1 : 0, '1, "ERR_UR after an in-band clear");
+      check_expect(REG_ERR_UNCLAIMED, 0, '1, "ERR_UNCLAIMED after an in-band clear");
+    end
+
+    // CONTROL bits [14:12] retrain a port with loss reason 6 and read 0
+    begin
+      bit [31:0] downs;
+      check_read(check_link_reg(1, CHECK_LINK_DOWNS), downs);
+      model.port_lost(0);
+      host.register_write(REG_CONTROL, 32'h0000_1007);
+      check_expect(REG_CONTROL, 32'h7, '1, "CONTROL after a retrain of port 0");
+      check_wait_status(1, 0, 20us);
+      restore_port(0, 300us);
+      check_expect(check_link_reg(1, CHECK_LINK_DOWNS), downs + 1, '1, "port 0 LINK_DOWNS after a retrain");
+      check_expect(check_link_reg(1, CHECK_LINK_LAST_DOWN), check_planted("walk") ? 5 : 6, '1,
+                   "port 0 LAST_DOWN after a retrain");
+    end
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
   endtask
@@ -669,32 +707,47 @@
     bit [31:0] value;
     bit [7:0] in[$];
     check_reg_t rw[$];
+    bit walk = param_int("SPI_WALK", 0) != 0;
     if (spi.half_period != 100ns) case_fail("SPI master not at 5 MHz");
     check_rw_registers(rw);
     fork
       bring_up(ok, 0);
-      begin
+      if (!walk) begin
         wait (board_reset_n === 1'b1);
 `ifndef TB_NETLIST
         wait (`TB_REG_RESET_NET === 1'b1);
 `endif
         #1us;
         if (spi_miso !== 1'b0) case_fail("MISO not low while CS is high");
+        check_spi_expect(REG_STATUS, check_planted("walk") ? 32'h10 : 32'h0, '1, "STATUS before any receiver has trained");
         check_spi_expect(REG_ID, 32'h534C_5450, '1, "ID");
         check_spi_expect(REG_VERSION, 32'h0001_0000, '1, "VERSION");
         foreach (rw[k]) begin
           bit [31:0] expected = rw[k].reset;
           if (check_planted("reset") && k == 0) expected ^= 32'h2;
-          if (rw[k].offset >= check_port_reg(1, 0)) continue;
           check_spi_expect(rw[k].offset, expected, '1, "reset value");
         end
+        for (int p = 0; p < 3; p++) begin
+          check_spi_expect(check_port_reg(p, 'h14), 0, '1, "PORTp_STATUS after reset");
+          check_spi_expect(check_port_reg(p, 'h18), (check_planted("walk") && p == 2) ? 1 : 0, '1,
+                           "PORTp_TAG_HWM after reset");
+        end
+        for (int i = 0; i < 4; i++) check_spi_expect(check_link_reg(i, CHECK_LINK_LAST_DOWN), 0, '1, "LAST_DOWN after reset");
         check_spi_expect(check_link_reg(2, CHECK_LINK_CRC), 0, '1, "CRC_ERRORS of port 1 after reset");
         check_spi_expect(REG_ERR_UR, 0, '1, "ERR_UR after reset");
         check_spi_expect(REG_HIST_BASE + 'h200 + 4 * 5, 0, '1, "histogram bin after reset");
+        $display("tb: not checked over SPI: reset values of the link counters other than 0x0188, of 0x0300 and 0x0308 to 0x032C and of the histogram words other than 0x1214, at 12.8 us per SPI read (tb_regs_inband reads them in-band)");
+        $display("tb: not checked over SPI: 0x0200 to 0x022C TRAIN reset values, because the table gives none");
       end
     join
     if (!ok) return;
     program_windows();
+    if (walk) begin
+      check_spi_walk();
+      traffic_all_ports(4, 4, 512, 50, 0);
+      drain();
+      return;
+    end
 
     // Read-write registers written over SPI and read both ways
     check_spi_expect(check_port_reg(2, 'h0), default_port_base(2), '1, "PORT2_BASE_LO written in-band");
@@ -747,8 +800,128 @@
     #2us;
     check_spi_expect(REG_ERR_UR, 0, '1, "ERR_UR after a clear over SPI");
     check_spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL clear bit reads 0");
+    $display("tb: every writable field over SPI is walked with +SPI_WALK=1");
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
+  endtask
+
+  // Every writable field over SPI, read back over SPI and in-band, with its side effect
+  task automatic check_spi_walk();
+    request_record r;
+    int offsets[$];
+    bit [31:0] was[$];
+    bit [31:0] now[$];
+
+    // Identification and BAR0: an in-band access follows BAR0 to its new base
+    check_spi_write(REG_BRIDGE_ID, 32'hFFFF_C3A5);
+    check_spi_expect(REG_BRIDGE_ID, 32'h0000_C3A5, '1, "BRIDGE_ID over SPI");
+    check_expect(REG_BRIDGE_ID, 32'h0000_C3A5, '1, "BRIDGE_ID over SPI, read in-band");
+    check_spi_write(REG_BRIDGE_ID, 32'h100);
+    check_spi_write(REG_BAR0_HI, 32'h0000_0001);
+    check_spi_expect(REG_BAR0_HI, check_planted("walk") ? 32'h0000_0003 : 32'h0000_0001, '1, "BAR0_BASE_HI over SPI");
+    check_expect(REG_ID, 32'h534C_5450, '1, "ID at the BAR0 base moved above 4 GB over SPI");
+    check_expect(REG_BAR0_HI, 32'h0000_0001, '1, "BAR0_BASE_HI over SPI, read in-band");
+    check_spi_write(REG_BAR0_HI, 32'h0);
+    check_spi_write(REG_BAR0_LO, 32'hFEA0_1FFF);
+    check_spi_expect(REG_BAR0_LO, 32'hFEA0_0000, '1, "BAR0_BASE_LO over SPI");
+    check_expect(REG_ID, 32'h534C_5450, '1, "ID at the BAR0 base moved over SPI");
+    check_expect(REG_BAR0_LO, 32'hFEA0_0000, '1, "BAR0_BASE_LO over SPI, read in-band");
+    check_spi_write(REG_BAR0_LO, 32'hFEB0_0000);
+
+    // Port windows: base above limit turns a window off, so its old range gets UR
+    for (int p = 0; p < 3; p++) begin
+      bit [31:0] pattern = 32'h1111_1111 * (p + 1);
+      check_spi_write(check_port_reg(p, 'h0), 32'h8765_4323 ^ pattern);
+      check_spi_write(check_port_reg(p, 'h4), 32'h0000_0012 + p);
+      check_spi_write(check_port_reg(p, 'h8), 32'h0123_4567 ^ pattern);
+      check_spi_write(check_port_reg(p, 'hC), 32'h0000_0011 + p);
+      check_spi_expect(check_port_reg(p, 'h0), (32'h8765_4323 ^ pattern) & 32'hFFFF_FFFC, '1, "PORTp_BASE_LO over SPI");
+      check_spi_expect(check_port_reg(p, 'h4), 32'h0000_0012 + p, '1, "PORTp_BASE_HI over SPI");
+      check_spi_expect(check_port_reg(p, 'h8), (32'h0123_4567 ^ pattern) & 32'hFFFF_FFFC, '1, "PORTp_LIMIT_LO over SPI");
+      check_spi_expect(check_port_reg(p, 'hC), 32'h0000_0011 + p, '1, "PORTp_LIMIT_HI over SPI");
+    end
+    offsets.delete();
+    for (int p = 0; p < 3; p++) for (int field = 0; field < 'h10; field += 4) offsets.push_back(check_port_reg(p, field));
+    check_read_many(offsets, now);
+    foreach (offsets[k])
+      if (now[k] !== model.registers[offsets[k]])
+        case_fail($sformatf("0x%04h reads 0x%08h in-band after an SPI write, expected 0x%08h", offsets[k], now[k],
+                            model.registers[offsets[k]]));
+    for (int p = 0; p < 3; p++) host.read(default_port_base(p) + 64'h100, 64, r);
+    check_wait_quiet();
+
+    // Outstanding limits: bits [31:8] ignored, each value within the clamp
+    for (int p = 0; p < 3; p++) check_spi_write(check_port_reg(p, 'h10), 32'h0000_3320 + p);
+    for (int p = 0; p < 3; p++) begin
+      check_spi_expect(check_port_reg(p, 'h10), 32'h20 + p, '1, "PORTp_NP_LIMIT over SPI");
+      check_expect(check_port_reg(p, 'h10), 32'h20 + p, '1, "PORTp_NP_LIMIT over SPI, read in-band");
+    end
+    for (int p = 0; p < 3; p++) check_spi_write(check_port_reg(p, 'h10), 44);
+    program_windows();
+
+    // CONTROL enable bits: a disabled port answers reads with CA, and retrains with
+    // flush once enabled again
+    check_spi_write(REG_CONTROL, 32'h0000_0003);
+    check_spi_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI");
+    check_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI, read in-band");
+    begin
+      int ca_before = model.ca_seen[2];
+      host.read(page_address(2, 'h100), 64, r);
+      check_wait_quiet();
+      if (check_planted("walk")) ca_before++;
+      if (model.ca_seen[2] != ca_before + 1) case_fail("a read to port 2 disabled over SPI did not end in CA");
+    end
+    model.port_lost(2);
+    check_spi_write(REG_CONTROL, 32'h0000_0007);
+    #2us;
+    restore_port(2, 300us);
+
+    // CONTROL retrain bit over SPI: the port's link goes down with reason 6, and the bit reads 0
+    begin
+      bit [31:0] downs;
+      check_read(check_link_reg(2, CHECK_LINK_DOWNS), downs);
+      model.port_lost(1);
+      check_spi_write(REG_CONTROL, 32'h0000_2007);
+      check_spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL retrain bit reads 0 over SPI");
+      restore_port(1, 300us);
+      check_spi_expect(check_link_reg(2, CHECK_LINK_DOWNS), downs + 1, '1, "port 1 LINK_DOWNS after an SPI retrain");
+      check_spi_expect(check_link_reg(2, CHECK_LINK_LAST_DOWN), check_planted("walk") ? 5 : 6, '1,
+                       "port 1 LAST_DOWN after an SPI retrain");
+    end
+
+    // CONTROL clear over SPI sets each tag high-water mark to the tags in use
+    endpoint[0].hold = 1;
+    for (int n = 0; n < 8; n++) host.read(page_address(0, 'h100 * n), 64, r);
+    wait_pending(0, 8, 20us);
+    endpoint[0].hold = 0;
+    check_wait_quiet();
+    endpoint[0].hold = 1;
+    for (int n = 0; n < 5; n++) host.read(page_address(0, 'h100 * n), 64, r);
+    wait_pending(0, 5, 20us);
+    check_spi_expect(check_port_reg(0, 'h18), 8, '1, "PORT0_TAG_HWM after 8 reads held");
+    spi.write_register(REG_CONTROL, 32'h0000_0107);
+    #2us;
+    check_spi_expect(check_port_reg(0, 'h18), check_planted("walk") ? 8 : 5, '1,
+                     "PORT0_TAG_HWM after an SPI clear, with 5 tags in use");
+    endpoint[0].hold = 0;
+    check_wait_quiet();
+
+    // Read-only registers ignore SPI writes
+    offsets = '{REG_VERSION, REG_STATUS, check_port_reg(0, 'h14), check_port_reg(0, 'h18),
+                check_link_reg(1, CHECK_LINK_FRAMES_RX), check_link_reg(1, CHECK_LINK_CRC),
+                check_link_reg(1, CHECK_LINK_DOWNS), check_link_reg(1, CHECK_LINK_LAST_DOWN), REG_TRAIN_BASE,
+                REG_ERR_MALFORMED, REG_ERR_UNCLAIMED, REG_HIST_BASE, REG_HIST_BASE + 'h400 + CHECK_HIST_CPL + 4 * 63};
+    check_read_many(offsets, was);
+    foreach (offsets[k]) spi.write_register(offsets[k], 32'hFFFF_FFFF);
+    check_read_many(offsets, now);
+    foreach (offsets[k]) begin
+      if (check_planted("walk") && k == 2) now[k] ^= 32'h1;
+      if (now[k] !== was[k])
+        case_fail($sformatf("read-only 0x%04h went from 0x%08h to 0x%08h across an SPI write of all ones", offsets[k],
+                            was[k], now[k]));
+    end
+    $display("tb: not checked over SPI: writes to PORT1 and PORT2 STATUS and TAG_HWM, to the link registers other than 0x0140, 0x0148, 0x015C and 0x0160, to TRAIN lanes 1 to 11, to 0x0304 to 0x0328, and to the histogram words other than 0x1000 and 0x15FC, at 11.2 us per SPI write (tb_regs_inband writes every one in-band, and tb_regs_spi writes 0x0000 and 0x0304)");
+    $display("tb: not checked: write-one-to-clear and clear-on-write, because the register table has neither; CONTROL bits 8 and [14:12] are write 1, read 0");
   endtask
 
   // Every register over SPI against the same register in-band, on a quiet bridge. This
