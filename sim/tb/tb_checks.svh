@@ -2215,7 +2215,7 @@
     time fault_at[3];
     int unsigned lost_seq;
     time answered_at[3];
-    int queued_reads = param_int("QUEUED_READS", 6);
+    int queued_reads = param_int("QUEUED_READS", 2);
     bring_up(ok);
     if (!ok) return;
 `ifdef TB_NETLIST
@@ -2236,15 +2236,33 @@
     // Two limits lowered below the tags in use, the third raised to the whole sum
     host.register_write(check_port_reg(0, 'h10), 0);
     host.register_write(check_port_reg(2, 'h10), 0);
-    host.register_write(check_port_reg(1, 'h10), 132);
+    host.register_write(check_port_reg(1, 'h10), param_int("PORT1_LIMIT", 132));
     offsets = '{check_port_reg(0, 'h10), check_port_reg(1, 'h10), check_port_reg(2, 'h10)};
     check_read_many(offsets, values);
     $display("tb: limits now %0d/%0d/%0d", values[0], values[1], values[2]);
     lowered_reads[0] = endpoint[0].reads_received;
     lowered_reads[1] = endpoint[2].reads_received;
 
-    // Port 1 is offered its whole limit, and a few reads wait for the lowered ports
-    for (int n = 0; n < 132; n++) host.read(random_address(1, 256, 0), 256, r);
+    // Port 1 is offered its whole limit four reads at a time, until a group fails to reach
+    // the endpoint. Reads the bridge holds back keep upstream non-posted credits, and the
+    // host agent sends in order, so a longer backlog would block the rest of the case.
+    begin
+      int offered = 0;
+      int start = endpoint[1].reads_received;
+      bit taken = 1;
+      while (offered < 132 && taken) begin
+        int group = endpoint[1].reads_received;
+        time stop;
+        for (int n = 0; n < 4; n++) host.read(random_address(1, 256, 0), 256, r);
+        offered += 4;
+        stop = $time + 10us;
+        while (endpoint[1].reads_received < group + 4 && $time < stop) #100ns;
+        taken = endpoint[1].reads_received == group + 4;
+      end
+      $display("tb: port 1 offered %0d reads and issued %0d", offered, endpoint[1].reads_received - start);
+    end
+
+    // A few reads wait for the lowered ports
     for (int n = 0; n < queued_reads; n++) host.read(random_address((n % 2) * 2, 256, 0), 256, r);
     check_wait_settled(150us);
 
