@@ -2060,6 +2060,7 @@
       time spi_latency;
       time read_latency;
       int after[$] = '{1, 3, 8};
+      int judged = 0;
       check_collision_on = 1;
       begin
         time start = $time;
@@ -2107,11 +2108,14 @@
         values.push_back(r.register_value);
         $display("tb: SPI clear in reg_clk cycle %0d, in-band read of %s in cycle %0d", check_spi_write_cycle,
                  names[k], check_ib_read_cycle);
-        if (check_ib_read_cycle > check_spi_write_cycle)
+        if (check_ib_read_cycle > check_spi_write_cycle) begin
+          judged++;
           check_clear_after($sformatf("SPI clear, in-band read %0d cycles later", check_ib_read_cycle -
                                       check_spi_write_cycle), one_target, one_name, values);
+        end
         else $display("tb: the read reached the bank before the clear was applied, so it is not judged");
       end
+      if (judged == 0) case_fail("no in-band read reached the register bank after the SPI clear");
       check_collision_on = 0;
     end
 `else
