@@ -28,6 +28,14 @@ package farend_pkg;
   localparam longint      CALIBRATION_PS      = 2_000_000;
   localparam int          EARLY_ACK_WORDS     = 32;
 
+  // Uses of the stream words of one direction, for the rate accounting
+  typedef enum int {
+    USE_PAYLOAD, USE_DESCRIPTOR, USE_FRAMING, USE_PAD, USE_REPLAY, USE_BAD,
+    USE_ACK, USE_CREDIT, USE_KEEPALIVE, USE_NAK, USE_RESYNC,
+    USE_IDLE, USE_IDLE_EMPTY, USE_IDLE_CREDIT, USE_IDLE_RETRY, USE_IDLE_OTHER, USE_TRAINING,
+    USE_COUNT
+  } word_use_t;
+
   // Reasons for leaving data mode, as counted in down_reasons
   typedef enum int {
     LOSS_CLOCK_STOP, LOSS_NO_LIFE, LOSS_HUNT, LOSS_REPLAYS, LOSS_FAR_TRAIN, LOSS_FORCED,
@@ -121,6 +129,10 @@ package farend_pkg;
     loss_reason_t     last_retrain_reason = LOSS_COUNT;
     time              last_ts_start = 0;
     tlp_item          dropped[$];
+    longint           tx_use[USE_COUNT];
+    longint           rx_use[USE_COUNT];
+    longint           sent_by_class[3];
+    longint           received_by_class[3];
 
     // Queues towards and from the testbench
     local tlp_item    send_queue[$];
@@ -154,6 +166,8 @@ package farend_pkg;
     local farend_frame retry[$];
     local bit [9:0]   next_seq = 10'd0;
     local bit [31:0]  frame_words[$];
+    local word_use_t  frame_uses[$];
+    local word_use_t  word_use;
     local int         frame_position = 0;
     local bit         in_frame = 1'b0;
     local farend_frame frame_record;
@@ -226,6 +240,10 @@ package farend_pkg;
     local int         rx_corrupt_word[$];
     local int         rx_corrupt_bit[$];
     local int         rx_frame_number = 0;
+    local longint     rx_frame_use[USE_COUNT];
+    local bit [9:0]   rx_seen_ack = 10'h3FF;
+    local bit [7:0]   rx_seen_limits = 8'h00;
+    local bit         rx_pad_due = 1'b0;
 
     function new(string name, farend_cfg cfg, virtual farend_wires w);
       this.name = name;
@@ -239,6 +257,11 @@ package farend_pkg;
       while ((4 * unit_words) % cfg.lanes != 0) unit_words++;
       unit_ui = 32 * unit_words / cfg.lanes;
       foreach (down_reasons[i]) down_reasons[i] = 0;
+      foreach (tx_use[i]) tx_use[i] = 0;
+      foreach (sent_by_class[i]) sent_by_class[i] = 0;
+      foreach (received_by_class[i]) received_by_class[i] = 0;
+      foreach (rx_use[i]) rx_use[i] = 0;
+      foreach (rx_frame_use[i]) rx_frame_use[i] = 0;
       for (int lane = 0; lane < 6; lane++) begin
         history[lane] = '0;
         late_phase[lane] = 1'b0;
@@ -290,6 +313,18 @@ package farend_pkg;
 
     function bit hunting();
       return rx_data_mode && rx_state == RX_HUNT;
+    endfunction
+
+    function int credits_left(int tclass);
+      return int'(4'(peer_limit[tclass] - consumed[tclass]));
+    endfunction
+
+    // Word counts so far, the received frame in progress included under its provisional uses
+    function void word_uses(output longint sent[USE_COUNT], output longint received[USE_COUNT]);
+      foreach (sent[i]) begin
+        sent[i] = tx_use[i];
+        received[i] = rx_use[i] + rx_frame_use[i];
+      end
     endfunction
 
     // Faults
@@ -368,6 +403,8 @@ package farend_pkg;
       accepted[0] = 0;
       accepted[1] = 0;
       rx_frame_tlps.delete();
+      frame_words_end(USE_BAD);
+      rx_pad_due = 1'b0;
       last_life = $time;
     endfunction
 
@@ -465,6 +502,7 @@ package farend_pkg;
         unit_starts_ts = ts_start_pending;
         ts_start_pending = 1'b0;
         ui_count = 64;
+        tx_use[USE_TRAINING] += 2 * lanes;
         if (far_ready_count >= 2 && control[0] && control[2]) ts_after_ready++;
         if (ts_after_ready >= TS_AFTER_READY) begin
           tx_training = 1'b0;
@@ -475,6 +513,7 @@ package farend_pkg;
           bit [31:0] word;
           bit        frame_end;
           word = next_tx_word(frame_end);
+          tx_use[word_use]++;
           for (int b = 0; b < 4; b++) begin
             int stream_byte = 4 * index + b;
             lane_bytes[stream_byte % lanes][stream_byte / lanes] = word[8*b +: 8];
@@ -544,27 +583,35 @@ package farend_pkg;
       return 4'((freed[tclass] + slots) % 16);
     endfunction
 
-    local function void start_frame(farend_frame record);
+    local function void start_frame(farend_frame record, word_use_t reason = USE_FRAMING);
       bit [31:0] header;
       bit [31:0] crc;
       frame_words.delete();
+      frame_uses.delete();
       if (record == null) begin
         controls_tx++;
         header = 32'h8000_0000;
         header[29:26] = advertised(0);
         header[25:22] = advertised(1);
         frame_words.push_back(header_fields(header));
+        frame_uses.push_back(reason);
       end else begin
+        bit again = record.sent_end >= 0;
         header = 32'h4000_0000;
         header[29:20] = record.seq;
         header[7:4] = 4'(record.tlps.size() - 1);
         header[3:0] = advertised(int'(record.seq[0]));
         frame_words.push_back(header_fields(header));
-        foreach (record.tlps[i]) foreach (record.tlps[i].dw[j]) frame_words.push_back(record.tlps[i].dw[j]);
+        frame_uses.push_back(again ? USE_REPLAY : USE_FRAMING);
+        foreach (record.tlps[i]) foreach (record.tlps[i].dw[j]) begin
+          frame_words.push_back(record.tlps[i].dw[j]);
+          frame_uses.push_back(again ? USE_REPLAY : j < 4 ? USE_DESCRIPTOR : USE_PAYLOAD);
+        end
       end
       crc = 32'hFFFF_FFFF;
       foreach (frame_words[i]) crc = crc_word(crc, frame_words[i]);
       frame_words.push_back(~crc);
+      frame_uses.push_back(frame_uses[0]);
       if (record != null) begin
         for (int i = tx_corrupt_frame.size() - 1; i >= 0; i--)
           if (tx_corrupt_frame[i] == tx_tlp_frames) begin
@@ -616,6 +663,7 @@ package farend_pkg;
              words + send_queue[0].dw.size() <= MAX_FRAME_WORDS && credit_ok(send_queue[0].tclass)) begin
         tlp_item t = send_queue.pop_front();
         if (t.tclass < 2) consumed[t.tclass]++;
+        sent_by_class[t.tclass]++;
         words += t.dw.size();
         record.tlps.push_back(t);
       end
@@ -632,10 +680,17 @@ package farend_pkg;
       frame_end = 1'b0;
 
       // NAK: the far receiver is discarding, so a TLP frame is cut short
-      if (in_frame && nak_pending && frame_record != null) in_frame = 1'b0;
+      if (in_frame && nak_pending && frame_record != null) begin
+        in_frame = 1'b0;
+        for (int k = 0; k < frame_position; k++) begin
+          tx_use[frame_uses[k]]--;
+          tx_use[USE_BAD]++;
+        end
+      end
 
       if (in_frame) begin
         word = frame_words[frame_position];
+        word_use = frame_uses[frame_position];
         frame_position++;
         if (frame_position == frame_words.size()) begin
           in_frame = 1'b0;
@@ -649,6 +704,7 @@ package farend_pkg;
         return word;
       end
 
+      word_use = USE_IDLE_OTHER;
       if (tx_retrain_pending) return WORD_IDLE;
 
       // A resync run already started is finished even when our own receiver
@@ -660,6 +716,7 @@ package farend_pkg;
 
       if (resync_left > 0) begin
         resync_left--;
+        word_use = USE_RESYNC;
         return WORD_RESYNC;
       end
 
@@ -672,9 +729,10 @@ package farend_pkg;
         hunt_step = (hunt_step + 1) % 3;
         if (hunt_step == 0) begin
           resync_left = RESYNC_SEND_WORDS - 1;
+          word_use = USE_RESYNC;
           return WORD_RESYNC;
         end
-        start_frame(null);
+        start_frame(null, USE_NAK);
         return next_tx_word(frame_end);
       end
 
@@ -683,13 +741,14 @@ package farend_pkg;
       // one-link tests an ack goes alone whenever the next frame is long.
       if (rx_ack != ack_sent && (cfg.ack_in_frames ? !ack_rides()
                                  : (next_frame_words() == 0 || next_frame_words() > EARLY_ACK_WORDS))) begin
-        start_frame(null);
+        start_frame(null, USE_ACK);
         return next_tx_word(frame_end);
       end
 
       if (nak_pending || replay_timer_expired()) begin
         if (!start_replay()) return WORD_IDLE;
         resync_left = RESYNC_SEND_WORDS - 1;
+        word_use = USE_RESYNC;
         return WORD_RESYNC;
       end
 
@@ -709,10 +768,13 @@ package farend_pkg;
       end
 
       if ($time - last_frame_end >= KEEPALIVE_PS) begin
-        start_frame(null);
+        start_frame(null, USE_KEEPALIVE);
         return next_tx_word(frame_end);
       end
 
+      if (send_queue.size() == 0) word_use = USE_IDLE_EMPTY;
+      else if (retry.size() >= RETRY_FRAMES) word_use = USE_IDLE_RETRY;
+      else if (!credit_ok(send_queue[0].tclass)) word_use = USE_IDLE_CREDIT;
       return WORD_IDLE;
     endfunction
 
@@ -992,6 +1054,7 @@ package farend_pkg;
       end
 
       if (!rx_data_mode && all_ts) begin
+        rx_use[USE_TRAINING] += 2 * lanes;
         last_life = $time;
         good_ts_blocks++;
         if (good_ts_blocks >= 2) rx_trained = 1'b1;
@@ -1044,6 +1107,7 @@ package farend_pkg;
 
     // Receive word stream
     local function void enter_hunt(bit framing);
+      frame_words_end(USE_BAD);
       if (framing) framing_errors++;
       else crc_errors++;
       rx_frame_tlps.delete();
@@ -1058,7 +1122,31 @@ package farend_pkg;
       drop_nak_armed = 1'b0;
     endfunction
 
+    // Words of the frame in progress go to one use once its end shows what it was
+    local function void frame_words_end(word_use_t use_all);
+      foreach (rx_frame_use[i]) begin
+        rx_use[use_all == USE_COUNT ? word_use_t'(i) : use_all] += rx_frame_use[i];
+        rx_frame_use[i] = 0;
+      end
+    endfunction
+
+    // Use of a word that is not part of a frame, or of a frame word for the frame's tally
+    local function void count_word(bit [31:0] word);
+      if (rx_state == RX_HUNT && (word == WORD_RESYNC || resync_run < RESYNC_DETECT_WORDS))
+        rx_use[word == WORD_RESYNC ? USE_RESYNC : USE_BAD]++;
+      else if (rx_state != RX_FRAME) begin
+        if (word == WORD_IDLE) rx_use[rx_pad_due ? USE_PAD : USE_IDLE]++;
+        else if (word == WORD_RESYNC) rx_use[USE_RESYNC]++;
+        else if (word == WORD_TS_SEEN) rx_use[USE_TRAINING]++;
+        else rx_frame_use[USE_FRAMING]++;
+        rx_pad_due = 1'b0;
+      end
+      else if (rx_expect_crc) rx_frame_use[USE_FRAMING]++;
+      else rx_frame_use[rx_tlp_position < 4 ? USE_DESCRIPTOR : USE_PAYLOAD]++;
+    endfunction
+
     local function void receive_word(bit [31:0] word, time first_bit, time last_bit);
+      count_word(word);
       if (rx_state == RX_HUNT) begin
         if (word == WORD_RESYNC) begin
           resync_run++;
@@ -1120,6 +1208,7 @@ package farend_pkg;
       if (rx_expect_crc) begin
         last_life = $time;
         rx_state = RX_SYNC;
+        rx_pad_due = rx_words[0];
         if (word != ~rx_crc) begin
           enter_hunt(1'b0);
           return;
@@ -1177,16 +1266,34 @@ package farend_pkg;
       return word;
     endfunction
 
+    // A control frame is named by what it brings: a NAK, a newer ack, newer credit limits, or
+    // nothing (a keepalive)
+    local function void count_header(bit [31:0] header, bit [9:0] seq);
+      bit [7:0] limits = rx_seen_limits;
+      if (rx_is_control) limits = {header[29:26], header[25:22]};
+      else if (seq[0]) limits[3:0] = header[3:0];
+      else limits[7:4] = header[3:0];
+      if (rx_is_control)
+        frame_words_end(header[9] ? USE_NAK : header[19:10] != rx_seen_ack ? USE_ACK :
+                        limits != rx_seen_limits ? USE_CREDIT : USE_KEEPALIVE);
+      rx_seen_ack = header[19:10];
+      rx_seen_limits = limits;
+    endfunction
+
     local function void frame_good(time last_bit);
       bit [9:0] seq = rx_header[29:20];
       if (trace_frames) note($sformatf("good %s seq %0d ack %0d nak %0d epoch %0d expected %0d",
                                        rx_is_control ? "control" : "frame", seq, rx_header[19:10],
                                        rx_header[9], rx_header[8], expected_seq));
+      count_header(rx_header, seq);
       take_header_fields(rx_header, rx_is_control, seq);
       if (rx_is_control) return;
+      if (seq != expected_seq && 10'(expected_seq - seq) < 10'd512) frame_words_end(USE_REPLAY);
       if (seq == expected_seq) begin
+        frame_words_end(USE_COUNT);
         foreach (rx_frame_tlps[i]) begin
           tlp_item t = rx_frame_tlps[i];
+          received_by_class[t.tclass]++;
           t.t_frame_first = rx_frame_first;
           t.t_frame_last = last_bit;
           if (t.tclass < 2) begin
