@@ -1126,12 +1126,172 @@
       end
   endfunction
 
+  // Read payload in flight to one port by place: on its way to the endpoint, waiting there, and
+  // sent by the endpoint but not yet at the host
+  longint rate_read_places[2][3][3];
+
+  function automatic void read_bytes_by_place(int edge_index);
+    foreach (rate_read_places[edge_index][p]) rate_read_places[edge_index][p] = '{0, 0, 0};
+    foreach (model.open_requests[k]) begin
+      request_record r = model.open_requests[k];
+      int sent = 0;
+      int p = r.target;
+      if (r.kind != KIND_MRD || p < 0 || p > 2 || r.host_item == null || r.host_item.t_sent_last == 0) continue;
+      foreach (r.endpoint_pieces[j])
+        if (r.endpoint_pieces[j].t_sent_last != 0 && r.endpoint_piece_end[j] > sent) sent = r.endpoint_piece_end[j];
+      if (r.endpoint_item == null) rate_read_places[edge_index][p][0] += r.bytes - r.bytes_done;
+      else begin
+        rate_read_places[edge_index][p][1] += r.bytes - sent;
+        rate_read_places[edge_index][p][2] += sent - r.bytes_done;
+      end
+    end
+  endfunction
+
+  // Rate accounting
+  // The far ends count every stream word of both directions of their link by use, and the
+  // bridge's transmit link layers are sampled in core_clk for why they had no frame to send.
+  // Link 0 is the host link and link p+1 the link of port p.
+  typedef enum int {
+    TX_SENDING, TX_STARTING, TX_ARRIVING, TX_RETRY_FULL, TX_NO_CREDIT, TX_EMPTY, TX_STATES
+  } bridge_tx_state_t;
+
+  longint rate_uses[2][4][2][USE_COUNT];
+  longint rate_tx_cycles[4][TX_STATES];
+  bit     rate_sampling;
+
+  // Request credits in use, summed over the core cycles of the window, and cycles with none left
+  longint rate_credit_use[4][2];
+  longint rate_credit_out[4][2];
+  longint rate_requests[2][4][2];
+
+  function automatic void sample_credit(int link, int tclass, int left, int slots);
+    rate_credit_use[link][tclass] += slots - left;
+    if (left == 0) rate_credit_out[link][tclass]++;
+  endfunction
+
+  function automatic void rate_snapshot(int edge_index);
+    longint sent[USE_COUNT];
+    longint received[USE_COUNT];
+    for (int link = 0; link < 4; link++) begin
+      if (link == 0) host_link.word_uses(sent, received);
+      else port_link[link - 1].word_uses(sent, received);
+      for (int c = 0; c < 2; c++)
+        rate_requests[edge_index][link][c] = link == 0 ? host_link.sent_by_class[c]
+                                                       : port_link[link - 1].received_by_class[c];
+      foreach (sent[u]) begin
+        rate_uses[edge_index][link][0][u] = sent[u];
+        rate_uses[edge_index][link][1][u] = received[u];
+      end
+    end
+  endfunction
+
+  function automatic bridge_tx_state_t bridge_tx_state(bit sending, bit retry_full, bit starting, bit arriving,
+                                                       bit offered, bit [1:0] credit_ok, bit downstream);
+    if (sending) return TX_SENDING;
+    if (retry_full) return TX_RETRY_FULL;
+    if (starting) return TX_STARTING;
+    if (arriving) return TX_ARRIVING;
+    if (downstream && !offered && credit_ok != 2'b11) return TX_NO_CREDIT;
+    return TX_EMPTY;
+  endfunction
+
+`ifndef TB_NETLIST
+  `define RATE_SAMPLE_LINK(i) \
+    rate_tx_cycles[i][bridge_tx_state( \
+      dut.g_link[i].u_link.transmit.engine != 0 || dut.g_link[i].u_link.transmit.out_count != 0, \
+      dut.g_link[i].u_link.transmit.plan_tlps != 0 && dut.g_link[i].u_link.transmit.unacked >= 64, \
+      dut.g_link[i].u_link.transmit.plan_ready || dut.g_link[i].u_link.transmit.cut_ready, \
+      dut.g_link[i].u_link.transmit.intake == 1, dut.link_tx_valid[i], dut.link_tx_credit_ok[i], i != 0)]++;
+
+  `define RATE_SAMPLE_CREDITS(i) \
+    sample_credit(i, 0, int'(dut.g_link[i].u_link.transmit.left_p), port_cfg[i - 1].init_posted_slots); \
+    sample_credit(i, 1, int'(dut.g_link[i].u_link.transmit.left_np), port_cfg[i - 1].init_np_slots);
+
+  always @(posedge dut.core_clk)
+    if (rate_sampling) begin
+      `RATE_SAMPLE_LINK(0)
+      `RATE_SAMPLE_LINK(1)
+      `RATE_SAMPLE_LINK(2)
+      `RATE_SAMPLE_LINK(3)
+      sample_credit(0, 0, host_link.credits_left(0), host_cfg.peer_posted_slots);
+      sample_credit(0, 1, host_link.credits_left(1), host_cfg.peer_np_slots);
+      `RATE_SAMPLE_CREDITS(1)
+      `RATE_SAMPLE_CREDITS(2)
+      `RATE_SAMPLE_CREDITS(3)
+    end
+  `undef RATE_SAMPLE_LINK
+  `undef RATE_SAMPLE_CREDITS
+`endif
+
+  // Every word slot of the window must be accounted for, within the units that the far end
+  // builds ahead of its pins and the blocks its receiver holds
+  function automatic void report_accounting(time duration, rate_meter meter);
+    string link_name[4] = '{"host", "port0", "port1", "port2"};
+    string side[2] = '{"to bridge", "from bridge"};
+    for (int link = 0; link < 4; link++) begin
+      real word_ns = (link == 0 ? 32.0 / 6.0 : 32.0 / 2.0) * NOMINAL_UI_PS / 1000.0;
+      real slots = real'(duration) / 1000.0 / word_ns;
+      longint cycles = 0;
+      string line;
+      for (int d = 0; d < 2; d++) begin
+        longint total = 0;
+        longint words[USE_COUNT];
+        for (int u = 0; u < USE_COUNT; u++) begin
+          words[u] = rate_uses[1][link][d][u] - rate_uses[0][link][d][u];
+          total += words[u];
+        end
+        if (param_int("PLANT_ACCOUNT", 0) != 0) total -= words[USE_IDLE] + words[USE_IDLE_EMPTY];
+        line = "";
+        for (int u = 0; u < USE_COUNT; u++) begin
+          word_use_t use_kind = word_use_t'(u);
+          if (words[u] != 0) line = {line, $sformatf(" %s %0d (%0.2f%%)", use_kind.name(), words[u],
+                                                     100.0 * real'(words[u]) / slots)};
+        end
+        $display("ACCOUNT %-5s %-11s %0d of %0.0f word slots:%s", link_name[link], side[d], total, slots, line);
+        $display("ACCOUNT %-5s %-11s payload %0.3f Gb/s by words at the far end, %0.3f by the meter at the far end of %s",
+                 link_name[link], side[d], real'(words[USE_PAYLOAD]) * 32.0 / (real'(duration) * 1e-3),
+                 d == 1 ? (link == 0 ? meter.completion_gbps() : meter.write_gbps(link - 1))
+                        : (link == 0 ? meter.write_gbps() : meter.completion_gbps(link - 1)),
+                 d == 1 ? "this link" : "the bridge");
+        if (real'(total) < 0.998 * slots - 8.0 || real'(total) > 1.002 * slots + 8.0)
+          case_fail($sformatf("%s %s: %0d words accounted for in %0.0f slots", link_name[link], side[d], total, slots));
+      end
+      if (link != 0)
+        $display("ACCOUNT %-5s read bytes in flight, start / stop: to the endpoint %0d / %0d, at the endpoint %0d / %0d, sent back and not yet at the host %0d / %0d",
+                 link_name[link], rate_read_places[0][link - 1][0], rate_read_places[1][link - 1][0],
+                 rate_read_places[0][link - 1][1], rate_read_places[1][link - 1][1],
+                 rate_read_places[0][link - 1][2], rate_read_places[1][link - 1][2]);
+`ifndef TB_NETLIST
+      line = "";
+      for (int k = 0; k < TX_STATES; k++) cycles += rate_tx_cycles[link][k];
+      for (int k = 0; k < TX_STATES; k++) begin
+        bridge_tx_state_t state = bridge_tx_state_t'(k);
+        line = {line, $sformatf(" %s %0.2f%%", state.name(),
+                                cycles == 0 ? 0.0 : 100.0 * real'(rate_tx_cycles[link][k]) / real'(cycles))};
+      end
+      $display("ACCOUNT %-5s bridge transmit link layer, %0d core cycles:%s", link_name[link], cycles, line);
+      if (cycles == 0) case_fail($sformatf("%s: bridge transmitter never sampled", link_name[link]));
+      // Little's law: the mean loop of a credit is the mean of the slots in use over the rate of requests
+      for (int c = 0; c < 2; c++) begin
+        longint requests = rate_requests[1][link][c] - rate_requests[0][link][c];
+        real in_use = cycles == 0 ? 0.0 : real'(rate_credit_use[link][c]) / real'(cycles);
+        real per_us = real'(requests) / (real'(duration) * 1e-6);
+        $display("ACCOUNT %-5s %s credit loop: %0.2f slots in use on average, %0.3f requests per us, mean loop %0.2f us, none left %0.1f%% of the time",
+                 link_name[link], c == 0 ? "posted    " : "non-posted", in_use, per_us,
+                 per_us == 0.0 ? 0.0 : in_use / per_us,
+                 cycles == 0 ? 0.0 : 100.0 * real'(rate_credit_out[link][c]) / real'(cycles));
+      end
+`endif
+    end
+  endfunction
+
   // Traffic mixes of the specification's payload-rate table. A promised mix must carry
   // 3.0 Gb/s each way; any other must land between 90% and 103% of its prediction.
   task automatic case_rate(int read_bytes, string alignment);
     bit ok;
     bit promised;
     real predicted;
+    real downstream;
     real bounds[4];
     real rates[2];
     longint in_flight_start[2];
@@ -1165,7 +1325,13 @@
       begin
         #(warmup);
         payload_in_flight(in_flight_start[1], in_flight_start[0]);
+        rate_snapshot(0);
+        read_bytes_by_place(0);
+        rate_sampling = 1;
         #(duration);
+        rate_sampling = 0;
+        rate_snapshot(1);
+        read_bytes_by_place(1);
         payload_in_flight(in_flight_stop[1], in_flight_stop[0]);
       end
     join
@@ -1181,14 +1347,17 @@
     else if (read_bytes == 256) bounds[0] = 2.98;
     else bounds[0] = 2.84;
     bounds[1] = 3.6 / (280.0 / 256.0 + 16.0 / real'(read_bytes));
-    bounds[2] = (read_bytes == 128) ? 7.0 / 3.07e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
-    bounds[3] = (read_bytes == 128) ? 3.0 * 8.0 / 11.0e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
+    downstream = 3.0 * 1.2 * 0.982 * 256.0 / (280.0 + 16.0 * 256.0 / real'(read_bytes));
+    if (downstream < bounds[1]) bounds[1] = downstream;
+    // Credit loops at their mean length; the longer loops of larger reads bind nothing
+    bounds[2] = (read_bytes == 128) ? 7.0 / 2.17e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
+    bounds[3] = (read_bytes == 128) ? 3.0 * 8.0 / 7.78e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
     predicted = bounds[0];
     foreach (bounds[k]) if (k != 1 && bounds[k] < predicted) predicted = bounds[k];
     $display("RATE mix %0d-byte reads, %s alignment, with 256-byte writes, window %0t after %0t of warm-up",
              read_bytes, alignment == "dword" ? "random dword" : alignment == "128" ? "128-byte" : "not 128-byte",
              duration, warmup);
-    $display("RATE bounds %0.3f (completion link) %0.3f (request link) %0.3f (upstream credits) %0.3f (endpoint credits)",
+    $display("RATE bounds %0.3f (completion link) %0.3f (request links) %0.3f (upstream credits) %0.3f (endpoint credits)",
              bounds[0], bounds[1], bounds[2], bounds[3]);
     for (int d = 0; d < 2; d++) begin
       real drift = real'(d == 0 ? in_flight_stop[0] - in_flight_start[0] : in_flight_stop[1] - in_flight_start[1]) *
@@ -1211,6 +1380,7 @@
         case_fail($sformatf("%s in flight fell by %0.3f Gb/s over the window, not a steady state", direction[d],
                             -drift));
     end
+    report_accounting(duration, meter);
     report_latency(param_int("LATENCY_CHECK", 0) != 0);
     report_stages();
     if (param_int("LATENCY_CHECK", 0) != 0) report_histograms();
