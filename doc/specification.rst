@@ -1234,25 +1234,31 @@ Figures are Gb/s of payload. Unaligned 256-byte reads come back in three pieces,
 3.03 Gb/s and just meet the promise, and it is the framing that puts them 0.7%
 short.
 
-The table counts no control frames, which holds while acks ride in frame
-headers. Under an earlier rule a pending ack went out in a control frame
-whenever the next TLP frame was longer than 32 words. The bridge's write frames
-reach each endpoint about 0.49 million times a second, more often than the
-endpoint's completion frames leave (about 0.33 million a second of some 440
-bytes at 1.0 Gb/s), so nearly every completion frame was followed by an 8-byte
-control frame. That is 8 / 448 = 1.8% of the link and takes the 1.016 to 1.019
-Gb/s of packed 512-byte reads down to 0.998 to 1.001 Gb/s, the promise with
-nothing left for keepalives or gaps in the endpoint's queue. The top-level rate
-case (tb_rate_full, seed 50, at 01cb5f7) measured 0.982 to 0.988 Gb/s per port,
-2.957 Gb/s for three. Under the ack rule of the Transmitter section each
-completion frame of a busy endpoint starts with a newer ack, because the
-bridge's write frames arrive more often, so it carries the ack and the frame
-after it may do the same. Control frames for acks are left to pauses in the
-endpoint's traffic. The upstream link paid the same price for the host's write
-frames, an 8-byte control frame after nearly every completion frame of 280 to
-512 bytes, 1.6 to 2.9% of its time, which the rule removes as well. The gain on
-the endpoint links waits for the testbench's far end to follow the rule and has
-not been measured yet.
+The table counts no control frames, which holds only while acks ride in frame
+headers. Under the ack rule of the Transmitter section a link is in one of two
+steady states. While every TLP frame of the endpoint starts with a newer ack,
+which the bridge's write frames (one every 1.9 µs) make the usual case, each
+frame's ack advance lets the next frame carry the ack, and no control frame
+goes out. Once a control frame has carried the ack, for example after a pause
+in the endpoint's traffic, the TLP frame right behind it has nothing newer to
+carry. At its end the last advance lies a whole frame ago, 2 to 3.4 µs and more
+than T_land, and the pending ack is older than T_due, so another control frame
+goes out and the state repeats. It ends only when a bridge frame lands inside
+the 53 ns of a control frame. In that state each TLP frame of some 450 bytes
+costs 8 bytes more, 1.8% of the link, and the 1.016 to 1.019 Gb/s of packed
+512-byte reads fall to 0.998 to 1.001 Gb/s per port, 3.00 Gb/s for three ports
+with nothing to spare.
+
+The rate cases print every stream word of every link by use. In tb_rate_short
+(seed 32, 60 µs, ``make tb-case CASE=tb_rate_short`` at a318871) every endpoint
+stays in the second state, with 1.5 to 2.0% of its link in ack control frames
+and 0.995 to 1.004 Gb/s of payload. In tb_rate_full (seed 50, at a318871) no
+endpoint sends an ack control frame in the 1 ms window, and every endpoint link
+carries 1.020 Gb/s of payload (85.0% of its words, against 1.019 predicted
+above). With the window opened after 50 µs instead, endpoint 0 still spends
+0.5% of its link on acks. The bridge itself is always in the second state on
+the downstream links, whose write frames (1.87 µs) are longer than T_land and
+whose T_due is 0 (see below).
 
 The request direction carries the writes and the read requests. 3.0 Gb/s of
 256-byte writes is 1.465 million writes per second in 280-byte frames (two
@@ -1260,33 +1266,68 @@ The request direction carries the writes and the read requests. 3.0 Gb/s of
 512 bytes at 3.0 Gb/s add 0.73 million 16-byte requests per second, 0.094 Gb/s
 packed into write frames or 0.141 Gb/s in frames of their own. The upstream
 receive link is then 94 to 95% busy. Each downstream link gets a third of this,
-94 to 95% of 1.2 Gb/s.
+94 to 95% of 1.2 Gb/s, and the bridge's own ack control frames on top. Because
+the bridge stays in the second ack state there, it sends one 8-byte control
+frame for each completion frame of the endpoint, 1.8% of the link (1.7 to 1.8%
+in the rate cases with 512- and 256-byte reads at a318871, and 2.2 to 2.3%
+with 128-byte reads, whose endpoint frames are shorter), so a downstream link
+is 96 to 97% busy at the promise. With the host offering writes as fast as the
+links take them, each downstream link carries at most
+1.2 x 0.982 x 256 / (280 + 16 x 256 / R) Gb/s of writes when R-byte reads are
+packed behind them, 1.048 Gb/s per port and 3.14 Gb/s for three with 512-byte
+reads. That is the bound on the writes, tighter than the 3.20 Gb/s of the
+upstream link. tb_rate_full measures 3.144 Gb/s with every downstream link
+100% busy.
 
 The upstream transmit link carries the merged completions. An aligned 512-byte
 read returns as two 272-byte completions, 91% of the link at 3.0 Gb/s. An
 unaligned one returns as three completions, 560 bytes of TLPs, which is 95% when
-every completion takes its own frame and 93% with packing.
+every completion takes its own frame and 93% with packing. Two costs come on
+top. A frame of an odd number of words ends in an IDLE word, because every
+frame starts on a beat boundary, and the bridge sends control frames for acks
+and for the host's returned credits. In tb_rate_full they take 0.42% and 0.40%
+of the link, which is 94.7% busy and idle for the rest.
 
 With 128-byte reads the request direction fails. 3.0 Gb/s of 256-byte writes
 plus 3.0 Gb/s of 128-byte reads is 2.93 million read requests per second, and
 the upstream receive link needs 3.84 Gb/s (107%) with reads in their own frames,
-3.66 Gb/s (102%) packed. The credit loops below bind this mix as well.
+3.66 Gb/s (102%) packed. The credit loops below leave this mix little margin.
 
 The 3.0 Gb/s promise each way, with traffic spread evenly over the three ports,
 therefore holds for 256-byte writes together with 512-byte reads at any dword
 alignment. It also holds with 256-byte reads aligned to 128 bytes, whose 1.465
 million requests per second bring the upstream receive link to 96% packed or
 99% in frames of their own. It does not hold for 256-byte reads at other
-alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the link and
-on the credit loops below.
+alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the links
+and come close to binding the credit loops below. An endpoint locked into ack control frames leaves
+the promised mix exactly 3.00 Gb/s, with no room for keepalives or gaps.
 
-The rate is measured in simulation over a window of 1 ms that opens after 50 µs
-of traffic. The host sends the three ports the same requests in turn, one
-request per port at a time, so the load is even over the ports at every moment,
-and it asks for as many bytes as it writes. The testbench counts the payload of
-every write and completion whose frame ends at the far-end receive pins inside
-the window. The warm-up covers the longest loop of the traffic, the endpoint
-credit loop of 12.7 µs, about four times over.
+The rate is measured in simulation over a window of 1 ms that opens after
+600 µs of traffic. The host sends the three ports the same requests in turn,
+one request per port at a time, so the load is even over the ports at every
+moment, and it asks for as many bytes as it writes. The testbench counts the
+payload of every write and completion whose frame ends at the far-end receive
+pins inside the window.
+
+The warm-up is set by the slowest thing that settles, which is not a credit
+loop. In the promised mix the host offers reads as fast as the downstream links
+take writes, 1.048 Gb/s per port, while an endpoint link returns at most
+1.020 Gb/s, so reads pile up at the endpoints by about 3.5 KB per ms per port
+until the port's limit stops them. Our endpoints work on their four oldest
+reads at once, and the bridge holds the pieces of the later ones until the
+oldest is complete. With fewer than four reads waiting at an endpoint it holds
+less. After 50 µs of traffic an endpoint holds 0.2 to 1 KB, and in the 1 ms
+after that the completion payload held between the endpoint's pins and the
+host's rose from 0.3 to 0.5 KB to 2.0 to 2.3 KB per port (tb_rate_full, seed
+50, with a 50 µs warm-up at a318871). That rise came straight off the count,
+1.3 to 1.6% of each port's completions. The host counted 0.998 to 1.007 Gb/s
+per port while the endpoint links carried 1.015 to 1.020, so the rise was most
+of the shortfall against the 1.016 to 1.019 Gb/s above. Four reads are 2 KB,
+which an endpoint holds after about 0.6 ms, hence the 600 µs. The held payload
+still moves by a few KB per port within a window, because the upstream link is
+95% busy and merged completions queue for it, so a 1 ms count scatters by about
+1% around the steady rate. The rate cases therefore also print the payload that
+each link carried, counted in words at the far end, which has no such scatter.
 
 Payload is in flight at both edges of the window, so the count differs from the
 steady rate by the change of that payload across the window. At the default
@@ -1299,15 +1340,23 @@ state, while a rise means that the bridge takes requests faster than it answers
 them and the count is already on the low side. With that check the window is
 long enough once it holds enough requests to average the packing at random
 alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
-60 µs runs in CI and accepts a fall of up to 5%.
+60 µs runs in CI and accepts a fall of up to 5%. Over 60 µs the held payload
+moves the count of a port by up to 0.5 Gb/s, so the short case shows that the
+rates are in place but cannot tell 3.0 from 3.05 Gb/s.
 
 A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
 passes when each direction lands between 90% and 103% of its own bound. The
-writes are bounded by the request link, 3.6 / (280 / 256 + 16 / R) Gb/s for
-reads of R bytes packed behind the writes (2.95 Gb/s for R = 128). The
-completions are bounded by the lowest of the three-port figure of the completion
-table and the two credit loops below, which for 128-byte reads is the endpoint
-credit loop, 3 x 8 / 11.0 µs x 128 bytes = 2.23 Gb/s.
+writes are bounded by the lower of the upstream link,
+3.6 / (280 / 256 + 16 / R) Gb/s, and the three downstream links with the
+bridge's ack control frames, 3 x 1.2 x 0.982 x 256 / (280 + 16 x 256 / R) Gb/s,
+for reads of R bytes packed behind the writes. The downstream links are the
+lower, 3.14, 3.06 and 2.90 Gb/s for R = 512, 256 and 128. The completions are
+bounded by the lowest of the three-port figure of the completion table and the
+two credit loops below at their mean length. For 128-byte reads the loops allow
+3.30 Gb/s upstream and 3.16 Gb/s at the endpoints, so the completion table's
+2.84 Gb/s is the bound. At their worst length the same loops would allow only
+1.34 and 2.23 Gb/s. The endpoint's worst loop was the bound before, and the
+measured rate exceeded it by 20 to 24%.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -1317,9 +1366,13 @@ posted limit only on even sequence numbers and the non-posted limit only on odd
 ones, and the far end believes a header only when the frame's CRC passes. In the
 worst case a slot is freed just after a header of its class left, so the news
 waits for the rest of that frame, one frame of the other class and the whole
-frame that carries it, three frames in all. Idle links return credits in the
-keepalive control frame within 1 µs. The loops below use the latencies given
-under link rates.
+frame that carries it, three frames in all. On average the slot is freed
+halfway through the frame in progress and the next frame is of its class half
+the time, so the news waits two frames. A control frame carries both limits, so
+on a link locked into ack control frames (see Payload rate) the news leaves at
+the next frame boundary, half a frame on average. Idle links return credits in
+the keepalive control frame within 1 µs. The loops below use the latencies given
+under link rates, and the worst case unless they say otherwise.
 
 The bridge's own credit check is registered (see Credits). It still uses every
 slot an endpoint grants, and a returned credit reaches it one core cycle later
@@ -1349,11 +1402,11 @@ endpoint rows add.
      - 7
      - 3.6
    * - Upstream non-posted, 128-byte reads
-     - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
+     - 0.69 frame + 0.09 + 0.20 + 0.21 decode and order + 2 x 0.34 + 0.10 + 0.15 + 0.05 = 2.17 µs mean, 5.36 µs worst
      - 2.93 M/s
-     - 9.0 to 13.5
+     - 6.4 mean, 15.7 worst
      - 7
-     - short
+     - 0.6 mean, short worst
    * - Endpoint posted, 256-byte writes
      - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
      - 0.49 M/s
@@ -1367,16 +1420,39 @@ endpoint rows add.
      - 8
      - 4.9
    * - Endpoint non-posted, 128-byte reads
-     - 11.0 µs with the read in its own frame
+     - 0.84 wait + 1.97 frame + 0.13 + 0.15 + 0.1 endpoint + 0.09 + 2 x 2.1 + 0.23 + 0.05 + 0.02 = 7.78 µs mean, 11.0 µs worst
      - 0.98 M/s
-     - 10.8
+     - 7.6 mean, 10.8 worst
      - 8
-     - short
+     - 0.4 mean, short worst
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
 every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
-128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
-grants, which is a second reason that mix falls short.
+
+The mean loops of 128-byte reads take the mix as it runs. The host packs a
+write and two reads per port into frames of 312 bytes (0.69 µs). Decode and the
+wait for the earlier write to the same port take 0.21 µs, the stage table's
+mean for a read request in tb_rate_read128. The bridge sends each merged
+completion of 144 bytes in its own cut-through frame of 152 bytes (0.34 µs).
+Downstream, a read finds a write frame half done on a 90% busy link (0.84 µs)
+and leaves packed behind the next write (296 bytes, 1.97 µs), and the
+endpoint's completion frames hold about 320 bytes (2.1 µs) because its queue
+runs short in this mix. 128-byte reads at 3.0 Gb/s then fit both loops on
+average, by 0.6 and 0.4 slots, and fit neither at its worst. The loops allow
+7 / 2.17 µs x 128 bytes = 3.30 Gb/s upstream and
+3 x 8 / 7.78 µs x 128 bytes = 3.16 Gb/s at the endpoints, both above the
+completion table's 2.84 Gb/s, which is therefore the bound of this mix. With so
+little margin the loops still stall the host in their slow phases. In
+tb_rate_read128 (seed 51, at a318871) the host's non-posted credit ran out
+27% of the time, and the testbench measured loops of 2.17 µs upstream and
+3.9 to 4.0 µs at the endpoints, as the mean of the slots in use over the rate of
+requests. The endpoint loops come out shorter than 7.78 µs because every
+endpoint was locked into ack control frames, which carry its credits at the
+next frame boundary (about 4.7 µs by the terms above). That loop counts from
+the request's entry into the link layer, so on a saturated link it also holds
+the wait for the wire. In tb_rate_full, whose downstream links are 100% busy,
+the endpoint's posted slots all show in use 85% of the time for that reason,
+and the writes are held by the link and not by the credits.
 
 Retry buffers
 ~~~~~~~~~~~~~
