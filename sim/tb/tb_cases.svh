@@ -1240,6 +1240,7 @@
           words[u] = rate_uses[1][link][d][u] - rate_uses[0][link][d][u];
           total += words[u];
         end
+        // Planted fault for the check below: idle words left out of the sum
         if (param_int("PLANT_ACCOUNT", 0) != 0) total -= words[USE_IDLE] + words[USE_IDLE_EMPTY];
         line = "";
         for (int u = 0; u < USE_COUNT; u++) begin
@@ -1292,6 +1293,7 @@
     bit promised;
     real predicted;
     real downstream;
+    real frames_per_read;
     real bounds[4];
     real rates[2];
     longint in_flight_start[2];
@@ -1347,7 +1349,12 @@
     else if (read_bytes == 256) bounds[0] = 2.98;
     else bounds[0] = 2.84;
     bounds[1] = 3.6 / (280.0 / 256.0 + 16.0 / real'(read_bytes));
-    downstream = 3.0 * 1.2 * 0.982 * 256.0 / (280.0 + 16.0 * 256.0 / real'(read_bytes));
+    // The bridge acks each completion frame of the endpoint with a control frame. A busy endpoint
+    // packs about 440 bytes of TLPs per frame, an idle one the reads of one bridge frame.
+    if (read_bytes == 512) frames_per_read = 592.0 / 440.0;
+    else if (read_bytes == 256 && alignment == "off128") frames_per_read = 304.0 / 440.0;
+    else frames_per_read = real'(read_bytes) / 256.0;
+    downstream = 3.0 * 1.2 * 256.0 / (280.0 + 256.0 / real'(read_bytes) * (16.0 + 8.0 * frames_per_read));
     if (downstream < bounds[1]) bounds[1] = downstream;
     // Credit loops at their mean length; the longer loops of larger reads bind nothing
     bounds[2] = (read_bytes == 128) ? 7.0 / 2.17e-6 * real'(read_bytes) * 8.0 / 1e9 : 3.6;
