@@ -1268,16 +1268,22 @@ packed into write frames or 0.141 Gb/s in frames of their own. The upstream
 receive link is then 94 to 95% busy. Each downstream link gets a third of this,
 94 to 95% of 1.2 Gb/s, and the bridge's own ack control frames on top. Because
 the bridge stays in the second ack state there, it sends one 8-byte control
-frame for each completion frame of the endpoint, 1.8% of the link (1.7 to 1.8%
-in the rate cases with 512- and 256-byte reads at a318871, and 2.2 to 2.3%
-with 128-byte reads, whose endpoint frames are shorter), so a downstream link
-is 96 to 97% busy at the promise. With the host offering writes as fast as the
-links take them, each downstream link carries at most
-1.2 x 0.982 x 256 / (280 + 16 x 256 / R) Gb/s of writes when R-byte reads are
-packed behind them, 1.048 Gb/s per port and 3.14 Gb/s for three with 512-byte
-reads. That is the bound on the writes, tighter than the 3.20 Gb/s of the
-upstream link. tb_rate_full measures 3.144 Gb/s with every downstream link
-100% busy.
+frame for each completion frame of the endpoint. A busy endpoint packs about
+440 bytes of TLPs into a frame, so a 512-byte read costs 592 / 440 = 1.35
+control frames, 1.8% of the link, and a downstream link is 96 to 97% busy at
+the promise. An endpoint with time to spare sends the pieces of the reads that
+came in one bridge frame together, one frame for a 256-byte read and one for
+two 128-byte reads. With the host offering writes as fast as the links take
+them, each downstream link then carries at most
+1.2 x 256 / (280 + 256 / R x (16 + 8 n)) Gb/s of writes, for R-byte reads
+packed behind them and n endpoint frames per read. For three ports that is
+3.14 Gb/s with 512-byte reads, 3.03 with aligned and 3.06 with unaligned
+256-byte reads (n = 1 and 0.69) and 2.88 with 128-byte reads (n = 0.5), below
+the upstream link's 3.20, 3.11 and 2.95 Gb/s in every case. The rate cases at
+a318871 measure the control frames at 1.7 to 1.8% of the link for 512-byte and
+unaligned 256-byte reads, 2.6% for aligned 256-byte reads and 2.2 to 2.3% for
+128-byte reads, and tb_rate_full measures 3.144 Gb/s of writes with every
+downstream link 100% busy.
 
 The upstream transmit link carries the merged completions. An aligned 512-byte
 read returns as two 272-byte completions, 91% of the link at 3.0 Gb/s. An
@@ -1348,9 +1354,8 @@ A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
 passes when each direction lands between 90% and 103% of its own bound. The
 writes are bounded by the lower of the upstream link,
 3.6 / (280 / 256 + 16 / R) Gb/s, and the three downstream links with the
-bridge's ack control frames, 3 x 1.2 x 0.982 x 256 / (280 + 16 x 256 / R) Gb/s,
-for reads of R bytes packed behind the writes. The downstream links are the
-lower, 3.14, 3.06 and 2.90 Gb/s for R = 512, 256 and 128. The completions are
+bridge's ack control frames as given above, which are the lower in every mix.
+The completions are
 bounded by the lowest of the three-port figure of the completion table and the
 two credit loops below at their mean length. For 128-byte reads the loops allow
 3.30 Gb/s upstream and 3.16 Gb/s at the endpoints, so the completion table's
