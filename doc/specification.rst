@@ -1250,9 +1250,9 @@ costs 8 bytes more, 1.8% of the link, and the 1.016 to 1.019 Gb/s of packed
 with nothing to spare.
 
 The rate cases print every stream word of every link by use. In tb_rate_short
-(seed 32, 60 µs, ``make tb-case CASE=tb_rate_short`` at a318871) every endpoint
+(seed 32, 60 µs, ``make tb-case CASE=tb_rate_short`` at 0739c06) every endpoint
 stays in the second state, with 1.5 to 2.0% of its link in ack control frames
-and 0.995 to 1.004 Gb/s of payload. In tb_rate_full (seed 50, at a318871) no
+and 0.995 to 1.004 Gb/s of payload. In tb_rate_full (seed 50, at 0739c06) no
 endpoint sends an ack control frame in the 1 ms window, and every endpoint link
 carries 1.020 Gb/s of payload (85.0% of its words, against 1.019 predicted
 above). With the window opened after 50 µs instead, endpoint 0 still spends
@@ -1280,7 +1280,7 @@ packed behind them and n endpoint frames per read. For three ports that is
 3.14 Gb/s with 512-byte reads, 3.03 with aligned and 3.06 with unaligned
 256-byte reads (n = 1 and 0.69) and 2.88 with 128-byte reads (n = 0.5), below
 the upstream link's 3.20, 3.11 and 2.95 Gb/s in every case. The rate cases at
-a318871 measure the control frames at 1.7 to 1.8% of the link for 512-byte and
+0739c06 measure the control frames at 1.7 to 1.8% of the link for 512-byte and
 unaligned 256-byte reads, 2.6% for aligned 256-byte reads and 2.2 to 2.3% for
 128-byte reads, and tb_rate_full measures 3.144 Gb/s of writes with every
 downstream link 100% busy.
@@ -1325,7 +1325,7 @@ oldest is complete. With fewer than four reads waiting at an endpoint it holds
 less. After 50 µs of traffic an endpoint holds 0.2 to 1 KB, and in the 1 ms
 after that the completion payload held between the endpoint's pins and the
 host's rose from 0.3 to 0.5 KB to 2.0 to 2.3 KB per port (tb_rate_full, seed
-50, with a 50 µs warm-up at a318871). That rise came straight off the count,
+50, with a 50 µs warm-up at 0739c06). That rise came straight off the count,
 1.3 to 1.6% of each port's completions. The host counted 0.998 to 1.007 Gb/s
 per port while the endpoint links carried 1.015 to 1.020, so the rise was most
 of the shortfall against the 1.016 to 1.019 Gb/s above. Four reads are 2 KB,
@@ -1448,7 +1448,7 @@ average, by 0.6 and 0.4 slots, and fit neither at its worst. The loops allow
 3 x 8 / 7.78 µs x 128 bytes = 3.16 Gb/s at the endpoints, both above the
 completion table's 2.84 Gb/s, which is therefore the bound of this mix. With so
 little margin the loops still stall the host in their slow phases. In
-tb_rate_read128 (seed 51, at a318871) the host's non-posted credit ran out
+tb_rate_read128 (seed 51, at 0739c06) the host's non-posted credit ran out
 27% of the time, and the testbench measured loops of 2.17 µs upstream and
 3.9 to 4.0 µs at the endpoints, as the mean of the slots in use over the rate of
 requests. The endpoint loops come out shorter than 7.78 µs because every
@@ -1457,7 +1457,12 @@ next frame boundary (about 4.7 µs by the terms above). That loop counts from
 the request's entry into the link layer, so on a saturated link it also holds
 the wait for the wire. In tb_rate_full, whose downstream links are 100% busy,
 the endpoint's posted slots all show in use 85% of the time for that reason,
-and the writes are held by the link and not by the credits.
+and the writes are held by the link and not by the credits. The upstream loops
+of that case are longer than the table's too, 7.3 µs posted and 6.6 µs
+non-posted with 11.2 of 15 and 5.1 of 7 slots in use, because every request
+waits in the bridge's queues for a full downstream link before its slot is
+freed. The host then waits for a non-posted credit 15% of the time, which
+costs nothing while the downstream links hold the rate.
 
 Retry buffers
 ~~~~~~~~~~~~~
