@@ -1128,14 +1128,17 @@
 
   // Read payload in flight to one port by place: on its way to the endpoint, waiting there, and
   // sent by the endpoint but not yet at the host
-  longint rate_read_places[2][3][3];
+  longint rate_read_places[3][3][3];
+  longint rate_held_sum[2][3];
+  int     rate_held_samples[2];
 
   function automatic void read_bytes_by_place(int edge_index);
     foreach (rate_read_places[edge_index][p]) rate_read_places[edge_index][p] = '{0, 0, 0};
     foreach (model.open_requests[k]) begin
       request_record r = model.open_requests[k];
       int sent = 0;
-      int p = r.target;
+      int p;
+      p = r.target;
       if (r.kind != KIND_MRD || p < 0 || p > 2 || r.host_item == null || r.host_item.t_sent_last == 0) continue;
       foreach (r.endpoint_pieces[j])
         if (r.endpoint_pieces[j].t_sent_last != 0 && r.endpoint_piece_end[j] > sent) sent = r.endpoint_piece_end[j];
@@ -1146,6 +1149,20 @@
       end
     end
   endfunction
+
+  // Mean of the payload held past the endpoints over each half of the window, sampled every
+  // microsecond, to tell a trend from the scatter at the window's edges
+  task automatic sample_held(time duration);
+    repeat (int'(duration / 1us)) begin
+      int half = ($time - meter_window_start) * 2 >= duration;
+      read_bytes_by_place(2);
+      for (int p = 0; p < 3; p++) rate_held_sum[half][p] += rate_read_places[2][p][2];
+      rate_held_samples[half]++;
+      #1us;
+    end
+  endtask
+
+  time meter_window_start;
 
   // Rate accounting
   // The far ends count every stream word of both directions of their link by use, and the
@@ -1262,6 +1279,10 @@
                  link_name[link], rate_read_places[0][link - 1][0], rate_read_places[1][link - 1][0],
                  rate_read_places[0][link - 1][1], rate_read_places[1][link - 1][1],
                  rate_read_places[0][link - 1][2], rate_read_places[1][link - 1][2]);
+      if (link != 0 && rate_held_samples[0] != 0 && rate_held_samples[1] != 0)
+        $display("ACCOUNT %-5s read bytes sent back and not yet at the host, mean over the first / second half of the window: %0d / %0d",
+                 link_name[link], rate_held_sum[0][link - 1] / rate_held_samples[0],
+                 rate_held_sum[1][link - 1] / rate_held_samples[1]);
 `ifndef TB_NETLIST
       line = "";
       for (int k = 0; k < TX_STATES; k++) cycles += rate_tx_cycles[link][k];
@@ -1330,6 +1351,8 @@
         rate_snapshot(0);
         read_bytes_by_place(0);
         rate_sampling = 1;
+        meter_window_start = $time;
+        fork sample_held(duration); join_none
         #(duration);
         rate_sampling = 0;
         rate_snapshot(1);
