@@ -1329,11 +1329,19 @@ host's rose from 0.3 to 0.5 KB to 2.0 to 2.3 KB per port (tb_rate_full, seed
 1.3 to 1.6% of each port's completions. The host counted 0.998 to 1.007 Gb/s
 per port while the endpoint links carried 1.015 to 1.020, so the rise was most
 of the shortfall against the 1.016 to 1.019 Gb/s above. Four reads are 2 KB,
-which an endpoint holds after about 0.6 ms, hence the 600 µs. The held payload
-still moves by a few KB per port within a window, because the upstream link is
-95% busy and merged completions queue for it, so a 1 ms count scatters by about
-1% around the steady rate. The rate cases therefore also print the payload that
-each link carried, counted in words at the far end, which has no such scatter.
+which an endpoint holds after about 0.6 ms, hence the 600 µs.
+
+The longer warm-up removes only part of that loss. Over four seeds
+(tb_rate_full, seeds 50, 60, 61 and 62, at 0739c06) every endpoint link
+carries 1.020 Gb/s of payload, and the host counts 3.006 to 3.023 Gb/s, 1.2 to
+1.8% under the 3.06 Gb/s of the three links, because the held payload keeps
+growing while the endpoints' backlog does. On every port of seeds 50, 60 and 61
+its mean over the second half of the window lies 0.1 to 1.1 KB above its mean
+over the first half, about 1 KB per ms per port (at e4bc73b). Where in the
+bridge it grows has not been traced. Until it is, the steady rate of the
+promised mix is known only to lie between the host's count and the 3.06 Gb/s
+of the endpoint links, and the rate cases print both, the second as the payload
+counted in words at the far end of each link.
 
 Payload is in flight at both edges of the window, so the count differs from the
 steady rate by the change of that payload across the window. At the default

@@ -6,11 +6,13 @@ lines). With that we found where the promised mix lost 1.6 to 2.3% against the
 specification's 1.016 to 1.019 Gb/s per port. The endpoint links carry the
 predicted rate, 1.020 Gb/s of payload each, whenever they are not locked into
 ack control frames. The count at the host fell short for two other reasons.
-The window opened before the endpoints' backlog had built up, so the completion
-payload held inside the bridge rose during the window and came off the count,
-and a link that has once sent an ack control frame can stay locked into sending
-one behind every TLP frame. With the window opened after 600 µs the promised
-mix measures 3.023 Gb/s of completions and the 128-byte mix, now bounded by its
+The completion payload held inside the bridge grows through the run, and its
+growth over the window comes off the count. A link that has once sent an ack
+control frame can also stay locked into sending one behind every TLP frame.
+Opening the window after 600 µs instead of 50 µs, once the endpoints' backlog
+has built up, takes the promised mix from 3.010 to 3.023 Gb/s of completions,
+but the held payload still grows by about 1 KB per ms per port, and where in
+the bridge it grows has not been traced. The 128-byte mix, now bounded by its
 mean credit loops, lands inside its band.
 
 ## What was run
@@ -94,6 +96,27 @@ acks and endpoints 1 and 2 none. The bridge is locked on every downstream link
 in every run (1.7 to 2.6%). The agent breaks no rule here, so it is unchanged.
 The state is a property of the rule, and the Payload rate section now counts it.
 
+## Seeds
+
+tb_rate_full with its row's parameters and other seeds, on the same model:
+
+```
+build/tb/obj/Vtb_top +TEST=tb_rate_full +SEED=<seed> +DURATION_US=1000 +WARMUP_US=600 +TIMEOUT_US=3000 +EP_QUEUE=16
+```
+
+| Seed | Completions at the host | Per port at the host | Per endpoint link, by words | Held past the endpoints, mean over first / second half of the window |
+|---|---|---|---|---|
+| 50 | 3.023 | 1.024, 0.986, 1.012 | 1.020 | 2.5 / 3.4, 2.0 / 3.1, 2.4 / 3.1 KB |
+| 60 | 3.009 | 1.020, 0.978, 1.011 | 1.020 | 2.6 / 2.7, 2.6 / 3.7, 2.7 / 3.2 KB |
+| 61 | 3.006 | 1.013, 1.002, 0.991 | 1.020 | 2.6 / 2.9, 2.5 / 2.8, 2.7 / 2.9 KB |
+| 62 | 3.020 | 1.002, 1.017, 1.001 | 1.020 | not sampled |
+
+Seeds 50 to 62 ran on 0739c06, and the half-window means come from a second
+run of seeds 50, 60 and 61 on e4bc73b, which adds them and gives the same rates.
+All four pass. The host's count lies 1.2 to 1.8% under the 3.06 Gb/s that the
+endpoint links carry, and the held payload grows in every one of the nine
+port-windows, by 0.1 to 1.1 KB between the half-window means.
+
 ## Changes
 
 | Change | Where |
@@ -147,6 +170,12 @@ slots`.
 
 ## Not checked
 
+Where the held completion payload grows was not traced. It sits between the
+endpoints' pins and the host's, grows while the endpoints' backlog does, and
+the upstream link is idle 5.3% of the time meanwhile, so the upstream link
+itself is not short of capacity. The endpoints pick their next piece at random
+among their four oldest reads, which the bridge must put back in order; that
+alone would hold a bounded amount and does not explain a steady growth.
 The request direction's figure without the locked ack state was not measured,
 because no rule of the specification lets the bridge leave it. The 128-byte
 mix still loses 1.2% of the host link to resync runs and hunts and 0.9% of the
