@@ -1337,11 +1337,17 @@ carries 1.020 Gb/s of payload, and the host counts 3.006 to 3.023 Gb/s, 1.2 to
 1.8% under the 3.06 Gb/s of the three links, because the held payload keeps
 growing while the endpoints' backlog does. On every port of seeds 50, 60 and 61
 its mean over the second half of the window lies 0.1 to 1.1 KB above its mean
-over the first half, about 1 KB per ms per port (at e4bc73b). Where in the
-bridge it grows has not been traced. Until it is, the steady rate of the
-promised mix is known only to lie between the host's count and the 3.06 Gb/s
-of the endpoint links, and the rate cases print both, the second as the payload
-counted in words at the far end of each link.
+over the first half, about 1 KB per ms per port (at e4bc73b). It grows only
+while the endpoints interleave their reads. With endpoints that answer in order
+(EP_INTERLEAVE=0, seeds 50 and 60) it stays at 0.3 KB per port and the host
+counts 3.061 and 3.062 Gb/s, the completion table's figure. With interleaving,
+a merged completion waits 2.4 µs in the reorder stage and 4.1 µs in the
+upstream link layer on average, against 0.47 and 0.52 µs in order, while the
+upstream link is idle 5.3% of the time. Why the held payload then keeps growing
+has not been traced. Until it is, the steady rate of the promised mix is known
+only to lie between the host's count and the 3.06 Gb/s of the endpoint links,
+and the rate cases print both, the second as the payload counted in words at
+the far end of each link.
 
 Payload is in flight at both edges of the window, so the count differs from the
 steady rate by the change of that payload across the window. At the default
@@ -1354,7 +1360,7 @@ state, while a rise means that the bridge takes requests faster than it answers
 them and the count is already on the low side. With that check the window is
 long enough once it holds enough requests to average the packing at random
 alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
-60 µs runs in CI and accepts a fall of up to 5%. Over 60 µs the held payload
+60 µs, opened after 50 µs of traffic, runs in CI and accepts a fall of up to 5%. Over 60 µs the held payload
 moves the count of a port by up to 0.5 Gb/s, so the short case shows that the
 rates are in place but cannot tell 3.0 from 3.05 Gb/s.
 

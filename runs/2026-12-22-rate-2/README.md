@@ -117,6 +117,24 @@ All four pass. The host's count lies 1.2 to 1.8% under the 3.06 Gb/s that the
 endpoint links carry, and the held payload grows in every one of the nine
 port-windows, by 0.1 to 1.1 KB between the half-window means.
 
+The growth needs the endpoints' interleaving. The same case with endpoints that
+answer their reads in order, on e4bc73b,
+
+```
+build/tb/obj/Vtb_top +TEST=tb_rate_full +SEED=<seed> +DURATION_US=1000 +WARMUP_US=600 +TIMEOUT_US=3000 +EP_QUEUE=16 +EP_INTERLEAVE=0
+```
+
+| Seed | Completions at the host | Per port | Held, first / second half | Reorder stage, mean / worst | Upstream link transmit, mean / worst | Upstream idle |
+|---|---|---|---|---|---|---|
+| 50, in order | 3.061 | 1.021, 1.020, 1.020 | 0.3 / 0.3 KB | 473 / 2,344 ns | 517 / 1,811 ns | 3.2% |
+| 60, in order | 3.062 | 1.022, 1.020, 1.020 | | 459 / 2,111 ns | 500 / 1,622 ns | |
+| 50, interleaved | 3.023 | 1.024, 0.986, 1.012 | 2.0 to 2.5 / 3.1 to 3.4 KB | 2,388 / 21,011 ns | 4,068 / 14,656 ns | 5.3% |
+
+In order, the host counts exactly what the endpoint links carry, the
+specification's 3.05 to 3.06 Gb/s. Interleaved, merged completions wait eight
+times longer in the upstream link layer although that link is idle 5.3% of the
+time.
+
 ## Changes
 
 | Change | Where |
@@ -170,12 +188,11 @@ slots`.
 
 ## Not checked
 
-Where the held completion payload grows was not traced. It sits between the
-endpoints' pins and the host's, grows while the endpoints' backlog does, and
-the upstream link is idle 5.3% of the time meanwhile, so the upstream link
-itself is not short of capacity. The endpoints pick their next piece at random
-among their four oldest reads, which the bridge must put back in order; that
-alone would hold a bounded amount and does not explain a steady growth.
+Why the held completion payload keeps growing with interleaving endpoints was
+not traced. The endpoints pick their next piece at random among their four
+oldest reads, which the bridge must put back in order. That alone would hold a
+bounded amount, and the upstream link has capacity to spare, so a steady growth
+points at the order in which the merges and the arbiter release completions.
 The request direction's figure without the locked ack state was not measured,
 because no rule of the specification lets the bridge leave it. The 128-byte
 mix still loses 1.2% of the host link to resync runs and hunts and 0.9% of the
