@@ -11,9 +11,11 @@ growth over the window comes off the count. A link that has once sent an ack
 control frame can also stay locked into sending one behind every TLP frame.
 Opening the window after 600 µs instead of 50 µs, once the endpoints' backlog
 has built up, takes the promised mix from 3.010 to 3.023 Gb/s of completions,
-but the held payload still grows by about 1 KB per ms per port, and where in
-the bridge it grows has not been traced. The 128-byte mix, now bounded by its
-mean credit loops, lands inside its band.
+but the held payload still grows by about 1 KB per ms per port. It grows only
+when the endpoints interleave their reads. With endpoints that answer in order
+the host counts 3.061 Gb/s, the specification's figure, and why interleaving
+makes the bridge hold more and more has not been traced. The 128-byte mix, now
+bounded by its mean credit loops, lands inside its band.
 
 ## What was run
 
