@@ -64,7 +64,7 @@ Every downstream link is full in both directions. Its request direction loses
 1.8% to the bridge's ack control frames, one behind each completion frame of
 the endpoint, which holds the writes at 1.048 Gb/s per port. The host link is
 idle 5.3% of the time from the bridge, with the link layer's queue empty, so
-the upstream path keeps up. No endpoint is ever idle.
+the upstream link is not short of capacity. No endpoint is ever idle.
 
 ## Cause
 
