@@ -1440,7 +1440,7 @@ bridge's ack control frames as given above, which are the lower in every mix.
 The completions are
 bounded by the lowest of the three-port figure of the completion table and the
 two credit loops below at their mean length. For 128-byte reads the loops allow
-3.30 Gb/s upstream and 3.16 Gb/s at the endpoints, so the completion table's
+3.29 Gb/s upstream and 3.16 Gb/s at the endpoints, so the completion table's
 2.84 Gb/s is the bound. At their worst length the same loops would allow only
 1.34 and 2.23 Gb/s. The endpoint's worst loop was the bound before, and the
 measured rate exceeded it by 20 to 24%.
