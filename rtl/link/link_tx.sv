@@ -1033,11 +1033,12 @@ module link_tx
   end
 
 `ifndef SYNTHESIS
-  // The core delivers a TLP's beats back to back, so a cut-through frame never starves. A case
-  // that starves one on purpose sets starve_expected.
+  // The core delivers a TLP's beats back to back, so a cut-through frame never starves while
+  // the link is up. Once the link stops accepting, the rest of the TLP is dropped and its frame
+  // is abandoned on purpose. A case that starves one on purpose sets starve_expected.
   bit starve_expected = 1'b0;
 
-  cut_fed: assert property (@(posedge clk) disable iff (!rst_n || clear || starve_expected) !abandon)
+  cut_fed: assert property (@(posedge clk) disable iff (!rst_n || clear || !accept || starve_expected) !abandon)
     else $error("link_tx: a cut-through frame ran out of beats and was abandoned");
 
   cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
