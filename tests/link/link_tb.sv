@@ -7,6 +7,7 @@ module link_tb;
   parameter int RATE_DEN = 8;
   parameter bit UP       = 1'b1;          // A is the bridge's upstream port, else an endpoint
 
+  localparam int LANES = UP ? UP_LANES : DN_LANES;
   localparam int A = 0;                     // receives requests: the bridge upstream, or an endpoint
   localparam int B = 1;                     // receives completions: the host, or the bridge downstream
 
@@ -57,7 +58,7 @@ module link_tb;
   end
 
   // Wires: B to A carries requests, A to B completions
-  link_wire #(.RATE_NUM(RATE_NUM), .RATE_DEN(RATE_DEN), .REQUESTS(1'b1)) wire_ba (
+  link_wire #(.LANES(LANES), .REQUESTS(1'b1)) wire_ba (
     .clk (clk), .rst_n (rst_n),
     .tx_word (tx_word[B]), .tx_word_valid (tx_word_valid[B]), .tx_word_ready (tx_word_ready[B]),
     .tx_train (tx_train[B]), .tx_ts_ctl (tx_ts_ctl[B]), .tx_in_data_mode (tx_in_data_mode[B]),
@@ -66,7 +67,7 @@ module link_tb;
     .rx_retrain (rx_retrain[A])
   );
 
-  link_wire #(.RATE_NUM(RATE_NUM), .RATE_DEN(RATE_DEN), .REQUESTS(1'b0)) wire_ab (
+  link_wire #(.LANES(LANES), .REQUESTS(1'b0)) wire_ab (
     .clk (clk), .rst_n (rst_n),
     .tx_word (tx_word[A]), .tx_word_valid (tx_word_valid[A]), .tx_word_ready (tx_word_ready[A]),
     .tx_train (tx_train[A]), .tx_ts_ctl (tx_ts_ctl[A]), .tx_in_data_mode (tx_in_data_mode[A]),
@@ -304,6 +305,8 @@ module link_tb;
     wire_ab.drop_frames = 0; wire_ba.drop_frames = 0;
     wire_ab.drop_naks = 0; wire_ba.drop_naks = 0;
     wire_ab.faults_done = 0; wire_ba.faults_done = 0;
+    wire_ab.underruns = 0; wire_ba.underruns = 0;
+    wire_ab.check_dry = 1'b1; wire_ba.check_dry = 1'b1;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
   endtask
@@ -338,6 +341,7 @@ module link_tb;
   endtask
 
   task automatic finish_case(string name, bit ok);
+    errors += wire_ab.underruns + wire_ba.underruns;
     if (ok && errors == 0) begin
       passed++;
       $display("PASS %s: delivered %0d/%0d, CRC errors %0d/%0d, framing %0d/%0d, NAKs %0d/%0d, replays %0d/%0d, downs %0d/%0d",
@@ -408,6 +412,8 @@ module link_tb;
       end
       drain(200);
       framing_before = framing_errors[A] + framing_errors[B];
+      // The frame tracker of the wire follows the descriptor's count, which this TLP breaks
+      wire_ba.check_dry = 1'b0;
       to_send[B].push_back(make_sized(B, next_id[B], 123, 0));
       next_id[B]++;
       repeat (2000) @(posedge clk);

@@ -1,7 +1,14 @@
 // Word-level stand-in for one direction of a link: transmit PHY, lanes and receive PHY
+//
+// The transmit side follows the PHY's own timing. Rows of two tx_sclk cycles come five in every six
+// core cycles, a beat starts on rows 0 to 2 of every four on six lanes and on every fourth row on
+// two, and a beat becomes visible to the rows VISIBLE core cycles after it is written, as it does
+// through the beat FIFO's pointer synchronizers. A fetch that finds no visible beat sends IDLE,
+// which inside a frame is an underrun unless a resync run follows, as it does after an abandoned
+// frame. The row grid's phase against core_clk is drawn per run.
 module link_wire #(
-  parameter int RATE_NUM   = 5,         // beats per RATE_DEN core cycles on the lanes
-  parameter int RATE_DEN   = 8,
+  parameter int LANES      = 6,
+  parameter int VISIBLE    = 3,         // core cycles from a beat written to a row that can fetch it
   parameter int LATENCY    = 4,         // beat slots from transmitter to receiver, as the receive PHY
   parameter bit REQUESTS   = 1'b1       // the direction carries requests, else completions
 ) (
@@ -34,9 +41,19 @@ module link_wire #(
     logic [7:0]  ctl;
   } symbol_t;
 
-  logic [63:0] fifo [$];
+  typedef struct {
+    logic [63:0] data;
+    longint      cycle;
+  } entry_t;
+
+  entry_t      fifo [$];
   symbol_t     line [$];
-  int          accumulator;
+  int          row_phase;
+  int          row;
+  longint      cycle;
+  int          underruns = 0;
+  bit          check_dry = 1'b1;
+  bit          idle_in_frame = 0;
   int          ts_since_train;
   int          rx_ts_count;
   int          rx_state;                  // 0 down, 1 trained, 2 data
@@ -152,7 +169,10 @@ module link_wire #(
     if (!rst_n) begin
       fifo.delete();
       line.delete();
-      accumulator     <= 0;
+      row_phase       <= $urandom_range(0, 5);
+      row             <= 0;
+      cycle           <= 0;
+      idle_in_frame   = 0;
       ts_since_train  <= 0;
       tx_in_data_mode <= 1'b0;
       rx_state        <= 0;
@@ -167,10 +187,22 @@ module link_wire #(
       symbol_t symbol;
       bit      slot;
 
-      if (tx_word_valid && tx_word_ready) fifo.push_back(tx_word);
+      entry_t  written;
 
-      slot = accumulator + RATE_NUM >= RATE_DEN;
-      accumulator <= slot ? accumulator + RATE_NUM - RATE_DEN : accumulator + RATE_NUM;
+      cycle <= cycle + 1;
+      if (tx_word_valid && tx_word_ready) begin
+        written.data  = tx_word;
+        written.cycle = cycle;
+        fifo.push_back(written);
+      end
+
+      // A row is planned in five of every six core cycles; only some rows start a beat
+      slot = 1'b0;
+      row_phase <= (row_phase + 5) % 6;
+      if (row_phase + 5 >= 6) begin
+        row  <= (row + 1) % 4;
+        slot = (LANES == 2) ? row == 0 : row != 3;
+      end
 
       if (tx_train) begin
         tx_in_data_mode <= 1'b0;
@@ -180,16 +212,24 @@ module link_wire #(
       rx_word_valid <= 1'b0;
 
       if (slot) begin
-        if (fifo.size() != 0) begin
+        if (fifo.size() != 0 && fifo[0].cycle + VISIBLE <= cycle) begin
           symbol.ts   = 0;
-          symbol.data = apply_faults(fifo.pop_front());
+          if (idle_in_frame && fifo[0].data != '1) begin
+            underruns++;
+            $display("%0t ERROR %m: the PHY ran dry inside a frame", $time);
+          end
+          idle_in_frame = 0;
+          written     = fifo.pop_front();
+          symbol.data = apply_faults(written.data);
         end else if (tx_in_data_mode) begin
           symbol.ts   = 0;
           symbol.data = '0;
+          if (in_frame && !dropping && check_dry) idle_in_frame = 1;
           void'(apply_faults('0));
         end else begin
           in_frame    = 0;
           dropping    = 0;
+          idle_in_frame = 0;
           symbol.ts   = 1;
           symbol.data = {TS_WORD, TS_WORD};
           symbol.ctl  = tx_ts_ctl;
