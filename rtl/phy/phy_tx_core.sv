@@ -242,4 +242,63 @@ module phy_tx_core #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Frames as the rows fetch them
+  // A fetch that finds the FIFO empty inside a frame sends IDLE where the far receiver expects a
+  // frame word. That is allowed only in a frame its sender abandons, which a resync run follows.
+  // The upstream link carries completions and a downstream one requests, which give their
+  // lengths in different words.
+  int  check_state, check_tlps, check_word, check_length, check_run;
+  bit  check_dry;
+  time check_dry_at;
+
+  function automatic void check_take(logic [31:0] w);
+    check_run = (w == 32'hFFFF_FFFF) ? check_run + 1 : 0;
+    if (check_state == 0) begin
+      if (w[31:30] == 2'b01) begin
+        check_tlps   = int'(w[7:4]) + 1;
+        check_word   = 0;
+        check_length = 4;
+        check_state  = 1;
+      end else if (w[31:30] == 2'b10) begin
+        check_state = 2;
+      end
+    end else if (check_state == 2 || check_run >= 68) begin
+      check_state = 0;
+    end else if (check_tlps == 0) begin
+      check_state = 0;
+    end else begin
+      if (LANES == bridge_pkg::UP_LANES && check_word == 1) check_length = 4 + int'(w[10:0]);
+      if (LANES != bridge_pkg::UP_LANES && check_word == 2) check_length = 4 + (w[11] ? int'(w[10:0]) : 0);
+      check_word++;
+      if (check_word == check_length) begin
+        check_tlps--;
+        check_word   = 0;
+        check_length = 4;
+      end
+    end
+  endfunction
+
+  function automatic void check_fetch(logic reset_n, logic live, logic fetched, logic found, logic [63:0] data);
+    if (!reset_n || !live) begin
+      check_state = 0;
+      check_run   = 0;
+      check_dry   = 1'b0;
+    end else if (fetched && !found) begin
+      if (check_state != 0 && !check_dry) begin
+        check_dry    = 1'b1;
+        check_dry_at = $time;
+      end
+    end else if (fetched) begin
+      if (check_dry && data != '1) $error("phy_tx_core: the beat FIFO ran dry inside a frame at %0t", check_dry_at);
+      if (check_dry) check_state = 0;
+      check_dry = 1'b0;
+      check_take(data[31:0]);
+      check_take(data[63:32]);
+    end
+  endfunction
+
+  always @(posedge tx_sclk) check_fetch(rst_n, data_mode, phase && fetch, fresh_ok, fifo_data);
+`endif
+
 endmodule
