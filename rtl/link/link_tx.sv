@@ -5,7 +5,10 @@
 // freed only when the far end acknowledges it. A planner gathers complete TLPs
 // into the next frame while the current one goes out. With nothing complete
 // queued, a frame of one TLP starts as soon as that TLP's length is known from
-// its descriptor and follows its beats into the ring (cut-through). If a beat is
+// its descriptor and follows its beats into the ring (cut-through). Once a
+// frame's first beat has left, every later beat must reach the PHY in time for
+// its row, which the first-beat hold ensures for the few frames whose CRC word
+// comes too late for a PHY that drains fast (see the hold below). If a beat is
 // missing when the frame needs it, the frame ends in a resync run and goes again
 // from the ring once the TLP is complete. The engine sends frames, control frames
 // and resync runs as 64-bit beats, each frame starting on a beat boundary, and
@@ -14,6 +17,7 @@ module link_tx
   import bridge_pkg::*;
   import link_crc_pkg::*;
 #(
+  parameter int LANES         = UP_LANES,
   parameter int BUF_BEATS     = 512,
   parameter int REPLAY_CYCLES = REPLAY_DN_CYCLES,
   parameter int ACK_RIDE_CYCLES = 72,
@@ -300,12 +304,12 @@ module link_tx
 
   // Complete TLPs wait in order for the planner; a TLP already sent cut through skips the queue.
   // Its end is registered before it moves the plan's start and is checked against the length.
-  logic       tlpq_push, tlpq_pop, cut_live, cut_end, cut_end_q, start_cut;
+  logic       tlpq_push, tlpq_pop, plan_direct, cut_live, cut_end, cut_end_q, start_cut;
   logic [5:0] end_beats_q;
   logic [6:0] end_words_q;
 
   assign cut_end   = keep_beat && in_beat.eop && (cut_live || start_cut);
-  assign tlpq_push = keep_beat && in_beat.eop && !(cut_live || start_cut);
+  assign tlpq_push = keep_beat && in_beat.eop && !(cut_live || start_cut) && !plan_direct;
   assign tlpq_head = tlpq[tlpq_rd[4:0]];
 
   always_ff @(posedge clk) begin
@@ -339,6 +343,10 @@ module link_tx
                    && ({1'b0, plan_words} + {1'b0, tlpq_head[6:0]}) <= 8'(FRAME_WORDS);
   assign tlpq_pop  = plan_fits && !take_plan;
 
+  // A TLP that ends while the plan and the TLP queue are empty goes straight into the plan
+  assign plan_direct = keep_beat && in_beat.eop && !(cut_live || start_cut) && tlpq_empty && plan_tlps == 5'd0
+                       && !take_plan && !cut_end_q && end_words <= 7'(FRAME_WORDS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tlpq_wr    <= '0;
@@ -367,6 +375,10 @@ module link_tx
         plan_tlps  <= '0;
       end else if (cut_end_q) begin
         plan_start <= plan_start + ptr_t'(end_beats_q);
+      end else if (plan_direct) begin
+        plan_beats <= {1'b0, end_beats};
+        plan_words <= end_words;
+        plan_tlps  <= 5'd1;
       end else if (tlpq_pop) begin
         plan_beats <= plan_beats + {1'b0, tlpq_head[12:7]};
         plan_words <= plan_words + tlpq_head[6:0];
@@ -460,19 +472,18 @@ module link_tx
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
   logic [3:0]  out_wr, out_rd, out_sent, out_count, out_queued, out_after, hold_mark;
-  logic        out_push, out_room, hold_armed, holding, first_beat, hold_short, held, out_next;
+  logic        out_push, out_room, hold_armed, first_beat, held, out_next;
+  logic [1:0]  hold_beats;
   logic        emit_content;
   logic [63:0] out_data;
 
   // The queue is kept nearly empty, since the PHY's own FIFO covers the gaps and every beat
-  // held here delays the NAKs and acks behind it. Up to three ring reads are in flight.
-  // The first beat of a TLP frame waits here until two beats are queued, and three in a frame of
-  // fewer than eight beats, because a PHY that starts from empty would otherwise run dry inside
-  // the frame and send IDLE. The CRC word comes three cycles after the last TLP beat.
+  // held here delays the NAKs and acks behind it. Up to three ring reads are in flight, and a
+  // frame whose first beat is held keeps one beat more, so that its reads do not stall once the
+  // hold ends.
   assign out_count     = out_wr - out_rd;
   assign out_queued    = out_count + 4'(tx_word_valid);
-  assign holding       = hold_armed && out_rd == hold_mark && out_count < (hold_short ? 4'd3 : 4'd2) && active;
-  assign out_room      = out_queued <= 4'(OUT_LOW) || (holding && out_queued <= 4'(OUT_LOW + 1));
+  assign out_room      = out_queued <= 4'(OUT_LOW) + 4'(hold_beats != 2'd1);
 
   always_ff @(posedge clk) begin
     if (out_push) out_mem[out_wr[2:0]] <= out_data;
@@ -485,8 +496,9 @@ module link_tx
   // would have reached the queue's head and the stage adds no latency. out_sent counts the
   // beats the PHY has taken.
   assign out_after = out_count + 4'(out_push);
-  assign held      = active && ((hold_armed && out_rd == hold_mark && out_after < (hold_short ? 4'd3 : 4'd2))
-                                || (emit_content && first_beat && out_count == 4'd0));
+  assign held      = active && hold_beats != 2'd1
+                     && ((hold_armed && out_rd == hold_mark && out_after < 4'(hold_beats))
+                         || (emit_content && first_beat && out_count == 4'd0));
   assign out_next  = out_after != 4'd0 && !held;
 
   always_ff @(posedge clk) begin
@@ -515,9 +527,9 @@ module link_tx
 
   engine_t    engine;
   ptr_t       cur_start;
-  logic [6:0] cur_beats;
   logic [9:0] cur_seq;
   logic [6:0] issue_left;
+  logic [AW-1:0] read_addr;
   logic       ram_valid, ring_valid, carry_valid, cur_acked, cur_odd;
   logic [31:0] carry, crc, crc_next, crc_final, previous_hi;
   logic [5:0] resync_left;
@@ -546,11 +558,10 @@ module link_tx
 
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
 
-  // A frame of one TLP of eight beats or more may start before that TLP is complete when nothing
-  // complete is queued. Shorter TLPs gain little and leave the PHY too little slack for the gaps
-  // of a frame that follows its TLP into the ring. A TLP ending in this cycle goes to the planner
-  // instead, so the cut never races its queue entry.
-  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && len_beats >= 6'd8 && !cut_live && tlpq_empty
+  // A frame of one TLP may start before that TLP is complete when nothing complete is queued.
+  // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue
+  // entry.
+  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
                       && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
                       && !(in_valid && in_beat.eop);
   assign next_ready = plan_ready || cut_ready;
@@ -631,7 +642,7 @@ module link_tx
     end
   end
 
-  assign emit_last    = engine == E_CRC && out_count < 4'(OUT_DEPTH);
+  assign emit_last    = (engine == E_CRC || (engine == E_LAST && !crc_feed_valid)) && out_count < 4'(OUT_DEPTH);
   assign emit_control = start_control;
   assign emit_resync  = engine == E_RESYNC && out_room;
   assign run_end      = emit_resync && resync_left == 6'd1;
@@ -651,6 +662,7 @@ module link_tx
   always_comb begin
     case (engine)
       E_FRAME:  out_data = content_beat;
+      E_LAST:   out_data = {WORD_IDLE, ~crc};
       E_CRC:    out_data = carry_valid ? {crc_final, carry} : {WORD_IDLE, crc_final};
       E_RESYNC: out_data = {WORD_RESYNC, WORD_RESYNC};
       default:  out_data = {control_crc, control_word};
@@ -658,13 +670,15 @@ module link_tx
     out_push = emit_content || emit_last || emit_control || emit_resync;
   end
 
-  // A cut-through frame reads only beats already written, and its CRC waits for the TLP's end.
+  // A new frame reads its first beat in the cycle it starts, from the plan's start. A cut-through
+  // frame reads only beats already written, and its CRC waits for the TLP's end.
   // Should the next beat be missing while the output queue needs one, the frame is abandoned
   // before the PHY can run dry inside it.
   assign cut_wait    = cur_cut && cut_live;
   assign frame_end   = emit_last;
-  assign ram_rd_en   = engine == E_FRAME && issue_left != 7'd0 && out_room && (!cut_wait || cut_lead != 6'd0);
-  assign ram_rd_addr = cur_start[AW-1:0] + AW'(cur_beats - issue_left);
+  assign ram_rd_en   = start_fresh
+                       || (engine == E_FRAME && issue_left != 7'd0 && out_room && (!cut_wait || cut_lead != 6'd0));
+  assign ram_rd_addr = start_fresh ? plan_start[AW-1:0] : read_addr;
   assign starved     = engine == E_FRAME && cut_wait && out_room
                        && (issue_left != 7'd0 ? cut_lead == 6'd0 : !ram_valid && !ring_valid);
   assign abandon     = starved || (cut_wrong && cur_cut && engine == E_FRAME);
@@ -784,9 +798,9 @@ module link_tx
     if (!rst_n) begin
       engine         <= E_IDLE;
       cur_start      <= '0;
-      cur_beats      <= '0;
       cur_seq        <= '0;
       issue_left     <= '0;
+      read_addr      <= '0;
       ram_valid      <= 1'b0;
       ring_valid     <= 1'b0;
       ring_beat      <= '0;
@@ -895,7 +909,10 @@ module link_tx
         carry       <= ring_beat[31:0];
       end
 
-      if (ram_rd_en) issue_left <= issue_left - 7'd1;
+      if (ram_rd_en) begin
+        issue_left <= issue_left - 7'd1;
+        read_addr  <= read_addr + 1'b1;
+      end
 
       case (engine)
         E_IDLE: begin
@@ -906,11 +923,11 @@ module link_tx
           end else if (start_replay || start_fresh) begin
             engine      <= E_FRAME;
             cur_start   <= start_fresh ? fresh_entry.start : replay_entry.start;
-            cur_beats   <= start_fresh ? fresh_entry.beats : replay_entry.beats;
             cur_odd     <= start_fresh ? fresh_entry.odd : replay_entry.odd;
             previous_hi <= '0;
             cur_seq     <= start_fresh ? next_seq : replay_seq;
-            issue_left  <= start_fresh ? fresh_entry.beats : replay_entry.beats;
+            issue_left  <= start_fresh ? fresh_entry.beats - 7'd1 : replay_entry.beats;
+            read_addr   <= start_fresh ? plan_start[AW-1:0] + 1'b1 : replay_entry.start[AW-1:0];
             carry_valid <= 1'b1;
             carry       <= start_fresh ? tlp_header(next_seq, fresh_entry.tlps)
                                        : tlp_header(replay_seq, replay_entry.tlps);
@@ -931,7 +948,7 @@ module link_tx
           if (run_end || !active) engine <= E_IDLE;
         end
         // An odd frame's last word takes one more CRC step, whose result is registered before
-        // the CRC word is queued
+        // the CRC word is queued. An even frame's CRC word goes out from the CRC register.
         E_FRAME: if (issue_left == 7'd0 && !ram_valid && !ring_valid && !cut_wait) begin
           engine         <= E_LAST;
           crc_feed       <= {carry, previous_hi};
@@ -939,7 +956,7 @@ module link_tx
         end
         E_LAST: begin
           crc_final <= crc_feed_valid ? ~crc_next : ~crc;
-          engine    <= E_CRC;
+          engine    <= emit_last ? E_IDLE : E_CRC;
         end
         E_CRC:   if (emit_last) engine <= E_IDLE;
         default: engine <= E_IDLE;
@@ -968,6 +985,18 @@ module link_tx
   end
 
   // Hold of a frame's first beat
+  // Beat k of a frame must reach the PHY within D(k) core cycles of the first, D = 1, 2, 4, 5, 7,
+  // 9, 10, 11 for k = 1 to 8 on six lanes and at least 4k on two. The beats go one per cycle,
+  // but the CRC word comes one cycle after the last TLP word, or two when they share a beat (an
+  // odd frame), and each pair of odd TLPs costs a cycle. On six lanes this misses D only in odd
+  // frames of up to six ring beats, so their first beat waits until two beats are queued, and
+  // in the frame of a lone 4-word TLP until all three are.
+  function automatic logic [1:0] frame_hold(logic [6:0] beats, logic odd);
+    if (LANES != UP_LANES) return 2'd1;
+    if (beats == 7'd2)     return 2'd3;
+    return (odd && beats <= 7'd6) ? 2'd2 : 2'd1;
+  endfunction
+
   // The hold ends once out_rd has passed its beat, a cycle after the beat left the queue, so
   // tx_word_ready does not reach it. At most eight beats are ahead of the held one, so out_rd
   // can only pass hold_mark by leaving it.
@@ -975,17 +1004,21 @@ module link_tx
     if (!rst_n) begin
       hold_armed <= 1'b0;
       hold_mark  <= '0;
-      hold_short <= 1'b0;
+      hold_beats <= 2'd1;
       first_beat <= 1'b0;
     end else if (clear) begin
       hold_armed <= 1'b0;
       first_beat <= 1'b0;
     end else begin
-      if (start_fresh || start_replay) first_beat <= 1'b1;
-      else if (emit_content)           first_beat <= 1'b0;
+      if (start_fresh || start_replay) begin
+        first_beat <= 1'b1;
+        hold_beats <= start_fresh ? frame_hold(fresh_entry.beats, fresh_entry.odd)
+                                  : frame_hold(replay_entry.beats, replay_entry.odd);
+      end else if (emit_content) begin
+        first_beat <= 1'b0;
+      end
       if (emit_content && first_beat) begin
         hold_armed <= 1'b1;
-        hold_short <= cur_beats < 7'd8;
         hold_mark  <= out_wr;
       end else if (out_rd == hold_mark + 4'd1) begin
         hold_armed <= 1'b0;
@@ -1020,7 +1053,7 @@ module link_tx
       cut_room <= ring_used <= ptr_t'(BUF_BEATS - 3 - 64) && tlpq_used <= 6'(TLPQ_DEPTH - 4);
       if (start_cut) begin
         cut_seq  <= next_seq[5:0];
-        cut_lead <= tlp_beats + 6'(keep_beat);
+        cut_lead <= tlp_beats + 6'(keep_beat) - 6'd1;
       end else begin
         cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_end_q) - 6'(ram_rd_en);
       end
