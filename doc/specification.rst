@@ -375,9 +375,9 @@ frame and queued beats have left, or after 5 µs. The transmit PHY sends what
 its FIFO still holds, pads with IDLE to a multiple of 8 and ``N`` bytes
 (8 downstream, 24 upstream), a whole number of beats and rows, and starts the
 TS there. The PHY sends IDLE whenever its FIFO runs dry, and the far receiver
-would parse that IDLE as a frame word, so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
-frame, for the three core cycles before the CRC word, and the first-beat hold
-of the Transmitter section keeps enough beats queued to cover them.
+would parse that IDLE as a frame word, so a frame must never run the FIFO dry.
+The Transmitter section gives the deadline of each beat of a frame that ensures
+this.
 
 The three T0 bytes that open a TS on every lane destripe to at least one stream
 word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
@@ -479,27 +479,61 @@ frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
 the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
 length is in the buffer, which is the dword count in beat 0 of a completion or
 beat 1 of a request, and the frame then follows the TLP's beats into the buffer
-(cut-through). Only a TLP of eight beats or more is cut through, because a
-shorter one gains little and its frame leaves the PHY too little slack for the
-gaps of a frame that follows its TLP into the buffer. A
-request needs a credit of its class and a completion needs none. Between frames
+(cut-through). A TLP whose length comes in its last beat, such as a read
+request, goes straight into the plan of the next frame when nothing else waits,
+and the frame reads its first beat in the cycle it starts. A request needs a
+credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
 
-The first beat of a TLP frame waits in the transmitter's output queue until a
-second one is queued, or a third in a frame of fewer than eight beats, so that
-a PHY whose FIFO has run empty between frames does not run dry inside the next
-one. The CRC word follows the last TLP beat after three core cycles. This rule
-and the eight-beat limit were found by simulation (the one-link test and the
-top-level idle latency case) and are not derived. A frame that still runs the
-PHY dry reaches the far end with a bad CRC and is replayed.
+The transmit PHY sends IDLE when a row needs a beat and its FIFO is empty, and
+inside a frame the far receiver takes that IDLE for a frame word. So once the
+first beat of a frame has gone to the PHY, every later beat must reach the PHY
+in time for its row. A row lasts two tx_sclk cycles (13.3 ns). On six lanes a
+beat starts in rows 0 to 2 of every four, so in the worst alignment beat k of a
+frame starts r(k) = 1, 2, 4, 5, 6, 8, 9, 10 rows after beat 0 for k = 1 to 8,
+and on two lanes a beat starts every fourth row, r(k) = 4k. A beat handed over w
+core cycles (11.1 ns) after beat 0 reaches the rows through the FIFO's pointer
+synchronizers at most ceil(11.1 w / 13.3) rows after it. Beat k must therefore
+be handed over within D(k) core cycles of beat 0, the largest whole number
+below 1.2 r(k).
+
+.. table:: Latest hand-over of beat k, in core cycles after beat 0
+
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+   k                           1    2    3    4    5    6    7    8
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+   Six lanes (3.6 Gb/s)        1    2    4    5    7    9    10   11
+   Two lanes (1.2 Gb/s)        4    9    14   19   23   28   33   38
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The transmitter hands over the beats of a frame one per core cycle while
+tx_word_ready is high, with three delays. Each pair of TLPs of odd word count
+in one frame costs a cycle. The CRC word comes one cycle after the last TLP
+word when it starts a beat of its own, and two cycles after it when the two
+share a beat, because that word takes one more CRC step. On two lanes D(k)
+exceeds k by three cycles or more from the first beat on, which covers all of
+them. On six lanes D(k) - k is 0, 0, 1, 1, 2, 3, 3, 3 for k = 1 to 8 and then
+grows by 0.6 a beat, so only a frame whose header and TLP words add up to an
+odd count and that holds at most six beats of the retry buffer can miss the
+deadline of its CRC word. Its first beat waits in the transmitter until two
+beats of the frame are queued, or until all three for a lone TLP of four words,
+whose CRC word comes four cycles after beat 0 against a D(2) of 2. Every other
+frame starts at once. The transmitter takes the lane count as a parameter
+(LANES of link_tx) and assumes six lanes unless told. The PHY lowers
+tx_word_ready only with its FIFO nearly full, and the beats it then holds
+outlast the few cycles the ready takes to return, so a stop of the ready does
+not count against a deadline. The one-link test models these rows and fails on
+an IDLE inside a frame, and the transmit PHY fails a simulation when a fetch
+inside a frame finds its FIFO empty. Both allow it only in a frame that the
+transmitter abandons, which a resync run follows.
 
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
 does not run short of data. Should a beat still be missing when the frame needs
-it, with at most one beat left in the transmitter's output queue, the
-transmitter abandons the frame with a resync run before the PHY can run dry
-inside it. It sends the frame again from the retry buffer, under the same
+it, with at most one beat waiting for the PHY in the transmitter (two in a frame
+whose first beat was held), the transmitter abandons the frame with a resync
+run. It sends the frame again from the retry buffer, under the same
 sequence number, once the TLP is complete. The far receiver ends the abandoned
 frame at the 68th R word or at its CRC word, which is then an R word. In the
 second case it may NAK, and the transmitter replays as for any NAK. The run of
@@ -1720,16 +1754,16 @@ Latency budget
      - 50
      - estimate
    * - Transmit link layer
-     - 100
-     - 89
-     - one-link test, 9 core cycles on two lanes and 8 on six from the first beat to the frame's header at the PHY
+     - 78
+     - 78
+     - one-link test, 7 core cycles on two lanes and 6 to 7 on six from the first beat to the frame's header at the PHY, for a read request 11 (122 ns) while it is held, see below
    * - Transmit PHY
      - 94
      - 64
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
    * - Total
-     - 522
-     - 554
+     - 500
+     - 543
      -
 
 The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
@@ -1739,8 +1773,8 @@ bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
 starts at the last bit of the frame. Both PHY figures are taken at their worst.
 The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
 receive PHY and its FIFO. On an idle link the completion target is met with
-246 ns to spare. The request comes to 522 ns with the estimates above, 22 ns
-over its target, and a posted write, which skips the tracker, to about 477 ns.
+257 ns to spare. The request comes to 500 ns with the estimates above, at its
+target, and a posted write, which skips the tracker, to about 455 ns.
 The PHY's input register adds one core cycle (11 ns) to both transmit figures.
 The loopback simulation with it (``make phy-test`` at 66e325e, four seeds and
 32 beats per lane count) measures 41.4 to 63.6 ns of transmit latency on two
@@ -1749,21 +1783,58 @@ without the register, gives 30.3 to 55.8 ns and 30.0 to 56.3 ns.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
-beat 1 of a request and beat 0 of a completion, its first beat then passes the
-retry buffer's read pipeline, and it waits in the output queue for the second.
-This row and the receive measurement come from ``make linkit-test`` (case
-latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
-alike. At 66e325e, with the registers between the link layer's halves and the
-PHY (see Transmitter), the same case measures 9 core cycles on two lanes and 8
-on six. Before frames were cut through (e512b33), the same case measured 17
-core cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte
-completion.
-The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
-request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
-completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
-589 ns and 1,176 ns (585 ns and 1,522 ns). A read request, whose frame is too
-short to be cut through, waits for its hold, so the worst request figure did
-not improve. The link rates
+beat 1 of a request and beat 0 of a completion, or once a TLP whose length
+comes in its last beat is stored. It reads its first beat from the retry buffer
+in the cycle it starts, and that beat passes the buffer's read pipeline and goes
+to the PHY at once, unless the frame is one of the few that the Transmitter
+section holds. This row and the receive measurement come from
+``make linkit-test`` (case latency, seed 1, both lane counts) at 5971e34, for
+16-dword and 64-dword TLPs alike. The same case measured 9 core cycles on two
+lanes and 8 on six at 66e325e, 9 and 7 to 8 at 44a6ad5, and before frames were
+cut through (e512b33) 17 core cycles (189 ns) for a 64-byte write and 41
+(456 ns) for a 272-byte completion.
+
+The top-level idle latency case measures every stage at the testbench's probes.
+The table gives the transmit stage and the total from
+``make tb-case CASE=tb_latency_idle`` (seed 52) before and after the
+transmitter's hold was derived. The receive and core stages are the same on
+both commits to within 5 ns (250 to 255 / 600 ns for the reorder buffer and
+merge of a completion), and the transmit PHY's worst figure for a completion
+fell from 1,204 to 104 ns with the replays gone.
+
+.. list-table:: Idle latency by stage (tb_latency_idle, seed 52), mean / worst in ns
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage, commit
+     - Read request
+     - Write
+     - Completion
+   * - Link transmit, a7bdb71
+     - 144 / 144
+     - 100 / 100
+     - 142 / 378
+   * - Link transmit, 5971e34
+     - 122 / 122
+     - 78 / 78
+     - 109 / 344
+   * - Total, a7bdb71
+     - 540 / 554
+     - 439 / 461
+     - 695 / 2,321
+   * - Total, 5971e34
+     - 517 / 531
+     - 416 / 438
+     - 653 / 1,135
+
+At a7bdb71 the upstream PHY ran dry inside two completion frames, and those
+completions waited for a replay (2,291 and 2,321 ns). At 5971e34 no fetch
+inside a frame finds the FIFO empty. The worst completion in the transmit stage
+most likely waited for the frame of another completion, which was not traced.
+The downstream links of 5971e34 still hold a read request for its whole frame,
+because the link layer does not pass its lane count to the transmitter, which
+then takes the six-lane rule. The two-lane rule holds no frame, which saves the
+read request the four cycles (44 ns) of that hold. The link rates
 above still take 25 ns for the receive link layer, and 45 ns for a beat that is
 already in the link layer, such as the header of a control frame or the last
 beat of a frame. Both are estimates.
