@@ -98,6 +98,7 @@ module link_layer
   logic       frame_good, crc_error, framing_error, hunt_entered, far_retrain, no_life, hunt_deadline;
 
   link_tx #(
+    .LANES         (LANES),
     .BUF_BEATS     (BUF_BEATS),
     .REPLAY_CYCLES (REPLAY_CYCLES),
     .ACK_RIDE_CYCLES (ACK_RIDE_CYCLES),

@@ -1341,15 +1341,19 @@
                               values[k + f], expected[f]));
     end
 
-    // The upstream link: each frame counter read alone, its own request frame counted
+    // The upstream link: each frame counter read alone. A count lags its events by up to 50
+    // core cycles (interface document, counters), so the frame carrying the read itself may or
+    // may not be counted yet.
     begin
       bit [31:0] value;
+      int sent;
       check_settle_link(0);
       now[0] = check_snapshot(0);
       check_read(check_link_reg(0, CHECK_LINK_FRAMES_RX), value);
-      if (value != 32'(now[0].frames_tx + 1 - base[0].frames_tx - check_bad_tx[0] - check_bad_framing[0]))
-        case_fail($sformatf("upstream FRAMES_RX reads %0d, the host agent sent %0d good frames", value,
-                            now[0].frames_tx + 1 - base[0].frames_tx - check_bad_tx[0] - check_bad_framing[0]));
+      sent = now[0].frames_tx - base[0].frames_tx - check_bad_tx[0] - check_bad_framing[0];
+      if (value != 32'(sent) && value != 32'(sent + 1))
+        case_fail($sformatf("upstream FRAMES_RX reads %0d, the host agent sent %0d good frames before the read and 1 with it",
+                            value, sent));
       check_settle_link(0);
       now[0] = check_snapshot(0);
       check_read(check_link_reg(0, CHECK_LINK_FRAMES_TX), value);
