@@ -88,6 +88,7 @@ module bridge_top
   logic [NUM_LINKS-1:0]           link_rx_valid, link_rx_commit, link_rx_abort;
   logic [NUM_LINKS-1:0]           link_tx_valid, link_tx_ready;
   logic [NUM_LINKS-1:0][1:0]      link_tx_class, link_tx_credit_ok;
+  logic [6:0]                     up_tx_group;
   logic [NUM_LINKS-1:0]           link_credit_free_p, link_credit_free_np;
   logic [NUM_LINKS-1:0]           link_up, link_down_event, link_flush_done, link_force_retrain;
   logic [NUM_LINKS-1:0][2:0]      link_down_reason;
@@ -134,6 +135,7 @@ module bridge_top
       .tx_valid         (link_tx_valid[i]),
       .tx_ready         (link_tx_ready[i]),
       .tx_class         (link_tx_class[i]),
+      .tx_group         (i == 0 ? up_tx_group : 7'd0),
       .tx_credit_ok     (link_tx_credit_ok[i]),
       .credit_free_p    (link_credit_free_p[i]),
       .credit_free_np   (link_credit_free_np[i]),
@@ -373,6 +375,7 @@ module bridge_top
     .up_tx_valid       (link_tx_valid[0]),
     .up_tx_ready       (link_tx_ready[0]),
     .up_tx_class       (link_tx_class[0]),
+    .up_tx_group       (up_tx_group),
     .ev_ur             (ev_ur),
     .ev_ca             (ev_ca),
     .cpl_latency_valid (cpl_latency_valid),

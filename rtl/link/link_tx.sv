@@ -5,7 +5,9 @@
 // freed only when the far end acknowledges it. A planner gathers complete TLPs
 // into the next frame while the current one goes out. With nothing complete
 // queued, a frame of one TLP starts as soon as that TLP's length is known from
-// its descriptor and follows its beats into the ring (cut-through). Once a
+// its descriptor and follows its beats into the ring (cut-through). A completion
+// that the source marks as the first of a group of two takes the second one into
+// the same frame. Once a
 // frame's first beat has left, every later beat must reach the PHY in time for
 // its row, which the first-beat hold ensures for the few frames whose CRC word
 // comes too late for a PHY that drains fast (see the hold below). If a beat is
@@ -41,6 +43,7 @@ module link_tx
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [1:0]  tx_class,
+  input  logic [6:0]  tx_group,         // words of the TLP that shares this one's frame, with beat 1
   output logic [1:0]  tx_credit_ok,
 
   // Fields of our receiver
@@ -149,16 +152,19 @@ module link_tx
   tlp_beat_t  in_beat;
   logic       in_valid;
   logic [1:0] in_class;
+  logic [6:0] in_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_beat  <= '0;
       in_valid <= 1'b0;
       in_class <= '0;
+      in_group <= '0;
     end else begin
       in_beat  <= tx_beat;
       in_valid <= tx_valid && tx_ready;
       in_class <= tx_class;
+      in_group <= tx_group;
     end
   end
 
@@ -267,9 +273,15 @@ module link_tx
   // Length of the TLP in the intake, from its descriptor
   // A completion gives its dword count in beat 0, a request in beat 1 with the payload flag of
   // its type. A count that cannot fit a frame is never cut through.
-  logic       len_known, len_fits, tlp_completion;
-  logic [6:0] len_words;
-  logic [5:0] len_beats;
+  // A completion whose beat 1 names a TLP to follow (tx_group) shares its cut-through frame with
+  // that TLP when it is 8 beats or longer and both fit, and frame_beats then counts both. The
+  // source hands the second TLP's first beat over at most two cycles after the first TLP's last,
+  // and the lead those 8 beats build covers the gap within the beat deadlines.
+  logic       len_known, len_fits, tlp_completion, group, group_fits;
+  logic [6:0] len_words, group_words, frame_beats;
+
+  assign group_fits = in_group != 7'd0 && frame_beats >= 7'd8 && len_fits
+                      && {1'b0, len_words} + {1'b0, in_group} <= 8'(FRAME_WORDS);
 
   function automatic logic [7:0] descriptor_words(logic [6:0] dwords, logic payload);
     return 8'd4 + (payload ? {1'b0, dwords} : 8'd0);
@@ -280,7 +292,9 @@ module link_tx
       len_known      <= 1'b0;
       len_fits       <= 1'b0;
       len_words      <= '0;
-      len_beats      <= '0;
+      frame_beats    <= '0;
+      group          <= 1'b0;
+      group_words    <= '0;
       tlp_completion <= 1'b0;
     end else if (keep_beat) begin
       if (in_beat.sop) begin
@@ -296,8 +310,13 @@ module link_tx
                                  : !in_beat.data[11] || in_beat.data[10:0] <= 11'(FRAME_WORDS - 4);
         len_words <= 7'(in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
                                     : descriptor_words(in_beat.data[6:0], in_beat.data[11]));
-        len_beats <= 6'((in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
-                                     : descriptor_words(in_beat.data[6:0], in_beat.data[11])) + 8'd1 >> 1);
+        frame_beats <= 7'((in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
+                                       : descriptor_words(in_beat.data[6:0], in_beat.data[11])) + 8'd1 >> 1);
+        group       <= 1'b0;
+      end else if (tlp_beats == 6'd1 && tlp_completion && group_fits) begin
+        frame_beats <= frame_beats + 7'(({1'b0, in_group} + 8'd1) >> 1);
+        group       <= 1'b1;
+        group_words <= in_group;
       end
     end
   end
@@ -393,24 +412,29 @@ module link_tx
   frame_t     table_mem [RETRY_FRAMES];
   frame_t     replay_entry, new_entry, fresh_entry, table_entry;
   ptr_t       oldest_start;
-  logic [5:0] cut_seq, table_seq;
-  logic       table_write, cut_wrong;
+  logic [5:0] cut_seq, table_seq, base_beats;
+  logic [6:0] cut_expect, next_expect;
+  ptr_t       cut_base;
+  logic       table_write, cut_wrong, cut_second, cut_tail, tail_lost, cut_done, base_tlps, base_parity;
+  logic [1:0] tail_due;
 
   assign replay_entry = table_mem[replay_seq[5:0]];
   assign oldest_start = table_mem[oldest_seq[5:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
                           odd: !plan_words[0]};
-  assign fresh_entry  = start_cut ? '{start: plan_start, beats: {1'b0, len_beats}, tlps: 4'd0, odd: !len_words[0]}
+  assign fresh_entry  = start_cut ? '{start: plan_start, beats: frame_beats, tlps: {3'd0, group},
+                                      odd: group ? len_words[0] == group_words[0] : !len_words[0]}
                                   : new_entry;
 
-  // A cut-through TLP whose length differs from its descriptor is recorded as it really is, so
-  // its replay sends what the ring holds
-  assign cut_wrong   = cut_end_q && end_words_q != len_words;
-  assign table_write = take_plan || start_cut || cut_wrong;
+  // A cut-through frame's entry is rewritten as each of its TLPs ends, from the lengths really
+  // stored, so a replay sends what the ring holds. The first TLP of a group is recorded alone
+  // until the second one ends, which covers a second TLP that never comes.
+  assign cut_wrong   = cut_end_q && end_words_q != cut_expect;
+  assign table_write = take_plan || start_cut || cut_end_q;
   assign table_seq   = (take_plan || start_cut) ? next_seq[5:0] : cut_seq;
   assign table_entry = (take_plan || start_cut) ? fresh_entry
-                                                : '{start: plan_start, beats: {1'b0, end_beats_q}, tlps: 4'd0,
-                                                    odd: !end_words_q[0]};
+                                                : '{start: cut_base, beats: {1'b0, base_beats} + {1'b0, end_beats_q},
+                                                    tlps: {3'd0, base_tlps}, odd: base_parity == end_words_q[0]};
 
   always_ff @(posedge clk) begin
     if (table_write) table_mem[table_seq] <= table_entry;
@@ -681,7 +705,7 @@ module link_tx
   assign ram_rd_addr = start_fresh ? plan_start[AW-1:0] : read_addr;
   assign starved     = engine == E_FRAME && cut_wait && out_room
                        && (issue_left != 7'd0 ? cut_lead == 6'd0 : !ram_valid && !ring_valid);
-  assign abandon     = starved || (cut_wrong && cur_cut && engine == E_FRAME);
+  assign abandon     = starved || ((cut_wrong || tail_lost) && cur_cut && engine == E_FRAME);
 
   // Acknowledgements and NAKs from the far end
   // The far header's fields are compared as they arrive and applied a cycle later. Acks only
@@ -1027,8 +1051,15 @@ module link_tx
   end
 
   // Cut-through state
-  // cut_live holds from the start of a cut-through frame until its TLP's last beat is stored,
-  // and cut_lead counts the beats stored but not yet read for the frame.
+  // cut_live holds from the start of a cut-through frame until the last beat of its last TLP is
+  // stored, and cut_lead counts the beats stored but not yet read for the frame. In a group frame
+  // cut_second holds until the first TLP ends and cut_tail until the second one does, and the
+  // base fields hold what the frame's entry has ahead of the TLP being stored. A first TLP of the
+  // wrong length, or a second one that has not started two cycles after the first ended, ends
+  // the group, and the frame is abandoned.
+  assign tail_lost = tail_due[1] && cut_tail && !(keep_beat && in_beat.sop);
+  assign cut_done  = (cut_end_q && (!cut_second || cut_wrong)) || tail_lost;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_live    <= 1'b0;
@@ -1040,12 +1071,24 @@ module link_tx
       cut_end_q   <= 1'b0;
       end_beats_q <= '0;
       end_words_q <= '0;
+      cut_second  <= 1'b0;
+      cut_tail    <= 1'b0;
+      tail_due    <= '0;
+      cut_expect  <= '0;
+      next_expect <= '0;
+      cut_base    <= '0;
+      base_beats  <= '0;
+      base_tlps   <= 1'b0;
+      base_parity <= 1'b0;
     end else if (clear) begin
-      cut_live  <= 1'b0;
-      cut_lead  <= '0;
-      cut_room  <= 1'b0;
-      cur_cut   <= 1'b0;
-      cut_end_q <= 1'b0;
+      cut_live   <= 1'b0;
+      cut_lead   <= '0;
+      cut_room   <= 1'b0;
+      cur_cut    <= 1'b0;
+      cut_end_q  <= 1'b0;
+      cut_second <= 1'b0;
+      cut_tail   <= 1'b0;
+      tail_due   <= '0;
     end else begin
       cut_end_q   <= cut_end;
       end_beats_q <= end_beats;
@@ -1055,10 +1098,33 @@ module link_tx
         cut_seq  <= next_seq[5:0];
         cut_lead <= tlp_beats + 6'(keep_beat) - 6'd1;
       end else begin
-        cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_end_q) - 6'(ram_rd_en);
+        cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_done) - 6'(ram_rd_en);
       end
-      if (cut_end_q)      cut_live <= 1'b0;
+      if (cut_done)       cut_live <= 1'b0;
       else if (start_cut) cut_live <= 1'b1;
+
+      // Group bookkeeping
+      if (start_cut) begin
+        cut_second  <= group;
+        cut_expect  <= len_words;
+        next_expect <= group_words;
+        cut_base    <= plan_start;
+        base_beats  <= '0;
+        base_tlps   <= 1'b0;
+        base_parity <= 1'b0;
+      end else if (cut_end_q && cut_second) begin
+        cut_second <= 1'b0;
+        if (!cut_wrong) begin
+          cut_tail    <= 1'b1;
+          cut_expect  <= next_expect;
+          base_beats  <= end_beats_q;
+          base_tlps   <= 1'b1;
+          base_parity <= end_words_q[0];
+        end
+      end else if (cut_end_q || tail_lost) begin
+        cut_tail <= 1'b0;
+      end
+      tail_due <= {tail_due[0] && !(keep_beat && in_beat.sop), cut_end && (cut_second || (start_cut && group))};
       if (start_cut)                                       cur_cut <= 1'b1;
       else if (start_new || start_replay || kill || abandon || frame_end) cur_cut <= 1'b0;
       if (abandon && !kill) abandons <= abandons + 16'd1;
@@ -1076,6 +1142,9 @@ module link_tx
 
   cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
     else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
+
+  group_follows: assert property (@(posedge clk) disable iff (!rst_n || clear || !accept || starve_expected) !tail_lost)
+    else $error("link_tx: the second TLP of a group came more than two cycles after the first");
 `endif
 
   // Events, registered before they leave

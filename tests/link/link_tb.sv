@@ -25,6 +25,7 @@ module link_tb;
   logic        rx_valid [2], rx_commit [2], rx_abort [2];
   logic        tx_valid [2], tx_ready [2];
   logic [1:0]  tx_class [2], tx_credit_ok [2];
+  logic [6:0]  tx_group [2];
   logic        credit_free_p [2], credit_free_np [2];
   logic        link_up [2], link_down_event [2], flush_done_event [2], retrain_req [2];
   logic [2:0]  down_reason [2];
@@ -46,7 +47,7 @@ module link_tb;
       .rx_beat (rx_beat[side]), .rx_valid (rx_valid[side]), .rx_commit (rx_commit[side]),
       .rx_abort (rx_abort[side]),
       .tx_beat (tx_beat[side]), .tx_valid (tx_valid[side]), .tx_ready (tx_ready[side]),
-      .tx_class (tx_class[side]), .tx_credit_ok (tx_credit_ok[side]),
+      .tx_class (tx_class[side]), .tx_group (tx_group[side]), .tx_credit_ok (tx_credit_ok[side]),
       .credit_free_p (credit_free_p[side]), .credit_free_np (credit_free_np[side]),
       .link_up (link_up[side]), .link_down_event (link_down_event[side]), .down_reason (down_reason[side]),
       .flush_done_event (flush_done_event[side]), .flush_req (1'b1), .retrain_req (retrain_req[side]),
@@ -81,6 +82,7 @@ module link_tb;
   typedef struct {
     int          id;
     logic [1:0]  tclass;
+    int          group;                 // words of the TLP that shares the frame, 0 for none
     logic [31:0] dw [$];
   } tlp_t;
 
@@ -145,16 +147,19 @@ module link_tb;
 
   // Core transmit drivers, on the falling edge so that ready and credit are settled before the rising one
   for (genvar side = 0; side < 2; side++) begin : g_drive
+    bit busy = 1'b0;
     initial begin
       tx_valid[side] = 1'b0;
       tx_beat[side]  = '0;
       tx_class[side] = '0;
+      tx_group[side] = '0;
       forever begin
         tlp_t t;
         int   beat;
         @(negedge clk);
         while (to_send[side].size() == 0 || !rst_n) @(negedge clk);
         t = to_send[side].pop_front();
+        busy = 1'b1;
         beat = 0;
         // A request starts only while its class shows credit
         #1;
@@ -165,6 +170,7 @@ module link_tb;
         while (beat * 2 < t.dw.size()) begin
           tx_valid[side]         = 1'b1;
           tx_class[side]         = t.tclass;
+          tx_group[side]         = (beat == 1) ? 7'(t.group) : 7'd0;
           tx_beat[side].sop      = beat == 0;
           tx_beat[side].eop      = (beat + 1) * 2 >= t.dw.size();
           tx_beat[side].hi_valid = beat * 2 + 1 < t.dw.size();
@@ -183,6 +189,7 @@ module link_tb;
             in_flight[side].push_back(t);
         end
         tx_valid[side] = 1'b0;
+        busy = 1'b0;
       end
     end
   end
@@ -281,6 +288,17 @@ module link_tb;
     end
   end
 
+  // Cut-through frames that carry a group of two TLPs
+  int groups [2];
+
+  for (genvar side = 0; side < 2; side++) begin : g_group
+    always @(posedge clk) begin
+      if (rst_n && (side == A ? g_side[A].dut.transmit.start_cut && g_side[A].dut.transmit.fresh_entry.tlps == 4'd1
+                              : g_side[B].dut.transmit.start_cut && g_side[B].dut.transmit.fresh_entry.tlps == 4'd1))
+        groups[side]++;
+    end
+  end
+
   // Test control
   int passed = 0, failed = 0;
 
@@ -299,6 +317,7 @@ module link_tb;
       flushes[s] = 0;
       free_p_due[s] = 0;
       free_np_due[s] = 0;
+      groups[s] = 0;
     end
     errors = 0;
     wire_ab.flip_skip = -1; wire_ba.flip_skip = -1;
@@ -419,6 +438,58 @@ module link_tb;
       repeat (2000) @(posedge clk);
       finish_case("length", delivered[A] == 5 && delivered[B] == 5 && framing_before == 0
                   && crc_errors[A] + crc_errors[B] == 0 && framing_errors[A] > 0);
+    end
+
+    // Pairs of completions marked as a group, the second two cycles behind the first, leave in one
+    // cut-through frame each. The mark is ignored on a first TLP of under 8 beats and on a pair
+    // that does not fit one frame.
+    if (only == "" || only == "group") begin
+      int eligible;
+      eligible = 0;
+      reset_all();
+      wait_up(40);
+      for (int k = 0; k < 40; k++) begin
+        tlp_t first, second;
+        int   count_first, count_second;
+        count_first  = $urandom_range(2, 64);
+        count_second = $urandom_range(0, 64);
+        first  = make_sized(A, next_id[A], count_first, count_first);
+        second = make_sized(A, next_id[A] + 1, count_second, count_second);
+        next_id[A] += 2;
+        first.group = 4 + count_second;
+        if (count_first >= 11 && count_first + count_second + 8 <= MAX_FRAME_WORDS - 2) eligible++;
+        to_send[A].push_back(first);
+        to_send[A].push_back(second);
+        while (to_send[A].size() != 0 || in_flight[A].size() != 0) @(posedge clk);
+        repeat ($urandom_range(50, 150)) @(posedge clk);
+      end
+      drain(100);
+      finish_case("group", delivered[B] == 80 && groups[A] == eligible && eligible > 10
+                  && crc_errors[B] == 0 && framing_errors[B] == 0 && replays[A] == 0
+                  && g_side[A].dut.transmit.abandons == 0);
+      if (debug) $display("group: %0d of 40 pairs eligible, %0d grouped", eligible, groups[A]);
+    end
+
+    // A second TLP that comes too late ends the group: the frame is abandoned and sent again
+    // with the first TLP alone, and the second one follows in a frame of its own. The far
+    // receiver may count the abandoned frame as a bad one.
+    if (only == "" || only == "group_late") begin
+      tlp_t first, second;
+      reset_all();
+      wait_up(40);
+      g_side[A].dut.transmit.starve_expected = 1'b1;
+      first  = make_sized(A, 0, 40, 40);
+      second = make_sized(A, 1, 20, 20);
+      next_id[A] = 2;
+      first.group = 24;
+      to_send[A].push_back(first);
+      while (to_send[A].size() != 0 || g_drive[A].busy) @(posedge clk);
+      repeat (6) @(posedge clk);
+      to_send[A].push_back(second);
+      drain(100);
+      g_side[A].dut.transmit.starve_expected = 1'b0;
+      finish_case("group_late", delivered[B] == 2 && groups[A] == 1 && g_side[A].dut.transmit.abandons == 1
+                  && downs[A] == 0 && downs[B] == 0);
     end
 
     if (only == "" || only == "corrupt") begin
