@@ -528,6 +528,23 @@ an IDLE inside a frame, and the transmit PHY fails a simulation when a fetch
 inside a frame finds its FIFO empty. Both allow it only in a frame that the
 transmitter abandons, which a resync run follows.
 
+A cut-through frame can also carry a group of two completions. The source marks
+the first with the word count of the second (tx_group, valid with beat 1) and
+then hands over the second one's first beat at most two cycles after the first
+one's last beat. The transmitter takes the second TLP into the frame when it
+cuts the first one through, the first one has 8 beats (15 words) or more, and
+the two take at most 126 words. The header then counts two TLPs, and the frame
+follows both into the buffer. Between the two TLPs the frame loses at most one
+cycle to the gap and one to a pair of odd TLPs, and the second TLP starts at
+beat 8 or later, where D(k) - k is 3 or more. The retry buffer records the
+frame with the first TLP alone when that one ends and with both when the second
+one ends, in each case with the lengths really stored. A second TLP that has not
+started two cycles after the first one ended ends the group. The frame is then
+abandoned as described below and sent again with the first TLP alone, and the
+second TLP goes into a frame of its own. A mark on a TLP that is not cut through
+is ignored, and the planner packs the complete TLPs as usual. Only the upstream
+link uses groups, and the downstream links tie tx_group to 0.
+
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
 does not run short of data. Should a beat still be missing when the frame needs
@@ -1095,6 +1112,18 @@ follows the last payload beat of the one before without a gap. On an idle port
 the first beat is offered at most ten cycles after the commit of the last
 needed piece, and the completions that one commit releases leave back to back.
 
+A completion leads a group with the next one when the committed count already
+covers that next chunk of the same request as it starts, it has 11 dwords or
+more, and the two take at most 118 dwords, so that both fit one frame. The
+merge marks it in beat 1 with descriptor bit 127 and the next completion's word
+count in bits [102:96]. These bits are reserved on the wire, and the arbiter
+clears them. The next completion starts three cycles after the marked one's
+last payload beat and follows it without a gap. It starts even if the port's
+link has just gone down, because the upstream link counts on it, and the sweep
+begins after it. In the descriptor example the first completion (47 dwords)
+leads a group with the second (64 dwords) when the commit that releases it also
+covers pieces 3 and 4.
+
 Merged completions leave through a queue of eight beats and an output register,
 and a beat that finds the queue empty goes straight to the register. Error
 completions leave through their own output register. Both valid flags fall one
@@ -1160,8 +1189,12 @@ completions. Error outputs go first, in round robin among themselves. All other
 sources share the link in round robin per completion, and the pointer moves to
 the source after the one served. A completion, once started, is never
 interrupted. The grant is registered and held for one whole completion, which
-costs one idle cycle per completion. The credit counters of each link live in
-its link layer.
+costs one idle cycle per completion. A completion that the merge marks as
+leading a group keeps the grant over its last beat, so the next completion of
+the same source follows without the idle cycle. The arbiter clears the mark in
+beat 1 and hands its word count to the link as tx_group with that beat. If the
+next completion has not started two cycles after the marked one ended, the
+grant is given up. The credit counters of each link live in its link layer.
 
 The arbiter picks from registered copies of the valid signals straight into
 the registered grant, and every ready is a register. A ready is raised only

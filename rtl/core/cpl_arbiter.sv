@@ -3,7 +3,8 @@
 // Error completions of the lost-link sweeps go first, in turn among the ports,
 // and the merged, register and Unsupported Request completions share the rest
 // in round robin. A registered grant holds for one whole completion, which
-// costs one idle cycle per completion. The pick works on registered copies of
+// costs one idle cycle per completion, or for two when the merge marks the
+// first as a group with the next (see below). The pick works on registered copies of
 // the valids, every ready is a register, and the beats pass a four-entry queue,
 // or go straight past it when it is empty, into a head register that drives the
 // link. While the upstream link is down or flushing, every source is dropped, a
@@ -39,6 +40,7 @@ module cpl_arbiter
   output logic                              up_tx_valid,
   input  logic                              up_tx_ready,
   output logic [1:0]                        up_tx_class,
+  output logic [6:0]                        up_tx_group,
 
   output logic                              ev_ur,
   output logic [NUM_PORTS-1:0]              ev_ca,
@@ -62,10 +64,20 @@ module cpl_arbiter
   assign reg_ready   = readys[6];
   assign ur_ready    = readys[7];
 
+  // Group mark
+  // A merge marks a completion whose next one is already committed by setting descriptor bit 127
+  // and the next one's word count in bits [102:96], which sit in the high half of beat 1. The
+  // grant then holds over the completion's end, so the next one follows at once and the link
+  // can send both in one frame. The bits are reserved on the wire, so they are cleared here and
+  // the count goes on as up_tx_group with that beat. Should the next completion not start within
+  // two cycles, the grant is given up rather than wait on a source that stopped.
+  logic       hold, second, mark, tail, give_up;
+  logic [1:0] tail_age;
+
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       accepts[s] = valids[s] && readys[s];
-      endings[s] = accepts[s] && beats[s].eop;
+      endings[s] = accepts[s] && beats[s].eop && !hold;
     end
   end
 
@@ -134,8 +146,8 @@ module cpl_arbiter
       share_above <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        granted[s] <= !flush && ((granted[s] && !endings[s]) || pick_onehot[s]);
-        readys[s]  <= !flush && space && ((granted[s] && !endings[s]) || pick_onehot[s]);
+        granted[s] <= !flush && ((granted[s] && !endings[s] && !give_up) || pick_onehot[s]);
+        readys[s]  <= !flush && space && ((granted[s] && !endings[s] && !give_up) || pick_onehot[s]);
       end
       if (pick_valid_next && idle) begin
         grant_index <= pick_next;
@@ -150,6 +162,7 @@ module cpl_arbiter
     tlp_beat_t          beat;
     logic [SW-1:0]      source;
     logic [STAMP_W-1:0] stamp;
+    logic [6:0]         group;
   } entry_t;
 
   // Only the granted source can be ready, so its registered index selects the beat
@@ -162,11 +175,37 @@ module cpl_arbiter
     in_entry        = '0;
     in_entry.beat   = beats[grant_index];
     in_entry.source = grant_index;
+    if (second) in_entry.beat.data[63:32] = '0;
+    if (mark)   in_entry.group = beats[grant_index].data[38:32];
     for (int p = 0; p < NUM_PORTS; p++)
       if (grant_index == SW'(3 + p)) in_entry.stamp = merge_stamp[p];
   end
 
   assign push       = |accepts;
+  assign mark       = second && beats[grant_index].data[63];
+  assign give_up    = tail && tail_age == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second   <= 1'b0;
+      hold     <= 1'b0;
+      tail     <= 1'b0;
+      tail_age <= '0;
+    end else if (flush) begin
+      second   <= 1'b0;
+      hold     <= 1'b0;
+      tail     <= 1'b0;
+      tail_age <= '0;
+    end else if (push) begin
+      second   <= in_entry.beat.sop && !in_entry.beat.eop;
+      hold     <= hold ? !in_entry.beat.eop : mark && !in_entry.beat.eop;
+      tail     <= hold && in_entry.beat.eop;
+      tail_age <= '0;
+    end else begin
+      tail     <= tail && !give_up;
+      tail_age <= tail ? tail_age + 2'd1 : 2'd0;
+    end
+  end
   assign out_accept = up_tx_valid && up_tx_ready;
   assign pop        = queued != 3'd0 && (!up_tx_valid || up_tx_ready);
   assign bypass     = push && queued == 3'd0 && (!up_tx_valid || up_tx_ready);
@@ -202,6 +241,7 @@ module cpl_arbiter
 
   assign up_tx_beat  = head.beat;
   assign up_tx_class = CLASS_CPL;
+  assign up_tx_group = head.group;
 
   // Counters and completion latency, taken as the link accepts a descriptor
   logic               head_taken;

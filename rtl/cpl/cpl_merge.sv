@@ -123,9 +123,15 @@ module cpl_merge
   logic [WORD_W-1:0] prep_hi, prep_lo;
   logic [7:0] prep_rest;
   logic prep_any, prep_one;
+  logic [8:0] prep_next_boundary;
+  logic [6:0] prep_next_words;
+  logic prep_group;
 
   // After the first chunk, sent always sits on a 256-byte boundary, so the next boundary is
-  // either the first one or sent plus 64 dwords, and one compare with the length decides the end
+  // either the first one or sent plus 64 dwords, and one compare with the length decides the end.
+  // A chunk may lead a group with the next one when it has 11 dwords or more and both together
+  // take at most 118, which leaves both TLPs in one 126-word frame. Together they run from sent
+  // to the earlier of the boundary after next and the length.
   always_ff @(posedge clk) begin
     logic [8:0] p;
     logic [7:0] first_boundary;
@@ -135,6 +141,9 @@ module cpl_merge
     first_boundary = 8'd64 - {2'b00, hv.addr[5:0]};
     boundary = (sent == 8'd0) ? {1'b0, first_boundary} : {1'b0, sent} + 9'd64;
     fits = boundary < {1'b0, hv.len};
+    prep_next_boundary <= (sent == 8'd0) ? {1'b0, first_boundary} + 9'd64 : {1'b0, sent} + 9'd128;
+    prep_group <= fits && !hv.iowr && ((sent == 8'd0) ? first_boundary >= 8'd11 && (first_boundary <= 8'd54 || hv.len <= 8'd118)
+                                                      : remaining <= 8'd118);
     prep_addr <= chunk_addr;
     prep_end <= fits ? boundary[7:0] : hv.len;
     prep_last <= !fits;
@@ -150,11 +159,13 @@ module cpl_merge
     prep_any <= prep_dwords != 8'd0;
     prep_one <= prep_dwords == 8'd1 || prep_dwords == 8'd2;
     prep_rest <= ((prep_dwords + 8'd1) >> 1) - 8'd1;
+    prep_next_words <= 7'(9'd4 + ((prep_next_boundary < {1'b0, hv.len}) ? prep_next_boundary : {1'b0, hv.len})
+                          - {1'b0, prep_end});
   end
 
   // The count compare is registered, and only one made while the head waited counts, because the
   // chunk values of a new head or chunk are loaded as it enters H_WAIT
-  logic view_ur, view_bc;
+  logic view_ur, view_bc, group_ready;
 
   assign view_ok = view_valid && view_seq == head_ptr;
 
@@ -162,10 +173,13 @@ module cpl_merge
     if (!rst_n) begin
       data_ready <= 1'b0;
       error_ready <= 1'b0;
+      group_ready <= 1'b0;
       view_ur <= 1'b0;
       view_bc <= 1'b0;
     end else begin
       data_ready <= state == H_WAIT && view_ok && view_count.rcv >= prep_end;
+      group_ready <= state == H_WAIT && view_ok && prep_group
+                     && ({1'b0, view_count.rcv} >= prep_next_boundary || view_count.rcv >= hv.len);
       error_ready <= state == H_WAIT && view_ok && view_count.status != ST_SC && view_count.rcv < prep_end;
       view_ur <= view_count.status == ST_UR;
       view_bc <= view_count.status == ST_BC;
@@ -234,8 +248,16 @@ module cpl_merge
   // holds back only a chunk whose predecessor had at most one payload beat.
   logic [2:0] fired;
 
-  assign fire = state == H_WAIT && link_up && !up_flush && (data_ready || error_ready) && credits >= 4'd4
-                && !pipe_valid[INJECT-2] && !pipe_valid[INJECT-1] && !fired[2];
+  // A completion whose next chunk is already committed leads a group (see the arbiter): beat 1 of
+  // its descriptor carries bit 127 and the next one's word count in bits [102:96]. The link then
+  // counts on the next one right behind it, so that one fires even if the port's link has just
+  // gone down, and the sweep starts after it.
+  logic group_fire, group_owed;
+
+  assign group_fire = data_ready && group_ready;
+
+  assign fire = state == H_WAIT && (link_up || group_owed) && !up_flush && (data_ready || error_ready)
+                && credits >= 4'd4 && !pipe_valid[INJECT-2] && !pipe_valid[INJECT-1] && !fired[2];
 
   always_comb begin
     logic data_issue, one_left, release_now, last_hi;
@@ -350,6 +372,7 @@ module cpl_merge
       desc_second <= 1'b0;
       beats_left <= '0;
       hv_loaded <= 1'b0;
+      group_owed <= 1'b0;
       port_flush <= 1'b0;
       ca_event <= 1'b0;
       ur_event <= 1'b0;
@@ -384,6 +407,7 @@ module cpl_merge
         desc_second <= 1'b0;
         beats_left <= '0;
         hv_loaded <= 1'b0;
+        group_owed <= 1'b0;
         if (sweeping) state <= H_SWEEP_READ;
         else if (state != H_DOWN) state <= H_FETCH;
       end else begin
@@ -411,10 +435,15 @@ module cpl_merge
               rd_hi <= prep_hi;
               rd_lo <= prep_lo;
             end
-            if (!link_up) begin
+            if (!link_up && !group_owed) begin
               state <= H_SWEEP_WAIT;
             end else if (fire) begin
               cur_second <= fire_desc[127:64];
+              if (group_fire) begin
+                cur_second[63] <= 1'b1;
+                cur_second[38:32] <= prep_next_words;
+              end
+              group_owed <= group_fire;
               cur_release <= last;
               cur_payload <= data_ready && prep_any;
               beats_left <= data_ready && prep_any ? prep_rest : 8'd0;

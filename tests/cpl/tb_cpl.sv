@@ -268,10 +268,27 @@ module tb_cpl;
   bit err_open = 0;
   logic [15:0] sop_stamp;
 
+  // Group mark in descriptor bits [127:96]: a marked completion has 11 dwords or more, the next
+  // completion has the word count it gives, both fit a frame of 126 words, and while the output
+  // is taken the next one starts at most two cycles after the marked one ends
+  int group_due = 0;
+  int group_wait = -1;
+  int group_marks = 0;
+
   always @(posedge clk) begin
     if (port_flush) begin
       cpl_open = 0;
       err_open = 0;
+      group_due = 0;
+      group_wait = -1;
+    end
+    if (group_wait >= 0) begin
+      if (!cpl_ready) group_wait = -1;
+      else if (cpl_valid && cpl_beat.sop) group_wait = -1;
+      else if (++group_wait > 1) begin
+        check(0, "completion of a group two cycles behind the first");
+        group_wait = -1;
+      end
     end
     if (rst_n && cpl_valid && cpl_ready && !port_flush) begin
       check(cpl_beat.sop != cpl_open, "merged completion framing");
@@ -283,7 +300,22 @@ module tb_cpl;
       check(cpl_stamp == sop_stamp, "stamp held through the completion");
       cpl_dw.push_back(cpl_beat.data[31:0]);
       if (cpl_beat.hi_valid) cpl_dw.push_back(cpl_beat.data[63:32]);
-      if (cpl_beat.eop) check_tlp(cpl_dw, 0, sop_stamp);
+      if (cpl_beat.eop) begin
+        if (group_due != 0) check(cpl_dw.size() == group_due, $sformatf("grouped completion of %0d words, %0d marked",
+                                                                          cpl_dw.size(), group_due));
+        group_due = 0;
+        if (cpl_dw[3][31]) begin
+          group_marks++;
+          group_due = int'(cpl_dw[3][6:0]);
+          group_wait = 0;
+          check(cpl_dw.size() >= 15 && cpl_dw.size() + group_due <= 126 && cpl_dw[3][30:7] == 0,
+                $sformatf("group mark of %0d words behind %0d", group_due, cpl_dw.size()));
+        end else begin
+          check(cpl_dw[3] == 0, "reserved descriptor bits [127:96]");
+        end
+        cpl_dw[3] = 0;
+        check_tlp(cpl_dw, 0, sop_stamp);
+      end
     end
     if (rst_n && err_valid && err_ready && !port_flush) begin
       check(err_beat.sop != err_open, "error completion framing");
@@ -601,6 +633,7 @@ module tb_cpl;
     if (expect_idle) begin
       check(tags_in_use == 0, $sformatf("no request left outstanding (%0d)", tags_in_use));
     end
+    if (group_marks != 0) $display("%s: %0d group marks", case_name, group_marks);
     $display("%s: %0d passed, %0d failed", case_name, passed, failed);
   endtask
 
