@@ -1897,12 +1897,12 @@ Latency budget
      - tb_latency_idle, allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 186 / 511
-     - tb_latency_idle, commit to the merge offering the first beat, 112 / 178 for the first completion a commit releases
+     - 117 / 211
+     - tb_latency_idle at 51e180a, commit to the merge offering the first beat, 111 / 144 for the first completion a commit releases
    * - Arbiter
      -
      - 33 / 33
-     - tb_latency_idle, offer to the link taking the first beat
+     - tb_latency_idle at 51e180a, offer to the link taking the first beat
    * - Transmit link layer
      - 78
      - 78
@@ -1913,8 +1913,8 @@ Latency budget
      - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
    * - Total
      - 532 / 548
-     - 631 / 1,916
-     - tb_latency_idle, pins to pins, measured and not the sum of the rows
+     - 459 / 881
+     - tb_latency_idle (completions at 51e180a), pins to pins, measured and not the sum of the rows
 
 The figures marked tb_latency_idle are the mean and the worst over the 300
 samples of the top-level idle case (``make tb-case CASE=tb_latency_idle``, seed
@@ -1927,27 +1927,25 @@ takes 425 / 449 ns, which meets it. In the same run the transmit link layer and
 PHY took 144 and 45 ns for a read request, and 98 and 42 ns for a completion
 whose frame started at once.
 
-A completion meets 800 ns only when its frame can start at once. The endpoint
-returns the five pieces of a read in two frames, so one commit can release two
-merged completions. The first of them takes 458 ns on average and 539 ns at
-worst. The second waits while the first streams out of the merge, 34 beats for
-256 bytes, and then for the first one's frame on the upstream link, which lasts
-622 ns for 256 bytes. It takes 809 ns on average and up to 1,080 ns. A faster
-merge only moves that wait from the merge row to the transmit rows, because the
-transmitter cuts the first completion through in a frame of its own and a frame
-header carries its TLP count. A completion released alone can wait in the same
-way behind the frames of the earlier completions of its read. When pieces 1 to
-4 share the first frame (a first piece of 14 dwords or less), completions 1 and
-2 need 1,066 ns on the upstream link, but the 72-byte fifth piece lands only
-640 ns after the first frame, and completion 3 takes 807 to 901 ns. Two bad-CRC
-frames to the host and their replays account for the four samples above
-1,600 ns.
+The endpoint returns the five pieces of a read in two frames, so one commit can
+release two merged completions. Before the upstream link sent such a pair in
+one frame (8fa10a6), the second waited for the first one's frame, 622 ns for
+256 bytes, and took 809 ns on average and up to 1,080 ns. At 51e180a the pair
+leaves in one cut-through frame whenever it fits one (see Transmitter and
+Merge). Over all 178 completions of that run the mean is 459 ns and the worst
+881 ns, the total row of the table. The stage rows of that run cover 249 of its
+298 latency samples. The PHY probe keys a completion to its frame's header,
+which leaves before the link takes the first beat of the second completion of
+a pair, so the probe reports the 49 others as lost at the PHY and they have no
+stage figures.
 
-Sending the second completion of a commit in the first one's frame would give
-it the first one's latency. Taken from the samples of this run, the idle worst
-case would then be completion 3 of such a read, at about 850 to 900 ns, so the
-idle completion target also needs about 100 ns less on the path of a first
-completion.
+The slowest completions wait 356 to 444 ns in the transmit link layer behind
+the frame of the earlier completions of their read.
+When pieces 1 to 4 share the endpoint's first frame (a first piece of 14 dwords
+or less), completions 1 and 2 take about 1,060 ns on the upstream link, but the
+72-byte fifth piece lands only 640 ns after the first frame. An idle completion
+therefore still misses 800 ns by up to 81 ns in this run, and 850 ns in the
+short CI case (tb_latency_idle/short, seed 33, against 1,061 ns before).
 
 The PHY's input register, added after this run (293525c), puts one core cycle
 (11 ns) on both transmit figures. The loopback simulation with it
