@@ -592,6 +592,18 @@ does on a NAK that we sent before we left hunt. The receiver waits for the run,
 which ends the frame as truncated, and enters hunt only if another word comes
 before the run reaches 68.
 
+On the upstream link the framer takes both words of a beat in one cycle. A
+downstream link brings at most one beat every 4.8 core cycles, so there the
+framer takes one word per cycle, the lower word of a beat and then the upper
+word, and the beat leaves the framer one cycle later than it would upstream.
+The three cycles of the CRC check then count from the upper word. When a bad
+frame sets the framer back in the cycle of a lower word, that word is
+discarded and the upper word is parsed in hunt. Beats wait in a queue that holds
+one beat besides the one being framed, because the receive PHY's clock crossing
+can still deliver two beats in adjacent cycles. A beat that arrives with the
+queue full is dropped, so its frame fails the CRC, and a simulation assertion
+fails on it.
+
 The TLPs of a frame whose sequence number is the expected one go to the core as
 they arrive. At the frame end the receiver pulses commit when the CRC is good
 and abort on a bad CRC, a truncated frame, a framing error or a link loss. A

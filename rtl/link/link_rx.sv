@@ -1,9 +1,10 @@
 // Receive half of the link layer
 //
-// A framer walks both stream words of each beat in one cycle and tags every
-// word (header, TLP word, CRC word), reading the TLP lengths from the
-// descriptors. The stage ahead of it makes every length sum against the
-// frame's room, so the framer's own loop holds only muxes and flags. The next
+// A framer tags every stream word (header, TLP word, CRC word), reading the TLP
+// lengths from the descriptors. On a fast link it walks both words of a beat in
+// one cycle, and on a slow one it takes one word per cycle from a short beat
+// queue. The stage ahead of it makes every length sum against the frame's
+// room, so the framer's own loop holds only muxes and flags. The next
 // stage checks the CRC, decides the fate of each frame at its CRC word, and
 // realigns the TLP words of in-sequence frames into core beats, which leave
 // through a small queue with their commit or abort. A bad frame sends the
@@ -16,7 +17,8 @@ module link_rx
   parameter bit RX_REQUESTS    = 1'b0,
   parameter int HUNT_CYCLES    = HUNT_DN_CYCLES,
   parameter int OWN_P_SLOTS    = DN_RX_POSTED_SLOTS,
-  parameter int OWN_NP_SLOTS   = DN_RX_NP_SLOTS
+  parameter int OWN_NP_SLOTS   = DN_RX_NP_SLOTS,
+  parameter bit SERIAL_FRAMER  = 1'b0    // one word per cycle, for at most a beat every two cycles
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,6 +142,12 @@ module link_rx
     logic resync_exit;
     logic truncated;
   } tag_t;
+
+  typedef struct packed {
+    logic [31:0] data;
+    decode_t     dec;
+    logic [9:0]  seq;
+  } stream_word_t;
 
   function automatic decode_t decode(logic [31:0] word);
     decode_t     d;
@@ -368,140 +376,294 @@ module link_rx
     end
   end
 
-  // Length sums against the room, one stage ahead of the framer. The framer may change its room
-  // in the cycle the sums are made: at a header it starts a fresh frame, so the sums against an
-  // empty frame are kept too, and at a length word it takes the TLP, but the next length word
-  // is at least four words behind, so no word of the following beat needs the room.
-  framer_t     framer, framer_mid, framer_next;
-  prepared_t   prep_lo, prep_hi;
-  logic [63:0] word_e;
-  logic [9:0]  seq_e_lo, seq_e_hi;
-  logic        valid_e, room_fresh;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_e   <= '0;
-      valid_e  <= 1'b0;
-      prep_lo  <= '0;
-      prep_hi  <= '0;
-      seq_e_lo <= '0;
-      seq_e_hi <= '0;
-    end else begin
-      word_e   <= word_in;
-      valid_e  <= valid_in && active && !clear;
-      prep_lo  <= prepare(dec_lo, framer.room);
-      prep_hi  <= prepare(dec_hi, framer.room);
-      seq_e_lo <= seq_lo;
-      seq_e_hi <= seq_hi;
-    end
-  end
-
-  // Framer, both words of a beat. The upper word sees the state the lower one leaves, and
-  // every count it needs is made beside the lower word's step rather than behind it.
-  // R words are life only within the length of a resync run, so lanes stuck at ones look silent.
-  tag_t       tag_lo, tag_hi;
-  logic       squash, forced_lo, forced_hi, match_lo, match_hi, crc_first;
-  logic       run_full, run_near, run_alive, run_alive_hi;
-  logic [9:0] expected, seq_after;
-  counts_t    counts_lo, counts_hi;
-  logic       loaded_lo, counted_lo;
-  logic [6:0] run_two, run_hi;
-
-  assign crc_first = framer.mode == M_CRC && !forced_lo;
-  assign forced_lo = !prep_lo.w.resync && run_full;
-  assign forced_hi = !prep_hi.w.resync && prep_lo.w.resync && run_near;
-  assign match_lo  = seq_e_lo == framer.expect_seq;
-  assign match_hi  = (crc_first && framer.deliver) ? seq_e_hi == framer.expect_plus
-                                                   : seq_e_hi == framer.expect_seq;
-  assign seq_after = framer.expect_plus + 10'd1;
-
-  // The run of the lower word is overwritten by the upper one, so only the upper sum is kept
-  assign run_two = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
-  assign run_hi  = prep_lo.w.resync ? run_two : 7'd1;
-
-  always_comb begin
-    counts_lo.remain_less = decrement(framer.remain);
-    counts_lo.less_one    = framer.remain_two;
-    counts_lo.less_two    = framer.remain == 7'd3;
-    counts_lo.remain_one  = framer.remain_one;
-    counts_lo.left_less   = decrement_left(framer.left);
-    counts_lo.left_zero   = framer.left == 4'd0;
-    counts_lo.fits        = room_fresh ? prep_lo.fits_new : prep_lo.fits;
-    counts_lo.room_after  = room_fresh ? prep_lo.room_after_new : prep_lo.room_after;
-
-    framer_step(framer, prep_lo.w, match_lo, forced_lo, run_alive, counts_lo, 7'd0,
-                seq_after, framer_mid, tag_lo);
-
-    // An upper word that ends a TLP or carries a length follows a lower word that changed
-    // neither the TLP count nor the room, so it takes the registered ones
-    loaded_lo  = !framer.known && framer_mid.known;
-    counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
-    counts_hi  = counts_lo;
-    if (loaded_lo) begin
-      counts_hi.remain_less = prep_lo.rest_less;
-      counts_hi.less_one    = prep_lo.w.rest_two;
-      counts_hi.less_two    = prep_lo.rest_three;
-      counts_hi.remain_one  = prep_lo.w.rest_one;
-    end else if (counted_lo) begin
-      counts_hi.remain_less = {6'(decrement({1'b0, framer.remain[6:1]})), framer.remain[0]};
-      counts_hi.less_one    = framer.remain == 7'd3;
-      counts_hi.less_two    = framer.remain == 7'd4;
-      counts_hi.remain_one  = framer.remain_two;
-    end
-    counts_hi.fits       = room_fresh ? prep_hi.fits_new : prep_hi.fits;
-    counts_hi.room_after = room_fresh ? prep_hi.room_after_new : prep_hi.room_after;
-
-    framer_step(framer_mid, prep_hi.w, match_hi, forced_hi, !prep_lo.w.resync || run_alive_hi,
-                counts_hi, run_hi, seq_after, framer_next, tag_hi);
-  end
-
+  // Framer state and the stage behind it
+  framer_t     framer;
+  logic        squash;
+  logic [9:0]  expected;
   logic [63:0] word_s;
   tag_t        tag_lo_s, tag_hi_s;
   logic        valid_s;
 
-  // The run thresholds of the next beat come from the registered run, two words ahead
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
-      run_full     <= 1'b0;
-      run_near     <= 1'b0;
-      run_alive    <= 1'b1;
-      run_alive_hi <= 1'b1;
-      room_fresh   <= 1'b0;
-      valid_s      <= 1'b0;
-      word_s       <= '0;
-      tag_lo_s <= '0;
-      tag_hi_s <= '0;
-    end else if (clear || !active) begin
-      framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
-      run_full     <= 1'b0;
-      run_near     <= 1'b0;
-      run_alive    <= 1'b1;
-      run_alive_hi <= 1'b1;
-      room_fresh   <= 1'b0;
-      valid_s      <= 1'b0;
-    end else begin
-      valid_s    <= valid_e && !squash;
-      word_s     <= word_e;
-      tag_lo_s   <= tag_lo;
-      tag_hi_s   <= tag_hi;
-      room_fresh <= valid_e && !squash && (tag_lo.header || tag_hi.header);
-      if (valid_e) begin
-        run_full     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 2));
-        run_near     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 3));
-        run_alive    <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 2)));
-        run_alive_hi <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 3)));
-      end
-      if (squash) begin
-        framer.mode        <= M_HUNT;
-        framer.deliver     <= 1'b0;
-        framer.expect_seq  <= expected;
-        framer.expect_plus <= expected + 10'd1;
-        if (valid_e) framer.run <= framer_next.run;
-      end else if (valid_e) begin
-        framer <= framer_next;
+  if (SERIAL_FRAMER) begin : serial
+    // Beat queue: the upper word of the beat in progress and one whole beat behind it. The
+    // framer drains a beat every two cycles, and the PHY's clock crossing can still hand over
+    // two beats in adjacent cycles.
+    stream_word_t in_lo, in_hi, fed_lo, fed_hi, upper, held_lo, held_hi, chosen;
+    logic         upper_valid, held_valid, start, overrun;
+
+    assign in_lo   = '{data: word_in[31:0], dec: dec_lo, seq: seq_lo};
+    assign in_hi   = '{data: word_in[63:32], dec: dec_hi, seq: seq_hi};
+    assign fed_lo  = held_valid ? held_lo : in_lo;
+    assign fed_hi  = held_valid ? held_hi : in_hi;
+    assign start   = !upper_valid && (held_valid || valid_in);
+    assign chosen  = upper_valid ? upper : fed_lo;
+    assign overrun = valid_in && upper_valid && held_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper       <= '0;
+        upper_valid <= 1'b0;
+        held_lo     <= '0;
+        held_hi     <= '0;
+        held_valid  <= 1'b0;
+      end else if (clear || !active) begin
+        upper_valid <= 1'b0;
+        held_valid  <= 1'b0;
+      end else begin
+        upper_valid <= start;
+        if (start) upper <= fed_hi;
+        // A beat that finds the queue full is dropped, and the CRC rejects its frame
+        held_valid <= upper_valid ? held_valid || valid_in : held_valid && valid_in;
+        if (valid_in && upper_valid != held_valid) begin
+          held_lo <= in_lo;
+          held_hi <= in_hi;
+        end
       end
     end
+
+`ifndef SYNTHESIS
+    beat_overrun: assert property (@(posedge clk) disable iff (!rst_n) !overrun)
+      else $error("link_rx: beat arrived with the framer's queue full");
+`endif
+
+    // Length sums against the room, one stage ahead of the framer. A header in the word just
+    // framed starts a fresh frame, so the sums against an empty frame are kept too. A length
+    // word is at least four words from the next one, so it never leaves a stale room behind.
+    prepared_t   prep;
+    logic [31:0] word_e, lower_word;
+    logic [9:0]  seq_e;
+    logic        valid_e, upper_e, room_fresh;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_e  <= '0;
+        seq_e   <= '0;
+        upper_e <= 1'b0;
+        valid_e <= 1'b0;
+        prep    <= '0;
+      end else begin
+        word_e  <= chosen.data;
+        seq_e   <= chosen.seq;
+        upper_e <= upper_valid;
+        valid_e <= (upper_valid || held_valid || valid_in) && active && !clear;
+        prep    <= prepare(chosen.dec, framer.room);
+      end
+    end
+
+    // Framer, one word per cycle. The lower word's tag waits a cycle for the upper one, and the
+    // pair leaves as one beat.
+    tag_t       tag, lower_tag;
+    framer_t    framer_next;
+    counts_t    counts;
+    logic       forced, match, run_full, run_alive;
+    logic [9:0] seq_after;
+    logic [6:0] run_more;
+
+    assign forced    = !prep.w.resync && run_full;
+    assign match     = seq_e == framer.expect_seq;
+    assign seq_after = framer.expect_plus + 10'd1;
+    assign run_more  = (framer.run == 7'd127) ? 7'd127 : framer.run + 7'd1;
+
+    always_comb begin
+      counts.remain_less = decrement(framer.remain);
+      counts.less_one    = framer.remain_two;
+      counts.less_two    = framer.remain == 7'd3;
+      counts.remain_one  = framer.remain_one;
+      counts.left_less   = decrement_left(framer.left);
+      counts.left_zero   = framer.left == 4'd0;
+      counts.fits        = room_fresh ? prep.fits_new : prep.fits;
+      counts.room_after  = room_fresh ? prep.room_after_new : prep.room_after;
+
+      framer_step(framer, prep.w, match, forced, run_alive, counts, run_more, seq_after,
+                  framer_next, tag);
+    end
+
+    // The later counts serve only an upper word behind a lower one in the same cycle
+    logic unused_prepared;
+    assign unused_prepared = ^{prep.rest_less, prep.rest_three};
+
+    // A squash in the lower word's cycle drops that word only, and the upper word is then framed
+    // in hunt. A squash in the upper word's cycle drops the beat.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        framer     <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full   <= 1'b0;
+        run_alive  <= 1'b1;
+        room_fresh <= 1'b0;
+        lower_word <= '0;
+        lower_tag  <= '0;
+        valid_s    <= 1'b0;
+        word_s     <= '0;
+        tag_lo_s   <= '0;
+        tag_hi_s   <= '0;
+      end else if (clear || !active) begin
+        framer     <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full   <= 1'b0;
+        run_alive  <= 1'b1;
+        room_fresh <= 1'b0;
+        valid_s    <= 1'b0;
+      end else begin
+        valid_s    <= valid_e && upper_e && !squash;
+        word_s     <= {word_e, lower_word};
+        tag_lo_s   <= lower_tag;
+        tag_hi_s   <= tag;
+        room_fresh <= valid_e && !squash && tag.header;
+        if (valid_e && !upper_e) begin
+          lower_word <= word_e;
+          lower_tag  <= squash ? '0 : tag;
+        end
+        if (valid_e) begin
+          run_full  <= prep.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 1));
+          run_alive <= !(prep.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 1)));
+        end
+        if (squash) begin
+          framer.mode        <= M_HUNT;
+          framer.deliver     <= 1'b0;
+          framer.expect_seq  <= expected;
+          framer.expect_plus <= expected + 10'd1;
+          if (valid_e) framer.run <= framer_next.run;
+        end else if (valid_e) begin
+          framer <= framer_next;
+        end
+      end
+    end
+
+  end else begin : paired
+    // Length sums against the room, one stage ahead of the framer. The framer may change its room
+    // in the cycle the sums are made: at a header it starts a fresh frame, so the sums against an
+    // empty frame are kept too, and at a length word it takes the TLP, but the next length word
+    // is at least four words behind, so no word of the following beat needs the room.
+    framer_t     framer_mid, framer_next;
+    prepared_t   prep_lo, prep_hi;
+    logic [63:0] word_e;
+    logic [9:0]  seq_e_lo, seq_e_hi;
+    logic        valid_e, room_fresh;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_e   <= '0;
+        valid_e  <= 1'b0;
+        prep_lo  <= '0;
+        prep_hi  <= '0;
+        seq_e_lo <= '0;
+        seq_e_hi <= '0;
+      end else begin
+        word_e   <= word_in;
+        valid_e  <= valid_in && active && !clear;
+        prep_lo  <= prepare(dec_lo, framer.room);
+        prep_hi  <= prepare(dec_hi, framer.room);
+        seq_e_lo <= seq_lo;
+        seq_e_hi <= seq_hi;
+      end
+    end
+
+    // Framer, both words of a beat. The upper word sees the state the lower one leaves, and
+    // every count it needs is made beside the lower word's step rather than behind it.
+    // R words are life only within the length of a resync run, so lanes stuck at ones look silent.
+    tag_t       tag_lo, tag_hi;
+    logic       forced_lo, forced_hi, match_lo, match_hi, crc_first;
+    logic       run_full, run_near, run_alive, run_alive_hi;
+    logic [9:0] seq_after;
+    counts_t    counts_lo, counts_hi;
+    logic       loaded_lo, counted_lo;
+    logic [6:0] run_two, run_hi;
+
+    assign crc_first = framer.mode == M_CRC && !forced_lo;
+    assign forced_lo = !prep_lo.w.resync && run_full;
+    assign forced_hi = !prep_hi.w.resync && prep_lo.w.resync && run_near;
+    assign match_lo  = seq_e_lo == framer.expect_seq;
+    assign match_hi  = (crc_first && framer.deliver) ? seq_e_hi == framer.expect_plus
+                                                     : seq_e_hi == framer.expect_seq;
+    assign seq_after = framer.expect_plus + 10'd1;
+
+    // The run of the lower word is overwritten by the upper one, so only the upper sum is kept
+    assign run_two = (framer.run >= 7'd126) ? 7'd127 : framer.run + 7'd2;
+    assign run_hi  = prep_lo.w.resync ? run_two : 7'd1;
+
+    always_comb begin
+      counts_lo.remain_less = decrement(framer.remain);
+      counts_lo.less_one    = framer.remain_two;
+      counts_lo.less_two    = framer.remain == 7'd3;
+      counts_lo.remain_one  = framer.remain_one;
+      counts_lo.left_less   = decrement_left(framer.left);
+      counts_lo.left_zero   = framer.left == 4'd0;
+      counts_lo.fits        = room_fresh ? prep_lo.fits_new : prep_lo.fits;
+      counts_lo.room_after  = room_fresh ? prep_lo.room_after_new : prep_lo.room_after;
+
+      framer_step(framer, prep_lo.w, match_lo, forced_lo, run_alive, counts_lo, 7'd0,
+                  seq_after, framer_mid, tag_lo);
+
+      // An upper word that ends a TLP or carries a length follows a lower word that changed
+      // neither the TLP count nor the room, so it takes the registered ones
+      loaded_lo  = !framer.known && framer_mid.known;
+      counted_lo = framer.known && framer_mid.known && framer.mode == M_BODY && !forced_lo;
+      counts_hi  = counts_lo;
+      if (loaded_lo) begin
+        counts_hi.remain_less = prep_lo.rest_less;
+        counts_hi.less_one    = prep_lo.w.rest_two;
+        counts_hi.less_two    = prep_lo.rest_three;
+        counts_hi.remain_one  = prep_lo.w.rest_one;
+      end else if (counted_lo) begin
+        counts_hi.remain_less = {6'(decrement({1'b0, framer.remain[6:1]})), framer.remain[0]};
+        counts_hi.less_one    = framer.remain == 7'd3;
+        counts_hi.less_two    = framer.remain == 7'd4;
+        counts_hi.remain_one  = framer.remain_two;
+      end
+      counts_hi.fits       = room_fresh ? prep_hi.fits_new : prep_hi.fits;
+      counts_hi.room_after = room_fresh ? prep_hi.room_after_new : prep_hi.room_after;
+
+      framer_step(framer_mid, prep_hi.w, match_hi, forced_hi, !prep_lo.w.resync || run_alive_hi,
+                  counts_hi, run_hi, seq_after, framer_next, tag_hi);
+    end
+
+    // The run thresholds of the next beat come from the registered run, two words ahead
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full     <= 1'b0;
+        run_near     <= 1'b0;
+        run_alive    <= 1'b1;
+        run_alive_hi <= 1'b1;
+        room_fresh   <= 1'b0;
+        valid_s      <= 1'b0;
+        word_s       <= '0;
+        tag_lo_s <= '0;
+        tag_hi_s <= '0;
+      end else if (clear || !active) begin
+        framer       <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full     <= 1'b0;
+        run_near     <= 1'b0;
+        run_alive    <= 1'b1;
+        run_alive_hi <= 1'b1;
+        room_fresh   <= 1'b0;
+        valid_s      <= 1'b0;
+      end else begin
+        valid_s    <= valid_e && !squash;
+        word_s     <= word_e;
+        tag_lo_s   <= tag_lo;
+        tag_hi_s   <= tag_hi;
+        room_fresh <= valid_e && !squash && (tag_lo.header || tag_hi.header);
+        if (valid_e) begin
+          run_full     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 2));
+          run_near     <= prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_DETECT_WORDS - 3));
+          run_alive    <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 2)));
+          run_alive_hi <= !(prep_hi.w.resync && prep_lo.w.resync && at_least(framer.run, 7'(RESYNC_SEND_WORDS - 3)));
+        end
+        if (squash) begin
+          framer.mode        <= M_HUNT;
+          framer.deliver     <= 1'b0;
+          framer.expect_seq  <= expected;
+          framer.expect_plus <= expected + 10'd1;
+          if (valid_e) framer.run <= framer_next.run;
+        end else if (valid_e) begin
+          framer <= framer_next;
+        end
+      end
+    end
+
+    // An upper word never ends a TLP in the lower word's place, so it needs no later counts
+    logic unused_upper;
+    assign unused_upper = ^{prep_hi.rest_less, prep_hi.rest_three};
   end
 
   // CRC of the frame in flight, checked one stage later
@@ -585,10 +747,9 @@ module link_rx
   assign crc_word_valid = crc_at_lo || crc_at_hi;
   assign crc_good       = crc_at_lo ? lo_match : residue_ok;
 
-  // The TLP count of a header only matters to the framer, and the sequence only through the flags.
-  // An upper word never ends a TLP in the lower word's place, so it needs no later counts.
+  // The TLP count of a header only matters to the framer, and the sequence only through the flags
   logic unused_fields;
-  assign unused_fields = ^{header_now[21], header_now[7:4], prep_hi.rest_less, prep_hi.rest_three};
+  assign unused_fields = ^{header_now[21], header_now[7:4]};
 
   // Fate of the frame at its CRC word
   logic       is_control, delivering, in_hunt, in_sequence, behind, seq_odd;
