@@ -426,27 +426,33 @@ module link_rx
       else $error("link_rx: beat arrived with the framer's queue full");
 `endif
 
-    // Length sums against the room, one stage ahead of the framer. A header in the word just
-    // framed starts a fresh frame, so the sums against an empty frame are kept too. A length
-    // word is at least four words from the next one, so it never leaves a stale room behind.
+    // Length sums against the room and sequence tests, one stage ahead of the framer. A header
+    // in the word just framed starts a fresh frame, so the sums against an empty frame are kept
+    // too. A length word is at least four words from the next one, so it never leaves a stale
+    // room behind. The expected sequence moves at a delivered CRC word and at a squash, so the
+    // number is tested against the value after either.
     prepared_t   prep;
     logic [31:0] word_e, lower_word;
-    logic [9:0]  seq_e;
     logic        valid_e, upper_e, room_fresh;
+    logic        match_same, match_plus, match_reset, seq_stepped, seq_reset;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        word_e  <= '0;
-        seq_e   <= '0;
-        upper_e <= 1'b0;
-        valid_e <= 1'b0;
-        prep    <= '0;
+        word_e      <= '0;
+        upper_e     <= 1'b0;
+        valid_e     <= 1'b0;
+        prep        <= '0;
+        match_same  <= 1'b0;
+        match_plus  <= 1'b0;
+        match_reset <= 1'b0;
       end else begin
-        word_e  <= chosen.data;
-        seq_e   <= chosen.seq;
-        upper_e <= upper_valid;
-        valid_e <= (upper_valid || held_valid || valid_in) && active && !clear;
-        prep    <= prepare(chosen.dec, framer.room);
+        word_e      <= chosen.data;
+        upper_e     <= upper_valid;
+        valid_e     <= (upper_valid || held_valid || valid_in) && active && !clear;
+        prep        <= prepare(chosen.dec, framer.room);
+        match_same  <= chosen.seq == framer.expect_seq;
+        match_plus  <= chosen.seq == framer.expect_plus;
+        match_reset <= chosen.seq == expected;
       end
     end
 
@@ -460,7 +466,7 @@ module link_rx
     logic [6:0] run_more;
 
     assign forced    = !prep.w.resync && run_full;
-    assign match     = seq_e == framer.expect_seq;
+    assign match     = seq_reset ? match_reset : seq_stepped ? match_plus : match_same;
     assign seq_after = framer.expect_plus + 10'd1;
     assign run_more  = (framer.run == 7'd127) ? 7'd127 : framer.run + 7'd1;
 
@@ -486,28 +492,34 @@ module link_rx
     // in hunt. A squash in the upper word's cycle drops the beat.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        framer     <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
-        run_full   <= 1'b0;
-        run_alive  <= 1'b1;
-        room_fresh <= 1'b0;
-        lower_word <= '0;
-        lower_tag  <= '0;
-        valid_s    <= 1'b0;
-        word_s     <= '0;
-        tag_lo_s   <= '0;
-        tag_hi_s   <= '0;
+        framer      <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full    <= 1'b0;
+        run_alive   <= 1'b1;
+        room_fresh  <= 1'b0;
+        seq_stepped <= 1'b0;
+        seq_reset   <= 1'b0;
+        lower_word  <= '0;
+        lower_tag   <= '0;
+        valid_s     <= 1'b0;
+        word_s      <= '0;
+        tag_lo_s    <= '0;
+        tag_hi_s    <= '0;
       end else if (clear || !active) begin
-        framer     <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
-        run_full   <= 1'b0;
-        run_alive  <= 1'b1;
-        room_fresh <= 1'b0;
-        valid_s    <= 1'b0;
+        framer      <= '{mode: M_HDR, expect_plus: 10'd1, default: '0};
+        run_full    <= 1'b0;
+        run_alive   <= 1'b1;
+        room_fresh  <= 1'b0;
+        seq_stepped <= 1'b0;
+        seq_reset   <= 1'b0;
+        valid_s     <= 1'b0;
       end else begin
-        valid_s    <= valid_e && upper_e && !squash;
-        word_s     <= {word_e, lower_word};
-        tag_lo_s   <= lower_tag;
-        tag_hi_s   <= tag;
-        room_fresh <= valid_e && !squash && tag.header;
+        valid_s     <= valid_e && upper_e && !squash;
+        word_s      <= {word_e, lower_word};
+        tag_lo_s    <= lower_tag;
+        tag_hi_s    <= tag;
+        room_fresh  <= valid_e && !squash && tag.header;
+        seq_stepped <= valid_e && !squash && tag.crc && tag.deliver;
+        seq_reset   <= squash;
         if (valid_e && !upper_e) begin
           lower_word <= word_e;
           lower_tag  <= squash ? '0 : tag;
