@@ -322,21 +322,23 @@ transmitter keeps its beats aligned.
      - 47.0 to 80.0
      - 46.6 to 73.8, lower half 73.4 to 96.0
    * - tx_word taken to its beat read from the FIFO in tx_sclk
-     - 3 to 7 tx_sclk
-     - 20.0 to 46.3
-     - 20.3 to 45.8
+     - 1 core_clk, then 3 to 7 tx_sclk
+     - 31.8 to 56.4
+     - 31.4 to 53.6
    * - Beat read to the first bit at the pins
      - 1.5 tx_sclk
      - 10.0
      - 10.0
    * - Transmit, tx_word to the pins
      -
-     - 30.0 to 56.3
-     - 30.3 to 55.8
+     - 41.8 to 66.4
+     - 41.4 to 63.6
 
-The same simulation on the PHY of commit b3c3a84 gave 107.2 to 143.8 ns of
-receive latency on six lanes and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns
-of transmit latency on two lanes. Three changes made the difference. The row
+The transmit rows come from the same simulation at commit 293525c, where the
+transmit PHY registers each beat before its FIFO. The same simulation on the
+PHY of commit b3c3a84 gave 107.2 to 143.8 ns of receive latency on six lanes
+and 107.5 to 133.2 ns on two, and 31.1 to 76.9 ns of transmit latency on two
+lanes. Three changes made the difference. The row
 window no longer delays the data once the gearbox has caught up (46.7 ns), each
 byte is written into the elastic buffer and each row read from it one cycle
 earlier (13.3 ns), and a downstream beat waits for a word boundary rather than a
@@ -364,11 +366,16 @@ Retraining
 To retrain, a transmitter finishes the frame in progress, pads with IDLE words
 to a stream position that is a multiple of 4 bytes and of ``N`` bytes, and sends
 TS on all lanes. In the bridge the link layer lets its frame finish and then
-raises tx_train. The transmit PHY sends what its FIFO still holds, pads with
-IDLE to a multiple of 8 and ``N`` bytes (8 downstream, 24 upstream), a whole
-number of beats and rows, and starts the TS there. The PHY sends IDLE whenever
-its FIFO runs dry, and the far receiver would parse that IDLE as a frame word,
-so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
+raises tx_train. The transmitter sees the stop one core cycle after the state
+machine and may still start a frame in that cycle, and its drained flag reaches
+the state machine through two registers. The state machine therefore takes the
+flag only from the fourth cycle of the stop. tx_train rises five core cycles
+after the stop begins when the transmitter is idle, and otherwise once its
+frame and queued beats have left, or after 5 µs. The transmit PHY sends what
+its FIFO still holds, pads with IDLE to a multiple of 8 and ``N`` bytes
+(8 downstream, 24 upstream), a whole number of beats and rows, and starts the
+TS there. The PHY sends IDLE whenever its FIFO runs dry, and the far receiver
+would parse that IDLE as a frame word, so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
 frame, for the three core cycles before the CRC word, and the first-beat hold
 of the Transmitter section keeps enough beats queued to cover them.
 
@@ -557,6 +564,33 @@ is lost when a fifth would start. The bridge also holds its timer at zero while
 its own receiver hunts and while it sends a resync run, so the timer starts
 afresh after either.
 
+In the bridge the transmit half, the receive half, the link state machine and
+the transmit PHY may be placed at opposite edges of the die, because the
+receive pads are on one edge and the transmit pads on the other. Every signal
+between them therefore leaves a register and is registered again on arrival.
+The fields that our receiver hands the transmitter (ack, nak, epoch, limits, a
+duplicate's resend and the entry into hunt) and the fields of every good far
+header pass both registers. So a far ack frees retry buffer space and restarts
+the replay timer, and a new NAK cuts the frame in progress, two core cycles
+later than a direct connection would allow, and our own ack and limits reach
+the headers we send 22 ns later. All these fields take the same path, so they
+stay in step with each other, and a hunt round still starts with its control
+frames. The loss after the fifth replay takes effect two cycles after the replay
+would start, because the state machine registers the transmitter's flag once
+more.
+
+The transmitter hands its beats to the PHY from a register. That register is
+loaded from the output queue as the queue stands after the cycle's push, and a
+beat pushed into an empty queue goes straight in, so the register adds no
+latency. The PHY registers each beat once more before its FIFO, which adds one
+core cycle (11 ns) to the transmit latency. tx_word_ready is a register of the
+transmit PHY. It is high while the FIFO has two free slots after the beat in
+the PHY's input register, counted against the read pointer as synchronized in
+that cycle, so it never depends on the beat offered. A read in tx_sclk
+therefore shows in tx_word_ready one core cycle later than in the FIFO's own
+flag, and a change of data mode one cycle late. A frame's end counts for the
+replay timer when the PHY takes its last beat.
+
 Receiver
 ~~~~~~~~
 
@@ -611,6 +645,15 @@ frame with any other sequence number is not delivered at all. The receiver
 takes the ack, nak, epoch and credit fields from every frame with a good CRC,
 duplicates included, in wire order, so the fields only move forward. It ignores
 the fields of a frame with a bad CRC.
+
+In the bridge the receiver registers its fields and events before they leave
+(see Transmitter for the fields). A far-end retrain, the end of the liveness
+time and the hunt deadline therefore reach the link state machine one cycle
+later than they are found, and the loss takes effect two core cycles after its
+cause. The link state reaches the receiver through a register of its own, so
+the receiver starts framing and is cleared one core cycle after the state
+machine changes state. The PHY's data mode gates the words directly, so no
+word that arrives after the PHY has left data mode is framed.
 
 Resync run
 ~~~~~~~~~~
@@ -683,8 +726,11 @@ take it down.
 
 The bridge registers every cause before acting on it, so a loss takes effect
 one core cycle after its cause, and link_down_event and the fall of link_up
-reach the core one cycle after that. link_up rises one cycle after the link
-state comes up.
+reach the core one cycle after that. A far-end retrain, the end of the
+liveness time, the hunt deadline and the replay limit are found in the link
+layer's halves and registered there first, so these take effect two core
+cycles after their cause. link_up rises one cycle after the link state comes
+up.
 
 Credits
 ~~~~~~~
@@ -703,8 +749,10 @@ and a far end that grants a single slot is still served. The core offers the
 first beat of a request only while tx_credit_ok shows its class, and the link
 layer takes every beat offered while tx_ready is high without looking at its
 class (a testbench assertion checks that no request is stored without credit).
-A new credit shows on tx_credit_ok one core cycle after the header that brings
-it is believed. tx_ready is a register too. It is high while the retry buffer
+A new credit shows on tx_credit_ok three core cycles after the header that
+brings it is believed, because the far header's fields pass the receiver's
+output register and the transmitter's input register on the way (see
+Transmitter). tx_ready is a register too. It is high while the retry buffer
 has room for three more beats and the TLP queue for three more TLPs, because
 the link layer registers each beat before storing it, and it does not depend on
 the beat offered.
@@ -1012,12 +1060,23 @@ each.
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
 
 The merge reads the committed count of its head whenever no descriptor claims
-the bank, and compares it with the end of the next chunk in a register. A chunk
-therefore starts at the earliest two cycles after its count was read. The
-compare made in the first cycle of a new head or chunk is dropped, because the
-chunk's end is loaded in that cycle. Merged completions leave through a queue of
-eight beats and an output register, and error completions through their own
-output register. Both valid flags fall one cycle after the port sees up_flush.
+the bank, from the second cycle after the head is loaded, while it waits and
+while its completions stream. It compares the count with the end of the next
+chunk in a register, so a chunk starts at the earliest two cycles after its
+count was read. The read addresses of the chunk's first payload beat are loaded
+while it waits, so its payload reads enter the reorder buffer's read pipeline
+in the cycle it starts. Its two descriptor beats join the pipeline two stages
+later and still lead the payload, and the first beat is offered three cycles
+after the start. A chunk starts only when those two stages are empty and the
+output queue has room for four beats, so the next completion of the head
+follows the last payload beat of the one before without a gap. On an idle port
+the first beat is offered at most ten cycles after the commit of the last
+needed piece, and the completions that one commit releases leave back to back.
+
+Merged completions leave through a queue of eight beats and an output register,
+and a beat that finds the queue empty goes straight to the register. Error
+completions leave through their own output register. Both valid flags fall one
+cycle after the port sees up_flush.
 The arbiter takes no beat while the port's up_flush is high, so a beat still
 offered in that cycle is never taken.
 
@@ -1032,11 +1091,14 @@ The tracker numbers the committed frames of its port in a 16-bit sequence. The
 piece that completes a 256-byte chunk, or that ends its request with an error,
 writes the sequence number of its frame into a table by tag and chunk, and each
 commit writes its time into a second table by sequence number. Both tables have
-1,024 entries and sit in one EBR each. When the merge starts a completion it
-reads the sequence number of the chunk, keeps the later of it and the previous
-completion's as the frontier, and then reads the frontier's commit time. This
-is exact because the pieces of one request commit in address order, so the piece
-that completes a chunk is the last of the chunk's pieces to commit. For an error
+1,024 entries and sit in one EBR each. While the head waits, the merge reads
+and registers the sequence number of the chunk, forms in every cycle the later
+of it and the previous completion's frontier, and reads the commit time of that
+candidate. When the chunk starts, the candidate becomes the frontier and its
+time is already there. A chunk whose predecessor started three cycles before
+waits one cycle, until the candidate has seen it. This is exact because the
+pieces of one request commit in address order, so the piece that completes a
+chunk is the last of the chunk's pieces to commit. For an error
 completion the number comes from the piece that ended the request.
 
 The time table keeps the last 1,024 commits. If 1,023 or more frames have
@@ -1079,14 +1141,17 @@ interrupted. The grant is registered and held for one whole completion, which
 costs one idle cycle per completion. The credit counters of each link live in
 its link layer.
 
-The arbiter picks from registered copies of the valid signals, and every ready
-is a register. A ready is raised only while the arbiter's four-entry queue
-holds two beats or fewer, so the queue has room for the beat of the cycle in
-which the ready is decided and for the beat of the next, and the link's ready
-never reaches a source. The beats pass the queue into a head register that
-drives the link, at one beat per cycle while the link takes them. A completion
-offered to an idle arbiter reaches the link four cycles after its first beat is
-offered, and a source whose completion ends is left out of the next pick.
+The arbiter picks from registered copies of the valid signals straight into
+the registered grant, and every ready is a register. A ready is raised only
+while the arbiter's four-entry queue holds two beats or fewer, so the queue has
+room for the beat of the cycle in which the ready is decided and for the beat
+of the next, and the link's ready never reaches a source. The beats pass the
+queue into a head register that drives the link, at one beat per cycle while
+the link takes them, and a beat that finds the queue empty goes straight to the
+head register. A completion offered to an idle arbiter reaches the link three
+cycles after its first beat is offered. A source whose completion ends is left
+out of the next pick, so its own next completion starts at the earliest three
+cycles after the last beat.
 Each merged completion carries the port's stamp of the commit of its last
 needed piece, which the arbiter keeps with the beat for the completion latency
 histogram.
@@ -1205,9 +1270,12 @@ upstream. One stream word lasts 26.7 ns downstream and 8.9 ns upstream.
 The bridge's own link latencies come from the latency budget at the end of this
 section. Its receive latency, from the last bit at the pins to the frame's
 commit, is 0.20 µs upstream and 0.23 µs downstream. Its transmit latency, from
-the link layer taking a beat to the first bit at the pins, is 0.10 µs upstream
-and 0.13 µs downstream. For the far ends we assume 0.15 µs to receive, 0.09 µs
-to transmit and 0.05 µs for a sender to act on a header.
+the link layer taking a beat to the first bit at the pins, is 0.11 µs upstream
+and 0.14 µs downstream, with the PHY's input register. A far header's fields
+and our receiver's own fields reach our transmitter 0.02 µs (two core cycles)
+after the receiver has them (see Transmitter). For the far ends we assume
+0.15 µs to receive, 0.09 µs to transmit and 0.05 µs for a sender to act on a
+header.
 
 Payload rate
 ~~~~~~~~~~~~
@@ -1334,9 +1402,10 @@ keepalive control frame within 1 µs. The loops below use the latencies given
 under link rates.
 
 The bridge's own credit check is registered (see Credits). It still uses every
-slot an endpoint grants, and a returned credit reaches it one core cycle later
-and the request it releases is stored one cycle later, 22 ns in all, which the
-endpoint rows add.
+slot an endpoint grants. A returned credit reaches it three core cycles after
+the header is believed and the request it releases is stored one cycle later,
+44 ns in all, which the endpoint rows add. The upstream rows add the 0.02 µs
+in which our own limit reaches the transmitter.
 
 .. list-table:: Credit loops at 3.0 Gb/s
    :header-rows: 1
@@ -1349,31 +1418,31 @@ endpoint rows add.
      - Slots granted
      - Margin
    * - Upstream posted, 256-byte writes
-     - 0.62 frame + 0.20 + 0.08 decode + 0.10 + 3 x 1.14 + 0.15 + 0.05 = 4.62 µs
+     - 0.62 frame + 0.20 + 0.08 decode + 0.02 + 0.11 + 3 x 1.14 + 0.15 + 0.05 = 4.65 µs
      - 1.465 M/s
      - 6.8, plus about 3 waiting for their ports
      - 15
      - 5.2
    * - Upstream non-posted, 512-byte reads
-     - 4.62 µs
+     - 4.65 µs
      - 0.73 M/s
      - 3.4
      - 7
      - 3.6
    * - Upstream non-posted, 128-byte reads
-     - 3.07 µs with 280-byte upstream frames, 4.62 µs worst
+     - 3.10 µs with 280-byte upstream frames, 4.65 µs worst
      - 2.93 M/s
-     - 9.0 to 13.5
+     - 9.1 to 13.6
      - 7
      - short
    * - Endpoint posted, 256-byte writes
-     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.02 = 12.74 µs
+     - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.04 = 12.76 µs
      - 0.49 M/s
      - 6.2
      - 8
      - 1.8
    * - Endpoint non-posted, 512-byte reads
-     - 12.74 µs
+     - 12.76 µs
      - 0.24 M/s
      - 3.1
      - 8
@@ -1400,17 +1469,19 @@ the Transmitter section. After an advance, the next frame starts within T_land
 and lands within T_land, a 512-byte frame and the beats of it queued for the
 PHY, 0.8 + 3.41 + 0.53 = 4.74 µs downstream and 1.4 + 1.14 + 0.18 = 2.72 µs
 upstream, since both frames take the same path. An ack due for at most T_due
-lands after the far transmit latency, our receive latency, T_due, a 512-byte
-frame, the queued beats, our transmit latency and the far receive latency,
-0.09 + 0.23 + 0.2 + 3.41 + 0.53 + 0.13 + 0.15 = 4.74 µs downstream and
-0.09 + 0.20 + 0.8 + 1.14 + 0.18 + 0.10 + 0.15 = 2.66 µs upstream, and the same
-sums hold with the roles swapped. Otherwise a control frame carries the ack. The
-worst case is then an ack that falls due just after the sender began a 512-byte
-frame that did not advance the ack, 0.09 + 0.23 + 3.41 + 0.05 + 0.53 + 0.13 +
-0.15 = 4.59 µs downstream and 0.09 + 0.20 + 1.14 + 0.02 + 0.18 + 0.10 + 0.15 =
-1.88 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a healthy
-link never replays by timer, with at least 0.26 µs to spare downstream and
-0.28 µs upstream. Without the control frame the ack could wait for a whole
+lands after the far transmit latency, our receive latency, the path of our ack
+to our transmitter, T_due, a 512-byte frame, the queued beats, our transmit
+latency and the far receive latency, 0.09 + 0.23 + 0.02 + 0.2 + 3.41 + 0.53 +
+0.14 + 0.15 = 4.77 µs downstream and 0.09 + 0.20 + 0.02 + 0.8 + 1.14 + 0.18 +
+0.11 + 0.15 = 2.69 µs upstream. The same sums hold with the roles swapped,
+since the far ack then takes the same 0.02 µs to reach our transmitter.
+Otherwise a control frame carries the ack. The worst case is then an ack that
+falls due just after the sender began a 512-byte frame that did not advance the
+ack, 0.09 + 0.23 + 0.02 + 3.41 + 0.05 + 0.53 + 0.14 + 0.15 = 4.62 µs
+downstream and 0.09 + 0.20 + 0.02 + 1.14 + 0.02 + 0.18 + 0.11 + 0.15 =
+1.91 µs upstream. T_replay (5 µs and 3 µs) is longer in every case, so a
+healthy link never replays by timer, with at least 0.23 µs to spare downstream
+and 0.28 µs upstream. Without the control frame the ack could wait for a whole
 second frame of 512 bytes (7.42 µs downstream), past the timer. A far frame that
 advanced the ack but failed its CRC restarts no timer, and a replay that may
 follow is harmless.
@@ -1427,7 +1498,7 @@ the host link, where the earlier rule sent 112 for 112.
    ==========================================  ==============================  ========
    Case                                        Downstream                      Upstream
    ==========================================  ==============================  ========
-   Bytes sent in the ack time, plus one frame  1,223                           1,736
+   Bytes sent in the ack time, plus one frame  1,228                           1,736
    Bytes sent in T_replay, plus one frame      1,262                           1,862
    Frames of 24 bytes sent in the ack time     30, and at most 16 by credits   52
    Frames of 24 bytes sent in T_replay         32, and at most 16 by credits   57
@@ -1614,18 +1685,33 @@ costs 16.5 bytes or 36.7 ns upstream.
    Left for error completions                                   5.22
    ===========================================================  =====
 
-That leaves room for 5.22 / 0.0367 = 142 error completions. The non-posted
-queues hold at most 7 requests in all, the upstream non-posted credits, so the
-tags in use on the three ports may add up to 135. The hardware keeps the sum of
-the three limits at 132 or below whatever is written, and the default limit is
-44 per port, which fills that sum exactly. The core emits an error completion
-every three cycles (33 ns, two beats and the arbiter's idle cycle), faster than
-the link takes them, so the link sets the pace.
+That leaves room for 5.22 / 0.0367 = 142 error completions. Besides the tags
+in use, 13 requests can be owed. The upstream non-posted credits cover 7
+requests between the host and the trackers, and each tracker's input register
+and two-entry stage hold 2 more whose credits have already been returned.
 
-The whole sweep then needs 139 x 36.7 ns = 5.10 µs, 0.12 µs less than it has.
-The limits were derived with a transmit latency of 0.09 µs. The latency budget
-below gives 0.10 µs upstream, 45 ns of link layer (estimated) and up to 53 ns
-of PHY (measured), and the 0.12 µs left over covers the difference.
+The limits alone do not bound the tags in use, because a lowered limit takes
+no tag back. With 44 reads held on each of ports 0 and 2, the host can set
+their limits to 0 and port 1's to 132, and the three ports could then hold 220.
+So the register file gives each tracker the smaller of its limit and 128 minus
+the tags in use of the other two ports, and a port takes a tag only while the
+three hold fewer than 128 together. The other ports' counts reach that cap five
+core cycles late, so in those cycles the ports can take tags that the cap does
+not yet count. Every such tag comes out of a tracker's stage, which refills
+from the credited requests, and the credits they free cannot come back from
+the host as new requests within five cycles. Tags in use, staged and credited
+requests together therefore never exceed 128 + 13 = 141. The register clamp
+keeps the sum of the three limits at 132 or below whatever is written, and the
+default limit of 44 per port fills that sum, so with the default limits the
+cap acts only when all three ports are nearly full.
+
+The core emits an error completion every three cycles (33 ns, two beats and
+the arbiter's idle cycle), faster than the link takes them, so the link sets
+the pace. The whole sweep then needs 141 x 36.7 ns = 5.17 µs, 0.05 µs less
+than it has. The limits were derived with a transmit latency of 0.09 µs. The
+latency budget below gives 0.10 µs upstream, 45 ns of link layer (estimated)
+and up to 53 ns of PHY (measured), and the 0.05 µs left over covers the
+difference.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -1639,51 +1725,79 @@ Latency budget
      - Completion (ns)
      - Source
    * - Receive PHY, deskew and FIFO
-     - 178
-     - 201
-     - PHY loopback simulation, 149 to 178 on six lanes, 170 to 201 on two
+     - 72 / 84
+     - 78 / 101
+     - tb_latency_idle, last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
-     - 25
-     - 25
-     - estimate, the one-link test measures up to 100 (9 core cycles) from the frame's last beat at the PHY to commit
+     - 94 / 100
+     - 95 / 100
+     - tb_latency_idle, CRC word to rx_commit
    * - Decode and queue
-     - 80
+     - 110 / 111
      -
-     - estimate
+     - tb_latency_idle, commit to the tracker taking the read (a write reaches the link in 114 / 122)
    * - Tracker (allocation or commit)
-     - 45
-     - 45
-     - estimate
+     - 66 / 66
+     - in the next row
+     - tb_latency_idle, allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 80
-     - estimate
+     - 186 / 511
+     - tb_latency_idle, commit to the merge offering the first beat, 112 / 178 for the first completion a commit releases
    * - Arbiter
      -
-     - 50
-     - estimate
+     - 33 / 33
+     - tb_latency_idle, offer to the link taking the first beat
    * - Transmit link layer
      - 100
      - 89
-     - one-link test, 9 core cycles on two lanes and 7 to 8 on six from the first beat to the frame's header at the PHY
+     - one-link test, 9 core cycles on two lanes and 8 on six from the first beat to the frame's header at the PHY
    * - Transmit PHY
-     - 83
-     - 53
-     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six
+     - 94
+     - 64
+     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
    * - Total
-     - 511
-     - 543
-     -
+     - 532 / 548
+     - 631 / 1,916
+     - tb_latency_idle, pins to pins, measured and not the sum of the rows
 
-The PHY loopback simulation (``make phy-sim``) sends a lone beat through our
-primitive models and the channel model on both lane counts and four seeds. It
-measures from tx_word accepted to the first bit at the pins, and from the first
-bit of a beat at the pins to rx_word_valid. The second figure bounds ours, which
-starts at the last bit of the frame. Both PHY figures are taken at their worst.
-The receive figures lie 40 to 80 ns above the plan's estimate of 120 ns for the
-receive PHY and its FIFO. On an idle link the completion target is met with
-257 ns to spare. The request comes to 511 ns with the estimates above, 11 ns
-over its target, and a posted write, which skips the tracker, to about 466 ns.
+The figures marked tb_latency_idle are the mean and the worst over the 300
+samples of the top-level idle case (``make tb-case CASE=tb_latency_idle``, seed
+52, commit 8fa10a6), read requests for the request column. The case sends each
+port in turn a 64-byte write and a 512-byte read at a random dword address, one
+at a time, and the stages come from probes on the nets between the PHYs, the
+link layers and the core. A read request takes 532 ns on average and 548 ns at
+worst, so an idle read misses 500 ns. A posted write skips the tracker and
+takes 425 / 449 ns, which meets it. In the same run the transmit link layer and
+PHY took 144 and 45 ns for a read request, and 98 and 42 ns for a completion
+whose frame started at once.
+
+A completion meets 800 ns only when its frame can start at once. The endpoint
+returns the five pieces of a read in two frames, so one commit can release two
+merged completions. The first of them takes 458 ns on average and 539 ns at
+worst. The second waits while the first streams out of the merge, 34 beats for
+256 bytes, and then for the first one's frame on the upstream link, which lasts
+622 ns for 256 bytes. It takes 809 ns on average and up to 1,080 ns. A faster
+merge only moves that wait from the merge row to the transmit rows, because the
+transmitter cuts the first completion through in a frame of its own and a frame
+header carries its TLP count. A completion released alone can wait in the same
+way behind the frames of the earlier completions of its read. When pieces 1 to
+4 share the first frame (a first piece of 14 dwords or less), completions 1 and
+2 need 1,066 ns on the upstream link, but the 72-byte fifth piece lands only
+640 ns after the first frame, and completion 3 takes 807 to 901 ns. Two bad-CRC
+frames to the host and their replays account for the four samples above
+1,600 ns.
+
+Sending the second completion of a commit in the first one's frame would give
+it the first one's latency. Taken from the samples of this run, the idle worst
+case would then be completion 3 of such a read, at about 850 to 900 ns, so the
+idle completion target also needs about 100 ns less on the path of a first
+completion.
+
+The PHY's input register, added after this run (293525c), puts one core cycle
+(11 ns) on both transmit figures. The loopback simulation with it
+(``make phy-test`` at 66e325e, four seeds and 32 beats per lane count) measures
+41.4 to 63.6 ns of transmit latency on two lanes and 41.8 to 66.4 ns on six.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -1691,8 +1805,11 @@ beat 1 of a request and beat 0 of a completion, its first beat then passes the
 retry buffer's read pipeline, and it waits in the output queue for the second.
 This row and the receive measurement come from ``make linkit-test`` (case
 latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
-alike. Before frames were cut through (e512b33), the same case measured 17 core
-cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte completion.
+alike. At 66e325e, with the registers between the link layer's halves and the
+PHY (see Transmitter), the same case measures 9 core cycles on two lanes and 8
+on six. Before frames were cut through (e512b33), the same case measured 17
+core cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte
+completion.
 The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
 request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
 completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
@@ -1707,7 +1824,8 @@ Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
 completion frames of 0.62 µs. A request or completion that finds a frame in
 progress waits for the rest of it. With frames of constant length the mean
-wait is 0.95 x half a frame.
+wait is 0.95 x half a frame. The table starts from the measured idle means, 532
+ns for a read request and 458 ns for a completion whose frame starts at once.
 
 .. list-table:: Latency at full load
    :header-rows: 1
@@ -1717,40 +1835,52 @@ wait is 0.95 x half a frame.
      - Request (ns)
      - Completion (ns)
    * - Idle link
-     - 456
-     - 499
+     - 532
+     - 458
    * - Mean, frame in progress only
-     - 456 + 887 = 1,343
-     - 499 + 296 = 795
+     - 532 + 887 = 1,419
+     - 458 + 296 = 754
    * - One 280-byte frame in progress
-     - 456 + 1,867 = 2,323
-     - 499 + 622 = 1,121
+     - 532 + 1,867 = 2,399
+     - 458 + 622 = 1,080
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
-     - 456 + 3,360 = 3,816
-     - 499 + 1,138 = 1,637
+     - 532 + 3,360 = 3,892
+     - 458 + 1,138 = 1,596
    * - Completion behind one completion of each other port
      -
-     - 499 + 622 + 2 x 622 = 2,365
+     - 458 + 622 + 2 x 622 = 2,324
    * - Read behind k posted writes to its port
-     - 2,323 + k x 1,867
+     - 2,399 + k x 1,867
      -
    * - Share meeting the target
-     - 7%
-     - 51%
+     - 0% of reads, 9% of writes
+     - 57%
 
-A request meets 500 ns only if it waits no more than 44 ns, which happens on an
-idle link (5% of the time) or in the last 44 ns of a frame
-(0.95 x 44 / 1,867), 7% in all. A completion meets 800 ns only if it waits no
-more than 301 ns, 0.05 + 0.95 x 301 / 622 = 51% in all, and less when other
-ports have completions queued.
+A read request misses 500 ns even on an idle link. A posted write (425 ns idle)
+meets it only if it waits no more than 75 ns, which happens on an idle link (5%
+of the time) or in the last 75 ns of a frame (0.95 x 75 / 1,867), 9% in all. A
+completion meets 800 ns only if it waits no more than 342 ns,
+0.05 + 0.95 x 342 / 622 = 57% in all, and less when other ports have
+completions queued or when it waits behind another completion of its own read,
+as on an idle link.
 
 The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
-downstream link 95% busy with frames of 1.87 µs, so the mean request latency is
-1.34 µs. To bound the wait by 44 ns every frame would have to be shorter than 7
-bytes, and the shortest frame carrying a request is 24 bytes. The completion
-target of 800 ns is met on average at full load, by 5 ns, but not in the worst
-case. We keep both targets and report the idle and loaded figures measured per
-port.
+downstream link 95% busy with frames of 1.87 µs, so the mean read request
+latency is 1.42 µs. To bound a write's wait by 75 ns every frame would have to
+be shorter than 12 bytes, and the shortest frame carrying a request is 24 bytes.
+The completion target of 800 ns is met on average at full load, by 46 ns, but
+not in the worst case. We keep both targets and report the idle and loaded
+figures measured per port.
+
+The design therefore meets neither target in the worst case. On idle links it
+meets 500 ns for posted writes and misses it for reads by up to 48 ns, and it
+misses 800 ns for a completion that waits behind another completion of its
+read. At the promised load it misses both. The loaded case (``make tb-case
+CASE=tb_latency_load``, seed 53, 300 µs, commit 8fa10a6) finds 0.7% of
+requests and 18 to 24% of completions within target per port, with completion
+medians of 1.15 to 1.28 µs. That is below the 57% above, because a loaded
+completion also waits behind the other completions of its read and of the
+other ports, 383 ns on average in the merge and 154 ns in the arbiter.
 
 
 Register map
@@ -1857,7 +1987,5 @@ Known weaknesses
      - The budget with the measured transmit link layer is 511 ns against 500 ns, and the top-level testbench measures up to 516 ns, so an idle request misses the target by a few percent
    * - Idle completion latency
      - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
-   * - Sum of the limits against the tags in use
-     - The clamp bounds the three limits but not the tags already in use, so lowering two limits while their ports hold reads and raising the third can leave more error completions owed than the 20 µs sweep allows
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget

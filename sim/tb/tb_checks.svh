@@ -12,8 +12,10 @@
   `define TB_CHECK_TX_BEAT(i)   dut.link_tx_beat[i]
   `define TB_CHECK_SPI_WRITE    (dut.u_regs.spi_req && dut.u_regs.spi_write)
   `define TB_CHECK_IB_WRITE     (dut.u_regs.u_bank.ib_state == 3'd1)
+  `define TB_CHECK_IB_READ      (dut.u_regs.u_bank.ib_state == 3'd3)
   `define TB_CHECK_COUNTER_WORD dut.u_regs.u_core.u_counters.u_ram.mem
   `define TB_CHECK_HIST_WORD(p) dut.u_regs.u_core.g_hist[p].u_hist.u_ram.mem
+  `define TB_CHECK_LINK_DOWN(i) dut.link_down_event[i]
 `endif
 
   localparam int CHECK_LINK_FRAMES_RX = 'h00;
@@ -346,12 +348,14 @@
   longint check_reg_cycle;
   longint check_spi_write_cycle;
   longint check_ib_write_cycle;
+  longint check_ib_read_cycle;
 
   always @(posedge `TB_REG_CLOCK) begin
     if (check_collision_on) begin
       check_reg_cycle++;
       if (`TB_CHECK_SPI_WRITE && check_spi_write_cycle < 0) check_spi_write_cycle = check_reg_cycle;
       if (`TB_CHECK_IB_WRITE && check_ib_write_cycle < 0) check_ib_write_cycle = check_reg_cycle;
+      if (`TB_CHECK_IB_READ && check_ib_read_cycle < 0) check_ib_read_cycle = check_reg_cycle;
     end
   end
 
@@ -513,7 +517,8 @@
       regs.push_back('{check_port_reg(p, 'h18), 32'h0, 32'h0000_01FF, 1});
     end
     for (int i = 0; i < 4; i++) begin
-      for (int field = 0; field < 'h20; field += 4) regs.push_back('{check_link_reg(i, field), 32'h0, '1, 0});
+      for (int field = 0; field < 'h20; field += 4)
+        regs.push_back('{check_link_reg(i, field), 32'h0, '1, i != 0 || field > CHECK_LINK_FRAMES_TX});
       regs.push_back('{check_link_reg(i, CHECK_LINK_LAST_DOWN), 32'h0, 32'h7, 1});
     end
     for (int lane = 0; lane < 12; lane++) regs.push_back('{REG_TRAIN_BASE + 4 * lane, 32'h0, 32'h0000_8FFF, 0});
@@ -559,6 +564,7 @@
     end
     foreach (ro[k]) begin
       bit [31:0] value = first[rw.size() + k];
+      if (check_planted("walk") && ro[k].offset == check_link_reg(3, CHECK_LINK_CRC)) value ^= 32'h1;
       if (ro[k].reset_known && ro[k].offset != REG_STATUS && value !== ro[k].reset)
         case_fail($sformatf("read-only 0x%04h reads 0x%08h after reset, expected 0x%08h", ro[k].offset, value,
                             ro[k].reset));
@@ -571,6 +577,17 @@
     for (int lane = 0; lane < 12; lane++)
       if (!first[rw.size() + 9 + 36 + lane][15])
         case_fail($sformatf("TRAIN of lane %0d 0x%08h without its lock bit", lane, first[rw.size() + 9 + 36 + lane]));
+
+    // Every histogram bin, request and completion, before any traffic to a port
+    offsets.delete();
+    for (int p = 0; p < 3; p++) for (int bin = 0; bin < 128; bin++) offsets.push_back(REG_HIST_BASE + 'h200 * p + 4 * bin);
+    check_read_many(offsets, second);
+    if (check_planted("walk")) second[200] ^= 32'h1;
+    foreach (second[k])
+      if (second[k] !== 0) case_fail($sformatf("histogram word 0x%04h reads %0d after reset", offsets[k], second[k]));
+    $display("tb: not checked in-band: 0x000C STATUS reset value 0, because an in-band access needs the host link up (tb_regs_spi reads it over SPI)");
+    $display("tb: not checked in-band: 0x0100 and 0x0104 upstream FRAMES_RX and FRAMES_TX reset value 0, because they count these very reads");
+    $display("tb: not checked in-band: 0x0200 to 0x022C TRAIN reset values, because the table gives none and every lane trains before the first access");
 
     // Writable bits: every pattern reads back through the register's mask. The port
     // windows, BAR0 and the enables move traffic, so nothing else is in flight meanwhile.
@@ -653,6 +670,31 @@
       host.write(model.bar0_base() + REG_BRIDGE_ID, data);
     end
     check_expect(REG_BRIDGE_ID, 32'h100, '1, "BRIDGE_ID after a two-dword write");
+    check_wait_quiet();
+
+    // CONTROL bit 8 clears the counters and reads 0
+    begin
+      bit [31:0] value;
+      check_read(REG_ERR_UR, value);
+      if (value == 0) case_fail("ERR_UR reads 0 before the clear");
+      check_clear_counters();
+      check_expect(REG_ERR_UR, check_planted("walk") ? 1 : 0, '1, "ERR_UR after an in-band clear");
+      check_expect(REG_ERR_UNCLAIMED, 0, '1, "ERR_UNCLAIMED after an in-band clear");
+    end
+
+    // CONTROL bits [14:12] retrain a port with loss reason 6 and read 0
+    begin
+      bit [31:0] downs;
+      check_read(check_link_reg(1, CHECK_LINK_DOWNS), downs);
+      model.port_lost(0);
+      host.register_write(REG_CONTROL, 32'h0000_1007);
+      check_expect(REG_CONTROL, 32'h7, '1, "CONTROL after a retrain of port 0");
+      check_wait_status(1, 0, 20us);
+      restore_port(0, 300us);
+      check_expect(check_link_reg(1, CHECK_LINK_DOWNS), downs + 1, '1, "port 0 LINK_DOWNS after a retrain");
+      check_expect(check_link_reg(1, CHECK_LINK_LAST_DOWN), check_planted("walk") ? 5 : 6, '1,
+                   "port 0 LAST_DOWN after a retrain");
+    end
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
   endtask
@@ -665,32 +707,47 @@
     bit [31:0] value;
     bit [7:0] in[$];
     check_reg_t rw[$];
+    bit walk = param_int("SPI_WALK", 0) != 0;
     if (spi.half_period != 100ns) case_fail("SPI master not at 5 MHz");
     check_rw_registers(rw);
     fork
       bring_up(ok, 0);
-      begin
+      if (!walk) begin
         wait (board_reset_n === 1'b1);
 `ifndef TB_NETLIST
         wait (`TB_REG_RESET_NET === 1'b1);
 `endif
         #1us;
         if (spi_miso !== 1'b0) case_fail("MISO not low while CS is high");
+        check_spi_expect(REG_STATUS, check_planted("walk") ? 32'h10 : 32'h0, '1, "STATUS before any receiver has trained");
         check_spi_expect(REG_ID, 32'h534C_5450, '1, "ID");
         check_spi_expect(REG_VERSION, 32'h0001_0000, '1, "VERSION");
         foreach (rw[k]) begin
           bit [31:0] expected = rw[k].reset;
           if (check_planted("reset") && k == 0) expected ^= 32'h2;
-          if (rw[k].offset >= check_port_reg(1, 0)) continue;
           check_spi_expect(rw[k].offset, expected, '1, "reset value");
         end
+        for (int p = 0; p < 3; p++) begin
+          check_spi_expect(check_port_reg(p, 'h14), 0, '1, "PORTp_STATUS after reset");
+          check_spi_expect(check_port_reg(p, 'h18), (check_planted("walk") && p == 2) ? 1 : 0, '1,
+                           "PORTp_TAG_HWM after reset");
+        end
+        for (int i = 0; i < 4; i++) check_spi_expect(check_link_reg(i, CHECK_LINK_LAST_DOWN), 0, '1, "LAST_DOWN after reset");
         check_spi_expect(check_link_reg(2, CHECK_LINK_CRC), 0, '1, "CRC_ERRORS of port 1 after reset");
         check_spi_expect(REG_ERR_UR, 0, '1, "ERR_UR after reset");
         check_spi_expect(REG_HIST_BASE + 'h200 + 4 * 5, 0, '1, "histogram bin after reset");
+        $display("tb: not checked over SPI: reset values of the link counters other than 0x0188, of 0x0300 and 0x0308 to 0x032C and of the histogram words other than 0x1214, at 12.8 us per SPI read (tb_regs_inband reads them in-band)");
+        $display("tb: not checked over SPI: 0x0200 to 0x022C TRAIN reset values, because the table gives none");
       end
     join
     if (!ok) return;
     program_windows();
+    if (walk) begin
+      check_spi_walk();
+      traffic_all_ports(4, 4, 512, 50, 0);
+      drain();
+      return;
+    end
 
     // Read-write registers written over SPI and read both ways
     check_spi_expect(check_port_reg(2, 'h0), default_port_base(2), '1, "PORT2_BASE_LO written in-band");
@@ -743,8 +800,128 @@
     #2us;
     check_spi_expect(REG_ERR_UR, 0, '1, "ERR_UR after a clear over SPI");
     check_spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL clear bit reads 0");
+    $display("tb: every writable field over SPI is walked with +SPI_WALK=1");
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
+  endtask
+
+  // Every writable field over SPI, read back over SPI and in-band, with its side effect
+  task automatic check_spi_walk();
+    request_record r;
+    int offsets[$];
+    bit [31:0] was[$];
+    bit [31:0] now[$];
+
+    // Identification and BAR0: an in-band access follows BAR0 to its new base
+    check_spi_write(REG_BRIDGE_ID, 32'hFFFF_C3A5);
+    check_spi_expect(REG_BRIDGE_ID, 32'h0000_C3A5, '1, "BRIDGE_ID over SPI");
+    check_expect(REG_BRIDGE_ID, 32'h0000_C3A5, '1, "BRIDGE_ID over SPI, read in-band");
+    check_spi_write(REG_BRIDGE_ID, 32'h100);
+    check_spi_write(REG_BAR0_HI, 32'h0000_0001);
+    check_spi_expect(REG_BAR0_HI, check_planted("walk") ? 32'h0000_0003 : 32'h0000_0001, '1, "BAR0_BASE_HI over SPI");
+    check_expect(REG_ID, 32'h534C_5450, '1, "ID at the BAR0 base moved above 4 GB over SPI");
+    check_expect(REG_BAR0_HI, 32'h0000_0001, '1, "BAR0_BASE_HI over SPI, read in-band");
+    check_spi_write(REG_BAR0_HI, 32'h0);
+    check_spi_write(REG_BAR0_LO, 32'hFEA0_1FFF);
+    check_spi_expect(REG_BAR0_LO, 32'hFEA0_0000, '1, "BAR0_BASE_LO over SPI");
+    check_expect(REG_ID, 32'h534C_5450, '1, "ID at the BAR0 base moved over SPI");
+    check_expect(REG_BAR0_LO, 32'hFEA0_0000, '1, "BAR0_BASE_LO over SPI, read in-band");
+    check_spi_write(REG_BAR0_LO, 32'hFEB0_0000);
+
+    // Port windows: base above limit turns a window off, so its old range gets UR
+    for (int p = 0; p < 3; p++) begin
+      bit [31:0] pattern = 32'h1111_1111 * (p + 1);
+      check_spi_write(check_port_reg(p, 'h0), 32'h8765_4323 ^ pattern);
+      check_spi_write(check_port_reg(p, 'h4), 32'h0000_0012 + p);
+      check_spi_write(check_port_reg(p, 'h8), 32'h0123_4567 ^ pattern);
+      check_spi_write(check_port_reg(p, 'hC), 32'h0000_0011 + p);
+      check_spi_expect(check_port_reg(p, 'h0), (32'h8765_4323 ^ pattern) & 32'hFFFF_FFFC, '1, "PORTp_BASE_LO over SPI");
+      check_spi_expect(check_port_reg(p, 'h4), 32'h0000_0012 + p, '1, "PORTp_BASE_HI over SPI");
+      check_spi_expect(check_port_reg(p, 'h8), (32'h0123_4567 ^ pattern) & 32'hFFFF_FFFC, '1, "PORTp_LIMIT_LO over SPI");
+      check_spi_expect(check_port_reg(p, 'hC), 32'h0000_0011 + p, '1, "PORTp_LIMIT_HI over SPI");
+    end
+    offsets.delete();
+    for (int p = 0; p < 3; p++) for (int field = 0; field < 'h10; field += 4) offsets.push_back(check_port_reg(p, field));
+    check_read_many(offsets, now);
+    foreach (offsets[k])
+      if (now[k] !== model.registers[offsets[k]])
+        case_fail($sformatf("0x%04h reads 0x%08h in-band after an SPI write, expected 0x%08h", offsets[k], now[k],
+                            model.registers[offsets[k]]));
+    for (int p = 0; p < 3; p++) host.read(default_port_base(p) + 64'h100, 64, r);
+    check_wait_quiet();
+
+    // Outstanding limits: bits [31:8] ignored, each value within the clamp
+    for (int p = 0; p < 3; p++) check_spi_write(check_port_reg(p, 'h10), 32'h0000_3320 + p);
+    for (int p = 0; p < 3; p++) begin
+      check_spi_expect(check_port_reg(p, 'h10), 32'h20 + p, '1, "PORTp_NP_LIMIT over SPI");
+      check_expect(check_port_reg(p, 'h10), 32'h20 + p, '1, "PORTp_NP_LIMIT over SPI, read in-band");
+    end
+    for (int p = 0; p < 3; p++) check_spi_write(check_port_reg(p, 'h10), 44);
+    program_windows();
+
+    // CONTROL enable bits: a disabled port answers reads with CA, and retrains with
+    // flush once enabled again
+    check_spi_write(REG_CONTROL, 32'h0000_0003);
+    check_spi_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI");
+    check_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI, read in-band");
+    begin
+      int ca_before = model.ca_seen[2];
+      host.read(page_address(2, 'h100), 64, r);
+      check_wait_quiet();
+      if (check_planted("walk")) ca_before++;
+      if (model.ca_seen[2] != ca_before + 1) case_fail("a read to port 2 disabled over SPI did not end in CA");
+    end
+    model.port_lost(2);
+    check_spi_write(REG_CONTROL, 32'h0000_0007);
+    #2us;
+    restore_port(2, 300us);
+
+    // CONTROL retrain bit over SPI: the port's link goes down with reason 6, and the bit reads 0
+    begin
+      bit [31:0] downs;
+      check_read(check_link_reg(2, CHECK_LINK_DOWNS), downs);
+      model.port_lost(1);
+      check_spi_write(REG_CONTROL, 32'h0000_2007);
+      check_spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL retrain bit reads 0 over SPI");
+      restore_port(1, 300us);
+      check_spi_expect(check_link_reg(2, CHECK_LINK_DOWNS), downs + 1, '1, "port 1 LINK_DOWNS after an SPI retrain");
+      check_spi_expect(check_link_reg(2, CHECK_LINK_LAST_DOWN), check_planted("walk") ? 5 : 6, '1,
+                       "port 1 LAST_DOWN after an SPI retrain");
+    end
+
+    // CONTROL clear over SPI sets each tag high-water mark to the tags in use
+    endpoint[0].hold = 1;
+    for (int n = 0; n < 8; n++) host.read(page_address(0, 'h100 * n), 64, r);
+    wait_pending(0, 8, 20us);
+    endpoint[0].hold = 0;
+    check_wait_quiet();
+    endpoint[0].hold = 1;
+    for (int n = 0; n < 5; n++) host.read(page_address(0, 'h100 * n), 64, r);
+    wait_pending(0, 5, 20us);
+    check_spi_expect(check_port_reg(0, 'h18), 8, '1, "PORT0_TAG_HWM after 8 reads held");
+    spi.write_register(REG_CONTROL, 32'h0000_0107);
+    #2us;
+    check_spi_expect(check_port_reg(0, 'h18), check_planted("walk") ? 8 : 5, '1,
+                     "PORT0_TAG_HWM after an SPI clear, with 5 tags in use");
+    endpoint[0].hold = 0;
+    check_wait_quiet();
+
+    // Read-only registers ignore SPI writes
+    offsets = '{REG_VERSION, REG_STATUS, check_port_reg(0, 'h14), check_port_reg(0, 'h18),
+                check_link_reg(1, CHECK_LINK_FRAMES_RX), check_link_reg(1, CHECK_LINK_CRC),
+                check_link_reg(1, CHECK_LINK_DOWNS), check_link_reg(1, CHECK_LINK_LAST_DOWN), REG_TRAIN_BASE,
+                REG_ERR_MALFORMED, REG_ERR_UNCLAIMED, REG_HIST_BASE, REG_HIST_BASE + 'h400 + CHECK_HIST_CPL + 4 * 63};
+    check_read_many(offsets, was);
+    foreach (offsets[k]) spi.write_register(offsets[k], 32'hFFFF_FFFF);
+    check_read_many(offsets, now);
+    foreach (offsets[k]) begin
+      if (check_planted("walk") && k == 2) now[k] ^= 32'h1;
+      if (now[k] !== was[k])
+        case_fail($sformatf("read-only 0x%04h went from 0x%08h to 0x%08h across an SPI write of all ones", offsets[k],
+                            was[k], now[k]));
+    end
+    $display("tb: not checked over SPI: writes to PORT1 and PORT2 STATUS and TAG_HWM, to the link registers other than 0x0140, 0x0148, 0x015C and 0x0160, to TRAIN lanes 1 to 11, to 0x0304 to 0x0328, and to the histogram words other than 0x1000 and 0x15FC, at 11.2 us per SPI write (tb_regs_inband writes every one in-band, and tb_regs_spi writes 0x0000 and 0x0304)");
+    $display("tb: not checked: write-one-to-clear and clear-on-write, because the register table has neither; CONTROL bits 8 and [14:12] are write 1, read 0");
   endtask
 
   // Every register over SPI against the same register in-band, on a quiet bridge. This
@@ -1741,12 +1918,15 @@
       case_fail($sformatf("DROP_POSTED_0 reads %0d, the host sent %0d writes to the disabled port", value,
                           model.posted_dropped_expected - dropped_before));
 
-    // Endpoint 1 withholds its posted credits. It takes the 8 writes its credits allow and
-    // 15 more wait in port 1's queue, each holding one of the host's 15 posted credits, so
-    // by the interface document the host can then send no posted write to any port while
-    // completions keep flowing. Port 0 is still disabled, so port 2 carries the read.
+    // Endpoint 1 withholds its posted credits. Its receive loop is already waiting for a
+    // TLP when the stall begins, so it takes one write and frees that slot before it stops,
+    // and then holds the 8 writes its credits allow. 15 more wait in port 1's queue, each
+    // holding one of the host's 15 posted slots, so by the interface document the host can
+    // then send no posted write to any port while completions keep flowing. Port 0 is still
+    // disabled, so port 2 carries the read.
     begin
       request_record read;
+      int port1_start;
       int port2_start;
       int port2_writes;
       int allowed = check_planted("blocked") ? -1 : 0;
@@ -1755,7 +1935,8 @@
       host.read(random_address(2, 256, 0), 256, read);
       wait_pending(2, 1, 20us);
       endpoint[1].receive_stall_until = $time + 1ms;
-      for (int n = 0; n < 8 + 15; n++) begin
+      port1_start = endpoint[1].writes_received;
+      for (int n = 0; n < 1 + 8 + 15; n++) begin
         bit [7:0] data[$];
         random_data(256, data);
         host.write(random_address(1, 256, 1), data);
@@ -1763,9 +1944,12 @@
       begin
         time stop = $time + 60us;
         while (host_link.queued() != 0 && $time < stop) #100ns;
-        if (host_link.queued() != 0) case_fail("the host could not send 23 writes to port 1 against 8 + 15 slots");
+        if (host_link.queued() != 0) case_fail("the host could not send 24 writes to port 1 against 9 + 15 slots");
       end
       #5us;
+      if (endpoint[1].writes_received - port1_start != 1)
+        case_fail($sformatf("endpoint 1 took %0d writes after its stall began, the case expects 1",
+                            endpoint[1].writes_received - port1_start));
       port2_start = endpoint[2].writes_received;
       for (int n = 0; n < 2; n++) begin
         bit [7:0] data[$];
@@ -1789,6 +1973,408 @@
     drain();
   endtask
 
+  // Counter clear, then a read at once
+  // Events of port 2, an unsupported read and an unclaimed write make the counters below
+  // non-zero. Each trial clears them with CONTROL bit 8 and reads them at once. No event
+  // follows the clear and no tag is in use, so every read must return 0.
+  task automatic check_clear_events(bit [7:0] data[$]);
+    request_record r;
+    for (int n = 0; n < 4; n++) begin
+      host.write(page_address(2, 'h100 + 64 * n), data);
+      host.read(page_address(2, 'h400 + 64 * n), 64, r);
+    end
+    host.read(64'h0000_0030_0000_0000, 4, r);
+    host.write(64'h0000_0000_7000_0000, data);
+    check_wait_quiet();
+  endtask
+
+  task automatic check_clear_targets(output int targets[$], output string names[$]);
+    bit [31:0] values[$];
+    int offsets[$];
+    int request_bin = -1;
+    int completion_bin = -1;
+    for (int bin = 0; bin < 16; bin++) offsets.push_back(REG_HIST_BASE + 'h400 + 4 * bin);
+    for (int bin = 0; bin < 48; bin++) offsets.push_back(REG_HIST_BASE + 'h500 + 4 * bin);
+    check_read_many(offsets, values);
+    foreach (values[k]) if (values[k] != 0) begin
+      if (k < 16 && request_bin < 0) request_bin = k;
+      if (k >= 16) completion_bin = k - 16;
+    end
+    if (request_bin < 0 || completion_bin < 0) case_fail("the traffic of port 2 reached no histogram bin");
+
+    // The bins and counters cleared last come first, so the first reads are the quickest
+    targets = '{REG_HIST_BASE + 'h500 + 4 * completion_bin, REG_ERR_UNCLAIMED, REG_ERR_UR,
+                check_link_reg(3, CHECK_LINK_FRAMES_TX), check_link_reg(3, CHECK_LINK_FRAMES_RX),
+                check_port_reg(2, 'h18), REG_HIST_BASE + 'h400 + 4 * request_bin};
+    names = '{$sformatf("HIST_CPL_2 bin %0d", completion_bin), "ERR_UNCLAIMED", "ERR_UR", "port 2 FRAMES_TX",
+              "port 2 FRAMES_RX", "PORT2_TAG_HWM", $sformatf("HIST_REQ_2 bin %0d", request_bin)};
+  endtask
+
+  task automatic check_clear_before(int targets[$], string names[$]);
+    bit [31:0] values[$];
+    check_read_many(targets, values);
+    foreach (values[k])
+      if (values[k] == 0) case_fail($sformatf("%s reads 0 before the clear, so the clear cannot be seen", names[k]));
+  endtask
+
+  task automatic check_clear_after(string how, int targets[$], string names[$], bit [31:0] values[$]);
+    foreach (targets[k]) begin
+      bit [31:0] expected = check_planted("clear") ? 32'h1 : 32'h0;
+      $display("tb: %s: %s reads %0d", how, names[k], values[k]);
+      if (values[k] !== expected)
+        case_fail($sformatf("%s: %s reads %0d right after the counter clear, expected %0d", how, names[k], values[k],
+                            expected));
+    end
+  endtask
+
+  task automatic case_clear_read();
+    bit ok;
+    bit [7:0] data[$];
+    int targets[$];
+    string names[$];
+    bring_up(ok);
+    if (!ok) return;
+    random_data(64, data);
+
+    // In-band: the write and the reads leave in one upstream frame
+    repeat (param_int("TRIALS", 1)) begin
+      request_record records[$];
+      bit [31:0] values[$];
+      int frames;
+      check_clear_events(data);
+      check_clear_targets(targets, names);
+      check_clear_before(targets, names);
+      check_settle_link(0);
+      frames = host_link.frames_tx;
+      host.register_write(REG_CONTROL, 32'h0000_0107);
+      foreach (targets[k]) begin
+        request_record r;
+        host.read(model.bar0_base() + 64'(targets[k]), 4, r);
+        records.push_back(r);
+      end
+      check_wait_quiet();
+      if (host_link.frames_tx - frames != 1)
+        case_fail($sformatf("the clear and its reads took %0d upstream frames, not one", host_link.frames_tx - frames));
+      foreach (records[k]) values.push_back(records[k].register_value);
+      check_clear_after("in-band clear, reads in the same frame", targets, names, values);
+    end
+
+    // SPI clear, and one in-band read that reaches the register file a few reg_clk
+    // cycles after the SPI write is applied, so that the register file serves it after
+    // the clear. Each side's delay to the register bank is measured alone first.
+`ifndef TB_NETLIST
+    begin
+      time spi_latency;
+      time read_latency;
+      int after[$] = '{1, 3, 8};
+      int judged = 0;
+      check_collision_on = 1;
+      begin
+        time start = $time;
+        check_spi_write_cycle = -1;
+        fork spi.write_register(REG_CONTROL, 32'h0000_0007); join_none
+        wait (check_spi_write_cycle >= 0);
+        spi_latency = $time - start;
+        #2us;
+      end
+      begin
+        request_record r;
+        time start;
+        check_settle_link(0);
+        start = $time;
+        check_ib_read_cycle = -1;
+        host.read(model.bar0_base() + REG_ID, 4, r);
+        wait (check_ib_read_cycle >= 0);
+        read_latency = $time - start;
+        check_wait_quiet();
+      end
+      $display("tb: SPI write reaches the bank %0t after its frame starts, an in-band read %0t after it is sent",
+               spi_latency, read_latency);
+      foreach (after[n]) begin
+        int k = n % 3;
+        request_record r;
+        bit [31:0] values[$];
+        int one_target[$];
+        string one_name[$];
+        check_clear_events(data);
+        check_clear_targets(targets, names);
+        check_clear_before(targets, names);
+        one_target = '{targets[k]};
+        one_name = '{names[k]};
+        check_settle_link(0);
+        check_spi_write_cycle = -1;
+        check_ib_read_cycle = -1;
+        fork
+          spi.write_register(REG_CONTROL, 32'h0000_0107);
+          begin
+            #(spi_latency - read_latency + 40ns * after[n]);
+            host.read(model.bar0_base() + 64'(targets[k]), 4, r);
+          end
+        join
+        check_wait_quiet();
+        values.push_back(r.register_value);
+        $display("tb: SPI clear in reg_clk cycle %0d, in-band read of %s in cycle %0d", check_spi_write_cycle,
+                 names[k], check_ib_read_cycle);
+        if (check_ib_read_cycle > check_spi_write_cycle) begin
+          judged++;
+          check_clear_after($sformatf("SPI clear, in-band read %0d cycles later", check_ib_read_cycle -
+                                      check_spi_write_cycle), one_target, one_name, values);
+        end
+        else $display("tb: the read reached the bank before the clear was applied, so it is not judged");
+      end
+      if (judged == 0) case_fail("no in-band read reached the register bank after the SPI clear");
+      check_collision_on = 0;
+    end
+`else
+    case_fail("the register bank probes are not reachable in the netlist");
+`endif
+
+    // SPI clear, then SPI reads, the first in the next frame
+    begin
+      bit [31:0] values[$];
+      check_clear_events(data);
+      check_clear_targets(targets, names);
+      check_clear_before(targets, names);
+      spi.write_register(REG_CONTROL, 32'h0000_0107);
+      targets = targets[0:2];
+      names = names[0:2];
+      foreach (targets[k]) begin
+        bit [31:0] value;
+        spi.read_register(targets[k], value);
+        values.push_back(value);
+      end
+      check_clear_after("SPI clear, SPI reads at once", targets, names, values);
+    end
+    check_expect(REG_CONTROL, 32'h7, '1, "CONTROL after the clears");
+    traffic_all_ports(4, 4, 512, 50, 0);
+    drain();
+  endtask
+
+  // Limits moved under load, then all three links lost
+  // Ports 0 and 2 hold 44 reads each when their limits drop to 0 and port 1's rises to
+  // 132, and port 1 is then offered 132 reads. At most 135 tags may be in use on the three
+  // ports, the 142 error completions that fit the sweep less the 7 requests the non-posted
+  // queues can hold. Every transmit pair then fails, the slowest loss to detect, and every
+  // read outstanding at the fault must end within 20 us of it, and within the 8.10 us left
+  // after the worst detection of 11.90 us.
+  localparam int  CHECK_TAGS_ALLOWED = 135;
+  localparam time CHECK_SWEEP_AFTER_DETECTION = 20us - 11.9us;
+
+  time check_down_at[3];
+  bit  check_down_watch;
+  time check_write_taken_at[3];
+  bit  check_write_watch;
+  int  check_tags_peak;
+  time check_tags_peak_at;
+  bit  check_tags_watch;
+
+`ifndef TB_NETLIST
+  always @(posedge `TB_CORE_CLOCK)
+    if (check_down_watch)
+      for (int p = 0; p < 3; p++) if (`TB_CHECK_LINK_DOWN(p + 1) && check_down_at[p] == 0) check_down_at[p] = $time;
+
+  always @(posedge `TB_CORE_CLOCK)
+    if (check_write_watch)
+      for (int p = 0; p < 3; p++)
+        if (`TB_CHECK_TX_VALID(p + 1) && `TB_CHECK_TX_READY(p + 1) && `TB_CHECK_TX_BEAT(p + 1).sop &&
+            check_write_taken_at[p] == 0)
+          check_write_taken_at[p] = $time;
+`endif
+
+  // The endpoints hold every read, so the reads they hold are tags the bridge has in use
+  task automatic check_watch_tags();
+    check_tags_peak = 0;
+    check_tags_watch = 1;
+    fork
+      while (check_tags_watch) begin
+        int sum = 0;
+        for (int p = 0; p < 3; p++) sum += endpoint[p].pending_count();
+        if (sum > check_tags_peak) begin
+          check_tags_peak = sum;
+          check_tags_peak_at = $time;
+        end
+        #20ns;
+      end
+    join_none
+  endtask
+
+  task automatic check_wait_settled(time limit);
+    time stop = $time + limit;
+    time still_since = $time;
+    int last = -1;
+    while ($time < stop && $time - still_since < 10us) begin
+      int sum = 0;
+      for (int p = 0; p < 3; p++) sum += endpoint[p].reads_received;
+      if (sum != last || host_link.queued() != 0) begin
+        last = sum;
+        still_since = $time;
+      end
+      #200ns;
+    end
+    if ($time - still_since < 10us) case_fail($sformatf("reads still reaching the endpoints after %0t", limit));
+  endtask
+
+  task automatic case_limit_sweep();
+    bit ok;
+    request_record r;
+    bit [31:0] values[$];
+    int offsets[$];
+    int lowered_reads[2];
+    int ca_before[3];
+    int in_use = 0;
+    int owed = 0;
+    time fault_at[3];
+    int unsigned lost_seq;
+    time answered_at[3];
+    int queued_reads = param_int("QUEUED_READS", 2);
+    bring_up(ok);
+    if (!ok) return;
+`ifdef TB_NETLIST
+    case_fail("the link-loss probe is not reachable in the netlist");
+    return;
+`else
+    for (int p = 0; p < 3; p++) endpoint[p].hold = 1;
+    check_watch_tags();
+
+    // Ports 0 and 2 fill to their default limit
+    for (int n = 0; n < 44; n++) begin
+      host.read(random_address(0, 256, 0), 256, r);
+      host.read(random_address(2, 256, 0), 256, r);
+    end
+    wait_pending(0, 44, 60us);
+    wait_pending(2, 44, 60us);
+
+    // Two limits lowered below the tags in use, the third raised to the whole sum
+    host.register_write(check_port_reg(0, 'h10), 0);
+    host.register_write(check_port_reg(2, 'h10), 0);
+    host.register_write(check_port_reg(1, 'h10), param_int("PORT1_LIMIT", 132));
+    offsets = '{check_port_reg(0, 'h10), check_port_reg(1, 'h10), check_port_reg(2, 'h10)};
+    check_read_many(offsets, values);
+    $display("tb: limits now %0d/%0d/%0d", values[0], values[1], values[2]);
+    lowered_reads[0] = endpoint[0].reads_received;
+    lowered_reads[1] = endpoint[2].reads_received;
+
+    // Port 1 is offered its whole limit four reads at a time, until a group fails to reach
+    // the endpoint. Reads the bridge holds back keep upstream non-posted credits, and the
+    // host agent sends in order, so a longer backlog would block the rest of the case.
+    begin
+      int offered = 0;
+      int start = endpoint[1].reads_received;
+      bit taken = 1;
+      while (offered < 132 && taken) begin
+        int group = endpoint[1].reads_received;
+        time stop;
+        for (int n = 0; n < 4; n++) host.read(random_address(1, 256, 0), 256, r);
+        offered += 4;
+        stop = $time + 10us;
+        while (endpoint[1].reads_received < group + 4 && $time < stop) #100ns;
+        taken = endpoint[1].reads_received == group + 4;
+      end
+      $display("tb: port 1 offered %0d reads and issued %0d", offered, endpoint[1].reads_received - start);
+    end
+
+    // A few reads wait for the lowered ports
+    for (int n = 0; n < queued_reads; n++) host.read(random_address((n % 2) * 2, 256, 0), 256, r);
+    check_wait_settled(150us);
+
+    offsets = '{check_port_reg(0, 'h14), check_port_reg(1, 'h14), check_port_reg(2, 'h14)};
+    check_read_many(offsets, values);
+    foreach (values[p]) in_use += int'(values[p][8:0]);
+    $display("tb: tags in use %0d/%0d/%0d, %0d in all; the endpoints hold %0d/%0d/%0d", values[0][8:0],
+             values[1][8:0], values[2][8:0], in_use, endpoint[0].pending_count(), endpoint[1].pending_count(),
+             endpoint[2].pending_count());
+    if (check_planted("tags")) in_use = CHECK_TAGS_ALLOWED + 1;
+    if (in_use > CHECK_TAGS_ALLOWED)
+      case_fail($sformatf("PORTp_STATUS shows %0d tags in use on the three ports, more than the %0d the sweep allows",
+                          in_use, CHECK_TAGS_ALLOWED));
+    if (endpoint[0].reads_received != lowered_reads[0] || endpoint[2].reads_received != lowered_reads[1])
+      case_fail($sformatf("ports 0 and 2 issued %0d and %0d reads after their limits dropped to 0",
+                          endpoint[0].reads_received - lowered_reads[0], endpoint[2].reads_received - lowered_reads[1]));
+
+    // Every transmit pair fails inside a write frame, past its descriptor, so that each
+    // endpoint finds the damage only at the frame's CRC. It then hunts to its deadline
+    // and retrains, the slowest loss to detect.
+    check_tags_watch = 0;
+    for (int p = 0; p < 3; p++) begin
+      owed += model.open_count_port(p);
+      ca_before[p] = model.ca_seen[p];
+      check_down_at[p] = 0;
+      check_write_taken_at[p] = 0;
+      answered_at[p] = 0;
+      fault_at[p] = 0;
+    end
+    check_down_watch = 1;
+    check_write_watch = 1;
+    lost_seq = model.next_seq;
+    for (int p = 0; p < 3; p++) begin
+      bit [7:0] data[$];
+      random_data(256, data);
+      host.write(page_address(p, 'h800), data);
+    end
+    for (int p = 0; p < 3; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          time stop = $time + 20us;
+          while (check_write_taken_at[q] == 0 && $time < stop) #10ns;
+          if (check_write_taken_at[q] == 0) case_fail($sformatf("port %0d never started the write frame", q));
+          else #(check_write_taken_at[q] + 1ns * param_int("STICK_NS", 350) - $time);
+          fault_at[q] = $time;
+          model.port_lost(q);
+          port_link[q].stick_lane(1, 40us);
+        end
+      join_none
+    end
+    begin
+      time stop = $time + 50us;
+      bit all = 0;
+      while (!all && $time < stop) begin
+        all = 1;
+        for (int p = 0; p < 3; p++) begin
+          if (fault_at[p] != 0 && answered_at[p] == 0 && model.open_before(p, lost_seq) == 0) answered_at[p] = $time;
+          if (answered_at[p] == 0) all = 0;
+        end
+        #20ns;
+      end
+    end
+    check_down_watch = 0;
+    check_write_watch = 0;
+
+    $display("tb: %0d reads owed at the fault, peak of %0d held at the endpoints at %0t", owed, check_tags_peak,
+             check_tags_peak_at);
+    if (check_tags_peak > CHECK_TAGS_ALLOWED)
+      case_fail($sformatf("the endpoints held %0d reads at once, more than the %0d tags in use the sweep allows",
+                          check_tags_peak, CHECK_TAGS_ALLOWED));
+    for (int p = 0; p < 3; p++) begin
+      $display("tb: port %0d: fault %0t after its write frame started, loss seen %0t after the fault, last answer %0t after it, %0d CA",
+               p, fault_at[p] - check_write_taken_at[p], check_down_at[p] - fault_at[p], answered_at[p] - fault_at[p],
+               model.ca_seen[p] - ca_before[p]);
+      if (check_down_at[p] == 0) case_fail($sformatf("port %0d never saw its link lost", p));
+      if (answered_at[p] == 0 || answered_at[p] > fault_at[p] + 20us)
+        case_fail($sformatf("port %0d: reads outstanding at the fault answered %0t after it, beyond 20 us", p,
+                            (answered_at[p] == 0) ? $time - fault_at[p] : answered_at[p] - fault_at[p]));
+      else if (check_down_at[p] != 0 && answered_at[p] > check_down_at[p] + CHECK_SWEEP_AFTER_DETECTION)
+        case_fail($sformatf("port %0d: sweep ends %0t after the loss was seen, beyond the %0t left after the worst detection",
+                            p, answered_at[p] - check_down_at[p], CHECK_SWEEP_AFTER_DETECTION));
+    end
+
+    // The ports come back with their tags free
+    for (int p = 0; p < 3; p++) wait_port_open(p, 0, 20us);
+    offsets = '{check_port_reg(0, 'h14), check_port_reg(1, 'h14), check_port_reg(2, 'h14)};
+    check_read_many(offsets, values);
+    foreach (values[p]) if (values[p][8:0] != 0) case_fail($sformatf("port %0d holds %0d tags after the sweep", p,
+                                                                     values[p][8:0]));
+    for (int p = 0; p < 3; p++) endpoint[p].hold = 0;
+    #(fault_at[2] + 41us - $time);
+    for (int p = 0; p < 3; p++) restore_port(p, 300us);
+    host.register_write(check_port_reg(1, 'h10), 44);
+    host.register_write(check_port_reg(0, 'h10), 44);
+    host.register_write(check_port_reg(2, 'h10), 44);
+    traffic_all_ports(6, 4, 512, 50, 0);
+    drain();
+`endif
+  endtask
+
   // Dispatch
   task automatic run_check_case(string name, output bit found);
     found = 1'b1;
@@ -1806,6 +2392,8 @@
     else if (name == "tb_stuck_rx_ones") case_stuck_rx(1);
     else if (name == "tb_stuck_rx_zeros") case_stuck_rx(0);
     else if (name == "tb_port_down_rate") case_port_down_rate();
+    else if (name == "tb_clear_read") case_clear_read();
+    else if (name == "tb_limit_sweep") case_limit_sweep();
     else found = 1'b0;
 `ifndef TB_NETLIST
     if (check_crc_on)
