@@ -375,9 +375,9 @@ frame and queued beats have left, or after 5 µs. The transmit PHY sends what
 its FIFO still holds, pads with IDLE to a multiple of 8 and ``N`` bytes
 (8 downstream, 24 upstream), a whole number of beats and rows, and starts the
 TS there. The PHY sends IDLE whenever its FIFO runs dry, and the far receiver
-would parse that IDLE as a frame word, so a frame must never run the FIFO dry. tx_word_valid can still drop inside a
-frame, for the three core cycles before the CRC word, and the first-beat hold
-of the Transmitter section keeps enough beats queued to cover them.
+would parse that IDLE as a frame word, so a frame must never run the FIFO dry.
+The Transmitter section gives the deadline of each beat of a frame that ensures
+this.
 
 The three T0 bytes that open a TS on every lane destripe to at least one stream
 word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
@@ -479,27 +479,61 @@ frame, up to 512 bytes and 16 TLPs. When none is complete, it does not wait for
 the next TLP to be. It starts a frame of that TLP alone as soon as the TLP's
 length is in the buffer, which is the dword count in beat 0 of a completion or
 beat 1 of a request, and the frame then follows the TLP's beats into the buffer
-(cut-through). Only a TLP of eight beats or more is cut through, because a
-shorter one gains little and its frame leaves the PHY too little slack for the
-gaps of a frame that follows its TLP into the buffer. A
-request needs a credit of its class and a completion needs none. Between frames
+(cut-through). A TLP whose length comes in its last beat, such as a read
+request, goes straight into the plan of the next frame when nothing else waits,
+and the frame reads its first beat in the cycle it starts. A request needs a
+credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
 
-The first beat of a TLP frame waits in the transmitter's output queue until a
-second one is queued, or a third in a frame of fewer than eight beats, so that
-a PHY whose FIFO has run empty between frames does not run dry inside the next
-one. The CRC word follows the last TLP beat after three core cycles. This rule
-and the eight-beat limit were found by simulation (the one-link test and the
-top-level idle latency case) and are not derived. A frame that still runs the
-PHY dry reaches the far end with a bad CRC and is replayed.
+The transmit PHY sends IDLE when a row needs a beat and its FIFO is empty, and
+inside a frame the far receiver takes that IDLE for a frame word. So once the
+first beat of a frame has gone to the PHY, every later beat must reach the PHY
+in time for its row. A row lasts two tx_sclk cycles (13.3 ns). On six lanes a
+beat starts in rows 0 to 2 of every four, so in the worst alignment beat k of a
+frame starts r(k) = 1, 2, 4, 5, 6, 8, 9, 10 rows after beat 0 for k = 1 to 8,
+and on two lanes a beat starts every fourth row, r(k) = 4k. A beat handed over w
+core cycles (11.1 ns) after beat 0 reaches the rows through the FIFO's pointer
+synchronizers at most ceil(11.1 w / 13.3) rows after it. Beat k must therefore
+be handed over within D(k) core cycles of beat 0, the largest whole number
+below 1.2 r(k).
+
+.. table:: Latest hand-over of beat k, in core cycles after beat 0
+
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+   k                           1    2    3    4    5    6    7    8
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+   Six lanes (3.6 Gb/s)        1    2    4    5    7    9    10   11
+   Two lanes (1.2 Gb/s)        4    9    14   19   23   28   33   38
+   ==========================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The transmitter hands over the beats of a frame one per core cycle while
+tx_word_ready is high, with three delays. Each pair of TLPs of odd word count
+in one frame costs a cycle. The CRC word comes one cycle after the last TLP
+word when it starts a beat of its own, and two cycles after it when the two
+share a beat, because that word takes one more CRC step. On two lanes D(k)
+exceeds k by three cycles or more from the first beat on, which covers all of
+them. On six lanes D(k) - k is 0, 0, 1, 1, 2, 3, 3, 3 for k = 1 to 8 and then
+grows by 0.6 a beat, so only a frame whose header and TLP words add up to an
+odd count and that holds at most six beats of the retry buffer can miss the
+deadline of its CRC word. Its first beat waits in the transmitter until two
+beats of the frame are queued, or until all three for a lone TLP of four words,
+whose CRC word comes four cycles after beat 0 against a D(2) of 2. Every other
+frame starts at once. The transmitter takes the lane count as a parameter
+(LANES of link_tx) and assumes six lanes unless told. The PHY lowers
+tx_word_ready only with its FIFO nearly full, and the beats it then holds
+outlast the few cycles the ready takes to return, so a stop of the ready does
+not count against a deadline. The one-link test models these rows and fails on
+an IDLE inside a frame, and the transmit PHY fails a simulation when a fetch
+inside a frame finds its FIFO empty. Both allow it only in a frame that the
+transmitter abandons, which a resync run follows.
 
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
 does not run short of data. Should a beat still be missing when the frame needs
-it, with at most one beat left in the transmitter's output queue, the
-transmitter abandons the frame with a resync run before the PHY can run dry
-inside it. It sends the frame again from the retry buffer, under the same
+it, with at most one beat waiting for the PHY in the transmitter (two in a frame
+whose first beat was held), the transmitter abandons the frame with a resync
+run. It sends the frame again from the retry buffer, under the same
 sequence number, once the TLP is complete. The far receiver ends the abandoned
 frame at the 68th R word or at its CRC word, which is then an R word. In the
 second case it may NAK, and the transmitter replays as for any NAK. The run of
@@ -1314,25 +1348,31 @@ Figures are Gb/s of payload. Unaligned 256-byte reads come back in three pieces,
 3.03 Gb/s and just meet the promise, and it is the framing that puts them 0.7%
 short.
 
-The table counts no control frames, which holds while acks ride in frame
-headers. Under an earlier rule a pending ack went out in a control frame
-whenever the next TLP frame was longer than 32 words. The bridge's write frames
-reach each endpoint about 0.49 million times a second, more often than the
-endpoint's completion frames leave (about 0.33 million a second of some 440
-bytes at 1.0 Gb/s), so nearly every completion frame was followed by an 8-byte
-control frame. That is 8 / 448 = 1.8% of the link and takes the 1.016 to 1.019
-Gb/s of packed 512-byte reads down to 0.998 to 1.001 Gb/s, the promise with
-nothing left for keepalives or gaps in the endpoint's queue. The top-level rate
-case (tb_rate_full, seed 50, at 01cb5f7) measured 0.982 to 0.988 Gb/s per port,
-2.957 Gb/s for three. Under the ack rule of the Transmitter section each
-completion frame of a busy endpoint starts with a newer ack, because the
-bridge's write frames arrive more often, so it carries the ack and the frame
-after it may do the same. Control frames for acks are left to pauses in the
-endpoint's traffic. The upstream link paid the same price for the host's write
-frames, an 8-byte control frame after nearly every completion frame of 280 to
-512 bytes, 1.6 to 2.9% of its time, which the rule removes as well. The gain on
-the endpoint links waits for the testbench's far end to follow the rule and has
-not been measured yet.
+The table counts no control frames, which holds only while acks ride in frame
+headers. Under the ack rule of the Transmitter section a link is in one of two
+steady states. While every TLP frame of the endpoint starts with a newer ack,
+which the bridge's write frames (one every 1.9 µs) make the usual case, each
+frame's ack advance lets the next frame carry the ack, and no control frame
+goes out. Once a control frame has carried the ack, for example after a pause
+in the endpoint's traffic, the TLP frame right behind it has nothing newer to
+carry. At its end the last advance lies a whole frame ago, 2 to 3.4 µs and more
+than T_land, and the pending ack is older than T_due, so another control frame
+goes out and the state repeats. It ends only when a bridge frame lands inside
+the 53 ns of a control frame. In that state each TLP frame of some 450 bytes
+costs 8 bytes more, 1.8% of the link, and the 1.016 to 1.019 Gb/s of packed
+512-byte reads fall to 0.998 to 1.001 Gb/s per port, 3.00 Gb/s for three ports
+with nothing to spare.
+
+The rate cases print every stream word of every link by use. In tb_rate_short
+(seed 32, 60 µs, ``make tb-case CASE=tb_rate_short`` at 0739c06) every endpoint
+stays in the second state, with 1.5 to 2.0% of its link in ack control frames
+and 0.995 to 1.004 Gb/s of payload. In tb_rate_full (seed 50, at 0739c06) no
+endpoint sends an ack control frame in the 1 ms window, and every endpoint link
+carries 1.020 Gb/s of payload (85.0% of its words, against 1.019 predicted
+above). With the window opened after 50 µs instead, endpoint 0 still spends
+0.5% of its link on acks. The bridge itself is always in the second state on
+the downstream links, whose write frames (1.87 µs) are longer than T_land and
+whose T_due is 0 (see below).
 
 The request direction carries the writes and the read requests. 3.0 Gb/s of
 256-byte writes is 1.465 million writes per second in 280-byte frames (two
@@ -1340,33 +1380,88 @@ The request direction carries the writes and the read requests. 3.0 Gb/s of
 512 bytes at 3.0 Gb/s add 0.73 million 16-byte requests per second, 0.094 Gb/s
 packed into write frames or 0.141 Gb/s in frames of their own. The upstream
 receive link is then 94 to 95% busy. Each downstream link gets a third of this,
-94 to 95% of 1.2 Gb/s.
+94 to 95% of 1.2 Gb/s, and the bridge's own ack control frames on top. Because
+the bridge stays in the second ack state there, it sends one 8-byte control
+frame for each completion frame of the endpoint. A busy endpoint packs about
+440 bytes of TLPs into a frame, so a 512-byte read costs 592 / 440 = 1.35
+control frames, 1.8% of the link, and a downstream link is 96 to 97% busy at
+the promise. An endpoint with time to spare sends the pieces of the reads that
+came in one bridge frame together, one frame for a 256-byte read and one for
+two 128-byte reads. With the host offering writes as fast as the links take
+them, each downstream link then carries at most
+1.2 x 256 / (280 + 256 / R x (16 + 8 n)) Gb/s of writes, for R-byte reads
+packed behind them and n endpoint frames per read. For three ports that is
+3.14 Gb/s with 512-byte reads, 3.03 with aligned and 3.06 with unaligned
+256-byte reads (n = 1 and 0.69) and 2.88 with 128-byte reads (n = 0.5), below
+the upstream link's 3.20, 3.11 and 2.95 Gb/s in every case. The rate cases at
+0739c06 measure the control frames at 1.7 to 1.8% of the link for 512-byte and
+unaligned 256-byte reads, 2.6% for aligned 256-byte reads and 2.2 to 2.3% for
+128-byte reads, and tb_rate_full measures 3.144 Gb/s of writes with every
+downstream link 100% busy.
 
 The upstream transmit link carries the merged completions. An aligned 512-byte
 read returns as two 272-byte completions, 91% of the link at 3.0 Gb/s. An
 unaligned one returns as three completions, 560 bytes of TLPs, which is 95% when
-every completion takes its own frame and 93% with packing.
+every completion takes its own frame and 93% with packing. Two costs come on
+top. A frame of an odd number of words ends in an IDLE word, because every
+frame starts on a beat boundary, and the bridge sends control frames for acks
+and for the host's returned credits. In tb_rate_full they take 0.42% and 0.40%
+of the link, which is 94.7% busy and idle for the rest.
 
 With 128-byte reads the request direction fails. 3.0 Gb/s of 256-byte writes
 plus 3.0 Gb/s of 128-byte reads is 2.93 million read requests per second, and
 the upstream receive link needs 3.84 Gb/s (107%) with reads in their own frames,
-3.66 Gb/s (102%) packed. The credit loops below bind this mix as well.
+3.66 Gb/s (102%) packed. The credit loops below leave this mix little margin.
 
 The 3.0 Gb/s promise each way, with traffic spread evenly over the three ports,
 therefore holds for 256-byte writes together with 512-byte reads at any dword
 alignment. It also holds with 256-byte reads aligned to 128 bytes, whose 1.465
 million requests per second bring the upstream receive link to 96% packed or
 99% in frames of their own. It does not hold for 256-byte reads at other
-alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the link and
-on the credit loops below.
+alignments (2.98 Gb/s) nor for 128-byte reads, which fall short on the links
+and come close to binding the credit loops below. An endpoint locked into ack control frames leaves
+the promised mix exactly 3.00 Gb/s, with no room for keepalives or gaps.
 
-The rate is measured in simulation over a window of 1 ms that opens after 50 µs
-of traffic. The host sends the three ports the same requests in turn, one
-request per port at a time, so the load is even over the ports at every moment,
-and it asks for as many bytes as it writes. The testbench counts the payload of
-every write and completion whose frame ends at the far-end receive pins inside
-the window. The warm-up covers the longest loop of the traffic, the endpoint
-credit loop of 12.7 µs, about four times over.
+The rate is measured in simulation over a window of 1 ms that opens after
+600 µs of traffic. The host sends the three ports the same requests in turn,
+one request per port at a time, so the load is even over the ports at every
+moment, and it asks for as many bytes as it writes. The testbench counts the
+payload of every write and completion whose frame ends at the far-end receive
+pins inside the window.
+
+The warm-up is set by the slowest thing that settles, which is not a credit
+loop. In the promised mix the host offers reads as fast as the downstream links
+take writes, 1.048 Gb/s per port, while an endpoint link returns at most
+1.020 Gb/s, so reads pile up at the endpoints by about 3.5 KB per ms per port
+until the port's limit stops them. Our endpoints work on their four oldest
+reads at once, and the bridge holds the pieces of the later ones until the
+oldest is complete. With fewer than four reads waiting at an endpoint it holds
+less. After 50 µs of traffic an endpoint holds 0.2 to 1 KB, and in the 1 ms
+after that the completion payload held between the endpoint's pins and the
+host's rose from 0.3 to 0.5 KB to 2.0 to 2.3 KB per port (tb_rate_full, seed
+50, with a 50 µs warm-up at 0739c06). That rise came straight off the count,
+1.3 to 1.6% of each port's completions. The host counted 0.998 to 1.007 Gb/s
+per port while the endpoint links carried 1.015 to 1.020, so the rise was most
+of the shortfall against the 1.016 to 1.019 Gb/s above. Four reads are 2 KB,
+which an endpoint holds after about 0.6 ms, hence the 600 µs.
+
+The longer warm-up removes only part of that loss. Over four seeds
+(tb_rate_full, seeds 50, 60, 61 and 62, at 0739c06) every endpoint link
+carries 1.020 Gb/s of payload, and the host counts 3.006 to 3.023 Gb/s, 1.2 to
+1.8% under the 3.06 Gb/s of the three links, because the held payload keeps
+growing while the endpoints' backlog does. On every port of seeds 50, 60 and 61
+its mean over the second half of the window lies 0.1 to 1.1 KB above its mean
+over the first half, about 1 KB per ms per port (at e4bc73b). It grows only
+while the endpoints interleave their reads. With endpoints that answer in order
+(EP_INTERLEAVE=0, seeds 50 and 60) it stays at 0.3 KB per port and the host
+counts 3.061 and 3.062 Gb/s, the completion table's figure. With interleaving,
+a merged completion waits 2.4 µs in the reorder stage and 4.1 µs in the
+upstream link layer on average, against 0.47 and 0.52 µs in order, while the
+upstream link is idle 5.3% of the time. Why the held payload then keeps growing
+has not been traced. Until it is, the steady rate of the promised mix is known
+only to lie between the host's count and the 3.06 Gb/s of the endpoint links,
+and the rate cases print both, the second as the payload counted in words at
+the far end of each link.
 
 Payload is in flight at both edges of the window, so the count differs from the
 steady rate by the change of that payload across the window. At the default
@@ -1379,15 +1474,22 @@ state, while a rise means that the bridge takes requests faster than it answers
 them and the count is already on the low side. With that check the window is
 long enough once it holds enough requests to average the packing at random
 alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
-60 µs runs in CI and accepts a fall of up to 5%.
+60 µs, opened after 50 µs of traffic, runs in CI and accepts a fall of up to 5%. Over 60 µs the held payload
+moves the count of a port by up to 0.5 Gb/s, so the short case shows that the
+rates are in place but cannot tell 3.0 from 3.05 Gb/s.
 
 A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
 passes when each direction lands between 90% and 103% of its own bound. The
-writes are bounded by the request link, 3.6 / (280 / 256 + 16 / R) Gb/s for
-reads of R bytes packed behind the writes (2.95 Gb/s for R = 128). The
-completions are bounded by the lowest of the three-port figure of the completion
-table and the two credit loops below, which for 128-byte reads is the endpoint
-credit loop, 3 x 8 / 11.0 µs x 128 bytes = 2.23 Gb/s.
+writes are bounded by the lower of the upstream link,
+3.6 / (280 / 256 + 16 / R) Gb/s, and the three downstream links with the
+bridge's ack control frames as given above, which are the lower in every mix.
+The completions are
+bounded by the lowest of the three-port figure of the completion table and the
+two credit loops below at their mean length. For 128-byte reads the loops allow
+3.29 Gb/s upstream and 3.16 Gb/s at the endpoints, so the completion table's
+2.84 Gb/s is the bound. At their worst length the same loops would allow only
+1.34 and 2.23 Gb/s. The endpoint's worst loop was the bound before, and the
+measured rate exceeded it by 20 to 24%.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -1397,9 +1499,13 @@ posted limit only on even sequence numbers and the non-posted limit only on odd
 ones, and the far end believes a header only when the frame's CRC passes. In the
 worst case a slot is freed just after a header of its class left, so the news
 waits for the rest of that frame, one frame of the other class and the whole
-frame that carries it, three frames in all. Idle links return credits in the
-keepalive control frame within 1 µs. The loops below use the latencies given
-under link rates.
+frame that carries it, three frames in all. On average the slot is freed
+halfway through the frame in progress and the next frame is of its class half
+the time, so the news waits two frames. A control frame carries both limits, so
+on a link locked into ack control frames (see Payload rate) the news leaves at
+the next frame boundary, half a frame on average. Idle links return credits in
+the keepalive control frame within 1 µs. The loops below use the latencies given
+under link rates, and the worst case unless they say otherwise.
 
 The bridge's own credit check is registered (see Credits). It still uses every
 slot an endpoint grants. A returned credit reaches it three core cycles after
@@ -1430,11 +1536,11 @@ in which our own limit reaches the transmitter.
      - 7
      - 3.6
    * - Upstream non-posted, 128-byte reads
-     - 3.10 µs with 280-byte upstream frames, 4.65 µs worst
+     - 0.69 frame + 0.09 + 0.20 + 0.21 decode and order + 2 x 0.34 + 0.11 + 0.15 + 0.05 = 2.18 µs mean, 5.37 µs worst
      - 2.93 M/s
-     - 9.1 to 13.6
+     - 6.4 mean, 15.7 worst
      - 7
-     - short
+     - 0.6 mean, short worst
    * - Endpoint posted, 256-byte writes
      - 1.87 frame + 0.15 + 0.1 endpoint + 0.09 + 3 x 3.41 + 0.23 + 0.05 + 0.04 = 12.76 µs
      - 0.49 M/s
@@ -1448,16 +1554,44 @@ in which our own limit reaches the transmitter.
      - 8
      - 4.9
    * - Endpoint non-posted, 128-byte reads
-     - 11.0 µs with the read in its own frame
+     - 0.84 wait + 1.97 frame + 0.13 + 0.15 + 0.1 endpoint + 0.09 + 2 x 2.1 + 0.23 + 0.05 + 0.02 = 7.78 µs mean, 11.0 µs worst
      - 0.98 M/s
-     - 10.8
+     - 7.6 mean, 10.8 worst
      - 8
-     - short
+     - 0.4 mean, short worst
 
 The endpoint's time to free a slot (0.1 µs) is assumed. The promised mix fits
 every loop, with the least margin (1.8 slots) on the endpoint's posted credits.
-128-byte reads at 3.0 Gb/s need more non-posted slots than either receiver
-grants, which is a second reason that mix falls short.
+
+The mean loops of 128-byte reads take the mix as it runs. The host packs a
+write and two reads per port into frames of 312 bytes (0.69 µs). Decode and the
+wait for the earlier write to the same port take 0.21 µs, the stage table's
+mean for a read request in tb_rate_read128. The bridge sends each merged
+completion of 144 bytes in its own cut-through frame of 152 bytes (0.34 µs).
+Downstream, a read finds a write frame half done on a 90% busy link (0.84 µs)
+and leaves packed behind the next write (296 bytes, 1.97 µs), and the
+endpoint's completion frames hold about 320 bytes (2.1 µs) because its queue
+runs short in this mix. 128-byte reads at 3.0 Gb/s then fit both loops on
+average, by 0.6 and 0.4 slots, and fit neither at its worst. The loops allow
+7 / 2.18 µs x 128 bytes = 3.29 Gb/s upstream and
+3 x 8 / 7.78 µs x 128 bytes = 3.16 Gb/s at the endpoints, both above the
+completion table's 2.84 Gb/s, which is therefore the bound of this mix. With so
+little margin the loops still stall the host in their slow phases. In
+tb_rate_read128 (seed 51, at 0739c06) the host's non-posted credit ran out
+27% of the time, and the testbench measured loops of 2.17 µs upstream and
+3.9 to 4.0 µs at the endpoints, as the mean of the slots in use over the rate of
+requests. The endpoint loops come out shorter than 7.78 µs because every
+endpoint was locked into ack control frames, which carry its credits at the
+next frame boundary (about 4.7 µs by the terms above). That loop counts from
+the request's entry into the link layer, so on a saturated link it also holds
+the wait for the wire. In tb_rate_full, whose downstream links are 100% busy,
+the endpoint's posted slots all show in use 85% of the time for that reason,
+and the writes are held by the link and not by the credits. The upstream loops
+of that case are longer than the table's too, 7.3 µs posted and 6.6 µs
+non-posted with 11.2 of 15 and 5.1 of 7 slots in use, because every request
+waits in the bridge's queues for a full downstream link before its slot is
+freed. The host then waits for a non-posted credit 15% of the time, which
+costs nothing while the downstream links hold the rate.
 
 Retry buffers
 ~~~~~~~~~~~~~
@@ -1749,9 +1883,9 @@ Latency budget
      - 33 / 33
      - tb_latency_idle, offer to the link taking the first beat
    * - Transmit link layer
-     - 100
-     - 89
-     - one-link test, 9 core cycles on two lanes and 8 on six from the first beat to the frame's header at the PHY
+     - 78
+     - 78
+     - one-link test, 7 core cycles on two lanes and 6 to 7 on six from the first beat to the frame's header at the PHY, for a read request 11 (122 ns) while it is held, see below
    * - Transmit PHY
      - 94
      - 64
@@ -1798,24 +1932,63 @@ The PHY's input register, added after this run (293525c), puts one core cycle
 (11 ns) on both transmit figures. The loopback simulation with it
 (``make phy-test`` at 66e325e, four seeds and 32 beats per lane count) measures
 41.4 to 63.6 ns of transmit latency on two lanes and 41.8 to 66.4 ns on six.
+The transmit link layer row comes from the one-link test after the transmitter's
+derived beat deadlines (5971e34), which came after the measured totals above.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
-beat 1 of a request and beat 0 of a completion, its first beat then passes the
-retry buffer's read pipeline, and it waits in the output queue for the second.
-This row and the receive measurement come from ``make linkit-test`` (case
-latency, seed 1, both lane counts) at 44a6ad5, for 16-dword and 64-dword TLPs
-alike. At 66e325e, with the registers between the link layer's halves and the
-PHY (see Transmitter), the same case measures 9 core cycles on two lanes and 8
-on six. Before frames were cut through (e512b33), the same case measured 17
-core cycles (189 ns) for a 64-byte write and 41 (456 ns) for a 272-byte
-completion.
-The top-level idle latency case (tb_latency_idle, seed 52, at b698247) measured a mean
-request latency of 515 to 516 ns (549 to 551 ns at e512b33) and a mean
-completion latency of 737 to 763 ns (932 to 1,005 ns), with worst figures of
-589 ns and 1,176 ns (585 ns and 1,522 ns). A read request, whose frame is too
-short to be cut through, waits for its hold, so the worst request figure did
-not improve. The link rates
+beat 1 of a request and beat 0 of a completion, or once a TLP whose length
+comes in its last beat is stored. It reads its first beat from the retry buffer
+in the cycle it starts, and that beat passes the buffer's read pipeline and goes
+to the PHY at once, unless the frame is one of the few that the Transmitter
+section holds. This row and the receive measurement come from
+``make linkit-test`` (case latency, seed 1, both lane counts) at 5971e34, for
+16-dword and 64-dword TLPs alike. The same case measured 9 core cycles on two
+lanes and 8 on six at 66e325e, 9 and 7 to 8 at 44a6ad5, and before frames were
+cut through (e512b33) 17 core cycles (189 ns) for a 64-byte write and 41
+(456 ns) for a 272-byte completion.
+
+The top-level idle latency case measures every stage at the testbench's probes.
+The table gives the transmit stage and the total from
+``make tb-case CASE=tb_latency_idle`` (seed 52) before and after the
+transmitter's hold was derived. The receive and core stages are the same on
+both commits to within 5 ns (250 to 255 / 600 ns for the reorder buffer and
+merge of a completion), and the transmit PHY's worst figure for a completion
+fell from 1,204 to 104 ns with the replays gone.
+
+.. list-table:: Idle latency by stage (tb_latency_idle, seed 52), mean / worst in ns
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage, commit
+     - Read request
+     - Write
+     - Completion
+   * - Link transmit, a7bdb71
+     - 144 / 144
+     - 100 / 100
+     - 142 / 378
+   * - Link transmit, 5971e34
+     - 122 / 122
+     - 78 / 78
+     - 109 / 344
+   * - Total, a7bdb71
+     - 540 / 554
+     - 439 / 461
+     - 695 / 2,321
+   * - Total, 5971e34
+     - 517 / 531
+     - 416 / 438
+     - 653 / 1,135
+
+At a7bdb71 the upstream PHY ran dry inside two completion frames, and those
+completions waited for a replay (2,291 and 2,321 ns). At 5971e34 no fetch
+inside a frame finds the FIFO empty. The worst completion in the transmit stage
+most likely waited for the frame of another completion, which was not traced.
+The downstream links of 5971e34 still hold a read request for its whole frame,
+because the link layer does not pass its lane count to the transmitter, which
+then takes the six-lane rule. The two-lane rule holds no frame, which saves the
+read request the four cycles (44 ns) of that hold. The link rates
 above still take 25 ns for the receive link layer, and 45 ns for a beat that is
 already in the link layer, such as the header of a control frame or the last
 beat of a frame. Both are estimates.
