@@ -534,12 +534,15 @@ then hands over the second one's first beat at most two cycles after the first
 one's last beat. The transmitter takes the second TLP into the frame when it
 cuts the first one through, the first one has 8 beats (15 words) or more, and
 the two take at most 126 words. The header then counts two TLPs, and the frame
-follows both into the buffer. Between the two TLPs the frame loses at most one
-cycle to the gap and one to a pair of odd TLPs, and the second TLP starts at
-beat 8 or later, where D(k) - k is 3 or more. The retry buffer records the
-frame with the first TLP alone when that one ends and with both when the second
-one ends, in each case with the lengths really stored. A second TLP that has not
-started two cycles after the first one ended ends the group. The frame is then
+follows both into the buffer. A cut-through frame starts with two beats stored
+ahead of the one it reads, so the gap of at most one cycle between the TLPs
+does not starve it. The frame loses at most that cycle and one more to a pair
+of odd TLPs, and the second TLP starts at beat 8 or later, where D(k) - k is 3
+or more, and 5 or more from beat 9 on, which also covers the CRC word's two
+cycles. The retry buffer records the frame with the first TLP alone when that
+one ends and with both when the second one ends, in each case with the lengths
+really stored. A second TLP that has not started two cycles after the first one
+ended ends the group. The frame is then
 abandoned as described below and sent again with the first TLP alone, and the
 second TLP goes into a frame of its own. A mark on a TLP that is not cut through
 is ignored, and the planner packs the complete TLPs as usual. Only the upstream
