@@ -1032,11 +1032,11 @@ every piece then lies inside one 128-byte block, a piece never spans two merged
 completions.
 
 A piece with the poisoned bit set is stored and counted like any other. Each
-count slot also holds a poison bit for the 256-byte chunk being received. A
-piece that starts a chunk sets the bit to its own poisoned bit, and later
-pieces of the chunk add theirs, so the bit follows commits and aborts with the
-count. The merge still sends, as normal data, every complete 256-byte
-piece already received, and then one completion of that status for the rest. A
+count slot also holds a poison bit for the merge chunk being received (see
+Merge). A piece that starts a chunk sets the bit to its own poisoned bit, and
+later pieces of the chunk add theirs, so the bit follows commits and aborts
+with the count. The merge still sends, as normal data, every complete chunk
+already received, and then one completion of that status for the rest. A
 good piece whose counts disagree, that breaks the split rule, or that arrives out
 of address order, is a byte-count error. The request then ends in the same way, with complete pieces
 sent and one CA completion for the rest, its buffer space is freed and its tag
@@ -1077,12 +1077,25 @@ registered steps, 4 to 1 and then 3 to 1, ahead of the arbiter's mux.
 Merge
 ~~~~~
 
-The merge works on the head request of its port. It emits a completion as soon
-as the bytes up to the next 256-byte address boundary, or to the end of the
-request, have been received. Each completion carries the host's requester ID,
-tag, TC and attributes, BRIDGE_ID as completer ID, the byte count still owed
-before it and the lower address of its first byte. The last one has
-request-completed set.
+The merge works on the head request of its port and returns it in chunks, one
+completion each. A chunk ends at the next 256-byte address boundary or at the
+end of the request, and the merge emits its completion as soon as all of its
+bytes have been received. Each completion carries the host's requester ID, tag,
+TC and attributes, BRIDGE_ID as completer ID, the byte count still owed before
+it and the lower address of its first byte. The last one has request-completed
+set.
+
+A read whose first and last bytes both lie in the lower half of a 256-byte
+block (address bit 7 clear) is shifted, and its chunks end 128 bytes past each
+256-byte boundary instead. Its first and last bytes sit in the same blocks of
+either grid, so it gets as many completions either way, but a shifted read
+leaves less of its data to go out ahead of its last piece. A 512-byte read
+that starts 56 bytes below a 128-byte boundary, for example, returns 56, 256
+and 200 bytes rather than 184, 256 and 72, and when the endpoint packs the
+first four pieces into one frame, the first two completions take 782 ns on the
+upstream link instead of 1,067 (see Latency budget). The tracker marks a read
+as shifted when it allocates the tag, and the mark stays with the tag and with
+the request in the order queue.
 
 For the read of the descriptor example the endpoint returns five pieces.
 
@@ -1098,17 +1111,18 @@ For the read of the descriptor example the endpoint returns five pieces.
    0x800 to 0x843  0x800          68          17      0x4044_0800  0x0100_0011
    ==============  =============  ==========  ======  ===========  ===========
 
-The bridge returns three completions to the host, with DW2 = 0x0001_0012 on
-each.
+Its first and last bytes (0x644 and 0x843) lie in the lower halves of their
+blocks, so the read is shifted. The bridge returns three completions to the
+host, with DW2 = 0x0001_0012 on each.
 
 .. table:: Merged completions (host tag 0x12)
 
    ==============  =============  ==========  ======  ===========  ===========  ========================
    Bytes           Lower address  Byte count  Dwords  DW0          DW1          Sent once received up to
    ==============  =============  ==========  ======  ===========  ===========  ========================
-   0x644 to 0x6FF  0x644          512         47      0x0200_0644  0x0300_002F  0x6FF (pieces 1 and 2)
-   0x700 to 0x7FF  0x700          324         64      0x0144_0700  0x0300_0040  0x7FF (pieces 3 and 4)
-   0x800 to 0x843  0x800          68          17      0x4044_0800  0x0300_0011  0x843 (piece 5)
+   0x644 to 0x67F  0x644          512         15      0x0200_0644  0x0300_000F  0x67F (piece 1)
+   0x680 to 0x77F  0x680          452         64      0x01C4_0680  0x0300_0040  0x77F (pieces 2 and 3)
+   0x780 to 0x843  0x780          196         49      0x40C4_0780  0x0300_0031  0x843 (pieces 4 and 5)
    ==============  =============  ==========  ======  ===========  ===========  ========================
 
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
@@ -1135,9 +1149,9 @@ count in bits [102:96]. These bits are reserved on the wire, and the arbiter
 clears them. The next completion starts three cycles after the marked one's
 last payload beat and follows it without a gap. It starts even if the port's
 link has just gone down, because the upstream link counts on it, and the sweep
-begins after it. In the descriptor example the first completion (47 dwords)
+begins after it. In the descriptor example the first completion (15 dwords)
 leads a group with the second (64 dwords) when the commit that releases it also
-covers pieces 3 and 4.
+covers pieces 2 and 3.
 
 Merged completions leave through a queue of eight beats and an output register,
 and a beat that finds the queue empty goes straight to the register. Error
@@ -1154,7 +1168,7 @@ section defines it. The arbiter takes the latency as now minus cpl_stamp when
 the upstream link takes the first beat.
 
 The tracker numbers the committed frames of its port in a 16-bit sequence. The
-piece that completes a 256-byte chunk, or that ends its request with an error,
+piece that completes a chunk, or that ends its request with an error,
 writes the sequence number of its frame into a table by tag and chunk, and each
 commit writes its time into a second table by sequence number. Both tables have
 1,024 entries and sit in one EBR each. While the head waits, the merge reads

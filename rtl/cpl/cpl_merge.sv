@@ -1,9 +1,9 @@
 // Merge of one port: rebuilds completions of up to 256 bytes in request order under the host's identity.
-// The head entry of the order queue waits until its committed count covers the next 256-byte boundary
-// (or the request end), then its payload reads enter a pipeline matched to the reorder buffer latency
-// and its descriptor joins them two stages in, ahead of a small output queue. A lost link sweeps the
-// queue with one CA per entry on the error output, and while the port stays down every new
-// non-posted request gets a CA there.
+// The head entry of the order queue waits until its committed count covers the end of its next chunk
+// (the next boundary of its 256-byte grid, or the request end), then its payload reads enter a
+// pipeline matched to the reorder buffer latency and its descriptor joins them two stages in, ahead
+// of a small output queue. A lost link sweeps the queue with one CA per entry on the error output,
+// and while the port stays down every new non-posted request gets a CA there.
 module cpl_merge
   import bridge_pkg::*;
   import cpl_pkg::*;
@@ -127,7 +127,7 @@ module cpl_merge
   logic [6:0] prep_next_words;
   logic prep_group;
 
-  // After the first chunk, sent always sits on a 256-byte boundary, so the next boundary is
+  // After the first chunk, sent always sits on a boundary of the grid, so the next boundary is
   // either the first one or sent plus 64 dwords, and one compare with the length decides the end.
   // A chunk may lead a group with the next one when it has 11 dwords or more and both together
   // take at most 118, which leaves both TLPs in one 126-word frame. Together they run from sent
@@ -138,7 +138,7 @@ module cpl_merge
     logic [8:0] boundary;
     logic fits;
     p = {1'b0, sent} + {8'd0, hv.addr[0]};
-    first_boundary = 8'd64 - {2'b00, hv.addr[5:0]};
+    first_boundary = 8'd64 - {2'b00, grid_addr(hv.addr[5:0], hv.shifted)};
     boundary = (sent == 8'd0) ? {1'b0, first_boundary} : {1'b0, sent} + 9'd64;
     fits = boundary < {1'b0, hv.len};
     prep_next_boundary <= (sent == 8'd0) ? {1'b0, first_boundary} + 9'd64 : {1'b0, sent} + 9'd128;

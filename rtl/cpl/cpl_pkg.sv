@@ -44,6 +44,7 @@ package cpl_pkg;
     logic        iowr;
     logic [7:0]  len;
     logic [9:0]  addr;
+    logic        shifted;
     logic [12:0] base;
   } entry_t;
 
@@ -52,8 +53,24 @@ package cpl_pkg;
     logic        iowr;
     logic [7:0]  len;
     logic [9:0]  addr;
+    logic        shifted;
     logic [12:0] base;
   } static_t;
+
+  // Place of a request's first dword in the grid of merged chunks. A request that starts and ends
+  // in the lower half of a 256-byte block (shifted) is merged in 256-byte chunks from its first
+  // 128-byte boundary, which gives it as many completions and leaves less of it to go out ahead of
+  // its last piece.
+  function automatic logic [5:0] grid_addr(input logic [5:0] addr, input logic shifted);
+    return {addr[5] | shifted, addr[4:0]};
+  endfunction
+
+  // A read is shifted when its first and last dwords both lie in the lower half of a block
+  function automatic logic shifted_read(input logic [5:0] addr, input logic [5:0] len);
+    logic [5:0] last;
+    last = addr + len - 6'd1;
+    return addr < 6'd32 && last < 6'd32;
+  endfunction
 
   function automatic logic [WORD_W-1:0] word_add(input logic [WORD_W-1:0] base, input logic [7:0] offset);
     logic [WORD_W:0] sum;

@@ -86,6 +86,7 @@ module cpl_tracker
     logic [127:0] desc;
     logic         iowr;
     logic [7:0]   len;
+    logic         shifted;
     logic [6:0]   words;
   } staged_t;
 
@@ -108,6 +109,7 @@ module cpl_tracker
     np_staged.desc = in_desc;
     np_staged.iowr = np_fields.req_type == REQ_IOWR;
     np_staged.len = io ? 8'd1 : np_fields.dword_count[7:0];
+    np_staged.shifted = !io && shifted_read(np_fields.address[5:0], np_staged.len[5:0]);
     np_staged.words = np_staged.iowr ? 7'd0
                     : 7'(({1'b0, np_staged.len} + {8'd0, np_fields.address[0]} + 9'd1) >> 1);
   end
@@ -470,6 +472,7 @@ module cpl_tracker
   logic c_killed;
   snap_t c_snap;
   static_t c_static;
+  logic [5:0] c_grid;
   logic [7:0] c_t_bc;
   logic c_bc_valid;
   logic [9:0] c_t_la;
@@ -494,6 +497,7 @@ module cpl_tracker
     c_killed <= b_killed || up_flush;
     c_snap <= b_snap;
     c_static <= s_rd;
+    c_grid <= grid_addr(s_rd.addr[5:0], s_rd.shifted);
     c_t_bc <= b_t_bc;
     c_bc_valid <= b_bc_valid;
     c_t_la <= b_t_la;
@@ -552,9 +556,9 @@ module cpl_tracker
   always_comb begin
     c_rcv = (c_snap.spec ^ c_snap.cur) ? c_snap.slot1.rcv : c_snap.slot0.rcv;
     c_check0 = check_slot(c_snap.slot0, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
-                          c_sc, c_lim, c_acc, c_st, c_static.addr[5:0], c_ep);
+                          c_sc, c_lim, c_acc, c_st, c_grid, c_ep);
     c_check1 = check_slot(c_snap.slot1, c_snap.free, c_static.len, c_t_bc, c_bc_valid, c_t_la, c_shape_ok,
-                          c_sc, c_lim, c_acc, c_st, c_static.addr[5:0], c_ep);
+                          c_sc, c_lim, c_acc, c_st, c_grid, c_ep);
     c_check = (c_snap.spec ^ c_snap.cur) ? c_check1 : c_check0;
     c_ended = c_check.ended;
     c_match = c_check.match;
@@ -607,7 +611,7 @@ module cpl_tracker
     d_good <= c_match && c_sc;
     d_rcv0 <= c_rcv;
     d_len <= c_static.len;
-    d_addr <= c_static.addr[5:0];
+    d_addr <= c_grid;
     r_now <= now;
     b_now <= r_now;
     c_now <= b_now;
@@ -916,6 +920,7 @@ module cpl_tracker
     alloc_static.iowr = stage_head.iowr;
     alloc_static.len = stage_head.len;
     alloc_static.addr = head_fields.address[9:0];
+    alloc_static.shifted = stage_head.shifted;
     alloc_static.base = alloc_ptr;
 
     push_entry.local_tag = alloc_tag;
@@ -926,6 +931,7 @@ module cpl_tracker
     push_entry.iowr = stage_head.iowr;
     push_entry.len = stage_head.len;
     push_entry.addr = head_fields.address[9:0];
+    push_entry.shifted = stage_head.shifted;
     push_entry.base = alloc_ptr;
   end
 

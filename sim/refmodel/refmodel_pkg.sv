@@ -390,12 +390,15 @@ package refmodel_pkg;
       return registers[REG_CONTROL][p];
     endfunction
 
-    // Merged completion boundaries of a read
+    // Merged completion boundaries of a read. A read whose first and last bytes both lie in the
+    // lower half of a 256-byte block is merged in 256-byte steps from its first 128-byte boundary.
     function int merged_end(request_record r, int start);
-      bit [63:0] first_byte;
+      bit [63:0] first_byte, last_byte, shift;
       bit [63:0] boundary;
       first_byte = r.address + 64'(start);
-      boundary = (first_byte / MERGE_BOUNDARY + 1) * MERGE_BOUNDARY;
+      last_byte = r.address + 64'(r.bytes) - 64'd1;
+      shift = (!r.address[7] && !last_byte[7]) ? 64'(MERGE_BOUNDARY / 2) : 64'd0;
+      boundary = ((first_byte + shift) / MERGE_BOUNDARY + 1) * MERGE_BOUNDARY - shift;
       if (boundary > r.address + 64'(r.bytes)) return r.bytes;
       return int'(boundary - r.address);
     endfunction

@@ -39,9 +39,9 @@ module refmodel_test;
   // Completions of the example, in the order the specification lists them
   function automatic void example_completions(output tlp_item list[$]);
     list.delete();
-    list.push_back(merged(32'h0200_0644, 32'h0300_002F, 64'h2000_0644, 47));
-    list.push_back(merged(32'h0144_0700, 32'h0300_0040, 64'h2000_0700, 64));
-    list.push_back(merged(32'h4044_0800, 32'h0300_0011, 64'h2000_0800, 17));
+    list.push_back(merged(32'h0200_0644, 32'h0300_000F, 64'h2000_0644, 15));
+    list.push_back(merged(32'h01C4_0680, 32'h0300_0040, 64'h2000_0680, 64));
+    list.push_back(merged(32'h40C4_0780, 32'h0300_0031, 64'h2000_0780, 49));
   endfunction
 
   task automatic run(string name, int mutant, bit must_fail);
@@ -65,6 +65,12 @@ module refmodel_test;
       5: list[0].dw[2] = 32'h0002_0012;
       6: list[2].dw[0][30] = 1'b0;
       7: list.delete(2);
+      8: begin
+        list.delete();
+        list.push_back(merged(32'h0200_0644, 32'h0300_002F, 64'h2000_0644, 47));
+        list.push_back(merged(32'h0144_0700, 32'h0300_0040, 64'h2000_0700, 64));
+        list.push_back(merged(32'h4044_0800, 32'h0300_0011, 64'h2000_0800, 17));
+      end
       default: ;
     endcase
     foreach (list[k]) void'(m.host_completion(list[k]));
@@ -100,6 +106,7 @@ module refmodel_test;
     run("wrong completer ID", 5, 1);
     run("request-completed bit missing", 6, 1);
     run("last completion missing", 7, 1);
+    run("chunks on the unshifted grid", 8, 1);
     order_test();
     if (failures == 0) $display("TEST tb_refmodel PASS");
     else $display("TEST tb_refmodel FAIL: %0d checks of the reference model went wrong", failures);

@@ -102,11 +102,15 @@ module tb_cpl;
     return (r.rtype == REQ_IORD || r.rtype == REQ_IOWR) ? 1 : r.len;
   endfunction
 
-  // End of the chunk the merge sends from dword offset sent
+  // End of the chunk the merge sends from dword offset sent. A read whose first and last dwords
+  // lie in the lower half of a 256-byte block has its grid moved up by 128 bytes.
   function automatic int chunk_end(host_req_t r, int sent);
-    int a, to_boundary, rest;
-    a = int'(r.addr[11:2]) + sent;
-    to_boundary = 64 - (a % 64);
+    int first, last, a, shift, to_boundary, rest;
+    first = int'(r.addr[11:2]);
+    last = first + accounted(r) - 1;
+    a = first + sent;
+    shift = (r.rtype == REQ_MRD && first % 64 < 32 && last % 64 < 32) ? 32 : 0;
+    to_boundary = 64 - ((a + shift) % 64);
     rest = accounted(r) - sent;
     return sent + (to_boundary < rest ? to_boundary : rest);
   endfunction
