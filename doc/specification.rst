@@ -1900,88 +1900,99 @@ difference.
 Latency budget
 ~~~~~~~~~~~~~~
 
-.. list-table:: Latency on an idle output link
+.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit 5b49022), mean / worst
    :header-rows: 1
    :widths: 34 16 16 34
 
    * - Stage
      - Request (ns)
      - Completion (ns)
-     - Source
+     - Measured from and to
    * - Receive PHY, deskew and FIFO
      - 72 / 84
-     - 78 / 101
-     - tb_latency_idle, last bit at the pins to the frame's CRC word at rx_word
+     - 78 / 100
+     - last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
      - 94 / 100
      - 95 / 100
-     - tb_latency_idle, CRC word to rx_commit
+     - CRC word to rx_commit
    * - Decode and queue
      - 110 / 111
      -
-     - tb_latency_idle, commit to the tracker taking the read (a write reaches the link in 114 / 122)
-   * - Tracker (allocation or commit)
+     - commit to the tracker taking the read (a write reaches the link in 114 / 122)
+   * - Tracker
      - 66 / 66
-     - in the next row
-     - tb_latency_idle, allocation 33 and transmit mux 33
+     -
+     - allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 117 / 211
-     - tb_latency_idle at 51e180a, commit to the merge offering the first beat, 111 / 144 for the first completion a commit releases
+     - 120 / 211
+     - commit to the merge offering the first beat, 111 / 111 for the first completion that a commit releases
    * - Arbiter
      -
      - 33 / 33
-     - tb_latency_idle at 51e180a, offer to the link taking the first beat
+     - offer to the link taking the first beat
    * - Transmit link layer
-     - 78
-     - 78
-     - one-link test, 7 core cycles on two lanes and 6 to 7 on six from the first beat to the frame's header at the PHY, for a read request 11 (122 ns) while it is held, see below
+     - 78 / 78
+     - 75 / 211
+     - first beat taken to the frame's header at the PHY
    * - Transmit PHY
-     - 94
-     - 64
-     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
+     - 58 / 66
+     - 56 / 91
+     - header taken by the PHY to its first bit at the pins
    * - Total
-     - 532 / 548
-     - 459 / 881
-     - tb_latency_idle (completions at 51e180a), pins to pins, measured and not the sum of the rows
+     - 478 / 492
+     - 457 / 591
+     - pins to pins, measured and not the sum of the rows
 
-The figures marked tb_latency_idle are the mean and the worst over the 300
-samples of the top-level idle case (``make tb-case CASE=tb_latency_idle``, seed
-52, commit 8fa10a6), read requests for the request column. The case sends each
-port in turn a 64-byte write and a 512-byte read at a random dword address, one
-at a time, and the stages come from probes on the nets between the PHYs, the
-link layers and the core. A read request takes 532 ns on average and 548 ns at
-worst, so an idle read misses 500 ns. A posted write skips the tracker and
-takes 425 / 449 ns, which meets it. In the same run the transmit link layer and
-PHY took 144 and 45 ns for a read request, and 98 and 42 ns for a completion
-whose frame started at once.
+The figures are the mean and the worst over the samples of the top-level idle
+case (``make tb-case CASE=tb_latency_idle``, seed 52) on commit 5b49022, read
+requests for the request column. The case sends each port in turn a 64-byte
+write and a 512-byte read at a random dword address, one at a time, and the
+stages come from probes on the nets between the PHYs, the link layers and the
+core. A read request takes 478 ns on average and 492 ns at worst, and a posted
+write 416 / 438 ns, so both meet 500 ns. A completion takes 457 ns on average
+and 591 ns at worst, which meets 800 ns. The stage rows cover 255 of the 300
+samples. The PHY probe keys a completion to its frame's header, which leaves
+before the link takes the first beat of the second completion of a group, so
+the probe reports those 45 as lost at the PHY and they have no stage figures.
 
-The endpoint returns the five pieces of a read in two frames, so one commit can
+The endpoint packs the five pieces of a read into two frames, so one commit can
 release two merged completions. Before the upstream link sent such a pair in
-one frame (8fa10a6), the second waited for the first one's frame, 622 ns for
-256 bytes, and took 809 ns on average and up to 1,080 ns. At 51e180a the pair
-leaves in one cut-through frame whenever it fits one (see Transmitter and
-Merge). Over all 178 completions of that run the mean is 459 ns and the worst
-881 ns, the total row of the table. The stage rows of that run cover 249 of its
-298 latency samples. The PHY probe keys a completion to its frame's header,
-which leaves before the link takes the first beat of the second completion of
-a pair, so the probe reports the 49 others as lost at the PHY and they have no
-stage figures.
+one frame (8fa10a6), the second waited for the first one's frame and took up to
+1,080 ns. With group frames (51e180a) the slowest completion became the third
+one of a read whose first frame carries pieces 1 to 4, which needs a first
+piece of 14 dwords or less. With a first piece of p bytes the fifth piece has
+128 - p bytes and lands (152 - p) / 0.15 ns after the first frame, 640 ns for
+p = 56. On the plain 256-byte grid the first commit of a 512-byte read that
+starts in the lower half of a block releases p + 128 and 256 bytes, one frame
+of (p + 424) / 0.45 ns (1,067 ns for p = 56), and the third completion waits
+for it, up to 427 ns more than the first one's own latency. The shifted grid
+(see Merge) releases p and 256 bytes, a frame of (p + 296) / 0.45 ns (782 ns),
+and the third completion waits at most 142 ns more than the first.
 
-The slowest completions wait 356 to 444 ns in the transmit link layer behind
-the frame of the earlier completions of their read.
-When pieces 1 to 4 share the endpoint's first frame (a first piece of 14 dwords
-or less), completions 1 and 2 take about 1,060 ns on the upstream link, but the
-72-byte fifth piece lands only 640 ns after the first frame. An idle completion
-therefore still misses 800 ns by up to 81 ns in this run, and 850 ns in the
-short CI case (tb_latency_idle/short, seed 33, against 1,061 ns before).
+.. table:: Slowest idle completion by stage, ns (tb_latency_idle, seed 52)
 
-The PHY's input register, added after this run (293525c), puts one core cycle
-(11 ns) on both transmit figures. The loopback simulation with it
-(``make phy-test`` at 66e325e, four seeds and 32 beats per lane count) measures
-41.4 to 63.6 ns of transmit latency on two lanes and 41.8 to 66.4 ns on six.
-The transmit link layer row comes from the one-link test after the transmitter's
-derived beat deadlines (5971e34), which came after the measured totals above.
+   =============================  ================  ================
+   Stage                          93c3dbe, 881 ns   5b49022, 591 ns
+   =============================  ================  ================
+   Receive PHY, deskew and FIFO   93                98
+   CRC and commit                 89                89
+   Reorder buffer read and merge  144               211
+   Arbiter                        33                33
+   Transmit link layer            444               89
+   Transmit PHY                   77                71
+   =============================  ================  ================
+
+At 93c3dbe the slowest completion is the 72-byte third one of a read with a
+56-byte first piece, which waits 444 ns in the transmit link layer for the
+frame of the first two. The short CI case (tb_latency_idle/short, seed 33)
+finds 850 ns on 93c3dbe and 591 ns on 5b49022. At 5b49022 the slowest
+completions are of two kinds. The second completion of a commit whose first one
+has fewer than 11 dwords, and so leads no group, waits in the merge for the
+beats of the first (200 to 211 ns from commit to offer) and takes up to 591 ns.
+The third completion of a read waits up to 211 ns in the transmit link layer
+for the group frame of the first two and takes up to 578 ns.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -1989,17 +2000,19 @@ beat 1 of a request and beat 0 of a completion, or once a TLP whose length
 comes in its last beat is stored. It reads its first beat from the retry buffer
 in the cycle it starts, and that beat passes the buffer's read pipeline and goes
 to the PHY at once, unless the frame is one of the few that the Transmitter
-section holds. This row and the receive measurement come from
-``make linkit-test`` (case latency, seed 1, both lane counts) at 5971e34, for
-16-dword and 64-dword TLPs alike. The same case measured 9 core cycles on two
-lanes and 8 on six at 66e325e, 9 and 7 to 8 at 44a6ad5, and before frames were
-cut through (e512b33) 17 core cycles (189 ns) for a 64-byte write and 41
-(456 ns) for a 272-byte completion.
+section holds. The one-link test (``make linkit-test``, case latency, seed 1,
+both lane counts) measures this stage at 7 core cycles (78 ns) on two lanes and
+6 to 7 on six at 5971e34, for 16-dword and 64-dword TLPs alike. The same case
+measured 9 core cycles on two lanes and 8 on six at 66e325e, 9 and 7 to 8 at
+44a6ad5, and before frames were cut through (e512b33) 17 core cycles (189 ns)
+for a 64-byte write and 41 (456 ns) for a 272-byte completion. The loopback
+simulation of the transmit PHY with its input register (``make phy-test`` at
+66e325e, four seeds and 32 beats per lane count) measures 41.4 to 63.6 ns on two
+lanes and 41.8 to 66.4 ns on six.
 
-The top-level idle latency case measures every stage at the testbench's probes.
-The table gives the transmit stage and the total from
-``make tb-case CASE=tb_latency_idle`` (seed 52) before and after the
-transmitter's hold was derived. The receive and core stages are the same on
+The table below gives the transmit stage and the total of the same case (seed
+52) at two earlier commits, before and after the transmitter's hold was
+derived. The receive and core stages are the same on
 both commits to within 5 ns (250 to 255 / 600 ns for the reorder buffer and
 merge of a completion), and the transmit PHY's worst figure for a completion
 fell from 1,204 to 104 ns with the replays gone.
@@ -2045,8 +2058,9 @@ Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
 completion frames of 0.62 µs. A request or completion that finds a frame in
 progress waits for the rest of it. With frames of constant length the mean
-wait is 0.95 x half a frame. The table starts from the measured idle means, 532
-ns for a read request and 458 ns for a completion whose frame starts at once.
+wait is 0.95 x half a frame. The table starts from the idle means measured on
+5b49022, 478 ns for a read request and 446 ns for the first completion that a
+commit releases.
 
 .. list-table:: Latency at full load
    :header-rows: 1
@@ -2056,47 +2070,46 @@ ns for a read request and 458 ns for a completion whose frame starts at once.
      - Request (ns)
      - Completion (ns)
    * - Idle link
-     - 532
-     - 458
+     - 478
+     - 446
    * - Mean, frame in progress only
-     - 532 + 887 = 1,419
-     - 458 + 296 = 754
+     - 478 + 887 = 1,365
+     - 446 + 296 = 742
    * - One 280-byte frame in progress
-     - 532 + 1,867 = 2,399
-     - 458 + 622 = 1,080
+     - 478 + 1,867 = 2,345
+     - 446 + 622 = 1,068
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
-     - 532 + 3,360 = 3,892
-     - 458 + 1,138 = 1,596
+     - 478 + 3,360 = 3,838
+     - 446 + 1,138 = 1,584
    * - Completion behind one completion of each other port
      -
-     - 458 + 622 + 2 x 622 = 2,324
+     - 446 + 622 + 2 x 622 = 2,312
    * - Read behind k posted writes to its port
-     - 2,399 + k x 1,867
+     - 2,345 + k x 1,867
      -
    * - Share meeting the target
-     - 0% of reads, 9% of writes
-     - 57%
+     - 5% of reads, 9% of writes
+     - 59%
 
-A read request misses 500 ns even on an idle link. A posted write (425 ns idle)
-meets it only if it waits no more than 75 ns, which happens on an idle link (5%
-of the time) or in the last 75 ns of a frame (0.95 x 75 / 1,867), 9% in all. A
-completion meets 800 ns only if it waits no more than 342 ns,
-0.05 + 0.95 x 342 / 622 = 57% in all, and less when other ports have
-completions queued or when it waits behind another completion of its own read,
-as on an idle link.
+A read request (478 ns idle) meets 500 ns only if it waits no more than 22 ns,
+which happens on an idle link (5% of the time) or in the last 22 ns of a frame
+(0.95 x 22 / 1,867), 5% in all. A posted write (416 ns idle) meets it if it
+waits no more than 84 ns, 9% in all. A completion meets 800 ns only if it waits
+no more than 354 ns, 0.05 + 0.95 x 354 / 622 = 59% in all, and less when other
+ports have completions queued or when it waits behind another completion of its
+own read.
 
 The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so the mean read request
-latency is 1.42 µs. To bound a write's wait by 75 ns every frame would have to
-be shorter than 12 bytes, and the shortest frame carrying a request is 24 bytes.
-The completion target of 800 ns is met on average at full load, by 46 ns, but
+latency is 1.37 µs. To bound a write's wait by 84 ns every frame would have to
+be shorter than 13 bytes, and the shortest frame carrying a request is 24 bytes.
+The completion target of 800 ns is met on average at full load, by 58 ns, but
 not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
 The design therefore meets neither target in the worst case. On idle links it
-meets 500 ns for posted writes and misses it for reads by up to 48 ns, and it
-misses 800 ns for a completion that waits behind another completion of its
-read. At the promised load it misses both. The loaded case (``make tb-case
+meets both, with requests at 492 ns and completions at 591 ns at worst
+(5b49022). At the promised load it misses both. The loaded case (``make tb-case
 CASE=tb_latency_load``, seed 53, 300 µs, commit 8fa10a6) finds 0.7% of
 requests and 18 to 24% of completions within target per port, with completion
 medians of 1.15 to 1.28 µs. That is below the 57% above, because a loaded
