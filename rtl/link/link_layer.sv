@@ -147,7 +147,8 @@ module link_layer
     .RX_REQUESTS  (RX_REQUESTS),
     .HUNT_CYCLES  (HUNT_CYCLES),
     .OWN_P_SLOTS  (OWN_P_SLOTS),
-    .OWN_NP_SLOTS (OWN_NP_SLOTS)
+    .OWN_NP_SLOTS (OWN_NP_SLOTS),
+    .SERIAL_FRAMER (LANES <= 2)
   ) receive (
     .clk            (clk),
     .rst_n          (rst_n),

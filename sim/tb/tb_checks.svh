@@ -1650,9 +1650,11 @@
     return -1;
   endfunction
 
-  task automatic check_expect_error(int key, bit [2:0] status, string cause);
+  // The host reuses a tag once its read has ended, so a request's error completion is the
+  // first one with its key among the completions seen after the request was sent
+  task automatic check_expect_error(int key, int from, bit [2:0] status, string cause);
     bit seen = 0;
-    foreach (check_seen[k]) begin
+    for (int k = from; k < check_seen.size() && !seen; k++) begin
       bit [127:0] d = check_seen[k].desc;
       int code = check_error_code(cause);
       if (check_seen[k].key != key || d[45:43] == STATUS_SC) continue;
@@ -1673,30 +1675,37 @@
     bit ok;
     request_record r;
     int keys[string];
+    int from[string];
     bring_up(ok);
     if (!ok) return;
     check_monitor_start();
+    from["read outside every window"] = check_seen.size();
     host.read(64'h0000_0030_0000_0000, 64, r);
     keys["read outside every window"] = bridge_model::key_of(r.requester_id, r.tag);
+    from["BAR0 read of two dwords"] = check_seen.size();
     host.read(model.bar0_base() + REG_ID, 8, r);
     keys["BAR0 read of two dwords"] = bridge_model::key_of(r.requester_id, r.tag);
     endpoint[0].status_faults = 1;
     endpoint[0].fault_status = STATUS_UR;
+    from["UR from the endpoint"] = check_seen.size();
     host.read(page_address(0, 'h100), 256, r);
     keys["UR from the endpoint"] = bridge_model::key_of(r.requester_id, r.tag);
     check_wait_quiet();
     endpoint[1].status_faults = 1;
     endpoint[1].fault_status = STATUS_CA;
+    from["CA from the endpoint"] = check_seen.size();
     host.read(page_address(1, 'h100), 512, r);
     keys["CA from the endpoint"] = bridge_model::key_of(r.requester_id, r.tag);
     check_wait_quiet();
     endpoint[2].byte_count_faults = 1;
+    from["byte-count error"] = check_seen.size();
     host.read(page_address(2, 'h100), 512, r);
     keys["byte-count error"] = bridge_model::key_of(r.requester_id, r.tag);
     check_wait_quiet();
 
     // Lost link and disabled port, which end the case because neither port comes back
     endpoint[1].hold = 1;
+    from["lost-link sweep"] = check_seen.size();
     host.read(page_address(1, 'h800), 512, r);
     keys["lost-link sweep"] = bridge_model::key_of(r.requester_id, r.tag);
     wait_pending(1, 1, 20us);
@@ -1704,16 +1713,17 @@
     port_link[1].stop_clock(30us);
     host.register_write(REG_CONTROL, 32'h0000_0006);
     check_wait_quiet();
+    from["read to a disabled port"] = check_seen.size();
     host.read(page_address(0, 'h900), 64, r);
     keys["read to a disabled port"] = bridge_model::key_of(r.requester_id, r.tag);
     check_wait_quiet(40us);
-    check_expect_error(keys["read outside every window"], STATUS_UR, "read outside every window");
-    check_expect_error(keys["BAR0 read of two dwords"], STATUS_UR, "BAR0 read of two dwords");
-    check_expect_error(keys["UR from the endpoint"], STATUS_UR, "UR from the endpoint");
-    check_expect_error(keys["CA from the endpoint"], STATUS_CA, "CA from the endpoint");
-    check_expect_error(keys["byte-count error"], STATUS_CA, "byte-count error");
-    check_expect_error(keys["lost-link sweep"], STATUS_CA, "lost-link sweep");
-    check_expect_error(keys["read to a disabled port"], STATUS_CA, "read to a disabled port");
+    check_expect_error(keys["read outside every window"], from["read outside every window"], STATUS_UR, "read outside every window");
+    check_expect_error(keys["BAR0 read of two dwords"], from["BAR0 read of two dwords"], STATUS_UR, "BAR0 read of two dwords");
+    check_expect_error(keys["UR from the endpoint"], from["UR from the endpoint"], STATUS_UR, "UR from the endpoint");
+    check_expect_error(keys["CA from the endpoint"], from["CA from the endpoint"], STATUS_CA, "CA from the endpoint");
+    check_expect_error(keys["byte-count error"], from["byte-count error"], STATUS_CA, "byte-count error");
+    check_expect_error(keys["lost-link sweep"], from["lost-link sweep"], STATUS_CA, "lost-link sweep");
+    check_expect_error(keys["read to a disabled port"], from["read to a disabled port"], STATUS_CA, "read to a disabled port");
     endpoint[1].hold = 0;
   endtask
 
@@ -1767,7 +1777,7 @@
         case_fail($sformatf("ERR_CA_%0d reads %0d, expected %0d", p, values[3 * p + 1], expected));
       if (values[3 * p + 2][24:16] != 9'(expected))
         case_fail($sformatf("port %0d quarantines %0d tags, expected %0d", p, values[3 * p + 2][24:16], expected));
-      if (bad[p] >= 0) check_expect_error(bridge_model::key_of(r[p].requester_id, r[p].tag), STATUS_CA, "split-rule error");
+      if (bad[p] >= 0) check_expect_error(bridge_model::key_of(r[p].requester_id, r[p].tag), 0, STATUS_CA, "split-rule error");
     end
     traffic_all_ports(4, 4, 512, 50, 0);
     drain();
