@@ -71,7 +71,7 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 89.25, 83.38 and 86.84 MHz on seeds 2 to 4 of c19b334's netlist (seed 2 with 4 endpoints over 11.1 ns, worst 11.20 ns); 84.99, 78.87 and 82.37 MHz on seeds 1 to 3 of 27ea173's netlist; one seed of each did not finish routing | not met | runs/2026-12-22-full-pnr-5 |
+| core_clk 90 MHz in the full device | 85.06, 81.31, 82.00 and 80.87 MHz on seeds 1 to 4 of 8eff270's netlist (worst path in port 2's link transmitter output queue, 15 cells); 89.21, 89.90, 88.78 and 86.04 MHz on seeds 1 to 4 of the earlier netlist of a7bdb71 | not met | runs/2026-12-22-full-pnr-8, runs/2026-12-22-full-pnr-7 |
 | tx_sclk 150 MHz | 178.7 to 190.2 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
 | rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
 | reg_clk 25 MHz | 76.5 to 81.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
@@ -100,19 +100,19 @@ its commands, report excerpts and placement picture.
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk does not close in the full device. The best seed reaches 89.25 MHz
-   against 90 MHz (seed 2 of c19b334's netlist, 4 endpoints over by at most
-   0.09 ns), and the committed seed reaches 84.99 MHz on the newer netlist of
-   27ea173 (runs/2026-12-22-full-pnr-5). Three attempts took core_clk from 55
-   to 59 MHz (runs/2026-12-21-full-pnr-2, floorplan only) to 78 to 84 MHz
-   (runs/2026-12-21-full-pnr-4, registers on every unit boundary and in the
-   link layers) and then to 83 to 89 MHz (a second round of registers and a
-   new reorder-buffer layout). The worst paths left are in the link layers of
-   ports 1 and 2, 9 to 14 cells with 8 to 9.5 ns of routing, because the
-   placer spreads those two link layers over the die once their regions are
-   left out (item 3). The next fix is a region for each that the strict
-   legalisation can fit at this fill. The landing commit also carries a
-   receive-framer fix that was not placed and routed.
+1. core_clk does not close in the full device. The landing netlist (8eff270)
+   reaches 80.87 to 85.06 MHz on four seeds (runs/2026-12-22-full-pnr-8),
+   down from 86.04 to 89.90 MHz on the netlist of a7bdb71
+   (runs/2026-12-22-full-pnr-7, seed 2 one endpoint over by 0.01 ns). The
+   worst path of every seed of the landing netlist runs from port 2's link
+   transmitter output queue pointers through the fill subtract and room compare
+   into the ring read enable, 15 cells with 9.0 to 9.6 ns of routing, and port
+   2's link layer spreads across the die because only its receive half has a
+   region. A registered form of the room flags was written and passed the link
+   tests but was not run through the top-level CI set, so it does not land.
+   Earlier attempts took core_clk from 55 to 59 MHz (floorplan only) to 78 to
+   84 MHz (registers on every unit boundary) and to 86 to 90 MHz (registers
+   between the halves of every link layer).
 2. No seed passes the release rule, because core_clk misses on every seed.
 3. The design is larger than the plan: 66,802 logic cells after packing (79.9%
    of the device, c19b334) against the plan's 58%. The pipelining of this
