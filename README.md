@@ -142,34 +142,17 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    1.3 µs) and 2.6 to 4.1% of completions meet 800 ns, below the
    specification's 7% and 51%, whose loaded table still starts from the
    earlier idle estimates (design review row 19).
-8. The upstream receive FIFO hands the core a beat in the two core cycles
-   after its write side's asynchronous reset, before the reset reaches the
-   reader through its synchronizer. The reset guard of tb_reset_rx_up catches
-   it, and the case is a listed miss.
-9. The bridge sends the host an occasional frame with a bad CRC that no test
-   planted: one in a clean tb_rate_full run (seed 50 on ff6291e), and one in
-   tb_counters in the CI set on 32ccb4c, where upstream FRAMES_TX also counts
-   86 frames against the 85 the host took, so tb_counters is a listed miss. It
-   is most likely a frame cut short by the transmitter, either a cut-through
-   frame abandoned on purpose or a PHY underrun (item 16); it was not traced. The
-   link recovers by its replay, so no wrong data reaches the host.
-10. The request latency histograms count about 355 more events than the
-    downstream links took descriptors, in the lowest bins (tb_histogram, a
-    listed miss); the completion bins match bin for bin. The cause has not been
-    traced.
-11. With endpoint 1 withholding its posted credits, two writes to port 2 still
-    reach their endpoint after 23 writes to port 1 (8 credited, 15 waiting),
-    while doc/interface.rst says the host can then send no posted write to any
-    port (tb_port_down_rate, a listed miss). The document or the credit release
-    has to change. With port 0 down, ports 1 and 2 carry 1.092 Gb/s each,
-    against the link's 1.097.
-12. The limit clamp keeps the sum of the three limits within 132 but not the
-    tags in use, so lowering two ports' limits while they hold reads and raising
-    the third can leave 227 error completions owed when all links fail, 22.1 µs
-    by the sweep arithmetic (design review row 23). No case covers it.
-13. A counter read right behind a CONTROL write that clears the counters can
-    return the count from before the clear, for the 0.71 µs the clear takes
-    (design review row 22).
+8. Fixed: tb_reset_rx_up passes in `make tb-ci` on 8eff270, since every
+   asynchronous FIFO now bridges its reset to the read side.
+9. tb_counters passes in `make tb-ci` on 8eff270. The unplanted bad-CRC
+   frames were not seen again after the transmitter's beat deadlines were
+   derived, but no long run was made to show they are gone.
+10. Fixed: tb_histogram passes in `make tb-ci` on 8eff270.
+11. tb_port_down_rate passes in `make tb-ci` on 8eff270.
+12. Fixed: tags in use are capped at 128, and tb_limit_sweep passes in
+    `make tb-ci` on 8eff270.
+13. Fixed: a read during a counter clear returns 0, and tb_clear_read
+    passes in `make tb-ci` on 8eff270.
 14. With the promised mix the bridge acks almost every endpoint completion
     frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
     the request-direction arithmetic leaves out (design review row 20).
@@ -201,11 +184,11 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 22. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-23. The CI set took 59 minutes (3,549 s) on a clean clone of 32ccb4c against
-    the 20-minute aim. The top-level testbench compiles to one C++ function of 14.5 MB that
-    takes about 28 minutes to build without a compiler cache, and the planted
-    merge fault builds it again in its copy of the tree. Verilator's object
-    cache is not enabled in the flow.
+23. The CI set took 1,034 s on a clean clone of 70896ab, after the
+    testbench's coroutine files were compiled at -O0. `make tb-ci` on 8eff270
+    gave 50 passed and 2 listed misses (tb_latency_register 594 ns,
+    tb_latency_idle/short completions 1,061 ns). No CI run was made on the
+    landing commit itself.
 24. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
