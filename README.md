@@ -71,7 +71,7 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 89.25, 83.38 and 86.84 MHz on seeds 2 to 4 of c19b334's netlist (seed 2 with 4 endpoints over 11.1 ns, worst 11.20 ns); 84.99, 78.87 and 82.37 MHz on seeds 1 to 3 of 27ea173's netlist; one seed of each did not finish routing | not met | runs/2026-12-22-full-pnr-5 |
+| core_clk 90 MHz in the full device | 85.06, 81.31, 82.00 and 80.87 MHz on seeds 1 to 4 of 8eff270's netlist (worst path in port 2's link transmitter output queue, 15 cells); 89.21, 89.90, 88.78 and 86.04 MHz on seeds 1 to 4 of the earlier netlist of a7bdb71 | not met | runs/2026-12-22-full-pnr-8, runs/2026-12-22-full-pnr-7 |
 | tx_sclk 150 MHz | 178.7 to 190.2 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
 | rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
 | reg_clk 25 MHz | 76.5 to 81.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
@@ -100,19 +100,19 @@ its commands, report excerpts and placement picture.
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk does not close in the full device. The best seed reaches 89.25 MHz
-   against 90 MHz (seed 2 of c19b334's netlist, 4 endpoints over by at most
-   0.09 ns), and the committed seed reaches 84.99 MHz on the newer netlist of
-   27ea173 (runs/2026-12-22-full-pnr-5). Three attempts took core_clk from 55
-   to 59 MHz (runs/2026-12-21-full-pnr-2, floorplan only) to 78 to 84 MHz
-   (runs/2026-12-21-full-pnr-4, registers on every unit boundary and in the
-   link layers) and then to 83 to 89 MHz (a second round of registers and a
-   new reorder-buffer layout). The worst paths left are in the link layers of
-   ports 1 and 2, 9 to 14 cells with 8 to 9.5 ns of routing, because the
-   placer spreads those two link layers over the die once their regions are
-   left out (item 3). The next fix is a region for each that the strict
-   legalisation can fit at this fill. The landing commit also carries a
-   receive-framer fix that was not placed and routed.
+1. core_clk does not close in the full device. The landing netlist (8eff270)
+   reaches 80.87 to 85.06 MHz on four seeds (runs/2026-12-22-full-pnr-8),
+   down from 86.04 to 89.90 MHz on the netlist of a7bdb71
+   (runs/2026-12-22-full-pnr-7, seed 2 one endpoint over by 0.01 ns). The
+   worst path of every seed of the landing netlist runs from port 2's link
+   transmitter output queue pointers through the fill subtract and room compare
+   into the ring read enable, 15 cells with 9.0 to 9.6 ns of routing, and port
+   2's link layer spreads across the die because only its receive half has a
+   region. A registered form of the room flags was written and passed the link
+   tests but was not run through the top-level CI set, so it does not land.
+   Earlier attempts took core_clk from 55 to 59 MHz (floorplan only) to 78 to
+   84 MHz (registers on every unit boundary) and to 86 to 90 MHz (registers
+   between the halves of every link layer).
 2. No seed passes the release rule, because core_clk misses on every seed.
 3. The design is larger than the plan: 66,802 logic cells after packing (79.9%
    of the device, c19b334) against the plan's 58%. The pipelining of this
@@ -142,34 +142,17 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    1.3 µs) and 2.6 to 4.1% of completions meet 800 ns, below the
    specification's 7% and 51%, whose loaded table still starts from the
    earlier idle estimates (design review row 19).
-8. The upstream receive FIFO hands the core a beat in the two core cycles
-   after its write side's asynchronous reset, before the reset reaches the
-   reader through its synchronizer. The reset guard of tb_reset_rx_up catches
-   it, and the case is a listed miss.
-9. The bridge sends the host an occasional frame with a bad CRC that no test
-   planted: one in a clean tb_rate_full run (seed 50 on ff6291e), and one in
-   tb_counters in the CI set on 32ccb4c, where upstream FRAMES_TX also counts
-   86 frames against the 85 the host took, so tb_counters is a listed miss. It
-   is most likely a frame cut short by the transmitter, either a cut-through
-   frame abandoned on purpose or a PHY underrun (item 16); it was not traced. The
-   link recovers by its replay, so no wrong data reaches the host.
-10. The request latency histograms count about 355 more events than the
-    downstream links took descriptors, in the lowest bins (tb_histogram, a
-    listed miss); the completion bins match bin for bin. The cause has not been
-    traced.
-11. With endpoint 1 withholding its posted credits, two writes to port 2 still
-    reach their endpoint after 23 writes to port 1 (8 credited, 15 waiting),
-    while doc/interface.rst says the host can then send no posted write to any
-    port (tb_port_down_rate, a listed miss). The document or the credit release
-    has to change. With port 0 down, ports 1 and 2 carry 1.092 Gb/s each,
-    against the link's 1.097.
-12. The limit clamp keeps the sum of the three limits within 132 but not the
-    tags in use, so lowering two ports' limits while they hold reads and raising
-    the third can leave 227 error completions owed when all links fail, 22.1 µs
-    by the sweep arithmetic (design review row 23). No case covers it.
-13. A counter read right behind a CONTROL write that clears the counters can
-    return the count from before the clear, for the 0.71 µs the clear takes
-    (design review row 22).
+8. Fixed: tb_reset_rx_up passes in `make tb-ci` on 8eff270, since every
+   asynchronous FIFO now bridges its reset to the read side.
+9. tb_counters passes in `make tb-ci` on 8eff270. The unplanted bad-CRC
+   frames were not seen again after the transmitter's beat deadlines were
+   derived, but no long run was made to show they are gone.
+10. Fixed: tb_histogram passes in `make tb-ci` on 8eff270.
+11. tb_port_down_rate passes in `make tb-ci` on 8eff270.
+12. Fixed: tags in use are capped at 128, and tb_limit_sweep passes in
+    `make tb-ci` on 8eff270.
+13. Fixed: a read during a counter clear returns 0, and tb_clear_read
+    passes in `make tb-ci` on 8eff270.
 14. With the promised mix the bridge acks almost every endpoint completion
     frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
     the request-direction arithmetic leaves out (design review row 20).
@@ -201,11 +184,11 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 22. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-23. The CI set took 59 minutes (3,549 s) on a clean clone of 32ccb4c against
-    the 20-minute aim. The top-level testbench compiles to one C++ function of 14.5 MB that
-    takes about 28 minutes to build without a compiler cache, and the planted
-    merge fault builds it again in its copy of the tree. Verilator's object
-    cache is not enabled in the flow.
+23. The CI set took 1,034 s on a clean clone of 70896ab, after the
+    testbench's coroutine files were compiled at -O0. `make tb-ci` on 8eff270
+    gave 50 passed and 2 listed misses (tb_latency_register 594 ns,
+    tb_latency_idle/short completions 1,061 ns). No CI run was made on the
+    landing commit itself.
 24. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
