@@ -1900,7 +1900,7 @@ difference.
 Latency budget
 ~~~~~~~~~~~~~~
 
-.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit 5b49022), mean / worst
+.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit 19a02df), mean / worst
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -1910,11 +1910,11 @@ Latency budget
      - Measured from and to
    * - Receive PHY, deskew and FIFO
      - 72 / 84
-     - 78 / 100
+     - 79 / 100
      - last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
      - 94 / 100
-     - 95 / 100
+     - 106 / 111
      - CRC word to rx_commit
    * - Decode and queue
      - 110 / 111
@@ -1926,7 +1926,7 @@ Latency budget
      - allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 120 / 211
+     - 119 / 211
      - commit to the merge offering the first beat, 111 / 111 for the first completion that a commit releases
    * - Arbiter
      -
@@ -1934,28 +1934,30 @@ Latency budget
      - offer to the link taking the first beat
    * - Transmit link layer
      - 78 / 78
-     - 75 / 211
+     - 75 / 189
      - first beat taken to the frame's header at the PHY
    * - Transmit PHY
      - 58 / 66
-     - 56 / 91
+     - 57 / 95
      - header taken by the PHY to its first bit at the pins
    * - Total
      - 478 / 492
-     - 457 / 591
+     - 470 / 605
      - pins to pins, measured and not the sum of the rows
 
 The figures are the mean and the worst over the samples of the top-level idle
-case (``make tb-case CASE=tb_latency_idle``, seed 52) on commit 5b49022, read
+case (``make tb-case CASE=tb_latency_idle``, seed 52) on commit 19a02df, read
 requests for the request column. The case sends each port in turn a 64-byte
 write and a 512-byte read at a random dword address, one at a time, and the
 stages come from probes on the nets between the PHYs, the link layers and the
 core. A read request takes 478 ns on average and 492 ns at worst, and a posted
-write 416 / 438 ns, so both meet 500 ns. A completion takes 457 ns on average
-and 591 ns at worst, which meets 800 ns. The stage rows cover 255 of the 300
+write 416 / 438 ns, so both meet 500 ns. A completion takes 470 ns on average
+and 605 ns at worst, which meets 800 ns. The stage rows cover 254 of the 300
 samples. The PHY probe keys a completion to its frame's header, which leaves
 before the link takes the first beat of the second completion of a group, so
-the probe reports those 45 as lost at the PHY and they have no stage figures.
+the probe reports those 46 as lost at the PHY and they have no stage figures.
+The completion's CRC and commit row is one core cycle longer than the request's
+because the endpoint links take the serial receive framer (see Receiver).
 
 The endpoint packs the five pieces of a read into two frames, so one commit can
 release two merged completions. Before the upstream link sent such a pair in
@@ -1973,26 +1975,28 @@ and the third completion waits at most 142 ns more than the first.
 
 .. table:: Slowest idle completion by stage, ns (tb_latency_idle, seed 52)
 
-   =============================  ================  ================
-   Stage                          93c3dbe, 881 ns   5b49022, 591 ns
-   =============================  ================  ================
-   Receive PHY, deskew and FIFO   93                98
-   CRC and commit                 89                89
-   Reorder buffer read and merge  144               211
-   Arbiter                        33                33
-   Transmit link layer            444               89
-   Transmit PHY                   77                71
-   =============================  ================  ================
+   =============================  ================  ================  ================
+   Stage                          93c3dbe, 881 ns   5b49022, 591 ns   19a02df, 605 ns
+   =============================  ================  ================  ================
+   Receive PHY, deskew and FIFO   93                98                96
+   CRC and commit                 89                89                100
+   Reorder buffer read and merge  144               211               211
+   Arbiter                        33                33                33
+   Transmit link layer            444               89                89
+   Transmit PHY                   77                71                75
+   =============================  ================  ================  ================
 
 At 93c3dbe the slowest completion is the 72-byte third one of a read with a
 56-byte first piece, which waits 444 ns in the transmit link layer for the
 frame of the first two. The short CI case (tb_latency_idle/short, seed 33)
-finds 850 ns on 93c3dbe and 591 ns on 5b49022. At 5b49022 the slowest
-completions are of two kinds. The second completion of a commit whose first one
-has fewer than 11 dwords, and so leads no group, waits in the merge for the
-beats of the first (200 to 211 ns from commit to offer) and takes up to 591 ns.
-The third completion of a read waits up to 211 ns in the transmit link layer
-for the group frame of the first two and takes up to 578 ns.
+finds 850 ns on 93c3dbe, 591 ns on 5b49022 and 605 ns on 19a02df. Since the
+shifted grid the slowest completions are of two kinds. The second completion of
+a commit whose first one has fewer than 11 dwords, and so leads no group, waits
+in the merge for the beats of the first (200 to 211 ns from commit to offer)
+and takes up to 605 ns. The third completion of a read waits up to 189 ns in
+the transmit link layer for the group frame of the first two and takes up to
+592 ns. Commit 19a02df adds the serial receive framer of the endpoint links to
+5b49022, which puts 11 ns on the CRC and commit row of every completion.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -2059,7 +2063,7 @@ frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
 completion frames of 0.62 µs. A request or completion that finds a frame in
 progress waits for the rest of it. With frames of constant length the mean
 wait is 0.95 x half a frame. The table starts from the idle means measured on
-5b49022, 478 ns for a read request and 446 ns for the first completion that a
+19a02df, 478 ns for a read request and 459 ns for the first completion that a
 commit releases.
 
 .. list-table:: Latency at full load
@@ -2071,31 +2075,31 @@ commit releases.
      - Completion (ns)
    * - Idle link
      - 478
-     - 446
+     - 459
    * - Mean, frame in progress only
      - 478 + 887 = 1,365
-     - 446 + 296 = 742
+     - 459 + 296 = 755
    * - One 280-byte frame in progress
      - 478 + 1,867 = 2,345
-     - 446 + 622 = 1,068
+     - 459 + 622 = 1,081
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
      - 478 + 3,360 = 3,838
-     - 446 + 1,138 = 1,584
+     - 459 + 1,138 = 1,597
    * - Completion behind one completion of each other port
      -
-     - 446 + 622 + 2 x 622 = 2,312
+     - 459 + 622 + 2 x 622 = 2,325
    * - Read behind k posted writes to its port
      - 2,345 + k x 1,867
      -
    * - Share meeting the target
      - 5% of reads, 9% of writes
-     - 59%
+     - 57%
 
 A read request (478 ns idle) meets 500 ns only if it waits no more than 22 ns,
 which happens on an idle link (5% of the time) or in the last 22 ns of a frame
 (0.95 x 22 / 1,867), 5% in all. A posted write (416 ns idle) meets it if it
 waits no more than 84 ns, 9% in all. A completion meets 800 ns only if it waits
-no more than 354 ns, 0.05 + 0.95 x 354 / 622 = 59% in all, and less when other
+no more than 341 ns, 0.05 + 0.95 x 341 / 622 = 57% in all, and less when other
 ports have completions queued or when it waits behind another completion of its
 own read.
 
@@ -2103,18 +2107,19 @@ The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so the mean read request
 latency is 1.37 µs. To bound a write's wait by 84 ns every frame would have to
 be shorter than 13 bytes, and the shortest frame carrying a request is 24 bytes.
-The completion target of 800 ns is met on average at full load, by 58 ns, but
+The completion target of 800 ns is met on average at full load, by 45 ns, but
 not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
 The design therefore meets neither target in the worst case. On idle links it
-meets both, with requests at 492 ns and completions at 591 ns at worst
-(5b49022). At the promised load it misses both. The loaded case (``make tb-case
-CASE=tb_latency_load``, seed 53, 300 µs, commit 8fa10a6) finds 0.7% of
-requests and 18 to 24% of completions within target per port, with completion
-medians of 1.15 to 1.28 µs. That is below the 57% above, because a loaded
-completion also waits behind the other completions of its read and of the
-other ports, 383 ns on average in the merge and 154 ns in the arbiter.
+meets both, with requests at 492 ns and completions at 605 ns at worst
+(19a02df). At the promised load it misses both. The loaded case (``make tb-case
+CASE=tb_latency_load``, seed 53, 300 µs, commit 19a02df) finds 0.7% of
+requests and 17 to 24% of completions within target per port, with completion
+medians of 1.16 to 1.48 µs (18 to 24% and 1.15 to 1.28 µs on 8fa10a6). That is
+below the 57% above, because a loaded completion also waits behind the other
+completions of its read and of the other ports, 442 ns on average in the merge
+and 156 ns in the arbiter.
 
 
 Register map
