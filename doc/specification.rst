@@ -528,6 +528,26 @@ an IDLE inside a frame, and the transmit PHY fails a simulation when a fetch
 inside a frame finds its FIFO empty. Both allow it only in a frame that the
 transmitter abandons, which a resync run follows.
 
+A cut-through frame can also carry a group of two completions. The source marks
+the first with the word count of the second (tx_group, valid with beat 1) and
+then hands over the second one's first beat at most two cycles after the first
+one's last beat. The transmitter takes the second TLP into the frame when it
+cuts the first one through, the first one has 8 beats (15 words) or more, and
+the two take at most 126 words. The header then counts two TLPs, and the frame
+follows both into the buffer. A cut-through frame starts with two beats stored
+ahead of the one it reads, so the gap of at most one cycle between the TLPs
+does not starve it. The frame loses at most that cycle and one more to a pair
+of odd TLPs, and the second TLP starts at beat 8 or later, where D(k) - k is 3
+or more, and 5 or more from beat 9 on, which also covers the CRC word's two
+cycles. The retry buffer records the frame with the first TLP alone when that
+one ends and with both when the second one ends, in each case with the lengths
+really stored. A second TLP that has not started two cycles after the first one
+ended ends the group. The frame is then
+abandoned as described below and sent again with the first TLP alone, and the
+second TLP goes into a frame of its own. A mark on a TLP that is not cut through
+is ignored, and the planner packs the complete TLPs as usual. Only the upstream
+link uses groups, and the downstream links tie tx_group to 0.
+
 The core's sources hand over the beats of a TLP back to back once it has
 started, and the core side is faster than any link, so a cut-through frame
 does not run short of data. Should a beat still be missing when the frame needs
@@ -1012,11 +1032,11 @@ every piece then lies inside one 128-byte block, a piece never spans two merged
 completions.
 
 A piece with the poisoned bit set is stored and counted like any other. Each
-count slot also holds a poison bit for the 256-byte chunk being received. A
-piece that starts a chunk sets the bit to its own poisoned bit, and later
-pieces of the chunk add theirs, so the bit follows commits and aborts with the
-count. The merge still sends, as normal data, every complete 256-byte
-piece already received, and then one completion of that status for the rest. A
+count slot also holds a poison bit for the merge chunk being received (see
+Merge). A piece that starts a chunk sets the bit to its own poisoned bit, and
+later pieces of the chunk add theirs, so the bit follows commits and aborts
+with the count. The merge still sends, as normal data, every complete chunk
+already received, and then one completion of that status for the rest. A
 good piece whose counts disagree, that breaks the split rule, or that arrives out
 of address order, is a byte-count error. The request then ends in the same way, with complete pieces
 sent and one CA completion for the rest, its buffer space is freed and its tag
@@ -1057,12 +1077,25 @@ registered steps, 4 to 1 and then 3 to 1, ahead of the arbiter's mux.
 Merge
 ~~~~~
 
-The merge works on the head request of its port. It emits a completion as soon
-as the bytes up to the next 256-byte address boundary, or to the end of the
-request, have been received. Each completion carries the host's requester ID,
-tag, TC and attributes, BRIDGE_ID as completer ID, the byte count still owed
-before it and the lower address of its first byte. The last one has
-request-completed set.
+The merge works on the head request of its port and returns it in chunks, one
+completion each. A chunk ends at the next 256-byte address boundary or at the
+end of the request, and the merge emits its completion as soon as all of its
+bytes have been received. Each completion carries the host's requester ID, tag,
+TC and attributes, BRIDGE_ID as completer ID, the byte count still owed before
+it and the lower address of its first byte. The last one has request-completed
+set.
+
+A read whose first and last bytes both lie in the lower half of a 256-byte
+block (address bit 7 clear) is shifted, and its chunks end 128 bytes past each
+256-byte boundary instead. Its first and last bytes sit in the same blocks of
+either grid, so it gets as many completions either way, but a shifted read
+leaves less of its data to go out ahead of its last piece. A 512-byte read
+that starts 56 bytes below a 128-byte boundary, for example, returns 56, 256
+and 200 bytes rather than 184, 256 and 72, and when the endpoint packs the
+first four pieces into one frame, the first two completions take 782 ns on the
+upstream link instead of 1,067 (see Latency budget). The tracker marks a read
+as shifted when it allocates the tag, and the mark stays with the tag and with
+the request in the order queue.
 
 For the read of the descriptor example the endpoint returns five pieces.
 
@@ -1078,17 +1111,18 @@ For the read of the descriptor example the endpoint returns five pieces.
    0x800 to 0x843  0x800          68          17      0x4044_0800  0x0100_0011
    ==============  =============  ==========  ======  ===========  ===========
 
-The bridge returns three completions to the host, with DW2 = 0x0001_0012 on
-each.
+Its first and last bytes (0x644 and 0x843) lie in the lower halves of their
+blocks, so the read is shifted. The bridge returns three completions to the
+host, with DW2 = 0x0001_0012 on each.
 
 .. table:: Merged completions (host tag 0x12)
 
    ==============  =============  ==========  ======  ===========  ===========  ========================
    Bytes           Lower address  Byte count  Dwords  DW0          DW1          Sent once received up to
    ==============  =============  ==========  ======  ===========  ===========  ========================
-   0x644 to 0x6FF  0x644          512         47      0x0200_0644  0x0300_002F  0x6FF (pieces 1 and 2)
-   0x700 to 0x7FF  0x700          324         64      0x0144_0700  0x0300_0040  0x7FF (pieces 3 and 4)
-   0x800 to 0x843  0x800          68          17      0x4044_0800  0x0300_0011  0x843 (piece 5)
+   0x644 to 0x67F  0x644          512         15      0x0200_0644  0x0300_000F  0x67F (piece 1)
+   0x680 to 0x77F  0x680          452         64      0x01C4_0680  0x0300_0040  0x77F (pieces 2 and 3)
+   0x780 to 0x843  0x780          196         49      0x40C4_0780  0x0300_0031  0x843 (pieces 4 and 5)
    ==============  =============  ==========  ======  ===========  ===========  ========================
 
 The read reserves 65 words (0x644 is 4 past a multiple of 8).
@@ -1107,6 +1141,18 @@ follows the last payload beat of the one before without a gap. On an idle port
 the first beat is offered at most ten cycles after the commit of the last
 needed piece, and the completions that one commit releases leave back to back.
 
+A completion leads a group with the next one when the committed count already
+covers that next chunk of the same request as it starts, it has 11 dwords or
+more, and the two take at most 118 dwords, so that both fit one frame. The
+merge marks it in beat 1 with descriptor bit 127 and the next completion's word
+count in bits [102:96]. These bits are reserved on the wire, and the arbiter
+clears them. The next completion starts three cycles after the marked one's
+last payload beat and follows it without a gap. It starts even if the port's
+link has just gone down, because the upstream link counts on it, and the sweep
+begins after it. In the descriptor example the first completion (15 dwords)
+leads a group with the second (64 dwords) when the commit that releases it also
+covers pieces 2 and 3.
+
 Merged completions leave through a queue of eight beats and an output register,
 and a beat that finds the queue empty goes straight to the register. Error
 completions leave through their own output register. Both valid flags fall one
@@ -1122,7 +1168,7 @@ section defines it. The arbiter takes the latency as now minus cpl_stamp when
 the upstream link takes the first beat.
 
 The tracker numbers the committed frames of its port in a 16-bit sequence. The
-piece that completes a 256-byte chunk, or that ends its request with an error,
+piece that completes a chunk, or that ends its request with an error,
 writes the sequence number of its frame into a table by tag and chunk, and each
 commit writes its time into a second table by sequence number. Both tables have
 1,024 entries and sit in one EBR each. While the head waits, the merge reads
@@ -1172,8 +1218,12 @@ completions. Error outputs go first, in round robin among themselves. All other
 sources share the link in round robin per completion, and the pointer moves to
 the source after the one served. A completion, once started, is never
 interrupted. The grant is registered and held for one whole completion, which
-costs one idle cycle per completion. The credit counters of each link live in
-its link layer.
+costs one idle cycle per completion. A completion that the merge marks as
+leading a group keeps the grant over its last beat, so the next completion of
+the same source follows without the idle cycle. The arbiter clears the mark in
+beat 1 and hands its word count to the link as tx_group with that beat. If the
+next completion has not started two cycles after the marked one ended, the
+grant is given up. The credit counters of each link live in its link layer.
 
 The arbiter picks from registered copies of the valid signals straight into
 the registered grant, and every ready is a register. A ready is raised only
@@ -1850,90 +1900,103 @@ difference.
 Latency budget
 ~~~~~~~~~~~~~~
 
-.. list-table:: Latency on an idle output link
+.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit 19a02df), mean / worst
    :header-rows: 1
    :widths: 34 16 16 34
 
    * - Stage
      - Request (ns)
      - Completion (ns)
-     - Source
+     - Measured from and to
    * - Receive PHY, deskew and FIFO
      - 72 / 84
-     - 78 / 101
-     - tb_latency_idle, last bit at the pins to the frame's CRC word at rx_word
+     - 79 / 100
+     - last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
      - 94 / 100
-     - 95 / 100
-     - tb_latency_idle, CRC word to rx_commit
+     - 106 / 111
+     - CRC word to rx_commit
    * - Decode and queue
      - 110 / 111
      -
-     - tb_latency_idle, commit to the tracker taking the read (a write reaches the link in 114 / 122)
-   * - Tracker (allocation or commit)
+     - commit to the tracker taking the read (a write reaches the link in 114 / 122)
+   * - Tracker
      - 66 / 66
-     - in the next row
-     - tb_latency_idle, allocation 33 and transmit mux 33
+     -
+     - allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 186 / 511
-     - tb_latency_idle, commit to the merge offering the first beat, 112 / 178 for the first completion a commit releases
+     - 119 / 211
+     - commit to the merge offering the first beat, 111 / 111 for the first completion that a commit releases
    * - Arbiter
      -
      - 33 / 33
-     - tb_latency_idle, offer to the link taking the first beat
+     - offer to the link taking the first beat
    * - Transmit link layer
-     - 78
-     - 78
-     - one-link test, 7 core cycles on two lanes and 6 to 7 on six from the first beat to the frame's header at the PHY, for a read request 11 (122 ns) while it is held, see below
+     - 78 / 78
+     - 75 / 189
+     - first beat taken to the frame's header at the PHY
    * - Transmit PHY
-     - 94
-     - 64
-     - PHY loopback simulation, 33 to 83 on two lanes, 30 to 53 on six, plus 11 for the PHY's input register
+     - 58 / 66
+     - 57 / 95
+     - header taken by the PHY to its first bit at the pins
    * - Total
-     - 532 / 548
-     - 631 / 1,916
-     - tb_latency_idle, pins to pins, measured and not the sum of the rows
+     - 478 / 492
+     - 470 / 605
+     - pins to pins, measured and not the sum of the rows
 
-The figures marked tb_latency_idle are the mean and the worst over the 300
-samples of the top-level idle case (``make tb-case CASE=tb_latency_idle``, seed
-52, commit 8fa10a6), read requests for the request column. The case sends each
-port in turn a 64-byte write and a 512-byte read at a random dword address, one
-at a time, and the stages come from probes on the nets between the PHYs, the
-link layers and the core. A read request takes 532 ns on average and 548 ns at
-worst, so an idle read misses 500 ns. A posted write skips the tracker and
-takes 425 / 449 ns, which meets it. In the same run the transmit link layer and
-PHY took 144 and 45 ns for a read request, and 98 and 42 ns for a completion
-whose frame started at once.
+The figures are the mean and the worst over the samples of the top-level idle
+case (``make tb-case CASE=tb_latency_idle``, seed 52) on commit 19a02df, read
+requests for the request column. The case sends each port in turn a 64-byte
+write and a 512-byte read at a random dword address, one at a time, and the
+stages come from probes on the nets between the PHYs, the link layers and the
+core. A read request takes 478 ns on average and 492 ns at worst, and a posted
+write 416 / 438 ns, so both meet 500 ns. A completion takes 470 ns on average
+and 605 ns at worst, which meets 800 ns. The stage rows cover 254 of the 300
+samples. The PHY probe keys a completion to its frame's header, which leaves
+before the link takes the first beat of the second completion of a group, so
+the probe reports those 46 as lost at the PHY and they have no stage figures.
+The completion's CRC and commit row is one core cycle longer than the request's
+because the endpoint links take the serial receive framer (see Receiver).
 
-A completion meets 800 ns only when its frame can start at once. The endpoint
-returns the five pieces of a read in two frames, so one commit can release two
-merged completions. The first of them takes 458 ns on average and 539 ns at
-worst. The second waits while the first streams out of the merge, 34 beats for
-256 bytes, and then for the first one's frame on the upstream link, which lasts
-622 ns for 256 bytes. It takes 809 ns on average and up to 1,080 ns. A faster
-merge only moves that wait from the merge row to the transmit rows, because the
-transmitter cuts the first completion through in a frame of its own and a frame
-header carries its TLP count. A completion released alone can wait in the same
-way behind the frames of the earlier completions of its read. When pieces 1 to
-4 share the first frame (a first piece of 14 dwords or less), completions 1 and
-2 need 1,066 ns on the upstream link, but the 72-byte fifth piece lands only
-640 ns after the first frame, and completion 3 takes 807 to 901 ns. Two bad-CRC
-frames to the host and their replays account for the four samples above
-1,600 ns.
+The endpoint packs the five pieces of a read into two frames, so one commit can
+release two merged completions. Before the upstream link sent such a pair in
+one frame (8fa10a6), the second waited for the first one's frame and took up to
+1,080 ns. With group frames (51e180a) the slowest completion became the third
+one of a read whose first frame carries pieces 1 to 4, which needs a first
+piece of 14 dwords or less. With a first piece of p bytes the fifth piece has
+128 - p bytes and lands (152 - p) / 0.15 ns after the first frame, 640 ns for
+p = 56. On the plain 256-byte grid the first commit of a 512-byte read that
+starts in the lower half of a block releases p + 128 and 256 bytes, one frame
+of (p + 424) / 0.45 ns (1,067 ns for p = 56), and the third completion waits
+for it, up to 427 ns more than the first one's own latency. The shifted grid
+(see Merge) releases p and 256 bytes, a frame of (p + 296) / 0.45 ns (782 ns),
+and the third completion waits at most 142 ns more than the first.
 
-Sending the second completion of a commit in the first one's frame would give
-it the first one's latency. Taken from the samples of this run, the idle worst
-case would then be completion 3 of such a read, at about 850 to 900 ns, so the
-idle completion target also needs about 100 ns less on the path of a first
-completion.
+.. table:: Slowest idle completion by stage, ns (tb_latency_idle, seed 52)
 
-The PHY's input register, added after this run (293525c), puts one core cycle
-(11 ns) on both transmit figures. The loopback simulation with it
-(``make phy-test`` at 66e325e, four seeds and 32 beats per lane count) measures
-41.4 to 63.6 ns of transmit latency on two lanes and 41.8 to 66.4 ns on six.
-The transmit link layer row comes from the one-link test after the transmitter's
-derived beat deadlines (5971e34), which came after the measured totals above.
+   =============================  ================  ================  ================
+   Stage                          93c3dbe, 881 ns   5b49022, 591 ns   19a02df, 605 ns
+   =============================  ================  ================  ================
+   Receive PHY, deskew and FIFO   93                98                96
+   CRC and commit                 89                89                100
+   Reorder buffer read and merge  144               211               211
+   Arbiter                        33                33                33
+   Transmit link layer            444               89                89
+   Transmit PHY                   77                71                75
+   =============================  ================  ================  ================
+
+At 93c3dbe the slowest completion is the 72-byte third one of a read with a
+56-byte first piece, which waits 444 ns in the transmit link layer for the
+frame of the first two. The short CI case (tb_latency_idle/short, seed 33)
+finds 850 ns on 93c3dbe, 591 ns on 5b49022 and 605 ns on 19a02df. Since the
+shifted grid the slowest completions are of two kinds. The second completion of
+a commit whose first one has fewer than 11 dwords, and so leads no group, waits
+in the merge for the beats of the first (200 to 211 ns from commit to offer)
+and takes up to 605 ns. The third completion of a read waits up to 189 ns in
+the transmit link layer for the group frame of the first two and takes up to
+592 ns. Commit 19a02df adds the serial receive framer of the endpoint links to
+5b49022, which puts 11 ns on the CRC and commit row of every completion.
 
 The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
@@ -1941,17 +2004,19 @@ beat 1 of a request and beat 0 of a completion, or once a TLP whose length
 comes in its last beat is stored. It reads its first beat from the retry buffer
 in the cycle it starts, and that beat passes the buffer's read pipeline and goes
 to the PHY at once, unless the frame is one of the few that the Transmitter
-section holds. This row and the receive measurement come from
-``make linkit-test`` (case latency, seed 1, both lane counts) at 5971e34, for
-16-dword and 64-dword TLPs alike. The same case measured 9 core cycles on two
-lanes and 8 on six at 66e325e, 9 and 7 to 8 at 44a6ad5, and before frames were
-cut through (e512b33) 17 core cycles (189 ns) for a 64-byte write and 41
-(456 ns) for a 272-byte completion.
+section holds. The one-link test (``make linkit-test``, case latency, seed 1,
+both lane counts) measures this stage at 7 core cycles (78 ns) on two lanes and
+6 to 7 on six at 5971e34, for 16-dword and 64-dword TLPs alike. The same case
+measured 9 core cycles on two lanes and 8 on six at 66e325e, 9 and 7 to 8 at
+44a6ad5, and before frames were cut through (e512b33) 17 core cycles (189 ns)
+for a 64-byte write and 41 (456 ns) for a 272-byte completion. The loopback
+simulation of the transmit PHY with its input register (``make phy-test`` at
+66e325e, four seeds and 32 beats per lane count) measures 41.4 to 63.6 ns on two
+lanes and 41.8 to 66.4 ns on six.
 
-The top-level idle latency case measures every stage at the testbench's probes.
-The table gives the transmit stage and the total from
-``make tb-case CASE=tb_latency_idle`` (seed 52) before and after the
-transmitter's hold was derived. The receive and core stages are the same on
+The table below gives the transmit stage and the total of the same case (seed
+52) at two earlier commits, before and after the transmitter's hold was
+derived. The receive and core stages are the same on
 both commits to within 5 ns (250 to 255 / 600 ns for the reorder buffer and
 merge of a completion), and the transmit PHY's worst figure for a completion
 fell from 1,204 to 104 ns with the replays gone.
@@ -1997,8 +2062,9 @@ Under the promised load each downstream link is 95% busy with 280-byte write
 frames of 1.87 µs, and the upstream link is about 95% busy with 280-byte
 completion frames of 0.62 µs. A request or completion that finds a frame in
 progress waits for the rest of it. With frames of constant length the mean
-wait is 0.95 x half a frame. The table starts from the measured idle means, 532
-ns for a read request and 458 ns for a completion whose frame starts at once.
+wait is 0.95 x half a frame. The table starts from the idle means measured on
+19a02df, 478 ns for a read request and 459 ns for the first completion that a
+commit releases.
 
 .. list-table:: Latency at full load
    :header-rows: 1
@@ -2008,52 +2074,52 @@ ns for a read request and 458 ns for a completion whose frame starts at once.
      - Request (ns)
      - Completion (ns)
    * - Idle link
-     - 532
-     - 458
+     - 478
+     - 459
    * - Mean, frame in progress only
-     - 532 + 887 = 1,419
-     - 458 + 296 = 754
+     - 478 + 887 = 1,365
+     - 459 + 296 = 755
    * - One 280-byte frame in progress
-     - 532 + 1,867 = 2,399
-     - 458 + 622 = 1,080
+     - 478 + 1,867 = 2,345
+     - 459 + 622 = 1,081
    * - Largest frame of the mix in progress (504 bytes down, 512 up)
-     - 532 + 3,360 = 3,892
-     - 458 + 1,138 = 1,596
+     - 478 + 3,360 = 3,838
+     - 459 + 1,138 = 1,597
    * - Completion behind one completion of each other port
      -
-     - 458 + 622 + 2 x 622 = 2,324
+     - 459 + 622 + 2 x 622 = 2,325
    * - Read behind k posted writes to its port
-     - 2,399 + k x 1,867
+     - 2,345 + k x 1,867
      -
    * - Share meeting the target
-     - 0% of reads, 9% of writes
+     - 5% of reads, 9% of writes
      - 57%
 
-A read request misses 500 ns even on an idle link. A posted write (425 ns idle)
-meets it only if it waits no more than 75 ns, which happens on an idle link (5%
-of the time) or in the last 75 ns of a frame (0.95 x 75 / 1,867), 9% in all. A
-completion meets 800 ns only if it waits no more than 342 ns,
-0.05 + 0.95 x 342 / 622 = 57% in all, and less when other ports have
-completions queued or when it waits behind another completion of its own read,
-as on an idle link.
+A read request (478 ns idle) meets 500 ns only if it waits no more than 22 ns,
+which happens on an idle link (5% of the time) or in the last 22 ns of a frame
+(0.95 x 22 / 1,867), 5% in all. A posted write (416 ns idle) meets it if it
+waits no more than 84 ns, 9% in all. A completion meets 800 ns only if it waits
+no more than 341 ns, 0.05 + 0.95 x 341 / 622 = 57% in all, and less when other
+ports have completions queued or when it waits behind another completion of its
+own read.
 
 The rate and latency figures contradict each other. Carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so the mean read request
-latency is 1.42 µs. To bound a write's wait by 75 ns every frame would have to
-be shorter than 12 bytes, and the shortest frame carrying a request is 24 bytes.
-The completion target of 800 ns is met on average at full load, by 46 ns, but
+latency is 1.37 µs. To bound a write's wait by 84 ns every frame would have to
+be shorter than 13 bytes, and the shortest frame carrying a request is 24 bytes.
+The completion target of 800 ns is met on average at full load, by 45 ns, but
 not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
 The design therefore meets neither target in the worst case. On idle links it
-meets 500 ns for posted writes and misses it for reads by up to 48 ns, and it
-misses 800 ns for a completion that waits behind another completion of its
-read. At the promised load it misses both. The loaded case (``make tb-case
-CASE=tb_latency_load``, seed 53, 300 µs, commit 8fa10a6) finds 0.7% of
-requests and 18 to 24% of completions within target per port, with completion
-medians of 1.15 to 1.28 µs. That is below the 57% above, because a loaded
-completion also waits behind the other completions of its read and of the
-other ports, 383 ns on average in the merge and 154 ns in the arbiter.
+meets both, with requests at 492 ns and completions at 605 ns at worst
+(19a02df). At the promised load it misses both. The loaded case (``make tb-case
+CASE=tb_latency_load``, seed 53, 300 µs, commit 19a02df) finds 0.7% of
+requests and 17 to 24% of completions within target per port, with completion
+medians of 1.16 to 1.48 µs (18 to 24% and 1.15 to 1.28 µs on 8fa10a6). That is
+below the 57% above, because a loaded completion also waits behind the other
+completions of its read and of the other ports, 442 ns on average in the merge
+and 156 ns in the arbiter.
 
 
 Register map
