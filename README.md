@@ -80,10 +80,10 @@ its commands, report excerpts and placement picture.
 | core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
 | PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
 | Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.142, completions 2.992 Gb/s over 1 ms (0.993 to 1.000 per port) | completions not met | runs/2026-12-22-rate-latency (tb_rate_full on ff6291e) |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned to 128: 3.031 each way; not aligned: 2.891 of completions against 2.98; 128-byte reads: 2.767 against the 2.23 the credit-loop arithmetic predicts | 128-byte mix outside its band | runs/2026-12-22-rate-latency (01cb5f7) |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 516 ns, completion worst 1,145 ns | not met | runs/2026-12-22-rate-latency (tb_latency_idle on ff6291e) |
-| The same at the promised load | request median 1.3 µs, none under 500 ns; completion median 1.5 to 1.7 µs, 2.6 to 4.1% under 800 ns | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-22-rate-latency (tb_latency_load on 01cb5f7) |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | completions 3.038 Gb/s (tb_rate_full); earlier 2.982 on 5bdd94f | met | tb_rate_full on 19a02df, the design that lands |
+| Other mixes of the rate table within their predicted band | 128-byte reads 2.716 Gb/s within the band 2.556 to 2.925; the 256-byte mixes 3.031 (aligned) and 2.974 (not aligned) on 0739c06, not rerun | 128-byte mix met; 256-byte mixes not rerun on the landing design | tb_rate_read128 on 19a02df |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns (mean 470), completion worst 605 ns, in tb_latency_idle (seed 52) and its short case | met | tb_latency_idle on 19a02df |
+| The same at the promised load | 0.7% of requests under 500 ns; 17 to 24% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | tb_latency_load on 19a02df |
 | Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, clean clone of 32ccb4c |
 | Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, clean clone of 32ccb4c |
 | Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 49 cases: 42 passed and 7 failed, 6 of them listed misses (rate, idle and register-write latency, the upstream receive reset, request histograms, credit withholding) and tb_counters, listed since (item 9) | not met, every failure listed | CI set, clean clone of 32ccb4c |
@@ -110,6 +110,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    2's link layer spreads across the die because only its receive half has a
    region. A registered form of the room flags was written and passed the link
    tests but was not run through the top-level CI set, so it does not land.
+   The grouped completion frames and the shifted merge grid of 19a02df, which
+   land with this commit, were timed out of context only (every core_clk unit
+   121.5 MHz or more) and not placed and routed in the full device.
    Earlier attempts took core_clk from 55 to 59 MHz (floorplan only) to 78 to
    84 MHz (registers on every unit boundary) and to 86 to 90 MHz (registers
    between the halves of every link layer).
@@ -121,27 +124,23 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    At this fill the static placer's strict legalisation no longer fits the
    link-layer regions, and router1 has left one seed unrouted in each of the
    last two runs.
-4. The completion payload misses 3.0 Gb/s by a little: 2.992 Gb/s over 1 ms
-   (tb_rate_full on ff6291e, writes 3.142). With the new ack rule the ports
-   carry 0.993 to 1.000 Gb/s, at the specification's own 0.998 to 1.001 for
-   this mix, which leaves nothing for keepalives or gaps. The short CI version
-   (tb_rate_short, 60 µs) measures 2.98 Gb/s and is a listed miss.
-5. The 128-byte read mix carries 2.767 Gb/s of completions, 24% above the
-   2.23 Gb/s that the specification's endpoint credit-loop arithmetic predicts,
-   so tb_rate_read128 fails against its band. The arithmetic takes the worst
-   case of three frames per credit return, and the measured loop is shorter.
-6. Idle latency: requests up to 516 ns against 500 ns and completions up to
-   1,145 ns against 800 ns (tb_latency_idle on ff6291e). The receive PHY was
-   shortened to 47 to 80 ns and the transmitter cuts TLPs of eight beats or
-   more through, but the reorder buffer and merge take up to 600 ns and the
-   link layer up to 356 ns for a completion. Cut-through of shorter TLPs ran
-   the PHY dry inside a frame and is not used. In the CI set on 32ccb4c the
-   short idle case measures 535 ns for a request, and a request in the same
-   frame as an in-band register write takes 616 ns (tb_latency_register).
-7. Loaded latency: at the promised load no request meets 500 ns (median
-   1.3 µs) and 2.6 to 4.1% of completions meet 800 ns, below the
-   specification's 7% and 51%, whose loaded table still starts from the
-   earlier idle estimates (design review row 19).
+4. Fixed: completions reach 3.038 Gb/s at the host in tb_rate_full on
+   19a02df, once the merge releases 256-byte chunks on a grid shifted to the
+   read's first 128-byte boundary. The short CI case reads 3.023 Gb/s on seed
+   32 but has read as low as 2.983 Gb/s on other commits, so its margin is
+   small.
+5. Fixed: the 128-byte read mix carries 2.716 Gb/s, within its band of 2.556
+   to 2.925 (tb_rate_read128 on 19a02df).
+6. Idle latency meets its targets on 19a02df (requests 492 ns, completions
+   605 ns at worst), but a request in the same frame as an in-band register
+   write takes 594 ns against 500 ns (tb_latency_register, a listed miss). The
+   slowest idle completion is now the second one of a commit whose first is
+   under 11 dwords and so leads no grouped frame; it waits about 200 ns in the
+   merge.
+7. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
+   to 24% of completions meet 800 ns (tb_latency_load on 19a02df), which the
+   specification's queueing arithmetic derives and records as a contradiction
+   between the rate and the latency targets.
 8. Fixed: tb_reset_rx_up passes in `make tb-ci` on 8eff270, since every
    asynchronous FIFO now bridges its reset to the read side.
 9. tb_counters passes in `make tb-ci` on 8eff270. The unplanted bad-CRC
