@@ -298,7 +298,10 @@ module phy_tx_core #(
     end
   endfunction
 
-  always @(posedge tx_sclk) check_fetch(rst_n, data_mode, phase && fetch, fresh_ok, fifo_data);
+  // A testbench whose words are not link frames clears check_frames
+  bit check_frames = 1'b1;
+
+  always @(posedge tx_sclk) check_fetch(rst_n && check_frames, data_mode, phase && fetch, fresh_ok, fifo_data);
 `endif
 
 endmodule

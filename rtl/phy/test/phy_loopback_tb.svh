@@ -63,6 +63,9 @@ module phy_loopback_tb;
   logic tx_sclk_phy, rx_sclk_phy;
   logic rx_eclk, rx_sclk, rx_eclk_stop, rx_div_reset;
 
+  // The loopback sends random words, not link frames, so the transmitter's frame check is off
+  initial tx.core.check_frames = 1'b0;
+
   initial begin
     if ($value$plusargs("tx_sclk_shift_ps=%d", tx_sclk_shift_ps)) ;
     if ($value$plusargs("rx_sclk_shift_ps=%d", rx_sclk_shift_ps)) ;
