@@ -55,12 +55,14 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 
 # CI set: targets in one group run side by side. The testbench is built in the
 # first group, so that the cases of the second find it built rather than each
-# building it at once in one folder.
+# building it at once in one folder. The planted faults run beside the
+# top-level cases, which are the two longest checks.
 CI_GROUP1 := tb-build lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
-CI_GROUP2 := tb-ci tb-planted synth
-CI_GROUP3 := pack mutate
+CI_GROUP2 := tb-ci tb-planted synth mutate
+CI_GROUP3 := pack
+CI_TB_JOBS ?= 5
 ci:
-	$(PYTHON) scripts/run_checks.py --jobs $(JOBS) $(CI_GROUP1) : $(CI_GROUP2) : $(CI_GROUP3)
+	TB_JOBS=$(CI_TB_JOBS) $(PYTHON) scripts/run_checks.py --jobs $(JOBS) $(CI_GROUP1) : $(CI_GROUP2) : $(CI_GROUP3)
 
 full:
 	$(PYTHON) scripts/run_checks.py --jobs 4 --log-dir $(BUILD)/full \
