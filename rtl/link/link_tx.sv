@@ -507,7 +507,26 @@ module link_tx
   // hold ends.
   assign out_count     = out_wr - out_rd;
   assign out_queued    = out_count + 4'(tx_word_valid);
-  assign out_room      = out_queued <= 4'(OUT_LOW) + 4'(hold_beats != 2'd1);
+
+  // The room flags are registered from the queue's fill after this cycle, so the engine's
+  // frame choice and ring reads start at a register and not at the queue pointers' subtract.
+  // The fill counts the boundary stage too, which makes it out_wr - out_sent.
+  logic [3:0] queued_next;
+  logic       room_low, room_high;
+
+  assign queued_next = out_wr + 4'(out_push) - out_sent - 4'(tx_word_valid && tx_word_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_low  <= 1'b1;
+      room_high <= 1'b1;
+    end else begin
+      room_low  <= queued_next <= 4'(OUT_LOW);
+      room_high <= queued_next <= 4'(OUT_LOW) + 4'd1;
+    end
+  end
+
+  assign out_room = room_low || (hold_beats != 2'd1 && room_high);
 
   always_ff @(posedge clk) begin
     if (out_push) out_mem[out_wr[2:0]] <= out_data;
@@ -1139,6 +1158,10 @@ module link_tx
 
   cut_fed: assert property (@(posedge clk) disable iff (!rst_n || clear || !accept || starve_expected) !abandon)
     else $error("link_tx: a cut-through frame ran out of beats and was abandoned");
+
+  room_exact: assert property (@(posedge clk) disable iff (!rst_n)
+                               out_room == (out_queued <= 4'(OUT_LOW) + 4'(hold_beats != 2'd1)))
+    else $error("link_tx: the registered room flag differs from the queue's fill");
 
   cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
     else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
