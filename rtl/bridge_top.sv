@@ -285,17 +285,24 @@ module bridge_top
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     // While the upstream link is down or flushing, non-posted work for it is dropped
-    logic purge_replica, enabled_up_replica, clear_replica;
+    // The tracker and the merge of a port get copies of their own, loaded in the
+    // same cycle, so each copy is placed beside the logic it feeds.
+    logic purge_replica, purge_merge_replica, enabled_up_replica, enabled_up_merge_replica;
+    logic clear_replica;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        purge_replica      <= 1'b1;
-        enabled_up_replica <= 1'b0;
-        clear_replica      <= 1'b0;
+        purge_replica            <= 1'b1;
+        purge_merge_replica      <= 1'b1;
+        enabled_up_replica       <= 1'b0;
+        enabled_up_merge_replica <= 1'b0;
+        clear_replica            <= 1'b0;
       end else begin
-        purge_replica      <= up_purge;
-        enabled_up_replica <= link_up[p + 1] && cfg_port_enable[p];
-        clear_replica      <= clear_counters;
+        purge_replica            <= up_purge;
+        purge_merge_replica      <= up_purge;
+        enabled_up_replica       <= link_up[p + 1] && cfg_port_enable[p];
+        enabled_up_merge_replica <= link_up[p + 1] && cfg_port_enable[p];
+        clear_replica            <= clear_counters;
       end
     end
 
@@ -322,6 +329,8 @@ module bridge_top
       .err_ready        (error_ready[p]),
       .link_up          (enabled_up_replica),
       .up_flush         (purge_replica),
+      .link_up_merge    (enabled_up_merge_replica),
+      .up_flush_merge   (purge_merge_replica),
       .np_limit         (cfg_np_limit[p]),
       .bridge_id        (cfg_bridge_id),
       .clear_counters   (clear_replica),

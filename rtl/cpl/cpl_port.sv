@@ -36,6 +36,9 @@ module cpl_port
 
   input  logic         link_up,
   input  logic         up_flush,
+  // The same two signals for the merge, from registers of their own loaded in the same cycle
+  input  logic         link_up_merge,
+  input  logic         up_flush_merge,
   input  logic [8:0]   np_limit,
   input  logic [15:0]  bridge_id,
   input  logic         clear_counters,
@@ -111,7 +114,7 @@ module cpl_port
     .frame_seq, .seq_tag, .seq_chunk, .seq_entry, .ring_addr, .ring_stamp,
     .err_beat, .err_valid, .err_ready,
     .stage_valid, .stage_desc, .stage_take,
-    .bridge_id, .link_up, .up_flush, .pipe_idle,
+    .bridge_id, .link_up (link_up_merge), .up_flush (up_flush_merge), .pipe_idle,
     .run, .port_flush, .sweep_active, .ca_event, .ur_event
   );
 

@@ -41,7 +41,7 @@ module tb_cpl;
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
     .cpl_beat, .cpl_valid, .cpl_ready (cpl_ready && !port_flush),
     .err_beat, .err_valid, .err_ready (err_ready && !port_flush),
-    .link_up (port_link_up), .up_flush (port_flush), .np_limit, .bridge_id (BRIDGE_ID), .clear_counters (1'b0),
+    .link_up (port_link_up), .up_flush (port_flush), .link_up_merge (port_link_up), .up_flush_merge (port_flush), .np_limit, .bridge_id (BRIDGE_ID), .clear_counters (1'b0),
     .tags_in_use, .tag_hwm, .quarantined, .sweep_active, .retrain_req,
     .ca_count, .ur_count, .bytecount_errors, .unexpected
   );
