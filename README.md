@@ -71,15 +71,15 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 85.06, 81.31, 82.00 and 80.87 MHz on seeds 1 to 4 of 8eff270's netlist (worst path in port 2's link transmitter output queue, 15 cells); 89.21, 89.90, 88.78 and 86.04 MHz on seeds 1 to 4 of the earlier netlist of a7bdb71 | not met | runs/2026-12-22-full-pnr-8, runs/2026-12-22-full-pnr-7 |
-| tx_sclk 150 MHz | 178.7 to 190.2 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
-| rx_sclk 150 MHz, four links | 175.0 to 231.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
-| reg_clk 25 MHz | 76.5 to 81.8 MHz on the six routed seeds | met | runs/2026-12-22-full-pnr-5 |
-| Hold | no hold violation printed on any routed seed | met as nextpnr reports it | runs/2026-12-21-full-pnr-1, -2 and -4, runs/2026-12-22-full-pnr-5 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on the six routed seeds (receive base_reset 1.37 to 1.93 ns against 6.67), after two rows of the register file were made to name their registers as synthesis now calls them | met on the routed seeds | runs/2026-12-22-full-pnr-5 |
+| core_clk 90 MHz in the full device | 90.69, 92.75, 89.01 and 94.98 MHz on seeds 1 to 4 of 0301ec3's netlist; the committed seed and seeds 2 and 4 meet it, seed 3 misses by 0.16 ns | met on the committed seed and two others | runs/2026-12-22-full-pnr-9 |
+| tx_sclk 150 MHz | 162.97 to 168.75 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
+| rx_sclk 150 MHz, four links | 172.2 to 227.2 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
+| reg_clk 25 MHz | 75.44 to 76.12 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
+| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-22-full-pnr-9 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on the four seeds, every arc of the netlist listed | met | runs/2026-12-22-full-pnr-9 |
 | core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
 | PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
-| Size | 49,522 LUT4, 3,724 CCU2C, 1,155 LUT RAM, 36,103 FF, 109 EBR in synthesis; 66,802 logic cells after packing (79.9%) against the plan's 58% | over the estimate | `make synth` on c19b334 |
+| Size | 51,210 LUT4, 3,926 CCU2C, 1,160 LUT RAM, 37,228 FF, 109 EBR in synthesis; 69,124 logic cells after packing (82%) against the plan's 58% | over the estimate | `make synth` on 0301ec3, runs/2026-12-22-full-pnr-9 |
 | 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | completions 3.038 Gb/s (tb_rate_full); earlier 2.982 on 5bdd94f | met | tb_rate_full on 19a02df, the design that lands |
 | Other mixes of the rate table within their predicted band | 128-byte reads 2.716 Gb/s within the band 2.556 to 2.925; the 256-byte mixes 3.031 (aligned) and 2.974 (not aligned) on 0739c06, not rerun | 128-byte mix met; 256-byte mixes not rerun on the landing design | tb_rate_read128 on 19a02df |
 | Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns (mean 470), completion worst 605 ns, in tb_latency_idle (seed 52) and its short case | met | tb_latency_idle on 19a02df |
@@ -92,7 +92,7 @@ its commands, report excerpts and placement picture.
 | Line coverage 90% | 98.2% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.2% over the full-length runs alone | met for the CI set | `make tb-cov` and `make tb-cov-full` on d3a3086 |
 | Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on the netlist of c19b334 |
 | Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on d3a3086 |
-| Bitstream packs | `make bitstream` packs the committed seed of 27ea173's netlist (1,543,927 bytes, not committed) | packs; the seed misses core_clk | runs/2026-12-22-full-pnr-5 |
+| Bitstream packs | `make bitstream` packs the committed seed of 0301ec3's netlist (1,564,942 bytes, not committed) | met | runs/2026-12-22-full-pnr-9 |
 | Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 32ccb4c |
 
 ## Known issues
@@ -100,30 +100,27 @@ its commands, report excerpts and placement picture.
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk does not close in the full device. The landing netlist (8eff270)
-   reaches 80.87 to 85.06 MHz on four seeds (runs/2026-12-22-full-pnr-8),
-   down from 86.04 to 89.90 MHz on the netlist of a7bdb71
-   (runs/2026-12-22-full-pnr-7, seed 2 one endpoint over by 0.01 ns). The
-   worst path of every seed of the landing netlist runs from port 2's link
-   transmitter output queue pointers through the fill subtract and room compare
-   into the ring read enable, 15 cells with 9.0 to 9.6 ns of routing, and port
-   2's link layer spreads across the die because only its receive half has a
-   region. A registered form of the room flags was written and passed the link
-   tests but was not run through the top-level CI set, so it does not land.
-   The grouped completion frames and the shifted merge grid of 19a02df, which
-   land with this commit, were timed out of context only (every core_clk unit
-   121.5 MHz or more) and not placed and routed in the full device.
-   Earlier attempts took core_clk from 55 to 59 MHz (floorplan only) to 78 to
-   84 MHz (registers on every unit boundary) and to 86 to 90 MHz (registers
-   between the halves of every link layer).
-2. No seed passes the release rule, because core_clk misses on every seed.
-3. The design is larger than the plan: 66,802 logic cells after packing (79.9%
-   of the device, c19b334) against the plan's 58%. The pipelining of this
-   work, cut-through transmit, exact completion stamps and the in-band write
-   queue added about 4,000 cells to the 62,805 of runs/2026-12-21-full-pnr-4.
-   At this fill the static placer's strict legalisation no longer fits the
-   link-layer regions, and router1 has left one seed unrouted in each of the
-   last two runs.
+1. core_clk closes with little margin. The netlist of 0301ec3 meets 90 MHz
+   on the committed seed (90.69 MHz) and on seeds 2 and 4 (92.75, 94.98), and
+   misses by 0.16 ns on seed 3 (89.01 MHz, four endpoints), in
+   runs/2026-12-22-full-pnr-9. Its worst paths run from the merge's copies of
+   the upstream purge and of the port's link state into the merge state (12 to
+   17 cells) and through the upstream receiver's two-word framer (14 cells),
+   with 70 to 79% of each path in routing. Earlier netlists reached 55 to 59
+   MHz (floorplan only), 78 to 84 MHz (registers on every unit boundary), 86 to
+   90 MHz (registers between the halves of every link layer) and 81 to 85 MHz
+   (cut-through of every TLP, runs/2026-12-22-full-pnr-8).
+2. Seed 3 of the four misses core_clk, so a change of the netlist can move the
+   committed seed across the target. Every later netlist must be placed and
+   routed again before it lands.
+3. The design is larger than the plan: 69,124 logic cells after packing (82%
+   of the device, 0301ec3) against the plan's 58%. The pipelining for timing,
+   cut-through transmit, grouped completion frames, exact completion stamps and
+   the in-band write queue added about 6,300 cells to the 62,805 of
+   runs/2026-12-21-full-pnr-4. At this fill the static placer's strict
+   legalisation does not fit regions around whole link layers well (88.3 and
+   89.8 MHz against 90.7 and 92.8 with the receive halves only, in
+   runs/2026-12-22-full-pnr-9).
 4. Fixed: completions reach 3.038 Gb/s at the host in tb_rate_full on
    19a02df, once the merge releases 256-byte chunks on a grid shifted to the
    read's first 128-byte boundary. The short CI case reads 3.023 Gb/s on seed
