@@ -925,7 +925,7 @@
   endtask
 
   // Every register over SPI against the same register in-band, on a quiet bridge. This
-  // takes about 1.4 ms of simulated time at 13 us per SPI read, too long for CI.
+  // takes under 3 ms of simulated time for 182 registers at 13 us per SPI read, too long for CI.
   task automatic case_regs_spi_all();
     bit ok;
     check_reg_t rw[$];
