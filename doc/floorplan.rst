@@ -118,6 +118,8 @@ link layer (``FLOORPLAN_LINKS=whole``) or only its receive half
 85 MHz without regions (runs/2026-12-22-full-pnr-6). The receive half is the
 smaller constraint and leaves the transmit half free to sit between the decode
 queues and the transmit pads, so it is the default, and ``FLOORPLAN_LINKS=off``
-leaves the regions out.
+leaves the regions out. On the netlist of 0301ec3 the receive halves gave
+89.0 to 95.0 MHz on four seeds and the whole link layers 88.3 and 89.8 MHz on
+two (runs/2026-12-22-full-pnr-9), so the default stays.
 
 The run records under ``runs/`` give the figures of each run and its worst paths.
