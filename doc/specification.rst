@@ -1051,13 +1051,16 @@ been handed to the arbiter (or its error completion has), never when the last
 piece arrives. Until then the entry can still answer for unsent bytes if the
 link is lost.
 
-The top level registers link_up and up_flush beside each port, so the port sees
-a link loss or an upstream flush one core cycle after its link layer reports it.
-In that cycle the tracker can still allocate, and the new request can enter the
+The top level registers link_up and up_flush twice on their way to each port,
+once in a register shared by the ports and once beside each port, so the port
+sees a link loss or an upstream flush two core cycles after its link layer
+reports it, as decode does. The arbiter's copy of up_flush comes from the same
+shared register and changes in the same cycle as the ports' copies. In those two
+cycles the tracker can still allocate, and a new request can enter the
 buffer of a link that is already down. The buffer is emptied when the port sees
 the loss, and the sweep answers the request with CA like any other outstanding
 one. After an upstream flush such a request is abandoned with the others. A
-frame that commits in that cycle still updates the counts, and its pieces count
+frame that commits in those cycles still updates the counts, and its pieces count
 as received.
 
 Reorder buffer

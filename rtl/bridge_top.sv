@@ -212,11 +212,12 @@ module bridge_top
 
   // Link state for each destination
   // Link state and the upstream purge leave one register per destination, so
-  // no control net crosses the die into logic. Decode, the ports and the
-  // arbiter see each change one cycle after the link layer reports it.
-  logic                 up_purge;
+  // no control net crosses the die into logic. Decode registers its copies once
+  // more, and the ports and the arbiter take theirs from a middle register, so
+  // all of them see each change two cycles after the link layer reports it.
+  logic                 up_purge, up_purge_middle;
   logic [1:0]           up_state_replica;
-  logic [NUM_PORTS-1:0] port_up_replica;
+  logic [NUM_PORTS-1:0] port_up_replica, port_enabled_middle;
   logic                 arbiter_purge_replica;
 
   assign up_purge = !link_up[0] || link_flush_done[0];
@@ -225,11 +226,15 @@ module bridge_top
     if (!core_rst_n) begin
       up_state_replica      <= 2'b00;
       port_up_replica       <= '0;
+      up_purge_middle       <= 1'b1;
+      port_enabled_middle   <= '0;
       arbiter_purge_replica <= 1'b1;
     end else begin
       up_state_replica      <= {link_flush_done[0], link_up[0]};
       port_up_replica       <= link_up[NUM_LINKS-1:1];
-      arbiter_purge_replica <= up_purge;
+      up_purge_middle       <= up_purge;
+      port_enabled_middle   <= link_up[NUM_LINKS-1:1] & cfg_port_enable;
+      arbiter_purge_replica <= up_purge_middle;
     end
   end
 
@@ -298,10 +303,10 @@ module bridge_top
         enabled_up_merge_replica <= 1'b0;
         clear_replica            <= 1'b0;
       end else begin
-        purge_replica            <= up_purge;
-        purge_merge_replica      <= up_purge;
-        enabled_up_replica       <= link_up[p + 1] && cfg_port_enable[p];
-        enabled_up_merge_replica <= link_up[p + 1] && cfg_port_enable[p];
+        purge_replica            <= up_purge_middle;
+        purge_merge_replica      <= up_purge_middle;
+        enabled_up_replica       <= port_enabled_middle[p];
+        enabled_up_merge_replica <= port_enabled_middle[p];
         clear_replica            <= clear_counters;
       end
     end

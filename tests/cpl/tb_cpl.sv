@@ -46,11 +46,15 @@ module tb_cpl;
     .ca_count, .ur_count, .bytecount_errors, .unexpected
   );
 
-  // The top level registers link_up and up_flush beside the port, and the arbiter takes nothing
-  // while the flush is high
+  // The top level registers link_up and up_flush twice on their way to the port, and the arbiter
+  // takes nothing while the flush is high
+  logic middle_link_up, middle_flush;
+
   always_ff @(posedge clk) begin
-    port_link_up <= link_up;
-    port_flush <= up_flush;
+    middle_link_up <= link_up;
+    middle_flush <= up_flush;
+    port_link_up <= middle_link_up;
+    port_flush <= middle_flush;
   end
 
   // Results
@@ -895,8 +899,8 @@ module tb_cpl;
   endtask
 
   // Upstream flushes at every offset against allocations and commits in every cycle. The port sees
-  // the flush a cycle after the host side, so a completion may still finish in that cycle and an
-  // allocation may still be made.
+  // the flush two cycles after the host side, so a completion may still finish in those cycles and
+  // an allocation may still be made.
   task automatic case_flush_edge();
     reset_dut();
     np_limit = 9'd60;
@@ -935,7 +939,7 @@ module tb_cpl;
     finish_case(1);
   endtask
 
-  // Link losses at every offset; the port sees each loss a cycle after the link, so a request may
+  // Link losses at every offset; the port sees each loss two cycles after the link, so a request may
   // still leave for a link that is gone and is then answered by the sweep
   task automatic case_link_edge();
     reset_dut();
