@@ -132,8 +132,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 5. Fixed: the 128-byte read mix carries 2.716 Gb/s, within its band of 2.556
    to 2.925 (tb_rate_read128 on 19a02df).
 6. Idle latency meets its targets on 19a02df (requests 492 ns, completions
-   605 ns at worst), but a request in the same frame as an in-band register
-   write takes 594 ns against 500 ns (tb_latency_register, a listed miss). The
+   605 ns at worst). A request in the same frame as an in-band register write
+   takes 486 ns at worst on 5249105 (tb_latency_register), since decode routes
+   it by its own working copy of the configuration (594 ns before). The
    slowest idle completion is now the second one of a commit whose first is
    under 11 dwords and so leads no grouped frame; it waits about 200 ns in the
    merge.
