@@ -48,6 +48,8 @@ tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
 still run and are reported with their reason, but do not fail the run, and a
 listed case that passes fails it, so the list stays current.
+On a clean clone of 4f88124 with an empty HOME the whole set took 1,164 s on
+this machine's 15 cores, with 16 checks passed and none failed.
 
 | Target | What it runs |
 |---|---|
@@ -77,42 +79,47 @@ its commands, report excerpts and placement picture.
 | reg_clk 25 MHz | 75.44 to 76.12 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
 | Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-22-full-pnr-9 |
 | Crossings within their routed bounds | all 44 crossings listed and within bound on the four seeds, every arc of the netlist listed | met | runs/2026-12-22-full-pnr-9 |
-| core_clk units out of context at 120 MHz | link layer 124.9 to 136.8 (both ports, b698247); tracker 125.0 to 139.5, merge 155.6 to 157.2, reorder read path 180 to 184, whole port 130.2 to 133.5 (43ac737); decode 148.6 on seed 1 of db08643 (its seeds 2 and 3 were stopped) and 143.1 to 152.5 on the code just before it, arbiter 136.8 to 137.7 and register core 139.7 to 144.5 (09e1b7b) | met | runs/2026-12-21-ooc-link, runs/2026-12-21-ooc-cpl-replicas, `make core-ooc` on the commits named |
-| PHY out of context at 200 MHz | receive 216.5 to 242.1, transmit 216.5 to 238.8 MHz, both lane counts | met | `make phy-ooc` on 402b70e |
+| core_clk units out of context at 120 MHz | link layer 135.8 to 141.8 (upstream) and 130.3 to 134.8 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 142.6 to 150.1, arbiter 173.3 to 197.3, register core 133.5 to 135.9, three seeds each | met | `make link-ooc`, `make cpl-ooc` and `make core-ooc` on 0301ec3, runs/2026-12-22-full-pnr-9 |
+| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of 0301ec3 |
 | Size | 51,210 LUT4, 3,926 CCU2C, 1,160 LUT RAM, 37,228 FF, 109 EBR in synthesis; 69,124 logic cells after packing (82%) against the plan's 58% | over the estimate | `make synth` on 0301ec3, runs/2026-12-22-full-pnr-9 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | completions 3.038 Gb/s (tb_rate_full); earlier 2.982 on 5bdd94f | met | tb_rate_full on 19a02df, the design that lands |
-| Other mixes of the rate table within their predicted band | 128-byte reads 2.716 Gb/s within the band 2.556 to 2.925; the 256-byte mixes 3.031 (aligned) and 2.974 (not aligned) on 0739c06, not rerun | 128-byte mix met; 256-byte mixes not rerun on the landing design | tb_rate_read128 on 19a02df |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns (mean 470), completion worst 605 ns, in tb_latency_idle (seed 52) and its short case | met | tb_latency_idle on 19a02df |
-| The same at the promised load | 0.7% of requests under 500 ns; 17 to 24% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | tb_latency_load on 19a02df |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros pass; limits can be set so that 227 completions are owed (design review row 23) | met in simulation for the limits tested | CI set, clean clone of 32ccb4c |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass, except the upstream receive reset, where the FIFO hands the core one beat in the two cycles the reset takes to reach its reader | upstream receive reset not met | CI set, clean clone of 32ccb4c |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 49 cases: 42 passed and 7 failed, 6 of them listed misses (rate, idle and register-write latency, the upstream receive reset, request histograms, credit withholding) and tb_counters, listed since (item 9) | not met, every failure listed | CI set, clean clone of 32ccb4c |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 32ccb4c |
-| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link` on 6577956 (model/link.m unchanged since) and `make model-tracker` on 43ac737 |
-| Line coverage 90% | 98.2% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.2% over the full-length runs alone | met for the CI set | `make tb-cov` and `make tb-cov-full` on d3a3086 |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on the netlist of c19b334 |
-| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on d3a3086 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-22-rate-3, `make tb-full` on 71230e8 |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-22-rate-3, `make tb-full` on 71230e8 |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 594 ns (tb_latency_register) | met, except behind a register write | runs/2026-12-22-rate-3; tb_latency_register in the CI set, clean clone of 4f88124 |
+| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-22-rate-3, tb_latency_load on 71230e8 |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of 4f88124 |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of 4f88124 |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases: 51 passed, 1 listed miss (tb_latency_register) | not met, the failure listed | CI set, clean clone of 4f88124 |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 4f88124 |
+| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link model-link-bug model-tracker model-tracker-bug` on 2aba672, whose models and tracker are those of 0301ec3 |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.9% over the full-length runs alone, 98.7% with both | met for the CI set | `make tb-cov` and `make tb-cov-full` on 71230e8 |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on 71230e8, whose netlist is that of runs/2026-12-22-full-pnr-9 |
+| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on 71230e8 |
 | Bitstream packs | `make bitstream` packs the committed seed of 0301ec3's netlist (1,564,942 bytes, not committed) | met | runs/2026-12-22-full-pnr-9 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 32ccb4c |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 4f88124 |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk closes with little margin. The netlist of 0301ec3 meets 90 MHz
-   on the committed seed (90.69 MHz) and on seeds 2 and 4 (92.75, 94.98), and
-   misses by 0.16 ns on seed 3 (89.01 MHz, four endpoints), in
-   runs/2026-12-22-full-pnr-9. Its worst paths run from the merge's copies of
-   the upstream purge and of the port's link state into the merge state (12 to
-   17 cells) and through the upstream receiver's two-word framer (14 cells),
-   with 70 to 79% of each path in routing. Earlier netlists reached 55 to 59
-   MHz (floorplan only), 78 to 84 MHz (registers on every unit boundary), 86 to
-   90 MHz (registers between the halves of every link layer) and 81 to 85 MHz
-   (cut-through of every TLP, runs/2026-12-22-full-pnr-8).
-2. Seed 3 of the four misses core_clk, so a change of the netlist can move the
-   committed seed across the target. Every later netlist must be placed and
-   routed again before it lands.
+1. core_clk closes with little margin. The netlist of 0301ec3, which is the
+   design that lands, meets 90 MHz on the committed seed (90.69 MHz) and on
+   seeds 2 and 4 (92.75, 94.98), and misses by 0.16 ns on seed 3 (89.01 MHz,
+   four endpoints), in runs/2026-12-22-full-pnr-9. Its worst paths run from
+   the merge's copies of the upstream purge and of the port's link state into
+   the merge state (12 to 17 cells) and through the upstream receiver's
+   two-word framer (14 cells), with 70 to 79% of each path in routing. Earlier
+   netlists reached 55 to 59 MHz (floorplan only), 78 to 84 MHz (registers on
+   every unit boundary), 86 to 90 MHz (registers between the halves of every
+   link layer) and 81 to 85 MHz (cut-through of every TLP,
+   runs/2026-12-22-full-pnr-8).
+2. The committed seed's margin is 0.08 ns, so a change of the netlist can move
+   it across the target. The next netlist (e404ca2, with a middle register for
+   the purge and decode's working configuration copy) missed on the committed
+   seed at 85.00 MHz and met on seeds 3 and 4 (runs/2026-12-22-full-pnr-10),
+   with the upstream receiver's framer, 14 cells in one cycle, as the single
+   failing endpoint. Every later netlist must be placed and routed again
+   before it lands, and the framer is the next path to shorten.
 3. The design is larger than the plan: 69,124 logic cells after packing (82%
    of the device, 0301ec3) against the plan's 58%. The pipelining for timing,
    cut-through transmit, grouped completion frames, exact completion stamps and
@@ -120,71 +127,58 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    runs/2026-12-21-full-pnr-4. At this fill the static placer's strict
    legalisation does not fit regions around whole link layers well (88.3 and
    89.8 MHz against 90.7 and 92.8 with the receive halves only, in
-   runs/2026-12-22-full-pnr-9).
-4. Fixed: completions reach 3.038 Gb/s at the host in tb_rate_full on
-   19a02df, once the merge releases 256-byte chunks on a grid shifted to the
-   read's first 128-byte boundary. The short CI case reads 3.023 Gb/s on seed
-   32 but has read as low as 2.983 Gb/s on other commits, so its margin is
-   small.
-5. Fixed: the 128-byte read mix carries 2.716 Gb/s, within its band of 2.556
-   to 2.925 (tb_rate_read128 on 19a02df).
-6. Idle latency meets its targets on 19a02df (requests 492 ns, completions
-   605 ns at worst), but a request in the same frame as an in-band register
-   write takes 594 ns against 500 ns (tb_latency_register, a listed miss). The
-   slowest idle completion is now the second one of a commit whose first is
-   under 11 dwords and so leads no grouped frame; it waits about 200 ns in the
-   merge.
-7. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
-   to 24% of completions meet 800 ns (tb_latency_load on 19a02df), which the
+   runs/2026-12-22-full-pnr-9). No unit was reduced in this work.
+4. A request in the same frame as an in-band register write takes up to 594 ns
+   against 500 ns (tb_latency_register, a listed miss), because decode holds
+   the request until the write's frame has committed and the write is in the
+   core's copy of the configuration. A working copy in decode, applied as the
+   write is read and restored on an abort, brought it to 486 ns and passed the
+   CI set's top-level cases and new decode unit cases (5249105 and 39075e1,
+   kept in the history), but its netlist missed core_clk on the committed seed
+   (item 2). That design also leaves the BRIDGE_ID carried by a read in the
+   same frame as a BRIDGE_ID write free to be the old or the new one.
+5. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
+   to 24% of completions meet 800 ns (tb_latency_load, 71230e8), which the
    specification's queueing arithmetic derives and records as a contradiction
-   between the rate and the latency targets.
-8. Fixed: tb_reset_rx_up passes in `make tb-ci` on 8eff270, since every
-   asynchronous FIFO now bridges its reset to the read side.
-9. tb_counters passes in `make tb-ci` on 8eff270. The unplanted bad-CRC
-   frames were not seen again after the transmitter's beat deadlines were
-   derived, but no long run was made to show they are gone.
-10. Fixed: tb_histogram passes in `make tb-ci` on 8eff270.
-11. tb_port_down_rate passes in `make tb-ci` on 8eff270.
-12. Fixed: tags in use are capped at 128, and tb_limit_sweep passes in
-    `make tb-ci` on 8eff270.
-13. Fixed: a read during a counter clear returns 0, and tb_clear_read
-    passes in `make tb-ci` on 8eff270.
-14. With the promised mix the bridge acks almost every endpoint completion
-    frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
-    the request-direction arithmetic leaves out (design review row 20).
-15. The upstream posted credits are shared by the three ports, so an endpoint
-    that withholds its credits blocks posted writes to the other ports at the
-    host (doc/interface.rst states this). Writes to a down or disabled port are
-    dropped at decode and no longer hold the credits.
-16. The link transmitter relies on the PHY's FIFO holding two or three beats
+   between the rate and the latency targets. The case stays a listed miss.
+6. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
+   71230e8), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed 32 and
+   has read as low as 2.983 Gb/s on other commits.
+7. The slowest idle completion is the second one of a commit whose first is
+   under 11 dwords and so leads no grouped frame. It waits about 200 ns in the
+   merge, and the worst idle completion is 605 ns against 800.
+8. With the promised mix the bridge acks almost every endpoint completion
+   frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
+   the request-direction arithmetic leaves out (design review row 20).
+9. The upstream posted credits are shared by the three ports, so an endpoint
+   that withholds its credits blocks posted writes to the other ports at the
+   host (doc/interface.rst states this). Writes to a down or disabled port are
+   dropped at decode and no longer hold the credits.
+10. The link transmitter relies on the PHY's FIFO holding two or three beats
     when a frame starts, because its CRC word follows the last TLP beat three
     core cycles later. An underrun would cost a bad-CRC frame and a replay, not
-    wrong data. The top-level idle case saw none after cut-through was limited
-    to TLPs of eight beats or more, but item 9 may be one.
-17. The link counters are counted in the register file's RAM and lag the
+    wrong data. No far end counted a bad CRC in the full-length runs on
+    71230e8 (tb_traffic/long with 9,017 requests and the four rate mixes).
+11. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
     in-band configuration writes are queued, up to 6.4 µs.
-18. Hold is checked by nextpnr's convention of printing only failing hold
+12. Hold is checked by nextpnr's convention of printing only failing hold
     paths. The transfer from SCLK to ECLK inside the gearboxes is not timed by
     nextpnr and stays an assumed figure in the timing budgets; the gearbox
     models stop on an SCLK edge more than 1.2 ns from an ECLK edge.
-19. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
+13. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
     fails safe, and the requirement is 8 UI; the PHY loopback passes 28 UI.
-20. The three-fault run of the link model takes about 126 s of its 160 s limit
-    on an idle machine, so on a loaded machine it can time out, which counts as
-    a failure.
-21. The full-length runs reach 93.2% of the lines alone; SPI, register,
-    link-loss and sweep lines are reached only by the short cases.
-    link_crc32.sv stays at 18.2% because its matrix function runs at
-    elaboration.
-22. The completion stamps are exact while fewer than 1,023 frames commit after
+14. The three-fault run of the link model took 139 s of its 160 s limit
+    (`make model-link`), so on a loaded machine it can time out, which counts
+    as a failure.
+15. The full-length runs reach 93.9% of the lines alone (`make tb-cov-full` on
+    71230e8). Below 90% on their own are cpl_port.sv (81.8%), link_layer.sv
+    (87.9%) and reg_bank.sv (89.1%), whose missed lines the short cases
+    reach (100%, 100% and 98.4% in `make tb-cov`). link_crc32.sv stays at 18.2% because its matrix
+    function runs at elaboration.
+16. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-23. The CI set took 1,034 s on a clean clone of 70896ab, after the
-    testbench's coroutine files were compiled at -O0. `make tb-ci` on 8eff270
-    gave 50 passed and 2 listed misses (tb_latency_register 594 ns,
-    tb_latency_idle/short completions 1,061 ns). No CI run was made on the
-    landing commit itself.
-24. The heap placer cannot place this design with its regions: it stops at its
+17. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
