@@ -2,11 +2,12 @@
 //
 // Each upstream request is checked, routed by address to the register window,
 // a port window or nowhere, and written at once into the queue of its target,
-// where its frame's commit makes it visible and an abort removes it again. A
-// register write waits for its frame's commit and for the register file to
-// finish it, shadow included, before decode reads the next request, so that
-// request sees the new windows. Unclaimed reads get an Unsupported Request
-// completion, and every freed receive slot returns an upstream credit.
+// where its frame's commit makes it visible and an abort removes it again.
+// Routing uses decode's own working copy of the configuration, which takes an
+// in-band register write as soon as decode reads it, while the write itself
+// waits in the register access queue for its frame's commit like any request.
+// Unclaimed reads get an Unsupported Request completion, and every freed
+// receive slot returns an upstream credit.
 module decode_queues
   import bridge_pkg::*;
 #(
@@ -74,49 +75,83 @@ module decode_queues
 );
 
   typedef enum logic [3:0] {
-    S_DESC0, S_DESC1, S_PW0, S_PW1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA, S_BWAIT, S_BWRITE
+    S_DESC0, S_DESC1, S_PW0, S_PW1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA
   } state_t;
 
-  localparam int UR_W   = 10 + 13 + 16 + 8 + 3 + 3;
-  localparam int B0Q_W  = 11 + 16 + 8 + 3 + 3;
+  localparam int UR_FIELDS_W = 10 + 13 + 16 + 8 + 3 + 3;
+  localparam int UR_W        = UR_FIELDS_W + 16;
+  localparam int ACC_W       = 1 + 11 + 32;
+  localparam int READ_W      = 10 + 16 + 8 + 3 + 3;
 
   state_t state;
 
+  // Configuration as decode reads it
+  typedef struct packed {
+    logic [63:13]               bar0_base;
+    logic [15:0]                bridge_id;
+    logic [NUM_PORTS-1:0]       port_enable;
+    logic [NUM_PORTS-1:0][63:2] port_base;
+    logic [NUM_PORTS-1:0][63:2] port_limit;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = '{bar0_base: '0, bridge_id: '0, port_enable: '0,
+                                       port_base: '1, port_limit: '0};
+
+  // The write as the register file's core side applies it to the committed copy
+  function automatic config_t apply_write(input config_t c, input logic [12:2] a, input logic [31:0] d);
+    config_t r;
+    r = c;
+    case (a)
+      11'h002: r.port_enable      = d[NUM_PORTS-1:0];
+      11'h004: r.bar0_base[31:13] = d[31:13];
+      11'h005: r.bar0_base[63:32] = d;
+      11'h006: r.bridge_id        = d[15:0];
+      default:
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (a[12:5] == 8'(2 + p)) begin
+            case (a[4:2])
+              3'd0: r.port_base[p][31:2]   = d[31:2];
+              3'd1: r.port_base[p][63:32]  = d;
+              3'd2: r.port_limit[p][31:2]  = d[31:2];
+              3'd3: r.port_limit[p][63:32] = d;
+              default: ;
+            endcase
+          end
+        end
+    endcase
+    return r;
+  endfunction
+
   // Inputs from other units are registered before they fan out
-  logic                       purge, up_link_q, cfg_ready;
-  logic [63:13]               bar0_base_q;
-  logic [NUM_PORTS-1:0][63:2] port_base_q, port_limit_q;
-  logic [NUM_PORTS-1:0]       port_enable_q, port_up;
-  logic [15:0]                bridge_id_q;
+  logic                 purge, up_link_q, cfg_ready;
+  logic [NUM_PORTS-1:0] port_up, route_up;
+  config_t              committed_in, committed, working;
+
+  assign committed_in = '{bar0_base: bar0_base, bridge_id: bridge_id, port_enable: port_enable,
+                          port_base: port_base, port_limit: port_limit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      purge         <= 1'b1;
-      up_link_q     <= 1'b0;
-      cfg_ready     <= 1'b0;
-      bar0_base_q   <= '0;
-      port_base_q   <= '1;
-      port_limit_q  <= '0;
-      port_enable_q <= '0;
-      port_up       <= '0;
-      bridge_id_q   <= '0;
+      purge     <= 1'b1;
+      up_link_q <= 1'b0;
+      cfg_ready <= 1'b0;
+      committed <= CONFIG_RESET;
+      port_up   <= '0;
+      route_up  <= '0;
     end else begin
-      purge         <= !up_link_up || up_flush_done;
-      up_link_q     <= up_link_up;
-      cfg_ready     <= cfg_valid;
-      bar0_base_q   <= bar0_base;
-      port_base_q   <= port_base;
-      port_limit_q  <= port_limit;
-      port_enable_q <= port_enable;
-      port_up       <= port_link_up & port_enable_q;
-      bridge_id_q   <= bridge_id;
+      purge     <= !up_link_up || up_flush_done;
+      up_link_q <= up_link_up;
+      cfg_ready <= cfg_valid;
+      committed <= committed_in;
+      port_up   <= port_link_up & committed.port_enable;
+      route_up  <= port_link_up & working.port_enable;
     end
   end
 
   // Receive buffer
   tlp_beat_t head;
   logic      head_valid, head_pop, beat_pop;
-  logic      end_known, end_commit, end_reached;
+  logic      unused_end_known, end_commit, end_reached;
   logic [STAMP_W-1:0] end_stamp, frame_stamp;
   logic      rx_empty, rx_overflow;
   logic      apply_commit, apply_abort;
@@ -133,7 +168,7 @@ module decode_queues
     .head_valid  (head_valid),
     .head_pop    (head_pop),
     .beat_done   (beat_pop),
-    .end_known   (end_known),
+    .end_known   (unused_end_known),
     .end_commit  (end_commit),
     .end_stamp   (end_stamp),
     .end_reached (end_reached),
@@ -226,9 +261,9 @@ module decode_queues
   logic                 bar0_hit_now, bar0_hit;
 
   always_comb begin
-    bar0_hit_now = beat.data[63:13] == bar0_base_q;
+    bar0_hit_now = beat.data[63:13] == working.bar0_base;
     for (int p = 0; p < NUM_PORTS; p++)
-      port_hit_now[p] = (beat.data[63:2] >= port_base_q[p]) && (beat.data[63:2] <= port_limit_q[p]);
+      port_hit_now[p] = (beat.data[63:2] >= working.port_base[p]) && (beat.data[63:2] <= working.port_limit[p]);
   end
 
   // Descriptor fields
@@ -250,11 +285,11 @@ module decode_queues
   end
 
   // Registered slots written one cycle after the decision
-  logic               np_slot, ur_slot, b0q_slot;
+  logic               np_slot, ur_slot, acc_slot;
   logic [1:0]         np_slot_port;
   logic [127:0]       np_slot_entry;
   logic [UR_W-1:0]    ur_slot_entry;
-  logic [B0Q_W-1:0]   b0q_slot_entry;
+  logic [ACC_W-1:0]   acc_slot_entry;
   logic [1:0]         target;
 
   // Per-frame tallies applied at commit
@@ -270,7 +305,7 @@ module decode_queues
   always_comb begin
     case (state)
       S_PW0:   posted_beat = '{data: desc_lo, sop: 1'b1, eop: 1'b0, hi_valid: 1'b1};
-      S_PW1:   posted_beat = '{data: {desc_hi[63:32], bridge_id_q, desc_hi[15:0]},
+      S_PW1:   posted_beat = '{data: {desc_hi[63:32], working.bridge_id, desc_hi[15:0]},
                                sop: 1'b0, eop: 1'b0, hi_valid: 1'b1};
       default: posted_beat = beat;
     endcase
@@ -278,11 +313,17 @@ module decode_queues
 
   // Register engine
   typedef enum logic [1:0] {E_IDLE, E_READ, E_WRITE} engine_t;
-  engine_t         engine;
-  logic            write_grant, write_done, read_purged;
-  logic            b0q_valid, b0q_empty, b0q_full, b0q_pop, b0q_early_commit;
-  logic [B0Q_W-1:0] b0q_head;
-  logic            reg_cpl_busy, reg_cpl_done, reg_cpl_load;
+  engine_t          engine;
+  logic             write_done, read_done, read_purged, read_served;
+  logic             acc_valid, acc_empty, acc_full, acc_pop, acc_discard;
+  logic [ACC_W-1:0] acc_head;
+  logic             reg_cpl_busy, reg_cpl_done, reg_cpl_load;
+
+  // In-band writes not yet in the committed copy, those of the frame being
+  // decoded and those of committed frames still on their way
+  logic       write_take, settled, follow;
+  logic [4:0] frame_writes;
+  logic [5:0] settling;
 
   // Decoder
   always_comb begin
@@ -294,10 +335,9 @@ module decode_queues
     tally_malformed = 1'b0;
     tally_unclaimed = 1'b0;
     tally_dropped   = 1'b0;
-    b0q_early_commit = 1'b0;
-    if (!end_reached || state == S_BWAIT) begin
+    if (!end_reached) begin
       case (state)
-        S_DESC0:  beat_pop = beat_valid && cfg_ready;
+        S_DESC0:  beat_pop = beat_valid && cfg_ready && settled;
         S_DESC1, S_PDATA, S_SKIP, S_NPDATA, S_BWDATA: beat_pop = beat_valid;
         default: ;
       endcase
@@ -312,7 +352,7 @@ module decode_queues
           end else if (is_mwr && (bar0_hit ? bar0_shape_bad : !any_port)) begin
             tally_unclaimed = 1'b1;
             tally_free_p    = 1'b1;
-          end else if (is_mwr && !bar0_hit && !port_up[first_port]) begin
+          end else if (is_mwr && !bar0_hit && !route_up[first_port]) begin
             tally_dropped = 1'b1;
             tally_free_p  = 1'b1;
           end
@@ -323,7 +363,6 @@ module decode_queues
         end
         S_PW1: posted_write = 1'b1;
         S_PDATA:  posted_write = beat_pop;
-        S_BWAIT:  b0q_early_commit = end_known && end_commit;
         default: ;
       endcase
     end
@@ -339,18 +378,17 @@ module decode_queues
       target         <= '0;
       np_slot        <= 1'b0;
       ur_slot        <= 1'b0;
-      b0q_slot       <= 1'b0;
+      acc_slot       <= 1'b0;
       np_slot_port   <= '0;
       np_slot_entry  <= '0;
       ur_slot_entry  <= '0;
-      b0q_slot_entry <= '0;
-      bar0_wdata     <= '0;
+      acc_slot_entry <= '0;
     end else begin
       np_slot  <= 1'b0;
       ur_slot  <= 1'b0;
-      b0q_slot <= 1'b0;
+      acc_slot <= 1'b0;
 
-      if (end_reached && state != S_BWAIT) begin
+      if (end_reached) begin
         if (!end_commit) state <= S_DESC0;
       end else begin
         case (state)
@@ -367,9 +405,9 @@ module decode_queues
             target         <= first_port;
             np_slot_port   <= first_port;
             np_slot_entry  <= {beat.data, desc_lo};
-            ur_slot_entry  <= {desc_lo[11:2], dwords, 2'b00, beat.data[31:16], beat.data[39:32],
-                               beat.data[59:57], beat.data[62:60]};
-            b0q_slot_entry <= {desc_lo[12:2], beat.data[31:16], beat.data[39:32],
+            ur_slot_entry  <= {working.bridge_id, desc_lo[11:2], dwords, 2'b00, beat.data[31:16],
+                               beat.data[39:32], beat.data[59:57], beat.data[62:60]};
+            acc_slot_entry <= {1'b0, desc_lo[12:2], 2'b00, beat.data[31:16], beat.data[39:32],
                                beat.data[59:57], beat.data[62:60]};
             state          <= beat.eop ? S_DESC0 : S_SKIP;
             if (!malformed) begin
@@ -380,7 +418,7 @@ module decode_queues
                 end else if (is_mwr) begin
                   state <= S_BWDATA;
                 end else begin
-                  b0q_slot <= !purge;
+                  acc_slot <= !purge;
                 end
               end else if (any_port) begin
                 // A write to a down port is skipped here and never holds a posted credit
@@ -404,17 +442,37 @@ module decode_queues
           end
 
           S_BWDATA: if (beat_pop) begin
-            bar0_wdata <= beat.data[31:0];
-            state      <= beat.eop ? S_BWAIT : S_SKIP;
+            acc_slot       <= beat.eop;
+            acc_slot_entry <= {1'b1, desc_lo[12:2], beat.data[31:0]};
+            state          <= beat.eop ? S_DESC0 : S_SKIP;
           end
-
-          S_BWAIT: if (end_known) state <= end_commit ? S_BWRITE : S_DESC0;
-
-          S_BWRITE: if (write_done) state <= S_DESC0;
 
           default: state <= S_DESC0;
         endcase
       end
+    end
+  end
+
+  // Working copy. A register write is applied as decode takes its data beat.
+  // An abort clears frame_writes, so the cycle in which the queues roll back
+  // reloads the copy from the committed one.
+  assign write_take = state == S_BWDATA && beat_pop && beat.eop;
+  assign settled    = settling == 6'd0;
+  assign follow     = settled && frame_writes == 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      working      <= CONFIG_RESET;
+      frame_writes <= '0;
+      settling     <= '0;
+    end else begin
+      if (write_take)  working <= apply_write(working, desc_lo[12:2], beat.data[31:0]);
+      else if (follow) working <= committed_in;
+
+      if (end_reached)     frame_writes <= '0;
+      else if (write_take) frame_writes <= frame_writes + 5'd1;
+
+      settling <= settling + (apply_commit ? {1'b0, frame_writes} : 6'd0) - {5'd0, write_done};
     end
   end
 
@@ -596,8 +654,9 @@ module decode_queues
     .full       (ur_full)
   );
 
-  assign ur_desc = completion({ur_head[UR_W-1 -: 10], 2'b00}, ur_head[42:30], CPL_UR, 11'd0,
-                              ur_head[29:14], ur_head[13:6], ur_head[5:3], ur_head[2:0], bridge_id_q);
+  assign ur_desc = completion({ur_head[UR_FIELDS_W-1 -: 10], 2'b00}, ur_head[42:30], CPL_UR, 11'd0,
+                              ur_head[29:14], ur_head[13:6], ur_head[5:3], ur_head[2:0],
+                              ur_head[UR_W-1 -: 16]);
 
   // Beats leave from a register that takes the next one as the arbiter takes the last
   logic ur_load;
@@ -623,35 +682,38 @@ module decode_queues
     end
   end
 
-  // Register reads queued until their frame commits
-  logic [2:0] b0q_unused_index_w, b0q_unused_index_r;
+  // Register reads and writes in order, each visible once its frame commits
+  logic [4:0] acc_unused_index_w, acc_unused_index_r;
 
-  commit_fifo #(.WIDTH(B0Q_W), .DEPTH(8)) u_bar0_fifo (
+  commit_fifo #(.WIDTH(ACC_W), .DEPTH(32)) u_access_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (b0q_slot),
-    .push_data  (b0q_slot_entry),
-    .commit     (queue_commit || b0q_early_commit),
+    .push       (acc_slot),
+    .push_data  (acc_slot_entry),
+    .commit     (queue_commit),
     .rollback   (queue_rollback),
-    .drop       (purge),
-    .pop        (b0q_pop),
-    .head       (b0q_head),
-    .head_valid (b0q_valid),
-    .push_index (b0q_unused_index_w),
-    .head_index (b0q_unused_index_r),
-    .empty      (b0q_empty),
-    .full       (b0q_full)
+    .drop       (1'b0),
+    .pop        (acc_pop),
+    .head       (acc_head),
+    .head_valid (acc_valid),
+    .push_index (acc_unused_index_w),
+    .head_index (acc_unused_index_r),
+    .empty      (acc_empty),
+    .full       (acc_full)
   );
 
-  // Register engine, queued reads first and then the write that decode holds
-  logic [B0Q_W-2:0] read_entry;
-  logic [127:0]     reg_cpl_desc;
-  logic [31:0]      reg_cpl_data;
-  logic [1:0]       reg_cpl_beat_index;
+  // Register engine. Committed writes still go out while the upstream link is
+  // down, and reads are then discarded, since their completions have nowhere to go.
+  logic [READ_W-1:0] read_entry;
+  logic [127:0]      reg_cpl_desc;
+  logic [31:0]       reg_cpl_data;
+  logic [1:0]        reg_cpl_beat_index;
 
-  assign write_grant = engine == E_IDLE && state == S_BWRITE && b0q_empty;
+  assign acc_discard = engine == E_IDLE && acc_valid && !acc_head[ACC_W-1] && purge;
   assign write_done  = engine == E_WRITE && bar0_done;
-  assign b0q_pop     = engine == E_READ && bar0_done && !purge && !read_purged;
+  assign read_done   = engine == E_READ && bar0_done;
+  assign read_served = read_done && !purge && !read_purged;
+  assign acc_pop     = acc_discard || write_done || read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -659,23 +721,25 @@ module decode_queues
       bar0_req    <= 1'b0;
       bar0_write  <= 1'b0;
       bar0_addr   <= '0;
+      bar0_wdata  <= '0;
       read_entry  <= '0;
       read_purged <= 1'b0;
     end else begin
       case (engine)
         E_IDLE: begin
           read_purged <= 1'b0;
-          if (write_grant) begin
+          if (acc_valid && acc_head[ACC_W-1]) begin
             engine     <= E_WRITE;
             bar0_req   <= 1'b1;
             bar0_write <= 1'b1;
-            bar0_addr  <= desc_lo[12:2];
-          end else if (b0q_valid && !reg_cpl_busy && !purge) begin
+            bar0_addr  <= acc_head[ACC_W-2 -: 11];
+            bar0_wdata <= acc_head[31:0];
+          end else if (acc_valid && !reg_cpl_busy && !purge) begin
             engine     <= E_READ;
             bar0_req   <= 1'b1;
             bar0_write <= 1'b0;
-            bar0_addr  <= b0q_head[B0Q_W-1 -: 11];
-            read_entry <= b0q_head[B0Q_W-2:0];
+            bar0_addr  <= acc_head[ACC_W-2 -: 11];
+            read_entry <= {acc_head[ACC_W-3 -: 10], acc_head[READ_W-11:0]};
           end
         end
         E_READ: begin
@@ -702,13 +766,13 @@ module decode_queues
       reg_cpl_data       <= '0;
       reg_cpl_beat_index <= '0;
     end else begin
-      if (b0q_pop) begin
+      if (read_served) begin
         reg_cpl_busy       <= 1'b1;
         reg_cpl_beat_index <= 2'd0;
         reg_cpl_data       <= bar0_rdata;
-        reg_cpl_desc       <= completion({read_entry[B0Q_W-2 -: 10], 2'b00}, 13'd4, CPL_SC, 11'd1,
+        reg_cpl_desc       <= completion({read_entry[READ_W-1 -: 10], 2'b00}, 13'd4, CPL_SC, 11'd1,
                                          read_entry[29:14], read_entry[13:6], read_entry[5:3],
-                                         read_entry[2:0], bridge_id_q);
+                                         read_entry[2:0], committed.bridge_id);
       end else if (purge) begin
         reg_cpl_busy <= 1'b0;
       end else if (reg_cpl_load && reg_cpl_busy) begin
@@ -831,8 +895,8 @@ module decode_queues
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) rx_drained <= 1'b0;
-    else        rx_drained <= rx_empty && !beat_valid && state == S_DESC0 && !np_slot && !ur_slot && !b0q_slot && !pw_write &&
-                              (&port_idle) && pool_empty && ur_empty && b0q_empty && engine == E_IDLE &&
+    else        rx_drained <= rx_empty && !beat_valid && state == S_DESC0 && !np_slot && !ur_slot && !acc_slot && !pw_write &&
+                              (&port_idle) && pool_empty && ur_empty && acc_empty && engine == E_IDLE &&
                               !reg_cpl_busy && !reg_cpl_valid && !ur_cpl_valid;
   end
 
@@ -841,10 +905,14 @@ module decode_queues
     else $error("decode_queues: receive buffer overflow");
   assert property (@(posedge clk) !(ur_slot && ur_full))
     else $error("decode_queues: UR queue overflow");
-  assert property (@(posedge clk) !(b0q_slot && b0q_full))
-    else $error("decode_queues: register read queue overflow");
-  assert property (@(posedge clk) apply_commit |-> state inside {S_DESC0, S_BWAIT})
+  assert property (@(posedge clk) !(acc_slot && acc_full))
+    else $error("decode_queues: register access queue overflow");
+  assert property (@(posedge clk) apply_commit |-> state == S_DESC0)
     else $error("decode_queues: commit inside a TLP");
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_done && settling == 6'd0))
+    else $error("decode_queues: register write done that no commit counted");
+  assert property (@(posedge clk) disable iff (!rst_n) queue_rollback && settled |=> working == committed)
+    else $error("decode_queues: working copy differs from the committed copy after an abort");
 `endif
 
 endmodule

@@ -1,8 +1,8 @@
 // Receive buffer in front of request decode
 //
 // Beats are written as they arrive and are normally read a few cycles later,
-// and the buffer fills only while decode waits for an in-band register write,
-// as far as the upstream credits allow. Each frame end is queued with its
+// and the buffer fills only while decode waits for the register writes of an
+// earlier frame, as far as the upstream credits allow. Each frame end is queued with its
 // position and the time of the link's commit, so decode learns a frame's
 // outcome before reading all of it. The position of a frame end is compared with
 // the beats that decode reports done, which lag the head by decode's own stage.

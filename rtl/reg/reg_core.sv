@@ -7,8 +7,8 @@
 // four-phase handshake whose bus is held stable while its request is high, so
 // only the request and acknowledge bits pass through synchronizers.
 //
-// An in-band write is taken into a queue and applied to the shadow at once, so
-// decode can go on three cycles later, and the queue then carries it to reg_clk.
+// An in-band write arrives once its frame has committed. It is taken into a
+// queue and applied to the shadow at once, and the queue then carries it to reg_clk.
 // While a configuration write waits in the queue or crosses, publications
 // from reg_clk are acknowledged but not taken, since they may predate it. The
 // one that covers the last such write brings every SPI change made meanwhile.
