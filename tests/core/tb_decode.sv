@@ -253,6 +253,68 @@ module tb_decode;
     if (credit_free_np) credits_np++;
   end
 
+  // Frame ends as decode samples them
+  time commit_edge, abort_edge;
+  always @(posedge core_clk) begin
+    if (up_rx_commit) commit_edge = $time;
+    if (up_rx_abort)  abort_edge  = $time;
+  end
+
+  // Register side, one entry per access handed to the register file
+  typedef struct {
+    bit        write;
+    bit [12:2] addr;
+    bit [31:0] data;
+    time       at;
+  } bar0_access_t;
+
+  bar0_access_t bar0_log[$];
+  logic         bar0_req_q, bar0_done_q;
+
+  always @(posedge core_clk) begin
+    if (bar0_req && (!bar0_req_q || bar0_done_q))
+      bar0_log.push_back('{write: bar0_write, addr: bar0_addr, data: bar0_wdata, at: $time});
+    bar0_req_q  <= bar0_req;
+    bar0_done_q <= bar0_done;
+  end
+
+  // Committed copy of port 1's window
+  typedef struct {
+    bit [63:2] base;
+    bit [63:2] limit;
+    time       at;
+  } window_change_t;
+
+  window_change_t port1_window_log[$];
+  always @(posedge core_clk)
+    if (port1_window_log.size() == 0 || cfg_port_base[1] != port1_window_log[$].base ||
+        cfg_port_limit[1] != port1_window_log[$].limit)
+      port1_window_log.push_back('{base: cfg_port_base[1], limit: cfg_port_limit[1], at: $time});
+
+`ifndef TB_NETLIST
+  // Queue writes of decode, seen on the ports of the queues
+  typedef struct {
+    int  port;
+    bit  posted;
+    time at;
+  } queued_t;
+
+  queued_t queued[$];
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_queued
+    always @(posedge core_clk)
+      if (dut.g_port[p].u_port.posted_write && dut.g_port[p].u_port.posted_first)
+        queued.push_back('{port: p, posted: 1'b1, at: $time});
+  end
+  always @(posedge core_clk)
+    if (dut.u_np_pool.write) queued.push_back('{port: int'(dut.u_np_pool.write_port), posted: 1'b0, at: $time});
+
+  // First queue write to port p at or after a time, 0 if none
+  function automatic time first_queued(int p, time from);
+    foreach (queued[i]) if (queued[i].port == p && queued[i].at >= from) return queued[i].at;
+    return 0;
+  endfunction
+`endif
+
   // Stimulus
   bit [31:0] frame[$];
   int        frame_tlps;
@@ -268,7 +330,7 @@ module tb_decode;
   // Drives the queued TLPs as one frame, one beat per cycle
   int committed_posted, committed_np;
 
-  task automatic send_frame(bit abort = 0, int abort_after = -1);
+  task automatic send_frame(bit abort = 0, int abort_after = -1, int hold = 0);
     int index = 0;
     int sent = 0;
     bit [31:0] words[$];
@@ -294,6 +356,10 @@ module tb_decode;
     @(posedge core_clk);
     #100;
     up_rx_valid  = 1'b0;
+    for (int i = 0; i < hold; i++) begin
+      @(posedge core_clk);
+      #100;
+    end
     up_rx_commit = !abort;
     up_rx_abort  = abort;
     @(posedge core_clk);
@@ -359,6 +425,38 @@ module tb_decode;
   task automatic wait_port(int p, int count, int limit = 3000);
     for (int i = 0; i < limit && port_seen[p].size() < count; i++) cycles(1);
   endtask
+
+  // Register side and upstream completions since a point of the test
+  function automatic int bar0_writes_since(int first, int offset = -1);
+    int count = 0;
+    for (int i = first; i < bar0_log.size(); i++)
+      if (bar0_log[i].write && (offset < 0 || bar0_log[i].addr == 11'(offset >> 2))) count++;
+    return count;
+  endfunction
+
+  function automatic int completions_tagged(int first, bit [7:0] tag);
+    int count = 0;
+    for (int i = first; i < up_seen.size(); i++) if (up_seen[i].dw[2][7:0] == tag) count++;
+    return count;
+  endfunction
+
+  function automatic bit [63:2] window_field(bit [63:0] address);
+    return address[63:2];
+  endfunction
+
+  task automatic wait_upstream(int count, int limit = 1000);
+    for (int i = 0; i < limit && up_seen.size() < count; i++) cycles(1);
+  endtask
+
+  // Commit or abort held back this many cycles behind a frame's last beat
+  localparam int CYCLE_PS = 11112;
+  localparam int HOLD     = 40;
+
+  // In port 2's window, and in port 1's while PORT1_BASE_HI is 0
+  localparam logic [63:0] SHARED = 64'h0000_0000_8000_1000;
+
+  // Past port 1's limit while PORT1_LIMIT_HI is 0x20, inside it from 0x30
+  localparam logic [63:0] BEYOND = 64'h0000_0030_0000_1000;
 
   bit [31:0] value;
   bit [31:0] data[$];
@@ -735,6 +833,244 @@ module tb_decode;
       tracker_stall[2] = 1'b0;
       wait_port(2, seen2 + 1);
       check(port_seen[2].size() == seen2 + 1 && port_seen[2][seen2].dw[0] == 32'h8000_0300, "port 2 read leaves last");
+    end
+
+    // In-band register writes with requests behind them in one frame. Decode
+    // routes a request with the values written ahead of it before the frame
+    // commits, and an abort takes those values back together with the queues.
+    // The commit or abort is held back HOLD cycles, so an early request shows.
+    begin
+      int  seen[NUM_PORTS];
+      int  ups, bar0s, windows, tag1, write_index, read_index, lead;
+      time started, queued_at, reference_delay, delay;
+
+      // Reference: a request behind a plain posted write
+      seen[1] = port_seen[1].size();
+      d0 = request(REQ_MWR, window_base(0) + 64'h600, 1, 16'h0010, 8'h80);
+      d1 = request(REQ_MWR, 64'h0000_0020_0000_2000, 2, 16'h0010, 8'h81);
+      data = '{32'h8181_0001, 32'h8181_0002};
+      add_tlp(d0, '{32'h8080_0001});
+      add_tlp(d1, data);
+      send_frame(0, -1, HOLD);
+      wait_port(1, seen[1] + 1);
+      reference_delay = port_seen[1].size() > seen[1] ? port_seen[1][seen[1]].at - commit_edge : 0;
+      check(port_seen[1].size() == seen[1] + 1 && same_tlp(port_seen[1][seen[1]], with_requester(d1, 16'h0100), data),
+            "regwrite_route_before_commit: a write behind a plain write reaches port 1 (reference)");
+
+      // Route before commit: PORT1_BASE_HI to 0 puts SHARED in port 1's window
+      foreach (seen[p]) seen[p] = port_seen[p].size();
+      bar0s   = bar0_log.size();
+      windows = port1_window_log.size();
+      started = $time;
+      bar0_write32(32'h64, 32'h0);
+      d0 = request(REQ_MWR, SHARED, 2, 16'h0010, 8'h82);
+      data = '{32'h8282_0001, 32'h8282_0002};
+      add_tlp(d0, data);
+      send_frame(0, -1, HOLD);
+      wait_port(1, seen[1] + 1);
+      cycles(20);
+      check(port_seen[1].size() == seen[1] + 1 && port_seen[2].size() == seen[2] &&
+            same_tlp(port_seen[1][seen[1]], with_requester(d0, 16'h0100), data),
+            "regwrite_route_before_commit: the request behind the write goes to port 1 by the new window");
+`ifndef TB_NETLIST
+      queued_at = first_queued(1, started);
+      lead = queued_at == 0 ? 0 : int'((longint'(commit_edge) - longint'(queued_at)) / CYCLE_PS);
+      check(queued_at != 0 && queued_at < commit_edge,
+            $sformatf("regwrite_route_before_commit: the request enters port 1's queue before the commit (%0d cycles ahead)",
+                      lead));
+      $display("request behind a register write: queued %0d cycles ahead of the commit", lead);
+`endif
+      delay = port_seen[1].size() > seen[1] ? port_seen[1][seen[1]].at - commit_edge : 0;
+      check(port_seen[1].size() > seen[1] && delay <= reference_delay + 2 * CYCLE_PS,
+            $sformatf("regwrite_route_before_commit: %0d cycles from commit to port 1, %0d behind a plain write",
+                      delay / CYCLE_PS, reference_delay / CYCLE_PS));
+      $display("request behind a register write: %0d cycles from commit to port 1, %0d behind a plain write",
+               delay / CYCLE_PS, reference_delay / CYCLE_PS);
+      check(bar0_writes_since(bar0s, 32'h64) == 1 && bar0_log[bar0s].at > commit_edge &&
+            port1_window_log.size() == windows + 1 && port1_window_log[$].base == window_field(64'h0) &&
+            port1_window_log[$].at > commit_edge,
+            "regwrite_route_before_commit: register file and committed window take the write only after the commit");
+      if (bar0_log.size() > bar0s)
+        $display("register write behind its commit: handed over after %0d cycles, committed window after %0d",
+                 (bar0_log[bar0s].at - commit_edge) / CYCLE_PS, (port1_window_log[$].at - commit_edge) / CYCLE_PS);
+
+      // Port 1's base back to 0x20, so SHARED is port 2's again
+      foreach (seen[p]) seen[p] = port_seen[p].size();
+      bar0_write32(32'h64, 32'h20);
+      send_frame();
+      cycles(20);
+      d0 = request(REQ_MWR, SHARED, 1, 16'h0010, 8'h83);
+      add_tlp(d0, '{32'h8383_0001});
+      send_frame();
+      wait_port(2, seen[2] + 1);
+      cycles(20);
+      check(port_seen[1].size() == seen[1] && port_seen[2].size() == seen[2] + 1 &&
+            same_tlp(port_seen[2][seen[2]], with_requester(d0, 16'h0100), '{32'h8383_0001}),
+            "regwrite_route_before_commit: with PORT1_BASE_HI back at 0x20 SHARED goes to port 2");
+
+      // Abort restores: the same frame aborted, then the request alone
+      foreach (seen[p]) seen[p] = port_seen[p].size();
+      ups               = up_seen.size();
+      bar0s             = bar0_log.size();
+      windows           = port1_window_log.size();
+      credits_before_p  = credits_p;
+      credits_before_np = credits_np;
+      started           = $time;
+      bar0_write32(32'h64, 32'h0);
+      d0 = request(REQ_MWR, SHARED, 2, 16'h0010, 8'h84);
+      data = '{32'h8484_0001, 32'h8484_0002};
+      add_tlp(d0, data);
+      send_frame(1, -1, HOLD);
+`ifndef TB_NETLIST
+      queued_at = first_queued(1, started);
+      check(queued_at != 0 && queued_at < abort_edge,
+            "regwrite_abort_restores: the request of the aborted frame enters port 1's queue before the abort");
+`endif
+      d1 = request(REQ_MWR, SHARED, 2, 16'h0010, 8'h85);
+      add_tlp(d1, data);
+      send_frame();
+      wait_port(2, seen[2] + 1);
+      cycles(100);
+      check(port_seen[0].size() == seen[0] && port_seen[1].size() == seen[1] && up_seen.size() == ups &&
+            credits_p == credits_before_p + 1 && credits_np == credits_before_np,
+            "regwrite_abort_restores: nothing of the aborted frame leaves a queue or returns a credit");
+      check(bar0_writes_since(bar0s) == 0 && port1_window_log.size() == windows,
+            "regwrite_abort_restores: the aborted write reaches neither the register file nor the committed window");
+      check(port_seen[2].size() == seen[2] + 1 && same_tlp(port_seen[2][seen[2]], with_requester(d1, 16'h0100), data),
+            "regwrite_abort_restores: the request right behind the abort goes to port 2 by the old window");
+      bar0_read32(32'h64, value, 8'h86);
+      check(value == 32'h20, $sformatf("regwrite_abort_restores: PORT1_BASE_HI still reads 0x20 (0x%0h)", value));
+
+      // Two writes to one register, a request, an abort, then the request alone
+      seen[1] = port_seen[1].size();
+      ups     = up_seen.size();
+      bar0s   = bar0_log.size();
+      started = $time;
+      bar0_write32(32'h6C, 32'h30);
+      bar0_write32(32'h6C, 32'h40);
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'h90), none);
+      send_frame(1, -1, HOLD);
+`ifndef TB_NETLIST
+      queued_at = first_queued(1, started);
+      check(queued_at != 0 && queued_at < abort_edge,
+            "regwrite_double_write_abort: the read of the aborted frame enters port 1's queue before the abort");
+`endif
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'h91), none);
+      send_frame();
+      wait_upstream(ups + 1);
+      cycles(50);
+      check(port_seen[1].size() == seen[1] && bar0_writes_since(bar0s) == 0 && completions_tagged(ups, 8'h90) == 0,
+            "regwrite_double_write_abort: nothing of the aborted frame leaves, and neither write reaches the register file");
+      check(up_seen.size() == ups + 1 && up_seen[ups].dw[1][13:11] == CPL_UR && up_seen[ups].dw[2][7:0] == 8'h91,
+            "regwrite_double_write_abort: the next read gets UR by the old limit 0x20");
+
+      // Abort after a commit: limit 0x30 committed, then 0x20 committed (frame A),
+      // then 0x30 with a read in frame B, aborted
+      seen[1] = port_seen[1].size();
+      tag1    = int'(local_tag[1]);
+      bar0_write32(32'h6C, 32'h30);
+      send_frame();
+      cycles(20);
+      d0 = request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA0);
+      add_tlp(d0, none);
+      send_frame();
+      wait_port(1, seen[1] + 1);
+      check(port_seen[1].size() == seen[1] + 1 && same_tlp(port_seen[1][seen[1]], with_requester(d0, 16'h0100, tag1), none),
+            "regwrite_abort_after_commit: a committed PORT1_LIMIT_HI of 0x30 routes BEYOND to port 1");
+      seen[1] = port_seen[1].size();
+      ups     = up_seen.size();
+      bar0s   = bar0_log.size();
+      bar0_write32(32'h6C, 32'h20);
+      send_frame();
+      started = $time;
+      bar0_write32(32'h6C, 32'h30);
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA1), none);
+      send_frame(1, -1, HOLD);
+`ifndef TB_NETLIST
+      queued_at = first_queued(1, started);
+      check(queued_at != 0 && queued_at < abort_edge,
+            "regwrite_abort_after_commit: the read of frame B enters port 1's queue before the abort");
+`endif
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA2), none);
+      send_frame();
+      wait_upstream(ups + 1);
+      cycles(50);
+      check(port_seen[1].size() == seen[1] && up_seen.size() == ups + 1 && up_seen[ups].dw[1][13:11] == CPL_UR &&
+            up_seen[ups].dw[2][7:0] == 8'hA2 && bar0_writes_since(bar0s) == 1 && bar0_log[bar0s].data == 32'h20,
+            "regwrite_abort_after_commit: after frame B's abort the read gets UR by frame A's limit 0x20");
+
+      // The same with the three frames back to back and the abort right behind the read
+      seen[1] = port_seen[1].size();
+      ups     = up_seen.size();
+      bar0_write32(32'h6C, 32'h30);
+      send_frame();
+      bar0_write32(32'h6C, 32'h20);
+      send_frame();
+      bar0_write32(32'h6C, 32'h30);
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA3), none);
+      send_frame(1);
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA4), none);
+      send_frame();
+      wait_upstream(ups + 1);
+      cycles(50);
+      check(port_seen[1].size() == seen[1] && up_seen.size() == ups + 1 && up_seen[ups].dw[1][13:11] == CPL_UR &&
+            up_seen[ups].dw[2][7:0] == 8'hA4,
+            "regwrite_abort_after_commit: back to back with no hold the read still gets UR by frame A's limit");
+
+      // Again with frame B holding the write alone, so its abort comes sooner after frame A's commit
+      seen[1] = port_seen[1].size();
+      ups     = up_seen.size();
+      bar0_write32(32'h6C, 32'h30);
+      send_frame();
+      bar0_write32(32'h6C, 32'h20);
+      send_frame();
+      bar0_write32(32'h6C, 32'h30);
+      send_frame(1);
+      add_tlp(request(REQ_MRD, BEYOND, 4, 16'h0010, 8'hA5), none);
+      send_frame();
+      wait_upstream(ups + 1);
+      cycles(50);
+      check(port_seen[1].size() == seen[1] && up_seen.size() == ups + 1 && up_seen[ups].dw[1][13:11] == CPL_UR &&
+            up_seen[ups].dw[2][7:0] == 8'hA5,
+            "regwrite_abort_after_commit: with frame B a lone write the read behind it still gets UR by frame A's limit");
+
+      // A BAR0 read behind a write in one frame, committed and aborted
+      ups     = up_seen.size();
+      bar0s   = bar0_log.size();
+      bar0_write32(32'h6C, 32'h25);
+      add_tlp(request(REQ_MRD, BAR0 + 64'h6C, 1, 16'h0008, 8'hB0), none);
+      send_frame(0, -1, HOLD);
+      wait_upstream(ups + 1);
+      check(up_seen.size() == ups + 1 && up_seen[ups].dw[2][7:0] == 8'hB0 && up_seen[ups].dw.size() == 5 &&
+            up_seen[ups].dw[4] == 32'h25,
+            $sformatf("regwrite_read_behind_write: the read returns the value written ahead of it (0x%0h)",
+                      up_seen.size() > ups && up_seen[ups].dw.size() > 4 ? up_seen[ups].dw[4] : 32'hDEAD_DEAD));
+      check(up_seen.size() == ups + 1 && up_seen[ups].at > commit_edge,
+            "regwrite_read_behind_write: the read is answered only after its frame's commit");
+      write_index = -1;
+      read_index  = -1;
+      for (int i = bar0s; i < bar0_log.size(); i++) begin
+        if (bar0_log[i].write && bar0_log[i].addr == 11'(32'h6C >> 2) && write_index < 0) write_index = i;
+        if (!bar0_log[i].write && bar0_log[i].addr == 11'(32'h6C >> 2) && read_index < 0) read_index = i;
+      end
+      check(write_index >= 0 && read_index > write_index && bar0_log[write_index].at > commit_edge,
+            "regwrite_read_behind_write: the read reaches the register file after the commit and behind the write");
+
+      ups   = up_seen.size();
+      bar0s = bar0_log.size();
+      bar0_write32(32'h6C, 32'h30);
+      add_tlp(request(REQ_MRD, BAR0 + 64'h6C, 1, 16'h0008, 8'hB1), none);
+      send_frame(1, -1, HOLD);
+      add_tlp(request(REQ_MRD, BAR0 + 64'h6C, 1, 16'h0008, 8'hB2), none);
+      send_frame(1, -1, HOLD);
+      cycles(500);
+      check(up_seen.size() == ups && bar0_log.size() == bar0s,
+            "regwrite_read_behind_write: reads of aborted frames are never answered and never reach the register file");
+      bar0_read32(32'h6C, value, 8'hB3);
+      check(value == 32'h25, $sformatf("regwrite_read_behind_write: the aborted write leaves PORT1_LIMIT_HI at 0x25 (0x%0h)", value));
+
+      bar0_write32(32'h6C, 32'h20);
+      send_frame();
     end
 
     cycles(50);
