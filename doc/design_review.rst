@@ -69,7 +69,7 @@ are make targets. The status gives the result of each cover that has been run.
    * - 8
      - The host widens a window with a posted register write and writes into the new range right after. The register write is still crossing to reg_clk, so the data write is decoded against the old window and lost.
      - medium
-     - An in-band register write is complete in the register file and the core's copy before decode takes the next request.
+     - Decode applies an in-band register write to its own working copy as it reads the write, so the next request is routed by it, and the rest of the core takes the write when its frame commits.
      - tb_window_move
      - passed in the CI set on a clean clone of 4f88124
    * - 9

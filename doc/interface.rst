@@ -104,8 +104,11 @@ side effect in-band and over SPI. The read-write registers are held in reg_clk,
 and the core keeps a copy of the ones it uses (CONTROL port enables, BAR0 base,
 BRIDGE_ID, port windows and limits). An SPI write reaches that copy by a
 handshake, within about 0.5 µs. An in-band write is applied to the copy as soon
-as the register file's core side takes it and reaches reg_clk about 0.4 µs
-later, so the clear and retrain bits of CONTROL act only then. The read-only
+as the register file's core side takes it, a few core cycles after its frame
+commits, and reaches reg_clk about 0.4 µs later, so the clear and retrain bits
+of CONTROL act only then. Request decode applies an in-band write to its own
+working copy of the configuration already as it reads the write, so the next
+request routes by the new values (see Where requests meet). The read-only
 registers are held in core_clk and fetched by a second handshake.
 
 Identification and control
@@ -337,15 +340,15 @@ Where requests meet
    * - A read and a write of one register from the two sides at about the same time
      - A read returns the register as it is in the reg_clk cycle in which the register file serves it. An SPI read is served in the cycle after its last address bit is taken, and an in-band read in the cycle after its request reaches reg_clk, behind a waiting SPI read. A write applied in an earlier cycle is seen and one applied in the same cycle is not.
    * - In-band BAR0 write that moves a port window, then at once a request into the new range
-     - The write is applied to the core's copy of the configuration as the register file's core side takes it, one core cycle after decode hands it over, and decode takes the next request two cycles after that, so the request goes to the port of the new window. The write reaches the registers in reg_clk about 0.4 µs later, through a queue of 16 writes.
+     - Decode applies the write to its working copy in the cycle in which it reads the write's data, and routes the next request by it, in the same frame or a later one, so the request goes to the port of the new window and is not delayed. The rest of the core takes the write into its copy of the configuration a few core cycles after the frame commits, and the registers in reg_clk about 0.4 µs later, through a queue of 16 writes. If the frame fails its CRC, neither the write nor the request behind it takes effect, and the replayed frame is decoded again from the start.
    * - In-band BAR0 read behind an in-band BAR0 write
      - The read waits until every queued in-band write is in the registers in reg_clk, so it returns the written value, or the SPI value where an SPI write to the same register came later.
    * - SPI write to a register while an in-band write to the same register crosses
-     - The register file applies the two in the order they reach reg_clk, the in-band write first in a tie, so the later one remains. The core's copy holds the in-band value from the moment it is taken, and the remaining value once that write and every in-band write queued behind it have crossed, about 0.4 µs per write.
+     - The register file applies the two in the order they reach reg_clk, the in-band write first in a tie, so the later one remains. The core's copy holds the in-band value from the moment it is taken, and the remaining value once that write and every in-band write queued behind it have crossed, about 0.4 µs per write. Decode's working copy holds the in-band value from the moment decode reads the write and follows the core's copy from the end of the write's frame on.
    * - In-band write that moves BAR0 itself, then at once a BAR0 access at the new base
      - The access reaches the registers at the new base. One at the old base is decoded against the port windows.
    * - SPI write to a window register while in-band requests flow
-     - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request. While in-band writes to configuration registers are queued or crossing, the change waits until they have crossed.
+     - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request. While in-band writes to configuration registers are queued or crossing, the change waits until they have crossed. While decode reads a frame that holds an in-band configuration write, decode's working copy keeps the in-band values and takes the SPI change only once that frame has committed and its writes are in the core's copy, or when the frame fails its CRC.
    * - Two completions ready in one cycle at the arbiter
      - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in request order.
    * - Write followed by a read of the same endpoint address
@@ -377,4 +380,8 @@ Where requests meet
    * - Port disabled and enabled again while its endpoint still holds reads
      - The reads were answered with CA when the port was disabled. The link retrains with flush before the port carries traffic, so the endpoint drops those reads and no late answer can meet a reused tag.
    * - Read from BAR0 while a BAR0 write waits for its frame to commit
-     - Decode holds every later request, the read included, until the write is committed and taken by the register file, and the read reaches the registers after the write.
+     - Decode goes on with the requests behind the write. The read waits behind the write in decode's queue of register accesses, both are handed to the register file after their frames commit, in order, and the read reaches the registers after the write. A read ahead of a write in the same frame returns the value before it.
+   * - Request in the same frame as a BRIDGE_ID write, behind it
+     - A posted write carries the new ID as requester ID, and decode's UR completion the new ID as completer ID. A read to a port carries the ID that the core's copy holds when the port's tracker remaps it, which is the new one only if the copy has taken the write by then, about four core cycles after the commit for each register write of the frame. The ID of such a read is free.
+   * - Frame holding an in-band BAR0 write fails its CRC
+     - The write never reaches the registers or the core's copy, no request of the frame leaves the bridge, and the replayed frame is decoded with the configuration of the last committed frame.

@@ -832,8 +832,8 @@ file, or is dropped at decode. It frees a non-posted slot when the tracker
 takes the request from its port's non-posted queue, when decode's UR completion
 or the register file's read completion has been handed to the arbiter, or when
 decode drops the request. The receive buffer in front of decode holds 512
-beats, enough for 14 writes and 7 reads behind a register write that decode
-holds.
+beats, enough for 14 writes and 7 reads while decode waits for the register
+writes of an earlier frame.
 
 
 Transaction core
@@ -861,14 +861,64 @@ counted in ERR_MALFORMED.
 
 BAR0 takes single-dword reads and writes. A longer BAR0 read gets an
 Unsupported Request completion, and a longer or poisoned BAR0 write is dropped
-and counted in ERR_UNCLAIMED. An in-band BAR0 write waits for the commit of its
-frame and is then applied to the core's copy of the configuration, and decode
-takes the next request three cycles after it hands the write over. A write that moves a window therefore
-takes effect for the request right behind it. The write itself joins a queue of
-16 in-band writes on their way to the registers in reg_clk, and decode waits
-only while that queue is full. BAR0 reads wait in a queue of 8 for the commit
-of their frame and are served in order, ahead of a later write, and each read
-reaches the registers only after every write queued before it. A non-posted
+and counted in ERR_UNCLAIMED.
+
+Decode keeps its own working copy of the configuration it reads, which is the
+BAR0 base, the port windows, the port enables of CONTROL and BRIDGE_ID. Every
+other unit (the ports, the trackers, the merges, the arbiter and the link-state
+gating) reads the committed copy, which the register file's core side keeps.
+Decode applies an in-band BAR0 write to its working copy in the cycle in which
+it takes the write's data beat, without waiting for the commit of the write's
+frame, and decodes the next request of the same frame with the new values. A
+write that moves a window therefore takes effect for the request right behind
+it, and that request crosses the bridge as fast as any other. For example, a
+frame that holds a write to PORT1_BASE_LO and then a 64-byte write into the new
+window sends the data write to port 1 from the same commit as if the register
+write were not there.
+
+BAR0 reads and writes enter one queue of 32 register accesses in their order of
+arrival. As with the port queues, an access is written into the queue as
+decode takes it, the commit of its frame makes it visible and an abort removes
+it. The register engine hands the committed accesses to the register file's
+core side one at a time and in order. The core side applies a write to the
+committed copy as it takes it, four core cycles after the commit for the first
+write of a frame and about four more for each further one, and the write then
+joins a queue of 16 in-band writes on their way to the registers in reg_clk. An
+aborted write therefore never reaches the committed copy or the registers. A
+read reaches the registers only after every earlier write, so it returns the
+written value, and a read ahead of a write returns the value before it. The
+upstream credits bound the queue to 15 writes and 7 reads, so it never fills.
+While the upstream link is down or flushing, queued reads are discarded
+without a completion and committed writes still go to the registers.
+
+An abort restores the working copy from the committed copy in the cycle in
+which the queues roll back to the last commit. No request decoded with a value
+of an aborted write ever leaves the bridge, and the replayed frame is decoded
+with the committed values. For this to hold, every write of an earlier frame
+must be in the committed copy when a later frame aborts, so decode takes the
+first beat of a frame only once the writes of the frames before it have
+reached the committed copy. A request in the frame right behind one with
+register writes can wait about four core cycles per write, and longer when a
+BAR0 read is queued ahead of those writes.
+
+While no frame with an uncommitted in-band write of its own is being decoded
+and every committed write is in the committed copy, the working copy follows
+the committed copy. An SPI change then reaches the working copy in the same
+cycle as decode's registered view of the committed copy, one core cycle after
+the committed copy itself. While a frame holding an uncommitted in-band write
+is in flight, the working copy holds. It takes the committed copy, SPI changes
+included, once that frame has committed and its writes have reached the
+committed copy, or in the cycle in which the queues roll back if it aborts.
+
+Decode puts BRIDGE_ID from its working copy into the requester ID of a posted
+write and into the completer ID of its UR completions. A tracker puts the
+committed BRIDGE_ID into the read requests it remaps, and the register file's
+read completions and the merges use the committed value too. A read in the same
+frame as a BRIDGE_ID write therefore leaves with the new ID when its tracker
+takes it after the committed copy has taken the write, and with the old one
+otherwise.
+
+A non-posted
 request that matches no window gets an Unsupported Request completion, and a
 posted one is dropped and counted in ERR_UNCLAIMED. Decode's UR completion carries status UR and error code 0, no data, the byte
 count and lower address of the whole request, the request-completed bit,
@@ -893,9 +943,10 @@ commit, so nothing of a bad frame ever leaves the bridge.
 Decode registers every signal it takes from another unit before using it. The
 top level registers the link states once on their way, so decode acts on a
 change of a port's link state, the upstream link state or a flush two core
-cycles after the link layer makes it. It uses the core's copy of the
-configuration one cycle after that copy changes, which is the cycle in which it
-takes the request behind an in-band register write.
+cycles after the link layer makes it. Its working copy follows the
+committed copy one cycle after that copy changes, and it takes an in-band
+register write in the cycle after the write's data beat, which is the earliest
+cycle in which decode can take the address beat of the next request.
 
 Every beat passes one decode stage on its way from the receive buffer to the
 decoder. The stage registers the beat together with the checks of its request
