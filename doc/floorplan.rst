@@ -77,6 +77,25 @@ whose cells belong to different regions or lie partly outside its region. The
 script therefore gives every cell of a chain the region of most of its
 constrained cells.
 
+Technology mapping
+------------------
+
+ABC, which maps the logic to LUTs, maps a module for its slowest path and then
+trades depth for area on every other path up to that delay. In one flat module
+the slowest path of the whole design therefore set the depth that every unit's
+logic could grow to: 14 LUTs between core_clk registers, in the upstream
+receiver's framer among others, which had 8 when its module was synthesized
+alone. ``scripts/synth/synth.tcl`` keeps the core_clk units (link_layer,
+link_rx, link_tx, cpl_port, cpl_tracker, cpl_merge, cpl_rob, decode_queues,
+cpl_arbiter, reg_core) and the register bank as modules through
+``synth_ecp5``, so that each is mapped on its own, and flattens them after
+mapping, so the routed netlist carries the same hierarchical cell names as
+before. The deepest core_clk input fell from 14 to 8 or 9 LUTs, at a cost of
+about 800 LUT4 and 770 flip-flops that synthesis no longer merges or removes
+across the units' ports (runs/2026-12-23-full-pnr-12).
+``scripts/synth/lut_depth.py`` counts the LUT levels in front of every
+flip-flop of a synthesized netlist, grouped by clock and source file.
+
 Results and limits
 ------------------
 
