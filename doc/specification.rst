@@ -2015,8 +2015,9 @@ fast as one without it, because decode routes it by its working copy (see
 Decode and windows). The register case (``make tb-case
 CASE=tb_latency_register``, seed 34, a 64-byte write or read behind a BRIDGE_ID
 write on idle links) finds 481, 486 and 479 ns at worst on ports 0, 1 and 2 on
-commit 5249105. On d0ed144, where decode held the request until the write was
-in the committed copy after the frame's commit, it found 594, 594 and 593 ns.
+commit 952fb94 (runs/2026-12-23-rate-4). On d0ed144, where decode held the
+request until the write was in the committed copy after the frame's commit, it
+found 594, 594 and 593 ns.
 
 The endpoint packs the five pieces of a read into two frames, so one commit can
 release two merged completions. Before the upstream link sent such a pair in

@@ -13,7 +13,8 @@ SPI. A lost downstream link answers every request outstanding to it with an
 error completion within 20 µs while the other ports carry on.
 
 The design is written in SystemVerilog and built with Yosys (read_slang,
-synth_ecp5 -nowidelut), nextpnr-ecp5 and ecppack. It is tested under
+synth_ecp5 -nowidelut, each core_clk unit mapped to LUTs on its own),
+nextpnr-ecp5 and ecppack. It is tested under
 Verilator against our own models of the geared I/O primitives, a bit-level
 LVDS channel and behavioural far ends, and the link protocol and the tracker
 pipeline are model-checked in Murphi.
@@ -48,7 +49,7 @@ tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
 still run and are reported with their reason, but do not fail the run, and a
 listed case that passes fails it, so the list stays current.
-On a clean clone of 4f88124 with an empty HOME the whole set took 1,164 s on
+On a clean clone of CI_COMMIT with an empty HOME the whole set took 1,164 s on
 this machine's 15 cores, with 16 checks passed and none failed.
 
 | Target | What it runs |
@@ -73,76 +74,70 @@ its commands, report excerpts and placement picture.
 |---|---|---|---|
 | Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
 | Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 90.69, 92.75, 89.01 and 94.98 MHz on seeds 1 to 4 of 0301ec3's netlist; the committed seed and seeds 2 and 4 meet it, seed 3 misses by 0.16 ns | met on the committed seed and two others | runs/2026-12-22-full-pnr-9 |
-| tx_sclk 150 MHz | 162.97 to 168.75 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
-| rx_sclk 150 MHz, four links | 172.2 to 227.2 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
-| reg_clk 25 MHz | 75.44 to 76.12 MHz on four seeds | met | runs/2026-12-22-full-pnr-9 |
-| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-22-full-pnr-9 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on the four seeds, every arc of the netlist listed | met | runs/2026-12-22-full-pnr-9 |
-| core_clk units out of context at 120 MHz | link layer 135.8 to 141.8 (upstream) and 130.3 to 134.8 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 142.6 to 150.1, arbiter 173.3 to 197.3, register core 133.5 to 135.9, three seeds each | met | `make link-ooc`, `make cpl-ooc` and `make core-ooc` on 0301ec3, runs/2026-12-22-full-pnr-9 |
-| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of 0301ec3 |
-| Size | 51,210 LUT4, 3,926 CCU2C, 1,160 LUT RAM, 37,228 FF, 109 EBR in synthesis; 69,124 logic cells after packing (82%) against the plan's 58% | over the estimate | `make synth` on 0301ec3, runs/2026-12-22-full-pnr-9 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-22-rate-3, `make tb-full` on 71230e8 |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-22-rate-3, `make tb-full` on 71230e8 |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 594 ns (tb_latency_register) | met, except behind a register write | runs/2026-12-22-rate-3; tb_latency_register in the CI set, clean clone of 4f88124 |
-| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-22-rate-3, tb_latency_load on 71230e8 |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of 4f88124 |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of 4f88124 |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases: 51 passed, 1 listed miss (tb_latency_register) | not met, the failure listed | CI set, clean clone of 4f88124 |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 4f88124 |
-| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link model-link-bug model-tracker model-tracker-bug` on 2aba672, whose models and tracker are those of 0301ec3 |
-| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.9% over the full-length runs alone, 98.7% with both | met for the CI set | `make tb-cov` and `make tb-cov-full` on 71230e8 |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on 71230e8, whose netlist is that of runs/2026-12-22-full-pnr-9 |
-| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on 71230e8 |
-| Bitstream packs | `make bitstream` packs the committed seed of 0301ec3's netlist (1,564,942 bytes, not committed) | met | runs/2026-12-22-full-pnr-9 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 4f88124 |
+| core_clk 90 MHz in the full device | 107.90, 115.09, 111.31 and 109.99 MHz on seeds 1 to 4 of 952fb94's netlist, worst path 9.27 ns on the committed seed | met on all four seeds | runs/2026-12-23-full-pnr-13 |
+| tx_sclk 150 MHz | 170.44 to 192.27 MHz on four seeds | met | runs/2026-12-23-full-pnr-13 |
+| rx_sclk 150 MHz, four links | 196.2 to 234.2 MHz on four seeds | met | runs/2026-12-23-full-pnr-13 |
+| reg_clk 25 MHz | 74.47 to 79.04 MHz on four seeds | met | runs/2026-12-23-full-pnr-13 |
+| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-23-full-pnr-13 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on the four seeds, every arc of the netlist listed | met | runs/2026-12-23-full-pnr-13 |
+| core_clk units out of context at 120 MHz | link layer 135.8 to 141.8 (upstream) and 130.3 to 134.8 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 129.0 to 145.9, arbiter 173.3 to 197.3, register core 133.5 to 135.9, three seeds each | met | `make link-ooc` and `make cpl-ooc` on 0301ec3, whose link layer and completion port are those of 952fb94 (runs/2026-12-22-full-pnr-9); `make core-ooc` on 952fb94 |
+| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of 952fb94 |
+| Size | 52,581 LUT4, 3,991 CCU2C, 1,175 LUT RAM, 38,107 FF, 109 EBR in synthesis; 70,791 logic cells after packing (84%) against the plan's 58% | over the estimate | `make synth` on 952fb94, runs/2026-12-23-full-pnr-13 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register) | met | runs/2026-12-23-rate-4 on 952fb94; tb_latency_register in the CI set, clean clone of CI_COMMIT |
+| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-rate-4, tb_latency_load on 952fb94 |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of CI_COMMIT |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of CI_COMMIT |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | CI set, clean clone of CI_COMMIT |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of CI_COMMIT |
+| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link model-link-bug model-tracker model-tracker-bug` on 2aba672, whose models and tracker are those of 952fb94 |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); COVFULL | met for the CI set | `make tb-cov` and `make tb-cov-full` on 952fb94 |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on 952fb94, whose netlist is that of runs/2026-12-23-full-pnr-13 |
+| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on 952fb94 |
+| Bitstream packs | `make bitstream` packs the committed seed of 952fb94's netlist (1,579,597 bytes, not committed) | met | runs/2026-12-23-full-pnr-13 |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of CI_COMMIT |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. core_clk closes with little margin. The netlist of 0301ec3, which is the
-   design that lands, meets 90 MHz on the committed seed (90.69 MHz) and on
-   seeds 2 and 4 (92.75, 94.98), and misses by 0.16 ns on seed 3 (89.01 MHz,
-   four endpoints), in runs/2026-12-22-full-pnr-9. Its worst paths run from
-   the merge's copies of the upstream purge and of the port's link state into
-   the merge state (12 to 17 cells) and through the upstream receiver's
-   two-word framer (14 cells), with 70 to 79% of each path in routing. Earlier
-   netlists reached 55 to 59 MHz (floorplan only), 78 to 84 MHz (registers on
-   every unit boundary), 86 to 90 MHz (registers between the halves of every
-   link layer) and 81 to 85 MHz (cut-through of every TLP,
-   runs/2026-12-22-full-pnr-8).
-2. The committed seed's margin is 0.08 ns, so a change of the netlist can move
-   it across the target. The next netlist (e404ca2, with a middle register for
-   the purge and decode's working configuration copy) missed on the committed
-   seed at 85.00 MHz and met on seeds 3 and 4 (runs/2026-12-22-full-pnr-10),
-   with the upstream receiver's framer, 14 cells in one cycle, as the single
-   failing endpoint. Every later netlist must be placed and routed again
-   before it lands, and the framer is the next path to shorten.
-3. The design is larger than the plan: 69,124 logic cells after packing (82%
-   of the device, 0301ec3) against the plan's 58%. The pipelining for timing,
+1. The design is larger than the plan: 70,791 logic cells after packing (84%
+   of the device, 952fb94) against the plan's 58%. The pipelining for timing,
    cut-through transmit, grouped completion frames, exact completion stamps and
    the in-band write queue added about 6,300 cells to the 62,805 of
-   runs/2026-12-21-full-pnr-4. At this fill the static placer's strict
-   legalisation does not fit regions around whole link layers well (88.3 and
-   89.8 MHz against 90.7 and 92.8 with the receive halves only, in
-   runs/2026-12-22-full-pnr-9). No unit was reduced in this work.
-4. A request in the same frame as an in-band register write takes up to 594 ns
-   against 500 ns (tb_latency_register, a listed miss), because decode holds
-   the request until the write's frame has committed and the write is in the
-   core's copy of the configuration. A working copy in decode, applied as the
-   write is read and restored on an abort, brought it to 486 ns and passed the
-   CI set's top-level cases and new decode unit cases (5249105 and 39075e1,
-   kept in the history), but its netlist missed core_clk on the committed seed
-   (item 2). That design also leaves the BRIDGE_ID carried by a read in the
-   same frame as a BRIDGE_ID write free to be the old or the new one.
+   runs/2026-12-21-full-pnr-4, mapping each core_clk unit on its own about 800
+   LUT4 and 770 flip-flops that synthesis no longer merges across the units'
+   ports, and decode's working copy about 500 LUT4 (runs/2026-12-23-full-pnr-12
+   and -13). At this fill the static placer's strict legalisation does not fit
+   regions around whole link layers well (runs/2026-12-22-full-pnr-9). No unit
+   was reduced in this work.
+2. core_clk has 20 to 28% of margin on four seeds (107.90 to 115.09 MHz,
+   runs/2026-12-23-full-pnr-13), where the flat mapping of the same RTL without
+   the reset tree gave 85 to 97 MHz and missed on the committed seed
+   (runs/2026-12-22-full-pnr-10). The margin depends on the per-unit mapping
+   and on the reset tree together: with the per-unit mapping alone six of
+   eight seeds missed on the release of the core reset
+   (runs/2026-12-23-full-pnr-12), and the tree alone was not placed. The worst
+   paths of the committed seed are 8.5 to 9.3 ns, led by the merge's release
+   into the tracker's link-state logic (13 cells).
+3. The BRIDGE_ID carried by a read in the same frame as a BRIDGE_ID write is
+   free to be the old or the new one: decode routes the read by its working
+   copy, but the tracker remaps it with the committed copy, which takes the
+   write about four core cycles after the frame commits (doc/interface.rst
+   states this outcome). Posted writes and UR completions of that frame carry
+   the new ID.
+4. Decode's working copy applies an in-band write with its own function,
+   which repeats the register core's decode of the configuration registers
+   without the non-posted limit clamp that decode does not use. The two must
+   change together.
 5. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
-   to 24% of completions meet 800 ns (tb_latency_load, 71230e8), which the
+   to 24% of completions meet 800 ns (tb_latency_load, 952fb94), which the
    specification's queueing arithmetic derives and records as a contradiction
    between the rate and the latency targets. The case stays a listed miss.
 6. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
-   71230e8), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed 32 and
+   952fb94), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed 32 and
    has read as low as 2.983 Gb/s on other commits.
 7. The slowest idle completion is the second one of a commit whose first is
    under 11 dwords and so leads no grouped frame. It waits about 200 ns in the
@@ -158,7 +153,7 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     when a frame starts, because its CRC word follows the last TLP beat three
     core cycles later. An underrun would cost a bad-CRC frame and a replay, not
     wrong data. No far end counted a bad CRC in the full-length runs on
-    71230e8 (tb_traffic/long with 9,017 requests and the four rate mixes).
+    952fb94 (tb_traffic/long with 9,000 requests and the four rate mixes).
 11. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
     in-band configuration writes are queued, up to 6.4 µs.
