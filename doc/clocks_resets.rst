@@ -385,7 +385,7 @@ constraints and cannot be told which paths cross.
      - core_clk
      - reg_clk
      - sync_bit
-     - core_rst_n to u_sync_core_alive
+     - regs_rst_n_replica (the register file's copy of core_rst_n) to u_sync_core_alive
      - 40
    * -
      - reg_clk
@@ -465,6 +465,22 @@ register and one inverter drove the base_reset synchronizers of all four
 receive links, and the two right-side links met their 6.67 ns bound or missed
 it by placement alone (8.82 ns on the committed seed of
 runs/2026-12-21-full-pnr-2).
+
+Inside core_clk the units take core_rst_n through a reset tree of one
+register per unit: each link layer, each completion port, decode, the arbiter
+and the register file's core side (``rst_n_replica`` in ``g_link`` and
+``g_port``, ``decode_rst_n_replica``, ``arbiter_rst_n_replica`` and
+``regs_rst_n_replica`` in ``bridge_top``). Each copy is set asynchronously by
+core_rst_n and released one core_clk cycle after it, so every unit leaves reset
+in the same cycle, the cycle in which the PHYs' core_reset_local copies release
+the core side of every PHY. A unit turns its reset into the active-high LSR
+input of all its flip-flops through one LUT of its own. Without the tree one
+register and its inverters fed several thousand LSR inputs all over the die,
+and the release reached port 2's tracker through 10.3 to 11.0 ns of routing
+against the 11.1 ns period, the only failing core_clk paths of four seeds
+(runs/2026-12-23-full-pnr-12). The registers of the top level itself, the
+copies of link state and purge among them, stay on core_rst_n and leave reset
+one cycle earlier, holding their reset values until the units behind them run.
 
 nextpnr prints hold results only for paths that fail, so a routed report
 without a hold line means that no hold violation was found. The timing check

@@ -95,8 +95,32 @@ module bridge_top
   logic [NUM_LINKS-1:0][7:0][31:0] link_counters;
   logic                           rx_drained, clear_counters;
 
+  // Reset tree of core_clk. core_rst_n leaves its synchronizer beside the core PLL, and every
+  // unit turns it into the active-high LSR input of several thousand flip-flops through one
+  // LUT, so the release reached the far side of the die through 10 to 11 ns of routing. Each
+  // unit takes its own copy, released in the same cycle one core_clk cycle after core_rst_n,
+  // which the placer puts beside that unit. Assertion stays asynchronous.
+  logic decode_rst_n_replica, arbiter_rst_n_replica, regs_rst_n_replica;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decode_rst_n_replica  <= 1'b0;
+      arbiter_rst_n_replica <= 1'b0;
+      regs_rst_n_replica    <= 1'b0;
+    end else begin
+      decode_rst_n_replica  <= 1'b1;
+      arbiter_rst_n_replica <= 1'b1;
+      regs_rst_n_replica    <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
-    logic retrain_replica, clear_replica;
+    logic retrain_replica, clear_replica, rst_n_replica;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) rst_n_replica <= 1'b0;
+      else             rst_n_replica <= 1'b1;
+    end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -113,7 +137,7 @@ module bridge_top
       .IS_UPSTREAM (i == 0)
     ) u_link (
       .clk              (core_clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (rst_n_replica),
       .rx_word          (rx_word[i]),
       .rx_word_valid    (rx_word_valid[i]),
       .rx_trained       (rx_trained[i]),
@@ -235,7 +259,7 @@ module bridge_top
 
   decode_queues #(.STAMP_W(STAMP_W)) u_decode (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (decode_rst_n_replica),
     .now               (now),
     .up_rx_beat        (link_rx_beat[0]),
     .up_rx_valid       (link_rx_valid[0]),
@@ -288,7 +312,12 @@ module bridge_top
     // The tracker and the merge of a port get copies of their own, loaded in the
     // same cycle, so each copy is placed beside the logic it feeds.
     logic purge_replica, purge_merge_replica, enabled_up_replica, enabled_up_merge_replica;
-    logic clear_replica;
+    logic clear_replica, rst_n_replica;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) rst_n_replica <= 1'b0;
+      else             rst_n_replica <= 1'b1;
+    end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -308,7 +337,7 @@ module bridge_top
 
     cpl_port #(.STAMP_W(STAMP_W)) u_cpl (
       .clk              (core_clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (rst_n_replica),
       .now              (now),
       .np_desc          (np_desc[p]),
       .np_valid         (np_valid[p]),
@@ -364,7 +393,7 @@ module bridge_top
 
   cpl_arbiter #(.STAMP_W(STAMP_W)) u_arbiter (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (arbiter_rst_n_replica),
     .now               (now),
     .merge_beat        (merge_beat),
     .merge_valid       (merge_valid),
@@ -393,7 +422,7 @@ module bridge_top
 
   regfile #(.STAMP_W(STAMP_W)) u_regs (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (regs_rst_n_replica),
     .reg_clk            (reg_clk),
     .reg_rst_n          (reg_rst_n),
     .spi_sck            (spi_sck_in),
