@@ -85,47 +85,10 @@ module decode_queues
 
   state_t state;
 
-  // Configuration as decode reads it
-  typedef struct packed {
-    logic [63:13]               bar0_base;
-    logic [15:0]                bridge_id;
-    logic [NUM_PORTS-1:0]       port_enable;
-    logic [NUM_PORTS-1:0][63:2] port_base;
-    logic [NUM_PORTS-1:0][63:2] port_limit;
-  } config_t;
-
-  localparam config_t CONFIG_RESET = '{bar0_base: '0, bridge_id: '0, port_enable: '0,
-                                       port_base: '1, port_limit: '0};
-
-  // The write as the register file's core side applies it to the committed copy
-  function automatic config_t apply_write(input config_t c, input logic [12:2] a, input logic [31:0] d);
-    config_t r;
-    r = c;
-    case (a)
-      11'h002: r.port_enable      = d[NUM_PORTS-1:0];
-      11'h004: r.bar0_base[31:13] = d[31:13];
-      11'h005: r.bar0_base[63:32] = d;
-      11'h006: r.bridge_id        = d[15:0];
-      default:
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          if (a[12:5] == 8'(2 + p)) begin
-            case (a[4:2])
-              3'd0: r.port_base[p][31:2]   = d[31:2];
-              3'd1: r.port_base[p][63:32]  = d;
-              3'd2: r.port_limit[p][31:2]  = d[31:2];
-              3'd3: r.port_limit[p][63:32] = d;
-              default: ;
-            endcase
-          end
-        end
-    endcase
-    return r;
-  endfunction
-
   // Inputs from other units are registered before they fan out
   logic                 purge, up_link_q, cfg_ready;
   logic [NUM_PORTS-1:0] port_up, route_up;
-  config_t              committed_in, committed, working;
+  window_config_t       committed_in, committed, working;
 
   assign committed_in = '{bar0_base: bar0_base, bridge_id: bridge_id, port_enable: port_enable,
                           port_base: port_base, port_limit: port_limit};
@@ -135,7 +98,7 @@ module decode_queues
       purge     <= 1'b1;
       up_link_q <= 1'b0;
       cfg_ready <= 1'b0;
-      committed <= CONFIG_RESET;
+      committed <= WINDOW_CONFIG_RESET;
       port_up   <= '0;
       route_up  <= '0;
     end else begin
@@ -462,11 +425,11 @@ module decode_queues
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      working      <= CONFIG_RESET;
+      working      <= WINDOW_CONFIG_RESET;
       frame_writes <= '0;
       settling     <= '0;
     end else begin
-      if (write_take)  working <= apply_write(working, desc_lo[12:2], beat.data[31:0]);
+      if (write_take)  working <= apply_window_write(working, desc_lo[12:2], beat.data[31:0]);
       else if (follow) working <= committed_in;
 
       if (end_reached)     frame_writes <= '0;

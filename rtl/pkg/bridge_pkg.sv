@@ -128,4 +128,44 @@ package bridge_pkg;
     logic [11:0] lower_address;  // [11:0]
   } cpl_desc_t;
 
+  // The configuration that routes requests: decode's working copy and the committed copy
+  // that the register file's core side keeps both hold it
+  typedef struct packed {
+    logic [63:13]               bar0_base;
+    logic [15:0]                bridge_id;
+    logic [NUM_PORTS-1:0]       port_enable;
+    logic [NUM_PORTS-1:0][63:2] port_base;
+    logic [NUM_PORTS-1:0][63:2] port_limit;
+  } window_config_t;
+
+  localparam window_config_t WINDOW_CONFIG_RESET = '{bar0_base: '0, bridge_id: '0, port_enable: '0,
+                                                     port_base: '1, port_limit: '0};
+
+  // A BAR0 write of dword address a to one of these registers (CONTROL's port enables,
+  // BAR0_BASE, BRIDGE_ID, each port's base and limit), applied to a copy
+  function automatic window_config_t apply_window_write(input window_config_t c, input logic [12:2] a,
+                                                        input logic [31:0] d);
+    window_config_t r;
+    r = c;
+    case (a)
+      11'h002: r.port_enable      = d[NUM_PORTS-1:0];
+      11'h004: r.bar0_base[31:13] = d[31:13];
+      11'h005: r.bar0_base[63:32] = d;
+      11'h006: r.bridge_id        = d[15:0];
+      default:
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (a[12:5] == 8'(2 + p)) begin
+            case (a[4:2])
+              3'd0: r.port_base[p][31:2]   = d[31:2];
+              3'd1: r.port_base[p][63:32]  = d;
+              3'd2: r.port_limit[p][31:2]  = d[31:2];
+              3'd3: r.port_limit[p][63:32] = d;
+              default: ;
+            endcase
+          end
+        end
+    endcase
+    return r;
+  endfunction
+
 endpackage

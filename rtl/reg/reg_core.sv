@@ -104,13 +104,10 @@ module reg_core
     else        now <= now + 1'b1;
   end
 
-  // Configuration registers that the shadow holds
+  // Configuration registers that the shadow holds: the routing windows that decode's
+  // working copy holds too, and the non-posted limits
   typedef struct packed {
-    logic [63:13]                     bar0_base;
-    logic [15:0]                      bridge_id;
-    logic [NUM_PORTS-1:0]             port_enable;
-    logic [NUM_PORTS-1:0][63:2]       port_base;
-    logic [NUM_PORTS-1:0][63:2]       port_limit;
+    window_config_t                    win;
     logic [NUM_PORTS-1:0][LIMIT_W-1:0] np_limit;
   } config_t;
 
@@ -119,35 +116,22 @@ module reg_core
            (a[12:5] >= 8'd2 && a[12:5] < 8'(2 + NUM_PORTS) && a[4:2] <= 3'd4);
   endfunction
 
-  // The write as the register bank applies it, limit clamp included
+  // The write as the register bank applies it, limit clamp included. The windows are
+  // applied as decode applies them to its working copy.
   function automatic config_t apply_write(input config_t c, input logic [12:2] a, input logic [31:0] d);
     logic [LIMIT_W+1:0] others, room;
     config_t r;
-    r = c;
-    case (a)
-      11'h002: r.port_enable     = d[NUM_PORTS-1:0];
-      11'h004: r.bar0_base[31:13] = d[31:13];
-      11'h005: r.bar0_base[63:32] = d;
-      11'h006: r.bridge_id        = d[15:0];
-      default: begin
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          if (a[12:5] == 8'(2 + p)) begin
-            others = '0;
-            for (int q = 0; q < NUM_PORTS; q++)
-              if (q != p) others = others + {2'b00, c.np_limit[q]};
-            room = (LIMIT_W+2)'(NP_LIMIT_SUM_MAX) - others;
-            case (a[4:2])
-              3'd0: r.port_base[p][31:2]  = d[31:2];
-              3'd1: r.port_base[p][63:32] = d;
-              3'd2: r.port_limit[p][31:2] = d[31:2];
-              3'd3: r.port_limit[p][63:32] = d;
-              3'd4: r.np_limit[p] = {2'b00, d[LIMIT_W-1:0]} > room ? room[LIMIT_W-1:0] : d[LIMIT_W-1:0];
-              default: ;
-            endcase
-          end
-        end
+    r     = c;
+    r.win = apply_window_write(c.win, a, d);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (a[12:5] == 8'(2 + p) && a[4:2] == 3'd4) begin
+        others = '0;
+        for (int q = 0; q < NUM_PORTS; q++)
+          if (q != p) others = others + {2'b00, c.np_limit[q]};
+        room = (LIMIT_W+2)'(NP_LIMIT_SUM_MAX) - others;
+        r.np_limit[p] = {2'b00, d[LIMIT_W-1:0]} > room ? room[LIMIT_W-1:0] : d[LIMIT_W-1:0];
       end
-    endcase
+    end
     return r;
   endfunction
 
@@ -257,12 +241,12 @@ module reg_core
   logic    take_publication;
 
   always_comb begin
-    published.bar0_base   = pub_bar0_base;
-    published.bridge_id   = pub_bridge_id;
-    published.port_enable = pub_port_enable;
-    published.port_base   = pub_port_base;
-    published.port_limit  = pub_port_limit;
-    published.np_limit    = pub_np_limit;
+    published.win.bar0_base   = pub_bar0_base;
+    published.win.bridge_id   = pub_bridge_id;
+    published.win.port_enable = pub_port_enable;
+    published.win.port_base   = pub_port_base;
+    published.win.port_limit  = pub_port_limit;
+    published.np_limit        = pub_np_limit;
   end
 
   assign take_publication = queued_config == 0 && !local_config && (pub_covers || !flight_config);
@@ -271,12 +255,12 @@ module reg_core
     if (!rst_n) begin
       pub_ack      <= 1'b0;
       shadow_valid <= 1'b0;
-      shadow       <= '{bar0_base:   BAR0_RESET[63:13],
-                        bridge_id:   16'h0100,
-                        port_enable: '1,
-                        port_base:   '1,
-                        port_limit:  '0,
-                        np_limit:    {NUM_PORTS{LIMIT_W'(NP_LIMIT_DEFAULT)}}};
+      shadow       <= '{win:      '{bar0_base:   BAR0_RESET[63:13],
+                                     bridge_id:   16'h0100,
+                                     port_enable: '1,
+                                     port_base:   '1,
+                                     port_limit:  '0},
+                        np_limit: {NUM_PORTS{LIMIT_W'(NP_LIMIT_DEFAULT)}}};
     end else begin
       if (pub_req && !pub_ack) begin
         pub_ack      <= 1'b1;
@@ -289,11 +273,11 @@ module reg_core
     end
   end
 
-  assign cfg_bar0_base   = shadow.bar0_base;
-  assign cfg_bridge_id   = shadow.bridge_id;
-  assign cfg_port_enable = shadow.port_enable;
-  assign cfg_port_base   = shadow.port_base;
-  assign cfg_port_limit  = shadow.port_limit;
+  assign cfg_bar0_base   = shadow.win.bar0_base;
+  assign cfg_bridge_id   = shadow.win.bridge_id;
+  assign cfg_port_enable = shadow.win.port_enable;
+  assign cfg_port_base   = shadow.win.port_base;
+  assign cfg_port_limit  = shadow.win.port_limit;
 
 
 `ifndef SYNTHESIS
