@@ -13,6 +13,9 @@ Verilator 5.046, commit 952fb94, `make tb-full` (two cases at a time, the
 parameters of `tests/cases/tb_full.cases`), and `make tb-ci` on the same
 commit for the register case. The same cases on d94fadb (the working copy
 without the reset tree) gave the same rate and latency figures.
+On cb394cb, where decode and the register core share one configuration type,
+`make tb-full` and `make tb-ci` printed every RATE, LATENCY and STAGES line
+exactly as on 952fb94.
 
 ## Rates
 
