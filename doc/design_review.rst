@@ -29,31 +29,31 @@ are make targets. The status gives the result of each cover that has been run.
      - high
      - On a bad CRC the receiver discards until a resync run. The sender sends the resync run before every replay. The NAK is repeated while the receiver hunts, and the sender replays on a timer when no NAK gets through.
      - tb_descriptor_bitflip, tb_lost_nak
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 2
      - A piece is counted when it is matched, then its frame fails the CRC. The replayed piece disagrees with the lowered count and the host gets an error for good data. A corrupted tag lowers another entry's count.
      - high
      - The match only gives the write offset. The count check, the decrement and any error take effect at the frame's commit, an abort leaves the table untouched, and the bypass covers the uncommitted pieces of the frame.
      - make model-tracker, tb_crc_multi_piece
-     - model-tracker passed, testbench case passed in the CI set on a clean clone of 4f88124
+     - model-tracker passed, testbench case passed in the CI set on a clean clone of 444525d
    * - 3
      - A downstream clock stops while the endpoint holds reads. The bridge aborts them and frees the tags, the link retrains, a tag is reused and the endpoint's old answer is merged as good data. A core reset alone does the same.
      - high
      - Training after a link loss or a core reset carries a flush, and the far end drops its pending reads and its retry buffer before it reports ready.
      - make model-link, tb_clock_stop_flush, tb_reset_core
-     - model-link passed at one, two and three faults, testbench cases passed in the CI set on a clean clone of 4f88124
+     - model-link passed at one, two and three faults, testbench cases passed in the CI set on a clean clone of 444525d
    * - 4
      - With large limits on every port, three ports lost together need hundreds of error completions at 24 bytes each, about twice the 20 µs. New reads to a down port share the sweep's priority and slow it further.
      - high
      - Error completions are packed at 16 bytes each, the hardware clamps the sum of the limits, and requests for a down port are answered after the sweep.
      - tb_lost_link_all, tb_bar0_inband
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 5
      - Two short frames with one bad CRC leave no good frame for longer than a 2 µs liveness timeout, and a keepalive due just after a frame start adds to the gap, so a healthy port goes down.
      - high
      - Frame starts and ends, bad ones included, control frames and R words count as life, with a 4 µs timeout against a longest frame of 3.41 µs. Four replays without progress also take the link down.
      - tb_crc_under_load
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 6
      - At full load a control frame every microsecond and unaligned 512-byte reads in five pieces each bring the completion direction below 3.0 Gb/s.
      - high
@@ -71,13 +71,13 @@ are make targets. The status gives the result of each cover that has been run.
      - medium
      - Decode applies an in-band register write to its own working copy as it reads the write, so the next request is routed by it, and the rest of the core takes the write when its frame commits.
      - tb_window_move
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 9
      - MISO changed on the synchronized falling SCK edge is valid 80 to 128 ns after it, but the master samples 100 ns after it at 5 MHz.
      - medium
      - MISO changes as soon as a rising edge is detected.
      - SPI budget in the timing budgets document, tb_bar0_spi
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 10
      - A completion ready just after another 280-byte frame starts waits 622 ns for it, and a read behind a posted write to its port waits 1.87 µs. The plan quoted only the idle figure.
      - medium
@@ -89,43 +89,43 @@ are make targets. The status gives the result of each cover that has been run.
      - high
      - A hunt deadline (8 µs downstream, 4 µs upstream) replaces the liveness test in hunt. The NAK goes out in a control frame right after the frame in progress and the sender abandons its frame at once on a NAK, so recovery takes at most 5.85 µs. The limit sum is lowered to fit the longer detection.
      - tb_bit_error_512, make model-link
-     - model-link passed at one, two and three faults, testbench case passed in the CI set on a clean clone of 4f88124
+     - model-link passed at one, two and three faults, testbench case passed in the CI set on a clean clone of 444525d
    * - 12
      - Endpoint 0 holds a 512-byte read under local tag 5 when the host link drops. Pending reads are dropped but port 0 is not flushed, so when tag 5 is reused the old pieces match the new entry.
      - high
      - Every issued entry is marked abandoned, its pieces are discarded and its tag stays out of use until its last piece arrives or the port is flushed.
      - tb_host_loss_pending, make model-tracker
-     - model-tracker passed, testbench case passed in the CI set on a clean clone of 4f88124
+     - model-tracker passed, testbench case passed in the CI set on a clean clone of 444525d
    * - 13
      - Lost-link aborts carried the bytes received rather than the bytes not yet sent upstream. Read A has 384 bytes received and 256 sent, read B is fully received with none sent, and both get the wrong byte count.
      - high
      - The error completion carries the bytes not yet sent upstream, and an entry stays until its last completion has gone upstream.
      - tb_lost_after_partial
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 14
      - A failed transmit pair from the bridge to endpoint 0 is noticed only by the rule of four replays, about 27 µs.
      - high
      - The endpoint retrains when its receiver passes its hunt deadline, its TS starts within one control frame, and the bridge takes the training pattern as link loss, 11.9 µs at worst. The sum of the limits is clamped at 132 so that this detection and the sweep fit 20 µs.
      - tb_stuck_tx_lane
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 15
      - A tag ended by a byte-count error is freed and reused while its old pieces are still arriving, and they land in the new request.
      - high
      - The buffer space is freed but the tag is quarantined until the port's next flush, and the port retrains when more than 32 tags are quarantined.
      - tb_bytecount_error, make model-tracker
-     - model-tracker passed, testbench case passed in the CI set on a clean clone of 4f88124
+     - model-tracker passed, testbench case passed in the CI set on a clean clone of 444525d
    * - 16
      - During recovery, payload in a stored link trace looks like the single resync word, and the receiver takes a payload word for a header position.
      - high
      - The resync is a run of 68 R words or more, longer than any frame can hold, sent as 72 and searched for in every state, inside frames too.
      - tb_resync_payload
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 17
      - Bit errors spoil a frame in each direction of port 0 within one frame time, so both receivers hunt at once. A hunting transmitter sends only control frames, which the hunting far receiver discards, so neither receiver ever sees a resync run and both deadlines take a healthy port down.
      - high
      - While its receiver hunts, a transmitter repeats two control frames with the NAK and a resync run of 72 R words, so each receiver finds a run within one round (2.03 µs on two lanes). A resync run already under way serves as a replay's run. The worst case measured on two lanes, 7.68 µs, sets the downstream hunt deadline at 8 µs, and the limit clamp follows from the longer detection.
      - make models-test, make linkit-test (case mutual_hunt)
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 18
      - The plan puts the receive links of ports 1 and 2 in banks 2 and 3. nextpnr gives a bank's edge clocks to the transmit gearboxes first and gives a bank with one user edge clock 0, so both left receive links ask for CLKDIV1, both right ones for CLKDIV0, and packing fails.
      - high
@@ -155,13 +155,13 @@ are make targets. The status gives the result of each cover that has been run.
      - low
      - Answer 0 for a word the scan has not reached, or hold the fetch until the scan ends (0.71 µs), and state the outcome.
      - tb_clear_read
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
    * - 23
      - The clamp keeps the three limits within 132 but not the tags in use. Ports 0 and 2 hold 44 live reads each, the host sets their limits to 0 and port 1's to 132, and port 1 fills. All three links then fail with 227 error completions to send, and the last leaves at 22.1 µs, past 20 µs.
      - medium
      - Bound the tags in use, for example by stopping allocation while the registered sum of the three live counts is 129 or more, or clamp with the larger of each other port's limit and its tags in use.
      - tb_limit_sweep
-     - passed in the CI set on a clean clone of 4f88124
+     - passed in the CI set on a clean clone of 444525d
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16

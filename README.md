@@ -49,7 +49,7 @@ tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
 still run and are reported with their reason, but do not fail the run, and a
 listed case that passes fails it, so the list stays current.
-On a clean clone of CI_COMMIT with an empty HOME the whole set took 1,164 s on
+On a clean clone of 444525d with an empty HOME the whole set took 1,193 s on
 this machine's 15 cores, with 16 checks passed and none failed.
 
 | Target | What it runs |
@@ -85,18 +85,18 @@ its commands, report excerpts and placement picture.
 | Size | 52,616 LUT4, 3,991 CCU2C, 1,175 LUT RAM, 38,107 FF, 109 EBR in synthesis; 70,826 logic cells after packing (84%) against the plan's 58% | over the estimate | `make synth` on cb394cb, runs/2026-12-23-full-pnr-14 |
 | 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 and cb394cb |
 | Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 and cb394cb |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register) | met | runs/2026-12-23-rate-4 on 952fb94 and cb394cb; tb_latency_register in the CI set, clean clone of CI_COMMIT |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register) | met | runs/2026-12-23-rate-4 on 952fb94 and cb394cb; tb_latency_register in the CI set, clean clone of 444525d |
 | The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-rate-4, tb_latency_load on 952fb94 and cb394cb |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of CI_COMMIT |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of CI_COMMIT |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | CI set, clean clone of CI_COMMIT |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of CI_COMMIT |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of 444525d |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of 444525d |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | CI set, clean clone of 444525d |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 444525d |
 | Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link model-link-bug model-tracker model-tracker-bug` on 2aba672, whose models and tracker are those of cb394cb |
-| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.8% over the full-length runs alone, 98.7% with both | met for the CI set | `make tb-cov` and `make tb-cov-full` on 952fb94 |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.8% over the full-length runs alone, 98.7% with both | met for the CI set | `make tb-cov` on 952fb94 and cb394cb, `make tb-cov-full` on 952fb94 |
 | Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on cb394cb, whose netlist is that of runs/2026-12-23-full-pnr-14 |
 | Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on cb394cb |
 | Bitstream packs | `make bitstream` packs the committed seed of cb394cb's netlist (1,579,395 bytes, not committed) | met | runs/2026-12-23-full-pnr-14 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of CI_COMMIT |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 444525d |
 
 ## Known issues
 
