@@ -174,3 +174,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 16. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
+17. Some rows of `constraints/crossings.tsv` find register-file registers by
+    their source line, where synthesis renamed them. Moving those lines
+    breaks the rows; the crossing check then fails on every seed (it did once
+    in runs/2026-12-23-full-pnr-14, fixed in 4821e5b), so the fault is caught,
+    but each such edit needs the rows updated by hand.
