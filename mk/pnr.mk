@@ -16,7 +16,7 @@ PNR_ROB       ?= apart
 PNR_LINKS     ?= receive
 PNR_PATH_CLOCKS := core_clk:11.111 tx_sclk:6.667
 
-.PHONY: pnr pnr-seed pnr-check pnr-ring pnr-check-bad
+.PHONY: pnr pnr-seed pnr-check pnr-controls pnr-ring pnr-check-bad
 
 # Each seed runs on one core and records the exit code of nextpnr, so that a
 # failing seed is still reported beside the others. The routed delay of every
@@ -48,6 +48,12 @@ pnr: $(PNR_JSON)
 pnr-check:
 	$(PYTHON) scripts/pnr/seed_summary.py --dir $(PNR_DIR) --committed $(PNR_SEED) --seeds $(PNR_SEEDS) \
 	  --targets $(PNR_TARGETS) --crossings $(PNR_CROSSINGS) --crossing-source $(PNR_CROSSING_SOURCE)
+
+# The crossing check on the committed seed, once without a row and once with a
+# bound below the routed delay, must fail, and every row must list arcs of its own
+pnr-controls:
+	$(PYTHON) scripts/pnr/crossing_controls.py --routed $(PNR_DIR)/seed-$(PNR_SEED)/routed.json \
+	  --delays $(PNR_DIR)/seed-$(PNR_SEED)/route_delays.tsv --crossings $(PNR_CROSSINGS)
 
 pnr-seed: $(PNR_JSON)
 	$(MAKE) --no-print-directory pnr-run-$(SEED)

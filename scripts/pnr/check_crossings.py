@@ -24,22 +24,23 @@ class CrossingError(Exception):
 
 
 class Pattern:
-    """Patterns on a cell's name, or with the prefix src: on its source line; one match is enough."""
+    """Patterns on a cell's name; one match is enough.
+
+    Source-line patterns are refused, because any edit above the line breaks them.
+    """
 
     def __init__(self, text):
         self.pattern = text
-        self.names, self.sources = [], []
+        self.names = []
         for part in text.split():
             if part.startswith("src:"):
-                self.sources.append(re.compile(part[4:]))
-            else:
-                self.names.append(re.compile(part))
-        if not self.names and not self.sources:
+                raise re.error(f"'{part}' names a source line, give a cell name pattern")
+            self.names.append(re.compile(part))
+        if not self.names:
             raise re.error("empty pattern")
 
-    def search(self, name, source=""):
-        return any(regex.search(name) for regex in self.names) or \
-            any(regex.search(source) for regex in self.sources)
+    def search(self, name):
+        return any(regex.search(name) for regex in self.names)
 
 
 def read_crossings(path):
@@ -219,14 +220,27 @@ def main():
         print(f"crossings: FAIL, {problem}")
         return 1
 
+    problems, lines = evaluate(crossings, arcs, arguments.crossings, arguments.allow_unlisted)
+    print("\n".join(lines))
+    for problem in problems:
+        print(f"crossings: {problem}")
+    if problems:
+        print(f"crossings: FAIL, {len(problems)} problems")
+        return 1
+    print(f"crossings: PASS, {len(crossings)} crossings within their bounds, {len(arcs)} arcs all listed")
+    return 0
+
+
+def evaluate(crossings, arcs, table="the crossing list", allow_unlisted=False):
+    """Problems of one crossing list against the arcs, and the lines of its table."""
     problems, claimed = [], set()
-    print(f"{'line':>4} {'paths':>5} {'worst ns':>8} {'bound ns':>8}  result  source -> destination")
+    lines = [f"{'line':>4} {'paths':>5} {'worst ns':>8} {'bound ns':>8}  result  source -> destination"]
     for number, source, destination, bound, spread in crossings:
-        matched = [arc for arc in arcs if source.search(arc[0], arc[6]) and destination.search(arc[1], arc[7])]
+        matched = [arc for arc in arcs if source.search(arc[0]) and destination.search(arc[1])]
         shown = "-" if bound is None else f"{bound:.3f}"
         if not matched:
             problems.append(f"line {number}: no routed crossing from '{source.pattern}' to '{destination.pattern}'")
-            print(f"{number:>4} {0:>5} {'-':>8} {shown:>8}  MISSING {source.pattern} -> {destination.pattern}")
+            lines.append(f"{number:>4} {0:>5} {'-':>8} {shown:>8}  MISSING {source.pattern} -> {destination.pattern}")
             continue
         worst = max(matched, key=lambda arc: arc[3])
         claimed.update(matched)
@@ -241,23 +255,16 @@ def main():
                 result = "FAIL"
                 problems.append(f"line {number}: the paths differ by {worst[3] - least:.3f} ns, "
                                 f"bound {spread:.3f} ns")
-        print(f"{number:>4} {len(matched):>5} {worst[3]:>8.3f} {shown:>8}  {result:<7} "
-              f"{source.pattern} -> {destination.pattern}")
+        lines.append(f"{number:>4} {len(matched):>5} {worst[3]:>8.3f} {shown:>8}  {result:<7} "
+                     f"{source.pattern} -> {destination.pattern}")
 
     unlisted = [arc for arc in arcs if arc not in claimed]
     for arc in unlisted[:20]:
-        print(f"crossings: unlisted {arc[4]} -> {arc[5]}: {arc[0]} -> {arc[1]}.{arc[2]} ({arc[3]:.3f} ns) "
-              f"[{arc[6]} -> {arc[7]}]")
-    if unlisted and not arguments.allow_unlisted:
-        problems.append(f"{len(unlisted)} crossing arcs are not in {arguments.crossings}")
-
-    for problem in problems:
-        print(f"crossings: {problem}")
-    if problems:
-        print(f"crossings: FAIL, {len(problems)} problems")
-        return 1
-    print(f"crossings: PASS, {len(crossings)} crossings within their bounds, {len(arcs)} arcs all listed")
-    return 0
+        lines.append(f"crossings: unlisted {arc[4]} -> {arc[5]}: {arc[0]} -> {arc[1]}.{arc[2]} ({arc[3]:.3f} ns) "
+                     f"[{arc[6]} -> {arc[7]}]")
+    if unlisted and not allow_unlisted:
+        problems.append(f"{len(unlisted)} crossing arcs are not in {table}")
+    return problems, lines
 
 
 if __name__ == "__main__":
