@@ -18,14 +18,15 @@ CACHED  = $(PYTHON) scripts/cached_run.py
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint synth pack bitstream ci full model ooc clean-cache
+.PHONY: help lint synth unit-table pack bitstream ci full model ooc clean-cache
 
 help:
 	@echo "make ci      lint, unit and top-level tests, synthesis, packing, planted faults (the CI set)"
 	@echo "make full    full-size runs: place and route on four seeds, timing and crossing checks,"
 	@echo "             long simulations, coverage, netlist and four-state runs, bitstream"
-	@echo "make model   Murphi models of the link protocol and the tracker pipeline"
+	@echo "make model   Murphi models of the link protocol and the tracker pipeline, each with its planted bugs"
 	@echo "make ooc     out-of-context timing of each unit"
+	@echo "make unit-table  cells of the synthesized netlist by unit, beside the estimates (BASE=netlist for the growth)"
 
 # Lint of the whole design against our primitive models
 lint:
@@ -46,6 +47,10 @@ $(BUILD)/synth/bridge_top.json: $(RTL_SRC) scripts/synth/synth.tcl
 synth: $(BUILD)/synth/bridge_top.json
 	$(PYTHON) scripts/synth/report_units.py $(BUILD)/synth/stat.txt
 
+# Cells by unit of the requirements, beside the estimates; BASE=other.json gives the growth
+unit-table: $(BUILD)/synth/bridge_top.json
+	$(PYTHON) scripts/synth/unit_table.py $< --controls $(if $(BASE),--base $(BASE))
+
 # Packing for the device
 pack: $(BUILD)/synth/bridge_top.json $(LPF)
 	@mkdir -p $(BUILD)/pack
@@ -59,16 +64,16 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 # top-level cases, which are the two longest checks.
 CI_GROUP1 := tb-build lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
 CI_GROUP2 := tb-ci tb-planted synth mutate
-CI_GROUP3 := pack
+CI_GROUP3 := pack unit-table
 CI_TB_JOBS ?= 5
 ci:
 	TB_JOBS=$(CI_TB_JOBS) $(PYTHON) scripts/run_checks.py --jobs $(JOBS) $(CI_GROUP1) : $(CI_GROUP2) : $(CI_GROUP3)
 
 full:
 	$(PYTHON) scripts/run_checks.py --jobs 4 --log-dir $(BUILD)/full \
-	  synth : pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check bitstream tb-cov-full
+	  synth : unit-table pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check pnr-controls bitstream tb-cov-full
 
-model: model-link model-tracker
+model: model-link model-link-bug model-tracker model-tracker-bug
 
 ooc: phy-ooc link-ooc cpl-ooc core-ooc
 
