@@ -650,8 +650,11 @@ module cpl_tracker
   // Frame counters take effect at commit. They count from stage D, a cycle behind the checks, so
   // that no check result drives a counter's enable directly.
   logic [4:0] frame_errors;
+  logic [32:0] bytecount_sum;
   logic d_error, d_commit, d_frame_end;
   logic d_unexpected;
+
+  assign bytecount_sum = {1'b0, bytecount_errors} + 33'(frame_errors);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -676,8 +679,7 @@ module cpl_tracker
       else if (d_commit) quarantined <= quarantined + 9'(frame_errors);
 
       if (clear_counters) bytecount_errors <= '0;
-      else if (d_commit && bytecount_errors <= 32'hFFFF_FFFF - 32'(frame_errors))
-        bytecount_errors <= bytecount_errors + 32'(frame_errors);
+      else if (d_commit) bytecount_errors <= bytecount_sum[32] ? 32'hFFFF_FFFF : bytecount_sum[31:0];
 
       if (clear_counters) unexpected <= '0;
       else if (d_unexpected && unexpected != 32'hFFFF_FFFF) unexpected <= unexpected + 1'b1;

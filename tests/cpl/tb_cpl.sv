@@ -716,6 +716,41 @@ module tb_cpl;
     finish_case(1);
   endtask
 
+  // The byte-count error count saturates at all ones, also when one frame commits several errors.
+  // It starts 7 below saturation, and the first piece of every request is bad, so frames of three
+  // pieces carry up to three errors. Every commit is followed against a saturating sum.
+  bit          watch_count;
+  logic [32:0] count_want;
+
+  always @(posedge clk) if (watch_count) begin
+    check(bytecount_errors == count_want[31:0],
+          $sformatf("byte-count errors %h after a commit, want %h", bytecount_errors, count_want[31:0]));
+    if (dut.u_tracker.d_commit) begin
+      count_want = count_want + 33'(dut.u_tracker.frame_errors);
+      if (count_want[32]) count_want = {1'b0, 32'hFFFF_FFFF};
+    end
+  end
+
+  task automatic case_count_saturation();
+    reset_dut();
+    force dut.u_tracker.bytecount_errors = 32'hFFFF_FFF8;
+    @(negedge clk);
+    release dut.u_tracker.bytecount_errors;
+    count_want = {1'b0, 32'hFFFF_FFF8};
+    watch_count = 1;
+    frame_max = 3;
+    abort_pct = 0;
+    for (int i = 0; i < 30; i++) begin
+      int len;
+      len = $urandom_range(128, 40);
+      add_request(REQ_MRD, random_addr(len), len, PLAN_BADCOUNT, 0);
+    end
+    wait_done(300000);
+    watch_count = 0;
+    check(bytecount_errors == 32'hFFFF_FFFF, $sformatf("byte-count errors saturate (%h)", bytecount_errors));
+    finish_case(1);
+  endtask
+
   // Pieces that break the 128-byte split rule end their request with a byte-count error, and a
   // poisoned piece poisons exactly the merged completion that holds its bytes
   task automatic case_split_poison();
@@ -1105,6 +1140,7 @@ module tb_cpl;
       "back_to_back":  case_back_to_back();
       "frame_abort":   case_frame_abort();
       "byte_count":    case_byte_count();
+      "count_saturation": case_count_saturation();
       "tag_pool":      case_tag_pool();
       "buffer_full":   case_buffer_full();
       "tag_return":    case_tag_return();
