@@ -1742,10 +1742,12 @@ the host link, where the earlier rule sent 112 for 112.
 Every case fits the limit of 64 unacknowledged frames. A downstream transmitter
 sends only requests and never has more than 8 posted and 8 non-posted TLPs
 uncredited, so at most 16 frames and 2,368 bytes (8 writes of 272 bytes and
-8 reads of 16, with headers), inside its buffer of 4 KB. The upstream
-transmitter sends completions, which have no credit, so its bound is the
-64-frame limit and the byte demand above, about 1.9 KB against a buffer of
-8 KB.
+8 reads of 16, with headers), inside its buffer of 4 KB. Its retry table
+therefore holds 16 frames, and a transmitter whose table is full waits for
+an ack, so a far end that grants more slots slows the link but loses nothing.
+The upstream transmitter sends completions, which have no credit, so its
+table holds 64 frames and its bound is the byte demand above, about 1.9 KB
+against a buffer of 8 KB.
 
 Tags and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2241,10 +2243,17 @@ testbench cover them.
 The make target runs three sizes, each counting faults from the last point
 where everything was acknowledged. The first allows one fault anywhere. The
 second allows two, the later one hitting only NAK or resync traffic and no new
-frames being sent meanwhile. The third allows three, with channels of 2
-messages and a replay limit of 2. ``make model-link-bug`` plants a sender that
-acts on every NAK, and the model must find the link taken down by a single
-fault.
+frames being sent meanwhile. The third allows three under the same rules,
+with one unacknowledged frame per end, channels of 2 messages and a replay
+limit of 2. With one frame in flight it leaves out everything that needs two
+unacknowledged frames at once: a frame arriving after its lost predecessor, an
+ack covering part of the retry buffer and a replay of more than one frame. The
+first two sizes check these with up to two faults. The third run was cut to one
+frame because at two it explored 21.8 million states in 147 s on an idle
+machine (its run in ``make model-link`` on c552a3a), against a time-out of
+160 s. ``make model-link-bug`` plants a sender that acts on every NAK, and the
+model must find the link taken down by a single fault at the first and the
+third size.
 
 Writing the model settled three rules stated above. The sender takes the far
 epoch from every good header and not from NAKs alone. A resync run is

@@ -134,7 +134,8 @@ module bridge_top
 
     link_layer #(
       .LANES       (i == 0 ? UP_LANES : DN_LANES),
-      .IS_UPSTREAM (i == 0)
+      .IS_UPSTREAM (i == 0),
+      .COUNT_W     (1)
     ) u_link (
       .clk              (core_clk),
       .rst_n            (rst_n_replica),
@@ -170,15 +171,20 @@ module bridge_top
       .flush_req        (1'b1),
       .retrain_req      (retrain_replica),
       .counter_clear    (clear_replica),
-      .frames_rx        (link_counters[i][0]),
-      .frames_tx        (link_counters[i][1]),
-      .crc_errors       (link_counters[i][2]),
-      .framing_errors   (link_counters[i][3]),
-      .naks_sent        (link_counters[i][4]),
-      .naks_received    (link_counters[i][5]),
-      .replays          (link_counters[i][6]),
-      .link_downs       (link_counters[i][7])
+      .frames_rx        (link_counters[i][0][0]),
+      .frames_tx        (link_counters[i][1][0]),
+      .crc_errors       (link_counters[i][2][0]),
+      .framing_errors   (link_counters[i][3][0]),
+      .naks_sent        (link_counters[i][4][0]),
+      .naks_received    (link_counters[i][5][0]),
+      .replays          (link_counters[i][6][0]),
+      .link_downs       (link_counters[i][7][0])
     );
+
+    // The register file counts each toggle of bit 0 into its own copy
+    for (genvar k = 0; k < 8; k++) begin : g_count_upper
+      assign link_counters[i][k][31:1] = '0;
+    end
   end
 
   // The upstream link layer has no input yet for decode's drained state, which a

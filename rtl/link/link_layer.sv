@@ -10,7 +10,8 @@ module link_layer
 #(
   parameter int LANES       = DN_LANES,
   parameter bit IS_UPSTREAM = 1'b0,
-  parameter bit RX_REQUESTS = IS_UPSTREAM  // the far end sends requests (the bridge's upstream port)
+  parameter bit RX_REQUESTS = IS_UPSTREAM, // the far end sends requests (the bridge's upstream port)
+  parameter int COUNT_W     = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,14 +59,14 @@ module link_layer
 
   // Counters
   input  logic        counter_clear,
-  output logic [31:0] frames_rx,
-  output logic [31:0] frames_tx,
-  output logic [31:0] crc_errors,
-  output logic [31:0] framing_errors,
-  output logic [31:0] naks_sent,
-  output logic [31:0] naks_received,
-  output logic [31:0] replays,
-  output logic [31:0] link_downs
+  output logic [COUNT_W-1:0] frames_rx,
+  output logic [COUNT_W-1:0] frames_tx,
+  output logic [COUNT_W-1:0] crc_errors,
+  output logic [COUNT_W-1:0] framing_errors,
+  output logic [COUNT_W-1:0] naks_sent,
+  output logic [COUNT_W-1:0] naks_received,
+  output logic [COUNT_W-1:0] replays,
+  output logic [COUNT_W-1:0] link_downs
 );
 
   localparam int BUF_BEATS     = IS_UPSTREAM ? 1024 : 512;
@@ -107,7 +108,9 @@ module link_layer
     .FAR_P_SLOTS   (FAR_P_SLOTS),
     .FAR_NP_SLOTS  (FAR_NP_SLOTS),
     .OWN_P_SLOTS   (OWN_P_SLOTS),
-    .OWN_NP_SLOTS  (OWN_NP_SLOTS)
+    .OWN_NP_SLOTS  (OWN_NP_SLOTS),
+    .SEND_REQUESTS    (!RX_REQUESTS),
+    .SEND_COMPLETIONS (RX_REQUESTS)
   ) transmit (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -342,9 +345,9 @@ module link_layer
   // The halves register their events, so each one only enables its counter here. The counters
   // have no asynchronous reset, so reset and clear use the flip-flops' own synchronous reset and
   // the adder's carry out stops a full counter.
-  logic [7:0]  count_event;
-  logic [31:0] count [8];
-  logic        lost;
+  logic [7:0]         count_event;
+  logic [COUNT_W-1:0] count [8];
+  logic               lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) lost <= 1'b0;
@@ -354,14 +357,23 @@ module link_layer
   assign count_event = {lost, replay_started, nak_taken, hunt_entered, framing_error, crc_error,
                         frame_sent, frame_good};
 
+  // A counter of width 1 toggles on every event and never saturates, because its reader keeps
+  // its own saturating copy and counts each change of the bit.
   for (genvar i = 0; i < 8; i++) begin : g_count
-    logic [32:0] count_more;
+    if (COUNT_W == 1) begin : g_toggle
+      always_ff @(posedge clk) begin
+        if (!rst_n || counter_clear) count[i] <= '0;
+        else if (count_event[i])     count[i] <= ~count[i];
+      end
+    end else begin : g_saturate
+      logic [COUNT_W:0] count_more;
 
-    assign count_more = {1'b0, count[i]} + 33'd1;
+      assign count_more = {1'b0, count[i]} + (COUNT_W + 1)'(1);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || counter_clear)               count[i] <= '0;
-      else if (count_event[i] && !count_more[32]) count[i] <= count_more[31:0];
+      always_ff @(posedge clk) begin
+        if (!rst_n || counter_clear)                     count[i] <= '0;
+        else if (count_event[i] && !count_more[COUNT_W]) count[i] <= count_more[COUNT_W-1:0];
+      end
     end
   end
 

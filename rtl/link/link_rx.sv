@@ -827,8 +827,9 @@ module link_rx
       end else if (exit_now) begin
         in_hunt   <= 1'b0;
       end
-      if (credit_free_p)  freed_p  <= freed_p + 4'd1;
-      if (credit_free_np) freed_np <= freed_np + 4'd1;
+      // Only a receiver of requests has slots to free
+      if (RX_REQUESTS && credit_free_p)  freed_p  <= freed_p + 4'd1;
+      if (RX_REQUESTS && credit_free_np) freed_np <= freed_np + 4'd1;
     end
   end
 

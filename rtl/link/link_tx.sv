@@ -27,7 +27,9 @@ module link_tx
   parameter int FAR_P_SLOTS   = DN_RX_POSTED_SLOTS,
   parameter int FAR_NP_SLOTS  = DN_RX_NP_SLOTS,
   parameter int OWN_P_SLOTS   = DN_RX_POSTED_SLOTS,
-  parameter int OWN_NP_SLOTS  = DN_RX_NP_SLOTS
+  parameter int OWN_NP_SLOTS  = DN_RX_NP_SLOTS,
+  parameter bit SEND_REQUESTS    = 1'b1,
+  parameter bit SEND_COMPLETIONS = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -83,6 +85,12 @@ module link_tx
   localparam int OUT_LOW     = 1;
   localparam int FRAME_WORDS = MAX_FRAME_WORDS - 2;
   localparam int RESYNC_BEATS = RESYNC_SEND_WORDS / 2;
+
+  // A sender of requests alone has at most one frame unacknowledged per receive slot of the
+  // far end, since every frame holds a request and a slot comes back only with an ack that
+  // covers it. A far end that grants more slots is held off by the full check.
+  localparam int RETRY_DEPTH = SEND_COMPLETIONS ? RETRY_FRAMES : 2 ** $clog2(FAR_P_SLOTS + FAR_NP_SLOTS);
+  localparam int RW          = $clog2(RETRY_DEPTH);
 
   typedef logic [AW:0] ptr_t;
 
@@ -151,8 +159,14 @@ module link_tx
   // in the same cycle, so it stays exact and a far end that grants a single slot still gets used.
   tlp_beat_t  in_beat;
   logic       in_valid;
-  logic [1:0] in_class;
-  logic [6:0] in_group;
+  logic [1:0] in_class, core_class;
+  logic [6:0] in_group, core_group;
+
+  // Classes the port can carry
+  assign core_class = !SEND_REQUESTS    ? CLASS_CPL
+                    : !SEND_COMPLETIONS ? {1'b0, tx_class[0]}
+                    :                     tx_class;
+  assign core_group = SEND_COMPLETIONS ? tx_group : 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,8 +177,8 @@ module link_tx
     end else begin
       in_beat  <= tx_beat;
       in_valid <= tx_valid && tx_ready;
-      in_class <= tx_class;
-      in_group <= tx_group;
+      in_class <= core_class;
+      in_group <= core_group;
     end
   end
 
@@ -194,8 +208,8 @@ module link_tx
   assign keep_beat  = in_valid && accept && (intake == IN_KEEP || in_start);
   assign in_sop_p   = keep_beat && in_beat.sop && in_class == CLASS_POSTED;
   assign in_sop_np  = keep_beat && in_beat.sop && in_class == CLASS_NP;
-  assign take_p     = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_POSTED;
-  assign take_np    = tx_valid && tx_ready && tx_beat.sop && tx_class == CLASS_NP;
+  assign take_p     = tx_valid && tx_ready && tx_beat.sop && core_class == CLASS_POSTED;
+  assign take_np    = tx_valid && tx_ready && tx_beat.sop && core_class == CLASS_NP;
   assign end_beats  = in_beat.sop ? 6'd1 : tlp_beats + 6'd1;
   assign end_words  = (in_beat.sop ? 7'd0 : tlp_words) + (in_beat.hi_valid ? 7'd2 : 7'd1);
 
@@ -409,17 +423,18 @@ module link_tx
   // Retry table, one entry per unacknowledged frame
   logic [9:0] next_seq, acked, oldest_seq, replay_seq;
   logic [9:0] unacked;
-  frame_t     table_mem [RETRY_FRAMES];
+  frame_t     table_mem [RETRY_DEPTH];
   frame_t     replay_entry, new_entry, fresh_entry, table_entry;
   ptr_t       oldest_start;
-  logic [5:0] cut_seq, table_seq, base_beats;
+  logic [RW-1:0] cut_seq, table_seq;
+  logic [5:0] base_beats;
   logic [6:0] cut_expect, next_expect;
   ptr_t       cut_base;
   logic       table_write, cut_wrong, cut_second, cut_tail, tail_lost, cut_done, base_tlps, base_parity;
   logic [1:0] tail_due;
 
-  assign replay_entry = table_mem[replay_seq[5:0]];
-  assign oldest_start = table_mem[oldest_seq[5:0]].start;
+  assign replay_entry = table_mem[replay_seq[RW-1:0]];
+  assign oldest_start = table_mem[oldest_seq[RW-1:0]].start;
   assign new_entry    = '{start: plan_start, beats: plan_beats, tlps: 4'(plan_tlps - 5'd1),
                           odd: !plan_words[0]};
   assign fresh_entry  = start_cut ? '{start: plan_start, beats: frame_beats, tlps: {3'd0, group},
@@ -431,7 +446,7 @@ module link_tx
   // until the second one ends, which covers a second TLP that never comes.
   assign cut_wrong   = cut_end_q && end_words_q != cut_expect;
   assign table_write = take_plan || start_cut || cut_end_q;
-  assign table_seq   = (take_plan || start_cut) ? next_seq[5:0] : cut_seq;
+  assign table_seq   = (take_plan || start_cut) ? next_seq[RW-1:0] : cut_seq;
   assign table_entry = (take_plan || start_cut) ? fresh_entry
                                                 : '{start: cut_base, beats: {1'b0, base_beats} + {1'b0, end_beats_q},
                                                     tlps: {3'd0, base_tlps}, odd: base_parity == end_words_q[0]};
@@ -599,13 +614,13 @@ module link_tx
     else        drained <= engine == E_IDLE && out_count == 4'd0 && !tx_word_valid;
   end
 
-  assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_FRAMES);
+  assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_DEPTH);
 
   // A frame of one TLP may start before that TLP is complete when nothing complete is queued.
   // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue
   // entry.
   assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
-                      && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_FRAMES)
+                      && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_DEPTH)
                       && !(in_valid && in_beat.eop);
   assign next_ready = plan_ready || cut_ready;
 
@@ -1114,7 +1129,7 @@ module link_tx
       end_words_q <= end_words;
       cut_room <= ring_used <= ptr_t'(BUF_BEATS - 3 - 64) && tlpq_used <= 6'(TLPQ_DEPTH - 4);
       if (start_cut) begin
-        cut_seq  <= next_seq[5:0];
+        cut_seq  <= next_seq[RW-1:0];
         cut_lead <= tlp_beats + 6'(keep_beat) - 6'd1;
       end else begin
         cut_lead <= cut_lead + 6'(keep_beat && cut_live && !cut_done) - 6'(ram_rd_en);

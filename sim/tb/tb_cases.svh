@@ -1229,7 +1229,7 @@
   `define RATE_SAMPLE_LINK(i) \
     rate_tx_cycles[i][bridge_tx_state( \
       dut.g_link[i].u_link.transmit.engine != 0 || dut.g_link[i].u_link.transmit.out_count != 0, \
-      dut.g_link[i].u_link.transmit.plan_tlps != 0 && dut.g_link[i].u_link.transmit.unacked >= 64, \
+      dut.g_link[i].u_link.transmit.plan_tlps != 0 && dut.g_link[i].u_link.transmit.unacked >= (i == 0 ? 64 : 16), \
       dut.g_link[i].u_link.transmit.plan_ready || dut.g_link[i].u_link.transmit.cut_ready, \
       dut.g_link[i].u_link.transmit.intake == 1, dut.link_tx_valid[i], dut.link_tx_credit_ok[i], i != 0)]++;
 
