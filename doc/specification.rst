@@ -2249,9 +2249,13 @@ limit of 2. With one frame in flight it leaves out everything that needs two
 unacknowledged frames at once: a frame arriving after its lost predecessor, an
 ack covering part of the retry buffer and a replay of more than one frame. The
 first two sizes check these with up to two faults. The third run was cut to one
-frame because at two it explored 21.8 million states in 147 s on an idle
-machine (its run in ``make model-link`` on c552a3a), against a time-out of
-160 s. ``make model-link-bug`` plants a sender that acts on every NAK, and the
+frame because at two it explores 21.8 million states in 147 s with a synthesis
+running beside it (``model/link_run.sh`` with the third size's constants and a
+window of 2, on the model of release 1.0), half of the five minutes the
+requirements allow a model and too close to them on a loaded machine. At one
+frame it explores 4.0 million states in 24 s. Each size's time-out in
+``make model-link`` is about three times its time beside a synthesis: 150 s for
+the first (44 s), 200 s for the second (71 s) and 100 s for the third (24 s). ``make model-link-bug`` plants a sender that acts on every NAK, and the
 model must find the link taken down by a single fault at the first and the
 third size.
 

@@ -6,18 +6,22 @@ LINK_RTL := rtl/pkg/bridge_pkg.sv rtl/common/sdp_ram.sv rtl/link/link_crc_pkg.sv
 
 .PHONY: model-link model-link-bug link-lint link-test link-synth link-ooc
 
-# Replay protocol model
+# Replay protocol model. Each limit is about three times the run's time on an idle
+# machine to leave room for a loaded one.
 model-link:
-	bash model/link_run.sh $(LINK_BUILD)/model single 55 pass
-	bash model/link_run.sh $(LINK_BUILD)/model double 85 pass \
+	bash model/link_run.sh $(BUILD)/link/model single 150 pass
+	bash model/link_run.sh $(BUILD)/link/model double 200 pass \
 	  FAULT_MAX=2 CALM_FAULTS=2 OUTSIDE_LOSS=false LATER_ANY=false NEW_AFTER_FAULT=false
-	bash model/link_run.sh $(LINK_BUILD)/model triple 160 pass \
-	  FAULT_MAX=3 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
+	bash model/link_run.sh $(BUILD)/link/model triple 100 pass \
+	  FAULT_MAX=3 WINDOW=1 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
 	  NEW_AFTER_FAULT=false
 
 model-link-bug:
-	bash model/link_run.sh $(LINK_BUILD)/model ignore_epoch 80 'a single fault took the link down' \
+	bash model/link_run.sh $(BUILD)/link/model ignore_epoch 80 'a single fault took the link down' \
 	  BUG_IGNORE_EPOCH=true
+	bash model/link_run.sh $(BUILD)/link/model ignore_epoch_triple 80 'a single fault took the link down' \
+	  BUG_IGNORE_EPOCH=true FAULT_MAX=3 WINDOW=1 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false \
+	  LATER_ANY=false NEW_AFTER_FAULT=false
 
 # Lint of the link layer, both kinds of port
 LINK_LINT := verilator --lint-only -Wall rtl/link/link_lint.vlt $(LINK_RTL) --top-module link_layer

@@ -19,8 +19,9 @@
 --   a transmitter whose receiver enters hunt does not abandon its frame in progress here (the
 --   hardware does; the NAK path covers that hazard);
 --   faults are counted from the last point where everything was acknowledged. The constants below
---   give the full run (one fault). The make target also runs two fault, with later faults only on
---   NAK or resync traffic and no new frames, and three faults at depth 2 and a replay limit of 2.
+--   give the full run (one fault). The make target also runs two faults, with later faults only on
+--   NAK or resync traffic and no new frames, and three faults with one frame in flight, depth 2
+--   and a replay limit of 2.
 
 const
   SEQ_MOD: 4;
@@ -46,7 +47,7 @@ type
     ack: seq_t;
     nak: boolean;
     epoch: boolean;
-    stale: boolean;                         -- ghost: sent before the receiver last retrained
+    stale: boolean;                         -- ghost: frame sent before the receiver last retrained
   end;
 
   channel_t: record
@@ -128,10 +129,10 @@ begin
   m.ack := (node[e].expected + SEQ_MOD - 1) % SEQ_MOD;
   m.nak := node[e].rx = RX_HUNT;
   m.epoch := node[e].epoch;
-  m.stale := false;
   if k = FRAME then
     m.seq := s;
     m.lap := lap;
+    m.stale := false;
   end;
   push(e, m);
   node[e].dirty := false;
@@ -142,7 +143,6 @@ var m: message_t;
 begin
   undefine m;
   m.kind := k;
-  m.stale := false;
   push(e, m);
 end;
 
@@ -165,7 +165,7 @@ begin
   node[e].trained := false;
   node[e].far_ready := false;
   for i := 0 to DEPTH - 1 do
-    if i < chan[far(e)].count then
+    if i < chan[far(e)].count & chan[far(e)].slot[i].kind = FRAME then
       chan[far(e)].slot[i].stale := true;
     end;
   end;
@@ -224,7 +224,6 @@ begin
     if abandon & tail_is(e, FRAME) then
       undefine chan[e].slot[chan[e].count - 1];
       chan[e].slot[chan[e].count - 1].kind := BAD;
-      chan[e].slot[chan[e].count - 1].stale := false;
     end;
     start_replay(e);
   else
@@ -516,12 +515,9 @@ ruleset e: end_t do
     !calm & faults < FAULT_MAX & chan[e].count > 0 & may_hit(chan[e].slot[0])
     & (chan[e].slot[0].kind = FRAME | chan[e].slot[0].kind = CONTROL | chan[e].slot[0].kind = RESYNC)
   ==>
-  var stale: boolean;
   begin
-    stale := chan[e].slot[0].stale;
     undefine chan[e].slot[0];
     chan[e].slot[0].kind := BAD;
-    chan[e].slot[0].stale := stale;
     faults := faults + 1;
     settle();
   end;

@@ -37,7 +37,7 @@ fi
 
 if [ "$expect" = pass ]; then
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$out/$name.log" && [ "${states:-0}" -gt 1000 ]; then
-    echo "$name: pass, $states states in ${elapsed}s"
+    echo "$name: pass, $states states in ${elapsed}s of ${seconds}s"
     exit 0
   fi
   echo "$name: FAIL (exit $status), see $out/$name.log"
