@@ -18,7 +18,7 @@ CACHED  = $(PYTHON) scripts/cached_run.py
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint synth unit-table pack bitstream ci full model ooc clean-cache
+.PHONY: help lint lpf-frozen synth unit-table pack bitstream ci full model ooc clean-cache
 
 help:
 	@echo "make ci      lint, unit and top-level tests, synthesis, packing, planted faults (the CI set)"
@@ -27,6 +27,7 @@ help:
 	@echo "make model   Murphi models of the link protocol and the tracker pipeline, each with its planted bugs"
 	@echo "make ooc     out-of-context timing of each unit"
 	@echo "make unit-table  cells of the synthesized netlist by unit, beside the estimates (BASE=netlist for the growth)"
+	@echo "make lpf-frozen  constraints/bridge.lpf against the pin plan frozen at b59cdd9"
 
 # Lint of the whole design against our primitive models
 lint:
@@ -62,7 +63,7 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 # first group, so that the cases of the second find it built rather than each
 # building it at once in one folder. The planted faults run beside the
 # top-level cases, which are the two longest checks.
-CI_GROUP1 := tb-build lint pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
+CI_GROUP1 := tb-build lint lpf-frozen pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
 CI_GROUP2 := tb-ci tb-planted synth mutate
 CI_GROUP3 := pack unit-table
 CI_TB_JOBS ?= 5
@@ -79,6 +80,10 @@ ooc: phy-ooc link-ooc cpl-ooc core-ooc
 
 clean-cache:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/ci
+
+# The pin plan frozen at b59cdd9: constraints/bridge.lpf must not differ from it
+lpf-frozen:
+	bash scripts/check_lpf_frozen.sh b59cdd9
 
 # Bitstream of the committed seed, packed whatever its timing result
 bitstream:
