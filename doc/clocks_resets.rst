@@ -7,7 +7,10 @@ transmit clocks and the core PLL in the lower left corner makes the core clock.
 The oscillator itself is the register clock, and each forwarded clock is its
 own pair of receive clocks. Each domain has its own reset,
 asserted asynchronously and released in its own clock, and every crossing
-between domains goes through one of the synchronizers listed below.
+between domains goes through one of the synchronizers listed below. This
+document describes release 1.0 (042c604) with ``constraints/bridge.lpf``,
+``constraints/clock_targets.tsv`` and ``constraints/crossings.tsv``, and its
+routed figures come from the runs it names.
 
 Clocks
 ------
@@ -79,10 +82,18 @@ places on edge clock 1, using only the bridge's CLK0 input. That leaves edge
 clock 0 of bank 7 and CLKDIV0 of the left side to the upstream receive link,
 and edge clock 1 of bank 6 and CLKDIV1 to port 0. Ports 1 and 2 both receive in
 bank 2, on its two edge clocks and the two right CLKDIVF, because a second
-receive bank on the right would also ask for CLKDIV0. The I/O-ring build placed
-port 1 on edge clock 1 and CLKDIV1 and port 2 on edge clock 0 and CLKDIV0, and
-the pin checks read every clock cell's placement back from the routed design
-and fail a build in which a CLKDIVF sits on another index than its edge clock.
+receive bank on the right would also ask for CLKDIV0. The I/O-ring build
+(runs/2026-12-21-io-ring, on b59cdd9) placed port 1 on edge clock 1 and CLKDIV1
+and port 2 on edge clock 0 and CLKDIV0. The release netlist gets the
+opposite, port 1 on edge clock 0 and CLKDIV0 and port 2 on edge clock 1 and
+CLKDIV1, on all eight seeds placed of it (runs/2026-12-23-release-1.0), as the
+netlist of cb394cb did before it. The swap moves no pin and changes no timing.
+The readback of every clock cell's placement
+(``scripts/pins/read_clock_cells.py``) fails a build in which a CLKDIVF sits on
+another index than its edge clock. ``make ring-pnr`` runs it on the I/O-ring
+build. The full-design flow does not run it. Run by hand on seeds 1 and 5 of
+the release netlist it passes, with the transmit PLL on EHXPLL_UL, the core PLL
+on EHXPLL_LL and the edge clocks above.
 
 The receive capture runs on rx_sclk, the CLKDIVF output, and is timed and
 simulated with that divided clock and its phase against rx_eclk. The phase is
@@ -201,7 +212,7 @@ constraints and cannot be told which paths cross.
      - rx_sclk[i]
      - core_clk
      - phy_bus_sync
-     - status_sync.hold to dst_data, status_sync.request to request_sync
+     - status_sync.hold to every core_clk register of the link's PHY that takes it (dst_data), status_sync.request to request_sync
      - 11.1
    * -
      - core_clk
@@ -266,7 +277,7 @@ constraints and cannot be told which paths cross.
      - core_clk
      - tx_sclk
      - phy_bus_sync
-     - control_sync.hold to dst_data, control_sync.request to request_sync
+     - control_sync.hold to every tx_sclk register of the link's PHY that takes it (dst_data), control_sync.request to request_sync
      - 6.67
    * -
      - tx_sclk
@@ -319,7 +330,7 @@ constraints and cannot be told which paths cross.
      -
      -
      - bus
-     - reg_core.ib_write, ib_addr, ib_wdata into reg_bank, stable while ib_req is high
+     - the ib_write, ib_addr and ib_wdata registers of reg_core into every register of reg_bank that takes them, stable while ib_req is high
      - 40
    * - In-band access answer
      - reg_clk
@@ -343,7 +354,7 @@ constraints and cannot be told which paths cross.
      -
      -
      - bus
-     - reg_bank.pub_* to the reg_core.cfg_* shadow
+     - the pub_* registers of reg_bank into every register of reg_core that takes them (the cfg_* shadow)
      - 22.2
    * -
      - core_clk
@@ -361,7 +372,7 @@ constraints and cannot be told which paths cross.
      -
      -
      - bus
-     - reg_bank.fetch_addr into reg_core, through its decode to fetch_data and the counter and histogram RAM addresses
+     - the fetch_addr register of reg_bank into every register of reg_core that takes it, through its decode to fetch_data and the counter and histogram RAM addresses
      - 22.2
    * -
      - core_clk
@@ -373,7 +384,7 @@ constraints and cannot be told which paths cross.
      -
      -
      - bus
-     - reg_core.fetch_data into reg_bank
+     - the fetch_data register of reg_core into every register of reg_bank that takes it
      - 40
    * - Clear counters, retrain port p
      - reg_clk
@@ -403,7 +414,7 @@ constraints and cannot be told which paths cross.
      - board_reset_n, PLL LOCK
      - each domain
      - reset_sync
-     - core_reset, reg_reset, tx_reset
+     - the chains of core_reset, reg_reset and tx_reset
      - asynchronous, no bound
    * - PLL resets
      - board_reset_n
@@ -464,28 +475,41 @@ different links, so each crossing is one short net. Before this, one core_clk
 register and one inverter drove the base_reset synchronizers of all four
 receive links, and the two right-side links met their 6.67 ns bound or missed
 it by placement alone (8.82 ns on the committed seed of
-runs/2026-12-21-full-pnr-2).
+runs/2026-12-21-full-pnr-2, before b3c3a84 gave each link its copy).
 
 Inside core_clk the units take core_rst_n through a reset tree of one
 register per unit: each link layer, each completion port, decode, the arbiter
 and the register file's core side (``rst_n_replica`` in ``g_link`` and
 ``g_port``, ``decode_rst_n_replica``, ``arbiter_rst_n_replica`` and
-``regs_rst_n_replica`` in ``bridge_top``). Each copy is set asynchronously by
-core_rst_n and released one core_clk cycle after it, so every unit leaves reset
-in the same cycle, the cycle in which the PHYs' core_reset_local copies release
-the core side of every PHY. A unit turns its reset into the active-high LSR
-input of all its flip-flops through one LUT of its own. Without the tree one
-register and its inverters fed several thousand LSR inputs all over the die,
-and the release reached port 2's tracker through 10.3 to 11.0 ns of routing
-against the 11.1 ns period, the only failing core_clk paths of four seeds
-(runs/2026-12-23-full-pnr-12). The registers of the top level itself, the
-copies of link state and purge among them, stay on core_rst_n and leave reset
-one cycle earlier, holding their reset values until the units behind them run.
+``regs_rst_n_replica`` in ``bridge_top``). Each copy is asserted asynchronously
+by core_rst_n and released one core_clk cycle after it, so every unit leaves
+reset in the same cycle. The PHYs' core_reset_local copies release in that
+cycle too, and they start the far-domain synchronizers of each PHY (base_reset
+in rx_sclk[i], data_reset in tx_sclk). The core_clk logic of each receive PHY
+stays on core_rst_n, and that of each transmit PHY leaves reset through
+write_reset, three core cycles after both core_rst_n and tx_reset_local have
+released. A unit turns its reset into the active-high LSR input of all its
+flip-flops through one LUT of its own. Without the tree one register and its inverters fed several thousand
+LSR inputs all over the die, and the release reached port 2's tracker through
+10.3 to 11.0 ns of routing against the 11.1 ns period. Those were the only
+failing core_clk paths on the six of eight seeds that missed in
+runs/2026-12-23-full-pnr-12 (two netlists before 952fb94, four seeds each).
+The registers of the top level itself, the copies of link state and purge and
+the status outputs among them, stay on core_rst_n and leave reset one cycle
+earlier, holding their reset values until the units behind them run.
 
 nextpnr prints hold results only for paths that fail, so a routed report
 without a hold line means that no hold violation was found. The timing check
 fails on any hold line. No real hold violation has yet occurred, so the check
 was shown to fail only on a constructed log.
+
+Every row of ``constraints/crossings.tsv`` names cells by their instance path,
+and the check refuses a row that names a source line. On the release netlist
+every row is within its bound on the four seeds of the release run and on four
+more, with all 16,981 arcs between clocks claimed by a row, and no seed
+reported a hold violation (runs/2026-12-23-release-1.0). ``make pnr-controls``
+shows on the committed seed that the check fails when any one row is dropped,
+and when the largest row is dropped or its bound halved.
 
 Resets
 ------

@@ -59,13 +59,13 @@ are make targets. The status gives the result of each cover that has been run.
      - high
      - Any frame restarts the keepalive timer, and frames pack queued TLPs up to 512 bytes. The specification records the traffic mix that the promise covers.
      - tb_rate_full
-     - passed: completions 3.038 Gb/s and writes 3.144 over 1 ms (tb_rate_full on cb394cb)
+     - passed: completions 3.038 Gb/s and writes 3.144 over 1 ms (tb_rate_full, runs/2026-12-23-release-1.0)
    * - 7
      - 256-byte writes and 128-byte reads at 3.0 Gb/s each need 107% of the upstream receive link, which the plan's arithmetic hid by assuming 512-byte reads.
      - medium
      - The specification states the mix the promise holds for, with the arithmetic against the customer's figure.
      - tb_rate_full, tb_rate_read128
-     - passed: the 512-byte mix as in row 6, the 128-byte mix 2.716 Gb/s within its band of 2.556 to 2.925 (tb_rate_read128 on cb394cb)
+     - passed: the 512-byte mix as in row 6, the 128-byte mix 2.716 Gb/s within its band of 2.556 to 2.925 (tb_rate_read128, runs/2026-12-23-release-1.0)
    * - 8
      - The host widens a window with a posted register write and writes into the new range right after. The register write is still crossing to reg_clk, so the data write is decoded against the old window and lost.
      - medium
@@ -83,7 +83,7 @@ are make targets. The status gives the result of each cover that has been run.
      - medium
      - The specification gives both latencies, idle and at full load, with the queueing arithmetic, and records where rate and latency contradict.
      - tb_latency_idle, tb_latency_load
-     - idle passed: requests 492 ns and completions 605 ns at worst (tb_latency_idle on cb394cb); loaded failed as the specification derives: 0.7% of requests under 500 ns and 17 to 24% of completions under 800 ns (tb_latency_load on cb394cb, README known issues)
+     - idle passed: requests 492 ns and completions 605 ns at worst (tb_latency_idle, runs/2026-12-23-release-1.0); loaded failed as the specification derives: 0.7% of requests under 500 ns and 17 to 24% of completions under 800 ns (tb_latency_load, runs/2026-12-23-release-1.0, README known issues)
    * - 11
      - Port 0 is busy both ways with frames near 512 bytes when one bit error spoils a completion frame. The NAK can leave only after the bridge's frame in progress and the endpoint finishes its own frame before the resync, about 6.8 µs of discarding, and the port is declared down after 4 µs.
      - high

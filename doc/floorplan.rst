@@ -96,6 +96,125 @@ across the units' ports (runs/2026-12-23-full-pnr-12).
 ``scripts/synth/lut_depth.py`` counts the LUT levels in front of every
 flip-flop of a synthesized netlist, grouped by clock and source file.
 
+Resources by unit
+-----------------
+
+The table below counts the cells of the synthesized netlist of release 1.0
+(042c604, sha256 86d4da5d…) by unit of the requirements' unit table, beside the
+requirements' estimates. ``make unit-table`` prints it from
+``build/synth/bridge_top.json`` with ``scripts/synth/unit_table.py``, which
+places each cell by its instance path. Logic cells are counted as the packer
+fills them, one for a LUT4, two for a CCU2C and six for a 16x4 LUT RAM, so they
+compare with the requirements' LUTs. Each link port row holds its link layer
+and the core side of its PHY, and the PHY and clock row holds only the I/O and
+clock primitives and their few glue cells. The packer adds about 3,200 carry
+cells at chain ends that no unit owns, which is why packing reports more logic
+cells than the total here. ``make unit-table BASE=other.json`` prints the growth
+of this netlist against another one, for the next change.
+
+.. code-block:: text
+
+   ======================================== ===== ===== ======= ===== === ========== =========== ======== ===== ========
+   Unit                                     LUT4  CCU2C LUT RAM FF    EBR I/O, clock logic cells LUT est. over  EBR est.
+   ======================================== ===== ===== ======= ===== === ========== =========== ======== ===== ========
+   upstream link port                        5705   441     140  3862   4          0        7427     4000  +86%       10
+   downstream link port 0                    4608   323     105  3146   2          0        5884     2800 +110%        6
+   downstream link port 1                    4607   323     105  3145   2          0        5883     2800 +110%        6
+   downstream link port 2                    4595   323     105  3145   2          0        5871     2800 +110%        6
+   request decode and queues                 3225   477     118  3824   8          0        4887     4500   +9%        8
+   tracker 0                                 6051   219     133  3163   3          0        7287     5000  +46%        8
+   tracker 1                                 6069   217     133  3163   3          0        7301     5000  +46%        8
+   tracker 2                                 6057   219     133  3163   3          0        7293     5000  +46%        8
+   reorder buffer and merge 0                2356   153      25  2167  26          0        2812     3500  -20%       24
+   reorder buffer and merge 1                2356   153      25  2167  26          0        2812     3500  -20%       24
+   reorder buffer and merge 2                2362   153      25  2167  26          0        2818     3500  -19%       24
+   completion arbiter                         704    15      24   170   0          0         878     2500  -65%        0
+   register file, SPI, counters, histograms  3481   345      23  3632   4          0        4309     3500  +23%        4
+   of which counters and histograms           816    92      12   759   4          0        1072
+   PHY and clock cells                          7     3       0    17   0         54          13
+   top level                                   53     0       0    45   0          0          53
+   ======================================== ===== ===== ======= ===== === ========== =========== ======== ===== ========
+   total                                    52236  3364    1094 36976 109         54       65528    48400  +35%      136
+   ======================================== ===== ===== ======= ===== === ========== =========== ======== ===== ========
+
+Four units are more than 20% over their estimates.
+
+* The upstream link port (+86%) carries function the estimate left out: the
+  resynchronisation, hunt and flush rules of the link, NAK epochs, cut-through
+  delivery and TLP packing, acknowledgement timing, the liveness and credit
+  logic, and the registers that carry its paths across the die. Its six-lane
+  PHY adds the eye search and deskew of every lane, about 2,300 cells.
+* Each downstream link port (+110%) is the upstream port's 64-bit link layer
+  carrying 13 bits a cycle, with two 64-bit CRC steps of about 440 LUT4 each, the
+  64-bit realignment and the two-bank queue. A narrower datapath would save
+  about 700 to 1,000 cells a port, but it rewrites the receive stage that holds
+  the worst core_clk path (the receiver's ``own_ack``), so it is listed below
+  and not done.
+* Each tracker (+46%) commits its updates at the frame CRC, which the estimate
+  did not count: five 256-bit arrays of per-tag state in flip-flops with about
+  3,000 LUT4 of next-state logic, four 256-to-1 selects (about 950), the
+  two-level free-tag finder (about 650) and the dual-slot count table in LUT RAM
+  (about 1,080). About 400 LUT4 are copies that keep the tracker loop inside
+  core_clk.
+* The register file (+23%) keeps two copies of the routing configuration, the
+  published one in reg_clk and the shadow in core_clk, and a queue for in-band
+  writes across the crossing. Counters and histograms take 1,072 of its cells.
+
+The decode unit is 9% over its estimate, and the reorder buffers and the
+arbiter are below theirs.
+
+Three kinds of waste were removed in release 1.0. The link layers counted each
+event in a 32-bit counter of their own, although the register file keeps the
+saturating counts and reads one toggling bit. Each downstream transmitter kept
+a retry table of 64 frames where its credits allow 16. Request and completion
+classes that a port cannot carry were built as logic. Against the netlist of cb394cb this
+removed 2,120 logic cells and 1,131 flip-flops, as ``make unit-table
+BASE=…`` with the netlist of cb394cb (sha256 6c1d3f53…) prints it. The
+register file lost 56 LUT4 where the link counters' upper bits became
+constants. The trackers moved by a few tens of cells with the byte-count error
+count, which now saturates when one frame commits several errors.
+
+.. code-block:: text
+
+   ======================================== ==== ===== ======= ===== === ========== =========== ======== ==== ========
+   Unit                                     LUT4 CCU2C LUT RAM FF    EBR I/O, clock logic cells LUT est. over EBR est.
+   ======================================== ==== ===== ======= ===== === ========== =========== ======== ==== ========
+   upstream link port                        +27  -136      +0  -249  +0         +0        -245
+   downstream link port 0                   -124  -148     -27  -294  +0         +0        -582
+   downstream link port 1                   -139  -148     -27  -294  +0         +0        -597
+   downstream link port 2                   -150  -148     -27  -294  +0         +0        -608
+   request decode and queues                 +14    +0      +0    +0  +0         +0         +14
+   tracker 0                                  -7   -15      +0    +0  +0         +0         -37
+   tracker 1                                 +20   -17      +0    +0  +0         +0         -14
+   tracker 2                                 +26   -15      +0    +0  +0         +0          -4
+   reorder buffer and merge 0                 -3    +0      +0    +0  +0         +0          -3
+   reorder buffer and merge 1                 -3    +0      +0    +0  +0         +0          -3
+   reorder buffer and merge 2                 +1    +0      +0    +0  +0         +0          +1
+   completion arbiter                         +0    +0      +0    +0  +0         +0          +0
+   register file, SPI, counters, histograms  -56    +0      +0   -12  +0         +0         -56
+   of which counters and histograms           -3    -3      +0   -12  +0         +0          -9
+   PHY and clock cells                        +0    +0      +0    +0  +0         +0          +0
+   top level                                 +14    +0      +0   +12  +0         +0         +14
+   ======================================== ==== ===== ======= ===== === ========== =========== ======== ==== ========
+   total                                    -380  -627     -81 -1131  +0         +0       -2120
+   ======================================== ==== ===== ======= ===== === ========== =========== ======== ==== ========
+
+The link layers alone then reached 132.4 to 132.6 MHz upstream and 134.2 to
+134.9 MHz downstream in ``make link-ooc`` on 9befe69, a third above core_clk as
+the flow asks, and the release run records the whole design's timing.
+
+Other savings are known and not made, because each touches one of the five
+worst core_clk paths on the committed seed of runs/2026-12-23-full-pnr-14, or
+needs a new rate run:
+
+* the downstream transmit TLP queue from 32 to 16 entries, whose read pointer
+  is the third-worst path;
+* the upstream retry ring from 1,024 to 512 beats (2 EBR), which needs the
+  rate cases run again to show that the promised mix keeps its margin;
+* the tracker's two-entry request ring from LUT RAM to logic, whose read
+  pointer ``stage_rd`` starts the fifth path in that list;
+* the narrower downstream datapath above.
+
 Results and limits
 ------------------
 

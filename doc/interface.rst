@@ -43,7 +43,7 @@ that changes with the data. Every output group starts from the same ODDRX2F
 clocks, so lanes and clock leave together to within the transmit skew of the
 timing budgets document. The receiver trains every lane on its own, so any
 static skew of up to 8 UI between lanes of one link passes. The PHY loopback
-simulation passes up to 28 UI. A link whose lanes are more than 32 UI apart
+simulation of release 1.0 passes up to 28 UI (runs/2026-12-23-release-1.0). A link whose lanes are more than 32 UI apart
 trains its receiver but never enters data mode, so it stays down and carries
 nothing. A receiver is trained about 81 µs after its reset or a retrain.
 

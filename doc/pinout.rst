@@ -4,7 +4,13 @@ Pin and bank plan
 The bridge sits on the LFE5U-85F in the CABGA381 package. Every LVDS pair is on
 the left and right sides, in banks that run at 2.5 V. The oscillator, reset, SPI,
 alert and LEDs are LVCMOS33 in the two top banks. Bank 8 at the bottom carries
-only the configuration pins. This plan is frozen, so no pin moves after it.
+only the configuration pins. This plan was frozen with the I/O-ring build
+(runs/2026-12-21-io-ring, on b59cdd9), and no pin has moved since
+(``make lpf-frozen``, in the CI set, fails on any difference of the LPF from
+that commit). The tables
+below are those of ``constraints/bridge.lpf`` as release 1.0 (042c604) uses
+it, and ``make pins-check`` passes on 042c604 (43 ports checked against the
+LPF, both top levels and the chip database).
 
 Bank voltages
 -------------
@@ -64,15 +70,15 @@ dn_rx_data[1]   H1   6    53 C/D in        LVDS     bank 6 ECLK1, CLKDIV1 left  
 dn_tx_clk[0]    J4   6    50 A/B out       LVDS     bank 6 ECLK0, tx_sclk       GR_PCLK6_0
 dn_tx_data[0]   G3   7    44 A/B out       LVDS     bank 7 ECLK1, tx_sclk       PCLKT7_1
 dn_tx_data[1]   G2   6    47 A/B out       LVDS     bank 6 ECLK0, tx_sclk       PCLKT6_1
-dn_rx_clk[1]    J20  2    44 C/D in        LVDS     ECLKSYNC1 bank 2            PCLKT2_0
-dn_rx_data[2]   F20  2    38 C/D in        LVDS     bank 2 ECLK1, CLKDIV1 right -
-dn_rx_data[3]   J18  2    41 C/D in        LVDS     bank 2 ECLK1, CLKDIV1 right GR_PCLK2_0
+dn_rx_clk[1]    J20  2    44 C/D in        LVDS     ECLKSYNC0 bank 2            PCLKT2_0
+dn_rx_data[2]   F20  2    38 C/D in        LVDS     bank 2 ECLK0, CLKDIV0 right -
+dn_rx_data[3]   J18  2    41 C/D in        LVDS     bank 2 ECLK0, CLKDIV0 right GR_PCLK2_0
 dn_tx_clk[1]    M4   6    83 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
 dn_tx_data[2]   K2   6    53 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
 dn_tx_data[3]   K4   6    56 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
-dn_rx_clk[2]    J19  2    44 A/B in        LVDS     ECLKSYNC0 bank 2            PCLKT2_1
-dn_rx_data[4]   E20  2    38 A/B in        LVDS     bank 2 ECLK0, CLKDIV0 right -
-dn_rx_data[5]   G19  2    41 A/B in        LVDS     bank 2 ECLK0, CLKDIV0 right GR_PCLK2_1
+dn_rx_clk[2]    J19  2    44 A/B in        LVDS     ECLKSYNC1 bank 2            PCLKT2_1
+dn_rx_data[4]   E20  2    38 A/B in        LVDS     bank 2 ECLK1, CLKDIV1 right -
+dn_rx_data[5]   G19  2    41 A/B in        LVDS     bank 2 ECLK1, CLKDIV1 right GR_PCLK2_1
 dn_tx_clk[2]    P1   6    92 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
 dn_tx_data[4]   N3   6    86 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
 dn_tx_data[5]   N2   6    89 A/B out       LVDS     bank 6 ECLK0, tx_sclk       -
@@ -129,8 +135,17 @@ placement fails. Ports 1 and 2 therefore both receive in bank 2. Port 1 uses the
 C/D pairs of rows 38, 41 and 44 with its clock on PCLKT2_0, and port 2 uses the
 A/B pairs of the same rows with its clock on PCLKT2_1. Both pair types are true
 differential inputs. The two links get edge clocks 0 and 1 in whichever order
-nextpnr meets them, so the table shows the allotment of the I/O-ring build. A
-swap between them moves no pin and changes no timing. Bank 3 is left empty.
+nextpnr meets them. The I/O-ring build gave port 1 edge clock 1 and port 2 edge
+clock 0, and the release netlist gets the opposite, which the table shows.
+Every seed placed of that netlist (runs/2026-12-23-release-1.0) reports the
+allotment as follows.
+
+.. code-block:: text
+
+   Info: Promoted 'u_io.rx_eclk[2]' to bank 2 ECLK0.
+   Info: Promoted 'u_io.rx_eclk[3]' to bank 2 ECLK1.
+
+A swap between them moves no pin and changes no timing. Bank 3 is left empty.
 
 Every receive lane sits in the bank of its own clock. The upstream lanes are in
 row order towards the clock pair at row 44, and the port lanes sit in the two

@@ -4,7 +4,8 @@ Timing budgets
 Every external interface of the bridge has a budget here. Figures that come
 from the design or from arithmetic are plain, and every figure we have not
 measured or found in a data sheet is marked *(assumed)*. An assumed figure
-stays marked until a measurement or a routed report replaces it.
+stays marked until a measurement or a routed report replaces it. The design
+figures are those of release 1.0 (042c604) and ``constraints/bridge.lpf``.
 
 LVDS receive
 ------------
@@ -41,9 +42,13 @@ whole eye wherever the eye falls, so it needs one UI and one eye,
 
 Lane-to-lane skew is taken up by the deskew, which lines up every lane within
 half a TS (32 UI) of lane 0 through an elastic buffer of 8 bytes per lane. The
-link must pass skews of up to 8 UI (13.3 ns) either way, the PHY loopback
-simulation passes 28 UI, and the board routes each group to within 2 UI
-*(assumed)*.
+link must pass skews of up to 8 UI (13.3 ns) either way, and the board routes
+each group to within 2 UI *(assumed)*. The PHY loopback of release 1.0
+passes with its lanes spread over 28 UI on six and on two lanes, four seeds
+each (``rtl/phy/run_loopback.py --lanes 6 2 --seeds 1 2 3 4 --extra
++spread_ui=28`` on the binaries that ``make phy-sim`` built in the release run,
+runs/2026-12-23-release-1.0), and ``make phy-sim-bad`` shows it failing at
+40 UI.
 
 LVDS transmit
 -------------
@@ -89,17 +94,17 @@ primary clock network and the edge clock tree then add different delays. We
 assume the ODDRX2F transfers correctly while tx_sclk reaches it no more than
 1.2 ns before or after the tx_eclk edge it belongs to *(assumed)*. nextpnr does
 not time this transfer. No edge clock is among the clocks it times, and the
-I/O-ring build showed that it times the 48 data inputs of the gearboxes against
-tx_sclk and nothing between tx_sclk and tx_eclk. The window therefore stays an
-assumed figure that no routed report checks. The start-up sequence stops the
-edge clocks while the serializers leave reset, so every gearbox starts on the
-same edge clock cycle.
+I/O-ring build (runs/2026-12-21-io-ring, on b59cdd9) showed that it times the
+48 data inputs of the gearboxes against tx_sclk and nothing between tx_sclk
+and tx_eclk. The window therefore stays an assumed figure that no routed
+report checks. The start-up sequence stops the edge clocks while the
+serializers leave reset, so every gearbox starts on the same edge clock cycle.
 
 Our ODDRX2F and IDDRX2F models hold every simulation to the same window. Each
 stops the run when a rising SCLK edge comes more than 1.2 ns from a rising ECLK
 edge while its edge clock runs and it is out of reset, and ``make phy-sim-bad``
-shows the check firing on each PHY with its SCLK half an edge clock cycle
-(1.67 ns) late.
+in the release run shows the check firing on each PHY with its SCLK half an edge clock
+cycle (1.67 ns) late.
 
 SPI
 ---

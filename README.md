@@ -19,6 +19,29 @@ Verilator against our own models of the geared I/O primitives, a bit-level
 LVDS channel and behavioural far ends, and the link protocol and the tracker
 pipeline are model-checked in Murphi.
 
+## Release 1.0
+
+Release 1.0 is commit 042c604, tagged `v1.0`; its VERSION register reads
+0x0001_0000. Every figure of the status table below comes from its release
+run, runs/2026-12-23-release-1.0: `.ci/run`, `make full` and `make model` on
+a clean clone with an empty build folder and an empty HOME, with nothing
+changed in between, and every step passed.
+
+One target is not met. At the promised load 0.7% of requests cross in under
+500 ns and 17 to 24% of completions in under 800 ns (tb_latency_load). The
+specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
+downstream link 95% busy with frames of 1.87 µs, so a read request waits
+1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
+(84 ns for a write), and a completion meets 800 ns only if it waits no more
+than 341 ns, which 57% of completions can at best. Idle latency meets both
+targets (492 and 605 ns).
+
+Two targets are met only as the tools report them. Hold is met as nextpnr
+reports it, which prints only failing hold paths. The SCLK-to-ECLK phase
+inside the gearboxes is not timed by nextpnr. The timing budgets keep it as an
+assumed window of 1.2 ns, which our gearbox models enforce in every
+simulation.
+
 ## Documents
 
 | Document | Contents |
@@ -31,6 +54,45 @@ pipeline are model-checked in Murphi.
 | doc/floorplan.rst | placement regions |
 | doc/design_review.rst | faults found in the plan, their fixes and covers |
 | runs/ | run records with report excerpts and placement pictures |
+
+## Bring-up
+
+The board must supply the following (doc/pinout.rst gives every ball).
+
+| What | Where | Notes |
+|---|---|---|
+| 25 MHz oscillator | osc_clk, A6, bank 0, LVCMOS33 | reference of both PLLs and the register clock |
+| Board reset | board_reset_n, E6, bank 0, active low | the pad has a pull-up; it resets every clock domain and both PLLs |
+| 3.3 V VCCIO | banks 0, 1 and 8 | oscillator, reset, SPI and alert_n in bank 0, LEDs in bank 1, configuration in bank 8 |
+| 2.5 V VCCIO | banks 2, 3, 6 and 7 | every LVDS pair; bank 3 carries no signal |
+| LVDS receive | 16 pairs in banks 2, 6 and 7 | terminated on the die (100 Ω), no resistor on the board |
+| LVDS transmit | 16 pairs in banks 6 and 7 | terminate at the far end |
+| SPI from the board controller | spi_sck E7, spi_cs_n D7, spi_mosi C6, spi_miso C7 | mode 0, up to 5 MHz, every SCK level at least 80 ns |
+
+Each status LED output (status_led_n[0] to [3] on A12, A13, B13 and C13) is
+low while its link is up: bit 0 the upstream link, bit 1 + p downstream port
+p. alert_n (E8) is low while any link is down, while any error counter has
+saturated, and while the core is in reset.
+
+The board controller reaches the registers over SPI: a read is 0x03, two bytes
+of byte offset, a dummy byte and four data bytes on MISO; a write is 0x02, the
+offset and four data bytes, applied after the 56th bit (doc/interface.rst,
+SPI port). The first accesses after reset:
+
+| Step | Access | Expect |
+|---|---|---|
+| 1 | read ID (0x0000) | 0x534C_5450 |
+| 2 | read VERSION (0x0004) | 0x0001_0000, release 1.0 |
+| 3 | read CONTROL (0x0008) | 0x0000_0007, all three ports enabled |
+| 4 | read STATUS (0x000C) about 100 µs after reset, with every far end powered and training | 0x0000_00FF: bits [3:0] links up, bits [7:4] receivers trained; a receiver trains about 81 µs after reset |
+| 5 | read TRAINl (0x0200 + 4l) of every lane | bit 15 set (locked to the TS marker), the eye centre tap in bits [8:0] |
+| 6 | write CONTROL = 0x0000_0107 | clears every counter and histogram, then reads 0x0000_0007 |
+| 7 | write CONTROL = 0x0000_1007 | retrains port 0: STATUS bit 1 drops and returns, LINK_DOWNS of link 1 (0x015C) counts 1, its LAST_DOWN (0x0160) reads 6 |
+| 8 | read the link counters (0x0100 + 0x40i) | CRC_ERRORS, FRAMING_ERRORS, NAKS_SENT and REPLAYS stay 0 on a clean board |
+
+The host then programs BAR0_BASE and the port windows (PORTp_BASE and
+PORTp_LIMIT, every window off after reset) in-band or over SPI before it sends
+traffic.
 
 ## Building and testing
 
@@ -49,13 +111,17 @@ tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
 still run and are reported with their reason, but do not fail the run, and a
 listed case that passes fails it, so the list stays current.
-On a clean clone of 444525d with an empty HOME the whole set took 1,193 s on
-this machine's 15 cores, with 16 checks passed and none failed.
+On a clean clone of 042c604 with an empty HOME the whole set took 1,190 s on
+this machine's 15 cores, with 18 checks passed and none failed
+(runs/2026-12-23-release-1.0).
 
 | Target | What it runs |
 |---|---|
-| `make full` | place and route on the committed seed and three others, timing and crossing checks, long simulations, coverage, the netlist smoke test, the four-state run, the bitstream |
-| `make model` | the Murphi models of the link replay protocol and the tracker pipeline (needs Debian's rumur) |
+| `make full` | the unit table, place and route on the committed seed and three others, timing and crossing checks with their controls, long simulations, coverage, the netlist smoke test, the four-state run, the bitstream |
+| `make model` | the Murphi models of the link replay protocol and the tracker pipeline, each with its planted bugs (needs Debian's rumur) |
+| `make unit-table` | cells of the synthesized netlist by unit, beside the requirements' estimates; `BASE=other.json` prints the growth against another netlist |
+| `make lpf-frozen` | fails when `constraints/bridge.lpf` differs from the pin plan frozen at b59cdd9 (also in the CI set) |
+| `scripts/release.sh` | the release run: `.ci/run`, `make full` and `make model` on a clean clone with an empty HOME, each timed, logs and figures in `build/release` |
 | `make ooc` | out-of-context timing of each unit |
 | `make ring-pnr` | the I/O-ring build that proved the pin plan |
 
@@ -67,62 +133,71 @@ every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures come from the runs named beside them. `runs/` holds each record with
-its commands, report excerpts and placement picture.
+Every figure of release 1.0 comes from its release run on 042c604,
+runs/2026-12-23-release-1.0, unless the row names another run. `runs/` holds each record
+with its commands, report excerpts and placement picture.
 
 | Target (the specification's) | Figure | State | Run |
 |---|---|---|---|
-| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met | met | runs/2026-12-21-io-ring, commit b59cdd9 |
-| Single transmit clock from the PLL | all 16 ODDRX2F pack, place and route on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring |
-| core_clk 90 MHz in the full device | 115.63 MHz on the committed seed of cb394cb's netlist and 101.37 to 111.89 MHz on seven others, worst path 8.72 ns on the committed seed | met on all eight seeds | runs/2026-12-23-full-pnr-14 |
-| tx_sclk 150 MHz | 179.82 to 195.31 MHz on eight seeds | met | runs/2026-12-23-full-pnr-14 |
-| rx_sclk 150 MHz, four links | 192.8 to 236.8 MHz on eight seeds | met | runs/2026-12-23-full-pnr-14 |
-| reg_clk 25 MHz | 74.53 to 79.74 MHz on eight seeds | met | runs/2026-12-23-full-pnr-14 |
-| Hold | no hold violation printed on any of the eight seeds | met as nextpnr reports it | runs/2026-12-23-full-pnr-14 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on the eight seeds, every arc of the netlist listed | met | runs/2026-12-23-full-pnr-14 |
-| core_clk units out of context at 120 MHz | link layer 135.8 to 141.8 (upstream) and 130.3 to 134.8 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 129.0 to 145.9, arbiter 173.3 to 197.3, register core 136.6 to 143.9, three seeds each | met | `make link-ooc` and `make cpl-ooc` on 0301ec3, whose link layer and completion port are those of cb394cb (runs/2026-12-22-full-pnr-9); `make core-ooc` on cb394cb |
-| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of cb394cb |
-| Size | 52,616 LUT4, 3,991 CCU2C, 1,175 LUT RAM, 38,107 FF, 109 EBR in synthesis; 70,826 logic cells after packing (84%) against the plan's 58% | over the estimate | `make synth` on cb394cb, runs/2026-12-23-full-pnr-14 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 and cb394cb |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-rate-4, `make tb-full` on 952fb94 and cb394cb |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register) | met | runs/2026-12-23-rate-4 on 952fb94 and cb394cb; tb_latency_register in the CI set, clean clone of 444525d |
-| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-rate-4, tb_latency_load on 952fb94 and cb394cb |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | CI set, clean clone of 444525d |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | CI set, clean clone of 444525d |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | CI set, clean clone of 444525d |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | CI set, clean clone of 444525d |
-| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults and catches its planted bug; model-tracker passes three configurations and catches seven planted bugs | met | `make model-link model-link-bug model-tracker model-tracker-bug` on 2aba672, whose models and tracker are those of cb394cb |
-| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.8% over the full-length runs alone, 98.7% with both | met for the CI set | `make tb-cov` on 952fb94 and cb394cb, `make tb-cov-full` on 952fb94 |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | `make tb-netlist` on cb394cb, whose netlist is that of runs/2026-12-23-full-pnr-14 |
-| Four-state run without unknown control outputs after reset | passes; the 60 µs run ends during link training | met for reset and training | `make tb-icarus` on cb394cb |
-| Bitstream packs | `make bitstream` packs the committed seed of cb394cb's netlist (1,579,395 bytes, not committed) | met | runs/2026-12-23-full-pnr-14 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | CI set, clean clone of 444525d |
+| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in runs/2026-12-23-release-1.0 |
+| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seeds 1 and 5 of runs/2026-12-23-release-1.0 |
+| core_clk 90 MHz in the full device | 102.34 MHz on the committed seed, 105.06 to 108.51 MHz on seeds 2 to 4, worst path 9.77 ns; 105.93 to 111.38 MHz on seeds 5 to 8 of the same netlist | met on all eight seeds | runs/2026-12-23-release-1.0 (seeds 5 to 8 beside it, same netlist) |
+| tx_sclk 150 MHz | 175.16 to 195.16 MHz on the four seeds (172.83 to 195.12 on seeds 5 to 8) | met | runs/2026-12-23-release-1.0 |
+| rx_sclk 150 MHz, four links | 188.01 to 226.65 MHz on the four seeds | met | runs/2026-12-23-release-1.0 |
+| reg_clk 25 MHz | 72.88 to 78.68 MHz on the four seeds | met | runs/2026-12-23-release-1.0 |
+| Hold | no hold violation printed on any of the four seeds (nor on seeds 5 to 8) | met as nextpnr reports it | runs/2026-12-23-release-1.0 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 16,981 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-23-release-1.0 |
+| core_clk units out of context at 120 MHz | link layer 132.4 to 132.6 (upstream) and 134.2 to 134.9 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 129.0 to 145.9, arbiter 173.3 to 197.3, register core 136.6 to 143.9 | met | `make link-ooc` on 9befe69, whose link layer is that of 042c604; `make cpl-ooc` on 0301ec3 (runs/2026-12-22-full-pnr-9) and `make core-ooc` on cb394cb, whose units are those of 042c604 but for the tracker's byte-count error count |
+| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of 042c604 |
+| Size | 52,236 LUT4, 3,364 CCU2C, 1,094 LUT RAM, 36,976 FF, 109 EBR in synthesis; 68,526 logic cells after packing (81.9%) against the plan's 58%; by unit in doc/floorplan.rst | over the estimate | runs/2026-12-23-release-1.0 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-release-1.0 |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-release-1.0 |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register, CI set) | met | runs/2026-12-23-release-1.0 |
+| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-release-1.0, tb_latency_load |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | runs/2026-12-23-release-1.0, CI set |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | runs/2026-12-23-release-1.0, CI set |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | runs/2026-12-23-release-1.0, CI set |
+| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | runs/2026-12-23-release-1.0, CI set |
+| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults (6.5, 10.7 and 4.0 million states in 45, 69 and 24 s) and catches its planted sender at one and three faults; model-tracker passes three configurations and catches seven planted bugs | met | runs/2026-12-23-release-1.0, `make model` |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.9% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-23-release-1.0, `make tb-cov` and `make tb-cov-full` |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-23-release-1.0 |
+| Four-state run without unknown control outputs after reset | passes; the 86 µs run ends during link training | met for reset and training | runs/2026-12-23-release-1.0 |
+| Bitstream packs | the committed seed packs into 1,561,035 bytes (not committed) | met | runs/2026-12-23-release-1.0 |
+| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | runs/2026-12-23-release-1.0, CI set |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. The design is larger than the plan: 70,826 logic cells after packing (84%
-   of the device, cb394cb) against the plan's 58%. The pipelining for timing,
-   cut-through transmit, grouped completion frames, exact completion stamps and
-   the in-band write queue added about 6,300 cells to the 62,805 of
-   runs/2026-12-21-full-pnr-4, mapping each core_clk unit on its own about 800
-   LUT4 and 770 flip-flops that synthesis no longer merges across the units'
-   ports, and decode's working copy about 500 LUT4 (runs/2026-12-23-full-pnr-12
-   and -13). At this fill the static placer's strict legalisation does not fit
-   regions around whole link layers well (runs/2026-12-22-full-pnr-9). No unit
-   was reduced in this work.
-2. core_clk has 13 to 28% of margin on eight seeds (101.37 to 115.63 MHz,
-   runs/2026-12-23-full-pnr-14; 107.90 to 115.09 on four seeds of 952fb94 in
-   runs/2026-12-23-full-pnr-13), where the flat mapping of the same RTL without
-   the reset tree gave 85 to 97 MHz and missed on the committed seed
+1. The design is larger than the plan: 68,526 logic cells after packing (81.9%
+   of the device, runs/2026-12-23-release-1.0) against the plan's 58%, and 65,528 in
+   synthesis against the requirements' 48,400 LUTs. doc/floorplan.rst
+   (Resources by unit) counts every unit with `make unit-table` and gives the
+   reason for each unit more than 20% over its estimate: the link ports (+86%
+   upstream, +110% each downstream) carry link-layer function the estimate left
+   out and, downstream, a 64-bit datapath for 13 bits a cycle; the trackers
+   (+46%) commit at the frame CRC with per-tag state in flip-flops; the
+   register file (+23%) keeps two copies of the routing configuration. Release
+   1.0 removed 2,120 cells of waste from the link layers. Four further savings
+   are listed there and not made, because each touches one of the worst
+   core_clk paths or needs a new rate run. At this fill the static placer's
+   strict legalisation does not fit regions around whole link layers well
+   (runs/2026-12-22-full-pnr-9).
+2. core_clk has 14 to 24% of margin on eight seeds of the release netlist
+   (102.34 to 111.38 MHz, mean 107.1, runs/2026-12-23-release-1.0), against 101.37 to
+   115.63 MHz, mean 109.2, on the netlist of cb394cb before the link layers
+   lost their waste (runs/2026-12-23-full-pnr-14). The committed seed went
+   from the fastest of eight to the slowest, so the committed seed's figure
+   moves by placement as much as by design. The flat mapping of the same RTL
+   without the reset tree gave 85 to 97 MHz and missed on the committed seed
    (runs/2026-12-22-full-pnr-10). The margin depends on the per-unit mapping
    and on the reset tree together: with the per-unit mapping alone six of
    eight seeds missed on the release of the core reset
    (runs/2026-12-23-full-pnr-12), and the tree alone was not placed. The worst
-   paths of the committed seed are 8.5 to 8.7 ns, led by a receiver's ack
-   count through its carry chain (12 cells), and 9.9 ns on the slowest seed.
+   paths are routing across the die: port 2's merge into its tracker's
+   link-state logic (9.77 ns, 6.91 ns of it route) on the committed seed, and
+   decode's write tally into its working copy's enable.
 3. The BRIDGE_ID carried by a read in the same frame as a BRIDGE_ID write is
    free to be the old or the new one: decode routes the read by its working
    copy, but the tracker remaps it with the committed copy, which takes the
@@ -130,12 +205,12 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    states this outcome). Posted writes and UR completions of that frame carry
    the new ID.
 4. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
-   to 24% of completions meet 800 ns (tb_latency_load, 952fb94 and cb394cb), which the
-   specification's queueing arithmetic derives and records as a contradiction
+   to 24% of completions meet 800 ns (tb_latency_load, runs/2026-12-23-release-1.0, the
+   same figures as on 952fb94 and cb394cb), which the specification's queueing arithmetic derives and records as a contradiction
    between the rate and the latency targets. The case stays a listed miss.
 5. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
-   cb394cb), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed 32 and
-   has read as low as 2.983 Gb/s on other commits.
+   runs/2026-12-23-release-1.0), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed
+   32 in the same run and has read as low as 2.983 Gb/s on other commits.
 6. The slowest idle completion is the second one of a commit whose first is
    under 11 dwords and so leads no grouped frame. It waits about 200 ns in the
    merge, and the worst idle completion is 605 ns against 800.
@@ -149,8 +224,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 9. The link transmitter relies on the PHY's FIFO holding two or three beats
    when a frame starts, because its CRC word follows the last TLP beat three
    core cycles later. An underrun would cost a bad-CRC frame and a replay, not
-   wrong data. No far end counted a bad CRC in the full-length runs on
-   cb394cb (tb_traffic/long with 9,000 requests and the four rate mixes).
+   wrong data. No far end counted a bad CRC in the full-length runs of
+   runs/2026-12-23-release-1.0 (tb_traffic/long with 9,017 requests, the four rate mixes
+   and the latency cases, 32 link agents in all).
 10. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
     in-band configuration writes are queued, up to 6.4 µs.
@@ -159,23 +235,26 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     nextpnr and stays an assumed figure in the timing budgets; the gearbox
     models stop on an SCLK edge more than 1.2 ns from an ECLK edge.
 12. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
-    fails safe, and the requirement is 8 UI; the PHY loopback passes 28 UI.
-13. The three-fault run of the link model took 139 s of its 160 s limit
-    (`make model-link`), so on a loaded machine it can time out, which counts
-    as a failure.
-14. The full-length runs reach 93.8% of the lines alone (`make tb-cov-full` on
-    952fb94). Below 90% on their own are cpl_port.sv (81.8%), link_layer.sv
-    (87.9%) and reg_bank.sv (89.1%), whose missed lines the short cases
-    reach (100%, 100% and 98.4% in `make tb-cov`). link_crc32.sv stays at 18.2% because its matrix
-    function runs at elaboration.
-15. The completion stamps are exact while fewer than 1,023 frames commit after
+    fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
+    passes 28 UI on six and on two lanes, four seeds each (runs/2026-12-23-release-1.0).
+13. The full-length runs reach 93.9% of the lines alone (`make tb-cov-full`,
+    runs/2026-12-23-release-1.0). Below 90% on their own are cpl_port.sv
+    (81.8%), link_layer.sv (87.9%) and reg_bank.sv (89.1%), whose missed lines
+    the short cases reach (100%, 100% and 98.4% in `make tb-cov`).
+    link_crc32.sv stays at 18.2% because its matrix function runs at
+    elaboration.
+14. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
-16. The heap placer cannot place this design with its regions: it stops at its
+15. The heap placer cannot place this design with its regions: it stops at its
     first legalisation, and with a near-unbounded attempt limit it was still
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
-17. Some rows of `constraints/crossings.tsv` find register-file registers by
-    their source line, where synthesis renamed them. Moving those lines
-    breaks the rows; the crossing check then fails on every seed (it did once
-    in runs/2026-12-23-full-pnr-14, fixed in 4821e5b), so the fault is caught,
-    but each such edit needs the rows updated by hand.
+16. The clock-cell readback (`scripts/pins/read_clock_cells.py`), which fails
+    a build whose CLKDIVF sits on another index than its edge clock, runs in
+    `make ring-pnr` but not in `make full`. It passes on seeds 1 and 5 of the
+    release netlist, run by hand (runs/2026-12-23-release-1.0).
+17. The link model's three-fault size runs with one unacknowledged frame per
+    end, because with two it took 147 s, half the five minutes the
+    requirements allow a model, beside a synthesis. The cases that need two
+    frames in flight are checked at one and two faults only (the specification,
+    Model checking, lists what the cut size leaves out).
