@@ -39,8 +39,8 @@ targets (492 and 605 ns).
 Two targets are met only as the tools report them. Hold is met as nextpnr
 reports it, which prints only failing hold paths. The SCLK-to-ECLK phase
 inside the gearboxes is not timed by nextpnr. The timing budgets keep it as an
-assumed window of 1.2 ns, which our gearbox models enforce in every
-simulation.
+assumed window of ±1.2 ns around the ECLK edge, which our gearbox models
+enforce in every simulation.
 
 ## Documents
 
@@ -51,7 +51,7 @@ simulation.
 | doc/pinout.rst | frozen pin and bank plan |
 | doc/clocks_resets.rst | clocks, PLL settings, every crossing and its bound, resets |
 | doc/timing_budgets.rst | budgets of the external interfaces, assumed figures marked |
-| doc/floorplan.rst | placement regions |
+| doc/floorplan.rst | placement regions and resources by unit |
 | doc/design_review.rst | faults found in the plan, their fixes and covers |
 | runs/ | run records with report excerpts and placement pictures |
 
@@ -87,8 +87,8 @@ SPI port). The first accesses after reset:
 | 4 | read STATUS (0x000C) about 100 µs after reset, with every far end powered and training | 0x0000_00FF: bits [3:0] links up, bits [7:4] receivers trained; a receiver trains about 81 µs after reset |
 | 5 | read TRAINl (0x0200 + 4l) of every lane | bit 15 set (locked to the TS marker), the eye centre tap in bits [8:0] |
 | 6 | write CONTROL = 0x0000_0107 | clears every counter and histogram, then reads 0x0000_0007 |
-| 7 | write CONTROL = 0x0000_1007 | retrains port 0: STATUS bit 1 drops and returns, LINK_DOWNS of link 1 (0x015C) counts 1, its LAST_DOWN (0x0160) reads 6 |
-| 8 | read the link counters (0x0100 + 0x40i) | CRC_ERRORS, FRAMING_ERRORS, NAKS_SENT and REPLAYS stay 0 on a clean board |
+| 7 | read the link counters (0x0100 + 0x40i) a while later | CRC_ERRORS, FRAMING_ERRORS, NAKS_SENT and REPLAYS stay 0 on a clean board |
+| 8 | write CONTROL = 0x0000_1007 | retrains port 0: STATUS bit 1 drops and returns, LINK_DOWNS of link 1 (0x015C) counts 1, its LAST_DOWN (0x0160) reads 6 |
 
 The host then programs BAR0_BASE and the port windows (PORTp_BASE and
 PORTp_LIMIT, every window off after reset) in-band or over SPI before it sends
