@@ -11,6 +11,12 @@ Rows 19 to 23 come from the same kind of review of the changes made for timing
 closure, latency and rate (cut-through transmit, the ack rule, in-band writes
 applied at once, registered link state), with row 23 an older fault found while
 redoing the sweep budget.
+Rows 24 to 29 come from the review of the requester caps of release 1.1, made
+on their specification before any of their RTL. It recomputed the size budget
+(2,275 logic cells against an estimate of 1,053), the sweep (141 error
+completions in 5.17 of 5.22 µs) and the table of caps for the promised mix, and
+found them as stated. The fixes of these rows are not yet in the specification,
+and none of their tests has been written.
 The tests are testbench cases run with ``+TEST=<name>``, and the other covers
 are make targets. The status gives the result of each cover that has been run.
 
@@ -162,6 +168,42 @@ are make targets. The status gives the result of each cover that has been run.
      - Bound the tags in use, for example by stopping allocation while the registered sum of the three live counts is 129 or more, or clamp with the larger of each other port's limit and its tags in use.
      - tb_limit_sweep
      - passed in the CI set on a clean clone of 444525d
+   * - 24
+     - Requester A is capped at 1 and has reads queued in the switch for all three ports, while requesters B and C run the promised mix. The switch cannot see the caps and sends a read whenever the bridge grants a non-posted credit, in turn among A, B and C. Every read of A beyond its cap parks on one of the host's seven credits, so parked reads pile up until credits come back only as fast as A's reads end, one per read life of about 9.7 µs (Tags and reorder buffer). B and C then get one read each per 9.7 µs, 0.42 Gb/s each, where with the table at reset each of the three gets 1.0 Gb/s. About five of the seven credits sit under A's parked reads, not the three or fewer that the specification expects the switch to keep to. With any switch that serves its requesters in turn, a capped requester holds every other one to its own rate of cap / 9.7 µs.
+     - high
+     - No store inside the bridge cures this, because the host's credits are shared by class and a deep queue fills any store of held reads. The switch must hold a requester's reads at its cap, for example by a room bit per table entry that the bridge sends in its control frames, since both ends of the link are ours, or a read over its cap must be answered at once instead of held. Otherwise the specification states the rate above as the behaviour of a cap and lists it among the known weaknesses.
+     - top-level case tb_cap_deep_queue (one requester capped at 1 with reads queued for every port, two others at the promised mix, rate per requester), not yet written
+     - open
+   * - 25
+     - The promise to the other requesters is said to hold with up to three reads parked, because the four credits left exceed the 3.4 that the table of Credit loops derives for 512-byte reads from a loop of 4.65 µs. The same section measured the non-posted loop of the promised mix in tb_rate_full at 6.6 µs, with 5.1 of 7 slots in use and the host already short of a credit 15% of the time. Four credits then carry 4 / 6.6 µs x 512 bytes = 2.48 Gb/s of reads, not 3.0.
+     - medium
+     - Take the allowance from the measured loop. 0.73 million reads per second for 6.6 µs need 4.8 credits, so the promise holds with at most two reads parked (five credits, 3.10 Gb/s). The coupling case then passes or fails with two parked and reports three as a measured figure.
+     - top-level case tb_cap_coupling with two and with three reads parked, not yet written
+     - open
+   * - 26
+     - The reference model expects the completions of each port, and the CAs of its lost-link sweep, in request order, and fails a completion that overtakes an older open request of its port. Once a read parks, its tracker allocates later reads of the port first and the merge and the sweep follow that order, so a correct design fails every case with a parked read, the share and coupling cases included. The Lost link section still gives the sweep's order as request order.
+     - medium
+     - The model orders each port by the order in which the port's endpoint model receives its reads, which is the order of allocation, followed by the reads answered from the stage. It checks apart that a read falls behind later reads of its port only while it is parked and never passes an earlier posted write. The Lost link section gives the order of hand-off.
+     - top-level case tb_cap_parked_order (a parked read, later reads and posted writes to its port, then the port lost), not yet written, in which a completion merged out of allocation order must still fail
+     - open
+   * - 27
+     - Requester A has cap on with a cap of 0, and port 1 is down after its sweep. A read of A for port 1 waits for room that never comes, so it gets no completion and holds a host credit until software raises the cap, and seven such reads stop every read of the host. The interface still says that a non-posted request to a port that is going down always gets a completion. With a cap above 0 the same read waits for A's reads on the healthy ports to end, although it will never take a tag.
+     - low
+     - Mark a read for a port that decode sees down or disabled as it is written into the pool, so it has room whatever its count and gets its CA at the end of the sweep, as in release 1.0.
+     - top-level case tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep, each answered with CA), not yet written
+     - open
+   * - 28
+     - Port 0 is disabled while reads of requester A at its cap are parked for it, so they are marked and handed off over the cap. Software enables the port again while one of them waits in the tracker's stage. The port sees its link up for two core cycles before the forced retrain takes it down, the merge can leave its down state in the first and the tracker can give that read a tag in the second. The sweep then answers it with one CA, so its count stays right, but a marked read has taken a tag over its cap, which the specification rules out and the testbench's check at every allocation reports.
+     - low
+     - Keep the port down for its tracker and merge from the cycle in which it is enabled again until its link has gone down for the forced retrain, or exempt marked reads from the check at allocation and drop the sentence that rules this out.
+     - top-level case tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), not yet written
+     - open
+   * - 29
+     - Requester A is at its cap when three of its reads, one for each port in one frame with no posted write ahead, reach the heads of the three order queues in the same cycle. All three park in that cycle, but the counter RAM takes at most one event per counter and cycle, so CAP_HELD rises by 1 instead of 3. The word it is given, that of port 0's byte-count errors, also has its bit set in the error mask, so a saturated CAP_HELD would pull alert_n low, which the interface rules out.
+     - low
+     - Park at most one read per cycle, or let CAP_HELD add a count of 0 to 3 into its accumulator, and clear its bit in the error mask.
+     - top-level case tb_cap_held_count (three reads parked in one cycle, CAP_HELD saturated without alert_n), not yet written
+     - open
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16
