@@ -102,17 +102,14 @@ registers are ignored. Reads never have side effects. Counters are 32 bits and
 saturate at 0xFFFF_FFFF. Every register has the same reset value, access and
 side effect in-band and over SPI. The read-write registers are held in reg_clk,
 and the core keeps a copy of the ones it uses (CONTROL port enables, BAR0 base,
-BRIDGE_ID, port windows and limits, requester table). An SPI write reaches that
-copy by a handshake, within about 0.5 µs. An in-band write is applied to the
-copy as soon as the register file's core side takes it, a few core cycles after
-its frame commits, and reaches reg_clk about 0.4 µs later, so the clear and
-retrain bits of CONTROL act only then. A write to the requester table is the
-exception. It reaches the core's copy only by the handshake, in-band writes
-included, about 1 µs after their frame commits. Request decode applies an
-in-band write to its own working copy of the configuration already as it reads
-the write, so the next request routes by the new values (see Where requests
-meet). The read-only registers are held in core_clk and fetched by a second
-handshake.
+BRIDGE_ID, port windows and limits). An SPI write reaches that copy by a
+handshake, within about 0.5 µs. An in-band write is applied to the copy as soon
+as the register file's core side takes it, a few core cycles after its frame
+commits, and reaches reg_clk about 0.4 µs later, so the clear and retrain bits
+of CONTROL act only then. Request decode applies an in-band write to its own
+working copy of the configuration already as it reads the write, so the next
+request routes by the new values (see Where requests meet). The read-only
+registers are held in core_clk and fetched by a second handshake.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,8 +131,8 @@ Identification and control
    * - 0x0004
      - VERSION
      - RO
-     - 0x0001_0001
-     - [31:16] major, [15:0] minor. Release 1.1, the first with the requester table.
+     - 0x0001_0000
+     - [31:16] major, [15:0] minor
    * - 0x0008
      - CONTROL
      - RW
@@ -195,10 +192,9 @@ lowest port wins, and BAR0 wins over every port window.
 
 Tags in use counts the port's live requests, allocated and not yet answered
 upstream. A port issues a read only while that count is below its limit and
-the tags in use of the three ports add up to less than 128, and only once the
-non-posted queue has handed the read to it, which a requester cap can delay.
-Abandoned and quarantined tags are not free but are not counted there.
-Quarantined tags are shown apart.
+the tags in use of the three ports add up to less than 128. Abandoned and
+quarantined tags are not free but are not counted there. Quarantined tags are
+shown apart.
 
 Link counters
 ~~~~~~~~~~~~~
@@ -328,82 +324,6 @@ finish. With the default limits of 44 the cap acts only when all three ports
 are nearly full. PORTp_NP_LIMIT reads back the clamped value and never the
 cap.
 
-Requester caps
-~~~~~~~~~~~~~~
-
-Eight entries, e = 0 to 7, and the unlisted group count the reads of their
-requesters on all three ports together and can cap them. After reset no entry is
-valid and no cap is on, so no read is ever held.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 8 8 52
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x0500 + 8e
-     - REQe_CAP
-     - RW
-     - 0
-     - [15:0] requester ID. [23:16] cap, 0 to 255. [30] cap on. [31] valid. [29:24] read 0.
-   * - 0x0504 + 8e
-     - REQe_COUNT
-     - RO
-     - 0
-     - [7:0] live count of entry e
-   * - 0x0540
-     - UNLISTED_CAP
-     - RW
-     - 0
-     - [23:16] cap, 0 to 255. [30] cap on. Other bits read 0.
-   * - 0x0544
-     - UNLISTED_COUNT
-     - RO
-     - 0
-     - [7:0] live count of the reads that match no entry
-   * - 0x0548
-     - CAP_HELD
-     - RO
-     - 0
-     - Reads held at a cap, each counted once
-
-Every non-posted request that decode routes to a port (MRd, IORd and IOWr) is
-matched when decode takes it. The lowest-numbered valid entry whose ID equals
-the request's requester ID in all 16 bits takes it, and a request that matches
-none goes to the unlisted group. The request keeps that entry until it ends,
-whatever is written to the table meanwhile. BAR0 accesses and requests that get
-decode's UR completion never count.
-
-The entry's count rises when the non-posted queue hands the read to its port's
-tracker, which is four or more core cycles before its tag allocation, and falls
-when the read ends. A read ends when its last completion is handed to the
-arbiter (data, the endpoint's UR or CA, or the CA after a byte-count error),
-when a lost-link sweep sends its CA, or when it gets the CA of a down port.
-Every count returns to 0 when the upstream link is lost or flushed and at a core
-reset. A count therefore also covers up to three reads per port that wait
-between the queue and their allocation, and it never exceeds 141. A count runs
-whether or not its cap is on.
-
-While cap on is set, a read whose entry's count has reached the cap waits in
-the non-posted queue, parked, and is counted once in CAP_HELD. Later reads to
-its port pass it, and it is handed off, before those later reads, once the count
-is below the cap. A parked read keeps its upstream non-posted credit and is
-never answered with an error. For example, with REQ0_CAP = 0xC004_0300 (valid,
-cap on, cap 4, requester 0x0300), the host's fifth read from requester 0x0300
-waits until one of the first four has ended, while the reads of requester
-0x0400 to the same port go ahead. A cap of 141 or more never holds a read, and
-caps are not clamped.
-
-A value of the table governs the reads that are handed off from two core cycles
-after the core's copy takes it. An in-band write to the table is acknowledged
-only once the core's copy holds it, so an in-band register access behind it
-reaches the registers after that. CAP_HELD is kept with the counters of
-0x0300, so it saturates, clears with CONTROL bit 8 and lags as they do, but it
-does not raise alert_n. Clearing the counters leaves the live counts alone.
-
 Where requests meet
 -------------------
 
@@ -430,37 +350,11 @@ Where requests meet
    * - SPI write to a window register while in-band requests flow
      - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request. While in-band writes to configuration registers are queued or crossing, the change waits until they have crossed. While decode reads a frame that holds an in-band configuration write, decode's working copy keeps the in-band values and takes the SPI change only once that frame has committed and its writes are in the core's copy, or when the frame fails its CRC.
    * - Two completions ready in one cycle at the arbiter
-     - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in the order in which the reads were handed to its tracker, which is request order unless a read was parked at its cap.
+     - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in request order.
    * - Write followed by a read of the same endpoint address
      - The read never passes the write, so the endpoint sees the write first and the read returns the written data.
    * - Read followed by a write of the same endpoint address
-     - The write may pass the read while the read waits for a tag, buffer space, its limit, its requester's cap or a credit. The read then returns either the old or the new data, and the order is free.
-   * - Cap written below its entry's count
-     - No read of the entry is handed off until its count is below the new cap. Reads already handed off keep their places and tags, and none is taken back. A read handed off in the cycle in which the core's copy takes the new cap, or in the next, was checked against the old cap and counts like the others. From then on the count only falls, by one for each read that ends.
-   * - Cap of 0 with cap on
-     - Every read of the entry parks and stays parked until the cap is raised or cap on is cleared. Reads of other requesters pass them. Parked reads hold upstream non-posted credits, so once seven wait the host can send no read to any port, as with a port limit of 0. Its reads that are in the queue when their port goes down are answered with CA after the sweep.
-   * - Requester ID of an entry rewritten while it has reads outstanding
-     - The count stays with the entry. Reads matched to it before the write, handed off or still in the queue, stay with it, the queued ones are held by its new cap, and each returns its count to the entry when it ends. Requests that decode takes from one core cycle after the core's copy holds the write match by the new table, so reads of the new ID start from the old requester's count and reads of the old ID go to another entry or the unlisted group. To start an entry from zero, software clears its valid bit, waits until REQe_COUNT reads 0 and then writes the new ID.
-   * - Valid bit of an entry cleared while it has reads outstanding
-     - The entry takes no new request, and its count falls as its reads end. Its cap still holds the reads matched to it until cap on is cleared or the cap is raised.
-   * - Two valid entries with one requester ID
-     - The lower entry takes every request of that ID, and the higher one counts nothing new.
-   * - More requesters than valid entries
-     - Every requester without an entry shares the unlisted group's count and cap.
-   * - SPI and in-band writes to one table register in the same reg_clk cycle
-     - As for every register, the in-band write is applied first and the SPI write in the next cycle, so the SPI value remains, with its ID, cap and bits together. The core's copy can hold the in-band value for one handshake before the SPI value, and reads handed off meanwhile are checked against it. It never holds the ID of one write with the cap of the other.
-   * - Table value taken by the core's copy in the cycle of a hand-off or of a tag allocation
-     - A hand-off in the cycle t in which the core's copy takes the value, or in t+1, is checked against the old value, and a hand-off from t+2 on against the new one. A tag allocation reads no cap and goes ahead in any of these cycles, since its read was checked at its hand-off. A changed ID matches the requests that decode takes from t+1 on.
-   * - Reads of a requester in the same frame as an in-band write to its table entry
-     - The write reaches the core's copy only after the frame has committed and the write has crossed to reg_clk and back, so those reads are checked against the old value unless they wait in the queue until then. Which value a read meets is free.
-   * - Read parked at its cap, then later reads and posted writes to its port
-     - Later reads of other entries are handed off ahead of it, and their completions return ahead of its own. A posted write that came after the parked read may pass it. A read never passes a posted write that came before it. Once its count has room, the parked read is handed off before every later read to its port.
-   * - Port lost while reads are parked or queued for it
-     - Every read of the port that is in the non-posted queue when decode sees the loss is handed off whatever its count and answered with CA after the sweep, within 20 µs. A read that arrives for the port later waits for its count's room and then gets its CA.
-   * - Upstream link lost or flushed while reads are counted or parked
-     - Parked reads are dropped without a completion, as every queued read is, and every count returns to 0 and stays there until the link is up again.
-   * - Core reset or register bus reset with caps in effect
-     - A core reset returns every count to 0, and the registers keep the table. A reset of reg_clk returns the table to its reset values, so no cap is on once the core's copy takes them, parked reads go, and the counts keep running.
+     - The write may pass the read while the read waits for a tag, buffer space, its limit or a credit. The read then returns either the old or the new data, and the order is free.
    * - Limit writes whose sum exceeds 132
      - The write is reduced to the remainder, as in the clamp above. Writes from SPI and in-band are clamped the same way, in the order they are applied.
    * - Non-posted request to a port that is going down
@@ -474,7 +368,7 @@ Where requests meet
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
-     - The register file counts every step of each link layer's counters again, and keeps those counts, the error counters at 0x0300 and CAP_HELD in one block RAM that a scanner updates one counter per core cycle. A count therefore lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+     - The register file counts every step of each link layer's counters again, and keeps those counts and the error counters at 0x0300 in one block RAM that a scanner updates one counter per core cycle. A count therefore lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
      - Events are queued two deep, and events of one bin that follow each other are gathered and added together, so a bin lags its events by a few cycles after the last of them. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur

@@ -972,9 +972,7 @@ registered flag that its count of earlier posted writes is zero. The register
 adds one core cycle (11 ns) between a frame's commit and the offer of its
 non-posted request. A non-posted request is offered to
 its port's tracker only after every earlier posted write to the same port has
-left, so it never passes one. A read held at its requester's cap is parked,
-and the later reads of its port pass it (see Requester caps). When both a
-posted write and a request from the
+left, so it never passes one. When both a posted write and a request from the
 tracker are ready, the port's transmit mux alternates between them at TLP
 boundaries, each only while the link holds a credit of its class. A posted
 write may pass a non-posted request that is stalled for a tag, buffer space,
@@ -990,8 +988,7 @@ there. A non-posted request reaches the link three cycles after the tracker
 offers it on an idle port, and a posted write two cycles after it reaches the
 head of its queue. A posted write counts as sent, for ordering and for its
 credit, when it enters the output buffer. Completions of one port go upstream in
-the order in which its reads were handed to its tracker, which is their arrival
-order unless a read was parked. Completions of different ports, and those of the
+the order of their requests. Completions of different ports, and those of the
 register file and of decode, have no order among each other.
 
 A write followed by a read of the same endpoint address therefore reaches the
@@ -1391,362 +1388,6 @@ descriptor, as the interface document gives in detail.
 
 The targets are 500 ns for a request and 800 ns for a completion. The idle and
 loaded figures are derived in the section on sizes and margins.
-
-
-Requester caps
---------------
-
-Reads reach the bridge from several requesters behind the host side of the
-switch ASIC. Without a cap one requester can fill every tag and every reorder
-byte that a port has, up to the port's limit, while the others wait. From
-release 1.1 the bridge counts each requester's reads on all three ports together
-and holds that requester's further reads while its count is at its cap. A held
-read waits in the non-posted pool and is never answered with an error, and the
-reads behind it pass it. After reset no cap is in effect and the bridge behaves
-as release 1.0 did, apart from VERSION, which reads 0x0001_0001 so that
-software can tell that the table is there.
-
-Requester table
-~~~~~~~~~~~~~~~
-
-The table has eight entries. Each entry holds a requester ID, a cap, a cap-on
-bit and a valid bit, all in one register, so one write replaces an entry whole.
-A read matches the lowest-numbered valid entry whose ID equals its requester ID
-in all 16 bits. A read that matches no entry is counted in a ninth count, the
-unlisted group, which has a cap and a cap-on bit of its own. The registers are
-given in the interface document (Requester caps).
-
-We match the whole ID because it names one function, and each function of a
-device has its own driver and queues in the host. Eight entries cost about 680
-logic cells of the 1,050 that the change adds (see Size), so they leave more
-than half of the budget for the error of the estimate. Sixteen would leave a
-quarter. The unlisted group exists because a requester that software did not
-list, or listed under a wrong ID, would otherwise be bounded by nothing, and
-the others would wait behind it as they do today. With the unlisted group
-capped, every requester has a bound.
-
-Every non-posted request that decode routes to a port counts (MRd, IORd and
-IOWr), since each takes a tag just as the port's limit counts it. BAR0 accesses
-and the reads that decode answers with UR never reach the pool and never count.
-While cap-on is clear the count still runs, so software can watch a requester
-before it sets a cap. After reset every entry is invalid and every cap-on bit is
-clear, the unlisted group's included.
-
-The table belongs to the configuration that the register file publishes to the
-core's copy. Unlike the windows and limits, an in-band write to the table is
-not applied to the core's copy when the register file's core side takes it. It
-reaches the copy only by publication, after the write has reached the registers
-in reg_clk, about 1 µs after its frame commits, and the in-band write is
-acknowledged only after that publication, as every register write is. This
-keeps the core's copy of the table free of the per-bit choice between the
-in-band value and the published one, which would cost about 220 logic cells.
-The core's copy returns to the reset values with a core reset and takes the
-registers' values again with the first publication, long before any link has
-retrained.
-
-Counts
-~~~~~~
-
-The nine counts and the check sit in decode, in a block beside the non-posted
-pool (requester_caps). Every read of the three ports leaves the pool through
-one pick, at most one per core cycle, and that is where the count is taken. A
-read is matched to its entry when decode writes it into the pool, and the entry
-number (slot, 4 bits, 8 for the unlisted group) stays with it from then on: in
-its pool entry, on np_slot beside np_desc, in the tracker's edge register and
-stage, in the merge's order queue entry and beside the tag in the merge's output
-beats.
-
-A read counts from its hand-off, the cycle in which the pool picks it for its
-port, until it has ended. The hand-off comes four or more core cycles before
-the tag allocation, so every read that holds a tag is counted, together with at
-most three per port that wait between the pool and the allocation (the load or
-offer register and the two places of the tracker's stage). We count at the
-hand-off and not at the allocation because the three trackers allocate
-independently and could each take a read of one requester in the same cycle,
-whereas the pool hands off one read per cycle for all ports. Counting there
-makes the cap exact and adds nothing to any tracker.
-
-In each cycle a count takes that cycle's hand-off (at most one) and the ends
-that the three ports report (at most one per port), so it moves by -3 to +1. A
-port registers its end and decode registers it again, so an end reaches its
-count two cycles after the port sees it, which only holds a parked read two
-cycles longer. The pool checks a room flag per count, set while cap-on is clear
-or the count is below the cap. The flags are registered for both outcomes of
-the cycle's pick, as the tracker does for its limit, so a hand-off in cycle t is
-counted by the pick of cycle t+1, and two reads of one requester handed to two
-ports in consecutive cycles are both checked against the exact count. A cap
-that the core's copy takes in cycle t reaches decode's register in t+1 and the
-room flags in t+2, so it governs the hand-offs from cycle t+2 on.
-
-The cap is exact. The testbench checks at every tag allocation that the reads
-of the allocated read's entry that hold a tag, the new one included, are no
-more than the largest cap that the entry has had in the core's copy from two
-core cycles before that read's hand-off up to its allocation, taking no cap
-while cap-on is clear. With a cap that does not change this is the cap itself,
-with no excess. At every hand-off of a read that is not marked (see Held reads
-and passing), the count after the hand-off is at most the cap that the core's
-copy held two cycles before.
-
-.. list-table:: How a counted read ends
-   :header-rows: 1
-   :widths: 44 26 30
-
-   * - End
-     - Reported by
-     - Cycle
-   * - Last completion handed to the arbiter (SC, the endpoint's UR or CA, or the CA after a byte-count error that quarantines its tag)
-     - merge of the read's port, from the slot carried beside the tag
-     - the cycle of release_valid, in which its tag is released
-   * - Lost-link sweep CA
-     - merge, from the slot of the entry it sweeps
-     - the cycle in which the sweep loads the CA into its error output
-   * - CA for a read handed to a port that is down
-     - merge, from stage_slot
-     - the cycle of stage_take
-   * - Upstream link lost or flushed
-     - decode
-     - every count goes to 0 and stays there while decode purges
-   * - Core reset
-     - decode
-     - every count resets to 0
-
-Each counted read gives exactly one end of the first three rows, unless the
-last two rows return every count at once. A completion of an IOWr is its last
-completion. A quarantined tag still stays out of use until the port's flush,
-but its read has ended and no longer counts. A port reports at most one end per
-cycle, because the merge releases a tag, loads a sweep CA or answers from the
-stage only in states that exclude each other, and an assertion checks it.
-
-The purge clears the counts exactly. Decode's purge begins one core cycle after
-the ports see the upstream flush and lasts while the link is down or flushing,
-microseconds in all. An end that a port reports up to the cycle in which it
-sees the flush reaches its count either before the purge, and is subtracted
-before the clear, or inside it, where it is dropped. While decode purges, the
-pool hands off nothing, and a read handed off just before is dropped by its
-tracker and cleared with its count. After an upstream flush no port reports an end for a read of before
-it, because abandoned entries send nothing upstream and the trackers' stages
-and the pool are emptied. The counts never go below zero, and an assertion
-checks that too.
-
-Held reads and passing
-~~~~~~~~~~~~~~~~~~~~~~
-
-A read at its cap must not stop the reads behind it. The bridge keeps three
-ordering rules: a read never passes an earlier posted write to its port, posted
-writes may pass reads, and reads may pass reads. So the pool parks a held read
-and lets the later reads of its port go, and every rule still holds, since a
-read is parked only once no earlier posted write to its port is left.
-
-When the head of a port's order queue has no earlier posted write left but its
-count has no room, the pool takes it out of the order queue, marks it parked and
-counts it in CAP_HELD. The next head is fetched in the next cycle and can be
-picked in the one after, so each parked read costs the reads behind it two core
-cycles, no more than its own hand-off would have cost them. A parked read keeps
-its pool entry and its upstream non-posted credit. In each cycle the pool
-offers for a port the oldest of its parked reads whose count now has room, and
-only if there is none the head of its order queue, as before. The pool keeps
-the arrival order of its eight entries in an age matrix, written when decode
-writes an entry. Between ports the pick stays round robin, so once its count
-has room a parked read is handed off at the latest the third time its
-requester's count has room while its port's offer register is free. Reads in a
-tracker's stage are counted already and never wait for a cap, so the stage
-keeps its order.
-
-The merge returns completions in the order in which its tracker allocated the
-reads, so the completions of a port now leave in the order in which its reads
-were handed off. That is their arrival order unless a read was parked. The
-host may not rely on an order between completions of different reads, so it
-sees nothing that the ordering rules do not already allow.
-
-When decode sees a port go down or disabled, it marks every read of that port
-that is then in the pool, parked or not. A marked read has room whatever its count, so it is
-handed off at once and answered with CA after the sweep, as the 20 µs bound
-requires. A read that arrives for the port later waits for its count's room like
-any other and then gets its CA, and the 20 µs bound does not cover such reads,
-just as it does not cover reads that arrive after the sweep has begun today. A
-marked read can never take a tag. It is answered at the end of the sweep, a
-few microseconds after the loss, and the port carries no traffic before it has
-retrained with flush, which takes about 81 µs. Marked reads do count, so a count can stand
-above its cap until their CAs are sent.
-
-Head-of-line blocking on a port is therefore gone, but the parked reads still
-share the host's seven upstream non-posted credits with everybody else, as
-reads waiting for a port's limit do today. With k reads parked the other
-requesters have 7 - k credits, and the promised mix needs 3.4 (see Credit
-loops), so the others' promised rate holds while at most three reads are
-parked. A host that keeps more than three reads of capped requesters waiting in
-the bridge slows the other requesters, and with seven parked it can send no
-read at all until a read of a parked requester ends and frees one credit. The
-bridge cannot store more reads than it grants credits without breaking the
-sweep arithmetic below. The promise to the other requesters therefore holds
-while the switch keeps no more than three reads beyond their requesters' caps
-waiting in the bridge. The testbench measures this coupling (see Verification
-of the caps).
-
-Timing and latency
-~~~~~~~~~~~~~~~~~~
-
-The check sits in the first load step of the pool, the pick of a port, four or
-more cycles before the tracker's allocation stage. The pick already selects
-registered flags of each port's head (clear[order_head]). The change ANDs each
-entry's flag with its count's room flag, selected by the entry's slot, or with
-its mark, which adds at most two LUT levels in front of the same selection. The
-pick still ends in the registers it ends in today, so a read that is not at its
-cap is handed off in the same cycle as in release 1.0. The counts' adders and
-compares run from registers to registers. Out of context, decode runs at 129.0
-to 145.9 MHz on three seeds today (``make core-ooc`` on cb394cb), and it must
-stay above the 120 MHz target of that check with the change. The ends, the
-slots and the table cross between the ports, the register file and decode
-through registers at both ends, so every new path between units has a whole
-cycle. Closure of the image on the frozen pins is then checked by ``make full``
-as for every release.
-
-A read's slot is found in the cycle in which decode writes the read into the
-pool, from the np_slot_entry register, so it is ready before the frame commits
-and before the read can reach the head of its queue. The tracker only carries
-the slot in registers beside the descriptor, from the edge register through
-the stage to push_entry and stage_slot. No term is added to alloc_fire or to
-any other part of the allocate, match and count loop. The merge keeps the slot
-in its order queue entry, which grows from 71 to 75 bits and takes a third EBR
-per port, and carries it beside the tag through its read pipeline and output
-queue. Neither direction gains a core cycle, so the idle figures of 492 ns for a
-request and 605 ns for a completion (tb_latency_idle, seed 52, commit 19a02df)
-stand, below 500 and 800 ns. The time a parked read waits for its cap counts in
-its request latency and in the request histogram.
-
-Share for the promised mix
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A port carries its 1.02 Gb/s only while its endpoint always has a read to
-answer. With the promised mix that takes the 2.4 reads in service plus the up
-to 8 queued at the endpoint, which fill its non-posted slots. That is about 11
-per port, the figure of Tags and reorder buffer for the tags in use at full
-rate, and 33 counted reads for the three ports. Counting from the hand-off adds
-a few core cycles to a tag's life of 9.7 µs, which changes nothing here. Spread
-over R requesters that each send evenly to the three ports, each needs
-ceil(33 / R).
-
-.. table:: Cap enough for the promised mix
-
-   ==========  ==  ==  ==  ==  ==  ==
-   Requesters  1   2   3   4   6   8
-   Cap each    33  17  11  9   6   5
-   ==========  ==  ==  ==  ==  ==  ==
-
-With four requesters capped at 9, the 36 counted reads stand 3 above the 33,
-and each port holds about 12, well inside its limit of 44. The sum of the caps
-is no limit of its own, and caps adding up to more than 132 are allowed.
-
-Sweep and limit clamp
-~~~~~~~~~~~~~~~~~~~~~
-
-The caps add no storage and no new owed request. Parked reads occupy the pool's
-eight entries under the same seven upstream credits, so besides the tags in use
-at most 7 credited and 6 staged requests are owed, 13 as before, and tags in
-use, staged and credited requests together stay at 128 + 13 = 141. A cap only
-holds reads back, and a handed-off read still passes the port's limit, the cap
-of 128 tags in use and the clamp of the three limits to 132, which the
-register file keeps as before. So the sweep still needs at most
-141 x 36.7 ns = 5.17 µs of the 5.22 µs it has (see Lost-link sweep and the limit
-clamp). The reads of a lost port that were in the pool are marked and handed
-off without waiting for their caps, so they are among the 13 and are answered
-after the tracker's entries, as before. Reporting an end costs the sweep no
-cycle, since the merge takes the slot from the entry it is sweeping.
-
-Size
-~~~~
-
-The change may grow the trackers and the arbiter by a tenth. On the synthesized
-netlist of 042c604, whose RTL is that of 9befe69, the trackers take 7,287,
-7,301 and 7,293 logic cells and the arbiter 878 (``make unit-table``), 22,759
-in all, so the budget is 2,275 logic cells. Every cell that the change adds
-counts against it, wherever it lies, so moving logic out of the trackers hides
-nothing. The growth is the total row of ``make unit-table BASE=<netlist of
-9befe69>``, which shows every unit at once. The estimate below counts LUT4 as
-one cell, CCU2C as two and a 16 x 4 LUT RAM as six, as the table does.
-
-.. list-table:: Estimated growth
-   :header-rows: 1
-   :widths: 62 18 20
-
-   * - Part
-     - Unit
-     - Logic cells
-   * - Nine table registers in reg_clk, their write decode and read multiplexer
-     - register file
-     - 110
-   * - Count read-back multiplexer and the CAP_HELD event, which takes the counter RAM word that port 0's byte-count errors leave unused (the core's copy of the table is flip-flops only)
-     - register file
-     - 40
-   * - Matcher, eight 16-bit compares with their valid bits and a priority encoder
-     - decode
-     - 100
-   * - Nine counts, each with end decode (8), two adders (20), two compares (20) and selects (10)
-     - decode
-     - 9 x 58 = 522
-   * - Pool: room selection per entry (32), parking (20), age order and parked pick (110), choice and load (25), marks (10)
-     - decode
-     - 197
-   * - Slot through the edge register, the stage and push_entry
-     - trackers
-     - 3 x 8 = 24
-   * - Slot through the read pipeline and output queue, and the end select
-     - merges
-     - 3 x 20 = 60
-   * - Arbiter
-     - arbiter
-     - 0
-   * - Total
-     -
-     - 1,053
-
-That is 46% of the budget, so the estimate may be off by a factor of two and
-the change still fits. Each further entry would add about 85 (register 12,
-match 12, count 58, read-back 3). The change also adds about
-1,200 flip-flops, most of them the four copies of the 217 table bits (the
-registers in reg_clk, the publication register, the core's copy and decode's
-register), and three EBRs, one per merge, which brings the design from 109 to
-112 of 208. No pin moves, and constraints/bridge.lpf stays as it was frozen.
-
-Verification of the caps
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before its RTL is written, the pool with parking, marks and the count table is
-model-checked in Murphi at its smallest colliding size: two ports, three pool
-entries, two table entries and the unlisted group, caps of 0 to 2, posted
-writes, commit and abort, purge, a port loss, ends from both ports in one
-cycle and cap writes. The model checks that each count equals the reads handed
-off and not ended, that no unmarked hand-off takes a count above its cap, that
-no read passes an earlier posted write to its port, that every read is handed
-off once, that a parked read is handed off once its count has room long
-enough, and that nothing deadlocks.
-
-The top-level testbench checks:
-
-- the bound above at every tag allocation and at every hand-off, in every case
-  with a table entry in use,
-- that every count reads 0 whenever the bridge has been idle for 1 µs, after
-  every case, and after a port loss, an upstream flush and a core reset,
-- the short cases: a cap lowered below its count, a cap of 0, every entry in
-  use with a ninth requester in the unlisted group, an entry's ID rewritten
-  with reads outstanding and in the pool, in-band and SPI writes to one entry
-  in the same reg_clk cycle, a cap that reaches the core's copy in the cycle of
-  a hand-off and in the cycle of an allocation, a parked read with later reads
-  and posted writes to its port (the later reads' request latency no longer
-  than in the same case with no cap), a port lost with reads parked for it (every
-  CA within 20 µs), and a byte-count error and an endpoint UR on a capped
-  requester,
-- the share: four requesters, each capped at 9 and sending 512-byte reads
-  evenly over the three ports with 256-byte writes, must carry 3.0 Gb/s of
-  payload each way, as the promised mix does with no cap,
-- the coupling: the same case with one requester capped at 2 and the host
-  keeping three of its reads parked must give the other three requesters at
-  least the rate they get with the table at reset. A run with seven parked
-  reports their rate, the mean and peak of parked reads, and the time the host
-  waits for a non-posted credit, as a measured figure and not as a pass.
-
-None of this has been run yet. The figures of this section are estimates and
-derivations, apart from the per-unit cells of ``make unit-table`` on 042c604.
 
 
 Sizes and margins
@@ -2566,10 +2207,6 @@ reset value and access rule.
      - Training result of lane l, 12 lanes
    * - 0x0300 to 0x032C
      - Malformed requests, UR and CA completions, byte-count errors and dropped writes per port, unclaimed writes
-   * - 0x0500 + 8e
-     - Requester entry e (ID, cap, cap-on and valid bits) and its live count, 8 entries
-   * - 0x0540 to 0x0548
-     - Cap and live count of the unlisted group, reads held at a cap
    * - 0x1000 + 0x200p
      - 64 bins of request latency of port p
    * - 0x1100 + 0x200p
@@ -2664,5 +2301,3 @@ Known weaknesses
      - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
-   * - Reads held at a cap keep their upstream non-posted credits
-     - With more than three reads parked, the other requesters have fewer than the 3.4 credits the promised mix needs, and with seven parked the host can send no read until a parked requester's read ends, see Held reads and passing
