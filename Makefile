@@ -24,7 +24,7 @@ help:
 	@echo "make ci      lint, unit and top-level tests, synthesis, packing, planted faults (the CI set)"
 	@echo "make full    full-size runs: place and route on four seeds, timing and crossing checks,"
 	@echo "             long simulations, coverage, netlist and four-state runs, bitstream"
-	@echo "make model   Murphi models of the link protocol and the tracker pipeline, each with its planted bugs"
+	@echo "make model   Murphi models of the link protocol, the tracker pipeline and the requester caps, each with its planted bugs"
 	@echo "make ooc     out-of-context timing of each unit"
 	@echo "make unit-table  cells of the synthesized netlist by unit, beside the estimates (BASE=netlist for the growth)"
 	@echo "make lpf-frozen  constraints/bridge.lpf against the pin plan frozen at b59cdd9"
@@ -74,7 +74,7 @@ full:
 	$(PYTHON) scripts/run_checks.py --jobs 4 --log-dir $(BUILD)/full \
 	  synth : unit-table pnr tb-full tb-cov tb-netlist tb-icarus : pnr-check pnr-controls bitstream tb-cov-full
 
-model: model-link model-link-bug model-tracker model-tracker-bug
+model: model-link model-link-bug model-tracker model-tracker-bug model-caps model-caps-bug
 
 ooc: phy-ooc link-ooc cpl-ooc core-ooc
 
