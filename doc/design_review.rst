@@ -16,8 +16,8 @@ specification gives, ahead of its RTL. The review recomputed the size budget
 (2,275 logic cells against the estimate of 1,053 it was given), the sweep (141
 error completions in 5.17 of 5.22 µs) and the table of caps for the promised
 mix, and found them as stated. The fixes of these rows are in the requester caps
-specification, which puts the change at about 1,204 logic cells with them, and
-none of their tests has been written.
+specification, which puts the change at about 1,204 logic cells with them. Of
+their tests and runs only the caps model has been written and run.
 The tests are testbench cases run with ``+TEST=<name>``, and the other covers
 are make targets. The status gives the result of each cover that has been run.
 
@@ -191,14 +191,14 @@ are make targets. The status gives the result of each cover that has been run.
      - Requester A has cap on with a cap of 0, and port 1 is down after its sweep. A read of A for port 1 waits for room that never comes, so it gets no completion and holds a host credit until software raises the cap, and seven such reads stop every read of the host. The interface still says that a non-posted request to a port that is going down always gets a completion. With a cap above 0 the same read waits for A's reads on the healthy ports to end, although it will never take a tag.
      - low
      - A read is marked as decode writes it into the pool while it sees its port down or disabled, besides every read in the pool when decode sees the loss, and the marks still in the pool are cleared when decode sees the port up. A marked read has room whatever its count and gets its CA after the sweep, as in release 1.0, so a request to a port that is going down always gets a completion again.
-     - tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep and around its coming up, each answered), the pool model with marks given only at the loss as a planted fault, not yet written
-     - fix specified, not built or run
+     - tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep and around its coming up, each answered), not yet written. make model-caps, and make model-caps-bug with marks given only at the loss (bug 1)
+     - model-caps passed and model-caps-bug caught bug 1 as a deadlock on 75fb466, fix not built
    * - 28
      - Port 0 is disabled while reads of requester A at its cap are parked for it, so they are marked and handed off over the cap. Software enables the port again while one of them waits in the tracker's stage. The port sees its link up for two core cycles before the forced retrain takes it down, the merge can leave its down state in the first and the tracker can give that read a tag in the second. The sweep then answers it with one CA, so its count stays right, but a marked read has taken a tag over its cap, which the specification rules out and the testbench's check at every allocation reports.
      - low
-     - The mark travels with the read to the tracker's stage, and a marked read never takes a tag whatever its port's state. The tracker folds the mark into the registered head_fits, so alloc_fire gains no term, and the merge answers the read with the CA of a down port, going from idle to its down state for it if the port has come up, when no read of the port can be outstanding. This also covers a read marked on entry that waits for its frame's commit while its port finishes training, which holding the port down after a re-enable would not. The check at every allocation keeps no exemption.
-     - tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), tb_cap_down_port, the pool model with a mark that does not reach the stage as a planted fault, not yet written
-     - fix specified, not built or run
+     - The mark travels with the read to the tracker's stage, and a marked read never takes a tag whatever its port's state. The tracker folds the mark into the registered head_fits, so alloc_fire gains no term, and the merge answers the read with the CA of a down port, going from idle to its down state for it if the port has come up, once it holds no read of its own. This also covers a read marked on entry that waits for its frame's commit while its port finishes training, which holding the port down after a re-enable would not. The check at every allocation keeps no exemption.
+     - tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), tb_cap_down_port, not yet written. make model-caps, and make model-caps-bug with a mark that does not reach the stage (bug 2)
+     - model-caps passed and model-caps-bug caught bug 2 as a marked read taking a tag on 75fb466, fix not built
    * - 29
      - Requester A is at its cap when three of its reads, one for each port in one frame with no posted write ahead, reach the heads of the three order queues in the same cycle. All three park in that cycle, but the counter RAM takes at most one event per counter and cycle, so CAP_HELD rises by 1 instead of 3. The word it is given, that of port 0's byte-count errors, also has its bit set in the error mask, so a saturated CAP_HELD would pull alert_n low, which the interface rules out.
      - low

@@ -236,7 +236,10 @@ pool while it sees its port down or disabled, and every read of a port that is
 in the pool, parked or not, is marked in the cycle in which decode sees that
 port go down or disabled. When decode sees the port up again, the marks of its
 reads still in the pool are cleared, so those reads meet their caps like any
-other.
+other. The marks are registered, so the pick of the cycle in which decode sees
+the change still sees the old marks. A read that this pick parks is marked in
+the next cycle, and a read that it hands off unmarked reaches a port that is
+down and gets its CA from the stage, as in release 1.0.
 
 A marked read has room whatever its count, so it is handed off at once and
 answered with the CA of a down port (error code 0x4). The reads that were in the
@@ -253,13 +256,25 @@ the read from the stage in its down state. A marked read can still reach a
 tracker whose port has come up. Decode sees a port come up one cycle after the
 tracker does, a read marked on entry can wait in the pool until its frame
 commits, and a port that software enables again shows its link up for two core
-cycles before the forced retrain takes it down. Such a read finds no read of
-its port outstanding, because every read of the port handed off before it has
-been answered, by the sweep or from the stage, or is marked as well. The merge
-then goes from idle to its down state for it, answers it and returns, and an
-assertion checks that the merge holds no read of its own when it does. Every
-marked read thus gets its CA and its count its end, and no marked read ever
-reaches an endpoint.
+cycles before the forced retrain takes it down. The merge goes from idle to its
+down state for such a read only while it holds no read of its own, answers it
+and returns, and an assertion checks that it holds none when it does. Otherwise
+the marked read waits at the head of the stage until the merge's reads have
+left, so the port's completions stay in the order of hand-off.
+
+Such a read usually finds no read of its port outstanding. A port comes up
+again only after training, about 81 µs from its receiver's reset (Receiver
+training in the specification), so by then every read of the port handed off
+before the marked one has been answered, by the sweep or from the stage, or is
+marked as well. The exception is a port enabled again while an unmarked read
+handed off before the disable still waits in the stage. That read takes a tag
+in the second of the two cycles, and the marked read behind it reaches the head
+of the stage one cycle later, when the port already sees its link down, so the
+sweep answers the other read first and the stage then answers the marked one.
+With a third cycle of link up, the marked read would reach the head while the
+merge holds the other read, which is why the merge checks that it holds none
+(see Model checking). Every marked read thus gets its CA and its count its end,
+and no marked read ever reaches an endpoint.
 
 
 Hold mask
@@ -833,21 +848,8 @@ Verification
 Models
 ~~~~~~
 
-Before its RTL is written, the pool with parking, marks and the count table is
-model-checked in Murphi at its smallest colliding size: two ports, three pool
-entries, two table entries and the unlisted group, caps of 0 to 2, posted
-writes, commit and abort, purge, a port loss, a port disabled and enabled
-again, ends from both ports in one cycle and cap writes. The model follows the
-mark through the offer register and the stage to the tracker's allocation and
-the merge's answer. It checks that each count equals the reads handed off and
-not ended, that no unmarked hand-off takes a count above its cap, that no marked
-read takes a tag, that no read passes an earlier posted write to its port, that
-at most one read parks per cycle, that a hold bit is set while its entry has a
-parked read, that every read is handed off once and every read for a down port
-gets its CA, that a parked read is handed off once its count has room long
-enough, and that nothing deadlocks. Two planted faults must be found, marks
-given only at the loss (row 27 of the design review) and a mark that does not
-reach the stage (row 28).
+The caps logic is model-checked in Murphi before its RTL is written, as Model
+checking below describes.
 
 The link model needs the mask as well. Its delivery rests on the rules that the
 model already holds, lossy channels, hunt and NAK epochs, resync runs and
@@ -925,8 +927,8 @@ The top-level testbench checks:
      - Caps of 0 and 2, reads arriving for a port after its sweep and in the cycles around its coming up
      - Every read answered, with CA while the port was down in decode's view
    * - tb_cap_port_reenable
-     - Port disabled with parked reads, enabled again in each cycle of their drain
-     - No marked read takes a tag, every read answered
+     - Port disabled with parked reads, enabled again in each cycle of their drain, and once as the sweep ends with an unmarked read handed off just before the disable still in the stage and a marked one behind it (the trace of planted bug 11 of the model)
+     - No marked read takes a tag, every read answered, completions in the order of hand-off
    * - tb_cap_held_count
      - Three reads parked in three consecutive cycles from one frame, then CAP_HELD started 8 below saturation and run past it
      - CAP_HELD rises by every park and saturates with alert_n high
@@ -934,9 +936,186 @@ The top-level testbench checks:
      - Bit errors on control frames that carry a change of the mask
      - The host model's copy equals the bridge's mask within L_hold of the end of each resync run
 
-None of this has been run yet. The figures of this document are estimates and
+None of the testbench cases has been run yet, and only the caps model has (see
+Model checking). The other figures of this document are estimates and
 derivations, apart from the per-unit cells of ``make unit-table`` on 042c604 and
 the measured figures it cites with their runs.
+
+
+Model checking
+--------------
+
+``model/caps.m`` follows the rules of this document cycle by cycle, before the
+RTL exists. It holds the counts of table entry 0 and of the unlisted group with
+their room flags, the core's copy of the table and decode's register of it, and
+the pool with its order queues, head registers and parked reads. The pick
+serves one port per cycle in round robin and hands off or parks. The read then
+passes the load and offer registers to the tracker's edge register and stage,
+where it takes a tag or, marked, is answered from the stage. The merge reports
+each end, its last completion (data, or the endpoint's UR or CA), a CA after a
+byte-count error with its tag quarantined, a sweep CA or an answer from the
+stage, through the port's register and decode's register to its count. Around
+this the model has posted writes with the wait counts of the reads behind them,
+frames that commit or abort, table writes, port losses, a port enabled again,
+an upstream flush with decode's purge, and a core reset with the publication
+after it. A field that holds nothing is left undefined.
+
+The model is sized so that requests collide: two ports, three reads, a pool of
+three entries, two tags per port, and caps of 0 to 2 or none. Outside events
+come at most one per cycle, and each merge may wait in any cycle, as when the
+arbiter is busy. A port comes up again only after training (see Reads for a
+port that is down), so the model lets it come up only once no read of the port
+is parked and every unmarked read handed to it has been answered. A read for a
+port that is down and never gets its CA therefore keeps its port down until
+nothing else can happen, which the model reports as a deadlock.
+
+.. list-table:: Checks of the caps model
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - Message
+     - Rule
+     - Planted bug
+   * - count differs from the reads outstanding while nothing is in transit
+     - While no read is between the pick and a tag, no end is between a port and decode, and the upstream link is steady, each count equals the reads of its entry that hold tags
+     - 3, 10
+   * - count below zero
+     - No count takes more ends than it holds
+     - 12
+   * - hand-off above the cap
+     - An unmarked hand-off, with the other hand-offs of its cycle, takes its count at most to the cap that the core's copy held two cycles before
+     - 6
+   * - cap exceeded at allocation
+     - At every tag allocation the reads of the entry that hold tags, the new one included, are at most the largest cap from two cycles before the hand-off to the allocation
+     - 4
+   * - two picks in one cycle
+     - At most one read is handed off or parked per cycle
+     - 5
+   * - marked read took a tag
+     - No marked read is allocated
+     - 2
+   * - read passed an earlier posted write
+     - No read is handed off or parked while a posted write to its port that came before it is unsent
+     - 9
+   * - parked read passed by a later read of its port
+     - No read is handed off while an earlier parked read of its port has room
+     - 7
+   * - completion out of hand-off order
+     - A merge answers a marked read only while it holds no read
+     - 11
+   * - deadlock
+     - Every read is answered or parked at a full cap on a port that is up, once the outside events stop
+     - 1, 8
+
+Four configurations keep each run near half a minute on three threads.
+
+.. list-table:: Runs of ``make model-caps model-caps-bug`` on 75fb466
+   :header-rows: 1
+   :widths: 12 52 14 10 12
+
+   * - Run
+     - What it adds
+     - States
+     - Time (s)
+     - Time-out (s)
+   * - park
+     - One posted write to either port and one byte-count error, caps of 0 to 2 on entry 0 and 2 or none on the unlisted group
+     - 1,929,828
+     - 29
+     - 100
+   * - writes
+     - One table write of any kind (cap, cap on, ID, valid) in any cycle, caps of 0 to 2 on entry 0 and 1 or 2 on the unlisted group
+     - 2,133,502
+     - 30
+     - 100
+   * - down
+     - One port lost, then trained or enabled again, frames that commit or abort, cap 0 or 1 on entry 0 and none on the unlisted group
+     - 2,789,700
+     - 38
+     - 130
+   * - flush
+     - One upstream flush, one core reset and the publication after it, one byte-count error, frames, caps as in down
+     - 1,729,586
+     - 22
+     - 80
+
+``make model-caps-bug`` plants twelve bugs through the model's BUG constant and
+fails unless each is caught with its message. In the same run each was caught in
+12 s or less. ``make model-caps CAPS_EXTRA=BUG=6`` fails at the first run with
+hand-off above the cap, and ``make model-caps-bug CAPS_EXTRA=BUG=0`` fails at
+the first bug, which is then not caught.
+
+.. list-table:: Planted bugs
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Bug
+     - Fault
+     - Run and message
+   * - 1
+     - A read is marked only at the loss, not as it enters the pool (design review row 27)
+     - down, deadlock
+   * - 2
+     - The mark does not reach the stage (design review row 28)
+     - down, marked read took a tag
+   * - 3
+     - A sweep CA returns no count
+     - down, count differs
+   * - 4
+     - Counted at the allocation instead of the hand-off
+     - park, cap exceeded at allocation
+   * - 5
+     - Each port picks on its own
+     - park, two picks in one cycle
+   * - 6
+     - Room flags from the count before the cycle's hand-off
+     - park, hand-off above the cap
+   * - 7
+     - The head is picked before a parked read with room
+     - park, parked read passed
+   * - 8
+     - A head at its cap waits instead of parking
+     - park, deadlock
+   * - 9
+     - A head is parked while an earlier posted write to its port is unsent
+     - park, read passed an earlier posted write
+   * - 10
+     - The trackers keep their stages over an upstream flush
+     - flush, count differs
+   * - 11
+     - The merge answers a marked read while it holds reads, with a port up for three cycles when enabled again
+     - down, completion out of hand-off order
+   * - 12
+     - A port reports each end in two cycles
+     - park, count below zero
+
+Writing the model settled three points, which Reads for a port that is down
+states. The merge answers a marked read from idle only while it holds no read of
+its own, because a port enabled again can give a tag to an unmarked read still
+in the stage, and with a third cycle of link up the model finds the marked read
+behind it at the head of the stage while the merge holds that read (bug 11).
+The marks are registered, so the pick in the cycle in which decode sees a port
+change still uses the old marks. And a marked read finds the merge idle only
+because training takes far longer than the sweep and the answers from the stage.
+
+The model leaves out:
+
+- the hold mask and CAP_HELD, which feed nothing back into the counts. Reads
+  arrive whatever the mask, as from a far end that ignores it,
+- seven of the eight entries and the match between entries, and the third
+  port, so a count takes at most two ends per cycle rather than three,
+- the register file, so a table write reaches the core's copy in the cycle in
+  which it is made, and writes from the SPI port and in-band writes never meet,
+- the port's limit, reorder buffer space and the tag finder. A tag is free
+  while the port holds fewer than two tags,
+- upstream credits, so only the three pool entries bound the reads waiting,
+- the cycle by which the pool counts down a sent posted write late,
+- the round-robin bound on how long a parked read with room waits, beyond its
+  leaving at all, and the merge's chunks, which the tracker model covers,
+- any two of posted writes, table writes, a port loss and an upstream flush in
+  one run, and four reads. With four reads and a pool of four entries the park
+  run had 17.6 million states and a growing queue when its 300 s ran out
+  (``model/caps_run.sh`` with READS=4 POOL=4 on 75fb466).
 
 
 Known weaknesses
