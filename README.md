@@ -52,7 +52,8 @@ enforce in every simulation.
 | doc/clocks_resets.rst | clocks, PLL settings, every crossing and its bound, resets |
 | doc/timing_budgets.rst | budgets of the external interfaces, assumed figures marked |
 | doc/floorplan.rst | placement regions and resources by unit |
-| doc/design_review.rst | faults found in the plan, their fixes and covers |
+| doc/design_review.rst | faults found in the plan and in later changes, their fixes and covers |
+| doc/requester_caps.rst | release 1.1's per-requester caps on outstanding reads, specified ahead of their RTL |
 | runs/ | run records with report excerpts and placement pictures |
 
 ## Bring-up
@@ -118,7 +119,7 @@ this machine's 15 cores, with 18 checks passed and none failed
 | Target | What it runs |
 |---|---|
 | `make full` | the unit table, place and route on the committed seed and three others, timing and crossing checks with their controls, long simulations, coverage, the netlist smoke test, the four-state run, the bitstream |
-| `make model` | the Murphi models of the link replay protocol and the tracker pipeline, each with its planted bugs (needs Debian's rumur) |
+| `make model` | the Murphi models of the link replay protocol, the tracker pipeline and the requester caps, each with its planted bugs (needs Debian's rumur) |
 | `make unit-table` | cells of the synthesized netlist by unit, beside the requirements' estimates; `BASE=other.json` prints the growth against another netlist |
 | `make lpf-frozen` | fails when `constraints/bridge.lpf` differs from the pin plan frozen at b59cdd9 (also in the CI set) |
 | `scripts/release.sh` | the release run: `.ci/run`, `make full` and `make model` on a clean clone with an empty HOME, each timed, logs and figures in `build/release` |
@@ -258,3 +259,11 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     requirements allow a model, beside a synthesis. The cases that need two
     frames in flight are checked at one and two faults only (the specification,
     Model checking, lists what the cut size leaves out).
+18. Release 1.1's per-requester caps on outstanding reads are specified
+    (doc/requester_caps.rst), reviewed (doc/design_review.rst rows 24 to 29)
+    and model-checked (`make model-caps`), but not built. The review found that
+    with the host's non-posted credits shared, a capped requester with a deep
+    queue would hold the others to its own capped rate; the fix adds a hold
+    mask to the upstream control frames that the switch must honour, so the
+    feature needs the switch ASIC's side of the link as well. A far end that
+    ignores the mask keeps the bounded weakness of review row 24.
