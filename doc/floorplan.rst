@@ -107,9 +107,9 @@ places each cell by its instance path. Logic cells are counted as the packer
 fills them, one for a LUT4, two for a CCU2C and six for a 16x4 LUT RAM, so they
 compare with the requirements' LUTs. Each link port row holds its link layer
 and the core side of its PHY, and the PHY and clock row holds only the I/O and
-clock primitives and their few glue cells. The packer adds about 3,200 carry
-cells at chain ends that no unit owns, which is why packing reports more logic
-cells than the total here. ``make unit-table BASE=other.json`` prints the growth
+clock primitives and their few glue cells. Packing reports 68,526 logic cells,
+2,998 more than the total here, because the packer adds carry cells at the
+ends of chains, which no unit owns (runs/2026-12-23-release-1.0). ``make unit-table BASE=other.json`` prints the growth
 of this netlist against another one, for the next change.
 
 .. code-block:: text
