@@ -148,8 +148,8 @@ with its commands, report excerpts and placement picture.
 | reg_clk 25 MHz | 72.88 to 78.68 MHz on the four seeds | met | runs/2026-12-23-release-1.0 |
 | Hold | no hold violation printed on any of the four seeds (nor on seeds 5 to 8) | met as nextpnr reports it | runs/2026-12-23-release-1.0 |
 | Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 16,981 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-23-release-1.0 |
-| core_clk units out of context at 120 MHz | link layer 132.4 to 132.6 (upstream) and 134.2 to 134.9 (downstream); tracker 136.4 to 141.6, merge 145.4 to 148.0, reorder read path 180.1 to 183.5, whole port 122.2 to 129.1; decode 129.0 to 145.9, arbiter 173.3 to 197.3, register core 136.6 to 143.9 | met | `make link-ooc` on 9befe69, whose link layer is that of 042c604; `make cpl-ooc` on 0301ec3 (runs/2026-12-22-full-pnr-9) and `make core-ooc` on cb394cb, whose units are those of 042c604 but for the tracker's byte-count error count |
-| PHY out of context at 200 MHz | receive 221.3 to 243.7, transmit 212.5 to 222.3 MHz, both lane counts, three seeds | met | `make phy-ooc` on 2aba672, whose PHY is that of 042c604 |
+| core_clk units out of context at 120 MHz | link layer 132.42 to 132.63 (upstream) and 134.23 to 134.88 (downstream); tracker 124.10 to 135.67, merge 145.41 to 148.04, reorder read path 180.12 to 183.49, whole port 125.98 to 136.78; decode 129.03 to 145.94, arbiter 173.31 to 197.32, register core 136.63 to 143.86, three seeds each | met | `make ooc` on 00f312f, whose RTL is that of 042c604 |
+| PHY out of context at 200 MHz | receive 221.29 to 243.72, transmit 212.45 to 222.27 MHz, both lane counts, three seeds | met | `make ooc` on 00f312f |
 | Size | 52,236 LUT4, 3,364 CCU2C, 1,094 LUT RAM, 36,976 FF, 109 EBR in synthesis; 68,526 logic cells after packing (81.9%) against the plan's 58%; by unit in doc/floorplan.rst | over the estimate | runs/2026-12-23-release-1.0 |
 | 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-release-1.0 |
 | Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-release-1.0 |
@@ -267,3 +267,10 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     mask to the upstream control frames that the switch must honour, so the
     feature needs the switch ASIC's side of the link as well. A far end that
     ignores the mask keeps the bounded weakness of review row 24.
+19. The tracker alone reaches 124.10 MHz on one of three seeds (`make ooc`
+    on 00f312f), against 136.4 to 141.6 MHz on 0301ec3, so it keeps only 3%
+    over the 120 MHz that a unit is given out of context. Its worst path runs
+    from the request ring's read pointer `stage_rd` through the stage's
+    take logic into the link-state register; the byte-count error count,
+    the only tracker change since, is not on it. The whole design still meets
+    core_clk on eight seeds with 14% or more.
