@@ -215,6 +215,16 @@ module bridge_top
   logic [NUM_PORTS-1:0]       cfg_port_enable;
   logic [NUM_PORTS-1:0][63:2] cfg_port_base, cfg_port_limit;
   logic [NUM_PORTS-1:0][8:0]  cfg_np_limit;
+  caps_config_t               cfg_caps;
+  logic [CAP_SLOTS-1:0][7:0]  cap_count;
+  logic [CAP_SLOTS-1:0]       hold_mask;
+  logic                       ev_cap_held;
+  caps_config_t               cfg_caps_unused;
+
+  assign cap_count       = '0;
+  assign hold_mask       = '0;
+  assign ev_cap_held     = 1'b0;
+  assign cfg_caps_unused = cfg_caps;
   logic                       counters_saturated;
   logic [11:0][15:0]          train_result;
 
@@ -449,6 +459,7 @@ module bridge_top
     .cfg_port_base      (cfg_port_base),
     .cfg_port_limit     (cfg_port_limit),
     .cfg_np_limit       (cfg_np_limit),
+    .cfg_caps           (cfg_caps),
     .force_retrain      (register_retrain),
     .clear_counters     (clear_counters),
     .link_up            (link_up),
@@ -458,6 +469,8 @@ module bridge_top
     .tags_quarantined   (tags_quarantined),
     .tag_high_water     (tag_high_water),
     .train_result       (train_result),
+    .cap_count          (cap_count),
+    .hold_mask          (hold_mask),
     .link_counters      (link_counters),
     .link_down_event    (link_down_event),
     .link_down_reason   (link_down_reason),
@@ -467,6 +480,7 @@ module bridge_top
     .bytecount_errors   (bytecount_errors),
     .ev_posted_dropped  (ev_posted_dropped),
     .ev_unclaimed       (ev_unclaimed),
+    .ev_cap_held        (ev_cap_held),
     .req_latency_valid  (req_latency_valid),
     .req_latency_bin    (req_latency_bin),
     .cpl_latency_valid  (cpl_latency_valid),

@@ -138,6 +138,19 @@ package bridge_pkg;
     logic [NUM_PORTS-1:0][63:2] port_limit;
   } window_config_t;
 
+  // Requester caps: eight table entries and the unlisted group (slot 8), with the bit that
+  // sends the hold mask upstream
+  localparam int CAP_ENTRIES = 8;
+  localparam int CAP_SLOTS   = CAP_ENTRIES + 1;
+
+  typedef struct packed {
+    logic [CAP_ENTRIES-1:0]       valid;
+    logic [CAP_ENTRIES-1:0][15:0] id;
+    logic [CAP_SLOTS-1:0][7:0]    cap;
+    logic [CAP_SLOTS-1:0]         cap_on;
+    logic                         hold_enable;
+  } caps_config_t;
+
   localparam window_config_t WINDOW_CONFIG_RESET = '{bar0_base: '0, bridge_id: '0, port_enable: '0,
                                                      port_base: '1, port_limit: '0};
 

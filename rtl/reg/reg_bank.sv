@@ -43,6 +43,7 @@ module reg_bank
   output logic [NUM_PORTS-1:0][63:2] pub_port_base,
   output logic [NUM_PORTS-1:0][63:2] pub_port_limit,
   output logic [NUM_PORTS-1:0][LIMIT_W-1:0] pub_np_limit,
+  output caps_config_t               pub_caps,
   output logic                       pub_covers,
 
   // Read-only registers in core_clk
@@ -56,7 +57,7 @@ module reg_bank
 );
 
   localparam logic [31:0]  ID_VALUE      = 32'h534C_5450;
-  localparam logic [31:0]  VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0]  VERSION_VALUE = 32'h0001_0001;
   localparam logic [63:0]  BAR0_RESET    = 64'h0000_0000_FEB0_0000;
   localparam logic [15:0]  ID_RESET      = 16'h0100;
   localparam logic [LIMIT_W-1:0] LIMIT_RESET = LIMIT_W'(NP_LIMIT_DEFAULT);
@@ -68,6 +69,11 @@ module reg_bank
   logic [15:0]                bridge_id;
   logic [NUM_PORTS-1:0][63:2] port_base, port_limit;
   logic [NUM_PORTS-1:0][LIMIT_W-1:0] np_limit;
+  caps_config_t               caps;
+
+  // Requester table at 0x0500 + 8e, UNLISTED_CAP at 0x0540 and HOLD_CONTROL at 0x054C
+  logic       write_entry;
+  logic [3:0] write_slot;
 
   function automatic logic [32:0] local_read(input logic [12:2] a,
                                              input logic [NUM_PORTS-1:0] enable,
@@ -75,10 +81,13 @@ module reg_bank
                                              input logic [15:0] id,
                                              input logic [NUM_PORTS-1:0][63:2] base,
                                              input logic [NUM_PORTS-1:0][63:2] limit,
-                                             input logic [NUM_PORTS-1:0][LIMIT_W-1:0] np);
+                                             input logic [NUM_PORTS-1:0][LIMIT_W-1:0] np,
+                                             input caps_config_t c);
     logic [32:0] r;
     r = {1'b1, 32'd0};
     case (a)
+      11'h150: r[31:0] = {1'b0, c.cap_on[CAP_ENTRIES], 6'd0, c.cap[CAP_ENTRIES], 16'd0};
+      11'h153: r[31:0] = {31'd0, c.hold_enable};
       11'h000: r[31:0] = ID_VALUE;
       11'h001: r[31:0] = VERSION_VALUE;
       11'h002: r[31:0] = {29'd0, enable};
@@ -87,6 +96,8 @@ module reg_bank
       11'h006: r[31:0] = {16'd0, id};
       default: begin
         r[32] = 1'b0;
+        if (a[12:6] == 7'h14 && !a[2])
+          r = {1'b1, c.valid[a[5:3]], c.cap_on[{1'b0, a[5:3]}], 6'd0, c.cap[{1'b0, a[5:3]}], c.id[a[5:3]]};
         for (int p = 0; p < NUM_PORTS; p++) begin
           if (a[12:5] == 8'(2 + p)) begin
             case (a[4:2])
@@ -120,6 +131,8 @@ module reg_bank
   assign write_en   = ib_apply || spi_apply;
   assign write_addr = ib_apply ? ib_addr : spi_pending ? spi_pending_addr : spi_addr;
   assign write_data = ib_apply ? ib_wdata : spi_pending ? spi_pending_data : spi_wdata;
+  assign write_entry = write_addr[12:6] == 7'h14 && !write_addr[2];
+  assign write_slot  = {1'b0, write_addr[5:3]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,6 +168,7 @@ module reg_bank
       port_base      <= '1;
       port_limit     <= '0;
       np_limit       <= {NUM_PORTS{LIMIT_RESET}};
+      caps           <= '0;
       clear_counters <= 1'b0;
       force_retrain  <= '0;
     end else begin
@@ -170,7 +184,18 @@ module reg_bank
           11'h004: bar0_base[31:13] <= write_data[31:13];
           11'h005: bar0_base[63:32] <= write_data;
           11'h006: bridge_id        <= write_data[15:0];
+          11'h150: begin
+            caps.cap[CAP_ENTRIES]    <= write_data[23:16];
+            caps.cap_on[CAP_ENTRIES] <= write_data[30];
+          end
+          11'h153: caps.hold_enable <= write_data[0];
           default: begin
+            if (write_entry) begin
+              caps.id[write_addr[5:3]]    <= write_data[15:0];
+              caps.cap[write_slot]        <= write_data[23:16];
+              caps.cap_on[write_slot]     <= write_data[30];
+              caps.valid[write_addr[5:3]] <= write_data[31];
+            end
             for (int p = 0; p < NUM_PORTS; p++) begin
               if (write_addr[12:5] == 8'(2 + p)) begin
                 case (write_addr[4:2])
@@ -195,7 +220,8 @@ module reg_bank
   assign config_write = write_en && (write_addr == 11'h002 || write_addr == 11'h004 ||
                                      write_addr == 11'h005 || write_addr == 11'h006 ||
                                      (write_addr[12:5] >= 8'd2 && write_addr[12:5] < 8'(2 + NUM_PORTS) &&
-                                      write_addr[4:2] <= 3'd4));
+                                      write_addr[4:2] <= 3'd4) ||
+                                     write_entry || write_addr == 11'h150 || write_addr == 11'h153);
 
   // Publication
   typedef enum logic [1:0] {PUB_IDLE, PUB_HIGH, PUB_LOW} pub_state_t;
@@ -212,6 +238,7 @@ module reg_bank
       pub_port_base   <= '1;
       pub_port_limit  <= '0;
       pub_np_limit    <= {NUM_PORTS{LIMIT_RESET}};
+      pub_caps        <= '0;
       pub_covers      <= 1'b0;
     end else begin
       case (pub_state)
@@ -224,6 +251,7 @@ module reg_bank
           pub_port_base   <= port_base;
           pub_port_limit  <= port_limit;
           pub_np_limit    <= np_limit;
+          pub_caps        <= caps;
           pub_covers      <= ib_state == IB_PUBLISH;
         end
         PUB_HIGH: if (pub_ack) begin
@@ -264,7 +292,7 @@ module reg_bank
   // One local read port, the SPI read taking it first
   assign read_addr  = spi_read_pending ? spi_read_addr : ib_addr;
   assign read_local = local_read(read_addr, port_enable, bar0_base, bridge_id,
-                                 port_base, port_limit, np_limit);
+                                 port_base, port_limit, np_limit, caps);
 
   assign spi_read_remote = spi_read_pending && !read_local[32];
 

@@ -47,6 +47,7 @@ module reg_core
   input  logic [NUM_PORTS-1:0][63:2]        pub_port_base,
   input  logic [NUM_PORTS-1:0][63:2]        pub_port_limit,
   input  logic [NUM_PORTS-1:0][LIMIT_W-1:0] pub_np_limit,
+  input  caps_config_t                      pub_caps,
   input  logic                              pub_covers,
   output logic                              pub_ack,
   output logic                              shadow_valid,
@@ -56,6 +57,7 @@ module reg_core
   output logic [NUM_PORTS-1:0][63:2]        cfg_port_base,
   output logic [NUM_PORTS-1:0][63:2]        cfg_port_limit,
   output logic [NUM_PORTS-1:0][8:0]         cfg_np_limit,
+  output caps_config_t                      cfg_caps,
 
   // Fetch handshake from reg_clk
   input  logic                              fetch_req,
@@ -73,6 +75,8 @@ module reg_core
   input  logic [NUM_PORTS-1:0][8:0]         tags_quarantined,
   input  logic [NUM_PORTS-1:0][8:0]         tag_high_water,
   input  logic [11:0][15:0]                 train_result,
+  input  logic [CAP_SLOTS-1:0][7:0]         cap_count,
+  input  logic [CAP_SLOTS-1:0]              hold_mask,
 
   // Link counters, kept by the link layers: frames received, frames sent, CRC
   // errors, framing errors, NAKs sent, NAKs received, replays, link downs
@@ -87,6 +91,7 @@ module reg_core
   input  logic [NUM_PORTS-1:0][31:0]        bytecount_errors,
   input  logic [NUM_PORTS-1:0]              ev_posted_dropped,
   input  logic                              ev_unclaimed,
+  input  logic                              ev_cap_held,
   input  logic [NUM_PORTS-1:0]              req_latency_valid,
   input  logic [NUM_PORTS-1:0][5:0]         req_latency_bin,
   input  logic [NUM_PORTS-1:0]              cpl_latency_valid,
@@ -96,7 +101,7 @@ module reg_core
 );
 
   localparam logic [63:0] BAR0_RESET  = 64'h0000_0000_FEB0_0000;
-  localparam logic [63:0] ERROR_MASK  = 64'h0000_0FFF_FCFC_FCFC;
+  localparam logic [63:0] ERROR_MASK  = 64'h0000_0FDF_FCFC_FCFC;
 
   // Time base for latency stamps
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,15 +110,18 @@ module reg_core
   end
 
   // Configuration registers that the shadow holds: the routing windows that decode's
-  // working copy holds too, and the non-posted limits
+  // working copy holds too, the non-posted limits and the requester table
   typedef struct packed {
     window_config_t                    win;
     logic [NUM_PORTS-1:0][LIMIT_W-1:0] np_limit;
+    caps_config_t                      caps;
   } config_t;
 
+  // A table write is counted with the others but reaches the shadow only by publication
   function automatic logic is_config(input logic [12:2] a);
     return a == 11'h002 || a == 11'h004 || a == 11'h005 || a == 11'h006 ||
-           (a[12:5] >= 8'd2 && a[12:5] < 8'(2 + NUM_PORTS) && a[4:2] <= 3'd4);
+           (a[12:5] >= 8'd2 && a[12:5] < 8'(2 + NUM_PORTS) && a[4:2] <= 3'd4) ||
+           (a[12:6] == 7'h14 && !a[2]) || a == 11'h150 || a == 11'h153;
   endfunction
 
   // The write as the register bank applies it, limit clamp included. The windows are
@@ -247,6 +255,7 @@ module reg_core
     published.win.port_base   = pub_port_base;
     published.win.port_limit  = pub_port_limit;
     published.np_limit        = pub_np_limit;
+    published.caps            = pub_caps;
   end
 
   assign take_publication = queued_config == 0 && !local_config && (pub_covers || !flight_config);
@@ -260,7 +269,8 @@ module reg_core
                                      port_enable: '1,
                                      port_base:   '1,
                                      port_limit:  '0},
-                        np_limit: {NUM_PORTS{LIMIT_W'(NP_LIMIT_DEFAULT)}}};
+                        np_limit: {NUM_PORTS{LIMIT_W'(NP_LIMIT_DEFAULT)}},
+                        caps:     '0};
     end else begin
       if (pub_req && !pub_ack) begin
         pub_ack      <= 1'b1;
@@ -278,6 +288,7 @@ module reg_core
   assign cfg_port_enable = shadow.win.port_enable;
   assign cfg_port_base   = shadow.win.port_base;
   assign cfg_port_limit  = shadow.win.port_limit;
+  assign cfg_caps        = shadow.caps;
 
 
 `ifndef SYNTHESIS
@@ -310,7 +321,8 @@ module reg_core
       events[32]     <= ev_malformed;
       events[33]     <= ev_ur;
       events[36:34]  <= ev_ca;
-      events[39:37]  <= '0;
+      events[37]     <= ev_cap_held;
+      events[39:38]  <= '0;
       events[42:40]  <= ev_posted_dropped;
       events[43]     <= ev_unclaimed;
     end
@@ -373,6 +385,8 @@ module reg_core
   logic [NUM_PORTS-1:0][8:0]  tags_in_use_q, tags_quarantined_q, tag_high_water_q;
   logic [11:0][15:0]          train_result_q;
   logic [NUM_PORTS-1:0][31:0] bytecount_errors_q;
+  logic [CAP_SLOTS-1:0][7:0]  cap_count_q;
+  logic [CAP_SLOTS-1:0]       hold_mask_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,6 +398,8 @@ module reg_core
       tag_high_water_q   <= '0;
       train_result_q     <= '0;
       bytecount_errors_q <= '0;
+      cap_count_q        <= '0;
+      hold_mask_q        <= '0;
     end else begin
       link_up_q          <= link_up;
       rx_trained_q       <= rx_trained;
@@ -393,6 +409,8 @@ module reg_core
       tag_high_water_q   <= tag_high_water;
       train_result_q     <= train_result;
       bytecount_errors_q <= bytecount_errors;
+      cap_count_q        <= cap_count;
+      hold_mask_q        <= hold_mask;
     end
   end
 
@@ -437,7 +455,7 @@ module reg_core
 
   // Fetch decode
   logic        is_link_block, is_error_block, is_train_block, is_hist;
-  logic        is_counter;
+  logic        is_counter, is_cap_held;
   logic [1:0]  hist_port;
   logic [31:0] status_value;
 
@@ -446,11 +464,14 @@ module reg_core
   assign is_train_block = fetch_addr[12:8] == 5'h02;
   assign is_hist        = fetch_addr[12] && fetch_addr[11:9] < 3'(NUM_PORTS);
   assign hist_port      = fetch_addr[10:9];
+  assign is_cap_held    = fetch_addr == 11'h152;
   assign is_counter     = (is_link_block && fetch_addr[5:2] < 4'd8) ||
                           (is_error_block && fetch_addr[7:2] < 6'd12 &&
-                           !(fetch_addr[7:2] >= 6'd5 && fetch_addr[7:2] < 6'd8));
+                           !(fetch_addr[7:2] >= 6'd5 && fetch_addr[7:2] < 6'd8)) || is_cap_held;
+
+  // CAP_HELD is word 37 of the counter RAM, a word that the error block leaves free
   assign counter_index  = is_link_block ? {1'b0, fetch_addr[7:6], fetch_addr[4:2]}
-                                        : 6'd32 + fetch_addr[7:2];
+                        : is_cap_held   ? 6'd37 : 6'd32 + fetch_addr[7:2];
 
   always_comb begin
     status_value = '0;
@@ -460,6 +481,12 @@ module reg_core
       status_value = {29'd0, down_reason[fetch_addr[7:6]]};
     if (is_train_block && fetch_addr[7:2] < 6'd12)
       status_value = {16'd0, train_result_q[fetch_addr[5:2]]};
+    if (fetch_addr[12:6] == 7'h14 && fetch_addr[2])
+      status_value = {24'd0, cap_count_q[fetch_addr[5:3]]};
+    if (fetch_addr == 11'h151)
+      status_value = {24'd0, cap_count_q[CAP_ENTRIES]};
+    if (fetch_addr == 11'h154)
+      status_value = {23'd0, hold_mask_q};
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (is_error_block && fetch_addr[7:2] == 6'(5 + p))
         status_value = bytecount_errors_q[p];

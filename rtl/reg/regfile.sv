@@ -31,6 +31,7 @@ module regfile
   output logic [NUM_PORTS-1:0][63:2]  cfg_port_base,
   output logic [NUM_PORTS-1:0][63:2]  cfg_port_limit,
   output logic [NUM_PORTS-1:0][8:0]   cfg_np_limit,
+  output caps_config_t                cfg_caps,
   output logic [NUM_PORTS-1:0]        force_retrain,
   output logic                        clear_counters,
 
@@ -41,6 +42,8 @@ module regfile
   input  logic [NUM_PORTS-1:0][8:0]   tags_quarantined,
   input  logic [NUM_PORTS-1:0][8:0]   tag_high_water,
   input  logic [11:0][15:0]           train_result,
+  input  logic [CAP_SLOTS-1:0][7:0]   cap_count,
+  input  logic [CAP_SLOTS-1:0]        hold_mask,
 
   input  logic [NUM_LINKS-1:0][7:0][31:0] link_counters,
   input  logic [NUM_LINKS-1:0]        link_down_event,
@@ -51,6 +54,7 @@ module regfile
   input  logic [NUM_PORTS-1:0][31:0]  bytecount_errors,
   input  logic [NUM_PORTS-1:0]        ev_posted_dropped,
   input  logic                        ev_unclaimed,
+  input  logic                        ev_cap_held,
   input  logic [NUM_PORTS-1:0]        req_latency_valid,
   input  logic [NUM_PORTS-1:0][5:0]   req_latency_bin,
   input  logic [NUM_PORTS-1:0]        cpl_latency_valid,
@@ -95,6 +99,7 @@ module regfile
   logic [NUM_PORTS-1:0][63:2] reg_pub_port_base, reg_pub_port_limit;
   logic [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] reg_pub_np_limit;
   logic                       reg_pub_covers;
+  caps_config_t               reg_pub_caps;
 
   // Synchronized copies, named by their destination domain
   logic reg_ib_req_s, reg_pub_ack_s, reg_fetch_ack_s, reg_shadow_valid_s, reg_core_alive;
@@ -170,6 +175,7 @@ module regfile
     .pub_port_base   (reg_pub_port_base),
     .pub_port_limit  (reg_pub_port_limit),
     .pub_np_limit    (reg_pub_np_limit),
+    .pub_caps        (reg_pub_caps),
     .pub_covers      (reg_pub_covers),
     .fetch_req       (reg_fetch_req),
     .fetch_addr      (reg_fetch_addr),
@@ -204,6 +210,7 @@ module regfile
     .pub_port_base      (reg_pub_port_base),
     .pub_port_limit     (reg_pub_port_limit),
     .pub_np_limit       (reg_pub_np_limit),
+    .pub_caps           (reg_pub_caps),
     .pub_covers         (reg_pub_covers),
     .pub_ack            (core_pub_ack),
     .shadow_valid       (core_shadow_valid),
@@ -213,6 +220,7 @@ module regfile
     .cfg_port_base      (cfg_port_base),
     .cfg_port_limit     (cfg_port_limit),
     .cfg_np_limit       (cfg_np_limit),
+    .cfg_caps           (cfg_caps),
     .fetch_req          (core_fetch_req_s),
     .fetch_addr         (reg_fetch_addr),
     .fetch_ack          (core_fetch_ack),
@@ -225,6 +233,8 @@ module regfile
     .tags_quarantined   (tags_quarantined),
     .tag_high_water     (tag_high_water),
     .train_result       (train_result),
+    .cap_count          (cap_count),
+    .hold_mask          (hold_mask),
     .link_counters      (link_counters),
     .link_down_event    (link_down_event),
     .link_down_reason   (link_down_reason),
@@ -234,6 +244,7 @@ module regfile
     .bytecount_errors   (bytecount_errors),
     .ev_posted_dropped  (ev_posted_dropped),
     .ev_unclaimed       (ev_unclaimed),
+    .ev_cap_held        (ev_cap_held),
     .req_latency_valid  (req_latency_valid),
     .req_latency_bin    (req_latency_bin),
     .cpl_latency_valid  (cpl_latency_valid),

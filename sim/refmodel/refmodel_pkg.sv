@@ -356,7 +356,7 @@ package refmodel_pkg;
       value = 0;
       mask = 32'hFFFF_FFFF;
       if (offset == REG_ID) value = 32'h534C_5450;
-      else if (offset == REG_VERSION) value = 32'h0001_0000;
+      else if (offset == REG_VERSION) value = 32'h0001_0001;
       else if (registers.exists(offset)) value = registers[offset];
       else if (register_is_volatile(offset)) mask = 0;
     endfunction

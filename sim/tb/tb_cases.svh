@@ -273,7 +273,7 @@
     drain();
     program_windows();
     expect_register(REG_ID, 32'h534C_5450, '1, "ID");
-    expect_register(REG_VERSION, 32'h0001_0000, '1, "VERSION");
+    expect_register(REG_VERSION, 32'h0001_0001, '1, "VERSION");
     expect_register(REG_CONTROL, 32'h7, '1, "CONTROL reset value");
     expect_register(REG_BAR0_LO, 32'hFEB0_0000, '1, "BAR0_BASE_LO reset value");
     expect_register(REG_BRIDGE_ID, 32'h100, '1, "BRIDGE_ID reset value");
@@ -351,7 +351,7 @@
     bring_up(ok);
     if (!ok) return;
     spi_expect(REG_ID, 32'h534C_5450, '1, "ID");
-    spi_expect(REG_VERSION, 32'h0001_0000, '1, "VERSION");
+    spi_expect(REG_VERSION, 32'h0001_0001, '1, "VERSION");
     spi_expect(REG_CONTROL, 32'h7, '1, "CONTROL");
     spi_expect(REG_BAR0_LO, 32'hFEB0_0000, '1, "BAR0_BASE_LO");
     spi_expect(port_register(1, 0), default_port_base(1), '1, "PORT1_BASE_LO written in-band");

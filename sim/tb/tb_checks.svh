@@ -510,7 +510,7 @@
   function automatic void check_ro_registers(output check_reg_t regs[$]);
     regs.delete();
     regs.push_back('{REG_ID, 32'h534C_5450, 32'hFFFF_FFFF, 1});
-    regs.push_back('{REG_VERSION, 32'h0001_0000, 32'hFFFF_FFFF, 1});
+    regs.push_back('{REG_VERSION, 32'h0001_0001, 32'hFFFF_FFFF, 1});
     regs.push_back('{REG_STATUS, 32'h0, 32'h0000_17FF, 0});
     for (int p = 0; p < 3; p++) begin
       regs.push_back('{check_port_reg(p, 'h14), 32'h0, 32'h01FF_01FF, 1});
@@ -721,7 +721,7 @@
         if (spi_miso !== 1'b0) case_fail("MISO not low while CS is high");
         check_spi_expect(REG_STATUS, check_planted("walk") ? 32'h10 : 32'h0, '1, "STATUS before any receiver has trained");
         check_spi_expect(REG_ID, 32'h534C_5450, '1, "ID");
-        check_spi_expect(REG_VERSION, 32'h0001_0000, '1, "VERSION");
+        check_spi_expect(REG_VERSION, 32'h0001_0001, '1, "VERSION");
         foreach (rw[k]) begin
           bit [31:0] expected = rw[k].reset;
           if (check_planted("reset") && k == 0) expected ^= 32'h2;

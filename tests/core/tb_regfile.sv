@@ -270,7 +270,7 @@ module tb_regfile;
     spi_read(32'h000, value);
     check(value == 32'h534C_5450, $sformatf("SPI reads ID 0x%08h", value));
     spi_read(32'h004, value);
-    check(value == 32'h0001_0000, $sformatf("SPI reads VERSION 0x%08h", value));
+    check(value == 32'h0001_0001, $sformatf("SPI reads VERSION 0x%08h", value));
     spi_read(32'h008, value);
     check(value == 32'h0000_0007, $sformatf("SPI reads CONTROL 0x%08h", value));
     spi_read(32'h010, value);
