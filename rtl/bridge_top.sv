@@ -219,12 +219,6 @@ module bridge_top
   logic [CAP_SLOTS-1:0][7:0]  cap_count;
   logic [CAP_SLOTS-1:0]       hold_mask;
   logic                       ev_cap_held;
-  caps_config_t               cfg_caps_unused;
-
-  assign cap_count       = '0;
-  assign hold_mask       = '0;
-  assign ev_cap_held     = 1'b0;
-  assign cfg_caps_unused = cfg_caps;
   logic                       counters_saturated;
   logic [11:0][15:0]          train_result;
 
@@ -235,6 +229,8 @@ module bridge_top
 
   // Transaction core
   logic [NUM_PORTS-1:0][127:0]       np_desc, req_desc;
+  logic [NUM_PORTS-1:0][3:0]         np_cap_slot, end_slot;
+  logic [NUM_PORTS-1:0]              np_mark, end_valid;
   logic [NUM_PORTS-1:0]              np_valid, np_ready, req_valid, req_ready;
   tlp_beat_t                         reg_cpl_beat, ur_cpl_beat;
   logic                              reg_cpl_valid, reg_cpl_ready, ur_cpl_valid, ur_cpl_ready;
@@ -292,6 +288,7 @@ module bridge_top
     .port_limit        (cfg_port_limit),
     .port_enable       (cfg_port_enable),
     .bridge_id         (cfg_bridge_id),
+    .caps              (cfg_caps),
     .bar0_req          (bar0_req),
     .bar0_write        (bar0_write),
     .bar0_addr         (bar0_addr),
@@ -306,8 +303,12 @@ module bridge_top
     .ur_cpl_ready      (ur_cpl_ready),
     .port_link_up      (port_up_replica),
     .np_desc           (np_desc),
+    .np_cap_slot       (np_cap_slot),
+    .np_mark           (np_mark),
     .np_valid          (np_valid),
     .np_ready          (np_ready),
+    .end_valid         (end_valid),
+    .end_slot          (end_slot),
     .req_desc          (req_desc),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
@@ -320,7 +321,10 @@ module bridge_top
     .ev_unclaimed      (ev_unclaimed),
     .ev_posted_dropped (ev_posted_dropped),
     .req_latency_valid (req_latency_valid),
-    .req_latency_bin   (req_latency_bin)
+    .req_latency_bin   (req_latency_bin),
+    .ev_cap_held       (ev_cap_held),
+    .cap_count         (cap_count),
+    .hold_mask         (hold_mask)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -356,6 +360,8 @@ module bridge_top
       .rst_n            (rst_n_replica),
       .now              (now),
       .np_desc          (np_desc[p]),
+      .np_slot          (np_cap_slot[p]),
+      .np_mark          (np_mark[p]),
       .np_valid         (np_valid[p]),
       .np_ready         (np_ready[p]),
       .req_desc         (req_desc[p]),
@@ -387,7 +393,9 @@ module bridge_top
       .ca_count         (ca_count_unused[p]),
       .ur_count         (ur_count_unused[p]),
       .bytecount_errors (bytecount_errors[p]),
-      .unexpected       (unexpected_unused[p])
+      .unexpected       (unexpected_unused[p]),
+      .end_valid        (end_valid[p]),
+      .end_slot         (end_slot[p])
     );
   end
 

@@ -7,13 +7,15 @@
 //   take, take_slot        the pool's hand-off of this cycle, at most one
 //   end_valid, end_slot    one end per port and cycle, as each port registers it
 //   parked                 a read of the slot is parked in the pool
-//   room, hold, count      registered, per slot
+//   room                   per slot, for the pick of this cycle
+//   hold, count            registered per slot, a cycle behind room
 //
 // We keep decode's register of the core's table copy, match against it and run
-// nine counts. A count takes the hand-off of its own cycle and the ends that
-// we registered a cycle earlier, so an end reaches its count two cycles after
-// its port saw it. The room flag is registered from the count after this
-// cycle's hand-off, so the pick of the next cycle already sees it.
+// nine counts. A count takes the ends that we registered a cycle earlier, so
+// an end reaches its count two cycles after its port saw it. A hand-off is
+// registered beside two room flags computed for both of its outcomes, and the
+// registered hand-off picks between them, so the pick of the next cycle sees
+// its own hand-off without the pick being on the path of any count.
 module cap_counts
   import bridge_pkg::*;
 #(
@@ -85,41 +87,44 @@ module cap_counts
     end
   end
 
-  // Counts and room flags, the flag chosen between both outcomes of the hand-off
-  logic [SLOTS-1:0][7:0] base, next;
-  logic [SLOTS-1:0]      room_keep, room_take, taken;
+  // Counts without the last cycle's hand-off, and room flags for both of its outcomes
+  logic [SLOTS-1:0]      taken_q, room_keep, room_take;
+  logic [SLOTS-1:0][7:0] next;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       automatic logic [1:0] ends = '0;
       for (int p = 0; p < NUM_PORTS; p++)
         ends += 2'(end_q[p] && end_slot_q[p] == 4'(s));
-      base[s]      = count[s] - 8'(ends);
-      room_keep[s] = !on_q[s] || base[s] < cap_q[s];
-      room_take[s] = !on_q[s] || base[s] + 8'd1 < cap_q[s];
-      taken[s]     = take && take_slot == 4'(s);
-      next[s]      = base[s] + 8'(taken[s]);
+      next[s] = count[s] - 8'(ends) + 8'(taken_q[s]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-      room  <= '1;
+      count     <= '0;
+      taken_q   <= '0;
+      room_keep <= '1;
+      room_take <= '1;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
+        taken_q[s] <= take && !purge && take_slot == 4'(s);
         if (purge) begin
-          count[s] <= '0;
-          room[s]  <= !on_q[s] || cap_q[s] != 8'd0;
+          count[s]     <= '0;
+          room_keep[s] <= !on_q[s] || cap_q[s] != 8'd0;
+          room_take[s] <= !on_q[s] || cap_q[s] > 8'd1;
         end else begin
-          count[s] <= next[s];
-          room[s]  <= taken[s] ? room_take[s] : room_keep[s];
+          count[s]     <= next[s];
+          room_keep[s] <= !on_q[s] || next[s] < cap_q[s];
+          room_take[s] <= !on_q[s] || {1'b0, next[s]} + 9'd1 < {1'b0, cap_q[s]};
         end
       end
     end
   end
 
-  // Hold flags from the registered counts, off the hand-off path
+  assign room = (taken_q & room_take) | (~taken_q & room_keep);
+
+  // Hold flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
@@ -137,9 +142,9 @@ module cap_counts
       for (int p = 0; p < NUM_PORTS; p++)
         ends_seen += 3'(end_q[p] && end_slot_q[p] == 4'(s));
     end
-    assert property (@(posedge clk) disable iff (!rst_n) purge || 9'(ends_seen) <= {1'b0, count[s]})
+    assert property (@(posedge clk) disable iff (!rst_n) purge || 9'(ends_seen) <= 9'(count[s]) + 9'(taken_q[s]))
       else $error("cap_counts: count %0d below zero", s);
-    assert property (@(posedge clk) disable iff (!rst_n) !(taken[s] && next[s] == 8'd0))
+    assert property (@(posedge clk) disable iff (!rst_n) !(taken_q[s] && next[s] == 8'd0))
       else $error("cap_counts: count %0d overflow", s);
   end
   assert property (@(posedge clk) disable iff (!rst_n) !(take && take_slot > 4'(ENTRIES)))

@@ -35,6 +35,7 @@ module decode_queues
   input  logic [NUM_PORTS-1:0][63:2]     port_limit,
   input  logic [NUM_PORTS-1:0]           port_enable,
   input  logic [15:0]                    bridge_id,
+  input  caps_config_t                   caps,
 
   // In-band register access
   output logic                           bar0_req,
@@ -55,8 +56,12 @@ module decode_queues
   // Ports
   input  logic [NUM_PORTS-1:0]           port_link_up,
   output logic [NUM_PORTS-1:0][127:0]    np_desc,
+  output logic [NUM_PORTS-1:0][3:0]      np_cap_slot,
+  output logic [NUM_PORTS-1:0]           np_mark,
   output logic [NUM_PORTS-1:0]           np_valid,
   input  logic [NUM_PORTS-1:0]           np_ready,
+  input  logic [NUM_PORTS-1:0]           end_valid,
+  input  logic [NUM_PORTS-1:0][3:0]      end_slot,
   input  logic [NUM_PORTS-1:0][127:0]    req_desc,
   input  logic [NUM_PORTS-1:0]           req_valid,
   output logic [NUM_PORTS-1:0]           req_ready,
@@ -71,7 +76,12 @@ module decode_queues
   output logic                           ev_unclaimed,
   output logic [NUM_PORTS-1:0]           ev_posted_dropped,
   output logic [NUM_PORTS-1:0]           req_latency_valid,
-  output logic [NUM_PORTS-1:0][5:0]      req_latency_bin
+  output logic [NUM_PORTS-1:0][5:0]      req_latency_bin,
+  output logic                           ev_cap_held,
+
+  // Requester caps
+  output logic [CAP_SLOTS-1:0][7:0]      cap_count,
+  output logic [CAP_SLOTS-1:0]           hold_mask
 );
 
   typedef enum logic [3:0] {
@@ -550,19 +560,56 @@ module decode_queues
     );
   end
 
+  // Requester caps. A read is matched as it is written into the pool, from the
+  // registered entry, and counted when the pool hands it off.
+  logic                 cap_take, hold_enable_unused;
+  logic [3:0]           cap_take_slot, cap_match_slot;
+  logic [CAP_SLOTS-1:0] cap_room, cap_parked;
+
+  assign hold_enable_unused = caps.hold_enable;
+
+  cap_counts u_cap_counts (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .purge       (purge),
+    .entry_valid (caps.valid),
+    .entry_id    (caps.id),
+    .cap         (caps.cap),
+    .cap_on      (caps.cap_on),
+    .match_id    (np_slot_entry[95:80]),
+    .match_slot  (cap_match_slot),
+    .take        (cap_take),
+    .take_slot   (cap_take_slot),
+    .end_valid   (end_valid),
+    .end_slot    (end_slot),
+    .parked      (cap_parked),
+    .room        (cap_room),
+    .hold        (hold_mask),
+    .count       (cap_count)
+  );
+
   np_pool #(.STAMP_W(STAMP_W)) u_np_pool (
     .clk            (clk),
     .rst_n          (rst_n),
     .write          (np_slot),
     .write_port     (np_slot_port),
     .write_entry    (np_slot_entry),
+    .write_slot     (cap_match_slot),
     .frame_commit   (queue_commit),
     .frame_rollback (queue_rollback),
     .frame_stamp    (frame_stamp),
     .purge          (purge),
     .posted_unsent  (posted_unsent),
     .posted_sent    (posted_sent),
+    .port_down      (~port_up),
+    .room           (cap_room),
+    .take           (cap_take),
+    .take_slot      (cap_take_slot),
+    .park           (ev_cap_held),
+    .parked_slots   (cap_parked),
     .np_desc        (np_desc),
+    .np_slot        (np_cap_slot),
+    .np_mark        (np_mark),
     .np_stamp       (np_stamp),
     .np_valid       (np_valid),
     .np_ready       (np_ready),

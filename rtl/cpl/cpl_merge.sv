@@ -3,7 +3,9 @@
 // (the next boundary of its 256-byte grid, or the request end), then its payload reads enter a
 // pipeline matched to the reorder buffer latency and its descriptor joins them two stages in, ahead
 // of a small output queue. A lost link sweeps the queue with one CA per entry on the error output,
-// and while the port stays down every new non-posted request gets a CA there.
+// and while the port stays down every new non-posted request gets a CA there. Each read reports its
+// end to the requester counts once, with the slot it carries: when its last completion leaves, when
+// the sweep sends its CA, or when it is answered from the stage.
 module cpl_merge
   import bridge_pkg::*;
   import cpl_pkg::*;
@@ -52,6 +54,8 @@ module cpl_merge
 
   input  logic              stage_valid,
   input  logic [127:0]      stage_desc,
+  input  logic [3:0]        stage_slot,
+  input  logic              stage_mark,
   output logic              stage_take,
 
   input  logic [15:0]       bridge_id,
@@ -62,7 +66,9 @@ module cpl_merge
   output logic              port_flush,
   output logic              sweep_active,
   output logic              ca_event,
-  output logic              ur_event
+  output logic              ur_event,
+  output logic              end_valid,
+  output logic [3:0]        end_slot
 );
 
   localparam int OUT_DEPTH = 8;
@@ -237,6 +243,7 @@ module cpl_merge
   logic [ROB_LAT-1:0] pipe_valid;
   logic [7:0] pipe_tag [ROB_LAT];
   logic [6:0] pipe_words [ROB_LAT];
+  logic [3:0] pipe_slot_of [ROB_LAT];
 
   // The head's tag and words are returned when its last completion leaves
   function automatic logic [6:0] region_words(input logic iowr, input logic [7:0] len, input logic addr2);
@@ -312,7 +319,7 @@ module cpl_merge
 
   always_comb begin
     err_load = (state == H_SWEEP_EMIT && !err_busy) || stage_take;
-    if (state == H_DOWN)
+    if (state != H_SWEEP_EMIT)
       err_next = cpl_desc(.lower_address({down_fields.address[9:0], 2'b00}),
                           .byte_count(down_io ? 13'd4 : {down_fields.dword_count, 2'b00}),
                           .done(1'b1), .dword_count(11'd0), .status(CPL_CA), .error_code(ERR_PORT_DOWN),
@@ -353,7 +360,14 @@ module cpl_merge
 
   assign sweeping = state == H_SWEEP_WAIT || state == H_SWEEP_READ || state == H_SWEEP_LOAD
                     || state == H_SWEEP_EMIT;
-  assign stage_take = state == H_DOWN && stage_valid && !err_busy && !link_up;
+  // A read marked for a down port can reach a port that has come up again. It is answered from the
+  // stage only while the merge holds no read, so the port's completions keep the order of hand-off.
+  logic drained;
+
+  assign drained    = count == 9'd0 && out_count == 4'd0 && pipe_valid == '0 && !cpl_valid && !release_valid;
+  assign stage_take = stage_valid && !err_busy
+                      && ((state == H_DOWN && !link_up)
+                          || (stage_mark && drained && (state == H_DOWN || (state == H_FETCH && link_up))));
   assign pop = (last_issue && cur_release) || (state == H_SWEEP_EMIT && !err_busy);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -414,6 +428,7 @@ module cpl_merge
         unique case (state)
           H_FETCH: begin
             hv_loaded <= 1'b0;
+            if (stage_take) ca_event <= 1'b1;
             if (!link_up) state <= H_SWEEP_WAIT;
             else if (count != 9'd0) state <= H_LOAD;
           end
@@ -585,15 +600,18 @@ module cpl_merge
     pipe_slot[0] <= issue_slot;
     pipe_tag[0] <= hv.local_tag;
     pipe_words[0] <= region_words(hv.iowr, hv.len, hv.addr[0]);
+    pipe_slot_of[0] <= hv.slot;
     for (int i = 1; i < ROB_LAT; i++) begin
       pipe_slot[i] <= pipe_slot[i-1];
       pipe_tag[i] <= pipe_tag[i-1];
       pipe_words[i] <= pipe_words[i-1];
+      pipe_slot_of[i] <= pipe_slot_of[i-1];
     end
     if (inject) begin
       pipe_slot[INJECT] <= inject_slot;
       pipe_tag[INJECT] <= hv.local_tag;
       pipe_words[INJECT] <= region_words(hv.iowr, hv.len, hv.addr[0]);
+      pipe_slot_of[INJECT] <= hv.slot;
     end
   end
 
@@ -603,6 +621,7 @@ module cpl_merge
     logic      release_tag_valid;
     logic [7:0] tag;
     logic [6:0] words;
+    logic [3:0] slot;
     logic [STAMP_W-1:0] stamp;
   } out_t;
 
@@ -623,6 +642,7 @@ module cpl_merge
     out_in.release_tag_valid = s.release_tag_valid;
     out_in.tag = pipe_tag[ROB_LAT-1];
     out_in.words = pipe_words[ROB_LAT-1];
+    out_in.slot = pipe_slot_of[ROB_LAT-1];
     out_in.stamp = cur_stamp;
   end
 
@@ -630,6 +650,7 @@ module cpl_merge
   // finds the queue empty goes straight there
   out_t out_reg;
   logic out_take;
+  logic [3:0] release_slot;
 
   assign out_push = pipe_valid[ROB_LAT-1] && !up_flush;
   assign out_take = cpl_valid && cpl_ready;
@@ -648,6 +669,7 @@ module cpl_merge
       release_valid <= 1'b0;
       release_tag <= '0;
       release_words <= '0;
+      release_slot <= '0;
     end else begin
       release_valid <= 1'b0;
       if (up_flush) begin
@@ -667,6 +689,7 @@ module cpl_merge
           release_valid <= 1'b1;
           release_tag <= out_reg.tag;
           release_words <= out_reg.words;
+          release_slot <= out_reg.slot;
         end
       end
     end
@@ -676,6 +699,22 @@ module cpl_merge
     if (out_push && !out_bypass) out_q[out_wr] <= out_in;
   end
 
+  // End of a read for the requester counts, at most one per cycle since the release, the sweep and
+  // the answers from the stage run in states that exclude each other
+  logic sweep_end;
+
+  assign sweep_end = state == H_SWEEP_EMIT && !err_busy && !up_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+      end_slot  <= '0;
+    end else begin
+      end_valid <= release_valid || sweep_end || stage_take;
+      end_slot  <= release_valid ? release_slot : sweep_end ? hv.slot : stage_slot;
+    end
+  end
+
 `ifndef SYNTHESIS
   // The credits keep the output queue from overflowing
   always_ff @(posedge clk) begin
@@ -683,6 +722,10 @@ module cpl_merge
       $error("cpl_merge: output queue overflow");
     if (!up_flush && inject && pipe_valid[INJECT-1])
       $error("cpl_merge: descriptor beat injected over a payload beat");
+    if (rst_n && 2'(release_valid) + 2'(sweep_end) + 2'(stage_take) > 2'd1)
+      $error("cpl_merge: two ends of reads in one cycle");
+    if (rst_n && stage_take && stage_mark && count != 9'd0)
+      $error("cpl_merge: a marked read answered while the merge holds reads");
   end
 `endif
 

@@ -36,6 +36,7 @@ package cpl_pkg;
 
   // Order queue entry, written at allocation and read by the merge
   typedef struct packed {
+    logic [3:0]  slot;
     logic [7:0]  local_tag;
     logic [15:0] requester_id;
     logic [7:0]  tag;

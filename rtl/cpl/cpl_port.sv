@@ -13,6 +13,8 @@ module cpl_port
   input  logic [STAMP_W-1:0] now,
 
   input  logic [127:0] np_desc,
+  input  logic [3:0]   np_slot,
+  input  logic         np_mark,
   input  logic         np_valid,
   output logic         np_ready,
 
@@ -51,7 +53,11 @@ module cpl_port
   output logic [31:0]  ca_count,
   output logic [31:0]  ur_count,
   output logic [31:0]  bytecount_errors,
-  output logic [31:0]  unexpected
+  output logic [31:0]  unexpected,
+
+  // End of each read for the requester counts, registered
+  output logic         end_valid,
+  output logic [3:0]   end_slot
 );
 
   logic push_valid;
@@ -64,8 +70,9 @@ module cpl_port
   logic release_valid;
   logic [7:0] release_tag;
   logic [6:0] release_words;
-  logic stage_valid, stage_take;
+  logic stage_valid, stage_take, stage_mark;
   logic [127:0] stage_desc;
+  logic [3:0] stage_slot;
   logic run, port_flush, pipe_idle;
   logic ca_event, ur_event;
 
@@ -82,14 +89,14 @@ module cpl_port
 
   cpl_tracker #(.STAMP_W(STAMP_W)) u_tracker (
     .clk, .rst_n, .now,
-    .np_desc, .np_valid, .np_ready,
+    .np_desc, .np_slot, .np_mark, .np_valid, .np_ready,
     .req_desc, .req_valid, .req_ready,
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
     .bridge_id, .np_limit, .link_up, .run, .up_flush, .port_flush, .clear_counters,
     .push_valid, .push_entry,
     .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_count,
     .release_valid, .release_tag, .release_words,
-    .stage_valid, .stage_desc, .stage_take,
+    .stage_valid, .stage_desc, .stage_slot, .stage_mark, .stage_take,
     .rob_lo_en (wr_lo_en), .rob_lo_addr (wr_lo_addr), .rob_lo_data (wr_lo_data),
     .rob_hi_en (wr_hi_en), .rob_hi_addr (wr_hi_addr), .rob_hi_data (wr_hi_data),
     .frame_seq, .seq_tag, .seq_chunk, .seq_entry, .ring_addr, .ring_stamp,
@@ -113,9 +120,9 @@ module cpl_port
     .cpl_beat, .cpl_valid, .cpl_ready, .cpl_stamp,
     .frame_seq, .seq_tag, .seq_chunk, .seq_entry, .ring_addr, .ring_stamp,
     .err_beat, .err_valid, .err_ready,
-    .stage_valid, .stage_desc, .stage_take,
+    .stage_valid, .stage_desc, .stage_slot, .stage_mark, .stage_take,
     .bridge_id, .link_up (link_up_merge), .up_flush (up_flush_merge), .pipe_idle,
-    .run, .port_flush, .sweep_active, .ca_event, .ur_event
+    .run, .port_flush, .sweep_active, .ca_event, .ur_event, .end_valid, .end_slot
   );
 
   // Counters, and a retrain when too many tags are quarantined, since the flush returns them

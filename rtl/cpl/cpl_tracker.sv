@@ -15,6 +15,8 @@ module cpl_tracker
   input  logic [STAMP_W-1:0] now,
 
   input  logic [127:0]      np_desc,
+  input  logic [3:0]        np_slot,
+  input  logic              np_mark,
   input  logic              np_valid,
   output logic              np_ready,
 
@@ -51,6 +53,8 @@ module cpl_tracker
 
   output logic              stage_valid,
   output logic [127:0]      stage_desc,
+  output logic [3:0]        stage_slot,
+  output logic              stage_mark,
   input  logic              stage_take,
 
   output logic              rob_lo_en,
@@ -100,6 +104,8 @@ module cpl_tracker
 
   // Edge register of the NP queue head: decode's descriptor reaches no logic before a flip-flop here
   logic [127:0] in_desc;
+  logic [3:0] in_slot;
+  logic in_mark;
   logic in_valid;
 
   always_comb begin
@@ -144,20 +150,31 @@ module cpl_tracker
     end
   end
 
-  always_ff @(posedge clk) in_desc <= np_desc;
+  always_ff @(posedge clk) begin
+    in_desc <= np_desc;
+    in_slot <= np_slot;
+    in_mark <= np_mark;
+  end
 
+  // The requester slot and the mark of a read for a down port ride beside the stage
   logic [6:0] stage_words [2];
+  logic [3:0] stage_slots [2];
+  logic [1:0] stage_marks;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       stage_q[stage_wr] <= np_staged;
       stage_words[stage_wr] <= np_staged.words;
+      stage_slots[stage_wr] <= in_slot;
+      stage_marks[stage_wr] <= in_mark;
     end
   end
 
   assign stage_head = stage_q[stage_rd];
   assign stage_valid = stage_count != 2'd0;
   assign stage_desc = stage_head.desc;
+  assign stage_slot = stage_slots[stage_rd];
+  assign stage_mark = stage_marks[stage_rd];
 
   // Input register and descriptor parser
   tlp_beat_t r_beat;
@@ -845,6 +862,7 @@ module cpl_tracker
 
   // Whether next cycle's head fits, for both outcomes of this cycle's allocation. Words released in
   // this cycle count only from the next compare on, which keeps each compare behind one subtraction.
+  // A marked head never fits, which keeps the mark out of the allocation itself.
   // The entry in the edge register is checked without its word count: free words cover
   // (len + a0 + 1) / 2 exactly when {free, !a0} > len, so no adder sits in front of the compare,
   // and an I/O read of one dword needs one free word. The compare is {free, !a0} + ~len, whose
@@ -860,9 +878,12 @@ module cpl_tracker
     in_io = np_fields.req_type == REQ_IORD || np_fields.req_type == REQ_IOWR;
     in_fits_free = np_staged.iowr || (in_io ? free_words != 13'd0 : !in_over_free[14]);
     in_fits_taken = np_staged.iowr || (in_io ? free_taken != 13'd0 : !in_over_taken[14]);
-    fits_kept = (stage_count == 2'd0) ? in_fits_free : free_words >= {6'd0, stage_words[stage_rd]};
-    fits_taken = (stage_count == 2'd2) ? free_taken >= {6'd0, stage_words[!stage_rd]} : in_fits_taken;
-    fits_answered = (stage_count == 2'd2) ? free_words >= {6'd0, stage_words[!stage_rd]} : in_fits_free;
+    fits_kept = (stage_count == 2'd0) ? in_fits_free && !in_mark
+                                      : free_words >= {6'd0, stage_words[stage_rd]} && !stage_marks[stage_rd];
+    fits_taken = (stage_count == 2'd2) ? free_taken >= {6'd0, stage_words[!stage_rd]} && !stage_marks[!stage_rd]
+                                       : in_fits_taken && !in_mark;
+    fits_answered = (stage_count == 2'd2) ? free_words >= {6'd0, stage_words[!stage_rd]} && !stage_marks[!stage_rd]
+                                          : in_fits_free && !in_mark;
   end
   logic [8:0] outstanding;
   logic [WORD_W-1:0] alloc_ptr;
@@ -925,6 +946,7 @@ module cpl_tracker
     alloc_static.shifted = stage_head.shifted;
     alloc_static.base = alloc_ptr;
 
+    push_entry.slot = stage_slots[stage_rd];
     push_entry.local_tag = alloc_tag;
     push_entry.requester_id = head_fields.requester_id;
     push_entry.tag = head_fields.tag;
@@ -1130,6 +1152,8 @@ module cpl_tracker
       $error("cpl_tracker: corrected write in the current slot of its tag");
     if (checking && alloc_fire && (held[alloc_tag] || !donec[alloc_tag] || (alloc_q && alloc_q_tag == alloc_tag)))
       $error("cpl_tracker: allocated a tag in use");
+    if (checking && alloc_fire && stage_mark)
+      $error("cpl_tracker: a read marked for a down port took a tag");
   end
 `endif
 
