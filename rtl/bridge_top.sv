@@ -89,6 +89,12 @@ module bridge_top
   logic [NUM_LINKS-1:0]           link_tx_valid, link_tx_ready;
   logic [NUM_LINKS-1:0][1:0]      link_tx_class, link_tx_credit_ok;
   logic [6:0]                     up_tx_group;
+
+  // Requester caps: the core's copy of the table, the live counts and the hold mask
+  caps_config_t                   cfg_caps;
+  logic [CAP_SLOTS-1:0][7:0]      cap_count;
+  logic [CAP_SLOTS-1:0]           hold_mask;
+  logic                           ev_cap_held, hold_wait;
   logic [NUM_LINKS-1:0]           link_credit_free_p, link_credit_free_np;
   logic [NUM_LINKS-1:0]           link_up, link_down_event, link_flush_done, link_force_retrain;
   logic [NUM_LINKS-1:0][2:0]      link_down_reason;
@@ -164,6 +170,9 @@ module bridge_top
       .tx_credit_ok     (link_tx_credit_ok[i]),
       .credit_free_p    (link_credit_free_p[i]),
       .credit_free_np   (link_credit_free_np[i]),
+      .hold_mask        (i == 0 ? hold_mask : 9'd0),
+      .hold_enable      (i == 0 && cfg_caps.hold_enable),
+      .hold_wait        (i == 0 && hold_wait),
       .link_up          (link_up[i]),
       .link_down_event  (link_down_event[i]),
       .down_reason      (link_down_reason[i]),
@@ -215,10 +224,6 @@ module bridge_top
   logic [NUM_PORTS-1:0]       cfg_port_enable;
   logic [NUM_PORTS-1:0][63:2] cfg_port_base, cfg_port_limit;
   logic [NUM_PORTS-1:0][8:0]  cfg_np_limit;
-  caps_config_t               cfg_caps;
-  logic [CAP_SLOTS-1:0][7:0]  cap_count;
-  logic [CAP_SLOTS-1:0]       hold_mask;
-  logic                       ev_cap_held;
   logic                       counters_saturated;
   logic [11:0][15:0]          train_result;
 
@@ -441,7 +446,9 @@ module bridge_top
     .ev_ur             (ev_ur),
     .ev_ca             (ev_ca),
     .cpl_latency_valid (cpl_latency_valid),
-    .cpl_latency_bin   (cpl_latency_bin)
+    .cpl_latency_bin   (cpl_latency_bin),
+    .sweep_active      (sweep_active),
+    .hold_wait         (hold_wait)
   );
 
   regfile #(.STAMP_W(STAMP_W)) u_regs (

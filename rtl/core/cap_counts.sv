@@ -8,7 +8,8 @@
 //   end_valid, end_slot    one end per port and cycle, as each port registers it
 //   parked                 a read of the slot is parked in the pool
 //   room                   per slot, for the pick of this cycle
-//   hold, count            registered per slot, a cycle behind room
+//   hold                   registered per slot, a cycle behind room
+//   count                  registered per slot, a hand-off shown a cycle after room shows it
 //
 // We keep decode's register of the core's table copy, match against it and run
 // nine counts. A count takes the ends that we registered a cycle earlier, so
@@ -87,16 +88,39 @@ module cap_counts
     end
   end
 
-  // Counts without the last cycle's hand-off, and room flags for both of its outcomes
-  logic [SLOTS-1:0]      taken_q, room_keep, room_take;
-  logic [SLOTS-1:0][7:0] next;
+  // Counts without the last cycle's hand-off, and room flags for both of its outcomes. Each flag
+  // compares the margin to the cap with the cycle's change, which takes the ends' decode off the
+  // compare's carry chain.
+  logic [SLOTS-1:0]             taken_q, room_keep, room_take;
+  logic [SLOTS-1:0][7:0]        next;
+  logic [SLOTS-1:0][2:0]        change;
+  logic signed [9:0]            margin [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       automatic logic [1:0] ends = '0;
       for (int p = 0; p < NUM_PORTS; p++)
         ends += 2'(end_q[p] && end_slot_q[p] == 4'(s));
-      next[s] = count[s] - 8'(ends) + 8'(taken_q[s]);
+      change[s] = 3'(taken_q[s]) - 3'(ends);
+      next[s]   = count[s] + {{5{change[s][2]}}, change[s]};
+      margin[s] = $signed({2'b00, cap_q[s]}) - $signed({2'b00, count[s]});
+    end
+  end
+
+  // Margin above each change of a cycle, -3 (three ends) to +2 (a hand-off, counted for
+  // room_take). Only the two low bits of the margin tell these apart, so the compares share
+  // one test of its high bits.
+  logic [SLOTS-1:0][5:0] above;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      automatic logic       negative = margin[s][9];
+      automatic logic       far      = negative ? !(&margin[s][8:2]) : |margin[s][8:2];
+      automatic logic [1:0] low      = margin[s][1:0];
+      for (int k = 0; k < 3; k++) begin
+        above[s][k]     = !negative || (!far && low > 2'(k + 1));
+        above[s][k + 3] = !negative && (far || low > 2'(k));
+      end
     end
   end
 
@@ -115,8 +139,8 @@ module cap_counts
           room_take[s] <= !on_q[s] || cap_q[s] > 8'd1;
         end else begin
           count[s]     <= next[s];
-          room_keep[s] <= !on_q[s] || next[s] < cap_q[s];
-          room_take[s] <= !on_q[s] || {1'b0, next[s]} + 9'd1 < {1'b0, cap_q[s]};
+          room_keep[s] <= !on_q[s] || above[s][3'(change[s] + 3'd3)];
+          room_take[s] <= !on_q[s] || above[s][3'(change[s] + 3'd4)];
         end
       end
     end
@@ -124,13 +148,13 @@ module cap_counts
 
   assign room = (taken_q & room_take) | (~taken_q & room_keep);
 
-  // Hold flags
+  // Hold flags, where a slot with cap on and no room is at or above its cap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++)
-        hold[s] <= (s == ENTRIES || valid_q[s % ENTRIES]) && on_q[s] && (count[s] >= cap_q[s] || parked[s]);
+        hold[s] <= (s == ENTRIES || valid_q[s % ENTRIES]) && on_q[s] && (!room[s] || parked[s]);
     end
   end
 

@@ -45,7 +45,11 @@ module cpl_arbiter
   output logic                              ev_ur,
   output logic [NUM_PORTS-1:0]              ev_ca,
   output logic [NUM_PORTS-1:0]              cpl_latency_valid,
-  output logic [NUM_PORTS-1:0][5:0]         cpl_latency_bin
+  output logic [NUM_PORTS-1:0][5:0]         cpl_latency_bin,
+
+  // Lost-link sweeps under way, and their error completions still to leave
+  input  logic [NUM_PORTS-1:0]              sweep_active,
+  output logic                              hold_wait
 );
 
   // Sources by number (errors 0 to 2, merges 3 to 5, registers 6, unsupported 7)
@@ -268,6 +272,21 @@ module cpl_arbiter
         cpl_latency_valid[p] <= head_taken && taken_source == SW'(3 + p);
         cpl_latency_bin[p]   <= (latency >= STAMP_W'(252)) ? 6'd63 : latency[7:2];
       end
+    end
+  end
+
+  // Changes of the hold mask wait for the sweep's error completions. The wait outlasts the
+  // one-cycle gaps between error completions of one port, so a control frame never slips in.
+  logic [1:0] wait_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_left <= '0;
+      hold_wait <= 1'b0;
+    end else begin
+      if ((|error_valid) || (|sweep_active)) wait_left <= 2'd3;
+      else if (wait_left != 2'd0)            wait_left <= wait_left - 2'd1;
+      hold_wait <= (|error_valid) || (|sweep_active) || wait_left != 2'd0;
     end
   end
 

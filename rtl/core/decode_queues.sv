@@ -602,6 +602,7 @@ module decode_queues
     .posted_unsent  (posted_unsent),
     .posted_sent    (posted_sent),
     .port_down      (~port_up),
+    .cap_on         (caps.cap_on),
     .room           (cap_room),
     .take           (cap_take),
     .take_slot      (cap_take_slot),

@@ -35,6 +35,7 @@ module np_pool
 
   // Requester caps
   input  logic [NUM_PORTS-1:0]              port_down,
+  input  logic [CAP_SLOTS-1:0]              cap_on,
   input  logic [CAP_SLOTS-1:0]              room,
   output logic                              take,
   output logic [3:0]                        take_slot,
@@ -55,10 +56,10 @@ module np_pool
 
   logic [127:0]                   mem [DEPTH];
   logic [STAMP_W-1:0]             stamps [DEPTH];
-  logic [DEPTH-1:0]               used, pending, clear, parked;
+  logic [DEPTH-1:0]               used, pending, clear, clear_next, parked;
+  logic [NUM_PORTS-1:0]           head_clear;
   logic [DEPTH-1:0][1:0]          owner;
   logic [DEPTH-1:0][4:0]          wait_count;
-  logic [DEPTH-1:0][3:0]          slot;
   logic [DEPTH-1:0][CAP_SLOTS-1:0] slot_hot;
   logic [DEPTH-1:0][NUM_PORTS-1:0] owner_hot;
 
@@ -82,32 +83,42 @@ module np_pool
     if (store) mem[free_index] <= write_entry;
   end
 
-  // Marks, a cycle behind decode's view of each port
+  // Marks, a cycle behind decode's view of each port, and the cap-on bits as the counts register them
   logic [NUM_PORTS-1:0] down_q;
+  logic [CAP_SLOTS-1:0] on_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) down_q <= '0;
-    else        down_q <= port_down;
+    if (!rst_n) begin
+      down_q <= '0;
+      on_q   <= '0;
+    end else begin
+      down_q <= port_down;
+      on_q   <= cap_on;
+    end
   end
 
   // Arrival order per port, with each queue's head moved into a register
   logic [NUM_PORTS-1:0][IW-1:0] order_out, order_head;
+  logic [NUM_PORTS-1:0][3:0]    order_out_slot;
   logic [NUM_PORTS-1:0]         order_out_valid, order_fetch, order_valid, order_pop;
   logic [NUM_PORTS-1:0]         order_unused_empty, order_full;
   logic [NUM_PORTS-1:0][IW-1:0] order_unused_push, order_unused_head;
   logic [NUM_PORTS-1:0][CAP_SLOTS-1:0] head_hot;
+  logic [NUM_PORTS-1:0][3:0]           head_slot;
+  logic [DEPTH-1:0][NUM_PORTS-1:0]     head_is;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_order
-    commit_fifo #(.WIDTH(IW), .DEPTH(DEPTH)) u_order (
+    // The queue carries each entry's slot beside its number, which saves a selection by the head
+    commit_fifo #(.WIDTH(IW + 4), .DEPTH(DEPTH)) u_order (
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (store && write_port == 2'(p)),
-      .push_data  (free_index),
+      .push_data  ({write_slot, free_index}),
       .commit     (frame_commit),
       .rollback   (frame_rollback),
       .drop       (purge),
       .pop        (order_fetch[p]),
-      .head       (order_out[p]),
+      .head       ({order_out_slot[p], order_out[p]}),
       .head_valid (order_out_valid[p]),
       .push_index (order_unused_push[p]),
       .head_index (order_unused_head[p]),
@@ -123,20 +134,27 @@ module np_pool
         order_valid[p] <= 1'b0;
         order_head[p]  <= '0;
         head_hot[p]    <= '0;
+        head_slot[p]   <= '0;
+        for (int i = 0; i < DEPTH; i++) head_is[i][p] <= 1'b0;
       end else if (purge) begin
         order_valid[p] <= 1'b0;
       end else if (order_fetch[p]) begin
         order_valid[p] <= 1'b1;
         order_head[p]  <= order_out[p];
-        head_hot[p]    <= slot_hot[order_out[p]];
+        head_hot[p]    <= CAP_SLOTS'(1) << order_out_slot[p];
+        head_slot[p]   <= order_out_slot[p];
+        for (int i = 0; i < DEPTH; i++) head_is[i][p] <= order_out[p] == IW'(i);
       end else if (order_pop[p]) begin
         order_valid[p] <= 1'b0;
       end
     end
   end
 
-  // Second load step, the picked entry moving into its port's offer register
-  logic          load_valid, load_mark;
+  // Second load step, the picked entry moving into its port's offer register. The counts take
+  // the hand-off here, a cycle after the pick, so a head of the same capped slot waits a cycle.
+  logic          load_valid, load_mark, load_parked;
+  logic [3:0]    load_slot;
+  logic [CAP_SLOTS-1:0] load_hot;
   logic [1:0]    load_port;
   logic [IW-1:0] load_index;
   logic          load_now;
@@ -151,64 +169,152 @@ module np_pool
     else        sent_q <= posted_sent;
   end
 
-  // First load step, the pick of a port: a parked read with room, or a head
-  // with no earlier posted write left, which parks when it has no room
-  logic [NUM_PORTS-1:0]           candidate, head_room, parked_ready, offer_free;
-  logic [NUM_PORTS-1:0][IW-1:0]   parked_index;
-  logic [NUM_PORTS-1:0][3:0]      choice_slot;
-  logic [DEPTH-1:0]               entry_room, eligible;
-  logic [1:0]                     last_port, pick;
-  logic                           pick_valid, pick_parked, pick_parks;
-  logic [IW-1:0]                  pick_index;
+  // Parked reads of each port by slot, a cycle late. A read parked in the last cycle is missing
+  // here, which is harmless because its port has no head to pass it with until the next cycle.
+  logic [NUM_PORTS-1:0][CAP_SLOTS-1:0] parked_by_slot;
+  logic [NUM_PORTS-1:0]                parked_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked_by_slot <= '0;
+      parked_any     <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        automatic logic [CAP_SLOTS-1:0] slots = '0;
+        automatic logic                 any   = 1'b0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (parked[i] && owner_hot[i][p]) begin
+            slots = slots | slot_hot[i];
+            any   = 1'b1;
+          end
+        end
+        parked_by_slot[p] <= slots;
+        parked_any[p]     <= any;
+      end
+    end
+  end
+
+  // First load step, the pick of a port: a head with no earlier posted write
+  // left, handed off with room and parked without, or the port's parked reads
+  // once one of them has room. A parked read leaves in two more steps, the
+  // choice of the oldest with room and its hand-off, and no other read is
+  // picked until the counts have taken it.
+  logic [NUM_PORTS-1:0] candidate, head_room, parked_ready, offer_free, take_if, park_if, picked, hazard;
+  logic [1:0]           last_port, pick;
+  logic                 pick_valid, pick_parked, pick_parks, head_take, parked_step;
+
+  // Parked hand-off: port chosen, then entry chosen
+  logic                 choose_valid, chosen_valid;
+  logic [1:0]           choose_port;
+  logic [IW-1:0]        chosen_index;
+  logic [3:0]           chosen_slot;
+  logic [CAP_SLOTS-1:0] chosen_hot;
+  logic                 chosen_take;
+
+  assign parked_step = choose_valid || chosen_valid || (load_valid && load_parked);
+
+  // Every outcome of the pick is formed per port and selected by the one-hot pick
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_room[p]    = down_q[p] || |(head_hot[p] & room);
+      parked_ready[p] = (down_q[p] && parked_any[p]) || |(parked_by_slot[p] & room);
+      offer_free[p]   = !np_valid[p] && !(load_valid && load_port == 2'(p));
+      hazard[p]       = load_valid && |(head_hot[p] & load_hot & on_q);
+      take_if[p]      = !parked_ready[p] && head_room[p];
+      park_if[p]      = !parked_ready[p] && !head_room[p];
+      candidate[p]    = !purge && !parked_step &&
+                        (parked_ready[p] ? offer_free[p]
+                                         : order_valid[p] && head_clear[p] && !hazard[p] &&
+                                           (offer_free[p] || !head_room[p]));
+    end
+    picked = '0;
+    for (int k = NUM_PORTS; k >= 1; k--) begin
+      automatic logic [1:0] p = 2'((int'(last_port) + k) % NUM_PORTS);
+      if (candidate[p]) picked = NUM_PORTS'(1) << p;
+    end
+    pick        = {picked[2], picked[1]};
+    pick_valid  = |picked;
+    pick_parked = |(picked & parked_ready);
+    pick_parks  = |(picked & park_if);
+    head_take   = |(picked & take_if);
+    order_pop   = picked & ~parked_ready;
+  end
+
+  // Oldest parked read of the chosen port whose slot has room
+  logic [DEPTH-1:0] eligible, oldest;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      eligible[i] = parked[i] && owner_hot[i][choose_port] && (down_q[choose_port] || |(slot_hot[i] & room));
+    for (int i = 0; i < DEPTH; i++)
+      oldest[i] = eligible[i] && !(|(eligible & ahead[i]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choose_valid <= 1'b0;
+      choose_port  <= '0;
+      chosen_valid <= 1'b0;
+      chosen_index <= '0;
+      chosen_hot   <= '0;
+    end else begin
+      choose_valid <= pick_valid && pick_parked && !purge;
+      if (pick_valid && pick_parked) choose_port <= pick;
+      chosen_valid <= choose_valid && |eligible && !purge;
+      chosen_hot   <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (oldest[i]) begin
+          chosen_index <= IW'(i);
+          chosen_hot   <= slot_hot[i];
+        end
+      end
+    end
+  end
+
+  // The chosen read is handed off if its slot still has room, otherwise it stays parked
+  assign chosen_take = chosen_valid && !purge && (down_q[choose_port] || |(chosen_hot & room));
+  always_comb begin
+    chosen_slot = '0;
+    for (int k = 0; k < CAP_SLOTS; k++)
+      if (chosen_hot[k]) chosen_slot = chosen_slot | 4'(k);
+  end
+
+  assign take      = load_now;
+  assign take_slot = load_slot;
+
+  // Flag for a count of zero beside each count, and that of each queue head in a register of its
+  // own, so the pick selects no entry by the head's index
+  // An entry being stored is never a head, so the heads' flags leave out the store and with it
+  // the port queues' counts
+  logic [DEPTH-1:0] clear_count;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_room[i] = |(slot_hot[i] & room);
-      eligible[i]   = parked[i] && (entry_room[i] || down_q[owner[i]]);
+      clear_count[i] = (sent_q[owner[i]] && wait_count[i] != 5'd0) ? wait_count[i] == 5'd1 : clear[i];
+      clear_next[i]  = (store && free_index == IW'(i)) ? posted_unsent[write_port] == 5'd0 : clear_count[i];
     end
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      head_room[p]    = down_q[p] || |(head_hot[p] & room);
-      offer_free[p]   = !np_valid[p] && !(load_valid && load_port == 2'(p));
-      parked_ready[p] = 1'b0;
-      parked_index[p] = '0;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (eligible[i] && owner_hot[i][p] && !(|(eligible & ahead[i]))) parked_index[p] = IW'(i);
-        if (eligible[i] && owner_hot[i][p]) parked_ready[p] = 1'b1;
-      end
-      choice_slot[p] = parked_ready[p] ? slot[parked_index[p]] : slot[order_head[p]];
-      candidate[p]   = !purge && (parked_ready[p] ? offer_free[p]
-                                                  : order_valid[p] && clear[order_head[p]] &&
-                                                    (offer_free[p] || !head_room[p]));
-    end
-    pick       = '0;
-    pick_valid = 1'b0;
-    for (int k = NUM_PORTS; k >= 1; k--) begin
-      automatic logic [1:0] p = 2'((int'(last_port) + k) % NUM_PORTS);
-      if (candidate[p]) begin
-        pick       = p;
-        pick_valid = 1'b1;
-      end
-    end
-    pick_parked     = parked_ready[pick];
-    pick_parks      = !pick_parked && !head_room[pick];
-    pick_index      = pick_parked ? parked_index[pick] : order_head[pick];
-    order_pop       = '0;
-    order_pop[pick] = pick_valid && !pick_parked;
-    take            = pick_valid && !pick_parks;
-    take_slot       = choice_slot[pick];
   end
 
-  // Entry state, with a flag for a count of zero kept beside each count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear      <= '1;
+      head_clear <= '0;
+    end else begin
+      clear <= clear_next;
+      for (int p = 0; p < NUM_PORTS; p++)
+        head_clear[p] <= clear_count[order_fetch[p] ? order_out[p] : order_head[p]];
+    end
+  end
+
+  // Entry state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used       <= '0;
       pending    <= '0;
-      clear      <= '1;
       parked     <= '0;
       owner      <= '0;
       owner_hot  <= '0;
       wait_count <= '0;
-      slot       <= '0;
       slot_hot   <= '0;
       ahead      <= '0;
       for (int i = 0; i < DEPTH; i++) stamps[i] <= '0;
@@ -221,14 +327,11 @@ module np_pool
           owner[i]      <= write_port;
           owner_hot[i]  <= NUM_PORTS'(1) << write_port;
           wait_count[i] <= posted_unsent[write_port];
-          clear[i]      <= posted_unsent[write_port] == 5'd0;
-          slot[i]       <= write_slot;
           slot_hot[i]   <= CAP_SLOTS'(1) << write_slot;
           for (int j = 0; j < DEPTH; j++) ahead[i][j] <= used[j] && owner[j] == write_port;
         end else begin
           if (sent_q[owner[i]] && wait_count[i] != 0) begin
             wait_count[i] <= wait_count[i] - 1'b1;
-            clear[i]      <= wait_count[i] == 5'd1;
           end
           if (frame_commit && pending[i]) begin
             pending[i] <= 1'b0;
@@ -241,7 +344,8 @@ module np_pool
           if ((purge && !pending[i]) || (load_now && load_index == IW'(i))) used[i] <= 1'b0;
           if (store) ahead[i][free_index] <= 1'b0;
           if (purge) parked[i] <= 1'b0;
-          else if (pick_valid && pick_index == IW'(i)) parked[i] <= pick_parks;
+          else if (|(picked & park_if & head_is[i])) parked[i] <= 1'b1;
+          else if (chosen_take && chosen_index == IW'(i)) parked[i] <= 1'b0;
         end
       end
     end
@@ -251,18 +355,38 @@ module np_pool
     if (!rst_n) begin
       load_valid <= 1'b0;
       load_mark  <= 1'b0;
+      load_parked <= 1'b0;
+      load_slot  <= '0;
+      load_hot   <= '0;
       load_port  <= '0;
       load_index <= '0;
       last_port  <= 2'(NUM_PORTS - 1);
       park       <= 1'b0;
     end else begin
-      load_valid <= take;
-      park       <= pick_valid && pick_parks;
+      load_valid  <= head_take || chosen_take;
+      load_parked <= chosen_take;
+      park        <= pick_valid && pick_parks;
       if (pick_valid) last_port <= pick;
-      if (take) begin
+      // A chosen read is loaded only while the pick rests, so its registered flag selects
+      if (chosen_valid) begin
+        load_port  <= choose_port;
+        load_index <= chosen_index;
+        load_mark  <= down_q[choose_port];
+        load_slot  <= chosen_slot;
+        load_hot   <= chosen_hot;
+      end else begin
         load_port  <= pick;
-        load_index <= pick_index;
-        load_mark  <= down_q[pick];
+        load_index <= '0;
+        load_slot  <= '0;
+        load_hot   <= '0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (picked[p]) begin
+            load_index <= order_head[p];
+            load_slot  <= head_slot[p];
+            load_hot   <= head_hot[p];
+          end
+        end
+        load_mark  <= |(picked & down_q);
       end
     end
   end
@@ -290,7 +414,7 @@ module np_pool
           np_valid[p] <= 1'b1;
           np_desc[p]  <= mem[load_index];
           np_stamp[p] <= stamps[load_index];
-          np_slot[p]  <= slot[load_index];
+          np_slot[p]  <= load_slot;
           np_mark[p]  <= load_mark;
         end else if (np_ready[p]) begin
           np_valid[p] <= 1'b0;
@@ -309,8 +433,10 @@ module np_pool
     else $error("np_pool: order queue overflow");
   assert property (@(posedge clk) !(write && frame_commit))
     else $error("np_pool: write in a commit cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pick_valid && pick_parks && !clear[pick_index]))
+  assert property (@(posedge clk) disable iff (!rst_n) !(pick_valid && pick_parks && !clear[order_head[pick]]))
     else $error("np_pool: read parked ahead of an earlier posted write");
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_take && chosen_take))
+    else $error("np_pool: two hand-offs in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n) (parked & ~used) == '0)
     else $error("np_pool: parked flag on a free entry");
 `endif

@@ -49,6 +49,11 @@ module link_layer
   input  logic        credit_free_p,
   input  logic        credit_free_np,
 
+  // Hold mask for the upstream control frames, sent only while hold_enable is set
+  input  logic [8:0]  hold_mask,
+  input  logic        hold_enable,
+  input  logic        hold_wait,
+
   // Link state
   output logic        link_up,
   output logic        link_down_event,
@@ -110,7 +115,8 @@ module link_layer
     .OWN_P_SLOTS   (OWN_P_SLOTS),
     .OWN_NP_SLOTS  (OWN_NP_SLOTS),
     .SEND_REQUESTS    (!RX_REQUESTS),
-    .SEND_COMPLETIONS (RX_REQUESTS)
+    .SEND_COMPLETIONS (RX_REQUESTS),
+    .SEND_HOLD        (IS_UPSTREAM)
   ) transmit (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -131,6 +137,9 @@ module link_layer
     .own_limit_np_in (own_limit_np),
     .own_resend_in   (own_resend),
     .own_hunt_in     (hunt_entered),
+    .hold_in         (hold_mask),
+    .hold_enable_in  (hold_enable),
+    .hold_wait_in    (hold_wait),
     .far_valid_in    (far_valid),
     .far_ack_in      (far_ack),
     .far_nak_in      (far_nak),

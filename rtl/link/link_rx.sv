@@ -175,7 +175,8 @@ module link_rx
     d.idle           = word == WORD_IDLE;
     d.ts_seen        = word == WORD_TS_SEEN;
     d.tlp_header     = word[31:30] == HDR_TLP;
-    d.control_header = word[31:30] == HDR_CTRL && word[21:20] == 2'b00 && word[7:0] == 8'h00;
+    // Bits [20] and [7:0] of a control header carry the far end's hold mask, which we ignore
+    d.control_header = word[31:30] == HDR_CTRL && !word[21];
     // A dword count that cannot fit a frame is cut to one word too long for any frame, so the
     // room check turns it into a framing error. Decode judges every other count.
     payload = (dwords > 11'(FRAME_WORDS - 4)) ? 7'(FRAME_WORDS - 3) : dwords[6:0];

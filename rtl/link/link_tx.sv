@@ -29,7 +29,8 @@ module link_tx
   parameter int OWN_P_SLOTS   = DN_RX_POSTED_SLOTS,
   parameter int OWN_NP_SLOTS  = DN_RX_NP_SLOTS,
   parameter bit SEND_REQUESTS    = 1'b1,
-  parameter bit SEND_COMPLETIONS = 1'b1
+  parameter bit SEND_COMPLETIONS = 1'b1,
+  parameter bit SEND_HOLD        = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,6 +57,9 @@ module link_tx
   input  logic [3:0]  own_limit_np_in,
   input  logic        own_resend_in,    // a duplicate arrived, so our ack goes out again
   input  logic        own_hunt_in,      // our receiver has just entered hunt
+  input  logic [8:0]  hold_in,          // hold mask of the requester caps, upstream only
+  input  logic        hold_enable_in,
+  input  logic        hold_wait_in,     // a lost-link sweep's error completions still wait
 
   // Fields of every good header from the far end
   input  logic        far_valid_in,
@@ -103,9 +107,14 @@ module link_tx
   logic       own_nak, own_epoch, own_resend, own_hunt;
   logic [3:0] own_limit_p, own_limit_np, far_limit_p, far_limit_np;
   logic       far_valid, far_nak, far_epoch, far_p_valid, far_np_valid;
+  logic [8:0] hold;
+  logic       hold_enable, hold_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      hold         <= '0;
+      hold_enable  <= 1'b0;
+      hold_wait    <= 1'b0;
       clear        <= 1'b1;
       accept       <= 1'b0;
       active       <= 1'b0;
@@ -125,6 +134,9 @@ module link_tx
       far_np_valid <= 1'b0;
       far_limit_np <= '0;
     end else begin
+      hold         <= (SEND_HOLD && hold_enable_in) ? hold_in : 9'd0;
+      hold_enable  <= SEND_HOLD && hold_enable_in;
+      hold_wait    <= SEND_HOLD && hold_wait_in;
       clear        <= clear_in;
       accept       <= accept_in;
       active       <= active_in;
@@ -465,19 +477,22 @@ module link_tx
     logic       epoch;
     logic [3:0] limit_p;
     logic [3:0] limit_np;
+    logic [8:0] hold;
   } fields_t;
 
   localparam fields_t FIELDS_RESET = '{ack: 10'h3FF, nak: 1'b0, epoch: 1'b0,
-                                       limit_p: 4'(OWN_P_SLOTS), limit_np: 4'(OWN_NP_SLOTS)};
+                                       limit_p: 4'(OWN_P_SLOTS), limit_np: 4'(OWN_NP_SLOTS), hold: 9'd0};
 
   fields_t     fields_early, fields;
   logic [31:0] control_word, control_crc, control_crc_early;
   logic [9:0]  sent_ack;
   logic [3:0]  sent_limit_p, sent_limit_np;
   logic        keepalive_due, ack_due, ack_new, limits_due, resend;
+  logic [8:0]  sent_hold;
+  logic        hold_due, run_owed;
 
   function automatic logic [31:0] control_header(fields_t f);
-    return {HDR_CTRL, f.limit_p, f.limit_np, 2'b00, f.ack, f.nak, f.epoch, 8'h00};
+    return {HDR_CTRL, f.limit_p, f.limit_np, 1'b0, f.hold[8], f.ack, f.nak, f.epoch, f.hold[7:0]};
   endfunction
 
   function automatic logic [31:0] tlp_header(logic [9:0] seq, logic [3:0] tlps);
@@ -497,7 +512,7 @@ module link_tx
       control_crc  <= '0;
     end else begin
       fields_early <= '{ack: own_ack, nak: own_nak, epoch: own_epoch, limit_p: own_limit_p,
-                        limit_np: own_limit_np};
+                        limit_np: own_limit_np, hold: hold};
       fields       <= fields_early;
       control_crc  <= ~control_crc_early;
     end
@@ -507,6 +522,11 @@ module link_tx
   assign ack_new      = fields.ack != sent_ack;
   assign ack_due      = ack_new || resend;
   assign limits_due   = fields.limit_p != sent_limit_p || fields.limit_np != sent_limit_np;
+
+  // Hold mask. Control frames are not replayed, so a change goes out at the next frame boundary
+  // and the mask goes again after every resync run. Changes wait while a sweep's error
+  // completions are still to leave.
+  assign hold_due = fields.hold != sent_hold && !hold_wait;
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
@@ -661,6 +681,8 @@ module link_tx
       if (hunt_step == 2'd2)                         pick = PICK_RUN;
       else if (fields.nak && fields.epoch == own_epoch) pick = PICK_CONTROL;
     end else if (ack_due && (!next_ready || !ride_ok)) begin
+      pick = PICK_CONTROL;
+    end else if (run_owed || hold_due) begin
       pick = PICK_CONTROL;
     end else if (nak_pending || timer_fire) begin
       pick = PICK_RUN;
@@ -888,6 +910,8 @@ module link_tx
       sent_limit_p   <= 4'(OWN_P_SLOTS);
       sent_limit_np  <= 4'(OWN_NP_SLOTS);
       resend         <= 1'b0;
+      sent_hold      <= '0;
+      run_owed       <= 1'b0;
     end else if (clear) begin
       engine         <= E_IDLE;
       ram_valid      <= 1'b0;
@@ -910,6 +934,8 @@ module link_tx
       sent_limit_p   <= 4'(OWN_P_SLOTS);
       sent_limit_np  <= 4'(OWN_NP_SLOTS);
       resend         <= 1'b0;
+      sent_hold      <= '0;
+      run_owed       <= 1'b0;
     end else begin
       ram_valid  <= ram_rd_en;
       ring_valid <= ram_valid && !kill && !abandon;
@@ -950,6 +976,9 @@ module link_tx
         sent_limit_p <= fields.limit_p;
       if (start_control || ((start_fresh || start_replay) && (start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_np <= fields.limit_np;
+      if (start_control) sent_hold <= fields.hold;
+      if (start_control || !hold_enable) run_owed <= 1'b0;
+      else if (run_end)                  run_owed <= 1'b1;
 
       if (crc_feed_valid) crc <= crc_next;
       crc_feed_valid <= 1'b0;
