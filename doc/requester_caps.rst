@@ -106,11 +106,12 @@ Counts
 ------
 
 The nine counts and the check sit in decode, in a block beside the non-posted
-pool (requester_caps). Every read of the three ports leaves the pool through
+pool (cap_counts). Every read of the three ports leaves the pool through
 one pick, at most one per core cycle, and that is where it is counted. A read
 is matched to its entry when decode writes it into the pool, and the entry
 number (slot, 4 bits, 8 for the unlisted group) stays with it from then on. It
-is held in the pool entry, on np_slot beside np_desc, in the tracker's edge
+is held in the pool entry, beside np_desc (np_cap_slot at decode's ports, since
+np_slot there already names the pool's write), in the tracker's edge
 register and stage, in the merge's order queue entry and beside the tag in the
 merge's output beats.
 
@@ -124,17 +125,26 @@ independently and could each take a read of one requester in the same cycle,
 whereas the pool hands off one read per cycle for all ports. Counting there
 makes the cap exact and adds nothing to any tracker's loop.
 
-In each cycle a count takes that cycle's hand-off (at most one) and the ends
-that the three ports report (at most one per port), so it moves by -3 to +1. A
-port registers its end and decode registers it again, so an end reaches its
-count two cycles after the port sees it, which only holds a parked read two
-cycles longer. The pool checks a room flag per count, set while cap-on is clear
-or the count is below the cap. The flags are registered for both outcomes of
-the cycle's pick, as the tracker does for its limit, so a hand-off in cycle t
-is counted by the pick of cycle t+1, and two reads of one requester handed to
-two ports in consecutive cycles are both checked against the exact count. A cap
-that the core's copy takes in cycle t reaches decode's register in t+1 and the
-room flags in t+2, so it governs the hand-offs from cycle t+2 on.
+In each cycle a count takes one hand-off at most and the ends that the three
+ports report (at most one per port), so it moves by -3 to +1. A port registers
+its end and decode registers it again, so an end reaches its count two cycles
+after the port sees it, which only holds a parked read two cycles longer. The
+pool checks a room flag per count, set while cap-on is clear or the count is
+below the cap.
+
+The count takes a hand-off from the pool's load register, one cycle after the
+pick, and registers it beside two room flags, computed for both outcomes, as
+the tracker does for its limit. The registered hand-off then chooses between
+them, so a hand-off picked in cycle t is counted by the pick of cycle t+2. The
+pick of cycle t+1 leaves out the head of any port whose slot is that of the
+read in the load register and has cap-on set, so two reads of one capped
+requester are never picked in consecutive cycles and each is checked against
+the exact count. We first counted in the pick's own cycle, with the pick
+choosing between the flags, but that put the pick, the slot's selection and
+the count's decode on one path and decode ran out of context at 75 to 80 MHz.
+Uncapped slots are never left out, so the table at reset changes no pick. A
+cap that the core's copy takes in cycle t reaches decode's register in t+1 and
+the room flags in t+2, so it governs the hand-offs picked from cycle t+2 on.
 
 The cap is exact. The testbench checks at every tag allocation that the reads
 of the allocated read's entry that hold a tag, the new one included, are no
@@ -198,10 +208,16 @@ and lets the later reads of its port go. Every rule still holds, since a read
 is parked only once no earlier posted write to its port is left.
 
 The pool's pick serves one port per cycle, as in release 1.0. For each port it
-looks at the oldest of the port's parked reads whose count now has room, and
-only if there is none at the head of its order queue, once that head has no
-earlier posted write left. A picked read with room, or a marked one, is handed
-off as before. A picked head without room is taken out of the order queue
+looks first at the port's parked reads, and only if none of them has room at
+the head of its order queue, once that head has no earlier posted write left.
+A picked head with room, or a marked one, is handed off as before. A port
+picked for its parked reads hands one of them off in two more cycles, in which
+no other read is picked: the oldest parked read of the port whose count has
+room is chosen in the first, and handed off in the second if its count still
+has room, otherwise it stays parked. The choice takes a cycle of its own
+because the age order of eight entries and the room of each would not fit in
+the pick's cycle, and parked reads leave seldom enough for the two cycles not
+to matter. A picked head without room is taken out of the order queue
 instead, marked parked and counted in CAP_HELD, and such a head is a candidate
 whether or not its port's offer register is free. The pool therefore parks at
 most one read per cycle, and CAP_HELD, whose counter takes one event per cycle,
@@ -212,7 +228,11 @@ one cycle of its pick.
 
 A parked read keeps its pool entry and its upstream non-posted credit. The pool
 keeps the arrival order of its eight entries in an age matrix, written when
-decode writes an entry. Between ports the pick stays round robin, so once its
+decode writes an entry. The pick sees the parked reads of each port by slot
+from a register a cycle late. A read parked in the last cycle is missing there,
+which is harmless because its port has no head to pass it with until the next
+cycle, and a read handed off in the last cycles still shows while its port's
+offer register is busy with it. Between ports the pick stays round robin, so once its
 count has room a parked read is handed off at the latest the third time its
 requester's count has room while its port's offer register is free. Reads in a
 tracker's stage are counted already and never wait for a cap, so the stage
@@ -256,9 +276,12 @@ the read from the stage in its down state. A marked read can still reach a
 tracker whose port has come up. Decode sees a port come up one cycle after the
 tracker does, a read marked on entry can wait in the pool until its frame
 commits, and a port that software enables again shows its link up for two core
-cycles before the forced retrain takes it down. The merge goes from idle to its
-down state for such a read only while it holds no read of its own, answers it
-and returns, and an assertion checks that it holds none when it does. Otherwise
+cycles before the forced retrain takes it down. The merge answers such a read
+from idle with the CA of a down port, as its down state would, only while it
+holds no read of its own, and an assertion checks that it holds none when it
+does. Holding none means an empty order queue, read pipeline and output queue
+and no tag being released, so the answer's end never meets another end of the
+port in one cycle. Otherwise
 the marked read waits at the head of the stage until the merge's reads have
 left, so the port's completions stay in the order of hand-off.
 
@@ -350,7 +373,9 @@ the transmitter follows three rules while HOLD_CONTROL bit 0 is set.
 While error completions of a lost-link sweep wait at the arbiter, a change
 waits for them, because the sweep has 0.05 µs to spare and a control frame
 takes 0.02 µs of the link (see Sweep and limit clamp). The arbiter tells the
-link layer so through a register. Clearing HOLD_CONTROL bit 0 is a change of the
+link layer so through a register, set while an error output of a port holds a
+completion or a port sweeps and for three cycles after, which covers the cycle
+between two answers of one port. Clearing HOLD_CONTROL bit 0 is a change of the
 mask sent, so a control frame with a zero mask follows it.
 
 The far end
@@ -558,15 +583,16 @@ Timing and latency
 ------------------
 
 The check sits in the first load step of the pool, the pick of a port, four or
-more cycles before the tracker's allocation stage. The pick already selects
-registered flags of each port's head (clear[order_head]). The change ANDs each
-entry's flag with its count's room flag, selected by the entry's slot, or with
-its mark, and lets a head without room in as a candidate for parking. That adds
-at most two LUT levels in front of the same selection. The pick still ends in
-the registers it ends in today, so a read that is not at its cap is handed off
-in the same cycle as in release 1.0. The counts' adders and compares and the
-hold flags with their parked reads per entry run from registers to registers
-beside the pick, and none of them is on the path of a hand-off.
+more cycles before the tracker's allocation stage. Each port's head now keeps
+its zero-posted flag and its slot, binary and one-hot, in registers of their
+own, loaded as the head is fetched, so the pick selects nothing by the
+head's index. Its room is the one-hot slot ANDed with the room flags, which
+are one LUT behind their registers, and the pick is one-hot, with every
+outcome formed per port. The pick still ends in the registers it ends in
+today, so a read that is not at its cap is handed off in the same cycle as in
+release 1.0. The counts' adders and compares and the hold flags run from
+registers to registers beside the pick, and none of them is on the path of a
+hand-off.
 
 A read's slot is found in the cycle in which decode writes the read into the
 pool, from the np_slot_entry register, so it is ready before the frame commits
@@ -585,7 +611,42 @@ Out of context at the 120 MHz target of ``make ooc``, decode runs at 129.0 to
 145.9 MHz (``make core-ooc`` on cb394cb), the tracker at 136.4 to 141.6, the
 merge at 145.4 to 148.0 and the upstream link layer at 135.8 to 141.8 MHz
 (``make cpl-ooc`` and ``make link-ooc`` on 0301ec3), three seeds each. Each
-must stay above 120 MHz with the change. The ends, the slots, the marks, the
+must stay above 120 MHz with the change.
+
+.. list-table:: Out of context with the change, seeds 1 to 3 (``make core-ooc`` and ``make cpl-ooc`` on 92a72e3)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - MHz
+     - Result
+   * - decode
+     - 105.2, 105.3, 95.4
+     - missed
+   * - arbiter
+     - 184.5, 202.2, 189.8
+     - met
+   * - register core
+     - 135.8, 130.2, 134.3
+     - met
+   * - tracker
+     - 134.6, 127.5, 144.7
+     - met
+   * - merge
+     - 145.4, 149.5, 146.1
+     - met
+   * - completion port
+     - 128.1, 121.9, 120.7
+     - met
+
+Decode misses. Its worst paths on all three seeds are release-1.0 paths of the
+decoder (the receive buffer's marker pop through beat_pop and the frame-end
+tallies into the enables of the window match registers), 11 cells with
+2.4 ns of logic and 7.1 to 8.1 ns of routing, where the same paths met 120 MHz
+before the change. The unit holds about 1,900 more LUT4 and carry cells than
+before, and the placer spreads the decoder over the larger area. The pool's
+pick itself was cut from 14 LUT levels, with which decode ran at 75 to 80 MHz,
+to paths that no longer appear among the worst. The ends, the slots, the marks, the
 mask and the table cross between the ports, the register file, decode and the
 upstream link layer through registers at both ends, so every new path between
 units has a whole cycle. Closure of the image on the frozen pins is then checked
@@ -830,7 +891,15 @@ one cell, CCU2C as two and a 16 x 4 LUT RAM as six, as the table does.
      -
      - 1,204
 
-That is 53% of the budget, so the estimate may be off by a factor of 1.9 and
+The synthesized netlist of 92a72e3 (``make synth``, then ``unit_table.py
+--base`` with the netlist of 9befe69) grows by 2,153 logic cells, 95% of the
+budget: decode 1,636 (the pool 874 LUT4, the counts and match 549 LUT4 and 117
+carry cells), the register file 287, the merges 40 each, the upstream link port
+51, the downstream link ports 28 to 37 each, the arbiter 9 and the trackers -23
+to +1. The estimate below missed the pool's parked choice, age order and
+per-port room flags by about 650 cells.
+
+The estimate was 53% of the budget, so it could be off by a factor of 1.9 and
 the change still fits. The receivers' control header check loses nine compared
 bits, which saves a few cells that the estimate does not count. Each entry costs
 about 95 (register 12, match 12, count 58, read-back 3, hold flag 7, mask bit 3),
