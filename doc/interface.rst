@@ -55,6 +55,18 @@ which STATUS and status_led_n show. While the receiver of a link hunts, its
 transmitter repeats two control frames with the NAK and a resync run of 72 R
 words, as the specification gives under Transmitter.
 
+While HOLD_CONTROL bit 0 is set, every control frame that the bridge sends on
+the upstream link carries the hold mask of the requester caps, entry e on
+header bit e and the unlisted group on bit 20. A control frame follows each
+change of the mask at the next frame boundary, ahead of any TLP frame, and one
+follows every resync run, except that changes wait while the error completions
+of a lost-link sweep are still to leave. With the bit clear, and always on the
+downstream links, bits [20] and [7:0] of every control header are 0 and every
+frame is as in release 1.0. The receivers of every link take a control header
+whatever its bits [20] and [7:0] hold and ignore them, and still take one with
+bit 21 set as a framing error. The header layout and the sender's rules are in
+the specification under Frames and Transmitter.
+
 The bridge forwards a request only after the CRC of the frame that carried it
 has passed, and it sends a completion only from data whose frames have
 committed. A frame that fails its CRC leaves no trace beyond the link counters.
@@ -102,14 +114,18 @@ registers are ignored. Reads never have side effects. Counters are 32 bits and
 saturate at 0xFFFF_FFFF. Every register has the same reset value, access and
 side effect in-band and over SPI. The read-write registers are held in reg_clk,
 and the core keeps a copy of the ones it uses (CONTROL port enables, BAR0 base,
-BRIDGE_ID, port windows and limits). An SPI write reaches that copy by a
-handshake, within about 0.5 µs. An in-band write is applied to the copy as soon
-as the register file's core side takes it, a few core cycles after its frame
-commits, and reaches reg_clk about 0.4 µs later, so the clear and retrain bits
-of CONTROL act only then. Request decode applies an in-band write to its own
-working copy of the configuration already as it reads the write, so the next
-request routes by the new values (see Where requests meet). The read-only
-registers are held in core_clk and fetched by a second handshake.
+BRIDGE_ID, port windows and limits, the requester table and HOLD_CONTROL). An
+SPI write reaches that copy by a handshake, within about 0.5 µs. An in-band
+write is applied to the copy as soon as the register file's core side takes it,
+a few core cycles after its frame commits, and reaches reg_clk about 0.4 µs
+later, so the clear and retrain bits of CONTROL act only then. An in-band write
+to the requester table, UNLISTED_CAP or HOLD_CONTROL is the exception. It
+reaches the core's copy only by the handshake, after it has reached the
+registers in reg_clk, about 1 µs after its frame commits. Request decode
+applies an in-band write to its own working copy of the configuration already
+as it reads the write, so the next request routes by the new values (see Where
+requests meet). Decode's working copy holds no part of the requester table. The
+read-only registers are held in core_clk and fetched by a second handshake.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,8 +147,8 @@ Identification and control
    * - 0x0004
      - VERSION
      - RO
-     - 0x0001_0000
-     - [31:16] major, [15:0] minor
+     - 0x0001_0001
+     - [31:16] major, [15:0] minor. Release 1.1, the first with the requester table.
    * - 0x0008
      - CONTROL
      - RW
@@ -192,7 +208,9 @@ lowest port wins, and BAR0 wins over every port window.
 
 Tags in use counts the port's live requests, allocated and not yet answered
 upstream. A port issues a read only while that count is below its limit and
-the tags in use of the three ports add up to less than 128. Abandoned and
+the tags in use of the three ports add up to less than 128, and only once the
+non-posted pool has handed the read to it, which a requester cap can delay
+(see Requester caps). Abandoned and
 quarantined tags are not free but are not counted there. Quarantined tags are
 shown apart.
 
@@ -324,6 +342,109 @@ finish. With the default limits of 44 the cap acts only when all three ports
 are nearly full. PORTp_NP_LIMIT reads back the clamped value and never the
 cap.
 
+Requester caps
+~~~~~~~~~~~~~~
+
+Eight table entries and the unlisted group count the reads of their requesters
+on all three ports together, and each can cap them. After reset no entry is
+valid, no cap is on and the mask is not sent, so no read is ever held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 8 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0500 + 8e
+     - REQe_CAP
+     - RW
+     - 0
+     - [15:0] requester ID. [23:16] cap, 0 to 255. [29:24] read 0. [30] cap on. [31] valid.
+   * - 0x0504 + 8e
+     - REQe_COUNT
+     - RO
+     - 0
+     - [7:0] live count of entry e
+   * - 0x0540
+     - UNLISTED_CAP
+     - RW
+     - 0
+     - [23:16] cap, 0 to 255. [30] cap on. Other bits read 0.
+   * - 0x0544
+     - UNLISTED_COUNT
+     - RO
+     - 0
+     - [7:0] live count of the reads that match no entry
+   * - 0x0548
+     - CAP_HELD
+     - RO
+     - 0
+     - Reads parked at a cap, each counted once
+   * - 0x054C
+     - HOLD_CONTROL
+     - RW
+     - 0
+     - [0] send the hold mask on the upstream link. Other bits read 0.
+   * - 0x0550
+     - HOLD_MASK
+     - RO
+     - 0
+     - [7:0] hold bit of entry e on bit e. [8] hold bit of the unlisted group. The mask as decode computes it, whether or not it is sent.
+
+Entry e runs from 0 to 7. One write to REQe_CAP replaces the entry whole, ID,
+cap and both bits together.
+
+Every non-posted request that decode routes to a port (MRd, IORd and IOWr) is
+matched as decode writes it into the non-posted pool. The lowest-numbered valid
+entry whose ID equals the request's requester ID in all 16 bits takes it, and a
+request that matches none goes to the unlisted group. The request keeps that
+entry until it ends, whatever is written to the table meanwhile. BAR0 accesses
+and requests that get decode's UR completion never count.
+
+The entry's count rises when the non-posted pool hands the read to its port's
+tracker, four or more core cycles before its tag allocation, and falls when the
+read ends. A read ends when its last completion is handed to the arbiter (data,
+the endpoint's UR or CA, or the CA after a byte-count error), when a lost-link
+sweep sends its CA, or when it gets the CA of a down port. Every count returns
+to 0 and stays there while the upstream link is down or flushing, and at a core
+reset. A count therefore also covers up to three reads per port that wait
+between the pool and their allocation, and it never exceeds 141. A count runs
+whether or not its cap is on.
+
+While cap on is set, a read whose entry's count has reached the cap waits in
+the non-posted pool, parked, and is counted once in CAP_HELD. Later reads to
+its port pass it, and it is handed off, before those later reads, once the count
+is below the cap. A parked read keeps its upstream non-posted credit and is
+never answered with an error. For example, with REQ0_CAP = 0xC004_0300 (valid,
+cap on, cap 4, requester 0x0300), the host's fifth read from requester 0x0300
+waits until one of the first four has ended, while the reads of requester
+0x0400 to the same port go ahead. A cap of 141 or more never holds a read, and
+caps are not clamped. A read for a port that is down or disabled is never held
+and gets its CA as in release 1.0.
+
+A value of the table governs the reads that the pool hands off from two core
+cycles after the core's copy takes it. An in-band write to the table reaches
+the core's copy only by the handshake (see Registers), and the register engine
+takes the next in-band register access only after that, so an access behind the
+write reaches the registers after it.
+
+CAP_HELD is kept in word 37 of the counter RAM beside the counters of 0x0300,
+so it saturates, clears with CONTROL bit 8 and lags as they do. Its bit in the
+counter bank's error mask is clear (0x0000_0FDF_FCFC_FCFC), so a saturated
+CAP_HELD never pulls alert_n low. Clearing the counters leaves the live counts
+alone.
+
+HOLD_MASK bit e is set while entry e is valid with cap on and its count is at
+or above its cap or one of its reads is parked, and bit 8 likewise for the
+unlisted group without a valid bit. HOLD_CONTROL bit 0 sends the mask on the
+upstream link (see Links). It must be set only towards a far end of release 1.1
+or later, because a receiver of release 1.0 takes a nonzero mask as a framing
+error. The far end's use of the mask is given in the requester caps document
+under Hold mask.
+
 Where requests meet
 -------------------
 
@@ -350,11 +471,11 @@ Where requests meet
    * - SPI write to a window register while in-band requests flow
      - The core's copy changes between two requests. A request decoded before it uses the old window, one after it the new. The boundary is not tied to any in-band request. While in-band writes to configuration registers are queued or crossing, the change waits until they have crossed. While decode reads a frame that holds an in-band configuration write, decode's working copy keeps the in-band values and takes the SPI change only once that frame has committed and its writes are in the core's copy, or when the frame fails its CRC.
    * - Two completions ready in one cycle at the arbiter
-     - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in request order.
+     - Error completions of a lost-link sweep go first, in turn among the ports. Otherwise the merges of the three ports, the register file and decode's UR share the link in round robin, one whole completion per grant. Order between ports is free. Within one port completions leave in the order in which the reads were handed to its tracker, which is request order unless a read was parked at its cap.
    * - Write followed by a read of the same endpoint address
      - The read never passes the write, so the endpoint sees the write first and the read returns the written data.
    * - Read followed by a write of the same endpoint address
-     - The write may pass the read while the read waits for a tag, buffer space, its limit or a credit. The read then returns either the old or the new data, and the order is free.
+     - The write may pass the read while the read waits for a tag, buffer space, its limit, its requester's cap or a credit. The read then returns either the old or the new data, and the order is free.
    * - Limit writes whose sum exceeds 132
      - The write is reduced to the remainder, as in the clamp above. Writes from SPI and in-band are clamped the same way, in the order they are applied.
    * - Non-posted request to a port that is going down
@@ -368,7 +489,7 @@ Where requests meet
    * - Requests to a port while the host link goes down
      - Writes already committed are delivered. Reads queued or issued get no completion, their entries are abandoned and their local tags return only after the endpoint's last piece or the port's next flush.
    * - Counter read while it counts
-     - The register file counts every step of each link layer's counters again, and keeps those counts and the error counters at 0x0300 in one block RAM that a scanner updates one counter per core cycle. A count therefore lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
+     - The register file counts every step of each link layer's counters again, and keeps those counts, the error counters at 0x0300 and CAP_HELD in one block RAM that a scanner updates one counter per core cycle. A count therefore lags its events by at most 50 core cycles (0.56 µs) plus one cycle per register read in that time, and a read returns all 32 bits of one RAM word. A count never goes backwards except by clearing.
    * - Histogram bin read while it counts
      - Events are queued two deep, and events of one bin that follow each other are gathered and added together, so a bin lags its events by a few cycles after the last of them. A read returns one RAM word. An event that finds its queue full is lost and sets STATUS bit 12.
    * - Clear counters while events occur
@@ -385,3 +506,45 @@ Where requests meet
      - A posted write carries the new ID as requester ID, and decode's UR completion the new ID as completer ID. A read to a port carries the ID that the core's copy holds when the port's tracker remaps it, which is the new one only if the copy has taken the write by then, about four core cycles after the commit for each register write of the frame. The ID of such a read is free.
    * - Frame holding an in-band BAR0 write fails its CRC
      - The write never reaches the registers or the core's copy, no request of the frame leaves the bridge, and the replayed frame is decoded with the configuration of the last committed frame.
+   * - Cap written below its entry's count
+     - No read of the entry is handed off until its count is below the new cap. Reads already handed off keep their places and tags, and none is taken back. A read handed off in the cycle in which the core's copy takes the new cap, or in the next, was checked against the old cap and counts like the others. From then on the count only falls, by one for each read that ends. The entry's hold bit rises with the new cap.
+   * - Cap of 0 with cap on
+     - Every read of the entry parks and stays parked until the cap is raised or cap on is cleared, and reads of other requesters pass them. The hold bit rises with the cap, so a far end that honours it sends no more, and only the reads already on their way park, under the credits they hold. With a far end that ignores the mask, once seven wait the host can send no read to any port, as with a port limit of 0. Reads of the entry for a port that is down are marked and answered with CA.
+   * - Requester ID of an entry rewritten while it has reads outstanding
+     - The count stays with the entry. Reads matched to it before the write, handed off or still in the pool, stay with it, the queued ones are held by its new cap, and each returns its count to the entry when it ends. Requests that decode writes into the pool from one core cycle after the core's copy holds the write match by the new table, so reads of the new ID start from the old requester's count and reads of the old ID go to another entry or the unlisted group. The hold bit stays with the entry and holds the new requester at a far end that has taken the new ID. To start an entry from zero, software clears its valid bit, waits until REQe_COUNT reads 0 and then writes the new ID.
+   * - Valid bit of an entry cleared while it has reads outstanding
+     - The entry takes no new request, and its count falls as its reads end. Its cap still holds the reads matched to it until cap on is cleared or the cap is raised. Its hold bit is 0 from two core cycles after the core's copy takes the write.
+   * - Two valid entries with one requester ID
+     - The lower entry takes every request of that ID, and the higher one counts nothing new.
+   * - More requesters than valid entries
+     - Every requester without an entry shares the unlisted group's count, cap and hold bit.
+   * - SPI and in-band writes to one table register in the same reg_clk cycle
+     - As for every register, the in-band write is applied first and the SPI write in the next cycle, so the SPI value remains, with its ID, cap and bits together. The core's copy can hold the in-band value for one handshake before the SPI value, and reads handed off meanwhile are checked against it. It never holds the ID of one write with the cap of the other.
+   * - Table value taken by the core's copy in the cycle of a hand-off or of a tag allocation
+     - A hand-off in the cycle t in which the core's copy takes the value, or in t+1, is checked against the old value, and a hand-off from t+2 on against the new one. A tag allocation reads no cap and goes ahead in any of these cycles, since its read was checked at its hand-off. A changed ID matches the requests that decode writes into the pool from t+1 on.
+   * - Reads of a requester in the same frame as an in-band write to its table entry
+     - The write reaches the core's copy only after the frame has committed and the write has crossed to reg_clk and back, so those reads are checked against the old value unless they wait in the pool until then. Which value a read meets is free.
+   * - Read parked at its cap, then later reads and posted writes to its port
+     - Later reads of other entries are handed off ahead of it, and their completions return ahead of its own. A posted write that came after the parked read may pass it. A read never passes a posted write that came before it. Once its count has room, the parked read is handed off before every later read to its port.
+   * - Heads of three order queues without room in one cycle
+     - The pool parks one of them per cycle in its round-robin order, and CAP_HELD rises by 3.
+   * - Port lost or disabled while reads are parked or queued for it
+     - Every read of the port that is in the pool when decode sees the loss is marked, handed off whatever its count and answered with CA after the sweep, within 20 µs. A read that arrives for the port while decode sees it down is marked too and gets its CA once the sweep has ended. A non-posted request to a port that is going down therefore always gets a completion, as in release 1.0.
+   * - Port comes up, or is enabled again, while marked reads are on their way to it
+     - Reads of the port still in the pool are no longer marked once decode sees the port up, and they meet their caps. A read already handed off with its mark gets the CA of a down port from the stage and never takes a tag, even in the two cycles in which a port enabled again shows its link up before its forced retrain.
+   * - Upstream link lost or flushed while reads are counted or parked
+     - Parked reads are dropped without a completion, as every queued read is, and every count returns to 0 and stays there until the link is up again. The mask restarts from zero with the link, so the first control frame carries any bit that a cap of 0 sets.
+   * - Core reset or register bus reset with caps in effect
+     - A core reset returns every count to 0, and the registers keep the table, which the core's copy takes again with its first handshake. A reset of reg_clk returns the table and HOLD_CONTROL to their reset values, so no cap is on once the core's copy takes them, parked reads go, the mask is no longer sent and the counts keep running.
+   * - Hold bit rises while the upstream transmitter sends a frame
+     - The next frame is a control frame with the new mask, ahead of any TLP frame. Reads of the requester that the far end sent before it took the mask park until their count has room.
+   * - Hold bit rises and falls within one frame
+     - The control frame carries the mask of the cycle in which it starts, and none is sent if that equals the mask last sent.
+   * - Control frame with a change of the mask fails its CRC at the far end
+     - The far receiver hunts and ignores the frame, its NAK brings a resync run, and the control frame sent right after the run carries the current mask.
+   * - Mask changes while a lost-link sweep sends its error completions
+     - The control frame waits until the error completions have left, and the far end may meanwhile send reads of a requester that is now held, which park.
+   * - HOLD_CONTROL bit 0 cleared while bits are held
+     - A control frame with a zero mask follows at the next frame boundary, and the far end may send every requester's reads again. Caps still hold their reads in the pool.
+   * - Control frame from the far end with bits [20] or [7:0] set
+     - The bridge takes it as a good control frame and ignores those bits, on every link. Bit 21 set is a framing error, as in release 1.0.
