@@ -9,8 +9,12 @@ Every read gets a fresh local tag on its port and leaves under the bridge's
 requester ID. The endpoint answers in split completions of up to 128 bytes, in
 any interleaving across requests. The tracker of the port matches each piece to
 its tag and keeps the byte count, the reorder buffer stores the piece, and the
-merge sends the data back upstream in request order, in pieces of up to 256
-bytes, under the requester ID and tag that the host used.
+merge sends the data back upstream in the order in which the port took the
+reads, in pieces of up to 256 bytes, under the requester ID and tag that the
+host used. Release 1.1 adds a cap on the outstanding reads of each requester
+(see Requester caps). A read at its cap waits in decode while later reads to
+its port pass it, so the port takes its reads in request order unless one was
+held.
 
 The device is the LFE5U-85F, speed grade 8, CABGA381. Pins and banks are in
 the pinout document, clocks and resets in the clocks and resets document, and
@@ -442,12 +446,20 @@ payload words) and a CRC word. A control frame is a header word and a CRC word,
    [31:30]  type              10
    [29:26]  posted limit      Cumulative posted credit limit, modulo 16
    [25:22]  non-posted limit  Cumulative non-posted credit limit, modulo 16
-   [21:20]  0
+   [21]     0
+   [20]     hold, unlisted    The unlisted group of the requester caps is held
    [19:10]  ack               As in a TLP frame
    [9]      nak               As in a TLP frame
    [8]      epoch             As in a TLP frame
-   [7:0]    0
+   [7:0]    hold, entries     Entry e of the requester table is held, on bit e
    =======  ================  =============================================
+
+The hold bits are 0 in every frame of release 1.0, on every downstream link and
+on the upstream link while HOLD_CONTROL bit 0 is clear (see Hold mask). A
+receiver takes a control header whatever its bits [20] and [7:0] hold, and
+takes one with bit 21 set as a framing error. The bridge's receivers ignore the
+hold bits they receive, because the bridge sends reads only to endpoints, which
+keep no caps.
 
 The receiver finds the length of every TLP from its descriptor. A request
 carries payload when its type is MWr or IOWr, and a completion carries its dword
@@ -468,7 +480,9 @@ whole good frame, CRC word included, always gives 0x2144_DF1C.
 For example a control frame with posted limit 2, non-posted limit 9 and ack 5,
 without NAK, has the header 0x8A40_1400. Its bytes in stream order are
 00 14 40 8A 8B F1 7F C7 (CRC 0xC77F_F18B). On a downstream link lane 0 carries
-00 40 8B 7F and lane 1 carries 14 8A F1 C7. A TLP frame header with sequence 6,
+00 40 8B 7F and lane 1 carries 14 8A F1 C7. The same control frame with entry 0
+and the unlisted group held has the header 0x8A50_1401 and the bytes
+01 14 50 8A BF 84 01 35 (CRC 0x3501_84BF). A TLP frame header with sequence 6,
 ack 5, one TLP and posted limit 3 is 0x4060_1403.
 
 Transmitter
@@ -584,6 +598,31 @@ count only at its CRC. A transmitter whose every frame carries a newer ack, as
 under steady traffic from the far end, therefore sends no control frames for
 acks. Both ends of every link follow this rule, and its limits are derived
 under Retry buffers.
+
+The upstream transmitter also carries the hold mask of the requester caps (see
+Hold mask), but only while HOLD_CONTROL bit 0 is set. Otherwise header bits
+[20] and [7:0] are 0, and in a downstream transmitter the mask logic folds
+away. Control frames are neither numbered nor replayed, so while the bit is set
+the transmitter follows three rules.
+
+1. When the mask differs from the one its last control frame carried, it sends
+   a control frame at the next frame boundary, ahead of any TLP frame. The frame
+   carries the mask of the cycle in which it starts, so changes within one frame
+   go out together, and a change undone before the boundary sends nothing.
+2. After every resync run it sends a control frame before its replay or its
+   next frame. A control frame that fails its CRC at the far end makes the far
+   receiver hunt, the NAK brings a resync run, and the control frame after the
+   run carries the current mask.
+3. At the start of data mode it takes the last mask sent as zero, as the far
+   end does, so a mask that is not zero goes out in the first frame.
+
+A change of the mask waits while error completions of a lost-link sweep are
+still to leave (see Lost-link sweep and the limit clamp). The arbiter reports
+this through a register that is set while an error output of a port holds a
+completion or a port sweeps, and for three cycles after, which covers the cycle
+between two answers of one port. The transmitter registers it once more, beside
+the mask. Clearing HOLD_CONTROL bit 0 is a change of the mask sent, so a control
+frame with a zero mask follows it.
 
 While its own receiver hunts, the transmitter finishes the frame or resync run
 in progress and then repeats a round of two control frames and one resync run
@@ -940,6 +979,15 @@ Decode writes each request into the queue of its target as it arrives, and the
 frame's commit makes it visible. An abort rolls the queues back to the last
 commit, so nothing of a bad frame ever leaves the bridge.
 
+Decode also gives every non-posted request that it writes into the pool its
+requester slot (see Requester table). The registered entry that decode writes
+is matched against decode's register of the committed copy of the table in the
+same cycle, so the slot is known long before the frame commits and before the
+read can reach the head of its queue. The slot (np_cap_slot at decode's ports)
+stays with the read until it ends. The table is no part of the working copy,
+so an in-band table write never changes the slot of a request behind it in the
+same frame.
+
 Decode registers every signal it takes from another unit before using it. The
 top level registers the link states once on their way, so decode acts on a
 change of a port's link state, the upstream link state or a flush two core
@@ -972,11 +1020,13 @@ registered flag that its count of earlier posted writes is zero. The register
 adds one core cycle (11 ns) between a frame's commit and the offer of its
 non-posted request. A non-posted request is offered to
 its port's tracker only after every earlier posted write to the same port has
-left, so it never passes one. When both a posted write and a request from the
-tracker are ready, the port's transmit mux alternates between them at TLP
-boundaries, each only while the link holds a credit of its class. A posted
-write may pass a non-posted request that is stalled for a tag, buffer space,
-the port's limit or a downstream credit.
+left, so it never passes one. A read whose requester is at its cap is parked in
+the pool instead, and the later reads of its port pass it (see Held reads and
+passing). When both a posted write and a request from the tracker are ready,
+the port's transmit mux alternates between them at TLP boundaries, each only
+while the link holds a credit of its class. A posted write may pass a
+non-posted request that is stalled for a tag, buffer space, the port's limit,
+its requester's cap or a downstream credit.
 
 Every signal between the port queues and their neighbours leaves a register.
 The tracker's request is taken into a holding register, and req_ready is high
@@ -988,8 +1038,11 @@ there. A non-posted request reaches the link three cycles after the tracker
 offers it on an idle port, and a posted write two cycles after it reaches the
 head of its queue. A posted write counts as sent, for ordering and for its
 credit, when it enters the output buffer. Completions of one port go upstream in
-the order of their requests. Completions of different ports, and those of the
-register file and of decode, have no order among each other.
+the order in which the pool handed their reads to the port's tracker, which is
+request order unless a read was parked. The host may not rely on an order
+between completions of different reads, so a parked read shows it nothing that
+these rules do not already allow. Completions of different ports, and those of
+the register file and of decode, have no order among each other.
 
 A write followed by a read of the same endpoint address therefore reaches the
 endpoint first, and the read returns the written data as long as the endpoint
@@ -1010,6 +1063,15 @@ checked against the free space without its word count. It needs
 (length + a0 + 1) / 2 words, rounded down, where a0 is bit 0 of its dword
 address, and that is at most the free words exactly when
 2 × free + 1 − a0 > length, so the compare has no adder in front of it.
+
+Every read arrives with its requester slot and its mark (np_slot and np_mark,
+see Requester caps), which ride in registers beside the descriptor through the
+edge register and the stage into the order queue entry (push_entry) and out to
+the merge (stage_slot and stage_mark). A marked read never takes a tag. The
+tracker folds the mark of the read that becomes the head of its stage into the
+registered flag head_fits, as one more input of its next-state logic, so
+alloc_fire gains no term and the allocate, match and count loop is unchanged.
+A simulation assertion fails on an allocation of a marked read.
 
 The remapped request goes into a buffer of two entries, and the first entry
 drives req_desc and req_valid towards the port's transmit mux. An allocation
@@ -1118,7 +1180,7 @@ The reorder buffer of each port is 48 KB in 24 EBRs, 12 rows of two EBRs, 6,144
 words of 8 bytes. The low and high dwords of each word sit in separate EBRs
 with their own addresses, so a piece or a completion that starts in the middle
 of a word is written and read without a realignment register. Space is a
-circular buffer in request order, freed as completions leave. A read reserves
+circular buffer in allocation order, freed as completions leave. A read reserves
 ``ceil((addr mod 8 + length) / 8)`` words, so a 512-byte read at a multiple of 8
 takes 64 words and one at an odd dword takes 65. An IOWr reserves none. Payload
 is written as it arrives and counts as received only once its frame commits.
@@ -1246,6 +1308,27 @@ its sequence number, and the merge sets the bit in the descriptor as the first
 beat leaves the read pipeline. Error completions carry no data and never have
 the poisoned bit set.
 
+The merge keeps each read's requester slot in its order queue entry and
+carries it beside the tag through the read pipeline and the output queue. It
+reports the end of every read with its slot (end_valid and end_slot, registered
+at the port) exactly once: in the cycle of release_valid for the last
+completion, in the cycle in which the sweep loads a CA into the error output,
+or in the cycle of stage_take for a read answered from the stage. The merge
+releases a tag, loads a sweep CA and answers from the stage only in states that
+exclude each other, so a port reports at most one end per cycle, and an
+assertion checks it.
+
+The stage answers a read with the CA of a down port in the down state, as in
+release 1.0, and also answers a marked read that reaches a port whose link is
+up (see Reads for a port that is down). It answers such a read only while the
+merge holds no read of its own, in its down state or from idle. Holding none
+means an empty order queue, read pipeline and output queue and no tag being
+released, so the answer's end never meets another end of the port in one
+cycle. Otherwise the marked read waits at the head of the stage until the
+merge's reads have left, so the port's completions keep the order of hand-off.
+An assertion fails if the merge answers a marked read while its order queue
+holds a read.
+
 Every error completion of the port carries one of the codes below, and every SC
 completion carries error code 0.
 
@@ -1257,7 +1340,7 @@ completion carries error code 0.
    0x1   UR or CA  The endpoint ended the request with that status, and the merge forwards it
    0x2   CA        Byte-count, order or split-rule error in a piece, and the tag is quarantined
    0x3   CA        Lost-link sweep of a request that was outstanding on the port
-   0x4   CA        Request for a port that is down or disabled, answered after the sweep
+   0x4   CA        Request for a port that is down or disabled, or marked for one, answered after the sweep
    ====  ========  ===========================================================================
 
 Arbiter
@@ -1299,8 +1382,11 @@ Downstream
 ~~~~~~~~~~
 
 When a downstream link is lost, its port drops new posted traffic and sends one
-CA completion per outstanding request, tracker entries first in request order,
-then the entries of its non-posted queue. Each CA covers the bytes not yet sent
+CA completion per outstanding request, tracker entries first in the order of
+their allocation, then the reads handed to the port after them, from its stage
+and from the pool, in the order of their hand-off. The pool marks the port's
+reads, parked ones included, and hands them off whatever their requesters'
+counts (see Reads for a port that is down). Each CA covers the bytes not yet sent
 upstream, with the lower address of the first of them. Merged completions already
 in the port's output queue leave first. The port discards what its reorder
 buffer holds, returns all tags, quarantined and abandoned ones included, and
@@ -1328,13 +1414,311 @@ issued tracker entry on every port is marked abandoned. Its later pieces are
 discarded and nothing goes upstream for it, and its local tag stays out of use
 until its last piece arrives (a good piece with request completed set, or an
 error status) or its port is flushed. The reorder buffers are emptied, the
-non-posted queues are emptied without answers, and posted writes already
-committed are still delivered to their ports. The downstream links stay up.
+non-posted pool is emptied without answers, parked reads included, every
+requester count returns to 0 (see Counts), and posted writes already committed
+are still delivered to their ports. The downstream links stay up.
 
 Without this rule old data could answer a new read. Say endpoint 0 holds a
 512-byte read under local tag 5 when the host link drops. Port 0 is not
 flushed, so if tag 5 were freed and reused, the old pieces would match the new
 entry.
+
+
+Requester caps
+--------------
+
+Reads reach the bridge from several requesters behind the host side of the
+switch ASIC, and without a cap one of them can fill every tag and reorder byte
+that a port has while the others wait. Release 1.1 counts the reads of each
+requester on all three ports together and holds its further reads while its
+count is at its cap. A held read waits in the non-posted pool, parked, and the
+reads behind it pass it. The bridge also tells the far end of the upstream link
+which requesters are held, in a mask carried by the control frames, so that a
+far end that honours it sends no more reads of them. After reset no cap is on
+and the mask is not sent, so the bridge behaves as release 1.0 apart from
+VERSION. The reasons behind each choice, the review of the far end and the
+verification plan are in the requester caps document.
+
+Requester table
+~~~~~~~~~~~~~~~
+
+The table has eight entries, e = 0 to 7. Each holds a requester ID, a cap of 0
+to 255, a cap-on bit and a valid bit in one register (REQe_CAP), so one write
+replaces an entry whole. A request matches the lowest-numbered valid entry
+whose ID equals its requester ID in all 16 bits. A request that matches no
+entry belongs to the unlisted group, which has a cap and a cap-on bit of its
+own (UNLISTED_CAP) and so bounds every requester that software did not list.
+The entry or group of a read is its slot, 0 to 7 for the entries and 8 for the
+unlisted group, and decode finds it as it writes the read into the pool (see
+Decode and windows).
+
+Every non-posted request that decode routes to a port counts (MRd, IORd and
+IOWr), since each takes a tag. BAR0 accesses and the requests that decode
+answers with UR never reach the pool and never count. After reset every entry
+is invalid and every cap-on bit is clear, the unlisted group's included.
+
+The table and HOLD_CONTROL belong to the configuration that the register file
+publishes to the core's copy. Unlike the windows and limits, an in-band write
+to them is not applied to the core's copy when the register file's core side
+takes it. It reaches the copy only by publication, after it has reached the
+registers in reg_clk, which keeps a per-bit choice between the in-band and the
+published value out of the copy. Decode and the pool work from decode's
+register of the core's copy, one core cycle behind it. A core reset returns the
+copy to the reset values until the first publication, long before any link has
+retrained. The outcomes of table writes against hand-offs, allocations and each
+other are in the interface document under Where requests meet.
+
+Counts
+~~~~~~
+
+Nine counts, one per slot, sit in decode beside the non-posted pool
+(cap_counts). A read counts from its hand-off, the cycle in which the pool
+picks it for its port, until it has ended. The pool hands off at most one read
+per core cycle for all three ports, whereas the three trackers allocate tags
+independently, so counting at the hand-off makes the cap exact and adds nothing
+to any tracker's loop. The hand-off comes four or more core cycles before the
+tag allocation, so a count covers every read of its slot that holds a tag and
+up to three per port that wait between the pool and the allocation (the load or
+offer register and the two places of the tracker's stage).
+
+A slot has room while its cap-on bit is clear or its count is below its cap.
+The counts take a hand-off from the pool's load register, a cycle after the
+pick, and register two room flags beside it, one for each outcome of the
+cycle's hand-off, as the tracker does for its limit. The registered hand-off
+then chooses between the flags, so a hand-off picked in cycle t is counted by
+the pick of cycle t+2. The pick of cycle t+1 leaves out the head of any port
+whose slot is that of the read in the load register and has cap on, so two
+reads of one capped slot are never picked in consecutive cycles and each meets
+the exact count. Uncapped slots are never left out, so the table at reset
+changes no pick. A value that the core's copy takes in cycle t reaches decode's
+register in t+1 and the room flags in t+2, so it governs the hand-offs picked
+from t+2 on.
+
+.. list-table:: How a counted read ends
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - End
+     - Reported by
+     - Cycle
+   * - Last completion handed to the arbiter (SC, the endpoint's UR or CA, or the CA after a byte-count error that quarantines its tag)
+     - merge of the read's port, from the slot carried beside the tag
+     - the cycle of release_valid, in which its tag is released
+   * - Lost-link sweep CA
+     - merge, from the slot of the entry it sweeps
+     - the cycle in which the sweep loads the CA into its error output
+   * - CA for a marked read, or for a read handed to a port that is down
+     - merge, from stage_slot
+     - the cycle of stage_take
+   * - Upstream link lost or flushed
+     - decode
+     - every count goes to 0 and stays there while decode purges
+   * - Core reset
+     - decode
+     - every count resets to 0
+
+Each counted read gives exactly one end of the first three rows, unless one of
+the last two returns every count at once. A completion of an IOWr is its last
+completion. A quarantined tag stays out of use until the port's flush, but its
+read has ended and no longer counts. A port reports at most one end per cycle
+(see Merge) and registers it, and decode registers it again, so a count moves
+by -3 to +1 in a cycle and takes an end two cycles after the port has it.
+
+Decode purges from one core cycle after the ports see an upstream loss or
+flush, for as long as the link is down or flushing. An end that a port reports
+up to the cycle in which it sees the flush reaches its count either before the
+purge, and is subtracted before the clear, or inside it, where it is dropped.
+While decode purges, the pool hands off nothing, and a read handed off just
+before is dropped by its tracker and cleared with its count. After the flush no
+port reports an end for an earlier read, because abandoned entries send nothing
+upstream and the stages and the pool are emptied. Counts are 8 bits and never
+exceed 141 (see Lost-link sweep and the limit clamp). Simulation assertions
+check that no count goes below zero or overflows.
+
+The testbench checks the cap at every tag allocation. The reads of the
+allocated read's slot that hold a tag, the new one included, must be no more
+than the largest cap that the slot has had in the core's copy from two core
+cycles before that read's hand-off up to its allocation, taking no cap while
+cap-on is clear. With a cap that does not change this is the cap itself. At
+every hand-off of a read that is not marked, the count after the hand-off must
+be at most the cap that the core's copy held two cycles before. No allocation
+is exempt, because a marked read never takes a tag.
+
+Held reads and passing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read at its cap must not stop the reads behind it. The bridge keeps three
+ordering rules (see Ordering): a read never passes an earlier posted write to
+its port, posted writes may pass reads, and reads may pass reads. So the pool
+parks a held read and lets the later reads of its port go. Every rule still
+holds, since a read is parked only once no earlier posted write to its port is
+left.
+
+The pick serves one port per cycle in round robin, as in release 1.0. A port is
+a candidate for its parked reads when one of them has room and its offer
+register is free, and otherwise for the head of its order queue once that head
+has no earlier posted write left. A picked head with room, or a marked one, is
+handed off as before. A picked head without room is taken out of the order
+queue instead, marked parked and counted in CAP_HELD, and such a head is a
+candidate whether or not its port's offer register is free. The pool therefore
+parks at most one read per cycle, and CAP_HELD, whose counter takes one event
+per cycle, counts every park. The next head is fetched in the next cycle and
+can be picked in the one after, so a parked read costs the reads behind it two
+core cycles, no more than its own hand-off would have, and costs the other
+ports at most the one cycle of its pick.
+
+A port picked for its parked reads hands one of them off in two further steps.
+In the next cycle the pool chooses the port's oldest parked read whose slot has
+room, and in the cycle after that the read goes to the load register if its
+slot still has room and otherwise stays parked. The choice takes a cycle of its
+own because the age order of eight entries and the room of each do not fit in
+the pick's cycle. The pick rests from the cycle after it until the counts have
+taken the hand-off, three cycles, and parked reads leave seldom enough for that
+not to matter. The pool keeps the arrival order of its eight entries in an age
+matrix, written when decode writes an entry. The pick sees the parked reads of
+each port by slot from a register, a cycle late. A read parked in the last
+cycle is missing there, which is harmless because its port has no head to pass
+it with until the next cycle.
+
+A parked read keeps its pool entry and its upstream non-posted credit, and it
+is never answered with an error. Once its slot has room it is handed off before
+every later read of its port. Between ports the pick stays round robin, so it
+leaves at the latest the third time its slot has room while its port's offer
+register is free. Reads in a tracker's stage are counted already and never wait
+for a cap, so the stage keeps its order, and the port's completions leave in
+the order of hand-off (see Ordering).
+
+Reads for a port that is down
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read for a port that is down or disabled must get its CA whatever its
+requester's count, or a cap of 0, or a count held up by reads on the healthy
+ports, would keep the read and its host credit for good. Such reads are
+therefore marked, and a marked read has room whatever its count. The pool
+registers decode's view of each port's state once more, and a read that it
+picks while that register shows the port down or disabled is marked. This is
+the same as marking a read as decode writes it into the pool while it sees the
+port down, marking every read of the port in the pool, parked or not, when
+decode sees the loss, and clearing the marks when decode sees the port up, with
+the marks registered. The pick of the cycle in which decode sees a change still
+uses the old state. A read that this pick parks has room in the next cycle, and
+a read that it hands off unmarked reaches a port that is down and gets its CA
+from the stage, as in release 1.0.
+
+A marked read is handed off at once and answered with the CA of a down port
+(error code 0x4). The reads that were in the pool when decode saw the loss are
+among the requests that the sweep owes and are answered within 20 µs. A read
+that arrives later is answered once the sweep has ended, as in release 1.0.
+Marked reads do count, so a count can stand above its cap until their CAs are
+sent.
+
+The mark travels with the read beside its slot, through the load and offer
+registers to the tracker, and a marked read never takes a tag (see Tracker). A
+marked read can still reach a tracker whose port has come up. Decode sees a
+port come up one cycle after the tracker does, a read can wait in the pool
+until its frame commits, and a port that software enables again shows its link
+up for two core cycles before the forced retrain takes it down. The merge then
+answers it as if it were down, once it holds no read of its own (see Merge).
+The requester caps document works through why, under Reads for a port that is
+down. Every marked read thus gets its CA and its count its end, and no marked
+read ever reaches an endpoint.
+
+Hold mask
+~~~~~~~~~
+
+The mask has one bit per table entry and one for the unlisted group. Bit e is
+set while entry e is valid, its cap-on bit is set, and its slot has no room or
+one of its reads is parked. Bit 8 follows the same rule without a valid bit.
+Counting the parked reads keeps a bit set from the end that makes room until a
+parked read has taken that room, instead of letting it fall and rise again
+around every such hand-off, each time inviting a read that could only park.
+Decode registers the mask beside the counts, and HOLD_MASK shows it whether or
+not it is sent.
+
+The upstream link carries the mask in control frame header bits [7:0] and [20]
+(see Frames) while HOLD_CONTROL bit 0 is set, by the rules under Transmitter.
+The bit is clear after reset, so a bridge of release 1.1 puts exactly the
+frames of release 1.0 on the wire until software sets it. Software must set it
+only towards a far end of release 1.1 or later, because a receiver that checks
+these bits as those of release 1.0 do takes a nonzero mask as a framing error.
+The mask passes the upstream link layer's input register and the two registers
+of the header fields, as our ack and limits do, so a control frame can carry a
+change six core cycles after the pick or the port's end report that caused it.
+
+A far end that honours the mask takes it from every control frame whose CRC
+passes, in wire order, and counts it as zero from the start of data mode. It
+keeps its own copy of the table's IDs and valid bits, places each of its
+requesters by the bridge's rule, and starts no new read of a held requester in
+a frame that it begins more than 0.05 µs after the control frame has reached
+it. The time from a change to the far end acting on it, the reads that park
+when a bit rises, and what a far end that ignores the mask gets are derived in
+the requester caps document under Hold mask. The bridge checks every read
+itself, so the caps stay exact whatever the far end does.
+
+Credits and share
+~~~~~~~~~~~~~~~~~
+
+Parked reads keep their upstream non-posted credits, and the promise to the
+other requesters holds while at most two are parked on average (see Credit
+loops). With a far end that honours the mask, reads park only in the short
+spells after a bit rises, at most 7 less the other reads that hold credits and
+fewer in the promised mix (see Known weaknesses), so the promise holds. With
+one that ignores it, the promise holds only for caps that do not bind. The
+bridge cannot hold more reads than the credits it grants, since every read
+stored beyond them would be one more request that the lost-link sweep owes, and
+answering a read over its cap with an error is ruled out, since the
+requirement asks for a cap and not for a refusal.
+
+A port carries its 1.02 Gb/s only while its endpoint always has a read to
+answer, which takes about 11 reads per port (see Tags and reorder buffer), 33
+for the three. R requesters that each send evenly to the three ports therefore
+need a cap of ceil(33 / R) each.
+
+.. table:: Cap enough for the promised mix
+
+   ==========  ==  ==  ==  ==  ==  ==
+   Requesters  1   2   3   4   6   8
+   Cap each    33  17  11  9   6   5
+   ==========  ==  ==  ==  ==  ==  ==
+
+The sum of the caps is no limit of its own, and caps that add up to more than
+132 are allowed. With a far end that honours the mask, a requester at its cap
+is sent nothing until its bit has fallen and the far end has taken that. Four
+requesters capped at 9 each get a read about every 5.5 µs in the promised mix,
+so such a hold costs a requester about a third of a read, which the margin of
+9 over 8.25 covers.
+
+The caps add no owed request to the lost-link sweep, and changes of the mask
+wait for its error completions (see Lost-link sweep and the limit clamp).
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+The cap is checked in the pool's pick, four or more core cycles before the
+tracker's allocation stage. Each port's head keeps its zero-posted flag and its
+slot, binary and one-hot, in registers of their own, loaded as the head is
+fetched, so the pick selects nothing by the head's index, and its room is the
+one-hot slot ANDed with the room flags. The pick ends in the same registers as
+in release 1.0, so a read that is not at its cap is handed off in the same
+cycle, and neither direction gains a core cycle. The counts' adders and
+compares and the hold flags run from registers to registers beside the pick.
+The ends, slots, marks, mask and table cross between the ports, the register
+file, decode and the upstream link layer through registers at both ends, so
+every new path between units has a whole cycle. The time that a parked read
+waits for its cap counts in its request latency and in the request histogram. A
+completion can wait for one control frame of the mask, but only when the mask
+changes, which it never does with the table at reset. Closure out of context
+is recorded in the requester caps document under Timing and latency.
+
+The change may grow the trackers and the arbiter by a tenth. On the synthesized
+netlist of 042c604, whose RTL is that of 9befe69, they take 22,759 logic cells
+(``make unit-table``), so the budget is 2,275. Every cell that the change adds
+counts against it, wherever it lies, so the growth is the total row of the unit
+table against the netlist of 9befe69. The synthesized netlist of 92a72e3
+(``make synth``, then ``unit_table.py --base`` with the netlist of 9befe69)
+grows by 2,153 logic cells, 95% of the budget. Its breakdown by unit and the
+estimate made before the RTL are in the requester caps document under Size. No
+pin moves, and constraints/bridge.lpf stays as it was frozen.
 
 
 Resets
@@ -1579,6 +1963,15 @@ alignments, and 1 ms holds about 730 reads and 1,460 writes. A shorter window of
 moves the count of a port by up to 0.5 Gb/s, so the short case shows that the
 rates are in place but cannot tell 3.0 from 3.05 Gb/s.
 
+The requester caps change no frame while HOLD_CONTROL bit 0 is clear, and with
+the table at reset no read parks and the mask never changes, so every figure
+of this section holds for release 1.1 as it stands. With the mask sent, each
+change of it costs one control frame of 8 bytes on the upstream transmit link,
+at most one per TLP frame, in time that the completions leave idle. A change
+needs a hand-off that brings a count to its cap or an end that takes it below,
+so with caps that seldom bind such frames are rare. Their cost is worked out in
+the requester caps document under Timing and latency.
+
 A mix inside the promise passes at 3.0 Gb/s or more each way. A mix outside it
 passes when each direction lands between 90% and 103% of its own bound. The
 writes are bounded by the lower of the upstream link,
@@ -1693,6 +2086,14 @@ non-posted with 11.2 of 15 and 5.1 of 7 slots in use, because every request
 waits in the bridge's queues for a full downstream link before its slot is
 freed. The host then waits for a non-posted credit 15% of the time, which
 costs nothing while the downstream links hold the rate.
+
+A read parked at its requester's cap keeps its upstream non-posted credit until
+it is handed off, so k parked reads leave the other requesters 7 - k. On the
+measured loop of 6.6 µs, not the 4.65 µs of the table, which leaves out the wait
+behind posted writes, the promised mix needs 0.73 M/s x 6.6 µs = 4.8 credits on
+average. Five credits carry 5 / 6.6 µs x 512 bytes = 3.10 Gb/s and four carry
+2.48 Gb/s, so the promise to the other requesters holds while at most two reads
+are parked on average over a loop. How many park is under Credits and share.
 
 Retry buffers
 ~~~~~~~~~~~~~
@@ -1949,6 +2350,19 @@ than it has. The limits were derived with a transmit latency of 0.09 µs. The
 latency budget below gives 0.10 µs upstream, 45 ns of link layer (estimated)
 and up to 53 ns of PHY (measured), and the 0.05 µs left over covers the
 difference.
+
+The requester caps add no storage and no owed request. Parked and marked reads
+occupy the pool's eight entries under the same seven credits, a cap only holds
+reads back, a marked read never takes a tag, and an unmarked read handed off
+still passes the port's limit and the cap of 128 tags in use, so the 141 stand.
+The reads of a lost port that are in the pool are marked and handed off
+without waiting for their caps, so they are among the 13 and are answered after
+the tracker's entries. Reporting an end costs the sweep no cycle, since the
+merge takes the slot from the entry it sweeps. Ends and marked hand-offs change
+the hold mask during a sweep, and each change would cost a control frame of
+17.8 ns, a third of the 0.05 µs to spare, so changes wait until the sweep's
+error completions have left (see Transmitter). Control frames for acks and
+credits stay as in release 1.0.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -2207,6 +2621,10 @@ reset value and access rule.
      - Training result of lane l, 12 lanes
    * - 0x0300 to 0x032C
      - Malformed requests, UR and CA completions, byte-count errors and dropped writes per port, unclaimed writes
+   * - 0x0500 + 8e
+     - Requester table entry e (ID, cap, cap on, valid) and its live count, e = 0 to 7
+   * - 0x0540 to 0x0550
+     - Cap and live count of the unlisted group, reads parked at a cap, hold mask control and hold mask
    * - 0x1000 + 0x200p
      - 64 bins of request latency of port p
    * - 0x1100 + 0x200p
@@ -2281,6 +2699,30 @@ one run are not checked. Writing it settled the allocation rule against bank
 conflicts and the order in which an ended request sends its complete pieces
 before its error completion.
 
+The requester caps are model-checked cycle by cycle (``make model-caps``),
+from a model written before their RTL. It holds the counts of one table entry
+and of the unlisted group with their room flags, the core's copy of the table
+and decode's register of it, the pool with its order queues, head registers,
+parked reads and marks, the one pick per cycle, the trackers' stages and tags,
+and the merges' ends, sweep and down state. Posted writes, table writes, frames
+that commit or abort, port losses and re-enables, an upstream flush and a core
+reset act on it. It checks exact counts, the cap at every hand-off and
+allocation, that no marked read takes a tag, posted-write and parked-read
+order, completions in the order of hand-off, and deadlock, with two ports,
+three reads, a pool of three entries and two tags per port. Its four runs took
+22 to 38 s each, and ``make model-caps-bug`` caught each of its twelve planted
+bugs in 12 s or less (``make model-caps model-caps-bug`` on 75fb466). The model
+gives each read its own mark, set on entry and at the loss and cleared when
+decode sees the port up, which behaves as the pool's registered port state
+does (see Reads for a port that is down). Writing it settled that the merge
+answers a marked read only while it holds no read and that the marks are
+registered. Its runs, its checks and what it leaves out are listed in the
+requester caps document under Model checking.
+
+The link model does not carry the hold mask yet. The requester caps document
+plans it under Verification, with a sender that sends no control frame after a
+resync run as its planted bug.
+
 
 Known weaknesses
 ----------------
@@ -2301,3 +2743,19 @@ Known weaknesses
      - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
+   * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)
+     - A requester capped at c with a deep queue holds each other requester to c x 0.42 Gb/s of 512-byte reads, and a cap of 0 stops every read of the host once seven have parked. At most seven reads park, and counts, caps and sweep stay exact (see Credits and share)
+   * - Far end of release 1.0 that checks the zero bits of a control header
+     - Takes a nonzero mask as a framing error, so HOLD_CONTROL bit 0 must stay clear towards it and it gets the row above
+   * - Reads in flight when a hold bit rises
+     - They park under the credits they hold, at most 7 less the other reads that hold credits, about 1.7 at a rise in the promised mix
+   * - Far end whose copy of the table differs from the bridge's
+     - A requester placed differently is held by the wrong bit or by none, and its reads park as with a far end that ignores the mask
+   * - Mask changes during a lost-link sweep
+     - They wait until the sweep's error completions have left, and the far end may meanwhile send reads of a held requester, which park
+   * - Cap below ceil(33 / R) for R requesters
+     - The requester cannot carry its share of the promised mix, as intended
+   * - Decode out of context with the requester caps
+     - Decode misses the 120 MHz target of ``make ooc``, on release-1.0 paths of the decoder that the larger unit spreads out, see the requester caps document under Timing and latency
+   * - Link model without the hold mask
+     - The delivery of the mask over lossy links rests on the link rules and the testbench until the link model carries it (see Model checking)
