@@ -16,11 +16,12 @@ After reset no cap is on and the mask is not sent, so the bridge behaves as
 release 1.0, apart from VERSION, which reads 0x0001_0001 so that software can
 tell that the table is there.
 
-This document is written ahead of the RTL. The specification and interface
-documents describe release 1.0 as built, and the last section lists what each
-of them gains when the RTL of this change lands. Their sections are cited here
-by title. Every figure below is a derivation or an estimate unless it names the
-run that made it.
+The RTL of the change is built, and the specification and interface documents
+now give its rules as those of release 1.1 (see Release documents). This
+document keeps the reasons, the derivations, the review of the far end and the
+verification plan. Sections of the other documents are cited here by title.
+Every figure below is a derivation or an estimate unless it names the run that
+made it.
 
 
 Requirements
@@ -1241,31 +1242,13 @@ Decisions
      - Saves about 220 logic cells of per-bit choice, at the cost of about 1 µs before an in-band write governs reads
 
 
-Changes to the release documents when the RTL lands
----------------------------------------------------
+Release documents
+-----------------
 
-When the RTL of this change lands, this document's rules move into the
-specification and interface documents, which then describe release 1.1.
-
-The specification gains a section on requester caps with the table, counts,
-held reads, reads for a down port, the hold mask, the share and the size, and
-changes in these sections:
-
-- Frames, the control frame header with the mask and the receiver's rule for
-  its bits,
-- Transmitter, the three rules of Sending it and the wait during a sweep,
-- Decode and windows, the match of each request and the marks,
-- Ordering, parked reads and completions in the order of hand-off,
-- Tracker and Merge, the slot and the mark, the ends, and the answer to a
-  marked read,
-- Lost link, the sweep in allocation order and then in hand-off order,
-- Payload rate and Credit loops, the mask's control frames and the parked
-  reads,
-- Lost-link sweep and the limit clamp, the wait of the mask,
-- Register map, Model checking and Known weaknesses.
-
-The interface gains a section on requester caps with the registers above, and
-changes Links (the mask in the upstream control frames), VERSION, the paragraph
-on the core's copy of the registers, Tags in use, and Where requests meet, with
-the rows above in place of its rows on the arbiter's order within a port, on a
-read followed by a write and on a counter read while it counts.
+The specification and the interface document carry the rules of release 1.1,
+the specification in its section Requester caps and the sections that the
+caps change, the interface under Links, Registers and Where requests meet.
+Where they differ from this document, they describe the RTL as built. This
+document keeps the reasons for each decision, the derivations of the mask's
+timing, the credits and the share, the review of the far end, the size
+estimate, and the model checking and verification plan.
