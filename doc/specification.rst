@@ -1066,8 +1066,9 @@ address, and that is at most the free words exactly when
 
 Every read arrives with its requester slot and its mark (np_slot and np_mark,
 see Requester caps), which ride in registers beside the descriptor through the
-edge register and the stage into the order queue entry (push_entry) and out to
-the merge (stage_slot and stage_mark). A marked read never takes a tag. The
+edge register and the stage. The slot goes on into the order queue entry
+(push_entry), and the head of the stage shows both to the merge (stage_slot
+and stage_mark). A marked read never takes a tag. The
 tracker folds the mark of the read that becomes the head of its stage into the
 registered flag head_fits, as one more input of its next-state logic, so
 alloc_fire gains no term and the allocate, match and count loop is unchanged.
@@ -1318,9 +1319,9 @@ releases a tag, loads a sweep CA and answers from the stage only in states that
 exclude each other, so a port reports at most one end per cycle, and an
 assertion checks it.
 
-The stage answers a read with the CA of a down port in the down state, as in
-release 1.0, and also answers a marked read that reaches a port whose link is
-up (see Reads for a port that is down). It answers such a read only while the
+The merge answers the head of the stage with the CA of a down port in its down
+state, as in release 1.0, and also answers a marked read that reaches a port
+whose link is up (see Reads for a port that is down). It answers such a read only while the
 merge holds no read of its own, in its down state or from idle. Holding none
 means an empty order queue, read pipeline and output queue and no tag being
 released, so the answer's end never meets another end of the port in one
@@ -1487,9 +1488,9 @@ pick, and register two room flags beside it, one for each outcome of the
 cycle's hand-off, as the tracker does for its limit. The registered hand-off
 then chooses between the flags, so a hand-off picked in cycle t is counted by
 the pick of cycle t+2. The pick of cycle t+1 leaves out the head of any port
-whose slot is that of the read in the load register and has cap on, so two
-reads of one capped slot are never picked in consecutive cycles and each meets
-the exact count. Uncapped slots are never left out, so the table at reset
+whose slot is that of the read in the load register and has cap on, so no
+head is handed off on a count that misses the hand-off before it. A parked read
+is checked again when it leaves (see Held reads and passing). Uncapped slots are never left out, so the table at reset
 changes no pick. A value that the core's copy takes in cycle t reaches decode's
 register in t+1 and the room flags in t+2, so it governs the hand-offs picked
 from t+2 on.
@@ -1554,13 +1555,14 @@ parks a held read and lets the later reads of its port go. Every rule still
 holds, since a read is parked only once no earlier posted write to its port is
 left.
 
-The pick serves one port per cycle in round robin, as in release 1.0. A port is
-a candidate for its parked reads when one of them has room and its offer
-register is free, and otherwise for the head of its order queue once that head
-has no earlier posted write left. A picked head with room, or a marked one, is
-handed off as before. A picked head without room is taken out of the order
-queue instead, marked parked and counted in CAP_HELD, and such a head is a
-candidate whether or not its port's offer register is free. The pool therefore
+The pick serves one port per cycle in round robin, as in release 1.0. While one
+of a port's parked reads has room, the port is a candidate for it once its
+offer register is free. Only while none has room is the port a candidate for
+the head of its order queue, once that head has no earlier posted write left.
+A picked head with room, or a marked one, is handed off as before. A picked
+head without room is taken out of the order queue instead, marked parked and
+counted in CAP_HELD, and such a head is a candidate whether or not its port's
+offer register is free. The pool therefore
 parks at most one read per cycle, and CAP_HELD, whose counter takes one event
 per cycle, counts every park. The next head is fetched in the next cycle and
 can be picked in the one after, so a parked read costs the reads behind it two
@@ -1648,9 +1650,9 @@ change six core cycles after the pick or the port's end report that caused it.
 A far end that honours the mask takes it from every control frame whose CRC
 passes, in wire order, and counts it as zero from the start of data mode. It
 keeps its own copy of the table's IDs and valid bits, places each of its
-requesters by the bridge's rule, and starts no new read of a held requester in
-a frame that it begins more than 0.05 µs after the control frame has reached
-it. The time from a change to the far end acting on it, the reads that park
+requesters by the bridge's rule. It starts no new read of a held requester in
+a frame that it begins once the control frame has reached it and the time that
+Link rates and latencies allows a sender to act on a header has passed. The time from a change to the far end acting on it, the reads that park
 when a bit rises, and what a far end that ignores the mask gets are derived in
 the requester caps document under Hold mask. The bridge checks every read
 itself, so the caps stay exact whatever the far end does.
@@ -1664,10 +1666,10 @@ loops). With a far end that honours the mask, reads park only in the short
 spells after a bit rises, at most 7 less the other reads that hold credits and
 fewer in the promised mix (see Known weaknesses), so the promise holds. With
 one that ignores it, the promise holds only for caps that do not bind. The
-bridge cannot hold more reads than the credits it grants, since every read
-stored beyond them would be one more request that the lost-link sweep owes, and
-answering a read over its cap with an error is ruled out, since the
-requirement asks for a cap and not for a refusal.
+bridge cannot hold more reads than the credits it grants, because every read
+stored beyond them would be one more request that the lost-link sweep owes. An
+error completion for a read over its cap is ruled out too, as the requirement
+asks for a cap and not for a refusal.
 
 A port carries its 1.02 Gb/s only while its endpoint always has a read to
 answer, which takes about 11 reads per port (see Tags and reorder buffer), 33
