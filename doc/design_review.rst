@@ -172,7 +172,7 @@ are make targets. The status gives the result of each cover that has been run.
    * - 24
      - Requester A is capped at 1 and has reads queued in the switch for all three ports, while requesters B and C run the promised mix. The switch cannot see the caps and sends a read whenever the bridge grants a non-posted credit, in turn among A, B and C. Every read of A beyond its cap parks on one of the host's seven credits, so parked reads pile up until credits come back only as fast as A's reads end, one per read life of about 9.7 µs (Tags and reorder buffer). B and C then get one read each per 9.7 µs, 0.42 Gb/s each, where with the table at reset each of the three gets 1.0 Gb/s. About five of the seven credits sit under A's parked reads, not the three or fewer that the specification expects the switch to keep to. With any switch that serves its requesters in turn, a capped requester holds every other one to its own rate of cap / 9.7 µs.
      - high
-     - The upstream control frames carry a hold mask in bits [7:0] (entry e on bit e) and [20] (unlisted group), which release 1.0 sends as 0. A bit is set while its entry is valid with cap on and its count is at or above its cap or one of its reads is parked. A change goes out in a control frame at the next frame boundary, a control frame follows every resync run, and changes wait while a sweep sends its error completions. HOLD_CONTROL bit 0 enables the mask and is clear after reset, so frames are those of release 1.0 until software sets it. A far end that honours the mask sends no new read of a held requester. The reads already sent when a bit rises park, at most 7 less the others' credited reads, since no credit granted after the rise overtakes the mask, which acts within 1.69 µs (about 1.7 reads at a rise in the promised mix). A far end that ignores it gets this row's case, c x 0.42 Gb/s for each other requester with at most seven parked, listed as a known weakness. The cap stays exact, and the link model gains the mask.
+     - The upstream control frames carry a hold mask in bits [7:0] (entry e on bit e) and [20] (unlisted group), which release 1.0 sends as 0. A bit is set while its entry is valid with cap on and its count is at or above its cap or one of its reads is parked. A change goes out in a control frame at the next frame boundary, a control frame follows every resync run, and changes wait while a sweep sends its error completions. HOLD_CONTROL bit 0 enables the mask and is clear after reset, so frames are those of release 1.0 until software sets it. A far end that honours the mask sends no new read of a held requester. The reads already sent when a bit rises park, at most 7 less the others' credited reads, since no credit granted after the rise overtakes the mask, which acts within 1.72 µs (about 1.7 reads at a rise in the promised mix). A far end that ignores it gets this row's case, c x 0.42 Gb/s for each other requester with at most seven parked, listed as a known weakness. The cap stays exact, and the link model gains the mask.
      - tb_cap_deep_queue with a host that honours the mask (pass when the others carry their rate with the table at reset), tb_cap_deep_queue_old with one that ignores it (measured against c x 512 bytes per read life), tb_cap_mask_crc, make model-link, none written yet
      - fix specified, not built or run
    * - 25

@@ -212,10 +212,11 @@ The pool's pick serves one port per cycle, as in release 1.0. For each port it
 looks first at the port's parked reads, and only if none of them has room at
 the head of its order queue, once that head has no earlier posted write left.
 A picked head with room, or a marked one, is handed off as before. A port
-picked for its parked reads hands one of them off in two more cycles, in which
-no other read is picked: the oldest parked read of the port whose count has
-room is chosen in the first, and handed off in the second if its count still
-has room, otherwise it stays parked. The choice takes a cycle of its own
+picked for its parked reads hands one of them off in two more cycles. The
+oldest parked read of the port whose count has room is chosen in the first,
+and handed off in the second if its count still has room, otherwise it stays
+parked. The pick rests for three cycles, these two and the one that loads the
+choice. The choice takes a cycle of its own
 because the age order of eight entries and the room of each would not fit in
 the pick's cycle, and parked reads leave seldom enough for the two cycles not
 to matter. A picked head without room is taken out of the order queue
@@ -356,8 +357,9 @@ a far end that checks these bits as release 1.0's receivers do, the bridge's
 own among them, takes a nonzero mask as a framing error.
 
 The mask leaves decode from a register and is registered again at the upstream
-link layer, so it reaches the transmitter four core cycles after the hand-off
-or end that changed it. Control frames are neither numbered nor replayed, so
+link layer, so it reaches the transmitter six core cycles after the pick or
+the port's end report that changed it (decode's count and hold registers, the
+link layer's input register and its two header registers). Control frames are neither numbered nor replayed, so
 the transmitter follows three rules while HOLD_CONTROL bit 0 is set.
 
 1. When the mask differs from the one its last control frame carried, it sends
@@ -401,15 +403,15 @@ cap stays exact, because the bridge checks every read itself.
    ==========================================================  =====
    Step                                                        µs
    ==========================================================  =====
-   Hand-off or end to the transmitter, four core cycles         0.04
+   Pick or end report to the transmitter, six core cycles       0.07
    Frame in progress, 512 bytes                                 1.14
    Its beats queued for the PHY                                 0.18
    Control frame                                                0.02
    Our transmit latency                                         0.11
    Far receive latency                                          0.15
    Far end acts on the header                                   0.05
-   Worst case, L_hold                                           1.69
-   On an idle link                                              0.37
+   Worst case, L_hold                                           1.72
+   On an idle link                                              0.40
    ==========================================================  =====
 
 The far receive and act times are the far-end figures that the specification
@@ -946,7 +948,7 @@ for the parked requester of tb_cap_coupling. It keeps a copy of the
 table written with the bridge's, holds each requester whose bit it has taken,
 and serves its requesters in turn, one read per credit. It checks that bit 21 of
 every control header is 0, that bits [20] and [7:0] are 0 while HOLD_CONTROL bit
-0 is clear, and that each change of HOLD_MASK reaches it within L_hold (1.69 µs)
+0 is clear, and that each change of HOLD_MASK reaches it within L_hold (1.72 µs)
 except during a recovery or a sweep. The endpoint models check that every
 control header on the downstream links has those bits at 0. In one case the
 host model sets random mask bits in its own control frames, and the bridge must
