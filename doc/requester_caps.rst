@@ -218,7 +218,7 @@ and handed off in the second if its count still has room, otherwise it stays
 parked. The pick rests for three cycles, these two and the one that loads the
 choice. The choice takes a cycle of its own
 because the age order of eight entries and the room of each would not fit in
-the pick's cycle, and parked reads leave seldom enough for the two cycles not
+the pick's cycle, and parked reads leave seldom enough for the three cycles not
 to matter. A picked head without room is taken out of the order queue
 instead, marked parked and counted in CAP_HELD, and such a head is a candidate
 whether or not its port's offer register is free. The pool therefore parks at
