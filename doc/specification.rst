@@ -2740,9 +2740,7 @@ Known weaknesses
    * - Lanes of one link skewed by more than 32 UI
      - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
    * - Idle request latency
-     - The budget with the measured transmit link layer is 511 ns against 500 ns, and the top-level testbench measures up to 516 ns, so an idle request misses the target by a few percent
-   * - Idle completion latency
-     - The reorder buffer and merge take up to 600 ns and the link layer up to 356 ns for a completion, so the worst idle completion takes 1,145 ns against 800 ns
+     - The worst idle read request takes 492 ns against 500 ns, a margin of one and a half core cycles, so any cycle added on the request path misses the target (see Latency budget)
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
    * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)
