@@ -2740,7 +2740,7 @@ Known weaknesses
    * - Lanes of one link skewed by more than 32 UI
      - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
    * - Idle request latency
-     - The worst idle read request takes 492 ns against 500 ns, a margin of one and a half core cycles, so any cycle added on the request path misses the target (see Latency budget)
+     - The worst idle read request takes 492 ns against 500 ns, a margin of 8 ns, less than one core cycle, so any cycle added on the request path misses the target (see Latency budget)
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
    * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)
