@@ -15,6 +15,7 @@ model-link:
 	bash model/link_run.sh $(BUILD)/link/model triple 100 pass \
 	  FAULT_MAX=3 WINDOW=1 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
 	  NEW_AFTER_FAULT=false
+	bash model/link_run.sh $(BUILD)/link/model mask 100 pass MASK_CHANGES=1 WINDOW=1
 
 model-link-bug:
 	bash model/link_run.sh $(BUILD)/link/model ignore_epoch 80 'a single fault took the link down' \
@@ -22,6 +23,8 @@ model-link-bug:
 	bash model/link_run.sh $(BUILD)/link/model ignore_epoch_triple 80 'a single fault took the link down' \
 	  BUG_IGNORE_EPOCH=true FAULT_MAX=3 WINDOW=1 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false \
 	  LATER_ANY=false NEW_AFTER_FAULT=false
+	bash model/link_run.sh $(BUILD)/link/model no_control_after_resync 80 'far hold mask is stale' \
+	  BUG_NO_CONTROL_AFTER_RESYNC=true MASK_CHANGES=1
 
 # Lint of the link layer, both kinds of port
 LINK_LINT := verilator --lint-only -Wall rtl/link/link_lint.vlt $(LINK_RTL) --top-module link_layer

@@ -21,7 +21,10 @@
 --   faults are counted from the last point where everything was acknowledged. The constants below
 --   give the full run (one fault). The make target also runs two faults, with later faults only on
 --   NAK or resync traffic and no new frames, and three faults with one frame in flight, depth 2
---   and a replay limit of 2.
+--   and a replay limit of 2;
+--   the hold mask is one bit and changes only at one end, at most MASK_CHANGES times per run. The
+--   make target changes it once, with one fault and one frame in flight, because every change
+--   repeats the whole state space.
 
 const
   SEQ_MOD: 4;
@@ -33,7 +36,9 @@ const
   OUTSIDE_LOSS: true;                       -- clock stop and lost liveness happen
   LATER_ANY: true;                          -- later faults may hit any message, else only recovery
   NEW_AFTER_FAULT: true;                    -- new frames are sent while a fault is recovered
+  MASK_CHANGES: 0;                          -- changes of the hold mask per run, at one end
   BUG_IGNORE_EPOCH: false;                  -- planted bug: the sender acts on every NAK
+  BUG_NO_CONTROL_AFTER_RESYNC: false;       -- planted bug: no control frame follows a resync run
 
 type
   end_t: scalarset(2);
@@ -48,6 +53,7 @@ type
     nak: boolean;
     epoch: boolean;
     stale: boolean;                         -- ghost: frame sent before the receiver last retrained
+    mask: boolean;                          -- hold mask of a control frame
   end;
 
   channel_t: record
@@ -80,6 +86,10 @@ type
     epoch: boolean;
     trained: boolean;
     far_ready: boolean;
+    mask: boolean;
+    sent_mask: boolean;
+    control_due: boolean;
+    far_mask: boolean;
   end;
 
 var
@@ -87,6 +97,8 @@ var
   chan: array [end_t] of channel_t;         -- chan[e] carries end e to end 1-e
   faults: 0..FAULT_MAX;
   calm: boolean;                            -- ghost: faults and new traffic have stopped
+  changes: 0..MASK_CHANGES;
+  mask_end: end_t;                          -- only the upstream transmitter sends a mask
 
 function far(e: end_t): end_t;
 begin
@@ -133,6 +145,10 @@ begin
     m.seq := s;
     m.lap := lap;
     m.stale := false;
+  else
+    m.mask := node[e].mask;
+    node[e].sent_mask := node[e].mask;
+    node[e].control_due := false;
   end;
   push(e, m);
   node[e].dirty := false;
@@ -164,6 +180,12 @@ begin
   node[e].epoch := false;
   node[e].trained := false;
   node[e].far_ready := false;
+  node[e].control_due := false;
+
+  -- Both ends count the mask as zero from data mode
+  node[e].sent_mask := false;
+  node[e].far_mask := false;
+
   for i := 0 to DEPTH - 1 do
     if i < chan[far(e)].count & chan[far(e)].slot[i].kind = FRAME then
       chan[far(e)].slot[i].stale := true;
@@ -273,6 +295,9 @@ end;
 procedure receive_header(e: end_t; m: message_t; abandon: boolean);
 begin
   take_fields(e, m, abandon);
+  if m.kind = CONTROL then
+    node[e].far_mask := m.mask;
+  end;
   if node[e].rx = RX_SYNC & m.kind = FRAME then
     if m.seq = node[e].expected then
       deliver(e, m);
@@ -300,12 +325,19 @@ begin
           | node[far(e)].nak_epoch != node[e].epoch);
 end;
 
+-- A change of the mask or a resync run owes a control frame ahead of any TLP frame
+function control_owed(e: end_t): boolean;
+begin
+  return node[e].control_due | node[e].mask != node[e].sent_mask;
+end;
+
 -- The replay timer and the hunt deadline are longer than a keepalive period and a round trip
 function quiet(e: end_t): boolean;
 begin
   return chan[e].count = 0 & chan[far(e)].count = 0 & !node[far(e)].dirty
        & !news_for_far(far(e))
-       & !node[far(e)].resync_due & node[far(e)].send_pos = node[far(e)].count;
+       & !node[far(e)].resync_due & !control_owed(far(e))
+       & node[far(e)].send_pos = node[far(e)].count;
 end;
 
 -- A later fault while one is being recovered hits a NAK or a resync run, unless LATER_ANY
@@ -319,7 +351,7 @@ function drained(): boolean;
 begin
   return forall e: end_t do
       node[e].tx = TX_UP & node[e].rx = RX_SYNC & node[e].count = 0 & chan[e].count = 0
-      & !node[e].resync_due & node[e].nak_epoch = node[far(e)].epoch
+      & !node[e].resync_due & !control_owed(e) & node[e].nak_epoch = node[far(e)].epoch
     end;
 end;
 
@@ -340,11 +372,13 @@ ruleset e: end_t do
   begin
     send_plain(e, RESYNC);
     node[e].resync_due := false;
+    node[e].control_due := !BUG_NO_CONTROL_AFTER_RESYNC;
     settle();
   end;
 
   rule "replay frame"
-    node[e].tx = TX_UP & !node[e].resync_due & node[e].send_pos < node[e].count & chan[e].count < DEPTH
+    node[e].tx = TX_UP & !node[e].resync_due & !control_owed(e)
+    & node[e].send_pos < node[e].count & chan[e].count < DEPTH
   ==>
   var p: 0..WINDOW;
   begin
@@ -356,7 +390,7 @@ ruleset e: end_t do
 
   rule "send new frame"
     !calm & (faults = 0 | NEW_AFTER_FAULT)
-    & node[e].tx = TX_UP & !node[e].resync_due & node[e].send_pos = node[e].count
+    & node[e].tx = TX_UP & !node[e].resync_due & !control_owed(e) & node[e].send_pos = node[e].count
     & node[e].count < WINDOW & chan[e].count < DEPTH
   ==>
   var s: seq_t;
@@ -375,7 +409,7 @@ ruleset e: end_t do
 
   rule "send control frame"
     node[e].tx = TX_UP & !node[e].resync_due & chan[e].count < DEPTH
-    & (node[e].dirty | (chan[e].count = 0 & news_for_far(e)))
+    & (node[e].dirty | control_owed(e) | (chan[e].count = 0 & news_for_far(e)))
   ==>
   begin
     send_header(e, CONTROL, 0, false);
@@ -388,6 +422,16 @@ ruleset e: end_t do
   ==>
   begin
     start_replay(e);
+    settle();
+  end;
+
+  rule "hold mask changes"
+    !calm & changes < MASK_CHANGES & (isundefined(mask_end) | mask_end = e)
+  ==>
+  begin
+    node[e].mask := !node[e].mask;
+    changes := changes + 1;
+    mask_end := e;
     settle();
   end;
 
@@ -522,9 +566,14 @@ ruleset e: end_t do
     settle();
   end;
 
+  -- A control frame vanishes only if both its words arrive as IDLE, and one that carries a
+  -- change of the mask would then leave the far copy stale until the next control frame, so a
+  -- change is lost here only to a bad CRC.
   rule "drop"
     !calm & faults < FAULT_MAX & chan[e].count > 0 & may_hit(chan[e].slot[0])
-    & (chan[e].slot[0].kind = FRAME | chan[e].slot[0].kind = CONTROL)
+    & (chan[e].slot[0].kind = FRAME
+       | (chan[e].slot[0].kind = CONTROL
+          & (node[far(e)].rx != RX_SYNC | chan[e].slot[0].mask = node[far(e)].far_mask)))
   ==>
   begin
     pop(e);
@@ -583,10 +632,13 @@ begin
     node[e].acked := SEQ_MOD - 1;
     node[e].count := 0;
     node[e].next_lap := false;
+    node[e].mask := false;
     declare_loss(e, false);
   end;
   faults := 0;
   calm := false;
+  changes := 0;
+  undefine mask_end;
 end;
 
 -- Window of the sender and position of the far receiver agree
@@ -594,4 +646,14 @@ invariant "receiver expects a frame inside the sender's window"
   forall e: end_t do
     (node[e].tx = TX_UP & node[far(e)].rx != RX_TRAIN)
     -> (node[far(e)].expected + SEQ_MOD - (node[e].acked + 1)) % SEQ_MOD <= node[e].count
+  end;
+
+-- Control frames are neither numbered nor replayed, so a lost change is repaired only by the
+-- control frame after the resync run. Keepalives are not counted on, because a busy link sends none.
+invariant "far hold mask is stale with nothing left to send"
+  forall e: end_t do
+    (chan[e].count = 0 & chan[far(e)].count = 0 & node[e].tx = TX_UP & !node[e].resync_due
+     & !control_owed(e) & !node[e].dirty & node[e].send_pos = node[e].count
+     & node[far(e)].rx = RX_SYNC)
+    -> node[far(e)].far_mask = node[e].mask
   end;
