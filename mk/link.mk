@@ -15,7 +15,7 @@ model-link:
 	bash model/link_run.sh $(BUILD)/link/model triple 100 pass \
 	  FAULT_MAX=3 WINDOW=1 DEPTH=2 REPLAY_LIMIT=2 CALM_FAULTS=3 OUTSIDE_LOSS=false LATER_ANY=false \
 	  NEW_AFTER_FAULT=false
-	bash model/link_run.sh $(BUILD)/link/model mask 100 pass MASK_CHANGES=1 WINDOW=1
+	bash model/link_run.sh $(BUILD)/link/model mask 260 pass MASK_CHANGES=2 WINDOW=1
 
 model-link-bug:
 	bash model/link_run.sh $(BUILD)/link/model ignore_epoch 80 'a single fault took the link down' \

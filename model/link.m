@@ -23,8 +23,8 @@
 --   NAK or resync traffic and no new frames, and three faults with one frame in flight, depth 2
 --   and a replay limit of 2;
 --   the hold mask is one bit and changes only at one end, at most MASK_CHANGES times per run. The
---   make target changes it once, with one fault and one frame in flight, because every change
---   repeats the whole state space.
+--   make target changes it twice, with one fault and one frame in flight, because every change
+--   repeats the whole state space, and keeps it at zero in the other runs.
 
 const
   SEQ_MOD: 4;
