@@ -923,22 +923,30 @@ Models
 The caps logic is model-checked in Murphi before its RTL is written, as Model
 checking below describes.
 
-The link model needs the mask as well. Its delivery rests on the rules that the
-model already holds, lossy channels, hunt and NAK epochs, resync runs and
-retraining, because a control frame is neither numbered nor replayed and a lost
-one is repaired only by the control frame after the next resync run. The model
-is message-level, with a control frame as one message, which is the level at
-which that repair happens, and one bit of mask is enough, since only the last
-value matters. The sender gains the mask, the mask of its last control frame and
-rules 1 to 3 of Sending it, and the far end gains its copy, cleared at training.
-The mask may change at most twice per run at the first two sizes and once at the
-third. The model checks that whenever both channels are empty, nothing is left
-to send and the far receiver is in sync, the far copy equals the sender's mask.
-``make model-link-bug`` gains a sender that sends no control frame after a
-resync run, which the model must find at the first size. Timing lies outside the
-model, as for the hunt round, and the testbench checks L_hold. If the mask takes
-a size past its time-out, that size is cut down and this section says what it
-leaves out.
+The link model carries the mask as well, because its delivery rests on the
+rules that the model already holds, lossy channels, hunt and NAK epochs, resync
+runs and retraining. A control frame is neither numbered nor replayed, and a
+lost one is repaired only by the control frame after the next resync run. The
+model is message-level, with a control frame as one message, which is the level
+at which that repair happens, and one bit of mask is enough, since only the last
+value matters. The sender keeps the mask and the mask of its last control frame
+and follows rules 1 to 3 of Sending it, and the far end keeps its copy, cleared
+at training. The model checks that whenever both channels are empty, nothing is
+left to send and the far receiver is in sync, the far copy equals the sender's
+mask. Timing lies outside the model, as for the hunt round, and the testbench
+checks L_hold.
+
+The mask was planned to change twice at the first two sizes of the link model
+and once at the third. Each change repeats the whole state space, and those
+sizes with the mask did not finish in the time tried (see the specification
+under Model checking), so the mask runs as a fourth size instead, with one
+fault, two changes and one unacknowledged frame per end. It passed with
+11,159,020 states in 83 s, and a sender that sends no control frame
+after a resync run was caught at the first size with one change (``make
+model-link model-link-bug`` on f478eaf). The mask is not checked with two
+frames in flight, with more than one fault, or against a control frame lost
+whole rather than to a bad CRC. The specification gives the runs and the cuts
+under Model checking.
 
 Testbench
 ~~~~~~~~~

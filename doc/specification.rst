@@ -2645,7 +2645,8 @@ frame is the next one from the sender's retry buffer, delivered once and in
 order, that no frame sent before a retraining is delivered after it, that every
 ack covers only delivered frames, that the receiver always expects a frame
 inside the sender's window, that every frame is in the end acknowledged or
-dropped by a flush, and that a single fault never takes the link down.
+dropped by a flush, and that a single fault never takes the link down. It also
+checks the delivery of the hold mask, as described below.
 
 To keep each run under five minutes the model leaves things out. Sequence
 numbers run modulo 4 with at most 2 unacknowledged frames, each channel holds
@@ -2669,15 +2670,92 @@ limit of 2. With one frame in flight it leaves out everything that needs two
 unacknowledged frames at once: a frame arriving after its lost predecessor, an
 ack covering part of the retry buffer and a replay of more than one frame. The
 first two sizes check these with up to two faults. The third run was cut to one
-frame because at two it explores 21.8 million states in 147 s with a synthesis
+frame because at two it explored 21.8 million states in 147 s with a synthesis
 running beside it (``model/link_run.sh`` with the third size's constants and a
 window of 2, on the model of release 1.0), half of the five minutes the
-requirements allow a model and too close to them on a loaded machine. At one
-frame it explores 4.0 million states in 24 s. Each size's time-out in
-``make model-link`` is about three times its time beside a synthesis: 150 s for
-the first (44 s), 200 s for the second (71 s) and 100 s for the third (24 s). ``make model-link-bug`` plants a sender that acts on every NAK, and the
+requirements allow a model and too close to them on a loaded machine.
+
+The model carries the hold mask as one bit at one end, because only the
+upstream transmitter sends it. The sender keeps the mask and the mask of its
+last control frame. It owes a control frame when the two differ and after every
+resync run, and sends it ahead of any TLP frame. Every control frame carries the
+current mask. The far end takes the mask from every good control frame in sync,
+and both ends count it as zero from training on. The model checks that whenever
+both channels are empty, nothing is left to send and the far receiver is in
+sync, the far copy equals the sender's mask. Keepalives are not counted on,
+because a busy link sends none.
+
+A control frame is dropped whole in the model only if its mask equals the far
+copy or the far receiver is out of sync, so a change of the mask is lost only to a bad CRC. In the hardware a
+control frame vanishes only if both its words arrive as IDLE. The far copy then
+stays stale until the next control frame, which on a busy link may be long in
+coming, and the model does not cover that case. With the condition removed, the
+first size with one change finds the stale copy after 171 states, where the
+first control frame with the mask is dropped (``model/link_run.sh`` on f478eaf
+with the condition taken out of the drop rule).
+
+Each change of the mask repeats the whole state space, so the mask runs as a
+fourth size. It has the first size's single fault and outside loss, two changes
+of the mask and one unacknowledged frame per end, and the other three sizes keep
+the mask at zero. Their senders still send the control frame after every resync
+run. With the mask at one end, two changes at the first size, one change at
+the first size and one change at the third size each passed 11 million states
+without finishing in 240 s with rumur on one thread, against 6.0 and 3.6 million
+states with the mask at zero (``model/link_run.sh`` on the model of 4c947b4).
+The second size was not tried. The mask is therefore not checked with two
+frames in flight or with more than one fault.
+
+.. list-table:: Runs of ``make model-link model-link-bug`` on f478eaf
+   :header-rows: 1
+   :widths: 12 24 16 10 12 26
+
+   * - Run
+     - Mask changes, frames in flight
+     - States
+     - Time (s)
+     - Time-out (s)
+     - Before the mask, 01aa475
+   * - single
+     - 0, 2
+     - 6,005,624
+     - 45
+     - 150
+     - 6,520,680 states in 43 s
+   * - double
+     - 0, 2
+     - 9,047,545
+     - 62
+     - 200
+     - 10,747,669 states in 73 s
+   * - triple
+     - 0, 1
+     - 3,606,760
+     - 24
+     - 100
+     - 3,988,279 states in 25 s
+   * - mask
+     - 2, 1
+     - 11,159,020
+     - 83
+     - 260
+     -
+
+The last column is ``make model-link`` on 01aa475, run on the same machine
+beside the same long release run. Each time-out is about three times the run's
+time. The three sizes with the mask at zero explore fewer states than before,
+although their senders send more control frames. The replay now waits for the
+control frame after its resync run, and faults are counted afresh only once
+owed control frames have gone out. We take these to remove interleavings, but
+neither was measured apart.
+
+``make model-link-bug`` plants two senders. One acts on every NAK, and the
 model must find the link taken down by a single fault at the first and the
-third size.
+third size. The other sends no control frame after a resync run, and with one
+change of the mask the model must find a stale far copy at the first size. In
+the run above it did so after 7,793 states, a count that varies from run to run
+on three threads. In its trace the mask changes in training,
+the first control frame fails its CRC, the NAK brings the resync run, and the far
+receiver returns to sync with a zero copy and nothing more to come.
 
 Writing the model settled three rules stated above. The sender takes the far
 epoch from every good header and not from NAKs alone. A resync run is
@@ -2721,10 +2799,6 @@ answers a marked read only while it holds no read and that the marks are
 registered. Its runs, its checks and what it leaves out are listed in the
 requester caps document under Model checking.
 
-The link model does not carry the hold mask yet. The requester caps document
-plans it under Verification, with a sender that sends no control frame after a
-resync run as its planted bug.
-
 
 Known weaknesses
 ----------------
@@ -2757,5 +2831,3 @@ Known weaknesses
      - The requester cannot carry its share of the promised mix, as intended
    * - Decode out of context with the requester caps
      - Decode misses the 120 MHz target of ``make ooc``, on release-1.0 paths of the decoder that the larger unit spreads out, see the requester caps document under Timing and latency
-   * - Link model without the hold mask
-     - The delivery of the mask over lossy links rests on the link rules and the testbench until the link model carries it (see Model checking)
