@@ -2827,6 +2827,8 @@ Known weaknesses
      - A requester placed differently is held by the wrong bit or by none, and its reads park as with a far end that ignores the mask
    * - Mask changes during a lost-link sweep
      - They wait until the sweep's error completions have left, and the far end may meanwhile send reads of a held requester, which park
+   * - Control frame with a change of the mask lost whole, both its words read as IDLE
+     - No CRC fails, so no resync run repairs it, and the far end keeps the old mask until the bridge's next control frame (an ack, a credit return or a keepalive). A held requester stays held that long, or a released one sends reads that park. The link model leaves this case out (see Model checking)
    * - Cap below ceil(33 / R) for R requesters
      - The requester cannot carry its share of the promised mix, as intended
    * - Decode out of context with the requester caps
