@@ -16,11 +16,12 @@ After reset no cap is on and the mask is not sent, so the bridge behaves as
 release 1.0, apart from VERSION, which reads 0x0001_0001 so that software can
 tell that the table is there.
 
-This document is written ahead of the RTL. The specification and interface
-documents describe release 1.0 as built, and the last section lists what each
-of them gains when the RTL of this change lands. Their sections are cited here
-by title. Every figure below is a derivation or an estimate unless it names the
-run that made it.
+The RTL of the change is built, and the specification and interface documents
+now give its rules as those of release 1.1 (see Release documents). This
+document keeps the reasons, the derivations, the review of the far end and the
+verification plan. Sections of the other documents are cited here by title.
+Every figure below is a derivation or an estimate unless it names the run that
+made it.
 
 
 Requirements
@@ -106,11 +107,12 @@ Counts
 ------
 
 The nine counts and the check sit in decode, in a block beside the non-posted
-pool (requester_caps). Every read of the three ports leaves the pool through
+pool (cap_counts). Every read of the three ports leaves the pool through
 one pick, at most one per core cycle, and that is where it is counted. A read
 is matched to its entry when decode writes it into the pool, and the entry
 number (slot, 4 bits, 8 for the unlisted group) stays with it from then on. It
-is held in the pool entry, on np_slot beside np_desc, in the tracker's edge
+is held in the pool entry, beside np_desc (np_cap_slot at decode's ports, since
+np_slot there already names the pool's write), in the tracker's edge
 register and stage, in the merge's order queue entry and beside the tag in the
 merge's output beats.
 
@@ -124,17 +126,26 @@ independently and could each take a read of one requester in the same cycle,
 whereas the pool hands off one read per cycle for all ports. Counting there
 makes the cap exact and adds nothing to any tracker's loop.
 
-In each cycle a count takes that cycle's hand-off (at most one) and the ends
-that the three ports report (at most one per port), so it moves by -3 to +1. A
-port registers its end and decode registers it again, so an end reaches its
-count two cycles after the port sees it, which only holds a parked read two
-cycles longer. The pool checks a room flag per count, set while cap-on is clear
-or the count is below the cap. The flags are registered for both outcomes of
-the cycle's pick, as the tracker does for its limit, so a hand-off in cycle t
-is counted by the pick of cycle t+1, and two reads of one requester handed to
-two ports in consecutive cycles are both checked against the exact count. A cap
-that the core's copy takes in cycle t reaches decode's register in t+1 and the
-room flags in t+2, so it governs the hand-offs from cycle t+2 on.
+In each cycle a count takes one hand-off at most and the ends that the three
+ports report (at most one per port), so it moves by -3 to +1. A port registers
+its end and decode registers it again, so an end reaches its count two cycles
+after the port sees it, which only holds a parked read two cycles longer. The
+pool checks a room flag per count, set while cap-on is clear or the count is
+below the cap.
+
+The count takes a hand-off from the pool's load register, one cycle after the
+pick, and registers it beside two room flags, computed for both outcomes, as
+the tracker does for its limit. The registered hand-off then chooses between
+them, so a hand-off picked in cycle t is counted by the pick of cycle t+2. The
+pick of cycle t+1 leaves out the head of any port whose slot is that of the
+read in the load register and has cap-on set, so two reads of one capped
+requester are never picked in consecutive cycles and each is checked against
+the exact count. We first counted in the pick's own cycle, with the pick
+choosing between the flags, but that put the pick, the slot's selection and
+the count's decode on one path and decode ran out of context at 75 to 80 MHz.
+Uncapped slots are never left out, so the table at reset changes no pick. A
+cap that the core's copy takes in cycle t reaches decode's register in t+1 and
+the room flags in t+2, so it governs the hand-offs picked from cycle t+2 on.
 
 The cap is exact. The testbench checks at every tag allocation that the reads
 of the allocated read's entry that hold a tag, the new one included, are no
@@ -198,10 +209,17 @@ and lets the later reads of its port go. Every rule still holds, since a read
 is parked only once no earlier posted write to its port is left.
 
 The pool's pick serves one port per cycle, as in release 1.0. For each port it
-looks at the oldest of the port's parked reads whose count now has room, and
-only if there is none at the head of its order queue, once that head has no
-earlier posted write left. A picked read with room, or a marked one, is handed
-off as before. A picked head without room is taken out of the order queue
+looks first at the port's parked reads, and only if none of them has room at
+the head of its order queue, once that head has no earlier posted write left.
+A picked head with room, or a marked one, is handed off as before. A port
+picked for its parked reads hands one of them off in two more cycles. The
+oldest parked read of the port whose count has room is chosen in the first,
+and handed off in the second if its count still has room, otherwise it stays
+parked. The pick rests for three cycles, these two and the one that loads the
+choice. The choice takes a cycle of its own
+because the age order of eight entries and the room of each would not fit in
+the pick's cycle, and parked reads leave seldom enough for the three cycles not
+to matter. A picked head without room is taken out of the order queue
 instead, marked parked and counted in CAP_HELD, and such a head is a candidate
 whether or not its port's offer register is free. The pool therefore parks at
 most one read per cycle, and CAP_HELD, whose counter takes one event per cycle,
@@ -212,7 +230,11 @@ one cycle of its pick.
 
 A parked read keeps its pool entry and its upstream non-posted credit. The pool
 keeps the arrival order of its eight entries in an age matrix, written when
-decode writes an entry. Between ports the pick stays round robin, so once its
+decode writes an entry. The pick sees the parked reads of each port by slot
+from a register a cycle late. A read parked in the last cycle is missing there,
+which is harmless because its port has no head to pass it with until the next
+cycle, and a read handed off in the last cycles still shows while its port's
+offer register is busy with it. Between ports the pick stays round robin, so once its
 count has room a parked read is handed off at the latest the third time its
 requester's count has room while its port's offer register is free. Reads in a
 tracker's stage are counted already and never wait for a cap, so the stage
@@ -256,9 +278,12 @@ the read from the stage in its down state. A marked read can still reach a
 tracker whose port has come up. Decode sees a port come up one cycle after the
 tracker does, a read marked on entry can wait in the pool until its frame
 commits, and a port that software enables again shows its link up for two core
-cycles before the forced retrain takes it down. The merge goes from idle to its
-down state for such a read only while it holds no read of its own, answers it
-and returns, and an assertion checks that it holds none when it does. Otherwise
+cycles before the forced retrain takes it down. The merge answers such a read
+from idle with the CA of a down port, as its down state would, only while it
+holds no read of its own, and an assertion checks that it holds none when it
+does. Holding none means an empty order queue, read pipeline and output queue
+and no tag being released, so the answer's end never meets another end of the
+port in one cycle. Otherwise
 the marked read waits at the head of the stage until the merge's reads have
 left, so the port's completions stay in the order of hand-off.
 
@@ -332,8 +357,9 @@ a far end that checks these bits as release 1.0's receivers do, the bridge's
 own among them, takes a nonzero mask as a framing error.
 
 The mask leaves decode from a register and is registered again at the upstream
-link layer, so it reaches the transmitter four core cycles after the hand-off
-or end that changed it. Control frames are neither numbered nor replayed, so
+link layer, so it reaches the transmitter six core cycles after the pick or
+the port's end report that changed it (decode's count and hold registers, the
+link layer's input register and its two header registers). Control frames are neither numbered nor replayed, so
 the transmitter follows three rules while HOLD_CONTROL bit 0 is set.
 
 1. When the mask differs from the one its last control frame carried, it sends
@@ -350,7 +376,9 @@ the transmitter follows three rules while HOLD_CONTROL bit 0 is set.
 While error completions of a lost-link sweep wait at the arbiter, a change
 waits for them, because the sweep has 0.05 µs to spare and a control frame
 takes 0.02 µs of the link (see Sweep and limit clamp). The arbiter tells the
-link layer so through a register. Clearing HOLD_CONTROL bit 0 is a change of the
+link layer so through a register, set while an error output of a port holds a
+completion or a port sweeps and for three cycles after, which covers the cycle
+between two answers of one port. Clearing HOLD_CONTROL bit 0 is a change of the
 mask sent, so a control frame with a zero mask follows it.
 
 The far end
@@ -375,15 +403,15 @@ cap stays exact, because the bridge checks every read itself.
    ==========================================================  =====
    Step                                                        µs
    ==========================================================  =====
-   Hand-off or end to the transmitter, four core cycles         0.04
+   Pick or end report to the transmitter, six core cycles       0.07
    Frame in progress, 512 bytes                                 1.14
    Its beats queued for the PHY                                 0.18
    Control frame                                                0.02
    Our transmit latency                                         0.11
    Far receive latency                                          0.15
    Far end acts on the header                                   0.05
-   Worst case, L_hold                                           1.69
-   On an idle link                                              0.37
+   Worst case, L_hold                                           1.72
+   On an idle link                                              0.40
    ==========================================================  =====
 
 The far receive and act times are the far-end figures that the specification
@@ -558,15 +586,16 @@ Timing and latency
 ------------------
 
 The check sits in the first load step of the pool, the pick of a port, four or
-more cycles before the tracker's allocation stage. The pick already selects
-registered flags of each port's head (clear[order_head]). The change ANDs each
-entry's flag with its count's room flag, selected by the entry's slot, or with
-its mark, and lets a head without room in as a candidate for parking. That adds
-at most two LUT levels in front of the same selection. The pick still ends in
-the registers it ends in today, so a read that is not at its cap is handed off
-in the same cycle as in release 1.0. The counts' adders and compares and the
-hold flags with their parked reads per entry run from registers to registers
-beside the pick, and none of them is on the path of a hand-off.
+more cycles before the tracker's allocation stage. Each port's head now keeps
+its zero-posted flag and its slot, binary and one-hot, in registers of their
+own, loaded as the head is fetched, so the pick selects nothing by the
+head's index. Its room is the one-hot slot ANDed with the room flags, which
+are one LUT behind their registers, and the pick is one-hot, with every
+outcome formed per port. The pick still ends in the registers it ends in
+today, so a read that is not at its cap is handed off in the same cycle as in
+release 1.0. The counts' adders and compares and the hold flags run from
+registers to registers beside the pick, and none of them is on the path of a
+hand-off.
 
 A read's slot is found in the cycle in which decode writes the read into the
 pool, from the np_slot_entry register, so it is ready before the frame commits
@@ -585,7 +614,42 @@ Out of context at the 120 MHz target of ``make ooc``, decode runs at 129.0 to
 145.9 MHz (``make core-ooc`` on cb394cb), the tracker at 136.4 to 141.6, the
 merge at 145.4 to 148.0 and the upstream link layer at 135.8 to 141.8 MHz
 (``make cpl-ooc`` and ``make link-ooc`` on 0301ec3), three seeds each. Each
-must stay above 120 MHz with the change. The ends, the slots, the marks, the
+must stay above 120 MHz with the change.
+
+.. list-table:: Out of context with the change, seeds 1 to 3 (``make core-ooc`` and ``make cpl-ooc`` on 92a72e3)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - MHz
+     - Result
+   * - decode
+     - 105.2, 105.3, 95.4
+     - missed
+   * - arbiter
+     - 184.5, 202.2, 189.8
+     - met
+   * - register core
+     - 135.8, 130.2, 134.3
+     - met
+   * - tracker
+     - 134.6, 127.5, 144.7
+     - met
+   * - merge
+     - 145.4, 149.5, 146.1
+     - met
+   * - completion port
+     - 128.1, 121.9, 120.7
+     - met
+
+Decode misses. Its worst paths on all three seeds are release-1.0 paths of the
+decoder (the receive buffer's marker pop through beat_pop and the frame-end
+tallies into the enables of the window match registers), 11 cells with
+2.4 ns of logic and 7.1 to 8.1 ns of routing, where the same paths met 120 MHz
+before the change. The unit holds about 1,900 more LUT4 and carry cells than
+before, and the placer spreads the decoder over the larger area. The pool's
+pick itself was cut from 14 LUT levels, with which decode ran at 75 to 80 MHz,
+to paths that no longer appear among the worst. The ends, the slots, the marks, the
 mask and the table cross between the ports, the register file, decode and the
 upstream link layer through registers at both ends, so every new path between
 units has a whole cycle. Closure of the image on the frozen pins is then checked
@@ -830,7 +894,15 @@ one cell, CCU2C as two and a 16 x 4 LUT RAM as six, as the table does.
      -
      - 1,204
 
-That is 53% of the budget, so the estimate may be off by a factor of 1.9 and
+The synthesized netlist of 92a72e3 (``make synth``, then ``unit_table.py
+--base`` with the netlist of 9befe69) grows by 2,153 logic cells, 95% of the
+budget: decode 1,636 (the pool 874 LUT4, the counts and match 549 LUT4 and 117
+carry cells), the register file 287, the merges 40 each, the upstream link port
+51, the downstream link ports 28 to 37 each, the arbiter 9 and the trackers -23
+to +1. The estimate below missed the pool's parked choice, age order and
+per-port room flags by about 650 cells.
+
+The estimate was 53% of the budget, so it could be off by a factor of 1.9 and
 the change still fits. The receivers' control header check loses nine compared
 bits, which saves a few cells that the estimate does not count. Each entry costs
 about 95 (register 12, match 12, count 58, read-back 3, hold flag 7, mask bit 3),
@@ -851,22 +923,30 @@ Models
 The caps logic is model-checked in Murphi before its RTL is written, as Model
 checking below describes.
 
-The link model needs the mask as well. Its delivery rests on the rules that the
-model already holds, lossy channels, hunt and NAK epochs, resync runs and
-retraining, because a control frame is neither numbered nor replayed and a lost
-one is repaired only by the control frame after the next resync run. The model
-is message-level, with a control frame as one message, which is the level at
-which that repair happens, and one bit of mask is enough, since only the last
-value matters. The sender gains the mask, the mask of its last control frame and
-rules 1 to 3 of Sending it, and the far end gains its copy, cleared at training.
-The mask may change at most twice per run at the first two sizes and once at the
-third. The model checks that whenever both channels are empty, nothing is left
-to send and the far receiver is in sync, the far copy equals the sender's mask.
-``make model-link-bug`` gains a sender that sends no control frame after a
-resync run, which the model must find at the first size. Timing lies outside the
-model, as for the hunt round, and the testbench checks L_hold. If the mask takes
-a size past its time-out, that size is cut down and this section says what it
-leaves out.
+The link model carries the mask as well, because its delivery rests on the
+rules that the model already holds, lossy channels, hunt and NAK epochs, resync
+runs and retraining. A control frame is neither numbered nor replayed, and a
+lost one is repaired only by the control frame after the next resync run. The
+model is message-level, with a control frame as one message, which is the level
+at which that repair happens, and one bit of mask is enough, since only the last
+value matters. The sender keeps the mask and the mask of its last control frame
+and follows rules 1 to 3 of Sending it, and the far end keeps its copy, cleared
+at training. The model checks that whenever both channels are empty, nothing is
+left to send and the far receiver is in sync, the far copy equals the sender's
+mask. Timing lies outside the model, as for the hunt round, and the testbench
+checks L_hold.
+
+The mask was planned to change twice at the first two sizes of the link model
+and once at the third. Each change repeats the whole state space, and those
+sizes with the mask did not finish in the time tried (see the specification
+under Model checking), so the mask runs as a fourth size instead, with one
+fault, two changes and one unacknowledged frame per end. It passed with
+11,159,020 states in 83 s, and a sender that sends no control frame
+after a resync run was caught at the first size with one change (``make
+model-link model-link-bug`` on f478eaf). The mask is not checked with two
+frames in flight, with more than one fault, or against a control frame lost
+whole rather than to a bad CRC. The specification gives the runs and the cuts
+under Model checking.
 
 Testbench
 ~~~~~~~~~
@@ -876,7 +956,7 @@ for the parked requester of tb_cap_coupling. It keeps a copy of the
 table written with the bridge's, holds each requester whose bit it has taken,
 and serves its requesters in turn, one read per credit. It checks that bit 21 of
 every control header is 0, that bits [20] and [7:0] are 0 while HOLD_CONTROL bit
-0 is clear, and that each change of HOLD_MASK reaches it within L_hold (1.69 µs)
+0 is clear, and that each change of HOLD_MASK reaches it within L_hold (1.72 µs)
 except during a recovery or a sweep. The endpoint models check that every
 control header on the downstream links has those bits at 0. In one case the
 host model sets random mask bits in its own control frames, and the bridge must
@@ -1172,31 +1252,13 @@ Decisions
      - Saves about 220 logic cells of per-bit choice, at the cost of about 1 µs before an in-band write governs reads
 
 
-Changes to the release documents when the RTL lands
----------------------------------------------------
+Release documents
+-----------------
 
-When the RTL of this change lands, this document's rules move into the
-specification and interface documents, which then describe release 1.1.
-
-The specification gains a section on requester caps with the table, counts,
-held reads, reads for a down port, the hold mask, the share and the size, and
-changes in these sections:
-
-- Frames, the control frame header with the mask and the receiver's rule for
-  its bits,
-- Transmitter, the three rules of Sending it and the wait during a sweep,
-- Decode and windows, the match of each request and the marks,
-- Ordering, parked reads and completions in the order of hand-off,
-- Tracker and Merge, the slot and the mark, the ends, and the answer to a
-  marked read,
-- Lost link, the sweep in allocation order and then in hand-off order,
-- Payload rate and Credit loops, the mask's control frames and the parked
-  reads,
-- Lost-link sweep and the limit clamp, the wait of the mask,
-- Register map, Model checking and Known weaknesses.
-
-The interface gains a section on requester caps with the registers above, and
-changes Links (the mask in the upstream control frames), VERSION, the paragraph
-on the core's copy of the registers, Tags in use, and Where requests meet, with
-the rows above in place of its rows on the arbiter's order within a port, on a
-read followed by a write and on a counter read while it counts.
+The specification and the interface document carry the rules of release 1.1,
+the specification in its section Requester caps and the sections that the
+caps change, the interface under Links, Registers and Where requests meet.
+Where they differ from this document, they describe the RTL as built. This
+document keeps the reasons for each decision, the derivations of the mask's
+timing, the credits and the share, the review of the far end, the size
+estimate, and the model checking and verification plan.

@@ -89,6 +89,12 @@ module bridge_top
   logic [NUM_LINKS-1:0]           link_tx_valid, link_tx_ready;
   logic [NUM_LINKS-1:0][1:0]      link_tx_class, link_tx_credit_ok;
   logic [6:0]                     up_tx_group;
+
+  // Requester caps: the core's copy of the table, the live counts and the hold mask
+  caps_config_t                   cfg_caps;
+  logic [CAP_SLOTS-1:0][7:0]      cap_count;
+  logic [CAP_SLOTS-1:0]           hold_mask;
+  logic                           ev_cap_held, hold_wait;
   logic [NUM_LINKS-1:0]           link_credit_free_p, link_credit_free_np;
   logic [NUM_LINKS-1:0]           link_up, link_down_event, link_flush_done, link_force_retrain;
   logic [NUM_LINKS-1:0][2:0]      link_down_reason;
@@ -164,6 +170,9 @@ module bridge_top
       .tx_credit_ok     (link_tx_credit_ok[i]),
       .credit_free_p    (link_credit_free_p[i]),
       .credit_free_np   (link_credit_free_np[i]),
+      .hold_mask        (i == 0 ? hold_mask : 9'd0),
+      .hold_enable      (i == 0 && cfg_caps.hold_enable),
+      .hold_wait        (i == 0 && hold_wait),
       .link_up          (link_up[i]),
       .link_down_event  (link_down_event[i]),
       .down_reason      (link_down_reason[i]),
@@ -225,6 +234,8 @@ module bridge_top
 
   // Transaction core
   logic [NUM_PORTS-1:0][127:0]       np_desc, req_desc;
+  logic [NUM_PORTS-1:0][3:0]         np_cap_slot, end_slot;
+  logic [NUM_PORTS-1:0]              np_mark, end_valid;
   logic [NUM_PORTS-1:0]              np_valid, np_ready, req_valid, req_ready;
   tlp_beat_t                         reg_cpl_beat, ur_cpl_beat;
   logic                              reg_cpl_valid, reg_cpl_ready, ur_cpl_valid, ur_cpl_ready;
@@ -282,6 +293,7 @@ module bridge_top
     .port_limit        (cfg_port_limit),
     .port_enable       (cfg_port_enable),
     .bridge_id         (cfg_bridge_id),
+    .caps              (cfg_caps),
     .bar0_req          (bar0_req),
     .bar0_write        (bar0_write),
     .bar0_addr         (bar0_addr),
@@ -296,8 +308,12 @@ module bridge_top
     .ur_cpl_ready      (ur_cpl_ready),
     .port_link_up      (port_up_replica),
     .np_desc           (np_desc),
+    .np_cap_slot       (np_cap_slot),
+    .np_mark           (np_mark),
     .np_valid          (np_valid),
     .np_ready          (np_ready),
+    .end_valid         (end_valid),
+    .end_slot          (end_slot),
     .req_desc          (req_desc),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
@@ -310,7 +326,10 @@ module bridge_top
     .ev_unclaimed      (ev_unclaimed),
     .ev_posted_dropped (ev_posted_dropped),
     .req_latency_valid (req_latency_valid),
-    .req_latency_bin   (req_latency_bin)
+    .req_latency_bin   (req_latency_bin),
+    .ev_cap_held       (ev_cap_held),
+    .cap_count         (cap_count),
+    .hold_mask         (hold_mask)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -346,6 +365,8 @@ module bridge_top
       .rst_n            (rst_n_replica),
       .now              (now),
       .np_desc          (np_desc[p]),
+      .np_slot          (np_cap_slot[p]),
+      .np_mark          (np_mark[p]),
       .np_valid         (np_valid[p]),
       .np_ready         (np_ready[p]),
       .req_desc         (req_desc[p]),
@@ -377,7 +398,9 @@ module bridge_top
       .ca_count         (ca_count_unused[p]),
       .ur_count         (ur_count_unused[p]),
       .bytecount_errors (bytecount_errors[p]),
-      .unexpected       (unexpected_unused[p])
+      .unexpected       (unexpected_unused[p]),
+      .end_valid        (end_valid[p]),
+      .end_slot         (end_slot[p])
     );
   end
 
@@ -423,7 +446,9 @@ module bridge_top
     .ev_ur             (ev_ur),
     .ev_ca             (ev_ca),
     .cpl_latency_valid (cpl_latency_valid),
-    .cpl_latency_bin   (cpl_latency_bin)
+    .cpl_latency_bin   (cpl_latency_bin),
+    .sweep_active      (sweep_active),
+    .hold_wait         (hold_wait)
   );
 
   regfile #(.STAMP_W(STAMP_W)) u_regs (
@@ -449,6 +474,7 @@ module bridge_top
     .cfg_port_base      (cfg_port_base),
     .cfg_port_limit     (cfg_port_limit),
     .cfg_np_limit       (cfg_np_limit),
+    .cfg_caps           (cfg_caps),
     .force_retrain      (register_retrain),
     .clear_counters     (clear_counters),
     .link_up            (link_up),
@@ -458,6 +484,8 @@ module bridge_top
     .tags_quarantined   (tags_quarantined),
     .tag_high_water     (tag_high_water),
     .train_result       (train_result),
+    .cap_count          (cap_count),
+    .hold_mask          (hold_mask),
     .link_counters      (link_counters),
     .link_down_event    (link_down_event),
     .link_down_reason   (link_down_reason),
@@ -467,6 +495,7 @@ module bridge_top
     .bytecount_errors   (bytecount_errors),
     .ev_posted_dropped  (ev_posted_dropped),
     .ev_unclaimed       (ev_unclaimed),
+    .ev_cap_held        (ev_cap_held),
     .req_latency_valid  (req_latency_valid),
     .req_latency_bin    (req_latency_bin),
     .cpl_latency_valid  (cpl_latency_valid),
