@@ -6,7 +6,8 @@ TB_JOBS    ?= 3
 TB_RUN     := $(PYTHON) sim/tb/run_cases.py
 TB_FAREND  := sim/farend/farend_pkg.sv sim/farend/farend_wires.sv sim/channel/lvds_channel.sv
 TB_OWN     := sim/refmodel/refmodel_pkg.sv sim/tb/tb_pkg.sv sim/tb/spi_master.sv sim/tb/tb_top.sv
-TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh sim/tb/tb_probes.svh
+TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh sim/tb/tb_probes.svh \
+              sim/tb/tb_caps.svh sim/tb/tb_cap_cases.svh
 TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
 TB_GUARDS  := sim/tb/tb_reset_guards.sv
 TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_GUARDS)
@@ -15,7 +16,9 @@ TB_CASE_LISTS := $(addprefix --list ,$(TB_CASES))
 TB_KNOWN   := --known tests/known_failures.txt
 TB_VFLAGS  := --binary --timing -j 3 --timescale 1ps/1ps -Isim/tb --top-module tb_top \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
-TB_CFLAGS  := $(filter-out --binary -j 3,$(TB_VFLAGS)) --main --exe
+# The requester caps probes reach into the pool, trackers and merges of a design that has the caps
+TB_CAPS    := $(if $(wildcard rtl/core/cap_counts.sv),-DTB_CAPS_RTL)
+TB_CFLAGS  := $(filter-out --binary -j 3,$(TB_VFLAGS)) $(TB_CAPS) --main --exe
 TB_SIM     := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM := $(TB_BUILD)/cov_obj/Vtb_top
 TB_NET_SIM := $(TB_BUILD)/netlist_obj/Vtb_top

@@ -80,6 +80,20 @@ package farend_pkg;
     time         t_frame_first;
     time         t_frame_last;
     time         t_sent_last;
+    int unsigned wire_order;
+  endclass
+
+  // Requests that the far end must not start in a new frame, such as reads of a requester
+  // that the bridge holds
+  virtual class tlp_gate;
+    pure virtual function bit withheld(tlp_item t);
+  endclass
+
+  // One control frame header taken in, with the hold mask it carries
+  class control_record;
+    time      at;
+    bit [31:0] header;
+    bit [8:0] mask;
   endclass
 
   class farend_cfg;
@@ -133,6 +147,18 @@ package farend_pkg;
     longint           rx_use[USE_COUNT];
     longint           sent_by_class[3];
     longint           received_by_class[3];
+
+    // Hold mask of the control frames: taken from every good one, sent at random on request
+    tlp_gate          gate;
+    bit [8:0]         rx_hold_mask = '0;
+    control_record    rx_controls[$];
+    int               rx_mask_headers = 0;
+    int               rx_bit21_headers = 0;
+    int               rx_corrupt_mask_controls = 0;
+    int               rx_mask_controls_corrupted = 0;
+    bit               tx_random_mask = 1'b0;
+    int               tx_mask_headers = 0;
+    int unsigned      packed_count = 0;
 
     // Queues towards and from the testbench
     local tlp_item    send_queue[$];
@@ -307,6 +333,13 @@ package farend_pkg;
       return send_queue.size();
     endfunction
 
+    // Requests of one requester waiting in the send queue, by the requester ID of their descriptor
+    function int queued_of(bit [15:0] requester_id);
+      int n = 0;
+      foreach (send_queue[i]) if (send_queue[i].tclass < 2 && send_queue[i].dw[2][31:16] == requester_id) n++;
+      return n;
+    endfunction
+
     function int unacknowledged();
       return retry.size();
     endfunction
@@ -373,6 +406,12 @@ package farend_pkg;
       end
       link_up = 1'b0;
       tx_flush_request = flush;
+      if (rx_hold_mask != 0) begin
+        control_record c = new();
+        c.at = $time;
+        rx_controls.push_back(c);
+      end
+      rx_hold_mask = '0;
       if (!tx_training) tx_retrain_pending = 1'b1;
       training_epoch++;
       far_asked_flush = 1'b0;
@@ -593,6 +632,11 @@ package farend_pkg;
         header = 32'h8000_0000;
         header[29:26] = advertised(0);
         header[25:22] = advertised(1);
+        if (tx_random_mask) begin
+          header[20] = 1'($urandom);
+          header[7:0] = 8'($urandom);
+          if (header[20] || header[7:0] != 0) tx_mask_headers++;
+        end
         frame_words.push_back(header_fields(header));
         frame_uses.push_back(reason);
       end else begin
@@ -641,6 +685,7 @@ package farend_pkg;
       used[1] = consumed[1];
       foreach (send_queue[i]) begin
         int tclass = send_queue[i].tclass;
+        if (withheld(send_queue[i])) continue;
         if (count == MAX_FRAME_TLPS || words + send_queue[i].dw.size() > MAX_FRAME_WORDS) break;
         if (tclass < 2) begin
           if (peer_limit[tclass] == used[tclass]) break;
@@ -652,20 +697,35 @@ package farend_pkg;
       return (count == 0) ? 0 : words;
     endfunction
 
+    // A request that the gate withholds stays in the queue and the ones behind it pass it
+    local function bit withheld(tlp_item t);
+      return gate != null && t.tclass == 1 && gate.withheld(t);
+    endfunction
+
+    local function int next_sendable(int from);
+      for (int k = from; k < send_queue.size(); k++) if (!withheld(send_queue[k])) return k;
+      return -1;
+    endfunction
+
     local function farend_frame pack_frame();
       farend_frame record;
       int words = 2;
+      int k;
       if (send_queue.size() == 0 || retry.size() >= RETRY_FRAMES) return null;
-      if (!credit_ok(send_queue[0].tclass)) return null;
+      k = next_sendable(0);
+      if (k < 0 || !credit_ok(send_queue[k].tclass)) return null;
       record = new();
       record.seq = next_seq;
-      while (send_queue.size() > 0 && record.tlps.size() < MAX_FRAME_TLPS &&
-             words + send_queue[0].dw.size() <= MAX_FRAME_WORDS && credit_ok(send_queue[0].tclass)) begin
-        tlp_item t = send_queue.pop_front();
+      while (k >= 0 && record.tlps.size() < MAX_FRAME_TLPS &&
+             words + send_queue[k].dw.size() <= MAX_FRAME_WORDS && credit_ok(send_queue[k].tclass)) begin
+        tlp_item t = send_queue[k];
+        send_queue.delete(k);
         if (t.tclass < 2) consumed[t.tclass]++;
+        if (t.wire_order == 0) t.wire_order = ++packed_count;
         sent_by_class[t.tclass]++;
         words += t.dw.size();
         record.tlps.push_back(t);
+        k = next_sendable(k);
       end
       next_seq++;
       retry.push_back(record);
@@ -772,9 +832,9 @@ package farend_pkg;
         return next_tx_word(frame_end);
       end
 
-      if (send_queue.size() == 0) word_use = USE_IDLE_EMPTY;
+      if (next_sendable(0) < 0) word_use = USE_IDLE_EMPTY;
       else if (retry.size() >= RETRY_FRAMES) word_use = USE_IDLE_RETRY;
-      else if (!credit_ok(send_queue[0].tclass)) word_use = USE_IDLE_CREDIT;
+      else if (!credit_ok(send_queue[next_sendable(0)].tclass)) word_use = USE_IDLE_CREDIT;
       return WORD_IDLE;
     endfunction
 
@@ -838,8 +898,17 @@ package farend_pkg;
       end
 
       if (is_control) begin
+        control_record c = new();
         peer_limit[0] = header[29:26];
         peer_limit[1] = header[25:22];
+        c.at = $time;
+        c.header = header;
+        c.mask = {header[20], header[7:0]};
+        rx_controls.push_back(c);
+        if (rx_controls.size() > 4096) void'(rx_controls.pop_front());
+        if (c.mask != 0) rx_mask_headers++;
+        if (header[21]) rx_bit21_headers++;
+        rx_hold_mask = c.mask;
       end else begin
         peer_limit[seq[0]] = header[3:0];
       end
@@ -1179,6 +1248,11 @@ package farend_pkg;
           rx_frame_number = rx_tlp_frames;
           rx_tlp_frames++;
           word = corrupted(word, 0);
+        end
+        if (word[31:30] == 2'b10 && rx_corrupt_mask_controls > 0 && {word[20], word[7:0]} != rx_hold_mask) begin
+          rx_corrupt_mask_controls--;
+          rx_mask_controls_corrupted++;
+          word[12] ^= 1'b1;
         end
         last_life = $time;
         rx_header = word;

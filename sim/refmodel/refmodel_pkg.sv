@@ -40,6 +40,17 @@ package refmodel_pkg;
   localparam int REG_ERR_UNCLAIMED = 'h032C;
   localparam int REG_HIST_BASE    = 'h1000;
 
+  // Requester caps
+  localparam int REG_REQ_CAP        = 'h0500;
+  localparam int REG_REQ_COUNT      = 'h0504;
+  localparam int REG_REQ_STRIDE     = 'h0008;
+  localparam int REG_UNLISTED_CAP   = 'h0540;
+  localparam int REG_UNLISTED_COUNT = 'h0544;
+  localparam int REG_CAP_HELD       = 'h0548;
+  localparam int REG_HOLD_CONTROL   = 'h054C;
+  localparam int REG_HOLD_MASK      = 'h0550;
+  localparam int CAP_HELD_WORD      = 37;
+
   localparam int TARGET_NONE = -1;
   localparam int TARGET_BAR0 = 3;
 
@@ -152,6 +163,19 @@ package refmodel_pkg;
     tlp_item     endpoint_pieces[$];
     int          endpoint_piece_end[$];
 
+    // Hand-off from the non-posted pool to its port, and the requester caps
+    int          handoff_index = -1;
+    longint      handoff_cycle;
+    int          slot = -1;
+    bit          marked;
+    bit          parked;
+    int          parks;
+    bit          bridge_sent;
+    longint      alloc_cycle = -1;
+    longint      end_cycle = -1;
+    time         handed_at;
+    time         ended_at;
+
     function string describe();
       return $sformatf("#%0d %s addr=0x%0h len=%0d rid=0x%04h tag=0x%02h target=%0d sent at %0t",
                        seq, kind_name(kind), address, bytes, requester_id, tag, target,
@@ -160,6 +184,12 @@ package refmodel_pkg;
 
     function bit is_non_posted();
       return kind != KIND_MWR;
+    endfunction
+
+    // Went into a frame before another request, by the host's wire order
+    function bit wired_before(request_record other);
+      if (host_item == null || other.host_item == null || host_item.wire_order == 0) return 0;
+      return other.host_item.wire_order == 0 || host_item.wire_order < other.host_item.wire_order;
     endfunction
   endclass
 
@@ -233,6 +263,14 @@ package refmodel_pkg;
     request_record  register_order[$];
     request_record  ur_order[$];
 
+    // Each port's reads in the order the pool hands them to it, when the testbench probes the
+    // pool; without the probe, request order stands for it
+    bit             track_handoff;
+    request_list    handoff_order[3];
+    request_list    np_handed[3];
+    int             handoffs[3];
+    int             last_sweep_index[3];
+
     // Results
     int             errors;
     string          first_error;
@@ -265,6 +303,8 @@ package refmodel_pkg;
         io_memory[p] = new(p, 1);
         port_mode[p] = MODE_UP;
         port_order[p] = new();
+        handoff_order[p] = new();
+        np_handed[p] = new();
         posted_expect[p] = new();
         np_expect[p] = new();
         request_latency_ns[p] = new();
@@ -331,7 +371,11 @@ package refmodel_pkg;
         REG_BAR0_LO:   registers[REG_BAR0_LO] = value & 32'hFFFF_E000;
         REG_BAR0_HI:   registers[REG_BAR0_HI] = value;
         REG_BRIDGE_ID: registers[REG_BRIDGE_ID] = value & 32'hFFFF;
+        REG_UNLISTED_CAP: registers[REG_UNLISTED_CAP] = value & 32'h40FF_0000;
+        REG_HOLD_CONTROL: registers[REG_HOLD_CONTROL] = value & 32'h1;
         default: begin
+          if (offset >= REG_REQ_CAP && offset < REG_REQ_CAP + 8 * REG_REQ_STRIDE && offset % REG_REQ_STRIDE == 0)
+            registers[offset] = value & 32'hC0FF_FFFF;
           if (offset >= REG_PORT_BASE && offset < REG_PORT_BASE + 3 * REG_PORT_STRIDE) begin
             int p = (offset - REG_PORT_BASE) / REG_PORT_STRIDE;
             port_reg = (offset - REG_PORT_BASE) % REG_PORT_STRIDE;
@@ -370,6 +414,8 @@ package refmodel_pkg;
           ((offset - REG_LINK_BASE) % 'h40) <= 'h20) return 1;
       if (offset >= REG_TRAIN_BASE && offset < REG_TRAIN_BASE + 12 * 4) return 1;
       if (offset >= REG_ERR_MALFORMED && offset <= REG_ERR_UNCLAIMED) return 1;
+      if (offset >= REG_REQ_COUNT && offset < REG_REQ_CAP + 8 * REG_REQ_STRIDE && offset % REG_REQ_STRIDE == 4) return 1;
+      if (offset == REG_UNLISTED_COUNT || offset == REG_CAP_HELD || offset == REG_HOLD_MASK) return 1;
       for (int p = 0; p < 3; p++)
         if (offset >= REG_HIST_BASE + 'h200 * p && offset < REG_HIST_BASE + 'h200 * p + 'h200) return 1;
       return 0;
@@ -611,8 +657,11 @@ package refmodel_pkg;
 
       if (r.target == TARGET_BAR0) begin
         bit [31:0] got;
-        if (register_order.size() != 0 && register_order[0] != r)
-          fail($sformatf("%s: register completion ahead of %s", who, register_order[0].describe()));
+        foreach (register_order[k])
+          if (register_order[k] != r && register_order[k].wired_before(r)) begin
+            fail($sformatf("%s: register completion ahead of %s", who, register_order[k].describe()));
+            break;
+          end
         if (r.kind != KIND_MRD || r.bytes != 4) begin
           fail($sformatf("%s: successful completion for a BAR0 read longer than one dword", who));
           r.closed = 1;
@@ -700,8 +749,11 @@ package refmodel_pkg;
       if (r.target == TARGET_NONE || (r.target == TARGET_BAR0 && r.bytes != 4)) begin
         if (status != STATUS_UR)
           fail($sformatf("%s: status %0d for an address outside every window, expected UR", who, status));
-        if (ur_order.size() != 0 && ur_order[0] != r)
-          fail($sformatf("%s: UR completion ahead of %s", who, ur_order[0].describe()));
+        foreach (ur_order[k])
+          if (ur_order[k] != r && ur_order[k].wired_before(r)) begin
+            fail($sformatf("%s: UR completion ahead of %s", who, ur_order[k].describe()));
+            break;
+          end
         ur_seen++;
       end
       else if (r.target == TARGET_BAR0) begin
@@ -712,7 +764,14 @@ package refmodel_pkg;
         bit allowed = 0;
         if ((r.may_abort || r.must_abort) && status == STATUS_CA) begin
           allowed = 1;
-          if (sweep_seen[p] && r.seq < last_sweep_seq[p])
+          if (track_handoff) begin
+            if (r.handoff_index < 0)
+              fail($sformatf("%s: lost-link CA for a read never handed to its port", who));
+            else if (sweep_seen[p] && r.handoff_index < last_sweep_index[p])
+              fail($sformatf("%s: lost-link CA out of hand-off order (after hand-off %0d)", who, last_sweep_index[p]));
+            last_sweep_index[p] = r.handoff_index;
+          end
+          else if (sweep_seen[p] && r.seq < last_sweep_seq[p])
             fail($sformatf("%s: lost-link CA out of request order (after #%0d)", who, last_sweep_seq[p]));
           sweep_seen[p] = 1;
           last_sweep_seq[p] = r.seq;
@@ -736,9 +795,25 @@ package refmodel_pkg;
       r.closed = 1;
     endfunction
 
-    // Completions of one port leave in request order
+    // Completions of one port leave in the order of hand-off, which is request order unless a
+    // read was parked
     function void check_port_order(request_record r);
       int p = r.target;
+      if (track_handoff) begin
+        if (r.handoff_index < 0) begin
+          fail($sformatf("%s: completion for a read never handed to its port", r.describe()));
+          return;
+        end
+        for (int k = 0; k < handoff_order[p].size(); k++) begin
+          request_record e = handoff_order[p].at(k);
+          if (e == r) return;
+          if (e.expect_error || e.closed || e.may_vanish) continue;
+          fail($sformatf("%s: completion overtook the read %s handed to port %0d before it", r.describe(),
+                         e.describe(), p));
+          return;
+        end
+        return;
+      end
       for (int k = 0; k < port_order[p].size(); k++) begin
         request_record e = port_order[p].at(k);
         if (e == r) return;
@@ -760,6 +835,7 @@ package refmodel_pkg;
       if (r.target >= 0 && r.target < 3) begin
         int p = r.target;
         port_order[p].remove(r);
+        handoff_order[p].remove(r);
       end
       foreach (register_order[k]) if (register_order[k] == r) begin register_order.delete(k); break; end
       foreach (ur_order[k]) if (ur_order[k] == r) begin ur_order.delete(k); break; end
@@ -812,7 +888,8 @@ package refmodel_pkg;
         return r;
       end
 
-      while (np_expect[p].size() != 0) begin
+      // Reads reach the endpoint in the order of hand-off, each after the posted writes before it
+      while (!track_handoff && np_expect[p].size() != 0) begin
         r = np_expect[p].pop();
         if (r.address == address && r.bytes == bytes && r.kind == kind) break;
         if (!r.optional_delivery && !r.abandoned) begin
@@ -822,8 +899,21 @@ package refmodel_pkg;
         end
         r = null;
       end
+      while (track_handoff && np_handed[p].size() != 0) begin
+        r = np_handed[p].pop();
+        if (r.address == address && r.bytes == bytes && r.kind == kind && !r.delivered) break;
+        // Reads answered without reaching the endpoint keep no place in its order
+        if (!r.optional_delivery && !r.abandoned && !r.must_abort && !(r.closed && !r.delivered)) begin
+          fail($sformatf("port %0d: %s addr=0x%0h len=%0d arrived, expected %s, the next read handed off", p,
+                         kind_name(kind), address, bytes, r.describe()));
+          return null;
+        end
+        r = null;
+      end
+      if (track_handoff && r != null) np_expect[p].remove(r);
       if (r == null) begin
-        fail($sformatf("port %0d: unexpected %s addr=0x%0h len=%0d", p, kind_name(kind), address, bytes));
+        fail($sformatf("port %0d: unexpected %s addr=0x%0h len=%0d%s", p, kind_name(kind), address, bytes,
+                       track_handoff ? ", no such read handed off" : ""));
         return null;
       end
       for (int k = 0; k < posted_expect[p].size(); k++) begin
@@ -910,6 +1000,69 @@ package refmodel_pkg;
           e.to_item = t;
           e.ns = ns;
           latency_events.push_back(e);
+        end
+      end
+    endfunction
+
+    // The pool hands a read to its port. A read may fall behind a later read of its port only
+    // while it is parked, and never passes a posted write to its port that came before it.
+    function void handoff(int p, request_record r, request_record parked_now[$], longint cycle);
+      if (r.target != p) begin
+        fail($sformatf("%s handed to port %0d", r.describe(), p));
+        return;
+      end
+      if (r.handoff_index >= 0) begin
+        fail($sformatf("%s handed off a second time", r.describe()));
+        return;
+      end
+      for (int k = 0; k < port_order[p].size(); k++) begin
+        request_record e = port_order[p].at(k);
+        bit parked = 0;
+        if (e == r || e.handoff_index >= 0 || e.closed || e.abandoned || e.may_vanish || !e.wired_before(r)) continue;
+        foreach (parked_now[j]) if (parked_now[j] == e) parked = 1;
+        if (!parked) begin
+          fail($sformatf("%s handed to port %0d ahead of the earlier read %s, which is not parked", r.describe(), p,
+                         e.describe()));
+          break;
+        end
+      end
+      for (int k = 0; k < posted_expect[p].size(); k++) begin
+        request_record w = posted_expect[p].at(k);
+        if (w.wired_before(r) && !w.bridge_sent && !w.optional_delivery) begin
+          fail($sformatf("%s handed to port %0d before the earlier posted write %s left for it", r.describe(), p,
+                         w.describe()));
+          break;
+        end
+      end
+      r.handoff_index = handoffs[p]++;
+      r.handoff_cycle = cycle;
+      r.parked = 0;
+      handoff_order[p].push(r);
+      np_handed[p].push(r);
+      note($sformatf("hand-off %0d of port %0d: %s", r.handoff_index, p, r.describe()));
+    endfunction
+
+    // A read parked at its cap, which must not pass a posted write to its port either
+    function void parked(int p, request_record r);
+      for (int k = 0; k < posted_expect[p].size(); k++) begin
+        request_record w = posted_expect[p].at(k);
+        if (w.wired_before(r) && !w.bridge_sent && !w.optional_delivery) begin
+          fail($sformatf("%s parked for port %0d before the earlier posted write %s left for it", r.describe(), p,
+                         w.describe()));
+          break;
+        end
+      end
+      note($sformatf("parked for port %0d: %s", p, r.describe()));
+    endfunction
+
+    // A posted write leaves the queue of its port, matched to the oldest one of its address
+    // and length not yet gone
+    function void posted_sent(int p, bit [63:0] address, int bytes);
+      for (int k = 0; k < posted_expect[p].size(); k++) begin
+        request_record w = posted_expect[p].at(k);
+        if (!w.bridge_sent && w.address == address && w.bytes == bytes) begin
+          w.bridge_sent = 1;
+          return;
         end
       end
     endfunction

@@ -97,6 +97,53 @@ module refmodel_test;
     else $display("refmodel_test: overtaking completion caught: %s", m.first_error);
   endtask
 
+  // A read parked at its cap on port 0 while a later read of another requester passes it. The
+  // model follows the order of hand-off, so the passing read's completion may come first, but
+  // a completion merged out of that order, a pass of a read that was not parked, or the
+  // endpoint taking the reads in another order must each fail.
+  task automatic parked_order_test(string name, int mutant, bit must_fail);
+    bridge_model m = new();
+    request_record held, passing;
+    request_record none[$];
+    request_record parked_list[$];
+    m.max_messages = 1;
+    m.track_handoff = 1;
+    m.register_write(REG_PORT_BASE + 'h0, 32'h2000_0000);
+    m.register_write(REG_PORT_BASE + 'h4, 32'h0);
+    m.register_write(REG_PORT_BASE + 'h8, 32'h20FF_FFFC);
+    m.register_write(REG_PORT_BASE + 'hC, 32'h0);
+    held = m.host_request(item('{32'h2000_1000, 32'h0, 32'h0300_0001, 32'h0000_0020}, 1));
+    passing = m.host_request(item('{32'h2000_2000, 32'h0, 32'h0400_0001, 32'h0000_0021}, 1));
+    held.host_item.wire_order = 1;
+    passing.host_item.wire_order = 2;
+    m.parked(0, held);
+    if (mutant != 2) parked_list.push_back(held);
+    m.handoff(0, passing, parked_list, 10);
+    m.handoff(0, held, none, 14);
+    if (mutant == 3) begin
+      void'(m.endpoint_request(0, item('{32'h2000_1000, 32'h0, 32'h0100_0001, 32'h0000_0005}, 1)));
+      void'(m.endpoint_request(0, item('{32'h2000_2000, 32'h0, 32'h0100_0001, 32'h0000_0006}, 1)));
+    end
+    else begin
+      void'(m.endpoint_request(0, item('{32'h2000_2000, 32'h0, 32'h0100_0001, 32'h0000_0006}, 1)));
+      void'(m.endpoint_request(0, item('{32'h2000_1000, 32'h0, 32'h0100_0001, 32'h0000_0005}, 1)));
+    end
+    if (mutant == 1) begin
+      void'(m.host_completion(merged(32'h4004_0000, 32'h0300_0001, 64'h2000_1000, 1, 32'h0001_0020)));
+      void'(m.host_completion(merged(32'h4004_0000, 32'h0400_0001, 64'h2000_2000, 1, 32'h0001_0021)));
+    end
+    else begin
+      void'(m.host_completion(merged(32'h4004_0000, 32'h0400_0001, 64'h2000_2000, 1, 32'h0001_0021)));
+      void'(m.host_completion(merged(32'h4004_0000, 32'h0300_0001, 64'h2000_1000, 1, 32'h0001_0020)));
+    end
+    m.finish();
+    if ((m.errors != 0) != must_fail) begin
+      failures++;
+      $display("refmodel_test: %s: %0d errors, expected %s", name, m.errors, must_fail ? "some" : "none");
+    end
+    else $display("refmodel_test: %s: %s", name, must_fail ? {"caught: ", m.first_error} : "accepted");
+  endtask
+
   initial begin
     run("example", 0, 0);
     run("swapped pieces", 1, 1);
@@ -108,6 +155,10 @@ module refmodel_test;
     run("last completion missing", 7, 1);
     run("chunks on the unshifted grid", 8, 1);
     order_test();
+    parked_order_test("read passing a parked read", 0, 0);
+    parked_order_test("completion merged out of allocation order after a parked read", 1, 1);
+    parked_order_test("read passing an earlier read that is not parked", 2, 1);
+    parked_order_test("endpoint given the reads out of hand-off order", 3, 1);
     if (failures == 0) $display("TEST tb_refmodel PASS");
     else $display("TEST tb_refmodel FAIL: %0d checks of the reference model went wrong", failures);
     $finish;

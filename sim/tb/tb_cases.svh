@@ -1592,6 +1592,7 @@
     else begin
       bit found;
       run_check_case(name, found);
+      if (!found) run_cap_case(name, found);
       if (!found) case_fail({"unknown case ", name});
     end
   endtask

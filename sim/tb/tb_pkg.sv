@@ -55,6 +55,27 @@ package tb_pkg;
     time    window_stop;
     longint write_bytes[3];
     longint completion_bytes[3];
+    longint requester_write_bytes[int];
+    longint requester_completion_bytes[int];
+    real    requester_latency_sum[int];
+    int     requester_reads[int];
+
+    // Mean time from a read's last bit at the host to its last completion there
+    function real requester_latency_ns(int requester_id);
+      if (!requester_reads.exists(requester_id) || requester_reads[requester_id] == 0) return 0.0;
+      return requester_latency_sum[requester_id] / real'(requester_reads[requester_id]);
+    endfunction
+
+    function real requester_gbps(int requester_id);
+      longint bytes = 0;
+      if (requester_write_bytes.exists(requester_id)) bytes += requester_write_bytes[requester_id];
+      if (requester_completion_bytes.exists(requester_id)) bytes += requester_completion_bytes[requester_id];
+      return gbps(bytes);
+    endfunction
+
+    function real requester_read_gbps(int requester_id);
+      return requester_completion_bytes.exists(requester_id) ? gbps(requester_completion_bytes[requester_id]) : 0.0;
+    endfunction
 
     function new(time window_start, time window_stop);
       this.window_start = window_start;
@@ -82,8 +103,9 @@ package tb_pkg;
     endfunction
   endclass
 
-  // Host: issues requests with its own tags and checks every completion
-  class host_model;
+  // Host: issues requests with its own tags and checks every completion. It keeps a copy of the
+  // bridge's requester table and starts no new read of a requester whose hold bit it has taken.
+  class host_model extends tlp_gate;
     farend_link   link;
     bridge_model  model;
     int           next_ticket;
@@ -109,10 +131,34 @@ package tb_pkg;
     // Completion payload per port, when a case measures the rate
     rate_meter    meter;
 
+    // Requester table as software wrote it, and the requesters whose reads go out whatever the mask
+    bit           honour_mask = 1;
+    bit [15:0]    ignore_mask_ids[$];
+    bit           table_valid[8];
+    bit [15:0]    table_id[8];
+    int           register_requester = -1;
+
     function new(farend_link link, bridge_model model);
       this.link = link;
       this.model = model;
       requester_ids = '{16'h0008, 16'h0010, 16'h0A21};
+      link.gate = this;
+    endfunction
+
+    // Slot of a requester by the bridge's rule: the lowest valid entry with its ID, else the unlisted group
+    function int slot_of(bit [15:0] requester_id);
+      for (int e = 0; e < 8; e++) if (table_valid[e] && table_id[e] == requester_id) return e;
+      return 8;
+    endfunction
+
+    function bit requester_held(bit [15:0] requester_id);
+      if (!honour_mask) return 0;
+      foreach (ignore_mask_ids[k]) if (ignore_mask_ids[k] == requester_id) return 0;
+      return link.rx_hold_mask[slot_of(requester_id)];
+    endfunction
+
+    virtual function bit withheld(tlp_item t);
+      return t.dw.size() > 2 && requester_held(t.dw[2][31:16]);
     endfunction
 
     task start();
@@ -154,7 +200,20 @@ package tb_pkg;
       r = model.host_completion(t);
       if (r == null) return;
       if (meter != null)
-        if (r.target >= 0 && r.target < 3 && meter.counts(t)) meter.completion_bytes[r.target] += 4 * dwords;
+        if (r.target >= 0 && r.target < 3 && meter.counts(t)) begin
+          meter.completion_bytes[r.target] += 4 * dwords;
+          if (!meter.requester_completion_bytes.exists(int'(r.requester_id)))
+            meter.requester_completion_bytes[int'(r.requester_id)] = 0;
+          meter.requester_completion_bytes[int'(r.requester_id)] += 4 * dwords;
+          if (r.closed && r.host_item.t_sent_last != 0) begin
+            if (!meter.requester_reads.exists(int'(r.requester_id))) begin
+              meter.requester_reads[int'(r.requester_id)] = 0;
+              meter.requester_latency_sum[int'(r.requester_id)] = 0.0;
+            end
+            meter.requester_reads[int'(r.requester_id)]++;
+            meter.requester_latency_sum[int'(r.requester_id)] += real'($time - r.host_item.t_sent_last) / 1000.0;
+          end
+        end
       if (r.closed) release_tag(r);
     endfunction
 
@@ -263,11 +322,11 @@ package tb_pkg;
     endtask
 
     task automatic write(bit [63:0] address, bit [7:0] data[$], bit [2:0] traffic_class = 0,
-                         bit [2:0] attributes = 0);
+                         bit [2:0] attributes = 0, int requester = -1);
       request_record r;
       bit [127:0] d;
-      d = request_descriptor(KIND_MWR, address, data.size() / 4, requester_ids[0], 8'h00, traffic_class,
-                             attributes);
+      d = request_descriptor(KIND_MWR, address, data.size() / 4, requester >= 0 ? 16'(requester) : requester_ids[0],
+                             8'h00, traffic_class, attributes);
       send_request(make_item(d, data, 0), r);
     endtask
 
@@ -283,17 +342,19 @@ package tb_pkg;
       send_request(t, r);
     endtask
 
-    task automatic allocate_tag(output bit [15:0] requester_id, output bit [7:0] tag);
+    // A requester of the list at random, or the one given
+    task automatic allocate_tag(output bit [15:0] requester_id, output bit [7:0] tag, input int given = -1);
       forever begin
         if (outstanding < max_outstanding) begin
           for (int attempt = 0; attempt < (sequential_tags ? 256 : 64); attempt++) begin
-            int k = sequential_tags ? 0 : $urandom_range(requester_ids.size() - 1);
+            int k = sequential_tags ? 0 : given >= 0 ? 0 : $urandom_range(requester_ids.size() - 1);
+            bit [15:0] candidate_id = given >= 0 ? 16'(given) : requester_ids[k];
             bit [7:0] candidate = sequential_tags ? 8'(attempt) : 8'($urandom_range(255));
-            int key = bridge_model::key_of(requester_ids[k], candidate);
+            int key = bridge_model::key_of(candidate_id, candidate);
             if (!tag_busy.exists(key)) begin
               tag_busy[key] = 1;
               outstanding++;
-              requester_id = requester_ids[k];
+              requester_id = candidate_id;
               tag = candidate;
               return;
             end
@@ -305,12 +366,13 @@ package tb_pkg;
 
     task automatic read(bit [63:0] address, int bytes, output request_record r,
                         input bit [3:0] kind = KIND_MRD, input bit [31:0] io_data = 0,
-                        input bit [2:0] traffic_class = 0, input bit [2:0] attributes = 0);
+                        input bit [2:0] traffic_class = 0, input bit [2:0] attributes = 0,
+                        input int requester = -1);
       bit [15:0] requester_id;
       bit [7:0] tag;
       bit [127:0] d;
       bit [7:0] payload[$];
-      allocate_tag(requester_id, tag);
+      allocate_tag(requester_id, tag, requester);
       d = request_descriptor(kind, address, bytes / 4, requester_id, tag, traffic_class, attributes);
       if (kind == KIND_IOWR) for (int b = 0; b < 4; b++) payload.push_back(io_data[8*b +: 8]);
       send_request(make_item(d, payload, 1), r);
@@ -326,7 +388,7 @@ package tb_pkg;
     task automatic register_read(int offset, output bit [31:0] value, output bit ok, input time limit = 20us);
       request_record r;
       time stop;
-      read(model.bar0_base() + 64'(offset), 4, r);
+      read(model.bar0_base() + 64'(offset), 4, r, .requester(register_requester));
       stop = $time + limit;
       while (!r.closed && $time < stop) #20ns;
       ok = r.closed;
@@ -454,7 +516,12 @@ package tb_pkg;
       if (kind == KIND_MWR) begin
         writes_received++;
         if (meter != null)
-          if (meter.counts(t)) meter.write_bytes[port] += 4 * (t.dw.size() - 4);
+          if (meter.counts(t)) begin
+            int rid = (r != null) ? int'(r.requester_id) : int'(d[95:80]);
+            meter.write_bytes[port] += 4 * (t.dw.size() - 4);
+            if (!meter.requester_write_bytes.exists(rid)) meter.requester_write_bytes[rid] = 0;
+            meter.requester_write_bytes[rid] += 4 * (t.dw.size() - 4);
+          end
         for (int i = 0; i < bytes && 4 + i / 4 < t.dw.size(); i++) memory[address + 64'(i)] = payload_byte(t, i);
         return;
       end

@@ -336,6 +336,8 @@ module tb_top;
   `include "tb_paths.svh"
   `include "tb_probes.svh"
   `include "tb_checks.svh"
+  `include "tb_caps.svh"
+  `include "tb_cap_cases.svh"
   `include "tb_cases.svh"
 
   // Run one case and report
@@ -356,7 +358,9 @@ module tb_top;
       end
     join_none
 
+    caps_start();
     run_case(test_name);
+    caps_final_checks();
     model.finish();
     report_and_finish();
   end

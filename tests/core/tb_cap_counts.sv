@@ -498,7 +498,7 @@ module tb_cap_counts;
       arrive_percent = $urandom_range(90, 30);
       for (int k = 0; k < 200; k++) begin
         if ($urandom_range(40) == 0) begin
-          int e = $urandom_range(ENTRIES - 1);
+          automatic int e = $urandom_range(ENTRIES - 1);
           write_entry(e, copy_now.valid[e], copy_now.id[e], $urandom_range(5), copy_now.on[e]);
         end
         if ($urandom_range(400) == 0) purge = 1'b1;
