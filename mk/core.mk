@@ -3,7 +3,7 @@ CORE_DIR   := $(BUILD)/core
 CORE_UNITS := decode_queues cpl_arbiter regfile
 CORE_OOC   := decode_queues cpl_arbiter
 CORE_SRC   := rtl/pkg/bridge_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/core/*.sv rtl/reg/*.sv))
-CORE_TESTS := tb_decode tb_regfile tb_arbiter
+CORE_TESTS := tb_decode tb_regfile tb_arbiter tb_cap_counts
 CORE_TOP_READY := $(and $(wildcard rtl/bridge_top.sv),$(wildcard rtl/io/bridge_io.sv),$(wildcard rtl/link/link_layer.sv),$(wildcard rtl/cpl/cpl_port.sv))
 
 # Whole design with every package ahead of its users, and every unit's waivers

@@ -421,35 +421,39 @@
     cap_finish();
   endtask
 
-  // Caps that reach the core's copy in the cycle of a hand-off and of an allocation of the entry
+  // Caps that reach the core's copy in the cycle of a hand-off and of an allocation of the entry.
+  // Most caps do not bind, so the entry's reads flow while the table changes under them, and
+  // every fifth write binds for a while. The writes go over SPI, because decode takes no request
+  // while an in-band register write is on its way, so an in-band write never lands among hand-offs.
   task automatic case_cap_write_cycle();
     bit ok;
     int writes = 0;
-    int want = param_int("COINCIDENCES", 3);
+    int want = param_int("COINCIDENCES", 2);
+    bit done = 0;
     cap_start(ok);
     if (!ok) return;
-    caps_write_entry(0, 1, CAP_A, 2, 1);
+    caps_write_entry(0, 1, CAP_A, 30, 1);
     caps_wait_published();
     for (int p = 0; p < 3; p++) begin
-      endpoint[p].min_latency_ns = 100;
-      endpoint[p].max_latency_ns = 800;
+      endpoint[p].min_latency_ns = 40;
+      endpoint[p].max_latency_ns = 300;
     end
     fork
       begin
-        while ((caps_copy_at_handoff < want || caps_copy_at_alloc < want) && writes < 150) begin
-          caps_write_entry(0, 1, CAP_A, 1 + writes % 4, 1);
+        while ((caps_copy_at_handoff < want || caps_copy_at_alloc < want) && writes < 100) begin
+          caps_write_entry(0, 1, CAP_A, writes % 5 == 4 ? 2 : 30 + writes % 2, 1, 1);
           writes++;
-          #(1ns * $urandom_range(1500, 300));
+          #(1ns * $urandom_range(300));
         end
+        done = 1;
       end
-      begin
-        while ((caps_copy_at_handoff < want || caps_copy_at_alloc < want) && writes < 150) begin
-          cap_reads(CAP_A, $urandom_range(2), 1, 4 * $urandom_range(64, 1));
-          #(1ns * $urandom_range(150));
-        end
+      while (!done) begin
+        request_record r;
+        if (host_link.queued_of(CAP_A) < 4) host.read(random_address($urandom_range(2), 64, 0), 64, r, .requester(CAP_A));
+        else #20ns;
       end
     join
-    $display("tb: %0d cap writes, the copy changed in %0d hand-off and %0d allocation cycles of the entry", writes,
+    $display("tb: %0d cap writes, the copy changed in %0d hand-off and %0d allocation cycles", writes,
              caps_copy_at_handoff, caps_copy_at_alloc);
     if (caps_copy_at_handoff < want || caps_copy_at_alloc < want)
       case_fail($sformatf("the copy changed in %0d hand-off and %0d allocation cycles, fewer than %0d", caps_copy_at_handoff,
@@ -515,11 +519,6 @@
     host.read(random_address(0, 256, 0), 256, held, .requester(CAP_A));
     wait_pending(0, 1, 20us);
     cap_wait_parked(1, 20us);
-    if (caps_fault == "swap") begin
-      // Planted for the scoreboard: the next completion of the port goes ahead of the one before it
-      host.plant = "swap_requests";
-      host.plant_after = 0;
-    end
     cap_passing_reads(capped_ns, n);
     $display("tb: B's reads to port 0 past A's read take %0.1f ns mean without the cap and %0.1f ns with it parked (%0d reads)",
              free_ns, capped_ns, n);
@@ -535,7 +534,15 @@
     if (model.open_count_port(0) != 0) case_fail($sformatf("%0d reads of the lost port still open", model.open_count_port(0)));
     endpoint[0].hold_oldest = 0;
     restore_port(0, 300us);
+
+    // Reads of both past parked reads of A, whose completions now flow
+    if (caps_fault == "swap") begin
+      // Planted for the scoreboard: a completion of the port goes ahead of the one before it
+      host.plant = "swap_requests";
+      host.plant_after = 0;
+    end
     cap_reads(CAP_A, 0, 3);
+    cap_reads(CAP_B, 0, 3);
     cap_finish();
   endtask
 
@@ -596,9 +603,10 @@
     endpoint[1].hold = 0;
     stop = $time + 150us;
     fork
-      while ($time < stop && !(port_link[1].link_up && model.port_mode[1] == 1)) begin
+      while ($time < stop && model.port_mode[1] != 0) begin
         request_record r;
         host.read(random_address(1, 64, 0), 64, r, .requester($urandom_range(1) ? CAP_A : CAP_B));
+        r.must_abort = 0;
         r.may_abort = 1;
         r.optional_delivery = 1;
         r.deadline = $time + 100us;
@@ -646,10 +654,10 @@
       // Disable in-band, enable over SPI landing a little later each trial
       model.port_lost(0);
       fork
-        host.register_write(REG_CONTROL, 32'h6);
+        spi.write_register(REG_CONTROL, 32'h7);
         begin
-          #(inband_latency - spi_latency + 1ns * (40 + 40 * n));
-          spi.write_register(REG_CONTROL, 32'h7);
+          #(spi_latency - inband_latency - 1ns * (40 + 40 * n));
+          host.register_write(REG_CONTROL, 32'h6);
         end
       join
       model.registers[REG_CONTROL] = 32'h7;

@@ -262,6 +262,7 @@ package tb_pkg;
       end
       else if (plant == "swap_requests") begin
         if (d[30]) begin
+          $display("[%0t] PLANTED: holding the last completion of rid 0x%04h tag 0x%02h", $time, d[63:48], d[71:64]);
           plant_held = t;
           plant_held_at = $time;
           return;
