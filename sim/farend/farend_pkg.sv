@@ -159,6 +159,8 @@ package farend_pkg;
     bit               tx_random_mask = 1'b0;
     int               tx_mask_headers = 0;
     int unsigned      packed_count = 0;
+    bit               np_in_turn = 1'b0;
+    bit [15:0]        last_np_requester = '0;
 
     // Queues towards and from the testbench
     local tlp_item    send_queue[$];
@@ -707,12 +709,37 @@ package farend_pkg;
       return -1;
     endfunction
 
+    // With np_in_turn, the next non-posted request goes to the requester after the last one served,
+    // in ID order, among the requests that no posted request is queued ahead of, and posted
+    // requests pass non-posted ones that wait for a credit
+    local function int in_turn(int k);
+      int best = -1;
+      int wrap = -1;
+      if (!np_in_turn || send_queue[k].tclass != 1) return k;
+      for (int i = k; i < send_queue.size(); i++) begin
+        bit [15:0] id;
+        if (send_queue[i].tclass == 0) break;
+        if (send_queue[i].tclass != 1 || withheld(send_queue[i])) continue;
+        id = send_queue[i].dw[2][31:16];
+        if (id > last_np_requester && (best < 0 || id < send_queue[best].dw[2][31:16])) best = i;
+        if (wrap < 0 || id < send_queue[wrap].dw[2][31:16]) wrap = i;
+      end
+      best = best >= 0 ? best : wrap >= 0 ? wrap : k;
+
+      // A posted request behind may pass a non-posted one that waits for a credit
+      if (!credit_ok(1))
+        for (int i = k + 1; i < send_queue.size(); i++)
+          if (send_queue[i].tclass == 0) return i;
+      return best;
+    endfunction
+
     local function farend_frame pack_frame();
       farend_frame record;
       int words = 2;
       int k;
       if (send_queue.size() == 0 || retry.size() >= RETRY_FRAMES) return null;
       k = next_sendable(0);
+      if (k >= 0) k = in_turn(k);
       if (k < 0 || !credit_ok(send_queue[k].tclass)) return null;
       record = new();
       record.seq = next_seq;
@@ -721,11 +748,13 @@ package farend_pkg;
         tlp_item t = send_queue[k];
         send_queue.delete(k);
         if (t.tclass < 2) consumed[t.tclass]++;
+        if (t.tclass == 1) last_np_requester = t.dw[2][31:16];
         if (t.wire_order == 0) t.wire_order = ++packed_count;
         sent_by_class[t.tclass]++;
         words += t.dw.size();
         record.tlps.push_back(t);
         k = next_sendable(k);
+        if (k >= 0) k = in_turn(k);
       end
       next_seq++;
       retry.push_back(record);

@@ -53,6 +53,7 @@
     bring_up(ok);
     if (!ok) return;
     host.register_requester = CAP_REGISTERS;
+    host_link.np_in_turn = 1;
   endtask
 
   task automatic cap_reads(int requester, int p, int count, int bytes = 256, int gap_ns = 0);
@@ -856,7 +857,16 @@
       end
     join
     cap_wait_generators();
-    drain(400us);
+    cap_drain_to_parked(400us);
+  endtask
+
+  // Every request answered but those parked on purpose, which stay open
+  task automatic cap_drain_to_parked(time limit);
+    time stop = $time + limit;
+    while ((model.open_count() > cap_parked_now() || model.posted_pending() != 0) && $time < stop) #100ns;
+    if (model.open_count() > cap_parked_now())
+      case_fail($sformatf("%0d requests still open after %0t, %0d of them parked", model.open_count(), limit,
+                          cap_parked_now()));
   endtask
 
   function automatic void cap_report(string phase, rate_meter meter, bit [15:0] requesters[$]);
