@@ -424,7 +424,7 @@
 
   // Caps that reach the core's copy in the cycle of a hand-off and of an allocation of the entry.
   // Most caps do not bind, so the entry's reads flow while the table changes under them, and
-  // every fifth write binds for a while. The writes go over SPI, because decode takes no request
+  // every tenth write binds for a while. The writes go over SPI, because decode takes no request
   // while an in-band register write is on its way, so an in-band write never lands among hand-offs.
   task automatic case_cap_write_cycle();
     bit ok;
@@ -441,8 +441,8 @@
     end
     fork
       begin
-        while ((caps_copy_at_handoff < want || caps_copy_at_alloc < want) && writes < 100) begin
-          caps_write_entry(0, 1, CAP_A, writes % 5 == 4 ? 2 : 30 + writes % 2, 1, 1);
+        while ((caps_copy_at_handoff < want || caps_copy_at_alloc < want) && writes < 200) begin
+          caps_write_entry(0, 1, CAP_A, writes % 10 == 9 ? 2 : 30 + writes % 2, 1, 1);
           writes++;
           #(1ns * $urandom_range(300));
         end
@@ -719,14 +719,14 @@
   endtask
 
   // Bit errors on control frames that carry a change of the mask: the control frame after the
-  // resync run brings the host's copy level with the bridge's mask within L_hold
+  // resync run brings the host's copy level with the bridge's mask within L_hold. Each round
+  // turns cap on of a cap of 0 on or off, one change of the mask, and spoils its control frame.
   task automatic case_cap_mask_crc();
     bit ok;
     int rounds = param_int("ROUNDS", 8);
     int checked = 0;
     cap_start(ok);
     if (!ok) return;
-    caps_write_entry(0, 1, CAP_A, 1, 1);
     caps_hold_ever = 1;
     caps_hold_control(1);
     caps_wait_published();
@@ -735,10 +735,7 @@
       time resync_end;
       time stop = $time + 30us;
       host_link.rx_corrupt_mask_controls = 1;
-      fork
-        cap_reads(CAP_A, n % 3, 2, 128);
-        cap_reads(CAP_B, (n + 1) % 3, 2, 128);
-      join
+      caps_write_entry(0, 1, CAP_A, 0, n % 2 == 0);
       while (host_link.rx_mask_controls_corrupted == corrupted && $time < stop) #50ns;
       if (host_link.rx_mask_controls_corrupted == corrupted) begin
         case_fail($sformatf("round %0d: no control frame with a change of the mask reached the host", n));
@@ -754,11 +751,13 @@
           case_fail($sformatf("round %0d: host holds mask 0x%03h %0t after the resync run, the bridge sends 0x%03h", n,
                               host_link.rx_hold_mask, L_HOLD, caps_mask_sent));
       end
+      cap_reads(CAP_B, n % 3, 2, 128);
       host.wait_idle(40us, ok);
     end
     $display("tb: %0d control frames with a mask change spoiled, %0d checked after their resync run",
              host_link.rx_mask_controls_corrupted, checked);
-    if (checked == 0) case_fail("no resync run was followed by a steady mask");
+    if (checked < rounds / 2) case_fail($sformatf("only %0d of %0d resync runs were followed by a steady mask", checked, rounds));
+    caps_write_entry(0, 0, CAP_A, 0, 0);
     caps_hold_control(0);
     cap_finish();
   endtask

@@ -7,15 +7,9 @@
   // The pool's pick hands a read to its port, or with the caps parks it
   `define TB_POOL dut.u_decode.u_np_pool
 `ifdef TB_CAPS_RTL
-  `define TB_POOL_HANDOFF `TB_POOL.take
-  `define TB_POOL_INDEX   `TB_POOL.pick_index
-  `define TB_POOL_PARK    (`TB_POOL.pick_valid && `TB_POOL.pick_parks)
   `define TB_CAPS_ROOM(s)  dut.u_decode.cap_room[s]
   `define TB_STAGE_MARK(p) dut.g_port[p].u_cpl.u_tracker.stage_mark
 `else
-  `define TB_POOL_HANDOFF `TB_POOL.pick_valid
-  `define TB_POOL_INDEX   `TB_POOL.order_head[`TB_POOL.pick]
-  `define TB_POOL_PARK    1'b0
   `define TB_STAGE_MARK(p) 1'b0
 `endif
   `define TB_MERGE(p)   dut.g_port[p].u_cpl.u_merge
@@ -301,10 +295,10 @@
     if (r.slot < 0 || r.handoff_index < 0) return;
 
     // Reads of the entry that hold a tag, the new one included, within the largest cap since
-    // two cycles before this read's hand-off
+    // two cycles before the pool decided on this read, a cycle before it reached the load register
     begin
       int holders = caps_count_at(r.slot, caps_cycle, 1, caps_cycle);
-      int bound = caps_max_cap(r.slot, r.handoff_cycle - 2, caps_cycle);
+      int bound = caps_max_cap(r.slot, r.handoff_cycle - 3, caps_cycle);
       caps_alloc_checks++;
       if (caps_table_at(caps_cycle) != null && caps_table_at(caps_cycle).from == caps_cycle) caps_copy_at_alloc++;
       if (bound >= 0) begin
@@ -317,66 +311,92 @@
     end
   endfunction
 
-  // The pick of this cycle
+  // The pool's decisions of this cycle. A head is handed off in the cycle of its pick and a
+  // parked read two cycles after its port's pick, once chosen as the oldest with room, and either
+  // reaches the load register, where the counts take it, one cycle later.
+  function automatic request_record caps_pool_record(int index);
+    bit [127:0] d = `TB_POOL.mem[index];
+    return caps_record(d[95:80], d[103:96]);
+  endfunction
+
+  function automatic void caps_parked_list(int except, output request_record parked_now[$]);
+    parked_now.delete();
+`ifdef TB_CAPS_RTL
+    for (int i = 0; i < 8; i++)
+      if (`TB_POOL.used[i] && `TB_POOL.parked[i] && i != except) begin
+        request_record e = caps_pool_record(i);
+        if (e != null) parked_now.push_back(e);
+      end
+`endif
+  endfunction
+
   function automatic void caps_pick();
-    bit handoff = `TB_POOL_HANDOFF;
-    bit park = `TB_POOL_PARK;
-    int index;
-    int p;
-    bit [127:0] desc;
-    request_record r;
+`ifdef TB_CAPS_RTL
+    if (`TB_POOL.head_take) caps_passing(int'(`TB_POOL.pick), int'(`TB_POOL.order_head[`TB_POOL.pick]), 0);
+    if (`TB_POOL.chosen_take) caps_passing(int'(`TB_POOL.choose_port), int'(`TB_POOL.chosen_index), 1);
+    if (`TB_POOL.pick_valid && `TB_POOL.pick_parks) caps_park(int'(`TB_POOL.pick), int'(`TB_POOL.order_head[`TB_POOL.pick]));
+    if (`TB_POOL.take)
+      caps_handoff(int'(`TB_POOL.load_port), int'(`TB_POOL.load_index), int'(`TB_POOL.load_slot), `TB_POOL.load_mark);
+`else
+    if (`TB_POOL.pick_valid) caps_handoff(int'(`TB_POOL.pick), int'(`TB_POOL.order_head[`TB_POOL.pick]), -1, 0);
+`endif
+  endfunction
+
+  // A parked read of the port whose count has room goes before any later read of the port
+  function automatic void caps_passing(int p, int index, bit parked_path);
+`ifdef TB_CAPS_RTL
+    request_record r = caps_pool_record(index);
+    if (r == null) return;
+    for (int i = 0; i < 8; i++)
+      if (`TB_POOL.used[i] && `TB_POOL.parked[i] && i != index && int'(`TB_POOL.owner[i]) == p) begin
+        request_record e = caps_pool_record(i);
+        bit ready = `TB_CAPS_ROOM(caps_expected_slot[i]) || `TB_POOL.down_q[p] || caps_fault == "parked_room";
+        if (e != null && ready && (!parked_path || e.wired_before(r)))
+          caps_fail($sformatf("%s chosen for port %0d ahead of the parked read %s, whose count has room", r.describe(),
+                              p, e.describe()));
+      end
+`endif
+  endfunction
+
+  function automatic void caps_park(int p, int index);
+    request_record r = caps_pool_record(index);
     request_record parked_now[$];
-    if (!handoff && !park) return;
-    index = int'(`TB_POOL_INDEX);
-    p = int'(`TB_POOL.pick);
-    desc = `TB_POOL.mem[index];
-    r = caps_record(desc[95:80], desc[103:96]);
     if (r == null) begin
-      if (!caps_near_flush())
-        caps_fail($sformatf("pool %s a read to port %0d that the testbench does not hold (desc %032h)",
-                            handoff ? "handed" : "parked", p, desc));
+      if (!caps_near_flush()) caps_fail($sformatf("pool parked a read for port %0d that the testbench does not hold", p));
       return;
     end
 `ifdef TB_CAPS_RTL
-    for (int i = 0; i < 8; i++)
-      if (`TB_POOL.used[i] && `TB_POOL.parked[i] && i != index) begin
-        bit [127:0] d = `TB_POOL.mem[i];
-        request_record e = caps_record(d[95:80], d[103:96]);
-        if (e != null) parked_now.push_back(e);
-      end
-    begin
-      int slot = int'(`TB_POOL.slot[index]);
-      bit mark = `TB_POOL.down_q[p];
+    if (`TB_POOL.down_q[p]) caps_fail($sformatf("read %s parked for port %0d, which decode sees down", r.describe(), p));
+`endif
+    if (r.parked) caps_fail($sformatf("%s parked a second time", r.describe()));
+    if (r.slot < 0) r.slot = caps_expected_slot[index];
+    r.parked = 1;
+    r.parks++;
+    caps_parks++;
+    if (r.slot >= 0) caps_parks_by_slot[r.slot]++;
+    caps_park_cycles = '{caps_park_cycles[1], caps_park_cycles[2], caps_cycle};
+    if (caps_park_cycles[0] == caps_cycle - 2 && caps_park_cycles[1] == caps_cycle - 1) caps_consecutive_parks++;
+    model.parked(p, r);
+    caps_parked_list(-1, parked_now);
+    if (parked_now.size() + 1 > caps_max_parked) caps_max_parked = parked_now.size() + 1;
+  endfunction
+
+  // The read in the load register, decided on in the cycle before
+  function automatic void caps_handoff(int p, int index, int slot, bit mark);
+    request_record r = caps_pool_record(index);
+    request_record parked_now[$];
+    if (r == null) begin
+      if (!caps_near_flush())
+        caps_fail($sformatf("pool handed a read to port %0d that the testbench does not hold (entry %0d)", p, index));
+      return;
+    end
+    if (slot >= 0) begin
       if (r.slot < 0) r.slot = slot;
       else if (r.slot != slot)
-        caps_fail($sformatf("%s carries slot %0d at the pick, matched to %0d", r.describe(), slot, r.slot));
-      r.marked = mark;
-      if (park) begin
-        if (mark) caps_fail($sformatf("marked read %s parked", r.describe()));
-        if (!r.parked) begin
-          r.parked = 1;
-          r.parks++;
-          caps_parks++;
-          caps_parks_by_slot[slot]++;
-          caps_park_cycles = '{caps_park_cycles[1], caps_park_cycles[2], caps_cycle};
-          if (caps_park_cycles[0] == caps_cycle - 2 && caps_park_cycles[1] == caps_cycle - 1) caps_consecutive_parks++;
-        end
-        else caps_fail($sformatf("%s parked a second time", r.describe()));
-        model.parked(p, r);
-        if (parked_now.size() + 1 > caps_max_parked) caps_max_parked = parked_now.size() + 1;
-        return;
-      end
-
-      // A parked read of the port with room goes before any later read of it
-      foreach (parked_now[k]) begin
-        request_record e = parked_now[k];
-        if (e.target == p && (`TB_CAPS_ROOM(e.slot) || `TB_POOL.down_q[p] || caps_fault == "parked_room") &&
-            (!r.parked || e.wired_before(r)))
-          caps_fail($sformatf("%s handed to port %0d ahead of the parked read %s, whose count has room", r.describe(),
-                              p, e.describe()));
-      end
+        caps_fail($sformatf("%s carries slot %0d at the hand-off, matched to %0d", r.describe(), slot, r.slot));
     end
-`endif
+    r.marked = mark;
+    caps_parked_list(index, parked_now);
     model.handoff(p, r, parked_now, caps_cycle);
     r.handed_at = $time;
     caps_handoffs++;
@@ -389,11 +409,12 @@
     end
 
     // The count after the hand-off within the cap that the core's copy held two cycles before
+    // the pool decided on it
     begin
-      caps_table older = caps_table_at(caps_cycle - 2);
+      caps_table older = caps_table_at(caps_cycle - 3);
       int count = caps_count_at(r.slot, caps_cycle + 1);
       if (count > caps_max_count[r.slot]) caps_max_count[r.slot] = count;
-      if (caps_table_at(caps_cycle) != null && caps_table_at(caps_cycle).from >= caps_cycle - 1) caps_copy_at_handoff++;
+      if (caps_table_at(caps_cycle - 1) != null && caps_table_at(caps_cycle - 1).from >= caps_cycle - 2) caps_copy_at_handoff++;
       if (older != null && older.on[r.slot]) begin
         int cap = older.cap[r.slot] - (caps_fault == "handoff_bound" ? 1 : 0);
         caps_bound_checks++;

@@ -148,6 +148,7 @@ module tb_cap_counts;
   // Registered outputs of this cycle against the specification. The history's newest value is
   // the copy of the last cycle, which decode's register now holds.
   int prior_count[SLOTS];
+  bit [SLOTS-1:0] prior_full;
   bit [SLOTS-1:0] prior_parked;
 
   function automatic void check_outputs();
@@ -173,17 +174,18 @@ module tb_cap_counts;
                            room[s], want_room, want_count, older.cap[s], older.on[s]));
         return;
       end
-      // Hold from the last cycle's count and parked reads, registered once more
-      want_hold = (s == UNLISTED || older.valid[s % ENTRIES]) && older.on[s] &&
-                  (prior_count[s] >= int'(older.cap[s]) || prior_parked[s]);
+      // Hold from the last cycle's count, as its room flag saw it, and parked reads, registered
+      // once more
+      want_hold = (s == UNLISTED || older.valid[s % ENTRIES]) && older.on[s] && (prior_full[s] || prior_parked[s]);
       if (fault == "hold" && s == 0) want_hold = !want_hold;
       if (hold[s] !== want_hold) begin
-        check(0, $sformatf("cycle %0d: hold %0d is %0d, expected %0d (count %0d, cap %0d, on %0d, valid %0d, parked %0d)",
-                           cycle, s, hold[s], want_hold, prior_count[s], older.cap[s], older.on[s],
-                           older.valid[s % ENTRIES], prior_parked[s]));
+        check(0, $sformatf("cycle %0d: hold %0d is %0d, expected %0d (at its cap %0d, cap on %0d, valid %0d, parked %0d)",
+                           cycle, s, hold[s], want_hold, prior_full[s], older.on[s], older.valid[s % ENTRIES],
+                           prior_parked[s]));
         return;
       end
       if (hold[s]) hold_seen++;
+      prior_full[s] = older.on[s] && live(s) >= int'(older.cap[s]);
       if (!room[s]) room_low_seen++;
     end
     passed++;
@@ -355,6 +357,7 @@ module tb_cap_counts;
       prior_parked[s] = 0;
     end
     bounds.delete();
+    prior_full = '0;
     #20ns;
     @(negedge clk);
     rst_n = 1'b1;
