@@ -1028,13 +1028,19 @@
     bit ok;
     bit [15:0] ids[$] = '{CAP_A, CAP_B, CAP_C, CAP_D, CAP_E, 16'h0A00, 16'h0B00};
     int rounds = param_int("ROUNDS", 12);
+    int caps[5];
+    bit hold[5];
     cap_start(ok);
     if (!ok) return;
     caps_hold_ever = 1;
     for (int round = 0; round < rounds; round++) begin
       string event_name = "none";
       if (round % 3 == 0) begin
-        for (int e = 0; e < 5; e++) caps_write_entry(e, 1, ids[e], $urandom_range(4), $urandom_range(3) != 0);
+        for (int e = 0; e < 5; e++) begin
+          caps[e] = $urandom_range(4);
+          hold[e] = $urandom_range(3) != 0;
+          caps_write_entry(e, 1, ids[e], caps[e], hold[e]);
+        end
         caps_write_unlisted(1 + $urandom_range(2), 1);
         caps_hold_control($urandom_range(1));
         caps_wait_published();
@@ -1079,6 +1085,14 @@
         endpoint[p].byte_count_faults = 0;
         endpoint[p].status_faults = 0;
       end
+
+      // Reads at a cap of 0 wait for good, so those caps are lifted to 1 for the drain
+      for (int e = 0; e < 5; e++)
+        if (caps[e] == 0) begin
+          caps[e] = 1;
+          caps_write_entry(e, 1, ids[e], 1, hold[e]);
+        end
+      caps_wait_published();
       drain(400us);
       #2us;
       caps_expect_counts($sformatf("idle after round %0d (%s)", round, event_name), 1);

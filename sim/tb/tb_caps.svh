@@ -467,8 +467,8 @@
       caps_mask_pending = 0;
       caps_mask_skipped++;
     end
-    if (caps_mask_pending && host_link.rx_hold_mask == caps_mask_sent && host_link.rx_controls.size() != 0 &&
-        host_link.rx_controls[host_link.rx_controls.size() - 1].at >= caps_mask_changed_at) begin
+    // A change undone before the next frame boundary sends nothing, and the host already holds it
+    if (caps_mask_pending && host_link.rx_hold_mask == caps_mask_sent) begin
       caps_mask_pending = 0;
       caps_mask_checks++;
     end
@@ -580,10 +580,34 @@
 `endif
   endtask
 
+  // Nothing waits at the host, and every request that went onto the wire has been answered. The
+  // model does not count as owed the reads that the host still held at an upstream flush, but
+  // they go out after it and are counted like any other.
+  function automatic bit caps_bridge_idle();
+    if (host_link.queued() != 0) return 0;
+    if (caps_on && caps_live.size() != 0) return 0;
+    foreach (model.open_requests[k])
+      if (model.open_requests[k].host_item != null && model.open_requests[k].host_item.wire_order != 0) return 0;
+    return 1;
+  endfunction
+
   // Every live count register against the testbench's count, on a quiet bridge
   task automatic caps_expect_counts(string when, bit expect_zero = 0);
     int offsets[$];
     bit [31:0] values[$];
+`ifndef TB_NETLIST
+    if (expect_zero && caps_on) begin
+      time stop = $time + 1ms;
+      while (!caps_bridge_idle() && $time < stop) #200ns;
+      if (host_link.queued() != 0)
+        case_fail($sformatf("%s: %0d requests still wait at the host after 1 ms, host mask 0x%03h, bridge mask 0x%03h",
+                            when, host_link.queued(), host_link.rx_hold_mask, caps_mask_sent));
+      else if (caps_live.size() != 0)
+        case_fail($sformatf("%s: %0d reads handed off have not ended, the first %s", when, caps_live.size(),
+                            caps_live.at(0).describe()));
+      #1us;
+    end
+`endif
     for (int e = 0; e < 8; e++) offsets.push_back(REG_REQ_COUNT + REG_REQ_STRIDE * e);
     offsets.push_back(REG_UNLISTED_COUNT);
     check_read_many(offsets, values);
@@ -593,7 +617,7 @@
       if (caps_fault == "count" && s == 0) want++;
       if (values[s][31:8] != 0 || int'(values[s][7:0]) != want)
         case_fail($sformatf("%s: count register of slot %0d reads 0x%08h, the testbench counts %0d", when, s,
-                            values[s], want));
+                            values[s], caps_count_at(s, caps_cycle)));
     end
   endtask
 
