@@ -53,7 +53,7 @@
     bring_up(ok);
     if (!ok) return;
     host.register_requester = CAP_REGISTERS;
-    host_link.np_in_turn = 1;
+    host_link.np_in_turn = param_int("NP_IN_TURN", 1) != 0;
   endtask
 
   task automatic cap_reads(int requester, int p, int count, int bytes = 256, int gap_ns = 0);
@@ -995,14 +995,16 @@
     caps_hold_control(0);
   endtask
 
-  // Four requesters each capped at their share of the promised mix still carry 3.0 Gb/s each way
+  // Four requesters each capped at their share of the promised mix still carry 3.0 Gb/s each way.
+  // The traffic is that of tb_rate_full, its reads spread over the four requesters at random.
   task automatic case_cap_share();
     bit ok;
     rate_meter meter;
     bit [15:0] ids[$] = '{CAP_A, CAP_B, CAP_C, CAP_D};
-    int depths[$] = '{4, 4, 4, 4};
-    bit reads_only[$] = '{0, 0, 0, 0};
     int share = param_int("CAP", 9);
+    time warmup = 1us * param_int("WARMUP_US", 50);
+    time duration = 1us * param_int("DURATION_US", 200);
+    time start;
     cap_start(ok);
     if (!ok) return;
     for (int p = 0; p < 3; p++) begin
@@ -1014,7 +1016,19 @@
     caps_hold_ever = 1;
     caps_hold_control(1);
     caps_wait_published();
-    cap_window(ids, depths, reads_only, meter);
+    host.requester_ids = ids;
+    start = $time;
+    meter = new(start + warmup, start + warmup + duration);
+    host.meter = meter;
+    for (int p = 0; p < 3; p++) endpoint[p].meter = meter;
+    fork
+      rate_traffic(512, "dword", start + warmup + duration);
+      begin
+        #(warmup);
+        cap_sample(duration);
+      end
+    join
+    drain(400us);
     cap_report($sformatf("four requesters capped at %0d", share), meter, ids);
     for (int s = 0; s < 4; s++) $display("RATE slot %0d: most counted %0d, %0d parks", s, caps_max_count[s], caps_parks_by_slot[s]);
     if (meter.write_gbps() < 3.0) case_fail($sformatf("writes %0.3f Gb/s below 3.0", meter.write_gbps()));
