@@ -428,24 +428,36 @@ module decode_queues
 
   // Working copy. A register write is applied as decode takes its data beat.
   // An abort clears frame_writes, so the cycle in which the queues roll back
-  // reloads the copy from the committed one.
+  // reloads the copy from the committed one. Settled and follow are registered
+  // from the next counts, which keeps the copy's enables a LUT or two from registers.
+  logic [4:0] frame_writes_next;
+  logic [5:0] settling_next;
+
   assign write_take = state == S_BWDATA && beat_pop && beat.eop;
-  assign settled    = settling == 6'd0;
-  assign follow     = settled && frame_writes == 5'd0;
+
+  always_comb begin
+    frame_writes_next = frame_writes;
+    if (end_reached)     frame_writes_next = '0;
+    else if (write_take) frame_writes_next = frame_writes + 5'd1;
+
+    settling_next = settling + (apply_commit ? {1'b0, frame_writes} : 6'd0) - {5'd0, write_done};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       working      <= WINDOW_CONFIG_RESET;
       frame_writes <= '0;
       settling     <= '0;
+      settled      <= 1'b1;
+      follow       <= 1'b1;
     end else begin
       if (write_take)  working <= apply_window_write(working, desc_lo[12:2], beat.data[31:0]);
       else if (follow) working <= committed_in;
 
-      if (end_reached)     frame_writes <= '0;
-      else if (write_take) frame_writes <= frame_writes + 5'd1;
-
-      settling <= settling + (apply_commit ? {1'b0, frame_writes} : 6'd0) - {5'd0, write_done};
+      frame_writes <= frame_writes_next;
+      settling     <= settling_next;
+      settled      <= settling_next == 6'd0;
+      follow       <= settling_next == 6'd0 && frame_writes_next == 5'd0;
     end
   end
 
@@ -922,6 +934,9 @@ module decode_queues
     else $error("decode_queues: commit inside a TLP");
   assert property (@(posedge clk) disable iff (!rst_n) !(write_done && settling == 6'd0))
     else $error("decode_queues: register write done that no commit counted");
+  assert property (@(posedge clk) disable iff (!rst_n) settled == (settling == 6'd0) &&
+                                                      follow == (settled && frame_writes == 5'd0))
+    else $error("decode_queues: registered settled or follow differs from the counts");
   assert property (@(posedge clk) disable iff (!rst_n) queue_rollback && settled |=> working == committed)
     else $error("decode_queues: working copy differs from the committed copy after an abort");
 `endif

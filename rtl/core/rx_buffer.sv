@@ -46,7 +46,7 @@ module rx_buffer
   logic               valid_q, commit_q, abort_q;
   logic [STAMP_W-1:0] stamp_q;
 
-  logic [AW:0] wr_ptr, frame_ptr, rd_ptr, read_count;
+  logic [AW:0] wr_ptr, frame_ptr, rd_ptr, read_count, read_next;
   logic [AW:0] wr_after;
   logic        frame_overflow, full, write, frame_bad, frame_written, reader_inside_q;
   logic        finish_commit, finish_abort, reader_inside, fetch;
@@ -162,9 +162,13 @@ module rx_buffer
     if (!rst_n) begin
       rd_ptr     <= '0;
       read_count <= '0;
+      read_next  <= (AW+1)'(1);
     end else begin
       if (fetch) rd_ptr <= rd_ptr + 1'b1;
-      if (beat_done) read_count <= read_count + 1'b1;
+      if (beat_done) begin
+        read_count <= read_next;
+        read_next  <= read_next + 1'b1;
+      end
     end
   end
 
@@ -198,9 +202,31 @@ module rx_buffer
     end
   end
 
-  assign end_commit  = marker_reg[0];
-  assign end_stamp   = marker_reg[STAMP_W+AW+1 -: STAMP_W];
-  assign end_reached = end_known && (read_count == marker_reg[AW+1:1]);
+  assign end_commit = marker_reg[0];
+  assign end_stamp  = marker_reg[STAMP_W+AW+1 -: STAMP_W];
+
+  // Frame end reached, registered from the next count and marker because decode's
+  // pop, its tallies and the enables of its working copy all hang on it. The count
+  // and the count plus one are both compared, and the beat done picks between them last.
+  logic [AW:0] end_position, head_position;
+  logic        reached_next;
+
+  assign end_position  = marker_reg[AW+1:1];
+  assign head_position = marker_head[AW+1:1];
+
+  always_comb begin
+    if (marker_load)
+      reached_next = beat_done ? read_next == head_position : read_count == head_position;
+    else if (end_pop)
+      reached_next = 1'b0;
+    else
+      reached_next = end_known && (beat_done ? read_next == end_position : read_count == end_position);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) end_reached <= 1'b0;
+    else        end_reached <= reached_next;
+  end
 
   assign empty = (wr_ptr == frame_ptr) && (rd_ptr == wr_ptr) && reader_empty && !end_known && !marker_valid &&
                  !valid_q && !commit_q && !abort_q;
@@ -208,6 +234,10 @@ module rx_buffer
 `ifndef SYNTHESIS
   assert property (@(posedge clk) !(marker_push && marker_full))
     else $error("rx_buffer: frame-end queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) end_reached == (end_known && read_count == end_position))
+    else $error("rx_buffer: registered frame end differs from the count");
+  assert property (@(posedge clk) disable iff (!rst_n) read_next == read_count + 1'b1)
+    else $error("rx_buffer: read count pair out of step");
 `endif
 
 endmodule
