@@ -576,7 +576,8 @@ module decode_queues
   // registered entry, and counted when the pool hands it off.
   logic                 cap_take, hold_enable_unused;
   logic [3:0]           cap_take_slot, cap_match_slot;
-  logic [CAP_SLOTS-1:0] cap_room, cap_parked;
+  logic [CAP_SLOTS-1:0] cap_match_hot;
+  logic [CAP_SLOTS-1:0] cap_room, cap_room_ahead, cap_parked;
 
   assign hold_enable_unused = caps.hold_enable;
 
@@ -590,12 +591,14 @@ module decode_queues
     .cap_on      (caps.cap_on),
     .match_id    (np_slot_entry[95:80]),
     .match_slot  (cap_match_slot),
+    .match_hot   (cap_match_hot),
     .take        (cap_take),
     .take_slot   (cap_take_slot),
     .end_valid   (end_valid),
     .end_slot    (end_slot),
     .parked      (cap_parked),
     .room        (cap_room),
+    .room_ahead  (cap_room_ahead),
     .hold        (hold_mask),
     .count       (cap_count)
   );
@@ -607,6 +610,7 @@ module decode_queues
     .write_port     (np_slot_port),
     .write_entry    (np_slot_entry),
     .write_slot     (cap_match_slot),
+    .write_hot      (cap_match_hot),
     .frame_commit   (queue_commit),
     .frame_rollback (queue_rollback),
     .frame_stamp    (frame_stamp),
@@ -616,6 +620,7 @@ module decode_queues
     .port_down      (~port_up),
     .cap_on         (caps.cap_on),
     .room           (cap_room),
+    .room_ahead     (cap_room_ahead),
     .take           (cap_take),
     .take_slot      (cap_take_slot),
     .park           (ev_cap_held),

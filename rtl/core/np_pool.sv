@@ -25,6 +25,7 @@ module np_pool
   input  logic [1:0]                        write_port,
   input  logic [127:0]                      write_entry,
   input  logic [3:0]                        write_slot,
+  input  logic [CAP_SLOTS-1:0]              write_hot,
   input  logic                              frame_commit,
   input  logic                              frame_rollback,
   input  logic [STAMP_W-1:0]                frame_stamp,
@@ -37,6 +38,7 @@ module np_pool
   input  logic [NUM_PORTS-1:0]              port_down,
   input  logic [CAP_SLOTS-1:0]              cap_on,
   input  logic [CAP_SLOTS-1:0]              room,
+  input  logic [CAP_SLOTS-1:0]              room_ahead,
   output logic                              take,
   output logic [3:0]                        take_slot,
   output logic                              park,
@@ -169,27 +171,39 @@ module np_pool
     else        sent_q <= posted_sent;
   end
 
-  // Parked reads of each port by slot, a cycle late. A read parked in the last cycle is missing
-  // here, which is harmless because its port has no head to pass it with until the next cycle.
+  // Parked reads of each port by slot
   logic [NUM_PORTS-1:0][CAP_SLOTS-1:0] parked_by_slot;
   logic [NUM_PORTS-1:0]                parked_any;
 
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      parked_by_slot[p] = '0;
+      parked_any[p]     = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (parked[i] && owner_hot[i][p]) begin
+          parked_by_slot[p] = parked_by_slot[p] | slot_hot[i];
+          parked_any[p]     = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Room of each port's head and of its parked reads, registered from the next
+  // head and the room flags that the counts register next, so the pick starts
+  // from flops. The parked reads are taken a cycle late, and a read parked in
+  // the last cycle is missing, which is harmless because its port has no head
+  // to pass it with until the next cycle.
+  logic [NUM_PORTS-1:0] head_room, parked_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parked_by_slot <= '0;
-      parked_any     <= '0;
+      head_room    <= '0;
+      parked_ready <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        automatic logic [CAP_SLOTS-1:0] slots = '0;
-        automatic logic                 any   = 1'b0;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (parked[i] && owner_hot[i][p]) begin
-            slots = slots | slot_hot[i];
-            any   = 1'b1;
-          end
-        end
-        parked_by_slot[p] <= slots;
-        parked_any[p]     <= any;
+        automatic logic [CAP_SLOTS-1:0] hot = order_fetch[p] ? CAP_SLOTS'(1) << order_out_slot[p] : head_hot[p];
+        head_room[p]    <= port_down[p] || |(hot & room_ahead);
+        parked_ready[p] <= (port_down[p] && parked_any[p]) || |(parked_by_slot[p] & room_ahead);
       end
     end
   end
@@ -199,7 +213,7 @@ module np_pool
   // once one of them has room. A parked read leaves in two more steps, the
   // choice of the oldest with room and its hand-off, and no other read is
   // picked until the counts have taken it.
-  logic [NUM_PORTS-1:0] candidate, head_room, parked_ready, offer_free, take_if, park_if, picked, hazard;
+  logic [NUM_PORTS-1:0] candidate, offer_free, take_if, park_if, picked, hazard;
   logic [1:0]           last_port, pick;
   logic                 pick_valid, pick_parked, pick_parks, head_take, parked_step;
 
@@ -216,8 +230,6 @@ module np_pool
   // Every outcome of the pick is formed per port and selected by the one-hot pick
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      head_room[p]    = down_q[p] || |(head_hot[p] & room);
-      parked_ready[p] = (down_q[p] && parked_any[p]) || |(parked_by_slot[p] & room);
       offer_free[p]   = !np_valid[p] && !(load_valid && load_port == 2'(p));
       hazard[p]       = load_valid && |(head_hot[p] & load_hot & on_q);
       take_if[p]      = !parked_ready[p] && head_room[p];
@@ -240,14 +252,43 @@ module np_pool
     order_pop   = picked & ~parked_ready;
   end
 
+  // Room of each entry's slot, registered from the room flags that the counts
+  // register next. An entry stored in the last cycle shows the room of the
+  // entry it replaced, which is harmless because it is not parked.
+  logic [DEPTH-1:0] entry_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_room <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++)
+        entry_room[i] <= |(slot_hot[i] & room_ahead);
+    end
+  end
+
   // Oldest parked read of the chosen port whose slot has room
   logic [DEPTH-1:0] eligible, oldest;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      eligible[i] = parked[i] && owner_hot[i][choose_port] && (down_q[choose_port] || |(slot_hot[i] & room));
+      eligible[i] = parked[i] && owner_hot[i][choose_port] && (down_q[choose_port] || entry_room[i]);
     for (int i = 0; i < DEPTH; i++)
       oldest[i] = eligible[i] && !(|(eligible & ahead[i]));
+  end
+
+  // The age order is total within a port, so oldest is one-hot and its index and slot are ORed
+  logic [IW-1:0]        oldest_index;
+  logic [CAP_SLOTS-1:0] oldest_hot;
+
+  always_comb begin
+    oldest_index = '0;
+    oldest_hot   = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (oldest[i]) begin
+        oldest_index = oldest_index | IW'(i);
+        oldest_hot   = oldest_hot | slot_hot[i];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,13 +302,8 @@ module np_pool
       choose_valid <= pick_valid && pick_parked && !purge;
       if (pick_valid && pick_parked) choose_port <= pick;
       chosen_valid <= choose_valid && |eligible && !purge;
-      chosen_hot   <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (oldest[i]) begin
-          chosen_index <= IW'(i);
-          chosen_hot   <= slot_hot[i];
-        end
-      end
+      chosen_hot   <= oldest_hot;
+      if (|eligible) chosen_index <= oldest_index;
     end
   end
 
@@ -327,7 +363,7 @@ module np_pool
           owner[i]      <= write_port;
           owner_hot[i]  <= NUM_PORTS'(1) << write_port;
           wait_count[i] <= posted_unsent[write_port];
-          slot_hot[i]   <= CAP_SLOTS'(1) << write_slot;
+          slot_hot[i]   <= write_hot;
           for (int j = 0; j < DEPTH; j++) ahead[i][j] <= used[j] && owner[j] == write_port;
         end else begin
           if (sent_q[owner[i]] && wait_count[i] != 0) begin
@@ -435,10 +471,24 @@ module np_pool
     else $error("np_pool: write in a commit cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_valid && pick_parks && !clear[order_head[pick]]))
     else $error("np_pool: read parked ahead of an earlier posted write");
+  assert property (@(posedge clk) disable iff (!rst_n) write |-> write_hot == CAP_SLOTS'(1) << write_slot)
+    else $error("np_pool: one-hot slot differs from the slot");
   assert property (@(posedge clk) disable iff (!rst_n) !(head_take && chosen_take))
     else $error("np_pool: two hand-offs in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n) (parked & ~used) == '0)
     else $error("np_pool: parked flag on a free entry");
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     head_room[p] == (down_q[p] || |(head_hot[p] & room)) &&
+                     parked_ready[p] == ((down_q[p] && $past(parked_any[p])) || |($past(parked_by_slot[p]) & room)))
+      else $error("np_pool: registered room of port %0d differs from the room flags", p);
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(oldest) && (|oldest == |eligible))
+    else $error("np_pool: age order of the parked reads is not total");
+  for (genvar i = 0; i < DEPTH; i++) begin : g_check_entry
+    assert property (@(posedge clk) disable iff (!rst_n) parked[i] |-> entry_room[i] == |(slot_hot[i] & room))
+      else $error("np_pool: registered room of parked entry %0d differs from the room flags", i);
+  end
 `endif
 
 endmodule
