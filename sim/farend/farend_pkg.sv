@@ -159,6 +159,7 @@ package farend_pkg;
     bit               tx_random_mask = 1'b0;
     int               tx_mask_headers = 0;
     int unsigned      packed_count = 0;
+    int unsigned      packed_at_flush = 0;
     bit               np_in_turn = 1'b0;
     bit [15:0]        last_np_requester = '0;
 
@@ -478,6 +479,7 @@ package farend_pkg;
         else kept.push_back(send_queue[i]);
       end
       send_queue = kept;
+      packed_at_flush = packed_count;
       flushes++;
       flush_done = 1'b1;
       -> flush_requested;

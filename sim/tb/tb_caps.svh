@@ -582,12 +582,14 @@
 
   // Nothing waits at the host, and every request that went onto the wire has been answered. The
   // model does not count as owed the reads that the host still held at an upstream flush, but
-  // they go out after it and are counted like any other.
+  // they go out after it and are counted like any other. A request packed before the last upstream
+  // flush is never answered, because the bridge abandons every request it holds at a flush.
   function automatic bit caps_bridge_idle();
     if (host_link.queued() != 0) return 0;
     if (caps_on && caps_live.size() != 0) return 0;
     foreach (model.open_requests[k])
-      if (model.open_requests[k].host_item != null && model.open_requests[k].host_item.wire_order != 0) return 0;
+      if (model.open_requests[k].host_item != null &&
+          model.open_requests[k].host_item.wire_order > host_link.packed_at_flush) return 0;
     return 1;
   endfunction
 
