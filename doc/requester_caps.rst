@@ -133,18 +133,18 @@ pool checks a room flag per count, set while cap-on is clear or the count is
 below the cap.
 
 The count takes a hand-off from the pool's load register, one cycle after the
-pick, and registers it beside two room flags, computed for both outcomes, as
-the tracker does for its limit. The registered hand-off then chooses between
-them, so a hand-off picked in cycle t is counted by the pick of cycle t+2. The
-pick of cycle t+1 leaves out the head of any port whose slot is that of the
-read in the load register and has cap-on set, so two reads of one capped
-requester are never picked in consecutive cycles and each is checked against
-the exact count. We first counted in the pick's own cycle, with the pick
-choosing between the flags, but that put the pick, the slot's selection and
-the count's decode on one path and decode ran out of context at 75 to 80 MHz.
-Uncapped slots are never left out, so the table at reset changes no pick. A
-cap that the core's copy takes in cycle t reaches decode's register in t+1 and
-the room flags in t+2, so it governs the hand-offs picked from cycle t+2 on.
+pick. Two room flags are computed for both outcomes, as the tracker does for
+its limit, and the hand-off chooses between them ahead of the room register, so
+a hand-off picked in cycle t is counted by the pick of cycle t+2. The pick of
+cycle t+1 leaves out the head of any port whose slot is that of the read in the
+load register and has cap-on set, so two reads of one capped requester are
+never picked in consecutive cycles and each is checked against the exact count.
+We first counted in the pick's own cycle, with the pick choosing between the
+flags, but that put the pick, the slot's selection and the count's decode on
+one path and decode ran out of context at 75 to 80 MHz. Uncapped slots are
+never left out, so the table at reset changes no pick. A cap that the core's
+copy takes in cycle t reaches decode's register in t+1 and the room flags in
+t+2, so it governs the hand-offs picked from cycle t+2 on.
 
 The cap is exact. The testbench checks at every tag allocation that the reads
 of the allocated read's entry that hold a tag, the new one included, are no
@@ -585,22 +585,26 @@ Timing and latency
 The check sits in the first load step of the pool, the pick of a port, four or
 more cycles before the tracker's allocation stage. Each port's head now keeps
 its zero-posted flag and its slot, binary and one-hot, in registers of their
-own, loaded as the head is fetched, so the pick selects nothing by the
-head's index. Its room is the one-hot slot ANDed with the room flags, which
-are one LUT behind their registers, and the pick is one-hot, with every
-outcome formed per port. The pick still ends in the registers it ends in
-today, so a read that is not at its cap is handed off in the same cycle as in
-release 1.0. The counts' adders and compares and the hold flags run from
-registers to registers beside the pick, and none of them is on the path of a
-hand-off.
+own, loaded as the head is fetched, so the pick selects nothing by the head's
+index. The room of each port's head and of its parked reads has a register of
+its own, loaded from the next head and from the room flags that the counts
+register next, and the parked choice takes the room of each entry from a
+register in the same way. The pick is one-hot, with every outcome formed per
+port. The counts hold the margin of each count below its cap as registered
+flags, so no carry chain lies between a register and a room flag. The pick
+still ends in the registers it ends in today, so a read that is not at its cap
+is handed off in the same cycle as in release 1.0. The counts' adders and
+compares and the hold flags run from registers to registers beside the pick,
+and none of them is on the path of a hand-off.
 
 A read's slot is found in the cycle in which decode writes the read into the
-pool, from the np_slot_entry register, so it is ready before the frame commits
-and before the read can reach the head of its queue. The tracker only carries
-the slot and the mark in registers beside the descriptor, from the edge
-register through the stage to push_entry and stage_slot. The mark enters the
-next-state logic of head_fits as one more LUT input, and no term is added to
-alloc_fire or to any other part of the allocate, match and count loop. The
+pool, from the np_slot_entry register, one-hot for the pool entry and as a
+number for the order queue, both ORed from the compares. It is ready before the
+frame commits and before the read can reach the head of its queue. The tracker
+only carries the slot and the mark in registers beside the descriptor, from the
+edge register through the stage to push_entry and stage_slot. The mark enters
+the next-state logic of head_fits as one more LUT input, and no term is added
+to alloc_fire or to any other part of the allocate, match and count loop. The
 merge keeps the slot in its order queue entry, which grows from 71 to 75 bits
 and takes a third EBR per port, and carries it beside the tag through its read
 pipeline and output queue. The upstream transmitter chooses a control frame at
@@ -613,44 +617,81 @@ merge at 145.4 to 148.0 and the upstream link layer at 135.8 to 141.8 MHz
 (``make cpl-ooc`` and ``make link-ooc`` on 0301ec3), three seeds each. Each
 must stay above 120 MHz with the change.
 
-.. list-table:: Out of context with the change, seeds 1 to 3 (``make core-ooc`` and ``make cpl-ooc`` on 92a72e3)
+.. list-table:: Out of context with the change, seeds 1 to 3
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 30 12 36
 
    * - Unit
      - MHz
      - Result
+     - Run
    * - decode
-     - 105.2, 105.3, 95.4
-     - missed
+     - 126.6, 131.8, 122.1
+     - met
+     - ``make core-ooc`` on 05a854b
    * - arbiter
      - 184.5, 202.2, 189.8
      - met
+     - ``make core-ooc`` on 05a854b
    * - register core
      - 135.8, 130.2, 134.3
      - met
+     - ``make core-ooc`` on 05a854b
    * - tracker
      - 134.6, 127.5, 144.7
      - met
+     - ``make cpl-ooc`` on 92a72e3
    * - merge
      - 145.4, 149.5, 146.1
      - met
+     - ``make cpl-ooc`` on 92a72e3
    * - completion port
      - 128.1, 121.9, 120.7
      - met
+     - ``make cpl-ooc`` on 92a72e3
+   * - upstream link layer
+     - 138.3, 117.9, 134.5
+     - missed
+     - ``make link-ooc`` on 05a854b
+   * - downstream link layer
+     - 140.7, 133.6, 131.0
+     - met
+     - ``make link-ooc`` on 05a854b
 
-Decode misses. Its worst paths on all three seeds are release-1.0 paths of the
-decoder (the receive buffer's marker pop through beat_pop and the frame-end
-tallies into the enables of the window match registers), 11 cells with
-2.4 ns of logic and 7.1 to 8.1 ns of routing, where the same paths met 120 MHz
-before the change. The unit holds about 1,900 more LUT4 and carry cells than
-before, and the placer spreads the decoder over the larger area. The pool's
-pick itself was cut from 14 LUT levels, with which decode ran at 75 to 80 MHz,
-to paths that no longer appear among the worst. The ends, the slots, the marks, the
-mask and the table cross between the ports, the register file, decode and the
-upstream link layer through registers at both ends, so every new path between
-units has a whole cycle. Closure of the image on the frozen pins is then checked
-by ``make full`` as for every release.
+On 92a72e3 decode missed, at 105.2, 105.3 and 95.4 MHz (``make core-ooc``). Its
+worst paths on all three seeds were release-1.0 paths of the decoder, from the
+receive buffer's marker queue through end_reached, beat_pop and the frame-end
+tallies into the enables of the working copy, whose registers feed the window
+match. They had 11 LUT levels with 2.4 ns of logic and 7.1 to 8.1 ns of
+routing. Before the change the same paths met 120 MHz in a unit of about 1,900
+fewer LUT4 and carry cells, but their depth was the cause, so we cut it. The
+receive buffer now registers end_reached from the next read count and marker,
+and decode registers settled and follow from their next counts, which leaves
+the enables a few LUTs from registers. That alone gave 115.9, 113.1 and 119.9
+MHz (the commands of ``make core-ooc`` for decode alone, on b6e7cb6), and the
+worst paths moved into the caps: the pool's pick from the room flags, the
+counts' margin compare behind its carry chains and the match into the pool
+entry, 9 to 10 LUT levels each. The counts now register room and the margin
+flags, the pool registers the room of each port's head, of its parked reads and
+of each entry, and the match gives its slot one-hot beside the number, which
+brought the figures of the table. The worst paths left are the match into the
+order queue's LUT RAM (seeds 1 and 3) and the counts' next room flags into the
+pool's room of each entry (seed 2), 9 cells each with 1.8 to 2.0 ns of logic
+and 5.6 to 6.4 ns of routing. Every flag that is now registered equals its
+former combinational form in every cycle, which assertions check in simulation,
+so no outcome and no cycle count changes. No testbench case turns a cap on yet,
+so these runs see the counts move but no read park. The pool's pick was cut
+earlier from 14 LUT levels, with which decode ran at 75 to 80 MHz.
+
+The upstream link layer, which carries the hold mask, misses on seed 2 at 117.9
+MHz. The link layer of 05a854b is that of 92a72e3. Its worst path there runs
+inside the transmitter into replay_seq, 10 cells with 1.8 ns of logic and 6.7
+ns of routing, and it is not cut yet.
+
+The ends, the slots, the marks, the mask and the table cross between the ports,
+the register file, decode and the upstream link layer through registers at both
+ends, so every new path between units has a whole cycle. Closure of the image
+on the frozen pins is then checked by ``make full`` as for every release.
 
 Neither direction gains a core cycle, so the idle figures of 492 ns for a
 request and 605 ns for a completion (tb_latency_idle, seed 52, commit 19a02df)
@@ -898,6 +939,17 @@ carry cells), the register file 287, the merges 40 each, the upstream link port
 51, the downstream link ports 28 to 37 each, the arbiter 9 and the trackers -23
 to +1. The estimate below missed the pool's parked choice, age order and
 per-port room flags by about 650 cells.
+
+The netlist of 05a854b (``make synth``, then ``unit_table.py --base`` with the
+release-1.0 netlist, whose RTL is that of 9befe69) grows by 2,251 logic cells,
+99% of the budget: decode 1,757 (1,415 LUT4, 162 carry cells and 3 LUT RAMs),
+the register file 287, the merges 43 each, the trackers -21 to +26, the
+upstream link port -18, the downstream link ports 26 to 38 each and the arbiter
+8. The registered flags that bring decode to 120 MHz out of context (b6e7cb6
+and 05a854b) add 121 cells to decode, 90 of them in carry cells, mostly because
+each count's margin is now subtracted on a chain of its own beside the count's
+adder. The link ports, trackers and merges carry no change of RTL since
+92a72e3, so their figures move only with synthesis.
 
 The estimate was 53% of the budget, so it could be off by a factor of 1.9 and
 the change still fits. The receivers' control header check loses nine compared
