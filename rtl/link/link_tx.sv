@@ -526,7 +526,14 @@ module link_tx
   // Hold mask. Control frames are not replayed, so a change goes out at the next frame boundary
   // and the mask goes again after every resync run. Changes wait while a sweep's error
   // completions are still to leave.
-  assign hold_due = fields.hold != sent_hold && !hold_wait;
+  // The compare is registered from the next cycle's mask and last mask sent, which keeps it
+  // off the pick.
+  logic hold_due_q, hold_differs_sent, hold_differs_kept;
+
+  assign hold_differs_sent = fields_early.hold != fields.hold;
+  assign hold_differs_kept = fields_early.hold != sent_hold;
+
+  assign hold_due = hold_due_q;
 
   // Output queue towards the PHY
   logic [63:0] out_mem [OUT_DEPTH];
@@ -706,6 +713,15 @@ module link_tx
   assign start_fresh   = start_new || start_cut;
   assign started       = start_control || start_resync || start_replay || start_fresh;
   assign take_plan     = start_new;
+
+  // Hold flag of the next cycle, as the last mask sent will then stand
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_due_q <= 1'b0;
+    else
+      hold_due_q <= !(SEND_HOLD && hold_wait_in) &&
+                    (clear ? fields_early.hold != 9'd0 : start_control ? hold_differs_sent : hold_differs_kept);
+  end
 
   // Realignment of ring beats behind the header word
   // The ring's output is registered once more, since the EBR's own clock-to-out is long
@@ -1209,6 +1225,10 @@ module link_tx
 
   cut_length: assert property (@(posedge clk) disable iff (!rst_n || clear) !cut_wrong)
     else $error("link_tx: a TLP sent cut through is not as long as its descriptor says");
+
+  hold_due_exact: assert property (@(posedge clk) disable iff (!rst_n)
+                                   hold_due_q == (fields.hold != sent_hold && !hold_wait))
+    else $error("link_tx: the registered hold flag differs from the mask and the last mask sent");
 
   group_follows: assert property (@(posedge clk) disable iff (!rst_n || clear || !accept || starve_expected) !tail_lost)
     else $error("link_tx: the second TLP of a group came more than two cycles after the first");
