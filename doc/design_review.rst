@@ -184,7 +184,7 @@ are make targets. The status gives the result of each cover that has been run.
    * - 26
      - The reference model expects the completions of each port, and the CAs of its lost-link sweep, in request order, and fails a completion that overtakes an older open request of its port. Once a read parks, its tracker allocates later reads of the port first and the merge and the sweep follow that order, so a correct design fails every case with a parked read, the share and coupling cases included. The Lost link section still gives the sweep's order as request order.
      - medium
-     - The model orders each port's reads by their hand-off, from a probe on the pool, and checks that the endpoint model receives them in that order, so its order is allocation order and the reads answered without reaching the endpoint keep their places. A completion that overtakes an older open read of its port in that order fails. A separate check at every hand-off lets a read fall behind later reads of its port only while it is parked and never ahead of an earlier posted write. The sweep answers the tracker's entries in allocation order and then the reads of the stage and pool in hand-off order, which the Lost link section takes when the RTL lands.
+     - The model orders each port's reads by their hand-off, from a probe on the pool, and checks that the endpoint model receives them in that order, so its order is allocation order and the reads answered without reaching the endpoint keep their places. A completion that overtakes an older open read of its port in that order fails. A separate check at every hand-off lets a read fall behind later reads of its port only while it is parked and never ahead of an earlier posted write. The sweep answers the tracker's entries in allocation order and then the reads of the stage and pool in hand-off order, which the specification's Lost link section now states.
      - tb_cap_parked_order (a parked read, later reads and posted writes to its port, then the port lost), and a completion merged out of allocation order in the reference model's self-test and make tb-planted, which must fail, none written yet
      - fix specified, not built or run
    * - 27

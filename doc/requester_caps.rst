@@ -653,13 +653,13 @@ must stay above 120 MHz with the change.
      - met
      - ``make cpl-ooc`` on 92a72e3
    * - upstream link layer
-     - 138.3, 117.9, 134.5
-     - missed
-     - ``make link-ooc`` on 05a854b
-   * - downstream link layer
-     - 140.7, 133.6, 131.0
+     - 133.7, 137.2, 133.1
      - met
-     - ``make link-ooc`` on 05a854b
+     - ``make link-ooc`` on 80b4be2
+   * - downstream link layer
+     - 134.2, 125.4, 130.6
+     - met
+     - ``make link-ooc`` on 80b4be2
 
 On 92a72e3 decode missed, at 105.2, 105.3 and 95.4 MHz (``make core-ooc``). Its
 worst paths on all three seeds were release-1.0 paths of the decoder, from the
@@ -682,14 +682,17 @@ order queue's LUT RAM (seeds 1 and 3) and the counts' next room flags into the
 pool's room of each entry (seed 2), 9 cells each with 1.8 to 2.0 ns of logic
 and 5.6 to 6.4 ns of routing. Every flag that is now registered equals its
 former combinational form in every cycle, which assertions check in simulation,
-so no outcome and no cycle count changes. No testbench case turns a cap on yet,
-so these runs see the counts move but no read park. The pool's pick was cut
+so no outcome and no cycle count changes. The pool's pick was cut
 earlier from 14 LUT levels, with which decode ran at 75 to 80 MHz.
 
-The upstream link layer, which carries the hold mask, misses on seed 2 at 117.9
-MHz. The link layer of 05a854b is that of 92a72e3. Its worst path there runs
-inside the transmitter into replay_seq, 10 cells with 1.8 ns of logic and 6.7
-ns of routing, and it is not cut yet.
+The upstream link layer, which carries the hold mask, missed on seed 2 at 117.9
+MHz with the RTL of 92a72e3 (138.3 and 134.5 on seeds 1 and 3). Its worst path
+ran inside the transmitter through the pick into replay_seq, 10 cells with 1.8
+ns of logic and 6.7 ns of routing, and the mask had added its 9-bit compare
+with the last mask sent to the pick's priority chain. The transmitter now
+registers that flag from the next cycle's mask and last mask sent, an assertion
+checks that it equals the compare in every cycle, and the pick sees it as one
+register input like run_owed.
 
 The ends, the slots, the marks, the mask and the table cross between the ports,
 the register file, decode and the upstream link layer through registers at both
