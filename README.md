@@ -53,7 +53,7 @@ enforce in every simulation.
 | doc/timing_budgets.rst | budgets of the external interfaces, assumed figures marked |
 | doc/floorplan.rst | placement regions and resources by unit |
 | doc/design_review.rst | faults found in the plan and in later changes, their fixes and covers |
-| doc/requester_caps.rst | release 1.1's per-requester caps on outstanding reads, specified ahead of their RTL |
+| doc/requester_caps.rst | the per-requester caps of release 1.1: derivations, far-end rules, size and timing, verification plan |
 | runs/ | run records with report excerpts and placement pictures |
 
 ## Bring-up
@@ -259,14 +259,15 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     requirements allow a model, beside a synthesis. The cases that need two
     frames in flight are checked at one and two faults only (the specification,
     Model checking, lists what the cut size leaves out).
-18. Release 1.1's per-requester caps on outstanding reads are specified
-    (doc/requester_caps.rst), reviewed (doc/design_review.rst rows 24 to 29)
-    and model-checked (`make model-caps`), but not built. The review found that
-    with the host's non-posted credits shared, a capped requester with a deep
-    queue would hold the others to its own capped rate; the fix adds a hold
-    mask to the upstream control frames that the switch must honour, so the
-    feature needs the switch ASIC's side of the link as well. A far end that
-    ignores the mask keeps the bounded weakness of review row 24.
+18. The requester caps hold a capped requester's reads back at the host only
+    if the switch ASIC honours the hold mask in the upstream control frames,
+    which software enables with HOLD_CONTROL bit 0 (clear after reset, because
+    a far end of release 1.0 takes a nonzero mask as a framing error). Without
+    it, a requester capped at c with a deep queue holds each other requester
+    to about c x 0.42 Gb/s of 512-byte reads, because its parked reads keep the
+    host's shared non-posted credits (design review row 24, measured by
+    tb_cap_deep_queue_old). Counts, caps and the lost-link sweep stay exact
+    either way.
 19. The tracker alone reaches 124.10 MHz on one of three seeds (`make ooc`
     on 00f312f), against 136.4 to 141.6 MHz on 0301ec3, so it keeps only 3%
     over the 120 MHz that a unit is given out of context. Its worst path runs
@@ -274,3 +275,16 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     take logic into the link-state register; the byte-count error count,
     the only tracker change since, is not on it. The whole design still meets
     core_clk on eight seeds with 14% or more.
+20. A control frame that carries a change of the hold mask and is lost whole,
+    both its words read as IDLE, fails no CRC, so no resync run repairs it.
+    The switch then keeps the old mask until the bridge's next control frame
+    (an ack, a credit return or a keepalive). The link model leaves this case
+    out (the specification, Model checking and Known weaknesses).
+21. The link model checks the delivery of the hold mask in a fourth size of its
+    own, with one fault, one unacknowledged frame and two changes of the mask.
+    With one change at the first or third size the runs passed 11 million
+    states without finishing in 240 s, so the mask is not checked with two
+    frames in flight or with more than one fault; the three earlier sizes run
+    with the mask at zero.
+22. No testbench case changes the hold mask during link training, which is
+    where the link model found its planted sender's stale mask.
