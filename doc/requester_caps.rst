@@ -1071,10 +1071,9 @@ The top-level testbench checks:
      - Bit errors on control frames that carry a change of the mask
      - The host model's copy equals the bridge's mask within L_hold of the end of each resync run
 
-None of the testbench cases has been run yet, and only the caps model has (see
-Model checking). The other figures of this document are estimates and
-derivations, apart from the per-unit cells of ``make unit-table`` on 042c604 and
-the measured figures it cites with their runs.
+The short cases run in ``make ci`` and the full-length ones in ``make full``, and
+the release run record of release 1.1 gives their results. The figures of this
+document that name no run are estimates and derivations.
 
 
 Model checking
