@@ -81,7 +81,7 @@ tb-planted: tb-refmodel $(TB_SIM)
 
 # Long runs: rates, latency, long traffic
 tb-full: $(TB_SIM)
-	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_full.cases --jobs 2 --timeout 14400 \
+	$(TB_RUN) --sim $(TB_SIM) --list tests/cases/tb_full.cases --jobs 3 --timeout 14400 \
 	  --log-dir $(TB_BUILD)/full $(TB_KNOWN)
 
 # Line coverage of rtl/ over the short cases
@@ -98,7 +98,7 @@ tb-cov: $(TB_COV_SIM)
 # Line coverage of the full-length runs, alone and together with the short cases
 tb-cov-full: $(TB_COV_SIM)
 	rm -rf $(TB_BUILD)/cov_full
-	$(TB_RUN) --sim $(TB_COV_SIM) --list tests/cases/tb_full.cases --jobs 2 --timeout 14400 \
+	$(TB_RUN) --sim $(TB_COV_SIM) --list tests/cases/tb_full.cases --jobs 4 --timeout 14400 \
 	  --log-dir $(TB_BUILD)/cov_full/logs --coverage-dir $(TB_BUILD)/cov_full/data $(TB_KNOWN); cases=$$?; \
 	verilator_coverage --write-info $(TB_BUILD)/cov_full/full.info $(TB_BUILD)/cov_full/data/*.dat && \
 	$(PYTHON) sim/tb/coverage_report.py $(TB_BUILD)/cov_full/full.info --prefix rtl/ --target 90 \
