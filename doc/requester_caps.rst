@@ -947,15 +947,56 @@ to +1. The estimate below missed the pool's parked choice, age order and
 per-port room flags by about 650 cells.
 
 The netlist of 05a854b (``make synth``, then ``unit_table.py --base`` with the
-release-1.0 netlist, whose RTL is that of 9befe69) grows by 2,251 logic cells,
-99% of the budget: decode 1,757 (1,415 LUT4, 162 carry cells and 3 LUT RAMs),
-the register file 287, the merges 43 each, the trackers -21 to +26, the
-upstream link port -18, the downstream link ports 26 to 38 each and the arbiter
-8. The registered flags that bring decode to 120 MHz out of context (b6e7cb6
+release-1.0 netlist, whose RTL is that of 9befe69) grew by 2,251 logic cells.
+The registered flags that bring decode to 120 MHz out of context (b6e7cb6
 and 05a854b) add 121 cells to decode, 90 of them in carry cells, mostly because
 each count's margin is now subtracted on a chain of its own beside the count's
-adder. The link ports, trackers and merges carry no change of RTL since
-92a72e3, so their figures move only with synthesis.
+adder.
+
+The release netlist (``make synth`` and ``make unit-table
+BASE=<release-1.0 netlist>`` on 80b4be2, which adds the upstream transmitter's
+registered hold flag) grows by 2,319 logic cells, 44 over the budget (102%):
+
+.. list-table:: Growth over release 1.0, logic cells
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Growth
+     - Release 1.0
+   * - request decode and queues
+     - +1,753
+     -
+   * - register file, SPI, counters, histograms
+     - +287
+     -
+   * - reorder buffer and merge, each port
+     - +43
+     -
+   * - upstream link port
+     - +53
+     -
+   * - downstream link ports
+     - +26 to +38
+     -
+   * - trackers
+     - -6 to +5
+     - 7,287 to 7,301
+   * - completion arbiter
+     - +8
+     - 878
+   * - Total
+     - +2,319
+     - budget 2,275
+
+The trackers and the arbiter, which the requirement limits to a tenth, grow by
+at most 5 and 8 cells (0.1% and 0.9%), and by no EBR bit. The whole change
+misses the budget that this document sets on every cell it adds, wherever it
+lies. The link ports, trackers and merges carry no change of RTL since 92a72e3
+apart from a few cells in the upstream transmitter, and yet the upstream link
+port went from -18 on 05a854b to +53 here and the downstream ports move by up to
+10 cells between netlists, so synthesis alone moves the total by some 70 cells.
+The overrun is listed in the README's known issues.
 
 The estimate was 53% of the budget, so it could be off by a factor of 1.9 and
 the change still fits. The receivers' control header check loses nine compared
