@@ -288,3 +288,12 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     with the mask at zero.
 22. No testbench case changes the hold mask during link training, which is
     where the link model found its planted sender's stale mask.
+23. The requester caps grow the design by 2,319 logic cells over release 1.0
+    (`make unit-table` with the release-1.0 netlist as base, on 80b4be2), 44
+    over the 2,275 that the caps document budgets for every cell the change
+    adds. The trackers and the arbiter, which the requirement limits to a
+    tenth, grow by at most 5 and 8 cells. Decode takes 1,753 of the growth,
+    against an estimate of 895: the estimate left out the pool's parked choice,
+    age order and per-port room flags (about 650 cells), and the registers
+    that bring decode to 120 MHz out of context added 121. Synthesis alone
+    moves the total by some 70 cells between netlists.
