@@ -44,6 +44,16 @@ module refmodel_test;
     list.push_back(merged(32'h40C4_0780, 32'h0300_0031, 64'h2000_0780, 49));
   endfunction
 
+  // A run passes when the model's errors are as expected
+  function automatic void judge(bridge_model m, string name, bit must_fail);
+    m.finish();
+    if ((m.errors != 0) != must_fail) begin
+      failures++;
+      $display("refmodel_test: %s: %0d errors, expected %s", name, m.errors, must_fail ? "some" : "none");
+    end
+    else $display("refmodel_test: %s: %s", name, must_fail ? {"caught: ", m.first_error} : "accepted");
+  endfunction
+
   task automatic run(string name, int mutant, bit must_fail);
     bridge_model m = example_model();
     tlp_item list[$];
@@ -74,12 +84,7 @@ module refmodel_test;
       default: ;
     endcase
     foreach (list[k]) void'(m.host_completion(list[k]));
-    m.finish();
-    if ((m.errors != 0) != must_fail) begin
-      failures++;
-      $display("refmodel_test: %s: %0d errors, expected %s", name, m.errors, must_fail ? "some" : "none");
-    end
-    else $display("refmodel_test: %s: %s", name, must_fail ? {"caught: ", m.first_error} : "accepted");
+    judge(m, name, must_fail);
   endtask
 
   // Two reads of one port: the second may not overtake the first
@@ -136,12 +141,7 @@ module refmodel_test;
       void'(m.host_completion(merged(32'h4004_0000, 32'h0400_0001, 64'h2000_2000, 1, 32'h0001_0021)));
       void'(m.host_completion(merged(32'h4004_0000, 32'h0300_0001, 64'h2000_1000, 1, 32'h0001_0020)));
     end
-    m.finish();
-    if ((m.errors != 0) != must_fail) begin
-      failures++;
-      $display("refmodel_test: %s: %0d errors, expected %s", name, m.errors, must_fail ? "some" : "none");
-    end
-    else $display("refmodel_test: %s: %s", name, must_fail ? {"caught: ", m.first_error} : "accepted");
+    judge(m, name, must_fail);
   endtask
 
   initial begin

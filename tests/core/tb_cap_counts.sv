@@ -133,9 +133,7 @@ module tb_cap_counts;
     cap_on      = copy_now.on;
   endfunction
 
-  function automatic void clear_reads();
-    waiting.delete();
-    parked_reads.delete();
+  function automatic void clear_counted();
     outstanding.delete();
     for (int s = 0; s < SLOTS; s++) begin
       handed[s] = 0;
@@ -143,6 +141,12 @@ module tb_cap_counts;
       ended_recent[s] = 0;
     end
     bounds.delete();
+  endfunction
+
+  function automatic void clear_reads();
+    waiting.delete();
+    parked_reads.delete();
+    clear_counted();
   endfunction
 
   // Registered outputs of this cycle against the specification. The history's newest value is
@@ -226,15 +230,7 @@ module tb_cap_counts;
   // expectations follow each cycle at the start of the next
   function automatic void account_cycle();
     for (int s = 0; s < SLOTS; s++) handed_last[s] = purge ? 0 : handed_now[s];
-    if (purge) begin
-      outstanding.delete();
-      for (int s = 0; s < SLOTS; s++) begin
-        handed[s] = 0;
-        ended_late[s] = 0;
-        ended_recent[s] = 0;
-      end
-      bounds.delete();
-    end
+    if (purge) clear_counted();
     else
       for (int s = 0; s < SLOTS; s++) begin
         handed[s] += handed_now[s];
