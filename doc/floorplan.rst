@@ -215,6 +215,14 @@ needs a new rate run:
   pointer ``stage_rd`` starts the fifth path in that list;
 * the narrower downstream datapath above.
 
+Release 1.1 adds the requester caps, which grow the netlist by 2,319 logic
+cells over the table above (``make unit-table BASE=…`` with the release-1.0
+netlist, on 80b4be2). Decode takes 1,753 of them and the register file 287,
+each merge 43, and the trackers and the arbiter move by -6 to +8. The
+requester caps document (Size) gives the table by unit and why it is over
+its budget, and decode (4,887 + 1,753 = 6,640 logic cells) is now 48% over
+the requirements' estimate of 4,500, because its estimate has no caps in it.
+
 Results and limits
 ------------------
 

@@ -83,7 +83,7 @@ SPI port). The first accesses after reset:
 | Step | Access | Expect |
 |---|---|---|
 | 1 | read ID (0x0000) | 0x534C_5450 |
-| 2 | read VERSION (0x0004) | 0x0001_0000, release 1.0 |
+| 2 | read VERSION (0x0004) | 0x0001_0001, release 1.1 |
 | 3 | read CONTROL (0x0008) | 0x0000_0007, all three ports enabled |
 | 4 | read STATUS (0x000C) about 100 µs after reset, with every far end powered and training | 0x0000_00FF: bits [3:0] links up, bits [7:4] receivers trained; a receiver trains about 81 µs after reset |
 | 5 | read TRAINl (0x0200 + 4l) of every lane | bit 15 set (locked to the TS marker), the eye centre tap in bits [8:0] |
@@ -94,6 +94,17 @@ SPI port). The first accesses after reset:
 The host then programs BAR0_BASE and the port windows (PORTp_BASE and
 PORTp_LIMIT, every window off after reset) in-band or over SPI before it sends
 traffic.
+
+The requester caps are off after reset: no table entry is valid and no cap is
+on, so every read is handed on as in release 1.0, and every count still runs.
+To cap a requester, write its ID, cap and the valid and cap-on bits in one
+write to REQe_CAP (0x0500 + 8e), or a cap for every unlisted requester to
+UNLISTED_CAP (0x0540). REQe_COUNT and UNLISTED_COUNT read the live counts and
+CAP_HELD counts reads parked at a cap. Set HOLD_CONTROL (0x054C) bit 0 only
+when the switch ASIC takes the hold mask from the upstream control frames,
+and write the switch's copy of the table with the same IDs; a switch that
+checks those header bits as release 1.0 did takes a nonzero mask as a framing
+error (doc/interface.rst, Requester caps).
 
 ## Building and testing
 
