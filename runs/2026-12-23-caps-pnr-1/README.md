@@ -49,10 +49,12 @@ Against release 1.0 (runs/2026-12-23-release-1.0, same seeds):
 | EBR | 109 | 112 |
 | Arcs between clocks | 16,981 | 20,165 |
 
-The 3,184 new arcs between clocks are the requester table and HOLD_CONTROL
-crossing from reg_clk into the core's copy. They travel with the routing
-configuration's publication and are matched by its existing rows of
-`constraints/crossings.tsv`, so no row was added.
+The 3,184 new arcs between clocks belong to the registers of the caps: the
+in-band write path from the core into the new registers in reg_clk (row 49 of
+`constraints/crossings.tsv`, 10,763 arcs against 8,147, worst 13.52 ns of
+40), the publication of the table and HOLD_CONTROL into the core's copy (row
+53, 1,368 against 932) and the fetch of the counts and HOLD_MASK (row 56, 6,886
+against 6,754). The existing rows name them by cell, so no row was added.
 
 ## Worst paths, committed seed
 
