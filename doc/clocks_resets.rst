@@ -8,7 +8,8 @@ The oscillator itself is the register clock, and each forwarded clock is its
 own pair of receive clocks. Each domain has its own reset,
 asserted asynchronously and released in its own clock, and every crossing
 between domains goes through one of the synchronizers listed below. This
-document describes release 1.0 (042c604) with ``constraints/bridge.lpf``,
+document describes release 1.1 (e626d39), whose clocks, resets and crossings
+are those of release 1.0 (042c604), with ``constraints/bridge.lpf``,
 ``constraints/clock_targets.tsv`` and ``constraints/crossings.tsv``, and its
 routed figures come from the runs it names.
 
@@ -504,10 +505,14 @@ fails on any hold line. No real hold violation has yet occurred, so the check
 was shown to fail only on a constructed log.
 
 Every row of ``constraints/crossings.tsv`` names cells by their instance path,
-and the check refuses a row that names a source line. On the release netlist
-every row is within its bound on the four seeds of the release run and on four
-more, with all 16,981 arcs between clocks claimed by a row, and no seed
-reported a hold violation (runs/2026-12-23-release-1.0). ``make pnr-controls``
+and the check refuses a row that names a source line. On the netlist of
+release 1.0 every row is within its bound on the four seeds of the release run
+and on four more, with all 16,981 arcs between clocks claimed by a row, and no
+seed reported a hold violation (runs/2026-12-23-release-1.0). The requester
+caps of release 1.1 add no synchronizer. Their registers cross by the rows of
+the in-band write path, the publication and the fetch, which grow to 20,165
+arcs in all, every one claimed and within its bound on the four seeds of
+runs/2026-12-23-release-1.1, again with no hold violation. ``make pnr-controls``
 shows on the committed seed that the check fails when any one row is dropped,
 and when the largest row is dropped or its bound halved.
 

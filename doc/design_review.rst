@@ -12,12 +12,13 @@ closure, latency and rate (cut-through transmit, the ack rule, in-band writes
 applied at once, registered link state), with row 23 an older fault found while
 redoing the sweep budget.
 Rows 24 to 29 review the change of release 1.1 that the requester caps
-specification gives, ahead of its RTL. The review recomputed the size budget
+specification gave ahead of its RTL. The review recomputed the size budget
 (2,275 logic cells against the estimate of 1,053 it was given), the sweep (141
 error completions in 5.17 of 5.22 µs) and the table of caps for the promised
 mix, and found them as stated. The fixes of these rows are in the requester caps
-specification, which puts the change at about 1,204 logic cells with them. Of
-their tests and runs only the caps model has been written and run.
+specification, which puts the change at about 1,204 logic cells with them. The
+change as built grew by 2,319 logic cells, and its tests and models ran in the
+release run of release 1.1 (runs/2026-12-23-release-1.1).
 The tests are testbench cases run with ``+TEST=<name>``, and the other covers
 are make targets. The status gives the result of each cover that has been run.
 
@@ -173,38 +174,38 @@ are make targets. The status gives the result of each cover that has been run.
      - Requester A is capped at 1 and has reads queued in the switch for all three ports, while requesters B and C run the promised mix. The switch cannot see the caps and sends a read whenever the bridge grants a non-posted credit, in turn among A, B and C. Every read of A beyond its cap parks on one of the host's seven credits, so parked reads pile up until credits come back only as fast as A's reads end, one per read life of about 9.7 µs (Tags and reorder buffer). B and C then get one read each per 9.7 µs, 0.42 Gb/s each, where with the table at reset each of the three gets 1.0 Gb/s. About five of the seven credits sit under A's parked reads, not the three or fewer that the specification expects the switch to keep to. With any switch that serves its requesters in turn, a capped requester holds every other one to its own rate of cap / 9.7 µs.
      - high
      - The upstream control frames carry a hold mask in bits [7:0] (entry e on bit e) and [20] (unlisted group), which release 1.0 sends as 0. A bit is set while its entry is valid with cap on and its count is at or above its cap or one of its reads is parked. A change goes out in a control frame at the next frame boundary, a control frame follows every resync run, and changes wait while a sweep sends its error completions. HOLD_CONTROL bit 0 enables the mask and is clear after reset, so frames are those of release 1.0 until software sets it. A far end that honours the mask sends no new read of a held requester. The reads already sent when a bit rises park, at most 7 less the others' credited reads, since no credit granted after the rise overtakes the mask, which acts within 1.72 µs (about 1.7 reads at a rise in the promised mix). A far end that ignores it gets this row's case, c x 0.42 Gb/s for each other requester with at most seven parked, listed as a known weakness. The cap stays exact, and the link model gains the mask.
-     - tb_cap_deep_queue with a host that honours the mask (pass when the others carry their rate with the table at reset), tb_cap_deep_queue_old with one that ignores it (measured against c x 512 bytes per read life), tb_cap_mask_crc, make model-link, none written yet
-     - fix specified, not built or run
+     - tb_cap_deep_queue with a host that honours the mask (pass when the others carry their rate with the table at reset), tb_cap_deep_queue_old with one that ignores it (measured against c x 512 bytes per read life), tb_cap_mask_crc, make model-link (the mask size)
+     - fixed, all pass in runs/2026-12-23-release-1.1: with A capped at 1 the others carry 2.96 to 2.99 Gb/s against 1.78 at reset, and with the mask ignored they read at A's 0.74 Gb/s as derived; model-link with the mask passes and catches its planted sender
    * - 25
      - The promise to the other requesters is said to hold with up to three reads parked, because the four credits left exceed the 3.4 that the table of Credit loops derives for 512-byte reads from a loop of 4.65 µs. The same section measured the non-posted loop of the promised mix in tb_rate_full at 6.6 µs, with 5.1 of 7 slots in use and the host already short of a credit 15% of the time. Four credits then carry 4 / 6.6 µs x 512 bytes = 2.48 Gb/s of reads, not 3.0.
      - medium
      - The allowance comes from the measured loop. 0.73 million reads per second for 6.6 µs need 4.8 credits, so the promise to the others holds with at most two reads parked on average over a loop (five credits, 3.10 Gb/s, where four carry 2.48). The coupling case passes or fails with two parked and reports three as a measured figure.
-     - tb_cap_coupling with two and with three reads parked, not yet written
-     - fix specified, not built or run
+     - tb_cap_coupling with two and with three reads parked
+     - fixed, passes in runs/2026-12-23-release-1.1: 2.862 and 2.867 Gb/s with two and three parked against 2.817 at reset
    * - 26
      - The reference model expects the completions of each port, and the CAs of its lost-link sweep, in request order, and fails a completion that overtakes an older open request of its port. Once a read parks, its tracker allocates later reads of the port first and the merge and the sweep follow that order, so a correct design fails every case with a parked read, the share and coupling cases included. The Lost link section still gives the sweep's order as request order.
      - medium
      - The model orders each port's reads by their hand-off, from a probe on the pool, and checks that the endpoint model receives them in that order, so its order is allocation order and the reads answered without reaching the endpoint keep their places. A completion that overtakes an older open read of its port in that order fails. A separate check at every hand-off lets a read fall behind later reads of its port only while it is parked and never ahead of an earlier posted write. The sweep answers the tracker's entries in allocation order and then the reads of the stage and pool in hand-off order, which the specification's Lost link section now states.
-     - tb_cap_parked_order (a parked read, later reads and posted writes to its port, then the port lost), and a completion merged out of allocation order in the reference model's self-test and make tb-planted, which must fail, none written yet
-     - fix specified, not built or run
+     - tb_cap_parked_order (a parked read, later reads and posted writes to its port, then the port lost), and a completion merged out of allocation order in the reference model's self-test and make tb-planted, which must fail
+     - fixed, tb_cap_parked_order passes and its planted swap and latency faults are caught, in the CI set of runs/2026-12-23-release-1.1
    * - 27
      - Requester A has cap on with a cap of 0, and port 1 is down after its sweep. A read of A for port 1 waits for room that never comes, so it gets no completion and holds a host credit until software raises the cap, and seven such reads stop every read of the host. The interface still says that a non-posted request to a port that is going down always gets a completion. With a cap above 0 the same read waits for A's reads on the healthy ports to end, although it will never take a tag.
      - low
      - A read is marked as decode writes it into the pool while it sees its port down or disabled, besides every read in the pool when decode sees the loss, and the marks still in the pool are cleared when decode sees the port up. A marked read has room whatever its count and gets its CA after the sweep, as in release 1.0, so a request to a port that is going down always gets a completion again.
-     - tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep and around its coming up, each answered), not yet written. make model-caps, and make model-caps-bug with marks given only at the loss (bug 1)
-     - model-caps passed and model-caps-bug caught bug 1 as a deadlock on 75fb466, fix not built
+     - tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep and around its coming up, each answered). make model-caps, and make model-caps-bug with marks given only at the loss (bug 1)
+     - fixed, tb_cap_down_port passes in the CI set of runs/2026-12-23-release-1.1; model-caps passes and model-caps-bug catches bug 1 in its make model
    * - 28
      - Port 0 is disabled while reads of requester A at its cap are parked for it, so they are marked and handed off over the cap. Software enables the port again while one of them waits in the tracker's stage. The port sees its link up for two core cycles before the forced retrain takes it down, the merge can leave its down state in the first and the tracker can give that read a tag in the second. The sweep then answers it with one CA, so its count stays right, but a marked read has taken a tag over its cap, which the specification rules out and the testbench's check at every allocation reports.
      - low
      - The mark travels with the read to the tracker's stage, and a marked read never takes a tag whatever its port's state. The tracker folds the mark into the registered head_fits, so alloc_fire gains no term, and the merge answers the read with the CA of a down port, going from idle to its down state for it if the port has come up, once it holds no read of its own. This also covers a read marked on entry that waits for its frame's commit while its port finishes training, which holding the port down after a re-enable would not. The check at every allocation keeps no exemption.
-     - tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), tb_cap_down_port, not yet written. make model-caps, and make model-caps-bug with a mark that does not reach the stage (bug 2)
-     - model-caps passed and model-caps-bug caught bug 2 as a marked read taking a tag on 75fb466, fix not built
+     - tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), tb_cap_down_port. make model-caps, and make model-caps-bug with a mark that does not reach the stage (bug 2)
+     - fixed, tb_cap_port_reenable and tb_cap_down_port pass in the CI set of runs/2026-12-23-release-1.1; model-caps-bug catches bug 2 in its make model
    * - 29
      - Requester A is at its cap when three of its reads, one for each port in one frame with no posted write ahead, reach the heads of the three order queues in the same cycle. All three park in that cycle, but the counter RAM takes at most one event per counter and cycle, so CAP_HELD rises by 1 instead of 3. The word it is given, that of port 0's byte-count errors, also has its bit set in the error mask, so a saturated CAP_HELD would pull alert_n low, which the interface rules out.
      - low
      - Parking is an outcome of the pool's pick, which serves one port per cycle, so at most one read parks per cycle and CAP_HELD counts every park with the counter bank's single event. It keeps word 37, whose bit is cleared in the error mask (0x0000_0FDF_FCFC_FCFC), so it saturates with alert_n high.
-     - tb_cap_held_count (three heads without room in one cycle, CAP_HELD started 8 below saturation), not yet written
-     - fix specified, not built or run
+     - tb_cap_held_count (three heads without room in one cycle, CAP_HELD started 8 below saturation)
+     - fixed, passes in the CI set of runs/2026-12-23-release-1.1
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16

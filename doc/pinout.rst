@@ -8,9 +8,9 @@ only the configuration pins. This plan was frozen with the I/O-ring build
 (runs/2026-12-21-io-ring, on b59cdd9), and no pin has moved since
 (``make lpf-frozen``, in the CI set, fails on any difference of the LPF from
 that commit). The tables
-below are those of ``constraints/bridge.lpf`` as release 1.0 (042c604) uses
-it, and ``make pins-check`` passes on 042c604 (43 ports checked against the
-LPF, both top levels and the chip database).
+below are those of ``constraints/bridge.lpf`` as releases 1.0 (042c604) and 1.1
+(e626d39) use it, and ``make pins-check`` passes on both (43 ports checked
+against the LPF, both top levels and the chip database).
 
 Bank voltages
 -------------

@@ -5,7 +5,8 @@ Every external interface of the bridge has a budget here. Figures that come
 from the design or from arithmetic are plain, and every figure we have not
 measured or found in a data sheet is marked *(assumed)*. An assumed figure
 stays marked until a measurement or a routed report replaces it. The design
-figures are those of release 1.0 (042c604) and ``constraints/bridge.lpf``.
+figures are those of release 1.0 (042c604) and ``constraints/bridge.lpf``, and
+release 1.1 (e626d39) changes neither the I/O nor the PHY.
 
 LVDS receive
 ------------
