@@ -10,37 +10,51 @@ each port's tracker and 48 KB reorder buffer merge them back, in request
 order and in pieces of up to 256 bytes, under the host's requester ID and
 tag. A register file in an 8 KB BAR0 window is reachable in-band and over
 SPI. A lost downstream link answers every request outstanding to it with an
-error completion within 20 µs while the other ports carry on.
+error completion within 20 µs while the other ports carry on. Per-requester
+caps bound the reads that each requester has outstanding on the three ports
+together, without letting a capped requester hold the others back.
 
 The design is written in SystemVerilog and built with Yosys (read_slang,
 synth_ecp5 -nowidelut, each core_clk unit mapped to LUTs on its own),
 nextpnr-ecp5 and ecppack. It is tested under
 Verilator against our own models of the geared I/O primitives, a bit-level
-LVDS channel and behavioural far ends, and the link protocol and the tracker
-pipeline are model-checked in Murphi.
+LVDS channel and behavioural far ends, and the link protocol, the tracker
+pipeline and the requester caps are model-checked in Murphi.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 042c604, tagged `v1.0`; its VERSION register reads
-0x0001_0000. Every figure of the status table below comes from its release
-run, runs/2026-12-23-release-1.0: `.ci/run`, `make full` and `make model` on
-a clean clone with an empty build folder and an empty HOME, with nothing
-changed in between, and every step passed.
+Release 1.1 is commit e626d39, tagged `v1.1`; its VERSION register reads
+0x0001_0001. It adds per-requester caps on outstanding reads: eight table
+entries and an unlisted group count their reads on all three ports together,
+a read at its cap waits in the non-posted pool while later reads of other
+requesters pass it, and a hold mask in the upstream control frames lets the
+switch ASIC stop sending a capped requester's reads. With the table at reset
+the bridge behaves as release 1.0, and every rate and latency figure of
+release 1.0 came out the same to the digit. Every figure of the status table
+below comes from the release run, runs/2026-12-23-release-1.1: `.ci/run`,
+`make full` and `make model` on a clean clone with an empty build folder and
+an empty HOME, with nothing changed in between, and every step passed.
 
-One target is not met. At the promised load 0.7% of requests cross in under
+Two targets are not met. At the promised load 0.7% of requests cross in under
 500 ns and 17 to 24% of completions in under 800 ns (tb_latency_load). The
 specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so a read request waits
 1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
 (84 ns for a write), and a completion meets 800 ns only if it waits no more
 than 341 ns, which 57% of completions can at best. Idle latency meets both
-targets (492 and 605 ns).
+targets (492 and 605 ns). The caps grow the design by 2,319 logic cells, 44
+more than the 2,275 that the caps document budgets for every cell the change
+adds, wherever it lies. The trackers and the arbiter, which the requirement
+limits to a tenth, grow by at most 5 and 8 cells.
 
 Two targets are met only as the tools report them. Hold is met as nextpnr
 reports it, which prints only failing hold paths. The SCLK-to-ECLK phase
 inside the gearboxes is not timed by nextpnr. The timing budgets keep it as an
 assumed window of ±1.2 ns around the ECLK edge, which our gearbox models
 enforce in every simulation.
+
+Release 1.0 is commit 042c604, tagged `v1.0` (VERSION 0x0001_0000), with its
+release run in runs/2026-12-23-release-1.0.
 
 ## Documents
 
@@ -123,9 +137,9 @@ tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
 still run and are reported with their reason, but do not fail the run, and a
 listed case that passes fails it, so the list stays current.
-On a clean clone of 042c604 with an empty HOME the whole set took 1,190 s on
+On a clean clone of e626d39 with an empty HOME the whole set took 1,230 s on
 this machine's 15 cores, with 18 checks passed and none failed
-(runs/2026-12-23-release-1.0).
+(runs/2026-12-23-release-1.1).
 
 | Target | What it runs |
 |---|---|
@@ -145,71 +159,79 @@ every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Every figure of release 1.0 comes from its release run on 042c604,
-runs/2026-12-23-release-1.0, unless the row names another run. `runs/` holds each record
-with its commands, report excerpts and placement picture.
+Every figure comes from the release run of release 1.1 on e626d39,
+runs/2026-12-23-release-1.1, unless the row names another run. `runs/` holds each record with its
+commands, report excerpts and placement picture.
 
 | Target (the specification's) | Figure | State | Run |
 |---|---|---|---|
-| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in runs/2026-12-23-release-1.0 |
-| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seeds 1 and 5 of runs/2026-12-23-release-1.0 |
-| core_clk 90 MHz in the full device | 102.34 MHz on the committed seed, 105.06 to 108.51 MHz on seeds 2 to 4, worst path 9.77 ns; 105.93 to 111.38 MHz on seeds 5 to 8 of the same netlist | met on all eight seeds | runs/2026-12-23-release-1.0 (seeds 5 to 8 beside it, same netlist) |
-| tx_sclk 150 MHz | 175.16 to 195.16 MHz on the four seeds (172.83 to 195.12 on seeds 5 to 8) | met | runs/2026-12-23-release-1.0 |
-| rx_sclk 150 MHz, four links | 188.01 to 226.65 MHz on the four seeds | met | runs/2026-12-23-release-1.0 |
-| reg_clk 25 MHz | 72.88 to 78.68 MHz on the four seeds | met | runs/2026-12-23-release-1.0 |
-| Hold | no hold violation printed on any of the four seeds (nor on seeds 5 to 8) | met as nextpnr reports it | runs/2026-12-23-release-1.0 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 16,981 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-23-release-1.0 |
-| core_clk units out of context at 120 MHz | link layer 132.42 to 132.63 (upstream) and 134.23 to 134.88 (downstream); tracker 124.10 to 135.67, merge 145.41 to 148.04, reorder read path 180.12 to 183.49, whole port 125.98 to 136.78; decode 129.03 to 145.94, arbiter 173.31 to 197.32, register core 136.63 to 143.86, three seeds each | met | `make ooc` on 00f312f, whose RTL is that of 042c604 |
-| PHY out of context at 200 MHz | receive 221.29 to 243.72, transmit 212.45 to 222.27 MHz, both lane counts, three seeds | met | `make ooc` on 00f312f |
-| Size | 52,236 LUT4, 3,364 CCU2C, 1,094 LUT RAM, 36,976 FF, 109 EBR in synthesis; 68,526 logic cells after packing (81.9%) against the plan's 58%; by unit in doc/floorplan.rst | over the estimate | runs/2026-12-23-release-1.0 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full) | met | runs/2026-12-23-release-1.0 |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-release-1.0 |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register, CI set) | met | runs/2026-12-23-release-1.0 |
-| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-release-1.0, tb_latency_load |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass | met in simulation | runs/2026-12-23-release-1.0, CI set |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | runs/2026-12-23-release-1.0, CI set |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms) | 52 cases, all passed | met | runs/2026-12-23-release-1.0, CI set |
-| A completion merged in the wrong order or with a wrong count fails the testbench | every planted reference-model and guard fault caught | met | runs/2026-12-23-release-1.0, CI set |
-| Link protocol and tracker pipeline model-checked | model-link passes at one, two and three faults (6.5, 10.7 and 4.0 million states in 45, 69 and 24 s) and catches its planted sender at one and three faults; model-tracker passes three configurations and catches seven planted bugs | met | runs/2026-12-23-release-1.0, `make model` |
-| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 93.9% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-23-release-1.0, `make tb-cov` and `make tb-cov-full` |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-23-release-1.0 |
-| Four-state run without unknown control outputs after reset | passes; the 86 µs run ends during link training | met for reset and training | runs/2026-12-23-release-1.0 |
-| Bitstream packs | the committed seed packs into 1,561,035 bytes (not committed) | met | runs/2026-12-23-release-1.0 |
-| Planted faults in copies of the design and constraints | 6 of 6 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge) | met | runs/2026-12-23-release-1.0, CI set |
+| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in runs/2026-12-23-release-1.1 |
+| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seed 1 of runs/2026-12-23-release-1.1 |
+| core_clk 90 MHz in the full device | 106.91 MHz on the committed seed, 99.90 to 105.85 MHz on seeds 2 to 4, worst path 9.35 ns | met on all four seeds | runs/2026-12-23-release-1.1 |
+| tx_sclk 150 MHz | 183.65 to 195.50 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
+| rx_sclk 150 MHz, four links | 190.69 to 230.15 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
+| reg_clk 25 MHz | 73.17 to 77.60 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
+| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-23-release-1.1 |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 20,165 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-23-release-1.1 |
+| core_clk units out of context at 120 MHz, units changed by the caps | decode 122.10 to 131.82, arbiter 184.5 to 202.2, register core 130.2 to 135.8; upstream link layer 133.10 to 137.19, downstream 125.39 to 134.16; tracker 127.5 to 144.7, merge 145.4 to 149.5, whole port 120.7 to 128.1, three seeds each | met | `make core-ooc` on 05a854b, `make link-ooc` on 80b4be2, `make cpl-ooc` on 92a72e3, each with the RTL of e626d39 for its units |
+| core_clk units out of context at 120 MHz, release 1.0 | tracker 124.10 to 135.67, reorder read path 180.12 to 183.49 | met | `make ooc` on 00f312f |
+| PHY out of context at 200 MHz | receive 221.29 to 243.72, transmit 212.45 to 222.27 MHz, both lane counts, three seeds | met | `make ooc` on 00f312f; the PHY is unchanged since |
+| Size | 54,183 LUT4, 3,523 CCU2C, 1,103 LUT RAM, 38,595 FF, 112 EBR in synthesis; 70,985 logic cells after packing (84.9%) against the plan's 58% | over the estimate | runs/2026-12-23-release-1.1 |
+| Requester caps grow each tracker and the arbiter by a tenth at most, in logic cells and EBR bits | trackers -6, +5 and -4 logic cells, arbiter +8, no EBR | met | runs/2026-12-23-release-1.1, `make unit-table BASE=` release-1.0 netlist |
+| Requester caps within the caps document's budget of 2,275 logic cells for every cell added | +2,319: decode 1,753, register file 287, merges 43 each, link ports 26 to 53 each | not met, 44 over | runs/2026-12-23-release-1.1 |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full), the same as release 1.0 | met | runs/2026-12-23-release-1.1 |
+| The same spread over four requesters, each capped at the share the caps document derives (9) | writes 3.090 Gb/s, completions 3.027 Gb/s over 1 ms (tb_cap_share) | met | runs/2026-12-23-release-1.1 |
+| A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.964 and 2.990 Gb/s with the cap against 1.779 and 1.789 without, mean read latency 52 to 54 µs against 184 µs (tb_cap_deep_queue) | met | runs/2026-12-23-release-1.1 |
+| Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,214 hand-offs, 1,299 parks, 3.7 million count comparisons (tb_cap_random) | met | runs/2026-12-23-release-1.1 |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-release-1.1 |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register, CI set) | met | runs/2026-12-23-release-1.1 |
+| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-release-1.1, tb_latency_load |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-23-release-1.1, CI set |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | runs/2026-12-23-release-1.1, CI set |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps) | 66 cases, 14 of them of the caps, all passed | met | runs/2026-12-23-release-1.1, CI set |
+| A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`) | met | runs/2026-12-23-release-1.1, CI set |
+| Link protocol, tracker pipeline and caps model-checked | model-link passes at one, two and three faults (6.0, 9.0 and 3.6 million states in 44, 65 and 23 s) and with the hold mask (11.2 million in 84 s), and catches its two planted senders; model-tracker passes three configurations and catches seven planted bugs; model-caps passes four configurations (1.7 to 2.8 million states, 24 to 39 s) and catches twelve planted bugs | met | runs/2026-12-23-release-1.1, `make model` |
+| Line coverage 90% | 98.8% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 96.0% over the full-length runs alone, 98.8% with both | met for the CI set | runs/2026-12-23-release-1.1, `make tb-cov` and `make tb-cov-full` |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-23-release-1.1 |
+| Four-state run without unknown control outputs after reset | passes; the run ends during link training | met for reset and training | runs/2026-12-23-release-1.1 |
+| Bitstream packs | the committed seed packs into 1,600,266 bytes (not committed) | met | runs/2026-12-23-release-1.1 |
+| Planted faults in copies of the design and constraints | 7 of 7 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge, requester counts) | met | runs/2026-12-23-release-1.1, CI set |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. The design is larger than the plan: 68,526 logic cells after packing (81.9%
-   of the device, runs/2026-12-23-release-1.0) against the plan's 58%, and 65,528 in
-   synthesis against the requirements' 48,400 LUTs. doc/floorplan.rst
-   (Resources by unit) counts every unit with `make unit-table` and gives the
+1. The design is larger than the plan: 70,985 logic cells after packing (84.9%
+   of the device, runs/2026-12-23-release-1.1) against the plan's 58%, and 67,847 in synthesis
+   against the requirements' 48,400 LUTs. doc/floorplan.rst (Resources by
+   unit) counts every unit of release 1.0 with `make unit-table` and gives the
    reason for each unit more than 20% over its estimate: the link ports (+86%
    upstream, +110% each downstream) carry link-layer function the estimate left
    out and, downstream, a 64-bit datapath for 13 bits a cycle; the trackers
    (+46%) commit at the frame CRC with per-tag state in flip-flops; the
    register file (+23%) keeps two copies of the routing configuration. Release
-   1.0 removed 2,120 cells of waste from the link layers. Four further savings
-   are listed there and not made, because each touches one of the worst
+   1.1 adds 2,319 logic cells for the requester caps, most of them in decode
+   (known issue 23). Release 1.0 removed 2,120 cells of waste from the link
+   layers. Four further savings are listed there and not made, because each
+   touches one of the worst
    core_clk paths or needs a new rate run. At this fill the static placer's
    strict legalisation does not fit regions around whole link layers well
    (runs/2026-12-22-full-pnr-9).
-2. core_clk has 14 to 24% of margin on eight seeds of the release netlist
-   (102.34 to 111.38 MHz, mean 107.1, runs/2026-12-23-release-1.0), against 101.37 to
-   115.63 MHz, mean 109.2, on the netlist of cb394cb before the link layers
-   lost their waste (runs/2026-12-23-full-pnr-14). The committed seed went
-   from the fastest of eight to the slowest, so the committed seed's figure
-   moves by placement as much as by design. The flat mapping of the same RTL
-   without the reset tree gave 85 to 97 MHz and missed on the committed seed
-   (runs/2026-12-22-full-pnr-10). The margin depends on the per-unit mapping
-   and on the reset tree together: with the per-unit mapping alone six of
-   eight seeds missed on the release of the core reset
-   (runs/2026-12-23-full-pnr-12), and the tree alone was not placed. The worst
-   paths are routing across the die: port 2's merge into its tracker's
-   link-state logic (9.77 ns, 6.91 ns of it route) on the committed seed, and
-   decode's write tally into its working copy's enable.
+2. core_clk has 11 to 19% of margin on the four seeds of release 1.1 (99.90 to
+   106.91 MHz, runs/2026-12-23-release-1.1), against 14 to 21% on the same seeds of release 1.0
+   (102.34 to 108.51 MHz, runs/2026-12-23-release-1.0, where seeds 5 to 8 gave
+   up to 111.38). The first netlist with the caps had only 6 to 8%
+   (runs/2026-12-23-caps-pnr-1), all of its worst paths in decode, until decode's
+   frame end and the caps' room flags were taken from registers
+   (runs/2026-12-23-caps-pnr-2). The committed seed's figure moves by placement
+   as much as by design: on release 1.0 it was the slowest of eight seeds, and
+   on cb394cb the fastest. The margin depends on the per-unit mapping and on the
+   reset tree together (runs/2026-12-22-full-pnr-10 and
+   runs/2026-12-23-full-pnr-12). The worst paths are routing across the die:
+   port 1's tracker from `stage_rd` into its link-state logic (9.35 ns, 6.20 ns
+   of it route) on the committed seed, then decode's slot match into the pool
+   (9.24 ns, 7.41 ns route).
 3. The BRIDGE_ID carried by a read in the same frame as a BRIDGE_ID write is
    free to be the old or the new one: decode routes the read by its working
    copy, but the tracker remaps it with the committed copy, which takes the
@@ -221,8 +243,12 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    same figures as on 952fb94 and cb394cb), which the specification's queueing arithmetic derives and records as a contradiction
    between the rate and the latency targets. The case stays a listed miss.
 5. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
-   runs/2026-12-23-release-1.0), 1.3% of margin. The short CI case reads 3.023 Gb/s on seed
+   runs/2026-12-23-release-1.1), 1.3% of margin, and 3.027 Gb/s spread over four requesters
+   capped at 9 (tb_cap_share), 0.9%. The short CI case reads 3.023 Gb/s on seed
    32 in the same run and has read as low as 2.983 Gb/s on other commits.
+   Over a shorter window tb_rate_full itself gives 2.977 Gb/s (SEED=223
+   WARMUP_US=200 DURATION_US=600, run by hand on d3d3e55), because the
+   completion data held in the bridge still grows through such a window.
 6. The slowest idle completion is the second one of a commit whose first is
    under 11 dwords and so leads no grouped frame. It waits about 200 ns in the
    merge, and the worst idle completion is 605 ns against 800.
@@ -237,8 +263,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    when a frame starts, because its CRC word follows the last TLP beat three
    core cycles later. An underrun would cost a bad-CRC frame and a replay, not
    wrong data. No far end counted a bad CRC in the full-length runs of
-   runs/2026-12-23-release-1.0 (tb_traffic/long with 9,017 requests, the four rate mixes
-   and the latency cases, 32 link agents in all).
+   runs/2026-12-23-release-1.1 (tb_traffic/long with 9,026 requests, the four rate mixes
+   and the latency cases).
 10. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
     in-band configuration writes are queued, up to 6.4 µs.
@@ -249,12 +275,10 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 12. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
     fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
     passes 28 UI on six and on two lanes, four seeds each (runs/2026-12-23-release-1.0).
-13. The full-length runs reach 93.9% of the lines alone (`make tb-cov-full`,
-    runs/2026-12-23-release-1.0). Below 90% on their own are cpl_port.sv
-    (81.8%), link_layer.sv (87.9%) and reg_bank.sv (89.1%), whose missed lines
-    the short cases reach (100%, 100% and 98.4% in `make tb-cov`).
-    link_crc32.sv stays at 18.2% because its matrix function runs at
-    elaboration.
+13. The full-length runs reach 96.0% of the lines alone (`make tb-cov-full`,
+    runs/2026-12-23-release-1.1). Below 90% on their own are cpl_port.sv
+    (81.8%), whose missed lines the short cases reach, and link_crc32.sv
+    (18.2%), because its matrix function runs at elaboration.
 14. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
     and lands in the last bin. No case reaches that limit.
@@ -263,8 +287,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     legalising after 30 minutes (runs/2026-12-21-full-pnr-4).
 16. The clock-cell readback (`scripts/pins/read_clock_cells.py`), which fails
     a build whose CLKDIVF sits on another index than its edge clock, runs in
-    `make ring-pnr` but not in `make full`. It passes on seeds 1 and 5 of the
-    release netlist, run by hand (runs/2026-12-23-release-1.0).
+    `make ring-pnr` but not in `make full`. Run by hand it passes on seeds 1
+    and 5 of release 1.0 (runs/2026-12-23-release-1.0) and on seed 1 of
+    release 1.1 (runs/2026-12-23-release-1.1).
 17. The link model's three-fault size runs with one unacknowledged frame per
     end, because with two it took 147 s, half the five minutes the
     requirements allow a model, beside a synthesis. The cases that need two
@@ -308,3 +333,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     age order and per-port room flags (about 650 cells), and the registers
     that bring decode to 120 MHz out of context added 121. Synthesis alone
     moves the total by some 70 cells between netlists.
+24. With the promised mix spread over four requesters capped at 9 and the
+    mask honoured, 1.93 reads are parked on average and up to 6 at once
+    (tb_cap_share, runs/2026-12-23-release-1.1), against the caps document's
+    estimate of about 1.7 at a rise, and the host lacks a non-posted credit
+    21% of the time. Writes fall from 3.144 to 3.090 Gb/s and completions
+    reach 3.027 Gb/s, so the promise holds with 0.9% to spare.
