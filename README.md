@@ -12,7 +12,8 @@ tag. A register file in an 8 KB BAR0 window is reachable in-band and over
 SPI. A lost downstream link answers every request outstanding to it with an
 error completion within 20 µs while the other ports carry on. Per-requester
 caps bound the reads that each requester has outstanding on the three ports
-together, without letting a capped requester hold the others back.
+together, and a hold mask sent to the switch keeps a capped requester from
+holding the others back.
 
 The design is written in SystemVerilog and built with Yosys (read_slang,
 synth_ecp5 -nowidelut, each core_clk unit mapped to LUTs on its own),
