@@ -7,7 +7,7 @@ TB_RUN     := $(PYTHON) sim/tb/run_cases.py
 TB_FAREND  := sim/farend/farend_pkg.sv sim/farend/farend_wires.sv sim/channel/lvds_channel.sv
 TB_OWN     := sim/refmodel/refmodel_pkg.sv sim/tb/tb_pkg.sv sim/tb/spi_master.sv sim/tb/tb_top.sv
 TB_HEADERS := sim/tb/tb_cases.svh sim/tb/tb_checks.svh sim/tb/tb_paths.svh sim/tb/tb_probes.svh \
-              sim/tb/tb_caps.svh sim/tb/tb_cap_cases.svh
+              sim/tb/tb_caps.svh sim/tb/tb_cap_cases.svh sim/tb/tb_config_cases.svh sim/tb/tb_fault_cases.svh
 TB_RTL     := $(filter %_pkg.sv,$(RTL_SRC)) $(filter-out %_pkg.sv,$(RTL_SRC))
 TB_GUARDS  := sim/tb/tb_reset_guards.sv
 TB_SOURCES := $(TB_RTL) $(SIM_MODELS) $(TB_FAREND) $(TB_OWN) $(TB_GUARDS)

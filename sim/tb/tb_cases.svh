@@ -1593,6 +1593,8 @@
       bit found;
       run_check_case(name, found);
       if (!found) run_cap_case(name, found);
+      if (!found) run_config_case(name, found);
+      if (!found) run_fault_case(name, found);
       if (!found) case_fail({"unknown case ", name});
     end
   endtask

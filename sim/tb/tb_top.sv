@@ -338,6 +338,8 @@ module tb_top;
   `include "tb_checks.svh"
   `include "tb_caps.svh"
   `include "tb_cap_cases.svh"
+  `include "tb_config_cases.svh"
+  `include "tb_fault_cases.svh"
   `include "tb_cases.svh"
 
   // Run one case and report
