@@ -63,7 +63,7 @@ pack: $(BUILD)/synth/bridge_top.json $(LPF)
 # first group, so that the cases of the second find it built rather than each
 # building it at once in one folder. The planted faults run beside the
 # top-level cases, which are the two longest checks.
-CI_GROUP1 := tb-build lint lpf-frozen pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
+CI_GROUP1 := tb-build known-list-check lint lpf-frozen pins-check pins-check-bad pnr-check-bad phy-test models-test link-test linkit-test cpl-test core-test
 CI_GROUP2 := tb-ci tb-planted synth mutate
 CI_GROUP3 := pack unit-table
 CI_TB_JOBS ?= 5

@@ -1,5 +1,5 @@
 # Top-level testbench
-.PHONY: tb-build tb-ci tb-case tb-full tb-cov tb-cov-full tb-netlist tb-icarus tb-planted tb-refmodel
+.PHONY: known-list-check tb-build tb-ci tb-case tb-full tb-cov tb-cov-full tb-netlist tb-icarus tb-planted tb-refmodel
 
 TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 3
@@ -143,3 +143,18 @@ tb-icarus: $(TB_BUILD)/icarus/bridge_top.v $(SIM_MODELS) sim/tb/spi_master.sv si
 	  { head -40 $(TB_BUILD)/icarus/build.log; exit 1; }
 	vvp -n $(TB_BUILD)/icarus/icarus_top.vvp +RUN_US=60 > $(TB_BUILD)/icarus/run.log 2>&1; \
 	  tail -8 $(TB_BUILD)/icarus/run.log; grep -q '^TEST tb_icarus PASS' $(TB_BUILD)/icarus/run.log
+
+# The known-miss list waives only the failure it names: a listed case that fails
+# on anything else, or passes, must fail the run, and so must a line without its
+# failure text. A stand-in simulator prints each verdict.
+KNOWN_DIR := tests/cases/known_list
+KNOWN_RUN  = $(TB_RUN) --sim $(KNOWN_DIR)/fake_sim.py --jobs 1 --log-dir $(TB_BUILD)/known_list
+known-list-check:
+	$(KNOWN_RUN) --list $(KNOWN_DIR)/waived.cases --known $(KNOWN_DIR)/known.txt | tee $(TB_BUILD)/known_list.log
+	grep -q '^1 passed, 1 failed, 1 of them known misses$$' $(TB_BUILD)/known_list.log
+	for bad in data_error rate_error passes; do \
+	  if $(KNOWN_RUN) --list $(KNOWN_DIR)/$$bad.cases --known $(KNOWN_DIR)/known.txt; then \
+	    echo "known-list-check: $$bad was waived"; exit 1; fi; done
+	if $(KNOWN_RUN) --list $(KNOWN_DIR)/waived.cases --known $(KNOWN_DIR)/bad_line.txt; then \
+	  echo "known-list-check: a line without its failure text was read"; exit 1; fi
+	@echo "known-list-check: passed"

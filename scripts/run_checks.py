@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Run named make targets as checks, side by side, and print one summary line.
 
-A target listed in tests/known_failures.txt still runs; its failure is counted
-and reported as a known miss but does not fail the run. Every other failure,
-including a target that does not exist, fails the run.
+A target listed in tests/known_failures.txt still runs. Its failure is reported
+as a known miss and does not fail the run only when the end of its log holds
+the listed failure text. Every other failure, a listed target that passes and a
+target that does not exist fail the run.
 """
 import argparse
 import concurrent.futures
@@ -12,18 +13,7 @@ import subprocess
 import sys
 import time
 
-
-def load_known(path):
-    known = {}
-    if os.path.isfile(path):
-        with open(path) as f:
-            for line in f:
-                line = line.strip()
-                if not line or line.startswith("#"):
-                    continue
-                name, _, reason = line.partition(" ")
-                known[name] = reason.strip()
-    return known
+import known_list
 
 
 def run(target, log_dir):
@@ -50,7 +40,7 @@ def main():
                              "groups run in order; separate groups with ':'")
     args = parser.parse_args()
     os.makedirs(args.log_dir, exist_ok=True)
-    known = load_known(args.known)
+    known = known_list.load(args.known, "run_checks")
 
     groups = [[]]
     for item in args.stages:
@@ -68,12 +58,13 @@ def main():
                 if rc == 0:
                     passed.append(target)
                     if target in known:
+                        unexpected.append(target)
                         print(f"      {target} is listed as a known miss but passed; "
                               f"update {args.known}")
                 else:
                     failed.append(target)
-                    if target in known:
-                        print(f"      known miss: {known[target]}")
+                    if target in known and known[target][0] in tail(log, 200):
+                        print(f"      known miss: {known[target][1]}")
                     else:
                         unexpected.append(target)
                         print(tail(log))
@@ -81,8 +72,8 @@ def main():
     for name in unexpected:
         print(f"unexpected failure: {name}")
     for name in failed:
-        if name in known:
-            print(f"known miss: {name}: {known[name]}")
+        if name in known and name not in unexpected:
+            print(f"known miss: {name}: {known[name][1]}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if unexpected else 0
 

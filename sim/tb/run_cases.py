@@ -8,6 +8,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import known_list  # noqa: E402
+
 
 def load_cases(paths):
     cases = []
@@ -40,21 +43,6 @@ def load_cases(paths):
     if not cases:
         sys.exit("run_cases: no cases listed")
     return cases
-
-
-def load_known(path):
-    known = {}
-    if not path:
-        return known
-    if not os.path.isfile(path):
-        sys.exit(f"run_cases: known-miss list {path} is missing")
-    with open(path) as f:
-        for line in f:
-            line = line.split("#", 1)[0].strip()
-            if line:
-                name, _, reason = line.partition(" ")
-                known[name] = reason.strip()
-    return known
 
 
 def run_case(sim, label, params, log_dir, timeout, extra, coverage_dir):
@@ -104,13 +92,13 @@ def main():
                         help="every case carries a planted fault and must fail")
     parser.add_argument("--plusarg", action="append", default=[], help="extra +ARG for every case")
     parser.add_argument("--coverage-dir", help="write one coverage file per case here")
-    parser.add_argument("--known", help="cases known to fail, one 'label reason' per line; they still run")
+    parser.add_argument("--known", help="cases known to fail, one 'label | failure text | reason' per line; they still run")
     args = parser.parse_args()
 
     if not os.access(args.sim, os.X_OK):
         sys.exit(f"run_cases: simulator {args.sim} is missing")
     cases = load_cases(args.list)
-    known = load_known(args.known)
+    known = known_list.load(args.known, "run_cases") if args.known else {}
     if args.only:
         wanted = args.only.split(",")
         unknown = [w for w in wanted if w not in {c[0] for c in cases}]
@@ -136,12 +124,15 @@ def main():
             print(f"{status}  {label:34} {seconds:7.1f} s  {sim_time:>10} simulated{detail}", flush=True)
             (passed if ok else failed).append(label)
             if label in known and not args.expect_fail:
+                waived, listed_reason = known[label]
                 if ok:
                     unlisted_pass.append(label)
                     print(f"      {label} is listed as a known miss but passed; update {args.known}")
-                else:
+                elif waived in reason:
                     missed.append(label)
-                    print(f"      known miss: {known[label]}")
+                    print(f"      known miss: {listed_reason}")
+                else:
+                    print(f"      {label} is listed only for a failure containing {waived!r}; this one fails the run")
             if args.expect_fail and not ok:
                 if why and why not in reason:
                     print(f"      {label} failed, but not with a reason containing {why!r}")

@@ -1454,7 +1454,7 @@
     if (!check) return;
     if (sorted.size() == 0) case_fail($sformatf("port %0d: no %s latency measured", p, what));
     else if (sorted[$] >= target)
-      case_fail($sformatf("port %0d %s latency %0.0f ns, target %0.0f", p, what, sorted[$], target));
+      latency_fail($sformatf("port %0d %s latency %0.0f ns, target %0.0f", p, what, sorted[$], target));
   endfunction
 
   function automatic void report_latency(bit check);

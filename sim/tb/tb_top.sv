@@ -82,6 +82,8 @@ module tb_top;
   string          test_name;
   string          case_error;
   int             case_errors;
+  string          latency_miss;
+  int             latency_misses;
   int             seed;
   time            case_start_wall;
 
@@ -103,6 +105,14 @@ module tb_top;
     case_errors++;
     if (case_errors == 1) case_error = reason;
     $display("[%0t] CASE ERROR: %s", $time, reason);
+  endfunction
+
+  // A latency target missed is judged apart from every other error, so that a
+  // known latency miss can never hide a data, order or rate error of the case
+  function automatic void latency_fail(string reason);
+    latency_misses++;
+    if (latency_misses == 1) latency_miss = reason;
+    $display("[%0t] LATENCY MISS: %s", $time, reason);
   endfunction
 
   function automatic void build_environment();
@@ -385,9 +395,12 @@ module tb_top;
       case_fail($sformatf("%s (%0d in all)", guard_first, guard_violations));
       case_error = $sformatf("%s (%0d in all)", guard_first, guard_violations);
     end
-    if (model.errors == 0 && case_errors == 0) $display("TEST %s PASS", test_name);
+    $display("tb: %0d case errors, %0d scoreboard errors, %0d latency misses", case_errors, model.errors,
+             latency_misses);
+    if (model.errors == 0 && case_errors == 0 && latency_misses == 0) $display("TEST %s PASS", test_name);
     else if (case_errors != 0) $display("TEST %s FAIL: %s", test_name, case_error);
-    else $display("TEST %s FAIL: %s", test_name, model.first_error);
+    else if (model.errors != 0) $display("TEST %s FAIL: %s", test_name, model.first_error);
+    else $display("TEST %s FAIL: latency target missed: %s (%0d in all)", test_name, latency_miss, latency_misses);
     $finish;
   endfunction
 
