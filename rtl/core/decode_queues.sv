@@ -394,8 +394,10 @@ module decode_queues
                   acc_slot <= !purge;
                 end
               end else if (any_port) begin
-                // A write to a down port is skipped here and never holds a posted credit
-                if (is_mwr)       state <= port_up[first_port] ? S_PW0 : S_SKIP;
+                // A write to a down port is skipped here and never holds a posted credit.
+                // It follows the working copy, as its drop tally does, so an enable written
+                // earlier in the same frame decides both.
+                if (is_mwr)       state <= route_up[first_port] ? S_PW0 : S_SKIP;
                 else if (is_iowr) state <= S_NPDATA;
                 else              np_slot <= !purge;
               end else if (!is_mwr) begin
