@@ -97,6 +97,7 @@ module bridge_top
   logic                           ev_cap_held, hold_wait;
   logic [NUM_LINKS-1:0]           link_credit_free_p, link_credit_free_np;
   logic [NUM_LINKS-1:0]           link_up, link_down_event, link_flush_done, link_force_retrain;
+  logic [NUM_LINKS-1:0]           link_disabled;
   logic [NUM_LINKS-1:0][2:0]      link_down_reason;
   logic [NUM_LINKS-1:0][7:0][31:0] link_counters;
   logic                           rx_drained, clear_counters;
@@ -121,7 +122,7 @@ module bridge_top
   end
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
-    logic retrain_replica, clear_replica, rst_n_replica;
+    logic retrain_replica, clear_replica, hold_replica, rst_n_replica;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) rst_n_replica <= 1'b0;
@@ -132,9 +133,11 @@ module bridge_top
       if (!core_rst_n) begin
         retrain_replica <= 1'b0;
         clear_replica   <= 1'b0;
+        hold_replica    <= 1'b0;
       end else begin
         retrain_replica <= link_force_retrain[i];
         clear_replica   <= clear_counters;
+        hold_replica    <= link_disabled[i];
       end
     end
 
@@ -179,6 +182,7 @@ module bridge_top
       .flush_done_event (link_flush_done[i]),
       .flush_req        (1'b1),
       .retrain_req      (retrain_replica),
+      .hold_train       (hold_replica),
       .counter_clear    (clear_replica),
       .frames_rx        (link_counters[i][0][0]),
       .frames_tx        (link_counters[i][1][0]),
@@ -336,8 +340,11 @@ module bridge_top
     // While the upstream link is down or flushing, non-posted work for it is dropped
     // The tracker and the merge of a port get copies of their own, loaded in the
     // same cycle, so each copy is placed beside the logic it feeds.
+    // The enable reaches them through one register more than it takes to reach the
+    // port's link layer, so a disabled port's link starts its last frame in the cycle
+    // before the merge can start its sweep and no request follows its CA onto the wire.
     logic purge_replica, purge_merge_replica, enabled_up_replica, enabled_up_merge_replica;
-    logic clear_replica, rst_n_replica;
+    logic enable_replica, clear_replica, rst_n_replica;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) rst_n_replica <= 1'b0;
@@ -350,12 +357,14 @@ module bridge_top
         purge_merge_replica      <= 1'b1;
         enabled_up_replica       <= 1'b0;
         enabled_up_merge_replica <= 1'b0;
+        enable_replica           <= 1'b1;
         clear_replica            <= 1'b0;
       end else begin
         purge_replica            <= up_purge;
         purge_merge_replica      <= up_purge;
-        enabled_up_replica       <= link_up[p + 1] && cfg_port_enable[p];
-        enabled_up_merge_replica <= link_up[p + 1] && cfg_port_enable[p];
+        enable_replica           <= cfg_port_enable[p];
+        enabled_up_replica       <= link_up[p + 1] && enable_replica;
+        enabled_up_merge_replica <= link_up[p + 1] && enable_replica;
         clear_replica            <= clear_counters;
       end
     end
@@ -404,21 +413,11 @@ module bridge_top
     );
   end
 
-  // Re-enabled port
-  // A disabled port has swept its requests and returned its tags while the
-  // endpoint may still answer them, so the link retrains with a flush before
-  // the port carries traffic again.
-  logic [NUM_PORTS-1:0] port_enable_q, port_reenabled;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) port_enable_q <= '1;
-    else             port_enable_q <= cfg_port_enable;
-  end
-
-  assign port_reenabled = cfg_port_enable & ~port_enable_q;
-
-  // A port retrains on the register's request, on re-enable, or when its quarantine overflows
-  assign link_force_retrain = {register_retrain | port_retrain_req | port_reenabled, 1'b0};
+  // A port retrains on the register's request or when its quarantine overflows.
+  // A disabled port's link is held in training, which flushes the endpoint of the
+  // requests that the sweep answered, so it comes up clean once enabled again.
+  assign link_force_retrain = {register_retrain | port_retrain_req, 1'b0};
+  assign link_disabled      = {~cfg_port_enable, 1'b0};
 
   cpl_arbiter #(.STAMP_W(STAMP_W)) u_arbiter (
     .clk               (core_clk),
@@ -503,14 +502,14 @@ module bridge_top
     .counters_saturated (counters_saturated)
   );
 
-  // Status outputs, active low
+  // Status outputs, active low. A disabled port's link is down on purpose and raises no alert.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_led_n_out <= '1;
       alert_n_out      <= 1'b0;
     end else begin
       status_led_n_out <= ~link_up;
-      alert_n_out      <= (&link_up) && !counters_saturated;
+      alert_n_out      <= (&(link_up | link_disabled)) && !counters_saturated;
     end
   end
 

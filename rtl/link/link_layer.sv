@@ -5,6 +5,8 @@
 // reset or link loss; the far end's flush request is answered by dropping the
 // retry buffer and telling the core, and only then do we report flushed. A loss
 // lets the frame in progress finish, reports its reason and starts training again.
+// While hold_train is set the link is taken down and kept in training: we still
+// flush with the far end, but our TS never show rx_ok, so neither side enters data mode.
 module link_layer
   import bridge_pkg::*;
 #(
@@ -61,6 +63,7 @@ module link_layer
   output logic        flush_done_event,
   input  logic        flush_req,
   input  logic        retrain_req,
+  input  logic        hold_train,
 
   // Counters
   input  logic        counter_clear,
@@ -202,7 +205,9 @@ module link_layer
 
   // Causes of a link loss, registered as they arrive, first match wins
   // The halves and the transmit PHY may be placed at either edge of the die, so every signal
-  // from them is registered here before it reaches the state.
+  // from them is registered here before it reaches the state. hold_train already leaves a
+  // register beside this unit and is taken as it is, so the transmitter stops starting frames
+  // before the port's tracker starts its sweep.
   logic       lose, data_seen;
   logic [2:0] reason;
   logic       clock_dead, retrain_asked, far_retrain_seen, training_lost, hunt_late, life_lost;
@@ -236,7 +241,7 @@ module link_layer
     lose   = 1'b1;
     reason = DOWN_NONE;
     if (clock_dead)                            reason = DOWN_CLOCK_STOP;
-    else if (retrain_asked)                    reason = DOWN_FORCED;
+    else if (retrain_asked || hold_train)      reason = DOWN_FORCED;
     else if (far_retrain_seen)                 reason = DOWN_FAR_TRAIN;
     else if (training_lost)                    reason = DOWN_TRAINING;
     else if (hunt_late)                        reason = DOWN_HUNT;
@@ -265,7 +270,8 @@ module link_layer
     case (state)
       L_TRAIN: begin
         if (far_ok && !flushed) flushed_next = 1'b1;
-        if (far_ok && flushed && rx_ts_ctl[TS_RX_OK] && rx_ts_ctl[TS_FLUSHED]) state_next = L_WAIT;
+        if (far_ok && flushed && rx_ts_ctl[TS_RX_OK] && rx_ts_ctl[TS_FLUSHED] && !hold_train)
+          state_next = L_WAIT;
       end
       L_WAIT: if (tx_mode_seen) state_next = L_UP;
       L_STOP: if (drain_done) begin
@@ -301,7 +307,7 @@ module link_layer
       link_up   <= 1'b0;
     end else begin
       tx_train  <= state == L_TRAIN;
-      tx_ts_ctl <= {5'b0, flushed, flush_owed || flush_req, rx_trained};
+      tx_ts_ctl <= {5'b0, flushed, flush_owed || flush_req, rx_trained && !hold_train};
       link_up   <= state == L_UP && rx_data_mode && !lose;
     end
   end

@@ -51,6 +51,7 @@ module link_tb;
       .credit_free_p (credit_free_p[side]), .credit_free_np (credit_free_np[side]),
       .link_up (link_up[side]), .link_down_event (link_down_event[side]), .down_reason (down_reason[side]),
       .flush_done_event (flush_done_event[side]), .flush_req (1'b1), .retrain_req (retrain_req[side]),
+      .hold_train (1'b0),
       .counter_clear (1'b0),
       .frames_rx (frames_rx[side]), .frames_tx (frames_tx[side]), .crc_errors (crc_errors[side]),
       .framing_errors (framing_errors[side]), .naks_sent (naks_sent[side]),

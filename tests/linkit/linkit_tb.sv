@@ -258,6 +258,7 @@ module linkit_tb #(
     .flush_done_event (flush_done_event),
     .flush_req        (1'b1),
     .retrain_req      (1'b0),
+    .hold_train       (1'b0),
     .counter_clear    (1'b0),
     .frames_rx        (link_frames_rx),
     .frames_tx        (link_frames_tx),
