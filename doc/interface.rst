@@ -13,16 +13,16 @@ Ports
 
 LVDS pairs are named by their positive pin. The N pin is implied by the pair.
 
-=============  ===  =====  ========  ======================================================================
+=============  ===  =====  ========  =========================================================================================
 Port           Dir  Width  Standard  Function
-=============  ===  =====  ========  ======================================================================
+=============  ===  =====  ========  =========================================================================================
 osc_clk        in   1      LVCMOS33  25 MHz board oscillator, reference of both PLLs and the register clock
 board_reset_n  in   1      LVCMOS33  Board reset, active low, resets every domain and both PLLs
 spi_sck        in   1      LVCMOS33  SPI clock, mode 0, up to 5 MHz
 spi_cs_n       in   1      LVCMOS33  SPI chip select, active low
 spi_mosi       in   1      LVCMOS33  SPI data from the board controller
 spi_miso       out  1      LVCMOS33  SPI data to the board controller, driven low while spi_cs_n is high
-alert_n        out  1      LVCMOS33  Low while any link is down or any error counter has saturated
+alert_n        out  1      LVCMOS33  Low while a link is down, other than a disabled port's, or an error counter has saturated
 status_led_n   out  4      LVCMOS33  Low while link i is up (bit 0 upstream, bit 1+p port p)
 up_rx_clk      in   1      LVDS      Forwarded 300 MHz clock from the host
 up_rx_data     in   6      LVDS      Upstream receive lanes 0 to 5
@@ -32,7 +32,7 @@ dn_rx_clk      in   3      LVDS      Forwarded clock from endpoint p on bit p
 dn_rx_data     in   6      LVDS      Receive lanes of port p on bits [2p+1:2p], lane 0 on bit 2p
 dn_tx_clk      out  3      LVDS      Forwarded clock to endpoint p on bit p
 dn_tx_data     out  6      LVDS      Transmit lanes of port p on bits [2p+1:2p], lane 0 on bit 2p
-=============  ===  =====  ========  ======================================================================
+=============  ===  =====  ========  =========================================================================================
 
 Links
 -----
@@ -177,12 +177,15 @@ Identification and control
 
 A disabled port behaves as a port whose link is lost. Its outstanding reads
 are swept with CA completions, its posted writes are dropped and counted, and
-its new non-posted requests get CA completions. When it is enabled again, its
-link retrains with flush before the port carries traffic. The retrain bits
-take the port's link down at once (loss reason 6), with the sweep of a lost
-link, and the link then trains again with flush. Clearing the counters sets
-every counter and histogram bin to 0, and each tag high-water mark to the tags
-in use at that moment.
+its new non-posted requests get CA completions. Its link is taken down at the
+disable and held in training while the port is disabled, which flushes the
+endpoint of the requests answered with CA. LINK_DOWNS counts one loss with
+LAST_DOWN 6, STATUS and status_led_n show the link down, and alert_n ignores
+it. When the port is enabled again, its link trains and comes up with no
+further loss counted. The retrain bits take the port's link down at once (loss
+reason 6), with the sweep of a lost link, and the link then trains again with
+flush. Clearing the counters sets every counter and histogram bin to 0, and
+each tag high-water mark to the tags in use at that moment.
 
 Ports
 ~~~~~
@@ -300,8 +303,8 @@ Error counters
 The error counters and the link counters of errors, NAKs, replays and losses
 (every link counter but the two frame counts) raise alert_n when they saturate.
 Clearing the counters ends that alert. alert_n is also low while any link is
-down and while the core is in reset, and status_led_n is then all high. Both
-are registers in core_clk.
+down, except the link of a disabled port, and while the core is in reset, when
+status_led_n is all high. Both are registers in core_clk.
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~
@@ -499,7 +502,7 @@ Where requests meet
    * - Force retrain of a port that is already down
      - Nothing more happens. The link keeps training.
    * - Port disabled and enabled again while its endpoint still holds reads
-     - The reads were answered with CA when the port was disabled. The link retrains with flush before the port carries traffic, so the endpoint drops those reads and no late answer can meet a reused tag.
+     - The reads were answered with CA when the port was disabled. Its link went down then and trained with flush while the port was disabled, so the endpoint dropped those reads and no late answer can meet a reused tag.
    * - Read from BAR0 while a BAR0 write waits for its frame to commit
      - Decode goes on with the requests behind the write. The read waits behind the write in decode's queue of register accesses, both are handed to the register file after their frames commit, in order, and the read reaches the registers after the write. A read ahead of a write in the same frame returns the value before it.
    * - Request in the same frame as a BRIDGE_ID write, behind it
@@ -531,7 +534,7 @@ Where requests meet
    * - Port lost or disabled while reads are parked or queued for it
      - Every read of the port that is in the pool when decode sees the loss is marked, handed off whatever its count and answered with CA after the sweep, within 20 µs. A read that arrives for the port while decode sees it down is marked too and gets its CA once the sweep has ended. A non-posted request to a port that is going down therefore always gets a completion, as in release 1.0.
    * - Port comes up, or is enabled again, while marked reads are on their way to it
-     - Reads of the port still in the pool are no longer marked once decode sees the port up, and they meet their caps. A read already handed off with its mark gets the CA of a down port from the stage and never takes a tag, even in the two cycles in which a port enabled again shows its link up before its forced retrain.
+     - Reads of the port still in the pool are no longer marked once decode sees the port up, and they meet their caps. A read already handed off with its mark gets the CA of a down port from the stage and never takes a tag, even once the port's link is up.
    * - Upstream link lost or flushed while reads are counted or parked
      - Parked reads are dropped without a completion, as every queued read is, and every count returns to 0 and stays there until the link is up again. The mask restarts from zero with the link, so the first control frame carries any bit that a cap of 0 sets.
    * - Core reset or register bus reset with caps in effect

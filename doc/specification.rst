@@ -270,7 +270,9 @@ boundary, with the first data byte on lane 0 in the cycle where the next TS
 would have begun. The bridge's link layer drops tx_train once rx_ts_ctl shows
 rx_ok and flushed, which already takes two TS. Its transmit PHY then starts the
 data where the fourth TS begun after tx_train fell would end, and it holds
-tx_word_ready low outside data mode.
+tx_word_ready low outside data mode. While a port is disabled, its link layer
+keeps tx_train high and clears rx_ok in its TS, so neither side of that link
+enters data mode, and the flush still completes.
 
 A trained receiver that sees a non-TS on all lanes at a TS boundary enters data
 mode and counts stream words from there, word 0 starting at lane 0 of that
@@ -802,7 +804,7 @@ any of the following happens.
    * - Quarantine full
      - More than 32 quarantined tags on a downstream port
    * - Forced
-     - A CONTROL register write asks the port to retrain
+     - A CONTROL register write asks the port to retrain or disables it
 
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
@@ -970,10 +972,15 @@ in the receive buffer and counted in DROP_POSTED, so it frees its upstream
 posted credit at its frame's commit and the other ports carry on at full rate.
 A write already in the port's posted queue when the port goes down is dropped
 at the head of that queue and counted the same way. A non-posted request to
-such a port gets a Completer Abort completion. Disabling a port is handled as a
-loss of its link, with the sweep. A port that is disabled and enabled again retrains
-its link with flush before it carries traffic, so the endpoint drops the reads
-it still holds before their tags come back.
+such a port gets a Completer Abort completion. Disabling a port takes its link
+down (loss reason 6), with the sweep, and holds the link in training until the
+port is enabled again. That training carries a flush, so the endpoint drops the
+reads it still holds before their tags come back, and the link comes up after
+the enable with no further loss. The cleared enable reaches the link layer one
+core cycle before the tracker and merge, so the link starts its last frame two
+cycles after the enable falls, a cycle before the merge can start the sweep.
+Every request not yet in a frame is then dropped by the link layer, and none
+reaches the wire after its CA.
 
 Decode writes each request into the queue of its target as it arrives, and the
 frame's commit makes it visible. An abort rolls the queues back to the last
@@ -1617,12 +1624,10 @@ sent.
 The mark travels with the read beside its slot, through the load and offer
 registers to the tracker, and a marked read never takes a tag (see Tracker). A
 marked read can still reach a tracker whose port has come up. Decode sees a
-port come up one cycle after the tracker does, a read can wait in the pool
-until its frame commits, and a port that software enables again shows its link
-up for two core cycles before the forced retrain takes it down. The merge then
-answers it as if it were down, once it holds no read of its own (see Merge).
-The requester caps document works through why, under Reads for a port that is
-down. Every marked read thus gets its CA and its count its end, and no marked
+port come up one cycle after the tracker does, and a read can wait in the pool
+until its frame commits. The merge then answers it as if it were down, once it
+holds no read of its own (see Merge). The requester caps document works through
+why, under Reads for a port that is down. Every marked read thus gets its CA and its count its end, and no marked
 read ever reaches an endpoint.
 
 Hold mask
