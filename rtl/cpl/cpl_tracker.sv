@@ -379,6 +379,7 @@ module cpl_tracker
   logic b_split_ok;
   logic b_ep;
   logic b_killed;
+  logic b_flushed;
   logic [1:0] b_fix_kind;
   logic b_same0, b_same1;
   logic b_pending0, b_pending1;
@@ -402,6 +403,7 @@ module cpl_tracker
     b_split_ok <= h_split_short ? h_split_eq_count : h_split_eq_block;
     b_ep <= h_ep;
     b_killed <= up_flush;
+    b_flushed <= port_flush;
     b_group <= a_group;
     b_high <= 16'(1) << a_tag[7:4];
     b_fix_kind <= c_kind;
@@ -469,6 +471,14 @@ module cpl_tracker
     end
 
     if (b_killed || up_flush) s.held = 1'b0;
+
+    // A port flush frees every tag, so a piece that read its tag before the flush sees it free
+    // and leaves it alone, as one that reads it after the flush would
+    if (b_flushed || port_flush) begin
+      s.held = 1'b0;
+      s.spec = 1'b0;
+      s.free = 1'b1;
+    end
     b_snap = s;
 
     sc = b_status == CPL_SC;
@@ -583,7 +593,7 @@ module cpl_tracker
     c_done = c_check.done;
 
     // A finished tag rewrites its own value, so only a free tag is left alone
-    c_write = c_kind == K_PIECE && !c_snap.free;
+    c_write = c_kind == K_PIECE && !c_snap.free && !port_flush;
     c_slot = !c_snap.cur;
     c_payload_ok = !c_ended && c_match && c_sc && !c_static.iowr && c_snap.held && !c_killed;
   end
@@ -619,7 +629,7 @@ module cpl_tracker
       d_open <= 1'b0;
       frame_seq <= '0;
     end else begin
-      d_open <= c_kind == K_PIECE && !c_snap.free && !c_ended;
+      d_open <= c_write && !c_ended;
       if (c_kind == K_COMMIT) frame_seq <= frame_seq + 1'b1;
     end
   end
@@ -665,8 +675,9 @@ module cpl_tracker
   );
 
   // Frame counters take effect at commit. They count from stage D, a cycle behind the checks, so
-  // that no check result drives a counter's enable directly.
-  logic [4:0] frame_errors;
+  // that no check result drives a counter's enable directly. A port flush frees the tags of the
+  // frame's errors so far, so they still count as byte-count errors but no longer as quarantined.
+  logic [4:0] frame_errors, frame_quarantines;
   logic [32:0] bytecount_sum;
   logic d_error, d_commit, d_frame_end;
   logic d_unexpected;
@@ -676,6 +687,7 @@ module cpl_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_errors <= '0;
+      frame_quarantines <= '0;
       quarantined <= '0;
       bytecount_errors <= '0;
       unexpected <= '0;
@@ -684,16 +696,19 @@ module cpl_tracker
       d_commit <= 1'b0;
       d_frame_end <= 1'b0;
     end else begin
-      d_unexpected <= c_kind == K_PIECE && c_ended;
-      d_error <= c_kind == K_PIECE && !c_ended && !c_match;
+      d_unexpected <= c_kind == K_PIECE && (c_ended || port_flush);
+      d_error <= c_kind == K_PIECE && !c_ended && !c_match && !port_flush;
       d_commit <= c_kind == K_COMMIT;
       d_frame_end <= c_kind == K_COMMIT || c_kind == K_ABORT;
 
       if (d_frame_end) frame_errors <= '0;
       else if (d_error) frame_errors <= frame_errors + 1'b1;
 
+      if (d_frame_end || port_flush) frame_quarantines <= '0;
+      else if (d_error) frame_quarantines <= frame_quarantines + 1'b1;
+
       if (port_flush) quarantined <= '0;
-      else if (d_commit) quarantined <= quarantined + 9'(frame_errors);
+      else if (d_commit) quarantined <= quarantined + 9'(frame_quarantines);
 
       if (clear_counters) bytecount_errors <= '0;
       else if (d_commit) bytecount_errors <= bytecount_sum[32] ? 32'hFFFF_FFFF : bytecount_sum[31:0];
@@ -719,7 +734,7 @@ module cpl_tracker
   end
 
   always_ff @(posedge clk) begin
-    w_ok <= c_payload_ok && !up_flush;
+    w_ok <= c_payload_ok && !up_flush && !port_flush;
     w_base <= c_static.base;
     w_pos <= {1'b0, c_rcv} + {8'd0, c_static.addr[0]};
     w_dwords <= c_ended ? 8'd0 : c_dwords;
@@ -741,10 +756,10 @@ module cpl_tracker
     end else begin
       pay_valid <= {pay_valid[1:0], a_payload};
       if (w_new) begin
-        wp_ok <= w_ok && !up_flush;
+        wp_ok <= w_ok && !up_flush && !port_flush;
         wp_left <= w_dwords;
       end else begin
-        if (up_flush) wp_ok <= 1'b0;
+        if (up_flush || port_flush) wp_ok <= 1'b0;
         if (pay_valid[2] && wp_left != 8'd0)
           wp_left <= (pay_beat[2].hi_valid && wp_left >= 8'd2) ? wp_left - 8'd2 : wp_left - 8'd1;
       end
@@ -770,7 +785,7 @@ module cpl_tracker
 
   logic wp_go, wp_two;
 
-  assign wp_go  = pay_valid[2] && wp_left != 8'd0 && wp_ok && !up_flush;
+  assign wp_go  = pay_valid[2] && wp_left != 8'd0 && wp_ok && !up_flush && !port_flush;
   assign wp_two = pay_beat[2].hi_valid && wp_left >= 8'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1142,7 +1157,19 @@ module cpl_tracker
     else checking <= 1'b1;
   end
 
+  // Tags that a port flush freed and that have not been allocated since. No piece writes one of
+  // them, which a piece that read its tag before the flush would do from stage D after it.
+  logic [255:0] flushed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) flushed <= '0;
+    else if (port_flush) flushed <= '1;
+    else if (alloc_q) flushed[alloc_q_tag] <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
+    if (checking && (d_write || d_open) && flushed[d_tag])
+      $error("cpl_tracker: a piece wrote tag %0d after a port flush freed it", d_tag);
     if (checking && d_write && alloc_q && d_tag[1:0] == alloc_q_tag[1:0])
       $error("cpl_tracker: two writes to one count bank");
     if (checking && b_kind == K_PIECE && c_write && c_tag == b_tag)
