@@ -387,7 +387,8 @@ The three T0 bytes that open a TS on every lane destripe to at least one stream
 word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
 11 it can never be a header. A receiver in data mode that sees 0xC5C5_C5C5 at a
 header position, in any framer state but hunt, takes it as a far-end retrain and
-declares link loss at once. A link loss on either side makes both directions
+declares link loss at once. It discards the rest of the TS, so a far-end retrain
+counts no framing error and no entry into hunt. A link loss on either side makes both directions
 retrain. The side that lost the link sets flush in its TS, because the loss was
 a link loss or its own core reset, and the bridge sets flush in every training,
 the first after board reset included.

@@ -284,7 +284,11 @@ module link_rx
         end else if (d.resync) begin
           tag.life = run_alive;
         end else if (d.ts_seen) begin
-          tag.retrain = 1'b1;
+          // The rest of the TS would read as framing errors, so it is discarded until the loss
+          // takes effect
+          tag.retrain  = 1'b1;
+          next.mode    = M_HUNT;
+          next.deliver = 1'b0;
         end else if (d.tlp_header) begin
           tag.header   = 1'b1;
           tag.content  = 1'b1;
