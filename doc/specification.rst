@@ -393,14 +393,20 @@ retrain. The side that lost the link sets flush in its TS, because the loss was
 a link loss or its own core reset, and the bridge sets flush in every training,
 the first after board reset included.
 
-A far end whose receiver hunts past its deadline retrains. While its receiver
-hunts, its transmitter sends only control frames and resync runs, so it finishes
-a control frame in progress or cuts a resync run at the next word, pads and
-sends TS at once. A receiver in sync sees R words only at header positions, so a
-run cut short is harmless. The TS therefore starts within one control frame, at
+A far end retrains when its hunt deadline expires (see Liveness and link loss).
+After the frame in progress at its first entry into hunt, and until its
+receiver takes a frame with a good CRC, its transmitter sends only the hunt
+round of control frames and resync runs (see Transmitter). It keeps to the
+round while its receiver is back in sync between two hunts, which a lane stuck
+at one causes. At the deadline it therefore finishes a control frame in
+progress or cuts a resync run at the next word, pads and sends TS at once. A
+receiver in sync sees R words only at header positions, so a run cut short is
+harmless. The TS therefore starts within one control frame, at
 a header position of our receiver, which takes it as a far-end retrain. A
 receiver that is itself in hunt ignores the TS word and learns of the retrain
-only from its own hunt deadline.
+only from its own hunt deadline. The bridge's transmitter leaves the round as
+soon as its receiver leaves hunt, because no bound of the bridge waits for the
+far end to see the bridge's TS.
 
 Stream words
 ~~~~~~~~~~~~
@@ -610,8 +616,8 @@ the transmitter follows three rules.
    a control frame at the next frame boundary, ahead of any TLP frame. The frame
    carries the mask of the cycle in which it starts, so changes within one frame
    go out together, and a change undone before the boundary sends nothing.
-2. After every resync run it sends a control frame before its replay or its
-   next frame. A control frame that fails its CRC at the far end makes the far
+2. The control frame that follows every resync run (see below) carries the
+   current mask. A control frame that fails its CRC at the far end makes the far
    receiver hunt, the NAK brings a resync run, and the control frame after the
    run carries the current mask.
 3. At the start of data mode it takes the last mask sent as zero, as the far
@@ -645,6 +651,12 @@ unacknowledged frame from ack + 1 in order, and then goes on with new frames.
 Because the epoch is taken from every good header and not from NAKs alone, a
 hunt whose NAK never arrived still counts as handled, and a later hunt is never
 mistaken for it.
+
+Every resync run, whatever its cause, is followed by a control frame before the
+replay or the next frame. A far receiver that leaves hunt at the run thus takes
+a frame with a good CRC a few words later, which ends its hunt deadline (see
+Liveness and link loss), and does not wait for the CRC of a replayed frame of up
+to 3.41 µs.
 
 The replay timer runs while unacknowledged frames exist and no replay is in
 progress. It counts from the end of the oldest unacknowledged frame or from the
@@ -793,7 +805,7 @@ any of the following happens.
    * - No life in sync
      - No sign of life for 4 µs
    * - Hunt deadline
-     - No resync run found within D_hunt of entering hunt, 8 µs downstream and 4 µs upstream (the 4 µs test does not run in hunt)
+     - No frame with a good CRC within D_hunt of the first entry into hunt, 8 µs downstream and 4 µs upstream (the 4 µs test does not run in hunt)
    * - Far-end retrain
      - 0xC5C5_C5C5 at a header position
    * - Replays
@@ -807,6 +819,17 @@ any of the following happens.
 
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
+
+The hunt deadline starts at an entry into hunt and keeps running when the
+receiver returns to sync. Only a frame with a good CRC stops it, a control
+frame or a duplicate included, and the next entry into hunt starts it afresh.
+A single lane stuck at one passes the R words of every resync run unchanged
+and spoils every frame, so such a receiver leaves hunt after each NAK and fails
+again on the next frame. A deadline that started again at each entry would
+never expire, while this one ends the link as if the receiver had stayed in
+hunt. On six lanes a control frame puts only one or two bytes on a lane, so
+with a lane stuck at one about one control frame in 256 still passes its CRC
+and starts the deadline afresh.
 
 A receive link whose lanes are all stuck at one or all at zero while its clock
 runs is therefore lost like a silent one. Stuck ones read as an endless run of
@@ -2174,7 +2197,8 @@ Hunt deadline
 ~~~~~~~~~~~~~
 
 The hunt deadline must cover the recovery from one bit error at full load both
-ways. We take the worst case of the review. Port 0 is busy in both directions
+ways, from the entry into hunt to the good CRC of the control frame that
+follows the sender's resync run. We take the worst case of the review. Port 0 is busy in both directions
 with frames near 512 bytes and one bit error spoils a completion frame. When
 the bridge's receiver enters hunt, its transmitter has just begun a 512-byte
 frame.
@@ -2190,23 +2214,28 @@ frame.
    Far transmitter abandons its frame, its transmit latency  0.090            0.090
    Our PHY and FIFO latency for the R words                  0.201            0.178
    68 R words                                                1.813            0.604
-   Total                                                     5.85             2.28
-   Deadline, margin                                          8, 2.15          4, 1.72
+   Last 4 R words, a gap of 2 cycles, the control frame      0.182            0.076
+   Our framer and CRC check of the control frame             0.067            0.056
+   Total                                                     6.10             2.41
+   Deadline, margin                                          8, 1.90          4, 1.59
    ========================================================  ===============  =============
 
-Both rules of the transmitter matter here. If the far end finished its frame
-instead of abandoning it, 3.41 µs would be added (9.26 µs downstream). If the
+Three rules of the transmitter matter here. If the far end finished its frame
+instead of abandoning it, 3.41 µs would be added (9.51 µs downstream). If the
 NAK waited for the next TLP frame and its CRC, another 3.36 µs would be added
-(9.21 µs). Either would take a healthy port down on one bit error, which is the
-failing case of the review.
+(9.46 µs). Without the control frame after the resync run, the deadline would
+end only at the CRC of the replayed frame, up to 3.41 µs later again. Each of
+these would take a healthy port down on one bit error, which is the failing
+case of the review.
 
 Because every control frame of the hunt round carries the NAK, a lost NAK costs
 one control frame, 0.05 µs downstream. The replay timer stays as the backstop
 for a NAK that never gets through. The oldest unacknowledged frame is then the
 bad one, which left the sender 0.32 µs before our receiver entered hunt (the far
-transmit latency and our receive latency). On an idle link the resync run then
-ends 5 - 0.32 + 0.09 + 1.81 + 0.20 = 6.78 µs after the hunt began, inside 8 µs,
-and upstream 3 - 0.29 + 0.09 + 0.60 + 0.18 = 3.58 µs against 4 µs. When the
+transmit latency and our receive latency). On an idle link the control frame
+after the resync run is then checked 5 - 0.32 + 0.09 + 1.81 + 0.20 + 0.18 +
+0.07 = 7.03 µs after the hunt began, inside 8 µs, and upstream 3 - 0.29 + 0.09 +
+0.60 + 0.18 + 0.08 + 0.06 = 3.72 µs against 4 µs. When the
 sender is busy it first finishes its frame, up to 3.41 µs more, and the deadline
 expires. That takes a second fault in the same recovery.
 
@@ -2228,19 +2257,21 @@ downstream and 0.178 µs upstream.
    Beats of our abandoned frame queued for the PHY           0.533            0.178
    Our transmit latency and the far receive latency          0.280            0.250
    68 R words                                                1.813            0.604
-   Total                                                     6.41             2.48
-   With a lost NAK, one more control frame                   6.47             2.50
-   Deadline, margin with a lost NAK                          8, 1.53          4, 1.50
+   Last 4 R words, a gap of 2 cycles, the control frame      0.182            0.076
+   Far framer and CRC check, taken as ours                   0.067            0.056
+   Total                                                     6.66             2.61
+   With a lost NAK, one more control frame                   6.71             2.63
+   Deadline, margin with a lost NAK                          8, 1.29          4, 1.37
    ========================================================  ===============  =============
 
 This table corrects an earlier derivation, which took our transmit latency
 from an empty PHY FIFO and left out the queued beats. It gave 5.88 µs
 downstream (5.93 µs with a lost NAK) and 2.30 µs upstream, and the one-link
-test measured 6.4 µs for a lost NAK on two lanes against it. The corrected
-figures still leave more than 1.5 µs to the hunt deadline on both kinds of
-link. The 20 µs lost-link sweep does not change, because its slowest detection,
-the failed transmit pair, waits for the far end's hunt deadline and not for a
-recovery, and the queued beats of a frame in flight are part of that frame's
+test measured 6.4 µs for a lost NAK on two lanes against it. The figures with
+the control frame after the run still leave more than 1.2 µs to the hunt
+deadline on both kinds of link. The 20 µs lost-link sweep does not change,
+because its slowest detection, the failed transmit pair, waits for the far
+end's hunt deadline and not for a recovery, and the queued beats of a frame in flight are part of that frame's
 time on the wire, which the sweep already counts.
 
 Mutual hunt
@@ -2260,9 +2291,11 @@ receiver hunts while our transmitter finishes its frame (3.41 µs) and sends one
 round (2.03 µs), whose resync run brings the far receiver back. The far end
 then reads our next NAK (0.1 µs) and replays behind a resync run of its own
 (1.92 µs). These terms add up to 7.46 µs, and the link latencies make up the
-rest. The downstream deadline is 8 µs so that this case passes, with 0.32 µs to
-spare. On six lanes the same terms give 1.14 + 0.68 + 0.1 + 0.64 = 2.56 µs
-against 4 µs. The current self-tests of the models, with the two errors 400 ns
+rest. The deadline ends only at the good CRC of the control frame behind the far
+end's run, 0.25 µs later (the last 4 R words, the control frame and the CRC
+check), so this case takes 7.93 µs. The downstream deadline is 8 µs so that it
+passes, with 0.07 µs to spare. On six lanes the same terms give 1.14 + 0.68 +
+0.1 + 0.64 + 0.13 = 2.69 µs against 4 µs. The current self-tests of the models, with the two errors 400 ns
 and 1,400 ns apart, hunt for at most 5.23 µs on two lanes and 1.81 µs on six.
 
 Lost-link detection
@@ -2285,10 +2318,16 @@ Lost-link detection
      - Its frame in progress 3.41, TS started within 0.1 and seen 0.35 later
      - 3.86
    * - Receive pair fails (endpoint to bridge)
-     - Frame in progress 3.41, receive latency 0.23, hunt deadline 8
+     - Frame in progress 3.41, receive latency 0.23, hunt deadline 8 from the first entry into hunt
+     - 11.64
+   * - One receive lane stuck at one
+     - As a failed receive pair. The receiver leaves hunt at each resync run and fails on the next frame, but no frame passes its CRC, so the deadline of the first entry expires
      - 11.64
    * - Transmit pair fails (bridge to endpoint)
-     - Damage seen by the endpoint at the end of a 512-byte frame 3.41, its hunt deadline 8, its TS started within 0.1 and seen 0.35 later
+     - Damage seen by the endpoint at the end of a 512-byte frame 3.41, its hunt deadline 8 from its first entry into hunt, its TS started within 0.1 and seen 0.35 later
+     - 11.86
+   * - One transmit lane stuck at one
+     - As a failed transmit pair. The endpoint's receiver loops through hunt in the same way, and its transmitter stays in the hunt round, so its TS still starts within 0.1
      - 11.86
    * - Replays make no progress
      - 4 x (5 + 1.92) at least
@@ -2296,9 +2335,15 @@ Lost-link detection
 
 The failed transmit pair is the slowest case that the 20 µs bound must cover,
 and we take it as 11.9 µs. It relies on the endpoint retraining as soon as its
-receiver passes its hunt deadline, on its TS starting within one control frame
-as described under Retraining, and on our receiver taking the TS word as a
-far-end retrain. The 0.35 µs for seeing the TS covers the far transmit latency,
+hunt deadline expires, which runs from its first entry into hunt until a frame
+with a good CRC, on its TS starting within one control frame as described under
+Retraining, and on our receiver taking the TS word as a far-end retrain. A lane
+stuck at one changes none of these figures, because the deadline of the first
+entry into hunt expires whatever the receiver does between hunts, and the
+endpoint's transmitter keeps to the hunt round until then. On two lanes every
+control frame has a byte on each lane that is not all ones (the header's type
+byte on one, the zero hold mask byte on the other), and a TLP frame passes only
+if all its bytes on the stuck lane, two CRC bytes included, already are. The 0.35 µs for seeing the TS covers the far transmit latency,
 our receive PHY and the framer, 0.09 + 0.20 + 0.03 = 0.32 µs. The self-test of
 the far-end model detects a stuck lane of a two-lane link after 11.51 µs. The
 four-replay rule is only a backstop and lies outside the bound.

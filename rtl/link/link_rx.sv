@@ -1068,10 +1068,14 @@ module link_rx
     else $error("link_rx: core queue overflow");
 `endif
 
-  // Liveness in sync, deadline in hunt
+  // Liveness in sync, and the hunt deadline
+  // The deadline runs from the first entry into hunt until a frame with a good CRC, in sync
+  // too. A lane stuck at one passes every resync run, so the receiver can leave hunt after each
+  // NAK and fail on the next frame, and a deadline that started again at each entry would
+  // never expire.
   logic [$clog2(LIVENESS_CYCLES+1)-1:0] life_timer;
   logic [$clog2(HUNT_CYCLES+1)-1:0]     hunt_timer;
-  logic                                 life_seen, life_over, hunt_over;
+  logic                                 life_seen, life_over, hunt_over, hunt_open;
 
   assign life_seen = valid_c && (tag_lo_c.life || tag_hi_c.life);
 
@@ -1079,11 +1083,16 @@ module link_rx
     if (!rst_n) begin
       life_timer <= '0;
       hunt_timer <= '0;
+      hunt_open  <= 1'b0;
     end else begin
-      if (clear || !active || life_seen || in_hunt) life_timer <= '0;
-      else if (!life_over)                          life_timer <= life_timer + 1'b1;
-      if (clear || !active || !in_hunt)             hunt_timer <= '0;
-      else if (!hunt_over)                          hunt_timer <= hunt_timer + 1'b1;
+      if (clear || !active)   hunt_open <= 1'b0;
+      else if (enter_hunt)    hunt_open <= 1'b1;
+      else if (far_good)      hunt_open <= 1'b0;
+
+      if (clear || !active || life_seen || in_hunt)  life_timer <= '0;
+      else if (!life_over)                           life_timer <= life_timer + 1'b1;
+      if (clear || !active || !hunt_open || far_good) hunt_timer <= '0;
+      else if (!hunt_over)                           hunt_timer <= hunt_timer + 1'b1;
     end
   end
 

@@ -108,12 +108,11 @@ module link_tx
   logic [3:0] own_limit_p, own_limit_np, far_limit_p, far_limit_np;
   logic       far_valid, far_nak, far_epoch, far_p_valid, far_np_valid;
   logic [8:0] hold;
-  logic       hold_enable, hold_wait;
+  logic       hold_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold         <= '0;
-      hold_enable  <= 1'b0;
       hold_wait    <= 1'b0;
       clear        <= 1'b1;
       accept       <= 1'b0;
@@ -135,7 +134,6 @@ module link_tx
       far_limit_np <= '0;
     end else begin
       hold         <= (SEND_HOLD && hold_enable_in) ? hold_in : 9'd0;
-      hold_enable  <= SEND_HOLD && hold_enable_in;
       hold_wait    <= SEND_HOLD && hold_wait_in;
       clear        <= clear_in;
       accept       <= accept_in;
@@ -678,6 +676,8 @@ module link_tx
   // While our receiver hunts we send two control frames with the NAK and then a resync run,
   // over and over. Otherwise a pending ack that no TLP frame can carry in time goes out in a
   // control frame, then come the resync run of a replay, the replay itself and new frames.
+  // Every resync run is followed by a control frame, so a far receiver that leaves hunt at the
+  // run has a good CRC to end its hunt deadline without waiting for the replayed frame.
   // The choice is registered and taken at the next frame boundary; events that change it (a
   // start, a NAK, the end of a run) void it for one cycle. A frame started in the cycle a NAK
   // arrives is cut in the next one with any other frame in progress.
@@ -993,8 +993,8 @@ module link_tx
       if (start_control || ((start_fresh || start_replay) && (start_fresh ? next_seq[0] : replay_seq[0])))
         sent_limit_np <= fields.limit_np;
       if (start_control) sent_hold <= fields.hold;
-      if (start_control || !hold_enable) run_owed <= 1'b0;
-      else if (run_end)                  run_owed <= 1'b1;
+      if (start_control) run_owed <= 1'b0;
+      else if (run_end)  run_owed <= 1'b1;
 
       if (crc_feed_valid) crc <= crc_next;
       crc_feed_valid <= 1'b0;

@@ -201,6 +201,7 @@ package farend_pkg;
     local bit         in_frame = 1'b0;
     local farend_frame frame_record;
     local int         resync_left = 0;
+    local bit         run_control_due = 1'b0;
     local int         hunt_step = 0;
     local bit         replaying = 1'b0;
     local int         replay_index = 0;
@@ -250,6 +251,8 @@ package farend_pkg;
     local bit         drop_nak_armed = 1'b0;
     local int         resync_run = 0;
     local longint     hunt_start = 0;
+    local bit         hunt_open = 1'b0;
+    local longint     hunt_open_start = 0;
     local longint     last_life = 0;
     local int         freed[2];
     local int         accepted[2];
@@ -435,6 +438,7 @@ package farend_pkg;
 
     local function void reset_receive_link();
       rx_state = RX_SYNC;
+      hunt_open = 1'b0;
       expected_seq = 10'd0;
       rx_ack = 10'h3FF;
       rx_nak_epoch = 1'b0;
@@ -454,6 +458,7 @@ package farend_pkg;
       next_seq = 10'd0;
       in_frame = 1'b0;
       resync_left = 0;
+      run_control_due = 1'b0;
       replaying = 1'b0;
       nak_pending = 1'b0;
       consecutive_replays = 0;
@@ -633,6 +638,7 @@ package farend_pkg;
       frame_uses.delete();
       if (record == null) begin
         controls_tx++;
+        run_control_due = 1'b0;
         header = 32'h8000_0000;
         header[29:26] = advertised(0);
         header[25:22] = advertised(1);
@@ -802,11 +808,12 @@ package farend_pkg;
       // enters hunt, because a far receiver left in hunt could never see our NAK.
       // A replay due meanwhile takes that run as its own, since a second run
       // straight after it would hold a hunting far receiver for another 72 words.
-      if (resync_left > 0 && rx_state != RX_HUNT && (nak_pending || replay_timer_expired()) &&
+      if (resync_left > 0 && !hunt_open && (nak_pending || replay_timer_expired()) &&
           !start_replay()) return WORD_IDLE;
 
       if (resync_left > 0) begin
         resync_left--;
+        if (resync_left == 0) run_control_due = 1'b1;
         word_use = USE_RESYNC;
         return WORD_RESYNC;
       end
@@ -815,8 +822,10 @@ package farend_pkg;
       // While our receiver hunts, two control frames with the NAK alternate with a
       // resync run, so a lost NAK is repeated within 8 bytes, and when both
       // receivers hunt at once each still finds a resync within one round. TLP
-      // frames and replays wait.
-      if (rx_state == RX_HUNT) begin
+      // frames and replays wait. The rounds go on after the receiver leaves hunt
+      // until it takes a frame with a good CRC, so that at the hunt deadline the
+      // transmitter is never inside a long frame and its TS starts at once.
+      if (hunt_open) begin
         hunt_step = (hunt_step + 1) % 3;
         if (hunt_step == 0) begin
           resync_left = RESYNC_SEND_WORDS - 1;
@@ -833,6 +842,13 @@ package farend_pkg;
       if (rx_ack != ack_sent && (cfg.ack_in_frames ? !ack_rides()
                                  : (next_frame_words() == 0 || next_frame_words() > EARLY_ACK_WORDS))) begin
         start_frame(null, USE_ACK);
+        return next_tx_word(frame_end);
+      end
+
+      // A control frame after every resync run gives a far receiver that leaves
+      // hunt at the run a good CRC before the replayed frame
+      if (run_control_due) begin
+        start_frame(null, USE_KEEPALIVE);
         return next_tx_word(frame_end);
       end
 
@@ -1215,6 +1231,8 @@ package farend_pkg;
       rx_state = RX_HUNT;
       resync_run = 0;
       hunt_start = $time;
+      if (!hunt_open) hunt_open_start = $time;
+      hunt_open = 1'b1;
       hunt_step = 0;
       rx_nak_epoch = ~rx_nak_epoch;
       naks_sent++;
@@ -1387,6 +1405,7 @@ package farend_pkg;
 
     local function void frame_good(time last_bit);
       bit [9:0] seq = rx_header[29:20];
+      hunt_open = 1'b0;
       if (trace_frames) note($sformatf("good %s seq %0d ack %0d nak %0d epoch %0d expected %0d",
                                        rx_is_control ? "control" : "frame", seq, rx_header[19:10],
                                        rx_header[9], rx_header[8], expected_seq));
@@ -1425,12 +1444,14 @@ package farend_pkg;
 
     // Timers that run without the forwarded clock
     // The wait is cut short before a hunt deadline, so that a retrain starts at
-    // the deadline itself and the far end sees its TS as early as it can.
+    // the deadline itself and the far end sees its TS as early as it can. The
+    // deadline runs from the first entry into hunt until a frame with a good CRC,
+    // also while the receiver is back in sync in between.
     local task watchdog_process();
       forever begin
         longint wait_ps = WATCHDOG_PS;
-        if (rx_data_mode && rx_state == RX_HUNT) begin
-          longint left = hunt_start + longint'(cfg.hunt_deadline) + 1 - $time;
+        if (rx_data_mode && hunt_open) begin
+          longint left = hunt_open_start + longint'(cfg.hunt_deadline) + 1 - $time;
           if (left > 0 && left < wait_ps) wait_ps = left;
         end
         #(wait_ps);
@@ -1439,8 +1460,8 @@ package farend_pkg;
           else reset_receiver();
         end else if (rx_data_mode && rx_state != RX_HUNT && $time - last_life > LIVENESS_PS) begin
           enter_training(LOSS_NO_LIFE, 1'b1);
-        end else if (rx_data_mode && rx_state == RX_HUNT &&
-                     $time - hunt_start > longint'(cfg.hunt_deadline)) begin
+        end else if (rx_data_mode && hunt_open &&
+                     $time - hunt_open_start > longint'(cfg.hunt_deadline)) begin
           enter_training(LOSS_HUNT, 1'b1);
         end
       end
