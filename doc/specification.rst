@@ -370,7 +370,11 @@ Retraining
 To retrain, a transmitter finishes the frame in progress, pads with IDLE words
 to a stream position that is a multiple of 4 bytes and of ``N`` bytes, and sends
 TS on all lanes. In the bridge the link layer lets its frame finish and then
-raises tx_train. The transmitter sees the stop one core cycle after the state
+raises tx_train. A loss also flushes the core's sources, so a cut-through frame
+can run out of beats. The bridge then abandons that frame with a whole resync
+run of 72 R words and counts as drained only after the run, so the far receiver
+ends the frame at the run and meets the TS at a header position. A frame cut by
+a NAK as the link stops gets its whole run in the same way. The transmitter sees the stop one core cycle after the state
 machine and may still start a frame in that cycle, and its drained flag reaches
 the state machine through two registers. The state machine therefore takes the
 flag only from the fourth cycle of the stop. tx_train rises five core cycles

@@ -620,7 +620,7 @@ module link_tx
   logic       emit_last, emit_control, emit_resync;
   logic [63:0] content_beat, crc_data, crc_feed;
   logic        crc_feed_valid;
-  logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready;
+  logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready, frame_cut;
   logic       cut_ready, cut_room, cur_cut, cut_wait, starved, abandon, start_fresh, next_ready;
   logic       ack_late, ack_landed, cur_ack_new, run_cut;
   logic [5:0] cut_lead;
@@ -636,7 +636,7 @@ module link_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) drained <= 1'b1;
-    else        drained <= engine == E_IDLE && out_count == 4'd0 && !tx_word_valid;
+    else        drained <= engine == E_IDLE && !frame_cut && out_count == 4'd0 && !tx_word_valid;
   end
 
   assign plan_ready = plan_tlps != 5'd0 && unacked < 10'(RETRY_DEPTH);
@@ -928,6 +928,7 @@ module link_tx
       resend         <= 1'b0;
       sent_hold      <= '0;
       run_owed       <= 1'b0;
+      frame_cut      <= 1'b0;
     end else if (clear) begin
       engine         <= E_IDLE;
       ram_valid      <= 1'b0;
@@ -952,6 +953,7 @@ module link_tx
       resend         <= 1'b0;
       sent_hold      <= '0;
       run_owed       <= 1'b0;
+      frame_cut      <= 1'b0;
     end else begin
       ram_valid  <= ram_rd_en;
       ring_valid <= ram_valid && !kill && !abandon;
@@ -1023,6 +1025,10 @@ module link_tx
             engine      <= E_RESYNC;
             resync_left <= 6'(RESYNC_BEATS);
             run_replay  <= !own_nak;
+          end else if (frame_cut && !active) begin
+            engine      <= E_RESYNC;
+            resync_left <= 6'(RESYNC_BEATS);
+            run_cut     <= 1'b1;
           end else if (start_replay || start_fresh) begin
             engine      <= E_FRAME;
             cur_start   <= start_fresh ? fresh_entry.start : replay_entry.start;
@@ -1045,10 +1051,12 @@ module link_tx
           if (run_end) begin
             run_replay <= 1'b0;
             run_cut    <= 1'b0;
+            frame_cut  <= 1'b0;
           end
 
-          // A retrain cuts the run at once, since a far receiver in sync sees it as harmless
-          if (run_end || !active) engine <= E_IDLE;
+          // A retrain cuts the run at once, since a far receiver in sync sees it as harmless,
+          // except behind a frame cut short, where the TS would land inside the frame
+          if (run_end || (!active && !frame_cut)) engine <= E_IDLE;
         end
         // An odd frame's last word takes one more CRC step, whose result is registered before
         // the CRC word is queued. An even frame's CRC word goes out from the CRC register.
@@ -1067,6 +1075,7 @@ module link_tx
 
       // A NAK abandons the frame in progress, since the far receiver discards it
       if (kill) begin
+        frame_cut      <= 1'b1;
         engine         <= E_IDLE;
         issue_left     <= '0;
         crc_feed_valid <= 1'b0;
@@ -1077,6 +1086,7 @@ module link_tx
       // replay, so it counts towards no replay limit.
       if (abandon && !kill) begin
         run_cut        <= 1'b1;
+        frame_cut      <= 1'b1;
         engine         <= E_RESYNC;
         resync_left    <= 6'(RESYNC_BEATS);
         run_replay     <= 1'b0;
