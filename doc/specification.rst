@@ -374,43 +374,42 @@ raises tx_train. A loss also flushes the core's sources, so a cut-through frame
 can run out of beats. The bridge then abandons that frame with a whole resync
 run of 72 R words and counts as drained only after the run, so the far receiver
 ends the frame at the run and meets the TS at a header position. A frame cut by
-a NAK as the link stops gets its whole run in the same way. The transmitter sees the stop one core cycle after the state
-machine and may still start a frame in that cycle, and its drained flag reaches
-the state machine through two registers. The state machine therefore takes the
-flag only from the fourth cycle of the stop. tx_train rises five core cycles
-after the stop begins when the transmitter is idle, and otherwise once its
-frame and queued beats have left, or after 5 µs. The transmit PHY sends what
-its FIFO still holds, pads with IDLE to a multiple of 8 and ``N`` bytes
-(8 downstream, 24 upstream), a whole number of beats and rows, and starts the
-TS there. The PHY sends IDLE whenever its FIFO runs dry, and the far receiver
-would parse that IDLE as a frame word, so a frame must never run the FIFO dry.
-The Transmitter section gives the deadline of each beat of a frame that ensures
-this.
+a NAK as the link stops gets its whole run in the same way. The transmitter sees
+the stop one core cycle after the state machine and may still start a frame in
+that cycle, and its drained flag reaches the state machine through two
+registers. The state machine therefore takes the flag only from the fourth cycle
+of the stop. tx_train rises five core cycles after the stop begins when the
+transmitter is idle, and otherwise once its frame and queued beats have left, or
+after 5 µs. The transmit PHY sends what its FIFO still holds, pads with IDLE to
+a multiple of 8 and ``N`` bytes (8 downstream, 24 upstream), a whole number of
+beats and rows, and starts the TS there. The PHY sends IDLE whenever its FIFO
+runs dry, and the far receiver would parse that IDLE as a frame word, so a frame
+must never run the FIFO dry. The Transmitter section gives the deadline of each
+beat of a frame that ensures this.
 
 The three T0 bytes that open a TS on every lane destripe to at least one stream
 word 0xC5C5_C5C5 at a header position, and since bits [31:30] of that word are
 11 it can never be a header. A receiver in data mode that sees 0xC5C5_C5C5 at a
 header position, in any framer state but hunt, takes it as a far-end retrain and
 declares link loss at once. It discards the rest of the TS, so a far-end retrain
-counts no framing error and no entry into hunt. A link loss on either side makes both directions
-retrain. The side that lost the link sets flush in its TS, because the loss was
-a link loss or its own core reset, and the bridge sets flush in every training,
-the first after board reset included.
+counts no framing error and no entry into hunt. A link loss on either side makes
+both directions retrain. The side that lost the link sets flush in its TS,
+because the loss was a link loss or its own core reset, and the bridge sets
+flush in every training, the first after board reset included.
 
 A far end retrains when its hunt deadline expires (see Liveness and link loss).
-After the frame in progress at its first entry into hunt, and until its
-receiver takes a frame with a good CRC, its transmitter sends only the hunt
-round of control frames and resync runs (see Transmitter). It keeps to the
-round while its receiver is back in sync between two hunts, which a lane stuck
-at one causes. At the deadline it therefore finishes a control frame in
-progress or cuts a resync run at the next word, pads and sends TS at once. A
-receiver in sync sees R words only at header positions, so a run cut short is
-harmless. The TS therefore starts within one control frame, at
-a header position of our receiver, which takes it as a far-end retrain. A
-receiver that is itself in hunt ignores the TS word and learns of the retrain
-only from its own hunt deadline. The bridge's transmitter leaves the round as
-soon as its receiver leaves hunt, because no bound of the bridge waits for the
-far end to see the bridge's TS.
+After the frame in progress at its first entry into hunt, and until its receiver
+takes a frame with a good CRC, its transmitter sends only the hunt round of
+control frames and resync runs (see Transmitter). It keeps to the round while
+its receiver is back in sync between two hunts, which a lane stuck at one
+causes. At the deadline it therefore finishes a control frame in progress or
+cuts a resync run at the next word, pads and sends TS at once. A receiver in
+sync sees R words only at header positions, so a run cut short is harmless. The
+TS therefore starts within one control frame, at a header position of our
+receiver, which takes it as a far-end retrain. A receiver that is itself in hunt
+ignores the TS word and learns of the retrain only from its own hunt deadline.
+The bridge's transmitter leaves the round as soon as its receiver leaves hunt,
+because no bound of the bridge waits for the far end to see the bridge's TS.
 
 Stream words
 ~~~~~~~~~~~~
@@ -2201,11 +2200,11 @@ Hunt deadline
 ~~~~~~~~~~~~~
 
 The hunt deadline must cover the recovery from one bit error at full load both
-ways, from the entry into hunt to the good CRC of the control frame that
-follows the sender's resync run. We take the worst case of the review. Port 0 is busy in both directions
-with frames near 512 bytes and one bit error spoils a completion frame. When
-the bridge's receiver enters hunt, its transmitter has just begun a 512-byte
-frame.
+ways, from the entry into hunt to the good CRC of the control frame that follows
+the sender's resync run. We take the worst case of the review. Port 0 is busy in
+both directions with frames near 512 bytes and one bit error spoils a completion
+frame. When the bridge's receiver enters hunt, its transmitter has just begun a
+512-byte frame.
 
 .. table:: Recovery from one bit error
 
@@ -2237,11 +2236,11 @@ one control frame, 0.05 µs downstream. The replay timer stays as the backstop
 for a NAK that never gets through. The oldest unacknowledged frame is then the
 bad one, which left the sender 0.32 µs before our receiver entered hunt (the far
 transmit latency and our receive latency). On an idle link the control frame
-after the resync run is then checked 5 - 0.32 + 0.09 + 1.81 + 0.20 + 0.18 +
-0.07 = 7.03 µs after the hunt began, inside 8 µs, and upstream 3 - 0.29 + 0.09 +
-0.60 + 0.18 + 0.08 + 0.06 = 3.72 µs against 4 µs. When the
-sender is busy it first finishes its frame, up to 3.41 µs more, and the deadline
-expires. That takes a second fault in the same recovery.
+after the resync run is then checked 5 - 0.32 + 0.09 + 1.81 + 0.20 + 0.18 + 0.07
+= 7.03 µs after the hunt began, inside 8 µs, and upstream 3 - 0.29 + 0.09 + 0.60
++ 0.18 + 0.08 + 0.06 = 3.72 µs against 4 µs. When the sender is busy it first
+finishes its frame, up to 3.41 µs more, and the deadline expires. That takes a
+second fault in the same recovery.
 
 With the roles swapped the same steps give the recovery of the far receiver,
 which the one-link test measures. Our transmitter then abandons its frame, and
@@ -2348,8 +2347,9 @@ endpoint's transmitter keeps to the hunt round until then. On two lanes every
 control frame has a byte on each lane that is not all ones (the header's type
 byte on one, the zero hold mask byte on the other), and a TLP frame passes only
 if all its bytes on the stuck lane, two CRC bytes included, already are. The 0.35 µs for seeing the TS covers the far transmit latency,
-our receive PHY and the framer, 0.09 + 0.20 + 0.03 = 0.32 µs. The self-test of
-the far-end model detects a stuck lane of a two-lane link after 11.51 µs. The
+our receive PHY and the framer, 0.09 + 0.20 + 0.03 = 0.32 µs. The one-link test
+(``make linkit-test``, case stuck_lane, seed 1) sees a lane of a two-lane
+transmit pair stuck at zero as a loss after 9.77 µs. The
 four-replay rule is only a backstop and lies outside the bound.
 
 Lost-link sweep and the limit clamp
