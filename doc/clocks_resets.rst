@@ -167,7 +167,7 @@ constraints and cannot be told which paths cross.
    * - pulse_sync
      - A toggle in the source clock through a sync_bit, and an edge detector in the destination. Pulses closer than three destination cycles merge, which the register file never produces.
    * - four-phase handshake
-     - A request level through a sync_bit (three flops into core_clk, two into reg_clk) and an acknowledge level back. The bus is set before the request rises and held until the acknowledge has fallen.
+     - A request level through a sync_bit (three flops into core_clk, two into reg_clk) and an acknowledge level back. The bus is loaded in the cycle its request rises, or its acknowledge where it carries the answer, and is held until the other level has fallen.
 
 .. list-table:: Crossings of one receive link i
    :header-rows: 1
@@ -428,13 +428,30 @@ The bounds are one period of the destination clock for a level, a pointer or a
 reset release, and one period of the faster clock for the Gray pointers, so at
 most one pointer bit is ever in flight. A bus of a four-phase handshake is held
 stable while its request is high. Into core_clk its request passes three flops,
-so the bus has two core periods (22.2 ns) to settle, and into reg_clk it has one
-reg_clk period. FIFO data has two destination cycles behind the pointer, and we
-bound it at one to keep margin. The hold register of a phy_bus_sync is sampled
+so the bus has two core periods (22.2 ns) to settle. Into reg_clk the register
+bank acts on a level only once two successive samples of its sync_bit show it,
+so the bus has two reg_clk periods, and we bound it at one. FIFO data has two
+destination cycles behind the pointer, and we bound it at one to keep margin. The hold register of a phy_bus_sync is sampled
 two destination cycles after its request toggle at the earliest, and we bound
 it at one as well. The start-up controls are each held for 8 cycles of their
 clock, so a bound of one period keeps their order. The SPI bounds come from the
 SPI timing budget.
+
+The registers that hold the bus of a four-phase handshake have no reset. A
+reset asserts asynchronously and reaches the bits of a bus over routes of
+different length, so a reset of the source during a crossing would let the
+destination take a mix of old and cleared bits. An in-band write to
+PORT0_LIMIT_LO (word 0x012) that loses one address bit would land in CONTROL
+(word 0x002), for example. Each bus register (ib_write, ib_addr, ib_wdata and
+fetch_data in core_clk, the pub_* registers, fetch_addr and ib_rdata in
+reg_clk) changes only while its own level is low, so a reset leaves it as it
+was. The core reset can still cut ib_req or fetch_ack to a pulse of a few
+nanoseconds in the cycle that loads their bus, and reg_bank ignores such a
+pulse because it waits for two samples of each level. reg_clk is reset only
+with board_reset_n, which resets core_clk too, so the levels into core_clk need
+no such wait. Assertions in reg_bank and reg_core check in simulation that
+every bus holds while the far side can take it, including across a reset of its
+source.
 
 Two sources break the rule that a register drives the first synchronizer flop
 directly. The levels rx_trained and rx_data_mode are decoded from the state
@@ -557,7 +574,7 @@ both of its sides in reset when either tx_rst_n or core_rst_n is low.
    * - Domain
      - What happens
    * - core_clk
-     - The transaction core, the link layers and the core side of every PHY restart, and so do the receive logic and the transmit PHY logic, which follow core_rst_n. The forwarded clocks keep running and the data lanes send zeros, so every far end sees IDLE and, within 4 µs, loses the link or sees the bridge's TS. Every link then trains with flush, the endpoints drop the reads they hold and the host drops what it had sent. The register file keeps its contents.
+     - The transaction core, the link layers and the core side of every PHY restart, and so do the receive logic and the transmit PHY logic, which follow core_rst_n. The forwarded clocks keep running and the data lanes send zeros, so every far end sees IDLE and, within 4 µs, loses the link or sees the bridge's TS. Every link then trains with flush, the endpoints drop the reads they hold and the host drops what it had sent. The register file keeps its contents, and an in-band write that is crossing to reg_clk when the reset asserts is applied whole or not at all.
    * - tx_sclk
      - The transmit PHYs and both sides of their FIFOs hold in reset, tx_word_ready and tx_in_data_mode fall, and the edge clocks stop, so every forwarded transmit clock stops. The link layers take the fall of tx_in_data_mode as a loss of all four links (reason 7), with the sweeps of lost downstream links and the abandoning of entries of a lost upstream link, and every far end sees its clock stop and retrains within about 1 µs. The core keeps its state and delivers committed posted writes once the links are back.
    * - rx_sclk[i]

@@ -227,32 +227,20 @@ module reg_bank
   typedef enum logic [1:0] {PUB_IDLE, PUB_HIGH, PUB_LOW} pub_state_t;
   pub_state_t pub_state;
 
+  logic pub_start;
+
+  assign pub_start = pub_state == PUB_IDLE && (dirty || !shadow_valid) && core_alive;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pub_state       <= PUB_IDLE;
-      pub_req         <= 1'b0;
-      dirty           <= 1'b1;
-      pub_bar0_base   <= BAR0_RESET[63:13];
-      pub_bridge_id   <= ID_RESET;
-      pub_port_enable <= '1;
-      pub_port_base   <= '1;
-      pub_port_limit  <= '0;
-      pub_np_limit    <= {NUM_PORTS{LIMIT_RESET}};
-      pub_caps        <= '0;
-      pub_covers      <= 1'b0;
+      pub_state <= PUB_IDLE;
+      pub_req   <= 1'b0;
+      dirty     <= 1'b1;
     end else begin
       case (pub_state)
-        PUB_IDLE: if ((dirty || !shadow_valid) && core_alive) begin
-          pub_state       <= PUB_HIGH;
-          pub_req         <= 1'b1;
-          pub_bar0_base   <= bar0_base;
-          pub_bridge_id   <= bridge_id;
-          pub_port_enable <= port_enable;
-          pub_port_base   <= port_base;
-          pub_port_limit  <= port_limit;
-          pub_np_limit    <= np_limit;
-          pub_caps        <= caps;
-          pub_covers      <= ib_state == IB_PUBLISH;
+        PUB_IDLE: if (pub_start) begin
+          pub_state <= PUB_HIGH;
+          pub_req   <= 1'b1;
         end
         PUB_HIGH: if (pub_ack) begin
           pub_state <= PUB_LOW;
@@ -262,8 +250,24 @@ module reg_bank
         default: pub_state <= PUB_IDLE;
       endcase
 
-      if (config_write)                                                 dirty <= 1'b1;
-      else if (pub_state == PUB_IDLE && (dirty || !shadow_valid) && core_alive) dirty <= 1'b0;
+      if (config_write)   dirty <= 1'b1;
+      else if (pub_start) dirty <= 1'b0;
+    end
+  end
+
+  // The buses to core_clk have no reset, so a reset here never changes one
+  // that core_clk may be taking. Each changes only while its request or
+  // acknowledge is low.
+  always_ff @(posedge clk) begin
+    if (pub_start) begin
+      pub_bar0_base   <= bar0_base;
+      pub_bridge_id   <= bridge_id;
+      pub_port_enable <= port_enable;
+      pub_port_base   <= port_base;
+      pub_port_limit  <= port_limit;
+      pub_np_limit    <= np_limit;
+      pub_caps        <= caps;
+      pub_covers      <= ib_state == IB_PUBLISH;
     end
   end
 
@@ -275,8 +279,7 @@ module reg_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)                                   started_after <= 1'b0;
     else if (ib_state != IB_PUBLISH)              started_after <= 1'b0;
-    else if (pub_state == PUB_IDLE && pub_req == 1'b0 && (dirty || !shadow_valid) && core_alive)
-      started_after <= 1'b1;
+    else if (pub_start)                           started_after <= 1'b1;
   end
 
   // Reads, SPI first, with the registers of core_clk fetched by handshake
@@ -286,7 +289,7 @@ module reg_bank
   logic        spi_read_pending, spi_read_remote, fetch_for_spi;
   logic [12:2] spi_read_addr, read_addr;
   logic [32:0] read_local;
-  logic        fetch_done;
+  logic        fetch_done, fetch_start;
   logic [31:0] fetch_value;
 
   // One local read port, the SPI read taking it first
@@ -295,12 +298,28 @@ module reg_bank
                                  port_base, port_limit, np_limit, caps);
 
   assign spi_read_remote = spi_read_pending && !read_local[32];
+  assign fetch_start     = fetch_state == F_IDLE &&
+                           (spi_read_remote || (ib_state == IB_FETCH && !spi_read_pending));
+
+  // A level from core_clk counts once two successive samples show it. The
+  // core reset can cut a request or acknowledge to a pulse in the cycle its
+  // bus is loaded, and such a pulse is never seen twice.
+  logic ib_req_seen, fetch_ack_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ib_req_seen    <= 1'b0;
+      fetch_ack_seen <= 1'b0;
+    end else begin
+      ib_req_seen    <= ib_req;
+      fetch_ack_seen <= fetch_ack;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state   <= F_IDLE;
       fetch_req     <= 1'b0;
-      fetch_addr    <= '0;
       fetch_for_spi <= 1'b0;
       fetch_done    <= 1'b0;
       fetch_value   <= '0;
@@ -308,9 +327,8 @@ module reg_bank
       fetch_done <= 1'b0;
       case (fetch_state)
         F_IDLE: begin
-          if (spi_read_remote || (ib_state == IB_FETCH && !spi_read_pending)) begin
+          if (fetch_start) begin
             fetch_for_spi <= spi_read_remote;
-            fetch_addr    <= spi_read_remote ? spi_read_addr : ib_addr;
             if (core_alive) begin
               fetch_state <= F_HIGH;
               fetch_req   <= 1'b1;
@@ -320,7 +338,7 @@ module reg_bank
             end
           end
         end
-        F_HIGH: if (fetch_ack || !core_alive) begin
+        F_HIGH: if ((fetch_ack && fetch_ack_seen) || !core_alive) begin
           fetch_state <= F_LOW;
           fetch_req   <= 1'b0;
           fetch_done  <= 1'b1;
@@ -330,6 +348,10 @@ module reg_bank
         default: fetch_state <= F_IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) fetch_addr <= spi_read_remote ? spi_read_addr : ib_addr;
   end
 
   // SPI reads
@@ -361,10 +383,9 @@ module reg_bank
     if (!rst_n) begin
       ib_state <= IB_IDLE;
       ib_ack   <= 1'b0;
-      ib_rdata <= '0;
     end else begin
       case (ib_state)
-        IB_IDLE: if (ib_req) ib_state <= ib_write ? IB_WRITE : IB_READ;
+        IB_IDLE: if (ib_req && ib_req_seen) ib_state <= ib_write ? IB_WRITE : IB_READ;
         IB_WRITE: if (ib_apply) ib_state <= IB_PUBLISH;
         IB_PUBLISH: if (covered || (!dirty && pub_state == PUB_IDLE && shadow_valid)) begin
           ib_state <= IB_ACK;
@@ -372,7 +393,6 @@ module reg_bank
         end
         IB_READ: if (!spi_read_pending) begin
           if (read_local[32]) begin
-            ib_rdata <= read_local[31:0];
             ib_state <= IB_ACK;
             ib_ack   <= 1'b1;
           end else begin
@@ -380,7 +400,6 @@ module reg_bank
           end
         end
         IB_FETCH: if (fetch_done && !fetch_for_spi) begin
-          ib_rdata <= fetch_value;
           ib_state <= IB_ACK;
           ib_ack   <= 1'b1;
         end
@@ -392,5 +411,25 @@ module reg_bank
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (ib_state == IB_READ && !spi_read_pending && read_local[32])
+      ib_rdata <= read_local[31:0];
+    else if (ib_state == IB_FETCH && fetch_done && !fetch_for_spi)
+      ib_rdata <= fetch_value;
+  end
+
+`ifndef SYNTHESIS
+  // Buses from core_clk hold while they may be taken here, across a core reset too
+  logic ib_busy;
+
+  assign ib_busy = ib_state == IB_WRITE || ib_state == IB_READ || ib_state == IB_FETCH;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(ib_req || ib_busy) && (ib_req || ib_busy) |-> $stable({ib_write, ib_addr, ib_wdata}))
+    else $error("reg_bank: in-band bus changed while its request was pending");
+  assert property (@(posedge clk) disable iff (!rst_n) $past(fetch_ack) && fetch_ack |-> $stable(fetch_data))
+    else $error("reg_bank: fetch_data changed while fetch_ack was high");
+`endif
 
 endmodule

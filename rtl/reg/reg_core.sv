@@ -143,22 +143,25 @@ module reg_core
     return r;
   endfunction
 
-  // Decode's request, registered on arrival and served once while it stays high
-  logic        request, request_write, served;
+  // Decode's request, registered on arrival and served once while it stays high. Whether
+  // it writes configuration is decoded here too, to keep that decode off the path into the shadow.
+  logic        request, request_write, request_config, served;
   logic [12:2] request_addr;
   logic [31:0] request_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request       <= 1'b0;
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_data  <= '0;
+      request        <= 1'b0;
+      request_write  <= 1'b0;
+      request_config <= 1'b0;
+      request_addr   <= '0;
+      request_data   <= '0;
     end else begin
-      request       <= bar0_req;
-      request_write <= bar0_write;
-      request_addr  <= bar0_addr;
-      request_data  <= bar0_wdata;
+      request        <= bar0_req;
+      request_write  <= bar0_write;
+      request_config <= is_config(bar0_addr);
+      request_addr   <= bar0_addr;
+      request_data   <= bar0_wdata;
     end
   end
 
@@ -171,14 +174,14 @@ module reg_core
   logic        flight_config;
 
   assign write_take   = request && request_write && !served && reg_alive && !queue_full;
-  assign local_config = write_take && is_config(request_addr);
+  assign local_config = write_take && request_config;
 
   lut_fifo #(.WIDTH(44), .DEPTH(WQ_DEPTH)) u_write_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (1'b0),
     .push       (write_take),
-    .push_data  ({is_config(request_addr), request_addr, request_data}),
+    .push_data  ({request_config, request_addr, request_data}),
     .pop        (queue_pop),
     .head       (queue_head),
     .head_valid (queue_valid),
@@ -198,9 +201,6 @@ module reg_core
     if (!rst_n) begin
       ib_state      <= IB_IDLE;
       ib_req        <= 1'b0;
-      ib_write      <= 1'b0;
-      ib_addr       <= '0;
-      ib_wdata      <= '0;
       bar0_done     <= 1'b0;
       bar0_rdata    <= '0;
       flight_config <= 1'b0;
@@ -216,15 +216,10 @@ module reg_core
           if (queue_pop) begin
             ib_state      <= IB_HIGH;
             ib_req        <= 1'b1;
-            ib_write      <= 1'b1;
-            ib_addr       <= queue_head[42:32];
-            ib_wdata      <= queue_head[31:0];
             flight_config <= queue_head[43];
           end else if (read_take) begin
             ib_state <= IB_HIGH;
             ib_req   <= 1'b1;
-            ib_write <= 1'b0;
-            ib_addr  <= request_addr;
           end
         end
         IB_HIGH: if (ib_ack) begin
@@ -239,6 +234,20 @@ module reg_core
         IB_LOW: if (!ib_ack) ib_state <= IB_IDLE;
         default: ib_state <= IB_IDLE;
       endcase
+    end
+  end
+
+  // Bus of the in-band access. It has no reset, because reg_clk may still be
+  // taking it when the core reset asserts, and a reset would reach its bits at
+  // different times. It changes only while no request is out.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      ib_write <= 1'b1;
+      ib_addr  <= queue_head[42:32];
+      ib_wdata <= queue_head[31:0];
+    end else if (read_take) begin
+      ib_write <= 1'b0;
+      ib_addr  <= request_addr;
     end
   end
 
@@ -513,7 +522,6 @@ module reg_core
     if (!rst_n) begin
       fetch_state <= F_IDLE;
       fetch_ack   <= 1'b0;
-      fetch_data  <= '0;
     end else begin
       case (fetch_state)
         F_IDLE: if (fetch_req && !fetch_ack) begin
@@ -522,18 +530,15 @@ module reg_core
           else begin
             fetch_state <= F_HOLD;
             fetch_ack   <= 1'b1;
-            fetch_data  <= status_value;
           end
         end
         F_COUNTER: if (counter_read_valid) begin
           fetch_state <= F_HOLD;
           fetch_ack   <= 1'b1;
-          fetch_data  <= counter_data;
         end
         F_HIST: if (|hist_read_valid) begin
           fetch_state <= F_HOLD;
           fetch_ack   <= 1'b1;
-          fetch_data  <= hist_data[hist_port];
         end
         F_HOLD: if (!fetch_req) begin
           fetch_state <= F_IDLE;
@@ -543,5 +548,25 @@ module reg_core
       endcase
     end
   end
+
+  // Fetch answer, kept out of the core reset like the in-band bus
+  always_ff @(posedge clk) begin
+    if (fetch_state == F_IDLE && fetch_req && !fetch_ack && !is_counter && !is_hist)
+      fetch_data <= status_value;
+    else if (fetch_state == F_COUNTER && counter_read_valid)
+      fetch_data <= counter_data;
+    else if (fetch_state == F_HIST && |hist_read_valid)
+      fetch_data <= hist_data[hist_port];
+  end
+
+`ifndef SYNTHESIS
+  // Buses from reg_clk hold while their request or acknowledge is seen here, across a reg_clk reset too
+  assert property (@(posedge clk) disable iff (!rst_n) fetch_req |-> $stable(fetch_addr))
+    else $error("reg_core: fetch_addr changed while fetch_req was high");
+  assert property (@(posedge clk) disable iff (!rst_n) ib_ack |-> $stable(ib_rdata))
+    else $error("reg_core: ib_rdata changed while ib_ack was high");
+  assert property (@(posedge clk) disable iff (!rst_n) pub_req |-> $stable({published, pub_covers}))
+    else $error("reg_core: publication changed while pub_req was high");
+`endif
 
 endmodule

@@ -190,7 +190,7 @@ module tb_regfile;
 
   always @(posedge reg_clk) if (u_bank.ib_apply && bank_spi_req && bank_spi_write) same_cycle_seen++;
 
-  // In-band write raised one cycle ahead, so it is applied in the cycle the SPI write arrives
+  // In-band write raised two cycles ahead, so it is applied in the cycle the SPI write arrives
   task automatic same_cycle(int ib_offset, bit [31:0] ib_value, int spi_offset, bit [31:0] spi_value,
                             output bit [15:0] id_after_first,
                             output bit [NUM_PORTS-1:0][$clog2(NP_LIMIT_SUM_MAX + 1)-1:0] limits_after_first);
@@ -200,7 +200,7 @@ module tb_regfile;
     bank_ib_write = 1'b1;
     bank_ib_addr  = 11'(ib_offset >> 2);
     bank_ib_wdata = ib_value;
-    @(posedge reg_clk);
+    repeat (2) @(posedge reg_clk);
     #1;
     bank_spi_req   = 1'b1;
     bank_spi_write = 1'b1;
@@ -580,6 +580,101 @@ module tb_regfile;
     check(value == 32'h0000_BEEF, $sformatf("in-band read right after a core reset (0x%08h)", value));
     wait (cfg_valid);
     check(cfg_bridge_id == 16'hBEEF, "core shadow republished after a core reset");
+
+`ifndef TB_NETLIST
+    // Core reset one reg_clk cycle after the bank first sees an in-band write to
+    // PORT0_LIMIT_LO. The bank takes the write in the next cycle from the held
+    // bus, so the whole value lands and CONTROL is untouched.
+    spi_write(32'h048, 32'h0000_0000);
+    #2us;
+    fork
+      inband(1, 32'h048, 32'h8FFF_FFFF, value);
+      begin
+        @(posedge dut.reg_ib_req_s);
+        @(posedge reg_clk);
+        #1;
+        core_rst_n = 1'b0;
+        #300ns;
+        @(posedge core_clk);
+        #100;
+        core_rst_n = 1'b1;
+      end
+    join
+    wait (cfg_valid);
+    spi_read(32'h048, value);
+    check(value == 32'h8FFF_FFFC, $sformatf("in-band write across a core reset lands whole (0x%08h)", value));
+    spi_read(32'h008, value);
+    check(value == 32'h0000_0007, $sformatf("and CONTROL is untouched (0x%08h)", value));
+    #2us;
+    check(cfg_port_limit[0][31:2] == 30'h23FF_FFFF && cfg_port_enable == 3'b111,
+          "the shadow holds the same values once republished");
+
+    // Core reset one reg_clk cycle after the bank first sees the answer to a
+    // fetch of STATUS, which it takes in the next cycle from the held fetch_data
+    fork
+      spi_read(32'h00C, value);
+      begin
+        @(posedge dut.reg_fetch_ack_s);
+        @(posedge reg_clk);
+        #1;
+        core_rst_n = 1'b0;
+        #300ns;
+        @(posedge core_clk);
+        #100;
+        core_rst_n = 1'b1;
+      end
+    join
+    check(value == 32'h0000_02FB, $sformatf("fetch answered across a core reset reads STATUS (0x%08h)", value));
+    wait (cfg_valid);
+
+    // Reg reset in the core cycle before the core takes each of the three buses
+    // from reg_clk. Each bus holds, so the core takes the value it was sent.
+    fork
+      spi_write(32'h018, 32'h0000_5A5A);
+      begin
+        @(posedge dut.core_pub_req_s);
+        #1;
+        reg_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        check(cfg_bridge_id == 16'h5A5A && cfg_port_enable == 3'b111,
+              $sformatf("publication cut by a reg reset still gives BRIDGE_ID 0x%04h", cfg_bridge_id));
+        #400ns;
+        @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    #2us;
+    spi_write(32'h018, 32'h0000_5A5A);
+    #2us;
+    fork
+      inband(0, 32'h018, 0, value);
+      begin
+        @(posedge dut.core_ib_ack_s);
+        #1;
+        reg_rst_n = 1'b0;
+        #400ns;
+        @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    check(value == 32'h0000_5A5A, $sformatf("in-band read answered across a reg reset (0x%08h)", value));
+    fork
+      spi_read(32'h00C, value);
+      begin
+        @(posedge dut.core_fetch_req_s);
+        #1;
+        reg_rst_n = 1'b0;
+        #400ns;
+        @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    spi_read(32'h00C, value);
+    check(value == 32'h0000_02FB, $sformatf("STATUS reads 0x%08h after a reg reset cut its fetch", value));
+`endif
 
     // Reg reset alone in the middle of an in-band read of a core register; the
     // read completes once reg_clk runs again and the bank returns to its defaults
