@@ -5,7 +5,7 @@
 // reset or link loss; the far end's flush request is answered by dropping the
 // retry buffer and telling the core, and only then do we report flushed. A loss
 // lets the frame in progress finish, reports its reason and starts training again.
-// While hold_train is set the link is taken down and kept in training: we still
+// While hold_train is set, the link is taken down and kept in training. We still
 // flush with the far end, but our TS never show rx_ok, so neither side enters data mode.
 module link_layer
   import bridge_pkg::*;
