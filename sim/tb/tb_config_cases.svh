@@ -209,6 +209,14 @@
 
   request_record config_records[$];
 
+  // Failures of the port's state are reported after every round has checked its requests
+  string config_state_errors[$];
+
+  function automatic void config_state_fail(string reason);
+    config_state_errors.push_back(reason);
+    $display("[%0t] tb: state check failed: %s", $time, reason);
+  endfunction
+
   // CA completions by requester and tag, at the time the upstream PHY took their frame header
   function automatic void config_ca_times(time after, time_index at);
     foreach (probe_phy_take[0].lists[key]) begin
@@ -264,7 +272,7 @@
   // Reads and I/O writes to one port, with the CONTROL write that disables it 1 to 6 us
   // after the first of them. The host keeps at most two requests queued, so the write
   // goes out at about its time and the requests after it meet a disabled port.
-  task automatic config_disable_round(int p, bit spi_path, time spi_time, int round);
+  task automatic config_disable_round(int p, bit spi_path, time spi_time, int round, output bit ok);
     string what = $sformatf("round %0d, port %0d disabled in-band", round, p);
     int offset_ns = $urandom_range(6000, 1000);
     bit [31:0] downs_before;
@@ -276,7 +284,9 @@
     time round_start;
     bit [31:0] control = model.registers[REG_CONTROL];
     int flushes_before;
+    int errors_before;
     if (spi_path) what = $sformatf("round %0d, port %0d disabled over SPI", round, p);
+    ok = 0;
 
     read_register(link_register(1 + p, LINK_DOWNS), downs_before);
     config_records.delete();
@@ -314,55 +324,68 @@
     config_wait_sweep_end(p);
     #2us;
     config_check_late(p, round_start, what);
+    ok = 1;
 
     // The port's link is down while it is disabled
     read_register(REG_STATUS, status);
-    if (status[1 + p]) case_fail($sformatf("%s: STATUS 0x%08h shows the link of the disabled port up", what, status));
+    if (status[1 + p])
+      config_state_fail($sformatf("%s: STATUS 0x%08h shows the link of the disabled port up", what, status));
     if (status_led_n[1 + p] !== 1'b1)
-      case_fail($sformatf("%s: status_led_n %b shows the link of the disabled port up", what, status_led_n));
-    if (alert_n !== 1'b1) case_fail($sformatf("%s: alert_n is low with only a disabled port down", what));
+      config_state_fail($sformatf("%s: status_led_n %b shows the link of the disabled port up", what, status_led_n));
+    if (alert_n !== 1'b1) config_state_fail($sformatf("%s: alert_n is low with only a disabled port down", what));
     read_register(link_register(1 + p, LINK_DOWNS), downs);
     if (downs != downs_before + 1)
-      case_fail($sformatf("%s: LINK_DOWNS of link %0d rose by %0d at the disable, expected 1", what, 1 + p,
-                          downs - downs_before));
+      config_state_fail($sformatf("%s: LINK_DOWNS of link %0d rose by %0d at the disable, expected 1", what,
+                                  1 + p, downs - downs_before));
     read_register(link_register(1 + p, CONFIG_LAST_DOWN), value);
-    if (value[2:0] != 3'd6) case_fail($sformatf("%s: LAST_DOWN of link %0d reads %0d, expected 6", what, 1 + p, value[2:0]));
+    if (value[2:0] != 3'd6)
+      config_state_fail($sformatf("%s: LAST_DOWN of link %0d reads %0d, expected 6", what, 1 + p, value[2:0]));
 
     // Enabled again: the link trains with flush and carries traffic with no further loss
     flushes_before = endpoint[p].flushes;
+    errors_before = case_errors;
     config_write_control(spi_path, control);
     restore_port(p, 300us);
-    if (case_errors != 0) return;
-    if (endpoint[p].flushes == flushes_before) case_fail($sformatf("%s: the link came back without a flush", what));
+    if (case_errors != errors_before) begin
+      ok = 0;
+      return;
+    end
+    if (endpoint[p].flushes == flushes_before)
+      config_state_fail($sformatf("%s: the link came back without a flush", what));
     read_register(link_register(1 + p, LINK_DOWNS), value);
     if (value != downs)
-      case_fail($sformatf("%s: LINK_DOWNS of link %0d rose by %0d at the enable", what, 1 + p, value - downs));
+      config_state_fail($sformatf("%s: LINK_DOWNS of link %0d rose by %0d at the enable", what, 1 + p, value - downs));
+    downs = value;
     read_register(REG_DROP_POSTED + 4 * p, dropped_before);
     read_register(REG_ERR_CA + 4 * p, ca_before);
     random_traffic(p, 20, 4, 512, 50, 0, 200);
     drain();
     read_register(link_register(1 + p, LINK_DOWNS), value);
-    if (value != downs) case_fail($sformatf("%s: link %0d went down under traffic after the enable", what, 1 + p));
+    if (value != downs)
+      config_state_fail($sformatf("%s: link %0d went down under traffic after the enable", what, 1 + p));
     read_register(REG_DROP_POSTED + 4 * p, value);
     if (value != dropped_before)
-      case_fail($sformatf("%s: DROP_POSTED_%0d rose by %0d under traffic after the enable", what, p, value - dropped_before));
+      config_state_fail($sformatf("%s: DROP_POSTED_%0d rose by %0d under traffic after the enable", what, p,
+                                  value - dropped_before));
     read_register(REG_ERR_CA + 4 * p, value);
     if (value != ca_before)
-      case_fail($sformatf("%s: ERR_CA_%0d rose by %0d under traffic after the enable", what, p, value - ca_before));
+      config_state_fail($sformatf("%s: ERR_CA_%0d rose by %0d under traffic after the enable", what, p,
+                                  value - ca_before));
 
     // Idle: every credit and tag back
     config_expect_host_credits(what);
     #2us;
     if (config_down_credits_left(p, 0) != port_cfg[p].init_posted_slots ||
         config_down_credits_left(p, 1) != port_cfg[p].init_np_slots)
-      case_fail($sformatf("%s: link %0d has %0d posted and %0d non-posted credits left at idle, expected %0d and %0d",
-                          what, 1 + p, config_down_credits_left(p, 0), config_down_credits_left(p, 1),
-                          port_cfg[p].init_posted_slots, port_cfg[p].init_np_slots));
+      config_state_fail($sformatf("%s: link %0d has %0d posted and %0d non-posted credits left at idle, expected %0d and %0d",
+                                  what, 1 + p, config_down_credits_left(p, 0), config_down_credits_left(p, 1),
+                                  port_cfg[p].init_posted_slots, port_cfg[p].init_np_slots));
     read_register(port_register(p, 'h14), value);
     if (value[8:0] != 0 || value[24:16] != 0)
-      case_fail($sformatf("%s: PORT%0d_STATUS 0x%08h at idle, expected no tag in use or quarantined", what, p, value));
+      config_state_fail($sformatf("%s: PORT%0d_STATUS 0x%08h at idle, expected no tag in use or quarantined", what,
+                                  p, value));
     if (endpoint[p].pending_count() != 0)
-      case_fail($sformatf("%s: endpoint %0d still owes %0d reads at idle", what, p, endpoint[p].pending_count()));
+      config_state_fail($sformatf("%s: endpoint %0d still owes %0d reads at idle", what, p, endpoint[p].pending_count()));
   endtask
 
   task automatic case_disable_no_late_request();
@@ -386,8 +409,13 @@
       spi.write_register(REG_CONTROL, model.registers[REG_CONTROL]);
       spi_time = $time - start;
     end
-    for (int round = 0; round < rounds && case_errors == 0; round++)
-      config_disable_round((round + 1) % 3, spi_path, spi_time, round);
+    config_state_errors.delete();
+    for (int round = 0; round < rounds; round++) begin
+      bit ok_round;
+      config_disable_round((round + 1) % 3, spi_path, spi_time, round, ok_round);
+      if (!ok_round) break;
+    end
+    foreach (config_state_errors[k]) case_fail(config_state_errors[k]);
   endtask
 
   // Register bus probe
@@ -443,7 +471,7 @@
                        REG_UNLISTED_CAP, port_register(0, 'h0)};
     bit [31:0] values[$] = '{32'h8FFF_FFFF, 32'h5A5A_A5A7, 32'h0000_0ABC, 32'h0000_0003, 32'h0012_3456, 32'h0000_001E,
                              32'h0000_0001, 32'h0033_0000, 32'h4000_1004};
-    int phases_ns[$] = '{37, 91, 146, 233, 318, 402, 517, 689, 866, 1043};
+    int phases_ns[$] = '{146, 37, 233, 318, 91, 402, 517, 689, 866, 1043};
     int changes_seen = 0;
     bring_up(ok);
     if (!ok) return;
@@ -517,9 +545,10 @@
         if (got != prior[o] && got != written[o])
           case_fail($sformatf("%s: register 0x%04h reads 0x%08h, 0x%08h before the round and 0x%08h written", what, o,
                               got, prior[o], written[o]));
+        else if (written[o] != prior[o] && got == written[o])
+          $display("[%0t] tb: %s: 0x%04h holds the written value 0x%08h", $time, what, o, got);
         else if (written[o] != prior[o])
-          $display("[%0t] tb: %s: 0x%04h holds the %s value 0x%08h", $time, what, o,
-                   got == written[o] ? "written" : "old", got);
+          $display("[%0t] tb: %s: 0x%04h holds the old value 0x%08h", $time, what, o, got);
         model.registers[o] = got;
       end
       if (config_bus_changes != changes_seen) begin
