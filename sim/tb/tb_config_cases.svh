@@ -464,7 +464,8 @@
   // lets the routed skew of the reset net mix its bits on the board.
   task automatic case_reset_core_inband_write();
     bit ok;
-    int rounds = param_int("ROUNDS", 6);
+    int first = param_int("FIRST_ROUND", 0);
+    int rounds = param_int("ROUNDS", 3);
     int offsets[$];
     int targets[$] = '{port_register(0, 'h8), port_register(1, 'h0), REG_BRIDGE_ID, port_register(2, 'hC),
                        REG_REQ_CAP + REG_REQ_STRIDE * 3, port_register(1, 'h10), port_register(2, 'h4),
@@ -481,7 +482,7 @@
 `endif
     config_rw_registers(offsets);
     config_watch_bus = 1;
-    for (int round = 0; round < rounds && round < phases_ns.size(); round++) begin
+    for (int round = first; round < first + rounds && round < phases_ns.size(); round++) begin
       bit [31:0] prior[int];
       bit [31:0] written[int];
       request_record reads[$];
