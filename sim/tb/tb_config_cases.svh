@@ -227,6 +227,7 @@
       foreach (headers.values[k])
         if (headers.values[k] > after) at.add($sformatf("%0d", bridge_model::key_of(dw1[31:16], tag)), headers.values[k]);
     end
+    foreach (at.lists[slot]) at.lists[slot].values.sort();
   endfunction
 
   task automatic config_check_late(int p, time round_start, string what);
