@@ -54,7 +54,7 @@ CPL_SRC := rtl/pkg/bridge_pkg.sv rtl/common/sdp_ram.sv rtl/cpl/cpl_pkg.sv rtl/cp
            rtl/cpl/cpl_tracker.sv rtl/cpl/cpl_merge.sv rtl/cpl/cpl_port.sv
 CPL_CASES := interleave back_to_back frame_abort byte_count tag_pool buffer_full tag_return \
              link_down up_flush model_cex flush_edge link_edge \
-             split_poison stamps latency count_saturation
+             split_poison stamps latency count_saturation late_piece
 CPL_SIM := $(CPL_BUILD)/sim/obj/tb_cpl
 
 .PHONY: cpl-lint cpl-test cpl-synth cpl-ooc

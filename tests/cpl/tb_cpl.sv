@@ -1002,6 +1002,112 @@ module tb_cpl;
     finish_case(1);
   endtask
 
+  // Pieces of swept reads keep arriving while a disabled port's link stays up. Each round
+  // takes the link down with eight 512-byte reads answered up to their first 128 bytes, and
+  // sends a frame with the next two pieces of one of them a given number of cycles later, the
+  // offsets sweeping the cycle in which the port flush rises. Its last piece follows in a frame
+  // of its own. Every late piece must be discarded, and afterwards all 256 tags must be
+  // allocatable and their reads answered without a byte-count error.
+  longint flush_at = -1;
+  longint late_tag_at = -1;
+  bit late_watch = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.port_flush && flush_at < 0) flush_at = cycle;
+    if (rst_n && late_watch && rx_valid && !rx_beat.sop && late_tag_at < 0) late_tag_at = cycle;
+  end
+
+  // Beats spaced as a two-lane link delivers them, so the pipe can look idle between them
+  task automatic send_spaced(piece_t pieces[$], int gap);
+    tlp_beat_t beats[$];
+    foreach (pieces[i]) piece_beats(pieces[i], beats);
+    foreach (beats[i]) begin
+      rx_cycle(1, beats[i], 0, 0);
+      repeat (gap) rx_cycle(0, beats[i], 0, 0);
+    end
+    foreach (pieces[i]) awaiting.push_back(pieces[i]);
+    rx_cycle(0, beats[0], 1, 0);
+  endtask
+
+  task automatic late_piece_round(int offset, output longint flush_after, output longint piece_after);
+    piece_t f[$];
+    longint down_at;
+    reset_dut();
+    np_limit = 9'd60;
+    cpl_stall = 0;
+    ep_hold = 1;
+    for (int i = 0; i < 8; i++) add_request(REQ_MRD, 64'h1_0000_8000 + 64'(i * 'h1000), 128, PLAN_OK, 0);
+    wait (ep.size() == 8);
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 8; i++) begin
+      f.delete();
+      f.push_back(next_piece(i));
+      advance(f[0]);
+      send_directed(f);
+    end
+    repeat (30) @(negedge clk);
+
+    flush_at = -1;
+    late_tag_at = -1;
+    link_up = 1'b0;
+    down_at = cycle;
+    if (offset >= 0) begin
+      while (cycle < down_at + offset) @(negedge clk);
+      late_watch = 1;
+      f.delete();
+      for (int k = 0; k < 2; k++) begin
+        f.push_back(next_piece(5));
+        advance(f[k]);
+      end
+      send_spaced(f, 3);
+      late_watch = 0;
+      repeat (40) @(negedge clk);
+      f.delete();
+      f.push_back(next_piece(5));
+      advance(f[0]);
+      send_directed(f);
+    end
+    wait_done(20000);
+    flush_after = flush_at < 0 ? -1 : flush_at - down_at;
+    piece_after = late_tag_at < 0 ? -1 : late_tag_at - down_at;
+    check(flush_at >= 0, $sformatf("port flush after the sweep (offset %0d)", offset));
+    check(bytecount_errors == 0, $sformatf("late pieces of a swept read raise no byte-count error (offset %0d, %0d)",
+                                           offset, bytecount_errors));
+    check(quarantined == 0, $sformatf("late pieces quarantine no tag (offset %0d, %0d)", offset, quarantined));
+
+    // Every tag again, each read answered by the endpoint model once all are taken
+    ep.delete();
+    link_up = 1'b1;
+    np_limit = 9'd256;
+    repeat (10) @(negedge clk);
+    for (int i = 0; i < 256; i++) add_request(REQ_MRD, random_addr(1), 1, PLAN_OK, 0);
+    repeat (800) @(negedge clk);
+    check(tags_in_use == 256, $sformatf("all 256 tags allocatable after the flush (offset %0d, %0d)", offset,
+                                        tags_in_use));
+    ep_hold = 0;
+    wait_done(100000);
+    check(bytecount_errors == 0, $sformatf("no byte-count error on the reads after the flush (offset %0d, %0d)",
+                                           offset, bytecount_errors));
+    check(quarantined == 0 && tags_in_use == 0 && dut.u_tracker.held == '0,
+          $sformatf("every tag free at the end (offset %0d)", offset));
+  endtask
+
+  task automatic case_late_piece();
+    longint reference, flush_after, piece_after;
+    int hits = 0;
+    late_piece_round(-1, reference, piece_after);
+    $display("late_piece: port flush %0d cycles after the link fell, no late piece", reference);
+    for (int offset = reference - 10; offset <= reference + 2; offset++) begin
+      if (offset < 0) continue;
+      late_piece_round(offset, flush_after, piece_after);
+      $display("late_piece: piece sent at +%0d, its tag beat at +%0d, port flush at +%0d", offset, piece_after,
+               flush_after);
+      if (piece_after == reference - 1) hits++;
+    end
+    check(hits != 0, "a late piece reached the tracker in the cycle the port flush was raised without one");
+    finish_case(0);
+  endtask
+
   // Frames sent by hand, every piece given, beats back to back, committed
   task automatic send_directed(piece_t pieces[$]);
     tlp_beat_t beats[$];
@@ -1152,6 +1258,7 @@ module tb_cpl;
       "flush_edge":    case_flush_edge();
       "link_edge":     case_link_edge();
       "latency":       case_latency();
+      "late_piece":    case_late_piece();
       default: begin
         failed++;
         $display("%s: unknown case", case_name);
