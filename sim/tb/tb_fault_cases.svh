@@ -129,7 +129,6 @@
   int        up_tlps_left;
   int        up_tlp_position;
   int        up_tlp_left;
-  longint    up_word_count = 0;
   bit        up_armed = 0;
   bit        up_judged = 0;
   bit        up_ts_ok;
@@ -186,7 +185,6 @@
 
   function automatic void fault_up_word(bit [31:0] w);
     int previous_run = up_run;
-    up_word_count++;
     up_run = (w == WORD_RESYNC) ? up_run + 1 : 0;
 
     // A run of 68 ends a frame, and the first other word after it is a header position
@@ -420,8 +418,8 @@
       drain();
       #3us;
     end
-    $display("tb: %0d of %0d rounds lost the link early in a completion frame, %0d TS starts off a header position",
-             early, rounds, bad);
+    $display("tb: %0d of %0d rounds lost the link early in a completion frame, %0d frames ended by a resync run, %0d TS starts off a header position",
+             early, rounds, up_frames_cut, bad);
     if (early == 0) case_fail("no round lost the upstream link early in a completion frame");
   endtask
 
