@@ -1025,10 +1025,6 @@ module link_tx
             engine      <= E_RESYNC;
             resync_left <= 6'(RESYNC_BEATS);
             run_replay  <= !own_nak;
-          end else if (frame_cut && !active) begin
-            engine      <= E_RESYNC;
-            resync_left <= 6'(RESYNC_BEATS);
-            run_cut     <= 1'b1;
           end else if (start_replay || start_fresh) begin
             engine      <= E_FRAME;
             cur_start   <= start_fresh ? fresh_entry.start : replay_entry.start;
@@ -1043,6 +1039,10 @@ module link_tx
             crc         <= (start_fresh ? fresh_entry.odd : replay_entry.odd) ? CRC_INIT_ODD : CRC_INIT;
             replay_seq  <= replay_seq + 10'd1;
             if (start_fresh) next_seq <= next_seq + 10'd1;
+          end else if (frame_cut && !active) begin
+            engine      <= E_RESYNC;
+            resync_left <= 6'(RESYNC_BEATS);
+            run_cut     <= 1'b1;
           end
         end
         E_RESYNC: begin
