@@ -823,9 +823,10 @@ any of the following happens.
 A frame with a bad CRC is still a sign of life. The sizes of these timers are
 derived in the section on sizes and margins.
 
-The hunt deadline starts at an entry into hunt and keeps running when the
-receiver returns to sync. Only a frame with a good CRC stops it, a control
-frame or a duplicate included, and the next entry into hunt starts it afresh.
+The hunt deadline starts at the first entry into hunt after a frame with a good
+CRC. It keeps running when the receiver returns to sync and when it enters hunt
+again, and only a frame with a good CRC stops it, a control frame or a
+duplicate included.
 A single lane stuck at one passes the R words of every resync run unchanged
 and spoils every frame, so such a receiver leaves hunt after each NAK and fails
 again on the next frame. A deadline that started again at each entry would
