@@ -195,7 +195,7 @@ are make targets. The status gives the result of each cover that has been run.
      - tb_cap_down_port (caps of 0 and 2, reads arriving for a port after its sweep and around its coming up, each answered). make model-caps, and make model-caps-bug with marks given only at the loss (bug 1)
      - fixed, tb_cap_down_port passes in the CI set of runs/2026-12-23-release-1.1; model-caps passes and model-caps-bug catches bug 1 in its make model
    * - 28
-     - Port 0 is disabled while reads of requester A at its cap are parked for it, so they are marked and handed off over the cap. Software enables the port again while one of them waits in the tracker's stage. The port sees its link up for two core cycles before the forced retrain takes it down, the merge can leave its down state in the first and the tracker can give that read a tag in the second. The sweep then answers it with one CA, so its count stays right, but a marked read has taken a tag over its cap, which the specification rules out and the testbench's check at every allocation reports.
+     - Port 0 is disabled while reads of requester A at its cap are parked for it, so they are marked and handed off over the cap. Software enables the port again while one of them waits in the tracker's stage. In release 1.1 the port saw its link up for two core cycles before a forced retrain took it down, the merge could leave its down state in the first and the tracker could give that read a tag in the second. The sweep then answers it with one CA, so its count stays right, but a marked read has taken a tag over its cap, which the specification rules out and the testbench's check at every allocation reports.
      - low
      - The mark travels with the read to the tracker's stage, and a marked read never takes a tag whatever its port's state. The tracker folds the mark into the registered head_fits, so alloc_fire gains no term, and the merge answers the read with the CA of a down port, going from idle to its down state for it if the port has come up, once it holds no read of its own. This also covers a read marked on entry that waits for its frame's commit while its port finishes training, which holding the port down after a re-enable would not. The check at every allocation keeps no exemption.
      - tb_cap_port_reenable (port disabled with parked reads, enabled again in each cycle of their drain), tb_cap_down_port. make model-caps, and make model-caps-bug with a mark that does not reach the stage (bug 2)

@@ -291,15 +291,13 @@ Such a read usually finds no read of its port outstanding. A port comes up
 again only after training, about 81 µs from its receiver's reset (Receiver
 training in the specification), so by then every read of the port handed off
 before the marked one has been answered, by the sweep or from the stage, or is
-marked as well. The exception is a port enabled again while an unmarked read
-handed off before the disable still waits in the stage. That read takes a tag
-in the second of the two cycles, and the marked read behind it reaches the head
-of the stage one cycle later, when the port already sees its link down, so the
-sweep answers the other read first and the stage then answers the marked one.
-With a third cycle of link up, the marked read would reach the head while the
-merge holds the other read, which is why the merge checks that it holds none
-(see Model checking). Every marked read thus gets its CA and its count its end,
-and no marked read ever reaches an endpoint.
+marked as well. A disabled port's link is held in training, so a port enabled
+again also comes up only after its link has trained. The merge still checks
+that it holds no read before it answers a marked one, because the caps model
+lets a port enabled again show its link up for up to three cycles, and there an
+unmarked read ahead of the marked one can take a tag (see Model checking).
+Every marked read thus gets its CA and its count its end, and no marked read
+ever reaches an endpoint.
 
 
 Hold mask
@@ -866,7 +864,7 @@ Where requests and writes meet
    * - Port lost or disabled while reads are parked or queued for it
      - Every read of the port that is in the pool when decode sees the loss is marked, handed off whatever its count and answered with CA after the sweep, within 20 µs. A read that arrives for the port while decode sees it down is marked as it enters the pool and gets its CA once the sweep has ended. A non-posted request to a port that is going down therefore always gets a completion, as in release 1.0.
    * - Port comes up, or is enabled again, while marked reads are on their way to it
-     - Marks of the port's reads still in the pool are cleared when decode sees the port up, and those reads meet their caps. A read already handed off with its mark gets the CA of a down port from the stage and never takes a tag, even in the two cycles in which a port enabled again shows its link up before its forced retrain.
+     - Marks of the port's reads still in the pool are cleared when decode sees the port up, and those reads meet their caps. A read already handed off with its mark gets the CA of a down port from the stage and never takes a tag, even once the port's link is up.
    * - Upstream link lost or flushed while reads are counted or parked
      - Parked reads are dropped without a completion, as every queued read is, and every count returns to 0 and stays there until the link is up again. The mask restarts from zero with the link, so the first control frame carries any bit that a cap of 0 sets.
    * - Core reset or register bus reset with caps in effect
@@ -1269,6 +1267,9 @@ states. The merge answers a marked read from idle only while it holds no read of
 its own, because a port enabled again can give a tag to an unmarked read still
 in the stage, and with a third cycle of link up the model finds the marked read
 behind it at the head of the stage while the merge holds that read (bug 11).
+The model keeps those cycles of link up at a re-enable, which the design no
+longer has because a disabled port's link stays in training, so it checks more
+than the design can do.
 The marks are registered, so the pick in the cycle in which decode sees a port
 change still uses the old marks. And a marked read finds the merge idle only
 because training takes far longer than the sweep and the answers from the stage.

@@ -859,8 +859,8 @@
     for (int p = 0; p < 3; p++) check_spi_write(check_port_reg(p, 'h10), 44);
     program_windows();
 
-    // CONTROL enable bits: a disabled port answers reads with CA, and retrains with
-    // flush once enabled again
+    // CONTROL enable bits: a disabled port answers reads with CA, and its link comes
+    // up again once it is enabled
     check_spi_write(REG_CONTROL, 32'h0000_0003);
     check_spi_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI");
     check_expect(REG_CONTROL, 32'h3, '1, "CONTROL with port 2 disabled over SPI, read in-band");

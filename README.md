@@ -87,8 +87,9 @@ The board must supply the following (doc/pinout.rst gives every ball).
 
 Each status LED output (status_led_n[0] to [3] on A12, A13, B13 and C13) is
 low while its link is up: bit 0 the upstream link, bit 1 + p downstream port
-p. alert_n (E8) is low while any link is down, while any error counter has
-saturated, and while the core is in reset.
+p. alert_n (E8) is low while the link of the upstream port or of an enabled
+downstream port is down, while any error counter has saturated, and while the
+core is in reset. A disabled port's link is held down, and its LED is off.
 
 The board controller reaches the registers over SPI: a read is 0x03, two bytes
 of byte offset, a dummy byte and four data bytes on MISO; a write is 0x02, the
