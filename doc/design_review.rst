@@ -19,6 +19,8 @@ mix, and found them as stated. The fixes of these rows are in the requester caps
 specification, which puts the change at about 1,204 logic cells with them. The
 change as built grew by 2,319 logic cells, and its tests and models ran in the
 release run of release 1.1 (runs/2026-12-23-release-1.1).
+Rows 30 to 37 are defects of release 1.1, each shown by an input driven at its
+pins against the interface and the specification.
 The tests are testbench cases run with ``+TEST=<name>``, and the other covers
 are make targets. The status gives the result of each cover that has been run.
 
@@ -206,6 +208,54 @@ are make targets. The status gives the result of each cover that has been run.
      - Parking is an outcome of the pool's pick, which serves one port per cycle, so at most one read parks per cycle and CAP_HELD counts every park with the counter bank's single event. It keeps word 37, whose bit is cleared in the error mask (0x0000_0FDF_FCFC_FCFC), so it saturates with alert_n high.
      - tb_cap_held_count (three heads without room in one cycle, CAP_HELD started 8 below saturation)
      - fixed, passes in the CI set of runs/2026-12-23-release-1.1
+   * - 30
+     - A host frame holds an in-band CONTROL write that clears port p's enable and then posted writes to port p. Decode counts the writes as dropped and frees their credits by its working copy of the enables, but queues them by the committed copy, so they reach the endpoint and free their credits again. Behind a write that sets the enable they are neither queued nor counted. Either way the host loses posted credits until it blocks.
+     - high
+     - Decode chooses between the posted queue and the skip by the working copy's enables, the same test as its drop tally. The other decisions of decode that use the committed copy act on requests that have already committed.
+     - tb_enable_inband_off, tb_enable_inband_on
+     - fixed, both pass in the CI set of runs/2026-12-24-defect-fixes
+   * - 31
+     - A disabled port kept its link up, so requests waiting in the port's holding register, its output buffer and the link layer's queue went out after the sweep had answered them with CA. An I/O write could be performed after the host was told that it failed.
+     - high
+     - A disabled port's link is taken down with loss reason 6 and held in training, with its flush, until the port is enabled again. The cleared enable reaches the link layer a cycle before the tracker and merge, so the link starts its last frame before the sweep can start, and every request not yet in a frame is dropped.
+     - tb_disable_no_late_request/inband, tb_disable_no_late_request/spi
+     - fixed, both pass in the CI set of runs/2026-12-24-defect-fixes
+   * - 32
+     - One lane of a downstream pair stuck at one passes every resync run unchanged. A hunting receiver finds each run that its NAK draws, returns to sync, fails on the next frame and hunts again, and a hunt deadline that started again at each entry never expired. The link fell only to the replay limit, 20.5 to 28 µs after the failure.
+     - high
+     - The hunt deadline runs from the first entry into hunt until a frame with a good CRC, at both ends. Every resync run is followed by a control frame, so a receiver back in sync meets a good CRC at once, and a far end sends only hunt rounds until its receiver takes a good CRC.
+     - tb_stuck_lane_one/tx, /rx, /tx2 and /rx2
+     - fixed, all four pass in the CI set of runs/2026-12-24-defect-fixes
+   * - 33
+     - The upstream link is lost while a cut-through completion frame goes out. The flushed source starves the frame, it is abandoned with a resync run, and the stop cut that run short, so the TS started inside the frame's length and the host met it at no header position.
+     - medium
+     - A frame cut short gets its whole resync run before the TS, and the transmitter counts as drained only after the run.
+     - tb_upstream_loss_in_frame
+     - fixed, passes in the CI set of runs/2026-12-24-defect-fixes
+   * - 34
+     - A far-end retrain (TS at a header position) left the receiver's framer expecting a header, so the next TS word counted a framing error and a hunt.
+     - low
+     - The framer discards the rest of the TS until the loss takes effect.
+     - tb_far_retrain_counts
+     - fixed, passes in the CI set of runs/2026-12-24-defect-fixes
+   * - 35
+     - A piece that entered the tracker in the cycle of a port flush read its tag's state from before the flush and set it again after it, leaving the tag neither held nor free. The next good piece on that tag counted a byte-count error and the tag stayed quarantined.
+     - medium
+     - A piece still in the tracker's stages at a port flush writes nothing. An assertion checks that no piece writes a tag freed by a flush before the tag is allocated again.
+     - make cpl-test, case late_piece (a late piece swept across the flush cycle)
+     - fixed, passes in the CI set of runs/2026-12-24-defect-fixes
+   * - 36
+     - On an idle bridge the last completion of a 512-byte read split into 256, 256 and 12 bytes waits on the upstream link behind the read's previous completion, a frame of 0.62 µs, and starts 809 to 890 ns after its last piece.
+     - medium
+     - None yet. Grouping the two completions is never known in time, and meeting 800 ns needs 8 to 10 fewer core cycles on the merge-to-link path, whose stages are registered for timing.
+     - tb_latency_idle_split
+     - open, fails with 819 ns in the CI set of runs/2026-12-24-defect-fixes, listed as a known miss
+   * - 37
+     - A core reset alone during an in-band register write cleared the core_clk address and data registers bit by bit while reg_clk sampled them, so the write could apply a mix of old and cleared bits, for example a write to PORT0_LIMIT_LO decoding as a write to CONTROL.
+     - high
+     - The handshake buses between core_clk and reg_clk have no reset and change only under their handshake, and the register bank takes a request or an answer only after two samples show it. Assertions in both halves check that a bus holds while its request is pending.
+     - tb_reset_core_inband_write/early and /late; the core-reset and register-reset cases of tb_regfile in make core-test
+     - fixed, all pass in the CI set of runs/2026-12-24-defect-fixes
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16

@@ -1194,6 +1194,11 @@ back only at the port's next flush, and more than 32 of them retrain the port.
 The quarantine and byte-count error counts take a frame's errors one cycle
 after its commit.
 A piece for a tag that is free or whose request has already ended is discarded.
+So is a piece still in the tracker's stages when the port flushes, even though
+it read its tag before the flush, and it counts as unexpected. The flush has
+freed the tag, so no piece writes it again until it is allocated. Byte-count
+errors of a frame that commits after the flush still count in ERR_BYTECOUNT,
+but no longer as quarantined tags.
 
 A tag returns to the free pool only when the last completion of its request has
 been handed to the arbiter (or its error completion has), never when the last

@@ -290,6 +290,7 @@
     ok = 0;
 
     read_register(link_register(1 + p, LINK_DOWNS), downs_before);
+    flushes_before = endpoint[p].flushes;
     config_records.delete();
     round_start = $time;
     $display("[%0t] tb: %s, %0d ns after the first request", $time, what, offset_ns);
@@ -341,9 +342,10 @@
     read_register(link_register(1 + p, CONFIG_LAST_DOWN), value);
     if (value[2:0] != 3'd6)
       config_state_fail($sformatf("%s: LAST_DOWN of link %0d reads %0d, expected 6", what, 1 + p, value[2:0]));
+    if (endpoint[p].flushes == flushes_before)
+      config_state_fail($sformatf("%s: the endpoint was not flushed while the port was disabled", what));
 
-    // Enabled again: the link trains with flush and carries traffic with no further loss
-    flushes_before = endpoint[p].flushes;
+    // Enabled again: the link comes up and carries traffic with no further loss
     errors_before = case_errors;
     config_write_control(spi_path, control);
     restore_port(p, 300us);
@@ -351,8 +353,6 @@
       ok = 0;
       return;
     end
-    if (endpoint[p].flushes == flushes_before)
-      config_state_fail($sformatf("%s: the link came back without a flush", what));
     read_register(link_register(1 + p, LINK_DOWNS), value);
     if (value != downs)
       config_state_fail($sformatf("%s: LINK_DOWNS of link %0d rose by %0d at the enable", what, 1 + p, value - downs));
