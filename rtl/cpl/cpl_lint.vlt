@@ -14,3 +14,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'c_static'[
 // Compares written as sums use only the carry out
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'split_bc_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'in_over_*'*"
+// The merge's end-count assertion reads the port's reset in a clocked block
+lint_off -rule SYNCASYNCNET -file "*rtl/cpl/cpl_port.sv" -match "*'rst_n'*"
