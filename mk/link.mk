@@ -25,6 +25,8 @@ model-link-bug:
 	  LATER_ANY=false NEW_AFTER_FAULT=false
 	bash model/link_run.sh $(BUILD)/link/model no_control_after_resync 80 'far hold mask is stale' \
 	  BUG_NO_CONTROL_AFTER_RESYNC=true MASK_CHANGES=1
+	bash model/link_run.sh $(BUILD)/link/model no_control_after_resync_deadline 80 \
+	  'a single fault took the link down' BUG_NO_CONTROL_AFTER_RESYNC=true
 
 # Lint of the link layer, both kinds of port
 LINK_LINT := verilator --lint-only -Wall rtl/link/link_lint.vlt $(LINK_RTL) --top-module link_layer

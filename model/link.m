@@ -17,7 +17,10 @@
 --   a keepalive is sent only when the far end would learn something from it;
 --   training sequences merge into one message, and a link loss during training is not modelled;
 --   a transmitter whose receiver enters hunt does not abandon its frame in progress here (the
---   hardware does; the NAK path covers that hazard);
+--   hardware does; the NAK path covers that hazard), and it sends no hunt round but goes on with
+--   TLP frames, at both ends alike;
+--   a frame cut by a NAK is one bad message, so a training sequence after it is still seen whole
+--   and the resync run the hardware sends between them is left out;
 --   faults are counted from the last point where everything was acknowledged. The constants below
 --   give the full run (one fault). The make target also runs two faults, with later faults only on
 --   NAK or resync traffic and no new frames, and three faults with one frame in flight, depth 2
@@ -90,6 +93,7 @@ type
     sent_mask: boolean;
     control_due: boolean;
     far_mask: boolean;
+    hunt_open: boolean;                     -- hunt deadline running
   end;
 
 var
@@ -181,6 +185,7 @@ begin
   node[e].trained := false;
   node[e].far_ready := false;
   node[e].control_due := false;
+  node[e].hunt_open := false;
 
   -- Both ends count the mask as zero from data mode
   node[e].sent_mask := false;
@@ -257,6 +262,7 @@ end;
 procedure enter_hunt(e: end_t);
 begin
   node[e].rx := RX_HUNT;
+  node[e].hunt_open := true;
   node[e].epoch := !node[e].epoch;
   node[e].dirty := true;
   if node[e].tx = TX_UP then
@@ -295,6 +301,7 @@ end;
 procedure receive_header(e: end_t; m: message_t; abandon: boolean);
 begin
   take_fields(e, m, abandon);
+  node[e].hunt_open := false;
   if m.kind = CONTROL then
     node[e].far_mask := m.mask;
   end;
@@ -543,11 +550,14 @@ ruleset e: end_t do
     settle();
   end;
 
+  -- Back in sync the deadline runs on until a good frame. The model sends a keepalive only with
+  -- news, and counts on no other, because a busy link sends none.
   rule "hunt deadline"
-    node[e].rx = RX_HUNT & chan[far(e)].count = 0 & node[far(e)].tx = TX_UP
-    & !node[far(e)].resync_due & node[far(e)].send_pos = node[far(e)].count
-    & (node[far(e)].nak_epoch = node[e].epoch
-       | (node[far(e)].rx = RX_HUNT & node[far(e)].count = 0))
+    (node[e].rx = RX_HUNT & chan[far(e)].count = 0 & node[far(e)].tx = TX_UP
+     & !node[far(e)].resync_due & node[far(e)].send_pos = node[far(e)].count
+     & (node[far(e)].nak_epoch = node[e].epoch
+        | (node[far(e)].rx = RX_HUNT & node[far(e)].count = 0)))
+    | (node[e].rx = RX_SYNC & node[e].hunt_open & node[far(e)].tx = TX_UP & quiet(e))
   ==>
   begin
     declare_loss(e, true);
