@@ -4,7 +4,8 @@
 -- other. Ghost fields check every delivery against the sender's retry buffer (exactly once, in
 -- order, right data, nothing from before a retraining) and every ack against the deliveries. A
 -- link loss taken by the protocol itself after fewer than two channel faults is an error, and
--- once faults and new traffic stop every state must drain to all frames acknowledged.
+-- once faults and new traffic stop every state must drain to all frames acknowledged and no
+-- hunt deadline running.
 --
 -- What the model leaves out, to finish in minutes:
 --   sequence numbers are modulo 4 with 2 frames in flight (the hardware has 1024 and 64), and a
@@ -357,8 +358,8 @@ end;
 function drained(): boolean;
 begin
   return forall e: end_t do
-      node[e].tx = TX_UP & node[e].rx = RX_SYNC & node[e].count = 0 & chan[e].count = 0
-      & !node[e].resync_due & !control_owed(e) & node[e].nak_epoch = node[far(e)].epoch
+      node[e].tx = TX_UP & node[e].rx = RX_SYNC & !node[e].hunt_open & node[e].count = 0
+      & chan[e].count = 0 & !node[e].resync_due & !control_owed(e) & node[e].nak_epoch = node[far(e)].epoch
     end;
 end;
 
@@ -615,7 +616,7 @@ ruleset e: end_t do
 end;
 
 -- Progress: once faults and new traffic stop, every state drains to one where all frames are
--- acknowledged (a link loss on the way is allowed, its flush empties the retry buffers). The
+-- acknowledged and no hunt deadline runs (a link loss on the way is allowed, its flush empties the retry buffers). The
 -- drain has no cycles, so a state from which it cannot finish is reported as a deadlock.
 rule "faults stop"
   !calm & faults >= CALM_FAULTS & !drained()
