@@ -616,8 +616,9 @@ ruleset e: end_t do
 end;
 
 -- Progress: once faults and new traffic stop, every state drains to one where all frames are
--- acknowledged and no hunt deadline runs (a link loss on the way is allowed, its flush empties the retry buffers). The
--- drain has no cycles, so a state from which it cannot finish is reported as a deadlock.
+-- acknowledged and no hunt deadline runs (a link loss on the way is allowed, its flush empties
+-- the retry buffers). The drain has no cycles, so a state from which it cannot finish is
+-- reported as a deadlock.
 rule "faults stop"
   !calm & faults >= CALM_FAULTS & !drained()
 ==>
