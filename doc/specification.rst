@@ -2701,7 +2701,8 @@ frame is the next one from the sender's retry buffer, delivered once and in
 order, that no frame sent before a retraining is delivered after it, that every
 ack covers only delivered frames, that the receiver always expects a frame
 inside the sender's window, that every frame is in the end acknowledged or
-dropped by a flush, and that a single fault never takes the link down. It also
+dropped by a flush and every hunt deadline stopped, and that a single fault
+never takes the link down. It also
 checks the delivery of the hold mask, as described below.
 
 To keep each run under five minutes the model leaves things out. Sequence
@@ -2711,11 +2712,17 @@ so cut-through delivery, commit and abort are not modelled. Credits, the
 liveness timer, the clock-stop detector and keepalive timing are left out, and a
 clock stop or lost liveness appears only as an outside link loss. Timers fire
 only when both channels are empty and nothing useful is left to send, which
-their lengths guarantee in hardware. Training sequences merge into one message,
+their lengths guarantee in hardware. The hunt deadline follows the rule under
+Liveness and link loss. It runs from the first entry into hunt until a frame or
+control frame with a good CRC, also while the receiver is back in sync, where
+it fires once nothing more is to come from the far end. No keepalive is counted
+on there, as for the hold mask below. Training sequences merge into one message,
 and a link loss during training is not modelled. The model is untimed, so the
 hunt round and the mutual-hunt stall, which depend on frame lengths and
-deadlines, lie outside it. The self-tests of the far-end model and the
-testbench cover them.
+deadlines, lie outside it. The ends of the model keep sending TLP frames while
+their receivers hunt. A frame cut by a NAK is one bad message, so the resync
+run between a cut frame and a TS is not modelled. The self-tests of the far-end
+model and the testbench cover them.
 
 The make target runs three sizes, each counting faults from the last point
 where everything was acknowledged. The first allows one fault anywhere. The
@@ -2761,7 +2768,7 @@ states with the mask at zero (``model/link_run.sh`` on the model of 4c947b4).
 The second size was not tried. The mask is therefore not checked with two
 frames in flight or with more than one fault.
 
-.. list-table:: Runs of ``make model-link model-link-bug`` on f478eaf
+.. list-table:: Runs of ``make model-link model-link-bug`` on ae95f09
    :header-rows: 1
    :widths: 12 24 16 10 12 26
 
@@ -2773,31 +2780,31 @@ frames in flight or with more than one fault.
      - Before the mask, 01aa475
    * - single
      - 0, 2
-     - 6,005,624
-     - 45
+     - 6,238,584
+     - 46
      - 150
      - 6,520,680 states in 43 s
    * - double
      - 0, 2
-     - 9,047,545
-     - 62
+     - 9,113,849
+     - 63
      - 200
      - 10,747,669 states in 73 s
    * - triple
      - 0, 1
-     - 3,606,760
-     - 24
+     - 3,714,792
+     - 25
      - 100
      - 3,988,279 states in 25 s
    * - mask
      - 2, 1
-     - 11,159,020
-     - 83
+     - 11,927,020
+     - 96
      - 260
      -
 
-The last column is ``make model-link`` on 01aa475, run on the same machine
-beside the same long release run. Each time-out is about three times the run's
+The last column is ``make model-link`` on 01aa475, run on the same machine.
+Each time-out is about three times the run's
 time. The three sizes with the mask at zero explore fewer states than before,
 although their senders send more control frames. The replay now waits for the
 control frame after its resync run, and faults are counted afresh only once
@@ -2808,10 +2815,17 @@ neither was measured apart.
 model must find the link taken down by a single fault at the first and the
 third size. The other sends no control frame after a resync run, and with one
 change of the mask the model must find a stale far copy at the first size. In
-the run above it did so after 7,793 states, a count that varies from run to run
+the run above it did so after 15,469 states, a count that varies from run to run
 on three threads. In its trace the mask changes in training,
 the first control frame fails its CRC, the NAK brings the resync run, and the far
-receiver returns to sync with a zero copy and nothing more to come.
+receiver returns to sync with a zero copy and nothing more to come. With the
+mask at zero the same sender must let the hunt deadline take the link down after
+a single fault at the first size, which it did after 297,807 states. A control
+frame fails its CRC, the far end has nothing to replay and sends only the run,
+and the receiver returns to sync and waits for a good frame that never comes.
+With the control frame after every run, the deadline never fires in sync at
+any of the four sizes (checked once with an assertion in that branch of the
+rule).
 
 Writing the model settled three rules stated above. The sender takes the far
 epoch from every good header and not from NAKs alone. A resync run is
