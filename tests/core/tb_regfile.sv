@@ -119,6 +119,23 @@ module tb_regfile;
     #(200ns);
   endtask
 
+  // Reset of one domain alone, released on its own clock
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    #300ns;
+    @(posedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    reg_rst_n = 1'b0;
+    #400ns;
+    @(posedge reg_clk);
+    #1;
+    reg_rst_n = 1'b1;
+  endtask
+
   task automatic spi_write(int offset, bit [31:0] value);
     bit [7:0] ignored[$];
     spi_frame('{8'h02, 8'(offset >> 8) & 8'h1F, 8'(offset), value[31:24], value[23:16],
@@ -570,11 +587,7 @@ module tb_regfile;
     #2us;
     @(posedge core_clk);
     #100;
-    core_rst_n = 1'b0;
-    #300ns;
-    @(posedge core_clk);
-    #100;
-    core_rst_n = 1'b1;
+    core_reset_pulse();
     check(!cfg_valid, "shadow invalid right after a core reset");
     inband(0, 32'h018, 0, value);
     check(value == 32'h0000_BEEF, $sformatf("in-band read right after a core reset (0x%08h)", value));
@@ -593,11 +606,7 @@ module tb_regfile;
         @(posedge dut.reg_ib_req_s);
         @(posedge reg_clk);
         #1;
-        core_rst_n = 1'b0;
-        #300ns;
-        @(posedge core_clk);
-        #100;
-        core_rst_n = 1'b1;
+        core_reset_pulse();
       end
     join
     wait (cfg_valid);
@@ -617,11 +626,7 @@ module tb_regfile;
         @(posedge dut.reg_fetch_ack_s);
         @(posedge reg_clk);
         #1;
-        core_rst_n = 1'b0;
-        #300ns;
-        @(posedge core_clk);
-        #100;
-        core_rst_n = 1'b1;
+        core_reset_pulse();
       end
     join
     check(value == 32'h0000_02FB, $sformatf("fetch answered across a core reset reads STATUS (0x%08h)", value));
@@ -652,11 +657,7 @@ module tb_regfile;
       begin
         @(posedge dut.core_ib_ack_s);
         #1;
-        reg_rst_n = 1'b0;
-        #400ns;
-        @(posedge reg_clk);
-        #1;
-        reg_rst_n = 1'b1;
+        reg_reset_pulse();
       end
     join
     check(value == 32'h0000_5A5A, $sformatf("in-band read answered across a reg reset (0x%08h)", value));
@@ -665,11 +666,7 @@ module tb_regfile;
       begin
         @(posedge dut.core_fetch_req_s);
         #1;
-        reg_rst_n = 1'b0;
-        #400ns;
-        @(posedge reg_clk);
-        #1;
-        reg_rst_n = 1'b1;
+        reg_reset_pulse();
       end
     join
     spi_read(32'h00C, value);
@@ -683,11 +680,7 @@ module tb_regfile;
       inband(0, 32'h300, 0, value);
       begin
         repeat (3) @(posedge core_clk);
-        reg_rst_n = 1'b0;
-        #400ns;
-        @(posedge reg_clk);
-        #1;
-        reg_rst_n = 1'b1;
+        reg_reset_pulse();
       end
     join
     check($time - started < 3us, $sformatf("in-band read across a reg reset completes (%0t)", $time - started));
