@@ -44,8 +44,9 @@ clocks, so lanes and clock leave together to within the transmit skew of the
 timing budgets document. The receiver trains every lane on its own, so any
 static skew of up to 8 UI between lanes of one link passes. The PHY loopback
 simulation of release 1.0 passes up to 28 UI (runs/2026-12-23-release-1.0). A link whose lanes are more than 32 UI apart
-trains its receiver but never enters data mode, so it stays down and carries
-nothing. A receiver is trained about 81 µs after its reset or a retrain.
+never enters data mode. Its receiver trains, falls back to the eye search once
+the far end sends data, and counts a loss with reason 7 each time, so the link
+stays down and carries nothing. A receiver is trained about 81 µs after its reset or a retrain.
 
 During training each transmit link sends TS on every lane. The control byte
 has flush set, since the bridge asks for a flush on every training, rx_ok once
@@ -125,7 +126,9 @@ registers in reg_clk, about 1 µs after its frame commits. Request decode
 applies an in-band write to its own working copy of the configuration already
 as it reads the write, so the next request routes by the new values (see Where
 requests meet). Decode's working copy holds no part of the requester table. The
-read-only registers are held in core_clk and fetched by a second handshake.
+read-only registers other than ID and VERSION are held in core_clk and fetched
+by a second handshake. ID and VERSION are constants in reg_clk and read as
+usual while the core is in reset.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,10 +232,14 @@ Offset  Name            Counts
 +0x0C   FRAMING_ERRORS  Framing errors and unparsable TLPs
 +0x10   NAKS_SENT       Entries into hunt
 +0x14   NAKS_RECEIVED   New NAKs acted on
-+0x18   REPLAYS         Replays started, by a NAK or by the replay timer
++0x18   REPLAYS         Replays of at least one frame started, by a NAK or by the replay timer. A NAK that finds no unacknowledged frame is followed by a resync run but counts no replay.
 +0x1C   LINK_DOWNS      Link losses
 +0x20   LAST_DOWN       [2:0] reason of the last link loss (not a counter)
 ======  ==============  ==================================================================
+
+A loss counts in LINK_DOWNS, with its reason, once the link layer has seen
+rx_ok and flushed from the far end and dropped tx_train, even if the link never
+came up. A stop during the eye search counts nothing.
 
 .. table:: Loss reasons
 

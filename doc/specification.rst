@@ -250,8 +250,10 @@ falls in mid-TS, every lane within half a TS (32 UI) of lane 0 starts at the
 same boundary. The requirement is 8 UI either way, and the PHY loopback
 simulation passes up to 28 UI. A lane more than 32 UI off starts one TS late.
 Its TS still look good, so the receiver reports trained, but some lane always
-shows the marker where data would begin, so the link never enters data mode.
-Such a link fails safe and carries no data.
+shows the marker where data would begin, so the receiver never enters data
+mode. Once the far end sends data, the receiver sees four bad TS and returns to
+the eye search, and the link layer counts a loss with reason 7 each time. Such
+a link fails safe and carries no data.
 
 A TS is good when every lane shows the marker in the same row, each LN equals
 its lane index, the complements agree, and every lane carries the same CT. Four
@@ -2592,9 +2594,17 @@ figures measured per port.
 The design therefore meets neither target in the worst case. On idle links it
 meets both, with requests at 492 ns and completions at 605 ns at worst
 (19a02df). At the promised load it misses both. The loaded case (``make tb-case
-CASE=tb_latency_load``, seed 53, 300 µs, commit 19a02df) finds 0.7% of
-requests and 17 to 24% of completions within target per port, with completion
-medians of 1.16 to 1.48 µs (18 to 24% and 1.15 to 1.28 µs on 8fa10a6). That is
+CASE=tb_latency_load``, seed 53, commit 19a02df) has the host offer as fast as
+the bridge's credits allow, with up to 12 TLPs waiting to be sent, in rounds of
+a 256-byte write aligned to 128 bytes to each port, twice over, and then a
+512-byte read at a random dword alignment to each port. Each endpoint answers
+a read 40 to 120 ns after it arrives, in pieces split at 128-byte boundaries,
+picks at random among its four oldest ready reads and holds at most 16 TLPs
+queued to send (EP_QUEUE=16). Traffic runs for 50 µs of warm-up and a 300 µs
+window, and the latencies cover every request and completion of both. The case
+finds 0.7% of requests and 17 to 24% of completions within target per port,
+with completion medians of 1.16 to 1.48 µs (18 to 24% and 1.15 to 1.28 µs on
+8fa10a6). That is
 below the 57% above, because a loaded completion also waits behind the other
 completions of its read and of the other ports, 442 ns on average in the merge
 and 156 ns in the arbiter.
@@ -2812,7 +2822,7 @@ Known weaknesses
    * - Bit error inside a resync run past its fourth word, or in both NAK control frames of every round while the sender is busy
      - With a second error in one recovery the hunt deadline can expire, and the port goes down with its requests aborted
    * - Lanes of one link skewed by more than 32 UI
-     - The receiver reports trained but never enters data mode, so the link stays down without a loss being counted. STATUS shows the receiver trained and the link not up
+     - The link never enters data mode. Its receiver trains, falls back to the eye search once the far end sends data, and counts a loss with reason 7 each time, so the link stays down and carries nothing
    * - Idle request latency
      - The worst idle read request takes 492 ns against 500 ns, a margin of 8 ns, less than one core cycle, so any cycle added on the request path misses the target (see Latency budget)
    * - Loaded latency

@@ -37,7 +37,8 @@ below comes from the release run, runs/2026-12-23-release-1.1: `.ci/run`,
 an empty HOME, with nothing changed in between, and every step passed.
 
 Two targets are not met. At the promised load 0.7% of requests cross in under
-500 ns and 17 to 24% of completions in under 800 ns (tb_latency_load). The
+500 ns and 17 to 24% of completions in under 800 ns (tb_latency_load, with
+the load given in known issue 4). The
 specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so a read request waits
 1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
@@ -243,6 +244,14 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    to 24% of completions meet 800 ns (tb_latency_load, runs/2026-12-23-release-1.0, the
    same figures as on 952fb94 and cb394cb), which the specification's queueing arithmetic derives and records as a contradiction
    between the rate and the latency targets. The case stays a listed miss.
+   Its host offers as fast as the bridge's credits allow, with up to 12 TLPs
+   waiting to be sent, in rounds of a 256-byte write aligned to 128 bytes to
+   each port, twice over, and then a 512-byte read at a random dword alignment
+   to each port. Each endpoint answers a read 40 to 120 ns after it arrives, in
+   pieces split at 128-byte boundaries, picks at random among its four oldest
+   ready reads and holds at most 16 TLPs queued to send (EP_QUEUE=16). Traffic
+   runs for 50 µs of warm-up and a 300 µs window, and the latencies cover every
+   request and completion of both.
 5. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
    runs/2026-12-23-release-1.1), 1.3% of margin, and 3.027 Gb/s spread over four requesters
    capped at 9 (tb_cap_share), 0.9%. The short CI case reads 3.023 Gb/s on seed
@@ -273,8 +282,10 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     paths. The transfer from SCLK to ECLK inside the gearboxes is not timed by
     nextpnr and stays an assumed figure in the timing budgets; the gearbox
     models stop on an SCLK edge more than 1.2 ns from an ECLK edge.
-12. A lane skew beyond 32 UI leaves a link trained but never in data mode. It
-    fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
+12. A link whose lanes are more than 32 UI apart never enters data mode. Its
+    receiver trains, falls back to the eye search once the far end sends data,
+    and counts a loss with reason 7 each time, so the link stays down and
+    carries nothing. It fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
     passes 28 UI on six and on two lanes, four seeds each (runs/2026-12-23-release-1.0).
 13. The full-length runs reach 96.0% of the lines alone (`make tb-cov-full`,
     runs/2026-12-23-release-1.1). Below 90% on their own are cpl_port.sv
