@@ -1,13 +1,24 @@
 // Cases of configuration changes in flight: enables, register writes and core resets
 
   // In-band register bus at the register bank in reg_clk
+  // The netlist keeps no such names, so there the cases stop before they use them
+  logic config_no_probe = 1'b0;
+
 `ifndef TB_CONFIG_PATHS
   `define TB_CONFIG_PATHS
+`ifdef TB_NETLIST
+  `define TB_CONFIG_IB_REQ      config_no_probe
+  `define TB_CONFIG_IB_WRITE    config_no_probe
+  `define TB_CONFIG_IB_ADDR     config_no_probe
+  `define TB_CONFIG_IB_WDATA    config_no_probe
+  `define TB_CONFIG_CORE_IB_REQ config_no_probe
+`else
   `define TB_CONFIG_IB_REQ      dut.u_regs.u_bank.ib_req
   `define TB_CONFIG_IB_WRITE    dut.u_regs.u_bank.ib_write
   `define TB_CONFIG_IB_ADDR     dut.u_regs.u_bank.ib_addr
   `define TB_CONFIG_IB_WDATA    dut.u_regs.u_bank.ib_wdata
   `define TB_CONFIG_CORE_IB_REQ dut.u_regs.core_ib_req
+`endif
 `endif
 
   localparam int CONFIG_LAST_DOWN = 'h20;
