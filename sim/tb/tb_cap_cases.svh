@@ -1084,8 +1084,13 @@
               port_link[p].stop_clock(5us);
             end
             1: begin
+              // The round ends only once the bridge has seen the stop, so that the
+              // register writes after it wait for the link to come up again
+              time stop;
               event_name = "upstream flush";
               host_link.stop_clock(3us);
+              stop = $time + 20us;
+              while (host_link.link_up && $time < stop) #100ns;
             end
             default: ;
           endcase
