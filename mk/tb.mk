@@ -150,6 +150,7 @@ tb-icarus: $(TB_BUILD)/icarus/bridge_top.v $(SIM_MODELS) sim/tb/spi_master.sv si
 KNOWN_DIR := tests/cases/known_list
 KNOWN_RUN  = $(TB_RUN) --sim $(KNOWN_DIR)/fake_sim.py --jobs 1 --log-dir $(TB_BUILD)/known_list
 known-list-check:
+	@mkdir -p $(TB_BUILD)
 	$(KNOWN_RUN) --list $(KNOWN_DIR)/waived.cases --known $(KNOWN_DIR)/known.txt | tee $(TB_BUILD)/known_list.log
 	grep -q '^1 passed, 1 failed, 1 of them known misses$$' $(TB_BUILD)/known_list.log
 	for bad in data_error rate_error passes; do \

@@ -166,7 +166,7 @@ planted_farend() {
   fi
 }
 
-tlp_while_hunting='/NAK repetition/,/start_frame/s/if (rx_state == RX_HUNT) begin/if (1'"'"'b0) begin/'
+tlp_while_hunting='/NAK repetition/,/start_frame/s/if (hunt_open) begin/if (1'"'"'b0) begin/'
 planted_farend tlp_frames_while_hunting_2 2 "$tlp_while_hunting" \
   --check "hunt after a lost NAK ends within" \
   --check "a hunting far end sends no TLP frame after the one in progress"
