@@ -2652,9 +2652,12 @@ The completion target of 800 ns is met on average at full load, by 45 ns, but
 not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
-The design therefore meets neither target in the worst case. On idle links it
-meets both, with requests at 492 ns and completions at 605 ns at worst
-(19a02df). At the promised load it misses both. The loaded case (``make tb-case
+The design therefore meets neither target in the worst case. On idle links
+tb_latency_idle meets both, with requests at 492 ns and completions at 605 ns
+at worst (19a02df). A read whose short last piece comes in a frame of its own
+misses, though. Its last completion waits on the upstream link behind the
+read's previous completion, a frame of 0.62 µs, and starts 819 to 822 ns after
+that piece (tb_latency_idle_split). At the promised load it misses both. The loaded case (``make tb-case
 CASE=tb_latency_load``, seed 53, commit 19a02df) has the host offer as fast as
 the bridge's credits allow, with up to 12 TLPs waiting to be sent, in rounds of
 a 256-byte write aligned to 128 bytes to each port, twice over, and then a

@@ -22,7 +22,65 @@ Verilator against our own models of the geared I/O primitives, a bit-level
 LVDS channel and behavioural far ends, and the link protocol, the tracker
 pipeline and the requester caps are model-checked in Murphi.
 
-## Release 1.1
+## Main after release 1.1
+
+Main carries the fixes of eight defects of release 1.1, each shown by an input
+at the pins against the interface and the specification (design review rows
+30 to 37), and no release has been cut from it, so its VERSION register still
+reads 0x0001_0001 (known issue 29). The fixes change the bridge as follows.
+
+- A posted write behind an in-band CONTROL write of the same frame follows the
+  new enables, so it is delivered or dropped and counted once, and its credit
+  returns once.
+- A disabled port's link is taken down (LINK_DOWNS counts one loss with
+  LAST_DOWN 6) and held in training until the port is enabled again, so no
+  request reaches the endpoint after its CA. alert_n ignores a disabled port.
+- The hunt deadline runs from the first entry into hunt until a frame with a
+  good CRC, every resync run is followed by a control frame, and a far end
+  sends only hunt rounds until its receiver takes a good CRC. A lane stuck at
+  one is therefore lost within the 20 µs of the requirement (the specification
+  gives the far end's rules, which the endpoint controllers must follow).
+- A frame whose source is flushed at a loss gets its whole resync run before
+  the TS, and a far-end retrain counts no framing error and no hunt.
+- A piece in the tracker's stages at a port flush no longer writes its tag
+  after the flush.
+- A known miss in `tests/known_failures.txt` waives only the failure it
+  names, so tb_latency_load fails the run on any error but its latency.
+- The handshake buses between core_clk and reg_clk hold across a reset of
+  either domain, so a core reset cannot apply a mix of old and cleared bits.
+
+Every figure of the status table below comes from the sign-off run of these
+fixes, runs/2026-12-24-defect-fixes: `make full` on a clean clone of 5e282d1
+with an empty build folder and an empty HOME, `make model` on a clean clone of
+f9dd603 and `.ci/run` on a clean clone of 680b884, all with the RTL of main.
+Two targets of that `make full` failed on testbench faults, which were
+corrected, and ran again on the same RTL (the record says how). The row names
+another run where it differs.
+
+Three targets are not met. At the promised load 0.7% of requests cross in under
+500 ns and 20 to 28% of completions in under 800 ns (tb_latency_load, with
+the load given in known issue 4). The
+specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
+downstream link 95% busy with frames of 1.87 µs, so a read request waits
+1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
+(84 ns for a write), and a completion meets 800 ns only if it waits no more
+than 341 ns, which 57% of completions can at best. On an idle bridge the last
+completion of a 512-byte read split into 256, 256 and 12 bytes, whose last
+piece comes in a frame of its own, waits behind the read's previous completion
+on the upstream link and starts 819 to 822 ns after its last piece
+(tb_latency_idle_split, known issue 25). The other idle cases meet both targets
+(491 ns for a request and 586 ns for a completion at worst in
+tb_latency_idle). The caps of release 1.1 grew the design by 2,319 logic cells, 44
+more than the 2,275 that the caps document budgets for every cell the change
+adds, wherever it lies.
+
+Two targets are met only as the tools report them. Hold is met as nextpnr
+reports it, which prints only failing hold paths. The SCLK-to-ECLK phase
+inside the gearboxes is not timed by nextpnr. The timing budgets keep it as an
+assumed window of ±1.2 ns around the ECLK edge, which our gearbox models
+enforce in every simulation.
+
+## Releases
 
 Release 1.1 is commit e626d39, tagged `v1.1`; its VERSION register reads
 0x0001_0001. It adds per-requester caps on outstanding reads: eight table
@@ -31,29 +89,10 @@ a read at its cap waits in the non-posted pool while later reads of other
 requesters pass it, and a hold mask in the upstream control frames lets the
 switch ASIC stop sending a capped requester's reads. With the table at reset
 the bridge behaves as release 1.0, and every rate and latency figure of
-release 1.0 came out the same to the digit. Every figure of the status table
-below comes from the release run, runs/2026-12-23-release-1.1: `.ci/run`,
-`make full` and `make model` on a clean clone with an empty build folder and
-an empty HOME, with nothing changed in between, and every step passed.
-
-Two targets are not met. At the promised load 0.7% of requests cross in under
-500 ns and 17 to 24% of completions in under 800 ns (tb_latency_load, with
-the load given in known issue 4). The
-specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
-downstream link 95% busy with frames of 1.87 µs, so a read request waits
-1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
-(84 ns for a write), and a completion meets 800 ns only if it waits no more
-than 341 ns, which 57% of completions can at best. Idle latency meets both
-targets (492 and 605 ns). The caps grow the design by 2,319 logic cells, 44
-more than the 2,275 that the caps document budgets for every cell the change
-adds, wherever it lies. The trackers and the arbiter, which the requirement
-limits to a tenth, grow by at most 5 and 8 cells.
-
-Two targets are met only as the tools report them. Hold is met as nextpnr
-reports it, which prints only failing hold paths. The SCLK-to-ECLK phase
-inside the gearboxes is not timed by nextpnr. The timing budgets keep it as an
-assumed window of ±1.2 ns around the ECLK edge, which our gearbox models
-enforce in every simulation.
+release 1.0 came out the same to the digit. Its release run,
+runs/2026-12-23-release-1.1, ran `.ci/run`, `make full` and `make model` on a
+clean clone with an empty build folder and an empty HOME, and every step
+passed.
 
 Release 1.0 is commit 042c604, tagged `v1.0` (VERSION 0x0001_0000), with its
 release run in runs/2026-12-23-release-1.0.
@@ -138,11 +177,11 @@ reference-model faults, synthesizes the whole design, packs it for the
 device, and plants the faults of `scripts/mutate/faults.tsv` in copies of the
 tree, each of which must be caught. It ends with one line `N passed, M
 failed`. Checks and testbench cases listed in `tests/known_failures.txt`
-still run and are reported with their reason, but do not fail the run, and a
-listed case that passes fails it, so the list stays current.
-On a clean clone of e626d39 with an empty HOME the whole set took 1,230 s on
-this machine's 15 cores, with 18 checks passed and none failed
-(runs/2026-12-23-release-1.1).
+still run and are reported with their reason. Each line names the text that
+the failure message must contain, so a listed case fails the run when it fails
+for any other reason (for example a latency case whose rate or scoreboard
+fails), and a listed case that passes fails it too, so the list stays current.
+@@CI@@
 
 | Target | What it runs |
 |---|---|
@@ -162,51 +201,52 @@ every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Every figure comes from the release run of release 1.1 on e626d39,
-runs/2026-12-23-release-1.1, unless the row names another run. `runs/` holds each record with its
+Every figure comes from the sign-off run of the fixes to release 1.1,
+runs/2026-12-24-defect-fixes, unless the row names another run. `runs/` holds each record with its
 commands, report excerpts and placement picture.
 
 | Target (the specification's) | Figure | State | Run |
 |---|---|---|---|
-| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in runs/2026-12-23-release-1.1 |
-| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seed 1 of runs/2026-12-23-release-1.1 |
-| core_clk 90 MHz in the full device | 106.91 MHz on the committed seed, 99.90 to 105.85 MHz on seeds 2 to 4, worst path 9.35 ns | met on all four seeds | runs/2026-12-23-release-1.1 |
-| tx_sclk 150 MHz | 183.65 to 195.50 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
-| rx_sclk 150 MHz, four links | 190.69 to 230.15 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
-| reg_clk 25 MHz | 73.17 to 77.60 MHz on the four seeds | met | runs/2026-12-23-release-1.1 |
-| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-23-release-1.1 |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 20,165 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-23-release-1.1 |
-| core_clk units out of context at 120 MHz, units changed by the caps | decode 122.10 to 131.82, arbiter 184.5 to 202.2, register core 130.2 to 135.8; upstream link layer 133.10 to 137.19, downstream 125.39 to 134.16; tracker 127.5 to 144.7, merge 145.4 to 149.5, whole port 120.7 to 128.1, three seeds each | met | `make core-ooc` on 05a854b, `make link-ooc` on 80b4be2, `make cpl-ooc` on 92a72e3, each with the RTL of e626d39 for its units |
-| core_clk units out of context at 120 MHz, release 1.0 | tracker 124.10 to 135.67, reorder read path 180.12 to 183.49 | met | `make ooc` on 00f312f |
+| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in the CI run of runs/2026-12-24-defect-fixes |
+| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seed 1 of runs/2026-12-24-defect-fixes |
+| core_clk 90 MHz in the full device | 104.99 MHz on the committed seed, 97.39 to 108.99 MHz on seeds 2 to 4, worst path 9.52 ns (10.27 ns on seed 4) | met on all four seeds | runs/2026-12-24-defect-fixes |
+| tx_sclk 150 MHz | 179.08 to 200.92 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
+| rx_sclk 150 MHz, four links | 185.15 to 222.27 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
+| reg_clk 25 MHz | 73.35 to 75.51 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
+| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-24-defect-fixes |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 20,165 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-24-defect-fixes |
+| core_clk units out of context at 120 MHz, units changed by the fixes | upstream link layer 121.48 to 129.57, downstream 130.36 to 134.86, decode 125.68 to 132.26, register core 139.51 to 148.72, tracker 131.58 to 137.57, merge 145.35 to 149.45, whole port 126.41 to 130.31, three seeds each | met, the upstream link layer by 1.2% on one seed | runs/2026-12-24-defect-fixes: `make link-ooc` on 5e282d1, `make core-ooc` and `make cpl-ooc` on the commits it names |
+| core_clk units out of context at 120 MHz, units unchanged since release 1.1 | arbiter 184.5 to 202.2; reorder read path 180.12 to 183.49 | met | `make core-ooc` on 05a854b; `make ooc` on 00f312f |
 | PHY out of context at 200 MHz | receive 221.29 to 243.72, transmit 212.45 to 222.27 MHz, both lane counts, three seeds | met | `make ooc` on 00f312f; the PHY is unchanged since |
-| Size | 54,183 LUT4, 3,523 CCU2C, 1,103 LUT RAM, 38,595 FF, 112 EBR in synthesis; 70,985 logic cells after packing (84.9%) against the plan's 58% | over the estimate | runs/2026-12-23-release-1.1 |
+| Size | 54,302 LUT4, 3,535 CCU2C, 1,103 LUT RAM, 38,629 FF, 112 EBR in synthesis; 71,144 logic cells after packing (85.1%) against the plan's 58% | over the estimate | runs/2026-12-24-defect-fixes |
 | Requester caps grow each tracker and the arbiter by a tenth at most, in logic cells and EBR bits | trackers -6, +5 and -4 logic cells, arbiter +8, no EBR | met | runs/2026-12-23-release-1.1, `make unit-table BASE=` release-1.0 netlist |
 | Requester caps within the caps document's budget of 2,275 logic cells for every cell added | +2,319: decode 1,753, register file 287, merges 43 each, link ports 26 to 53 each | not met, 44 over | runs/2026-12-23-release-1.1 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.038 Gb/s over 1 ms (tb_rate_full), the same as release 1.0 | met | runs/2026-12-23-release-1.1 |
-| The same spread over four requesters, each capped at the share the caps document derives (9) | writes 3.090 Gb/s, completions 3.027 Gb/s over 1 ms (tb_cap_share) | met | runs/2026-12-23-release-1.1 |
-| A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.964 and 2.990 Gb/s with the cap against 1.779 and 1.789 without, mean read latency 52 to 54 µs against 184 µs (tb_cap_deep_queue) | met | runs/2026-12-23-release-1.1 |
-| Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,214 hand-offs, 1,299 parks, 3.7 million count comparisons (tb_cap_random) | met | runs/2026-12-23-release-1.1 |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.032 (band 3.000 to 3.234), not aligned 2.971 (2.682 to 3.069), 128-byte reads 2.716 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-23-release-1.1 |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 492 ns, completion worst 605 ns (tb_latency_idle, seed 52); a request in the same frame as an in-band register write 486 ns (tb_latency_register, CI set) | met | runs/2026-12-23-release-1.1 |
-| The same at the promised load | 0.7% of requests under 500 ns; 16.9 to 24.0% of completions under 800 ns, completion medians 1.16 to 1.48 µs | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-23-release-1.1, tb_latency_load |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros and tb_limit_sweep (tags in use capped at 128, every link failing) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-23-release-1.1, CI set |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it | core, register bus, transmit and all four receive domains pass | met | runs/2026-12-23-release-1.1, CI set |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps) | 66 cases, 14 of them of the caps, all passed | met | runs/2026-12-23-release-1.1, CI set |
-| A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`) | met | runs/2026-12-23-release-1.1, CI set |
-| Link protocol, tracker pipeline and caps model-checked | model-link passes at one, two and three faults (6.0, 9.0 and 3.6 million states in 44, 65 and 23 s) and with the hold mask (11.2 million in 84 s), and catches its two planted senders; model-tracker passes three configurations and catches seven planted bugs; model-caps passes four configurations (1.7 to 2.8 million states, 24 to 39 s) and catches twelve planted bugs | met | runs/2026-12-23-release-1.1, `make model` |
-| Line coverage 90% | 98.8% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 96.0% over the full-length runs alone, 98.8% with both | met for the CI set | runs/2026-12-23-release-1.1, `make tb-cov` and `make tb-cov-full` |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-23-release-1.1 |
-| Four-state run without unknown control outputs after reset | passes; the run ends during link training | met for reset and training | runs/2026-12-23-release-1.1 |
-| Bitstream packs | the committed seed packs into 1,600,266 bytes (not committed) | met | runs/2026-12-23-release-1.1 |
-| Planted faults in copies of the design and constraints | 7 of 7 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge, requester counts) | met | runs/2026-12-23-release-1.1, CI set |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.024 Gb/s over 1 ms (tb_rate_full) | met, 0.8% over | runs/2026-12-24-defect-fixes |
+| The same spread over four requesters, each capped at the share the caps document derives (9) | writes 3.078 Gb/s, completions 3.006 Gb/s over 1 ms (tb_cap_share) | met, 0.2% over | runs/2026-12-24-defect-fixes |
+| A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.982 and 2.984 Gb/s with the cap against 1.768 and 1.751 without, mean read latency 54.5 and 55.4 µs against 185 µs (tb_cap_deep_queue) | met | runs/2026-12-24-defect-fixes |
+| Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,212 hand-offs, 1,326 parks, 3.6 million count comparisons (tb_cap_random, run again on d097cca after two testbench fixes) | met | runs/2026-12-24-defect-fixes |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.031 (band 3.000 to 3.234), not aligned 2.983 (2.682 to 3.069), 128-byte reads 2.693 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-24-defect-fixes |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 491 ns, completion worst 586 ns (tb_latency_idle, seed 52); a read split 256, 256 and 12 bytes with its last piece in a frame of its own, completion worst 819 ns (tb_latency_idle_split, CI set) | not met for the split read | runs/2026-12-24-defect-fixes |
+| The same at the promised load | 0.7% of requests under 500 ns; 20.1 to 27.5% of completions under 800 ns, completion medians 1.14 to 1.22 µs; the case's rate check (writes 3.140, completions 3.051 Gb/s) and scoreboard pass | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-24-defect-fixes, tb_latency_load |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-24-defect-fixes, CI set |
+| No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on pass | met | runs/2026-12-24-defect-fixes, CI set |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it; an in-band register write across a core reset applied whole or not at all | core, register bus, transmit and all four receive domains pass; tb_reset_core_inband_write at six phases | met | runs/2026-12-24-defect-fixes, CI set |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | @@CICASES@@ | met, one listed miss | runs/2026-12-24-defect-fixes, CI set |
+| A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`) | met | runs/2026-12-24-defect-fixes, CI set |
+| Link protocol, tracker pipeline and caps model-checked | model-link passes at one, two and three faults (6.2, 9.1 and 3.7 million states in 47, 65 and 29 s) and with the hold mask (11.9 million in 103 s), with the hunt deadline running until a good frame, and catches its three planted senders; model-tracker passes three configurations and catches seven planted bugs; model-caps passes four configurations and catches twelve planted bugs | met | runs/2026-12-24-defect-fixes, `make model` on f9dd603 |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 95.9% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-24-defect-fixes, `make tb-cov` and `make tb-cov-full` |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-24-defect-fixes, `make tb-netlist` on 6a1d0fb |
+| Four-state run without unknown control outputs after reset | passes; the run ends during link training | met for reset and training | runs/2026-12-24-defect-fixes |
+| Bitstream packs | the committed seed packs into 1,605,323 bytes (not committed) | met | runs/2026-12-24-defect-fixes |
+| Planted faults in copies of the design and constraints | 7 of 7 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge, requester counts) | met | runs/2026-12-24-defect-fixes, CI set |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. The design is larger than the plan: 70,985 logic cells after packing (84.9%
-   of the device, runs/2026-12-23-release-1.1) against the plan's 58%, and 67,847 in synthesis
+1. The design is larger than the plan: 71,144 logic cells after packing (85.1%
+   of the device, runs/2026-12-24-defect-fixes) against the plan's 58%, and 67,990 in synthesis
    against the requirements' 48,400 LUTs. doc/floorplan.rst (Resources by
    unit) counts every unit of release 1.0 with `make unit-table` and gives the
    reason for each unit more than 20% over its estimate: the link ports (+86%
@@ -215,14 +255,15 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    (+46%) commit at the frame CRC with per-tag state in flip-flops; the
    register file (+23%) keeps two copies of the routing configuration. Release
    1.1 adds 2,319 logic cells for the requester caps, most of them in decode
-   (known issue 23). Release 1.0 removed 2,120 cells of waste from the link
+   (known issue 23), and the fixes after it add 143. Release 1.0 removed 2,120 cells of waste from the link
    layers. Four further savings are listed there and not made, because each
    touches one of the worst
    core_clk paths or needs a new rate run. At this fill the static placer's
    strict legalisation does not fit regions around whole link layers well
    (runs/2026-12-22-full-pnr-9).
-2. core_clk has 11 to 19% of margin on the four seeds of release 1.1 (99.90 to
-   106.91 MHz, runs/2026-12-23-release-1.1), against 14 to 21% on the same seeds of release 1.0
+2. core_clk has 8 to 21% of margin on the four seeds of main (97.39 to 108.99
+   MHz, runs/2026-12-24-defect-fixes), against 11 to 19% on the same seeds of release 1.1
+   (99.90 to 106.91 MHz, runs/2026-12-23-release-1.1) and 14 to 21% on release 1.0
    (102.34 to 108.51 MHz, runs/2026-12-23-release-1.0, where seeds 5 to 8 gave
    up to 111.38). The first netlist with the caps had only 6 to 8%
    (runs/2026-12-23-caps-pnr-1), all of its worst paths in decode, until decode's
@@ -232,19 +273,21 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    on cb394cb the fastest. The margin depends on the per-unit mapping and on the
    reset tree together (runs/2026-12-22-full-pnr-10 and
    runs/2026-12-23-full-pnr-12). The worst paths are routing across the die:
-   port 1's tracker from `stage_rd` into its link-state logic (9.35 ns, 6.20 ns
-   of it route) on the committed seed, then decode's slot match into the pool
-   (9.24 ns, 7.41 ns route).
+   decode's slot match into the pool's order queue LUT RAM leads on every seed
+   of main (10.27 ns on seed 4, 8.43 ns of it route, and 9.52 ns on the
+   committed seed), where release 1.1's committed seed had port 1's tracker from
+   `stage_rd` into its link-state logic at 9.35 ns.
 3. The BRIDGE_ID carried by a read in the same frame as a BRIDGE_ID write is
    free to be the old or the new one: decode routes the read by its working
    copy, but the tracker remaps it with the committed copy, which takes the
    write about four core cycles after the frame commits (doc/interface.rst
    states this outcome). Posted writes and UR completions of that frame carry
    the new ID.
-4. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 17
-   to 24% of completions meet 800 ns (tb_latency_load, runs/2026-12-23-release-1.0, the
-   same figures as on 952fb94 and cb394cb), which the specification's queueing arithmetic derives and records as a contradiction
-   between the rate and the latency targets. The case stays a listed miss.
+4. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 20
+   to 28% of completions meet 800 ns (tb_latency_load, runs/2026-12-24-defect-fixes;
+   17 to 24% in release 1.1), which the specification's queueing arithmetic derives and records as a contradiction
+   between the rate and the latency targets. The case stays a listed miss for
+   its latency targets alone, and its rate check and scoreboard pass.
    Its host offers as fast as the bridge's credits allow, with up to 12 TLPs
    waiting to be sent, in rounds of a 256-byte write aligned to 128 bytes to
    each port, twice over, and then a 512-byte read at a random dword alignment
@@ -253,16 +296,19 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    ready reads and holds at most 16 TLPs queued to send (EP_QUEUE=16). Traffic
    runs for 50 µs of warm-up and a 300 µs window, and the latencies cover every
    request and completion of both.
-5. The promised mix's completions reach 3.038 Gb/s against 3.0 (tb_rate_full,
-   runs/2026-12-23-release-1.1), 1.3% of margin, and 3.027 Gb/s spread over four requesters
-   capped at 9 (tb_cap_share), 0.9%. The short CI case reads 3.023 Gb/s on seed
-   32 in the same run and has read as low as 2.983 Gb/s on other commits.
+5. The promised mix's completions reach 3.024 Gb/s against 3.0 (tb_rate_full,
+   runs/2026-12-24-defect-fixes), 0.8% of margin, and 3.006 Gb/s spread over four requesters
+   capped at 9 (tb_cap_share), 0.2%, against 3.038 and 3.027 Gb/s in release
+   1.1. We did not trace which fix moves the figures. The short CI case has
+   read as low as 2.983 Gb/s on other commits.
    Over a shorter window tb_rate_full itself gives 2.977 Gb/s (SEED=223
    WARMUP_US=200 DURATION_US=600, run by hand on d3d3e55), because the
    completion data held in the bridge still grows through such a window.
-6. The slowest idle completion is the second one of a commit whose first is
-   under 11 dwords and so leads no grouped frame. It waits about 200 ns in the
-   merge, and the worst idle completion is 605 ns against 800.
+6. In tb_latency_idle the slowest completion is the second one of a commit
+   whose first is under 11 dwords and so leads no grouped frame. It waits
+   about 200 ns in the merge, and the worst is 586 ns against 800
+   (runs/2026-12-24-defect-fixes). A completion that waits behind another
+   frame on the upstream link misses 800 ns (known issue 25).
 7. With the promised mix the bridge acks almost every endpoint completion
    frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
    the request-direction arithmetic leaves out (design review row 20).
@@ -274,7 +320,7 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    when a frame starts, because its CRC word follows the last TLP beat three
    core cycles later. An underrun would cost a bad-CRC frame and a replay, not
    wrong data. No far end counted a bad CRC in the full-length runs of
-   runs/2026-12-23-release-1.1 (tb_traffic/long with 9,026 requests, the four rate mixes
+   runs/2026-12-24-defect-fixes (tb_traffic/long with 9,026 requests, the four rate mixes
    and the latency cases).
 10. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
@@ -288,9 +334,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     and counts a loss with reason 7 each time, so the link stays down and
     carries nothing. It fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
     passes 28 UI on six and on two lanes, four seeds each (runs/2026-12-23-release-1.0).
-13. The full-length runs reach 96.0% of the lines alone (`make tb-cov-full`,
-    runs/2026-12-23-release-1.1). Below 90% on their own are cpl_port.sv
-    (81.8%), whose missed lines the short cases reach, and link_crc32.sv
+13. The full-length runs reach 95.9% of the lines alone (`make tb-cov-full`,
+    runs/2026-12-24-defect-fixes). Below 90% on their own are cpl_port.sv, whose missed lines the short cases reach, and link_crc32.sv
     (18.2%), because its matrix function runs at elaboration.
 14. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
@@ -301,8 +346,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 16. The clock-cell readback (`scripts/pins/read_clock_cells.py`), which fails
     a build whose CLKDIVF sits on another index than its edge clock, runs in
     `make ring-pnr` but not in `make full`. Run by hand it passes on seeds 1
-    and 5 of release 1.0 (runs/2026-12-23-release-1.0) and on seed 1 of
-    release 1.1 (runs/2026-12-23-release-1.1).
+    and 5 of release 1.0 (runs/2026-12-23-release-1.0), on seed 1 of
+    release 1.1 (runs/2026-12-23-release-1.1) and on seed 1 of main
+    (runs/2026-12-24-defect-fixes).
 17. The link model's three-fault size runs with one unacknowledged frame per
     end, because with two it took 147 s, half the five minutes the
     requirements allow a model, beside a synthesis. The cases that need two
@@ -317,13 +363,15 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     host's shared non-posted credits (design review row 24, measured by
     tb_cap_deep_queue_old). Counts, caps and the lost-link sweep stay exact
     either way.
-19. The tracker alone reaches 124.10 MHz on one of three seeds (`make ooc`
-    on 00f312f), against 136.4 to 141.6 MHz on 0301ec3, so it keeps only 3%
-    over the 120 MHz that a unit is given out of context. Its worst path runs
-    from the request ring's read pointer `stage_rd` through the stage's
-    take logic into the link-state register; the byte-count error count,
-    the only tracker change since, is not on it. The whole design still meets
-    core_clk on eight seeds with 14% or more.
+19. The tracker alone reached 124.10 MHz on one of three seeds of release 1.0
+    (`make ooc` on 00f312f) and reaches 131.58 to 137.57 MHz on main's
+    tracker (`make cpl-ooc` on 5232981), so it keeps 10% or more over the
+    120 MHz that a unit is given out of context. Its worst path still runs
+    from the request ring's read pointer `stage_rd` into the link-state
+    register. The upstream link layer now keeps the least: 121.48 MHz on one
+    of three seeds (`make link-ooc` on 5e282d1, against 133.10 in release 1.1),
+    its worst path through the receive framer's tag logic, which the far-end
+    retrain fix changed.
 20. A control frame that carries a change of the hold mask and is lost whole,
     both its words read as IDLE, fails no CRC, so no resync run repairs it.
     The switch then keeps the old mask until the bridge's next control frame
@@ -351,4 +399,53 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     (tb_cap_share, runs/2026-12-23-release-1.1), against the caps document's
     estimate of about 1.7 at a rise, and the host lacks a non-posted credit
     21% of the time. Writes fall from 3.144 to 3.090 Gb/s and completions
-    reach 3.027 Gb/s, so the promise holds with 0.9% to spare.
+    reach 3.027 Gb/s, so the promise holds with 0.9% to spare. On main the
+    same case parks 2.09 reads on average and reaches 3.078 and 3.006 Gb/s
+    (runs/2026-12-24-defect-fixes), 0.2% to spare.
+25. On an idle bridge, a 512-byte read that the endpoint answers in pieces
+    two to a frame, with its short last piece in a frame of its own, gets its
+    last completion 819 to 822 ns after that piece (tb_latency_idle_split, a
+    listed miss in the CI set), against 800 ns. The completion waits on the
+    upstream link behind the read's previous completion, a frame of 280 bytes
+    and 0.62 µs, which the bridge started about 7 cycles after the previous
+    piece's frame committed. Grouping the two is never known in time, and
+    holding the earlier one costs it more than the later one gains. Meeting
+    800 ns needs 8 to 10 fewer core cycles on the merge-to-link path, whose
+    stages are registered for timing.
+26. The hunt deadline now runs until a frame with a good CRC, so the mutual
+    hunt of the specification's Hunt deadline table (both receivers hunting
+    after two faults) takes 7.93 of the 8 µs downstream, 0.07 µs to spare
+    against 0.32 before. A frame cut as the link stops, with its whole resync
+    run, takes at most 4.70 µs downstream against the link layer's 5 µs drain
+    limit.
+27. Upstream, a lane stuck at one lets about one control frame in 256 pass its
+    CRC, which stops the hunt deadline. No bound of the requirements covers
+    the upstream receive, and the two-lane links are not affected.
+28. The lost-link bound for a lane stuck at one relies on the far end's rule
+    that it sends only hunt rounds from its first entry into hunt until its
+    receiver takes a good CRC (the specification, Retraining). An endpoint
+    controller that keeps sending long frames instead can retrain up to
+    3.41 µs later, about 13.7 µs after the failure, still within the 20 µs of
+    the requirement. The bridge's own TS after its deadline can still wait
+    behind a frame in progress.
+29. Main's VERSION register still reads 0x0001_0001, the value of release 1.1,
+    because no release has been cut from the fixes.
+30. A disable always takes the port's link down and back up through
+    training, however short it is, and a posted write that leaves the port's
+    queue in the two cycles before decode sees the disable is dropped by the
+    link layer with its credit returned but without a count in DROP_POSTED
+    (doc/interface.rst, Where requests meet, covers it as a write to a port
+    going down). A write behind an enabling CONTROL write in the same frame is
+    always dropped and counted, because the link is still training then.
+31. Some of the new checks reach their fault only in part. tb_stuck_lane_one
+    runs the seeds on which the receive direction failed before its fix; most
+    other seeds met the bound there with loss reason 2. The race of a late
+    piece with a port flush falls in one cycle and is reached only by the unit
+    case late_piece of `make cpl-test`. The core-reset register cases cannot
+    show mixed bits in simulation and check that the bus holds instead. The
+    link model leaves out the far end's hunt rounds, and its new deadline
+    branch is reached only by its planted sender. The tracker model leaves out
+    a piece in flight across a port flush.
+32. The far-end model used by the testbench does not count R words inside a
+    frame, so tb_upstream_loss_in_frame decodes the bridge's pins itself, and
+    the model can still start its own TS right after a frame cut by a NAK.
