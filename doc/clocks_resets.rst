@@ -8,8 +8,9 @@ The oscillator itself is the register clock, and each forwarded clock is its
 own pair of receive clocks. Each domain has its own reset,
 asserted asynchronously and released in its own clock, and every crossing
 between domains goes through one of the synchronizers listed below. This
-document describes release 1.1 (e626d39), whose clocks, resets and crossings
-are those of release 1.0 (042c604), with ``constraints/bridge.lpf``,
+document describes main, whose clocks and crossings are those of release 1.0
+(042c604) and whose handshake buses between core_clk and reg_clk have no
+reset since the fixes to release 1.1, with ``constraints/bridge.lpf``,
 ``constraints/clock_targets.tsv`` and ``constraints/crossings.tsv``, and its
 routed figures come from the runs it names.
 

@@ -181,7 +181,10 @@ still run and are reported with their reason. Each line names the text that
 the failure message must contain, so a listed case fails the run when it fails
 for any other reason (for example a latency case whose rate or scoreboard
 fails), and a listed case that passes fails it too, so the list stays current.
-@@CI@@
+On a clean clone of 680b884 with an empty HOME the whole set took 1,368 s on
+this machine's 15 cores, with 19 checks passed and none failed
+(runs/2026-12-24-defect-fixes). Its tb-ci ran 79 cases, 78 passed and
+tb_latency_idle_split failed as its listed miss.
 
 | Target | What it runs |
 |---|---|
@@ -231,7 +234,7 @@ commands, report excerpts and placement picture.
 | Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-24-defect-fixes, CI set |
 | No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on pass | met | runs/2026-12-24-defect-fixes, CI set |
 | Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it; an in-band register write across a core reset applied whole or not at all | core, register bus, transmit and all four receive domains pass; tb_reset_core_inband_write at six phases | met | runs/2026-12-24-defect-fixes, CI set |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | @@CICASES@@ | met, one listed miss | runs/2026-12-24-defect-fixes, CI set |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | 79 cases, 14 of them of the caps and 13 of the fixes; 78 passed, and tb_latency_idle_split failed as its listed miss (known issue 25) | met, one listed miss | runs/2026-12-24-defect-fixes, CI set |
 | A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`) | met | runs/2026-12-24-defect-fixes, CI set |
 | Link protocol, tracker pipeline and caps model-checked | model-link passes at one, two and three faults (6.2, 9.1 and 3.7 million states in 47, 65 and 29 s) and with the hold mask (11.9 million in 103 s), with the hunt deadline running until a good frame, and catches its three planted senders; model-tracker passes three configurations and catches seven planted bugs; model-caps passes four configurations and catches twelve planted bugs | met | runs/2026-12-24-defect-fixes, `make model` on f9dd603 |
 | Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 95.9% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-24-defect-fixes, `make tb-cov` and `make tb-cov-full` |

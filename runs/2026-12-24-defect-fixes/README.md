@@ -39,7 +39,7 @@ Both were corrected in 680b884, and `.ci/run` passed on a clean clone of it.
 | tb_cap_random | d097cca | testbench of d097cca, its own build folder | passed, 30 rounds | 1,129 s |
 | `make model` | f9dd603 | clean clone, empty build folder and HOME | passed | 1,075 s |
 | `.ci/run` | d097cca | clean clone, empty build folder and HOME | known-list-check and models-test failed, stopped | |
-| `.ci/run` | 680b884 | clean clone, empty build folder and HOME | @@CI@@ | @@CIT@@ |
+| `.ci/run` | 680b884 | clean clone, empty build folder and HOME | 19 passed, 0 failed; tb-ci 78 of 79 cases passed and tb_latency_idle_split failed as its listed miss, tb-planted 25 of 25 caught, mutate 7 of 7 caught | 1,368 s |
 
 The RTL under `rtl/` is the same in all of these commits, and in main, except
 for one lint waiver in `rtl/cpl/cpl_lint.vlt` from 2b8d1fa, which synthesis does
