@@ -2652,26 +2652,21 @@ The completion target of 800 ns is met on average at full load, by 45 ns, but
 not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
-The design therefore meets neither target in the worst case. On idle links
-tb_latency_idle meets both, with requests at 492 ns and completions at 605 ns
-at worst (19a02df). A read whose short last piece comes in a frame of its own
-misses, though. Its last completion waits on the upstream link behind the
-read's previous completion, a frame of 0.62 µs, and starts 819 to 822 ns after
-that piece (tb_latency_idle_split). At the promised load it misses both. The loaded case (``make tb-case
-CASE=tb_latency_load``, seed 53, commit 19a02df) has the host offer as fast as
-the bridge's credits allow, with up to 12 TLPs waiting to be sent, in rounds of
+The design therefore meets neither target in the worst case. On idle links it
+meets both, except for a read whose short last piece comes in a frame of its
+own (tb_latency_idle_split), and at the promised load it misses both. README
+known issues 4, 6 and 25 give the measured figures. The loaded case (``make
+tb-case CASE=tb_latency_load``) has the host offer as fast as the bridge's
+credits allow, with up to 12 TLPs waiting to be sent, in rounds of
 a 256-byte write aligned to 128 bytes to each port, twice over, and then a
 512-byte read at a random dword alignment to each port. Each endpoint answers
 a read 40 to 120 ns after it arrives, in pieces split at 128-byte boundaries,
 picks at random among its four oldest ready reads and holds at most 16 TLPs
 queued to send (EP_QUEUE=16). Traffic runs for 50 µs of warm-up and a 300 µs
-window, and the latencies cover every request and completion of both. The case
-finds 0.7% of requests and 17 to 24% of completions within target per port,
-with completion medians of 1.16 to 1.48 µs (18 to 24% and 1.15 to 1.28 µs on
-8fa10a6). That is
-below the 57% above, because a loaded completion also waits behind the other
-completions of its read and of the other ports, 442 ns on average in the merge
-and 156 ns in the arbiter.
+window, and the latencies cover every request and completion of both. The
+share of completions within target is below the 57% above, because a loaded
+completion also waits behind the other completions of its read and of the other
+ports, 442 ns on average in the merge and 156 ns in the arbiter.
 
 
 Register map
