@@ -54,12 +54,14 @@
   // One host frame
   // The agent packs its whole queue into the next frame, so requests queued in one time step
   // with the queue empty travel together. Every TLP of a frame ends at the same time.
-  task automatic config_send_frame(tlp_item items[$], string what);
+  task automatic config_send_frame(tlp_item items[$], string what, output request_record records[$]);
     time stop = $time + 20us;
+    records.delete();
     while ((host_link.queued() != 0 || host_link.credits_left(0) < items.size()) && $time < stop) #50ns;
     foreach (items[k]) begin
       request_record r;
       host.send_raw(items[k], r);
+      records.push_back(r);
     end
     while (items[$].t_sent_last == 0 && $time < stop) #50ns;
     foreach (items[k])
@@ -107,6 +109,7 @@
 
   task automatic config_burst_start(config_burst burst, int p, int writes, bit [31:0] control, string what);
     tlp_item items[$];
+    request_record records[$];
     bit [31:0] value;
     burst.port = p;
     burst.address.delete();
@@ -119,7 +122,7 @@
       burst.address.push_back(address);
       items.push_back(config_write_item(address, 8));
     end
-    config_send_frame(items, what);
+    config_send_frame(items, what, records);
   endtask
 
   task automatic config_burst_check(config_burst burst, bit none_delivered, string what);
@@ -430,6 +433,173 @@
     foreach (config_state_errors[k]) case_fail(config_state_errors[k]);
   endtask
 
+  // Non-posted requests behind an in-band CONTROL write that disables their port
+  // Decode must route a request by a CONTROL write ahead of it in the same frame, so the
+  // request meets a disabled port and gets only the CA. Each round sends one frame of zero to
+  // four window writes with their current values, the CONTROL write and one IOWr or MRd. Each
+  // write ahead delays the core's copy in taking the CONTROL write by a few cycles, which
+  // widens the time in which only decode's working copy has the port disabled.
+  localparam bit [15:0] CONFIG_NP_REQUESTER = 16'h0C31;
+
+  class config_np_round;
+    int            port;
+    int            writes;
+    bit [3:0]      kind;
+    int            dwords;
+    bit [7:0]      tag;
+    bit [63:0]     address;
+    request_record record;
+    string         what;
+    bit            delivery_reported;
+    bit            answers_reported;
+  endclass
+
+  function automatic string config_ns(time at);
+    return $sformatf("%0.1f ns", real'(at) / 1000.0);
+  endfunction
+
+  // The request never reaches its endpoint, and the host gets exactly one completion for it, a CA
+  function automatic void config_np_check(config_np_round round, bit show);
+    int answers = 0;
+    int aborts = 0;
+    bit arrived = endpoint[round.port].arrived_at.exists(round.address);
+    if (arrived && !round.delivery_reported) begin
+      round.delivery_reported = 1;
+      case_fail($sformatf("%s: the %s to 0x%0h reached endpoint %0d at %s, though the CONTROL write ahead of it in its frame (sent at %s) disabled the port",
+                          round.what, kind_name(round.kind), round.address, round.port,
+                          config_ns(endpoint[round.port].arrived_at[round.address]),
+                          config_ns(round.record.host_item.t_sent_last)));
+    end
+    foreach (host.completions_kept[k]) begin
+      bit [127:0] d = descriptor(host.completions_kept[k]);
+      if (d[63:48] != CONFIG_NP_REQUESTER || d[71:64] != round.tag) continue;
+      answers++;
+      if (d[45:43] == STATUS_CA) aborts++;
+    end
+    if ((answers != 1 || aborts != 1) && !round.answers_reported) begin
+      round.answers_reported = 1;
+      case_fail($sformatf("%s: the host got %0d completions for the %s, %0d of them CA, expected exactly one CA",
+                          round.what, answers, kind_name(round.kind), aborts));
+    end
+    if (show) begin
+      string where = arrived ? "reached the endpoint" : "did not reach the endpoint";
+      $display("[%0t] tb: %s: %0d completions, %0d of them CA, %s", $time, round.what, answers, aborts, where);
+    end
+  endfunction
+
+  task automatic config_np_round_run(config_np_round round, output bit ok);
+    int window_registers[$] = '{port_register(1, 'h0), port_register(0, 'h0), port_register(2, 'h0),
+                                port_register(1, 'h8)};
+    tlp_item items[$];
+    request_record records[$];
+    bit [7:0] payload[$];
+    int p = round.port;
+    int errors_before;
+    int case_errors_before;
+    time stop;
+    ok = 0;
+
+    // Idle bridge
+    config_wait_host_idle();
+    stop = $time + 20us;
+    while (model.open_count() != 0 && $time < stop) #100ns;
+    errors_before = model.errors;
+
+    // One frame
+    for (int n = 0; n < round.writes; n++)
+      items.push_back(config_register_item(window_registers[n], model.registers[window_registers[n]]));
+    items.push_back(config_register_item(REG_CONTROL, model.registers[REG_CONTROL] & ~(32'h1 << p)));
+    if (round.kind == KIND_IOWR) begin
+      round.address = config_io_address(p);
+      random_data(4, payload);
+    end
+    else round.address = config_memory_address(p, 4 * round.dwords);
+    items.push_back(make_item(request_descriptor(round.kind, round.address, round.dwords, CONFIG_NP_REQUESTER,
+                                                 round.tag, 3'd0, 3'd0), payload, 1));
+    model.port_lost(p);
+    case_errors_before = case_errors;
+    config_send_frame(items, round.what, records);
+    round.record = records[$];
+    if (case_errors != case_errors_before) return;
+
+    // Its CA, then the end of the sweep
+    stop = $time + 40us;
+    while (!round.record.closed && $time < stop) #100ns;
+    config_wait_sweep_end(p);
+    #2us;
+
+    config_np_check(round, 1);
+    if (!round.record.closed) begin
+      case_fail($sformatf("%s: %s not answered 40 us after its frame", round.what, round.record.describe()));
+      return;
+    end
+    if (model.errors != errors_before)
+      case_fail($sformatf("%s: the scoreboard reported %0d errors in the round", round.what,
+                          model.errors - errors_before));
+    config_expect_host_credits(round.what);
+    ok = 1;
+  endtask
+
+  // A link needs about 81 us to train again once its port is enabled, so each wave disables the
+  // three ports in turn and enables them together. Port 1 goes first, while every port is enabled and up. The waves
+  // walk each port through the ten pairs of writes ahead and kind, four waves covering every
+  // pair once and ten waves every pair on every port.
+  task automatic case_disable_np_inband();
+    bit ok;
+    int waves = param_int("WAVES", 4);
+    int order[3] = '{1, 2, 0};
+    int first_pair[3] = '{8, 0, 4};
+    int read_dwords[$] = '{1, 16, 5, 12, 3, 9, 14, 7, 2, 11, 4, 15, 8, 13, 6, 10};
+    int reads = 0;
+    int delivered = 0;
+    config_np_round rounds[$];
+    bring_up(ok);
+    if (!ok) return;
+    host.keep_completions = 1;
+    for (int p = 0; p < 3; p++) endpoint[p].keep_arrivals = 1;
+
+    for (int wave = 0; wave < waves; wave++) begin
+      bit spi_path = wave % 2;
+      int errors_before;
+      for (int k = 0; k < 3; k++) begin
+        config_np_round round = new();
+        int p = order[k];
+        int pair = (wave + first_pair[p]) % 10;
+        round.port = p;
+        round.writes = 4 - pair / 2;
+        round.kind = (pair % 2) ? KIND_MRD : KIND_IOWR;
+        round.dwords = 1;
+        if (round.kind == KIND_MRD) begin
+          round.dwords = read_dwords[reads % read_dwords.size()];
+          reads++;
+        end
+        round.tag = 8'(rounds.size());
+        round.what = $sformatf("round %0d (wave %0d, port %0d, %s, %0d writes ahead)", rounds.size(), wave, p,
+                               round.kind == KIND_MRD ? $sformatf("MRd of %0d dwords", round.dwords) : "IOWr",
+                               round.writes);
+        rounds.push_back(round);
+        config_np_round_run(round, ok);
+        if (!ok) return;
+      end
+
+      // Every port enabled again
+      errors_before = case_errors;
+      config_write_control(spi_path, 32'h7);
+      for (int p = 0; p < 3; p++) restore_port(p, 300us);
+      if (case_errors != errors_before) return;
+      foreach (rounds[k]) config_np_check(rounds[k], 0);
+    end
+
+    traffic_all_ports(4, 4, 512, 50, 0);
+    drain();
+    foreach (rounds[k]) begin
+      config_np_check(rounds[k], 0);
+      if (rounds[k].delivery_reported) delivered++;
+    end
+    $display("[%0t] tb: %0d rounds, %0d requests reached their disabled port's endpoint", $time, rounds.size(),
+             delivered);
+  endtask
+
   // Register bus probe
   // While the reg_clk side holds an in-band request, its address, data and write bit must
   // not change, a core reset included. The bus is sampled at every reg_clk edge.
@@ -584,6 +754,7 @@
     if (name == "tb_enable_inband_off") case_enable_inband_off();
     else if (name == "tb_enable_inband_on") case_enable_inband_on();
     else if (name == "tb_disable_no_late_request") case_disable_no_late_request();
+    else if (name == "tb_disable_np_inband") case_disable_np_inband();
     else if (name == "tb_reset_core_inband_write") case_reset_core_inband_write();
     else found = 1'b0;
   endtask

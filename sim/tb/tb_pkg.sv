@@ -131,6 +131,10 @@ package tb_pkg;
     // Completion payload per port, when a case measures the rate
     rate_meter    meter;
 
+    // Every completion as it arrives, while a case keeps them
+    bit           keep_completions;
+    tlp_item      completions_kept[$];
+
     // Requester table as software wrote it, and the requesters whose reads go out whatever the mask
     bit           honour_mask = 1;
     bit [15:0]    ignore_mask_ids[$];
@@ -189,6 +193,7 @@ package tb_pkg;
       forever begin
         while (receive_paused) #50ns;
         link.recv(t);
+        if (keep_completions) completions_kept.push_back(t);
         if (plant != "") planted_input(t);
         else deliver(t);
       end
@@ -459,6 +464,10 @@ package tb_pkg;
     int             max_pending;
     int             reused_tags;
 
+    // Arrival time of each non-posted request by its address, while a case keeps them
+    bit             keep_arrivals;
+    time            arrived_at[bit [63:0]];
+
     function new(int port, farend_link link, bridge_model model);
       this.port = port;
       this.link = link;
@@ -528,6 +537,7 @@ package tb_pkg;
       end
 
       reads_received++;
+      if (keep_arrivals && !arrived_at.exists(address)) arrived_at[address] = $time;
       if (tag_pending[d[103:96]]) begin
         reused_tags++;
         model.fail($sformatf("port %0d: local tag 0x%02h reused while the endpoint still owes it", port, d[103:96]));
