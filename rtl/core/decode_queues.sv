@@ -259,6 +259,7 @@ module decode_queues
 
   // Registered slots written one cycle after the decision
   logic               np_slot, ur_slot, acc_slot;
+  logic               np_slot_disabled;
   logic [1:0]         np_slot_port;
   logic [127:0]       np_slot_entry;
   logic [UR_W-1:0]    ur_slot_entry;
@@ -353,6 +354,7 @@ module decode_queues
       ur_slot        <= 1'b0;
       acc_slot       <= 1'b0;
       np_slot_port   <= '0;
+      np_slot_disabled <= 1'b0;
       np_slot_entry  <= '0;
       ur_slot_entry  <= '0;
       acc_slot_entry <= '0;
@@ -378,6 +380,9 @@ module decode_queues
             target         <= first_port;
             np_slot_port   <= first_port;
             np_slot_entry  <= {beat.data, desc_lo};
+            // A request of the frame that disables its port can be handed off before the
+            // committed copy takes the write, so it carries the working copy's enable to the pool
+            np_slot_disabled <= !working.port_enable[first_port];
             ur_slot_entry  <= {working.bridge_id, desc_lo[11:2], dwords, 2'b00, beat.data[31:16],
                                beat.data[39:32], beat.data[59:57], beat.data[62:60]};
             acc_slot_entry <= {1'b0, desc_lo[12:2], 2'b00, beat.data[31:16], beat.data[39:32],
@@ -611,6 +616,7 @@ module decode_queues
     .write          (np_slot),
     .write_port     (np_slot_port),
     .write_entry    (np_slot_entry),
+    .write_disabled (np_slot_disabled),
     .write_slot     (cap_match_slot),
     .write_hot      (cap_match_hot),
     .frame_commit   (queue_commit),

@@ -12,6 +12,7 @@
 // oldest parked read whose slot has room, else its queue head. A head without
 // room is parked instead, so it keeps its entry and the reads behind it go
 // ahead. Reads of a port that decode sees down are marked and always have room.
+// A read that decode found disabled by its working copy is marked too.
 module np_pool
   import bridge_pkg::*;
 #(
@@ -24,6 +25,7 @@ module np_pool
   input  logic                              write,
   input  logic [1:0]                        write_port,
   input  logic [127:0]                      write_entry,
+  input  logic                              write_disabled,
   input  logic [3:0]                        write_slot,
   input  logic [CAP_SLOTS-1:0]              write_hot,
   input  logic                              frame_commit,
@@ -57,6 +59,7 @@ module np_pool
   localparam int IW = $clog2(DEPTH);
 
   logic [127:0]                   mem [DEPTH];
+  logic [DEPTH-1:0]               disabled;
   logic [STAMP_W-1:0]             stamps [DEPTH];
   logic [DEPTH-1:0]               used, pending, clear, clear_next, parked;
   logic [NUM_PORTS-1:0]           head_clear;
@@ -350,6 +353,7 @@ module np_pool
       parked     <= '0;
       owner      <= '0;
       owner_hot  <= '0;
+      disabled   <= '0;
       wait_count <= '0;
       slot_hot   <= '0;
       ahead      <= '0;
@@ -362,6 +366,7 @@ module np_pool
           parked[i]     <= 1'b0;
           owner[i]      <= write_port;
           owner_hot[i]  <= NUM_PORTS'(1) << write_port;
+          disabled[i]   <= write_disabled;
           wait_count[i] <= posted_unsent[write_port];
           slot_hot[i]   <= write_hot;
           for (int j = 0; j < DEPTH; j++) ahead[i][j] <= used[j] && owner[j] == write_port;
@@ -451,7 +456,7 @@ module np_pool
           np_desc[p]  <= mem[load_index];
           np_stamp[p] <= stamps[load_index];
           np_slot[p]  <= load_slot;
-          np_mark[p]  <= load_mark;
+          np_mark[p]  <= load_mark || disabled[load_index];
         end else if (np_ready[p]) begin
           np_valid[p] <= 1'b0;
         end
