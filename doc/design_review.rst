@@ -211,7 +211,7 @@ are make targets. The status gives the result of each cover that has been run.
    * - 30
      - A host frame holds an in-band CONTROL write that clears port p's enable and then posted writes to port p. Decode counts the writes as dropped and frees their credits by its working copy of the enables, but queues them by the committed copy, so they reach the endpoint and free their credits again. Behind a write that sets the enable they are neither queued nor counted. Either way the host loses posted credits until it blocks.
      - high
-     - Decode chooses between the posted queue and the skip by the working copy's enables, the same test as its drop tally. The other decisions of decode that use the committed copy act on requests that have already committed.
+     - Decode chooses between the posted queue and the skip by the working copy's enables, the same test as its drop tally.
      - tb_enable_inband_off, tb_enable_inband_on
      - fixed, both pass in the CI set of runs/2026-12-24-defect-fixes
    * - 31
@@ -256,6 +256,12 @@ are make targets. The status gives the result of each cover that has been run.
      - The handshake buses between core_clk and reg_clk have no reset and change only under their handshake, and the register bank takes a request or an answer only after two samples show it. Assertions in both halves check that a bus holds while its request is pending.
      - tb_reset_core_inband_write/early and /late; the core-reset and register-reset cases of tb_regfile in make core-test
      - fixed, all pass in the CI set of runs/2026-12-24-defect-fixes
+   * - 38
+     - A host frame holds zero to four configuration writes, an in-band CONTROL write that clears port p's enable and then a read or I/O write to port p. The pool marks a non-posted request for a CA by the committed copy of the enables at its hand-off, and the request commits with the write's frame, so it can be handed off unmarked before the committed copy takes the write. Each configuration write ahead widens that window, to 200 ns with three. The request reached endpoint p and was performed, and the host also got a CA for it from the sweep.
+     - high
+     - Decode records the working copy's enable of the request's port in the pool beside the entry, and the pool marks the request at its hand-off if either that enable or the committed copy says the port is disabled or down. The tracker answers a marked request with CA and never sends it.
+     - tb_disable_np_inband
+     - fixed
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16

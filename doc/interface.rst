@@ -494,6 +494,8 @@ Where requests meet
      - A write that left the posted queue before the loss, or in the two core cycles before decode sees the loss, may be delivered or lost with the retry buffer, and is not counted. A write still in the queue after that is dropped and counted in DROP_POSTED.
    * - Posted write to a port that is down or disabled
      - Decode drops it as it reads it and counts it in DROP_POSTED, and its upstream posted credit returns at the commit of its frame, so writes to the other ports go on at full rate.
+   * - Requests behind an in-band CONTROL write that disables their port, in the same frame
+     - Decode judges them by its working copy, which already holds the write. Posted writes are dropped and counted as above. Every read and I/O write gets a CA and never reaches the endpoint, however many configuration writes precede the CONTROL write in the frame, because decode records the disabled enable with the request and the tracker answers such a request without sending it. Requests ahead of the write in the frame are treated as requests to a port that is going down.
    * - One endpoint returns no posted credits while its link stays up
      - The bridge sends that port as many writes as the endpoint has free posted slots (8 when it holds none), and one more for each slot the endpoint frees later. Every further write to that port waits in its posted queue and holds one of the 15 posted slots that the host shares among all ports until it leaves for the link. While W writes wait there, the host has 15 - W slots for the other ports, and their writes still reach their endpoints because each frees its slot as it leaves its own posted queue. With one slot left they pass one at a time. The stalled port can hold all 15 slots, and once 15 writes wait there the host can send no posted write to any port. For example, an endpoint that takes one more write after it stops returning credits and then holds 8 lets 9 through, so the 24th write to its port blocks the host. Reads to that port wait behind its writes and hold non-posted credits, so after 7 of them the host can send no read either. Completions keep flowing. The block lasts until the endpoint returns credits, its link is lost or the port is disabled, which drops the waiting writes and counts them in DROP_POSTED. The credits are shared because the link counts them per class and not per port, and a write that cannot be stored must wait in front of every request behind it.
    * - Requests to a port while the host link goes down

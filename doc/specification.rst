@@ -989,6 +989,15 @@ frame as a BRIDGE_ID write therefore leaves with the new ID when its tracker
 takes it after the committed copy has taken the write, and with the old one
 otherwise.
 
+The port enables of the working copy decide both kinds of request to a port.
+A posted write to a port that the working copy has disabled, or whose link is
+down, is skipped and counted as dropped. A read or I/O write carries the working
+copy's enable of its port into the non-posted pool, and the pool marks it for a
+CA at its hand-off if that enable is clear or the committed copy shows the port
+disabled or down. Such a request commits with the frame of the write that
+disabled its port and can be handed off before the committed copy takes the
+write, so the committed copy alone would let it reach the endpoint.
+
 A non-posted
 request that matches no window gets an Unsupported Request completion, and a
 posted one is dropped and counted in ERR_UNCLAIMED. Decode's UR completion carries status UR and error code 0, no data, the byte
