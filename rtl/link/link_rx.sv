@@ -1021,6 +1021,16 @@ module link_rx
   assign odd_addr   = (push_valid_q[0] && out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
   assign head       = out_rd[0] ? bank_odd[out_rd[4:1]] : bank_even[out_rd[4:1]];
 
+  // An entry that finds the queue empty goes straight to the output registers. It is still
+  // written to its bank, and the read pointer steps over it.
+  entry_t first_in, out_next;
+  logic   queue_empty, out_any;
+
+  assign queue_empty = out_wr == out_rd;
+  assign first_in    = push_valid_q[0] ? push_q[0] : push_q[1];
+  assign out_next    = queue_empty ? first_in : head;
+  assign out_any     = !queue_empty || push_valid_q != 2'b00;
+
   always_ff @(posedge clk) begin
     if (even_write) bank_even[even_addr] <= even_data;
   end
@@ -1051,13 +1061,13 @@ module link_rx
       rx_valid  <= 1'b0;
       rx_commit <= 1'b0;
       rx_abort  <= 1'b0;
-      if (out_wr != out_rd) begin
+      if (out_any) begin
         out_rd     <= out_rd + 5'd1;
-        rx_beat    <= head.beat;
-        rx_valid   <= head.kind == K_BEAT;
-        rx_commit  <= head.kind == K_COMMIT;
-        rx_abort   <= head.kind == K_ABORT;
-        open_frame <= head.kind == K_BEAT;
+        rx_beat    <= out_next.beat;
+        rx_valid   <= out_next.kind == K_BEAT;
+        rx_commit  <= out_next.kind == K_COMMIT;
+        rx_abort   <= out_next.kind == K_ABORT;
+        open_frame <= out_next.kind == K_BEAT;
       end
     end
   end
