@@ -8,7 +8,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
 // The lowest bit never decides the highest set bit
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'v'[0]*"
 // The merge takes a chunk's poison from its stamp entry, not from the count
-lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'view_count'[8]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_merge.sv" -match "*'view_slot*'[8]*"
 // Stage C takes the shifted mark already folded into its grid address
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpl/cpl_tracker.sv" -match "*'c_static'[13]*"
 // Compares written as sums use only the carry out

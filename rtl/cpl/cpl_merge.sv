@@ -24,7 +24,9 @@ module cpl_merge
   output logic [7:0]        head_seq,
   input  logic              view_valid,
   input  logic [7:0]        view_seq,
-  input  count_t            view_count,
+  input  count_t            view_slot0,
+  input  count_t            view_slot1,
+  input  logic              view_current,
 
   output logic              release_valid,
   output logic [7:0]        release_tag,
@@ -170,10 +172,25 @@ module cpl_merge
   end
 
   // The count compare is registered, and only one made while the head waited counts, because the
-  // chunk values of a new head or chunk are loaded as it enters H_WAIT
+  // chunk values of a new head or chunk are loaded as it enters H_WAIT. Both count slots are
+  // compared, and the tracker's slot bit picks the results.
   logic view_ur, view_bc, group_ready;
+  logic [1:0] covers_end, covers_group, status_sc, status_ur, status_bc;
 
   assign view_ok = view_valid && view_seq == head_ptr;
+
+  always_comb begin
+    count_t slot [2];
+    slot[0] = view_slot0;
+    slot[1] = view_slot1;
+    for (int s = 0; s < 2; s++) begin
+      covers_end[s] = slot[s].rcv >= prep_end;
+      covers_group[s] = {1'b0, slot[s].rcv} >= prep_next_boundary || slot[s].rcv >= hv.len;
+      status_sc[s] = slot[s].status == ST_SC;
+      status_ur[s] = slot[s].status == ST_UR;
+      status_bc[s] = slot[s].status == ST_BC;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,12 +200,11 @@ module cpl_merge
       view_ur <= 1'b0;
       view_bc <= 1'b0;
     end else begin
-      data_ready <= state == H_WAIT && view_ok && view_count.rcv >= prep_end;
-      group_ready <= state == H_WAIT && view_ok && prep_group
-                     && ({1'b0, view_count.rcv} >= prep_next_boundary || view_count.rcv >= hv.len);
-      error_ready <= state == H_WAIT && view_ok && view_count.status != ST_SC && view_count.rcv < prep_end;
-      view_ur <= view_count.status == ST_UR;
-      view_bc <= view_count.status == ST_BC;
+      data_ready <= state == H_WAIT && view_ok && covers_end[view_current];
+      group_ready <= state == H_WAIT && view_ok && prep_group && covers_group[view_current];
+      error_ready <= state == H_WAIT && view_ok && !status_sc[view_current] && !covers_end[view_current];
+      view_ur <= status_ur[view_current];
+      view_bc <= status_bc[view_current];
     end
   end
 

@@ -66,7 +66,8 @@ module cpl_port
   logic [7:0] head_tag, head_seq;
   logic view_valid;
   logic [7:0] view_seq;
-  count_t view_count;
+  count_t view_slot0, view_slot1;
+  logic view_current;
   logic release_valid;
   logic [7:0] release_tag;
   logic [6:0] release_words;
@@ -94,7 +95,7 @@ module cpl_port
     .rx_beat, .rx_valid, .rx_commit, .rx_abort,
     .bridge_id, .np_limit, .link_up, .run, .up_flush, .port_flush, .clear_counters,
     .push_valid, .push_entry,
-    .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_count,
+    .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_slot0, .view_slot1, .view_current,
     .release_valid, .release_tag, .release_words,
     .stage_valid, .stage_desc, .stage_slot, .stage_mark, .stage_take,
     .rob_lo_en (wr_lo_en), .rob_lo_addr (wr_lo_addr), .rob_lo_data (wr_lo_data),
@@ -113,7 +114,7 @@ module cpl_port
   cpl_merge #(.STAMP_W(STAMP_W)) u_merge (
     .clk, .rst_n, .now,
     .push_valid, .push_entry,
-    .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_count,
+    .head_valid, .head_tag, .head_seq, .view_valid, .view_seq, .view_slot0, .view_slot1, .view_current,
     .release_valid, .release_tag, .release_words,
     .rob_rd_en (rd_en), .rob_rd_lo_addr (rd_lo_addr), .rob_rd_hi_addr (rd_hi_addr),
     .rob_rd_lo_data (rd_lo_data), .rob_rd_hi_data (rd_hi_data),

@@ -45,7 +45,9 @@ module cpl_tracker
   input  logic [7:0]        head_seq,
   output logic              view_valid,
   output logic [7:0]        view_seq,
-  output count_t            view_count,
+  output count_t            view_slot0,
+  output count_t            view_slot1,
+  output logic              view_current,
 
   input  logic              release_valid,
   input  logic [7:0]        release_tag,
@@ -654,6 +656,11 @@ module cpl_tracker
     seq_we = d_open && (!d_good || d_chunk_end);
   end
 
+  // The merge can start a chunk three cycles after the write of its entry and then needs the entry
+  // read in the cycle of that write, so a read of the address being written returns the new entry
+  chunk_seq_t seq_read, seq_written;
+  logic seq_forward;
+
   sdp_ram #(.WIDTH($bits(chunk_seq_t)), .DEPTH(1024)) u_chunk_seq (
     .clk,
     .wr_en   (seq_we),
@@ -661,8 +668,17 @@ module cpl_tracker
     .wr_data ({d_good && d_new.poison, frame_seq}),
     .rd_en   (1'b1),
     .rd_addr ({seq_tag, seq_chunk}),
-    .rd_data (seq_entry)
+    .rd_data (seq_read)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) seq_forward <= 1'b0;
+    else seq_forward <= seq_we && {d_tag, d_chunk} == {seq_tag, seq_chunk};
+  end
+
+  always_ff @(posedge clk) seq_written <= {d_good && d_new.poison, frame_seq};
+
+  assign seq_entry = seq_forward ? seq_written : seq_read;
 
   sdp_ram #(.WIDTH(STAMP_W), .DEPTH(1024)) u_commit_time (
     .clk,
@@ -1118,32 +1134,29 @@ module cpl_tracker
     end
   end
 
-  // Committed count of the merge head, read when the descriptor leaves its bank alone
-  logic v1_issue;
-  logic [7:0] v1_seq;
-  logic [3:0] v1_select;
-  logic v1_group [16];
+  // Committed count of the merge head, read when the descriptor leaves its bank alone. The merge
+  // compares both count slots and lets the second half of the slot bit's selection pick the result,
+  // so the selection runs beside its compares instead of ahead of them.
+  logic [3:0] view_select;
+  logic view_group [16];
   logic v_issue;
 
   assign v_issue = head_valid && !claim[head_tag[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v1_issue <= 1'b0;
-      view_valid <= 1'b0;
-    end else begin
-      v1_issue <= v_issue;
-      view_valid <= v1_issue && head_valid && v1_seq == head_seq;
-    end
+    if (!rst_n) view_valid <= 1'b0;
+    else view_valid <= v_issue;
   end
 
   always_ff @(posedge clk) begin
-    v1_seq <= head_seq;
-    v1_select <= head_tag[7:4];
-    for (int g = 0; g < 16; g++) v1_group[g] <= cur[16 * g + int'(head_tag[3:0])];
-    view_seq <= v1_seq;
-    view_count <= v1_group[v1_select] ? view_word[2*CW-1:CW] : view_word[CW-1:0];
+    view_seq <= head_seq;
+    view_select <= head_tag[7:4];
+    for (int g = 0; g < 16; g++) view_group[g] <= cur[16 * g + int'(head_tag[3:0])];
   end
+
+  assign view_current = view_group[view_select];
+  assign view_slot0 = view_word[CW-1:0];
+  assign view_slot1 = view_word[2*CW-1:CW];
 
   assign pipe_idle = !r_valid && !r_commit && !r_abort && b_kind == K_NONE && c_kind == K_NONE
                      && !w_new && pay_valid == 3'b000;
