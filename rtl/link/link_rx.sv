@@ -879,28 +879,11 @@ module link_rx
     end
   end
 
-  // Realignment of delivered TLP words into core beats
-  // The words and the frame's fate are registered once more before the queue write
-  logic [63:0] word_d;
-  tag_t        tag_lo_d, tag_hi_d;
-  logic        valid_d, lo_dead_d;
-
+  // Realignment of delivered TLP words into core beats, straight from the stage that decides the
+  // frame's fate. The entries are registered before the queue write.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_d     <= '0;
-      tag_lo_d   <= '0;
-      tag_hi_d   <= '0;
-      valid_d    <= 1'b0;
-      lo_dead_d  <= 1'b0;
-      accepted_d <= 1'b0;
-    end else begin
-      word_d     <= word_c;
-      tag_lo_d   <= tag_lo_c;
-      tag_hi_d   <= tag_hi_c;
-      valid_d    <= valid_c && !clear;
-      lo_dead_d  <= lo_dead;
-      accepted_d <= accepted;
-    end
+    if (!rst_n) accepted_d <= 1'b0;
+    else accepted_d <= accepted;
   end
 
   typedef enum logic [1:0] { K_BEAT, K_COMMIT, K_ABORT } kind_t;
@@ -930,12 +913,12 @@ module link_rx
     carry_sop_next   = carry_sop;
     carry_next       = carry;
     delivering_next  = delivering;
-    word[0]          = word_d[31:0];
-    word[1]          = word_d[63:32];
-    tag[0]           = tag_lo_d;
-    tag[1]           = tag_hi_d;
-    use_word[0]      = valid_d;
-    use_word[1]      = valid_d && !lo_dead_d;
+    word[0]          = word_c[31:0];
+    word[1]          = word_c[63:32];
+    tag[0]           = tag_lo_c;
+    tag[1]           = tag_hi_c;
+    use_word[0]      = valid_c;
+    use_word[1]      = valid_c && !lo_dead;
 
     for (int i = 0; i < 2; i++) begin
       if (use_word[i] && delivering_next && (tag[i].truncated || tag[i].error)) begin
@@ -945,7 +928,7 @@ module link_rx
         carry_valid_next   = 1'b0;
       end else if (use_word[i] && delivering_next && tag[i].crc) begin
         push_valid[i]      = 1'b1;
-        push_entry[i].kind = accepted_d ? K_COMMIT : K_ABORT;
+        push_entry[i].kind = accepted ? K_COMMIT : K_ABORT;
         delivering_next    = 1'b0;
         carry_valid_next   = 1'b0;
       end else if (use_word[i] && delivering_next && tag[i].tlp) begin
