@@ -356,7 +356,6 @@ module cpl_tracker
 
   always_ff @(posedge clk) begin
     desc_word <= bank_out[a_tag[1:0]];
-    view_word <= bank_out[head_bank];
   end
 
   // Per-tag bits at the descriptor, first half of the 256 to 1 selection
@@ -1137,6 +1136,8 @@ module cpl_tracker
   // Committed count of the merge head, read when the descriptor leaves its bank alone. The merge
   // compares both count slots and lets the second half of the slot bit's selection pick the result,
   // so the selection runs beside its compares instead of ahead of them.
+  // A read that a descriptor blocks keeps the last one of the same head, since a committed count
+  // only grows. A head that is ready therefore never waits a cycle for a free bank.
   logic [3:0] view_select;
   logic view_group [16];
   logic v_issue;
@@ -1145,13 +1146,16 @@ module cpl_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) view_valid <= 1'b0;
-    else view_valid <= v_issue;
+    else view_valid <= v_issue || (view_valid && head_valid);
   end
 
   always_ff @(posedge clk) begin
-    view_seq <= head_seq;
-    view_select <= head_tag[7:4];
-    for (int g = 0; g < 16; g++) view_group[g] <= cur[16 * g + int'(head_tag[3:0])];
+    if (v_issue) begin
+      view_seq <= head_seq;
+      view_select <= head_tag[7:4];
+      for (int g = 0; g < 16; g++) view_group[g] <= cur[16 * g + int'(head_tag[3:0])];
+      view_word <= bank_out[head_bank];
+    end
   end
 
   assign view_current = view_group[view_select];

@@ -1132,9 +1132,9 @@ module tb_cpl;
     return p;
   endfunction
 
-  // Merge timing on an idle port: the first beat is offered at most ten cycles after the commit,
+  // Merge timing on an idle port: the first beat is offered at most nine cycles after the commit,
   // and the completions that one commit releases leave back to back
-  localparam int COMMIT_TO_OFFER = 10;
+  localparam int COMMIT_TO_OFFER = 9;
 
   longint commit_at = -1;
   longint offer_at[$];
