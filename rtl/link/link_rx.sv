@@ -960,7 +960,7 @@ module link_rx
 
   // The entries are registered before the queue, so the bank choice starts from flip-flops
   entry_t     push_q [2];
-  logic [1:0] push_valid_q;
+  logic [1:0] push_valid_q, push_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -980,7 +980,7 @@ module link_rx
       carry        <= carry_next;
       delivering   <= delivering_next;
       push_q       <= push_entry;
-      push_valid_q <= push_valid;
+      push_valid_q <= push_kept;
     end
   end
 
@@ -1004,15 +1004,19 @@ module link_rx
   assign odd_addr   = (push_valid_q[0] && out_wr[0]) ? out_wr[4:1] : second_wr[4:1];
   assign head       = out_rd[0] ? bank_odd[out_rd[4:1]] : bank_even[out_rd[4:1]];
 
-  // An entry that finds the queue empty goes straight to the output registers. It is still
-  // written to its bank, and the read pointer steps over it.
-  entry_t first_in, out_next;
-  logic   queue_empty, out_any;
+  // An entry that finds the queue empty goes straight to the output registers. One in the input
+  // registers is still written to its bank, and the read pointer steps over it. When those are
+  // empty too, the first entry of the stage skips them and only a second one is pushed.
+  entry_t     first_in, first_now, out_next;
+  logic       queue_empty, in_empty, out_any;
 
   assign queue_empty = out_wr == out_rd;
+  assign in_empty    = push_valid_q == 2'b00;
   assign first_in    = push_valid_q[0] ? push_q[0] : push_q[1];
-  assign out_next    = queue_empty ? first_in : head;
-  assign out_any     = !queue_empty || push_valid_q != 2'b00;
+  assign first_now   = push_valid[0] ? push_entry[0] : push_entry[1];
+  assign out_next    = !queue_empty ? head : !in_empty ? first_in : first_now;
+  assign out_any     = !queue_empty || !in_empty || push_valid != 2'b00;
+  assign push_kept   = (queue_empty && in_empty) ? {push_valid[1] && push_valid[0], 1'b0} : push_valid;
 
   always_ff @(posedge clk) begin
     if (even_write) bank_even[even_addr] <= even_data;
@@ -1045,7 +1049,7 @@ module link_rx
       rx_commit <= 1'b0;
       rx_abort  <= 1'b0;
       if (out_any) begin
-        out_rd     <= out_rd + 5'd1;
+        out_rd     <= out_rd + 5'(!queue_empty || !in_empty);
         rx_beat    <= out_next.beat;
         rx_valid   <= out_next.kind == K_BEAT;
         rx_commit  <= out_next.kind == K_COMMIT;
