@@ -4,10 +4,10 @@
 // and the merged, register and Unsupported Request completions share the rest
 // in round robin. A registered grant holds for one whole completion, which
 // costs one idle cycle per completion, or for two when the merge marks the
-// first as a group with the next (see below). The pick works on registered copies of
-// the valids, every ready is a register, and the beats pass a four-entry queue,
-// or go straight past it when it is empty, into a head register that drives the
-// link. While the upstream link is down or flushing, every source is dropped, a
+// first as a group with the next (see below). The pick works on the valids as the
+// sources drive them from their registers, every ready is a register, and the beats
+// pass a four-entry queue, or go straight past it when it is empty, into a head
+// register that drives the link. While the upstream link is down or flushing, every source is dropped, a
 // completion in progress too.
 module cpl_arbiter
   import bridge_pkg::*;
@@ -85,17 +85,21 @@ module cpl_arbiter
     end
   end
 
-  // Registered valids, without a source whose completion has just ended
+  // Requests
+  // Every valid leaves a register in its source, so the pick takes it as it is. A source may
+  // drop its beats a cycle after the arbiter sees a flush, so the cycle after one picks nothing.
   logic [SOURCES-1:0] waiting;
+  logic               flushed;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) waiting <= '0;
-    else        waiting <= valids & ~endings & {SOURCES{!flush}};
+    if (!rst_n) flushed <= 1'b0;
+    else        flushed <= flush;
   end
 
+  assign waiting = valids & {SOURCES{!flush && !flushed}};
+
   // Pick, one-hot: in each group the first request above the last one served, else
-  // the first request. It is taken only while no source is granted, and the
-  // registered valids already leave out a source whose completion has just ended.
+  // the first request. It is taken only while no source is granted.
   logic [SOURCES-1:0] granted, pick_onehot;
   logic [2:0]         error_above, error_pick;
   logic [4:0]         share_above, share_pick;
