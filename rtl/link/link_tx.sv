@@ -301,8 +301,12 @@ module link_tx
   // that TLP when it is 8 beats or longer and both fit, and frame_beats then counts both. The
   // source hands the second TLP's first beat over at most two cycles after the first TLP's last,
   // and the lead those 8 beats build covers the gap within the beat deadlines.
-  logic       len_known, len_fits, tlp_completion, group, group_fits;
+  logic       len_known, len_fits, tlp_completion, group, group_fits, len_beat, len_beat_fits;
   logic [6:0] len_words, group_words, frame_beats;
+
+  assign len_beat      = in_beat.sop ? in_class == CLASS_CPL : tlp_beats == 6'd1 && !tlp_completion;
+  assign len_beat_fits = in_beat.sop ? in_beat.data[42:32] <= 11'(FRAME_WORDS - 4)
+                                     : !in_beat.data[11] || in_beat.data[10:0] <= 11'(FRAME_WORDS - 4);
 
   assign group_fits = in_group != 7'd0 && frame_beats >= 7'd8 && len_fits
                       && {1'b0, len_words} + {1'b0, in_group} <= 8'(FRAME_WORDS);
@@ -329,9 +333,8 @@ module link_tx
       end else if (in_beat.eop) begin
         len_known      <= 1'b0;
       end
-      if (in_beat.sop ? in_class == CLASS_CPL : tlp_beats == 6'd1 && !tlp_completion) begin
-        len_fits  <= in_beat.sop ? in_beat.data[42:32] <= 11'(FRAME_WORDS - 4)
-                                 : !in_beat.data[11] || in_beat.data[10:0] <= 11'(FRAME_WORDS - 4);
+      if (len_beat) begin
+        len_fits  <= len_beat_fits;
         len_words <= 7'(in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
                                     : descriptor_words(in_beat.data[6:0], in_beat.data[11]));
         frame_beats <= 7'((in_beat.sop ? descriptor_words(in_beat.data[38:32], 1'b1)
@@ -622,6 +625,7 @@ module link_tx
   logic        crc_feed_valid;
   logic       kill, run_end, run_replay, adopt, replay_go, nak_pending, plan_ready, frame_cut;
   logic       cut_ready, cut_room, cur_cut, cut_wait, starved, abandon, start_fresh, next_ready;
+  logic       cut_clear, cut_soon, soon_q, cut_go, plan_soon;
   logic       ack_late, ack_landed, cur_ack_new, run_cut;
   logic [5:0] cut_lead;
   logic [$clog2(ACK_RIDE_CYCLES+1)-1:0] landed_age;
@@ -644,10 +648,22 @@ module link_tx
   // A frame of one TLP may start before that TLP is complete when nothing complete is queued.
   // A TLP ending in this cycle goes to the planner instead, so the cut never races its queue
   // entry.
-  assign cut_ready  = intake == IN_KEEP && len_known && len_fits && !cut_live && tlpq_empty
-                      && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_DEPTH)
-                      && !(in_valid && in_beat.eop);
+  assign cut_clear  = !cut_live && tlpq_empty && plan_tlps == 5'd0 && cut_room && unacked < 10'(RETRY_DEPTH);
+  assign cut_ready  = cut_clear && intake == IN_KEEP && len_known && len_fits && !(in_valid && in_beat.eop);
   assign next_ready = plan_ready || cut_ready;
+
+  // Early picks
+  // The frame choice is registered, so a TLP is picked in the cycle it becomes ready in the plan
+  // or in the intake and its frame starts in the next. A TLP that ends into an empty plan, or
+  // whose length is in the beat being stored, is picked one cycle sooner, as it is stored, and
+  // its frame starts in the cycle it becomes ready. Nothing else can change the plan or the
+  // intake between the two cycles. A cut-through frame picked early reads its first beat as
+  // the next is stored, a cycle closer than after the usual pick, so it starts only with that
+  // next beat arriving and not marked for a group. A group's second TLP may start a cycle late,
+  // which would starve a frame with so little lead, so a group frame keeps the usual pick.
+  assign plan_soon = plan_direct && unacked < 10'(RETRY_DEPTH);
+  assign cut_soon  = cut_clear && keep_beat && len_beat && len_beat_fits && !in_beat.eop;
+  assign cut_go    = !soon_q || (in_valid && in_group == 7'd0);
 
   // A pending ack rides in the next TLP frame while our last frame that advanced the ack ended
   // less than ACK_RIDE_CYCLES ago, because the far replay timer restarted there and a frame of
@@ -695,9 +711,9 @@ module link_tx
       pick = PICK_RUN;
     end else if (replay_seq != next_seq) begin
       pick = PICK_REPLAY;
-    end else if (plan_ready) begin
+    end else if (plan_ready || plan_soon) begin
       pick = PICK_NEW;
-    end else if (cut_ready) begin
+    end else if (cut_ready || cut_soon) begin
       pick = PICK_CUT;
     end else if (limits_due || keepalive_due) begin
       pick = PICK_CONTROL;
@@ -709,7 +725,7 @@ module link_tx
   assign start_resync  = act && pick_q == PICK_RUN;
   assign start_replay  = act && pick_q == PICK_REPLAY && replay_seq != next_seq && !cut_live;
   assign start_new     = act && pick_q == PICK_NEW;
-  assign start_cut     = act && pick_q == PICK_CUT;
+  assign start_cut     = act && pick_q == PICK_CUT && cut_go;
   assign start_fresh   = start_new || start_cut;
   assign started       = start_control || start_resync || start_replay || start_fresh;
   assign take_plan     = start_new;
@@ -914,6 +930,7 @@ module link_tx
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
+      soon_q         <= 1'b0;
       pick_hunt      <= 1'b0;
       nak_late       <= 1'b0;
       next_seq       <= '0;
@@ -940,6 +957,7 @@ module link_tx
       nak_pending    <= 1'b0;
       hunt_step      <= '0;
       pick_q         <= PICK_NONE;
+      soon_q         <= 1'b0;
       nak_late       <= 1'b0;
       next_seq       <= '0;
       acked          <= 10'h3FF;
@@ -959,6 +977,7 @@ module link_tx
       ring_valid <= ram_valid && !kill && !abandon;
       ring_beat  <= ram_rd_data;
       pick_q     <= (started || nak_act || run_end || adopt) ? PICK_NONE : pick;
+      soon_q     <= !cut_ready;
       pick_hunt  <= own_nak;
       nak_late   <= nak_act;
 
