@@ -468,9 +468,9 @@
     drain();
   endtask
 
-  // One 512-byte read at a time on an idle bridge from 0x48C of a page: two pieces to a frame,
-  // and the 12-byte last piece alone, right behind the frame that completed the middle chunk or
-  // up to 300 ns after it
+  // One 512-byte read at a time on an idle bridge from OFFSET of a page (0x48C unless given):
+  // two pieces to a frame, and the short last piece alone, right behind the frame that completed
+  // the middle chunk or up to 300 ns after it
   task automatic fault_piece(int p, pending_request read, int from, int to, output tlp_item t);
     bit [127:0] d = '0;
     bit [7:0] payload[$];
@@ -495,7 +495,9 @@
   task automatic case_latency_idle_split();
     bit ok;
     int count = param_int("COUNT", 12);
-    int cuts[$] = '{0, 116, 244, 372, 500, 512};
+    int offset = param_int("OFFSET", 'h48C);
+    int first = 128 - offset % 128;
+    int cuts[$] = '{0, first, first + 128, first + 256, first + 384, 512};
     real worst = 0.0;
     int first_sample[3];
     bring_up(ok);
@@ -508,7 +510,7 @@
     for (int n = 0; n < count; n++) begin
       int p = n % 3;
       int delay_ns = (count > 1) ? 360 * n / (count - 1) - 60 : 0;
-      bit [63:0] address = page_address(p, 'h48C);
+      bit [63:0] address = page_address(p, offset);
       request_record r;
       pending_request read;
       tlp_item t[5];
