@@ -245,11 +245,11 @@ are make targets. The status gives the result of each cover that has been run.
      - make cpl-test, case late_piece (a late piece swept across the flush cycle)
      - fixed, passes in the CI set of runs/2026-12-24-defect-fixes
    * - 36
-     - On an idle bridge the last completion of a 512-byte read split into 256, 256 and 12 bytes waits on the upstream link behind the read's previous completion, a frame of 0.62 µs, and starts 809 to 890 ns after its last piece.
+     - On an idle bridge the last completion of a 512-byte read from 0x48C of a page, merged as 116, 256 and 140 bytes, waits on the upstream link behind the read's previous completion, a frame of 0.62 µs, when the endpoint sends the 12-byte last piece in a frame of its own right behind the one that completed the middle chunk. It started 805 to 822 ns after that piece.
      - medium
-     - None yet. Grouping the two completions is never known in time, and meeting 800 ns needs 8 to 10 fewer core cycles on the merge-to-link path, whose stages are registered for timing.
-     - tb_latency_idle_split
-     - open, fails with 819 ns in the CI set of runs/2026-12-24-defect-fixes, listed as a known miss
+     - The wait itself stays, since the completions of one read leave in order. The previous completion now starts sooner. The receiver forms beats, commits and aborts in its fate stage and passes them straight to its output registers while its queue is empty (three core cycles), the merge compares both count slots of its head without a second view register (one), the arbiter picks from the sources' valids without a copy of them (one), and the transmitter picks a TLP as it is stored (one). A 4-byte last piece arrives 53 ns sooner than a 12-byte one and still misses.
+     - tb_latency_idle_split, tb_latency_idle_split/four
+     - fixed for the 12-byte piece; open for the 4-byte piece, listed as a known miss
    * - 37
      - A core reset alone during an in-band register write cleared the core_clk address and data registers bit by bit while reg_clk sampled them, so the write could apply a mix of old and cleared bits, for example a write to PORT0_LIMIT_LO decoding as a write to CONTROL.
      - high

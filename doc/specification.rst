@@ -509,7 +509,9 @@ length is in the buffer, which is the dword count in beat 0 of a completion or
 beat 1 of a request, and the frame then follows the TLP's beats into the buffer
 (cut-through). A TLP whose length comes in its last beat, such as a read
 request, goes straight into the plan of the next frame when nothing else waits,
-and the frame reads its first beat in the cycle it starts. A request needs a
+and the frame reads its first beat in the cycle it starts. The choice of the
+next frame is a register, and a TLP is picked as the beat that makes it ready
+is stored, so its frame starts in the cycle in which it becomes ready. A request needs a
 credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
@@ -562,9 +564,11 @@ then hands over the second one's first beat at most two cycles after the first
 one's last beat. The transmitter takes the second TLP into the frame when it
 cuts the first one through, the first one has 8 beats (15 words) or more, and
 the two take at most 126 words. The header then counts two TLPs, and the frame
-follows both into the buffer. A cut-through frame starts with two beats stored
-ahead of the one it reads, so the gap of at most one cycle between the TLPs
-does not starve it. The frame loses at most that cycle and one more to a pair
+follows both into the buffer. A cut-through frame whose TLP is marked for a
+group starts with two beats stored ahead of the one it reads, so the gap of at
+most one cycle between the TLPs does not starve it. Any other cut-through
+frame starts with one beat stored ahead, and only in a cycle in which the next
+beat arrives, since a source hands over the beats of one TLP back to back. The frame loses at most that cycle and one more to a pair
 of odd TLPs, and the second TLP starts at beat 8 or later, where D(k) - k is 3
 or more, and 5 or more from beat 9 on, which also covers the CRC word's two
 cycles. The retry buffer records the frame with the first TLP alone when that
@@ -752,7 +756,9 @@ queue full is dropped, so its frame fails the CRC, and a simulation assertion
 fails on it.
 
 The TLPs of a frame whose sequence number is the expected one go to the core as
-they arrive. At the frame end the receiver pulses commit when the CRC is good
+they arrive. Beats, commits and aborts are formed in the stage that decides the
+frame's fate, and while the receiver's output queue is empty they go straight
+to its output registers, so the queue adds no latency on an idle link. At the frame end the receiver pulses commit when the CRC is good
 and abort on a bad CRC, a truncated frame, a framing error or a link loss. A
 frame with any other sequence number is not delivered at all. The receiver
 takes the ack, nak, epoch and credit fields from every frame with a good CRC,
@@ -1294,16 +1300,18 @@ The read reserves 65 words (0x644 is 4 past a multiple of 8).
 
 The merge reads the committed count of its head whenever no descriptor claims
 the bank, from the second cycle after the head is loaded, while it waits and
-while its completions stream. It compares the count with the end of the next
-chunk in a register, so a chunk starts at the earliest two cycles after its
-count was read. The read addresses of the chunk's first payload beat are loaded
+while its completions stream. In a cycle in which a descriptor claims the bank
+it keeps the head's last count, which can only be lower than the true one. The
+tracker hands over both count slots of the head and the merge compares each
+with the end of the next chunk, and the slot bit picks the registered result,
+so a chunk starts at the earliest two cycles after its count was read. The read addresses of the chunk's first payload beat are loaded
 while it waits, so its payload reads enter the reorder buffer's read pipeline
 in the cycle it starts. Its two descriptor beats join the pipeline two stages
 later and still lead the payload, and the first beat is offered three cycles
 after the start. A chunk starts only when those two stages are empty and the
 output queue has room for four beats, so the next completion of the head
 follows the last payload beat of the one before without a gap. On an idle port
-the first beat is offered at most ten cycles after the commit of the last
+the first beat is offered at most nine cycles after the commit of the last
 needed piece, and the completions that one commit releases leave back to back.
 
 A completion leads a group with the next one when the committed count already
@@ -1411,17 +1419,19 @@ beat 1 and hands its word count to the link as tx_group with that beat. If the
 next completion has not started two cycles after the marked one ended, the
 grant is given up. The credit counters of each link live in its link layer.
 
-The arbiter picks from registered copies of the valid signals straight into
-the registered grant, and every ready is a register. A ready is raised only
+The arbiter picks from the sources' valid signals, each of which leaves a
+register in its source, straight into the registered grant, and every ready is
+a register. A ready is raised only
 while the arbiter's four-entry queue holds two beats or fewer, so the queue has
 room for the beat of the cycle in which the ready is decided and for the beat
 of the next, and the link's ready never reaches a source. The beats pass the
 queue into a head register that drives the link, at one beat per cycle while
 the link takes them, and a beat that finds the queue empty goes straight to the
-head register. A completion offered to an idle arbiter reaches the link three
-cycles after its first beat is offered. A source whose completion ends is left
-out of the next pick, so its own next completion starts at the earliest three
-cycles after the last beat.
+head register. A completion offered to an idle arbiter reaches the link two
+cycles after its first beat is offered, and a source's next completion starts
+at the earliest two cycles after its last beat. The cycle after a flush picks
+nothing, because a source drops its beats a cycle after the arbiter sees the
+flush.
 Each merged completion carries the port's stamp of the commit of its last
 needed piece, which the arbiter keeps with the beat for the completion latency
 histogram.
