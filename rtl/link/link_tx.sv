@@ -377,21 +377,6 @@ module link_tx
     .rd_data (ram_rd_data)
   );
 
-  // Copy of the beat stored last
-  // A read of that beat takes the copy and skips the memory's read register, so a cut-through
-  // frame that follows its TLP into the ring has each beat a cycle after it is stored. The
-  // copy is only taken while no memory read is in flight, which keeps the beats in order.
-  logic [64:0]   last_beat;
-  logic [AW-1:0] last_addr;
-  logic          last_read, start_last, next_last;
-
-  always_ff @(posedge clk) begin
-    if (keep_beat) begin
-      last_beat <= {in_beat.hi_valid, in_beat.data};
-      last_addr <= wr_ptr[AW-1:0];
-    end
-  end
-
   // Plan of the next frame
   // The planner rests in the cycle a frame takes its plan, so that the take does not sit in
   // front of the length sum
@@ -806,9 +791,6 @@ module link_tx
   assign ram_rd_en   = start_fresh
                        || (engine == E_FRAME && issue_left != 7'd0 && out_room && (!cut_wait || cut_lead != 6'd0));
   assign ram_rd_addr = start_fresh ? plan_start[AW-1:0] : read_addr;
-  assign start_last  = plan_start[AW-1:0] == last_addr;
-  assign next_last   = read_addr == last_addr;
-  assign last_read   = ram_rd_en && !ram_valid && (start_fresh ? start_last : next_last);
   assign starved     = engine == E_FRAME && cut_wait && out_room
                        && (issue_left != 7'd0 ? cut_lead == 6'd0 : !ram_valid && !ring_valid);
   assign abandon     = starved || ((cut_wrong || tail_lost) && cur_cut && engine == E_FRAME);
@@ -991,9 +973,9 @@ module link_tx
       run_owed       <= 1'b0;
       frame_cut      <= 1'b0;
     end else begin
-      ram_valid  <= ram_rd_en && !last_read;
-      ring_valid <= (ram_valid || last_read) && !kill && !abandon;
-      ring_beat  <= last_read ? last_beat : ram_rd_data;
+      ram_valid  <= ram_rd_en;
+      ring_valid <= ram_valid && !kill && !abandon;
+      ring_beat  <= ram_rd_data;
       pick_q     <= (started || nak_act || run_end || adopt) ? PICK_NONE : pick;
       soon_q     <= !cut_ready;
       pick_hunt  <= own_nak;
