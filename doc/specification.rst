@@ -511,11 +511,7 @@ beat 1 of a request, and the frame then follows the TLP's beats into the buffer
 request, goes straight into the plan of the next frame when nothing else waits,
 and the frame reads its first beat in the cycle it starts. The choice of the
 next frame is a register, and a TLP is picked as the beat that makes it ready
-is stored, so its frame starts in the cycle in which it becomes ready. The
-transmitter keeps a copy of the beat it stored last, and a read of that beat
-while no read of the buffer's memory is under way takes the copy, a cycle
-sooner than the memory's registered read. A cut-through frame that follows its
-TLP into the buffer therefore has each beat a cycle after it is stored. A request needs a
+is stored, so its frame starts in the cycle in which it becomes ready. A request needs a
 credit of its class and a completion needs none. Between frames
 it sends IDLE. Any frame restarts its keepalive timer, and after 1 µs with
 nothing sent it sends a control frame.
@@ -2566,9 +2562,9 @@ The transmit link layer row runs from the core's first beat to the frame's
 header at the PHY. A frame starts once the TLP's length is stored, which takes
 beat 1 of a request and beat 0 of a completion, or once a TLP whose length
 comes in its last beat is stored. It reads its first beat from the retry buffer
-in the cycle it starts, or from the copy of the beat stored last (see
-Transmitter), and that beat goes to the PHY at once, unless the frame is one of
-the few that the Transmitter section holds. The one-link test (``make linkit-test``, case latency, seed 1,
+in the cycle it starts, and that beat passes the buffer's read pipeline and goes
+to the PHY at once, unless the frame is one of the few that the Transmitter
+section holds. The one-link test (``make linkit-test``, case latency, seed 1,
 both lane counts) measures this stage at 6 core cycles on two lanes and 4 to 6
 (mean 4.0 and 4.2) on six at bd76d4a, for 16-dword and 64-dword TLPs, and at 7
 core cycles (78 ns) on two lanes and 6 to 7 on six at 5971e34. The same case
