@@ -2451,7 +2451,7 @@ credits stay as in release 1.0.
 Latency budget
 ~~~~~~~~~~~~~~
 
-.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit 19a02df), mean / worst
+.. list-table:: Latency on an idle output link (tb_latency_idle, seed 52, commit da397ec), mean / worst
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -2461,54 +2461,57 @@ Latency budget
      - Measured from and to
    * - Receive PHY, deskew and FIFO
      - 72 / 84
-     - 79 / 100
+     - 79 / 99
      - last bit at the pins to the frame's CRC word at rx_word
    * - CRC and commit
-     - 94 / 100
-     - 106 / 111
+     - 61 / 67
+     - 73 / 78
      - CRC word to rx_commit
    * - Decode and queue
      - 110 / 111
      -
-     - commit to the tracker taking the read (a write reaches the link in 114 / 122)
+     - commit to the tracker taking the read (a write reaches the link in 115 / 122)
    * - Tracker
      - 66 / 66
      -
      - allocation 33 and transmit mux 33
    * - Reorder buffer read and merge
      -
-     - 119 / 211
-     - commit to the merge offering the first beat, 111 / 111 for the first completion that a commit releases
+     - 107 / 189
+     - commit to the merge offering the first beat, 100 / 100 for the first completion that a commit releases
    * - Arbiter
      -
-     - 33 / 33
+     - 22 / 22
      - offer to the link taking the first beat
    * - Transmit link layer
-     - 78 / 78
-     - 75 / 189
+     - 67 / 67
+     - 69 / 189
      - first beat taken to the frame's header at the PHY
    * - Transmit PHY
-     - 58 / 66
-     - 57 / 95
+     - 55 / 68
+     - 56 / 95
      - header taken by the PHY to its first bit at the pins
    * - Total
-     - 478 / 492
-     - 470 / 605
+     - 431 / 447
+     - 406 / 531
      - pins to pins, measured and not the sum of the rows
 
 The figures are the mean and the worst over the samples of the top-level idle
-case (``make tb-case CASE=tb_latency_idle``, seed 52) on commit 19a02df, read
-requests for the request column. The case sends each port in turn a 64-byte
-write and a 512-byte read at a random dword address, one at a time, and the
-stages come from probes on the nets between the PHYs, the link layers and the
-core. A read request takes 478 ns on average and 492 ns at worst, and a posted
-write 416 / 438 ns, so both meet 500 ns. A completion takes 470 ns on average
-and 605 ns at worst, which meets 800 ns. The stage rows cover 254 of the 300
-samples. The PHY probe keys a completion to its frame's header, which leaves
-before the link takes the first beat of the second completion of a group, so
-the probe reports those 46 as lost at the PHY and they have no stage figures.
-The completion's CRC and commit row is one core cycle longer than the request's
-because the endpoint links take the serial receive framer (see Receiver).
+case (``make tb-case CASE=tb_latency_idle``, seed 52) in the sign-off run of
+commit da397ec (runs/2026-12-25-latency-cuts), read requests for the request
+column. The case sends each port in turn a 64-byte write and a 512-byte read at
+a random dword address, one at a time, and the stages come from probes on the
+nets between the PHYs, the link layers and the core. A read request takes
+431 ns on average and 447 ns at worst, and a posted write 368 / 389 ns, so both
+meet 500 ns. A completion takes 406 ns on average and 531 ns at worst, which
+meets 800 ns. The stage rows cover 256 of the 299 samples. The PHY probe keys a
+completion to its frame's header, which leaves before the link takes the first
+beat of the second completion of a group, so the probe reports those 43 as lost
+at the PHY and they have no stage figures. The completion's CRC and commit row
+is one core cycle longer than the request's because the endpoint links take the
+serial receive framer (see Receiver). Commit 19a02df, before the receive,
+merge, arbiter and transmit cuts of seven core cycles, gave 492 ns for a request
+and 605 ns for a completion at worst.
 
 A request right behind an in-band register write in the same frame crosses as
 fast as one without it, because decode routes it by its working copy (see
@@ -2565,9 +2568,9 @@ comes in its last beat is stored. It reads its first beat from the retry buffer
 in the cycle it starts, and that beat passes the buffer's read pipeline and goes
 to the PHY at once, unless the frame is one of the few that the Transmitter
 section holds. The one-link test (``make linkit-test``, case latency, seed 1,
-both lane counts) measures this stage at 6 core cycles on two lanes and 4 to 6
-(mean 4.0 and 4.2) on six at bd76d4a, for 16-dword and 64-dword TLPs, and at 7
-core cycles (78 ns) on two lanes and 6 to 7 on six at 5971e34. The same case
+both lane counts) measures this stage at 6 core cycles on two lanes and 5 on
+six at a99709a, for 16-dword and 64-dword TLPs alike, and at 7 core cycles
+(78 ns) on two lanes and 6 to 7 on six at 5971e34. The same case
 measured 9 core cycles on two lanes and 8 on six at 66e325e, 9 and 7 to 8 at
 44a6ad5, and before frames were cut through (e512b33) 17 core cycles (189 ns)
 for a 64-byte write and 41 (456 ns) for a 272-byte completion. The loopback
@@ -2917,7 +2920,9 @@ Known weaknesses
    * - Lanes of one link skewed by more than 32 UI
      - The link never enters data mode. Its receiver trains, falls back to the eye search once the far end sends data, and counts a loss with reason 7 each time, so the link stays down and carries nothing
    * - Idle request latency
-     - The worst idle read request takes 492 ns against 500 ns, a margin of 8 ns, less than one core cycle, so any cycle added on the request path misses the target (see Latency budget)
+     - The worst idle read request takes 447 ns against 500 ns, a margin of 53 ns or about five core cycles (see Latency budget)
+   * - Idle completion behind an earlier completion of its read
+     - A short last piece alone in a frame right behind the frame that completed the read's previous 256-byte chunk waits for that chunk's 0.62 µs on the upstream link. A 12-byte piece meets 800 ns and a 4-byte piece misses by up to 19 ns (see Latency budget)
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
    * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)
