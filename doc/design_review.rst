@@ -249,7 +249,7 @@ are make targets. The status gives the result of each cover that has been run.
      - medium
      - The wait itself stays, since the completions of one read leave in order. The previous completion now starts sooner. The receiver forms beats, commits and aborts in its fate stage and passes them straight to its output registers while its queue is empty (three core cycles), the merge compares both count slots of its head without a second view register (one), the arbiter picks from the sources' valids without a copy of them (one), and the transmitter picks a TLP as it is stored (one). A 4-byte last piece arrives 53 ns sooner than a 12-byte one and still misses.
      - tb_latency_idle_split, tb_latency_idle_split/four
-     - fixed for the 12-byte piece; open for the 4-byte piece, listed as a known miss
+     - fixed for the 12-byte piece in runs/2026-12-25-latency-cuts; open for the 4-byte piece, listed as a known miss
    * - 37
      - A core reset alone during an in-band register write cleared the core_clk address and data registers bit by bit while reg_clk sampled them, so the write could apply a mix of old and cleared bits, for example a write to PORT0_LIMIT_LO decoding as a write to CONTROL.
      - high
@@ -260,8 +260,8 @@ are make targets. The status gives the result of each cover that has been run.
      - A host frame holds zero to four configuration writes, an in-band CONTROL write that clears port p's enable and then a read or I/O write to port p. The pool marks a non-posted request for a CA by the committed copy of the enables at its hand-off, and the request commits with the write's frame, so it can be handed off unmarked before the committed copy takes the write. Each configuration write ahead widens that window, to 200 ns with three. The request reached endpoint p and was performed, and the host also got a CA for it from the sweep.
      - high
      - Decode records the working copy's enable of the request's port in the pool beside the entry, and the pool marks the request at its hand-off if either that enable or the committed copy says the port is disabled or down. The tracker answers a marked request with CA and never sends it.
-     - tb_disable_np_inband
-     - fixed
+     - tb_disable_np_inband and, in make full, tb_disable_np_inband/full
+     - fixed, both pass in runs/2026-12-25-latency-cuts
 
 The open point of the review, whether ODDRX2F accepts an SCLK taken from the
 PLL rather than from a CLKDIVF, was settled by the I/O-ring build. All 16

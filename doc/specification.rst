@@ -2510,7 +2510,7 @@ beat of the second completion of a group, so the probe reports those 43 as lost
 at the PHY and they have no stage figures. The completion's CRC and commit row
 is one core cycle longer than the request's because the endpoint links take the
 serial receive framer (see Receiver). Commit 19a02df, before the receive,
-merge, arbiter and transmit cuts of seven core cycles, gave 492 ns for a request
+merge, arbiter and transmit cuts of six core cycles, gave 492 ns for a request
 and 605 ns for a completion at worst.
 
 A request right behind an in-band register write in the same frame crosses as
@@ -2676,8 +2676,9 @@ not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
 The design therefore meets neither target in the worst case. On idle links it
-meets both, except for a read whose short last piece comes in a frame of its
-own (tb_latency_idle_split), and at the promised load it misses both. README
+meets both, except for a read whose 4-byte last piece comes in a frame of its
+own right behind a 256-byte completion (tb_latency_idle_split/four), and at the
+promised load it misses both. README
 known issues 4, 6 and 25 give the measured figures. The loaded case (``make
 tb-case CASE=tb_latency_load``) has the host offer as fast as the bridge's
 credits allow, with up to 12 TLPs waiting to be sent, in rounds of
@@ -2922,7 +2923,7 @@ Known weaknesses
    * - Idle request latency
      - The worst idle read request takes 447 ns against 500 ns, a margin of 53 ns or about five core cycles (see Latency budget)
    * - Idle completion behind an earlier completion of its read
-     - A short last piece alone in a frame right behind the frame that completed the read's previous 256-byte chunk waits for that chunk's 0.62 µs on the upstream link. A 12-byte piece meets 800 ns and a 4-byte piece misses by up to 19 ns (see Latency budget)
+     - A short last piece alone in a frame right behind the frame that completed the read's previous 256-byte chunk waits for that chunk's 0.62 µs on the upstream link. A 12-byte piece meets 800 ns and a 4-byte piece misses by up to 22 ns (see Latency budget)
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
    * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)

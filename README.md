@@ -24,14 +24,18 @@ pipeline and the requester caps are model-checked in Murphi.
 
 ## Main after release 1.1
 
-Main carries the fixes of eight defects of release 1.1, each shown by an input
+Main carries the fixes of ten defects of release 1.1, each shown by an input
 at the pins against the interface and the specification (design review rows
-30 to 37), and no release has been cut from it, so its VERSION register still
+30 to 38), and no release has been cut from it, so its VERSION register still
 reads 0x0001_0001 (known issue 29). The fixes change the bridge as follows.
 
 - A posted write behind an in-band CONTROL write of the same frame follows the
   new enables, so it is delivered or dropped and counted once, and its credit
   returns once.
+- A read or I/O write behind an in-band CONTROL write that disables its port
+  in the same frame gets a CA and never reaches the endpoint, however many
+  configuration writes precede the CONTROL write. Decode records its working
+  copy's enable with the request, and the pool marks the request by it.
 - A disabled port's link is taken down (LINK_DOWNS counts one loss with
   LAST_DOWN 6) and held in training until the port is enabled again, so no
   request reaches the endpoint after its CA. alert_n ignores a disabled port.
@@ -44,33 +48,40 @@ reads 0x0001_0001 (known issue 29). The fixes change the bridge as follows.
   the TS, and a far-end retrain counts no framing error and no hunt.
 - A piece in the tracker's stages at a port flush no longer writes its tag
   after the flush.
+- Six core cycles are gone from the idle completion path and four from the
+  request path: the receiver forms beats, commits and aborts in its fate stage
+  and passes them straight to its output registers while its queue is empty,
+  the merge compares both count slots of its head, the arbiter picks from the
+  sources' valids, and the transmitter picks a TLP as it is stored. A split
+  read's last completion behind a 256-byte one now meets 800 ns with a 12-byte
+  last piece (known issue 25).
 - A known miss in `tests/known_failures.txt` waives only the failure it
   names, so tb_latency_load fails the run on any error but its latency.
 - The handshake buses between core_clk and reg_clk hold across a reset of
   either domain, so a core reset cannot apply a mix of old and cleared bits.
 
-Every figure of the status table below comes from the sign-off run of these
-fixes, runs/2026-12-24-defect-fixes: `make full` on a clean clone of 5e282d1
-with an empty build folder and an empty HOME, `make model` on a clean clone of
-f9dd603 and `.ci/run` on a clean clone of 680b884, all with the RTL of main.
-Two targets of that `make full` failed on testbench faults, which were
-corrected, and ran again on the same RTL (the record says how). The row names
-another run where it differs.
+Every figure of the status table below comes from the sign-off run of the
+last RTL change, runs/2026-12-25-latency-cuts: `make full` on a clean clone of
+da397ec with an empty build folder and an empty HOME, whose RTL is main's, and
+`.ci/run` on a clean clone of a99709a. The models are unchanged since
+f9dd603, on which `make model` passed (runs/2026-12-24-defect-fixes). The row
+names another run where it differs.
 
-Three targets are not met. At the promised load 0.7% of requests cross in under
-500 ns and 20 to 28% of completions in under 800 ns (tb_latency_load, with
+Three targets are not met. At the promised load 1.1% of requests cross in under
+500 ns and 27.8 to 37.2% of completions in under 800 ns (tb_latency_load, with
 the load given in known issue 4). The
 specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so a read request waits
 1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
 (84 ns for a write), and a completion meets 800 ns only if it waits no more
 than 341 ns, which 57% of completions can at best. On an idle bridge the last
-completion of a 512-byte read split into 256, 256 and 12 bytes, whose last
-piece comes in a frame of its own, waits behind the read's previous completion
-on the upstream link and starts 819 to 822 ns after its last piece
-(tb_latency_idle_split, known issue 25). The other idle cases meet both targets
-(491 ns for a request and 586 ns for a completion at worst in
-tb_latency_idle). The caps of release 1.1 grew the design by 2,319 logic cells, 44
+completion of a 512-byte read whose 4-byte last piece comes alone in a frame
+right behind the frame that completed the previous 256-byte chunk waits behind
+that chunk on the upstream link and starts 813 to 822 ns after its last piece
+(tb_latency_idle_split/four, known issue 25). The other idle cases meet both
+targets (447 ns for a request and 531 ns for a completion at worst in
+tb_latency_idle, and 782 ns for the split read with a 12-byte last piece). The
+caps of release 1.1 grew the design by 2,319 logic cells, 44
 more than the 2,275 that the caps document budgets for every cell the change
 adds, wherever it lies.
 
@@ -181,10 +192,10 @@ still run and are reported with their reason. Each line names the text that
 the failure message must contain, so a listed case fails the run when it fails
 for any other reason (for example a latency case whose rate or scoreboard
 fails), and a listed case that passes fails it too, so the list stays current.
-On a clean clone of 680b884 with an empty HOME the whole set took 1,368 s on
+On a clean clone of a99709a with an empty HOME the whole set took 1,524 s on
 this machine's 15 cores, with 19 checks passed and none failed
-(runs/2026-12-24-defect-fixes). Its tb-ci ran 79 cases, 78 passed and
-tb_latency_idle_split failed as its listed miss.
+(runs/2026-12-25-latency-cuts). Its tb-ci ran 81 cases, 80 passed and
+tb_latency_idle_split/four failed as its listed miss.
 
 | Target | What it runs |
 |---|---|
@@ -204,52 +215,52 @@ every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Every figure comes from the sign-off run of the fixes to release 1.1,
-runs/2026-12-24-defect-fixes, unless the row names another run. `runs/` holds each record with its
+Every figure comes from the sign-off run of main's RTL,
+runs/2026-12-25-latency-cuts, unless the row names another run. `runs/` holds each record with its
 commands, report excerpts and placement picture.
 
 | Target (the specification's) | Figure | State | Run |
 |---|---|---|---|
-| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in the CI run of runs/2026-12-24-defect-fixes |
-| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seed 1 of runs/2026-12-24-defect-fixes |
-| core_clk 90 MHz in the full device | 104.99 MHz on the committed seed, 97.39 to 108.99 MHz on seeds 2 to 4, worst path 9.52 ns (10.27 ns on seed 4) | met on all four seeds | runs/2026-12-24-defect-fixes |
-| tx_sclk 150 MHz | 179.08 to 200.92 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
-| rx_sclk 150 MHz, four links | 185.15 to 222.27 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
-| reg_clk 25 MHz | 73.35 to 75.51 MHz on the four seeds | met | runs/2026-12-24-defect-fixes |
-| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-24-defect-fixes |
-| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 20,165 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-24-defect-fixes |
-| core_clk units out of context at 120 MHz, units changed by the fixes | upstream link layer 121.48 to 129.57, downstream 130.36 to 134.86, decode 125.68 to 132.26, register core 139.51 to 148.72, tracker 131.58 to 137.57, merge 145.35 to 149.45, whole port 126.41 to 130.31, three seeds each | met, the upstream link layer by 1.2% on one seed | runs/2026-12-24-defect-fixes: `make link-ooc` on 5e282d1, `make core-ooc` and `make cpl-ooc` on the commits it names |
-| core_clk units out of context at 120 MHz, units unchanged since release 1.1 | arbiter 184.5 to 202.2; reorder read path 180.12 to 183.49 | met | `make core-ooc` on 05a854b; `make ooc` on 00f312f |
+| Pin and bank plan frozen, every clock cell placed | all 16 transmit and 16 receive pairs, 2 PLLs, 6 ECLKSYNCB, 4 CLKDIVF, ECLKBRIDGECS placed and routed, every ring clock met; `constraints/bridge.lpf` unchanged since | met | runs/2026-12-21-io-ring on b59cdd9; `make lpf-frozen` in the CI run of runs/2026-12-25-latency-cuts |
+| Single transmit clock from the PLL | all 16 ODDRX2F on tx_sclk from CLKOS; the SCLK-to-ECLK phase is not timed by nextpnr and stays assumed | met, phase assumed | runs/2026-12-21-io-ring; clock cells read back on seed 1 of runs/2026-12-25-latency-cuts |
+| core_clk 90 MHz in the full device | 106.19 MHz on the committed seed, 101.07 to 107.93 MHz on seeds 2 to 4, worst path 9.42 ns (9.89 ns on seed 4) | met on all four seeds | runs/2026-12-25-latency-cuts |
+| tx_sclk 150 MHz | 185.19 to 191.90 MHz on the four seeds | met | runs/2026-12-25-latency-cuts |
+| rx_sclk 150 MHz, four links | 190.19 to 226.76 MHz on the four seeds | met | runs/2026-12-25-latency-cuts |
+| reg_clk 25 MHz | 72.44 to 77.69 MHz on the four seeds | met | runs/2026-12-25-latency-cuts |
+| Hold | no hold violation printed on any of the four seeds | met as nextpnr reports it | runs/2026-12-25-latency-cuts |
+| Crossings within their routed bounds | all 44 crossings listed and within bound on every seed, all 20,165 arcs between clocks listed, every row named by cells; the check fails with any row dropped and with a bound halved | met | runs/2026-12-25-latency-cuts |
+| core_clk units out of context at 120 MHz, units changed since release 1.1 | upstream link layer 124.01 to 128.83, downstream 122.20 to 133.98, decode 125.68 to 132.26, register core 139.51 to 148.72, tracker 125.27 to 144.20, merge 145.41 to 147.36, whole port 122.55 to 125.93, arbiter 195.50 to 205.63, three seeds each | met, the downstream link layer by 1.8% and the whole port by 2.1% on one seed | runs/2026-12-25-latency-cuts; decode and register core in runs/2026-12-24-defect-fixes |
+| core_clk units out of context at 120 MHz, units unchanged since release 1.1 | reorder read path 180.12 to 183.49 | met | `make ooc` on 00f312f |
 | PHY out of context at 200 MHz | receive 221.29 to 243.72, transmit 212.45 to 222.27 MHz, both lane counts, three seeds | met | `make ooc` on 00f312f; the PHY is unchanged since |
-| Size | 54,302 LUT4, 3,535 CCU2C, 1,103 LUT RAM, 38,629 FF, 112 EBR in synthesis; 71,144 logic cells after packing (85.1%) against the plan's 58% | over the estimate | runs/2026-12-24-defect-fixes |
+| Size | 55,427 LUT4, 3,569 CCU2C, 1,103 LUT RAM, 38,265 FF, 112 EBR in synthesis; 72,369 logic cells after packing (86.5%) against the plan's 58% | over the estimate | runs/2026-12-25-latency-cuts |
 | Requester caps grow each tracker and the arbiter by a tenth at most, in logic cells and EBR bits | trackers -6, +5 and -4 logic cells, arbiter +8, no EBR | met | runs/2026-12-23-release-1.1, `make unit-table BASE=` release-1.0 netlist |
 | Requester caps within the caps document's budget of 2,275 logic cells for every cell added | +2,319: decode 1,753, register file 287, merges 43 each, link ports 26 to 53 each | not met, 44 over | runs/2026-12-23-release-1.1 |
-| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.024 Gb/s over 1 ms (tb_rate_full) | met, 0.8% over | runs/2026-12-24-defect-fixes |
-| The same spread over four requesters, each capped at the share the caps document derives (9) | writes 3.078 Gb/s, completions 3.006 Gb/s over 1 ms (tb_cap_share) | met, 0.2% over | runs/2026-12-24-defect-fixes |
-| A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.982 and 2.984 Gb/s with the cap against 1.768 and 1.751 without, mean read latency 54.5 and 55.4 µs against 185 µs (tb_cap_deep_queue) | met | runs/2026-12-24-defect-fixes |
-| Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,212 hand-offs, 1,326 parks, 3.6 million count comparisons (tb_cap_random, run again on d097cca after two testbench fixes) | met | runs/2026-12-24-defect-fixes |
-| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.031 (band 3.000 to 3.234), not aligned 2.983 (2.682 to 3.069), 128-byte reads 2.693 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-24-defect-fixes |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 491 ns, completion worst 586 ns (tb_latency_idle, seed 52); a read split 256, 256 and 12 bytes with its last piece in a frame of its own, completion worst 819 ns (tb_latency_idle_split, CI set) | not met for the split read | runs/2026-12-24-defect-fixes |
-| The same at the promised load | 0.7% of requests under 500 ns; 20.1 to 27.5% of completions under 800 ns, completion medians 1.14 to 1.22 µs; the case's rate check (writes 3.140, completions 3.051 Gb/s) and scoreboard pass | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-24-defect-fixes, tb_latency_load |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-24-defect-fixes, CI set |
-| No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on pass | met | runs/2026-12-24-defect-fixes, CI set |
-| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it; an in-band register write across a core reset applied whole or not at all | core, register bus, transmit and all four receive domains pass; tb_reset_core_inband_write at six phases | met | runs/2026-12-24-defect-fixes, CI set |
-| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | 79 cases, 14 of them of the caps and 13 of the fixes; 78 passed, and tb_latency_idle_split failed as its listed miss (known issue 25) | met, one listed miss | runs/2026-12-24-defect-fixes, CI set |
-| A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`) | met | runs/2026-12-24-defect-fixes, CI set |
+| 3.0 Gb/s of payload each way, 256-byte writes and 512-byte reads at any dword alignment, spread over the three ports | writes 3.144 Gb/s, completions 3.041 Gb/s over 1 ms (tb_rate_full) | met, 1.4% over | runs/2026-12-25-latency-cuts |
+| The same spread over four requesters, each capped at the share the caps document derives (9) | writes 3.103 Gb/s, completions 3.032 Gb/s over 1 ms (tb_cap_share) | met, 1.1% over | runs/2026-12-25-latency-cuts |
+| A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.984 and 2.966 Gb/s with the cap against 1.789 and 1.787 without, mean read latency 59.3 and 57.8 µs against 185 µs (tb_cap_deep_queue); with two reads of a requester parked under a host that ignores the mask, the three others read 2.798 Gb/s against 2.843 with the table at reset (tb_cap_coupling) | met for the deep queue; the coupling check fails, known issue 33 | runs/2026-12-25-latency-cuts |
+| Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,227 hand-offs, 1,292 parks, 3.6 million count comparisons (tb_cap_random) | met | runs/2026-12-25-latency-cuts |
+| Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.031 (band 3.000 to 3.234), not aligned 2.987 (2.682 to 3.069), 128-byte reads 2.733 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-25-latency-cuts |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 447 ns, completion worst 531 ns (tb_latency_idle, seed 52); a 512-byte read merged as 116, 256 and 140 bytes with its 12-byte last piece in a frame of its own, completion worst 768 ns (tb_latency_idle_split, CI set); the same with a 4-byte last piece, 822 ns (tb_latency_idle_split/four, CI set) | not met for the 4-byte last piece | runs/2026-12-25-latency-cuts |
+| The same at the promised load | 1.1% of requests under 500 ns; 27.8 to 37.2% of completions under 800 ns, completion medians 0.97 to 1.09 µs; the case's rate check (writes 3.140, completions 3.043 Gb/s) and scoreboard pass | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-25-latency-cuts, tb_latency_load |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-25-latency-cuts, CI set |
+| No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on and tb_disable_np_inband (reads and I/O writes behind a disabling CONTROL write with zero to four configuration writes ahead, on every port; all thirty combinations in tb_disable_np_inband/full) pass | met | runs/2026-12-25-latency-cuts, CI set and `make full` |
+| Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it; an in-band register write across a core reset applied whole or not at all | core, register bus, transmit and all four receive domains pass; tb_reset_core_inband_write at six phases | met | runs/2026-12-25-latency-cuts, CI set |
+| Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | 81 cases, 14 of them of the caps and 15 of the fixes; 80 passed, and tb_latency_idle_split/four failed as its listed miss (known issue 25) | met, one listed miss | runs/2026-12-25-latency-cuts, CI set |
+| A completion merged in the wrong order or with a wrong count, or a cap exceeded, fails the testbench | every planted reference-model, guard and caps fault caught (25 in `make tb-planted`); the reference model alone does not flag a request delivered that it expects answered with CA (known issue 34) | met | runs/2026-12-25-latency-cuts, CI set |
 | Link protocol, tracker pipeline and caps model-checked | model-link passes at one, two and three faults (6.2, 9.1 and 3.7 million states in 47, 65 and 29 s) and with the hold mask (11.9 million in 103 s), with the hunt deadline running until a good frame, and catches its three planted senders; model-tracker passes three configurations and catches seven planted bugs; model-caps passes four configurations and catches twelve planted bugs | met | runs/2026-12-24-defect-fixes, `make model` on f9dd603 |
-| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 95.9% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-24-defect-fixes, `make tb-cov` and `make tb-cov-full` |
-| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-24-defect-fixes, `make tb-netlist` on 6a1d0fb |
-| Four-state run without unknown control outputs after reset | passes; the run ends during link training | met for reset and training | runs/2026-12-24-defect-fixes |
-| Bitstream packs | the committed seed packs into 1,605,323 bytes (not committed) | met | runs/2026-12-24-defect-fixes |
-| Planted faults in copies of the design and constraints | 7 of 7 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge, requester counts) | met | runs/2026-12-24-defect-fixes, CI set |
+| Line coverage 90% | 98.7% over the CI set, every file at 90% or more except link_crc32.sv (an elaboration-time function); 96.0% over the full-length runs alone, 98.7% with both | met for the CI set | runs/2026-12-25-latency-cuts, `make tb-cov` and `make tb-cov-full` |
+| Netlist smoke test | tb_smoke and tb_bar0_spi pass on the synthesized netlist, with our DP16KD model in place of the library's empty one | met | runs/2026-12-25-latency-cuts, `make tb-netlist` |
+| Four-state run without unknown control outputs after reset | passes; the run ends during link training | met for reset and training | runs/2026-12-25-latency-cuts |
+| Bitstream packs | the committed seed packs into 1,617,844 bytes (not committed) | met | runs/2026-12-25-latency-cuts |
+| Planted faults in copies of the design and constraints | 7 of 7 caught (one LPF site, tracker, decode, receive PHY, link transmitter, merge, requester counts) | met | runs/2026-12-25-latency-cuts, CI set |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, a part not yet built,
 or a weakness found by a test, a review or by reasoning, with its reason.
 
-1. The design is larger than the plan: 71,144 logic cells after packing (85.1%
-   of the device, runs/2026-12-24-defect-fixes) against the plan's 58%, and 67,990 in synthesis
+1. The design is larger than the plan: 72,369 logic cells after packing (86.5%
+   of the device, runs/2026-12-25-latency-cuts) against the plan's 58%, and 69,183 in synthesis
    against the requirements' 48,400 LUTs. doc/floorplan.rst (Resources by
    unit) counts every unit of release 1.0 with `make unit-table` and gives the
    reason for each unit more than 20% over its estimate: the link ports (+86%
@@ -258,14 +269,18 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    (+46%) commit at the frame CRC with per-tag state in flip-flops; the
    register file (+23%) keeps two copies of the routing configuration. Release
    1.1 adds 2,319 logic cells for the requester caps, most of them in decode
-   (known issue 23), and the fixes after it add 143. Release 1.0 removed 2,120 cells of waste from the link
+   (known issue 23), the fixes after it add 143, and the latency cuts add
+   1,193, most of them in the receive halves of the four link layers, whose
+   fate stage now feeds the output registers (about 260 LUT4 each out of
+   context). Release 1.0 removed 2,120 cells of waste from the link
    layers. Four further savings are listed there and not made, because each
    touches one of the worst
    core_clk paths or needs a new rate run. At this fill the static placer's
    strict legalisation does not fit regions around whole link layers well
    (runs/2026-12-22-full-pnr-9).
-2. core_clk has 8 to 21% of margin on the four seeds of main (97.39 to 108.99
-   MHz, runs/2026-12-24-defect-fixes), against 11 to 19% on the same seeds of release 1.1
+2. core_clk has 12 to 20% of margin on the four seeds of main (101.07 to 107.93
+   MHz, runs/2026-12-25-latency-cuts), 8 to 21% before the latency cuts
+   (runs/2026-12-24-defect-fixes), against 11 to 19% on the same seeds of release 1.1
    (99.90 to 106.91 MHz, runs/2026-12-23-release-1.1) and 14 to 21% on release 1.0
    (102.34 to 108.51 MHz, runs/2026-12-23-release-1.0, where seeds 5 to 8 gave
    up to 111.38). The first netlist with the caps had only 6 to 8%
@@ -276,9 +291,10 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    on cb394cb the fastest. The margin depends on the per-unit mapping and on the
    reset tree together (runs/2026-12-22-full-pnr-10 and
    runs/2026-12-23-full-pnr-12). The worst paths are routing across the die:
-   decode's slot match into the pool's order queue LUT RAM leads on every seed
-   of main (10.27 ns on seed 4, 8.43 ns of it route, and 9.52 ns on the
-   committed seed), where release 1.1's committed seed had port 1's tracker from
+   decode's slot match into the pool's order queue LUT RAM leads on three
+   seeds of main (9.89 ns on seed 4, and 9.42 ns on the committed seed), and
+   port 2's merge `release_valid` into its tracker's link-state logic on seed
+   3 (9.30 ns), where release 1.1's committed seed had port 1's tracker from
    `stage_rd` into its link-state logic at 9.35 ns.
 3. The BRIDGE_ID carried by a read in the same frame as a BRIDGE_ID write is
    free to be the old or the new one: decode routes the read by its working
@@ -286,9 +302,9 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    write about four core cycles after the frame commits (doc/interface.rst
    states this outcome). Posted writes and UR completions of that frame carry
    the new ID.
-4. Loaded latency: at the promised load 0.7% of requests meet 500 ns and 20
-   to 28% of completions meet 800 ns (tb_latency_load, runs/2026-12-24-defect-fixes;
-   17 to 24% in release 1.1), which the specification's queueing arithmetic derives and records as a contradiction
+4. Loaded latency: at the promised load 1.1% of requests meet 500 ns and 27.8
+   to 37.2% of completions meet 800 ns (tb_latency_load, runs/2026-12-25-latency-cuts;
+   0.7% and 20 to 28% before the latency cuts, 17 to 24% of completions in release 1.1), which the specification's queueing arithmetic derives and records as a contradiction
    between the rate and the latency targets. The case stays a listed miss for
    its latency targets alone, and its rate check and scoreboard pass.
    Its host offers as fast as the bridge's credits allow, with up to 12 TLPs
@@ -299,19 +315,22 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    ready reads and holds at most 16 TLPs queued to send (EP_QUEUE=16). Traffic
    runs for 50 µs of warm-up and a 300 µs window, and the latencies cover every
    request and completion of both.
-5. The promised mix's completions reach 3.024 Gb/s against 3.0 (tb_rate_full,
-   runs/2026-12-24-defect-fixes), 0.8% of margin, and 3.006 Gb/s spread over four requesters
-   capped at 9 (tb_cap_share), 0.2%, against 3.038 and 3.027 Gb/s in release
-   1.1. We did not trace which fix moves the figures. The short CI case has
-   read as low as 2.983 Gb/s on other commits.
+5. The promised mix's completions reach 3.041 Gb/s against 3.0 (tb_rate_full,
+   runs/2026-12-25-latency-cuts), 1.4% of margin, and 3.032 Gb/s spread over four requesters
+   capped at 9 (tb_cap_share), 1.1%, against 3.024 and 3.006 Gb/s before the
+   latency cuts and 3.038 and 3.027 Gb/s in release 1.1. We did not trace
+   which change moves the figures. The short CI case (tb_rate_short, a 60 µs
+   window) has read as low as 2.983 Gb/s on other commits, and 2.998 Gb/s on
+   a commit that also took the transmitter's first beats from a copy of the
+   beat stored last, which was therefore not landed (known issue 35).
    Over a shorter window tb_rate_full itself gives 2.977 Gb/s (SEED=223
    WARMUP_US=200 DURATION_US=600, run by hand on d3d3e55), because the
    completion data held in the bridge still grows through such a window.
-6. In tb_latency_idle the slowest completion is the second one of a commit
-   whose first is under 11 dwords and so leads no grouped frame. It waits
-   about 200 ns in the merge, and the worst is 586 ns against 800
-   (runs/2026-12-24-defect-fixes). A completion that waits behind another
-   frame on the upstream link misses 800 ns (known issue 25).
+6. In tb_latency_idle the slowest completions wait 189 ns in the merge for
+   the beats of a commit's first completion or in the transmit link layer for
+   another frame, and the worst is 531 ns against 800
+   (runs/2026-12-25-latency-cuts). A completion that waits behind a 256-byte
+   completion on the upstream link can miss 800 ns (known issue 25).
 7. With the promised mix the bridge acks almost every endpoint completion
    frame in its own control frame, 1.8% of the bridge-to-endpoint link, which
    the request-direction arithmetic leaves out (design review row 20).
@@ -323,7 +342,7 @@ or a weakness found by a test, a review or by reasoning, with its reason.
    when a frame starts, because its CRC word follows the last TLP beat three
    core cycles later. An underrun would cost a bad-CRC frame and a replay, not
    wrong data. No far end counted a bad CRC in the full-length runs of
-   runs/2026-12-24-defect-fixes (tb_traffic/long with 9,026 requests, the four rate mixes
+   runs/2026-12-25-latency-cuts (tb_traffic/long with 9,026 requests, the four rate mixes
    and the latency cases).
 10. The link counters are counted in the register file's RAM and lag the
     events by about 50 core cycles. SPI configuration changes wait while
@@ -337,8 +356,8 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     and counts a loss with reason 7 each time, so the link stays down and
     carries nothing. It fails safe, and the requirement is 8 UI; the PHY loopback of release 1.0
     passes 28 UI on six and on two lanes, four seeds each (runs/2026-12-23-release-1.0).
-13. The full-length runs reach 95.9% of the lines alone (`make tb-cov-full`,
-    runs/2026-12-24-defect-fixes). Below 90% on their own are cpl_port.sv, whose missed lines the short cases reach, and link_crc32.sv
+13. The full-length runs reach 96.0% of the lines alone (`make tb-cov-full`,
+    runs/2026-12-25-latency-cuts). Below 90% on their own are cpl_port.sv, whose missed lines the short cases reach, and link_crc32.sv
     (18.2%), because its matrix function runs at elaboration.
 14. The completion stamps are exact while fewer than 1,023 frames commit after
     the needed one; beyond that a completion reads at least 2,048 cycles old
@@ -351,7 +370,7 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     `make ring-pnr` but not in `make full`. Run by hand it passes on seeds 1
     and 5 of release 1.0 (runs/2026-12-23-release-1.0), on seed 1 of
     release 1.1 (runs/2026-12-23-release-1.1) and on seed 1 of main
-    (runs/2026-12-24-defect-fixes).
+    (runs/2026-12-25-latency-cuts).
 17. The link model's three-fault size runs with one unacknowledged frame per
     end, because with two it took 147 s, half the five minutes the
     requirements allow a model, beside a synthesis. The cases that need two
@@ -403,18 +422,28 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     estimate of about 1.7 at a rise, and the host lacks a non-posted credit
     21% of the time. Writes fall from 3.144 to 3.090 Gb/s and completions
     reach 3.027 Gb/s, so the promise holds with 0.9% to spare. On main the
-    same case parks 2.09 reads on average and reaches 3.078 and 3.006 Gb/s
-    (runs/2026-12-24-defect-fixes), 0.2% to spare.
-25. On an idle bridge, a 512-byte read that the endpoint answers in pieces
-    two to a frame, with its short last piece in a frame of its own, gets its
-    last completion 819 to 822 ns after that piece (tb_latency_idle_split, a
-    listed miss in the CI set), against 800 ns. The completion waits on the
-    upstream link behind the read's previous completion, a frame of 280 bytes
-    and 0.62 µs, which the bridge started about 7 cycles after the previous
-    piece's frame committed. Grouping the two is never known in time, and
-    holding the earlier one costs it more than the later one gains. Meeting
-    800 ns needs 8 to 10 fewer core cycles on the merge-to-link path, whose
-    stages are registered for timing.
+    same case parks 1.86 reads on average and reaches 3.103 and 3.032 Gb/s
+    (runs/2026-12-25-latency-cuts), 1.1% to spare.
+25. On an idle bridge, the last completion of a 512-byte read from 0x484 of a
+    page, merged as 124, 256 and 132 bytes, whose 4-byte last piece comes
+    alone in a frame right behind the frame that completed the 256-byte chunk,
+    starts 822, 816 and 813 ns after that piece on seeds 407, 408 and 409
+    (tb_latency_idle_split/four, a listed miss in the CI set). It waits behind
+    the 256-byte completion, a frame of 0.62 µs, on the upstream link. The
+    same read from 0x48C with a 12-byte last piece now meets 800 ns, at 768,
+    755 and 782 ns on those seeds (tb_latency_idle_split), where it took 805 to
+    822 ns before six core cycles came off the completion path. A 4-byte piece
+    lands 53 ns sooner and needs about two more cycles. Three further cuts
+    reached 790 ns on seed 408 but were not landed: the transmitter's copy of
+    the beat stored last moved tb_rate_short below 3.0 Gb/s (known issue 35)
+    and left seeds 407 and 409 at 819 and 813 ns, the arbiter without its head
+    register makes a path from the merges across the arbiter into the link
+    layer that no out-of-context run times, and the tracker's early view of a
+    commit has hazards that the tracker model covers only in part.
+    runs/2026-12-25-latency-cuts records each attempt and its figures. An
+    endpoint that packs three pieces into the frame ahead of a short last piece
+    releases up to 384 bytes ahead of it, about 0.9 µs of the upstream link,
+    which no cut of a few cycles covers.
 26. The hunt deadline now runs until a frame with a good CRC, so the mutual
     hunt of the specification's Hunt deadline table (both receivers hunting
     after two faults) takes 7.93 of the 8 µs downstream, 0.07 µs to spare
@@ -452,3 +481,22 @@ or a weakness found by a test, a review or by reasoning, with its reason.
 32. The far-end model used by the testbench does not count R words inside a
     frame, so tb_upstream_loss_in_frame decodes the bridge's pins itself, and
     the model can still start its own TS right after a frame cut by a NAK.
+33. tb_cap_coupling fails its check that the three requesters read at least
+    their table-at-reset rate while two reads of a fourth are parked: 2.798
+    against 2.843 Gb/s on its seed 222 (runs/2026-12-25-latency-cuts), where
+    the run before the latency cuts gave 2.909 against 2.779. Run by hand on
+    seeds 223 to 225 it fails on all three, by 0.4 to 1.4% on reads or writes,
+    and on seed 223 also on edaf216, before any change of this round. Over its
+    300 µs window the two figures move by more than the difference that the
+    check asks about, so the check does not decide the caps document's claim.
+    It stays a listed miss until a longer window is run.
+34. The reference model accepts a request delivered to an endpoint that it
+    expects to be answered with CA. A late I/O write shows only as a data
+    mismatch and a late read not at all, so the defect of design review row 38
+    was caught by the case's own check (tb_disable_np_inband) and not by the
+    scoreboard.
+35. The CI's rate case tb_rate_short compares the completions of a 60 µs
+    window with 3.000 Gb/s. The completion data held in the bridge at the
+    window's end moves that figure by up to 0.2 Gb/s, and a change that leaves
+    the steady rate the same (measured rate plus in-flight change 3.072 Gb/s
+    in every run) can move it across the bound.
