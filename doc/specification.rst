@@ -2676,9 +2676,11 @@ not in the worst case. We keep both targets and report the idle and loaded
 figures measured per port.
 
 The design therefore meets neither target in the worst case. On idle links it
-meets both, except for a read whose 4-byte last piece comes in a frame of its
-own right behind a 256-byte completion (tb_latency_idle_split/four), and at the
-promised load it misses both. README
+meets the request target but not the completion target: a short last piece
+alone in a frame right behind the frame that completed earlier completions of
+its read waits for them on the upstream link, and the completion can start
+about 1.15 µs after that piece (see Known weaknesses). At the promised load it
+misses both. README
 known issues 4, 6 and 25 give the measured figures. The loaded case (``make
 tb-case CASE=tb_latency_load``) has the host offer as fast as the bridge's
 credits allow, with up to 12 TLPs waiting to be sent, in rounds of
@@ -2923,7 +2925,7 @@ Known weaknesses
    * - Idle request latency
      - The worst idle read request takes 447 ns against 500 ns, a margin of 53 ns or about five core cycles (see Latency budget)
    * - Idle completion behind an earlier completion of its read
-     - A short last piece alone in a frame right behind the frame that completed the read's previous 256-byte chunk waits for that chunk's 0.62 µs on the upstream link. A 12-byte piece meets 800 ns and a 4-byte piece misses by up to 22 ns (see Latency budget)
+     - A short last piece alone in a frame right behind the frame that completed earlier completions of its read waits for them on the upstream link. They hold up to 384 bytes (about 0.95 µs), so the completion can start about 1.15 µs after that piece (a 384-byte read from 0x84 past a 256-byte boundary, merged as 124, 256 and 4 bytes, whose first three pieces share a frame; derived, not simulated). The 800 ns target for idle completions is not met (see Latency budget)
    * - Loaded latency
      - 500 ns and 800 ns are not met in the worst case at 3.0 Gb/s, see Latency budget
    * - Far end that ignores the hold mask (release 1.0, or HOLD_CONTROL bit 0 clear)

@@ -74,12 +74,15 @@ specification (Sizes and margins) derives this: carrying 3.0 Gb/s keeps each
 downstream link 95% busy with frames of 1.87 µs, so a read request waits
 1.37 µs on average. A request meets 500 ns only if it waits no more than 22 ns
 (84 ns for a write), and a completion meets 800 ns only if it waits no more
-than 341 ns, which 57% of completions can at best. On an idle bridge the last
-completion of a 512-byte read whose 4-byte last piece comes alone in a frame
-right behind the frame that completed the previous 256-byte chunk waits behind
-that chunk on the upstream link and starts 813 to 822 ns after its last piece
-(tb_latency_idle_split/four, known issue 25). The other idle cases meet both
-targets (447 ns for a request and 531 ns for a completion at worst in
+than 341 ns, which 57% of completions can at best. On an idle bridge the
+completion target is not met either (known issue 25). A short last piece alone
+in a frame right behind the frame that completed earlier completions of its
+read waits for them on the upstream link. They hold up to 384 bytes (about
+0.95 µs), so the completion can start about 1.15 µs after that piece, derived
+and not simulated. In the test set a 4-byte last piece behind a 256-byte
+completion starts 813 to 822 ns after it (tb_latency_idle_split/four). The
+request target is met on an idle bridge (447 ns at worst in tb_latency_idle),
+and so are the other idle completions of the test set (531 ns at worst in
 tb_latency_idle, and 782 ns for the split read with a 12-byte last piece). The
 caps of release 1.1 grew the design by 2,319 logic cells, 44
 more than the 2,275 that the caps document budgets for every cell the change
@@ -240,7 +243,7 @@ commands, report excerpts and placement picture.
 | A capped requester with deep queues does not lower the others' rate or raise their latency | two others at 2.984 and 2.966 Gb/s with the cap against 1.789 and 1.787 without, mean read latency 59.3 and 57.8 µs against 185 µs (tb_cap_deep_queue); with two reads of a requester parked under a host that ignores the mask, the three others read 2.798 Gb/s against 2.843 with the table at reset (tb_cap_coupling) | met for the deep queue; the coupling check fails, known issue 33 | runs/2026-12-25-latency-cuts |
 | Every live count back to zero after random traffic from several requesters with losses, flushes, UR and byte-count errors, and equal to the testbench's count throughout | 30 rounds, 3,227 hand-offs, 1,292 parks, 3.6 million count comparisons (tb_cap_random) | met | runs/2026-12-25-latency-cuts |
 | Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.031 (band 3.000 to 3.234), not aligned 2.987 (2.682 to 3.069), 128-byte reads 2.733 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-25-latency-cuts |
-| Request under 500 ns, completion under 800 ns (idle) | request worst 447 ns, completion worst 531 ns (tb_latency_idle, seed 52); a 512-byte read merged as 116, 256 and 140 bytes with its 12-byte last piece in a frame of its own, completion worst 768 ns (tb_latency_idle_split, CI set); the same with a 4-byte last piece, 822 ns (tb_latency_idle_split/four, CI set) | not met for the 4-byte last piece | runs/2026-12-25-latency-cuts |
+| Request under 500 ns, completion under 800 ns (idle) | request worst 447 ns, completion worst 531 ns (tb_latency_idle, seed 52); a 512-byte read merged as 116, 256 and 140 bytes with its 12-byte last piece in a frame of its own, completion worst 768 ns (tb_latency_idle_split, CI set); the same with a 4-byte last piece, 822 ns (tb_latency_idle_split/four, CI set); a short last piece behind up to 384 bytes of earlier completions of its read, about 1.15 µs, derived and not simulated (known issue 25) | request met; completion not met | runs/2026-12-25-latency-cuts |
 | The same at the promised load | 1.1% of requests under 500 ns; 27.8 to 37.2% of completions under 800 ns, completion medians 0.97 to 1.09 µs; the case's rate check (writes 3.140, completions 3.043 Gb/s) and scoreboard pass | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-25-latency-cuts, tb_latency_load |
 | Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-25-latency-cuts, CI set |
 | No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on and tb_disable_np_inband (reads and I/O writes behind a disabling CONTROL write with zero to four configuration writes ahead, on every port; all thirty combinations in tb_disable_np_inband/full) pass | met | runs/2026-12-25-latency-cuts, CI set and `make full` |
@@ -424,26 +427,35 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     reach 3.027 Gb/s, so the promise holds with 0.9% to spare. On main the
     same case parks 1.86 reads on average and reaches 3.103 and 3.032 Gb/s
     (runs/2026-12-25-latency-cuts), 1.1% to spare.
-25. On an idle bridge, the last completion of a 512-byte read from 0x484 of a
-    page, merged as 124, 256 and 132 bytes, whose 4-byte last piece comes
-    alone in a frame right behind the frame that completed the 256-byte chunk,
-    starts 822, 816 and 813 ns after that piece on seeds 407, 408 and 409
-    (tb_latency_idle_split/four, a listed miss in the CI set). It waits behind
-    the 256-byte completion, a frame of 0.62 µs, on the upstream link. The
-    same read from 0x48C with a 12-byte last piece now meets 800 ns, at 768,
-    755 and 782 ns on those seeds (tb_latency_idle_split), where it took 805 to
-    822 ns before six core cycles came off the completion path. A 4-byte piece
-    lands 53 ns sooner and needs about two more cycles. Three further cuts
-    reached 790 ns on seed 408 but were not landed: the transmitter's copy of
-    the beat stored last moved tb_rate_short below 3.0 Gb/s (known issue 35)
-    and left seeds 407 and 409 at 819 and 813 ns, the arbiter without its head
-    register makes a path from the merges across the arbiter into the link
-    layer that no out-of-context run times, and the tracker's early view of a
-    commit has hazards that the tracker model covers only in part.
-    runs/2026-12-25-latency-cuts records each attempt and its figures. An
-    endpoint that packs three pieces into the frame ahead of a short last piece
-    releases up to 384 bytes ahead of it, about 0.9 µs of the upstream link,
-    which no cut of a few cycles covers.
+25. The idle completion target of 800 ns is not met. A short last piece alone
+    in a frame right behind the frame that completed earlier completions of
+    its read waits for them on the upstream link, since a read's completions
+    leave in order. With reads of at most 512 bytes, on either grid of the
+    merge, they hold at most 384 bytes (about 0.95 µs), and the completion can
+    start about 1.15 µs after that piece. An example is a 384-byte read from
+    0x84 past a 256-byte boundary, merged as 124, 256 and 4 bytes, whose first
+    three pieces share a frame: the 822 ns measured below for a 4-byte piece
+    behind a 256-byte completion, plus 0.31 µs for the 124-byte completion
+    that goes ahead of the 256-byte one in their group frame, gives 1.13 µs.
+    This figure is derived; no case of the test set sends that grouping. No
+    cut of a few cycles covers a wait of this size. In the test set, the last
+    completion of a 512-byte read from 0x484 of a page, merged as 124, 256 and
+    132 bytes, whose 4-byte last piece comes alone in a frame right behind the
+    frame that completed the 256-byte chunk, starts 822, 816 and 813 ns after
+    that piece on seeds 407, 408 and 409 (tb_latency_idle_split/four, a listed
+    miss in the CI set). It waits behind the 256-byte completion, a frame of
+    0.62 µs, on the upstream link. The same read from 0x48C with a 12-byte
+    last piece now meets 800 ns, at 768, 755 and 782 ns on those seeds
+    (tb_latency_idle_split), where it took 805 to 822 ns before six core
+    cycles came off the completion path. A 4-byte piece lands 53 ns sooner and
+    needs about two more cycles. Three further cuts reached 790 ns on seed 408
+    but were not landed: the transmitter's copy of the beat stored last moved
+    tb_rate_short below 3.0 Gb/s (known issue 35) and left seeds 407 and 409
+    at 819 and 813 ns, the arbiter without its head register makes a path from
+    the merges across the arbiter into the link layer that no out-of-context
+    run times, and the tracker's early view of a commit has hazards that the
+    tracker model covers only in part. runs/2026-12-25-latency-cuts records
+    each attempt and its figures.
 26. The hunt deadline now runs until a frame with a good CRC, so the mutual
     hunt of the specification's Hunt deadline table (both receivers hunting
     after two faults) takes 7.93 of the 8 µs downstream, 0.07 µs to spare
