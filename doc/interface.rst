@@ -60,8 +60,8 @@ While HOLD_CONTROL bit 0 is set, every control frame that the bridge sends on
 the upstream link carries the hold mask of the requester caps, entry e on
 header bit e and the unlisted group on bit 20. A control frame follows each
 change of the mask at the next frame boundary, ahead of any TLP frame, and one
-follows every resync run, except that changes wait while the error completions
-of a lost-link sweep are still to leave. With the bit clear, and always on the
+follows every resync run, except that changes wait while an error output of a
+port holds a completion or a port sweeps. With the bit clear, and always on the
 downstream links, bits [20] and [7:0] of every control header are 0 and every
 frame is as in release 1.0. The receivers of every link take a control header
 whatever its bits [20] and [7:0] hold and ignore them, and still take one with
@@ -554,8 +554,8 @@ Where requests meet
      - The control frame carries the mask of the cycle in which it starts, and none is sent if that equals the mask last sent.
    * - Control frame with a change of the mask fails its CRC at the far end
      - The far receiver hunts and ignores the frame, its NAK brings a resync run, and the control frame sent right after the run carries the current mask.
-   * - Mask changes while a lost-link sweep sends its error completions
-     - The control frame waits until the error completions have left, and the far end may meanwhile send reads of a requester that is now held, which park.
+   * - Mask changes while an error output of a port holds a completion or a port sweeps
+     - The control frame waits until no error output holds a completion and no port sweeps, and can then go ahead of error completions that the transmitter already holds. The far end may meanwhile send reads of a requester that is now held, which park.
    * - HOLD_CONTROL bit 0 cleared while bits are held
      - A control frame with a zero mask follows at the next frame boundary, and the far end may send every requester's reads again. Caps still hold their reads in the pool.
    * - Control frame from the far end with bits [20] or [7:0] set

@@ -371,13 +371,15 @@ the transmitter follows three rules while HOLD_CONTROL bit 0 is set.
 3. At the start of data mode it takes the last mask sent as zero, as the far
    end does, so a mask that is not zero goes out in the first frame.
 
-While error completions of a lost-link sweep wait at the arbiter, a change
-waits for them, because the sweep has 0.05 µs to spare and a control frame
-takes 0.02 µs of the link (see Sweep and limit clamp). The arbiter tells the
-link layer so through a register, set while an error output of a port holds a
+A change waits while an error output of a port holds a completion or a port
+sweeps, because the sweep has 0.05 µs to spare and a control frame takes
+0.02 µs of the link (see Sweep and limit clamp). The arbiter tells the link
+layer so through a register, set while an error output of a port holds a
 completion or a port sweeps and for three cycles after, which covers the cycle
-between two answers of one port. Clearing HOLD_CONTROL bit 0 is a change of the
-mask sent, so a control frame with a zero mask follows it.
+between two answers of one port. Error completions that the transmitter
+already holds when the register falls do not hold the change back. Clearing
+HOLD_CONTROL bit 0 is a change of the mask sent, so a control frame with a zero
+mask follows it.
 
 The far end
 ~~~~~~~~~~~
@@ -414,8 +416,9 @@ cap stays exact, because the bridge checks every read itself.
 
 The far receive and act times are the far-end figures that the specification
 assumes under Link rates and latencies. During a recovery the control frame
-follows the resync run, and during a sweep it waits for the sweep's error
-completions, so L_hold holds outside those two cases only.
+follows the resync run, and while an error output of a port holds a
+completion or a port sweeps it waits, so L_hold holds outside those two cases
+only.
 
 Reads in flight at a rise
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,10 +577,22 @@ and are answered after the tracker's entries, as before. Reporting an end costs
 the sweep no cycle, since the merge takes the slot from the entry it is
 sweeping.
 
-The mask adds nothing to the sweep either. Ends and marked hand-offs change the
-mask during a sweep, and each change would cost a control frame of 17.8 ns, so
-changes wait until the sweep's error completions have left. Control frames for
-acks and credits stay as in release 1.0.
+Ends and marked hand-offs change the mask during a sweep, and each change
+would cost a control frame of 17.8 ns. So changes wait while an error output
+of a port holds a completion or a port sweeps. The transmitter can still hold
+error completions then, since the core emits one every 33 ns and the link takes
+one every 36.7 ns. In the longest sweep the link starts them only after the
+frame in flight and the merged completion of the specification's Time for the
+sweep, 1.74 µs, so when the last one reaches the transmitter it holds up to
+(1.74 + 141 x 0.0034) / 0.0367 = 60: three frames of 16 not yet started, in
+its queue of 32 TLPs and its planned frame, and the rest of the frame in
+progress. A control frame with the mask can go ahead of each of those three
+frames. One costs the sweep 17.8 ns of its
+0.05 µs to spare, and two cost 35.6 ns. Three, if the mask changes again before
+each of those frames, cost 53.4 ns, 13 ns more than is left once the 0.01 µs of
+transmit latency that the 0.05 µs also covers is taken, and the 1.00 µs kept
+in hand covers that. These figures are derived and not simulated. Control
+frames for acks and credits stay as in release 1.0.
 
 
 Timing and latency
@@ -818,10 +833,10 @@ HOLD_MASK bit e is set while entry e is valid with cap on and its count is at
 or above its cap or one of its reads is parked, and bit 8 likewise for the
 unlisted group without a valid bit. While HOLD_CONTROL bit 0 is set, the
 upstream link carries the mask in every control frame, and a control frame
-follows each change at the next frame boundary, except while a lost-link sweep
-sends its error completions. Bit 0 must be set only towards a far end of
-release 1.1 or later. With it clear every frame on every link is as in release
-1.0.
+follows each change at the next frame boundary, except while an error output
+of a port holds a completion or a port sweeps. Bit 0 must be set only towards a
+far end of release 1.1 or later. With it clear every frame on every link is as
+in release 1.0.
 
 
 Where requests and writes meet
@@ -875,8 +890,8 @@ Where requests and writes meet
      - The control frame carries the mask of the cycle in which it starts, and none is sent if that equals the mask last sent.
    * - Control frame with a change of the mask fails its CRC at the far end
      - The far receiver hunts and ignores the frame, its NAK brings a resync run, and the control frame sent right after the run carries the current mask.
-   * - Mask changes while a lost-link sweep sends its error completions
-     - The control frame waits until the error completions have left, and the far end may meanwhile send reads of a requester that is now held, which park.
+   * - Mask changes while an error output of a port holds a completion or a port sweeps
+     - The control frame waits until no error output holds a completion and no port sweeps, and can then go ahead of error completions that the transmitter already holds. The far end may meanwhile send reads of a requester that is now held, which park.
    * - HOLD_CONTROL bit 0 cleared while bits are held
      - A control frame with a zero mask follows at the next frame boundary, and the far end may send every requester's reads again. Caps still hold their reads in the pool.
    * - Control frame from the far end with bits [20] or [7:0] set
@@ -1312,7 +1327,7 @@ Known weaknesses
    * - Far end whose copy of the table differs from the bridge's
      - A requester placed differently is held by the wrong bit or by none, and its reads park as with a far end that ignores the mask
    * - Mask changes during a lost-link sweep
-     - They wait until the sweep's error completions have left, and the far end may meanwhile send reads of a held requester
+     - They wait while an error output of a port holds a completion or a port sweeps, and the far end may meanwhile send reads of a held requester. Control frames can then go ahead of the error completions that the transmitter still holds, up to three of 17.8 ns in the longest sweep, 13 ns past its spare time (see Sweep and limit clamp)
    * - Cap below ceil(33 / R)
      - The requester cannot carry its share of the promised mix, as intended
 

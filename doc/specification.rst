@@ -634,8 +634,8 @@ the transmitter follows three rules.
 3. At the start of data mode it takes the last mask sent as zero, as the far
    end does, so a mask that is not zero goes out in the first frame.
 
-A change of the mask waits while error completions of a lost-link sweep are
-still to leave (see Lost-link sweep and the limit clamp). The arbiter reports
+A change of the mask waits while an error output of a port holds a completion
+or a port sweeps (see Lost-link sweep and the limit clamp). The arbiter reports
 this through a register that is set while an error output of a port holds a
 completion or a port sweeps, and for three cycles after, which covers the cycle
 between two answers of one port. The transmitter registers it once more, beside
@@ -1750,7 +1750,8 @@ so such a hold costs a requester about a third of a read, which the margin of
 9 over 8.25 covers.
 
 The caps add no owed request to the lost-link sweep, and changes of the mask
-wait for its error completions (see Lost-link sweep and the limit clamp).
+wait while an error output of a port holds a completion or a port sweeps (see
+Lost-link sweep and the limit clamp).
 
 Timing and size
 ~~~~~~~~~~~~~~~
@@ -2444,9 +2445,13 @@ without waiting for their caps, so they are among the 13 and are answered after
 the tracker's entries. Reporting an end costs the sweep no cycle, since the
 merge takes the slot from the entry it sweeps. Ends and marked hand-offs change
 the hold mask during a sweep, and each change would cost a control frame of
-17.8 ns, a third of the 0.05 µs to spare, so changes wait until the sweep's
-error completions have left (see Transmitter). Control frames for acks and
-credits stay as in release 1.0.
+17.8 ns, a third of the 0.05 µs to spare, so changes wait while an error output
+of a port holds a completion or a port sweeps (see Transmitter). The
+transmitter can still hold error completions of the sweep then, and a control
+frame can go ahead of each of their frames that has not started. In the longest
+sweep that can take 13 ns of the 1.00 µs kept in hand, as the caps document
+derives under Sweep and limit clamp. Control frames for acks and credits stay
+as in release 1.0.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -2937,7 +2942,7 @@ Known weaknesses
    * - Far end whose copy of the table differs from the bridge's
      - A requester placed differently is held by the wrong bit or by none, and its reads park as with a far end that ignores the mask
    * - Mask changes during a lost-link sweep
-     - They wait until the sweep's error completions have left, and the far end may meanwhile send reads of a held requester, which park
+     - They wait while an error output of a port holds a completion or a port sweeps, and the far end may meanwhile send reads of a held requester, which park. Control frames can then go ahead of the error completions that the transmitter still holds, up to three in the longest sweep, 13 ns past its spare time (see Lost-link sweep and the limit clamp)
    * - Control frame with a change of the mask lost whole, both its words read as IDLE
      - No CRC fails, so no resync run repairs it, and the far end keeps the old mask until the bridge's next control frame (an ack, a credit return or a keepalive). A held requester stays held that long, or a released one sends reads that park. The link model leaves this case out (see Model checking)
    * - Cap below ceil(33 / R) for R requesters

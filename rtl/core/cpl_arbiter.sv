@@ -279,8 +279,8 @@ module cpl_arbiter
     end
   end
 
-  // Changes of the hold mask wait for the sweep's error completions. The wait outlasts the
-  // one-cycle gaps between error completions of one port, so a control frame never slips in.
+  // Mask changes wait while an error output holds a completion or a port sweeps, past the gaps
+  // between one port's answers; the link layer can still hold error completions when they go.
   logic [1:0] wait_left;
 
   always_ff @(posedge clk or negedge rst_n) begin

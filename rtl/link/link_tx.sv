@@ -59,7 +59,7 @@ module link_tx
   input  logic        own_hunt_in,      // our receiver has just entered hunt
   input  logic [8:0]  hold_in,          // hold mask of the requester caps, upstream only
   input  logic        hold_enable_in,
-  input  logic        hold_wait_in,     // a lost-link sweep's error completions still wait
+  input  logic        hold_wait_in,     // an error output holds a completion or a port sweeps
 
   // Fields of every good header from the far end
   input  logic        far_valid_in,

@@ -455,7 +455,7 @@
   function automatic void caps_follow_mask();
 `ifdef TB_CAPS_RTL
     bit [8:0] sent = dut.cfg_caps.hold_enable ? 9'(dut.hold_mask) : 9'd0;
-    // The mask waits while a sweep runs and while its error completions still wait
+    // The mask waits while a port sweeps or an error output holds a completion
     bit sweeping = |dut.sweep_active || dut.hold_wait;
     if (sent != caps_mask_sent) begin
       caps_mask_sent = sent;

@@ -62,7 +62,9 @@ reads 0x0001_0001 (known issue 29). The fixes change the bridge as follows.
 
 Every figure of the status table below comes from the sign-off run of the
 last RTL change, runs/2026-12-25-latency-cuts: `make full` on a clean clone of
-da397ec with an empty build folder and an empty HOME, whose RTL is main's, and
+da397ec with an empty build folder and an empty HOME, whose RTL is main's
+apart from two comments that keep their line numbers (`make synth` with them
+gives the same netlist, sha256 9fbb14e7...), and
 `.ci/run` on a clean clone of a99709a. The models are unchanged since
 f9dd603, on which `make model` passed (runs/2026-12-24-defect-fixes). The row
 names another run where it differs.
@@ -245,7 +247,7 @@ commands, report excerpts and placement picture.
 | Other mixes of the rate table within their predicted band | 256-byte reads aligned 3.031 (band 3.000 to 3.234), not aligned 2.987 (2.682 to 3.069), 128-byte reads 2.733 (2.556 to 2.925) Gb/s of completions, writes within their bands too | met | runs/2026-12-25-latency-cuts |
 | Request under 500 ns, completion under 800 ns (idle) | request worst 447 ns, completion worst 531 ns (tb_latency_idle, seed 52); a 512-byte read merged as 116, 256 and 140 bytes with its 12-byte last piece in a frame of its own, completion worst 768 ns (tb_latency_idle_split, CI set); the same with a 4-byte last piece, 822 ns (tb_latency_idle_split/four, CI set); a short last piece behind up to 384 bytes of earlier completions of its read, about 1.15 µs, derived and not simulated (known issue 25) | request met; completion not met | runs/2026-12-25-latency-cuts |
 | The same at the promised load | 1.1% of requests under 500 ns; 27.8 to 37.2% of completions under 800 ns, completion medians 0.97 to 1.09 µs; the case's rate check (writes 3.140, completions 3.043 Gb/s) and scoreboard pass | not met, and contradicts the rate (recorded in the specification) | runs/2026-12-25-latency-cuts, tb_latency_load |
-| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable) | met in simulation | runs/2026-12-25-latency-cuts, CI set |
+| Every outstanding request of a lost port answered within 20 µs | tb_lost_link_one, tb_lost_link_all, tb_stuck_rx_ones, tb_stuck_rx_zeros, tb_limit_sweep and tb_stuck_lane_one (one lane stuck at one in each direction, last error completion 8.70 to 11.25 µs) pass; parked and marked reads of a lost port answered (tb_cap_down_port, tb_cap_port_reenable); control frames of the hold mask can take 13 ns of the time kept in hand, derived (known issue 36) | met in simulation | runs/2026-12-25-latency-cuts, CI set |
 | No request reaches an endpoint after its error completion; every posted credit returns when enables change in flight | tb_disable_no_late_request (in-band and over SPI), tb_enable_inband_off, tb_enable_inband_on and tb_disable_np_inband (reads and I/O writes behind a disabling CONTROL write with zero to four configuration writes ahead, on every port; all thirty combinations in tb_disable_np_inband/full) pass | met | runs/2026-12-25-latency-cuts, CI set and `make full` |
 | Each clock domain's reset alone, in mid-traffic, with an access in the first cycle after it; an in-band register write across a core reset applied whole or not at all | core, register bus, transmit and all four receive domains pass; tb_reset_core_inband_write at six phases | met | runs/2026-12-25-latency-cuts, CI set |
 | Short top-level cases (training, sizes, alignment, stalls, errors, resets, drifting clocks, lost links, registers, counters, histograms, requester caps, configuration changes in flight, link faults) | 81 cases, 14 of them of the caps and 15 of the fixes; 80 passed, and tb_latency_idle_split/four failed as its listed miss (known issue 25) | met, one listed miss | runs/2026-12-25-latency-cuts, CI set |
@@ -512,3 +514,14 @@ or a weakness found by a test, a review or by reasoning, with its reason.
     window's end moves that figure by up to 0.2 Gb/s, and a change that leaves
     the steady rate the same (measured rate plus in-flight change 3.072 Gb/s
     in every run) can move it across the bound.
+36. Changes of the hold mask wait only while an error output of a port holds a
+    completion or a port sweeps. When that ends, the transmit link layer can
+    still hold error completions of the sweep, up to about 60 at the end of
+    the longest sweep, and a control frame with a changed mask can go ahead of
+    each of their frames that has not started, up to three of 17.8 ns. Two fit
+    in the sweep's 0.05 µs to spare. Three take 13 ns more than it leaves once
+    the 0.01 µs of transmit latency is counted, which comes from the 1.00 µs
+    kept in hand of the specification's Time for the sweep, so the 20 µs bound
+    still holds. These figures are derived in the caps document (Sweep and
+    limit clamp); no case of the test set checks the order of control frames
+    and error completions.
